@@ -28,7 +28,7 @@ module steer #(
     output wire [15:0]  match_req_source,
     output wire [15:0]  match_req_tag,
     input  wire         match_res_valid,
-    output wire         match_res_ready,
+    output reg          match_res_ready,
     input  wire [12:0]  match_res_id,
     input  wire [4:0]   match_res_gen,
     input  wire [1:0]   match_res_kind,
@@ -45,7 +45,7 @@ module steer #(
     output wire [13:0]  park_next_slot,
     input  wire         free_slot_valid,
     input  wire [13:0]  free_slot,
-    output wire         free_slot_take,
+    output reg          free_slot_take,
     input  wire         park_done_valid,
     output wire         park_done_ready,
     input  wire [13:0]  park_done_slot,
@@ -70,9 +70,9 @@ module steer #(
     output wire [159:0] hq_completion,
 
     // Acknowledgments and message done
-    output wire [1:0]   ack_valid,
-    output wire [25:0]  ack_msg,
-    output wire [1:0]   ack_discarded,
+    output reg  [1:0]   ack_valid,
+    output reg  [25:0]  ack_msg,
+    output reg  [1:0]   ack_discarded,
 
     // Register bus
     input  wire         reg_valid,
@@ -355,16 +355,19 @@ module steer #(
             result_buffer = result_buffer | (result_hits[k] ? k[4:0] : 5'd0);
     end
 
-    assign match_res_ready = table_ready && !result_staged;
+    // Ready is registered from the staged flag as it will stand
+    wire result_accept = match_res_valid && match_res_ready;
+    wire result_staged_next = result_accept || (result_staged && result_found && !result_issue);
 
     always @(posedge core_clk) begin
-        if (core_reset)
-            result_staged <= 1'b0;
-        else if (match_res_valid && match_res_ready)
-            result_staged <= 1'b1;
-        else if (result_issue || (result_staged && !result_found))
-            result_staged <= 1'b0;
-        if (match_res_valid && match_res_ready) begin
+        if (core_reset) begin
+            result_staged   <= 1'b0;
+            match_res_ready <= 1'b0;
+        end else begin
+            result_staged   <= result_staged_next;
+            match_res_ready <= table_ready && !result_staged_next;
+        end
+        if (result_accept) begin
             result_id      <= match_res_id;
             result_gen     <= match_res_gen;
             result_kind    <= match_res_kind;
@@ -390,7 +393,16 @@ module steer #(
         .pop (park_done_issue), .valid (record_valid), .data (record_head), .count (record_count)
     );
 
-    assign park_done_ready = park_done_issue;
+    // Park dones wait in a two-entry buffer, so their ready is a register
+    wire        done_valid;
+    wire [13:0] done_slot;
+    wire        done_ok;
+
+    steer_skid #(.WIDTH(15)) done_buffer (
+        .clk (core_clk), .reset (core_reset),
+        .in_valid (park_done_valid), .in_data ({park_done_ok, park_done_slot}), .in_ready (park_done_ready),
+        .out_valid (done_valid), .out_data ({done_ok, done_slot}), .out_pop (park_done_issue)
+    );
 
     // Hold queue in arrival order
     reg  [31:0] held;
@@ -535,7 +547,7 @@ module steer #(
     wire [2:0]  hold_kind  = hold_header ? KIND_HEADER : KIND_DATA;
 
     wire want_result  = result_staged && result_found;
-    wire want_park    = park_done_valid && record_valid;
+    wire want_park    = done_valid && record_valid;
     wire want_reissue = hold_ready;
     wire want_timer   = expiry_valid;
     wire want_inspect = inspect_pending;
@@ -592,7 +604,7 @@ module steer #(
         chosen_gen       <= go_result ? result_gen : record_head[17:13];
         chosen_index     <= record_head[23:18];
         chosen_slot      <= record_head[37:24];
-        chosen_ok        <= park_done_ok && park_done_slot == record_head[37:24];
+        chosen_ok        <= done_ok && done_slot == record_head[37:24];
         chosen_cancel    <= timer_write && timer_write_id == expiry_id;
     end
 
@@ -635,8 +647,8 @@ module steer #(
     wire         write_uncorrectable;
     wire         write_bitmap_corrected;
     wire         write_bitmap_uncorrectable;
-    reg  [1:0]   slots_held;
-    reg  [13:0]  slot_store [0:2];
+    reg  [2:0]   slots_held;
+    reg  [13:0]  slot_store [0:3];
 
     steer_pipe pipe (
         .core_clk                   (core_clk),
@@ -815,23 +827,28 @@ module steer #(
     // Park admission
     // ========================================================================
 
-    // Three offered slots are taken ahead, because a park is decided while
-    // the two operations ahead of it may still be taking theirs
-    wire        slot_take_now = free_slot_valid && (slots_held < 2'd3 || act_park);
-
-    assign free_slot_take = slot_take_now;
+    // Offered slots are taken ahead into a queue of four, because a park is
+    // decided while the two operations ahead of it may still be taking
+    // theirs. Take is registered as room in the queue, so while parks use
+    // one slot a cycle the queue stays at three.
+    wire       slot_take_now = free_slot_valid && free_slot_take;
+    wire [2:0] slots_next    = slots_held + {2'd0, slot_take_now} - {2'd0, act_park};
 
     always @(posedge core_clk) begin
-        if (core_reset)
-            slots_held <= 2'd0;
-        else
-            slots_held <= slots_held + {1'b0, slot_take_now} - {1'b0, act_park};
+        if (core_reset) begin
+            slots_held     <= 3'd0;
+            free_slot_take <= 1'b0;
+        end else begin
+            slots_held     <= slots_next;
+            free_slot_take <= slots_next != 3'd4;
+        end
         if (act_park) begin
             slot_store[0] <= slot_store[1];
             slot_store[1] <= slot_store[2];
+            slot_store[2] <= slot_store[3];
         end
         if (slot_take_now)
-            slot_store[act_park ? slots_held - 2'd1 : slots_held] <= free_slot;
+            slot_store[act_park ? slots_held - 3'd1 : slots_held] <= free_slot;
     end
 
     wire [13:0] park_slot_taken = slot_store[0];
@@ -890,31 +907,56 @@ module steer #(
     // Match requests and walks
     // ========================================================================
 
-    wire [53:0] match_head;
+    // Each queue's head passes a register slice, so the port leaves from
+    // flip-flops. The slice adds a place beyond the depth that the
+    // reservation counts.
+    wire        match_head_valid, match_head_take;
+    wire [52:0] match_head;
     wire [3:0]  match_count_level;
 
     steer_fifo #(.WIDTH(53), .DEPTH_LOG2(3)) match_queue (
         .clk (core_clk), .reset (core_reset),
         .push (act_match), .push_data ({write_id, write_gen, write_context, write_source, write_tag}),
-        .pop (match_req_ready), .valid (match_req_valid), .data (match_head[52:0]), .count (match_count_level)
+        .pop (match_head_take), .valid (match_head_valid), .data (match_head), .count (match_count_level)
     );
 
-    assign {match_req_id, match_req_gen, match_req_context, match_req_source, match_req_tag} = match_head[52:0];
-    assign match_head[53] = 1'b0;
+    steer_slice #(.WIDTH(53)) match_slice (
+        .clk (core_clk), .reset (core_reset),
+        .in_valid (match_head_valid), .in_data (match_head), .in_take (match_head_take),
+        .out_valid (match_req_valid),
+        .out_data ({match_req_id, match_req_gen, match_req_context, match_req_source, match_req_tag}),
+        .out_ready (match_req_ready)
+    );
 
-    wire [3:0] replay_level;
-    wire [3:0] release_level;
+    wire        replay_head_valid, replay_head_take;
+    wire [13:0] replay_head;
+    wire [3:0]  replay_level;
+    wire        release_head_valid, release_head_take;
+    wire [13:0] release_head;
+    wire [3:0]  release_level;
 
     steer_fifo #(.WIDTH(14), .DEPTH_LOG2(3)) replay_queue (
         .clk (core_clk), .reset (core_reset),
         .push (act_replay), .push_data (write_chain[13:0]),
-        .pop (replay_req_ready), .valid (replay_req_valid), .data (replay_req_head_slot), .count (replay_level)
+        .pop (replay_head_take), .valid (replay_head_valid), .data (replay_head), .count (replay_level)
+    );
+
+    steer_slice #(.WIDTH(14)) replay_slice (
+        .clk (core_clk), .reset (core_reset),
+        .in_valid (replay_head_valid), .in_data (replay_head), .in_take (replay_head_take),
+        .out_valid (replay_req_valid), .out_data (replay_req_head_slot), .out_ready (replay_req_ready)
     );
 
     steer_fifo #(.WIDTH(14), .DEPTH_LOG2(3)) release_queue (
         .clk (core_clk), .reset (core_reset),
         .push (act_release), .push_data (write_chain[13:0]),
-        .pop (release_ready), .valid (release_valid), .data (release_head_slot), .count (release_level)
+        .pop (release_head_take), .valid (release_head_valid), .data (release_head), .count (release_level)
+    );
+
+    steer_slice #(.WIDTH(14)) release_slice (
+        .clk (core_clk), .reset (core_reset),
+        .in_valid (release_head_valid), .in_data (release_head), .in_take (release_head_take),
+        .out_valid (release_valid), .out_data (release_head_slot), .out_ready (release_ready)
     );
 
     // ========================================================================
@@ -957,9 +999,11 @@ module steer #(
     wire [27:0] message = send_done ? done_head : ack_head;
     wire        sending = send_ack || send_done;
 
-    assign ack_valid     = sending ? message[27:26] & port_up : 2'b00;
-    assign ack_msg       = message[25:0];
-    assign ack_discarded = sending ? message[27:26] & ~port_up : 2'b00;
+    always @(posedge core_clk) begin
+        ack_valid     <= sending && !core_reset ? message[27:26] & port_up : 2'b00;
+        ack_msg       <= message[25:0];
+        ack_discarded <= sending && !core_reset ? message[27:26] & ~port_up : 2'b00;
+    end
 
     // Queue levels for reservation
     assign queue_count[Q_NORMAL]   = {2'd0, normal_count};

@@ -13,7 +13,7 @@ module steer_capture (
     input  wire         in_last,
     input  wire [1:0]   in_source,
     input  wire [13:0]  in_slot,
-    output wire         in_ready,
+    output reg          in_ready,
 
     // Packet buffers freed elsewhere
     input  wire [31:0]  release_mask,
@@ -90,7 +90,8 @@ module steer_capture (
     wire [5:0] lowest_rest = lowest(free_mask & ~(32'd1 << next_free));
     wire [5:0] candidate   = allocate ? lowest_rest : lowest_free;
 
-    assign in_ready = enable && (!first_flit || next_valid);
+    // Ready is registered from the state as it will stand after this cycle
+    wire first_flit_next = take ? in_last : first_flit;
 
     reg         flit_valid;
     reg [127:0] flit;
@@ -106,10 +107,12 @@ module steer_capture (
             flit_valid <= 1'b0;
             free_mask  <= 32'hFFFFFFFF;
             next_valid <= 1'b0;
+            in_ready   <= 1'b0;
         end else begin
             flit_valid <= take;
             free_mask  <= (free_mask & ~(allocate ? 32'd1 << next_free : 32'd0)) | release_mask;
             next_valid <= candidate[5];
+            in_ready   <= enable && (!first_flit_next || candidate[5]);
             if (take) begin
                 first_flit <= in_last;
                 flit_index <= in_last ? 5'd0 : (flit_index == 5'd31 ? 5'd31 : flit_index + 5'd1);

@@ -29,16 +29,16 @@ module steer_output (
     output wire [3:0]   park_count,
 
     // Host queue
-    output wire         hq_valid,
+    output reg          hq_valid,
     input  wire         hq_ready,
-    output wire [127:0] hq_data,
-    output wire         hq_last,
-    output wire [2:0]   hq_kind,
-    output wire [8:0]   hq_length,
-    output wire [47:0]  hq_address,
-    output wire [2:0]   hq_context,
-    output wire [12:0]  hq_id,
-    output wire [159:0] hq_completion,
+    output reg  [127:0] hq_data,
+    output reg          hq_last,
+    output reg  [2:0]   hq_kind,
+    output reg  [8:0]   hq_length,
+    output reg  [47:0]  hq_address,
+    output reg  [2:0]   hq_context,
+    output reg  [12:0]  hq_id,
+    output reg  [159:0] hq_completion,
 
     // Park stream
     output wire         park_valid,
@@ -205,10 +205,11 @@ module steer_output (
 
     assign host_read_address = {request_packet, host_flit};
 
-    // Offer and acceptance
+    // Offer and acceptance into the output register
+    wire host_load    = !hq_valid || hq_ready;
     wire single       = !request_write && (request_complete || request_overflow);
     wire offer_valid  = request_valid && (request_write ? host_beat_valid : single);
-    wire accept       = offer_valid && hq_ready;
+    wire accept       = offer_valid && host_load;
     wire accept_last  = accept && (!request_write || host_beat_head[128]);
     wire request_done = accept_last && (request_write ? !request_complete && !request_overflow
                                       : request_complete ? !request_overflow : 1'b1);
@@ -283,15 +284,24 @@ module steer_output (
         .count (host_beat_count)
     );
 
-    assign hq_valid      = offer_valid;
-    assign hq_data       = host_beat_head[127:0];
-    assign hq_last       = request_write ? host_beat_head[128] : 1'b1;
-    assign hq_kind       = request_write ? KIND_WRITE : request_complete ? KIND_COMPLETION : KIND_OVERFLOW;
-    assign hq_address    = request[168:121];
-    assign hq_length     = request[120:112];
-    assign hq_context    = request_write || !request_complete ? request[111:109] : completion_body[95:93];
-    assign hq_id         = request_write || !request_complete ? request[108:96] : completion_body[87:75];
-    assign hq_completion = completion_record;
+    // Host queue output register. A beat is accepted into it whenever it
+    // is empty or the host queue takes the beat it holds.
+    always @(posedge core_clk) begin
+        if (core_reset)
+            hq_valid <= 1'b0;
+        else if (host_load)
+            hq_valid <= offer_valid;
+        if (host_load) begin
+            hq_data       <= host_beat_head[127:0];
+            hq_last       <= request_write ? host_beat_head[128] : 1'b1;
+            hq_kind       <= request_write ? KIND_WRITE : request_complete ? KIND_COMPLETION : KIND_OVERFLOW;
+            hq_address    <= request[168:121];
+            hq_length     <= request[120:112];
+            hq_context    <= request_write || !request_complete ? request[111:109] : completion_body[95:93];
+            hq_id         <= request_write || !request_complete ? request[108:96] : completion_body[87:75];
+            hq_completion <= completion_record;
+        end
+    end
 
     // ========================================================================
     // Park engine
@@ -363,6 +373,7 @@ module steer_output (
     end
 
     wire         park_beat_valid;
+    wire         park_beat_take;
     wire [156:0] park_beat_head;
 
     steer_fifo #(.WIDTH(157), .DEPTH_LOG2(2)) park_beat_queue (
@@ -370,16 +381,16 @@ module steer_output (
         .push (park_read_pending || park_start),
         .push_data (park_read_pending ? {park_current_next, park_read_last, park_current_slot, payload_read_data}
                                       : {staged_next, staged_flits == 5'd0, staged_slot, staged_header, 69'd0}),
-        .pop (park_valid && park_ready), .valid (park_beat_valid), .data (park_beat_head),
+        .pop (park_beat_take), .valid (park_beat_valid), .data (park_beat_head),
         .count (park_beat_count)
     );
 
-    assign park_valid = park_beat_valid;
-    assign park_data  = park_beat_head[127:0];
-    assign park_slot  = park_beat_head[141:128];
-    assign park_last  = park_beat_head[142];
-
-    assign park_next_slot = park_beat_head[156:143];
+    steer_slice #(.WIDTH(157)) park_slice (
+        .clk (core_clk), .reset (core_reset),
+        .in_valid (park_beat_valid), .in_data (park_beat_head), .in_take (park_beat_take),
+        .out_valid (park_valid), .out_data ({park_next_slot, park_last, park_slot, park_data}),
+        .out_ready (park_ready)
+    );
 
     // ========================================================================
     // Read arbitration and buffer release

@@ -30,7 +30,7 @@ module steer_pipe (
     input  wire         issue_ok,
 
     // Free park slots held by steer, before the write stage takes one
-    input  wire [1:0]   slots_held,
+    input  wire [2:0]   slots_held,
     input  wire [13:0]  slot_first,
     input  wire [13:0]  slot_second,
 
@@ -531,7 +531,7 @@ module steer_pipe (
         .ok             (o_op[O_OK]),
         .cancel         (o_cancel),
         .uncorrectable  (o_errors_now[1] || o_errors_now[3]),
-        .slot_available (slots_held > {1'b0, p_parks} + {1'b0, write_parks}),
+        .slot_available (slots_held > {2'b00, p_parks} + {2'b00, write_parks}),
         .equal          (o_relation[0]),
         .newer          (o_relation[1]),
         .marked         (o_marked),

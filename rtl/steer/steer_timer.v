@@ -161,8 +161,9 @@ module steer_timer (
 
     always @(posedge core_clk) begin
         if (shift) begin
-            for (k = 0; k < 3; k = k + 1)
-                pending_id[k] <= pending_id[k+1];
+            pending_id[0] <= pending_id[1];
+            pending_id[1] <= pending_id[2];
+            pending_id[2] <= pending_id[3];
         end
         if (sweep_hit)
             pending_id[count_next[1:0]] <= read_id[2];

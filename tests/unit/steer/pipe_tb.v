@@ -79,7 +79,7 @@ module pipe_tb;
     wire         timer_write_active;
 
     // Park slots taken in order, as steer holds them
-    reg  [1:0]   slots_held = 2'd3;
+    reg  [2:0]   slots_held = 3'd3;
     reg  [13:0]  next_slot  = 14'd1000;
     wire         write_parks = write_valid && write_actions[ACTION_PARK];
 

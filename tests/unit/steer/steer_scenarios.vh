@@ -51,9 +51,9 @@
         begin
             match_delay = 100;
             packet(1, 2, 0, 2, 600);
-            quiet(50);
+            quiet(60);
             packet(0, 2, 0, 1, 600);
-            quiet(50);
+            quiet(60);
             packet(0, 2, 0, 0, 600);
             quiet(400);
             expect_outcomes(2, 8, {op(K_DATA, 3), op(K_PARK, 16), op(K_DATA, 4), op(K_PARK, 16),
@@ -193,12 +193,13 @@
     // ------------------------------------------------------------------------
     task case_park_faults;
         begin
-            // The three slots steer holds ahead go to other messages first
+            // The four slots steer holds ahead go to other messages first
             slot_offer_enable = 0;
             quiet(5);
             packet(0, 40, 0, 1, 600);
             packet(1, 41, 0, 1, 600);
             packet(0, 42, 0, 1, 600);
+            packet(1, 43, 0, 1, 600);
             quiet(60);
             packet(0, 10, 0, 1, 600);
             quiet(60);
