@@ -23,16 +23,19 @@ $(STEER_BUILD)/unit/ingress_tb.pass: tests/unit/steer/ingress_tb.v $(INGRESS_RTL
 	grep -q '^PASS' $(@D)/ingress_tb.log
 	touch $@
 
-$(STEER_BUILD)/unit/steer_tb.pass: tests/unit/steer/steer_tb.v tests/unit/steer/steer_scenarios.vh $(INGRESS_RTL) $(STEER_RTL)
+$(STEER_BUILD)/unit/steer_tb.pass: tests/unit/steer/steer_tb.v tests/unit/steer/steer_scenarios.vh \
+                                   tests/unit/steer/table_flip.vh $(INGRESS_RTL) $(STEER_RTL)
 	mkdir -p $(@D)
 	iverilog -g2012 -Wno-timescale -I tests/unit/steer -o $(@D)/steer_tb tests/unit/steer/steer_tb.v $(INGRESS_RTL) $(STEER_RTL)
 	timeout 900 vvp -n $(@D)/steer_tb | tee $(@D)/steer_tb.log
 	grep -q '^PASS' $(@D)/steer_tb.log
 	touch $@
 
-$(STEER_BUILD)/unit/pipe_tb.pass: tests/unit/steer/pipe_tb.v tests/unit/steer/steer_reference.v $(STEER_RTL)
+$(STEER_BUILD)/unit/pipe_tb.pass: tests/unit/steer/pipe_tb.v tests/unit/steer/steer_reference.v \
+                                  tests/unit/steer/table_flip.vh $(STEER_RTL)
 	mkdir -p $(@D)
-	iverilog -g2012 -Wno-timescale -o $(@D)/pipe_tb tests/unit/steer/pipe_tb.v tests/unit/steer/steer_reference.v $(STEER_RTL)
+	iverilog -g2012 -Wno-timescale -I tests/unit/steer -o $(@D)/pipe_tb tests/unit/steer/pipe_tb.v \
+	    tests/unit/steer/steer_reference.v $(STEER_RTL)
 	timeout 600 vvp -n $(@D)/pipe_tb | tee $(@D)/pipe_tb.log
 	grep -q '^PASS' $(@D)/pipe_tb.log
 	touch $@

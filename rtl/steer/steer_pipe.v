@@ -163,8 +163,6 @@ module steer_pipe (
         a_op    <= issue_op;
     end
 
-    wire [12:0] a_id = a_op[O_ID +: 13];
-
     // A timer write to the operation's ID after the sweep read cancels an
     // expiry, because the timer it saw belongs to an earlier message.
     function [OP_WIDTH-1:0] cancel_check(input [OP_WIDTH-1:0] op);
@@ -174,49 +172,45 @@ module steer_pipe (
         end
     endfunction
 
-    // Store stage, the cycle after the write stage
-    reg                   store_valid;
-    reg  [12:0]           store_id;
-    reg  [8:0]            store_entry_check;
-    reg  [7:0]            store_bitmap_check;
-    reg  [3:0]            store_parity;
-    wire [WORD_WIDTH-1:0] store_word;
-    wire                  store_enable;
-    wire [12:0]           store_address;
+    // RAM writes, stored the cycle after the write stage
+    wire [143:0] table_write;
+    wire [71:0]  bitmap_write;
+    wire [35:0]  source_tag_write;
+    wire         store_enable;
+    wire [12:0]  store_address;
 
     wire [143:0] table_read;
     wire [71:0]  bitmap_read;
     wire [35:0]  source_tag_read;
 
-    // Clearing writes zero, whose check bits are zero
-    steer_ram #(.WIDTH(144), .ADDRESS_WIDTH(13)) table_ram (
+    // Each array registers the address and write inputs per group of block
+    // RAMs and the read data at each block, so the read word arrives in
+    // stage C and a write is stored a cycle after the write stage.
+    steer_bank #(.SLICES(16), .GROUP(2)) table_ram (
         .clk           (core_clk),
+        .read_address  (issue_id),
+        .read_data     (table_read),
         .write_enable  (store_enable),
         .write_address (store_address),
-        .write_data    ({store_entry_check, store_word[134:0]} & {144{ready}}),
-        .read_enable   (1'b1),
-        .read_address  (a_id),
-        .read_data     (table_read)
+        .write_data    (table_write)
     );
 
-    steer_ram #(.WIDTH(72), .ADDRESS_WIDTH(13)) bitmap_ram (
+    steer_bank #(.SLICES(8), .GROUP(2)) bitmap_ram (
         .clk           (core_clk),
+        .read_address  (issue_id),
+        .read_data     (bitmap_read),
         .write_enable  (store_enable),
         .write_address (store_address),
-        .write_data    ({store_bitmap_check, store_word[198:135]} & {72{ready}}),
-        .read_enable   (1'b1),
-        .read_address  (a_id),
-        .read_data     (bitmap_read)
+        .write_data    (bitmap_write)
     );
 
-    steer_ram #(.WIDTH(36), .ADDRESS_WIDTH(13)) source_tag_ram (
+    steer_bank #(.SLICES(4), .GROUP(2)) source_tag_ram (
         .clk           (core_clk),
+        .read_address  (issue_id),
+        .read_data     (source_tag_read),
         .write_enable  (store_enable),
         .write_address (store_address),
-        .write_data    ({store_parity, store_word[230:199]} & {36{ready}}),
-        .read_enable   (1'b1),
-        .read_address  (a_id),
-        .read_data     (source_tag_read)
+        .write_data    (source_tag_write)
     );
 
     // ========================================================================
@@ -237,17 +231,15 @@ module steer_pipe (
 
     reg                 c_valid;
     reg  [OP_WIDTH-1:0] c_op;
-    reg  [143:0]        c_table;
-    reg  [71:0]         c_bitmap;
-    reg  [31:0]         c_source_tag;
 
     always @(posedge core_clk) begin
-        c_valid      <= !core_reset && b_valid;
-        c_op         <= cancel_check(b_op);
-        c_table      <= table_read;
-        c_bitmap     <= bitmap_read;
-        c_source_tag <= source_tag_read[31:0];
+        c_valid <= !core_reset && b_valid;
+        c_op    <= cancel_check(b_op);
     end
+
+    wire [143:0] c_table      = table_read;
+    wire [71:0]  c_bitmap     = bitmap_read;
+    wire [31:0]  c_source_tag = source_tag_read[31:0];
 
     wire [8:0] c_entry_expected;
     wire [7:0] c_bitmap_expected;
@@ -715,8 +707,8 @@ module steer_pipe (
     // Store stage and forwarding history
     // ========================================================================
 
-    // The check bits are encoded from the write registers and registered, so
-    // the table RAMs are written a cycle after the write stage.
+    // The check bits are encoded from the write registers into the RAM
+    // groups' input registers
     wire [8:0] write_entry_check;
     wire [7:0] write_bitmap_check;
 
@@ -728,18 +720,13 @@ module steer_pipe (
         .data (write_bitmap), .check (write_bitmap_check)
     );
 
-    always @(posedge core_clk) begin
-        store_valid        <= !core_reset && write_valid && write_store;
-        store_id           <= write_id;
-        store_entry_check  <= write_entry_check;
-        store_bitmap_check <= write_bitmap_check;
-        store_parity       <= {^write_source_tag[31:24], ^write_source_tag[23:16],
-                               ^write_source_tag[15:8],  ^write_source_tag[7:0]};
-    end
-
-    assign store_word    = history_word[1];
-    assign store_enable  = !ready || store_valid;
-    assign store_address = ready ? store_id : clear_address[12:0];
+    // Clearing writes zero, whose check bits are zero
+    assign store_enable     = !ready || (write_valid && write_store);
+    assign store_address    = ready ? write_id : clear_address[12:0];
+    assign table_write      = ready ? {write_entry_check, write_entry} : 144'd0;
+    assign bitmap_write     = ready ? {write_bitmap_check, write_bitmap} : 72'd0;
+    assign source_tag_write = ready ? {^write_source_tag[31:24], ^write_source_tag[23:16], ^write_source_tag[15:8],
+                                       ^write_source_tag[7:0], write_source_tag} : 36'd0;
 
     always @(posedge core_clk) begin
         history_valid[1] <= !core_reset && write_valid;

@@ -44,25 +44,29 @@ module steer_timer (
     // Timer RAM
     // ========================================================================
 
-    // Word {parity, active, start epoch}, even parity over all 18 bits
+    // Word {parity, active, start epoch}, even parity over all 18 bits. The
+    // RAM registers its inputs, so a write is stored a cycle after it is
+    // given and a read address is given a cycle ahead. Reads run every
+    // cycle, and only those the sweep issues are used.
     wire [17:0] write_word;
     wire [17:0] read_word;
-    wire        read_enable;
-    wire [12:0] read_address;
 
     assign write_word = {^{write_active, epoch}, write_active, epoch};
 
-    steer_ram #(
-        .WIDTH         (18),
-        .ADDRESS_WIDTH (13)
+    reg  [12:0] sweep_address;
+    wire        sweep_read;
+    wire [12:0] sweep_address_next = sweep_address + {12'd0, sweep_read};
+
+    steer_bank #(
+        .SLICES (2),
+        .GROUP  (2)
     ) timer_ram (
         .clk           (core_clk),
+        .read_address  (sweep_address_next),
+        .read_data     (read_word),
         .write_enable  (write_enable),
         .write_address (write_id),
-        .write_data    (write_word),
-        .read_enable   (read_enable),
-        .read_address  (read_address),
-        .read_data     (read_word)
+        .write_data    (write_word)
     );
 
     // ========================================================================
@@ -71,15 +75,23 @@ module steer_timer (
 
     // The pending queue has four places. A read is issued only while the
     // queue and the three reads in flight leave a place for its result.
-    reg  [12:0] sweep_address;
     reg  [2:0]  read_busy;
     reg  [12:0] read_id       [0:2];
     reg  [2:0]  pending_count;
     wire        sweep_room = pending_count + read_busy[0] + read_busy[1] + read_busy[2] < 3'd4;
-    wire        sweep_read = sweep_room && enable;
 
-    assign read_enable  = sweep_read;
-    assign read_address = sweep_address;
+    assign sweep_read = sweep_room && enable;
+
+    // A write given in the cycle before is stored in the read's cycle, so
+    // that read is dropped too. The entry was just started or stopped and
+    // cannot be due.
+    reg         stored_enable;
+    reg  [12:0] stored_id;
+
+    always @(posedge core_clk) begin
+        stored_enable <= !core_reset && write_enable;
+        stored_id     <= write_id;
+    end
 
     // Cancel on a write after the read
     wire cancel0 = write_enable && write_id == read_id[0];
@@ -87,7 +99,7 @@ module steer_timer (
     wire cancel2 = write_enable && write_id == read_id[2];
 
     // The age test is registered a stage after the read word
-    reg  [17:0] sweep_word;
+    wire [17:0] sweep_word = read_word;
     wire [15:0] age = epoch - sweep_word[15:0];
     reg         expired;
     reg         word_parity_error;
@@ -99,14 +111,14 @@ module steer_timer (
         end else begin
             if (sweep_read)
                 sweep_address <= sweep_address + 13'd1;
-            read_busy[0]    <= sweep_read && !(write_enable && write_id == sweep_address);
+            read_busy[0]    <= sweep_read && !(write_enable && write_id == sweep_address) &&
+                               !(stored_enable && stored_id == sweep_address);
             read_busy[1]    <= read_busy[0] && !cancel0;
             read_busy[2]    <= read_busy[1] && !cancel1;
         end
-        read_id[0]        <= read_address;
+        read_id[0]        <= sweep_address;
         read_id[1]        <= read_id[0];
         read_id[2]        <= read_id[1];
-        sweep_word        <= read_word;
         expired           <= sweep_word[16] && timeout != 16'd0 && age >= timeout;
         word_parity_error <= ^sweep_word;
     end

@@ -402,6 +402,9 @@ module pipe_tb;
         end
     endtask
 
+    `define TABLE_BANK dut.table_ram
+    `include "table_flip.vh"
+
     // Bit errors go only into entries with nothing in flight, so the next
     // operation reads them from the RAM and not from a forwarded word
     task inject(input integer id, input integer double);
@@ -410,9 +413,9 @@ module pipe_tb;
             bit_a = $urandom(seed) % 135;
             bit_b = (bit_a + 1 + $urandom(seed) % 100) % 135;
             if (double)
-                dut.table_ram.memory[id] = dut.table_ram.memory[id] ^ (144'd1 << bit_a) ^ (144'd1 << bit_b);
+                flip_table(id, (144'd1 << bit_a) ^ (144'd1 << bit_b));
             else
-                dut.table_ram.memory[id] = dut.table_ram.memory[id] ^ (144'd1 << bit_a);
+                flip_table(id, 144'd1 << bit_a);
             injected[id] = double ? 2'd2 : 2'd1;
             if (double)
                 poisoned_id = id;

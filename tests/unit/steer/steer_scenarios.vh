@@ -330,11 +330,11 @@
 
             corrected     = global_count[5];
             uncorrectable = global_count[6];
-            dut.pipe.table_ram.memory[1] = dut.pipe.table_ram.memory[1] ^ (144'd1 << 40);
+            flip_table(13'd1, 144'd1 << 40);
             packet(1, 1, 0, 0, 100);
             quiet(60);
             expect_count("table corrections", global_count[5] - corrected, 1);
-            dut.pipe.table_ram.memory[1] = dut.pipe.table_ram.memory[1] ^ (144'd3 << 70);
+            flip_table(13'd1, 144'd3 << 70);
             packet(1, 1, 0, 0, 100);
             quiet(60);
             expect_count("table uncorrectable errors", global_count[6] - uncorrectable, 1);

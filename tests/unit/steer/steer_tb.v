@@ -599,6 +599,8 @@ module steer_tb;
     // Scenarios
     // ========================================================================
 
+    `define TABLE_BANK dut.pipe.table_ram
+    `include "table_flip.vh"
     `include "steer_scenarios.vh"
 
     integer i, j;
