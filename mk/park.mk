@@ -44,5 +44,17 @@ park-unit-test:
 # Out-of-context timing
 # ============================================================================
 
+# The whole unit on both clocks in one run. The script gives every clock
+# 160 MHz, so its exit status is not used. The report is read against each
+# clock's own bar instead (core_clk 100 MHz, sram_clk 160 MHz), and the
+# netlist's outputs must all leave from registers.
+PARK_SEED ?= 1
+
 park-ooc:
-	flow/ooc.sh park_path 160 $(PARK_BUILD)/ooc 1 -- $(PARK_RTL)
+	rm -f $(PARK_BUILD)/ooc/park.json $(PARK_BUILD)/ooc/report.json
+	-flow/ooc.sh park 160 $(PARK_BUILD)/ooc $(PARK_SEED) -- $(PARK_TOP)
+	python3 scripts/boundaries.py $(PARK_BUILD)/ooc/park.json --module park
+	python3 -c 'import json, sys; fmax = json.load(open(sys.argv[1]))["fmax"]; \
+	    print(*("%s %.2f MHz" % (clock, fmax[clock]["achieved"]) for clock in sorted(fmax))); \
+	    sys.exit(fmax["core_clk"]["achieved"] < 100 or fmax["sram_clk"]["achieved"] < 160)' \
+	    $(PARK_BUILD)/ooc/report.json

@@ -15,8 +15,8 @@ module park #(
     output wire         sram_up,
 
     // Free slot offer
-    output wire         free_slot_valid,
-    output wire [13:0]  free_slot,
+    output reg          free_slot_valid,
+    output reg  [13:0]  free_slot,
     input  wire         free_slot_take,
 
     // Park requests and results
@@ -33,10 +33,10 @@ module park #(
 
     // Chain requests
     input  wire         replay_req_valid,
-    output wire         replay_req_ready,
+    output reg          replay_req_ready,
     input  wire [13:0]  replay_req_head_slot,
     input  wire         release_valid,
-    output wire         release_ready,
+    output reg          release_ready,
     input  wire [13:0]  release_head_slot,
 
     // Replay stream
@@ -107,9 +107,11 @@ module park #(
     // Slot data path
     // ========================================================================
 
+    wire        sram_up_next;
     wire        link_valid;
-    reg         link_ready;
     wire [13:0] link_slot, link_next;
+    wire        written_valid;
+    wire [13:0] written_slot;
     wire        read_valid;
     wire        read_ready;
     wire [13:0] read_slot;
@@ -123,10 +125,12 @@ module park #(
         .core_clock          (core_clk),
         .core_reset          (core_reset),
         .sram_clock          (sram_clk),
+        .sram_power_reset    (power_reset),
         .sram_reset          (sram_reset),
         .sram_stop_request   (sram_reset_request),
         .sram_stopped        (sram_stopped),
         .sram_up             (sram_up),
+        .sram_up_next        (sram_up_next),
         .park_valid          (park_valid),
         .park_ready          (park_ready),
         .park_data           (park_data),
@@ -134,9 +138,10 @@ module park #(
         .park_slot           (park_slot),
         .park_next_slot      (park_next_slot),
         .link_valid          (link_valid),
-        .link_ready          (link_ready),
         .link_slot           (link_slot),
         .link_next           (link_next),
+        .written_valid       (written_valid),
+        .written_slot        (written_slot),
         .park_done_valid     (park_done_valid),
         .park_done_ready     (park_done_ready),
         .park_done_slot      (park_done_slot),
@@ -167,9 +172,12 @@ module park #(
     // Next table and written bits
     // ========================================================================
 
-    reg  [13:0] next_ram    [0:SLOTS-1];
-    reg         written_ram [0:SLOTS-1];
-
+    // One write and one read per cycle, chosen a cycle ahead of the block
+    // RAMs. The table is three groups of five EBRs (next bits 4:0, 9:5, and
+    // 13:10 with the written bit), and each group has its own address and
+    // enable registers. Read data are registered at the EBRs, so a read
+    // returns three cycles after its address is chosen. Nothing reads an
+    // entry within three cycles of its write, so the ports never collide.
     reg         next_write;
     reg  [13:0] next_write_slot;
     reg  [13:0] next_write_value;
@@ -177,222 +185,384 @@ module park #(
     reg  [13:0] written_write_slot;
     reg         written_write_value;
     reg  [13:0] read_address;
-    reg  [13:0] next_q;
-    reg         written_q;
+
+    wire [13:0] next_q;
+    wire        written_q;
+
+    genvar group;
+    generate
+        for (group = 0; group < 3; group = group + 1) begin : table_group
+            localparam LOW   = 5 * group;
+            localparam WIDTH = group == 2 ? 4 : 5;
+
+            (* no_rw_check *)
+            reg [WIDTH-1:0] next_bits [0:SLOTS-1];
+
+            reg             write_enable;
+            reg [13:0]      write_slot;
+            reg [WIDTH-1:0] write_value;
+            reg [13:0]      read_entry;
+            reg [WIDTH-1:0] read_data;
+            reg [WIDTH-1:0] read_held;
+
+            (* keep = "true" *)
+            always @(posedge core_clk or posedge core_reset)
+                if (core_reset)
+                    write_enable <= 1'b0;
+                else
+                    write_enable <= next_write;
+
+            (* keep = "true" *)
+            always @(posedge core_clk) begin
+                write_slot  <= next_write_slot;
+                write_value <= next_write_value[LOW +: WIDTH];
+                read_entry  <= read_address;
+            end
+
+            always @(posedge core_clk) begin
+                if (write_enable)
+                    next_bits[write_slot] <= write_value;
+                read_data <= next_bits[read_entry];
+                read_held <= read_data;
+            end
+
+            assign next_q[LOW +: WIDTH] = read_held;
+        end
+    endgenerate
+
+    // Written bits, placed with the third group
+    (* no_rw_check *)
+    reg         written_ram [0:SLOTS-1];
+    reg         written_enable;
+    reg  [13:0] written_address;
+    reg         written_value;
+    reg  [13:0] written_read_slot;
+    reg         written_data;
+    reg         written_held;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            written_enable <= 1'b0;
+        else
+            written_enable <= written_write;
+
+    (* keep = "true" *)
+    always @(posedge core_clk)
+        written_read_slot <= read_address;
 
     always @(posedge core_clk) begin
-        if (next_write)
-            next_ram[next_write_slot] <= next_write_value;
-        if (written_write)
-            written_ram[written_write_slot] <= written_write_value;
-        next_q    <= next_ram[read_address];
-        written_q <= written_ram[read_address];
+        written_address <= written_write_slot;
+        written_value   <= written_write_value;
+        if (written_enable)
+            written_ram[written_address] <= written_value;
+        written_data <= written_ram[written_read_slot];
+        written_held <= written_data;
     end
+
+    assign written_q = written_held;
 
     // ========================================================================
     // Free slots
     // ========================================================================
 
+    // The offer is registered from the free list's next state, so the slot
+    // offered is always the one a take removes. Released slots are offered
+    // only while the next one down the list is known.
     reg  [13:0] free_head;
     reg  [13:0] free_next;
     reg         free_next_valid;
     reg  [14:0] released_count;
+    reg         free_released;
+    reg         released_single;
     reg  [14:0] fill_pointer;
     reg  [14:0] slots_in_use;
     reg  [14:0] slots_high_water;
     reg  [14:0] slot_limit;
 
-    wire free_released = released_count != 15'd0;
-    wire below_limit   = slots_in_use < slot_limit;
+    wire take = free_slot_valid && free_slot_take;
+    wire push;
+    wire [13:0] push_slot;
+    wire prefetch_arrives;
+    wire limit_write;
 
-    assign free_slot_valid = sram_up && below_limit &&
-                             (free_released ? free_next_valid : fill_pointer < SLOTS);
-    assign free_slot       = free_released ? free_head : fill_pointer[13:0];
+    reg  [13:0] head_next;
+    reg  [13:0] free_next_next;
+    reg         next_valid_next;
+    reg  [14:0] released_next;
+    reg  [14:0] fill_next;
+    reg  [13:0] push_value;
 
-    wire take = free_slot_take && free_slot_valid;
+    always @(*) begin
+        head_next       = free_head;
+        free_next_next  = free_next;
+        next_valid_next = free_next_valid;
+        released_next   = released_count;
+        fill_next       = fill_pointer;
+        push_value      = free_head;
+
+        if (take && !free_released)
+            fill_next = fill_pointer + 15'd1;
+
+        // A take and a push together: the pushed slot becomes the head in
+        // place of the one taken
+        if (take && push) begin
+            head_next = push_slot;
+            if (free_released) begin
+                push_value = free_next;
+            end else begin
+                free_next_next  = free_head;
+                next_valid_next = 1'b1;
+                released_next   = 15'd1;
+            end
+        end else if (take) begin
+            if (free_released) begin
+                head_next       = free_next;
+                next_valid_next = 1'b0;
+                released_next   = released_count - 15'd1;
+            end
+        end else if (push) begin
+            head_next       = push_slot;
+            free_next_next  = free_head;
+            next_valid_next = 1'b1;
+            released_next   = released_count + 15'd1;
+        end else if (prefetch_arrives && !free_next_valid) begin
+            free_next_next  = next_q;
+            next_valid_next = 1'b1;
+        end
+    end
+
+    // Offer of the next cycle
+    wire released_after = push || (free_released && !(take && released_single));
+    wire below_same     = slots_in_use < slot_limit;
+    wire below_plus     = slots_in_use + 15'd1 < slot_limit;
+    wire below_minus    = slots_in_use - 15'd1 < slot_limit;
+    wire below_after    = take && !push ? below_plus : push && !take ? below_minus : below_same;
+    wire offer_next     = sram_up_next && !limit_write && below_after &&
+                          (released_after ? next_valid_next : fill_next < SLOTS);
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            free_head       <= 14'd0;
+            free_next       <= 14'd0;
+            free_next_valid <= 1'b0;
+            released_count  <= 15'd0;
+            free_released   <= 1'b0;
+            released_single <= 1'b0;
+            fill_pointer    <= 15'd0;
+            slots_in_use    <= 15'd0;
+            free_slot_valid <= 1'b0;
+            free_slot       <= 14'd0;
+        end else begin
+            free_head       <= head_next;
+            free_next       <= free_next_next;
+            free_next_valid <= next_valid_next;
+            released_count  <= released_next;
+            free_released   <= released_next != 15'd0;
+            released_single <= released_next == 15'd1;
+            fill_pointer    <= fill_next;
+            slots_in_use    <= slots_in_use + {14'd0, take} - {14'd0, push};
+            free_slot_valid <= offer_next;
+            free_slot       <= released_after ? head_next : fill_next[13:0];
+        end
+
+    // ========================================================================
+    // Chain requests
+    // ========================================================================
+
+    // A request waits in its own register while the walker is busy, and
+    // the ready flags are registered from those. A release goes first.
+    reg         release_waiting;
+    reg  [13:0] release_waiting_slot;
+    reg         replay_waiting;
+    reg  [13:0] replay_waiting_slot;
+
+    localparam [1:0] WALK_IDLE = 2'd0,
+                     WALK_WAIT = 2'd1,
+                     WALK_HOLD = 2'd2;
+
+    reg  [1:0]  walk_state;
+
+    wire release_in  = release_valid && release_ready;
+    wire replay_in   = replay_req_valid && replay_req_ready;
+    wire walk_idle   = walk_state == WALK_IDLE;
+    wire start_release = walk_idle && (release_waiting || release_in);
+    wire start_replay  = walk_idle && !start_release && (replay_waiting || replay_in);
+
+    wire [13:0] release_start_slot = release_waiting ? release_waiting_slot : release_head_slot;
+    wire [13:0] replay_start_slot  = replay_waiting ? replay_waiting_slot : replay_req_head_slot;
+    wire [13:0] start_slot         = start_release ? release_start_slot : replay_start_slot;
+
+    wire release_waiting_next = release_waiting ? !start_release : release_in && !start_release;
+    wire replay_waiting_next  = replay_waiting ? !start_replay : replay_in && !start_replay;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            release_waiting  <= 1'b0;
+            replay_waiting   <= 1'b0;
+            release_ready    <= 1'b0;
+            replay_req_ready <= 1'b0;
+        end else begin
+            release_waiting  <= release_waiting_next;
+            replay_waiting   <= replay_waiting_next;
+            release_ready    <= !release_waiting_next;
+            replay_req_ready <= !replay_waiting_next;
+        end
+
+    always @(posedge core_clk) begin
+        if (release_in && !start_release)
+            release_waiting_slot <= release_head_slot;
+        if (replay_in && !start_replay)
+            replay_waiting_slot <= replay_req_head_slot;
+    end
 
     // ========================================================================
     // Chain walker
     // ========================================================================
 
-    localparam [1:0] WALK_IDLE = 2'd0,
-                     WALK_READ = 2'd1,
-                     WALK_EVAL = 2'd2;
-
-    reg  [1:0]  walk_state;
     reg         walk_replay;
     reg  [13:0] walk_slot;
-    reg         walk_read_issued;
+    reg  [13:0] walk_next_held;
+    reg         walk_written_held;
+    reg  [2:0]  walk_read_pipe;
 
-    // Written bit and next pointer of the current slot, held while its
-    // read or release waits
-    reg         walk_have;
-    reg  [13:0] walk_next;
-    reg         walk_written;
+    // The entry of the current slot arrives from the table, or was held
+    // while its read or release waited
+    wire walk_arrives   = walk_read_pipe[2];
+    wire walk_current   = (walk_state == WALK_WAIT && walk_arrives) || walk_state == WALK_HOLD;
+    wire walk_from_held = walk_state == WALK_HOLD;
 
-    assign replay_req_ready = walk_state == WALK_IDLE && !release_valid;
-    assign release_ready    = walk_state == WALK_IDLE;
+    wire [13:0] current_next    = walk_from_held ? walk_next_held : next_q;
+    wire        current_written = walk_from_held ? walk_written_held : written_q;
 
     // The walker either hands a written slot to the data path or frees the
     // slot itself
-    wire walk_current = walk_state == WALK_EVAL && walk_have;
-    wire walk_to_read = walk_current && walk_replay && walk_written;
-    wire walk_to_free = walk_current && !(walk_replay && walk_written);
+    wire walk_to_read = walk_current && walk_replay && current_written;
+    wire walk_to_free = walk_current && !(walk_replay && current_written);
+    wire walk_free_done;
+    wire walk_step    = (walk_to_read && read_ready) || walk_free_done;
+    wire walk_end     = current_next == walk_slot;
 
     assign read_valid = walk_to_read;
     assign read_slot  = walk_slot;
 
-    // ========================================================================
-    // Port arbitration
-    // ========================================================================
+    wire        walk_issue      = start_release || start_replay || (walk_step && !walk_end);
+    wire [13:0] walk_issue_slot = walk_idle ? start_slot : current_next;
 
-    // One next-table write per cycle: a link first, then a slot returned by
-    // the data path, then a slot freed by the walker. A push never shares a
-    // cycle with a take, so the offered slot and its next entry stay in step.
-    reg  push;
-    reg  [13:0] push_slot;
-    reg  walk_free_done;
-    reg  prefetch;
-
-    always @(*) begin
-        link_ready          = 1'b0;
-        return_ready        = 1'b0;
-        walk_free_done      = 1'b0;
-        push                = 1'b0;
-        push_slot           = return_slot;
-        next_write          = 1'b0;
-        next_write_slot     = link_slot;
-        next_write_value    = link_next;
-        written_write       = 1'b0;
-        written_write_slot  = park_done_slot;
-        written_write_value = 1'b1;
-
-        if (park_done_valid && park_done_ready && park_done_ok) begin
-            written_write = 1'b1;
-        end else if (link_valid) begin
-            link_ready          = 1'b1;
-            next_write          = 1'b1;
-            written_write       = 1'b1;
-            written_write_slot  = link_slot;
-            written_write_value = 1'b0;
-        end
-
-        // The data path's return_valid depends on return_ready, so the
-        // ready is computed without looking at the valid
-        return_ready = !next_write && !take;
-        if (return_ready) begin
-            if (return_valid) begin
-                push         = 1'b1;
-                push_slot    = return_slot;
-            end else if (walk_to_free) begin
-                walk_free_done = 1'b1;
-                push           = 1'b1;
-                push_slot      = walk_slot;
-            end
-            if (push) begin
-                next_write       = 1'b1;
-                next_write_slot  = push_slot;
-                next_write_value = free_head;
-            end
-        end
-
-        // The walker's reads go first, and the free-list prefetch takes idle
-        // read cycles
-        prefetch     = 1'b0;
-        read_address = walk_slot;
-        if (walk_state != WALK_READ && free_released && !free_next_valid && !push && !take) begin
-            prefetch     = 1'b1;
-            read_address = free_head;
-        end
-    end
-
-    reg prefetch_pending;
-
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
-            free_head        <= 14'd0;
-            free_next        <= 14'd0;
-            free_next_valid  <= 1'b0;
-            released_count   <= 15'd0;
-            fill_pointer     <= 15'd0;
-            slots_in_use     <= 15'd0;
-            prefetch_pending <= 1'b0;
-        end else begin
-            prefetch_pending <= prefetch;
-
-            if (take) begin
-                if (free_released) begin
-                    free_head       <= free_next;
-                    free_next_valid <= 1'b0;
-                    released_count  <= released_count - 1'b1;
-                end else begin
-                    fill_pointer <= fill_pointer + 1'b1;
-                end
-                slots_in_use <= slots_in_use + 1'b1;
-            end else if (push) begin
-                free_head       <= push_slot;
-                free_next       <= free_head;
-                free_next_valid <= 1'b1;
-                released_count  <= released_count + 1'b1;
-                slots_in_use    <= slots_in_use - 1'b1;
-            end else if (prefetch_pending && !free_next_valid) begin
-                free_next       <= next_q;
-                free_next_valid <= 1'b1;
-            end
-        end
-
-    // Walker sequencing
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             walk_state           <= WALK_IDLE;
             walk_replay          <= 1'b0;
             walk_slot            <= 14'd0;
-            walk_have            <= 1'b0;
-            walk_next            <= 14'd0;
-            walk_written         <= 1'b0;
+            walk_next_held       <= 14'd0;
+            walk_written_held    <= 1'b0;
+            walk_read_pipe       <= 3'd0;
             event_replay_skipped <= 1'b0;
             event_parked_freed   <= 1'b0;
         end else begin
+            walk_read_pipe       <= {walk_read_pipe[1:0], walk_issue};
             event_replay_skipped <= walk_free_done && walk_replay;
-            event_parked_freed   <= walk_free_done && !walk_replay && walk_written;
+            event_parked_freed   <= walk_free_done && !walk_replay && current_written;
 
             case (walk_state)
                 WALK_IDLE:
-                    if (release_valid) begin
-                        walk_state  <= WALK_READ;
-                        walk_replay <= 1'b0;
-                        walk_slot   <= release_head_slot;
-                    end else if (replay_req_valid) begin
-                        walk_state  <= WALK_READ;
-                        walk_replay <= 1'b1;
-                        walk_slot   <= replay_req_head_slot;
+                    if (start_release || start_replay) begin
+                        walk_state  <= WALK_WAIT;
+                        walk_replay <= start_replay;
+                        walk_slot   <= start_slot;
                     end
 
-                // The read address is the walk slot in this cycle
-                WALK_READ: begin
-                    walk_state <= WALK_EVAL;
-                    walk_have  <= 1'b0;
-                end
-
-                WALK_EVAL: begin
-                    if (!walk_have) begin
-                        walk_have    <= 1'b1;
-                        walk_next    <= next_q;
-                        walk_written <= written_q;
-                    end else if ((walk_to_read && read_ready) || walk_free_done) begin
-                        walk_have <= 1'b0;
-                        if (walk_next == walk_slot) begin
+                WALK_WAIT, WALK_HOLD:
+                    if (walk_step) begin
+                        if (walk_end) begin
                             walk_state <= WALK_IDLE;
                         end else begin
-                            walk_slot  <= walk_next;
-                            walk_state <= WALK_READ;
+                            walk_state <= WALK_WAIT;
+                            walk_slot  <= current_next;
                         end
+                    end else if (walk_current) begin
+                        walk_state        <= WALK_HOLD;
+                        walk_next_held    <= current_next;
+                        walk_written_held <= current_written;
                     end
-                end
 
                 default: walk_state <= WALK_IDLE;
             endcase
         end
+
+    // ========================================================================
+    // Slots returned by the data path
+    // ========================================================================
+
+    // Two entries, so that the ready can be a register at one return a
+    // cycle
+    reg  [13:0] return_first;
+    reg  [13:0] return_second;
+    reg  [1:0]  return_count;
+
+    wire return_in   = return_valid && return_ready;
+    wire push_return = return_count != 2'd0 && !link_valid;
+
+    wire [1:0] return_count_next = return_count + {1'b0, return_in} - {1'b0, push_return};
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            return_count <= 2'd0;
+            return_ready <= 1'b0;
+        end else begin
+            return_count <= return_count_next;
+            return_ready <= return_count_next != 2'd2;
+        end
+
+    // The free entry takes return_slot in every cycle, and the count says
+    // whether it holds a return
+    wire [1:0] return_kept = return_count - {1'b0, push_return};
+
+    always @(posedge core_clk) begin
+        if (return_kept == 2'd0)
+            return_first <= return_slot;
+        else if (push_return)
+            return_first <= return_second;
+        if (return_kept == 2'd1)
+            return_second <= return_slot;
+    end
+
+    // ========================================================================
+    // Port arbitration
+    // ========================================================================
+
+    // A chain link has the write port first, then a returned slot, then a
+    // slot freed by the walker. A done entry's written bit goes to the
+    // written EBR whenever no link is written.
+    assign walk_free_done = walk_to_free && return_count == 2'd0 && !link_valid;
+    assign push           = push_return || walk_free_done;
+    assign push_slot      = return_count != 2'd0 ? return_first : walk_slot;
+
+    always @(*) begin
+        next_write          = link_valid || push;
+        next_write_slot     = link_valid ? link_slot : push_slot;
+        next_write_value    = link_valid ? link_next : push_value;
+        written_write       = link_valid || written_valid;
+        written_write_slot  = link_valid ? link_slot : written_slot;
+        written_write_value = !link_valid;
+    end
+
+    // The walker's reads go first, and the free-list prefetch takes idle
+    // read cycles. A take or push moves the head, which drops the prefetch
+    // in flight.
+    reg  [2:0] prefetch_pipe;
+
+    wire prefetch_issue = !walk_issue && free_released && !free_next_valid && prefetch_pipe == 3'd0;
+
+    assign prefetch_arrives = prefetch_pipe[2];
+
+    always @(*)
+        read_address = walk_issue ? walk_issue_slot : free_head;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            prefetch_pipe <= 3'd0;
+        else
+            prefetch_pipe <= {prefetch_pipe[1:0], prefetch_issue} & {3{!(take || push)}};
 
     // ========================================================================
     // Registers
@@ -403,6 +573,10 @@ module park #(
     wire       own   = reg_valid && reg_address[15:12] == REGISTER_BASE[15:12];
     wire [9:0] index = reg_address[11:2];
 
+    // No slot is offered in the cycle after a SLOT_LIMIT write, so the
+    // offer always meets the limit in force
+    assign limit_write = own && reg_write && index == 10'd0;
+
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             slot_limit       <= SLOTS;
@@ -410,7 +584,7 @@ module park #(
             reg_rvalid       <= 1'b0;
             reg_rdata        <= 32'd0;
         end else begin
-            if (own && reg_write && index == 10'd0)
+            if (limit_write)
                 slot_limit <= (reg_wdata[14:0] > SLOTS) ? SLOTS : reg_wdata[14:0];
 
             if (own && reg_write && index == 10'd2)

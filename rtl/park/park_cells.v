@@ -55,6 +55,7 @@ module park_async_fifo #(
     input  wire                     write_valid,
     input  wire [WIDTH-1:0]         write_data,
     output wire                     write_ready,
+    output wire                     write_ready_next,
 
     input  wire                     read_clock,
     input  wire                     read_reset,
@@ -99,6 +100,10 @@ module park_async_fifo #(
     wire [ADDRESS_WIDTH:0] full_pattern     = {~read_gray_synced[ADDRESS_WIDTH:ADDRESS_WIDTH-1],
                                                read_gray_synced[ADDRESS_WIDTH-2:0]};
 
+    // The writer registers its own ready from the full flag of the next cycle
+    wire write_full_next = !write_clear &&
+                           (write_push ? write_gray_one == full_pattern : write_gray == full_pattern);
+
     always @(posedge write_clock)
         if (write_push)
             memory[write_binary[ADDRESS_WIDTH-1:0]] <= write_data;
@@ -108,18 +113,19 @@ module park_async_fifo #(
             write_binary <= 0;
             write_gray   <= 0;
             write_full   <= 1'b0;
-        end else if (write_clear) begin
-            write_binary <= 0;
-            write_gray   <= 0;
-            write_full   <= 1'b0;
-        end else if (write_push) begin
-            write_binary <= write_binary_one;
-            write_gray   <= write_gray_one;
-            write_full   <= write_gray_one == full_pattern;
-        end else
-            write_full   <= write_gray == full_pattern;
+        end else begin
+            write_full <= write_full_next;
+            if (write_clear) begin
+                write_binary <= 0;
+                write_gray   <= 0;
+            end else if (write_push) begin
+                write_binary <= write_binary_one;
+                write_gray   <= write_gray_one;
+            end
+        end
 
-    assign write_ready = !write_full;
+    assign write_ready      = !write_full;
+    assign write_ready_next = !write_full_next;
 
     // ------------------------------------------------------------------------
     // Read side

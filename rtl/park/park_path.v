@@ -8,11 +8,13 @@ module park_path #(
     input  wire         core_clock,
     input  wire         core_reset,
     input  wire         sram_clock,
+    input  wire         sram_power_reset,
     input  wire         sram_reset,
 
     input  wire         sram_stop_request,
     output wire         sram_stopped,
-    output wire         sram_up,
+    output reg          sram_up,
+    output wire         sram_up_next,
 
     input  wire         park_valid,
     output wire         park_ready,
@@ -22,9 +24,11 @@ module park_path #(
     input  wire [13:0]  park_next_slot,
 
     output wire         link_valid,
-    input  wire         link_ready,
     output wire [13:0]  link_slot,
     output wire [13:0]  link_next,
+
+    output wire         written_valid,
+    output wire [13:0]  written_slot,
 
     output wire         park_done_valid,
     input  wire         park_done_ready,
@@ -63,7 +67,8 @@ module park_path #(
 
     // The core halves of the crossings are held cleared from the time the
     // SRAM side is seen down until that side reports it has cleared its own
-    // halves while this side was held.
+    // halves while this side was held. The core side is up exactly while it
+    // is not held.
     wire sram_down;
     wire sram_cleared;
     wire down_synced;
@@ -86,19 +91,49 @@ module park_path #(
         .data_out (cleared_synced)
     );
 
+    wire held_next = held ? !(cleared_synced && !down_synced) : down_synced;
+
+    assign sram_up_next = !held_next;
+
+    // The output and its copies for the writer and the replayer are kept
+    // apart
+    (* keep = "true" *) reg write_up;
+    (* keep = "true" *) reg replay_up;
+
     always @(posedge core_clock or posedge core_reset)
         if (core_reset)
             held <= 1'b1;
-        else if (!held)
-            held <= down_synced;
-        else if (cleared_synced && !down_synced)
-            held <= 1'b0;
+        else
+            held <= held_next;
 
-    assign sram_up = !held && !down_synced;
+    (* keep = "true" *)
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            sram_up <= 1'b0;
+        else
+            sram_up <= sram_up_next;
+
+    (* keep = "true" *)
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            write_up <= 1'b0;
+        else
+            write_up <= sram_up_next;
+
+    (* keep = "true" *)
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            replay_up <= 1'b0;
+        else
+            replay_up <= sram_up_next;
 
     // Nothing is pushed towards the SRAM side once its stop is requested,
-    // so no push can meet the domain reset that follows.
+    // so no push can meet the domain reset that follows. Pushes stop one
+    // cycle after the synchronizer, because the writer registers park_ready
+    // from it, and so also restart one cycle later. sram_up falls in that
+    // same cycle when the stop ends with the domain reset.
     wire stopping;
+    reg  stopping_late;
 
     park_sync #(.WIDTH(1), .RESET_VALUE(0)) stop_sync (
         .clock    (core_clock),
@@ -107,6 +142,12 @@ module park_path #(
         .data_in  (sram_stop_request),
         .data_out (stopping)
     );
+
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            stopping_late <= 1'b0;
+        else
+            stopping_late <= stopping;
 
     // ========================================================================
     // Crossings
@@ -134,6 +175,7 @@ module park_path #(
     wire         write_fifo_valid;
     wire [164:0] write_fifo_entry;
     wire         write_fifo_ready;
+    wire         write_fifo_ready_next;
     wire         write_pop_valid;
     wire [164:0] write_pop_entry;
     wire         write_pop;
@@ -154,49 +196,52 @@ module park_path #(
     wire [5:0]   completion_gray;
 
     park_async_fifo #(.WIDTH(165), .ADDRESS_WIDTH(4)) write_fifo (
-        .write_clock (core_clock),
-        .write_reset (core_crossing_reset),
-        .write_clear (held),
-        .write_valid (write_fifo_valid),
-        .write_data  (write_fifo_entry),
-        .write_ready (write_fifo_ready),
-        .read_clock  (sram_clock),
-        .read_reset  (sram_crossing_reset),
-        .read_clear  (sram_down),
-        .read_valid  (write_pop_valid),
-        .read_data   (write_pop_entry),
-        .read_ready  (write_pop)
+        .write_clock      (core_clock),
+        .write_reset      (core_crossing_reset),
+        .write_clear      (held),
+        .write_valid      (write_fifo_valid),
+        .write_data       (write_fifo_entry),
+        .write_ready      (write_fifo_ready),
+        .write_ready_next (write_fifo_ready_next),
+        .read_clock       (sram_clock),
+        .read_reset       (sram_crossing_reset),
+        .read_clear       (sram_down),
+        .read_valid       (write_pop_valid),
+        .read_data        (write_pop_entry),
+        .read_ready       (write_pop)
     );
 
     park_async_fifo #(.WIDTH(16), .ADDRESS_WIDTH(3)) command_fifo (
-        .write_clock (core_clock),
-        .write_reset (core_crossing_reset),
-        .write_clear (held),
-        .write_valid (command_valid),
-        .write_data  (command_entry),
-        .write_ready (command_ready),
-        .read_clock  (sram_clock),
-        .read_reset  (sram_crossing_reset),
-        .read_clear  (sram_down),
-        .read_valid  (command_pop_valid),
-        .read_data   (command_pop_entry),
-        .read_ready  (command_pop)
+        .write_clock      (core_clock),
+        .write_reset      (core_crossing_reset),
+        .write_clear      (held),
+        .write_valid      (command_valid),
+        .write_data       (command_entry),
+        .write_ready      (command_ready),
+        .write_ready_next (),
+        .read_clock       (sram_clock),
+        .read_reset       (sram_crossing_reset),
+        .read_clear       (sram_down),
+        .read_valid       (command_pop_valid),
+        .read_data        (command_pop_entry),
+        .read_ready       (command_pop)
     );
 
     // Never full: at most four read commands are outstanding.
     park_async_fifo #(.WIDTH(12), .ADDRESS_WIDTH(3)) status_fifo (
-        .write_clock (sram_clock),
-        .write_reset (sram_crossing_reset),
-        .write_clear (sram_down),
-        .write_valid (status_push),
-        .write_data  (status_entry),
-        .write_ready (),
-        .read_clock  (core_clock),
-        .read_reset  (core_crossing_reset),
-        .read_clear  (held),
-        .read_valid  (status_valid),
-        .read_data   (status_pop_entry),
-        .read_ready  (status_pop)
+        .write_clock      (sram_clock),
+        .write_reset      (sram_crossing_reset),
+        .write_clear      (sram_down),
+        .write_valid      (status_push),
+        .write_data       (status_entry),
+        .write_ready      (),
+        .write_ready_next (),
+        .read_clock       (core_clock),
+        .read_reset       (core_crossing_reset),
+        .read_clear       (held),
+        .read_valid       (status_valid),
+        .read_data        (status_pop_entry),
+        .read_ready       (status_pop)
     );
 
     // ------------------------------------------------------------------------
@@ -228,8 +273,10 @@ module park_path #(
         .clock            (core_clock),
         .reset            (core_reset),
         .crossing_reset   (core_crossing_reset),
-        .sram_up          (sram_up),
+        .sram_up          (write_up),
+        .sram_up_next     (sram_up_next),
         .stopping         (stopping),
+        .stopping_late    (stopping_late),
         .crossing_clear   (held),
         .park_valid       (park_valid),
         .park_ready       (park_ready),
@@ -238,12 +285,14 @@ module park_path #(
         .park_slot        (park_slot),
         .park_next_slot   (park_next_slot),
         .link_valid       (link_valid),
-        .link_ready       (link_ready),
         .link_slot        (link_slot),
         .link_next        (link_next),
+        .written_valid    (written_valid),
+        .written_slot     (written_slot),
         .fifo_valid       (write_fifo_valid),
         .fifo_entry       (write_fifo_entry),
         .fifo_ready       (write_fifo_ready),
+        .fifo_ready_next  (write_fifo_ready_next),
         .completion_gray  (completion_gray),
         .park_done_valid  (park_done_valid),
         .park_done_ready  (park_done_ready),
@@ -255,8 +304,8 @@ module park_path #(
     park_replay replayer (
         .clock               (core_clock),
         .reset               (core_reset),
-        .sram_up             (sram_up),
-        .stopping            (stopping),
+        .sram_up             (replay_up),
+        .stopping            (stopping_late),
         .read_valid          (read_valid),
         .read_ready          (read_ready),
         .read_slot           (read_slot),
@@ -288,6 +337,7 @@ module park_path #(
 
     park_sram #(.READ_LATENCY(READ_LATENCY)) controller (
         .clock           (sram_clock),
+        .power_reset     (sram_power_reset),
         .reset           (sram_reset),
         .crossing_reset  (sram_crossing_reset),
         .stop_request    (sram_stop_request),

@@ -24,7 +24,7 @@ module park_replay (
     output wire [6:0]   frame_address,
     input  wire [127:0] frame_data,
 
-    output wire         replay_valid,
+    output reg          replay_valid,
     input  wire         replay_ready,
     output wire [127:0] replay_data,
     output wire         replay_last,
@@ -46,7 +46,7 @@ module park_replay (
     // Four frames of 32 flits each, taken in order. Sequence counters run
     // modulo 8 and satisfy released <= statused <= issued <= allocated.
     reg [13:0] frame_slot [0:3];
-    reg [4:0]  frame_flits [0:3];
+    reg [4:0]  frame_last [0:3];
     reg [3:0]  frame_bad;
 
     reg [2:0] allocated;
@@ -76,7 +76,7 @@ module park_replay (
 
     wire       status_bad       = status_entry[11];
     wire [5:0] status_corrected = status_entry[10:5];
-    wire [4:0] status_flits     = status_entry[4:0];
+    wire [4:0] status_last      = status_entry[4:0];
 
     // No status is taken once the SRAM side is down, so the frames it had not
     // reported are read again.
@@ -84,7 +84,7 @@ module park_replay (
 
     always @(posedge clock)
         if (status_pop)
-            frame_flits[statused[1:0]] <= status_flits;
+            frame_last[statused[1:0]] <= status_last;
 
     // ========================================================================
     // Emission
@@ -94,19 +94,19 @@ module park_replay (
     reg        fetch_pending;
     reg        fetch_last;
     reg [1:0]  buffer_count;
+    reg        buffer_room;
     reg [13:0] emit_slot;
 
     wire       frame_ready   = released != statused;
     wire [1:0] head_frame    = released[1:0];
     wire       head_bad      = frame_bad[head_frame];
-    wire [4:0] head_flits    = frame_flits[head_frame];
-    wire [1:0] buffer_space  = 2'd2 - buffer_count - fetch_pending;
-    wire       last_fetch    = fetch_flit == head_flits - 5'd1;
+    wire [4:0] head_last     = frame_last[head_frame];
+    wire       last_fetch    = fetch_flit == head_last;
     wire       output_pop    = replay_valid && replay_ready;
 
     // A bad frame is released without emission. A good frame is released
     // once its last flit has been read out of the frame RAM.
-    wire fetch       = frame_ready && !head_bad && buffer_space != 2'd0 && (!last_fetch || return_ready);
+    wire fetch       = frame_ready && !head_bad && buffer_room && (!last_fetch || return_ready);
     wire release_bad = frame_ready && head_bad && return_ready;
     wire release_now = release_bad || (fetch && last_fetch);
 
@@ -161,12 +161,18 @@ module park_replay (
     reg [1:0]   buffer_last;
     reg [13:0]  buffer_slot [0:1];
 
+    wire [1:0] buffer_count_next = buffer_count + fetch_pending - output_pop;
+
     always @(posedge clock or posedge reset)
         if (reset) begin
             buffer_count <= 2'd0;
+            buffer_room  <= 1'b1;
             buffer_last  <= 2'd0;
+            replay_valid <= 1'b0;
         end else begin
-            buffer_count <= buffer_count + fetch_pending - output_pop;
+            buffer_count <= buffer_count_next;
+            buffer_room  <= {1'b0, buffer_count_next} + {2'd0, fetch} < 3'd2;
+            replay_valid <= buffer_count_next != 2'd0;
             if (output_pop) begin
                 buffer_last[0] <= buffer_last[1];
             end
@@ -185,7 +191,6 @@ module park_replay (
         end
     end
 
-    assign replay_valid = buffer_count != 2'd0;
     assign replay_data  = buffer_data[0];
     assign replay_last  = buffer_last[0];
     assign replay_slot  = buffer_slot[0];

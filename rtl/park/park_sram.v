@@ -12,6 +12,7 @@ module park_sram #(
     parameter READ_LATENCY = 6
 ) (
     input  wire         clock,
+    input  wire         power_reset,
     input  wire         reset,
     input  wire         crossing_reset,
 
@@ -309,8 +310,12 @@ module park_sram #(
     reg        write_enable_stage1;
     reg        write_enable_stage2;
 
-    always @(posedge clock)
-        if (grant_write)
+    // The address is cleared by the power-up reset only, so it is known
+    // from the first cycle and stays put through a reset of this domain
+    always @(posedge clock or posedge power_reset)
+        if (power_reset)
+            sram_addr <= 20'd0;
+        else if (grant_write)
             sram_addr <= {write_slot, write_flit, write_half};
         else if (grant_read)
             sram_addr <= {read_slot, read_word};
@@ -605,7 +610,7 @@ module park_sram #(
             even_word <= aligned_word;
         frame_address <= {packet_frame, aligned_index[5:1]};
         frame_data    <= aligned_index[0] ? {even_word, aligned_word} : {aligned_word, 64'd0};
-        status_entry  <= {bad_next, corrected_next, packet_last[5:1] + 5'd1};
+        status_entry  <= {bad_next, corrected_next, packet_last[5:1]};
     end
 
 endmodule

@@ -7,31 +7,36 @@ module park_write (
     input  wire         reset,
     input  wire         crossing_reset,
     input  wire         sram_up,
+    input  wire         sram_up_next,
     input  wire         stopping,
+    input  wire         stopping_late,
     input  wire         crossing_clear,
 
     input  wire         park_valid,
-    output wire         park_ready,
+    output reg          park_ready,
     input  wire [127:0] park_data,
     input  wire         park_last,
     input  wire [13:0]  park_slot,
     input  wire [13:0]  park_next_slot,
 
-    output wire         link_valid,
-    input  wire         link_ready,
-    output wire [13:0]  link_slot,
-    output wire [13:0]  link_next,
+    output reg          link_valid,
+    output reg  [13:0]  link_slot,
+    output reg  [13:0]  link_next,
+
+    output wire         written_valid,
+    output wire [13:0]  written_slot,
 
     output wire         fifo_valid,
     output wire [164:0] fifo_entry,
     input  wire         fifo_ready,
+    input  wire         fifo_ready_next,
 
     input  wire [5:0]   completion_gray,
 
-    output wire         park_done_valid,
+    output reg          park_done_valid,
     input  wire         park_done_ready,
-    output wire [13:0]  park_done_slot,
-    output wire         park_done_ok,
+    output reg  [13:0]  park_done_slot,
+    output reg          park_done_ok,
 
     output reg  [5:0]   writes_in_flight
 );
@@ -55,22 +60,48 @@ module park_write (
     reg         next_first;
 
     wire pending_full;
+    wire pending_full_next;
 
     // A packet that meets the SRAM domain down, in any flit, is dropped from
     // there on and reported lost. Flits past the slot's 64 words overwrite
     // its last flit, so a malformed packet still ends with its last word.
     // The first flit also links the slot into its chain, lost or not. While
-    // a stop is requested and the SRAM side is still up, flits wait.
+    // a stop is requested and the SRAM side is still up, flits wait. The
+    // stage sees the stop a cycle after park_ready does, because park_ready
+    // is registered from the stage's next state.
     wire flit_doomed = (packet_doomed && !stage_first) || !sram_up;
-    wire flit_goes   = flit_doomed || (fifo_ready && !stopping);
-    wire stage_move  = stage_valid && flit_goes && !(stage_last && pending_full) &&
-                       !(stage_first && !link_ready);
+    wire flit_goes   = flit_doomed || (fifo_ready && !stopping_late);
+    wire stage_move  = stage_valid && flit_goes && !(stage_last && pending_full);
+    wire accept      = park_valid && park_ready;
 
-    assign link_valid = stage_valid && stage_first && flit_goes && !(stage_last && pending_full);
-    assign link_slot  = stage_slot;
-    assign link_next  = stage_next;
+    // Next state of the stage, for park_ready
+    wire stage_valid_next   = accept || (stage_valid && !stage_move);
+    wire stage_first_next   = accept ? next_first : stage_first;
+    wire stage_last_next    = accept ? park_last : stage_last;
+    wire packet_doomed_next = stage_move ? !stage_last && flit_doomed : packet_doomed;
+    wire flit_doomed_next   = (packet_doomed_next && !stage_first_next) || !sram_up_next;
+    wire stage_move_next    = (flit_doomed_next || (fifo_ready_next && !stopping)) &&
+                              !(stage_last_next && pending_full_next);
 
-    assign park_ready = !stage_valid || stage_move;
+    always @(posedge clock or posedge reset)
+        if (reset)
+            park_ready <= 1'b0;
+        else
+            park_ready <= !stage_valid_next || stage_move_next;
+
+    // Chain link, taken by the next table in the following cycle
+    always @(posedge clock or posedge reset)
+        if (reset) begin
+            link_valid <= 1'b0;
+            link_slot  <= 14'd0;
+            link_next  <= 14'd0;
+        end else begin
+            link_valid <= stage_move && stage_first;
+            if (stage_move && stage_first) begin
+                link_slot <= stage_slot;
+                link_next <= stage_next;
+            end
+        end
 
     always @(posedge clock or posedge reset)
         if (reset) begin
@@ -132,8 +163,7 @@ module park_write (
         .check (check1)
     );
 
-    assign fifo_valid = stage_valid && !flit_doomed && !stopping && !(stage_last && pending_full) &&
-                        !(stage_first && !link_ready);
+    assign fifo_valid = stage_valid && !flit_doomed && !stopping_late && !(stage_last && pending_full);
     assign fifo_entry = {stage_slot, stage_flit, stage_last, stage_single,
                          check0, stage_data[127:64], check1, stage_data[63:0]};
 
@@ -143,7 +173,8 @@ module park_write (
 
     // Entries from head to resolve are resolved: done, or lost when their
     // done bit is clear. Completions from the SRAM side resolve entries in
-    // order, and going down resolves every entry as lost.
+    // order, and going down resolves every entry as lost. A resolved entry
+    // moves from the head into the park-done register.
     reg [13:0] pending_slot [0:31];
     reg [31:0] pending_done;
     reg [5:0]  pending_head;
@@ -179,16 +210,41 @@ module park_write (
     wire push_lost    = flit_doomed || !sram_up;
     wire going_down   = sram_was_up && !sram_up;
     wire resolve_one  = sram_up && completions_waiting != 6'd0 && pending_resolve != pending_tail;
-    wire pop          = park_done_valid && park_done_ready;
+    wire done_pop     = park_done_valid && park_done_ready;
 
-    assign pending_full    = pending_tail == {!pending_head[5], pending_head[4:0]};
-    assign park_done_valid = pending_head != pending_resolve;
-    assign park_done_slot  = pending_slot[pending_head[4:0]];
-    assign park_done_ok    = pending_done[pending_head[4:0]];
+    // A done entry sets its slot's written bit as it loads. The chain link
+    // has the next table's write port first, so a done entry with its bit
+    // to set waits while a link is written.
+    wire head_resolved = pending_head != pending_resolve;
+    wire head_ok       = pending_done[pending_head[4:0]];
+    wire done_load     = head_resolved && (!park_done_valid || done_pop) && !(head_ok && link_valid);
+
+    assign written_valid = done_load && head_ok;
+    assign written_slot  = pending_slot[pending_head[4:0]];
+
+    wire [5:0] pending_tail_next = pending_tail + {5'd0, pending_push};
+    wire [5:0] pending_head_next = pending_head + {5'd0, done_load};
+
+    assign pending_full      = pending_tail == {!pending_head[5], pending_head[4:0]};
+    assign pending_full_next = pending_tail_next == {!pending_head_next[5], pending_head_next[4:0]};
 
     always @(posedge clock)
         if (pending_push)
             pending_slot[pending_tail[4:0]] <= stage_slot;
+
+    always @(posedge clock or posedge reset)
+        if (reset) begin
+            park_done_valid <= 1'b0;
+            park_done_slot  <= 14'd0;
+            park_done_ok    <= 1'b0;
+        end else begin
+            if (done_load) begin
+                park_done_valid <= 1'b1;
+                park_done_slot  <= written_slot;
+                park_done_ok    <= head_ok;
+            end else if (done_pop)
+                park_done_valid <= 1'b0;
+        end
 
     always @(posedge clock or posedge reset)
         if (reset) begin
@@ -201,10 +257,8 @@ module park_write (
         end else begin
             sram_was_up <= sram_up;
 
-            if (pending_push)
-                pending_tail <= pending_tail + 6'd1;
-            if (pop)
-                pending_head <= pending_head + 6'd1;
+            pending_tail <= pending_tail_next;
+            pending_head <= pending_head_next;
 
             if (pending_push)
                 pending_done[pending_tail[4:0]] <= 1'b0;

@@ -22,6 +22,7 @@ module park_path_tb;
     reg capture_clock = 1'b0;
     reg core_reset    = 1'b0;
     reg sram_reset    = 1'b0;
+    reg power_reset   = 1'b0;
     reg stop_request  = 1'b0;
 
     always #(CORE_HALF) core_clock = !core_clock;
@@ -39,9 +40,10 @@ module park_path_tb;
     reg  [13:0]  park_slot;
     reg  [13:0]  park_next_slot;
     wire         link_valid;
-    reg          link_ready = 1'b1;
     wire [13:0]  link_slot;
     wire [13:0]  link_next;
+    wire         written_valid;
+    wire [13:0]  written_slot;
     wire         park_done_valid;
     reg          park_done_ready = 1'b0;
     wire [13:0]  park_done_slot;
@@ -63,6 +65,7 @@ module park_path_tb;
     wire         event_uncorrectable;
     wire         sram_stopped;
     wire         sram_up;
+    wire         sram_up_next;
 
     wire [19:0]  sram_addr;
     wire         sram_we_n;
@@ -77,10 +80,12 @@ module park_path_tb;
         .core_clock          (core_clock),
         .core_reset          (core_reset),
         .sram_clock          (sram_clock),
+        .sram_power_reset    (power_reset),
         .sram_reset          (sram_reset),
         .sram_stop_request   (stop_request),
         .sram_stopped        (sram_stopped),
         .sram_up             (sram_up),
+        .sram_up_next        (sram_up_next),
         .park_valid          (park_valid),
         .park_ready          (park_ready),
         .park_data           (park_data),
@@ -88,9 +93,10 @@ module park_path_tb;
         .park_slot           (park_slot),
         .park_next_slot      (park_next_slot),
         .link_valid          (link_valid),
-        .link_ready          (link_ready),
         .link_slot           (link_slot),
         .link_next           (link_next),
+        .written_valid       (written_valid),
+        .written_slot        (written_slot),
         .park_done_valid     (park_done_valid),
         .park_done_ready     (park_done_ready),
         .park_done_slot      (park_done_slot),
@@ -455,10 +461,15 @@ module park_path_tb;
     // Chain links, one per park, from its first flit
     // ------------------------------------------------------------------------
 
-    integer links_seen = 0;
+    // A link is always taken. A written bit is set as its park done loads,
+    // never in a cycle with a link, and the park done shows it next.
+    integer links_seen   = 0;
+    integer written_seen = 0;
+    reg        written_due  = 1'b0;
+    reg [13:0] written_due_slot;
 
     always @(posedge core_clock) begin
-        if (link_valid && link_ready) begin
+        if (link_valid) begin
             if (links_seen >= park_sent || link_slot !== slot_of(park_order[links_seen % 1024]) ||
                 link_next !== (slot_of(park_order[links_seen % 1024]) ^ 14'h2A5)) begin
                 $display("%t link %0d -> %0d unexpected", $time, link_slot, link_next);
@@ -466,8 +477,27 @@ module park_path_tb;
             end
             links_seen = links_seen + 1;
         end
-        link_ready <= ($random(random_state) & 3) != 0;
+        if (written_valid && link_valid) begin
+            $display("%t written bit and link in one cycle", $time);
+            errors = errors + 1;
+        end
+        if (written_due && !(park_done_valid && park_done_ok && park_done_slot === written_due_slot)) begin
+            $display("%t written bit of slot %0d without its park done", $time, written_due_slot);
+            errors = errors + 1;
+        end
+        if (written_valid)
+            written_seen = written_seen + 1;
+        written_due      <= written_valid;
+        written_due_slot <= written_slot;
     end
+
+    // park_ready is registered from the stage's next state, and a flit is
+    // accepted only when the stage is free or moves on in the same cycle
+    always @(posedge core_clock)
+        if (park_ready && dut.writer.stage_valid && !dut.writer.stage_move) begin
+            $display("%t park_ready with the stage held", $time);
+            errors = errors + 1;
+        end
 
     // ------------------------------------------------------------------------
     // Pin checks
@@ -489,6 +519,25 @@ module park_path_tb;
             stop_seen <= 1'b0;
         if (stop_seen && (pin_write_n !== 1'b1 || ring_enable !== 9'd0)) begin
             $display("%t SRAM pins not stopped", $time);
+            errors = errors + 1;
+        end
+    end
+
+    // SRAM controls known from the first cycle of the power-up reset, at
+    // the controller and at the pins
+    reg power_reset_seen = 1'b0;
+    reg pins_loaded      = 1'b0;
+
+    always @(posedge sram_clock) begin
+        if (power_reset)
+            power_reset_seen <= 1'b1;
+        pins_loaded <= power_reset_seen;
+        if (power_reset_seen && (^sram_addr === 1'bx || sram_we_n === 1'bx || ^sram_dq_oe === 1'bx)) begin
+            $display("%t SRAM control output unknown after the power-up reset", $time);
+            errors = errors + 1;
+        end
+        if (pins_loaded && (^pin_address === 1'bx || pin_write_n === 1'bx)) begin
+            $display("%t SRAM address or WE_N pin unknown after the power-up reset", $time);
             errors = errors + 1;
         end
     end
@@ -602,8 +651,9 @@ module park_path_tb;
 
     initial begin
         #1;
-        core_reset = 1'b1;
-        sram_reset = 1'b1;
+        core_reset  = 1'b1;
+        sram_reset  = 1'b1;
+        power_reset = 1'b1;
         for (i = 0; i < INDICES; i = i + 1) begin
             state[i]   = 0;
             version[i] = 0;
@@ -614,6 +664,7 @@ module park_path_tb;
         core_reset = 1'b0;
         repeat (3) @(posedge sram_clock);
         #1 sram_reset = 1'b0;
+        power_reset = 1'b0;
         wait_core(20);
         if (!sram_up) begin
             $display("%t crossing not up after reset", $time);
@@ -740,7 +791,7 @@ module park_path_tb;
         repeat (2) @(posedge sram_clock);
         #1 sram_reset = 1'b1;
         stop_request = 1'b0;
-        wait_core(3);
+        wait_core(4);
         if (sram_up) begin
             $display("%t crossing still up in SRAM reset", $time);
             errors = errors + 1;
@@ -804,6 +855,10 @@ module park_path_tb;
         end
         if (links_seen != park_sent) begin
             $display("%0d links for %0d parks", links_seen, park_sent);
+            errors = errors + 1;
+        end
+        if (written_seen != parks_ok) begin
+            $display("%0d written bits for %0d parks done", written_seen, parks_ok);
             errors = errors + 1;
         end
         $display("park_path_tb: %0d parks ok, %0d lost, %0d packets replayed, sram %0d writes %0d reads",

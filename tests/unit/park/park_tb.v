@@ -743,11 +743,42 @@ module park_tb;
         if (sram_in_reset && !power_reset && (pin_write_n !== 1'b1 || ring.enable_register !== 9'd0))
             fail("SRAM pins not stopped in the SRAM reset");
 
+    // SRAM controls known from the first cycle of the power-up reset
+    reg power_reset_seen = 1'b0;
+
+    always @(posedge sram_clock) begin
+        if (power_reset)
+            power_reset_seen <= 1'b1;
+        if (power_reset_seen && (^sram_addr === 1'bx || sram_we_n === 1'bx || ^sram_dq_oe === 1'bx))
+            fail("SRAM control output unknown after the power-up reset");
+    end
+
     // Bus contention at the pins: the device's DQ drivers on while the parts
     // drive, at any time
     always @(ring.enable_register or sram.drive_enable)
         if (ring.enable_register != 9'd0 && sram.drive_enable === 1'b1)
             fail("DQ driven by the device and the SRAM at once");
+
+    // park_ready is registered from the writer stage's next state, and a
+    // flit is accepted only when the stage is free or moves on
+    always @(posedge core_clock)
+        if (park_ready && dut.path.writer.stage_valid && !dut.path.writer.stage_move)
+            fail("park_ready with the writer stage held");
+
+    // The next table's ports never meet on one entry in a cycle that reads
+    // for the walker or the prefetch
+    reg table_read_issued = 1'b0;
+
+    always @(posedge core_clock)
+        table_read_issued <= dut.walk_issue || dut.prefetch_issue;
+
+    always @(posedge core_clock)
+        if (table_read_issued && ((dut.table_group[0].write_enable &&
+             dut.table_group[0].write_slot == dut.table_group[0].read_entry) ||
+            (dut.table_group[2].write_enable &&
+             dut.table_group[2].write_slot == dut.table_group[2].read_entry) ||
+            (dut.written_enable && dut.written_address == dut.written_read_slot)))
+            fail("next table read and write of one entry in one cycle");
 
     // Coverage only: replay reads outstanding when the SRAM side goes down
     integer reads_interrupted = 0;
