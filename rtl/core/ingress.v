@@ -38,7 +38,7 @@ module ingress (
     output reg  [127:0] in_data,
     output reg          in_last,
     output reg  [1:0]   in_source,
-    output wire [13:0]  in_slot,
+    output reg  [13:0]  in_slot,
     input  wire         in_ready,
     input  wire         low_room
 );
@@ -55,9 +55,35 @@ module ingress (
 
     reg        busy;
     reg  [2:0] owner;
+    reg        started;
+    reg  [4:0] ready;
 
-    wire packet_end = in_valid && in_ready && in_last;
-    wire open_grant = !busy || packet_end;
+    wire [4:0] offered = {replay_valid, data1_valid, data0_valid, header1_valid, header0_valid};
+
+    // The owner's stream
+    reg          source_valid;
+    reg  [127:0] source_data;
+    reg          source_last;
+
+    always @(*) begin
+        case (owner)
+            HEADER0: begin source_valid = header0_valid; source_data = header0_data; source_last = header0_last; end
+            HEADER1: begin source_valid = header1_valid; source_data = header1_data; source_last = header1_last; end
+            DATA0:   begin source_valid = data0_valid;   source_data = data0_data;   source_last = data0_last;   end
+            DATA1:   begin source_valid = data1_valid;   source_data = data1_data;   source_last = data1_last;   end
+            default: begin source_valid = replay_valid;  source_data = replay_data;  source_last = replay_last;  end
+        endcase
+    end
+
+    wire [1:0]  source_port = owner == REPLAY ? 2'd2 : {1'b0, owner[0]};
+    wire [13:0] source_slot = owner == REPLAY ? replay_slot : 14'd0;
+
+    // A flit moves in when the owner offers it while its ready is high. A
+    // grant whose packet is withdrawn before its first flit is given up.
+    wire take       = |(ready & offered);
+    wire packet_end = take && source_last;
+    wire withdrawn  = busy && !started && !source_valid;
+    wire open_grant = !busy || packet_end || withdrawn;
 
     // ========================================================================
     // Arbitration
@@ -77,8 +103,7 @@ module ingress (
     reg        last_low_replay;
 
     wire [4:0] owner_mask = busy ? 5'b00001 << owner : 5'b00000;
-    wire [4:0] waiting    = {replay_valid, data1_valid, data0_valid, header1_valid, header0_valid} & ~owner_mask &
-                            {{3{low_room}}, 2'b11};
+    wire [4:0] waiting    = offered & ~owner_mask & {{3{low_room}}, 2'b11};
 
     wire header_waits = waiting[0] || waiting[1];
     wire data_waits   = waiting[2] || waiting[3];
@@ -108,50 +133,79 @@ module ingress (
     wire grant_header = grant == HEADER0 || grant == HEADER1;
     wire grant_data   = grant == DATA0   || grant == DATA1;
 
+    // ========================================================================
+    // Output register and skid
+    // ========================================================================
+
+    // The readies are registers, so a flit can arrive while steer holds the
+    // output. It waits in the skid, and the ready falls until the skid has
+    // emptied into the output.
+    reg          skid_valid;
+    reg  [127:0] skid_data;
+    reg          skid_last;
+    reg  [1:0]   skid_source;
+    reg  [13:0]  skid_slot;
+
+    wire output_free = !in_valid || in_ready;
+    wire skid_next   = !output_free && (skid_valid || take);
+
     always @(posedge core_clk) begin
         if (core_reset) begin
             busy             <= 1'b0;
             owner            <= HEADER0;
+            started          <= 1'b0;
+            ready            <= 5'b00000;
+            in_valid         <= 1'b0;
+            skid_valid       <= 1'b0;
             last_header_port <= 1'b1;
             last_data_port   <= 1'b1;
             header_history   <= 2'b00;
             last_low_replay  <= 1'b0;
-        end else if (open_grant) begin
-            busy  <= grant_valid;
-            owner <= grant;
-            if (grant_valid) begin
-                header_history <= {header_history[0], grant_header};
-                if (grant_header)
-                    last_header_port <= grant[0];
-                if (grant_data)
-                    last_data_port <= grant[0];
-                if (!grant_header)
-                    last_low_replay <= grant == REPLAY;
+        end else begin
+            if (open_grant) begin
+                busy    <= grant_valid;
+                owner   <= grant;
+                started <= 1'b0;
+                if (grant_valid) begin
+                    header_history <= {header_history[0], grant_header};
+                    if (grant_header)
+                        last_header_port <= grant[0];
+                    if (grant_data)
+                        last_data_port <= grant[0];
+                    if (!grant_header)
+                        last_low_replay <= grant == REPLAY;
+                end
+            end else if (take) begin
+                started <= 1'b1;
             end
+
+            ready <= (open_grant ? (grant_valid ? 5'b00001 << grant : 5'b00000)
+                                 : 5'b00001 << owner) & {5{!skid_next}};
+
+            if (output_free)
+                in_valid <= skid_valid || take;
+            skid_valid <= skid_next;
+        end
+
+        if (!skid_valid) begin
+            skid_data   <= source_data;
+            skid_last   <= source_last;
+            skid_source <= source_port;
+            skid_slot   <= source_slot;
+        end
+
+        if (output_free) begin
+            in_data   <= skid_valid ? skid_data   : source_data;
+            in_last   <= skid_valid ? skid_last   : source_last;
+            in_source <= skid_valid ? skid_source : source_port;
+            in_slot   <= skid_valid ? skid_slot   : source_slot;
         end
     end
 
-    // ========================================================================
-    // Stream multiplexer
-    // ========================================================================
-
-    always @(*) begin
-        case (owner)
-            HEADER0: begin in_valid = header0_valid; in_data = header0_data; in_last = header0_last; in_source = 2'd0; end
-            HEADER1: begin in_valid = header1_valid; in_data = header1_data; in_last = header1_last; in_source = 2'd1; end
-            DATA0:   begin in_valid = data0_valid;   in_data = data0_data;   in_last = data0_last;   in_source = 2'd0; end
-            DATA1:   begin in_valid = data1_valid;   in_data = data1_data;   in_last = data1_last;   in_source = 2'd1; end
-            default: begin in_valid = replay_valid;  in_data = replay_data;  in_last = replay_last;  in_source = 2'd2; end
-        endcase
-        in_valid = in_valid && busy;
-    end
-
-    assign in_slot = owner == REPLAY ? replay_slot : 14'd0;
-
-    assign header0_ready = busy && owner == HEADER0 && in_ready;
-    assign header1_ready = busy && owner == HEADER1 && in_ready;
-    assign data0_ready   = busy && owner == DATA0   && in_ready;
-    assign data1_ready   = busy && owner == DATA1   && in_ready;
-    assign replay_ready  = busy && owner == REPLAY  && in_ready;
+    assign header0_ready = ready[0];
+    assign header1_ready = ready[1];
+    assign data0_ready   = ready[2];
+    assign data1_ready   = ready[3];
+    assign replay_ready  = ready[4];
 
 endmodule

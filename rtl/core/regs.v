@@ -54,30 +54,31 @@ module regs #(
     // counters are cleared only by power_reset, so a core reset issued here
     // runs its full length.
     reg [5:0] stretch [0:5];
+    reg [5:0] stretching;
     integer   domain;
 
     always @(posedge core_clk or posedge power_reset)
         if (power_reset) begin
+            stretching <= 6'd0;
             for (domain = 0; domain < 6; domain = domain + 1)
                 stretch[domain] <= 6'd0;
         end else begin
             for (domain = 0; domain < 6; domain = domain + 1)
-                if (writing && reg_address[7:0] == SOFT_RESET_REGISTER && reg_wdata[domain])
-                    stretch[domain] <= STRETCH_CYCLES;
-                else if (stretch[domain] != 6'd0)
-                    stretch[domain] <= stretch[domain] - 1'b1;
+                if (writing && reg_address[7:0] == SOFT_RESET_REGISTER && reg_wdata[domain]) begin
+                    stretch[domain]    <= STRETCH_CYCLES;
+                    stretching[domain] <= 1'b1;
+                end else if (stretch[domain] != 6'd0) begin
+                    stretch[domain]    <= stretch[domain] - 1'b1;
+                    stretching[domain] <= stretch[domain] != 6'd1;
+                end
         end
 
-    genvar g;
-    generate
-        for (g = 0; g < 6; g = g + 1) begin : stretched
-            assign soft_reset[g] = stretch[g] != 6'd0;
-        end
-    endgenerate
+    assign soft_reset = stretching;
 
     // Each domain's reset as seen from the core
     wire [5:0] reset_seen;
 
+    genvar g;
     generate
         for (g = 0; g < 6; g = g + 1) begin : reset_crossing
             sync_bit #(
@@ -123,8 +124,10 @@ module regs #(
     // Read data
     // ========================================================================
 
-    // Every read is answered one cycle later; an address no unit owns
-    // reads as zero.
+    // Every read is answered four cycles later. Units answer one cycle
+    // after the request, or three for the statistics unit, and drive zero
+    // otherwise. The host receive link issues no write while a read waits,
+    // so every cycle of data collected belongs to the read.
     reg [31:0] own_rdata;
     reg [31:0] own_pick;
 
@@ -142,12 +145,16 @@ module regs #(
         endcase
     end
 
+    reg [2:0] read_stage;
+
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             own_rdata  <= 32'd0;
+            read_stage <= 3'b000;
             reg_rvalid <= 1'b0;
         end else begin
-            reg_rvalid <= reg_valid && !reg_write;
+            read_stage <= {read_stage[1:0], reg_valid && !reg_write};
+            reg_rvalid <= read_stage[2];
             own_rdata  <= reg_valid && !reg_write && own_space ? own_pick : 32'd0;
         end
 
@@ -161,6 +168,19 @@ module regs #(
             merged = merged | unit_rdata[32 * index +: 32];
     end
 
-    assign reg_rdata = merged;
+    // Answers collected over three cycles
+    reg [31:0] collected;
+    reg [31:0] rdata;
+
+    always @(posedge core_clk) begin
+        if (read_stage[0])
+            collected <= merged;
+        else if (read_stage[1])
+            collected <= collected | merged;
+        if (read_stage[2])
+            rdata <= collected | merged;
+    end
+
+    assign reg_rdata = rdata;
 
 endmodule

@@ -45,21 +45,17 @@ module stats #(
     // Each event first counts in a local 8-bit pre-counter. A sweep adds one
     // pre-counter per cycle into the RAM, so every pre-counter is emptied at
     // least once per COUNTERS cycles and cannot overflow. A read adds the
-    // pending pre-count of the counter it reads.
+    // pending pre-count of the counter it reads. Register reads and clears
+    // take the RAM port in place of the sweep, which then waits.
     wire [8*COUNTERS-1:0]  pending;
     reg  [INDEX_WIDTH-1:0] sweep;
     reg  [INDEX_WIDTH-1:0] clear_index;
     reg                    clearing;
 
     wire                   read_steal  = counter_hit && !reg_write;
-    wire [INDEX_WIDTH-1:0] port_index  = read_steal ? word[INDEX_WIDTH-1:0] : sweep;
-
-    reg  [31:0]            counter_ram [0:255];
-    reg  [31:0]            counter_q;
-    reg  [INDEX_WIDTH-1:0] flush_index;
-    reg  [7:0]             flush_count;
-    reg                    flush_valid;
-    reg  [7:0]             read_pending;
+    wire                   port_steal  = counter_hit || clearing;
+    wire [INDEX_WIDTH-1:0] port_index  = counter_hit ? word[INDEX_WIDTH-1:0]
+                                       : clearing    ? clear_index : sweep;
 
     // A counter that no unit drives has no pre-counter
     genvar n;
@@ -70,7 +66,7 @@ module stats #(
                 always @(posedge clk) begin
                     if (reset || clear_all || clearing || (counter_wc && word == n))
                         count <= 8'd0;
-                    else if (!read_steal && sweep == n)
+                    else if (!port_steal && sweep == n)
                         count <= {7'd0, event_pulse[n]};
                     else
                         count <= count + {7'd0, event_pulse[n]};
@@ -88,66 +84,88 @@ module stats #(
             sweep       <= 0;
             clearing    <= 1'b1;
             clear_index <= 0;
-            flush_valid <= 1'b0;
         end else begin
-            flush_valid <= !read_steal && !clearing && !clear_all && !(counter_wc && sweep == word);
-            flush_index <= sweep;
-            flush_count <= pending[8*sweep +: 8];
-            if (!read_steal)
+            if (!port_steal)
                 sweep <= (sweep == COUNTERS - 1) ? 0 : sweep + 1'b1;
 
             if (clear_all) begin
                 clearing    <= 1'b1;
                 clear_index <= 0;
-            end else if (clearing) begin
+            end else if (clearing && !counter_hit) begin
                 clear_index <= clear_index + 1'b1;
                 if (clear_index == COUNTERS - 1)
                     clearing <= 1'b0;
             end
         end
-        read_pending <= pending[8*word[INDEX_WIDTH-1:0] +: 8];
     end
 
-    // Read-modify-write with saturation
-    wire [32:0] flush_sum = {1'b0, counter_q} + {25'd0, flush_count};
-    wire [31:0] flush_new = flush_sum[32] ? 32'hFFFFFFFF : flush_sum[31:0];
+    // Counter pipeline: the port is read, the RAM output is registered, then
+    // the sum is written back. An operation takes the values written back
+    // by the two before it, which its RAM read missed.
+    reg  [31:0]            counter_ram [0:255];
+    reg  [31:0]            counter_q;
+    reg  [31:0]            counter_data;
 
-    reg                    write_enable;
-    reg  [INDEX_WIDTH-1:0] write_index;
-    reg  [31:0]            write_data;
+    reg                    first_flush, first_zero, first_read;
+    reg  [INDEX_WIDTH-1:0] first_index;
+    reg  [7:0]             first_count;
+    reg                    second_flush, second_zero, second_read;
+    reg  [INDEX_WIDTH-1:0] second_index;
+    reg  [7:0]             second_count;
+    reg                    take_recent, take_earlier;
+    reg                    recent_valid, earlier_valid;
+    reg  [INDEX_WIDTH-1:0] recent_index, earlier_index;
+    reg  [31:0]            recent_data, earlier_data;
 
-    always @(*) begin
-        write_enable = 1'b0;
-        write_index  = flush_index;
-        write_data   = flush_new;
-        if (clearing) begin
-            write_enable = 1'b1;
-            write_index  = clear_index;
-            write_data   = 32'd0;
-        end else if (counter_wc) begin
-            write_enable = 1'b1;
-            write_index  = word[INDEX_WIDTH-1:0];
-            write_data   = 32'd0;
-        end else if (flush_valid && flush_count != 0) begin
-            write_enable = 1'b1;
-        end
-    end
+    wire [31:0] counter_base = take_recent ? recent_data : take_earlier ? earlier_data : counter_data;
+    wire [32:0] counter_sum  = {1'b0, counter_base} + {25'd0, second_count};
+    wire [31:0] counter_new  = counter_sum[32] ? 32'hFFFFFFFF : counter_sum[31:0];
 
-    // A read in the cycle that writes the same counter takes the new value
-    reg        read_bypass;
-    reg [31:0] read_bypass_data;
+    wire                   write_enable = second_zero || (second_flush && second_count != 8'd0);
+    wire [INDEX_WIDTH-1:0] write_index  = second_index;
+    wire [31:0]            write_data   = second_zero ? 32'd0 : counter_new;
+    wire [31:0]            read_value   = counter_new;
 
     always @(posedge clk) begin
+        if (reset) begin
+            first_flush  <= 1'b0;
+            first_zero   <= 1'b0;
+            first_read   <= 1'b0;
+            second_flush <= 1'b0;
+            second_zero  <= 1'b0;
+            second_read  <= 1'b0;
+            recent_valid <= 1'b0;
+            earlier_valid <= 1'b0;
+        end else begin
+            first_flush  <= !port_steal && !clear_all;
+            first_zero   <= counter_wc || (clearing && !counter_hit);
+            first_read   <= read_steal;
+            second_flush <= first_flush;
+            second_zero  <= first_zero;
+            second_read  <= first_read;
+            recent_valid <= write_enable;
+            earlier_valid <= recent_valid;
+        end
+
+        first_index  <= port_index;
+        first_count  <= read_steal ? pending[8*word[INDEX_WIDTH-1:0] +: 8] : pending[8*sweep +: 8];
+        second_index <= first_index;
+        second_count <= first_count;
+
+        recent_index  <= write_index;
+        recent_data   <= write_data;
+        earlier_index <= recent_index;
+        earlier_data  <= recent_data;
+
+        // Write-back forwarding
+        take_recent  <= write_enable && write_index == first_index;
+        take_earlier <= recent_valid && recent_index == first_index;
+
         if (write_enable)
             counter_ram[write_index] <= write_data;
-        counter_q        <= counter_ram[port_index];
-        read_bypass      <= write_enable && write_index == word[INDEX_WIDTH-1:0];
-        read_bypass_data <= write_data;
+        counter_q    <= counter_ram[port_index];
+        counter_data <= counter_q;
     end
-
-    wire [31:0] read_base  = read_bypass ? read_bypass_data : counter_q;
-    wire [32:0] read_sum   = {1'b0, read_base} + {25'd0, read_pending};
-    wire [31:0] read_value = read_sum[32] ? 32'hFFFFFFFF : read_sum[31:0];
 
     // ========================================================================
     // Histograms
@@ -195,12 +213,21 @@ module stats #(
             wire [23:0] value   = sample_value[24*h +: 24];
             wire [4:0]  shift   = (h == 0) ? latency_shift : (h == 2) ? match_shift : 5'd0;
             wire [23:0] shifted = value >> shift;
-            wire [5:0]  bin     = (shifted > 24'd63) ? 6'd63 : shifted[5:0];
+
+            // Sample input register
+            reg         sample_seen;
+            reg  [5:0]  bin;
+
+            always @(posedge clk) begin
+                sample_seen <= sample_valid[h] && !reset;
+                bin         <= (shifted > 24'd63) ? 6'd63 : shifted[5:0];
+            end
 
             reg  [31:0] bin_counts [0:63];
             reg  [31:0] bin_q;
-            reg  [5:0]  stage_bin;
-            reg         stage_valid;
+            reg  [31:0] bin_data;
+            reg  [5:0]  stage_bin, count_bin;
+            reg         stage_valid, count_valid;
             reg  [5:0]  write_bin;
             reg  [31:0] write_value;
             reg         write_valid;
@@ -210,7 +237,7 @@ module stats #(
             // A sample that meets a register read waits one cycle in a skid
             reg         skid_valid;
             reg  [5:0]  skid_bin;
-            wire        offered    = sample_valid[h] || skid_valid;
+            wire        offered    = sample_seen || skid_valid;
             wire [5:0]  offer_bin  = skid_valid ? skid_bin : bin;
             wire        take       = offered && !own_read && !histogram_clearing;
             wire [5:0]  read_index = own_read ? bin_read_index : offer_bin;
@@ -219,44 +246,54 @@ module stats #(
                 if (reset || histogram_clearing) begin
                     skid_valid <= 1'b0;
                 end else if (own_read || skid_valid) begin
-                    skid_valid <= own_read ? offered : sample_valid[h];
+                    skid_valid <= own_read ? offered : sample_seen;
                     skid_bin   <= own_read ? offer_bin : bin;
                 end
             end
 
-            // A sample takes the value being written, or the one written in
-            // the cycle its RAM read was made, when they are of its bin
-            reg  [5:0]  written_bin;
-            reg  [31:0] written_value;
-            reg         written_valid;
-            wire [31:0] base = (write_valid && write_bin == stage_bin)     ? write_value   :
-                               (written_valid && written_bin == stage_bin) ? written_value :
-                                                                             bin_q;
+            // The RAM read of a sample misses the three writes that follow
+            // it, so it takes the newest of them that is of its bin
+            reg  [5:0]  written_bin, older_bin;
+            reg  [31:0] written_value, older_value;
+            reg         written_valid, older_valid;
+            wire [31:0] base = (write_valid && write_bin == count_bin)     ? write_value   :
+                               (written_valid && written_bin == count_bin) ? written_value :
+                               (older_valid && older_bin == count_bin)     ? older_value   :
+                                                                             bin_data;
             wire [32:0] increment = {1'b0, base} + 33'd1;
 
             always @(posedge clk) begin
                 if (reset) begin
-                    stage_valid <= 1'b0;
-                    write_valid <= 1'b0;
+                    stage_valid   <= 1'b0;
+                    count_valid   <= 1'b0;
+                    write_valid   <= 1'b0;
+                    written_valid <= 1'b0;
+                    older_valid   <= 1'b0;
                 end else begin
-                    stage_valid <= take;
-                    write_valid <= stage_valid;
+                    stage_valid   <= take;
+                    count_valid   <= stage_valid;
+                    write_valid   <= count_valid;
+                    written_valid <= write_valid;
+                    older_valid   <= written_valid;
                 end
                 stage_bin     <= offer_bin;
-                written_valid <= write_valid && !reset;
+                count_bin     <= stage_bin;
                 written_bin   <= write_bin;
                 written_value <= write_value;
-                write_bin   <= stage_bin;
-                write_value <= increment[32] ? 32'hFFFFFFFF : increment[31:0];
+                older_bin     <= written_bin;
+                older_value   <= written_value;
+                write_bin     <= count_bin;
+                write_value   <= increment[32] ? 32'hFFFFFFFF : increment[31:0];
 
                 if (histogram_clearing)
                     bin_counts[histogram_clear_index] <= 32'd0;
                 else if (write_valid)
                     bin_counts[write_bin] <= write_value;
-                bin_q <= bin_counts[read_index];
+                bin_q    <= bin_counts[read_index];
+                bin_data <= bin_q;
             end
 
-            assign histogram_read[32*h +: 32] = bin_q;
+            assign histogram_read[32*h +: 32] = bin_data;
         end
     endgenerate
 
@@ -334,29 +371,39 @@ module stats #(
     // Read data
     // ========================================================================
 
-    reg        read_counter;
+    // Every read is answered three cycles after the request, when the
+    // counter sum and the registered RAM outputs are ready
     reg        read_bin;
     reg  [1:0] read_histogram;
     reg        read_trace_low;
     reg        read_trace_high;
     reg [31:0] read_plain;
+    reg        late_bin;
+    reg  [1:0] late_histogram;
+    reg        late_trace_low;
+    reg        late_trace_high;
+    reg [31:0] late_plain;
+    reg  [1:0] read_valid;
+
+    wire plain_read = reg_valid && !reg_write;
 
     always @(posedge clk) begin
         if (reset) begin
+            read_valid <= 2'b00;
             reg_rvalid <= 1'b0;
         end else begin
-            reg_rvalid <= reg_valid && !reg_write && (unit == 4'h5 || unit == 4'h6 || unit == 4'h7);
+            read_valid <= {read_valid[0], plain_read && (unit == 4'h5 || unit == 4'h6 || unit == 4'h7)};
+            reg_rvalid <= read_valid[1];
         end
-        read_counter    <= read_steal;
         read_bin        <= bin_read;
         read_histogram  <= bin_histogram;
-        read_trace_low  <= trace_hit && trace_word == 10'h005;
-        read_trace_high <= trace_hit && trace_word == 10'h006;
+        read_trace_low  <= plain_read && trace_hit && trace_word == 10'h005;
+        read_trace_high <= plain_read && trace_hit && trace_word == 10'h006;
 
         read_plain <= 32'd0;
-        if (histogram_hit && reg_address[11:2] == 10'h000)
+        if (plain_read && histogram_hit && reg_address[11:2] == 10'h000)
             read_plain <= {19'd0, match_shift, 3'd0, latency_shift};
-        if (trace_hit) begin
+        if (plain_read && trace_hit) begin
             case (trace_word)
                 10'h000: read_plain <= {16'd0, trace_mask, 5'd0, trace_filter_on, trace_stop_full, trace_enable};
                 10'h001: read_plain <= {19'd0, trace_filter};
@@ -365,19 +412,27 @@ module stats #(
                 default: read_plain <= 32'd0;
             endcase
         end
+
+        late_bin        <= read_bin;
+        late_histogram  <= read_histogram;
+        late_trace_low  <= read_trace_low;
+        late_trace_high <= read_trace_high;
+        late_plain      <= read_plain;
     end
 
-    always @(*) begin
-        if (read_counter)
-            reg_rdata = read_value;
-        else if (read_bin)
-            reg_rdata = histogram_read[32*read_histogram +: 32];
-        else if (read_trace_low)
-            reg_rdata = trace_q[31:0];
-        else if (read_trace_high)
-            reg_rdata = trace_q[63:32];
+    always @(posedge clk) begin
+        if (reset)
+            reg_rdata <= 32'd0;
+        else if (second_read)
+            reg_rdata <= read_value;
+        else if (late_bin)
+            reg_rdata <= histogram_read[32*late_histogram +: 32];
+        else if (late_trace_low)
+            reg_rdata <= trace_q[31:0];
+        else if (late_trace_high)
+            reg_rdata <= trace_q[63:32];
         else
-            reg_rdata = read_plain;
+            reg_rdata <= late_plain;
     end
 
 endmodule

@@ -15,11 +15,11 @@ module fabric_rx #(
     output reg  [5:0]   rx_align,
 
     // Messages to the transmit link
-    output wire         link_aligned,
+    output reg          link_aligned,
     output wire         retransmit_valid,
     output wire [25:0]  retransmit_msg,
     input  wire         retransmit_ready,
-    output wire         credit_valid,
+    output reg          credit_valid,
     output wire [25:0]  credit_msg,
     input  wire         credit_ready,
 
@@ -30,30 +30,30 @@ module fabric_rx #(
     input  wire         port_core_hold,
     input  wire         port_freeze,
     input  wire         port_up,
-    output wire         core_idle,
-    output wire         pointers_zero,
+    output reg          core_idle,
+    output reg          pointers_zero,
     output wire         credits_granted,
 
     // Events for the link counters, one pulse each
-    output wire         event_committed,
-    output wire         event_crc_error,
-    output wire         event_framing_error,
-    output wire         event_sequence_discard,
-    output wire         event_control_error,
-    output wire         event_retransmit_request,
-    output wire         event_credit_overrun,
-    output wire         event_unread_dropped,
+    output reg          event_committed,
+    output reg          event_crc_error,
+    output reg          event_framing_error,
+    output reg          event_sequence_discard,
+    output reg          event_control_error,
+    output reg          event_retransmit_request,
+    output reg          event_credit_overrun,
+    output reg          event_unread_dropped,
 
     // Header packet stream
-    output wire         header_valid,
-    output wire [127:0] header_data,
-    output wire         header_last,
+    output reg          header_valid,
+    output reg  [127:0] header_data,
+    output reg          header_last,
     input  wire         header_ready,
 
     // Data packet stream
-    output wire         data_valid,
-    output wire [127:0] data_data,
-    output wire         data_last,
+    output reg          data_valid,
+    output reg  [127:0] data_data,
+    output reg          data_last,
     input  wire         data_ready,
 
     // Register bus
@@ -134,7 +134,11 @@ module fabric_rx #(
 
     wire aligned = &lane_aligned;
 
-    assign link_aligned = aligned && link_up;
+    always @(posedge fab_clk or posedge link_reset)
+        if (link_reset)
+            link_aligned <= 1'b0;
+        else
+            link_aligned <= aligned && link_up;
 
     // ========================================================================
     // Framing
@@ -167,16 +171,37 @@ module fabric_rx #(
     reg  signed [10:0] body_remaining;
     reg         [4:0]  keep_next_word;
     integer            next_slot;
-    wire signed [10:0] flit_remaining = body_remaining + $signed({7'd0, byte_count[3:0]});
 
-    // CRC
-    wire [31:0] crc_next;
+    // Body bytes from the start of the waiting flit, and its tests, kept as
+    // registers beside the one-hot fill position
+    reg  signed [10:0] flit_remaining;
+    reg                flit_has_body;
+    reg                flit_is_last;
+    reg         [15:0] fill_place;
 
-    crc32_40 crc_step (
+    // CRC. The step is linear, so the data's share is formed from the word
+    // on its way into the word register, and only the state's share and
+    // one exclusive-or remain behind it.
+    wire [31:0] crc_from_state;
+    wire [31:0] crc_from_word;
+    reg  [31:0] crc_from_data;
+
+    crc32_40 crc_state_step (
         .crc  (crc),
-        .data (payload),
-        .next (crc_next)
+        .data (40'd0),
+        .next (crc_from_state)
     );
+
+    crc32_40 crc_data_step (
+        .crc  (32'd0),
+        .data (rx_word[39:0]),
+        .next (crc_from_word)
+    );
+
+    always @(posedge fab_clk)
+        crc_from_data <= crc_from_word;
+
+    wire [31:0] crc_next = crc_from_state ^ crc_from_data;
 
     // Header fields from the first two data words
     wire [7:0]  byte0 = payload[39:32];
@@ -185,8 +210,8 @@ module fabric_rx #(
     wire [8:0]  payload_length = {length_high, byte0[7:5]};
     wire [9:0]  length_from_header = 10'd16 + (pkt_index == 6'd0 ? 10'd16 : 10'd0) + payload_length;
 
-    // Place the five bytes into the flit
-    wire [3:0]  fill        = byte_count[3:0];
+    // Place the five bytes into the flit. Bytes at and beyond the fill
+    // position are zero in the waiting flit, so the placed bytes are ORed in.
     reg  [127:0] merged;
     reg  [127:0] carry;
     reg  [4:0]   keep;
@@ -199,19 +224,18 @@ module fabric_rx #(
         carry  = 128'd0;
         for (position = 0; position < 16; position = position + 1)
             for (slot = 0; slot < 5; slot = slot + 1) begin
-                if (keep[slot] && {1'b0, fill} + slot[4:0] == position[4:0])
-                    merged[127 - 8 * position -: 8] = payload[39 - 8 * slot -: 8];
-                if (keep[slot] && {1'b0, fill} + slot[4:0] == position[4:0] + 5'd16)
+                if (position >= slot && keep[slot] && fill_place[position - slot])
+                    merged[127 - 8 * position -: 8] = merged[127 - 8 * position -: 8]
+                                                    | payload[39 - 8 * slot -: 8];
+                if (position < slot && keep[slot] && fill_place[position + 16 - slot])
                     carry[127 - 8 * position -: 8] = payload[39 - 8 * slot -: 8];
             end
     end
 
     // Flit emission
-    wire flit_full     = fill >= 4'd11;
-    wire flit_has_body = !length_known || flit_remaining > 11'sd0;
-    wire flit_is_last  = length_known && flit_remaining <= 11'sd16;
+    wire flit_full     = |fill_place[15:11];
     wire data_emit     = is_data && in_packet && flit_full && flit_has_body;
-    wire partial_emit  = is_end && in_packet && fill != 4'd0 && flit_has_body;
+    wire partial_emit  = is_end && in_packet && !fill_place[0] && flit_has_body;
 
     wire         emit       = data_emit || partial_emit;
     // At the end word every byte lies beyond the body, so merged is the
@@ -245,6 +269,10 @@ module fabric_rx #(
             flit         <= 128'd0;
             body_remaining <= 11'sd0;
             keep_next_word <= 5'b11111;
+            flit_remaining <= 11'sd0;
+            flit_has_body  <= 1'b1;
+            flit_is_last   <= 1'b0;
+            fill_place     <= 16'd1;
         end else begin
             if (is_start) begin
                 in_packet      <= 1'b1;
@@ -254,6 +282,9 @@ module fabric_rx #(
                 length_known <= 1'b0;
                 length_bad   <= 1'b0;
                 flit         <= 128'd0;
+                fill_place    <= 16'd1;
+                flit_has_body <= 1'b1;
+                flit_is_last  <= 1'b0;
             end
 
             if (is_data && in_packet) begin
@@ -269,12 +300,20 @@ module fabric_rx #(
                 // Which bytes of the next word lie inside the body
                 if (byte_count == 10'd5) begin
                     body_remaining <= $signed({1'b0, length_from_header}) - 11'sd10;
+                    flit_remaining <= $signed({1'b0, length_from_header});
+                    flit_has_body  <= 1'b1;
+                    flit_is_last   <= length_from_header <= 10'd16;
                     length_known   <= 1'b1;
                     length_bad     <= payload_length > 9'd256;
                     for (next_slot = 0; next_slot < 5; next_slot = next_slot + 1)
                         keep_next_word[next_slot] <= length_from_header > 10'd10 + next_slot[9:0];
                 end else begin
                     body_remaining <= body_remaining - 11'sd5;
+                    if (length_known && flit_full) begin
+                        flit_remaining <= flit_remaining - 11'sd16;
+                        flit_has_body  <= flit_remaining > 11'sd16;
+                        flit_is_last   <= flit_remaining <= 11'sd32;
+                    end
                     for (next_slot = 0; next_slot < 5; next_slot = next_slot + 1)
                         keep_next_word[next_slot] <= !length_known
                             || body_remaining > $signed({8'd0, next_slot[2:0]}) + 11'sd5;
@@ -285,6 +324,8 @@ module fabric_rx #(
                     length_bad <= 1'b1;
                 if (byte_count >= 10'd1000)
                     byte_count <= byte_count;
+                else
+                    fill_place <= {fill_place[10:0], fill_place[15:11]};
 
                 flit <= flit_full ? carry : merged;
             end
@@ -482,38 +523,82 @@ module fabric_rx #(
         .read_pointers_zero  (data_zero)
     );
 
-    assign pointers_zero = header_zero && data_zero;
+    // Valid through the core half's hold, like the pointers it tests
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            pointers_zero <= 1'b0;
+        else
+            pointers_zero <= header_zero && data_zero;
 
     // ========================================================================
     // Core-side streams
     // ========================================================================
 
-    // While the port goes down, the packet being read is finished and no new
-    // one is started.
-    reg header_open, data_open;
+    // Each stream leaves an output register. While the port goes down, the
+    // packet being delivered is finished and no new one is started: a first
+    // flit waiting in the register is withdrawn, and no flit of a new packet
+    // is loaded. Port control raises the freeze a cycle before the port is
+    // marked down, so a packet that starts in that cycle is still in time.
+    reg header_loading, data_loading;
+    reg header_sending, data_sending;
 
-    assign header_valid      = header_fifo_valid && (header_open || !port_freeze);
-    assign header_data       = header_fifo_data[127:0];
-    assign header_last       = header_fifo_data[128];
-    assign header_fifo_ready = header_ready && header_valid;
+    wire header_withdraw = port_freeze && header_valid && !header_sending && !header_ready;
+    wire data_withdraw   = port_freeze && data_valid && !data_sending && !data_ready;
 
-    assign data_valid      = data_fifo_valid && (data_open || !port_freeze);
-    assign data_data       = data_fifo_data[127:0];
-    assign data_last       = data_fifo_data[128];
-    assign data_fifo_ready = data_ready && data_valid;
+    wire header_load = header_fifo_valid && (!header_valid || header_ready)
+                    && (header_loading || !port_freeze);
+    wire data_load   = data_fifo_valid && (!data_valid || data_ready)
+                    && (data_loading || !port_freeze);
+
+    assign header_fifo_ready = header_load;
+    assign data_fifo_ready   = data_load;
 
     always @(posedge core_clk or posedge core_side_reset)
         if (core_side_reset) begin
-            header_open <= 1'b0;
-            data_open   <= 1'b0;
+            header_valid   <= 1'b0;
+            data_valid     <= 1'b0;
+            header_loading <= 1'b0;
+            data_loading   <= 1'b0;
+            header_sending <= 1'b0;
+            data_sending   <= 1'b0;
+            core_idle      <= 1'b1;
         end else begin
+            if (header_withdraw)
+                header_loading <= 1'b0;
+            else if (header_load)
+                header_loading <= !header_fifo_data[128];
+            if (data_withdraw)
+                data_loading <= 1'b0;
+            else if (data_load)
+                data_loading <= !data_fifo_data[128];
+
             if (header_valid && header_ready)
-                header_open <= !header_last;
+                header_sending <= !header_last;
             if (data_valid && data_ready)
-                data_open <= !data_last;
+                data_sending <= !data_last;
+
+            if (header_load)
+                header_valid <= 1'b1;
+            else if (header_ready || header_withdraw)
+                header_valid <= 1'b0;
+            if (data_load)
+                data_valid <= 1'b1;
+            else if (data_ready || data_withdraw)
+                data_valid <= 1'b0;
+
+            core_idle <= !header_sending && !data_sending;
         end
 
-    assign core_idle = !header_open && !data_open;
+    always @(posedge core_clk) begin
+        if (header_load) begin
+            header_data <= header_fifo_data[127:0];
+            header_last <= header_fifo_data[128];
+        end
+        if (data_load) begin
+            data_data <= data_fifo_data[127:0];
+            data_last <= data_fifo_data[128];
+        end
+    end
 
     // ========================================================================
     // Credits
@@ -540,12 +625,36 @@ module fabric_rx #(
     wire [7:0] last_committed = expected_seq - 1'b1;
     wire       owed         = header_owed != 7'd0 || data_owed != 10'd0;
 
-    assign credit_valid = credits_started && owed
-                       && (!initial_sent || header_owed >= 7'd2 || data_owed >= 10'd16
-                           || credit_age == CREDIT_AGE);
-    assign credit_msg   = {2'b11, 1'b0, send_header, credit_flits, 5'd0, last_committed};
+    // The offer is registered with its message. The cycle after a take
+    // offers nothing, so every offer is formed from counts that include the
+    // last take, and a take subtracts exactly the flits of its message.
+    wire offer = credits_started && owed
+              && (!initial_sent || header_owed >= 7'd2 || data_owed >= 10'd16
+                  || credit_age == CREDIT_AGE);
+
+    reg        credit_header;
+    reg  [8:0] credit_count;
+    reg        credit_final;
+    reg  [7:0] credit_sequence;
+
+    assign credit_msg = {2'b11, 1'b0, credit_header, credit_count, 5'd0, credit_sequence};
 
     wire credit_taken = credit_valid && credit_ready;
+
+    always @(posedge fab_clk or posedge link_reset)
+        if (link_reset) begin
+            credit_valid    <= 1'b0;
+            credit_header   <= 1'b0;
+            credit_count    <= 9'd0;
+            credit_final    <= 1'b0;
+            credit_sequence <= 8'd0;
+        end else begin
+            credit_valid    <= offer && !credit_taken;
+            credit_header   <= send_header;
+            credit_count    <= credit_flits;
+            credit_final    <= data_owed <= 10'd256;
+            credit_sequence <= last_committed;
+        end
 
     always @(posedge fab_clk or posedge link_reset)
         if (link_reset) begin
@@ -568,10 +677,10 @@ module fabric_rx #(
             header_credited <= header_read_pointer;
             data_credited   <= data_read_pointer;
             header_owed <= header_owed + header_freed
-                         - (credit_taken && send_header ? header_owed : 7'd0);
+                         - (credit_taken && credit_header ? credit_count[6:0] : 7'd0);
             data_owed   <= data_owed + data_freed
-                         - (credit_taken && !send_header ? {1'b0, data_grant} : 10'd0);
-            if (credit_taken && !send_header && data_owed <= 10'd256)
+                         - (credit_taken && !credit_header ? {1'b0, credit_count} : 10'd0);
+            if (credit_taken && !credit_header && credit_final)
                 initial_sent <= 1'b1;
             if (!owed || credit_taken)
                 credit_age <= 6'd0;
@@ -621,13 +730,15 @@ module fabric_rx #(
         end
     endgenerate
 
-    assign event_committed          = core_event[0];
-    assign event_crc_error          = core_event[1];
-    assign event_framing_error      = core_event[2];
-    assign event_sequence_discard   = core_event[3];
-    assign event_control_error      = core_event[4];
-    assign event_retransmit_request = core_event[5];
-    assign event_credit_overrun     = core_event[6];
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            {event_credit_overrun, event_retransmit_request, event_control_error,
+             event_sequence_discard, event_framing_error, event_crc_error,
+             event_committed} <= 7'd0;
+        else
+            {event_credit_overrun, event_retransmit_request, event_control_error,
+             event_sequence_discard, event_framing_error, event_crc_error,
+             event_committed} <= core_event;
 
     // Packets left unread when the core half goes into reset: every packet
     // committed before the link half's reset, less those the core has read.
@@ -647,7 +758,7 @@ module fabric_rx #(
         end else begin
             hold_seen  <= port_core_hold;
             lasts_read <= {header_valid && header_ready && header_last, data_valid && data_ready && data_last};
-            packets_committed <= packets_committed + event_committed;
+            packets_committed <= packets_committed + core_event[0];
             packets_read <= packets_read + lasts_read[1] + lasts_read[0];
             if (port_core_hold && !hold_seen) begin
                 unread       <= packets_committed - packets_read;
@@ -657,7 +768,11 @@ module fabric_rx #(
             end
         end
 
-    assign event_unread_dropped = unread != 16'd0;
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            event_unread_dropped <= 1'b0;
+        else
+            event_unread_dropped <= unread != 16'd0;
 
     // ========================================================================
     // Registers

@@ -14,10 +14,10 @@ module fabric_tx #(
     input  wire         link_aligned,
     input  wire         retransmit_valid,
     input  wire [25:0]  retransmit_msg,
-    output wire         retransmit_ready,
+    output reg          retransmit_ready,
     input  wire         credit_valid,
     input  wire [25:0]  credit_msg,
-    output wire         credit_ready,
+    output reg          credit_ready,
 
     // Core half and port control
     input  wire         core_clk,
@@ -72,6 +72,7 @@ module fabric_tx #(
     wire        queue_take;
     wire        push = ack_valid && port_up && !core_side_reset;
     wire [9:0]  queue_level;
+    wire        queue_zero;
 
     async_fifo #(
         .WIDTH      (26),
@@ -87,7 +88,7 @@ module fabric_tx #(
         .write_rewind        (1'b0),
         .write_level         (queue_level),
         .write_read_pointer  (),
-        .write_pointers_zero (pointers_zero),
+        .write_pointers_zero (queue_zero),
         .read_clk            (fab_clk),
         .read_reset          (link_reset),
         .read_hold           (1'b0),
@@ -103,25 +104,38 @@ module fabric_tx #(
     // ========================================================================
 
     // Retransmit request, then credits, then acknowledgments and message-done
-    // messages.
+    // messages. A message is chosen every second word. The ready of the
+    // receive link's messages is a register, set for the choosing word from
+    // the valids of the word before it, so the priority is decided a cycle
+    // early and a valid that falls meanwhile leaves the word to the queue.
     reg         second_word;
     reg  [12:0] second_half;
     reg         sending_training;
+    reg         training;
 
-    wire training    = !link_aligned;
-    wire choose      = !training && !second_word;
-    wire pick_retransmit = choose && retransmit_valid;
-    wire pick_credit = choose && !retransmit_valid && credit_valid;
-    wire pick_ack    = choose && !retransmit_valid && !pick_credit && queue_valid;
+    wire choose          = !training && !second_word;
+    wire choose_next     = link_aligned && (training || second_word);
+    wire pick_retransmit = retransmit_ready && retransmit_valid;
+    wire pick_credit     = credit_ready && credit_valid;
+    wire pick_ack        = choose && !pick_retransmit && !pick_credit && queue_valid;
 
-    assign retransmit_ready = pick_retransmit;
-    assign credit_ready     = pick_credit;
-    assign queue_take       = pick_ack;
+    assign queue_take = pick_ack;
 
     wire [25:0] message = pick_retransmit ? retransmit_msg
                         : pick_credit     ? credit_msg
                         : pick_ack        ? queue_msg
                         :                   26'd0;
+
+    always @(posedge fab_clk or posedge link_reset)
+        if (link_reset) begin
+            training         <= 1'b1;
+            retransmit_ready <= 1'b0;
+            credit_ready     <= 1'b0;
+        end else begin
+            training         <= !link_aligned;
+            retransmit_ready <= choose_next && retransmit_valid;
+            credit_ready     <= choose_next && !retransmit_valid && credit_valid;
+        end
 
     always @(posedge fab_clk or posedge link_reset)
         if (link_reset) begin
@@ -149,6 +163,7 @@ module fabric_tx #(
 
     wire sent_ack  = pick_ack && queue_msg[25:24] == 2'b01;
     wire sent_done = pick_ack && queue_msg[25:24] == 2'b10;
+    wire ack_sent_core, done_sent_core;
 
     sync_event ack_crossing (
         .source_clk        (fab_clk),
@@ -156,7 +171,7 @@ module fabric_tx #(
         .source_event      (sent_ack),
         .destination_clk   (core_clk),
         .destination_reset (core_reset),
-        .destination_pulse (event_ack_sent)
+        .destination_pulse (ack_sent_core)
     );
 
     sync_event done_crossing (
@@ -165,10 +180,29 @@ module fabric_tx #(
         .source_event      (sent_done),
         .destination_clk   (core_clk),
         .destination_reset (core_reset),
-        .destination_pulse (event_done_sent)
+        .destination_pulse (done_sent_core)
     );
 
-    assign event_ack_discarded = ack_valid && !(push && queue_ready);
+    // Events and the pointer test leave registers
+    reg ack_sent_pulse, done_sent_pulse, ack_discarded_pulse, zero_seen;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            ack_sent_pulse      <= 1'b0;
+            done_sent_pulse     <= 1'b0;
+            ack_discarded_pulse <= 1'b0;
+            zero_seen           <= 1'b0;
+        end else begin
+            ack_sent_pulse      <= ack_sent_core;
+            done_sent_pulse     <= done_sent_core;
+            ack_discarded_pulse <= ack_valid && !(push && queue_ready);
+            zero_seen           <= queue_zero;
+        end
+
+    assign event_ack_sent      = ack_sent_pulse;
+    assign event_done_sent     = done_sent_pulse;
+    assign event_ack_discarded = ack_discarded_pulse;
+    assign pointers_zero       = zero_seen;
 
     // ========================================================================
     // Registers

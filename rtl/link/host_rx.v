@@ -274,38 +274,62 @@ module host_rx #(
     wire [1:0]   head_kind = queue_command[117:116];
     wire [115:0] head      = queue_command[115:0];
 
-    // Post fields, big-endian in command order
-    assign post_context         = head[115:113];
-    assign post_source          = head[112:97];
-    assign post_tag             = head[96:81];
-    assign post_source_wildcard = head[80];
-    assign post_tag_wildcard    = head[79];
-    assign post_address         = head[78:31];
-    assign post_length          = head[30:16];
-    assign post_cookie          = head[15:0];
-
-    assign ovf_ret_context = head[55:53];
-    assign ovf_ret_address = head[52:19];
-
     wire is_post   = queue_valid && head_kind == KIND_POST;
     wire is_write  = queue_valid && head_kind == KIND_WRITE;
     wire is_read   = queue_valid && head_kind == KIND_READ;
     wire is_return = queue_valid && head_kind == KIND_OVERFLOW;
 
+    // Posts and slot returns wait in an output register. A register access
+    // waits until that register is empty, so commands keep their order, and
+    // a write also waits for an outstanding read, whose data the register
+    // block collects over two cycles.
+    reg          post_waiting;
+    reg          return_waiting;
+    reg  [115:0] waiting_fields;
+
+    wire waiting_taken = (post_waiting && post_ready) || (return_waiting && ovf_ret_ready);
+    wire waiting_free  = (!post_waiting && !return_waiting) || waiting_taken;
+    wire bus_free      = !post_waiting && !return_waiting;
+
     // One register read outstanding; a read that finds one outstanding is
     // dropped and counted as a command error
     reg  read_waiting;
     wire read_busy  = read_waiting || register_data_valid;
-    wire read_issue = is_read && !read_busy;
-    wire read_drop  = is_read && read_busy;
+    wire write_go   = is_write && bus_free && !read_waiting;
+    wire read_go    = is_read && bus_free;
+    wire read_issue = read_go && !read_busy;
+    wire read_drop  = read_go && read_busy;
+    wire load       = (is_post || is_return) && waiting_free;
 
-    assign post_valid    = is_post;
-    assign ovf_ret_valid = is_return;
+    assign queue_take = load || write_go || read_go;
 
-    assign queue_take = (post_valid && post_ready)
-                     || is_write
-                     || is_read
-                     || (ovf_ret_valid && ovf_ret_ready);
+    always @(posedge core_clk or posedge core_side_reset)
+        if (core_side_reset) begin
+            post_waiting   <= 1'b0;
+            return_waiting <= 1'b0;
+        end else if (waiting_free) begin
+            post_waiting   <= is_post;
+            return_waiting <= is_return;
+        end
+
+    always @(posedge core_clk)
+        if (load)
+            waiting_fields <= head;
+
+    // Post fields, big-endian in command order
+    assign post_valid           = post_waiting;
+    assign post_context         = waiting_fields[115:113];
+    assign post_source          = waiting_fields[112:97];
+    assign post_tag             = waiting_fields[96:81];
+    assign post_source_wildcard = waiting_fields[80];
+    assign post_tag_wildcard    = waiting_fields[79];
+    assign post_address         = waiting_fields[78:31];
+    assign post_length          = waiting_fields[30:16];
+    assign post_cookie          = waiting_fields[15:0];
+
+    assign ovf_ret_valid   = return_waiting;
+    assign ovf_ret_context = waiting_fields[55:53];
+    assign ovf_ret_address = waiting_fields[52:19];
 
     // Register bus
     always @(posedge core_clk or posedge core_side_reset)
@@ -319,9 +343,9 @@ module host_rx #(
             register_data_address <= 16'd0;
             register_data_value   <= 32'd0;
         end else begin
-            reg_valid <= is_write || read_issue;
-            reg_write <= is_write;
-            if (is_write) begin
+            reg_valid <= write_go || read_issue;
+            reg_write <= write_go;
+            if (write_go) begin
                 reg_address <= head[55:40];
                 reg_wdata   <= head[39:8];
             end else if (read_issue) begin
@@ -380,16 +404,26 @@ module host_rx #(
 
     // Link errors and dropped reads can meet in one cycle, so they queue
     reg [3:0] errors_pending;
+    reg       command_error_pulse;
+    reg       register_read_pulse;
+    reg       link_restart_pulse;
 
     always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
-            errors_pending <= 4'd0;
-        else
-            errors_pending <= errors_pending + link_error + read_drop - (errors_pending != 4'd0);
+        if (core_reset) begin
+            errors_pending      <= 4'd0;
+            command_error_pulse <= 1'b0;
+            register_read_pulse <= 1'b0;
+            link_restart_pulse  <= 1'b0;
+        end else begin
+            errors_pending      <= errors_pending + link_error + read_drop - (errors_pending != 4'd0);
+            command_error_pulse <= errors_pending != 4'd0;
+            register_read_pulse <= register_data_valid && register_data_ready;
+            link_restart_pulse  <= up_before && !up_seen;
+        end
 
-    assign event_command_error = errors_pending != 4'd0;
-    assign event_register_read = register_data_valid && register_data_ready;
-    assign event_link_restart  = up_before && !up_seen;
+    assign event_command_error = command_error_pulse;
+    assign event_register_read = register_read_pulse;
+    assign event_link_restart  = link_restart_pulse;
     assign event_xoff_cycle    = xoff_seen;
     assign status_host_up      = up_seen;
     assign status_xoff         = xoff_seen;

@@ -20,7 +20,7 @@ module host_tx #(
 
     // Host queue
     input  wire         hq_valid,
-    output wire         hq_ready,
+    output reg          hq_ready,
     input  wire [127:0] hq_data,
     input  wire         hq_last,
     input  wire [2:0]   hq_kind,
@@ -32,7 +32,7 @@ module host_tx #(
 
     // Match engine events: post refused, post credit, overflow ring empty
     input  wire         event_valid,
-    output wire         event_ready,
+    output reg          event_ready,
     input  wire [2:0]   event_kind,
     input  wire [2:0]   event_context,
     input  wire [15:0]  event_cookie,
@@ -41,7 +41,7 @@ module host_tx #(
 
     // Register read data
     input  wire         register_data_valid,
-    output wire         register_data_ready,
+    output reg          register_data_ready,
     input  wire [15:0]  register_data_address,
     input  wire [31:0]  register_data_value,
 
@@ -85,6 +85,40 @@ module host_tx #(
         .reset_out (host_side_reset)
     );
 
+    // Input registers
+    reg          skid_valid;
+    reg  [127:0] skid_data;
+    reg          skid_last;
+    reg  [2:0]   skid_kind;
+    reg  [8:0]   skid_length;
+    reg  [47:0]  skid_address;
+    reg  [2:0]   skid_context;
+    reg  [12:0]  skid_id;
+    reg  [159:0] skid_completion;
+
+    reg          front_valid;
+    reg  [127:0] front_data;
+    reg          front_last;
+    reg  [2:0]   front_kind;
+    reg  [8:0]   front_length;
+    reg  [47:0]  front_address;
+    reg  [2:0]   front_context;
+    reg  [12:0]  front_id;
+    reg  [159:0] front_completion;
+
+    reg          notice_skid_valid;
+    reg  [42:0]  notice_skid;
+    reg          notice_valid;
+    reg  [2:0]   notice_kind;
+    reg  [2:0]   notice_context;
+    reg  [15:0]  notice_cookie;
+    reg  [7:0]   notice_count;
+    reg  [12:0]  notice_id;
+
+    reg          readback_valid;
+    reg  [15:0]  readback_address;
+    reg  [31:0]  readback_value;
+
     // ========================================================================
     // Transactions into 20-byte entries
     // ========================================================================
@@ -105,7 +139,7 @@ module host_tx #(
     reg          discard;
     reg          transaction_open;
 
-    wire starting = !writing && !flush && !discard;
+    wire starting = !writing && !flush;
 
     // ------------------------------------------------------------------------
     // Admission
@@ -121,11 +155,11 @@ module host_tx #(
     reg  [10:0] room_less_20;
     wire [9:0]  room_freed;
     wire [15:0] bytes_held = QUEUE_BYTES - {6'd0, room};
-    wire [8:0]  hq_bytes   = hq_kind == KIND_WRITE      ? 9'd10 + hq_length
-                           : hq_kind == KIND_COMPLETION ? 9'd20 : 9'd10;
+    wire [8:0]  front_bytes   = front_kind == KIND_WRITE      ? 9'd10 + front_length
+                           : front_kind == KIND_COMPLETION ? 9'd20 : 9'd10;
     wire        short_fits = !room_less_10[10];
-    wire        hq_fits    = hq_kind == KIND_WRITE      ? short_fits && {2'b00, hq_length} <= room_less_10
-                           : hq_kind == KIND_COMPLETION ? !room_less_20[10] : short_fits;
+    wire        front_fits    = front_kind == KIND_WRITE      ? short_fits && {2'b00, front_length} <= room_less_10
+                           : front_kind == KIND_COMPLETION ? !room_less_20[10] : short_fits;
     wire        up_core;
 
     // Register read data first, at least REGISTER_GAP core cycles apart,
@@ -134,37 +168,37 @@ module host_tx #(
     // a write already started is still taken whole.
     reg  [8:0]  register_spacing;
 
-    wire take_register = starting && up_core && register_data_valid && entry_ready && short_fits
+    wire take_register = starting && up_core && readback_valid && entry_ready && short_fits
                       && register_spacing == REGISTER_GAP;
-    wire take_event    = starting && up_core && !take_register && event_valid && entry_ready && short_fits;
-    wire hq_turn       = starting && !take_register && !(up_core && event_valid);
-    wire hq_known      = hq_kind >= KIND_WRITE && hq_kind <= KIND_OVERFLOW_EMPTY;
+    wire take_event    = starting && up_core && !take_register && notice_valid && entry_ready && short_fits;
+    wire front_turn       = starting && !take_register && !(up_core && notice_valid);
+    wire front_known      = front_kind >= KIND_WRITE && front_kind <= KIND_OVERFLOW_EMPTY;
 
-    assign register_data_ready = !core_side_reset && (take_register || !up_core);
-    assign event_ready         = !core_side_reset && (take_event || (starting && !up_core && event_kind == KIND_POST_CREDIT));
+    wire readback_taken = readback_valid && (take_register || !up_core);
+    wire notice_taken   = notice_valid && (take_event || (starting && !up_core && notice_kind == KIND_POST_CREDIT));
 
-    assign hq_ready = !core_side_reset && !flush
-                   && (discard
-                       || (writing && entry_ready)
-                       || (hq_turn && !up_core && hq_kind == KIND_POST_CREDIT)
-                       || (hq_turn && up_core && entry_ready && (hq_fits || !hq_known)));
+    wire front_ready = !flush
+                    && ((writing && entry_ready)
+                        || (front_turn && !up_core && front_kind == KIND_POST_CREDIT)
+                        || (front_turn && up_core && entry_ready && (front_fits || !front_known)));
+    wire front_taken = front_valid && front_ready;
 
-    wire accept       = hq_valid && hq_ready && !discard && (writing || up_core);
-    wire write_begins = accept && starting && hq_kind == KIND_WRITE;
+    wire accept       = front_taken && (writing || up_core);
+    wire write_begins = accept && starting && front_kind == KIND_WRITE;
     wire data_beat    = write_begins || (accept && writing);
 
     // ------------------------------------------------------------------------
     // Write beats
     // ------------------------------------------------------------------------
 
-    wire [79:0]  command      = {4'h1, hq_context, hq_length[8], hq_length[7:0], hq_address, hq_id, 3'b000};
+    wire [79:0]  command      = {4'h1, front_context, front_length[8], front_length[7:0], front_address, front_id, 3'b000};
 
     // Data bytes of this beat, zero beyond the length
     // Selected by state alone, so the beat's data path does not wait for
     // the admission decision
     wire [159:0] partial_in   = starting ? {command, 80'd0} : partial;
     wire [4:0]   count_in     = starting ? 5'd10 : partial_count;
-    wire [8:0]   remaining_in = starting ? hq_length : remaining;
+    wire [8:0]   remaining_in = starting ? front_length : remaining;
     wire         first_in     = starting || first_pending;
 
     // The tests of the remaining length against the beat and the entry are
@@ -175,7 +209,7 @@ module host_tx #(
     reg          remaining_large;
     reg  [3:0]   remaining_reach;
     reg  [3:0]   remaining_beyond;
-    wire         large_in     = starting ? hq_length[8:4] != 5'd0 : remaining_large;
+    wire         large_in     = starting ? front_length[8:4] != 5'd0 : remaining_large;
     wire [4:0]   beat_bytes   = large_in ? 5'd16 : remaining_in[4:0];
 
     // Bytes of the beat inside the length, byte 0 at the top, registered for
@@ -187,12 +221,12 @@ module host_tx #(
     endfunction
 
     reg  [15:0]  beat_keep;
-    wire [15:0]  keep_in = starting ? keep_of(hq_length) : beat_keep;
+    wire [15:0]  keep_in = starting ? keep_of(front_length) : beat_keep;
     reg  [127:0] beat_data;
     integer      byte_index;
 
     always @* begin
-        beat_data = hq_data;
+        beat_data = front_data;
         for (byte_index = 0; byte_index < 16; byte_index = byte_index + 1)
             if (!keep_in[15 - byte_index])
                 beat_data[127 - 8 * byte_index -: 8] = 8'd0;
@@ -220,48 +254,48 @@ module host_tx #(
     // total >= 20 and total > 20 without the adder: the beat must bring the
     // bytes the entry still needs, 14, 10, 6 or 2 behind 6, 10, 14 or 18
     // waiting bytes (behind 2 it cannot)
-    wire       fills   = starting ? hq_length >= 9'd10 : |(beat_place[4:1] & remaining_reach);
-    wire       spills  = starting ? hq_length >  9'd10 : |(beat_place[4:1] & remaining_beyond);
+    wire       fills   = starting ? front_length >= 9'd10 : |(beat_place[4:1] & remaining_reach);
+    wire       spills  = starting ? front_length >  9'd10 : |(beat_place[4:1] & remaining_beyond);
 
     // Ten-byte transactions. The data are chosen by what is offered and the
     // state, and only entry_valid waits for the admission decision.
-    wire register_offered = up_core && register_data_valid && register_spacing == REGISTER_GAP;
-    wire event_offered    = up_core && event_valid;
+    wire register_offered = up_core && readback_valid && register_spacing == REGISTER_GAP;
+    wire event_offered    = up_core && notice_valid;
     reg  [79:0] short_bytes;
 
     always @*
         if (register_offered)
-            short_bytes = {8'h30, register_data_address, register_data_value, 24'd0};
+            short_bytes = {8'h30, readback_address, readback_value, 24'd0};
         else if (event_offered)
-            case (event_kind)
-                KIND_POST_REFUSED: short_bytes = {4'h4, event_context, 1'b0, event_cookie, 56'd0};
-                KIND_POST_CREDIT:  short_bytes = {4'h5, event_context, 1'b0, event_count, 64'd0};
-                default:           short_bytes = {4'h6, event_context, 1'b0, event_id, 3'b000, 56'd0};
+            case (notice_kind)
+                KIND_POST_REFUSED: short_bytes = {4'h4, notice_context, 1'b0, notice_cookie, 56'd0};
+                KIND_POST_CREDIT:  short_bytes = {4'h5, notice_context, 1'b0, notice_count, 64'd0};
+                default:           short_bytes = {4'h6, notice_context, 1'b0, notice_id, 3'b000, 56'd0};
             endcase
         else
-            case (hq_kind)
-                KIND_REGISTER_DATA: short_bytes = {8'h30, hq_address[15:0], hq_data[31:0], 24'd0};
-                KIND_POST_REFUSED:  short_bytes = {4'h4, hq_context, 1'b0, hq_data[15:0], 56'd0};
-                KIND_POST_CREDIT:   short_bytes = {4'h5, hq_context, 1'b0, hq_length[7:0], 64'd0};
-                default:            short_bytes = {4'h6, hq_context, 1'b0, hq_id, 3'b000, 56'd0};
+            case (front_kind)
+                KIND_REGISTER_DATA: short_bytes = {8'h30, front_address[15:0], front_data[31:0], 24'd0};
+                KIND_POST_REFUSED:  short_bytes = {4'h4, front_context, 1'b0, front_data[15:0], 56'd0};
+                KIND_POST_CREDIT:   short_bytes = {4'h5, front_context, 1'b0, front_length[7:0], 64'd0};
+                default:            short_bytes = {4'h6, front_context, 1'b0, front_id, 3'b000, 56'd0};
             endcase
 
     // Entry to the queue
-    wire hq_short = hq_kind >= KIND_REGISTER_DATA && hq_kind <= KIND_OVERFLOW_EMPTY;
+    wire front_short = front_kind >= KIND_REGISTER_DATA && front_kind <= KIND_OVERFLOW_EMPTY;
 
     always @* begin
         if (flush)
             entry = {2'b01, partial_count, partial};
-        else if (starting && (register_offered || event_offered || hq_short))
+        else if (starting && (register_offered || event_offered || front_short))
             entry = {2'b11, 5'd10, short_bytes, 80'd0};
-        else if (starting && hq_kind == KIND_COMPLETION)
-            entry = {2'b11, 5'd20, hq_completion};
+        else if (starting && front_kind == KIND_COMPLETION)
+            entry = {2'b11, 5'd20, front_completion};
         else
-            entry = {first_in, hq_last && !spills, fills ? 5'd20 : total[4:0], window[287:128]};
+            entry = {first_in, front_last && !spills, fills ? 5'd20 : total[4:0], window[287:128]};
 
         entry_valid = flush || take_register || take_event
-                   || (data_beat && (hq_last || fills))
-                   || (accept && starting && (hq_kind == KIND_COMPLETION || hq_short));
+                   || (data_beat && (front_last || fills))
+                   || (accept && starting && (front_kind == KIND_COMPLETION || front_short));
     end
 
     // Entries pass a register on their way into the queue. The room flag is
@@ -288,7 +322,7 @@ module host_tx #(
 
     // The bytes freed are added ahead of the admission decision
     wire [9:0]  room_taken        = take_register || take_event ? 10'd10
-                                  : accept && starting && hq_known ? {1'b0, hq_bytes} : 10'd0;
+                                  : accept && starting && front_known ? {1'b0, front_bytes} : 10'd0;
     wire [9:0]  room_base         = room + room_freed;
     wire [10:0] room_less_10_base = room_less_10 + {1'b0, room_freed};
     wire [10:0] room_less_20_base = room_less_20 + {1'b0, room_freed};
@@ -336,7 +370,7 @@ module host_tx #(
                                      remaining_in >  9'd26, remaining_in >  9'd30};
                 beat_keep        <= keep_of({4'd0, remaining_in >= 9'd32, remaining_in[3:0]});
                 beat_place       <= {place_in[0], place_in[4:1]};
-                writing       <= !hq_last;
+                writing       <= !front_last;
                 first_pending <= first_in && !fills;
                 if (fills) begin
                     partial       <= {window[127:0], 32'd0};
@@ -345,7 +379,7 @@ module host_tx #(
                     partial       <= window[287:128];
                     partial_count <= total[4:0];
                 end
-                if (hq_last) begin
+                if (front_last) begin
                     flush <= spills;
                     if (!spills) begin
                         partial       <= 160'd0;
@@ -355,20 +389,101 @@ module host_tx #(
             end
         end
 
+    // ========================================================================
+    // Input registers
+    // ========================================================================
+
+    // The readies are registers, so each input has a front register that
+    // the packing logic reads and a skid behind it for the transfer that
+    // arrives while the front waits. A ready means room in the skid.
+    // Register read data come at most once per REGISTER_GAP cycles and have
+    // the front register alone.
     // A host-side reset can cut a transaction the core is still sending;
     // the rest of it is then accepted and dropped.
+    wire hq_take    = hq_valid && hq_ready;
+    wire hq_enter   = hq_take && !discard;
+    wire front_free = !front_valid || front_taken;
+    wire skid_next  = !front_free && (skid_valid || hq_enter);
+    wire discard_next = discard && !(hq_take && hq_last);
+
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             transaction_open <= 1'b0;
             discard          <= 1'b0;
         end else begin
-            if (hq_valid && hq_ready)
+            if (hq_take)
                 transaction_open <= !hq_last;
-            if (core_side_reset && transaction_open && !(hq_valid && hq_ready))
+            if (core_side_reset && transaction_open && !hq_take)
                 discard <= 1'b1;
-            else if (discard && hq_valid && hq_ready && hq_last)
+            else if (discard && hq_take && hq_last)
                 discard <= 1'b0;
         end
+
+    wire notice_take      = event_valid && event_ready;
+    wire notice_free      = !notice_valid || notice_taken;
+    wire notice_skid_next = !notice_free && (notice_skid_valid || notice_take);
+    wire readback_take    = register_data_valid && register_data_ready;
+    wire readback_next    = readback_valid ? !readback_taken : readback_take;
+
+    always @(posedge core_clk or posedge core_side_reset)
+        if (core_side_reset) begin
+            hq_ready            <= 1'b0;
+            skid_valid          <= 1'b0;
+            front_valid         <= 1'b0;
+            event_ready         <= 1'b0;
+            notice_skid_valid   <= 1'b0;
+            notice_valid        <= 1'b0;
+            register_data_ready <= 1'b0;
+            readback_valid      <= 1'b0;
+        end else begin
+            hq_ready   <= discard_next || !skid_next;
+            skid_valid <= skid_next;
+            if (front_free)
+                front_valid <= skid_valid || hq_enter;
+
+            event_ready       <= !notice_skid_next;
+            notice_skid_valid <= notice_skid_next;
+            if (notice_free)
+                notice_valid <= notice_skid_valid || notice_take;
+
+            register_data_ready <= !readback_next;
+            readback_valid      <= readback_next;
+        end
+
+    always @(posedge core_clk) begin
+        if (!skid_valid) begin
+            skid_data       <= hq_data;
+            skid_last       <= hq_last;
+            skid_kind       <= hq_kind;
+            skid_length     <= hq_length;
+            skid_address    <= hq_address;
+            skid_context    <= hq_context;
+            skid_id         <= hq_id;
+            skid_completion <= hq_completion;
+        end
+        if (front_free) begin
+            front_data       <= skid_valid ? skid_data       : hq_data;
+            front_last       <= skid_valid ? skid_last       : hq_last;
+            front_kind       <= skid_valid ? skid_kind       : hq_kind;
+            front_length     <= skid_valid ? skid_length     : hq_length;
+            front_address    <= skid_valid ? skid_address    : hq_address;
+            front_context    <= skid_valid ? skid_context    : hq_context;
+            front_id         <= skid_valid ? skid_id         : hq_id;
+            front_completion <= skid_valid ? skid_completion : hq_completion;
+        end
+
+        if (!notice_skid_valid)
+            notice_skid <= {event_kind, event_context, event_cookie, event_count, event_id};
+        if (notice_free)
+            {notice_kind, notice_context, notice_cookie, notice_count, notice_id}
+                <= notice_skid_valid ? notice_skid
+                 : {event_kind, event_context, event_cookie, event_count, event_id};
+
+        if (!readback_valid) begin
+            readback_address <= register_data_address;
+            readback_value   <= register_data_value;
+        end
+    end
 
     // ========================================================================
     // Host queue

@@ -127,7 +127,8 @@ module port_control #(
                      RELOCK = 3'd1,
                      LINK   = 3'd2,
                      UP     = 3'd3,
-                     DRAIN  = 3'd4;
+                     DRAIN  = 3'd4,
+                     FREEZE = 3'd5;
 
     reg  [2:0]  state;
     reg  [16:0] timer;
@@ -186,13 +187,19 @@ module port_control #(
                     end
                 end
 
+                // The freeze leads the port-down by one cycle, because the
+                // receive link's streams leave registers
                 UP: begin
                     if (failure) begin
-                        state       <= DRAIN;
-                        timer       <= 17'd0;
+                        state       <= FREEZE;
                         freeze      <= 1'b1;
-                        port_up     <= 1'b0;
                     end
+                end
+
+                FREEZE: begin
+                    state       <= DRAIN;
+                    timer       <= 17'd0;
+                    port_up     <= 1'b0;
                 end
 
                 // The link half is reset only once the freeze holds the
@@ -214,10 +221,26 @@ module port_control #(
             endcase
         end
 
-    assign clock_alive     = alive;
+    // Status and events leave registers
+    reg alive_status;
+    reg ready_status;
+    reg down_pulse;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            alive_status <= 1'b0;
+            ready_status <= 1'b0;
+            down_pulse   <= 1'b0;
+        end else begin
+            alive_status <= alive;
+            ready_status <= port_up && credits_granted;
+            down_pulse   <= state == UP && failure;
+        end
+
+    assign clock_alive     = alive_status;
     assign pll_locked      = lock_sync;
-    assign port_ready      = port_up && credits_granted;
-    assign event_port_down = state == UP && failure;
+    assign port_ready      = ready_status;
+    assign event_port_down = down_pulse;
 
     // ========================================================================
     // Registers

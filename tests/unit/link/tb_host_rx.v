@@ -48,6 +48,20 @@ module tb_host_rx;
     wire [31:0]  own_rdata;
     wire         own_rvalid;
 
+    // The register block answers four cycles after the request, as in the
+    // image, with this unit's own data among the others
+    reg  [31:0]  bus_rdata = 0;
+    reg          bus_rvalid = 0;
+    reg  [63:0]  delayed_rdata = 0;
+    reg  [1:0]   delayed_rvalid = 0;
+
+    always @(posedge core_clk) begin
+        delayed_rdata  <= {delayed_rdata[31:0], reg_rdata | own_rdata};
+        delayed_rvalid <= {delayed_rvalid[0], reg_rvalid | own_rvalid};
+        bus_rdata      <= delayed_rdata[63:32];
+        bus_rvalid     <= delayed_rvalid[1];
+    end
+
     host_rx #(
         .REGISTER_BASE (16'h4200)
     ) dut (
@@ -78,8 +92,8 @@ module tb_host_rx;
         .reg_write             (reg_write),
         .reg_address           (reg_address),
         .reg_wdata             (reg_wdata),
-        .reg_rdata             (reg_rdata | own_rdata),
-        .reg_rvalid            (reg_rvalid | own_rvalid),
+        .reg_rdata             (bus_rdata),
+        .reg_rvalid            (bus_rvalid),
         .register_data_valid   (data_valid),
         .register_data_ready   (data_ready),
         .register_data_address (data_address),
@@ -171,6 +185,8 @@ module tb_host_rx;
     integer      reads_sent = 0, reads_seen = 0;
     integer      errors = 0;
     integer      read_outstanding = 0;
+    reg  [5:0]   slow_valid = 0;
+    reg  [15:0]  slow_address = 0;
 
     always @(posedge core_clk) begin
         post_ready <= ($random & 3) != 0;
@@ -195,11 +211,22 @@ module tb_host_rx;
             returns_seen = returns_seen + 1;
         end
 
-        // Register responder: read data is a function of the address
-        reg_rvalid <= reg_valid && !reg_write && reg_address[15:12] != 4'h4;
+        // Register responder: read data is a function of the address.
+        // Addresses 0x13xx answer six cycles later, so a write sent behind
+        // the read finds it outstanding.
+        slow_valid <= {slow_valid[4:0], reg_valid && !reg_write && reg_address[15:8] == 8'h13};
+        if (reg_valid && !reg_write && reg_address[15:8] == 8'h13)
+            slow_address <= reg_address;
+        reg_rvalid <= (reg_valid && !reg_write && reg_address[15:12] != 4'h4
+                       && reg_address[15:8] != 8'h13) || slow_valid[5];
         reg_rdata  <= reg_valid && !reg_write && reg_address[15:12] != 4'h4
-                    ? {reg_address, ~reg_address} : 32'd0;
+                      && reg_address[15:8] != 8'h13 ? {reg_address, ~reg_address}
+                    : slow_valid[5] ? {slow_address, ~slow_address} : 32'd0;
         if (reg_valid && reg_write) begin
+            if (read_outstanding != 0 && !data_valid) begin
+                $display("ERROR: register write issued while a read waits for its data");
+                errors = errors + 1;
+            end
             if ({reg_address, reg_wdata} !== writes_expected[writes_seen]) begin
                 $display("ERROR: register write %0d is %h %h", writes_seen, reg_address, reg_wdata);
                 errors = errors + 1;
@@ -320,6 +347,15 @@ module tb_host_rx;
         reads_sent = reads_sent + 1;
         send_command(4'd5, {100'd0, 16'h1200}, 1);
         send_command(4'd5, {100'd0, 16'h1201}, 1);
+        repeat (200) @(posedge core_clk);
+
+        // A write sent right behind a read waits for the read's data
+        reads_expected[reads_sent] = 16'h1300;
+        reads_sent = reads_sent + 1;
+        writes_expected[writes_sent] = {16'h0200, 32'h5A5A1234};
+        writes_sent = writes_sent + 1;
+        send_word({1'b1, 4'd5, 16'h1300});
+        send_command(4'd4, {60'd0, 16'h0200, 32'h5A5A1234, 8'd0}, 3);
         repeat (200) @(posedge core_clk);
 
         // A command cut by another is counted and dropped

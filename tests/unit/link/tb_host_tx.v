@@ -101,9 +101,12 @@ module tb_host_tx;
     integer    errors = 0;
     integer    transactions_sent = 0;
 
-    // Time from taking a transaction into an empty queue to its first byte
-    // in tx_word, at most 11 host words, the forward latency of the
-    // specification's latency budget
+    // Time from admitting a transaction into an empty queue to its first
+    // byte in tx_word, at most 11 host words, the forward latency of the
+    // specification's latency budget. The input register ahead of the
+    // admission adds one core cycle to it.
+    integer start_queue [0:4095];
+    integer start_head = 0, start_tail = 0;
     reg  [63:0] empty_time  [0:65535];
     reg         empty_timed [0:65535];
     integer     worst_forward = 0;
@@ -113,10 +116,23 @@ module tb_host_tx;
         for (offset = 0; offset < 65536; offset = offset + 1)
             empty_timed[offset] = 1'b0;
 
+    // Match engine events travel on their own input and may pass host
+    // queue transactions, so they are checked as a stream of their own. They
+    // carry context 7, which the host queue's short transactions never use.
+    reg  [7:0] event_expected [0:65535];
+    integer    event_tail = 0;
+    integer    event_head = 0;
+    reg        via_event  = 0;
+
     task automatic expect_byte(input [7:0] value);
         begin
-            expected[expected_tail] = value;
-            expected_tail = expected_tail + 1;
+            if (via_event) begin
+                event_expected[event_tail] = value;
+                event_tail = event_tail + 1;
+            end else begin
+                expected[expected_tail] = value;
+                expected_tail = expected_tail + 1;
+            end
         end
     endtask
 
@@ -148,15 +164,12 @@ module tb_host_tx;
             @(posedge core_clk);
             while (!hq_ready) @(posedge core_clk);
 
-            // A transaction taken while nothing is held is timed to the wire
-            if (measure_ahead && bytes_accepted == bytes_emitted) begin
-                empty_time[transaction_start % 65536]  = $time;
-                empty_timed[transaction_start % 65536] = 1'b1;
+            // The start of each host queue transaction, in order
+            if (measure_ahead) begin
+                start_queue[start_tail % 4096] = transaction_start;
+                start_tail = start_tail + 1;
             end
 
-            // Bytes held with the new transaction fit in QUEUE_BYTES
-            if (measure_ahead && bytes_accepted - bytes_emitted + new_bytes > worst_ahead)
-                worst_ahead = bytes_accepted - bytes_emitted + new_bytes;
             measure_ahead = 0;
             #1 hq_valid = 0;
         end
@@ -174,8 +187,6 @@ module tb_host_tx;
             event_id      = hq_id;
             @(posedge core_clk);
             while (!event_ready) @(posedge core_clk);
-            if (bytes_accepted - bytes_emitted + 10 > worst_ahead)
-                worst_ahead = bytes_accepted - bytes_emitted + 10;
             #1 event_valid = 0;
         end
     endtask
@@ -187,7 +198,8 @@ module tb_host_tx;
         reg [7:0]   value;
         begin
             transaction_start = expected_tail;
-            hq_context    = $random;
+            via_event     = kind >= 4 && ($random & 1);
+            hq_context    = via_event ? 7 : ($random & 32'h7fffffff) % 7;
             hq_id         = $random;
             hq_address    = {$random, $random};
             hq_length     = length;
@@ -258,16 +270,49 @@ module tb_host_tx;
                     endcase
                     new_bytes = 10;
                     hq_data = data;
-                    if (kind >= 4 && ($random & 1))
+                    if (via_event)
                         send_event(kind);
                     else
                         beat(kind, 1, data);
                     bytes_accepted = bytes_accepted + 10;
                 end
             endcase
+            via_event = 0;
             transactions_sent = transactions_sent + 1;
         end
     endtask
+
+    // Bytes held with each transaction admitted fit in QUEUE_BYTES. The
+    // admission is taken from the unit, because a transaction may wait in
+    // its input register after the handshake. The bytes are the
+    // testbench's own count of what was admitted and what has left.
+    integer bytes_admitted = 0;
+    integer admit_bytes;
+    integer admitted_start;
+
+    always @(posedge core_clk) begin
+        admit_bytes = 0;
+        if (dut.take_event)
+            admit_bytes = 10;
+        else if (dut.accept && dut.starting && dut.front_known)
+            admit_bytes = dut.front_kind == 1 ? 10 + dut.front_length
+                        : dut.front_kind == 2 ? 20 : 10;
+        // A host queue transaction admitted while nothing is held is timed
+        // to the wire
+        if (admit_bytes != 0 && !dut.take_event) begin
+            admitted_start = start_queue[start_head % 4096];
+            start_head = start_head + 1;
+            if (bytes_admitted == bytes_emitted) begin
+                empty_time[admitted_start % 65536]  = $time;
+                empty_timed[admitted_start % 65536] = 1'b1;
+            end
+        end
+        if (admit_bytes != 0) begin
+            if (bytes_admitted - bytes_emitted + admit_bytes > worst_ahead)
+                worst_ahead = bytes_admitted - bytes_emitted + admit_bytes;
+            bytes_admitted = bytes_admitted + admit_bytes;
+        end
+    end
 
     // ========================================================================
     // Register read data driver
@@ -304,9 +349,9 @@ module tb_host_tx;
     always @(posedge core_clk) begin
         register_cycle = register_cycle + 1;
         register_ready_seen <= register_valid && register_ready;
-        if (register_valid && register_ready && host_up) begin
+        if (dut.take_register) begin
             if (register_cycle - last_register_cycle < 448) begin
-                $display("ERROR: register data entered %0d core cycles after the last",
+                $display("ERROR: register data admitted %0d core cycles after the last",
                          register_cycle - last_register_cycle);
                 errors = errors + 1;
             end
@@ -340,9 +385,19 @@ module tb_host_tx;
     reg     deferred = 0;
     integer start_word = 0;
 
+    reg event_transaction = 0;
+
     task automatic check_byte(input [7:0] value);
         begin
-            if (register_transaction) begin
+            if (event_transaction) begin
+                if (event_head >= event_tail || value !== event_expected[event_head]) begin
+                    $display("ERROR word %0d: event byte %0d is %h, expected %h", words, event_head,
+                             value, event_expected[event_head]);
+                    errors = errors + 1;
+                end
+                event_head = event_head + 1;
+                bytes_emitted = bytes_emitted + 1;
+            end else if (register_transaction) begin
                 if (value !== register_expected[register_head]) begin
                     $display("ERROR word %0d: register byte %h, expected %h", words, value,
                              register_expected[register_head]);
@@ -378,6 +433,7 @@ module tb_host_tx;
                     default: remaining = 9;
                 endcase
                 register_transaction = 0;
+                event_transaction = value[7:4] >= 4 && value[7:4] <= 6 && value[3:1] == 3'd7;
                 deferred = value == 8'h30;
                 if (!deferred)
                     check_byte(value);
@@ -548,8 +604,9 @@ module tb_host_tx;
             errors = errors + 1;
         end
 
-        if (expected_head != expected_tail) begin
-            $display("ERROR: %0d of %0d bytes sent", expected_head, expected_tail);
+        if (expected_head != expected_tail || event_head != event_tail) begin
+            $display("ERROR: %0d of %0d bytes and %0d of %0d event bytes sent", expected_head,
+                     expected_tail, event_head, event_tail);
             errors = errors + 1;
         end
         if (register_seen != register_sent || register_head != register_tail) begin

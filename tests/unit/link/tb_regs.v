@@ -45,10 +45,19 @@ module tb_regs;
         .port_enable     (port_enable)
     );
 
-    // A unit that answers 0x1000..0x1FFF one cycle after the read
-    always @(posedge core_clk)
+    // A unit that answers 0x1000..0x1FFF one cycle after the read, and one
+    // that answers 0x5000..0x5FFF three cycles after it
+    reg [31:0] late_rdata = 0;
+    reg [31:0] later_rdata = 0;
+
+    always @(posedge core_clk) begin
         unit_rdata[63:32] <= reg_valid && !reg_write && reg_address[15:12] == 4'h1
                            ? {16'hBEEF, reg_address} : 32'd0;
+        late_rdata        <= reg_valid && !reg_write && reg_address[15:12] == 4'h5
+                           ? {16'hF00D, reg_address} : 32'd0;
+        later_rdata       <= late_rdata;
+        unit_rdata[31:0]  <= later_rdata;
+    end
 
     task automatic write_register(input [15:0] address, input [31:0] value);
         begin
@@ -70,6 +79,13 @@ module tb_regs;
             reg_address = address;
             @(negedge core_clk);
             reg_valid = 0;
+            repeat (3) begin
+                if (reg_rvalid) begin
+                    $display("ERROR: read %h answered early", address);
+                    errors = errors + 1;
+                end
+                @(negedge core_clk);
+            end
             if (!reg_rvalid || reg_rdata !== value) begin
                 $display("ERROR: read %h gave %h (valid %b), expected %h", address, reg_rdata,
                          reg_rvalid, value);
@@ -111,6 +127,7 @@ module tb_regs;
 
         // Other units and unmapped addresses
         expect_read(16'h1234, 32'hBEEF1234);
+        expect_read(16'h5678, 32'hF00D5678);
         expect_read(16'h7F00, 32'd0);
 
         // Soft reset of the core domain lasts its full stretch across a core reset

@@ -60,6 +60,13 @@ module stats_tb;
             reg_valid = 1; reg_write = 0; reg_address = address;
             @(posedge clk); #1;
             reg_valid = 0;
+            repeat (2) begin
+                if (reg_rvalid) begin
+                    $display("FAIL read data at %h early", address);
+                    errors = errors + 1;
+                end
+                @(posedge clk); #1;
+            end
             if (!reg_rvalid) begin
                 $display("FAIL no read data at %h", address);
                 errors = errors + 1;

@@ -154,31 +154,52 @@ module ingress_tb;
     reg [SOURCES-1:0] waiting_now;
     integer g;
     integer run;
+    reg  [127:0] queue_data   [0:63];
+    integer      queue_source [0:63];
+    reg  [13:0]  queue_slot   [0:63];
+    integer      queue_head = 0, queue_tail = 0;
+    integer      phase_flits;
 
     always @(posedge clk) begin
         if (!reset) begin
             // D and R packets wait only while steer has room for them
             waiting_now = source_valid & {{3{low_room}}, 2'b11};
 
+            // Input check: only the model's owner moves a flit in, and every
+            // flit taken in leaves in order through the output register
+            for (s = 0; s < SOURCES; s = s + 1)
+                if (source_valid[s] && source_ready[s]) begin
+                    if (!model_busy || s != model_owner) begin
+                        $display("ERROR %0t: flit taken from source %0d, model owner %0d", $time, s, model_owner);
+                        errors = errors + 1;
+                    end
+                    queue_data[queue_tail % 64]   = source_data[s];
+                    queue_source[queue_tail % 64] = s;
+                    queue_slot[queue_tail % 64]   = replay_slot;
+                    queue_tail = queue_tail + 1;
+                end
+
             // Output check
             if (in_valid && in_ready) begin
                 checked = checked + 1;
-                if (in_data[127:120] != model_owner) begin
-                    $display("ERROR %0t: flit of source %0d, model owner %0d", $time, in_data[127:120], model_owner);
+                if (queue_head == queue_tail || in_data != queue_data[queue_head % 64]) begin
+                    $display("ERROR %0t: output flit %h out of order", $time, in_data);
                     errors = errors + 1;
                 end
-                if (in_source != (model_owner == 4 ? 2 : model_owner % 2)) begin
-                    $display("ERROR %0t: in_source %0d for source %0d", $time, in_source, model_owner);
+                if (in_source != (queue_source[queue_head % 64] == 4 ? 2 : queue_source[queue_head % 64] % 2)) begin
+                    $display("ERROR %0t: in_source %0d for source %0d", $time, in_source, queue_source[queue_head % 64]);
                     errors = errors + 1;
                 end
-                if (model_owner == 4 && in_slot != replay_slot) begin
+                if (queue_source[queue_head % 64] == 4 && in_slot != queue_slot[queue_head % 64]) begin
                     $display("ERROR %0t: in_slot %0h", $time, in_slot);
                     errors = errors + 1;
                 end
+                queue_head = queue_head + 1;
             end
 
-            // Decide with the model at a packet boundary
-            if (model_busy == 0 || (in_valid && in_ready && in_last)) begin
+            // Decide with the model at a packet boundary of the input
+            if (model_busy == 0 || (source_valid[model_owner] && source_ready[model_owner]
+                                    && source_last[model_owner])) begin
                 // The owner's valid at its last flit is not a next packet
                 if (model_busy != 0)
                     waiting_now[model_owner] = 1'b0;
@@ -276,12 +297,20 @@ module ingress_tb;
             phase_grants[0] = 0; phase_grants[1] = 0; phase_grants[2] = 0;
             repeat (3) @(posedge clk);
             reset = 1'b0;
+            phase_flits = checked;
             repeat (20000) @(posedge clk);
+            phase_flits = checked - phase_flits;
             $display("ingress_tb: phase %0d grants H %0d, D %0d, R %0d, most passed over: header %0d, D or R %0d, D %0d, R %0d",
                      run, phase_grants[0], phase_grants[1], phase_grants[2], worst_header, worst_low, worst_data,
                      worst_replay);
             if (worst_header > 2 || worst_low > 2 || worst_data > 5 || worst_replay > 5) begin
                 $display("ERROR: phase %0d broke a grant guarantee", run);
+                errors = errors + 1;
+            end
+            // Saturated, the output moves a flit in every cycle that steer
+            // is ready, 80% of them
+            if (run == 0 && phase_flits < 20000 * 78 / 100) begin
+                $display("ERROR: %0d flits in 20000 cycles with every source waiting", phase_flits);
                 errors = errors + 1;
             end
             if (run == 0 && (phase_grants[1] == 0 || phase_grants[2] == 0)) begin
