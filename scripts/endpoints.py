@@ -377,7 +377,7 @@ def describe(design, path):
         causes.append("depth")
     return {"levels": levels, "routing": routing, "logic": logic + start, "fanout": fanout,
             "fanout_net": fanout_net, "units": units, "causes": causes or ["routing"],
-            "block_ram_route": block_ram_route, "longest": max(segments) if segments else None}
+            "longest": max(segments) if segments else None}
 
 
 # ============================================================================
@@ -527,15 +527,23 @@ def main():
         for sequence, count in sequences.most_common(args.worst):
             print("%6d  %s" % (count, sequence))
 
-    # Worst paths
-    print()
-    print("Worst %d paths:" % min(args.worst, len(described)))
-    for rank, (slack, cell, pin, figures, cause) in enumerate(described[:args.worst], 1):
+    # Worst paths, one per start register and unit sequence
+    groups = {}
+    for slack, cell, pin, figures, cause in described:
         path = trace(previous, (cell, pin))
+        key = (path[0][0], unit_of(cell), tuple(figures["units"]))
+        if key not in groups:
+            groups[key] = [slack, cell, pin, figures, path, 0]
+        groups[key][5] += 1
+    worst = sorted(groups.values(), key=lambda group: group[0])[:args.worst]
+    print()
+    print("Worst %d paths, one per start register and unit sequence, with the endpoints that share them:"
+          % len(worst))
+    for rank, (slack, cell, pin, figures, path, count) in enumerate(worst, 1):
         longest = figures["longest"]
-        print("%2d  slack %.3f ns, %.2f ns (%.2f logic, %.2f routing), %d levels, fanout %d, cause %s"
-              % (rank, slack, period - slack, figures["logic"], figures["routing"], figures["levels"],
-                 figures["fanout"], ", ".join(figures["causes"])))
+        print("%2d  slack %.3f ns, %d endpoints, %.2f ns (%.2f logic, %.2f routing), %d levels, fanout %d, "
+              "cause %s" % (rank, slack, count, period - slack, figures["logic"], figures["routing"],
+                            figures["levels"], figures["fanout"], ", ".join(figures["causes"])))
         print("    from %s.%s" % path[0])
         print("    to   %s.%s" % (cell, pin))
         print("    units %s" % " > ".join(figures["units"]))
