@@ -286,15 +286,21 @@ module steer #(
                                  {1'b0, header_index} >= header_count || header_length > 9'd256 ||
                                  ({1'b0, header_index} != header_count - 7'd1 && header_length != 9'd256);
 
+    // A single-packet message carries its whole length in the header packet
     reg  [6:0]  capture_count;
     reg  [15:0] capture_source;
+    reg         capture_single;
+    reg  [8:0]  capture_length;
     wire        match_broken   = stage_match_long || stage_match_count != capture_count ||
-                                 stage_match[46:31] != capture_source;
+                                 stage_match[46:31] != capture_source ||
+                                 (capture_single && stage_match[14:0] != {6'd0, capture_length});
 
     always @(posedge core_clk)
         if (stage_descriptor_write) begin
             capture_count  <= header_count;
             capture_source <= header_source;
+            capture_single <= header_count == 7'd1;
+            capture_length <= header_length;
         end
 
     // Descriptors {broken, replay slot, source, header flit bits 127:69} and
@@ -487,7 +493,7 @@ module steer #(
     wire [6:0] queue_depth [0:QUEUES-1];
     wire [6:0] queue_count [0:QUEUES-1];
     reg  [6:0] reserved    [0:QUEUES-1];
-    reg  [QUEUES-1:0] room;
+    wire [QUEUES-1:0] room;
 
     assign queue_depth[Q_NORMAL]   = 7'd16;
     assign queue_depth[Q_PRIORITY] = 7'd8;
@@ -505,27 +511,37 @@ module steer #(
     wire [QUEUES-1:0] chosen_needs = chosen_valid ? needs(chosen_kind) : {QUEUES{1'b0}};
     wire [QUEUES-1:0] write_needs  = write_valid ? needs(write_kind) : {QUEUES{1'b0}};
 
-    // The room flag is registered from the levels and reservations of the
-    // cycle before, and a reservation starts at the registered choice, so
-    // two choices can be in flight beyond those counted. Room therefore
-    // means three places free.
+    // Room is formed from the levels and reservations of the cycle before
+    // and registered as a fit flag per kind, and a reservation starts at
+    // the registered choice, so two choices can be in flight beyond those
+    // counted. Room therefore means three places free.
     genvar q;
     generate
         for (q = 0; q < QUEUES; q = q + 1) begin : reservation
+            assign room[q] = queue_count[q] + reserved[q] + 7'd3 <= queue_depth[q];
+
             always @(posedge core_clk)
-                if (core_reset) begin
+                if (core_reset)
                     reserved[q] <= 7'd0;
-                    room[q]     <= 1'b0;
-                end else begin
+                else
                     reserved[q] <= reserved[q] + {6'd0, chosen_needs[q]} - {6'd0, write_needs[q]};
-                    room[q]     <= queue_count[q] + reserved[q] + 7'd3 <= queue_depth[q];
-                end
         end
     endgenerate
 
     function fits(input [2:0] kind, input [QUEUES-1:0] free);
         fits = (needs(kind) & ~free) == {QUEUES{1'b0}};
     endfunction
+
+    reg fit_header, fit_packet, fit_replay, fit_result, fit_park, fit_timer;
+
+    always @(posedge core_clk) begin
+        fit_header <= !core_reset && fits(KIND_HEADER, room);
+        fit_packet <= !core_reset && fits(KIND_DATA, room);
+        fit_replay <= !core_reset && fits(KIND_REPLAY, room);
+        fit_result <= !core_reset && fits(KIND_RESULT, room);
+        fit_park   <= !core_reset && fits(KIND_PARK, room);
+        fit_timer  <= !core_reset && fits(KIND_TIMER, room);
+    end
 
     // ========================================================================
     // Operation issue
@@ -536,13 +552,6 @@ module steer #(
     // ahead of new data and replays and needs no host or park queue, so it
     // passes any that wait for room. The choice is registered and the
     // descriptor is read in the next cycle.
-    wire fit_header = fits(KIND_HEADER, room);
-    wire fit_packet = fits(KIND_DATA, room);
-    wire fit_replay = fits(KIND_REPLAY, room);
-    wire fit_result = fits(KIND_RESULT, room);
-    wire fit_park   = fits(KIND_PARK, room);
-    wire fit_timer  = fits(KIND_TIMER, room);
-
     wire [2:0]  fresh_kind = {1'b0, fresh_class};
     wire [2:0]  hold_kind  = hold_header ? KIND_HEADER : KIND_DATA;
 
@@ -553,14 +562,23 @@ module steer #(
     wire want_inspect = inspect_pending;
     wire want_fresh   = fresh_valid;
 
-    wire go_result  = want_result  && fit_result;
-    wire go_park    = want_park    && fit_park   && !go_result;
-    wire go_reissue = want_reissue && (hold_header ? fit_header : fit_packet) && !go_result && !go_park;
-    wire go_timer   = want_timer   && fit_timer  && !go_result && !go_park && !want_reissue;
-    wire go_inspect = want_inspect && !go_result && !go_park && !want_reissue && !want_timer;
-    wire go_header  = fresh_header_valid && fit_header &&
-                      !go_result && !go_park && !go_reissue && !go_timer && !go_inspect;
-    wire go_fresh   = want_fresh   && (fresh_class == 2'd2 ? fit_replay : fit_packet) && !go_header &&
+    // Candidates that fit, then the priority written out flat so that no
+    // choice waits for the one above it
+    wire can_result  = want_result  && fit_result;
+    wire can_park    = want_park    && fit_park;
+    wire can_reissue = want_reissue && (hold_header ? fit_header : fit_packet);
+    wire can_timer   = want_timer   && fit_timer;
+    wire can_header  = fresh_header_valid && fit_header;
+    wire can_fresh   = want_fresh   && (fresh_class == 2'd2 ? fit_replay : fit_packet);
+
+    wire go_result  = can_result;
+    wire go_park    = can_park    && !can_result;
+    wire go_reissue = can_reissue && !can_result && !can_park;
+    wire go_timer   = can_timer   && !can_result && !can_park && !want_reissue;
+    wire go_inspect = want_inspect && !can_result && !can_park && !want_reissue && !want_timer;
+    wire go_header  = can_header  && !can_result && !can_park && !can_reissue && !(can_timer && !want_reissue) &&
+                      !(want_inspect && !want_reissue && !want_timer);
+    wire go_fresh   = can_fresh   && !can_header &&
                       !want_result && !want_park && !want_reissue && !want_timer && !want_inspect;
 
     assign result_issue      = go_result;

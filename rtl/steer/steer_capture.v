@@ -40,12 +40,12 @@ module steer_capture (
     output reg          low_room,
 
     // Header packets ready for their steering operation
-    output wire         header_issue_valid,
+    output reg          header_issue_valid,
     output wire [4:0]   header_issue_packet,
     input  wire         header_issue_ready,
 
     // Data and replay packets ready for their steering operation
-    output wire         issue_valid,
+    output reg          issue_valid,
     output wire [4:0]   issue_packet,
     output wire [1:0]   issue_class,
     input  wire         issue_ready
@@ -206,9 +206,7 @@ module steer_capture (
     reg [5:0] issue_head;
     reg [5:0] issue_tail;
 
-    assign header_issue_valid  = header_head != header_tail;
     assign header_issue_packet = header_queue[header_head[4:0]];
-    assign issue_valid         = issue_head != issue_tail;
     assign {issue_class, issue_packet} = issue_queue[issue_head[4:0]];
 
     // Class 1 data, 2 replay
@@ -216,25 +214,31 @@ module steer_capture (
     wire       push_other  = issue_push && !push_header;
     wire [1:0] flit_class  = flit_source == 2'd2 ? 2'd2 : 2'd1;
 
+    // The valid flags are registered from the pointers as they will stand
+    wire [5:0] header_head_next = header_head + {5'd0, header_issue_valid && header_issue_ready};
+    wire [5:0] header_tail_next = header_tail + {5'd0, push_header};
+    wire [5:0] issue_head_next  = issue_head + {5'd0, issue_valid && issue_ready};
+    wire [5:0] issue_tail_next  = issue_tail + {5'd0, push_other};
+
     always @(posedge core_clk) begin
         if (push_header)
             header_queue[header_tail[4:0]] <= current_packet;
         if (push_other)
             issue_queue[issue_tail[4:0]] <= {flit_class, current_packet};
         if (core_reset) begin
-            header_head <= 6'd0;
-            header_tail <= 6'd0;
-            issue_head  <= 6'd0;
-            issue_tail  <= 6'd0;
+            header_head        <= 6'd0;
+            header_tail        <= 6'd0;
+            header_issue_valid <= 1'b0;
+            issue_head         <= 6'd0;
+            issue_tail         <= 6'd0;
+            issue_valid        <= 1'b0;
         end else begin
-            if (push_header)
-                header_tail <= header_tail + 6'd1;
-            if (header_issue_valid && header_issue_ready)
-                header_head <= header_head + 6'd1;
-            if (push_other)
-                issue_tail <= issue_tail + 6'd1;
-            if (issue_valid && issue_ready)
-                issue_head <= issue_head + 6'd1;
+            header_head        <= header_head_next;
+            header_tail        <= header_tail_next;
+            header_issue_valid <= header_head_next != header_tail_next;
+            issue_head         <= issue_head_next;
+            issue_tail         <= issue_tail_next;
+            issue_valid        <= issue_head_next != issue_tail_next;
         end
     end
 

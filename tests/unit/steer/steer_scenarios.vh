@@ -23,6 +23,13 @@
         end
     endfunction
 
+    // Protocol errors per source, from the per-source event bits
+    integer protocol_count [0:2];
+    always @(posedge clk)
+        for (ev = 0; ev < 3; ev = ev + 1)
+            if (source_events[10 * ev + 6])
+                protocol_count[ev] = protocol_count[ev] + 1;
+
     // Packet acknowledgments per ID and index, for retransmission
     reg acked [0:8191][0:63];
     always @(posedge clk)
@@ -128,6 +135,7 @@
     // Protocol errors
     // ------------------------------------------------------------------------
     task case_errors;
+        integer errors_before, requests_before;
         begin
             packet(0, 6, 0, 0, 600);
             quiet(100);
@@ -139,6 +147,23 @@
             quiet(100);
             expect_outcomes(6, 5, {op(K_HEADER, 0), op(K_RESULT, 12), op(K_DATA, 10), op(K_DATA, 10),
                                    op(K_DATA, 10)});
+
+            // A single-packet header whose payload is not the message length
+            // is dropped unacknowledged and counted, and its sender's
+            // retransmission with the right length is matched
+            errors_before = protocol_count[1];
+            requests_before = requests_seen;
+            send(1, 15, 0, 0, 1, 3'd7, 100, 120, 16'h7A0F);
+            quiet(60);
+            expect_outcomes(15, 1, {op(K_HEADER, 10)});
+            expect_count("protocol errors of port 1", protocol_count[1] - errors_before, 1);
+            expect_count("match requests of ID 15", requests_seen - requests_before, 0);
+            expect_count("acks of ID 15", acks[15], 0);
+            expect_count("completions of ID 15", completions[15], 0);
+            send(1, 15, 0, 0, 1, 3'd7, 100, 100, 16'h7A0F);
+            quiet(100);
+            expect_outcomes(15, 3, {op(K_HEADER, 10), op(K_HEADER, 0), op(K_RESULT, 12)});
+            expect_completion(15, 5'b10000, 100, 1);
         end
     endtask
 
@@ -451,6 +476,8 @@
         begin
             for (e = 0; e < 10; e = e + 1)
                 global_count[e] = 0;
+            for (e = 0; e < 3; e = e + 1)
+                protocol_count[e] = 0;
             case_single;
             case_park_replay;
             case_hold;
