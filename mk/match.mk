@@ -5,6 +5,7 @@
 MATCH_BUILD := $(BUILD)/match
 MATCH_RTL   := rtl/match/match_copy_reg.v rtl/match/match_lut4.v rtl/match/match_fifo.v \
                rtl/match/match_key_array.v rtl/match/match_select.v \
+               rtl/match/match_ebr.v rtl/match/match_descriptor_ram.v \
                rtl/match/match_engine.v
 MATCH_BENCH := tests/unit/match/match_engine_tb.v
 

@@ -96,6 +96,28 @@ module match_engine (
     localparam RECORD_BITS = 113;
 
     // ========================================================================
+    // Reset and phase copies
+    // ========================================================================
+
+    // The reset is registered once more and split over four copies, one for
+    // each part of the engine, because it is synchronous and held for many
+    // cycles. The phase is copied for the groups of registers it enables.
+    wire [3:0] reset_copy;
+    wire [4:0] odd_copy;
+    reg        odd_cycle;
+
+    match_copy_reg #(.WIDTH(4)) reset_copies (
+        .clk(clk), .enable(1'b1), .d({4{reset}}), .q(reset_copy));
+    match_copy_reg #(.WIDTH(5)) odd_copies (
+        .clk(clk), .enable(1'b1), .d({5{~odd_cycle & ~reset_copy[0]}}), .q(odd_copy));
+
+    wire odd_request    = odd_copy[0];
+    wire odd_keys       = odd_copy[1];
+    wire odd_select     = odd_copy[2];
+    wire odd_write      = odd_copy[3];
+    wire odd_read       = odd_copy[4];
+
+    // ========================================================================
     // Slot phase and initialization
     // ========================================================================
 
@@ -106,12 +128,11 @@ module match_engine (
     // the post only if it is in row 1; the post is then the youngest receive,
     // so either outcome is an order of post and header that could have been.
     // Requests are taken while odd_cycle is low and issued while it is high.
-    reg       odd_cycle;
     reg       running;
     reg [4:0] init_row;
 
     always @(posedge clk) begin
-        if (reset) begin
+        if (reset_copy[0]) begin
             odd_cycle <= 1'b0;
             running   <= 1'b0;
             init_row  <= 5'd0;
@@ -137,12 +158,12 @@ module match_engine (
     reg [CONTEXTS-1:0] head_live;
 
     reg       compactor_enable;
-    reg [3:0] headers_in_engine;
+    reg [4:0] headers_in_engine;
 
     // Event queue level and compactor read, used ahead of their sections
     wire [4:0]             overflow_event_count;
-    reg  [RECORD_BITS-1:0] descriptor_read_data;
-    reg  [2:0]             queue_count [0:CONTEXTS-1];
+    wire [RECORD_BITS-1:0] descriptor_read_data;
+    reg  [4:0]             queue_count [0:CONTEXTS-1];
 
     // ========================================================================
     // Issue: match request or compactor probe
@@ -200,16 +221,21 @@ module match_engine (
     reg [4:0]  issue_gen;
     reg [15:0] issue_source, issue_tag;
 
-    // Room for every header in flight in the result and event queues, one
-    // cycle old, which the margin of the limit allows for
-    reg room;
-    always @(posedge clk)
-        room <= (headers_in_engine + overflow_event_count) <= 5'd11;
-
     // A request is taken into a register in an even cycle and issued in the
-    // next, so no issue decision waits for the request ports
-    assign match_req_ready = ~odd_cycle & running & room;
-    wire   take            = match_req_valid & match_req_ready;
+    // next, so no issue decision waits for the request ports. Ready leaves a
+    // register. It needs room for every header in flight in the result and
+    // event queues, counted one cycle old, which the margin of the limit
+    // allows for.
+    reg request_ready;
+    always @(posedge clk) begin
+        request_ready <= odd_cycle & running
+                       & ({1'b0, headers_in_engine} + overflow_event_count <= 6'd11);
+        if (reset_copy[0])
+            request_ready <= 1'b0;
+    end
+
+    assign match_req_ready = request_ready;
+    wire   take            = match_req_valid & request_ready;
 
     reg        request_valid;
     reg [12:0] request_id;
@@ -219,14 +245,14 @@ module match_engine (
 
     always @(posedge clk) begin
         request_valid <= take;
-        if (!odd_cycle) begin
+        if (!odd_request) begin
             request_id      <= match_req_id;
             request_gen     <= match_req_gen;
             request_context <= match_req_context;
             request_source  <= match_req_source;
             request_tag     <= match_req_tag;
         end
-        if (reset)
+        if (reset_copy[0])
             request_valid <= 1'b0;
     end
 
@@ -273,7 +299,7 @@ module match_engine (
         for (n = 0; n < CONTEXTS; n = n + 1) begin
             need[n]   <= (occupied[n] != live[n]);
             urgent[n] <= (occupied[n] != live[n]) & (occupied[n] == 10'd512)
-                       & (queue_count[n] != 3'd0);
+                       & (queue_count[n] != 5'd0);
         end
 
         choice_found    <= need_first[3];
@@ -330,7 +356,7 @@ module match_engine (
         issue_gen     <= request_gen;
         issue_source  <= request_source;
         issue_tag     <= request_tag;
-        if (reset)
+        if (reset_copy[0])
             issue_valid <= 1'b0;
     end
 
@@ -392,7 +418,7 @@ module match_engine (
             pick_gen     <= stage3_gen;
         end
 
-        if (reset) begin
+        if (reset_copy[0]) begin
             stage1_valid <= 1'b0;
             stage2_valid <= 1'b0;
             stage3_valid <= 1'b0;
@@ -417,13 +443,13 @@ module match_engine (
 
     match_key_array keys (
         .clk                 (clk),
-        .read_odd            (odd_cycle),
+        .read_odd            (odd_keys),
         .read_request        (accept),
         .read_request_context(request_context),
         .read_probe_context  ((compactor_state == COMPACTOR_MOVE_READY) ? compactor_context
                                                                         : choice_context),
         .read_issue_context  (issue_context),
-        .header_load_early   (~odd_cycle),
+        .header_load_early   (~odd_keys),
         .header_source       (request_source),
         .header_tag          (request_tag),
         .header_force        (probe),
@@ -452,7 +478,7 @@ module match_engine (
         .clk            (clk),
         .vector_all     ({match_all, match_all_previous}),
         .start          (issue_start),
-        .load           (odd_cycle),
+        .load           (odd_select),
         .lines_enable   (stage3_valid & ~stage3_probe & stage1_valid
                          & (stage1_context == stage3_context)),
         .record_enable  (stage3_valid & ~stage3_probe & stage3_pre & record_move
@@ -540,7 +566,8 @@ module match_engine (
                     & ~move_conflict;
 
     always @(posedge clk) begin
-        // Receive to move, read in odd cycles while a move is prepared
+        // Receive to move, read in odd cycles while a move is prepared and
+        // shown three cycles later
         if (!odd_cycle && (compactor_state == COMPACTOR_MOVE_READY
                            || compactor_state == COMPACTOR_LIVE_PROBE))
             move_buffer <= descriptor_read_data;
@@ -625,7 +652,7 @@ module match_engine (
             record_new     <= move_target;
         end
 
-        if (reset) begin
+        if (reset_copy[0]) begin
             compactor_state    <= COMPACTOR_IDLE;
             compactor_pointer  <= 3'd0;
             compactor_age      <= 3'd0;
@@ -645,19 +672,32 @@ module match_engine (
     // Post queues
     // ========================================================================
 
-    reg [RECORD_BITS-1:0] queue_ram [0:4*CONTEXTS-1];
-    reg [1:0] queue_write [0:CONTEXTS-1];
-    reg [1:0] queue_read  [0:CONTEXTS-1];
+    // One LUT RAM bank of 16 posts per context, each addressed by its own
+    // pointers, so only the post choice selects between banks
+    localparam QUEUE_DEPTH = 16;
 
-    wire queue_push = post_valid & running & (queue_count[post_context] != 3'd4);
-    wire queue_drop = post_valid & running & (queue_count[post_context] == 3'd4);
+    reg [3:0] queue_write [0:CONTEXTS-1];
+    reg [3:0] queue_read  [0:CONTEXTS-1];
+    wire [RECORD_BITS-1:0] queue_head [0:CONTEXTS-1];
+
+    wire queue_push = post_valid & running & (queue_count[post_context] != QUEUE_DEPTH);
+    wire queue_drop = post_valid & running & (queue_count[post_context] == QUEUE_DEPTH);
     assign post_ready = running;
 
-    always @(posedge clk)
-        if (queue_push)
-            queue_ram[{post_context, queue_write[post_context]}] <=
-                {post_source, post_tag, post_source_wildcard, post_tag_wildcard,
-                 post_address, post_length, post_cookie};
+    genvar b;
+    generate
+        for (b = 0; b < CONTEXTS; b = b + 1) begin : queues
+            reg [RECORD_BITS-1:0] queue_ram [0:QUEUE_DEPTH-1];
+
+            always @(posedge clk)
+                if (queue_push && post_context == b)
+                    queue_ram[queue_write[b]] <=
+                        {post_source, post_tag, post_source_wildcard, post_tag_wildcard,
+                         post_address, post_length, post_cookie};
+
+            assign queue_head[b] = queue_ram[queue_read[b]];
+        end
+    endgenerate
 
     // ========================================================================
     // Post processor, one post every four cycles
@@ -665,11 +705,13 @@ module match_engine (
 
     // A context is chosen in one odd cycle and its post written in the next,
     // so the ring counters are settled before every choice. One post in four
-    // cycles (18.75 M/s) is above the host link's 14.3 M/s.
+    // cycles (18.75 M/s) is above the host link's 14.3 M/s, also for a
+    // single context.
     reg       post_step;
     reg [2:0] post_pointer;
     reg       post_chosen;
     reg [2:0] post_choice;
+    reg [CONTEXTS-1:0] post_choice_hot;
     reg [8:0] post_tail;
     reg       post_commit_valid;
     reg [2:0] post_commit_context;
@@ -681,7 +723,7 @@ module match_engine (
     integer m;
     always @(posedge clk)
         for (m = 0; m < CONTEXTS; m = m + 1)
-            post_candidate[m] <= (queue_count[m] != 3'd0)
+            post_candidate[m] <= (queue_count[m] != 5'd0)
                                & ((live[m] == 10'd512) | (occupied[m] != 10'd512));
 
     wire [3:0] post_first = rotate_first(post_candidate, post_pointer);
@@ -693,13 +735,22 @@ module match_engine (
     reg                   post_queued, post_live_full, post_room, refusal_room;
     reg [RECORD_BITS-1:0] post_record;
 
+    // Head of the chosen queue, an and-or over the banks
+    reg [RECORD_BITS-1:0] queue_chosen;
+    integer h;
+    always @* begin
+        queue_chosen = {RECORD_BITS{1'b0}};
+        for (h = 0; h < CONTEXTS; h = h + 1)
+            queue_chosen = queue_chosen | (queue_head[h] & {RECORD_BITS{post_choice_hot[h]}});
+    end
+
     always @(posedge clk) begin
-        post_queued    <= (queue_count[post_choice] != 3'd0);
+        post_queued    <= (queue_count[post_choice] != 5'd0);
         post_live_full <= (live[post_choice] == 10'd512)
                         & ~(scan_hit & (pick_context == post_choice));
         post_room      <= (occupied[post_choice] != 10'd512);
         refusal_room   <= ~refusal_full;
-        post_record    <= queue_ram[{post_choice, queue_read[post_choice]}];
+        post_record    <= queue_chosen;
     end
 
     wire post_ready_now = running & odd_cycle & post_step & post_chosen & post_queued;
@@ -711,15 +762,16 @@ module match_engine (
         if (odd_cycle)
             post_step <= ~post_step;
         if (odd_cycle && !post_step) begin
-            post_chosen <= post_first[3];
-            post_choice <= post_first[2:0];
+            post_chosen     <= post_first[3];
+            post_choice     <= post_first[2:0];
+            post_choice_hot <= 8'd1 << post_first[2:0];
             if (post_first[3])
                 post_pointer <= post_first[2:0] + 1'b1;
         end
         post_tail <= head[post_choice] + occupied[post_choice][8:0];
         post_commit_valid   <= post_enter;
         post_commit_context <= post_choice;
-        if (reset) begin
+        if (reset_copy[1]) begin
             post_step         <= 1'b0;
             post_chosen       <= 1'b0;
             post_commit_valid <= 1'b0;
@@ -736,10 +788,10 @@ module match_engine (
                 queue_read[q] <= queue_read[q] + 1'b1;
             queue_count[q] <= queue_count[q] + (queue_push && post_context == q)
                                              - (post_take && post_choice == q);
-            if (reset) begin
-                queue_write[q] <= 2'd0;
-                queue_read[q]  <= 2'd0;
-                queue_count[q] <= 3'd0;
+            if (reset_copy[1]) begin
+                queue_write[q] <= 4'd0;
+                queue_read[q]  <= 4'd0;
+                queue_count[q] <= 5'd0;
             end
         end
     end
@@ -768,7 +820,7 @@ module match_engine (
                     head_live[c] <= 1'b1;
             end
 
-            if (reset) begin
+            if (reset_copy[1]) begin
                 head[c]      <= 9'd0;
                 occupied[c]  <= 10'd0;
                 live[c]      <= 10'd0;
@@ -820,14 +872,13 @@ module match_engine (
     // Receive records in EBR
     // ========================================================================
 
-    reg [RECORD_BITS-1:0] descriptor_ram [0:4095];
     reg                   descriptor_write_enable;
     reg [11:0]            descriptor_write_address;
     reg [RECORD_BITS-1:0] descriptor_write_data;
 
     always @(posedge clk) begin
-        descriptor_write_enable <= running & (odd_cycle ? post_enter : do_move);
-        if (odd_cycle) begin
+        descriptor_write_enable <= running & (odd_write ? post_enter : do_move);
+        if (odd_write) begin
             descriptor_write_address <= {post_choice, post_tail};
             descriptor_write_data    <= post_record;
         end else begin
@@ -836,15 +887,18 @@ module match_engine (
         end
     end
 
-    always @(posedge clk)
-        if (descriptor_write_enable)
-            descriptor_ram[descriptor_write_address] <= descriptor_write_data;
-
     // Odd cycles read the receive the compactor moves, even cycles the pick
-    wire [11:0] descriptor_read_address = odd_cycle ? {compactor_context, compactor_old}
+    wire [11:0] descriptor_read_address = odd_read ? {compactor_context, compactor_old}
                                                     : {pick_context, pick_position};
-    always @(posedge clk)
-        descriptor_read_data <= descriptor_ram[descriptor_read_address];
+
+    match_descriptor_ram #(.WIDTH(RECORD_BITS)) descriptors (
+        .clk           (clk),
+        .write_enable  (descriptor_write_enable),
+        .write_address (descriptor_write_address),
+        .write_data    (descriptor_write_data),
+        .read_address  (descriptor_read_address),
+        .read_data     (descriptor_read_data)
+    );
 
     // ========================================================================
     // Overflow rings
@@ -863,12 +917,32 @@ module match_engine (
     wire ovf_refuse = ovf_ret_valid & running & ovf_full;
     assign ovf_ret_ready = running;
 
-    always @(posedge clk)
-        if (ovf_accept)
-            overflow_ram[{ovf_ret_context, overflow_fill[ovf_ret_context]}] <= ovf_ret_address;
+    // The RAM's write and read each take one register stage, as the
+    // descriptors do, so a slot returned after a take is written after the
+    // take's read. Its data pins drive only the register after it.
+    reg         overflow_write_enable;
+    reg [8:0]   overflow_write_address;
+    reg [47:14] overflow_write_data;
+    reg [8:0]   overflow_read_address;
+    reg [47:14] overflow_read_latched;
+
+    always @(posedge clk) begin
+        overflow_write_enable  <= ovf_accept;
+        overflow_write_address <= {ovf_ret_context, overflow_fill[ovf_ret_context]};
+        overflow_write_data    <= ovf_ret_address;
+        overflow_read_address  <= {pick_context, overflow_take[pick_context]};
+        if (reset_copy[2])
+            overflow_write_enable <= 1'b0;
+    end
 
     always @(posedge clk)
-        overflow_read_data <= overflow_ram[{pick_context, overflow_take[pick_context]}];
+        if (overflow_write_enable)
+            overflow_ram[overflow_write_address] <= overflow_write_data;
+
+    always @(posedge clk) begin
+        overflow_read_latched <= overflow_ram[overflow_read_address];
+        overflow_read_data    <= overflow_read_latched;
+    end
 
     integer v;
     always @(posedge clk) begin
@@ -889,7 +963,7 @@ module match_engine (
                                    + (ovf_accept && ovf_ret_context == v)
                                    - (overflow_take_now && pick_context == v);
             end
-            if (reset) begin
+            if (reset_copy[2]) begin
                 overflow_capacity[v] <= 7'd0;
                 overflow_take[v]     <= 6'd0;
                 overflow_fill[v]     <= 6'd0;
@@ -902,28 +976,41 @@ module match_engine (
     // Results
     // ========================================================================
 
-    reg        result_valid;
-    reg [1:0]  result_kind;
-    reg [12:0] result_id;
-    reg [4:0]  result_gen;
-    reg [5:0]  result_slot;
+    // The pick's record shows three cycles after the pick, so its result
+    // waits in three registers
+    reg        result_valid [0:2];
+    reg [1:0]  result_kind  [0:2];
+    reg [12:0] result_id    [0:2];
+    reg [4:0]  result_gen   [0:2];
+    reg [5:0]  result_slot  [0:2];
 
+    integer r;
     always @(posedge clk) begin
-        result_valid <= scan_hit | scan_miss;
-        result_kind  <= scan_hit ? KIND_MATCHED
-                      : overflow_take_now ? KIND_UNEXPECTED : KIND_DROPPED;
-        result_id    <= pick_id;
-        result_gen   <= pick_gen;
-        result_slot  <= overflow_take[pick_context];
-        if (reset)
-            result_valid <= 1'b0;
+        result_valid[0] <= scan_hit | scan_miss;
+        result_kind[0]  <= scan_hit ? KIND_MATCHED
+                         : overflow_take_now ? KIND_UNEXPECTED : KIND_DROPPED;
+        result_id[0]    <= pick_id;
+        result_gen[0]   <= pick_gen;
+        result_slot[0]  <= overflow_take[pick_context];
+        for (r = 1; r < 3; r = r + 1) begin
+            result_valid[r] <= result_valid[r - 1];
+            result_kind[r]  <= result_kind[r - 1];
+            result_id[r]    <= result_id[r - 1];
+            result_gen[r]   <= result_gen[r - 1];
+            result_slot[r]  <= result_slot[r - 1];
+        end
+        if (reset_copy[2]) begin
+            result_valid[0] <= 1'b0;
+            result_valid[1] <= 1'b0;
+            result_valid[2] <= 1'b0;
+        end
     end
 
     reg [47:0] result_address;
     reg [14:0] result_length;
     reg [15:0] result_cookie;
     always @* begin
-        case (result_kind)
+        case (result_kind[2])
             KIND_MATCHED: begin
                 result_address = descriptor_read_data[R_ADDRESS +: 48];
                 result_length  = descriptor_read_data[R_LENGTH +: 15];
@@ -932,7 +1019,7 @@ module match_engine (
             KIND_UNEXPECTED: begin
                 result_address = {overflow_read_data, 14'd0};
                 result_length  = 15'd16384;
-                result_cookie  = {10'd0, result_slot};
+                result_cookie  = {10'd0, result_slot[2]};
             end
             default: begin
                 result_address = 48'd0;
@@ -942,46 +1029,54 @@ module match_engine (
         endcase
     end
 
-    // The block RAM outputs are unregistered, so the result is registered
-    // once more before the LUT RAM write
-    reg        result_push;
-    reg [98:0] result_data;
+    wire        result_push = result_valid[2];
+    wire [98:0] result_data = {result_id[2], result_gen[2], result_kind[2], result_address,
+                               result_length, result_cookie};
 
-    always @(posedge clk) begin
-        result_push <= result_valid;
-        result_data <= {result_id, result_gen, result_kind, result_address,
-                        result_length, result_cookie};
-        if (reset)
-            result_push <= 1'b0;
-    end
-
+    // Results wait in LUT RAM behind an output register. A result that finds
+    // the queue empty goes straight to the register, so the queue adds no
+    // cycle.
     wire        result_empty;
     wire [98:0] result_head;
-    wire        result_pop = match_res_valid & match_res_ready;
+    reg         result_out_valid;
+    reg  [98:0] result_out;
+
+    wire result_load   = ~result_out_valid | match_res_ready;
+    wire result_bypass = result_load & result_empty & result_push;
+    wire result_pop    = result_out_valid & match_res_ready;
 
     match_fifo #(.WIDTH(99), .DEPTH_LOG2(4)) result_fifo (
         .clk       (clk),
-        .reset     (reset),
-        .push      (result_push),
+        .reset     (reset_copy[2]),
+        .push      (result_push & ~result_bypass),
         .push_data (result_data),
-        .pop       (result_pop),
+        .pop       (result_load & ~result_empty),
         .head      (result_head),
         .empty     (result_empty),
         .count     ()
     );
 
-    assign match_res_valid   = ~result_empty;
-    assign match_res_id      = result_head[98:86];
-    assign match_res_gen     = result_head[85:81];
-    assign match_res_kind    = result_head[80:79];
-    assign match_res_address = result_head[78:31];
-    assign match_res_length  = result_head[30:16];
-    assign match_res_cookie  = result_head[15:0];
+    always @(posedge clk) begin
+        if (result_load) begin
+            result_out_valid <= ~result_empty | result_push;
+            result_out       <= result_empty ? result_data : result_head;
+        end
+        if (reset_copy[2])
+            result_out_valid <= 1'b0;
+    end
+
+    assign match_res_valid   = result_out_valid;
+    assign match_res_id      = result_out[98:86];
+    assign match_res_gen     = result_out[85:81];
+    assign match_res_kind    = result_out[80:79];
+    assign match_res_address = result_out[78:31];
+    assign match_res_length  = result_out[30:16];
+    assign match_res_cookie  = result_out[15:0];
 
     always @(posedge clk) begin
         headers_in_engine <= headers_in_engine + take - result_pop;
-        if (reset)
-            headers_in_engine <= 4'd0;
+        if (reset_copy[2])
+            headers_in_engine <= 5'd0;
     end
 
     // ========================================================================
@@ -993,7 +1088,7 @@ module match_engine (
     wire        refusal_empty;
     wire [18:0] refusal_head;
     wire [3:0]  refusal_count;
-    reg  [3:0]  credit_pending [0:CONTEXTS-1];
+    reg  [4:0]  credit_pending [0:CONTEXTS-1];
     reg         link_was_up;
 
     assign refusal_full = (refusal_count >= 4'd7);
@@ -1007,7 +1102,7 @@ module match_engine (
         credit_found   = 1'b0;
         credit_context = 3'd0;
         for (e = CONTEXTS - 1; e >= 0; e = e - 1)
-            if (credit_pending[e] != 4'd0) begin
+            if (credit_pending[e] != 5'd0) begin
                 credit_found   = 1'b1;
                 credit_context = e;
             end
@@ -1019,7 +1114,7 @@ module match_engine (
 
     match_fifo #(.WIDTH(16), .DEPTH_LOG2(4)) overflow_events (
         .clk       (clk),
-        .reset     (reset),
+        .reset     (reset_copy[3]),
         .push      (overflow_drop_now),
         .push_data ({pick_context, pick_id}),
         .pop       (send_overflow),
@@ -1030,7 +1125,7 @@ module match_engine (
 
     match_fifo #(.WIDTH(19), .DEPTH_LOG2(3)) refusals (
         .clk       (clk),
-        .reset     (reset),
+        .reset     (reset_copy[3]),
         .push      (post_refuse),
         .push_data ({post_choice, post_record[R_COOKIE +: 16]}),
         .pop       (send_refusal),
@@ -1048,9 +1143,9 @@ module match_engine (
                            : send_refusal  ? refusal_head[18:16] : credit_context;
             event_cookie  <= send_refusal ? refusal_head[15:0] : 16'd0;
             event_id      <= send_overflow ? overflow_event_head[12:0] : 13'd0;
-            event_count   <= send_credit ? {4'd0, credit_pending[credit_context]} : 8'd0;
+            event_count   <= send_credit ? {3'd0, credit_pending[credit_context]} : 8'd0;
         end
-        if (reset)
+        if (reset_copy[3])
             event_valid <= 1'b0;
     end
 
@@ -1061,14 +1156,14 @@ module match_engine (
         link_was_up <= host_link_up;
         for (k = 0; k < CONTEXTS; k = k + 1) begin
             if (host_link_up && !link_was_up)
-                credit_pending[k] <= 4'd4 - queue_count[k];
+                credit_pending[k] <= QUEUE_DEPTH - queue_count[k];
             else
-                credit_pending[k] <= ((send_credit && credit_context == k) ? 4'd0 : credit_pending[k])
+                credit_pending[k] <= ((send_credit && credit_context == k) ? 5'd0 : credit_pending[k])
                                    + (post_take && post_choice == k);
-            if (reset)
-                credit_pending[k] <= 4'd0;
+            if (reset_copy[3])
+                credit_pending[k] <= 5'd0;
         end
-        if (reset)
+        if (reset_copy[3])
             link_was_up <= 1'b0;
     end
 
@@ -1085,7 +1180,7 @@ module match_engine (
         if (reg_address[15:9] == 7'h10)
             case (reg_address[5:2])
                 4'h0: reg_rdata <= {22'd0, live[read_context]};
-                4'h1: reg_rdata <= {29'd0, queue_count[read_context]};
+                4'h1: reg_rdata <= {27'd0, queue_count[read_context]};
                 4'h2: reg_rdata <= {7'd0, read_tail, 7'd0, head[read_context]};
                 4'h3: reg_rdata <= {25'd0, overflow_capacity[read_context]};
                 4'h4: reg_rdata <= {25'd0, overflow_count[read_context]};
@@ -1096,12 +1191,12 @@ module match_engine (
         else if (reg_address[15:0] == 16'h2200)
             reg_rdata <= {31'd0, compactor_enable};
         else if (reg_address[15:0] == 16'h2204)
-            reg_rdata <= {28'd0, headers_in_engine};
+            reg_rdata <= {27'd0, headers_in_engine};
 
         if (reg_valid && reg_write && reg_address == 16'h2200)
             compactor_enable <= reg_wdata[0];
 
-        if (reset) begin
+        if (reset_copy[3]) begin
             reg_rvalid       <= 1'b0;
             compactor_enable <= 1'b1;
         end
@@ -1123,7 +1218,7 @@ module match_engine (
             count_pulse[8 * pick_context + COUNT_OVERFLOW_EMPTY] <= 1'b1;
         if (ovf_refuse)
             count_pulse[8 * ovf_ret_context + COUNT_RETURN_REFUSED] <= 1'b1;
-        if (reset)
+        if (reset_copy[3])
             count_pulse <= 64'd0;
     end
 

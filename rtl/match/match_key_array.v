@@ -103,19 +103,31 @@ module match_key_array #(
         end
     endgenerate
 
-    // Write enables, decoded from registered bank indexes
+    // Write enables, decoded from registered bank indexes. The key, flag
+    // and initialization enables reach every bank, so each data copy group
+    // has its own.
     reg [7:0]  bank_index, old_index;
-    reg        key_write, flag_write, old_write, all_write;
+    reg        old_write;
     reg [15:0] new_high, new_low, old_high, old_low;
+    wire       key_write  [0:DATA_COPIES-1];
+    wire       flag_write [0:DATA_COPIES-1];
+    wire       all_write  [0:DATA_COPIES-1];
 
     always @(posedge clk) begin
         bank_index <= write_bank;
         old_index  <= write_old_bank;
-        key_write  <= write_key_enable;
-        flag_write <= write_flag_enable;
         old_write  <= write_old_enable;
-        all_write  <= write_all_flags;
     end
+
+    generate
+        for (c = 0; c < DATA_COPIES; c = c + 1) begin : enable_copies
+            match_copy_reg #(.WIDTH(3)) enables (
+                .clk    (clk),
+                .enable (1'b1),
+                .d      ({write_key_enable, write_flag_enable, write_all_flags}),
+                .q      ({key_write[c], flag_write[c], all_write[c]}));
+        end
+    endgenerate
 
     integer w;
     always @* begin
@@ -148,8 +160,9 @@ module match_key_array #(
 
             wire       new_here       = new_high[k / 16] & new_low[k % 16];
             wire       old_here       = old_high[k / 16] & old_low[k % 16];
-            wire       key_enable     = key_write & new_here;
-            wire       flag_enable    = (flag_write & new_here) | old_here | all_write;
+            wire       key_enable     = key_write[DATA_COPY] & new_here;
+            wire       flag_enable    = (flag_write[DATA_COPY] & new_here) | old_here
+                                      | all_write[DATA_COPY];
             wire [3:0] write_row_here = write_row_copy[ROW_COPY];
             wire [3:0] flag_row       = {write_row_here[3:1], old_here
                                          ? write_data_copy[DATA_COPY][35] : write_row_here[0]};

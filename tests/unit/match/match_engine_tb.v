@@ -232,7 +232,7 @@ module match_engine_tb;
 
         // Post accepted into a context queue
         if (post_valid && post_ready) begin
-            if (dut.queue_count[post_data.context_index] == 3'd4)
+            if (dut.queue_count[post_data.context_index] == 5'd16)
                 fail("post sent without credit");
             pending.push_back(post_data);
         end
@@ -638,8 +638,8 @@ module match_engine_tb;
         host_link_up = 1'b1;
         repeat (40) @(posedge clk);
         for (j = 0; j < 8; j = j + 1)
-            if (credits[j] != 4)
-                fail("post credits after link up differ from 4");
+            if (credits[j] != 16)
+                fail("post credits after link up differ from 16");
 
         // Ordered matching with wildcards -----------------------------------
         $display("test: ordered matching with wildcards");
@@ -786,6 +786,24 @@ module match_engine_tb;
         end
         if (translations == 0 || conflicts == 0)
             fail("no scan met a compactor move");
+
+        // Post rate of one context -------------------------------------------
+        // The driver sends a post in every cycle in which the context holds a
+        // credit, faster than the host link's one post per 5.25 core cycles.
+        // The engine must take one post every four cycles without a drop.
+        $display("test: post rate of one context");
+        drain(4000);
+        start_edge = edge_count;
+        for (j = 0; j < 400; j = j + 1)
+            post(3'd0, 16'h0400, j[15:0], 1'b0, 1'b0);
+        while (live_count[0] != 400 && edge_count - start_edge < 4000)
+            @(posedge clk);
+        $display("    400 posts of one context entered in %0d cycles", edge_count - start_edge);
+        if (live_count[0] != 400 || edge_count - start_edge > 400 * 4 + 60)
+            fail("posts of one context entered slower than one in four cycles");
+        for (j = 0; j < 400; j = j + 1)
+            header_to(3'd0, 16'h0400, j[15:0]);
+        drain(20000);
 
         // Random traffic -----------------------------------------------------
         $display("test: random traffic on eight contexts with stalls");
