@@ -126,6 +126,27 @@ module steer #(
                ACTION_TRUNCATED   = 13;
 
     // ========================================================================
+    // Reset copies
+    // ========================================================================
+
+    // The reset is synchronous and held for many cycles, so it is registered
+    // once into one copy per part. Ready ports and output valid flags are
+    // also cleared by the reset input itself, so no port accepts a transfer
+    // while the copies follow.
+    reg reset_issue, reset_capture, reset_pipe, reset_output, reset_timer, reset_queues, reset_events;
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        reset_issue   <= core_reset;
+        reset_capture <= core_reset;
+        reset_pipe    <= core_reset;
+        reset_output  <= core_reset;
+        reset_timer   <= core_reset;
+        reset_queues  <= core_reset;
+        reset_events  <= core_reset;
+    end
+
+    // ========================================================================
     // Registers
     // ========================================================================
 
@@ -148,7 +169,7 @@ module steer #(
     wire inspect_issue;
 
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (reset_events) begin
             timeout         <= 16'd92;
             inspect_id      <= 13'd0;
             inspect_pending <= 1'b0;
@@ -221,11 +242,12 @@ module steer #(
     reg capture_enable;
 
     always @(posedge core_clk)
-        capture_enable <= !core_reset && table_ready;
+        capture_enable <= !reset_capture && table_ready;
 
     steer_capture capture (
         .core_clk             (core_clk),
-        .core_reset           (core_reset),
+        .core_reset           (reset_capture),
+        .port_reset           (core_reset),
         .enable               (capture_enable),
         .in_valid             (in_valid),
         .in_data              (in_data),
@@ -266,8 +288,8 @@ module steer #(
     reg  [6:0]  stage_match_count;
 
     always @(posedge core_clk) begin
-        stage_descriptor_write <= !core_reset && descriptor_write;
-        stage_match_write      <= !core_reset && match_header_write;
+        stage_descriptor_write <= !reset_issue && descriptor_write;
+        stage_match_write      <= !reset_issue && match_header_write;
         stage_packet           <= descriptor_packet;
         stage_descriptor       <= descriptor_data;
         stage_match            <= match_header_data;
@@ -325,7 +347,7 @@ module steer #(
     reg [31:0] stored_mask;
 
     always @(posedge core_clk) begin
-        if (core_reset)
+        if (reset_issue)
             stored_mask <= 32'd0;
         else
             stored_mask <= (stored_mask & ~release_mask) | (packet_stored ? 32'd1 << descriptor_packet : 32'd0);
@@ -366,12 +388,12 @@ module steer #(
     wire result_staged_next = result_accept || (result_staged && result_found && !result_issue);
 
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (reset_issue) begin
             result_staged   <= 1'b0;
             match_res_ready <= 1'b0;
         end else begin
             result_staged   <= result_staged_next;
-            match_res_ready <= table_ready && !result_staged_next;
+            match_res_ready <= !core_reset && table_ready && !result_staged_next;
         end
         if (result_accept) begin
             result_id      <= match_res_id;
@@ -394,7 +416,7 @@ module steer #(
     wire        park_done_issue;
 
     steer_fifo #(.WIDTH(38), .DEPTH_LOG2(6)) record_queue (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (reset_queues),
         .push (record_push), .push_data (record_data),
         .pop (park_done_issue), .valid (record_valid), .data (record_head), .count (record_count)
     );
@@ -405,7 +427,7 @@ module steer #(
     wire        done_ok;
 
     steer_skid #(.WIDTH(15)) done_buffer (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (reset_queues), .port_reset (core_reset),
         .in_valid (park_done_valid), .in_data ({park_done_ok, park_done_slot}), .in_ready (park_done_ready),
         .out_valid (done_valid), .out_data ({done_ok, done_slot}), .out_pop (park_done_issue)
     );
@@ -422,7 +444,7 @@ module steer #(
     wire        reissue;
 
     steer_fifo #(.WIDTH(6), .DEPTH_LOG2(5)) hold_queue (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (reset_queues),
         .push (hold_push), .push_data ({write_kind == KIND_HEADER, hold_buffer}),
         .pop (reissue), .valid (hold_valid), .data ({hold_header, hold_head}), .count (hold_count)
     );
@@ -431,7 +453,7 @@ module steer #(
     reg hold_ready;
 
     always @(posedge core_clk)
-        hold_ready <= !core_reset && hold_valid && released[hold_head] && !reissue;
+        hold_ready <= !reset_issue && hold_valid && released[hold_head] && !reissue;
 
     // Timer expiries
     wire        expiry_valid;
@@ -444,7 +466,7 @@ module steer #(
 
     steer_timer timer (
         .core_clk       (core_clk),
-        .core_reset     (core_reset),
+        .core_reset     (reset_timer),
         .enable         (table_ready),
         .timeout        (timeout),
         .epoch          (epoch),
@@ -521,7 +543,7 @@ module steer #(
             assign room[q] = queue_count[q] + reserved[q] + 7'd3 <= queue_depth[q];
 
             always @(posedge core_clk)
-                if (core_reset)
+                if (reset_issue)
                     reserved[q] <= 7'd0;
                 else
                     reserved[q] <= reserved[q] + {6'd0, chosen_needs[q]} - {6'd0, write_needs[q]};
@@ -535,12 +557,12 @@ module steer #(
     reg fit_header, fit_packet, fit_replay, fit_result, fit_park, fit_timer;
 
     always @(posedge core_clk) begin
-        fit_header <= !core_reset && fits(KIND_HEADER, room);
-        fit_packet <= !core_reset && fits(KIND_DATA, room);
-        fit_replay <= !core_reset && fits(KIND_REPLAY, room);
-        fit_result <= !core_reset && fits(KIND_RESULT, room);
-        fit_park   <= !core_reset && fits(KIND_PARK, room);
-        fit_timer  <= !core_reset && fits(KIND_TIMER, room);
+        fit_header <= !reset_issue && fits(KIND_HEADER, room);
+        fit_packet <= !reset_issue && fits(KIND_DATA, room);
+        fit_replay <= !reset_issue && fits(KIND_REPLAY, room);
+        fit_result <= !reset_issue && fits(KIND_RESULT, room);
+        fit_park   <= !reset_issue && fits(KIND_PARK, room);
+        fit_timer  <= !reset_issue && fits(KIND_TIMER, room);
     end
 
     // ========================================================================
@@ -610,7 +632,7 @@ module steer #(
     assign chosen_kind  = chosen_kind_reg;
 
     always @(posedge core_clk) begin
-        chosen_valid_reg <= !core_reset && table_ready && issue_valid;
+        chosen_valid_reg <= !reset_issue && table_ready && issue_valid;
         chosen_kind_reg  <= issue_kind;
         chosen_buffer    <= go_result ? result_buffer : go_reissue ? hold_head
                           : go_header ? fresh_header_packet : fresh_packet;
@@ -670,7 +692,7 @@ module steer #(
 
     steer_pipe pipe (
         .core_clk                   (core_clk),
-        .core_reset                 (core_reset),
+        .core_reset                 (reset_pipe),
         .ready                      (table_ready),
         .issue_valid                (chosen_valid),
         .issue_kind                 (chosen_kind),
@@ -758,7 +780,7 @@ module steer #(
             release_held[h] = held[h] && buffer_id[h] == write_id;
 
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (reset_issue) begin
             waiting  <= 32'd0;
             held     <= 32'd0;
             released <= 32'd0;
@@ -777,7 +799,7 @@ module steer #(
     wire [15:0] match_latency = cycle - match_start[write_buffer];
 
     always @(posedge core_clk) begin
-        cycle <= core_reset ? 16'd0 : cycle + 16'd1;
+        cycle <= reset_events ? 16'd0 : cycle + 16'd1;
         if (act_match)
             match_start[write_buffer] <= cycle;
     end
@@ -787,10 +809,10 @@ module steer #(
     reg  [4:0] level_write_buffer, level_reissue_buffer, level_result_buffer;
 
     always @(posedge core_clk) begin
-        level_hold_push      <= !core_reset && act_hold;
-        level_match          <= !core_reset && act_match;
-        level_reissue        <= !core_reset && reissue;
-        level_result         <= !core_reset && result_issue;
+        level_hold_push      <= !reset_events && act_hold;
+        level_match          <= !reset_events && act_match;
+        level_reissue        <= !reset_events && reissue;
+        level_result         <= !reset_events && result_issue;
         level_write_buffer   <= write_buffer;
         level_reissue_buffer <= hold_head;
         level_result_buffer  <= result_buffer;
@@ -801,7 +823,7 @@ module steer #(
     wire [4:0] result_flits  = buffer_flits[level_result_buffer];
 
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (reset_events) begin
             hold_flits   <= 9'd0;
             hold_high    <= 9'd0;
             header_flits <= 9'd0;
@@ -853,12 +875,12 @@ module steer #(
     wire [2:0] slots_next    = slots_held + {2'd0, slot_take_now} - {2'd0, act_park};
 
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (reset_issue) begin
             slots_held     <= 3'd0;
             free_slot_take <= 1'b0;
         end else begin
             slots_held     <= slots_next;
-            free_slot_take <= slots_next != 3'd4;
+            free_slot_take <= !core_reset && slots_next != 3'd4;
         end
         if (act_park) begin
             slot_store[0] <= slot_store[1];
@@ -888,7 +910,8 @@ module steer #(
 
     steer_output output_engines (
         .core_clk         (core_clk),
-        .core_reset       (core_reset),
+        .core_reset       (reset_output),
+        .port_reset       (core_reset),
         .payload_write    (payload_write),
         .payload_address  (payload_address),
         .payload_data     (payload_data),
@@ -933,7 +956,7 @@ module steer #(
     wire [3:0]  match_count_level;
 
     steer_fifo #(.WIDTH(53), .DEPTH_LOG2(3)) match_queue (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (reset_queues),
         .push (act_match), .push_data ({write_id, write_gen, write_context, write_source, write_tag}),
         .pop (match_head_take), .valid (match_head_valid), .data (match_head), .count (match_count_level)
     );
@@ -954,7 +977,7 @@ module steer #(
     wire [3:0]  release_level;
 
     steer_fifo #(.WIDTH(14), .DEPTH_LOG2(3)) replay_queue (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (reset_queues),
         .push (act_replay), .push_data (write_chain[13:0]),
         .pop (replay_head_take), .valid (replay_head_valid), .data (replay_head), .count (replay_level)
     );
@@ -966,7 +989,7 @@ module steer #(
     );
 
     steer_fifo #(.WIDTH(14), .DEPTH_LOG2(3)) release_queue (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (reset_queues),
         .push (act_release), .push_data (write_chain[13:0]),
         .pop (release_head_take), .valid (release_head_valid), .data (release_head), .count (release_level)
     );
@@ -997,19 +1020,19 @@ module steer #(
     wire send_done = done_ready_valid && (!ack_ready_valid  || message_turn);
 
     steer_fifo #(.WIDTH(28), .DEPTH_LOG2(3)) ack_queue (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (reset_queues),
         .push (act_ack), .push_data ({ack_ports, 2'b01, write_id, write_gen, write_index}),
         .pop (send_ack), .valid (ack_ready_valid), .data (ack_head), .count (ack_level)
     );
 
     steer_fifo #(.WIDTH(28), .DEPTH_LOG2(3)) done_queue (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (reset_queues),
         .push (act_done), .push_data ({done_ports, 2'b10, write_id, write_gen, 5'd0, timed_out}),
         .pop (send_done), .valid (done_ready_valid), .data (done_head), .count (done_level)
     );
 
     always @(posedge core_clk)
-        if (core_reset)
+        if (reset_queues)
             message_turn <= 1'b0;
         else if (ack_ready_valid && done_ready_valid)
             message_turn <= !message_turn;
@@ -1044,7 +1067,7 @@ module steer #(
                     write_entry[2:0] == STATE_MATCHED;
 
     always @(posedge core_clk) begin
-        if (core_reset) begin
+        if (reset_events) begin
             inspect_done  <= 1'b0;
             inspect_word  <= 232'd0;
             open_messages <= 14'd0;
@@ -1087,7 +1110,7 @@ module steer #(
     end
 
     always @(posedge core_clk) begin
-        trace_valid   <= !core_reset && write_valid;
+        trace_valid   <= !reset_events && write_valid;
         trace_entry   <= {write_kind, write_outcome, trace_source, write_id, write_gen,
                           write_kind == KIND_RESULT ? 6'd0 : write_index, write_state_before, write_entry[2:0]};
         source_events <= {count_source == 2'd2 ? source_bits : 10'd0,

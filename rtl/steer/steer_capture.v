@@ -5,6 +5,7 @@
 module steer_capture (
     input  wire         core_clk,
     input  wire         core_reset,
+    input  wire         port_reset,
     input  wire         enable,
 
     // Packet stream from ingress
@@ -112,7 +113,7 @@ module steer_capture (
             flit_valid <= take;
             free_mask  <= (free_mask & ~(allocate ? 32'd1 << next_free : 32'd0)) | release_mask;
             next_valid <= candidate[5];
-            in_ready   <= enable && (!first_flit_next || candidate[5]);
+            in_ready   <= !port_reset && enable && (!first_flit_next || candidate[5]);
             if (take) begin
                 first_flit <= in_last;
                 flit_index <= in_last ? 5'd0 : (flit_index == 5'd31 ? 5'd31 : flit_index + 5'd1);

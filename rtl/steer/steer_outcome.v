@@ -15,15 +15,10 @@ module steer_outcome (
     input  wire         marked,
     input  wire         agrees,
     input  wire         parks_zero,
-    input  wire         last,
     input  wire [5:0]   state,
     input  wire         expired,
     output reg  [22:0]  decision,
-    output reg  [5:0]   state_next,
-    output reg          expired_next,
-    output reg  [6:0]   effects,
-    output reg          timer,
-    output reg          passes
+    output wire         passes
 );
 
     // ========================================================================
@@ -72,14 +67,6 @@ module steer_outcome (
                      INSPECT          = 5'd20,
                      UNCORRECTABLE    = 5'd21,
                      IGNORED          = 5'd22;
-
-    localparam EFFECT_FREE  = 0,
-               EFFECT_OPEN  = 1,
-               EFFECT_PARK  = 2,
-               EFFECT_DONE  = 3,
-               EFFECT_SET   = 4,
-               EFFECT_CLEAR = 5,
-               EFFECT_WROTE = 6;
 
     // Kind, result and state arrive one-hot
     wire header   = kind[KIND_HEADER];
@@ -149,43 +136,8 @@ module steer_outcome (
                                                           !(matching && !expired))));
     end
 
-    // ========================================================================
-    // What the operations behind need
-    // ========================================================================
-
-    wire opens  = decision[OPEN_AND_MATCH] || decision[OPEN_AND_PARK];
-    wire writes = decision[WRITE] || decision[MATCHED_RESULT] || decision[UNEXPECTED];
-    wire frees  = decision[UNCORRECTABLE];
-
-    always @(*) begin
-        state_next            = 6'd0;
-        state_next[FREE]      = frees || (free && !opens);
-        state_next[UNMATCHED] = decision[OPEN_AND_PARK] || decision[OVERFLOW_EMPTY] ||
-                                (unmatched && !decision[MATCH] && !decision[TIMEOUT] && !frees);
-        state_next[MATCHING]  = decision[OPEN_AND_MATCH] || decision[MATCH] ||
-                                (matching && !decision[EXPIRED_RESULT] && !writes &&
-                                 !decision[OVERFLOW_EMPTY] && !frees);
-        state_next[MATCHED]   = (writes && !last) ||
-                                (matched && !decision[WRITE] && !decision[TIMEOUT] && !frees);
-        state_next[DONE]      = (writes && last) || (done && !opens && !frees);
-        state_next[TIMED_OUT] = decision[EXPIRED_RESULT] || decision[TIMEOUT] ||
-                                (timed_out && !opens && !frees);
-
-        expired_next = decision[MARK_EXPIRED] || (expired && !opens && !frees);
-        timer        = opens || (writes && last) || decision[TIMEOUT] || decision[MARK_EXPIRED] || frees;
-
-        effects               = 7'd0;
-        effects[EFFECT_FREE]  = frees;
-        effects[EFFECT_OPEN]  = opens;
-        effects[EFFECT_PARK]  = decision[OPEN_AND_PARK] || decision[PARK];
-        effects[EFFECT_DONE]  = decision[PARK_DONE] || decision[PARK_LOST];
-        effects[EFFECT_SET]   = decision[MATCH] || decision[PARK] || decision[WRITE];
-        effects[EFFECT_CLEAR] = decision[OVERFLOW_EMPTY];
-        effects[EFFECT_WROTE] = writes;
-
-        // An inspection and a cancelled expiry leave the RAM word as it was
-        // read, so they write nothing back and hand its error on.
-        passes = inspect || (expiry && cancel);
-    end
+    // An inspection and a cancelled expiry leave the RAM word as it was
+    // read, so they write nothing back and hand its error on.
+    assign passes = inspect || (expiry && cancel);
 
 endmodule

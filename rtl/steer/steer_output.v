@@ -5,6 +5,7 @@
 module steer_output (
     input  wire         core_clk,
     input  wire         core_reset,
+    input  wire         port_reset,
 
     // Payload store write from capture
     input  wire         payload_write,
@@ -285,22 +286,42 @@ module steer_output (
     );
 
     // Host queue output register. A beat is accepted into it whenever it
-    // is empty or the host queue takes the beat it holds.
+    // is empty or the host queue takes the beat it holds. Three kept copies
+    // of the valid flag give each part of the word its own load enable.
+    reg  [2:0] valid_copy;
+    wire [2:0] load_copy = ~valid_copy | {3{hq_ready}};
+
     always @(posedge core_clk) begin
-        if (core_reset)
+        if (port_reset)
             hq_valid <= 1'b0;
         else if (host_load)
             hq_valid <= offer_valid;
-        if (host_load) begin
-            hq_data       <= host_beat_head[127:0];
-            hq_last       <= request_write ? host_beat_head[128] : 1'b1;
+    end
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        if (port_reset)
+            valid_copy <= 3'b000;
+        else
+            valid_copy <= load_copy & {3{offer_valid}} | ~load_copy & valid_copy;
+    end
+
+    always @(posedge core_clk) begin
+        if (load_copy[0])
+            hq_data[63:0] <= host_beat_head[63:0];
+        if (load_copy[1]) begin
+            hq_data[127:64] <= host_beat_head[127:64];
+            hq_last         <= request_write ? host_beat_head[128] : 1'b1;
+        end
+        if (load_copy[2]) begin
             hq_kind       <= request_write ? KIND_WRITE : request_complete ? KIND_COMPLETION : KIND_OVERFLOW;
             hq_address    <= request[168:121];
             hq_length     <= request[120:112];
             hq_context    <= request_write || !request_complete ? request[111:109] : completion_body[95:93];
             hq_id         <= request_write || !request_complete ? request[108:96] : completion_body[87:75];
-            hq_completion <= completion_record;
         end
+        if (host_load)
+            hq_completion <= completion_record;
     end
 
     // ========================================================================
@@ -386,7 +407,7 @@ module steer_output (
     );
 
     steer_slice #(.WIDTH(157)) park_slice (
-        .clk (core_clk), .reset (core_reset),
+        .clk (core_clk), .reset (port_reset),
         .in_valid (park_beat_valid), .in_data (park_beat_head), .in_take (park_beat_take),
         .out_valid (park_valid), .out_data ({park_next_slot, park_last, park_slot, park_data}),
         .out_ready (park_ready)

@@ -325,8 +325,6 @@ module steer_pipe (
     reg                   s_valid;
     reg  [OP_WIDTH-1:0]   s_op;
     reg  [WORD_WIDTH-1:0] s_read;
-    reg  [5:0]            s_select;
-    reg                   s_forwarded;
 
     always @(posedge core_clk) begin
         s_valid     <= !core_reset && d_valid;
@@ -334,29 +332,72 @@ module steer_pipe (
         s_read      <= {d_bitmap_double, d_bitmap_single,
                         d_entry_double || d_entry_corrected[2:0] > 3'd5, d_entry_single,
                         d_source_tag, d_bitmap_corrected, d_entry_corrected};
-        s_forwarded <= |d_match;
-
-        // Newest first
-        s_select[0] <= d_match[0];
-        s_select[1] <= d_match[1] && !d_match[0];
-        s_select[2] <= d_match[2] && d_match[1:0] == 2'd0;
-        s_select[3] <= d_match[3] && d_match[2:0] == 3'd0;
-        s_select[4] <= d_match[4] && d_match[3:0] == 4'd0;
-        s_select[5] <= d_match[5] && d_match[4:0] == 5'd0;
     end
 
-    // Newest of the words three to eight ahead, else the corrected read. The
-    // two operations just ahead are taken in stage O.
-    wire [WORD_WIDTH-1:0] s_base = ({WORD_WIDTH{s_select[0]}}  & write_word) |
-                                   ({WORD_WIDTH{s_select[1]}}  & history_word[1]) |
-                                   ({WORD_WIDTH{s_select[2]}}  & history_word[2]) |
-                                   ({WORD_WIDTH{s_select[3]}}  & history_word[3]) |
-                                   ({WORD_WIDTH{s_select[4]}}  & history_word[4]) |
-                                   ({WORD_WIDTH{s_select[5]}}  & history_word[5]) |
-                                   ({WORD_WIDTH{!s_forwarded}} & s_read);
+    // The word selects of stages S, P and the apply each drive a whole word,
+    // so every one is kept in four copies, one per quarter of the word.
+    localparam COPIES = 4;
+    localparam CHUNK  = (WORD_WIDTH + COPIES - 1) / COPIES;
+
+    wire [WORD_WIDTH-1:0] s_base;
+    wire [WORD_WIDTH-1:0] o_base;
+    wire [WORD_WIDTH-1:0] p_base;
+    wire [WORD_WIDTH-1:0] p_word;
+    reg                   o_follow_near;
+    wire [12:0]           s_id = s_op[O_ID +: 13];
+
+    genvar c;
+    generate
+        for (c = 0; c < COPIES; c = c + 1) begin : word_copy
+            localparam LOW   = c * CHUNK;
+            localparam WIDTH = LOW + CHUNK > WORD_WIDTH ? WORD_WIDTH - LOW : CHUNK;
+
+            reg [5:0]       select;
+            reg             forwarded;
+            reg             far;
+            reg             near;
+            reg [WIDTH-1:0] base_o;
+            reg [WIDTH-1:0] base_p;
+
+            // Newest first
+            (* keep *)
+            always @(posedge core_clk) begin
+                forwarded <= |d_match;
+                select[0] <= d_match[0];
+                select[1] <= d_match[1] && !d_match[0];
+                select[2] <= d_match[2] && d_match[1:0] == 2'd0;
+                select[3] <= d_match[3] && d_match[2:0] == 3'd0;
+                select[4] <= d_match[4] && d_match[3:0] == 4'd0;
+                select[5] <= d_match[5] && d_match[4:0] == 5'd0;
+                far       <= p_valid && p_op[O_ID +: 13] == s_id;
+                near      <= o_follow_near;
+            end
+
+            // Newest of the words three to eight ahead, else the corrected
+            // read. The two operations just ahead are taken in stage O.
+            assign s_base[LOW +: WIDTH] = ({WIDTH{select[0]}}  & write_word[LOW +: WIDTH]) |
+                                          ({WIDTH{select[1]}}  & history_word[1][LOW +: WIDTH]) |
+                                          ({WIDTH{select[2]}}  & history_word[2][LOW +: WIDTH]) |
+                                          ({WIDTH{select[3]}}  & history_word[3][LOW +: WIDTH]) |
+                                          ({WIDTH{select[4]}}  & history_word[4][LOW +: WIDTH]) |
+                                          ({WIDTH{select[5]}}  & history_word[5][LOW +: WIDTH]) |
+                                          ({WIDTH{!forwarded}} & s_read[LOW +: WIDTH]);
+
+            // The word after the operation two ahead, now in the write stage
+            always @(posedge core_clk) begin
+                base_o <= s_base[LOW +: WIDTH];
+                base_p <= far ? write_word[LOW +: WIDTH] : base_o;
+            end
+
+            assign o_base[LOW +: WIDTH] = base_o;
+            assign p_base[LOW +: WIDTH] = base_p;
+
+            // The operation just ahead on the same ID is in the write stage now
+            assign p_word[LOW +: WIDTH] = near ? write_word[LOW +: WIDTH] : base_p;
+        end
+    endgenerate
 
     // Summary of the base entry as this operation sees it
-    wire [12:0] s_id          = s_op[O_ID +: 13];
     wire [4:0]  s_gen         = s_op[O_GEN +: 5];
     wire [5:0]  s_index       = s_op[O_INDEX +: 6];
     wire [2:0]  s_context     = s_op[O_CONTEXT +: 3];
@@ -385,14 +426,11 @@ module steer_pipe (
     reg  [5:0]            o_near;
     reg  [5:0]            o_far;
     reg                   o_index_zero;
-    reg                   o_follow_near;
     reg                   o_follow_far;
-    reg  [WORD_WIDTH-1:0] o_base;
 
     always @(posedge core_clk) begin
         o_valid       <= !core_reset && s_valid;
         o_op          <= cancel_check(s_op);
-        o_base        <= s_base;
         o_kind        <= 7'd1 << s_op[O_KIND +: 3] | {s_op[O_KIND +: 3] == KIND_MISC, 6'd0};
         o_result      <= 4'd1 << s_op[O_RESULT +: 2];
         o_state       <= 6'd1 << s_base[2:0];
@@ -438,10 +476,10 @@ module steer_pipe (
     // its outcome, next state and effects registered. Both came after the
     // base word, so the flags are the base summary with their effects
     // applied in order.
-    reg  [6:0]  p_effect;
-    reg  [5:0]  p_state_next;
-    reg         p_expired_next;
-    reg         p_timer;
+    wire [6:0]  p_effect;
+    wire [5:0]  p_state_next;
+    wire        p_expired_next;
+    wire        p_timer;
     reg  [3:0]  p_errors_out;
     reg  [6:0]  write_effect;
     reg  [5:0]  write_state;
@@ -510,10 +548,6 @@ module steer_pipe (
     wire write_parks = write_valid && write_actions[ACTION_PARK];
 
     wire [22:0] decision;
-    wire [5:0] outcome_state;
-    wire       outcome_expired;
-    wire [6:0] outcome_effects;
-    wire       outcome_timer;
     wire       outcome_passes;
 
     steer_outcome decide (
@@ -529,14 +563,9 @@ module steer_pipe (
         .marked         (o_marked),
         .agrees         (o_agrees),
         .parks_zero     (o_parks[0]),
-        .last           (o_last),
         .state          (o_state_now),
         .expired        (o_expired_now),
         .decision       (decision),
-        .state_next     (outcome_state),
-        .expired_next   (outcome_expired),
-        .effects        (outcome_effects),
-        .timer          (outcome_timer),
         .passes         (outcome_passes)
     );
 
@@ -556,23 +585,21 @@ module steer_pipe (
     reg                   p_parks_zero;
     reg                   p_parks_one;
     reg                   p_last;
+    reg  [5:0]            p_state_prior;
+    reg                   p_expired;
     reg  [3:0]            p_report;
     reg                   p_store;
     reg  [14:0]           p_result_limit;
     reg  [14:0]           p_write_limit;
     reg                   p_result_cut;
     reg  [9:0]            p_result_write;
-    reg  [WORD_WIDTH-1:0] p_base;
-    reg                   p_follow;
 
     always @(posedge core_clk) begin
         p_valid        <= !core_reset && o_valid;
         p_op           <= o_op;
         p_decision     <= o_valid ? decision : 23'd0;
-        p_state_next   <= outcome_state;
-        p_expired_next <= outcome_expired;
-        p_effect       <= o_valid ? outcome_effects : 7'd0;
-        p_timer        <= o_valid && outcome_timer;
+        p_state_prior  <= o_state_now;
+        p_expired      <= o_expired_now;
         p_errors_out   <= outcome_passes ? o_errors_now : 4'd0;
         p_store        <= !outcome_passes;
         p_parks_zero   <= o_parks[0];
@@ -588,14 +615,26 @@ module steer_pipe (
         p_result_cut   <= o_message_length > o_result_length;
         p_result_write <= o_write_limit == 15'd0 ? {o_length != 9'd0, 9'd0}
                         : {6'd0, o_length} > o_write_limit ? {1'b1, o_write_limit[8:0]} : {1'b0, o_length};
-
-        // The word after the operation two ahead, now in the write stage
-        p_base         <= o_follow_far ? write_word : o_base;
-        p_follow       <= o_follow_near;
     end
 
-    // The operation just ahead on the same ID is in the write stage now
-    wire [WORD_WIDTH-1:0] p_word = p_follow ? write_word : p_base;
+
+    // Next state and effects, formed here from the registered outcome so
+    // that stage O ends at the outcome. An invalid operation has no
+    // decision bit set and so no effect.
+    wire p_timer_any;
+
+    steer_effects effects (
+        .decision     (p_decision),
+        .state        (p_state_prior),
+        .expired      (p_expired),
+        .last         (p_last),
+        .state_next   (p_state_next),
+        .expired_next (p_expired_next),
+        .effects      (p_effect),
+        .timer        (p_timer_any)
+    );
+
+    assign p_timer = p_valid && p_timer_any;
 
     // Outcome code and next state, encoded
     reg  [4:0] p_outcome;

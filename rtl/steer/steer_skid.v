@@ -7,6 +7,7 @@ module steer_skid #(
 ) (
     input  wire             clk,
     input  wire             reset,
+    input  wire             port_reset,
 
     input  wire             in_valid,
     input  wire [WIDTH-1:0] in_data,
@@ -33,7 +34,7 @@ module steer_skid #(
             spare_valid <= 1'b0;
             in_ready    <= 1'b0;
         end else begin
-            in_ready <= count_next != 2'd2;
+            in_ready <= !port_reset && count_next != 2'd2;
             if (!out_valid || pop) begin
                 out_valid   <= spare_valid || push;
                 spare_valid <= spare_valid && push;

@@ -293,7 +293,16 @@
         begin
             register_write(16'h1000, 32'd1);
 
+            // With TIMEOUT 1 a message expires at its first visit after an
+            // epoch boundary. The messages open early in an epoch, so their
+            // results come about 7,000 cycles before that visit.
+            while (dut.timer.epoch_cycle != 13'd1000)
+                @(posedge clk);
+
+            // The match model answers in order, so ID 20 asks before the
+            // held IDs 22 and 23 whatever the ingress port turn
             packet(0, 20, 0, 0, 600);
+            quiet(20);
             packet(1, 21, 0, 1, 600);
             match_hold[22] = 1'b1;
             packet(0, 22, 0, 0, 100);
