@@ -40,6 +40,8 @@ module io_sram (
     // Address and write enable
     // ========================================================================
 
+    // Wake up low after configuration, the value the controller's power-up
+    // reset gives addr
     genvar bit_index;
     generate
         for (bit_index = 0; bit_index < 20; bit_index = bit_index + 1) begin : address

@@ -104,6 +104,37 @@ module park #(
     assign sram_in_reset = sram_reset;
 
     // ========================================================================
+    // Core reset copies
+    // ========================================================================
+
+    // The table, the free slots and the walker each take a copy of
+    // core_reset, asserted with it and released a cycle later
+    (* keep = "true" *) reg reset_table;
+    (* keep = "true" *) reg reset_slots;
+    (* keep = "true" *) reg reset_walk;
+
+    (* keep = "true" *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            reset_table <= 1'b1;
+        else
+            reset_table <= 1'b0;
+
+    (* keep = "true" *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            reset_slots <= 1'b1;
+        else
+            reset_slots <= 1'b0;
+
+    (* keep = "true" *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            reset_walk <= 1'b1;
+        else
+            reset_walk <= 1'b0;
+
+    // ========================================================================
     // Slot data path
     // ========================================================================
 
@@ -206,8 +237,8 @@ module park #(
             reg [WIDTH-1:0] read_held;
 
             (* keep = "true" *)
-            always @(posedge core_clk or posedge core_reset)
-                if (core_reset)
+            always @(posedge core_clk or posedge reset_table)
+                if (reset_table)
                     write_enable <= 1'b0;
                 else
                     write_enable <= next_write;
@@ -240,8 +271,8 @@ module park #(
     reg         written_data;
     reg         written_held;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
+    always @(posedge core_clk or posedge reset_table)
+        if (reset_table)
             written_enable <= 1'b0;
         else
             written_enable <= written_write;
@@ -340,8 +371,8 @@ module park #(
     wire offer_next     = sram_up_next && !limit_write && below_after &&
                           (released_after ? next_valid_next : fill_next < SLOTS);
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge reset_slots)
+        if (reset_slots) begin
             free_head       <= 14'd0;
             free_next       <= 14'd0;
             free_next_valid <= 1'b0;
@@ -395,8 +426,8 @@ module park #(
     wire release_waiting_next = release_waiting ? !start_release : release_in && !start_release;
     wire replay_waiting_next  = replay_waiting ? !start_replay : replay_in && !start_replay;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge reset_walk)
+        if (reset_walk) begin
             release_waiting  <= 1'b0;
             replay_waiting   <= 1'b0;
             release_ready    <= 1'b0;
@@ -448,8 +479,8 @@ module park #(
     wire        walk_issue      = start_release || start_replay || (walk_step && !walk_end);
     wire [13:0] walk_issue_slot = walk_idle ? start_slot : current_next;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge reset_walk)
+        if (reset_walk) begin
             walk_state           <= WALK_IDLE;
             walk_replay          <= 1'b0;
             walk_slot            <= 14'd0;
@@ -504,8 +535,8 @@ module park #(
 
     wire [1:0] return_count_next = return_count + {1'b0, return_in} - {1'b0, push_return};
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge reset_walk)
+        if (reset_walk) begin
             return_count <= 2'd0;
             return_ready <= 1'b0;
         end else begin
@@ -558,8 +589,8 @@ module park #(
     always @(*)
         read_address = walk_issue ? walk_issue_slot : free_head;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset)
+    always @(posedge core_clk or posedge reset_walk)
+        if (reset_walk)
             prefetch_pipe <= 3'd0;
         else
             prefetch_pipe <= {prefetch_pipe[1:0], prefetch_issue} & {3{!(take || push)}};
@@ -577,8 +608,8 @@ module park #(
     // offer always meets the limit in force
     assign limit_write = own && reg_write && index == 10'd0;
 
-    always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+    always @(posedge core_clk or posedge reset_slots)
+        if (reset_slots) begin
             slot_limit       <= SLOTS;
             slots_high_water <= 15'd0;
             reg_rvalid       <= 1'b0;

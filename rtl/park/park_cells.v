@@ -47,7 +47,9 @@ endmodule
 
 module park_async_fifo #(
     parameter WIDTH         = 16,
-    parameter ADDRESS_WIDTH = 4
+    parameter ADDRESS_WIDTH = 4,
+    parameter AHEAD_LOW     = 0,
+    parameter AHEAD_WIDTH   = 1
 ) (
     input  wire                     write_clock,
     input  wire                     write_reset,
@@ -62,6 +64,7 @@ module park_async_fifo #(
     input  wire                     read_clear,
     output wire                     read_valid,
     output wire [WIDTH-1:0]         read_data,
+    output reg  [AHEAD_WIDTH-1:0]   read_ahead,
     input  wire                     read_ready
 );
 
@@ -165,5 +168,18 @@ module park_async_fifo #(
 
     assign read_valid = !read_empty;
     assign read_data  = memory[read_binary[ADDRESS_WIDTH-1:0]];
+
+    // A few bits of the head entry from a register, read a cycle ahead from
+    // a copy of their column. An entry is written at least two read clocks
+    // before its pointer is seen, so the register holds it by then.
+    reg [AHEAD_WIDTH-1:0] ahead_memory [0:DEPTH-1];
+
+    always @(posedge write_clock)
+        if (write_push)
+            ahead_memory[write_binary[ADDRESS_WIDTH-1:0]] <= write_data[AHEAD_LOW +: AHEAD_WIDTH];
+
+    always @(posedge read_clock)
+        read_ahead <= ahead_memory[read_pop ? read_binary_one[ADDRESS_WIDTH-1:0] :
+                                              read_binary[ADDRESS_WIDTH-1:0]];
 
 endmodule

@@ -149,6 +149,25 @@ module park_path #(
         else
             stopping_late <= stopping;
 
+    // Copies of core_reset for the writer and the replayer, asserted with it
+    // and released a cycle later
+    (* keep = "true" *) reg write_reset;
+    (* keep = "true" *) reg replay_reset;
+
+    (* keep = "true" *)
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            write_reset <= 1'b1;
+        else
+            write_reset <= 1'b0;
+
+    (* keep = "true" *)
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            replay_reset <= 1'b1;
+        else
+            replay_reset <= 1'b0;
+
     // ========================================================================
     // Crossings
     // ========================================================================
@@ -195,7 +214,10 @@ module park_path #(
 
     wire [5:0]   completion_gray;
 
-    park_async_fifo #(.WIDTH(165), .ADDRESS_WIDTH(4)) write_fifo (
+    wire [1:0]   write_pop_ahead;
+
+    // The last and single bits of the head entry come from a register
+    park_async_fifo #(.WIDTH(165), .ADDRESS_WIDTH(4), .AHEAD_LOW(144), .AHEAD_WIDTH(2)) write_fifo (
         .write_clock      (core_clock),
         .write_reset      (core_crossing_reset),
         .write_clear      (held),
@@ -208,6 +230,7 @@ module park_path #(
         .read_clear       (sram_down),
         .read_valid       (write_pop_valid),
         .read_data        (write_pop_entry),
+        .read_ahead       (write_pop_ahead),
         .read_ready       (write_pop)
     );
 
@@ -224,6 +247,7 @@ module park_path #(
         .read_clear       (sram_down),
         .read_valid       (command_pop_valid),
         .read_data        (command_pop_entry),
+        .read_ahead       (),
         .read_ready       (command_pop)
     );
 
@@ -241,6 +265,7 @@ module park_path #(
         .read_clear       (held),
         .read_valid       (status_valid),
         .read_data        (status_pop_entry),
+        .read_ahead       (),
         .read_ready       (status_pop)
     );
 
@@ -271,7 +296,7 @@ module park_path #(
 
     park_write writer (
         .clock            (core_clock),
-        .reset            (core_reset),
+        .reset            (write_reset),
         .crossing_reset   (core_crossing_reset),
         .sram_up          (write_up),
         .sram_up_next     (sram_up_next),
@@ -303,7 +328,7 @@ module park_path #(
 
     park_replay replayer (
         .clock               (core_clock),
-        .reset               (core_reset),
+        .reset               (replay_reset),
         .sram_up             (replay_up),
         .stopping            (stopping_late),
         .read_valid          (read_valid),
@@ -347,6 +372,7 @@ module park_path #(
         .cleared         (sram_cleared),
         .write_valid     (write_pop_valid),
         .write_entry     (write_pop_entry),
+        .write_ahead     (write_pop_ahead),
         .write_pop       (write_pop),
         .command_valid   (command_pop_valid),
         .command_entry   (command_pop_entry),

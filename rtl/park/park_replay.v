@@ -157,12 +157,12 @@ module park_replay (
     // ------------------------------------------------------------------------
 
     // Two entries cover the frame RAM's read latency at one flit a cycle.
-    reg [127:0] buffer_data [0:1];
     reg [1:0]   buffer_last;
     reg [13:0]  buffer_slot [0:1];
 
     wire [1:0] buffer_count_next = buffer_count + fetch_pending - output_pop;
 
+    (* keep = "true" *)
     always @(posedge clock or posedge reset)
         if (reset) begin
             buffer_count <= 2'd0;
@@ -181,17 +181,50 @@ module park_replay (
         end
 
     always @(posedge clock) begin
-        if (output_pop) begin
-            buffer_data[0] <= buffer_data[1];
+        if (output_pop)
             buffer_slot[0] <= buffer_slot[1];
-        end
-        if (fetch_pending) begin
-            buffer_data[buffer_count - output_pop] <= frame_data;
+        if (fetch_pending)
             buffer_slot[buffer_count - output_pop] <= emit_slot;
-        end
     end
 
-    assign replay_data  = buffer_data[0];
+    // Each half of the data has its own copies of the valid, count and
+    // pending registers, to share out the load of the shift
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : data_half
+            (* keep = "true" *) reg       valid_copy;
+            (* keep = "true" *) reg       pending_copy;
+            (* keep = "true" *) reg [1:0] count_copy;
+            (* keep = "true" *) wire      pop = valid_copy && replay_ready;
+
+            reg [63:0] first;
+            reg [63:0] second;
+
+            (* keep = "true" *)
+            always @(posedge clock or posedge reset)
+                if (reset) begin
+                    valid_copy   <= 1'b0;
+                    pending_copy <= 1'b0;
+                    count_copy   <= 2'd0;
+                end else begin
+                    valid_copy   <= buffer_count_next != 2'd0;
+                    pending_copy <= fetch;
+                    count_copy   <= buffer_count_next;
+                end
+
+            always @(posedge clock) begin
+                if (pop)
+                    first <= second;
+                if (pending_copy && count_copy - pop == 2'd0)
+                    first <= frame_data[64 * half +: 64];
+                if (pending_copy && count_copy - pop == 2'd1)
+                    second <= frame_data[64 * half +: 64];
+            end
+
+            assign replay_data[64 * half +: 64] = first;
+        end
+    endgenerate
+
     assign replay_last  = buffer_last[0];
     assign replay_slot  = buffer_slot[0];
 

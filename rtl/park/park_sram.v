@@ -25,6 +25,7 @@ module park_sram #(
 
     input  wire         write_valid,
     input  wire [164:0] write_entry,
+    input  wire [1:0]   write_ahead,
     output wire         write_pop,
 
     input  wire         command_valid,
@@ -106,6 +107,44 @@ module park_sram #(
         else
             issue_allowed <= !down_next && !stop_synced;
 
+    // Copies of the domain reset for the issue side and for the read
+    // return, asserted with it and released a cycle later
+    (* keep = "true" *) reg reset_issue;
+    (* keep = "true" *) reg reset_return;
+
+    (* keep = "true" *)
+    always @(posedge clock or posedge reset)
+        if (reset)
+            reset_issue <= 1'b1;
+        else
+            reset_issue <= 1'b0;
+
+    (* keep = "true" *)
+    always @(posedge clock or posedge reset)
+        if (reset)
+            reset_return <= 1'b1;
+        else
+            reset_return <= 1'b0;
+
+    // Copies of down for the issue state and for the read return, kept
+    // apart to share out its load
+    (* keep = "true" *) reg down_issue;
+    (* keep = "true" *) reg down_return;
+
+    (* keep = "true" *)
+    always @(posedge clock or posedge reset)
+        if (reset)
+            down_issue <= 1'b1;
+        else
+            down_issue <= down_next;
+
+    (* keep = "true" *)
+    always @(posedge clock or posedge reset)
+        if (reset)
+            down_return <= 1'b1;
+        else
+            down_return <= down_next;
+
     // ========================================================================
     // Read command state
     // ========================================================================
@@ -133,8 +172,8 @@ module park_sram #(
 
     wire [13:0] write_slot   = write_entry[164:151];
     wire [4:0]  write_flit   = write_entry[150:146];
-    wire        write_last   = write_entry[145];
-    wire        write_single = write_entry[144];
+    wire        write_last   = write_ahead[1];
+    wire        write_single = write_ahead[0];
     wire [71:0] write_word0  = write_entry[143:72];
     wire [71:0] write_word1  = write_entry[71:0];
 
@@ -192,8 +231,8 @@ module park_sram #(
                       !(command_valid && (!read_active || read_finished) && !prefer_write);
     wire turnaround = !read_open && !grant_write || turn_now;
 
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_issue)
+        if (reset_issue) begin
             write_open    <= 1'b0;
             read_open     <= 1'b1;
             turn_to_write <= 1'b0;
@@ -210,13 +249,13 @@ module park_sram #(
             turn_to_write <= go_write && !turn_now;
         end
 
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_issue)
+        if (reset_issue) begin
             write_in_packet <= 1'b0;
             read_started    <= 1'b0;
             prefer_write    <= 1'b0;
             write_half      <= 1'b0;
-        end else if (down) begin
+        end else if (down_issue) begin
             write_in_packet <= 1'b0;
             read_started    <= 1'b0;
             prefer_write    <= 1'b0;
@@ -259,8 +298,8 @@ module park_sram #(
     wire finished_hold    = known_next && distance_hold[6];
     wire finished_advance = known_next && distance_one[6];
 
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_issue)
+        if (reset_issue) begin
             read_active      <= 1'b0;
             read_slot        <= 14'd0;
             read_frame       <= 2'd0;
@@ -271,7 +310,7 @@ module park_sram #(
             read_certain     <= 1'b0;
             read_speculative <= 1'b0;
             read_finished    <= 1'b0;
-        end else if (down) begin
+        end else if (down_issue) begin
             read_active      <= 1'b0;
             read_known       <= 1'b0;
             read_certain     <= 1'b0;
@@ -322,8 +361,8 @@ module park_sram #(
         else if (turnaround)
             sram_addr <= {sram_addr[19:6], 6'd63};
 
-    always @(posedge clock or posedge reset)
-        if (reset)
+    always @(posedge clock or posedge reset_issue)
+        if (reset_issue)
             sram_we_n <= 1'b1;
         else
             sram_we_n <= !(grant_write || turnaround);
@@ -335,8 +374,8 @@ module park_sram #(
         sram_dq_out       <= write_data_stage2;
     end
 
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_issue)
+        if (reset_issue) begin
             write_enable_stage1 <= 1'b0;
             write_enable_stage2 <= 1'b0;
         end else begin
@@ -350,8 +389,8 @@ module park_sram #(
     generate
         for (lane = 0; lane < 9; lane = lane + 1) begin : lanes
             (* keep = "true" *)
-            always @(posedge clock or posedge reset)
-                if (reset)
+            always @(posedge clock or posedge reset_issue)
+                if (reset_issue)
                     sram_dq_oe[lane] <= 1'b0;
                 else
                     sram_dq_oe[lane] <= write_enable_stage2;
@@ -376,7 +415,7 @@ module park_sram #(
             completion_stage2 <= 1'b0;
             completion_count  <= 6'd0;
             completion_gray   <= 6'd0;
-        end else if (down) begin
+        end else if (down_issue) begin
             completion_stage1 <= 1'b0;
             completion_stage2 <= 1'b0;
             completion_count  <= 6'd0;
@@ -392,8 +431,8 @@ module park_sram #(
     // phase and the ring's output registers have finished, DQ is released and
     // sram_we_n is high. With issue off, a bus open for reads stays so, and
     // no turnaround can follow.
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_issue)
+        if (reset_issue) begin
             write_history <= 6'd0;
             stopped       <= 1'b0;
         end else begin
@@ -412,14 +451,14 @@ module park_sram #(
     wire [TAG_WIDTH-1:0] issue_tag = {grant_read, read_tag, read_frame, read_word};
 
     integer stage;
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_return)
+        if (reset_return) begin
             for (stage = 1; stage <= READ_LATENCY; stage = stage + 1)
                 tag_pipe[stage] <= {TAG_WIDTH{1'b0}};
         end else begin
-            tag_pipe[1] <= down ? {TAG_WIDTH{1'b0}} : issue_tag;
+            tag_pipe[1] <= down_return ? {TAG_WIDTH{1'b0}} : issue_tag;
             for (stage = 2; stage <= READ_LATENCY; stage = stage + 1)
-                tag_pipe[stage] <= down ? {TAG_WIDTH{1'b0}} : tag_pipe[stage - 1];
+                tag_pipe[stage] <= down_return ? {TAG_WIDTH{1'b0}} : tag_pipe[stage - 1];
         end
 
     // ------------------------------------------------------------------------
@@ -431,11 +470,11 @@ module park_sram #(
 
     always @(posedge clock) return_word <= sram_dq_in;
 
-    always @(posedge clock or posedge reset)
-        if (reset)
+    always @(posedge clock or posedge reset_return)
+        if (reset_return)
             return_tag <= {TAG_WIDTH{1'b0}};
         else
-            return_tag <= down ? {TAG_WIDTH{1'b0}} : tag_pipe[READ_LATENCY];
+            return_tag <= down_return ? {TAG_WIDTH{1'b0}} : tag_pipe[READ_LATENCY];
 
     // Decoding is split over two stages for sram_clk: the syndrome from the
     // shared SECDED encoder, then the flip. data_position must give the same
@@ -475,11 +514,11 @@ module park_sram #(
         syndrome_parity <= ^return_word;
     end
 
-    always @(posedge clock or posedge reset)
-        if (reset)
+    always @(posedge clock or posedge reset_return)
+        if (reset_return)
             syndrome_tag <= {TAG_WIDTH{1'b0}};
         else
-            syndrome_tag <= down ? {TAG_WIDTH{1'b0}} : return_tag;
+            syndrome_tag <= down_return ? {TAG_WIDTH{1'b0}} : return_tag;
 
     wire [63:0] corrected_now;
 
@@ -502,11 +541,11 @@ module park_sram #(
         decoded_double <= !syndrome_parity && syndrome != 7'd0;
     end
 
-    always @(posedge clock or posedge reset)
-        if (reset)
+    always @(posedge clock or posedge reset_return)
+        if (reset_return)
             decoded_tag <= {TAG_WIDTH{1'b0}};
         else
-            decoded_tag <= down ? {TAG_WIDTH{1'b0}} : syndrome_tag;
+            decoded_tag <= down_return ? {TAG_WIDTH{1'b0}} : syndrome_tag;
 
     // ------------------------------------------------------------------------
     // Packet length from word 0
@@ -526,13 +565,13 @@ module park_sram #(
                                 payload_length[8]  ? 6'd33 :
                                 {1'b0, payload_length[7:3]} + length_step;
 
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_return)
+        if (reset_return) begin
             length_valid <= 1'b0;
             length_last  <= 6'd0;
             length_tag   <= 1'b0;
         end else begin
-            length_valid <= decoded_valid && decoded_first && !down;
+            length_valid <= decoded_valid && decoded_first && !down_return;
             length_last  <= first_last;
             length_tag   <= decoded_tag[8];
         end
@@ -562,15 +601,15 @@ module park_sram #(
     // packet_last already holds the packet's last word when word 1 decodes
     wire [5:0] decoded_index = decoded_tag[5:0];
 
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_return)
+        if (reset_return) begin
             aligned_tag <= {TAG_WIDTH{1'b0}};
             in_packet   <= 1'b0;
             at_last     <= 1'b0;
         end else begin
-            aligned_tag <= down ? {TAG_WIDTH{1'b0}} : decoded_tag;
-            in_packet   <= !down && decoded_valid && (decoded_first || decoded_index <= packet_last);
-            at_last     <= !down && decoded_valid && !decoded_first && decoded_index == packet_last;
+            aligned_tag <= down_return ? {TAG_WIDTH{1'b0}} : decoded_tag;
+            in_packet   <= !down_return && decoded_valid && (decoded_first || decoded_index <= packet_last);
+            at_last     <= !down_return && decoded_valid && !decoded_first && decoded_index == packet_last;
         end
 
     reg [1:0]  packet_frame;
@@ -584,8 +623,8 @@ module park_sram #(
     wire [5:0] corrected_next  = (aligned_first ? 6'd0 : packet_corrected) + aligned_single;
 
     // Word 0 sets the packet's last word from the length found a stage earlier
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge reset_return)
+        if (reset_return) begin
             packet_last      <= 6'd0;
             packet_frame     <= 2'd0;
             packet_bad       <= 1'b0;
@@ -593,8 +632,8 @@ module park_sram #(
             frame_write      <= 1'b0;
             status_push      <= 1'b0;
         end else begin
-            frame_write <= !down && in_packet && !aligned_first && (aligned_index[0] || at_last);
-            status_push <= !down && at_last;
+            frame_write <= !down_return && in_packet && !aligned_first && (aligned_index[0] || at_last);
+            status_push <= !down_return && at_last;
             if (decoded_valid && decoded_first)
                 packet_last <= first_last;
             if (in_packet) begin

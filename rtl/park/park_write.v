@@ -59,7 +59,7 @@ module park_write (
     reg [4:0]   next_flit;
     reg         next_first;
 
-    wire pending_full;
+    reg  pending_full;
     wire pending_full_next;
 
     // A packet that meets the SRAM domain down, in any flit, is dropped from
@@ -83,6 +83,7 @@ module park_write (
     wire stage_move_next    = (flit_doomed_next || (fifo_ready_next && !stopping)) &&
                               !(stage_last_next && pending_full_next);
 
+    (* keep = "true" *)
     always @(posedge clock or posedge reset)
         if (reset)
             park_ready <= 1'b0;
@@ -134,9 +135,28 @@ module park_write (
                 packet_doomed <= !stage_last && flit_doomed;
         end
 
+    // Copies of park_ready for the two halves of the data, to share out the
+    // load of the stage's enable
+    (* keep = "true" *) reg  ready_low;
+    (* keep = "true" *) reg  ready_high;
+    (* keep = "true" *) wire accept_low  = park_valid && ready_low;
+    (* keep = "true" *) wire accept_high = park_valid && ready_high;
+
+    (* keep = "true" *)
+    always @(posedge clock or posedge reset)
+        if (reset) begin
+            ready_low  <= 1'b0;
+            ready_high <= 1'b0;
+        end else begin
+            ready_low  <= !stage_valid_next || stage_move_next;
+            ready_high <= !stage_valid_next || stage_move_next;
+        end
+
     always @(posedge clock) begin
-        if (park_valid && park_ready)
-            stage_data <= park_data;
+        if (accept_low)
+            stage_data[63:0] <= park_data[63:0];
+        if (accept_high)
+            stage_data[127:64] <= park_data[127:64];
         if (stage_move && stage_first)
             packet_length <= stage_data[93:85];
     end
@@ -213,20 +233,24 @@ module park_write (
     wire done_pop     = park_done_valid && park_done_ready;
 
     // A done entry sets its slot's written bit as it loads. The chain link
-    // has the next table's write port first, so a done entry with its bit
-    // to set waits while a link is written.
+    // has the next table's write port first, so no entry loads while a link
+    // is written.
     wire head_resolved = pending_head != pending_resolve;
     wire head_ok       = pending_done[pending_head[4:0]];
-    wire done_load     = head_resolved && (!park_done_valid || done_pop) && !(head_ok && link_valid);
+    wire done_load     = head_resolved && (!park_done_valid || done_pop) && !link_valid;
 
     assign written_valid = done_load && head_ok;
     assign written_slot  = pending_slot[pending_head[4:0]];
 
-    wire [5:0] pending_tail_next = pending_tail + {5'd0, pending_push};
-    wire [5:0] pending_head_next = pending_head + {5'd0, done_load};
+    // Queue occupancy, kept as a count so that the full flag of the next
+    // cycle needs no pointer compare
+    reg  [5:0] pending_count;
+    reg        pending_almost;
 
-    assign pending_full      = pending_tail == {!pending_head[5], pending_head[4:0]};
-    assign pending_full_next = pending_tail_next == {!pending_head_next[5], pending_head_next[4:0]};
+    wire [5:0] pending_count_next = pending_count + {5'd0, pending_push} - {5'd0, done_load};
+
+    assign pending_full_next = pending_push && !done_load ? pending_almost :
+                               done_load && !pending_push ? 1'b0 : pending_full;
 
     always @(posedge clock)
         if (pending_push)
@@ -252,13 +276,21 @@ module park_write (
             pending_head        <= 6'd0;
             pending_resolve     <= 6'd0;
             pending_tail        <= 6'd0;
+            pending_count       <= 6'd0;
+            pending_full        <= 1'b0;
+            pending_almost      <= 1'b0;
             sram_was_up         <= 1'b0;
             writes_in_flight    <= 6'd0;
         end else begin
             sram_was_up <= sram_up;
 
-            pending_tail <= pending_tail_next;
-            pending_head <= pending_head_next;
+            if (pending_push)
+                pending_tail <= pending_tail + 6'd1;
+            if (done_load)
+                pending_head <= pending_head + 6'd1;
+            pending_count  <= pending_count_next;
+            pending_full   <= pending_full_next;
+            pending_almost <= pending_count_next == 6'd31;
 
             if (pending_push)
                 pending_done[pending_tail[4:0]] <= 1'b0;
