@@ -623,7 +623,7 @@ module steer_pipe (
     // decision bit set and so no effect.
     wire p_timer_any;
 
-    steer_effects effects (
+    steer_effects follow_on (
         .decision     (p_decision),
         .state        (p_state_prior),
         .expired      (p_expired),
