@@ -35,10 +35,10 @@ module ingress (
 
     // To steer
     output reg          in_valid,
-    output reg  [127:0] in_data,
-    output reg          in_last,
-    output reg  [1:0]   in_source,
-    output reg  [13:0]  in_slot,
+    output wire [127:0] in_data,
+    output wire         in_last,
+    output wire [1:0]   in_source,
+    output wire [13:0]  in_slot,
     input  wire         in_ready,
     input  wire         low_room
 );
@@ -60,23 +60,19 @@ module ingress (
 
     wire [4:0] offered = {replay_valid, data1_valid, data0_valid, header1_valid, header0_valid};
 
-    // The owner's stream
-    reg          source_valid;
-    reg  [127:0] source_data;
-    reg          source_last;
+    // The owner's valid and last flag
+    reg source_valid;
+    reg source_last;
 
     always @(*) begin
         case (owner)
-            HEADER0: begin source_valid = header0_valid; source_data = header0_data; source_last = header0_last; end
-            HEADER1: begin source_valid = header1_valid; source_data = header1_data; source_last = header1_last; end
-            DATA0:   begin source_valid = data0_valid;   source_data = data0_data;   source_last = data0_last;   end
-            DATA1:   begin source_valid = data1_valid;   source_data = data1_data;   source_last = data1_last;   end
-            default: begin source_valid = replay_valid;  source_data = replay_data;  source_last = replay_last;  end
+            HEADER0: begin source_valid = header0_valid; source_last = header0_last; end
+            HEADER1: begin source_valid = header1_valid; source_last = header1_last; end
+            DATA0:   begin source_valid = data0_valid;   source_last = data0_last;   end
+            DATA1:   begin source_valid = data1_valid;   source_last = data1_last;   end
+            default: begin source_valid = replay_valid;  source_last = replay_last;  end
         endcase
     end
-
-    wire [1:0]  source_port = owner == REPLAY ? 2'd2 : {1'b0, owner[0]};
-    wire [13:0] source_slot = owner == REPLAY ? replay_slot : 14'd0;
 
     // A flit moves in when the owner offers it while its ready is high. A
     // grant whose packet is withdrawn before its first flit is given up.
@@ -140,14 +136,12 @@ module ingress (
     // The readies are registers, so a flit can arrive while steer holds the
     // output. It waits in the skid, and the ready falls until the skid has
     // emptied into the output.
-    reg          skid_valid;
-    reg  [127:0] skid_data;
-    reg          skid_last;
-    reg  [1:0]   skid_source;
-    reg  [13:0]  skid_slot;
+    reg  skid_valid;
 
     wire output_free = !in_valid || in_ready;
     wire skid_next   = !output_free && (skid_valid || take);
+    wire valid_next  = output_free ? skid_valid || take : in_valid;
+    wire [2:0] owner_next = open_grant ? grant : owner;
 
     always @(posedge core_clk) begin
         if (core_reset) begin
@@ -182,25 +176,66 @@ module ingress (
             ready <= (open_grant ? (grant_valid ? 5'b00001 << grant : 5'b00000)
                                  : 5'b00001 << owner) & {5{!skid_next}};
 
-            if (output_free)
-                in_valid <= skid_valid || take;
+            in_valid   <= valid_next;
             skid_valid <= skid_next;
         end
-
-        if (!skid_valid) begin
-            skid_data   <= source_data;
-            skid_last   <= source_last;
-            skid_source <= source_port;
-            skid_slot   <= source_slot;
-        end
-
-        if (output_free) begin
-            in_data   <= skid_valid ? skid_data   : source_data;
-            in_last   <= skid_valid ? skid_last   : source_last;
-            in_source <= skid_valid ? skid_source : source_port;
-            in_slot   <= skid_valid ? skid_slot   : source_slot;
-        end
     end
+
+    // Flit path. The output and skid registers are split into three groups,
+    // each with its own copies of the owner and the two valid flags, so that
+    // no select or enable drives more than about 64 loads.
+    localparam FLIT_BITS  = 145;
+    localparam GROUP_BITS = 49;
+
+    wire [FLIT_BITS-1:0] flit_out;
+
+    genvar group;
+    generate
+        for (group = 0; group < 3; group = group + 1) begin : flit_group
+            localparam LOW   = group * GROUP_BITS;
+            localparam WIDTH = LOW + GROUP_BITS > FLIT_BITS ? FLIT_BITS - LOW : GROUP_BITS;
+
+            reg  [2:0]       owner_copy;
+            reg              valid_copy;
+            reg              skid_copy;
+            reg  [WIDTH-1:0] skid_part;
+            reg  [WIDTH-1:0] output_part;
+            reg  [WIDTH-1:0] source_part;
+
+            (* keep *)
+            always @(posedge core_clk)
+                if (core_reset) begin
+                    owner_copy <= HEADER0;
+                    valid_copy <= 1'b0;
+                    skid_copy  <= 1'b0;
+                end else begin
+                    owner_copy <= owner_next;
+                    valid_copy <= valid_next;
+                    skid_copy  <= skid_next;
+                end
+
+            // The owner's flit {data, last, port, slot}
+            always @(*)
+                case (owner_copy)
+                    HEADER0: source_part = {header0_data, header0_last, 2'd0, 14'd0} >> LOW;
+                    HEADER1: source_part = {header1_data, header1_last, 2'd1, 14'd0} >> LOW;
+                    DATA0:   source_part = {data0_data,   data0_last,   2'd0, 14'd0} >> LOW;
+                    DATA1:   source_part = {data1_data,   data1_last,   2'd1, 14'd0} >> LOW;
+                    default: source_part = {replay_data,  replay_last,  2'd2, replay_slot} >> LOW;
+                endcase
+
+            always @(posedge core_clk) begin
+                if (!skid_copy)
+                    skid_part <= source_part;
+                if (!valid_copy || in_ready)
+                    output_part <= skid_copy ? skid_part : source_part;
+            end
+
+            assign flit_out[LOW +: WIDTH] = output_part;
+        end
+    endgenerate
+
+    assign {in_data, in_last, in_source, in_slot} = flit_out;
 
     assign header0_ready = ready[0];
     assign header1_ready = ready[1];

@@ -57,8 +57,40 @@ module stats #(
     wire [INDEX_WIDTH-1:0] port_index  = counter_hit ? word[INDEX_WIDTH-1:0]
                                        : clearing    ? clear_index : sweep;
 
-    // A counter that no unit drives has no pre-counter
+    // The sweep position and the index of a read have a copy for each group
+    // of 16 pre-counters, so that no copy drives more than about 64 loads.
+    // A read takes its pre-count a cycle after the request, which includes
+    // the events of the request's cycle; the sweep flushes none of them,
+    // because it waits in that cycle.
+    localparam GROUPS = (COUNTERS + 15) / 16;
+
+    wire [INDEX_WIDTH-1:0] sweep_next = port_steal ? sweep
+                                      : (sweep == COUNTERS - 1) ? 0 : sweep + 1'b1;
+    wire [8*GROUPS-1:0]    group_pending;
+    wire [8*GROUPS-1:0]    group_read;
+
     genvar n;
+    generate
+        for (n = 0; n < GROUPS; n = n + 1) begin : sweep_group
+            reg [INDEX_WIDTH-1:0] position;
+            reg [3:0]             read_position;
+
+            (* keep *)
+            always @(posedge clk) begin
+                if (reset)
+                    position <= 0;
+                else
+                    position <= sweep_next;
+                read_position <= port_index[3:0];
+            end
+
+            wire [8*16-1:0] group_counts = pending >> (128 * n);
+            assign group_pending[8*n +: 8] = group_counts[8*position[3:0] +: 8];
+            assign group_read[8*n +: 8]    = group_counts[8*read_position +: 8];
+        end
+    endgenerate
+
+    // A counter that no unit drives has no pre-counter
     generate
         for (n = 0; n < COUNTERS; n = n + 1) begin : precount
             if (USED[n]) begin : live
@@ -66,7 +98,7 @@ module stats #(
                 always @(posedge clk) begin
                     if (reset || clear_all || clearing || (counter_wc && word == n))
                         count <= 8'd0;
-                    else if (!port_steal && sweep == n)
+                    else if (!port_steal && sweep_group[n / 16].position == n)
                         count <= {7'd0, event_pulse[n]};
                     else
                         count <= count + {7'd0, event_pulse[n]};
@@ -85,8 +117,7 @@ module stats #(
             clearing    <= 1'b1;
             clear_index <= 0;
         end else begin
-            if (!port_steal)
-                sweep <= (sweep == COUNTERS - 1) ? 0 : sweep + 1'b1;
+            sweep <= sweep_next;
 
             if (clear_all) begin
                 clearing    <= 1'b1;
@@ -148,9 +179,9 @@ module stats #(
         end
 
         first_index  <= port_index;
-        first_count  <= read_steal ? pending[8*word[INDEX_WIDTH-1:0] +: 8] : pending[8*sweep +: 8];
+        first_count  <= group_pending[8*sweep[7:4] +: 8];
         second_index <= first_index;
-        second_count <= first_count;
+        second_count <= first_read ? group_read[8*first_index[7:4] +: 8] : first_count;
 
         recent_index  <= write_index;
         recent_data   <= write_data;

@@ -46,14 +46,14 @@ module fabric_rx #(
 
     // Header packet stream
     output reg          header_valid,
-    output reg  [127:0] header_data,
-    output reg          header_last,
+    output wire [127:0] header_data,
+    output wire         header_last,
     input  wire         header_ready,
 
     // Data packet stream
     output reg          data_valid,
-    output reg  [127:0] data_data,
-    output reg          data_last,
+    output wire [127:0] data_data,
+    output wire         data_last,
     input  wire         data_ready,
 
     // Register bus
@@ -589,16 +589,43 @@ module fabric_rx #(
             core_idle <= !header_sending && !data_sending;
         end
 
-    always @(posedge core_clk) begin
-        if (header_load) begin
-            header_data <= header_fifo_data[127:0];
-            header_last <= header_fifo_data[128];
+    // The flit registers are split into halves, each loaded by its own copy
+    // of the enable, so that no enable drives more than about 64 loads
+    wire [128:0] header_flit, data_flit;
+
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : flit_half
+            localparam LOW   = half * 65;
+            localparam WIDTH = half == 0 ? 65 : 64;
+
+            reg             header_copy, data_copy;
+            reg [WIDTH-1:0] header_part, data_part;
+
+            (* keep *)
+            always @(posedge core_clk or posedge core_side_reset)
+                if (core_side_reset) begin
+                    header_copy <= 1'b0;
+                    data_copy   <= 1'b0;
+                end else begin
+                    header_copy <= header_load || (header_valid && !header_ready && !header_withdraw);
+                    data_copy   <= data_load || (data_valid && !data_ready && !data_withdraw);
+                end
+
+            always @(posedge core_clk) begin
+                if (header_fifo_valid && (!header_copy || header_ready) && (header_loading || !port_freeze))
+                    header_part <= header_fifo_data[LOW +: WIDTH];
+                if (data_fifo_valid && (!data_copy || data_ready) && (data_loading || !port_freeze))
+                    data_part <= data_fifo_data[LOW +: WIDTH];
+            end
+
+            assign header_flit[LOW +: WIDTH] = header_part;
+            assign data_flit[LOW +: WIDTH]   = data_part;
         end
-        if (data_load) begin
-            data_data <= data_fifo_data[127:0];
-            data_last <= data_fifo_data[128];
-        end
-    end
+    endgenerate
+
+    assign {header_last, header_data} = header_flit;
+    assign {data_last, data_data}     = data_flit;
 
     // ========================================================================
     // Credits

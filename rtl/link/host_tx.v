@@ -86,25 +86,22 @@ module host_tx #(
     );
 
     // Input registers
-    reg          skid_valid;
-    reg  [127:0] skid_data;
-    reg          skid_last;
-    reg  [2:0]   skid_kind;
-    reg  [8:0]   skid_length;
-    reg  [47:0]  skid_address;
-    reg  [2:0]   skid_context;
-    reg  [12:0]  skid_id;
-    reg  [159:0] skid_completion;
+    localparam FRONT_BITS = 365;
 
-    reg          front_valid;
-    reg  [127:0] front_data;
-    reg          front_last;
-    reg  [2:0]   front_kind;
-    reg  [8:0]   front_length;
-    reg  [47:0]  front_address;
-    reg  [2:0]   front_context;
-    reg  [12:0]  front_id;
-    reg  [159:0] front_completion;
+    reg                   skid_valid;
+    reg                   front_valid;
+    wire [FRONT_BITS-1:0] front_bits;
+    wire [127:0]          front_data;
+    wire                  front_last;
+    wire [2:0]            front_kind;
+    wire [8:0]            front_length;
+    wire [47:0]           front_address;
+    wire [2:0]            front_context;
+    wire [12:0]           front_id;
+    wire [159:0]          front_completion;
+
+    assign {front_completion, front_data, front_address, front_length, front_id,
+            front_kind, front_context, front_last} = front_bits;
 
     reg          notice_skid_valid;
     reg  [42:0]  notice_skid;
@@ -155,11 +152,11 @@ module host_tx #(
     reg  [10:0] room_less_20;
     wire [9:0]  room_freed;
     wire [15:0] bytes_held = QUEUE_BYTES - {6'd0, room};
-    wire [8:0]  front_bytes   = front_kind == KIND_WRITE      ? 9'd10 + front_length
-                           : front_kind == KIND_COMPLETION ? 9'd20 : 9'd10;
-    wire        short_fits = !room_less_10[10];
-    wire        front_fits    = front_kind == KIND_WRITE      ? short_fits && {2'b00, front_length} <= room_less_10
-                           : front_kind == KIND_COMPLETION ? !room_less_20[10] : short_fits;
+    wire [8:0]  front_bytes = front_kind == KIND_WRITE      ? 9'd10 + front_length
+                            : front_kind == KIND_COMPLETION ? 9'd20 : 9'd10;
+    wire        short_fits  = !room_less_10[10];
+    wire        front_fits  = front_kind == KIND_WRITE      ? short_fits && {2'b00, front_length} <= room_less_10
+                            : front_kind == KIND_COMPLETION ? !room_less_20[10] : short_fits;
     wire        up_core;
 
     // Register read data first, at least REGISTER_GAP core cycles apart,
@@ -171,8 +168,8 @@ module host_tx #(
     wire take_register = starting && up_core && readback_valid && entry_ready && short_fits
                       && register_spacing == REGISTER_GAP;
     wire take_event    = starting && up_core && !take_register && notice_valid && entry_ready && short_fits;
-    wire front_turn       = starting && !take_register && !(up_core && notice_valid);
-    wire front_known      = front_kind >= KIND_WRITE && front_kind <= KIND_OVERFLOW_EMPTY;
+    wire front_turn    = starting && !take_register && !(up_core && notice_valid);
+    wire front_known   = front_kind >= KIND_WRITE && front_kind <= KIND_OVERFLOW_EMPTY;
 
     wire readback_taken = readback_valid && (take_register || !up_core);
     wire notice_taken   = notice_valid && (take_event || (starting && !up_core && notice_kind == KIND_POST_CREDIT));
@@ -419,6 +416,48 @@ module host_tx #(
                 discard <= 1'b0;
         end
 
+    // The front and skid registers are split into groups of at most 61
+    // bits, each with its own copies of the two valid flags, so that no
+    // enable or select drives more than about 64 loads
+    localparam GROUP_BITS = 61;
+    localparam GROUPS     = (FRONT_BITS + GROUP_BITS - 1) / GROUP_BITS;
+
+    wire [FRONT_BITS-1:0] port_bits = {hq_completion, hq_data, hq_address, hq_length, hq_id,
+                                       hq_kind, hq_context, hq_last};
+    wire                  front_next = front_free ? skid_valid || hq_enter : front_valid;
+
+    genvar group;
+    generate
+        for (group = 0; group < GROUPS; group = group + 1) begin : front_group
+            localparam LOW   = group * GROUP_BITS;
+            localparam WIDTH = LOW + GROUP_BITS > FRONT_BITS ? FRONT_BITS - LOW : GROUP_BITS;
+
+            reg             front_copy;
+            reg             skid_copy;
+            reg [WIDTH-1:0] skid_part;
+            reg [WIDTH-1:0] front_part;
+
+            (* keep *)
+            always @(posedge core_clk or posedge core_side_reset)
+                if (core_side_reset) begin
+                    front_copy <= 1'b0;
+                    skid_copy  <= 1'b0;
+                end else begin
+                    front_copy <= front_next;
+                    skid_copy  <= skid_next;
+                end
+
+            always @(posedge core_clk) begin
+                if (!skid_copy)
+                    skid_part <= port_bits[LOW +: WIDTH];
+                if (!front_copy || front_taken)
+                    front_part <= skid_copy ? skid_part : port_bits[LOW +: WIDTH];
+            end
+
+            assign front_bits[LOW +: WIDTH] = front_part;
+        end
+    endgenerate
+
     wire notice_take      = event_valid && event_ready;
     wire notice_free      = !notice_valid || notice_taken;
     wire notice_skid_next = !notice_free && (notice_skid_valid || notice_take);
@@ -438,8 +477,7 @@ module host_tx #(
         end else begin
             hq_ready   <= discard_next || !skid_next;
             skid_valid <= skid_next;
-            if (front_free)
-                front_valid <= skid_valid || hq_enter;
+            front_valid <= front_next;
 
             event_ready       <= !notice_skid_next;
             notice_skid_valid <= notice_skid_next;
@@ -451,27 +489,6 @@ module host_tx #(
         end
 
     always @(posedge core_clk) begin
-        if (!skid_valid) begin
-            skid_data       <= hq_data;
-            skid_last       <= hq_last;
-            skid_kind       <= hq_kind;
-            skid_length     <= hq_length;
-            skid_address    <= hq_address;
-            skid_context    <= hq_context;
-            skid_id         <= hq_id;
-            skid_completion <= hq_completion;
-        end
-        if (front_free) begin
-            front_data       <= skid_valid ? skid_data       : hq_data;
-            front_last       <= skid_valid ? skid_last       : hq_last;
-            front_kind       <= skid_valid ? skid_kind       : hq_kind;
-            front_length     <= skid_valid ? skid_length     : hq_length;
-            front_address    <= skid_valid ? skid_address    : hq_address;
-            front_context    <= skid_valid ? skid_context    : hq_context;
-            front_id         <= skid_valid ? skid_id         : hq_id;
-            front_completion <= skid_valid ? skid_completion : hq_completion;
-        end
-
         if (!notice_skid_valid)
             notice_skid <= {event_kind, event_context, event_cookie, event_count, event_id};
         if (notice_free)

@@ -35,7 +35,7 @@ faults=(
 "tb_host_tx@rtl/link/host_tx.v@assign entry_ready = room_for_entry;@assign entry_ready = room_for_entry && !staged_valid;"
 "tb_host_rx@rtl/link/host_rx.v@wire write_go   = is_write && bus_free && !read_waiting;@wire write_go   = is_write && bus_free;"
 "tb_fabric_port@rtl/link/fabric_rx.v@wire header_withdraw = port_freeze && header_valid && !header_sending && !header_ready;@wire header_withdraw = 1'b0;"
-"tb_host_tx@rtl/link/host_tx.v@front_data       <= skid_valid ? skid_data       : hq_data;@front_data       <= hq_data;"
+"tb_host_tx@rtl/link/host_tx.v@front_part <= skid_copy ? skid_part : port_bits[LOW +: WIDTH];@front_part <= port_bits[LOW +: WIDTH];"
 "tb_regs@rtl/core/regs.v@rdata <= collected | merged;@rdata <= collected;"
 )
 
