@@ -785,7 +785,7 @@ module steer #(
             held     <= 32'd0;
             released <= 32'd0;
         end else begin
-            waiting <= (waiting & ~(result_issue ? 32'd1 << result_buffer : 32'd0)) |
+            waiting <= (waiting & ~(result_issue ? result_hits : 32'd0)) |
                        (act_match ? write_one : 32'd0);
             held    <= (held & ~(reissue ? 32'd1 << hold_head : 32'd0)) | (act_hold ? write_one : 32'd0);
             released <= (released & ~(reissue ? 32'd1 << hold_head : 32'd0)) |

@@ -62,9 +62,11 @@ module steer_capture (
     reg        header_packet;
 
     // The next buffer is chosen a cycle ahead from the registered mask. In
-    // a cycle that allocates, the choice skips the buffer being taken.
+    // a cycle that allocates, the choice skips the buffer being taken. The
+    // choice is kept one-hot as well, so the mask update decodes nothing.
     reg        next_valid;
     reg  [4:0] next_free;
+    reg  [31:0] next_free_mask;
 
     wire   take     = in_valid && in_ready;
     wire   allocate = take && first_flit;
@@ -87,9 +89,14 @@ module steer_capture (
         end
     endfunction
 
-    wire [5:0] lowest_free = lowest(free_mask);
-    wire [5:0] lowest_rest = lowest(free_mask & ~(32'd1 << next_free));
-    wire [5:0] candidate   = allocate ? lowest_rest : lowest_free;
+    wire [31:0] rest_mask   = free_mask & ~next_free_mask;
+    wire [5:0]  lowest_free = lowest(free_mask);
+    wire [5:0]  lowest_rest = lowest(rest_mask);
+    wire [5:0]  candidate   = allocate ? lowest_rest : lowest_free;
+
+    // Lowest set bit, one-hot
+    wire [31:0] free_first = free_mask & ~(free_mask - 32'd1);
+    wire [31:0] rest_first = rest_mask & ~(rest_mask - 32'd1);
 
     // Ready is registered from the state as it will stand after this cycle
     wire first_flit_next = take ? in_last : first_flit;
@@ -111,7 +118,7 @@ module steer_capture (
             in_ready   <= 1'b0;
         end else begin
             flit_valid <= take;
-            free_mask  <= (free_mask & ~(allocate ? 32'd1 << next_free : 32'd0)) | release_mask;
+            free_mask  <= (free_mask & ~(allocate ? next_free_mask : 32'd0)) | release_mask;
             next_valid <= candidate[5];
             in_ready   <= !port_reset && enable && (!first_flit_next || candidate[5]);
             if (take) begin
@@ -119,7 +126,8 @@ module steer_capture (
                 flit_index <= in_last ? 5'd0 : (flit_index == 5'd31 ? 5'd31 : flit_index + 5'd1);
             end
         end
-        next_free <= candidate[4:0];
+        next_free      <= candidate[4:0];
+        next_free_mask <= allocate ? rest_first : free_first;
         if (take) begin
             flit        <= in_data;
             flit_last   <= in_last;

@@ -424,15 +424,25 @@ module steer_output (
     assign park_read_grant = park_wants_read && !host_wants_read;
 
     // A buffer is free once its last flit has been read by a park, or its
-    // write's last beat has been accepted, registered
+    // write's last beat has been accepted, registered. The packets are kept
+    // one-hot beside their numbers, so the release decodes nothing.
+    reg [31:0] request_one, park_one, staged_one;
+
     always @(posedge core_clk) begin
-        release_mask <= 32'd0;
-        if (!core_reset && accept_last && request_write)
-            release_mask[request_packet] <= 1'b1;
-        if (!core_reset && park_read_grant && park_flit == park_final)
-            release_mask[park_packet] <= 1'b1;
-        if (!core_reset && park_start && staged_flits == 5'd0)
-            release_mask[staged_packet] <= 1'b1;
+        if (priority_take)
+            request_one <= 32'd1 << priority_head[173:169];
+        else if (normal_take)
+            request_one <= 32'd1 << normal_head[173:169];
+        if (park_start)
+            park_one <= staged_one;
+        if (park_take)
+            staged_one <= 32'd1 << park_head[82:78];
     end
+
+    always @(posedge core_clk)
+        release_mask <= core_reset ? 32'd0
+                      : ({32{accept_last && request_write}} & request_one) |
+                        ({32{park_read_grant && park_flit == park_final}} & park_one) |
+                        ({32{park_start && staged_flits == 5'd0}} & staged_one);
 
 endmodule

@@ -409,6 +409,20 @@ module steer_pipe (
     wire [5:0]  s_parks       = s_base[127:122];
     wire [63:0] s_bitmap      = s_base[198:135];
 
+    // Result fields, from the operation alone
+    wire [14:0] s_message_length = s_op[O_MLENGTH +: 15];
+    wire [14:0] s_result_length  = s_op[O_RLENGTH +: 15];
+    wire [14:0] s_result_limit   = s_message_length < s_result_length ? s_message_length : s_result_length;
+    wire [14:0] s_capped_limit   = s_result_limit > 15'd16384 ? 15'd16384 : s_result_limit;
+    wire [14:0] s_write_limit    = s_op[O_RESULT +: 2] == 2'd1 ? s_capped_limit : s_result_limit;
+    wire [8:0]  s_length         = s_op[O_LENGTH +: 9];
+
+    // Bit i of the bitmap, selected with a one-hot index from stage D
+    reg  [63:0] s_index_mask;
+
+    always @(posedge core_clk)
+        s_index_mask <= 64'd1 << d_op[O_INDEX +: 6];
+
     // Relations to the two operations ahead, now in stages O and P
     wire [4:0]  s_near_difference = s_gen - o_op[O_GEN +: 5];
     wire [4:0]  s_far_difference  = s_gen - p_op[O_GEN +: 5];
@@ -427,6 +441,10 @@ module steer_pipe (
     reg  [5:0]            o_far;
     reg                   o_index_zero;
     reg                   o_follow_far;
+    reg  [14:0]           o_result_limit;
+    reg  [14:0]           o_write_limit;
+    reg                   o_result_cut;
+    reg  [9:0]            o_result_write;
 
     always @(posedge core_clk) begin
         o_valid       <= !core_reset && s_valid;
@@ -440,9 +458,15 @@ module steer_pipe (
         o_follow_far  <= p_valid && p_op[O_ID +: 13] == s_id;
         o_index_zero  <= s_index == 6'd0;
 
+        o_result_limit <= s_result_limit;
+        o_write_limit  <= s_write_limit;
+        o_result_cut   <= s_message_length > s_result_length;
+        o_result_write <= s_write_limit == 15'd0 ? {s_length != 9'd0, 9'd0}
+                        : {6'd0, s_length} > s_write_limit ? {1'b1, s_write_limit[8:0]} : {1'b0, s_length};
+
         o_summary[0]  <= !s_free && s_difference == 5'd0;
         o_summary[1]  <= s_free || (s_difference != 5'd0 && !s_difference[4]);
-        o_summary[2]  <= s_bitmap[s_index];
+        o_summary[2]  <= (s_bitmap & s_index_mask) != 64'd0;
         o_summary[3]  <= s_context == s_base[10:8] && s_count == s_entry_count;
         o_summary[4]  <= s_parks == 6'd0;
         o_summary[5]  <= s_parks == 6'd1;
@@ -569,13 +593,6 @@ module steer_pipe (
         .passes         (outcome_passes)
     );
 
-    // Result fields, from the operation alone
-    wire [14:0] o_message_length = o_op[O_MLENGTH +: 15];
-    wire [14:0] o_result_length  = o_op[O_RLENGTH +: 15];
-    wire [14:0] o_result_limit   = o_message_length < o_result_length ? o_message_length : o_result_length;
-    wire [14:0] o_capped_limit   = o_result_limit > 15'd16384 ? 15'd16384 : o_result_limit;
-    wire [14:0] o_write_limit    = o_op[O_RESULT +: 2] == 2'd1 ? o_capped_limit : o_result_limit;
-    wire [8:0]  o_length         = o_op[O_LENGTH +: 9];
 
     // ========================================================================
     // Stage P, apply
@@ -612,9 +629,8 @@ module steer_pipe (
 
         p_result_limit <= o_result_limit;
         p_write_limit  <= o_write_limit;
-        p_result_cut   <= o_message_length > o_result_length;
-        p_result_write <= o_write_limit == 15'd0 ? {o_length != 9'd0, 9'd0}
-                        : {6'd0, o_length} > o_write_limit ? {1'b1, o_write_limit[8:0]} : {1'b0, o_length};
+        p_result_cut   <= o_result_cut;
+        p_result_write <= o_result_write;
     end
 
 
