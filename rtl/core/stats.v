@@ -283,14 +283,16 @@ module stats #(
             end
 
             // The RAM read of a sample misses the three writes that follow
-            // it, so it takes the newest of them that is of its bin
-            reg  [5:0]  written_bin, older_bin;
+            // it, so it takes the newest of them that is of its bin. The
+            // bins are compared a cycle ahead, when the writes are one
+            // stage younger.
+            reg  [5:0]  written_bin;
             reg  [31:0] written_value, older_value;
-            reg         written_valid, older_valid;
-            wire [31:0] base = (write_valid && write_bin == count_bin)     ? write_value   :
-                               (written_valid && written_bin == count_bin) ? written_value :
-                               (older_valid && older_bin == count_bin)     ? older_value   :
-                                                                             bin_data;
+            reg         written_valid;
+            reg         take_write, take_written, take_older;
+            wire [31:0] base = take_write   ? write_value   :
+                               take_written ? written_value :
+                               take_older   ? older_value   : bin_data;
             wire [32:0] increment = {1'b0, base} + 33'd1;
 
             always @(posedge clk) begin
@@ -299,20 +301,20 @@ module stats #(
                     count_valid   <= 1'b0;
                     write_valid   <= 1'b0;
                     written_valid <= 1'b0;
-                    older_valid   <= 1'b0;
                 end else begin
                     stage_valid   <= take;
                     count_valid   <= stage_valid;
                     write_valid   <= count_valid;
                     written_valid <= write_valid;
-                    older_valid   <= written_valid;
                 end
                 stage_bin     <= offer_bin;
                 count_bin     <= stage_bin;
                 written_bin   <= write_bin;
                 written_value <= write_value;
-                older_bin     <= written_bin;
                 older_value   <= written_value;
+                take_write    <= count_valid && count_bin == stage_bin;
+                take_written  <= write_valid && write_bin == stage_bin;
+                take_older    <= written_valid && written_bin == stage_bin;
                 write_bin     <= count_bin;
                 write_value   <= increment[32] ? 32'hFFFFFFFF : increment[31:0];
 

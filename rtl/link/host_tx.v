@@ -86,7 +86,7 @@ module host_tx #(
     );
 
     // Input registers
-    localparam FRONT_BITS = 365;
+    localparam FRONT_BITS = 408;
 
     reg                   skid_valid;
     reg                   front_valid;
@@ -99,9 +99,46 @@ module host_tx #(
     wire [2:0]            front_context;
     wire [12:0]           front_id;
     wire [159:0]          front_completion;
+    wire [42:0]           front_derived;
 
-    assign {front_completion, front_data, front_address, front_length, front_id,
+    assign {front_derived, front_completion, front_data, front_address, front_length, front_id,
             front_kind, front_context, front_last} = front_bits;
+
+    // Fields derived from the kind and length on the way into the front
+    // register, so that the admission and the entry start from registers
+    function [42:0] derived_of(input [2:0] kind, input [8:0] length);
+        reg wide;
+        integer b;
+        begin
+            wide = length[8:4] != 5'd0;
+            derived_of[42]    = kind == KIND_WRITE;
+            derived_of[41]    = kind == KIND_COMPLETION;
+            derived_of[40]    = kind >= KIND_REGISTER_DATA && kind <= KIND_OVERFLOW_EMPTY;
+            derived_of[39]    = kind >= KIND_WRITE && kind <= KIND_OVERFLOW_EMPTY;
+            derived_of[38]    = kind == KIND_POST_CREDIT;
+            derived_of[37]    = wide;
+            derived_of[36]    = length >= 9'd10;
+            derived_of[35]    = length >  9'd10;
+            derived_of[34:30] = 5'd10 + {1'b0, length[3:0]};
+            derived_of[29:25] = wide ? 5'd6 : length[4:0] - 5'd10;
+            derived_of[24:16] = kind == KIND_WRITE ? 9'd10 + length : kind == KIND_COMPLETION ? 9'd20 : 9'd10;
+            for (b = 0; b < 16; b = b + 1)
+                derived_of[15 - b] = wide || {28'd0, length[3:0]} > b;
+        end
+    endfunction
+
+    wire        front_write       = front_derived[42];
+    wire        front_completes   = front_derived[41];
+    wire        front_short       = front_derived[40];
+    wire        front_known       = front_derived[39];
+    wire        front_credit      = front_derived[38];
+    wire        front_large       = front_derived[37];
+    wire        front_fills       = front_derived[36];
+    wire        front_spills      = front_derived[35];
+    wire [4:0]  front_count       = front_derived[34:30];
+    wire [4:0]  front_excess      = front_derived[29:25];
+    wire [8:0]  front_bytes       = front_derived[24:16];
+    wire [15:0] front_keep        = front_derived[15:0];
 
     reg          notice_skid_valid;
     reg  [42:0]  notice_skid;
@@ -152,11 +189,9 @@ module host_tx #(
     reg  [10:0] room_less_20;
     wire [9:0]  room_freed;
     wire [15:0] bytes_held = QUEUE_BYTES - {6'd0, room};
-    wire [8:0]  front_bytes = front_kind == KIND_WRITE      ? 9'd10 + front_length
-                            : front_kind == KIND_COMPLETION ? 9'd20 : 9'd10;
     wire        short_fits  = !room_less_10[10];
-    wire        front_fits  = front_kind == KIND_WRITE      ? short_fits && {2'b00, front_length} <= room_less_10
-                            : front_kind == KIND_COMPLETION ? !room_less_20[10] : short_fits;
+    wire        front_fits  = front_write     ? short_fits && {2'b00, front_length} <= room_less_10
+                            : front_completes ? !room_less_20[10] : short_fits;
     wire        up_core;
 
     // Register read data first, at least REGISTER_GAP core cycles apart,
@@ -165,23 +200,24 @@ module host_tx #(
     // a write already started is still taken whole.
     reg  [8:0]  register_spacing;
 
+    reg         register_spaced;
+
     wire take_register = starting && up_core && readback_valid && entry_ready && short_fits
-                      && register_spacing == REGISTER_GAP;
+                      && register_spaced;
     wire take_event    = starting && up_core && !take_register && notice_valid && entry_ready && short_fits;
     wire front_turn    = starting && !take_register && !(up_core && notice_valid);
-    wire front_known   = front_kind >= KIND_WRITE && front_kind <= KIND_OVERFLOW_EMPTY;
 
     wire readback_taken = readback_valid && (take_register || !up_core);
     wire notice_taken   = notice_valid && (take_event || (starting && !up_core && notice_kind == KIND_POST_CREDIT));
 
     wire front_ready = !flush
                     && ((writing && entry_ready)
-                        || (front_turn && !up_core && front_kind == KIND_POST_CREDIT)
+                        || (front_turn && !up_core && front_credit)
                         || (front_turn && up_core && entry_ready && (front_fits || !front_known)));
     wire front_taken = front_valid && front_ready;
 
     wire accept       = front_taken && (writing || up_core);
-    wire write_begins = accept && starting && front_kind == KIND_WRITE;
+    wire write_begins = accept && starting && front_write;
     wire data_beat    = write_begins || (accept && writing);
 
     // ------------------------------------------------------------------------
@@ -194,7 +230,6 @@ module host_tx #(
     // Selected by state alone, so the beat's data path does not wait for
     // the admission decision
     wire [159:0] partial_in   = starting ? {command, 80'd0} : partial;
-    wire [4:0]   count_in     = starting ? 5'd10 : partial_count;
     wire [8:0]   remaining_in = starting ? front_length : remaining;
     wire         first_in     = starting || first_pending;
 
@@ -206,8 +241,6 @@ module host_tx #(
     reg          remaining_large;
     reg  [3:0]   remaining_reach;
     reg  [3:0]   remaining_beyond;
-    wire         large_in     = starting ? front_length[8:4] != 5'd0 : remaining_large;
-    wire [4:0]   beat_bytes   = large_in ? 5'd16 : remaining_in[4:0];
 
     // Bytes of the beat inside the length, byte 0 at the top, registered for
     // the next beat and formed from the length at a write's first
@@ -218,7 +251,7 @@ module host_tx #(
     endfunction
 
     reg  [15:0]  beat_keep;
-    wire [15:0]  keep_in = starting ? keep_of(front_length) : beat_keep;
+    wire [15:0]  keep_in = starting ? front_keep : beat_keep;
     reg  [127:0] beat_data;
     integer      byte_index;
 
@@ -245,18 +278,21 @@ module host_tx #(
         if (place_in[4]) window = window | {144'd0, beat_data, 16'd0};
     end
 
-    wire [5:0] total  = count_in + beat_bytes;
-    wire [5:0] excess = total - 6'd20;
+    // Bytes waiting after the beat, and beyond the entry when it fills. A
+    // write's first beat takes them from the front register.
+    wire [5:0] total_later = partial_count + (remaining_large ? 6'd16 : {1'b0, remaining[4:0]});
+    wire [4:0] total       = starting ? front_count : total_later[4:0];
+    wire [4:0] excess      = starting ? front_excess : total_later[4:0] - 5'd20;
 
     // total >= 20 and total > 20 without the adder: the beat must bring the
     // bytes the entry still needs, 14, 10, 6 or 2 behind 6, 10, 14 or 18
     // waiting bytes (behind 2 it cannot)
-    wire       fills   = starting ? front_length >= 9'd10 : |(beat_place[4:1] & remaining_reach);
-    wire       spills  = starting ? front_length >  9'd10 : |(beat_place[4:1] & remaining_beyond);
+    wire       fills   = starting ? front_fills : |(beat_place[4:1] & remaining_reach);
+    wire       spills  = starting ? front_spills : |(beat_place[4:1] & remaining_beyond);
 
     // Ten-byte transactions. The data are chosen by what is offered and the
     // state, and only entry_valid waits for the admission decision.
-    wire register_offered = up_core && readback_valid && register_spacing == REGISTER_GAP;
+    wire register_offered = up_core && readback_valid && register_spaced;
     wire event_offered    = up_core && notice_valid;
     reg  [79:0] short_bytes;
 
@@ -278,21 +314,20 @@ module host_tx #(
             endcase
 
     // Entry to the queue
-    wire front_short = front_kind >= KIND_REGISTER_DATA && front_kind <= KIND_OVERFLOW_EMPTY;
 
     always @* begin
         if (flush)
             entry = {2'b01, partial_count, partial};
         else if (starting && (register_offered || event_offered || front_short))
             entry = {2'b11, 5'd10, short_bytes, 80'd0};
-        else if (starting && front_kind == KIND_COMPLETION)
+        else if (starting && front_completes)
             entry = {2'b11, 5'd20, front_completion};
         else
-            entry = {first_in, front_last && !spills, fills ? 5'd20 : total[4:0], window[287:128]};
+            entry = {first_in, front_last && !spills, fills ? 5'd20 : total, window[287:128]};
 
         entry_valid = flush || take_register || take_event
                    || (data_beat && (front_last || fills))
-                   || (accept && starting && (front_kind == KIND_COMPLETION || front_short));
+                   || (accept && starting && (front_completes || front_short));
     end
 
     // Entries pass a register on their way into the queue. The room flag is
@@ -342,11 +377,15 @@ module host_tx #(
             beat_keep        <= 16'd0;
             beat_place       <= 5'd0;
             register_spacing <= REGISTER_GAP;
+            register_spaced  <= 1'b1;
         end else begin
-            if (take_register)
+            if (take_register) begin
                 register_spacing <= 9'd0;
-            else if (register_spacing != REGISTER_GAP)
+                register_spaced  <= 1'b0;
+            end else if (register_spacing != REGISTER_GAP) begin
                 register_spacing <= register_spacing + 1'b1;
+                register_spaced  <= register_spacing == REGISTER_GAP - 1;
+            end
 
             room         <= room_base - room_taken;
             room_less_10 <= room_less_10_base - {1'b0, room_taken};
@@ -422,8 +461,8 @@ module host_tx #(
     localparam GROUP_BITS = 61;
     localparam GROUPS     = (FRONT_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
-    wire [FRONT_BITS-1:0] port_bits = {hq_completion, hq_data, hq_address, hq_length, hq_id,
-                                       hq_kind, hq_context, hq_last};
+    wire [FRONT_BITS-1:0] port_bits = {derived_of(hq_kind, hq_length), hq_completion, hq_data,
+                                       hq_address, hq_length, hq_id, hq_kind, hq_context, hq_last};
     wire                  front_next = front_free ? skid_valid || hq_enter : front_valid;
 
     genvar group;
