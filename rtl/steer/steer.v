@@ -164,8 +164,23 @@ module steer #(
     wire         write_valid;
     wire [2:0]   write_kind;
 
-    wire register_hit = reg_valid && reg_address[15:12] == 4'h1;
-    wire select_write = register_hit && reg_write && reg_address[11:2] == 10'h008;
+    // The register bus is registered on entry, so a read is answered two
+    // cycles after its request, inside the three cycles the register block
+    // collects
+    reg         bus_valid;
+    reg         bus_write;
+    reg  [15:0] bus_address;
+    reg  [31:0] bus_wdata;
+
+    always @(posedge core_clk) begin
+        bus_valid   <= !reset_events && reg_valid;
+        bus_write   <= reg_write;
+        bus_address <= reg_address;
+        bus_wdata   <= reg_wdata;
+    end
+
+    wire register_hit = bus_valid && bus_address[15:12] == 4'h1;
+    wire select_write = register_hit && bus_write && bus_address[11:2] == 10'h008;
     wire inspect_issue;
 
     always @(posedge core_clk) begin
@@ -174,10 +189,10 @@ module steer #(
             inspect_id      <= 13'd0;
             inspect_pending <= 1'b0;
         end else begin
-            if (register_hit && reg_write && reg_address[11:2] == 10'h000)
-                timeout <= reg_wdata[15:0];
+            if (register_hit && bus_write && bus_address[11:2] == 10'h000)
+                timeout <= bus_wdata[15:0];
             if (select_write) begin
-                inspect_id      <= reg_wdata[12:0];
+                inspect_id      <= bus_wdata[12:0];
                 inspect_pending <= 1'b1;
             end else if (inspect_issue)
                 inspect_pending <= 1'b0;
@@ -191,8 +206,8 @@ module steer #(
     wire         inspect_error  = inspect_word[231];
 
     always @(posedge core_clk) begin
-        reg_rvalid <= !core_reset && register_hit && !reg_write;
-        case (reg_address[11:2])
+        reg_rvalid <= !core_reset && register_hit && !bus_write;
+        case (bus_address[11:2])
             10'h000: reg_rdata <= {16'd0, timeout};
             10'h001: reg_rdata <= {16'd0, epoch};
             10'h002: reg_rdata <= {18'd0, open_messages};
@@ -210,7 +225,7 @@ module steer #(
             10'h010: reg_rdata <= inspect_source;
             default: reg_rdata <= 32'd0;
         endcase
-        if (!register_hit || reg_write)
+        if (!register_hit || bus_write)
             reg_rdata <= 32'd0;
     end
 
@@ -357,9 +372,13 @@ module steer #(
     // Operation sources
     // ========================================================================
 
-    // Match result. The waiting buffers of its ID are compared as it is
-    // accepted, and the buffer number is encoded from the registered hits.
+    // Match result. It is registered as it is accepted, the waiting buffers
+    // of its ID are compared in the next cycle, and the buffer number is
+    // encoded from the registered hits. Only the buffer of this result's
+    // own header waits for its ID, so the compare a cycle later finds the
+    // same hits.
     reg         result_staged;
+    reg         result_checked;
     reg  [12:0] result_id;
     reg  [4:0]  result_gen;
     reg  [1:0]  result_kind;
@@ -377,7 +396,7 @@ module steer #(
 
     always @(*) begin
         for (k = 0; k < 32; k = k + 1)
-            waiting_hits[k] = waiting[k] && buffer_id[k] == match_res_id;
+            waiting_hits[k] = waiting[k] && buffer_id[k] == result_id;
         result_buffer = 5'd0;
         for (k = 0; k < 32; k = k + 1)
             result_buffer = result_buffer | (result_hits[k] ? k[4:0] : 5'd0);
@@ -385,15 +404,22 @@ module steer #(
 
     // Ready is registered from the staged flag as it will stand
     wire result_accept = match_res_valid && match_res_ready;
-    wire result_staged_next = result_accept || (result_staged && result_found && !result_issue);
+    wire result_staged_next = result_accept ||
+                              (result_staged && !(result_checked && !result_found) && !result_issue);
 
     always @(posedge core_clk) begin
         if (reset_issue) begin
             result_staged   <= 1'b0;
+            result_checked  <= 1'b0;
             match_res_ready <= 1'b0;
         end else begin
             result_staged   <= result_staged_next;
+            result_checked  <= result_staged && !result_accept;
             match_res_ready <= !core_reset && table_ready && !result_staged_next;
+        end
+        if (result_staged && !result_checked) begin
+            result_hits  <= waiting_hits;
+            result_found <= waiting_hits != 32'd0;
         end
         if (result_accept) begin
             result_id      <= match_res_id;
@@ -402,8 +428,6 @@ module steer #(
             result_address <= match_res_address;
             result_length  <= match_res_length;
             result_cookie  <= match_res_cookie;
-            result_hits    <= waiting_hits;
-            result_found   <= waiting_hits != 32'd0;
         end
     end
 
@@ -577,7 +601,7 @@ module steer #(
     wire [2:0]  fresh_kind = {1'b0, fresh_class};
     wire [2:0]  hold_kind  = hold_header ? KIND_HEADER : KIND_DATA;
 
-    wire want_result  = result_staged && result_found;
+    wire want_result  = result_staged && result_checked && result_found;
     wire want_park    = done_valid && record_valid;
     wire want_reissue = hold_ready;
     wire want_timer   = expiry_valid;

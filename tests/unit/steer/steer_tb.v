@@ -590,6 +590,7 @@ module steer_tb;
             reg_valid = 1'b1; reg_write = 1'b0; reg_address = address;
             @(negedge clk);
             reg_valid = 1'b0;
+            @(negedge clk);
             data = reg_rdata;
             if (!reg_rvalid) fail("register read without rvalid");
         end
