@@ -107,11 +107,12 @@ module park #(
     // Core reset copies
     // ========================================================================
 
-    // The table, the free slots and the walker each take a copy of
-    // core_reset, asserted with it and released a cycle later
+    // The table, the free slots, the walker and the registers each take a
+    // copy of core_reset, asserted with it and released a cycle later
     (* keep = "true" *) reg reset_table;
     (* keep = "true" *) reg reset_slots;
     (* keep = "true" *) reg reset_walk;
+    (* keep = "true" *) reg reset_registers;
 
     (* keep = "true" *)
     always @(posedge core_clk or posedge core_reset)
@@ -133,6 +134,13 @@ module park #(
             reset_walk <= 1'b1;
         else
             reset_walk <= 1'b0;
+
+    (* keep = "true" *)
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            reset_registers <= 1'b1;
+        else
+            reset_registers <= 1'b0;
 
     // ========================================================================
     // Slot data path
@@ -557,6 +565,24 @@ module park #(
             return_second <= return_slot;
     end
 
+    // Slot freed by the walker, held until the free list takes it
+    reg         walk_free_valid;
+    reg  [13:0] walk_free_slot;
+
+    assign walk_free_done = walk_to_free && !walk_free_valid;
+
+    wire push_walk = walk_free_valid && return_count == 2'd0 && !link_valid;
+
+    always @(posedge core_clk or posedge reset_walk)
+        if (reset_walk) begin
+            walk_free_valid <= 1'b0;
+            walk_free_slot  <= 14'd0;
+        end else if (walk_free_done) begin
+            walk_free_valid <= 1'b1;
+            walk_free_slot  <= walk_slot;
+        end else if (push_walk)
+            walk_free_valid <= 1'b0;
+
     // ========================================================================
     // Port arbitration
     // ========================================================================
@@ -564,9 +590,8 @@ module park #(
     // A chain link has the write port first, then a returned slot, then a
     // slot freed by the walker. A done entry's written bit goes to the
     // written EBR whenever no link is written.
-    assign walk_free_done = walk_to_free && return_count == 2'd0 && !link_valid;
-    assign push           = push_return || walk_free_done;
-    assign push_slot      = return_count != 2'd0 ? return_first : walk_slot;
+    assign push      = push_return || push_walk;
+    assign push_slot = return_count != 2'd0 ? return_first : walk_free_slot;
 
     always @(*) begin
         next_write          = link_valid || push;
@@ -608,8 +633,8 @@ module park #(
     // offer always meets the limit in force
     assign limit_write = own && reg_write && index == 10'd0;
 
-    always @(posedge core_clk or posedge reset_slots)
-        if (reset_slots) begin
+    always @(posedge core_clk or posedge reset_registers)
+        if (reset_registers) begin
             slot_limit       <= SLOTS;
             slots_high_water <= 15'd0;
             reg_rvalid       <= 1'b0;

@@ -149,9 +149,10 @@ module park_path #(
         else
             stopping_late <= stopping;
 
-    // Copies of core_reset for the writer and the replayer, asserted with it
-    // and released a cycle later
+    // Copies of core_reset for the writer's stage, its pending queue and the
+    // replayer, asserted with it and released a cycle later
     (* keep = "true" *) reg write_reset;
+    (* keep = "true" *) reg queue_reset;
     (* keep = "true" *) reg replay_reset;
 
     (* keep = "true" *)
@@ -160,6 +161,13 @@ module park_path #(
             write_reset <= 1'b1;
         else
             write_reset <= 1'b0;
+
+    (* keep = "true" *)
+    always @(posedge core_clock or posedge core_reset)
+        if (core_reset)
+            queue_reset <= 1'b1;
+        else
+            queue_reset <= 1'b0;
 
     (* keep = "true" *)
     always @(posedge core_clock or posedge core_reset)
@@ -297,6 +305,7 @@ module park_path #(
     park_write writer (
         .clock            (core_clock),
         .reset            (write_reset),
+        .queue_reset      (queue_reset),
         .crossing_reset   (core_crossing_reset),
         .sram_up          (write_up),
         .sram_up_next     (sram_up_next),

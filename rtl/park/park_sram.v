@@ -107,9 +107,10 @@ module park_sram #(
         else
             issue_allowed <= !down_next && !stop_synced;
 
-    // Copies of the domain reset for the issue side and for the read
-    // return, asserted with it and released a cycle later
+    // Copies of the domain reset for the issue side, the read tag pipeline
+    // and the read return, asserted with it and released a cycle later
     (* keep = "true" *) reg reset_issue;
+    (* keep = "true" *) reg reset_pipe;
     (* keep = "true" *) reg reset_return;
 
     (* keep = "true" *)
@@ -122,13 +123,21 @@ module park_sram #(
     (* keep = "true" *)
     always @(posedge clock or posedge reset)
         if (reset)
+            reset_pipe <= 1'b1;
+        else
+            reset_pipe <= 1'b0;
+
+    (* keep = "true" *)
+    always @(posedge clock or posedge reset)
+        if (reset)
             reset_return <= 1'b1;
         else
             reset_return <= 1'b0;
 
-    // Copies of down for the issue state and for the read return, kept
-    // apart to share out its load
+    // Copies of down for the issue state, the read tag pipeline and the
+    // read return, kept apart to share out its load
     (* keep = "true" *) reg down_issue;
+    (* keep = "true" *) reg down_pipe;
     (* keep = "true" *) reg down_return;
 
     (* keep = "true" *)
@@ -137,6 +146,13 @@ module park_sram #(
             down_issue <= 1'b1;
         else
             down_issue <= down_next;
+
+    (* keep = "true" *)
+    always @(posedge clock or posedge reset)
+        if (reset)
+            down_pipe <= 1'b1;
+        else
+            down_pipe <= down_next;
 
     (* keep = "true" *)
     always @(posedge clock or posedge reset)
@@ -349,8 +365,12 @@ module park_sram #(
     reg        write_enable_stage1;
     reg        write_enable_stage2;
 
-    // The address is cleared by the power-up reset only, so it is known
-    // from the first cycle and stays put through a reset of this domain
+    // The address is cleared by the power-up reset only, so it stays put
+    // through a reset of this domain. Its initial value is the one the
+    // device's global reset gives it, so a four-state simulation starts
+    // known even while the reset synchronizer is still unknown.
+    initial sram_addr = 20'd0;
+
     always @(posedge clock or posedge power_reset)
         if (power_reset)
             sram_addr <= 20'd0;
@@ -451,14 +471,14 @@ module park_sram #(
     wire [TAG_WIDTH-1:0] issue_tag = {grant_read, read_tag, read_frame, read_word};
 
     integer stage;
-    always @(posedge clock or posedge reset_return)
-        if (reset_return) begin
+    always @(posedge clock or posedge reset_pipe)
+        if (reset_pipe) begin
             for (stage = 1; stage <= READ_LATENCY; stage = stage + 1)
                 tag_pipe[stage] <= {TAG_WIDTH{1'b0}};
         end else begin
-            tag_pipe[1] <= down_return ? {TAG_WIDTH{1'b0}} : issue_tag;
+            tag_pipe[1] <= down_pipe ? {TAG_WIDTH{1'b0}} : issue_tag;
             for (stage = 2; stage <= READ_LATENCY; stage = stage + 1)
-                tag_pipe[stage] <= down_return ? {TAG_WIDTH{1'b0}} : tag_pipe[stage - 1];
+                tag_pipe[stage] <= down_pipe ? {TAG_WIDTH{1'b0}} : tag_pipe[stage - 1];
         end
 
     // ------------------------------------------------------------------------
@@ -470,11 +490,11 @@ module park_sram #(
 
     always @(posedge clock) return_word <= sram_dq_in;
 
-    always @(posedge clock or posedge reset_return)
-        if (reset_return)
+    always @(posedge clock or posedge reset_pipe)
+        if (reset_pipe)
             return_tag <= {TAG_WIDTH{1'b0}};
         else
-            return_tag <= down_return ? {TAG_WIDTH{1'b0}} : tag_pipe[READ_LATENCY];
+            return_tag <= down_pipe ? {TAG_WIDTH{1'b0}} : tag_pipe[READ_LATENCY];
 
     // Decoding is split over two stages for sram_clk: the syndrome from the
     // shared SECDED encoder, then the flip. data_position must give the same

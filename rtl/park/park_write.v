@@ -5,6 +5,7 @@
 module park_write (
     input  wire         clock,
     input  wire         reset,
+    input  wire         queue_reset,
     input  wire         crossing_reset,
     input  wire         sram_up,
     input  wire         sram_up_next,
@@ -256,8 +257,8 @@ module park_write (
         if (pending_push)
             pending_slot[pending_tail[4:0]] <= stage_slot;
 
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge queue_reset)
+        if (queue_reset) begin
             park_done_valid <= 1'b0;
             park_done_slot  <= 14'd0;
             park_done_ok    <= 1'b0;
@@ -270,8 +271,8 @@ module park_write (
                 park_done_valid <= 1'b0;
         end
 
-    always @(posedge clock or posedge reset)
-        if (reset) begin
+    always @(posedge clock or posedge queue_reset)
+        if (queue_reset) begin
             pending_done        <= 32'd0;
             pending_head        <= 6'd0;
             pending_resolve     <= 6'd0;
