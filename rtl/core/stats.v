@@ -90,6 +90,16 @@ module stats #(
         end
     endgenerate
 
+    // One-hot copy of the sweep position, a flip-flop beside each
+    // pre-counter, so that no pre-counter compares the position
+    reg [COUNTERS-1:0] sweep_here;
+
+    always @(posedge clk)
+        if (reset)
+            sweep_here <= {{(COUNTERS-1){1'b0}}, 1'b1};
+        else if (!port_steal)
+            sweep_here <= {sweep_here[COUNTERS-2:0], sweep_here[COUNTERS-1]};
+
     // A counter that no unit drives has no pre-counter
     generate
         for (n = 0; n < COUNTERS; n = n + 1) begin : precount
@@ -98,7 +108,7 @@ module stats #(
                 always @(posedge clk) begin
                     if (reset || clear_all || clearing || (counter_wc && word == n))
                         count <= 8'd0;
-                    else if (!port_steal && sweep_group[n / 16].position == n)
+                    else if (!port_steal && sweep_here[n])
                         count <= {7'd0, event_pulse[n]};
                     else
                         count <= count + {7'd0, event_pulse[n]};

@@ -75,6 +75,9 @@ module ingress_tb;
     // ========================================================================
 
     integer model_busy, model_owner;
+    reg     model_started;
+    reg     withdrawing = 0;
+    integer withdrawals = 0;
     integer model_last_header, model_last_data;
     integer model_history, model_last_low;
     integer expected_owner;
@@ -177,6 +180,7 @@ module ingress_tb;
                     queue_source[queue_tail % 64] = s;
                     queue_slot[queue_tail % 64]   = replay_slot;
                     queue_tail = queue_tail + 1;
+                    model_started = 1;
                 end
 
             // Output check
@@ -198,8 +202,12 @@ module ingress_tb;
             end
 
             // Decide with the model at a packet boundary of the input
+            // A grant whose packet is withdrawn before its first flit is
+            // given up and decided again
             if (model_busy == 0 || (source_valid[model_owner] && source_ready[model_owner]
-                                    && source_last[model_owner])) begin
+                                    && source_last[model_owner])
+                || (!model_started && !source_valid[model_owner])) begin
+                model_started = 0;
                 // The owner's valid at its last flit is not a next packet
                 if (model_busy != 0)
                     waiting_now[model_owner] = 1'b0;
@@ -229,9 +237,15 @@ module ingress_tb;
                         source_data[s] <= flit(s, packet_number[s], flit_index[s], packet_length[s]);
                         source_last[s] <= flit_index[s] == packet_length[s] - 1;
                     end
-                end else if (!source_valid[s] || flit_index[s] == 0)
+                end else if (!source_valid[s] || flit_index[s] == 0) begin
                     if (!source_valid[s])
                         source_valid[s] <= ($urandom(seed) % 100) < load[s];
+                    else if (withdrawing && s < 2 && ($urandom(seed) % 4) == 0) begin
+                        // A receive port withdraws a first flit at a freeze
+                        source_valid[s] <= 1'b0;
+                        withdrawals = withdrawals + 1;
+                    end
+                end
             end
             in_ready <= ($urandom(seed) % 100) < 80;
             low_room <= ($urandom(seed) % 100) < 85;
@@ -279,7 +293,7 @@ module ingress_tb;
             new_packet(s);
         end
         class_grants[0] = 0; class_grants[1] = 0; class_grants[2] = 0;
-        model_busy = 0; model_owner = 0;
+        model_busy = 0; model_owner = 0; model_started = 0;
         model_last_header = 1; model_last_data = 1;
         model_history = 0; model_last_low = 2;
         replay_slot  = 14'h1234;
@@ -287,10 +301,11 @@ module ingress_tb;
         in_ready     = 1'b1;
         low_room     = 1'b1;
 
-        // Phases: saturated, light, headers and data only
-        for (run = 0; run < 3; run = run + 1) begin
+        // Phases: saturated, light, headers and data only, headers withdrawn
+        for (run = 0; run < 4; run = run + 1) begin
             for (s = 0; s < SOURCES; s = s + 1)
-                load[s] = run == 0 ? 100 : run == 1 ? 2 : (s < 2 ? 100 : s < 4 ? 50 : 0);
+                load[s] = run == 0 ? 100 : run == 1 ? 2 : run == 2 ? (s < 2 ? 100 : s < 4 ? 50 : 0) : 100;
+            withdrawing = run == 3;
             header_passed[0] = 0; header_passed[1] = 0;
             low_passed = 0; data_passed = 0; replay_passed = 0;
             worst_header = 0; worst_low = 0; worst_data = 0; worst_replay = 0;
@@ -319,6 +334,10 @@ module ingress_tb;
             end
         end
 
+        if (withdrawals < 100) begin
+            $display("ERROR: only %0d first flits withdrawn", withdrawals);
+            errors = errors + 1;
+        end
         if (checked < 10000 || class_grants[2] == 0 || class_grants[1] == 0) begin
             $display("ERROR: too little traffic (%0d flits)", checked);
             errors = errors + 1;
