@@ -23,7 +23,7 @@ HOLD_SKEW_NS    := 0.3
 # Largest placement picture kept with a run record
 PICTURE_BYTES   := 100000
 
-.PHONY: synth utilization pack pnr release-pnr timing-check crossings crossings-netlist \
+.PHONY: synth utilization boundaries pack pnr release-pnr timing-check crossings crossings-netlist \
         clock-check constraints-check bitstream placement-picture release mutants flow-selftest
 
 # ============================================================================
@@ -37,6 +37,9 @@ synth: $(FLOW_NETLIST)
 
 utilization: $(FLOW_NETLIST)
 	python3 scripts/utilization.py $(TOP_BUILD)/utilization.txt
+
+boundaries: $(FLOW_NETLIST)
+	python3 scripts/boundaries.py $(FLOW_NETLIST) --allowed flow/boundaries.tsv
 
 crossings-netlist: $(FLOW_NETLIST)
 	python3 scripts/crossings.py $(FLOW_NETLIST) --lpf $(FLOW_LPF) --allowed flow/crossings.tsv
@@ -62,11 +65,17 @@ pack: $(FLOW_NETLIST)
 
 # A seed records nextpnr's exit status rather than stopping make, so that
 # every seed of a release finishes and is reported
-$(PNR_BUILD)/seed%/status: $(FLOW_NETLIST) $(FLOW_LPF) mk/flow.mk
+# Placement regions of the floorplan, and the router and its options
+FLOORPLAN       := $(wildcard flow/floorplan.py)
+PNR_ROUTER      ?= router1
+PNR_OPTIONS     ?=
+
+$(PNR_BUILD)/seed%/status: $(FLOW_NETLIST) $(FLOW_LPF) mk/flow.mk $(FLOORPLAN)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $(FLOW_NETLIST) \
-	    --seed $* --placer static \
+	    --seed $* --placer static --router $(PNR_ROUTER) $(PNR_OPTIONS) \
+	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	    --report $(@D)/report.json --detailed-timing-report \
 	    --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $(@D)/lockyer.config \
 	    --log $(@D)/pnr.log --quiet; echo $$? > $(@D)/status.new
@@ -159,6 +168,14 @@ flow-selftest:
 	sed '/=== design hierarchy ===/,$$d' $(FLOW_SELFTEST)/good.stat > $(FLOW_SELFTEST)/cut.stat
 	@$(call flow_expect_fail,utilization-cut,python3 scripts/utilization.py --require async_fifo $(FLOW_SELFTEST)/cut.stat,hierarchy section is missing)
 	@$(call flow_expect_fail,utilization-absent,python3 scripts/utilization.py $(FLOW_SELFTEST)/good.stat,unit steer is absent)
+
+	# Registered unit outputs
+	yosys -q -p "read_verilog -sv rtl/common/sync_bit.v; synth_ecp5 -top sync_bit -nowidelut \
+	    -json $(FLOW_SELFTEST)/sync_bit.json"
+	python3 scripts/boundaries.py $(FLOW_SELFTEST)/sync_bit.json --module sync_bit
+	@$(call flow_expect_fail,boundaries-logic,python3 scripts/boundaries.py $(FLOW_SELFTEST)/good.json --top crossing_top,outputs are not registered)
+	printf 'nothing\tnone\tmatches no unit\n' > $(FLOW_SELFTEST)/boundaries_stale.tsv
+	@$(call flow_expect_fail,boundaries-stale,python3 scripts/boundaries.py $(FLOW_SELFTEST)/sync_bit.json --module sync_bit --allowed $(FLOW_SELFTEST)/boundaries_stale.tsv,matches nothing)
 
 	# Crossings in the netlist
 	$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/none.tsv

@@ -34,7 +34,7 @@ def bit_drivers(module):
     return drivers
 
 
-def classify(bit, module, drivers, inputs):
+def classify(bit, module, drivers, inputs, modules):
     if not isinstance(bit, int):
         return "constant"
     if bit in inputs:
@@ -43,6 +43,16 @@ def classify(bit, module, drivers, inputs):
         return "undriven"
     name, cell, port = drivers[bit]
     kind = cell["type"]
+
+    # A kept submodule, such as a register copy, is followed to its own driver
+    inner = modules.get(kind)
+    if inner is not None and inner.get("cells") and "blackbox" not in inner.get("attributes", {}):
+        index = cell["connections"][port].index(bit)
+        inner_bit = inner["ports"][port]["bits"][index]
+        inner_inputs = {b for info in inner["ports"].values() if info["direction"] == "input"
+                        for b in info["bits"] if isinstance(b, int)}
+        result = classify(inner_bit, inner, bit_drivers(inner), inner_inputs, modules)
+        return "logic (%s)" % kind if result == "feedthrough" else result
     if port in REGISTERED.get(kind, ()):
         return "register"
     if kind in IO_PRIMITIVES:
@@ -113,8 +123,8 @@ def main():
         for port, bits in port_groups(module):
             kinds = {}
             for bit in bits:
-                kinds.setdefault(classify(bit, module, drivers, inputs), 0)
-                kinds[classify(bit, module, drivers, inputs)] += 1
+                kind = classify(bit, module, drivers, inputs, modules)
+                kinds[kind] = kinds.get(kind, 0) + 1
             bad = {kind: count for kind, count in kinds.items()
                    if kind not in ("register", "ram output register", "constant", "io primitive")}
             waiver = None
