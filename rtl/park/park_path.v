@@ -284,7 +284,6 @@ module park_path #(
     wire         frame_write;
     wire [6:0]   frame_write_address;
     wire [127:0] frame_write_data;
-    wire         frame_read;
     wire [6:0]   frame_read_address;
     reg  [127:0] frame_read_data;
 
@@ -294,9 +293,10 @@ module park_path #(
         if (frame_write)
             frame_memory[frame_write_address] <= frame_write_data;
 
+    // Read in every cycle, so the EBR's enable is no logic. The replayer
+    // takes the data only in the cycle after a fetch.
     always @(posedge core_clock)
-        if (frame_read)
-            frame_read_data <= frame_memory[frame_read_address];
+        frame_read_data <= frame_memory[frame_read_address];
 
     // ========================================================================
     // Core side
@@ -349,7 +349,6 @@ module park_path #(
         .status_valid        (status_valid),
         .status_entry        (status_pop_entry),
         .status_pop          (status_pop),
-        .frame_read          (frame_read),
         .frame_address       (frame_read_address),
         .frame_data          (frame_read_data),
         .replay_valid        (replay_valid),

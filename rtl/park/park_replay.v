@@ -20,7 +20,6 @@ module park_replay (
     input  wire [11:0]  status_entry,
     output wire         status_pop,
 
-    output wire         frame_read,
     output wire [6:0]   frame_address,
     input  wire [127:0] frame_data,
 
@@ -110,7 +109,6 @@ module park_replay (
     wire release_bad = frame_ready && head_bad && return_ready;
     wire release_now = release_bad || (fetch && last_fetch);
 
-    assign frame_read    = fetch;
     assign frame_address = {head_frame, fetch_flit};
     assign return_valid  = release_bad || (fetch && last_fetch);
     assign return_slot   = frame_slot[head_frame];
