@@ -103,19 +103,20 @@ module match_engine (
     // each part of the engine, because it is synchronous and held for many
     // cycles. The phase is copied for the groups of registers it enables.
     wire [3:0] reset_copy;
-    wire [4:0] odd_copy;
+    wire [5:0] odd_copy;
     reg        odd_cycle;
 
     match_copy_reg #(.WIDTH(4)) reset_copies (
         .clk(clk), .enable(1'b1), .d({4{reset}}), .q(reset_copy));
-    match_copy_reg #(.WIDTH(5)) odd_copies (
-        .clk(clk), .enable(1'b1), .d({5{~odd_cycle & ~reset_copy[0]}}), .q(odd_copy));
+    match_copy_reg #(.WIDTH(6)) odd_copies (
+        .clk(clk), .enable(1'b1), .d({6{~odd_cycle & ~reset_copy[0]}}), .q(odd_copy));
 
     wire odd_request    = odd_copy[0];
     wire odd_keys       = odd_copy[1];
     wire odd_select     = odd_copy[2];
     wire odd_write      = odd_copy[3];
     wire odd_read       = odd_copy[4];
+    wire odd_pick       = odd_copy[5];
 
     // ========================================================================
     // Slot phase and initialization
@@ -472,23 +473,36 @@ module match_engine (
 
     wire         select_found;
     wire [8:0]   select_position;
+    wire [15:0]  select_high_hot, select_low_hot;
     wire         select_record;
+    wire         at_or_above_low, below_tail, at_skip;
+    wire [8:0]   position_less_one, position_less_two;
 
     match_select select (
-        .clk            (clk),
-        .vector_all     ({match_all, match_all_previous}),
-        .start          (issue_start),
-        .load           (odd_select),
-        .lines_enable   (stage3_valid & ~stage3_probe & stage1_valid
-                         & (stage1_context == stage3_context)),
-        .record_enable  (stage3_valid & ~stage3_probe & stage3_pre & record_move
-                         & (compactor_context == stage3_context)),
-        .record_group   (record_group),
-        .record_octet   (record_octet),
-        .record_bit     (record_bit),
-        .found          (select_found),
-        .position       (select_position),
-        .picked_record  (select_record)
+        .clk               (clk),
+        .vector_all        ({match_all, match_all_previous}),
+        .start             (issue_start),
+        .load              (odd_select),
+        .lines_enable      (stage3_valid & ~stage3_probe & stage1_valid
+                            & (stage1_context == stage3_context)),
+        .record_enable     (stage3_valid & ~stage3_probe & stage3_pre & record_move
+                            & (compactor_context == stage3_context)),
+        .record_group      (record_group),
+        .record_octet      (record_octet),
+        .record_bit        (record_bit),
+        .range_low         (compactor_low),
+        .range_tail        (compactor_tail),
+        .range_skip        (compactor_skip),
+        .found             (select_found),
+        .position          (select_position),
+        .position_high_hot (select_high_hot),
+        .position_low_hot  (select_low_hot),
+        .picked_record     (select_record),
+        .at_or_above_low   (at_or_above_low),
+        .below_tail        (below_tail),
+        .at_skip           (at_skip),
+        .position_less_one (position_less_one),
+        .position_less_two (position_less_two)
     );
 
     // ========================================================================
@@ -500,15 +514,29 @@ module match_engine (
     wire       scan_hit      = pick_active & ~pick_probe & select_found;
     wire       scan_miss     = pick_active & ~pick_probe & ~select_found;
 
-    // The pick masks a scan reading its rows now, until its clear is written
-    wire       reader_valid   = odd_cycle ? stage1_valid   : issue_valid;
-    wire [2:0] reader_context = odd_cycle ? stage1_context : issue_context;
-    wire       mask_enable    = pick_valid & ~pick_probe & select_found & reader_valid
-                              & (reader_context == pick_context)
-                              & (pick_position[8] == odd_cycle);
+    // The pick masks a scan reading its rows now, until its clear is written.
+    // That scan is issued at the edge the pick is loaded, so whether both are
+    // scans of one context is registered then from the issue's inputs, and
+    // the lines to the banks take only the row half and the translation.
+    reg        pick_mask;
+    reg [15:0] record_high_hot, record_low_hot;
 
-    assign hit_high = mask_enable ? (16'd1 << pick_position[7:4]) : 16'd0;
-    assign hit_low  = 16'd1 << pick_position[3:0];
+    wire       issue_next         = accept | probe;
+    wire [2:0] issue_context_next = probe ? probe_context : request_context;
+
+    always @(posedge clk) begin
+        if (odd_cycle)
+            pick_mask <= stage3_valid & ~stage3_probe & issue_next
+                       & (issue_context_next == stage3_context);
+        if (reset_copy[0])
+            pick_mask <= 1'b0;
+    end
+
+    wire pick_row_high = select_record ? record_new[8] : select_position[8];
+    wire mask_enable   = pick_mask & select_found & (pick_row_high == odd_pick);
+
+    assign hit_high = {16{mask_enable}} & (select_record ? record_high_hot : select_high_hot);
+    assign hit_low  = select_record ? record_low_hot : select_low_hot;
 
     // Overflow ring state
     reg [6:0] overflow_capacity [0:CONTEXTS-1];
@@ -531,16 +559,15 @@ module match_engine (
 
     wire decide  = pick_active & pick_probe;
 
-    // Probe result in_range the range of interest: after the head for a hole
-    // probe or an advance, after the first hole for a move
-    wire at_or_above_low = (select_position >= compactor_low);
-    wire below_tail      = (select_position < compactor_tail);
-    wire in_range          = select_found & (compactor_full
-                         | (compactor_wraps ? (at_or_above_low | below_tail)
-                                            : (at_or_above_low & below_tail)));
+    // Probe result in the range of interest: after the head for a hole probe
+    // or an advance, after the first hole for a move. The select compares the
+    // pick with the bounds as it registers it.
+    wire in_range = select_found & (compactor_full
+                  | (compactor_wraps ? (at_or_above_low | below_tail)
+                                     : (at_or_above_low & below_tail)));
 
     // Hole probe: the receive before the first hole is the one to move
-    wire [8:0] hole_old    = select_position - 1'b1;
+    wire [8:0] hole_old    = position_less_one;
     wire       hole_recent = (recent_valid[0] & (recent_pick[0] == {compactor_context, hole_old}))
                            | (recent_valid[1] & (recent_pick[1] == {compactor_context, hole_old}));
     wire       hole_usable = head_live[compactor_context] & in_range & ~hole_recent;
@@ -548,10 +575,7 @@ module match_engine (
     // Live probe: the last hole before the next live receive is the target.
     // Old and new positions 256 apart would share a flag RAM, so the target
     // then steps back one hole.
-    wire [8:0] position_less_one = select_position - 9'd1;
-    wire [8:0] position_less_two = select_position - 9'd2;
-    wire [8:0] target_found = (select_position == compactor_skip) ? position_less_two
-                                                                  : position_less_one;
+    wire [8:0] target_found = at_skip ? position_less_two : position_less_one;
     wire [8:0] move_target  = in_range ? target_found : compactor_tail_target;
 
     // The scan issued now reads before the commit and could pick the old
@@ -648,8 +672,10 @@ module match_engine (
             commit_found   <= do_move | in_range;
             commit_all     <= do_advance & ~in_range;
             commit_head    <= do_move ? move_target : in_range ? select_position : compactor_tail;
-            record_move    <= do_move;
-            record_new     <= move_target;
+            record_move     <= do_move;
+            record_new      <= move_target;
+            record_high_hot <= 16'd1 << move_target[7:4];
+            record_low_hot  <= 16'd1 << move_target[3:0];
         end
 
         if (reset_copy[0]) begin
@@ -673,15 +699,32 @@ module match_engine (
     // ========================================================================
 
     // One LUT RAM bank of 16 posts per context, each addressed by its own
-    // pointers, so only the post choice selects between banks
+    // pointers, so only the post choice selects between banks. A post is
+    // registered as it arrives, so the port drives no bank write enable.
     localparam QUEUE_DEPTH = 16;
 
-    reg [3:0] queue_write [0:CONTEXTS-1];
-    reg [3:0] queue_read  [0:CONTEXTS-1];
-    wire [RECORD_BITS-1:0] queue_head [0:CONTEXTS-1];
+    reg                    arrival_valid;
+    reg  [2:0]             arrival_context;
+    reg  [CONTEXTS-1:0]    arrival_hot;
+    reg  [RECORD_BITS-1:0] arrival_record;
+    reg  [3:0]             queue_write [0:CONTEXTS-1];
+    reg  [3:0]             queue_read  [0:CONTEXTS-1];
+    wire [RECORD_BITS-1:0] queue_head  [0:CONTEXTS-1];
+    wire [CONTEXTS-1:0]    queue_push;
 
-    wire queue_push = post_valid & running & (queue_count[post_context] != QUEUE_DEPTH);
-    wire queue_drop = post_valid & running & (queue_count[post_context] == QUEUE_DEPTH);
+    always @(posedge clk) begin
+        arrival_valid   <= post_valid & running;
+        arrival_context <= post_context;
+        arrival_hot     <= {CONTEXTS{post_valid & running}} & (8'd1 << post_context);
+        arrival_record  <= {post_source, post_tag, post_source_wildcard, post_tag_wildcard,
+                            post_address, post_length, post_cookie};
+        if (reset_copy[1]) begin
+            arrival_valid <= 1'b0;
+            arrival_hot   <= {CONTEXTS{1'b0}};
+        end
+    end
+
+    wire queue_drop = arrival_valid & (queue_count[arrival_context] == QUEUE_DEPTH);
     assign post_ready = running;
 
     genvar b;
@@ -689,11 +732,11 @@ module match_engine (
         for (b = 0; b < CONTEXTS; b = b + 1) begin : queues
             reg [RECORD_BITS-1:0] queue_ram [0:QUEUE_DEPTH-1];
 
+            assign queue_push[b] = arrival_hot[b] & (queue_count[b] != QUEUE_DEPTH);
+
             always @(posedge clk)
-                if (queue_push && post_context == b)
-                    queue_ram[queue_write[b]] <=
-                        {post_source, post_tag, post_source_wildcard, post_tag_wildcard,
-                         post_address, post_length, post_cookie};
+                if (queue_push[b])
+                    queue_ram[queue_write[b]] <= arrival_record;
 
             assign queue_head[b] = queue_ram[queue_read[b]];
         end
@@ -782,12 +825,11 @@ module match_engine (
     integer q;
     always @(posedge clk) begin
         for (q = 0; q < CONTEXTS; q = q + 1) begin
-            if (queue_push && post_context == q)
+            if (queue_push[q])
                 queue_write[q] <= queue_write[q] + 1'b1;
             if (post_take && post_choice == q)
                 queue_read[q] <= queue_read[q] + 1'b1;
-            queue_count[q] <= queue_count[q] + (queue_push && post_context == q)
-                                             - (post_take && post_choice == q);
+            queue_count[q] <= queue_count[q] + queue_push[q] - (post_take && post_choice == q);
             if (reset_copy[1]) begin
                 queue_write[q] <= 4'd0;
                 queue_read[q]  <= 4'd0;
@@ -1156,7 +1198,7 @@ module match_engine (
         link_was_up <= host_link_up;
         for (k = 0; k < CONTEXTS; k = k + 1) begin
             if (host_link_up && !link_was_up)
-                credit_pending[k] <= QUEUE_DEPTH - queue_count[k];
+                credit_pending[k] <= QUEUE_DEPTH - queue_count[k] - queue_push[k];
             else
                 credit_pending[k] <= ((send_credit && credit_context == k) ? 5'd0 : credit_pending[k])
                                    + (post_take && post_choice == k);
@@ -1209,7 +1251,7 @@ module match_engine (
         if (post_refuse)
             count_pulse[8 * post_choice + COUNT_REFUSED] <= 1'b1;
         if (queue_drop)
-            count_pulse[8 * post_context + COUNT_NO_CREDIT] <= 1'b1;
+            count_pulse[8 * arrival_context + COUNT_NO_CREDIT] <= 1'b1;
         if (scan_hit)
             count_pulse[8 * pick_context + COUNT_MATCHED] <= 1'b1;
         if (overflow_take_now)

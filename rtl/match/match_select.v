@@ -10,7 +10,9 @@
 // The pick is kept as octet and bit lines, which mask the next scan of the
 // same context in its group stage; that loop is two cycles long. The final
 // stage also tells whether the pick is the position a compactor move is
-// taking away, compared group by group so that it adds no depth.
+// taking away, compared group by group so that it adds no depth, and compares
+// the pick with the compactor's probe bounds, so the pick stage starts from
+// registered flags.
 
 module match_select (
     input  wire         clk,
@@ -27,10 +29,24 @@ module match_select (
     input  wire [2:0]   record_octet,
     input  wire [2:0]   record_bit,
 
-    // Pick, registered
+    // Bounds of the compactor's probe, steady while it is in flight
+    input  wire [8:0]   range_low,
+    input  wire [8:0]   range_tail,
+    input  wire [8:0]   range_skip,
+
+    // Pick, registered, with its bank decoded as one-hot lines
     output reg          found,
     output reg  [8:0]   position,
-    output reg          picked_record
+    output reg  [15:0]  position_high_hot,
+    output reg  [15:0]  position_low_hot,
+    output reg          picked_record,
+
+    // Pick against the probe bounds, and the two positions before it
+    output reg          at_or_above_low,
+    output reg          below_tail,
+    output reg          at_skip,
+    output reg  [8:0]   position_less_one,
+    output reg  [8:0]   position_less_two
 );
 
     reg [63:0] mask_octet;
@@ -73,19 +89,6 @@ module match_select (
             quad0       = (flag[0] | flag[1]) ? pair0 : pair1;
             quad1       = (flag[4] | flag[5]) ? pair2 : pair3;
             first_value = (|flag[3:0]) ? quad0 : quad1;
-        end
-    endfunction
-
-    function first_bit(input [7:0] flag, input [7:0] value);
-        reg pair0, pair1, pair2, pair3, quad0, quad1;
-        begin
-            pair0     = flag[0] ? value[0] : value[1];
-            pair1     = flag[2] ? value[2] : value[3];
-            pair2     = flag[4] ? value[4] : value[5];
-            pair3     = flag[6] ? value[6] : value[7];
-            quad0     = (flag[0] | flag[1]) ? pair0 : pair1;
-            quad1     = (flag[4] | flag[5]) ? pair2 : pair3;
-            first_bit = (|flag[3:0]) ? quad0 : quad1;
         end
     endfunction
 
@@ -198,14 +201,22 @@ module match_select (
         ? {first_index(group_any_high), first_value(group_any_high, octet_values_high), bit_in_octet}
         : {first_index(group_any_all),  first_value(group_any_all, octet_values_all),   bit_in_octet};
 
-    // Pick equal to the record position
-    wire picks_record = record_enable & (use_high ? first_bit(group_any_high, record_here_high)
-                                                  : first_bit(group_any_all, record_here_all));
+    // Pick equal to the record position. Only the record's group can hold
+    // it, so the first group's one-hot line selects its compare.
+    wire picks_record = record_enable & (use_high ? |(group_select_high & record_here_high)
+                                                  : |(group_select_all & record_here_all));
 
     always @(posedge clk)
         if (load) begin
-            found         <= |group_any_all;
-            position      <= pick_position;
+            found             <= |group_any_all;
+            position          <= pick_position;
+            position_high_hot <= 16'd1 << pick_position[7:4];
+            position_low_hot  <= 16'd1 << pick_position[3:0];
+            at_or_above_low   <= pick_position >= range_low;
+            below_tail        <= pick_position < range_tail;
+            at_skip           <= pick_position == range_skip;
+            position_less_one <= pick_position - 9'd1;
+            position_less_two <= pick_position - 9'd2;
             picked_record <= picks_record;
             mask_octet <= lines_enable ? octet_lines : 64'd0;
             mask_bit   <= 8'd1 << bit_in_octet;

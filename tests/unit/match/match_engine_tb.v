@@ -230,12 +230,11 @@ module match_engine_tb;
         for (index = 0; index < 8; index = index + 1)
             slot_count_before[index] = slot_count[index];
 
-        // Post accepted into a context queue
-        if (post_valid && post_ready) begin
-            if (dut.queue_count[post_data.context_index] == 5'd16)
-                fail("post sent without credit");
+        // Post accepted, into its context queue at the next edge
+        if (post_valid && post_ready)
             pending.push_back(post_data);
-        end
+        if (dut.queue_drop)
+            fail("post sent without credit");
 
         // Post leaves its queue: into the ring at the next edge, or refused
         if (dut.post_take) begin
