@@ -14,19 +14,21 @@ BLOCK_RAM_ROWS = (22, 46, 70, 82)
 # is 92% used on the whole device, so its regions cannot be as loose.
 FILL_LIMIT = {"TRELLIS_COMB": 0.60, "TRELLIS_FF": 0.60, "TRELLIS_RAMW": 0.60, "DP16KD": 0.90}
 
-# Unit regions, inclusive tile rectangles (x0, y0, x1, y1)
-#   name               prefix                logic rectangle      block RAM rectangle
+# Unit regions, inclusive tile rectangles (x0, y0, x1, y1). The first
+# prefix that matches a cell name decides, so a part of a unit comes first.
+#   name            prefix                       logic rectangle     block RAM rectangle
 UNITS = [
-    ("fabric0",        "fabric[0].",         (0, 0, 40, 50),      (0, 22, 40, 46)),
-    ("fabric1",        "fabric[1].",         (0, 44, 40, 94),     (0, 70, 40, 82)),
-    ("arbiter",        "arbiter.",           (10, 10, 60, 70),    None),
-    ("steering",       "steering.",          (15, 6, 105, 62),    (0, 22, 125, 70)),
-    ("parking",        "parking.",           (45, 0, 80, 94),     (45, 22, 80, 82)),
-    ("matcher",        "matcher.",           (0, 34, 125, 94),    (0, 70, 125, 82)),
-    ("transmit_host",  "transmit_host.",     (85, 0, 125, 80),    (85, 22, 125, 70)),
-    ("receive_host",   "receive_host.",      (95, 50, 125, 94),   None),
-    ("statistics",     "statistics.",        (80, 40, 125, 94),   (80, 46, 125, 82)),
-    ("registers",      "control_registers.", (80, 40, 125, 94),   None),
+    ("fabric0",       "fabric[0].",                (0, 0, 40, 50),     (0, 22, 40, 46)),
+    ("fabric1",       "fabric[1].",                (0, 44, 40, 94),    (0, 70, 40, 82)),
+    ("arbiter",       "arbiter.",                  (10, 10, 60, 70),   None),
+    ("steer_output",  "steering.output_engines.",  (75, 0, 115, 40),   (75, 22, 125, 46)),
+    ("steering",      "steering.",                 (15, 6, 105, 62),   (0, 22, 125, 70)),
+    ("parking",       "parking.",                  (45, 0, 80, 50),    (45, 22, 80, 46)),
+    ("matcher",       "matcher.",                  (0, 34, 125, 94),   (0, 70, 125, 82)),
+    ("transmit_host", "transmit_host.",            (85, 0, 125, 80),   (85, 22, 125, 82)),
+    ("receive_host",  "receive_host.",             (95, 50, 125, 94),  None),
+    ("statistics",    "statistics.",               (80, 40, 125, 94),  (80, 46, 125, 82)),
+    ("registers",     "control_registers.",        (80, 40, 125, 94),  None),
 ]
 
 # Cell types that a region holds, and the rectangle that applies to each
