@@ -29,7 +29,8 @@ CAUSE_TEXT = {
 # Agreement with nextpnr's own arrival times, in ns
 TOLERANCE_NS = 0.05
 
-# Cells that only bound the analysis (I/O, clocking)
+# Cells that the analysis times, and cells that only bound it (I/O, clocking)
+TIMED_TYPES = {"TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW", "DP16KD"}
 BOUNDARY_TYPES = {"TRELLIS_IO", "IOLOGIC", "SIOLOGIC", "DCCA", "EHXPLLL", "CLKDIVF", "ECLKSYNCB",
                   "ECLKBRIDGECS", "TRELLIS_ECLKBUF", "DCSC", "GSR", "USRMCLK"}
 
@@ -443,6 +444,11 @@ def main():
             raise AnalysisError("the report gives no frequency for %s" % design.clock)
         period = 1000.0 / report["fmax"][design.clock]["constraint"]
         arrival, previous = arrivals(design)
+        untimed = sorted({design.cells[cell]["type"] for cell, pin in arrival}
+                         - TIMED_TYPES - BOUNDARY_TYPES)
+        if untimed:
+            raise AnalysisError("paths of %s reach cells the analysis cannot time: %s"
+                                % (args.clock, ", ".join(untimed)))
         reference = nextpnr_arrivals(report, design.clock)
         critical_end, critical_delay = nextpnr_critical_path(report, design.clock)
     except (OSError, ValueError, KeyError, AnalysisError) as error:
