@@ -24,7 +24,7 @@ faults=(
 "tb_fabric_tx@rtl/link/fabric_tx.v@retransmit_ready <= choose_next && retransmit_valid;@retransmit_ready <= choose_next && retransmit_valid && !credit_valid;"
 "tb_fabric_tx@rtl/link/fabric_tx.v@push = ack_valid && port_up && !core_side_reset;@push = ack_valid && !core_side_reset;"
 "tb_host_tx@rtl/link/host_tx.v@wire        start_allowed = !xoff_seen && up_host;@wire        start_allowed = up_host;"
-"tb_host_tx@rtl/link/host_tx.v@                      && register_spacing == REGISTER_GAP;@                      ;"
+"tb_host_tx@rtl/link/host_tx.v@                      && register_spaced;@                      ;"
 "tb_host_tx@rtl/link/host_tx.v@if (place_in[1]) window = window | {48'd0,  beat_data, 112'd0};@if (place_in[1]) window = window | {56'd0,  beat_data, 104'd0};"
 "tb_host_tx@rtl/link/host_tx.v@take_a = a_valid;@take_a = a_valid && !xoff_seen;"
 "tb_host_rx@rtl/link/host_rx.v@assign post_tag             = waiting_fields[96:81];@assign post_tag             = waiting_fields[95:80];"
