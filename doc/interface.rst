@@ -35,10 +35,17 @@ sram_dq[71:0]       inout LVCMOS33 0, 1   sram_clk, capture clock  data, IOLOGIC
 =================== ===== ======== ====== ======================== ==========================================
 
 Lane ``k`` of a link carries bit 6 of its 7-bit group first. The forwarded
-clock of every 7:1 link has its rising edge at the start of bit 6 of each
-group, so a receiver can align by pattern. Outputs in the SRAM banks are
-registered in IOLOGIC and inputs are captured in IOLOGIC by the phase-shifted
-capture clock, so the external timing depends only on the I/O cell.
+clock of every 7:1 link carries the pattern 1100011 in the same bit order, so
+it is high for bits 6, 5, 1 and 0 and rises at the start of bit 1 of each
+group, two bit periods before the next group starts. The receivers align by
+the training pattern and not by the clock edge, so the position of the edge
+matters only to the peer's bit timing. The data lanes of an input link may
+change up to 0.200 ns before or after the forwarded clock's bit boundary, the
+lane-to-clock skew of the receive sample point budget in the Clock and Reset
+Plan, section 5.2, which keeps 0.617 ns of margin beyond it. Outputs in the
+SRAM banks are registered in IOLOGIC and inputs are captured in IOLOGIC by the
+phase-shifted capture clock, so the external timing depends only on the I/O
+cell.
 
 2 Register bus
 ==============
@@ -234,7 +241,7 @@ the following table with offsets from that base.
 Offset  Name               Access Reset       Function
 ======= ================== ====== =========== ====================================================
 0x00    POST_COUNT         RO     0x00000000  bits 9:0 live posted receives, 0 to 512
-0x04    POST_QUEUE         RO     0x00000000  bits 2:0 posts waiting in the context's queue, 0 to 4
+0x04    POST_QUEUE         RO     0x00000000  bits 4:0 posts waiting in the context's queue, 0 to 16
 0x08    RING_POSITION      RO     0x00000000  bits 8:0 ring head, bits 24:16 ring tail
 0x0C    OVERFLOW_CAPACITY  RW     0x00000000  bits 6:0 overflow ring capacity, 0 to 64 slots
 0x10    OVERFLOW_COUNT     RO     0x00000000  bits 6:0 overflow slots held
@@ -343,8 +350,10 @@ table, as offsets from 0x5000 + 0x40 p.
 Offset  Name                   Event
 ======= ====================== =================================================================
 0x00    PACKETS_COMMITTED      good CRC, expected sequence and room, written to a receive FIFO
-0x04    CRC_ERRORS             packet discarded for a bad CRC
-0x08    FRAMING_ERRORS         packet discarded for malformed framing or an inconsistent length
+0x04    CRC_ERRORS             end word with a bad CRC, its packet discarded
+0x08    FRAMING_ERRORS         word breaking the framing: a data or end word outside a packet, a start
+                               word inside one, or an end word whose body length disagrees with its
+                               packet header (Receive-Steering Image Specification, section 3.3)
 0x0C    SEQUENCE_DISCARDS      good CRC with an unexpected sequence, discarded
 0x10    CONTROL_ERRORS         control word that is neither idle nor training
 0x14    RETRANSMIT_REQUESTS    retransmit request sent
@@ -371,7 +380,8 @@ Offset  Name                  Event
 0x14    PARK_FULL             early packet dropped without acknowledgment, no free slot (port-only)
 0x18    PROTOCOL_ERRORS       packet dropped as a protocol error
 0x1C    HELD                  packet placed in the hold queue (port-only)
-0x20    TRUNCATED             packet whose payload was cut at the buffer limit
+0x20    TRUNCATED             packet with fewer bytes written than its payload length, so never a
+                              0-byte packet
 0x24    TABLE_UNCORRECTABLE   packet dropped on an uncorrectable entry
 ======= ===================== =========================================================================
 
@@ -572,8 +582,9 @@ While the link is down, the host queue accepts nothing except post credits,
 which are discarded. Transactions lost in a host_tx reset are not sent again,
 and the host learns of the loss from the training words. When the link comes
 up, back-pressure is released and the match engine sends each context a post
-credit of 4 minus the posts waiting in that context's queue. The posts waiting return their credits as they leave, so
-the host holds exactly 4 credits per context again.
+credit of 16 minus the posts waiting in that context's queue. The posts
+waiting return their credits as they leave, so the host holds exactly 16
+credits per context again.
 
 4.4 SRAM synchronous stop
 -------------------------
@@ -656,14 +667,19 @@ timer expiry and a packet                    The pipeline order decides. Expiry 
                                              TIMED_OUT (9). Packet first: it is written or parked, and if it
                                              completes the message the expiry finds DONE and is ignored (22).
 timer expiry and a match result              Expiry first: the entry is marked expired (19) and the result
-                                             completes it incomplete (15). Result first: the expiry finds
-                                             OPEN_MATCHED and times it out (18), or DONE and is ignored.
+                                             completes it incomplete (15), with its message done on both ports.
+                                             Result first: the expiry finds OPEN_MATCHED and times it out (18),
+                                             or DONE and is ignored.
 park done and a match result                 Either order. The replay starts on whichever of them leaves
                                              OPEN_MATCHED with chain_valid set and parks_in_flight 0.
 park done and a timer expiry                 Either order. The chain is released, and the message done sent, by
                                              whichever leaves TIMED_OUT with parks_in_flight 0.
 replay of an old generation and a reused ID  The replay's packets find another generation and are dropped (11).
 inspect and any operation                    The capture shows every operation ahead of the inspect.
+message done and completion of one message   The order at the pins is free. The message done leaves towards the
+                                             fabric and the completion through the host queue, so under host
+                                             back-pressure the message done arrives first. The completion
+                                             follows every write of its message.
 ============================================ ====================================================================
 
 5.3 Match engine
@@ -695,7 +711,7 @@ an overflow slot return and a header         The order is free. A return that en
 OVERFLOW_CAPACITY write and a header         The write takes effect between two engine operations. A slot taken
                                              before it is kept by its message, and one after it finds the empty
                                              ring.
-a post and a full queue                      A post that finds its context's queue holding 4 posts is dropped
+a post and a full queue                      A post that finds its context's queue holding 16 posts is dropped
                                              and counted as a post without credit, whatever else is pending.
 ============================================ ====================================================================
 
@@ -750,3 +766,80 @@ A register read returns the value in the cycle in which the register block
 receives it. Reads of status registers that describe another domain (link,
 lock and clock status) show that domain's state delayed by its two-flip-flop
 synchronizer.
+
+6 Errors
+========
+
+6.1 Protocol errors
+-------------------
+
+A packet that breaks the rules of the Receive-Steering Image Specification,
+section 5.1, takes outcome 10. What the host, the sender and the registers see
+is the same for every such packet and is given in the following table.
+
+============================================ ====================================================================
+Packet                                       Outcome at the pins and in the registers
+============================================ ====================================================================
+header of a single-packet message whose      dropped before any table change: no acknowledgment, no write, no
+payload_len differs from its msg_length      completion, PROTOCOL_ERRORS of its port + 1. A FREE entry stays
+                                             FREE and an open one unchanged, so a correct copy that follows is
+                                             matched and written as usual
+packet count, context or source that         as above
+disagrees with the packet itself or with
+the open entry, message length above 16,384
+newer generation on an open entry, or on     as above, and the open message continues
+a TIMED_OUT entry with parks in flight
+============================================ ====================================================================
+
+The sender gets no acknowledgment for the packet and resends it after its
+end-to-end time, so a packet that stays broken is counted once per copy.
+
+6.2 Memory errors
+-----------------
+
+The steering table and the duplicate bitmap carry SECDED check bits, the timer
+RAM one parity bit per word and each SRAM word SECDED over its 64 data bits.
+An error is found when the word is read: a table and bitmap word by every
+steering operation on its message ID, a timer word by the sweep once per
+epoch, and an SRAM word by the replay. The outcome of each error is given in
+the following table, for an error in a word that no operation reads between
+the error and the next packet of its message.
+
+================== ================ ========================================================================
+Memory             Error            Outcome
+================== ================ ========================================================================
+steering table     one bit          corrected, and the operation proceeds and writes the entry back.
+                                    TABLE_CORRECTED + 1 for every read until then (an inspect reads without
+                                    writing back)
+steering table     two bits         outcome 21: the operation is dropped, a packet without acknowledgment,
+                                    the entry is rewritten as FREE and its timer stopped.
+                                    TABLE_UNCORRECTABLE + 1, TABLE_UNCORRECTABLE of the packet's source + 1,
+                                    ERROR_FLAGS bit 0. The sender's resend of the packet opens the entry
+                                    again with the same generation, so the message completes incomplete at
+                                    its timeout (OPEN_UNMATCHED expired) after the writes made before the
+                                    error
+duplicate bitmap   one bit          corrected as the table, BITMAP_CORRECTED + 1
+duplicate bitmap   two bits         outcome 21 as the table, BITMAP_UNCORRECTABLE + 1, TABLE_UNCORRECTABLE
+                                    of the packet's source + 1, ERROR_FLAGS bit 1
+timer RAM          one bit          parity error at the next sweep visit, taken as an expiry: an open
+                                    entry completes incomplete then (outcome 18, or 19 while MATCHING) and
+                                    its timer word is rewritten. TIMER_PARITY + 1, ERROR_FLAGS bit 2. On a
+                                    FREE or completed entry the expiry is ignored (outcome 22) and the
+                                    error is counted again at every visit
+timer RAM          two bits         not detected. The entry expires by the changed word, at the next visit
+                                    without a count when the age it gives has reached TIMEOUT (two high
+                                    start-epoch bits), later than its timeout, or never when the active
+                                    bit is cleared
+SRAM word          one bit          corrected in the replay and written, SRAM_CORRECTED + 1
+SRAM word          two bits         the replayed packet is dropped and never written, SRAM_UNCORRECTABLE
+                                    + 1, ERROR_FLAGS bit 3. It was acknowledged when parked, so the message
+                                    completes incomplete at its timeout
+park written bit   cleared          no check bits. The replay skips and releases the slot as never
+                                    written, REPLAY_SKIPPED + 1, and the message completes incomplete at
+                                    its timeout
+park next slot     changed          no check bits, not detected. The walk follows the changed pointer
+                                    into the slot it names, which this release does not bound
+================== ================ ========================================================================
+
+The source and tag RAM stores one parity bit per byte, which this release
+does not check, so an error there reaches the completion's source or tag.

@@ -154,10 +154,16 @@ bad CRC or malformed framing                        discarded, retransmit reques
 
 Malformed framing is a start word inside a packet, a data or end word outside
 one, or a body whose length disagrees with its packet header (16, plus 16 for
-a header packet, plus the payload length, in ceil(B / 5) data words). After a
-retransmit request the receiver sends no further request until a packet with
-sequence E commits or 4,096 fab cycles (47.8 us) pass, after which it asks
-again. The sender goes back to E and resends from there.
+a header packet, plus the payload length, in ceil(B / 5) data words). Each
+such word is one framing error: a start word inside a packet discards the
+packet it cuts, every data word and the end word of a packet that lost its
+start word count one each, and an end word whose body length disagrees counts
+one. A packet without its start word and with D data words therefore counts
+D + 1 framing errors. A bad CRC counts one CRC error at the end word.
+
+After a retransmit request the receiver sends no further request until a
+packet with sequence E commits or 4,096 fab cycles (47.8 us) pass, after which
+it asks again. The sender goes back to E and resends from there.
 
 3.4 Receive FIFOs and credits
 -----------------------------
@@ -177,7 +183,21 @@ packet's pool. When the port comes up, the transmit link grants 64 header
 flits and 512 data flits (two messages of 256, since one message grants 1 to
 511). As the core reads packets, the freed flits are returned in credit
 messages, which carry the count freed since the last message of that pool and
-the last committed sequence.
+the last committed sequence, E - 1 modulo 256. Before the first packet commits
+after the port reset the last committed sequence is therefore 255.
+
+A discarded packet is rewound out of its FIFO and never read, so the receiver
+returns no credit for it, and the sender takes the credits of a discarded
+packet back itself. When it goes back to E for a retransmit request, every
+packet that it sent from E onwards before the go-back has been or will be
+discarded, because the receiver stays at E until E commits, so the sender takes
+back the credits of all of them before it resends. A copy whose sequence is at
+or before the last committed sequence of a later credit message was discarded
+as an old copy, and its credits are taken back then. This relies on the sender
+going back within the receiver's request hold-off of 47.8 us, so that a
+request never names a sequence that has already committed (assumed for the
+fabric's senders). A sender that keeps this rule holds the whole pools, 64
+header and 512 data flits, whenever no packet is in flight.
 
 4 Fabric transmit link
 ======================
@@ -212,8 +232,17 @@ accepted, duplicate and straggler packet. A message done is sent when the entry
 reaches DONE, or reaches TIMED_OUT with no park in flight, and is repeated for
 every later packet of that generation. It goes to the port that delivered the
 completing packet or the header, and to both ports when a replay or the timer
-completes the message. The sender reuses a message ID only after its message
-done.
+completes the message. An expired match result (outcome 15 of section 8.2) is
+a timer completion, so its message done goes to both ports, sent with the
+result or, with parks in flight, with the last park done. The sender reuses a
+message ID only after its message done.
+
+The message done and the message's completion leave through different
+queues, the first towards the fabric and the second through the host queue
+of section 6.4, so their order at the pins is free. A message done can reach
+the sender while the completion still waits in the host queue, for example
+under host back-pressure. The completion always follows the last write of its
+message.
 
 The link carries 42.86 M messages/s. A port sends at most one acknowledgment
 and one credit message per packet and one message done per message. The worst
@@ -258,8 +287,10 @@ Bits       Field       Meaning
 
 Packet i carries message bytes 256 i to 256 i + 255, so pkt_count is
 ceil(msg_length / 256), or 1 for an empty message, and a message is at most 64
-packets. A packet whose fields break these rules, or disagree with the open
-entry's context and packet count, is a protocol error.
+packets. The header packet of a single-packet message carries the whole
+message, so its payload_len must equal msg_length. A packet whose fields break
+these rules, or disagree with the open entry's context and packet count, is a
+protocol error (outcome 10 of section 8.2).
 
 5.2 Message ID and generation
 -----------------------------
@@ -432,14 +463,14 @@ after the link has come up.
 7.2 Posts and credits
 ---------------------
 
-A post waits in its context's queue of 4 until the match engine takes it. Posts
-are flow controlled by post credits, 4 per context. When the host link comes
-up, the match engine grants each context 4 minus the posts waiting in its queue
-by post credit transactions, and each post that leaves its queue, accepted or
-refused, returns one credit. The count field lets credits be combined, and the
-engine combines those that accrue while an earlier credit of the context waits
-in the host queue. A post that finds its context's queue full was sent without
-credit and is dropped and counted.
+A post waits in its context's queue of 16 until the match engine takes it.
+Posts are flow controlled by post credits, 16 per context. When the host link
+comes up, the match engine grants each context 16 minus the posts waiting in
+its queue by post credit transactions, and each post that leaves its queue,
+accepted or refused, returns one credit. The count field lets credits be
+combined, and the engine combines those that accrue while an earlier credit of
+the context waits in the host queue. A post that finds its context's queue
+full was sent without credit and is dropped and counted.
 
 7.3 Register access
 -------------------
@@ -456,12 +487,14 @@ A post takes 6 words, so the link carries at most 85.714 / 6 = 14.3 M posts/s.
 Single-packet messages of 0 to 3 bytes arrive at 19.05 M/s on both ports, so
 sustained matching of the shortest messages is bounded by the post rate, and
 bursts are absorbed by the 512 receives that each context can hold. A context's
-own rate is also bounded by its 4 credits per credit loop. The loop is at most
+own rate is also bounded by its credits per credit loop. The loop is at most
 800 ns in the loaded host queue, 35 ns to the pins, 70 ns for the post and
-about 80 ns to cross and enqueue, so a context alone is held to about
-4 / 0.99 us = 4.1 M posts/s plus the host's own turnaround. The four host
-receive pairs of the requirements are the external figure and are kept. The
-bound is a property of the link, not of the image.
+about 80 ns to cross and enqueue, 0.99 us in all, so the whole link rate needs
+14.3 M/s x 0.99 us = 14.2 credits. The 16 credits of a context carry
+16 / 0.99 us = 16.2 M posts/s plus the host's own turnaround, so one context
+alone can use the whole post rate of the link. The four host receive pairs of
+the requirements are the external figure and are kept. The bound is a
+property of the link, not of the image.
 
 8 Steering
 ==========
@@ -581,9 +614,11 @@ Code Outcome          Entry after           Ack   Actions
                                                   Without a free slot, outcome 5
 5    park full        unchanged             none  dropped, bit i stays clear so that the retransmission is accepted
 6    write            OPEN_MATCHED or DONE  yes   sets bit i, received + 1, writes min(P, limit - 256 i) bytes at
-                                                  address + 256 i when positive, otherwise none and counted truncated.
-                                                  A replayed packet is not acked and its bit is not tested. When
-                                                  received reaches pkt_count, completes (DONE) and sends message done
+                                                  address + 256 i when positive, otherwise none. A packet with fewer
+                                                  bytes written than its P is counted truncated, so a 0-byte packet
+                                                  never is. A replayed packet is not acked and its bit is not tested.
+                                                  When received reaches pkt_count, completes (DONE) and sends message
+                                                  done
 7    duplicate        unchanged             yes   dropped
 8    straggler        unchanged             yes   dropped
 9    straggler, done  unchanged             yes   dropped, message done repeated unless parks_in_flight is not zero
@@ -600,8 +635,8 @@ Code Outcome          Entry after           Ack   Actions
                                                   empty transaction
 15   expired result   TIMED_OUT             yes   completes incomplete as section 8.3 without writing the header.
                                                   With parks_in_flight 0 it releases a valid chain and sends message
-                                                  done, otherwise the last park done does both. The header is acked
-                                                  unless the result was dropped
+                                                  done to both ports, otherwise the last park done does both. The
+                                                  header is acked unless the result was dropped
 16   park done        unchanged             none  parks_in_flight - 1. At 0, OPEN_MATCHED with chain_valid starts the
                                                   replay, and TIMED_OUT releases the chain and sends message done
 17   park lost        unchanged             none  as 16, and counted. The slot keeps its written bit at 0

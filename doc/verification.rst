@@ -45,15 +45,24 @@ its start time plus a whole number of periods, so rounding never accumulates.
 The fabric ports, the host receive link and the board reference each run at
 their own frequency offset, given per test case in ppm (for example +100 ppm
 on fabric 0 and -100 ppm on fabric 1). The data lanes of an input link change
-a given skew after the forwarded clock's bit boundary. The default is 0, data
-edge aligned with the clock as the interface gives it. Against the device, the
-receivers aligned with skews of 0, 400 and 1,250 ps and failed at exactly half
-a bit (833 ps), where the data edges meet the capture edges.
+a given skew after the forwarded clock's bit boundary, per link or for all
+three. The default is 0, data edge aligned with the clock. Against the device,
+the receivers aligned with skews of 0, 400 and 1,250 ps and failed at exactly
+half a bit (833 ps), where the data edges meet the capture edges. The
+deserializers find the rising edge of each forwarded transmit clock within
+the word found from the training symbol.
 
 The harness also exports the six domain resets of the device (domain_reset
 inside lockyer_top, in SOFT_RESET bit order), so that the bench can check that
 a soft reset reaches its own domain alone. make TB_RESET_MONITOR= builds
 without them.
+
+Memory errors are injected from the bench without a change to the RTL. The
+configuration file tb/top/public.vlt makes the steering block RAMs, park's
+next table and written bits and the SRAM model's injection registers public,
+and the bench flips bits in them through VPI by hierarchical name. A name that
+the RTL no longer has fails the injection and the case. The SRAM model flips a
+given mask into the next write of a given word of a slot once armed.
 
 2 Reference model
 =================
@@ -134,7 +143,16 @@ acknowledgments                 the multiset per port differs from the model (st
                                 acknowledgment has no committed packet behind it (relaxed)
 message done                    missing for a completed message, timed-out flag wrong, or not on both
                                 ports after a timer completion
-post credits                    a context holds more than 4, or not exactly 4 at the end
+post credits                    a context holds more than 16, or at the end not the grant it had at link
+                                up, or (post_credits) the grant at link up differs from the case's figure
+post stall                      (post_stall=0) a post waited for its credit in the measured window
+forwarded clocks                a transmit clock's rising edge is not at the start of bit 1
+link credits at the end         a sender whose port is up and idle holds other than 64 header and 512
+                                data credits
+parked share                    (parked_share) fewer packets parked in the measured window than the
+                                case's fraction
+memory errors                   an injection whose memory cannot be reached; outcomes through the
+                                messages, completions and counters against the model
 post refusals, ring empty       the multiset differs from the model
 host framing                    idle word inside a transaction, reserved framing value, nonzero filler,
                                 undecodable transaction, reserved bits set
@@ -189,7 +207,8 @@ name         name short_random                case name in the report
 seed         seed 21                          random seed of traffic and payloads
 ppm          ppm fab0=+100 fab1=-100 host=+50 frequency offsets of the fabric, host receive and
              ref=-50                          reference clocks
-skew         skew 0ps                         data lanes after the forwarded clock bit boundary
+skew         skew 0ps, skew fab0=+200ps       data lanes after the forwarded clock bit boundary,
+             fab1=-200ps host=-200ps          all links or per link
 limit        limit 1200us                     simulated time after which the case fails
 drain        drain 5us                        quiet time before the final register reads
 e2e          e2e 60us                         end-to-end resend time of an unacknowledged packet
@@ -197,7 +216,10 @@ acks         acks relaxed                     acknowledgment check of section 3 
 check        check all.DUPLICATES             registers read at the end and compared with the
              check ctx3.OVERFLOW_EMPTY>=1     model (bare name), a value or a lower bound;
              check latency=2us credit_stall=0 latency budget, credit-stall check and bound on
-             check complete_within=150us      the completion time of complete messages
+             check complete_within=150us      the completion time of complete messages; post
+             check post_stall=0               stall, post credits granted at link up and the
+             post_credits=16                  parked share of the measured window
+             check parked_share=0.25
 ============ ================================ ==================================================
 
 Register names are those of the interface, with the unit as a prefix where
@@ -215,10 +237,12 @@ Command         Keys                                                        Acti
 message NAME    ctx, length, source, tag, id                                defines a message; with id, waits
                                                                             until that ID is free and takes
                                                                             its next generation
-post NAME       cookie, address, length, ctx, source, tag, swild, twild     posts a receive matching the
-                                                                            message (or - for a free post)
-send NAME       packets (list, all, data), port (0, 1, both), corrupt,     sends packets; gen, count and
-                malformed, gen, count, context                              context send altered copies
+post NAME       cookie, address, length, ctx, source, tag, swild, twild,    posts a receive matching the
+                count                                                       message (or - for count free posts,
+                                                                            tags counting up)
+send NAME       packets (list, all, data), port (0, 1, both), corrupt,     sends packets; gen, count,
+                malformed, gen, count, context, msg_length                  context and msg_length send
+                                                                            altered copies
 traffic         count, contexts, length (A..B), ports, park, duplicate,    random messages with their posts;
                 corrupt, malformed, truncate, wild, unexpected, prepost,    park is the fraction of packets
                 window, rate, gap                                           sent ahead of a delayed header
@@ -230,6 +254,10 @@ xoff, xon       none                                                        back
 backpressure    on, off, for                                                periodic XOFF and XON
 reset DOMAIN    fab0, fab1, host_tx, host_rx, core, sram                    writes the SOFT_RESET bit
 clock_stop PORT length                                                      stops a fabric forwarded clock
+inject MEMORY   table, bitmap, timer or written with a message name, or     flips one or two bits of the
+                sram; bits (1, 2)                                           message's word, the chain head's
+                                                                            written bit, or arms the SRAM
+                                                                            model for the next word 2 written
 measure         start, stop                                                 window for rates and stalls
 sync            timeout                                                     waits until traffic is finished
                                                                             and every message has its
@@ -275,10 +303,16 @@ corrupt write            one observed write's data altered                      
 corrupt completion       one observed completion's cookie altered                fails as required
 dropped write            the stand-in drops one write                            fails as required
 ignored XOFF             the stand-in keeps sending after XOFF                   fails as required
+withheld credit          the stand-in withholds one flit of its first data grant fails as required
+timer message done       the stand-in sends a timer completion's message done    fails as required
+                         on port 0 only (tb_loop_directed)
+forwarded clock edge     the stand-in's transmit clocks rise at bit 6            fails as required
 cell models              probe design, RTL against its synth_ecp5 netlist        pass, 20,000 comparisons
 CCU2C fault              carry taken from the wrong input                        fails as required
 DP16KD fault             row written inverted                                    fails as required
 tb-x on a stub           unreset SRAM address register                           fails as required
+tb-x on the RTL at       sram_addr without a reset on its output registers       fails as required, 156,000
+b8ef608                                                                          unknown address samples
 ======================== ======================================================= ==========================
 
 5.2 Top-level short cases
@@ -329,6 +363,27 @@ tb_short_reset_sram       SRAM reset while packets are being parked, no corrupt 
                           host, lost parks time out
 tb_short_clock_stop       fab0 clock stopped for 30 us and returned, seen at the pin while the PLL  F4, F5,
                           model runs on, port 1 delivering throughout, rejoin without reset         2nd 4
+tb_short_first_access     a register read of the unit behind each domain and a post reach the host  interface
+                          receive pins at the release of every domain reset, swept from two words
+                          before to two after it for fab0, fab1 and sram, first after the link
+                          comes up for host_tx, host_rx and core, with packets waiting on both
+                          ports; every read answered, every post accepted
+tb_short_forwarding       every data packet of three messages sent on both ports at once, under     plan
+                          host back-pressure, so that operations on one ID issue one to eight
+                          cycles apart; run on the coverage build, the harness counts each
+                          forwarding path taken (section 7.3)
+tb_short_length           single-packet headers whose payload length differs from the message      interface
+                          length, above and below, and for an empty message: no acknowledgment,
+                          counted as protocol errors, the correct copy then matched
+tb_short_memory_errors    one and two bits flipped in a steering-table entry, a bitmap word and a   interface
+                          timer word, a chain head's written bit cleared and one and two bits
+                          flipped in a parked packet's SRAM word, each outcome of the interface,
+                          section 6.2, against the model, with every error counter and
+                          ERROR_FLAGS
+tb_short_post_rate        480 posts to one context at one per 6 host words, 16 credits granted at  interface
+                          link up and no post waiting for its credit (14.29 M posts/s)
+tb_short_skew             data lanes 0.2 ns late on fab0 and 0.2 ns early on fab1 and host         interface
+                          receive, random traffic with parking and duplicates
 ========================= ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review and 2nd n
@@ -349,9 +404,11 @@ runs/tb_long. They are given in the following table.
 =========================== =================================================================================
 Case                        Content and figures
 =========================== =================================================================================
-tb_long_full_rate           both ports at full line rate, messages of 4 to 16 KB, a quarter of the packets
-                            parked; sustained rate per port, core and host-link use, maximum latency from
-                            the last bit of a header at the pins to its first host write against 2 us
+tb_long_full_rate           both ports at full line rate, messages of 4 to 16 KB, 30% of the messages sent
+                            with their header last so that at least a quarter of the packets in the measured
+                            window are parked (checked); sustained rate per port, core and host-link use,
+                            maximum latency from the last bit of a header at the pins to its first host
+                            write against 2 us
 tb_long_single_packet       single-packet messages of 253 bytes at full rate on both ports over eight
                             contexts, the host link's worst case
 =========================== =================================================================================
@@ -363,12 +420,13 @@ tb-gate synthesizes lockyer_top with synth_ecp5, writes the netlist and runs
 tb_gate_smoke on it with the cell models of sim/ecp5_cells and the primitive
 models of sim/ecp5.
 
-tb-x runs the RTL in Icarus with training on every link and samples the
-clocks, link lanes, sram_we_n and host lanes for unknown values from 20 us to
-150 us after the board reset, past the core's memory initialization and the
-first credits. sram_addr is sampled and reported but does not fail the run,
-because its IOLOGIC register has no reset by design and powers up known in
-the device.
+tb-x runs the RTL in Icarus with training on every link and samples every
+output for unknown values from 20 us to 150 us after the board reset, past
+the core's memory initialization and the first credits: the clocks, the link
+lanes, sram_we_n, sram_addr and every bit of sram_dq that is not floating.
+Any unknown sample fails the run. sram_addr must have a value from the first
+cycle after the power-up reset (a reset on its output registers), and an
+unknown address also makes the SRAM model drive unknown read data.
 
 6 Make targets
 ==============
@@ -380,7 +438,7 @@ build/tb.
 Target          Action
 =============== =====================================================================================
 tb-build        the stand-in self-test binary and the Verilator harness of lockyer_top
-tb-selftest     format checks, the loopback cases and the four planted faults
+tb-selftest     format checks, the loopback cases and the seven planted faults
 tb-short        tb-selftest, then every tb_short case and every model case on the harness
 tb-long         the long cases, reports copied to runs/tb_long
 tb-coverage     the short cases on a --coverage-line build, merged, annotated and summarized per
@@ -388,6 +446,7 @@ tb-coverage     the short cases on a --coverage-line build, merged, annotated an
 tb-cells        the cell-model check of section 5.1
 tb-gate         tb-cells, then the smoke case on the synthesized netlist
 tb-x            the four-state run of section 5.4
+match-wrap-test the directed match engine case across the ring wrap (tests/unit/match/match_wrap_tb.v)
 =============== =====================================================================================
 
 Every target fails when its inputs are missing. The top-level targets fail
@@ -400,46 +459,48 @@ tb-selftest, tb-cells and tb-short-listed among its stages.
 7.1 Results
 -----------
 
-The results below were taken on lockyer_top as integrated at commit 9c08046
-with the I/O ring's host transmit reset change then in progress (short cases,
-through tb-short-listed: 22 passed, 0 failed, no listed miss), 690ff03
-(tb-x), 589a7de (the netlist of tb-gate) and b004340 (coverage). The short
-cases ran in 1 to 3 minutes of wall time with 9 in parallel, depending on the
-load of the shared machine, about 9 to 13 us of simulated time per second
-each. The short cases (tb-short-listed, 23 passed, 0 failed) and both long
-cases were run again at commit 76dfba8, which adds steer's header queue, and
-the rows of tb_short_latency_parked and the long cases are from those runs.
-The results are given in the following table.
+The short and long cases below were run on the committed RTL at commit
+0572a89 with the testbench of this section (short cases through tb-short with
+3 in parallel on a loaded machine, 29 cases in 7 min of wall time, 17 to 200 s
+each). tb_short_first_access was run again at de7af98 after its timing fix.
+The earlier results, at 9c08046 and 76dfba8, are in the run records. The
+results are given in the following table.
 
 =========================== ======= =====================================================================
 Case or target              Result  Note
 =========================== ======= =====================================================================
-tb-selftest                 pass    3 loopback cases, 4 planted faults caught
-tb-cells                    pass    20,000 comparisons, 2 planted faults caught
-tb_short_random             pass    model figures of copies, CRC errors and commits equal
+tb-selftest                 pass    3 loopback cases, 7 planted faults caught
+tb_short_random             pass    copies, CRC, framing and sequence-discard counts, TRUNCATED and
+                                    commits equal to the model and the senders' mirrors
 tb_short_backpressure       pass    every complete message within 150 us of its last packet
 tb_short_timeout            pass
 tb_short_overflow           pass
 tb_short_rate               pass    no credit stall, none parked, latency within 2 us
 tb_short_park_race          pass
-tb_short_latency_parked     pass    latency 1,222 ns, 6,306 ns before steer's header queue
-tb_short_expire_match       pass    20 of 60 aimed headers expired in the match, no receive lost
+tb_short_latency_parked     pass
+tb_short_expire_match       pass    24 of 60 aimed headers expired in the match, message done of each
+                                    on both ports, no receive lost
 tb_short_long_head          pass    560 posts through the ring
 tb_short_protocol           pass
+tb_short_length             pass    failed at bd5c86d, before steer's single-packet length check:
+                                    PROTOCOL_ERRORS 0 against 3
+tb_short_post_rate          pass    14.29 M posts/s, no post waiting for credit; failed at bd5c86d
+                                    with 4 credits: 9.39 M/s, 1,500 words waited
+tb_short_skew               pass
+tb_short_memory_errors      pass    every error counter and ERROR_FLAGS 0xF as the model gives
+tb_short_forwarding         pass
+tb_short_first_access       pass    see section 7.4
 tb_short_reset_fab0, fab1   pass
 tb_short_reset_host_rx      pass
-tb_short_reset_sram         pass    PARK_LOST 3 and REPLAY_SKIPPED 3: the reset met parks in flight
+tb_short_reset_host_tx      pass
+tb_short_reset_core         pass
+tb_short_reset_sram         pass
 tb_short_clock_stop         pass
-tb_short_reset_host_tx      pass    failed before the I/O ring's host transmit reset change: an idle
-                                    word on the host pins 1,099 ns into the 1,187 ns host_tx reset
-tb_short_reset_core         pass    failed before the same change: a complete write with data of no
-                                    packet on the host pins while the core reset held host_tx
 model cases (6)             pass
-tb_long_full_rate           pass    3.05 Gb/s per port, 22.7% parked, latency 1.28 us (8.0 us before)
-tb_long_single_packet       pass    2.92 Gb/s per port, host link 98.9%, latency 1.17 us (2.75 us before)
-tb-coverage                 pass    95.0% of 2,768 line-coverage points of the RTL
-tb-gate                     pass    tb_gate_smoke on the synthesized netlist
-tb-x                        pass    no unknown control output from 20 to 150 us after reset
+tb_long_full_rate           pass    3.01 Gb/s per port, 25.7% parked, latency 1.55 us
+tb_long_single_packet       pass    2.91 Gb/s per port, host link 98.9%, latency 1.46 us
+match-wrap-test             pass    961 results, compaction complete across the wrap twice
+tb-x                        fail    sram_addr unknown from 20 to 150 us at bd5c86d
 =========================== ======= =====================================================================
 
 7.2 Known misses
@@ -464,50 +525,104 @@ because no memory error is injected) and stats.v (70%, because the histograms
 and the trace are read only in part). The per-file figures are in
 runs/tb_coverage/summary.txt.
 
-7.4 Not covered at the pins
----------------------------
+7.4 First transfer after each reset
+-----------------------------------
 
-The interface asks for an access in the first cycle after each reset ends.
-At the pins the links carry training or traffic without a gap, so the first
-word after every release is driven, and the reset monitor checks that each
-soft reset reaches its own domain alone. A transfer on an internal stream in
-the first cycle after its release is not observable at the pins and is left
-to the unit testbenches.
+tb_short_first_access times a register read and a post to reach the host
+receive pins at the release of each domain reset, as the reset monitor sees
+it, with packets waiting on both fabric ports. The fabric and SRAM resets
+leave the host link up, so their reads are aimed from two host words before
+the release to two after it. The length of a fabric reset varies by about a
+word with the port's handshake, and at de7af98 the reads' last words left the
+pins from 1.4 words before to 3.8 words after the release (fab0 -1.0 to +3.8,
+fab1 -1.4 to +3.7, sram -1.3 to +2.0). The sweep therefore brings a read to
+host_rx in the first cycles after each release, but the deserializer's
+latency is not observable at the pins, so the exact first cycle is not
+claimed. Every read was answered and every post accepted. The host_tx,
+host_rx and core resets take the host link down (interface, section 4.3), so
+no command can reach those domains in their first cycle from the pins, and
+the read and post go first once the link is up again (3.3 to 3.8 words after
+the host agent saw it return). Every port of every
+domain is listed in the following table with the bench that shows a transfer
+in the first cycle after the domain's release, or with the unit bench that
+must show it where none does yet.
 
-8 Points the specification leaves open
-======================================
+======== ========================================= =========================================================
+Domain   Port                                      First transfer after the release shown by
+======== ========================================= =========================================================
+fab0,    receive pins (words, alignment)           tb_short_first_access, tb_short_reset_fab0 and fab1: the
+fab1                                               peer's first packet after its credits
+         transmit pins (training, credits, acks)   the same cases: credits and acknowledgments after rejoin
+         receive FIFO write side (fab_clk)         tb_async_fifo (both halves reset with words inside, then
+                                                   new words); not in the first cycle, needed in
+                                                   tb_fabric_port
+         receive FIFO read side (core, ingress)    none in the first cycle; needed in tb_fabric_port
+         acknowledgment and credit crossing        none in the first cycle; needed in tb_fabric_tx
+         link registers (core side)                tb_short_first_access, LINK_STATUS read at -2 to +2
+                                                   words from the release
+host_tx  transmit pins                             tb_short_reset_host_tx: training from the first word,
+                                                   tb_short_first_access: first transaction after link up
+         host queue crossing read side             none in the first cycle; needed in tb_host_tx
+host_rx  receive pins and command decode           none in the first cycle, the host link is down; needed in
+                                                   tb_host_rx; tb_short_first_access: first command after
+                                                   link up
+         command crossing to the core              none in the first cycle; needed in tb_host_rx
+core     fabric FIFO streams into ingress          ingress_tb: no transfer possible while in reset; the
+                                                   first cycle after it needed there
+         steer, match engine, park core side,      none in the first cycle, the host link is down after a
+         host queue write, register bus, stats     core reset; needed in steer_tb, match_engine_tb, park_tb,
+                                                   tb_host_tx, tb_regs and stats_tb. tb_short_reset_core and
+                                                   tb_short_first_access: first access after the 109 us
+                                                   initialization and link up
+sram     SRAM pins                                 park_path_tb: park and replay in the first cycle after the
+                                                   SRAM reset; tb_short_first_access, PARK_STATUS read at -2
+                                                   to +2 words from the release
+         free-slot offer and park crossings        park_path_tb, first cycle after the SRAM reset
+======== ========================================= =========================================================
 
-The testbench had to decide the following points. Each is stated with the
-choice made, so that the specification can confirm or correct it.
+8 Points settled
+================
 
-* Credits of a discarded packet. The specification does not say how the
-  sender regains the credits of a packet that the receiver discarded (bad CRC,
-  wrong sequence). The testbench sender mirrors the receive rule and returns
-  those credits to itself, and it checks that credits never exceed the pool.
-* Last committed sequence before the first commit. The value carried by the
-  credit messages at port up is not given. Both E - 1 and E are accepted.
-* Message done of an expired match. Section 4 sends a message done to the
-  port of the completing packet or the header, and to both ports for a
-  replay or timer completion. For outcome 15 (expired match result) either
-  port is accepted.
-* TRUNCATED counter and empty payloads. Outcome 6 counts a packet as truncated
-  when no byte is written, which read literally includes every 0-byte packet.
-  The testbench does not compare TRUNCATED.
-* FRAMING_ERRORS per packet. A packet without its start word produces several
-  words outside a packet, and the count of framing errors this gives is not
-  specified. The testbench compares CRC_ERRORS exactly and not FRAMING_ERRORS.
-* Forwarded clock edge. The interface says the rising edge of the forwarded
-  clock is at the start of bit 6. With the pattern 1100011 sent bit 6 first,
-  the rising edge falls at the start of bit 1, two bits before the group
-  starts. The testbench frames words on the training symbol and not on the
-  clock edge.
-* Order of message done and completion. A message done can reach the sender
-  before the host link carries the message's completion. The testbench
-  accepts this and waits up to 200 us for the completions.
-* Host queue admission. The specification, section 6.4, admits a transaction
-  while 320 bytes are held, which the latency budget uses. The host transmit
-  unit was changed to admit 420 bytes (commit c83fafd), which adds about
-  117 ns to the budget.
-* Data to clock skew on the input links. The interface implies edge-aligned
-  data but gives no skew tolerance. The testbench sends edge-aligned data and
-  one case (tb_short_random) a skew of 300 ps.
+The testbench had decided nine points that the specification left open. Each
+is now settled in the specification or the interface, and the testbench
+compares what it used to accept either way. They are given in the following
+table.
+
+============================== ============================================== ===================================
+Point                          Rule and where it is written                   What the testbench compares
+============================== ============================================== ===================================
+credits of a discarded packet  the receiver returns none, the sender takes    every sender holds exactly 64 header
+                               them back at its go-back or from a later       and 512 data credits at the end of
+                               credit message (specification, section 3.4)    each case in which its port is up
+last committed sequence before E - 1 modulo 256, so 255 after a port reset    the value trails the mirror's last
+the first commit               (specification, section 3.4)                   commit by at most 16, E no longer
+                                                                              accepted
+message done of an expired     both ports, as every timer completion          both ports, as for every timer
+match (outcome 15)             (specification, sections 4 and 8.2)           completion
+TRUNCATED and 0-byte packets   a packet with fewer bytes written than its     all.TRUNCATED against the model in
+                               payload, so never a 0-byte packet              tb_short_random and tb_short_length
+                               (specification, section 8.2, interface,
+                               section 3.6)
+FRAMING_ERRORS per malformed   one per word that breaks the framing, D + 1    FRAMING_ERRORS and
+packet                         for a packet of D data words without its       SEQUENCE_DISCARDS of each port
+                               start word (specification, section 3.3)        against the sender's mirror in
+                                                                              tb_short_random
+forwarded clock edge           1100011 sent bit 6 first rises at the start of the deserializer finds the edge of
+                               bit 1, two bits before the group (interface,   fab0_tx_clk, fab1_tx_clk and
+                               section 1, Clock and Reset Plan, section 5.1)  host_tx_clk at bit 1 in every case
+order of message done and      free at the pins, the completion after its     unchanged: every completion must
+completion                     writes (specification, section 4, interface,   arrive, within 200 us after the
+                               section 5.2)                                   drain
+host queue admission           420 bytes, the only rule, from which the       no change needed, the budget of
+                               latency budget's host queue line of 800 ns     section 11.2 already used it
+                               is derived (specification, sections 6.4 and
+                               11.2)
+data-to-clock skew of the      0.200 ns either way, the receive sample point  tb_short_skew, fab0 +200 ps, fab1
+input links                    budget's figure (interface, section 1)         and host receive -200 ps
+============================== ============================================== ===================================
+
+Each new comparison was seen to fail on a bad input: the stand-in device of
+the self-test withholding one flit of credit, sending a timer completion's
+message done on one port only, and sending its forwarded clocks with the edge
+at bit 6 (section 5.1), and the harness run of tb_short_random with one
+counter read altered (--inject counter).

@@ -12,6 +12,7 @@ TB_TOP       := rtl/lockyer_top.v
 TB_RTL        = $(shell find rtl -name '*.v' ! -name '*_ooc.v' ! -name '*_ring_top.v' | sort)
 TB_MODELS     = $(sort $(wildcard sim/ecp5/*.v))
 TB_HARNESS   := tb/top/tb_harness.v tb/top/sram_nobl.v
+TB_PUBLIC    := tb/top/public.vlt
 TB_JOBS      ?= 8
 TB_SHORT_WALL ?= 240
 TB_LONG_WALL  ?= 14400
@@ -21,12 +22,12 @@ TB_MODEL_CASES = $(sort $(wildcard tests/cases/model_*.txt))
 TB_LOOP_CASES  = $(sort $(wildcard tests/cases/tb_loop_*.txt))
 
 TB_RESET_MONITOR ?= 1
-TB_VERILATOR := verilator --cc --exe --build --timing -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+TB_VERILATOR := verilator --cc --exe --build --timing --vpi -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                 $(if $(TB_RESET_MONITOR),+define+TB_RESET_MONITOR) \
                 --top-module tb_harness -Irtl/common --x-assign unique --x-initial unique \
                 -CFLAGS "-std=c++17 -O2" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 
-.PHONY: tb-build tb-selftest tb-short tb-long tb-coverage tb-gate tb-x tb-cells tb-require-top
+.PHONY: tb-build tb-selftest tb-short tb-long tb-coverage tb-gate tb-x tb-cells tb-require-top match-wrap-test
 
 # ============================================================================
 # Builds
@@ -40,16 +41,16 @@ $(TB_BUILD)/loopback: $(TB_CPP) tb/selftest/loopback_device.cpp tb/selftest/loop
 tb-require-top:
 	@test -f $(TB_TOP) || { echo "tb: $(TB_TOP) is missing, the top-level testbench cannot run"; exit 1; }
 
-$(TB_BUILD)/obj/Vtb_harness: $(TB_CPP) tb/top/harness_main.cpp $(TB_HEADERS) $(TB_HARNESS) $(TB_RTL) $(TB_MODELS) | tb-require-top
+$(TB_BUILD)/obj/Vtb_harness: $(TB_CPP) tb/top/harness_main.cpp $(TB_HEADERS) $(TB_HARNESS) $(TB_PUBLIC) $(TB_RTL) $(TB_MODELS) | tb-require-top
 	mkdir -p $(TB_BUILD)/obj
 	$(TB_VERILATOR) --Mdir $(TB_BUILD)/obj -o Vtb_harness \
-	    $(TB_HARNESS) $(TB_MODELS) $(TB_RTL) $(abspath $(TB_CPP) tb/top/harness_main.cpp) \
+	    $(TB_PUBLIC) $(TB_HARNESS) $(TB_MODELS) $(TB_RTL) $(abspath $(TB_CPP) tb/top/harness_main.cpp) \
 	    > $(TB_BUILD)/verilator.log 2>&1 || { tail -40 $(TB_BUILD)/verilator.log; exit 1; }
 
-$(TB_BUILD)/cov/Vtb_harness: $(TB_CPP) tb/top/harness_main.cpp $(TB_HEADERS) $(TB_HARNESS) $(TB_RTL) $(TB_MODELS) | tb-require-top
+$(TB_BUILD)/cov/Vtb_harness: $(TB_CPP) tb/top/harness_main.cpp $(TB_HEADERS) $(TB_HARNESS) $(TB_PUBLIC) $(TB_RTL) $(TB_MODELS) | tb-require-top
 	mkdir -p $(TB_BUILD)/cov
-	$(TB_VERILATOR) --coverage-line --Mdir $(TB_BUILD)/cov -o Vtb_harness \
-	    $(TB_HARNESS) $(TB_MODELS) $(TB_RTL) $(abspath $(TB_CPP) tb/top/harness_main.cpp) \
+	$(TB_VERILATOR) --coverage-line +define+TB_BYPASS_MONITOR --Mdir $(TB_BUILD)/cov -o Vtb_harness \
+	    $(TB_PUBLIC) $(TB_HARNESS) $(TB_MODELS) $(TB_RTL) $(abspath $(TB_CPP) tb/top/harness_main.cpp) \
 	    > $(TB_BUILD)/verilator_cov.log 2>&1 || { tail -40 $(TB_BUILD)/verilator_cov.log; exit 1; }
 
 tb-build: $(TB_BUILD)/loopback $(TB_BUILD)/obj/Vtb_harness
@@ -60,7 +61,7 @@ tb-build: $(TB_BUILD)/loopback $(TB_BUILD)/obj/Vtb_harness
 
 # Each planted fault must make a passing case fail
 tb_expect_fail = \
-	if $(TB_BUILD)/loopback --case tests/cases/tb_loop_random.txt $(2) > $(TB_BUILD)/selftest/$(1).log 2>&1; then \
+	if $(TB_BUILD)/loopback --case tests/cases/$(or $(4),tb_loop_random).txt $(2) > $(TB_BUILD)/selftest/$(1).log 2>&1; then \
 	    echo "tb-selftest $(1): the checks passed a bad input"; exit 1; fi; \
 	grep -q '$(3)' $(TB_BUILD)/selftest/$(1).log || { echo "tb-selftest $(1): message '$(3)' missing"; exit 1; }; \
 	echo "tb-selftest $(1): failed as expected"
@@ -73,6 +74,9 @@ tb-selftest: $(TB_BUILD)/loopback
 	@$(call tb_expect_fail,corrupt-completion,--inject completion,expected ctx)
 	@$(call tb_expect_fail,dropped-write,--fault drop-write,write missing)
 	@$(call tb_expect_fail,ignored-xoff,--fault skip-xoff,after XOFF)
+	@$(call tb_expect_fail,withheld-credit,--fault hold-credit,data credits at the end)
+	@$(call tb_expect_fail,timer-done-one-port,--fault done-one-port,without message-done on both ports,tb_loop_directed)
+	@$(call tb_expect_fail,clock-edge,--fault clock-bit6,rises at the start of bit 6)
 
 # ============================================================================
 # Top-level runs
@@ -141,3 +145,15 @@ tb-x: | tb-require-top
 	timeout 3600 vvp -n $(TB_BUILD)/x/tb_x.vvp | tee $(TB_BUILD)/x/tb_x.log
 	grep -q '^PASS tb_x' $(TB_BUILD)/x/tb_x.log
 
+# ============================================================================
+# Directed match engine case across the ring wrap
+# ============================================================================
+
+# The match engine's own bench stays its owner's; this case runs beside it
+match-wrap-test:
+	mkdir -p $(TB_BUILD)/match_wrap
+	verilator --binary --timing -O2 -Wno-fatal -Wno-lint -Wno-style --top-module match_wrap_tb \
+	    --Mdir $(TB_BUILD)/match_wrap/obj -o match_wrap_tb tests/unit/match/match_wrap_tb.v $(MATCH_RTL) \
+	    > $(TB_BUILD)/match_wrap/build.log 2>&1 || { tail -20 $(TB_BUILD)/match_wrap/build.log; exit 1; }
+	timeout 600 $(TB_BUILD)/match_wrap/obj/match_wrap_tb | tee $(TB_BUILD)/match_wrap/match_wrap_tb.log
+	grep -q '^PASS match_wrap_tb' $(TB_BUILD)/match_wrap/match_wrap_tb.log

@@ -10,6 +10,7 @@ namespace tb {
 constexpr int DATA_POOL = 0, HEADER_POOL = 1;
 constexpr int POOL_SIZE[2] = {512, 64};
 constexpr int MAX_OUTSTANDING = 127;
+constexpr int COMMITTED_LAG = 16;
 
 FabricSender::FabricSender(int port) : port_(port) {}
 
@@ -44,10 +45,13 @@ void FabricSender::start_transmission(Transmission& t, bool first)
         stats.corrupt_sent++;
         stats.corrupt_crc++;
     }
+    // Without its start word every data word and the end word fall outside
+    // a packet, and each is a framing error
     if (first && t.item.malformed) {
         words_.erase(words_.begin());
         current_good_ = false;
         stats.corrupt_sent++;
+        stats.framing_words += words_.size();
     }
     credits_[t.pool] -= t.flits;
     current_ = t;
@@ -130,7 +134,11 @@ void FabricSender::end_of_packet(double time)
         if (on_commit)
             on_commit(port_, current_.item.packet, time, current_.item.message);
     } else {
+        // The receiver returns no credit for a discarded packet, so the
+        // sender takes its credits back (specification, section 3.4)
         stats.discards++;
+        if (current_good_)
+            stats.sequence_discards++;
         credits_[current_.pool] += current_.flits;
     }
 }
@@ -221,13 +229,13 @@ void FabricSender::handle_message(const TxMessage& m, double time)
             error("credits exceed the " + std::string(pool ? "header" : "data") + " pool: " +
                   std::to_string(credits_[pool]));
         }
-        // Last committed sequence number never runs ahead of the mirror
+        // The last committed sequence is E - 1, 255 before the first commit,
+        // and trails the mirror by no more than the packets on their way
         uint8_t last = uint8_t(expected_ - 1);
         int behind = uint8_t(last - m.seq);
-        bool initial = commits_since_training_ == 0 && m.seq == expected_;
-        if (behind > 127 && !initial) {
+        if (behind > COMMITTED_LAG) {
             stats.bad_committed_seq++;
-            error("credit reports committed seq " + std::to_string(m.seq) + " ahead of " +
+            error("credit reports committed seq " + std::to_string(m.seq) + ", mirror's last commit " +
                   std::to_string(last));
         }
         break;

@@ -26,7 +26,7 @@ struct SenderStats {
              retransmit_requests = 0, stale_requests = 0, bad_requests = 0, credit_overflows = 0,
              tx_framing_errors = 0, tx_reserved = 0, trainings = 0, acks = 0, dones = 0,
              data_credit = 0, header_credit = 0, bad_committed_seq = 0, bytes = 0,
-             tx_train_words = 0;
+             tx_train_words = 0, framing_words = 0, sequence_discards = 0;
 };
 
 class FabricSender {

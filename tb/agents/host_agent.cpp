@@ -7,8 +7,8 @@
 
 namespace tb {
 
-constexpr int CREDITS_PER_CONTEXT = 4;
 constexpr uint64_t XOFF_SKID_WORDS = 40;
+constexpr double HELD = 1e300;
 
 HostAgent::HostAgent() {}
 
@@ -46,6 +46,7 @@ void HostAgent::post(const PostFields& fields, std::function<void(double)> sent)
     command.words   = encode_post(fields);
     command.context = fields.context & 7;
     command.sent    = std::move(sent);
+    command.not_before = hold_ ? HELD : -1;
     posts_[command.context].push_back(std::move(command));
 }
 
@@ -65,12 +66,15 @@ void HostAgent::register_write(uint16_t address, uint32_t data, std::function<vo
     commands_.push_back(std::move(command));
 }
 
-void HostAgent::register_read(uint16_t address, std::function<void(uint32_t, double)> done)
+void HostAgent::register_read(uint16_t address, std::function<void(uint32_t, double)> done,
+                              std::function<void(double)> sent)
 {
     Command command;
+    command.sent      = std::move(sent);
     command.words     = encode_register_read(address);
     command.is_read   = true;
     command.read_done = std::move(done);
+    command.not_before = hold_ ? HELD : -1;
     commands_.push_back(std::move(command));
 }
 
@@ -84,12 +88,24 @@ void HostAgent::xon()
     flow_.push_back(encode_simple(HostCommand::Xon)[0]);
 }
 
-// Registers and slot returns first, then posts of contexts holding credit in turn
-bool HostAgent::pick_command()
+void HostAgent::release_held(double time)
+{
+    for (Command& command : commands_)
+        if (command.not_before == HELD)
+            command.not_before = time;
+    for (auto& queue : posts_)
+        for (Command& command : queue)
+            if (command.not_before == HELD)
+                command.not_before = time;
+}
+
+// Registers and slot returns first, then posts of contexts holding credit in
+// turn, each not before its release time
+bool HostAgent::pick_command(double time)
 {
     if (!commands_.empty()) {
         Command& head = commands_.front();
-        if (!(head.is_read && read_pending_)) {
+        if (!(head.is_read && read_pending_) && head.not_before <= time) {
             current_ = std::move(head);
             commands_.pop_front();
             return true;
@@ -97,8 +113,9 @@ bool HostAgent::pick_command()
     }
     for (int k = 0; k < 8; k++) {
         int context = (post_turn_ + k) & 7;
-        if (!posts_[context].empty() && credits_[context] > 0) {
+        if (!posts_[context].empty() && credits_[context] > 0 && posts_[context].front().not_before <= time) {
             credits_[context]--;
+            posted_since_up_[context] = true;
             current_ = std::move(posts_[context].front());
             posts_[context].pop_front();
             post_turn_ = (context + 1) & 7;
@@ -137,7 +154,13 @@ uint32_t HostAgent::next_rx_word(double time)
         return word;
     }
     if (!have_current_) {
-        if (!pick_command()) {
+        if (!pick_command(time)) {
+            // A post that waits only for its credit stalls the link
+            for (int context = 0; context < 8; context++)
+                if (!posts_[context].empty() && credits_[context] == 0 && posts_[context].front().not_before <= time) {
+                    stats.post_stall_words++;
+                    break;
+                }
             stats.rx_idle_words++;
             return encode_simple(HostCommand::Idle)[0];
         }
@@ -196,8 +219,11 @@ void HostAgent::link_down(double time)
         else
             commands_.push_front(current_);
     }
-    for (int c = 0; c < 8; c++)
+    for (int c = 0; c < 8; c++) {
         credits_[c] = 0;
+        link_grant_[c] = 0;
+        posted_since_up_[c] = false;
+    }
     xoff_ = false;
     xoff_time_ = -1;
     if (on_link_down)
@@ -241,9 +267,12 @@ void HostAgent::finish_transaction(double end)
         case HostOp::PostCredit:
             stats.post_credits += t.count;
             credits_[t.context] += t.count;
-            if (credits_[t.context] + int(0) > CREDITS_PER_CONTEXT) {
+            if (!posted_since_up_[t.context])
+                link_grant_[t.context] += t.count;
+            if (credits_[t.context] > CREDITS_PER_CONTEXT) {
                 stats.credit_excess++;
-                error("post credits of context " + std::to_string(t.context) + " exceed 4");
+                error("post credits of context " + std::to_string(t.context) + " exceed " +
+                      std::to_string(CREDITS_PER_CONTEXT));
             }
             break;
         case HostOp::OverflowEmpty:

@@ -21,7 +21,7 @@ struct HostStats {
              framing_errors = 0, reserved_errors = 0, xoff_violations = 0, max_skid_words = 0,
              link_restarts = 0, posts_sent = 0, returns_sent = 0, register_writes = 0,
              register_reads = 0, credit_excess = 0, xoff_sent = 0, abandoned_reads = 0,
-             cut_errors = 0;
+             cut_errors = 0, post_stall_words = 0;
 };
 
 class HostAgent {
@@ -38,12 +38,18 @@ public:
     void post(const PostFields& post, std::function<void(double)> sent = nullptr);
     void overflow_return(uint8_t context, uint64_t address, std::function<void(double)> sent = nullptr);
     void register_write(uint16_t address, uint32_t data, std::function<void(double)> sent = nullptr);
-    void register_read(uint16_t address, std::function<void(uint32_t, double)> done);
+    void register_read(uint16_t address, std::function<void(uint32_t, double)> done,
+                       std::function<void(double)> sent = nullptr);
+
+    // Commands queued from now on wait until release_held gives their time
+    void hold_next(bool hold) { hold_ = hold; }
+    void release_held(double time);
     void xoff();
     void xon();
     bool link_up() const { return up_; }
     bool xoff_active() const { return xoff_; }
     int credits(int context) const { return credits_[context]; }
+    int link_grant(int context) const { return link_grant_[context]; }
     size_t pending_posts(int context) const { return posts_[context].size(); }
     size_t pending_commands() const;
     bool read_outstanding() const { return read_pending_; }
@@ -55,6 +61,9 @@ public:
 
     HostStats stats;
     double word_period_ps = 7e6 / 600.0;
+
+    // Post credits per context (specification, section 7.2)
+    static constexpr int CREDITS_PER_CONTEXT = 16;
     double up_time = -1;
 
 private:
@@ -64,6 +73,7 @@ private:
         bool is_read = false;
         std::function<void(double)> sent;
         std::function<void(uint32_t, double)> read_done;
+        double not_before = -1;
     };
 
     void error(const std::string& text);
@@ -73,7 +83,8 @@ private:
     void word_end(double time);
     void finish_transaction(double end);
     void link_down(double time);
-    bool pick_command();
+    bool pick_command(double time);
+    bool hold_ = false;
 
     // Transmit towards the device
     std::deque<Command> commands_;
@@ -83,6 +94,8 @@ private:
     size_t word_at_ = 0;
     bool have_current_ = false;
     int credits_[8] = {};
+    int link_grant_[8] = {};
+    bool posted_since_up_[8] = {};
     int post_turn_ = 0;
     bool read_pending_ = false;
     std::function<void(uint32_t, double)> read_done_;

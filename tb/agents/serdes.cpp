@@ -63,7 +63,7 @@ void LinkSerializer::step()
             stop_from_ = stop_until_ = -1;
             return;
         }
-        clock_ = (CLOCK_PATTERN >> (6 - int(clock_count_ % 7))) & 1;
+        clock_ = (clock_pattern_ >> (6 - int(clock_count_ % 7))) & 1;
         clock_count_++;
         next_clock_ = base_time_ + double(clock_count_) * bit_period_;
         return;
@@ -127,7 +127,7 @@ void LinkDeserializer::observe(double time, bool clock, uint32_t data)
                 uint32_t bits = history_.empty() ? 0 : history_[at].second;
                 if (!history_.empty() && history_[0].first > sample)
                     bits = 0;
-                push_bit(bits, sample - 0.5 * bit_period_);
+                push_bit(bits, sample - 0.5 * bit_period_, k);
             }
         }
     }
@@ -136,7 +136,7 @@ void LinkDeserializer::observe(double time, bool clock, uint32_t data)
         history_.pop_front();
 }
 
-void LinkDeserializer::push_bit(uint32_t bits, double time)
+void LinkDeserializer::push_bit(uint32_t bits, double time, int after_rise)
 {
     for (int lane = 0; lane < lanes_; lane++)
         shift_[lane] = ((shift_[lane] << 1) | ((bits >> lane) & 1)) & 0x7F;
@@ -159,6 +159,10 @@ void LinkDeserializer::push_bit(uint32_t bits, double time)
         if (!locked_ || phase != phase_)
             return;
     }
+
+    // The group ends with bit 0, sampled after_rise bits after the clock
+    // edge, so the edge is at the start of bit after_rise
+    rising_bit_ = after_rise;
 
     uint8_t symbols[16];
     for (int lane = 0; lane < lanes_; lane++)

@@ -30,6 +30,7 @@ public:
     void set_skew(double skew_ps);
     void stop(double from_ps, double until_ps);
     void set_ppm(double ppm);
+    void set_clock_pattern(uint8_t pattern) { clock_pattern_ = pattern; }
 
     uint32_t data() const { return data_; }
     bool clock() const { return clock_; }
@@ -50,6 +51,7 @@ private:
     bool        clock_ = false;
     double      stop_from_ = -1, stop_until_ = -1;
     uint64_t    words_ = 0;
+    uint8_t     clock_pattern_ = CLOCK_PATTERN;
     SymbolSource source_;
 };
 
@@ -67,8 +69,11 @@ public:
     uint64_t relocks() const { return relocks_; }
     double bit_period() const { return bit_period_; }
 
+    // Bit of the group at whose start the forwarded clock rises, -1 before lock
+    int rising_bit() const { return locked_ ? rising_bit_ : -1; }
+
 private:
-    void push_bit(uint32_t bits, double time);
+    void push_bit(uint32_t bits, double time, int after_rise);
 
     int      lanes_;
     WordSink sink_;
@@ -83,6 +88,7 @@ private:
     bool     locked_ = false;
     int      train_run_[7] = {};
     uint64_t relocks_ = 0;
+    int      rising_bit_ = -1;
 };
 
 }  // namespace tb

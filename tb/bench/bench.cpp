@@ -159,8 +159,11 @@ void Bench::set_option(const std::string& key, const std::string& value)
         inject = value;
     else if (key == "limit")
         limit_ps = parse_time(value);
-    else if (key == "skew")
+    else if (key == "skew") {
         skew_ps_ = parse_time(value);
+        for (int link = 0; link < 3; link++)
+            link_skew_ps_[link] = skew_ps_;
+    }
 }
 
 bool Bench::parse_line(const std::string& line, int number, std::string& error)
@@ -224,6 +227,20 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
     }
     if (c == "skew") {
         skew_ps_ = action.words.empty() ? 0 : parse_time(action.words[0]);
+        for (int link = 0; link < 3; link++)
+            link_skew_ps_[link] = skew_ps_;
+        static const char* keys[3] = {"fab0", "fab1", "host"};
+        for (int link = 0; link < 3; link++)
+            if (action.keys.count(keys[link]))
+                link_skew_ps_[link] = parse_time(action.keys[keys[link]]);
+        // The first data edge must not fall before time zero
+        static const double starts[3] = {137.0, 448.0, 523.0};
+        for (int link = 0; link < 3; link++)
+            if (link_skew_ps_[link] <= -starts[link]) {
+                error = std::string("skew of ") + keys[link] + " must be above -" +
+                        std::to_string(int(starts[link])) + "ps";
+                return false;
+            }
         return true;
     }
     if (c == "acks") {
@@ -247,6 +264,12 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
                 no_credit_stall_ = key.second == "0";
             else if (key.first == "complete_within")
                 complete_within_ps_ = parse_time(key.second);
+            else if (key.first == "parked_share")
+                parked_share_ = strtod(key.second.c_str(), nullptr);
+            else if (key.first == "post_stall")
+                no_post_stall_ = key.second == "0";
+            else if (key.first == "post_credits")
+                post_credits_expected_ = int(parse_number(key.second));
             else
                 counter_checks_.emplace_back(key.first, key.second);
         }
@@ -269,7 +292,7 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
     static const std::set<std::string> commands = {
         "register", "timeout", "overflow", "returns", "message", "post", "send", "traffic",
         "xoff", "xon", "backpressure", "reset", "clock_stop", "measure", "sync", "end", "wait",
-        "expire_match", "trace"};
+        "expire_match", "trace", "inject"};
     if (!commands.count(c)) {
         error = "unknown command " + c;
         return false;
@@ -309,7 +332,7 @@ void Bench::step(double time)
             double offset = 137.0 + 311.0 * p;
             fab_rx_[p].reset(new LinkSerializer(6, ppm_fab_[p], offset,
                                                 [this, p](double t) { return sender_[p].next_word(t); }));
-            fab_rx_[p]->set_skew(skew_ps_);
+            fab_rx_[p]->set_skew(link_skew_ps_[p]);
             sender_[p].word_period_ps = 7 * fab_rx_[p]->bit_period();
             fab_tx_[p].reset(new LinkDeserializer(2, [this, p](const uint8_t* s, double t) {
                 sender_[p].on_tx_word(uint32_t(pack_symbols(s, 2)), t);
@@ -317,7 +340,7 @@ void Bench::step(double time)
         }
         host_rx_.reset(new LinkSerializer(3, ppm_host_, 523.0,
                                           [this](double t) { return uint64_t(host_.next_rx_word(t)); }));
-        host_rx_->set_skew(skew_ps_);
+        host_rx_->set_skew(link_skew_ps_[2]);
         host_.word_period_ps = 7 * host_rx_->bit_period();
         host_tx_.reset(new LinkDeserializer(12, [this](const uint8_t* s, double t) {
             host_.on_tx_word(s, t);
@@ -348,6 +371,16 @@ void Bench::step(double time)
     }
     if (!pins_.board_reset_n && time >= reset_release_ps_)
         pins_.board_reset_n = true;
+
+    // A held access after a link reset goes once the link is up again
+    if (first_pending_ >= 0 && first_access_[first_pending_].after_link && host_.link_up() &&
+        host_.stats.link_restarts > first_access_[first_pending_].restarts) {
+        FirstAccess& access = first_access_[first_pending_];
+        access.link_up = host_.up_time;
+        access.released_for = time;
+        host_.release_held(time);
+        first_pending_ = -1;
+    }
 
     if (time >= action_due_) {
         action_due_ = time + HOUSEKEEPING_PS;
@@ -403,7 +436,32 @@ void Bench::watch_resets(double time, uint8_t resets)
     uint8_t falling = resets_seen_ & ~resets;
     resets_seen_ = resets;
     for (int d = 0; d < 6; d++) {
+        if (falling & (1 << d)) {
+            reset_fall_[d] = time;
+            for (FirstAccess& access : first_access_)
+                if (access.domain == d && access.rise >= 0 && access.fall < 0)
+                    access.fall = time;
+            if (reset_rise_[d] >= 0)
+                reset_length_[d] = time - reset_rise_[d];
+        }
         if (rising & (1 << d)) {
+            reset_rise_[d] = time;
+            if (first_pending_ >= 0 && first_access_[first_pending_].domain == d) {
+                FirstAccess& access = first_access_[first_pending_];
+                access.rise = time;
+                // Domains that take the host link down send it once the link is
+                // up again, which step() sees
+                if (d == 2 || d == 3 || d == 4) {
+                    access.after_link = true;
+                    access.restarts = host_.stats.link_restarts;
+                } else {
+                    if (reset_length_[d] < 0)
+                        fail(std::string("no earlier reset of ") + names[d] + " gives the length for a timed access");
+                    access.released_for = time + reset_length_[d] + access.offset_ps - host_.word_period_ps;
+                    host_.release_held(access.released_for);
+                    first_pending_ = -1;
+                }
+            }
             reset_pulses_[d]++;
             if (d == 2)
                 host_tx_reset_at_ = time;
@@ -685,10 +743,15 @@ bool Bench::execute(Action& a)
         post.tag     = uint16_t(number(a, "tag", post.tag));
         post.source_wild = std::find(a.words.begin(), a.words.end(), "swild") != a.words.end();
         post.tag_wild    = std::find(a.words.begin(), a.words.end(), "twild") != a.words.end();
-        post.address = number(a, "address", 0x100000000000ULL + (uint64_t(buffer_serial_++) << 14));
-        post.length  = uint16_t(number(a, "length", 16384));
-        post.cookie  = uint16_t(number(a, "cookie", cookie_serial_++));
-        post_message(message, post);
+        // A count of free posts takes one tag each from the given one up
+        int count = message < 0 ? int(number(a, "count", 1)) : 1;
+        for (int k = 0; k < count; k++) {
+            post.address = number(a, "address", 0x100000000000ULL + (uint64_t(buffer_serial_++) << 14));
+            post.length  = uint16_t(number(a, "length", 16384));
+            post.cookie  = uint16_t(number(a, "cookie", cookie_serial_++));
+            post_message(message, post);
+            post.tag++;
+        }
         return true;
     }
 
@@ -711,7 +774,7 @@ bool Bench::execute(Action& a)
         std::string port_text = a.keys.count("port") ? a.keys["port"] : "0";
         int port = port_text == "both" ? -1 : int(parse_number(port_text));
         double earliest = std::max(now_, m.posted ? m.post_sent + POST_GUARD_PS : 0.0);
-        if (a.keys.count("gen") || a.keys.count("count") || a.keys.count("context")) {
+        if (a.keys.count("gen") || a.keys.count("count") || a.keys.count("context") || a.keys.count("msg_length")) {
             // Altered copies for protocol cases, outside the message's own bookkeeping
             for (int index : list) {
                 SendItem item;
@@ -720,6 +783,7 @@ bool Bench::execute(Action& a)
                 h.gen = uint8_t((h.gen + int(strtol(a.keys.count("gen") ? a.keys["gen"].c_str() : "0", nullptr, 0))) & 31);
                 h.pkt_count = uint8_t(number(a, "count", h.pkt_count));
                 h.context = uint8_t(number(a, "context", h.context));
+                item.packet.match.msg_length = uint16_t(number(a, "msg_length", item.packet.match.msg_length));
                 item.earliest = earliest;
                 sender_[pick_port(port)].enqueue(item);
             }
@@ -818,6 +882,9 @@ bool Bench::execute(Action& a)
         return true;
     }
 
+    if (c == "inject")
+        return inject_error(a);
+
     if (c == "xoff") {
         host_.xoff();
         return true;
@@ -862,6 +929,38 @@ bool Bench::execute(Action& a)
                 relaxed_acks_ = true;
             }
         });
+
+        // A read and a post queued behind the reset's own write and held
+        // back until the domain's release, from the length of its last reset
+        // seen, plus an offset in host words
+        if (a.keys.count("access")) {
+            FirstAccess access;
+            access.domain = domain;
+            access.offset_ps = double(int(strtol(a.keys.count("offset") ? a.keys["offset"].c_str() : "0", nullptr, 0))) *
+                               host_.word_period_ps;
+            first_access_.push_back(access);
+            int index = int(first_access_.size()) - 1;
+            first_pending_ = index;
+            // A register of the unit behind the domain, IDENT for the core
+            static const uint16_t registers[6] = {0x4000, 0x4100, 0x4204, 0x4200, REG_IDENT, 0x3010};
+            host_.hold_next(true);
+            host_.register_read(registers[domain], [this, index](uint32_t read, double) {
+                first_access_[index].answered = true;
+                if (first_access_[index].domain == 4 && read != IDENT_VALUE)
+                    fail("first access after the core reset read IDENT " + std::to_string(read));
+                else
+                    pass();
+            }, [this, index](double t) { first_access_[index].read_sent = t; });
+            PostFields post;
+            post.context = 6;
+            post.source = 0x6F00;
+            post.tag = uint16_t(0x6F00 + index);
+            post.address = 0x6F0000000000ULL + (uint64_t(index) << 14);
+            post.length = 16384;
+            post.cookie = cookie_serial_++;
+            post_message(-1, post);
+            host_.hold_next(false);
+        }
         return true;
     }
 
@@ -885,6 +984,8 @@ bool Bench::execute(Action& a)
             }
             measure_.host_busy = host_.stats.tx_busy_words;
             measure_.host_words = host_.stats.tx_words;
+            measure_.post_stall = host_.stats.post_stall_words;
+            measure_.posts = host_.stats.posts_sent;
             measure_.host_bytes = host_.stats.tx_transaction_bytes;
             measure_.parked = model_.counters.parked;
         } else {
@@ -896,12 +997,120 @@ bool Bench::execute(Action& a)
                 stall_words_start_[p] = sender_[p].stats.credit_stall_words - stall_words_start_[p];
             }
             measure_.host_busy = host_.stats.tx_busy_words - measure_.host_busy;
+            measure_.post_stall = host_.stats.post_stall_words - measure_.post_stall;
+            measure_.posts = host_.stats.posts_sent - measure_.posts;
             measure_.host_words = host_.stats.tx_words - measure_.host_words;
             measure_.host_bytes = host_.stats.tx_transaction_bytes - measure_.host_bytes;
             measure_.parked = model_.counters.parked - measure_.parked;
         }
         return true;
     }
+    return true;
+}
+
+// ============================================================================
+// Memory errors
+// ============================================================================
+
+// A steering bank word is 9-bit slices, two to a group, each slice in four
+// 2,048-word blocks by address quarter. Reads the word's bits at the given
+// positions into bits, or flips them.
+bool Bench::bank_word(const std::string& bank, int width, int id, std::vector<int>& bits, bool flip)
+{
+    if (!memory)
+        return false;
+    for (int& bit : bits) {
+        if (bit < 0 || bit >= width)
+            return false;
+        int slice = bit / 9;
+        char path[200];
+        snprintf(path, sizeof path, "%s.group[%d].slice[%d].quarter[%d].ram.memory", bank.c_str(), slice / 2,
+                 slice % 2, id >> 11);
+        uint64_t value = 0;
+        if (!memory(path, id & 2047, value, false))
+            return false;
+        if (flip) {
+            value ^= uint64_t(1) << (bit % 9);
+            if (!memory(path, id & 2047, value, true))
+                return false;
+        } else {
+            bit = int((value >> (bit % 9)) & 1);
+        }
+    }
+    return true;
+}
+
+// Flips one or two bits of a memory word, as a soft error would, and tells
+// the model what the interface gives as the outcome
+bool Bench::inject_error(const Action& a)
+{
+    static const std::string table = "device.steering.pipe.table_ram";
+    static const std::string bitmap = "device.steering.pipe.bitmap_ram";
+    static const std::string timer = "device.steering.timer.timer_ram";
+    std::string kind = a.words.empty() ? "" : a.words[0];
+    int bits = int(number(a, "bits", 1));
+    std::string label = a.words.size() > 1 ? a.words[1] : "";
+    auto where = "line " + std::to_string(a.line) + ": inject " + kind;
+    if (bits != 1 && bits != 2) {
+        fail(where + ": bits must be 1 or 2");
+        return true;
+    }
+    bool ok = true;
+    if (kind == "sram") {
+        // The next SRAM write of word 2 of a slot, the first payload word
+        uint64_t mask = bits == 1 ? 0x8 : 0x208, word = 2, armed = 1;
+        ok = memory && memory("sram_low.corrupt_mask", -1, mask, true) &&
+             memory("sram_low.corrupt_word", -1, word, true) && memory("sram_low.corrupt_armed", -1, armed, true);
+        if (ok)
+            model_.memory_error(now_, bits == 1 ? MemoryError::SramSingle : MemoryError::SramDouble, 0);
+    } else {
+        if (!named_.count(label)) {
+            fail(where + ": unknown message " + label);
+            return true;
+        }
+        int id = messages_[named_[label]].msg_id;
+        MemoryError error = MemoryError::TableSingle;
+        std::vector<int> positions;
+        if (kind == "table") {
+            positions = bits == 1 ? std::vector<int>{20} : std::vector<int>{20, 45};
+            ok = bank_word(table, 144, id, positions, true);
+            error = bits == 1 ? MemoryError::TableSingle : MemoryError::TableDouble;
+        } else if (kind == "bitmap") {
+            positions = bits == 1 ? std::vector<int>{10} : std::vector<int>{10, 40};
+            ok = bank_word(bitmap, 72, id, positions, true);
+            error = bits == 1 ? MemoryError::BitmapSingle : MemoryError::BitmapDouble;
+        } else if (kind == "timer") {
+            // A single flip breaks the parity, two start-epoch bits keep it
+            positions = bits == 1 ? std::vector<int>{3} : std::vector<int>{14, 15};
+            ok = bank_word(timer, 18, id, positions, true);
+            error = bits == 1 ? MemoryError::TimerSingle : MemoryError::TimerDouble;
+        } else if (kind == "written" && bits == 1) {
+            // The written bit of the chain head slot, entry bits 120:107
+            std::vector<int> head;
+            for (int b = 107; b <= 120; b++)
+                head.push_back(b);
+            ok = bank_word(table, 144, id, head, false);
+            int slot = 0;
+            for (int b = 0; b < 14 && ok; b++)
+                slot |= head[b] << b;
+            uint64_t value = 0;
+            ok = ok && memory("device.parking.written_ram", slot, value, false);
+            value ^= 1;
+            ok = ok && memory("device.parking.written_ram", slot, value, true);
+            error = MemoryError::WrittenCleared;
+            if (verbose)
+                fprintf(stderr, "inject: written bit of slot %d now %llu\n", slot, (unsigned long long)value);
+        } else {
+            fail(where + ": unknown memory or error");
+            return true;
+        }
+        if (ok)
+            model_.memory_error(now_, error, uint16_t(id));
+    }
+    if (!ok)
+        fail(where + ": the memory cannot be reached in the harness");
+    else
+        pass();
     return true;
 }
 
@@ -1576,7 +1785,10 @@ void Bench::check_messages()
                 pass();
             else
                 fail(std::string(id) + ": completion " + o.completion.text() + ", expected " + e.completion.text());
-            if (e.completion.timed_out) {
+            if (e.completion.timed_out && e.expiry_low >= 0) {
+                if (o.completion_time < e.expiry_low || o.completion_time > e.expiry_high + 50 * US)
+                    fail(std::string(id) + ": completion outside the window of its timer error");
+            } else if (e.completion.timed_out) {
                 double nominal = e.first_time + model_.config().timeout_epochs * epoch;
                 if (o.completion_time < nominal - epoch - model_.config().timer_guard_ps ||
                     o.completion_time > nominal + epoch + 50 * US)
@@ -1660,6 +1872,18 @@ bool Bench::expected_counter(const std::string& name, uint64_t& value) const
         if (field == "MESSAGES_COMPLETE") value = c.completions - c.timeouts;
         else if (field == "TIMEOUTS_UNMATCHED") value = c.unmatched_timeouts;
         else if (field == "TIMEOUTS_MATCHED") value = c.timeouts - c.unmatched_timeouts;
+        else if (field == "TABLE_CORRECTED") value = c.table_corrected;
+        else if (field == "TABLE_UNCORRECTABLE") value = c.table_uncorrectable;
+        else if (field == "BITMAP_CORRECTED") value = c.bitmap_corrected;
+        else if (field == "BITMAP_UNCORRECTABLE") value = c.bitmap_uncorrectable;
+        else if (field == "TIMER_PARITY") value = c.timer_parity;
+        else if (field == "SRAM_CORRECTED") value = c.sram_corrected;
+        else if (field == "SRAM_UNCORRECTABLE") value = c.sram_uncorrectable;
+        else if (field == "REPLAY_SKIPPED") value = c.replay_skipped;
+        else if (field == "PARKED_FREED") value = c.parked_freed;
+        else if (field == "ERROR_FLAGS")
+            value = (c.table_uncorrectable ? 1 : 0) | (c.bitmap_uncorrectable ? 2 : 0) | (c.timer_parity ? 4 : 0) |
+                    (c.sram_uncorrectable ? 8 : 0);
         else return false;
         return true;
     }
@@ -1668,7 +1892,8 @@ bool Bench::expected_counter(const std::string& name, uint64_t& value) const
         const SenderStats& s = sender_[p].stats;
         if (field == "PACKETS_COMMITTED") value = s.commits;
         else if (field == "CRC_ERRORS") value = s.corrupt_crc;
-        else if (field == "FRAMING_ERRORS") value = s.corrupt_sent - s.corrupt_crc;
+        else if (field == "FRAMING_ERRORS") value = s.framing_words;
+        else if (field == "SEQUENCE_DISCARDS") value = s.sequence_discards;
         else if (field == "RETRANSMIT_REQUESTS") value = s.retransmit_requests;
         else if (field == "ACKS_SENT") value = s.acks;
         else if (field == "DONE_SENT") value = s.dones;
@@ -1682,6 +1907,8 @@ bool Bench::expected_counter(const std::string& name, uint64_t& value) const
         else if (field == "PARKED") value = c.parked;
         else if (field == "PROTOCOL_ERRORS") value = c.protocol_errors;
         else if (field == "PARK_FULL") value = c.park_drops;
+        else if (field == "TRUNCATED") value = c.truncated;
+        else if (field == "TABLE_UNCORRECTABLE") value = c.dropped_uncorrectable;
         else return false;
         return true;
     }
@@ -1732,12 +1959,66 @@ void Bench::final_checks()
             pass();
     }
 
-    // Post credits all home
-    if (host_.link_up())
-        for (int c = 0; c < 8; c++)
-            if (host_.credits(c) + int(host_.pending_posts(c) ? 0 : 0) != 4 && host_.pending_posts(c) == 0)
+    // Post credits all home, as many as the grant at link up
+    if (host_.link_up()) {
+        for (int c = 0; c < 8; c++) {
+            if (host_.pending_posts(c) == 0 && host_.credits(c) != host_.link_grant(c))
                 fail("context " + std::to_string(c) + " holds " + std::to_string(host_.credits(c)) +
-                     " post credits at the end, expected 4");
+                     " post credits at the end, the grant at link up was " + std::to_string(host_.link_grant(c)));
+            else
+                pass();
+        }
+    }
+    if (post_credits_expected_ >= 0) {
+        for (int c = 0; c < 8; c++) {
+            if (host_.link_grant(c) != post_credits_expected_)
+                fail("context " + std::to_string(c) + " was granted " + std::to_string(host_.link_grant(c)) +
+                     " post credits at link up, expected " + std::to_string(post_credits_expected_));
+            else
+                pass();
+        }
+    }
+
+    // Link credits all home once the ports are idle: the receiver returns
+    // the flits it has read and the sender takes back those it discarded
+    for (int p = 0; p < 2; p++) {
+        if (!sender_[p].running() || !sender_[p].idle())
+            continue;
+        if (sender_[p].header_credits() != 64 || sender_[p].data_credits() != 512)
+            fail("fab" + std::to_string(p) + " holds " + std::to_string(sender_[p].header_credits()) +
+                 " header and " + std::to_string(sender_[p].data_credits()) +
+                 " data credits at the end, expected 64 and 512");
+        else
+            pass();
+    }
+
+    // Forwarded clocks rise at the start of bit 1 of each group
+    for (int p = 0; p < 3; p++) {
+        LinkDeserializer* link = p < 2 ? fab_tx_[p].get() : host_tx_.get();
+        const char* names[3] = {"fab0_tx_clk", "fab1_tx_clk", "host_tx_clk"};
+        if (!link || link->rising_bit() < 0)
+            continue;
+        if (link->rising_bit() != 1)
+            fail(std::string(names[p]) + " rises at the start of bit " + std::to_string(link->rising_bit()) +
+                 ", expected bit 1");
+        else
+            pass();
+    }
+    if (parked_share_ > 0) {
+        double share = double(measure_.parked) / double(std::max<uint64_t>(1, measure_.packets));
+        if (measure_.end < 0 || share < parked_share_)
+            fail("parked share " + std::to_string(share) + " in the measured window, expected at least " +
+                 std::to_string(parked_share_));
+        else
+            pass();
+    }
+    if (no_post_stall_) {
+        uint64_t stalls = measure_.end >= 0 ? measure_.post_stall : host_.stats.post_stall_words;
+        if (stalls)
+            fail("posts waited " + std::to_string(stalls) + " host receive words for credits");
+        else
+            pass();
+    }
 
     // Registers read at the end
     for (auto& check : counter_checks_) {
@@ -1759,6 +2040,10 @@ void Bench::final_checks()
             continue;
         }
         if (check.second == "model") {
+            if (inject == "counter" && !injected_) {
+                value->second ^= 1;
+                injected_ = true;
+            }
             std::stringstream terms(check.first);
             std::string term;
             bool known = true;
@@ -1813,6 +2098,11 @@ void Bench::final_checks()
         fail("the soft reset written was never seen on its domain's reset");
     if (model_.records.empty() && messages_.size())
         fail("no packet reached the device");
+    for (const FirstAccess& access : first_access_)
+        if (!access.answered || access.read_sent < 0)
+            fail("a read timed to a domain reset's release was not sent or not answered");
+        else
+            pass();
 }
 
 int Bench::report(FILE* out)
@@ -1867,6 +2157,9 @@ int Bench::report(FILE* out)
         fprintf(out, "host link       %.1f%% of words busy, %.1f%% of bytes in transactions\n",
                 100.0 * double(measure_.host_busy) / double(std::max<uint64_t>(1, measure_.host_words)),
                 100.0 * double(measure_.host_bytes) / double(std::max<uint64_t>(1, measure_.host_words * 10)));
+        if (measure_.posts)
+            fprintf(out, "posts           %.2f M/s, %llu words waited for post credits\n",
+                    double(measure_.posts) / span * 1e-6, (unsigned long long)measure_.post_stall);
         double core_cycles = span * 75e6;
         fprintf(out, "core            %.1f%% of cycles carry an arriving flit, %llu of %llu packets parked (%.1f%%)\n",
                 100.0 * double(measure_.flits) / core_cycles, (unsigned long long)measure_.parked,
@@ -1879,6 +2172,14 @@ int Bench::report(FILE* out)
         fprintf(out, "trace           %s\n", text.c_str());
     for (const std::string& text : reset_events_)
         fprintf(out, "reset           %s\n", text.c_str());
+    for (const FirstAccess& access : first_access_) {
+        static const char* names[6] = {"fab0", "fab1", "host_tx", "host_rx", "core", "sram"};
+        double from = access.after_link ? access.link_up : access.fall;
+        fprintf(out, "first access    %-8s read word ended at the pins %+.1f ns from %s (%.1f host words)\n",
+                access.domain >= 0 ? names[access.domain] : "?", (access.read_sent - from) / 1e3,
+                access.after_link ? "the host link's return" : "the domain reset's release",
+                (access.read_sent - from) / host_.word_period_ps);
+    }
     for (const std::string& text : failure_text)
         fprintf(out, "failure         %s\n", text.c_str());
     fprintf(out, "checks          %llu passed, %d failed\n", (unsigned long long)checks, failures);

@@ -5,6 +5,7 @@
 #include <cstdint>
 #include <cstdio>
 #include <deque>
+#include <functional>
 #include <map>
 #include <memory>
 #include <random>
@@ -104,6 +105,7 @@ struct Measurement {
     uint64_t payload[2] = {0, 0}, packet_words[2] = {0, 0}, words[2] = {0, 0};
     uint64_t host_busy = 0, host_words = 0, host_bytes = 0;
     uint64_t flits = 0, parked = 0, packets = 0;
+    uint64_t post_stall = 0, posts = 0;
 };
 
 class Bench {
@@ -135,6 +137,10 @@ public:
     std::string inject;
     bool injected_ = false;
 
+    // Word access inside the harness for memory errors: a path below the
+    // harness, a word index or -1 for a plain variable, read or write
+    std::function<bool(const std::string& path, int index, uint64_t& value, bool write)> memory;
+
 private:
     // Scenario
     bool parse_line(const std::string& line, int number, std::string& error);
@@ -145,6 +151,10 @@ private:
     uint64_t number(const Action& action, const std::string& key, uint64_t fallback) const;
     double real(const Action& action, const std::string& key, double fallback) const;
     std::vector<int> parse_list(const std::string& text, int count) const;
+
+    // Memory errors
+    bool inject_error(const Action& action);
+    bool bank_word(const std::string& bank, int width, int id, std::vector<int>& bits, bool flip);
 
     // Traffic
     int create_message(uint8_t context, int length, uint16_t source, uint16_t tag, const std::string& name,
@@ -190,6 +200,7 @@ private:
     double now_ = 0;
     double ppm_fab_[2] = {100, -100}, ppm_host_ = 50, ppm_ref_ = -50;
     double skew_ps_ = 0;
+    double link_skew_ps_[3] = {0, 0, 0};
     std::mt19937_64 random_;
     uint64_t seed_ = 1;
 
@@ -213,6 +224,9 @@ private:
     double latency_budget_ps_ = -1;
     double complete_within_ps_ = -1;
     bool no_credit_stall_ = false;
+    bool no_post_stall_ = false;
+    double parked_share_ = -1;
+    int  post_credits_expected_ = -1;
     bool expect_no_park_ = false;
     double e2e_timeout_ps_ = 60e6;
     double next_e2e_ = 0;
@@ -228,6 +242,21 @@ private:
     double  host_tx_reset_at_ = -1;
     uint64_t reset_words_ = 0;
     std::vector<std::string> reset_events_;
+    double  reset_rise_[6] = {-1, -1, -1, -1, -1, -1};
+    double  reset_fall_[6] = {-1, -1, -1, -1, -1, -1};
+    double  reset_length_[6] = {-1, -1, -1, -1, -1, -1};
+
+    // A register read and a post timed to the release of a domain reset
+    struct FirstAccess {
+        int    domain = -1;
+        double offset_ps = 0;
+        double rise = -1, fall = -1, released_for = -1, read_sent = -1, link_up = -1;
+        bool   answered = false, after_link = false;
+        uint64_t restarts = 0;
+        std::string text;
+    };
+    std::vector<FirstAccess> first_access_;
+    int first_pending_ = -1;
     std::vector<std::string> trace_lines_;
     void watch_resets(double time, uint8_t resets);
 

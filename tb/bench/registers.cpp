@@ -38,6 +38,7 @@ bool register_address(const std::string& full_name, uint16_t& address)
         {"HEADERS", 0x00},    {"WRITTEN", 0x04},   {"PARKED", 0x08},
         {"DUPLICATES", 0x0C}, {"STRAGGLERS", 0x10}, {"PARK_FULL", 0x14},
         {"PROTOCOL_ERRORS", 0x18}, {"HELD", 0x1C}, {"TRUNCATED", 0x20},
+        {"TABLE_UNCORRECTABLE", 0x24},
     };
     static const std::map<std::string, int> global = {
         {"MESSAGES_COMPLETE", 0x00},  {"TIMEOUTS_MATCHED", 0x04}, {"TIMEOUTS_UNMATCHED", 0x08},

@@ -88,9 +88,10 @@ void RefModel::expired_match(Entry& entry, int port, const FabricPacket& packet,
     } else {
         c.unmatched = true;
     }
+    // A timer completion, so the message done goes to both ports
     parked_total_ -= int(entry.parked.size());
     entry.parked.clear();
-    entry.last_port = port & 1;
+    entry.last_port = -1;
     finish(entry, time, true);
 }
 
@@ -113,7 +114,8 @@ void RefModel::expire_due(double time)
         auto item = *timers_.begin();
         timers_.erase(timers_.begin());
         Entry& entry = entries_[item.second];
-        if (is_open(entry.state) && std::fabs(expiry_nominal(entry) - item.first) < 1.0)
+        double due = entry.forced_expiry >= 0 ? entry.forced_expiry : expiry_nominal(entry);
+        if (is_open(entry.state) && std::fabs(due - item.first) < 1.0)
             expire(item.second, item.first);
     }
 }
@@ -142,6 +144,7 @@ void RefModel::expire(uint16_t msg_id, double time)
     counters.timeouts++;
     if (entry.state == EntryState::OpenUnmatched) {
         counters.unmatched_timeouts++;
+        counters.parked_freed += entry.parked.size();
         parked_total_ -= int(entry.parked.size());
         entry.parked.clear();
         CompletionFields& c = record.completion;
@@ -315,6 +318,22 @@ void RefModel::open_entry(Entry& entry, const FabricPacket& packet, double time)
     entry.pkt_count = h.pkt_count;
     entry.start     = time;
     entry.source    = h.source;
+
+    // An entry freed by an uncorrectable error opens again from FREE, and a
+    // packet of the same generation continues the same message at the host
+    auto orphan = orphan_records_.find(h.msg_id);
+    if (orphan != orphan_records_.end()) {
+        int index = orphan->second;
+        orphan_records_.erase(orphan);
+        if (records[index].gen == h.gen) {
+            entry.record = index;
+            records[index].first_time = time;
+            records[index].completed = false;
+            if (config_.timeout_epochs > 0)
+                timers_.emplace(expiry_nominal(entry), h.msg_id);
+            return;
+        }
+    }
     MessageRecord record;
     record.msg_id     = h.msg_id;
     record.gen        = h.gen;
@@ -332,6 +351,19 @@ void RefModel::packet(double time, int port, const FabricPacket& packet)
     advance(time);
     const PacketHeader& h = packet.header;
     Entry& entry = entries_[h.msg_id & 0x1FFF];
+
+    // An uncorrectable entry drops the packet and is rewritten as FREE
+    if (entry.uncorrectable) {
+        (entry.uncorrectable == 1 ? counters.table_uncorrectable : counters.bitmap_uncorrectable)++;
+        counters.dropped_uncorrectable++;
+        if (entry.record >= 0 && is_open(entry.state))
+            orphan_records_[entry.id] = entry.record;
+        parked_total_ -= int(entry.parked.size());
+        uint16_t id = entry.id;
+        entry = Entry();
+        entry.id = id;
+        return;
+    }
     if (!well_formed(packet)) {
         counters.protocol_errors++;
         return;
@@ -391,6 +423,8 @@ void RefModel::packet(double time, int port, const FabricPacket& packet)
         }
         entry.bitmap |= bit;
         entry.parked.push_back(packet);
+        entry.parked_error.push_back(sram_armed_);
+        sram_armed_ = 0;
         parked_total_++;
         counters.parked++;
         counters.accepted++;
@@ -512,12 +546,24 @@ void RefModel::header(Entry& entry, int port, const FabricPacket& packet, double
     deliver(entry, packet);
     if (!entry.parked.empty())
         entry.last_port = -1;
-    for (const FabricPacket& parked : entry.parked) {
+    for (size_t k = 0; k < entry.parked.size(); k++) {
+        int error = k < entry.parked_error.size() ? entry.parked_error[k] : 0;
+        if (error == 1)
+            counters.sram_corrected++;
+        if (error == 2) {
+            counters.sram_uncorrectable++;
+            continue;
+        }
+        if (error == 3) {
+            counters.replay_skipped++;
+            continue;
+        }
         counters.replayed++;
-        deliver(entry, parked);
+        deliver(entry, entry.parked[k]);
     }
     parked_total_ -= int(entry.parked.size());
     entry.parked.clear();
+    entry.parked_error.clear();
     check_done(entry, time);
 }
 
@@ -563,6 +609,53 @@ void RefModel::check_done(Entry& entry, double time)
     c.source     = entry.source;
     c.tag        = entry.tag;
     finish(entry, time, false);
+}
+
+// Outcome of each injected error, as the interface gives it for an entry
+// that no operation reads between the injection and the next packet
+void RefModel::memory_error(double time, MemoryError error, uint16_t msg_id)
+{
+    advance(time);
+    Entry& entry = entries_[msg_id & 0x1FFF];
+    switch (error) {
+    case MemoryError::TableSingle:
+        counters.table_corrected++;
+        break;
+    case MemoryError::BitmapSingle:
+        counters.bitmap_corrected++;
+        break;
+    case MemoryError::TableDouble:
+        entry.uncorrectable = 1;
+        break;
+    case MemoryError::BitmapDouble:
+        entry.uncorrectable = 2;
+        break;
+    case MemoryError::TimerSingle:
+    case MemoryError::TimerDouble:
+        // Parity error or a start epoch moved far back: the entry expires at
+        // its next sweep visit, within one epoch
+        if (error == MemoryError::TimerSingle)
+            counters.timer_parity++;
+        if (is_open(entry.state)) {
+            entry.forced_expiry = time + 0.5 * epoch_ps();
+            timers_.emplace(entry.forced_expiry, msg_id);
+            MessageRecord& record = records[entry.record];
+            record.expiry_low = time;
+            record.expiry_high = time + epoch_ps();
+        }
+        break;
+    case MemoryError::WrittenCleared:
+        // The chain head is the newest parked packet, skipped by the replay
+        if (!entry.parked_error.empty())
+            entry.parked_error.back() = 3;
+        break;
+    case MemoryError::SramSingle:
+        sram_armed_ = 1;
+        break;
+    case MemoryError::SramDouble:
+        sram_armed_ = 2;
+        break;
+    }
 }
 
 void RefModel::finish(Entry& entry, double time, bool timed_out)

@@ -49,7 +49,12 @@ struct MessageRecord {
     bool     done_timed_out  = false;
     bool     done_both       = false;
     int      header_drops    = 0;
+    double   expiry_low = -1, expiry_high = -1;
 };
+
+// Memory errors the bench injects (Receive-Steering Image Interface, section 6.2)
+enum class MemoryError { TableSingle, TableDouble, BitmapSingle, BitmapDouble, TimerSingle, TimerDouble,
+                         WrittenCleared, SramSingle, SramDouble };
 
 struct ModelCounters {
     uint64_t accepted = 0, duplicates = 0, stragglers = 0, stale = 0, parked = 0,
@@ -57,6 +62,9 @@ struct ModelCounters {
              timeouts = 0, unmatched_timeouts = 0, protocol_errors = 0, posts = 0,
              posts_refused = 0, completions = 0, writes = 0, write_bytes = 0,
              truncated = 0, returns_refused = 0, timeouts_matching = 0;
+    uint64_t table_corrected = 0, table_uncorrectable = 0, bitmap_corrected = 0, bitmap_uncorrectable = 0,
+             timer_parity = 0, sram_corrected = 0, sram_uncorrectable = 0, replay_skipped = 0,
+             dropped_uncorrectable = 0, parked_freed = 0;
     uint64_t context_posts[8] = {}, context_refused[8] = {}, context_matched[8] = {},
              context_unexpected[8] = {}, context_empty[8] = {}, context_returns_refused[8] = {};
 };
@@ -93,6 +101,7 @@ public:
     void reset_all(double time);
     void set_slot_limit(double time, int slots);
     void receives_uncertain(double from, double to);
+    void memory_error(double time, MemoryError error, uint16_t msg_id);
 
     // Expected outputs
     std::vector<MessageRecord> records;
@@ -136,6 +145,9 @@ private:
         int      record = -1;
         int      last_port = 0;
         uint16_t id = 0;
+        int      uncorrectable = 0;
+        double   forced_expiry = -1;
+        std::vector<int> parked_error;
     };
 
     bool well_formed(const FabricPacket& packet) const;
@@ -163,6 +175,8 @@ private:
     double last_return_[8] = {};
     std::deque<std::pair<double, int>> overflow_users_[8];
     std::multimap<double, uint16_t> timers_;
+    std::map<uint16_t, int> orphan_records_;
+    int sram_armed_ = 0;
     int parked_total_ = 0;
     double now_ = 0;
 };

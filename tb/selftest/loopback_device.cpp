@@ -117,9 +117,11 @@ void LoopbackDevice::rx_word(int port, uint64_t word, double time)
         return;
     if (!p.credited) {
         p.credited = true;
-        p.credits.push_back((3u << 24) | (1u << 22) | (64u << 13));
-        p.credits.push_back((3u << 24) | (511u << 13));
-        p.credits.push_back((3u << 24) | (1u << 13));
+        uint32_t last = uint8_t(p.expected - 1);
+        p.credits.push_back((3u << 24) | (1u << 22) | (64u << 13) | last);
+        p.credits.push_back((3u << 24) | (511u << 13) | last);
+        if (!hold_credit)
+            p.credits.push_back((3u << 24) | (1u << 13) | last);
     }
     int framing = int(word >> 40) & 3;
     uint64_t payload = word & 0xFFFFFFFFFFULL;
@@ -243,7 +245,7 @@ void LoopbackDevice::host_rx_word(uint32_t word, double time)
                 HostTransaction t;
                 t.op = HostOp::PostCredit;
                 t.context = uint8_t(c);
-                t.count = 4;
+                t.count = HostAgent::CREDITS_PER_CONTEXT;
                 queue(t);
             }
         }
@@ -371,8 +373,17 @@ void LoopbackDevice::ack(int port, uint16_t msg_id, uint8_t gen, uint8_t pkt_ind
     ports_[port].acks.push_back(encode_tx_message(m));
 }
 
+void LoopbackDevice::clock_rising_at_bit6()
+{
+    for (int p = 0; p < 2; p++)
+        ports_[p].tx->set_clock_pattern(0x78);
+    host_tx_->set_clock_pattern(0x78);
+}
+
 void LoopbackDevice::message_done(int port, uint16_t msg_id, uint8_t gen, bool timed_out)
 {
+    if (timer_done_one_port && timed_out && port == 1)
+        return;
     TxMessage m;
     m.kind = TxKind::MessageDone;
     m.msg_id = msg_id;

@@ -23,6 +23,9 @@ public:
     // Faults for the checker's own test
     bool drop_first_write = false;
     bool skip_xoff = false;
+    bool hold_credit = false;
+    bool timer_done_one_port = false;
+    void clock_rising_at_bit6();
 
     // ModelSink
     void write(uint8_t context, uint16_t msg_id, uint64_t address, const Bytes& data) override;

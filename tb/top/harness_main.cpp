@@ -10,6 +10,7 @@
 
 #include "Vtb_harness.h"
 #include "verilated.h"
+#include "verilated_vpi.h"
 #if VM_COVERAGE
 #include "verilated_cov.h"
 #endif
@@ -18,11 +19,40 @@
 
 using namespace tb;
 
+// One word of a memory or a variable below the harness, through VPI, so that
+// a memory the build does not make public fails the injection, not the build
+static bool harness_word(const std::string& path, int index, uint64_t& value, bool write)
+{
+    std::string full = "TOP.tb_harness." + path;
+    vpiHandle handle = vpi_handle_by_name(const_cast<PLI_BYTE8*>(full.c_str()), nullptr);
+    if (handle && index >= 0)
+        handle = vpi_handle_by_index(handle, index);
+    if (!handle)
+        return false;
+    int size = vpi_get(vpiSize, handle);
+    if (size <= 0 || size > 64)
+        return false;
+    s_vpi_value v;
+    v.format = vpiVectorVal;
+    if (!write) {
+        vpi_get_value(handle, &v);
+        value = v.value.vector[0].aval;
+        if (size > 32)
+            value |= uint64_t(v.value.vector[1].aval) << 32;
+        return true;
+    }
+    s_vpi_vecval words[2] = {{PLI_UINT32(value), 0}, {PLI_UINT32(value >> 32), 0}};
+    v.value.vector = words;
+    vpi_put_value(handle, &v, nullptr, vpiNoDelay);
+    return true;
+}
+
 int main(int argc, char** argv)
 {
     std::string path, report_path, coverage_path = "coverage.dat";
     double wall_limit_s = 1e9;
     Bench bench;
+    bench.memory = harness_word;
     for (int i = 1; i < argc; i++) {
         std::string arg = argv[i];
         auto value = [&]() { return i + 1 < argc ? std::string(argv[++i]) : std::string(); };
@@ -39,7 +69,7 @@ int main(int argc, char** argv)
         else if (arg == "--verbose")
             bench.verbose = true;
         else if (arg[0] != '+') {
-            fprintf(stderr, "usage: %s --case FILE [--report FILE] [--seed N] [--inject write|completion] "
+            fprintf(stderr, "usage: %s --case FILE [--report FILE] [--seed N] [--inject write|completion|counter] "
                             "[--skew TIME] [--limit TIME] [--wall SECONDS] [--coverage FILE]\n", argv[0]);
             return 2;
         }

@@ -45,6 +45,13 @@ module sram_nobl #(
     wire        we_n_before    = we_n;
     wire [35:0] dq_before      = dq;
 
+    // Error injection by the bench: the next write of word corrupt_word of a
+    // slot stores its data with corrupt_mask flipped
+    reg [35:0] corrupt_mask  = 36'd0;
+    reg [5:0]  corrupt_word  = 6'd0;
+    reg        corrupt_armed = 1'b0;
+    reg [31:0] corrupted     = 32'd0;
+
     // Command pipeline
     reg [19:0] address_1, address_2;
     reg        read_1 = 1'b0, write_1 = 1'b0, write_2 = 1'b0;
@@ -61,7 +68,13 @@ module sram_nobl #(
 
         // Write data phase of the command two edges back
         if (write_2) begin
-            memory[address_2]  <= dq_before;
+            if (corrupt_armed && address_2[5:0] == corrupt_word) begin
+                memory[address_2] <= dq_before ^ corrupt_mask;
+                corrupt_armed     <= 1'b0;
+                corrupted         <= corrupted + 1;
+            end else begin
+                memory[address_2] <= dq_before;
+            end
             written[address_2] <= 1'b1;
             writes <= writes + 1;
         end

@@ -81,6 +81,45 @@ module tb_harness (
     assign domain_resets = 6'd0;
 `endif
 
+    // Forwarding paths of steer's read-modify-write, counted for the
+    // coverage build only, because they name signals inside steer. Each path
+    // is on its own line so that line coverage shows it taken.
+`ifdef TB_BYPASS_MONITOR
+    wire [5:0] bypass_match = device.steering.pipe.d_match;
+    wire       bypass_near  = device.steering.pipe.o_follow_near;
+    wire       bypass_far   = device.steering.pipe.o_follow_far;
+    integer    bypass_hits [0:7];
+    integer    path;
+
+    initial
+        for (path = 0; path < 8; path = path + 1)
+            bypass_hits[path] = 0;
+
+    always @(posedge device.core_clk) begin
+        if (bypass_near)
+            bypass_hits[0] = bypass_hits[0] + 1;
+        if (bypass_far)
+            bypass_hits[1] = bypass_hits[1] + 1;
+        if (bypass_match[0])
+            bypass_hits[2] = bypass_hits[2] + 1;
+        if (bypass_match[1] && !bypass_match[0])
+            bypass_hits[3] = bypass_hits[3] + 1;
+        if (bypass_match[2] && bypass_match[1:0] == 2'd0)
+            bypass_hits[4] = bypass_hits[4] + 1;
+        if (bypass_match[3] && bypass_match[2:0] == 3'd0)
+            bypass_hits[5] = bypass_hits[5] + 1;
+        if (bypass_match[4] && bypass_match[3:0] == 4'd0)
+            bypass_hits[6] = bypass_hits[6] + 1;
+        if (bypass_match[5] && bypass_match[4:0] == 5'd0)
+            bypass_hits[7] = bypass_hits[7] + 1;
+    end
+
+    final
+        $display("bypass hits: near %0d far %0d, select 0 to 5: %0d %0d %0d %0d %0d %0d", bypass_hits[0],
+                 bypass_hits[1], bypass_hits[2], bypass_hits[3], bypass_hits[4], bypass_hits[5], bypass_hits[6],
+                 bypass_hits[7]);
+`endif
+
     assign sram_writes          = writes_low;
     assign sram_reads           = reads_low;
     assign sram_unwritten_reads = unwritten_low;

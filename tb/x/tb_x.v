@@ -66,7 +66,9 @@ module tb_x;
     wire [8:0]  watched = {fab0_tx_clk, fab0_tx_data, fab1_tx_clk, fab1_tx_data, host_tx_clk,
                            harness.sram_clk, harness.sram_we_n};
     wire [31:0] watched_address = {12'd0, harness.sram_addr};
-    integer samples = 0, unknown = 0, unknown_address = 0, unknown_host = 0;
+    integer samples = 0, unknown = 0, unknown_address = 0, unknown_host = 0, unknown_data = 0;
+    integer bit_index;
+    reg     data_unknown;
 
     initial begin
         #(400 + SETTLE_NS);
@@ -79,16 +81,23 @@ module tb_x;
                 unknown_address = unknown_address + 1;
             if (^host_tx_data === 1'bx)
                 unknown_host = unknown_host + 1;
-            if (unknown + unknown_address + unknown_host == 1)
-                $display("%0t first unknown: links/clocks %b address %h host %b", $time, watched,
-                         harness.sram_addr, host_tx_data);
+
+            // Undriven data lines float, so only x counts on sram_dq
+            data_unknown = 1'b0;
+            for (bit_index = 0; bit_index < 72; bit_index = bit_index + 1)
+                if (harness.sram_dq[bit_index] === 1'bx)
+                    data_unknown = 1'b1;
+            if (data_unknown)
+                unknown_data = unknown_data + 1;
+            if (unknown + unknown_address + unknown_host + unknown_data == 1)
+                $display("%0t first unknown: links/clocks %b address %h host %b data %h", $time, watched,
+                         harness.sram_addr, host_tx_data, harness.sram_dq);
         end
-        // The SRAM address register has no reset by design and powers up
-        // known in the device, so an unknown address is reported, not failed
         $display("tb-x: %0d samples, %0d with an unknown clock, link or write enable, %0d unknown host words",
                  samples, unknown, unknown_host);
-        $display("tb-x: %0d samples with an unknown SRAM address (not a control output)", unknown_address);
-        if (unknown + unknown_host == 0)
+        $display("tb-x: %0d samples with an unknown SRAM address, %0d with an unknown SRAM data bit",
+                 unknown_address, unknown_data);
+        if (samples == WATCH_SAMPLES && unknown + unknown_host + unknown_address + unknown_data == 0)
             $display("PASS tb_x");
         else
             $display("FAIL tb_x");
