@@ -24,6 +24,10 @@ HOLD_FAMILIES = {"TRELLIS_FF": "SLOGICB", "TRELLIS_COMB": "SLOGICB", "TRELLIS_RA
                  "DP16KD": "DP16KD", "IOLOGIC": "IOLOGIC", "SIOLOGIC": "IOLOGIC",
                  "MULT18X18D": "MULT18X18D"}
 
+# Drivers whose clock-to-output delay starts a hold path; any other driver
+# is given none, which can only lower the slack
+LAUNCH_FAMILIES = {"TRELLIS_FF": "SLOGICB", "DP16KD": "DP16KD"}
+
 
 class TimingError(Exception):
     pass
@@ -50,6 +54,25 @@ def hold_times(database):
     if "SLOGICB" not in families:
         raise TimingError("%s has no SLOGICB hold times" % path)
     return families
+
+
+def clock_to_out(database):
+    """Smallest clock-to-output delay in ns of the flip-flop and block RAM families."""
+    path = os.path.join(database, "cells.json")
+    with open(path) as handle:
+        cells = json.load(handle)
+    delays = {}
+    for name, entries in cells.items():
+        family = name.split(":")[0]
+        if family not in ("SLOGICB", "DP16KD"):
+            continue
+        for entry in entries:
+            if entry.get("type") == "IOPath" and entry.get("from_pin", "").startswith("CLK"):
+                delay = min(entry["rising"] + entry["falling"]) / 1000.0
+                delays[family] = min(delays.get(family, delay), delay)
+    if "SLOGICB" not in delays:
+        raise TimingError("%s has no SLOGICB clock-to-output delay" % path)
+    return delays
 
 
 def read_seed(directory):
@@ -128,7 +151,7 @@ def check_setup(seed):
             seed["faults"].append("clock %s reaches %.2f MHz, below %.2f MHz" % (clock, achieved, constraint))
 
 
-def check_hold(seed, families, skew, cell_types):
+def check_hold(seed, families, launch_delays, skew, cell_types):
     """Hold slack of every same-clock endpoint from the routed minimum delays."""
     report = seed.get("report")
     if report is None:
@@ -148,7 +171,8 @@ def check_hold(seed, families, skew, cell_types):
                 continue
             family = HOLD_FAMILIES.get(cell_types.get(endpoint["cell"], ""))
             hold = families.get(family, default)
-            slack = endpoint["delay"][0] - hold - skew
+            launch = LAUNCH_FAMILIES.get(cell_types.get(net.get("driver", ""), ""))
+            slack = launch_delays.get(launch, 0.0) + endpoint["delay"][0] - hold - skew
             clock = endpoint["event"].split(" ", 1)[-1]
             count += 1
             if clock not in seed["hold"] or slack < seed["hold"][clock][0]:
@@ -227,12 +251,13 @@ def main():
 
     try:
         families = hold_times(args.database)
+        launch_delays = clock_to_out(args.database)
         seeds = []
         for directory in args.seeds:
             seed = read_seed(directory)
             if "log" in seed:
                 check_setup(seed)
-                check_hold(seed, families, args.skew, cell_types_of(directory))
+                check_hold(seed, families, launch_delays, args.skew, cell_types_of(directory))
             seeds.append(seed)
     except (OSError, ValueError, KeyError, TimingError) as error:
         print("timing_check: %s" % error, file=sys.stderr)
@@ -262,8 +287,9 @@ def main():
     print(("%-*s %11s" % (width, "Result", "")) +
           "".join(" %16s" % ("PASS" if not seed["faults"] else "FAIL") for seed in seeds))
     print()
-    print("Hold: minimum routed arrival minus the Trellis hold time minus %.2f ns assumed clock skew, "
-          "same-clock endpoints only" % args.skew)
+    print("Hold: smallest clock-to-output of a launching flip-flop or block RAM plus the minimum routed "
+          "delay, minus the Trellis hold time and %.2f ns assumed clock skew, same-clock endpoints only"
+          % args.skew)
 
     for name, seed in zip(names, seeds):
         for fault in seed["faults"]:
