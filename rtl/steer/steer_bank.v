@@ -18,7 +18,8 @@ module steer_bank #(
     input  wire [12:0]           read_address,
     output wire [9*SLICES-1:0]   read_data,
 
-    // Write in, stored a cycle later
+    // Write in, stored a cycle later. Clear writes zero data.
+    input  wire                  write_clear,
     input  wire                  write_enable,
     input  wire [12:0]           write_address,
     input  wire [9*SLICES-1:0]   write_data
@@ -42,7 +43,7 @@ module steer_bank #(
                 read_blank_copy    <= ~(4'd1 << read_address[12:11]);
                 write_address_copy <= write_address[10:0];
                 write_enable_copy  <= write_enable ? 4'd1 << write_address[12:11] : 4'd0;
-                write_data_copy    <= write_data[9*GROUP*g +: 9*GROUP];
+                write_data_copy    <= write_clear ? {9*GROUP{1'b0}} : write_data[9*GROUP*g +: 9*GROUP];
             end
 
             for (s = 0; s < GROUP; s = s + 1) begin : slice

@@ -71,32 +71,22 @@ module steer_capture (
     wire   take     = in_valid && in_ready;
     wire   allocate = take && first_flit;
 
-    // Lowest set bit, by groups of eight
-    function [5:0] lowest(input [31:0] mask);
-        reg [3:0] group_any;
-        reg [2:0] group_index [0:3];
-        integer   g, b;
+    // Buffer number of a one-hot mask
+    function [4:0] number(input [31:0] one);
+        integer b;
         begin
-            for (g = 0; g < 4; g = g + 1) begin
-                group_any[g]   = mask[8 * g +: 8] != 8'd0;
-                group_index[g] = 3'd0;
-                for (b = 7; b >= 0; b = b - 1)
-                    if (mask[8 * g + b])
-                        group_index[g] = b[2:0];
-            end
-            lowest = group_any[0] ? {1'b1, 2'd0, group_index[0]} : group_any[1] ? {1'b1, 2'd1, group_index[1]}
-                   : group_any[2] ? {1'b1, 2'd2, group_index[2]} : {group_any[3], 2'd3, group_index[3]};
+            number = 5'd0;
+            for (b = 0; b < 32; b = b + 1)
+                number = number | (one[b] ? b[4:0] : 5'd0);
         end
     endfunction
 
-    wire [31:0] rest_mask   = free_mask & ~next_free_mask;
-    wire [5:0]  lowest_free = lowest(free_mask);
-    wire [5:0]  lowest_rest = lowest(rest_mask);
-    wire [5:0]  candidate   = allocate ? lowest_rest : lowest_free;
-
-    // Lowest set bit, one-hot
+    // Lowest free buffer, one-hot, with and without the one being taken
+    wire [31:0] rest_mask  = free_mask & ~next_free_mask;
     wire [31:0] free_first = free_mask & ~(free_mask - 32'd1);
     wire [31:0] rest_first = rest_mask & ~(rest_mask - 32'd1);
+    wire [31:0] candidate  = allocate ? rest_first : free_first;
+    wire        candidate_valid = allocate ? rest_mask != 32'd0 : free_mask != 32'd0;
 
     // Ready is registered from the state as it will stand after this cycle
     wire first_flit_next = take ? in_last : first_flit;
@@ -119,15 +109,15 @@ module steer_capture (
         end else begin
             flit_valid <= take;
             free_mask  <= (free_mask & ~(allocate ? next_free_mask : 32'd0)) | release_mask;
-            next_valid <= candidate[5];
-            in_ready   <= !port_reset && enable && (!first_flit_next || candidate[5]);
+            next_valid <= candidate_valid;
+            in_ready   <= !port_reset && enable && (!first_flit_next || candidate_valid);
             if (take) begin
                 first_flit <= in_last;
                 flit_index <= in_last ? 5'd0 : (flit_index == 5'd31 ? 5'd31 : flit_index + 5'd1);
             end
         end
-        next_free      <= candidate[4:0];
-        next_free_mask <= allocate ? rest_first : free_first;
+        next_free      <= number(candidate);
+        next_free_mask <= candidate;
         if (take) begin
             flit        <= in_data;
             flit_last   <= in_last;

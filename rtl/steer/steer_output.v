@@ -425,14 +425,13 @@ module steer_output (
 
     // A buffer is free once its last flit has been read by a park, or its
     // write's last beat has been accepted, registered. The packets are kept
-    // one-hot beside their numbers, so the release decodes nothing.
+    // one-hot beside their numbers, so the release decodes nothing. A write
+    // sends its last beat at least four cycles after its request is taken,
+    // so its mask is decoded from the request register.
     reg [31:0] request_one, park_one, staged_one;
 
     always @(posedge core_clk) begin
-        if (priority_take)
-            request_one <= 32'd1 << priority_head[173:169];
-        else if (normal_take)
-            request_one <= 32'd1 << normal_head[173:169];
+        request_one <= 32'd1 << request_packet;
         if (park_start)
             park_one <= staged_one;
         if (park_take)

@@ -190,6 +190,7 @@ module steer_pipe (
         .clk           (core_clk),
         .read_address  (issue_id),
         .read_data     (table_read),
+        .write_clear   (!ready),
         .write_enable  (store_enable),
         .write_address (store_address),
         .write_data    (table_write)
@@ -199,6 +200,7 @@ module steer_pipe (
         .clk           (core_clk),
         .read_address  (issue_id),
         .read_data     (bitmap_read),
+        .write_clear   (!ready),
         .write_enable  (store_enable),
         .write_address (store_address),
         .write_data    (bitmap_write)
@@ -208,6 +210,7 @@ module steer_pipe (
         .clk           (core_clk),
         .read_address  (issue_id),
         .read_data     (source_tag_read),
+        .write_clear   (!ready),
         .write_enable  (store_enable),
         .write_address (store_address),
         .write_data    (source_tag_write)
@@ -767,21 +770,21 @@ module steer_pipe (
     wire [8:0] write_entry_check;
     wire [7:0] write_bitmap_check;
 
-    secded_encode #(.DATA_WIDTH(135), .CHECK_WIDTH(9)) entry_encode (
+    steer_encode #(.DATA_WIDTH(135), .CHECK_WIDTH(9)) entry_encode (
         .data (write_entry), .check (write_entry_check)
     );
 
-    secded_encode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) bitmap_encode (
+    steer_encode #(.DATA_WIDTH(64), .CHECK_WIDTH(8)) bitmap_encode (
         .data (write_bitmap), .check (write_bitmap_check)
     );
 
     // Clearing writes zero, whose check bits are zero
     assign store_enable     = !ready || (write_valid && write_store);
     assign store_address    = ready ? write_id : clear_address[12:0];
-    assign table_write      = ready ? {write_entry_check, write_entry} : 144'd0;
-    assign bitmap_write     = ready ? {write_bitmap_check, write_bitmap} : 72'd0;
-    assign source_tag_write = ready ? {^write_source_tag[31:24], ^write_source_tag[23:16], ^write_source_tag[15:8],
-                                       ^write_source_tag[7:0], write_source_tag} : 36'd0;
+    assign table_write      = {write_entry_check, write_entry};
+    assign bitmap_write     = {write_bitmap_check, write_bitmap};
+    assign source_tag_write = {^write_source_tag[31:24], ^write_source_tag[23:16], ^write_source_tag[15:8],
+                               ^write_source_tag[7:0], write_source_tag};
 
     always @(posedge core_clk) begin
         history_valid[1] <= !core_reset && write_valid;

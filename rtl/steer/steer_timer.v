@@ -64,6 +64,7 @@ module steer_timer (
         .clk           (core_clk),
         .read_address  (sweep_address_next),
         .read_data     (read_word),
+        .write_clear   (1'b0),
         .write_enable  (write_enable),
         .write_address (write_id),
         .write_data    (write_word)
