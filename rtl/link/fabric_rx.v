@@ -163,7 +163,7 @@ module fabric_rx #(
     reg         length_bad;
     reg  [5:0]  pkt_index;
     reg  [5:0]  length_high;
-    reg  [127:0] flit;
+    wire [127:0] flit;
     reg  [7:0]  expected_seq;
 
     // Body bytes still to come, kept as a register so the byte masks and
@@ -266,7 +266,6 @@ module fabric_rx #(
             length_bad   <= 1'b0;
             pkt_index    <= 6'd0;
             length_high  <= 6'd0;
-            flit         <= 128'd0;
             body_remaining <= 11'sd0;
             keep_next_word <= 5'b11111;
             flit_remaining <= 11'sd0;
@@ -281,7 +280,6 @@ module fabric_rx #(
                 byte_count   <= 10'd0;
                 length_known <= 1'b0;
                 length_bad   <= 1'b0;
-                flit         <= 128'd0;
                 fill_place    <= 16'd1;
                 flit_has_body <= 1'b1;
                 flit_is_last  <= 1'b0;
@@ -327,12 +325,41 @@ module fabric_rx #(
                 else
                     fill_place <= {fill_place[10:0], fill_place[15:11]};
 
-                flit <= flit_full ? carry : merged;
             end
 
             if (is_end)
                 in_packet <= 1'b0;
         end
+
+    // The waiting flit is kept in halves, each enabled through its own kept
+    // copy of the packet flag, so that no enable drives more than about 64
+    // loads
+    genvar part;
+    generate
+        for (part = 0; part < 2; part = part + 1) begin : waiting_half
+            reg        packet_copy;
+            reg [63:0] flit_part;
+
+            (* keep *)
+            always @(posedge fab_clk or posedge link_reset)
+                if (link_reset)
+                    packet_copy <= 1'b0;
+                else if (is_end)
+                    packet_copy <= 1'b0;
+                else if (is_start)
+                    packet_copy <= 1'b1;
+
+            always @(posedge fab_clk or posedge link_reset)
+                if (link_reset)
+                    flit_part <= 64'd0;
+                else if (is_start)
+                    flit_part <= 64'd0;
+                else if (is_data && packet_copy)
+                    flit_part <= flit_full ? carry[64 * part +: 64] : merged[64 * part +: 64];
+
+            assign flit[64 * part +: 64] = flit_part;
+        end
+    endgenerate
 
     // ========================================================================
     // Commit stage

@@ -807,10 +807,31 @@ module host_tx #(
             plan_b_shift  <= 4'd10 - short_end[3:0];
         end
 
-    always @(posedge host_tx_clk) begin
-        chunk_a <= slot[head];
-        chunk_b <= slot[head + 2'd1];
-    end
+    // Each half of each chunk copy is read with its own kept copy of the
+    // head, so that no head bit drives more than about 80 loads
+    wire [1:0] head_next = take_b ? head + 2'd2 : take_a ? head + 2'd1 : head;
+
+    genvar half;
+    generate
+        for (half = 0; half < 2; half = half + 1) begin : chunk_half
+            reg [1:0] head_a, head_b;
+
+            (* keep *)
+            always @(posedge host_tx_clk or posedge host_side_reset)
+                if (host_side_reset) begin
+                    head_a <= 2'd0;
+                    head_b <= 2'd1;
+                end else begin
+                    head_a <= head_next;
+                    head_b <= head_next + 2'd1;
+                end
+
+            always @(posedge host_tx_clk) begin
+                chunk_a[40 * half +: 40] <= slot[head_a][40 * half +: 40];
+                chunk_b[40 * half +: 40] <= slot[head_b][40 * half +: 40];
+            end
+        end
+    endgenerate
 
     // Chunks are zero beyond their count, so the three parts of a word only
     // need to be ORed
@@ -919,11 +940,11 @@ module host_tx #(
             c_meta <= 6'd0;
             d_meta <= 6'd0;
         end else if (take_b) begin
-            head <= head + 2'd2;
+            head <= head_next;
             held <= held_2;
             {a_meta, b_meta, c_meta, d_meta} <= meta_2;
         end else if (take_a) begin
-            head <= head + 2'd1;
+            head <= head_next;
             held <= held_1;
             {a_meta, b_meta, c_meta, d_meta} <= meta_1;
         end else begin
