@@ -171,12 +171,16 @@ module steer #(
     reg         bus_write;
     reg  [15:0] bus_address;
     reg  [31:0] bus_wdata;
+    reg  [16:0] bus_read;
 
+    // Reads decode their register one-hot on entry
     always @(posedge core_clk) begin
         bus_valid   <= !reset_events && reg_valid;
         bus_write   <= reg_write;
         bus_address <= reg_address;
         bus_wdata   <= reg_wdata;
+        bus_read    <= reg_valid && !reg_write && reg_address[15:12] == 4'h1 && reg_address[11:7] == 5'd0 ?
+                       17'd1 << reg_address[6:2] : 17'd0;
     end
 
     wire register_hit = bus_valid && bus_address[15:12] == 4'h1;
@@ -207,26 +211,21 @@ module steer #(
 
     always @(posedge core_clk) begin
         reg_rvalid <= !core_reset && register_hit && !bus_write;
-        case (bus_address[11:2])
-            10'h000: reg_rdata <= {16'd0, timeout};
-            10'h001: reg_rdata <= {16'd0, epoch};
-            10'h002: reg_rdata <= {18'd0, open_messages};
-            10'h003: reg_rdata <= {7'd0, hold_high, 7'd0, hold_flits};
-            10'h004: reg_rdata <= {7'd0, header_high, 7'd0, header_flits};
-            10'h008: reg_rdata <= {19'd0, inspect_id};
-            10'h009: reg_rdata <= {inspect_done, inspect_error, 1'b0, inspect_entry[121], inspect_entry[106:93],
-                                   inspect_entry[13:0]};
-            10'h00A: reg_rdata <= {10'd0, inspect_entry[127:122], 2'b00, inspect_entry[120:107]};
-            10'h00B: reg_rdata <= {inspect_entry[92:77], 1'b0, inspect_entry[76:62]};
-            10'h00C: reg_rdata <= inspect_entry[45:14];
-            10'h00D: reg_rdata <= {16'd0, inspect_entry[61:46]};
-            10'h00E: reg_rdata <= inspect_bitmap[31:0];
-            10'h00F: reg_rdata <= inspect_bitmap[63:32];
-            10'h010: reg_rdata <= inspect_source;
-            default: reg_rdata <= 32'd0;
-        endcase
-        if (!register_hit || bus_write)
-            reg_rdata <= 32'd0;
+        reg_rdata  <= ({32{bus_read[0]}}  & {16'd0, timeout}) |
+                      ({32{bus_read[1]}}  & {16'd0, epoch}) |
+                      ({32{bus_read[2]}}  & {18'd0, open_messages}) |
+                      ({32{bus_read[3]}}  & {7'd0, hold_high, 7'd0, hold_flits}) |
+                      ({32{bus_read[4]}}  & {7'd0, header_high, 7'd0, header_flits}) |
+                      ({32{bus_read[8]}}  & {19'd0, inspect_id}) |
+                      ({32{bus_read[9]}}  & {inspect_done, inspect_error, 1'b0, inspect_entry[121],
+                                             inspect_entry[106:93], inspect_entry[13:0]}) |
+                      ({32{bus_read[10]}} & {10'd0, inspect_entry[127:122], 2'b00, inspect_entry[120:107]}) |
+                      ({32{bus_read[11]}} & {inspect_entry[92:77], 1'b0, inspect_entry[76:62]}) |
+                      ({32{bus_read[12]}} & inspect_entry[45:14]) |
+                      ({32{bus_read[13]}} & {16'd0, inspect_entry[61:46]}) |
+                      ({32{bus_read[14]}} & inspect_bitmap[31:0]) |
+                      ({32{bus_read[15]}} & inspect_bitmap[63:32]) |
+                      ({32{bus_read[16]}} & inspect_source);
     end
 
     // ========================================================================
