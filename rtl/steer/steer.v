@@ -371,13 +371,12 @@ module steer #(
     // Operation sources
     // ========================================================================
 
-    // Match result. It is registered as it is accepted, the waiting buffers
-    // of its ID are compared in the next cycle, and the buffer number is
-    // encoded from the registered hits. Only the buffer of this result's
-    // own header waits for its ID, so the compare a cycle later finds the
-    // same hits.
+    // Match result. The waiting buffers of its ID are compared as it is
+    // accepted, and the buffer number is encoded from the registered hits.
+    // Whether any buffer waits is registered per group of eight buffers,
+    // so the input passes no 32-input OR.
     reg         result_staged;
-    reg         result_checked;
+    reg  [3:0]  result_groups;
     reg  [12:0] result_id;
     reg  [4:0]  result_gen;
     reg  [1:0]  result_kind;
@@ -385,7 +384,6 @@ module steer #(
     reg  [14:0] result_length;
     reg  [15:0] result_cookie;
     reg  [31:0] result_hits;
-    reg         result_found;
     reg  [31:0] waiting;
     wire        result_issue;
 
@@ -395,7 +393,7 @@ module steer #(
 
     always @(*) begin
         for (k = 0; k < 32; k = k + 1)
-            waiting_hits[k] = waiting[k] && buffer_id[k] == result_id;
+            waiting_hits[k] = waiting[k] && buffer_id[k] == match_res_id;
         result_buffer = 5'd0;
         for (k = 0; k < 32; k = k + 1)
             result_buffer = result_buffer | (result_hits[k] ? k[4:0] : 5'd0);
@@ -403,24 +401,21 @@ module steer #(
 
     // Ready is registered from the staged flag as it will stand
     wire result_accept = match_res_valid && match_res_ready;
-    wire result_staged_next = result_accept ||
-                              (result_staged && !(result_checked && !result_found) && !result_issue);
+    wire result_found = result_groups != 4'd0;
+    wire result_staged_next = result_accept || (result_staged && result_found && !result_issue);
 
     always @(posedge core_clk) begin
         if (reset_issue) begin
             result_staged   <= 1'b0;
-            result_checked  <= 1'b0;
             match_res_ready <= 1'b0;
         end else begin
             result_staged   <= result_staged_next;
-            result_checked  <= result_staged && !result_accept;
             match_res_ready <= !core_reset && table_ready && !result_staged_next;
         end
-        if (result_staged && !result_checked) begin
-            result_hits  <= waiting_hits;
-            result_found <= waiting_hits != 32'd0;
-        end
         if (result_accept) begin
+            result_hits    <= waiting_hits;
+            result_groups  <= {waiting_hits[31:24] != 8'd0, waiting_hits[23:16] != 8'd0,
+                               waiting_hits[15:8] != 8'd0, waiting_hits[7:0] != 8'd0};
             result_id      <= match_res_id;
             result_gen     <= match_res_gen;
             result_kind    <= match_res_kind;
@@ -600,7 +595,7 @@ module steer #(
     wire [2:0]  fresh_kind = {1'b0, fresh_class};
     wire [2:0]  hold_kind  = hold_header ? KIND_HEADER : KIND_DATA;
 
-    wire want_result  = result_staged && result_checked && result_found;
+    wire want_result  = result_staged && result_found;
     wire want_park    = done_valid && record_valid;
     wire want_reissue = hold_ready;
     wire want_timer   = expiry_valid;
@@ -974,19 +969,25 @@ module steer #(
     // Each queue's head passes a register slice, so the port leaves from
     // flip-flops. The slice adds a place beyond the depth that the
     // reservation counts.
+    // A request goes straight into the empty slice when the queue is empty,
+    // so the slice adds no cycle to a header's match request
     wire        match_head_valid, match_head_take;
     wire [52:0] match_head;
     wire [3:0]  match_count_level;
+    wire [52:0] match_request = {write_id, write_gen, write_context, write_source, write_tag};
+    wire        match_load    = !match_req_valid || match_req_ready;
+    wire        match_bypass  = act_match && !match_head_valid && match_load;
 
     steer_fifo #(.WIDTH(53), .DEPTH_LOG2(3)) match_queue (
         .clk (core_clk), .reset (reset_queues),
-        .push (act_match), .push_data ({write_id, write_gen, write_context, write_source, write_tag}),
+        .push (act_match && !match_bypass), .push_data (match_request),
         .pop (match_head_take), .valid (match_head_valid), .data (match_head), .count (match_count_level)
     );
 
     steer_slice #(.WIDTH(53)) match_slice (
         .clk (core_clk), .reset (core_reset),
-        .in_valid (match_head_valid), .in_data (match_head), .in_take (match_head_take),
+        .in_valid (match_head_valid || match_bypass), .in_data (match_head_valid ? match_head : match_request),
+        .in_take (match_head_take),
         .out_valid (match_req_valid),
         .out_data ({match_req_id, match_req_gen, match_req_context, match_req_source, match_req_tag}),
         .out_ready (match_req_ready)
