@@ -467,11 +467,18 @@ module steer #(
         .pop (reissue), .valid (hold_valid), .data ({hold_header, hold_head}), .count (hold_count)
     );
 
-    // The head's release is registered, so a new head waits one cycle
-    reg hold_ready;
+    // The head's release is read through a registered copy of the head,
+    // which holds the head only once it has stood for a cycle, so a new
+    // head waits two cycles
+    reg        hold_ready;
+    reg        head_standing;
+    reg  [4:0] head_copy;
 
-    always @(posedge core_clk)
-        hold_ready <= !reset_issue && hold_valid && released[hold_head] && !reissue;
+    always @(posedge core_clk) begin
+        head_standing <= !reset_issue && hold_valid && !reissue;
+        head_copy     <= hold_head;
+        hold_ready    <= !reset_issue && hold_valid && head_standing && released[head_copy] && !reissue;
+    end
 
     // Timer expiries
     wire        expiry_valid;
