@@ -510,8 +510,9 @@ def main():
         described.append((slack, cell, pin, figures, cause))
     units = sorted(first, key=lambda name: -sum(first[name].values()))
     print()
-    print("%d endpoints fail at %.3f MHz, worst slack %.3f ns. The causes are:"
-          % (len(failing), 1000.0 / period, failing[0][0] if failing else 0.0))
+    print("%d endpoints fail at %.3f MHz, worst slack %.3f ns, total negative slack %.1f ns. The causes are:"
+          % (len(failing), 1000.0 / period, failing[0][0] if failing else 0.0,
+             sum(endpoint[0] for endpoint in failing)))
     for cause in CAUSES:
         print("  %-10s %s" % (cause, CAUSE_TEXT[cause]))
 
