@@ -4,10 +4,10 @@
 
 import sys
 
-# LFE5U-85F grid as nextpnr-ecp5 numbers it: X 0 to 125 left to right, Y 0 to
-# 94 top to bottom, I/O on the edges, block RAM rows at these Y
-COLUMNS = 126
-ROWS = 95
+# LFE5U-85F grid as nextpnr-ecp5 numbers it: X 0 to 126 left to right, Y 0 to
+# 95 top to bottom, I/O on the edges, block RAM rows at these Y
+COLUMNS = 127
+ROWS = 96
 BLOCK_RAM_ROWS = (22, 46, 70, 82)
 
 # Largest share of a region's sites that its own unit may fill. Block RAM
@@ -71,21 +71,21 @@ def inside(rectangle, x, y):
 # ============================================================================
 
 def site_counts(context):
-    """Bel sites of each constrained type at every tile."""
+    """Bel sites of each constrained type at every tile, and the grid size."""
     counts = {}
+    width = height = 0
     for bel in context.getBels():
+        location = context.getBelLocation(bel)
+        width, height = max(width, location.x + 1), max(height, location.y + 1)
         bel_type = str(context.getBelType(bel))
         if bel_type in LOGIC_TYPES or bel_type in BLOCK_RAM_TYPES:
-            location = context.getBelLocation(bel)
             key = (location.x, location.y, bel_type)
             counts[key] = counts.get(key, 0) + 1
-    return counts
+    return counts, width, height
 
 
-def check_grid(counts):
+def check_grid(counts, width, height):
     block_ram_rows = sorted({y for (x, y, bel_type) in counts if bel_type == "DP16KD"})
-    width = max(x for (x, y, bel_type) in counts) + 2
-    height = max(y for (x, y, bel_type) in counts) + 2
     if tuple(block_ram_rows) != BLOCK_RAM_ROWS:
         raise FloorplanError("block RAM rows are %s, the floorplan assumes %s"
                              % (block_ram_rows, list(BLOCK_RAM_ROWS)))
@@ -100,8 +100,8 @@ def capacity(counts, rectangle, bel_type):
 
 
 def apply_floorplan(context):
-    counts = site_counts(context)
-    check_grid(counts)
+    counts, width, height = site_counts(context)
+    check_grid(counts, width, height)
 
     # Regions
     for unit in UNITS:
