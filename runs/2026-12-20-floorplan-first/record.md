@@ -25,7 +25,8 @@ to 125 from the left, Y 0 to 94 from the top).
 
 The results were read with `scripts/endpoints.py`, `flow/floorplan_check.py`,
 `scripts/placement_picture.py` (placement.png, seed 1) and
-`scripts/timing_check.py --skew 0.3` for hold.
+`scripts/timing_check.py --skew 0.3` for hold (at commit 1146253, which counts
+the launching register's clock-to-output).
 
 ## Result
 
@@ -60,7 +61,8 @@ compared in the following table. Frequencies are in MHz and hold slacks in ns.
 | failing core_clk endpoints | | 666 | 67 | 32 |
 | worst core_clk path, ns | 13.33 | 17.81 | 15.85 | 15.43 |
 | routing share of that path, ns | | 14.85 | 11.93 | 12.06 |
-| core_clk hold slack | 0 | -0.192 | 0.035 | -0.192 |
+| total negative slack, ns | | -557.3 | -48.8 | -24.6 |
+| core_clk hold slack, ns | 0 | 0.186 | 0.255 | 0.186 |
 | router time, s | | 2,326 | 1,428 | 935 |
 | cells outside their region | 0 | | 105 | 153 |
 
@@ -109,8 +111,6 @@ beside host transmit. The second floorplan run records the result.
 ## Unchecked
 
 The run without a floorplan exists for seed 1 only, so the seed 2 column has
-no comparison of its own. The hold slack uses the assumed 0.3 ns clock skew,
-and the core_clk hold failure of -0.192 ns, at a DP16KD data input, is also
-in the run without a floorplan. The region check fails, so the regions are
-not honoured exactly. No bitstream was packed and the crossing check was not
+no comparison of its own. The hold slack rests on the assumed 0.3 ns clock
+skew. The region check fails, so the regions are not honoured exactly. No bitstream was packed and the crossing check was not
 run on these results.
