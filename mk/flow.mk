@@ -23,7 +23,7 @@ HOLD_SKEW_NS    := 0.3
 # Largest placement picture kept with a run record
 PICTURE_BYTES   := 100000
 
-.PHONY: synth utilization boundaries pack pnr release-pnr timing-check crossings crossings-netlist \
+.PHONY: floorplan-check endpoints synth utilization boundaries pack pnr release-pnr timing-check crossings crossings-netlist \
         clock-check constraints-check bitstream placement-picture release mutants flow-selftest
 
 # ============================================================================
@@ -96,6 +96,14 @@ timing-check: release-pnr
 crossings: $(FLOW_NETLIST) $(COMMITTED_DIR)/status
 	python3 scripts/crossings.py $(FLOW_NETLIST) --lpf $(FLOW_LPF) --allowed flow/crossings.tsv \
 	    --report $(COMMITTED_DIR)/report.json
+
+# The placer keeps most cells of a region inside it but not every one, so
+# the region check is reported and not yet part of the release
+floorplan-check: $(COMMITTED_DIR)/status
+	python3 flow/floorplan_check.py $(COMMITTED_DIR)/routed.json --floorplan $(FLOORPLAN)
+
+endpoints: $(COMMITTED_DIR)/status
+	python3 scripts/endpoints.py $(COMMITTED_DIR) --clock core_clk
 
 # ============================================================================
 # Bitstream and placement picture

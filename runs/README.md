@@ -50,3 +50,7 @@ The runs recorded so far are listed in the following table.
 | ooc_match-close | out-of-context match engine at 100 MHz, endpoints read from the SDF, runs 0 to 4, seed 1 | fail; best 95.62 MHz (run 2, was 75.30), 13 endpoints short; runs 3 and 4 give 87.91 and 78.76 MHz on placement, limited by pick-stage paths from the select position across the array and by the select group stage; 29,704 LUT sites at run 4 (was 32,523) |
 | 2026-12-20-first-full-pnr | first whole-design place and route, commit 33655d7 | routed; core_clk 55.7 MHz against 75, every other clock met |
 | 2026-12-20-second-full-pnr | second whole-design place and route, commit 4a121fa | routed; core_clk 56.2 MHz against 75, every other clock met |
+| 2026-12-20-endpoint-analysis | failing core_clk endpoints of the second whole-design run by unit and cause, scripts/endpoints.py | 666 endpoints fail, nearly all on paths through the logic of two units (park through steer, host transmit into steer); statistics clears through a 508-load net |
+| 2026-12-20-flow-comparison | flat against kept-hierarchy synthesis, router1 against router2, with and without --tmg-ripup, commit 0bbc6a9, seed 1 | flat with router1 63.16 MHz against 56.15; router2 53.52 MHz and three other clocks fail; --tmg-ripup did not finish |
+| 2026-12-20-floorplan-first | first floorplan, commit d93e1d9 netlist, seeds 1 and 2 | core_clk 63.10 and 64.82 MHz; every remaining failure crosses two units |
+| 2026-12-20-floorplan-second | floorplan with park's block RAM beside its logic, seeds 1 and 2 | core_clk 69.51 and 68.44 MHz; 105 to 160 cells outside their regions |
