@@ -2,10 +2,11 @@
 # ----------------------------------------------------------------------------
 # synth.sh  Whole-design synthesis for the ECP5-85
 # ----------------------------------------------------------------------------
-# usage: flow/synth.sh OUTDIR
+# usage: flow/synth.sh OUTDIR [flat]
 set -euo pipefail
 
 outdir=$1
+style=${2:-hierarchy}
 mkdir -p "$outdir"
 files=$(flow/rtl_files.sh | tr "\n" " ")
 
@@ -14,6 +15,15 @@ units="steer ingress match_engine park fabric_rx fabric_tx host_tx host_rx stats
 
 # A unit with parameters is renamed by Yosys, so its original name is matched too
 derived=$(printf 'A:hdlname=%s ' $units)
+
+if [ "$style" = flat ]; then
+    yosys -q -l "$outdir/synth.log" -p "
+        read_verilog -sv -I rtl/common $files
+        hierarchy -top lockyer_top
+        synth_ecp5 -top lockyer_top -nowidelut -flatten -json $outdir/lockyer.json
+    "
+    exit 0
+fi
 
 yosys -q -l "$outdir/synth.log" -p "
     read_verilog -sv -I rtl/common $files

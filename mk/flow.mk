@@ -3,7 +3,8 @@
 # ----------------------------------------------------------------------------
 
 TOP_BUILD       := $(BUILD)/top
-PNR_BUILD       := $(BUILD)/pnr
+PNR_STYLE       ?= hierarchy
+PNR_BUILD       := $(BUILD)/pnr$(if $(filter flat,$(PNR_STYLE)),-flat)
 FLOW_LPF        := constraints/lockyer.lpf
 FLOW_NETLIST    := $(TOP_BUILD)/lockyer.json
 FLOW_DEVICE     := --85k --package CABGA554 --speed 7
@@ -32,6 +33,13 @@ PICTURE_BYTES   := 100000
 
 $(FLOW_NETLIST): $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh flow/rtl_files.sh
 	flow/synth.sh $(TOP_BUILD)
+
+# Place and route takes the kept-hierarchy netlist or a flat one of the same
+# sources (PNR_STYLE=flat); the per-unit reports always use the first
+PNR_NETLIST     := $(if $(filter flat,$(PNR_STYLE)),$(TOP_BUILD)/flat/lockyer.json,$(FLOW_NETLIST))
+
+$(TOP_BUILD)/flat/lockyer.json: $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh flow/rtl_files.sh
+	flow/synth.sh $(TOP_BUILD)/flat flat
 
 synth: $(FLOW_NETLIST)
 
@@ -70,10 +78,10 @@ FLOORPLAN       := $(wildcard flow/floorplan.py)
 PNR_ROUTER      ?= router1
 PNR_OPTIONS     ?=
 
-$(PNR_BUILD)/seed%/status: $(FLOW_NETLIST) $(FLOW_LPF) mk/flow.mk $(FLOORPLAN)
+$(PNR_BUILD)/seed%/status: $(PNR_NETLIST) $(FLOW_LPF) mk/flow.mk $(FLOORPLAN)
 	rm -rf $(@D)
 	mkdir -p $(@D)
-	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $(FLOW_NETLIST) \
+	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $(PNR_NETLIST) \
 	    --seed $* --placer static --router $(PNR_ROUTER) $(PNR_OPTIONS) \
 	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
 	    --report $(@D)/report.json --detailed-timing-report \
@@ -86,15 +94,15 @@ pnr: $(PNR_BUILD)/seed$(SEED)/status
 	exit $$(cat $<)
 
 # At most two nextpnr runs at once
-release-pnr: $(FLOW_NETLIST)
+release-pnr: $(PNR_NETLIST)
 	$(MAKE) --no-print-directory -j2 $(foreach seed,$(RELEASE_SEEDS),$(PNR_BUILD)/seed$(seed)/status)
 
 timing-check: release-pnr
 	python3 scripts/timing_check.py --skew $(HOLD_SKEW_NS) --database $(FLOW_TIMING_DB) \
 	    $(foreach seed,$(RELEASE_SEEDS),$(PNR_BUILD)/seed$(seed))
 
-crossings: $(FLOW_NETLIST) $(COMMITTED_DIR)/status
-	python3 scripts/crossings.py $(FLOW_NETLIST) --lpf $(FLOW_LPF) --allowed flow/crossings.tsv \
+crossings: $(PNR_NETLIST) $(COMMITTED_DIR)/status
+	python3 scripts/crossings.py $(PNR_NETLIST) --lpf $(FLOW_LPF) --allowed flow/crossings.tsv \
 	    --report $(COMMITTED_DIR)/report.json
 
 # The placer keeps most cells of a region inside it but not every one, so
@@ -117,7 +125,7 @@ bitstream: $(COMMITTED_DIR)/status
 
 placement-picture: $(COMMITTED_DIR)/status
 	python3 scripts/placement_picture.py $(COMMITTED_DIR)/routed.json $(COMMITTED_DIR)/placement.png \
-	    --netlist $(FLOW_NETLIST) \
+	    --netlist $(PNR_NETLIST) \
 	    --max-bytes $(PICTURE_BYTES)
 
 # ============================================================================
