@@ -168,6 +168,20 @@ module lockyer_top (
         .reset_out (core_reset)
     );
 
+    // One reset register per unit, so that no reset net crosses the die
+    wire [14:0] core_reset_copy;
+
+    genvar r;
+    generate
+        for (r = 0; r < 15; r = r + 1) begin : core_reset_local
+            reset_copy copy (
+                .clk       (core_clk),
+                .reset_in  (core_reset),
+                .reset_out (core_reset_copy[r])
+            );
+        end
+    endgenerate
+
     wire host_tx_reset;
 
     sync_reset host_tx_reset_sync (
@@ -222,7 +236,7 @@ module lockyer_top (
                 .REGISTER_BASE (16'h4000 + 16'h0100 * p)
             ) control (
                 .core_clk         (core_clk),
-                .core_reset       (core_reset),
+                .core_reset       (core_reset_copy[0 + p]),
                 .monitor_toggle   (fab_toggle[p]),
                 .pll_lock         (fab_ready[p]),
                 .pll_reset        (pll_reset),
@@ -264,7 +278,7 @@ module lockyer_top (
                 .credit_msg               (credit_msg),
                 .credit_ready             (credit_ready),
                 .core_clk                 (core_clk),
-                .core_reset               (core_reset),
+                .core_reset               (core_reset_copy[3 + p]),
                 .port_link_reset          (link_reset[p]),
                 .port_core_hold           (core_hold),
                 .port_freeze              (freeze),
@@ -312,7 +326,7 @@ module lockyer_top (
                 .credit_msg          (credit_msg),
                 .credit_ready        (credit_ready),
                 .core_clk            (core_clk),
-                .core_reset          (core_reset),
+                .core_reset          (core_reset_copy[5 + p]),
                 .port_link_reset     (link_reset[p]),
                 .port_core_hold      (core_hold),
                 .port_up             (port_up[p]),
@@ -368,7 +382,7 @@ module lockyer_top (
         .HOST_LINK     (1)
     ) host_control (
         .core_clk         (core_clk),
-        .core_reset       (core_reset),
+        .core_reset       (core_reset_copy[2]),
         .monitor_toggle   (host_rx_toggle),
         .pll_lock         (host_rx_ready),
         .pll_reset        (host_rx_restart),
@@ -410,7 +424,7 @@ module lockyer_top (
         .host_up               (host_up),
         .host_tx_reset         (host_tx_reset),
         .core_clk              (core_clk),
-        .core_reset            (core_reset),
+        .core_reset            (core_reset_copy[7]),
         .post_valid            (post_valid),
         .post_ready            (post_ready),
         .post_context          (post_context),
@@ -460,7 +474,7 @@ module lockyer_top (
 
     ingress arbiter (
         .core_clk      (core_clk),
-        .core_reset    (core_reset),
+        .core_reset    (core_reset_copy[8]),
         .header0_valid (header_valid[0]),
         .header0_data  (header_data[0]),
         .header0_last  (header_last[0]),
@@ -542,7 +556,7 @@ module lockyer_top (
         .OVERFLOW_EMPTY_TRANSACTION (0)
     ) steering (
         .core_clk             (core_clk),
-        .core_reset           (core_reset),
+        .core_reset           (core_reset_copy[9]),
         .table_ready          (table_ready),
         .port_up              (port_up),
         .in_valid             (in_valid),
@@ -626,7 +640,7 @@ module lockyer_top (
 
     match_engine matcher (
         .clk                  (core_clk),
-        .reset                (core_reset),
+        .reset                (core_reset_copy[10]),
         .match_req_valid      (match_req_valid),
         .match_req_ready      (match_req_ready),
         .match_req_id         (match_req_id),
@@ -700,7 +714,7 @@ module lockyer_top (
 
     park parking (
         .core_clk             (core_clk),
-        .core_reset           (core_reset),
+        .core_reset           (core_reset_copy[11]),
         .sram_clk             (sram_bus_clk),
         .power_reset          (sram_power_reset),
         .sram_reset_request   (sram_reset_request),
@@ -760,7 +774,7 @@ module lockyer_top (
         .host_xoff             (host_xoff),
         .host_up               (host_up),
         .core_clk              (core_clk),
-        .core_reset            (core_reset),
+        .core_reset            (core_reset_copy[12]),
         .hq_valid              (hq_valid),
         .hq_ready              (hq_ready),
         .hq_data               (hq_data),
@@ -842,7 +856,7 @@ module lockyer_top (
         .USED (COUNTERS_USED)
     ) statistics (
         .clk          (core_clk),
-        .reset        (core_reset),
+        .reset        (core_reset_copy[13]),
         .event_pulse  (event_pulse),
         .sample_valid (sample_valid),
         .sample_value (sample_value),
@@ -894,7 +908,7 @@ module lockyer_top (
         .UNITS (UNITS)
     ) control_registers (
         .core_clk     (core_clk),
-        .core_reset   (core_reset),
+        .core_reset   (core_reset_copy[14]),
         .power_reset  (power_reset),
         .reg_valid    (reg_valid),
         .reg_write    (reg_write),
