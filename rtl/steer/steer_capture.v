@@ -213,11 +213,18 @@ module steer_capture (
     wire       push_other  = issue_push && !push_header;
     wire [1:0] flit_class  = flit_source == 2'd2 ? 2'd2 : 2'd1;
 
-    // The valid flags are registered from the pointers as they will stand
-    wire [5:0] header_head_next = header_head + {5'd0, header_issue_valid && header_issue_ready};
+    // The valid flags are registered from the queue levels as they will
+    // stand, with the levels compared before the push and pop arrive
+    wire       header_pop       = header_issue_valid && header_issue_ready;
+    wire       issue_pop        = issue_valid && issue_ready;
+    wire [5:0] header_head_next = header_head + {5'd0, header_pop};
     wire [5:0] header_tail_next = header_tail + {5'd0, push_header};
-    wire [5:0] issue_head_next  = issue_head + {5'd0, issue_valid && issue_ready};
+    wire [5:0] issue_head_next  = issue_head + {5'd0, issue_pop};
     wire [5:0] issue_tail_next  = issue_tail + {5'd0, push_other};
+    wire [5:0] header_level     = header_tail - header_head;
+    wire [5:0] issue_level      = issue_tail - issue_head;
+    wire       header_stays     = push_header || header_level > 6'd1 || (header_level == 6'd1 && !header_pop);
+    wire       issue_stays      = push_other || issue_level > 6'd1 || (issue_level == 6'd1 && !issue_pop);
 
     always @(posedge core_clk) begin
         if (push_header)
@@ -234,10 +241,10 @@ module steer_capture (
         end else begin
             header_head        <= header_head_next;
             header_tail        <= header_tail_next;
-            header_issue_valid <= header_head_next != header_tail_next;
+            header_issue_valid <= header_stays;
             issue_head         <= issue_head_next;
             issue_tail         <= issue_tail_next;
-            issue_valid        <= issue_head_next != issue_tail_next;
+            issue_valid        <= issue_stays;
         end
     end
 

@@ -256,9 +256,9 @@ module steer_output (
         // Each transaction of a request clears its flag as its last beat
         // is accepted
         if (priority_take)
-            request <= priority_head;
+            request[176:174] <= priority_head[176:174];
         else if (normal_take)
-            request <= normal_head;
+            request[176:174] <= normal_head[176:174];
         else if (accept_last && request_write)
             request[176] <= 1'b0;
         else if (accept_last && request_complete)
@@ -277,6 +277,38 @@ module steer_output (
         if (host_read_grant)
             host_read_last <= host_flit == host_final;
     end
+
+    // The request body loads in four parts, each from its own kept copy of
+    // the valid flag, so no take signal drives the whole body
+    reg [3:0] valid_part;
+
+    (* keep *)
+    always @(posedge core_clk) begin
+        if (core_reset)
+            valid_part <= 4'b0000;
+        else if (load || displace)
+            valid_part <= 4'b1111;
+        else if (request_done)
+            valid_part <= 4'b0000;
+    end
+
+    genvar part;
+    generate
+        for (part = 0; part < 4; part = part + 1) begin : body
+            localparam LOW   = 44 * part;
+            localparam WIDTH = part == 3 ? 174 - LOW : 44;
+
+            wire part_load     = (!valid_part[part] || request_done) && (priority_valid || normal_valid);
+            wire part_displace = valid_part[part] && !request_committed && request_normal && priority_valid &&
+                                 !accept;
+
+            always @(posedge core_clk)
+                if ((part_load || part_displace) && priority_valid)
+                    request[LOW +: WIDTH] <= priority_head[LOW +: WIDTH];
+                else if (part_load)
+                    request[LOW +: WIDTH] <= normal_head[LOW +: WIDTH];
+        end
+    endgenerate
 
     steer_fifo #(.WIDTH(129), .DEPTH_LOG2(2)) host_beat_queue (
         .clk (core_clk), .reset (core_reset || host_flush),

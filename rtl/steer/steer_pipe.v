@@ -721,6 +721,7 @@ module steer_pipe (
     // ========================================================================
 
     reg write_store;
+    reg write_timer;
 
     always @(posedge core_clk) begin
         write_valid                <= !core_reset && p_valid;
@@ -745,6 +746,8 @@ module steer_pipe (
         write_state_before         <= p_word[2:0];
         write_outcome              <= p_outcome;
         write_actions              <= p_valid ? apply_actions : 14'd0;
+        write_timer                <= p_valid && (apply_actions[ACTION_TIMER_START] ||
+                                                  apply_actions[ACTION_TIMER_STOP]);
         write_host_length          <= apply_host_length;
         write_status               <= apply_status;
         write_chain                <= apply_chain;
@@ -757,7 +760,7 @@ module steer_pipe (
 
     assign write_word = {write_errors, write_source_tag, write_bitmap, write_entry};
 
-    assign timer_write        = !ready || (write_valid && (write_actions[ACTION_TIMER_START] || write_actions[ACTION_TIMER_STOP]));
+    assign timer_write        = !ready || write_timer;
     assign timer_write_id     = ready ? write_id : clear_address[12:0];
     assign timer_write_active = ready && write_actions[ACTION_TIMER_START];
 
