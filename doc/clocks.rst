@@ -248,8 +248,11 @@ its SRAM model (read data from 7.2 ns after the SRAM edge to 5.3 ns after the
 next). A simulation without those delays samples the wrong word.
 
 The SRAM IOLOGIC registers have no reset and sample their inputs every cycle.
-The controller must keep sram_bus_we_n high and sram_bus_addr stable through
-its own reset, drive every one of these inputs straight from a flip-flop, and
+The controller clears sram_bus_addr at the power-up reset only (its initial
+value is the same zero that configuration gives every flip-flop), so the
+address is known from the first cycle and stays put through a reset of the
+SRAM domain. The controller must keep sram_bus_we_n high and sram_bus_addr
+stable through its own reset, drive every one of these inputs straight from a flip-flop, and
 keep the nine sram_bus_dq_oe flip-flops from being merged, because the write
 crossing has 6.25 ns (section 7).
 
