@@ -104,7 +104,9 @@ module fabric_tx #(
     // ========================================================================
 
     // Retransmit request, then credits, then acknowledgments and message-done
-    // messages. A message is chosen every second word. The ready of the
+    // messages. A message is chosen every second word, and a message begun
+    // is finished before training words are sent, so the peer never sees
+    // half a message. The ready of the
     // receive link's messages is a register, set for the choosing word from
     // the valids of the word before it, so the priority is decided a cycle
     // early and a valid that falls meanwhile leaves the word to the queue.
@@ -143,9 +145,8 @@ module fabric_tx #(
             second_word      <= 1'b0;
             second_half      <= 13'd0;
             sending_training <= 1'b1;
-        end else if (training) begin
+        end else if (training && !second_word) begin
             tx_word          <= TRAIN_WORD;
-            second_word      <= 1'b0;
             sending_training <= 1'b1;
         end else if (!second_word) begin
             sending_training <= 1'b0;

@@ -203,12 +203,13 @@ module port_control #(
                 end
 
                 // The link half is reset only once the freeze holds the
-                // read side's view of the write pointers, then the core
-                // finishes the packet it is reading. The last link events
-                // need 16 cycles to cross before the unread packets are
-                // counted.
+                // read side's view of the write pointers and the transmit
+                // half, seeing the port down, has finished its last message
+                // and sends training words. The core meanwhile finishes the
+                // packet it is reading. The last link events need 16 cycles
+                // to cross before the unread packets are counted.
                 DRAIN: begin
-                    if (timer >= 17'd2)
+                    if (timer >= 17'd8)
                         link_reset <= 1'b1;
                     if (timer >= 17'd16 && rx_idle) begin
                         state     <= DOWN;

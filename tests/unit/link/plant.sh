@@ -37,6 +37,7 @@ faults=(
 "tb_fabric_port@rtl/link/fabric_rx.v@wire header_withdraw = port_freeze && header_valid && !header_sending && !header_ready;@wire header_withdraw = 1'b0;"
 "tb_host_tx@rtl/link/host_tx.v@front_part <= skid_copy ? skid_part : port_bits[LOW +: WIDTH];@front_part <= port_bits[LOW +: WIDTH];"
 "tb_regs@rtl/core/regs.v@rdata <= collected | merged;@rdata <= collected;"
+"tb_fabric_tx@rtl/link/fabric_tx.v@end else if (training && !second_word) begin@end else if (training) begin"
 )
 
 caught=0

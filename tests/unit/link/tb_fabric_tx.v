@@ -92,6 +92,10 @@ module tb_fabric_tx;
         if (fab_reset) begin
             first_valid = 0;
         end else if (tx_word == TRAIN_WORD) begin
+            if (first_valid) begin
+                $display("ERROR: a message cut by training words");
+                errors = errors + 1;
+            end
             training_words = training_words + 1;
             first_valid    = 0;
         end else if (tx_word[13]) begin
@@ -220,8 +224,22 @@ module tb_fabric_tx;
             $display("ERROR: %0d acknowledgments counted as discarded, expected 6", discarded_count);
             errors = errors + 1;
         end
+        // The lanes lose alignment twice while the queue drains, at both
+        // phases of the two-word messages; no message is cut or lost
         link_aligned = 1;
-        repeat (1100) @(posedge fab_clk);
+        repeat (300) @(posedge fab_clk);
+        @(negedge fab_clk);
+        link_aligned = 0;
+        repeat (20) @(posedge fab_clk);
+        @(negedge fab_clk);
+        link_aligned = 1;
+        repeat (301) @(posedge fab_clk);
+        @(negedge fab_clk);
+        link_aligned = 0;
+        repeat (20) @(posedge fab_clk);
+        @(negedge fab_clk);
+        link_aligned = 1;
+        repeat (600) @(posedge fab_clk);
         if (seen_count != base + 514) begin
             $display("ERROR: %0d acknowledgments sent, expected 514", seen_count - base);
             errors = errors + 1;
