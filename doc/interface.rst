@@ -610,7 +610,8 @@ behaviour of each interface is given in the following table.
 Interface                Behaviour while the logic behind it is in reset
 ======================== ===================================================================
 Fabric receive pins      words are ignored, no credit is granted, so the peer sends nothing
-Fabric transmit pins     training words
+Fabric transmit pins     training words, and no forwarded clock while the port's PLL is reset
+                         (section 4.2)
 Host receive pins        commands are ignored until the host link is up
 Host transmit pins       training words
 SRAM pins                stopped as in section 4.4

@@ -197,7 +197,8 @@ as an old copy, and its credits are taken back then. This relies on the sender
 going back within the receiver's request hold-off of 47.8 us, so that a
 request never names a sequence that has already committed (assumed for the
 fabric's senders). A sender that keeps this rule holds the whole pools, 64
-header and 512 data flits, whenever no packet is in flight.
+header and 512 data flits, once no packet is in flight and the receiver has
+returned the flits it freed.
 
 4 Fabric transmit link
 ======================

@@ -50,7 +50,10 @@ three. The default is 0, data edge aligned with the clock. Against the device,
 the receivers aligned with skews of 0, 400 and 1,250 ps and failed at exactly
 half a bit (833 ps), where the data edges meet the capture edges. The
 deserializers find the rising edge of each forwarded transmit clock within
-the word found from the training symbol.
+the word found from the training symbol. A forwarded transmit clock that
+stops for two words or more unlocks its deserializer, which delivers words
+again only after 16 training symbols, and the fabric sender then treats its
+port as down and trains again, as it does on seeing training words.
 
 The harness also exports the six domain resets of the device (domain_reset
 inside lockyer_top, in SOFT_RESET bit order), so that the bench can check that
@@ -428,6 +431,32 @@ Any unknown sample fails the run. sram_addr must have a value from the first
 cycle after the power-up reset (a reset on its output registers), and an
 unknown address also makes the SRAM model drive unknown read data.
 
+5.5 Match engine across the ring wrap
+-------------------------------------
+
+match-wrap-test runs tests/unit/match/match_wrap_tb.v, a directed case beside
+the match engine's own bench. It fills context 2's ring so that its head
+stands near position 511, posts past the wrap, opens holes on both sides of it
+and issues headers 0 to 6 cycles apart while the compactor closes them. Every
+result is compared with the oldest live receive of its tag in posting order.
+After 60,000 idle cycles, twice, POST_COUNT and RING_POSITION must show the
+ring from head to tail holding exactly the live receives, because repeated
+moves bring every hole to the head (specification, section 9.3). Faults were
+planted by hand in copies of match_engine.v, because the planted-fault table
+has no row in the match engine. The results are given in the following
+table.
+
+============================================== ==================================================
+Fault                                          Result
+============================================== ==================================================
+or of the wrapped range compare made an and    caught: holes left between head and tail
+compare of the wrapped first hole, >= made >   not caught, not shown to be equivalent
+============================================== ==================================================
+
+With 6,000 idle cycles in place of 60,000 the unchanged engine also left
+holes (12 over 65 live receives), so compaction of a range of this size takes
+more than 6,000 cycles.
+
 6 Make targets
 ==============
 
@@ -460,9 +489,9 @@ tb-selftest, tb-cells and tb-short-listed among its stages.
 -----------
 
 The short and long cases below were run on the committed RTL at commit
-0572a89 with the testbench of this section (short cases through tb-short with
-3 in parallel on a loaded machine, 29 cases in 7 min of wall time, 17 to 200 s
-each). tb_short_first_access was run again at de7af98 after its timing fix.
+0572a89 with the testbench of this section, and the short cases again at
+63864a6 (through tb-short with 3 in parallel on a loaded machine, 29 cases in
+4 to 7 min of wall time, 17 to 90 s each).
 The earlier results, at 9c08046 and 76dfba8, are in the run records. The
 results are given in the following table.
 
@@ -489,7 +518,9 @@ tb_short_post_rate          pass    14.29 M posts/s, no post waiting for credit;
 tb_short_skew               pass
 tb_short_memory_errors      pass    every error counter and ERROR_FLAGS 0xF as the model gives
 tb_short_forwarding         pass
-tb_short_first_access       pass    see section 7.4
+tb_short_first_access       pass    at 63864a6, see section 7.4; with resets 8 us apart it first failed
+                                    on the bench's side (a word decoded across the stopped transmit
+                                    clock, and a park lost in an SRAM reset with TIMEOUT at 10 ms)
 tb_short_reset_fab0, fab1   pass
 tb_short_reset_host_rx      pass
 tb_short_reset_host_tx      pass
@@ -500,7 +531,10 @@ model cases (6)             pass
 tb_long_full_rate           pass    3.01 Gb/s per port, 25.7% parked, latency 1.55 us
 tb_long_single_packet       pass    2.91 Gb/s per port, host link 98.9%, latency 1.46 us
 match-wrap-test             pass    961 results, compaction complete across the wrap twice
-tb-x                        fail    sram_addr unknown from 20 to 150 us at bd5c86d
+tb-coverage                 pass    96.4% of 3,216 points at 4296576, steer_correct.v 6 of 6
+tb-gate, tb-cells           not run in this round
+tb-x                        pass    at 4296576, no unknown output, sram_addr and sram_dq included; failed
+                                    at bd5c86d with sram_addr unknown in all 156,000 samples
 =========================== ======= =====================================================================
 
 7.2 Known misses
@@ -520,10 +554,38 @@ table above.
 Verilator's line coverage places its points on procedural blocks and
 branches, so a file made only of continuous assignments or instances
 (lockyer_top, io_ring, io_sram, secded, match_copy_reg, sync_pulse) has no
-point and is not counted. The lowest files are steer_correct.v (0 of 10,
-because no memory error is injected) and stats.v (70%, because the histograms
-and the trace are read only in part). The per-file figures are in
-runs/tb_coverage/summary.txt.
+point and is not counted. tb-coverage at commit 4296576, with the 29 short and
+model cases, covered 96.4% of 3,216 points (19 min with 2 cases in parallel).
+steer_correct.v is covered in full (6 of 6) by tb_short_memory_errors, which
+was at 0 of 10 before memory errors were injected. The lowest files are
+stats.v (77%, the histograms and the trace are read only in part) and
+steer_skid.v (88%). The per-file figures are in runs/tb_coverage/summary.txt.
+
+Line coverage counts the forwarding selects of steer's read-modify-write in
+every cycle, whichever word they pick, so the coverage build also defines
+TB_BYPASS_MONITOR, with which the harness counts each path taken. The paths
+are, in steer_pipe.v at 4296576, the six selects of the words three to eight
+operations ahead (select[0] to select[5] in word_copy, lines 367 to 372, into
+s_base at lines 379 to 384), the word two ahead taken in the P stage (far,
+lines 373 and 390), the word just ahead taken into p_word (near, lines 374
+and 397), and the outcome flags after an operation ahead (o_follow_far and
+o_follow_near, lines 458 and 459, with the branches after an operation ahead
+that opened the entry at lines 529 and 546). The counts of tb_short_forwarding
+alone and of the whole suite are given in the following table.
+
+============================== ===================== =====================
+Path                           tb_short_forwarding   all 29 cases
+============================== ===================== =====================
+near (one ahead)               330                   4,245
+far (two ahead)                327                   4,697
+select 0 (three ahead)         327                   4,460
+select 1                       268                   4,253
+select 2                       265                   4,188
+select 3                       265                   4,119
+select 4                       265                   4,119
+select 5 (eight ahead)         264                   4,080
+opened ahead, two and one      not counted alone     497 and 505
+============================== ===================== =====================
 
 7.4 First transfer after each reset
 -----------------------------------
@@ -533,16 +595,17 @@ receive pins at the release of each domain reset, as the reset monitor sees
 it, with packets waiting on both fabric ports. The fabric and SRAM resets
 leave the host link up, so their reads are aimed from two host words before
 the release to two after it. The length of a fabric reset varies by about a
-word with the port's handshake, and at de7af98 the reads' last words left the
-pins from 1.4 words before to 3.8 words after the release (fab0 -1.0 to +3.8,
-fab1 -1.4 to +3.7, sram -1.3 to +2.0). The sweep therefore brings a read to
+word with the port's handshake, and at 63864a6 the reads' last words left the
+pins from 2.4 words before to 3.9 words after the release (fab0 -0.3 to +3.9,
+fab1 -1.0 to +2.7, sram -2.4 to +2.5). The sweep therefore brings a read to
 host_rx in the first cycles after each release, but the deserializer's
 latency is not observable at the pins, so the exact first cycle is not
 claimed. Every read was answered and every post accepted. The host_tx,
 host_rx and core resets take the host link down (interface, section 4.3), so
 no command can reach those domains in their first cycle from the pins, and
-the read and post go first once the link is up again (3.3 to 3.8 words after
-the host agent saw it return). Every port of every
+the read and post go first once the link is up again (2.9 to 3.7 words after
+the host agent saw it return). Each fabric reset also stopped that port's
+forwarded transmit clock while its PLL was reset (7 clock gaps per port). Every port of every
 domain is listed in the following table with the bench that shows a transfer
 in the first cycle after the domain's release, or with the unit bench that
 must show it where none does yet.

@@ -24,3 +24,26 @@ The check was seen to fail on a stub top in place of lockyer_top: with its
 SRAM address register left without a value (12,000 unknown samples, before
 the address was taken out of the failing outputs) and, with the final check,
 with sram_we_n left without a value (156,000 unknown samples, FAIL).
+
+Second Record
+=============
+
+tb-x now fails on any unknown output, sram_addr included, and on any bit of
+sram_dq that is unknown rather than floating. At commit bd5c86d, before park's
+reset on the address registers, it failed:
+
+.. code-block:: text
+
+   tb-x: 156000 samples, 0 with an unknown clock, link or write enable, 0 unknown host words
+   tb-x: 156000 samples with an unknown SRAM address, 156000 with an unknown SRAM data bit
+   FAIL tb_x
+
+The unknown data bits follow from the address: the SRAM model reads its
+array at an unknown address and drives unknown read data. At commit 4296576
+the run passes in 3 min 31 s:
+
+.. code-block:: text
+
+   tb-x: 156000 samples, 0 with an unknown clock, link or write enable, 0 unknown host words
+   tb-x: 0 samples with an unknown SRAM address, 0 with an unknown SRAM data bit
+   PASS tb_x

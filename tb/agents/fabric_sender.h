@@ -39,6 +39,9 @@ public:
     // Words decoded from the device's transmit link
     void on_tx_word(uint32_t word, double time);
 
+    // The device's forwarded clock stopped, so its link half is in reset
+    void clock_lost() { if (running_) retrain(); }
+
     void enqueue(const SendItem& item) { queue_.push_back(item); }
     void enqueue_front(const SendItem& item) { queue_.push_front(item); }
     size_t queued() const { return queue_.size(); }

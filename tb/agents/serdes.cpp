@@ -117,6 +117,14 @@ void LinkDeserializer::observe(double time, bool clock, uint32_t data)
     // data lane has changed by then
     if (last_rise_ >= 0) {
         double span = time - last_rise_;
+        if (span >= 14.0 * LINK_BIT_PS && locked_) {
+            locked_ = false;
+            for (int& run : train_run_)
+                run = 0;
+            gaps_++;
+            if (on_gap)
+                on_gap();
+        }
         if (span > 3.5 * LINK_BIT_PS && span < 14.0 * LINK_BIT_PS) {
             bit_period_ = span / 7.0;
             size_t at = 0;

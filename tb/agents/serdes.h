@@ -72,6 +72,11 @@ public:
     // Bit of the group at whose start the forwarded clock rises, -1 before lock
     int rising_bit() const { return locked_ ? rising_bit_ : -1; }
 
+    // A forwarded clock that stops for two words or more unlocks the framing,
+    // and the words resume only after 16 training symbols again
+    std::function<void()> on_gap;
+    uint64_t gaps() const { return gaps_; }
+
 private:
     void push_bit(uint32_t bits, double time, int after_rise);
 
@@ -89,6 +94,7 @@ private:
     int      train_run_[7] = {};
     uint64_t relocks_ = 0;
     int      rising_bit_ = -1;
+    uint64_t gaps_ = 0;
 };
 
 }  // namespace tb

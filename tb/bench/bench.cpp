@@ -337,6 +337,7 @@ void Bench::step(double time)
             fab_tx_[p].reset(new LinkDeserializer(2, [this, p](const uint8_t* s, double t) {
                 sender_[p].on_tx_word(uint32_t(pack_symbols(s, 2)), t);
             }));
+            fab_tx_[p]->on_gap = [this, p]() { sender_[p].clock_lost(); };
         }
         host_rx_.reset(new LinkSerializer(3, ppm_host_, 523.0,
                                           [this](double t) { return uint64_t(host_.next_rx_word(t)); }));
@@ -2119,9 +2120,10 @@ int Bench::report(FILE* out)
                 (unsigned long long)s.trainings);
     }
     for (int p = 0; p < 2; p++)
-        fprintf(out, "fab%d_tx         %s, %llu relocks, bit period %.1f ps, %llu training words seen\n", p,
+        fprintf(out, "fab%d_tx         %s, %llu relocks, %llu clock gaps, bit period %.1f ps, %llu training words seen\n", p,
                 fab_tx_[p] && fab_tx_[p]->locked() ? "locked" : "not locked",
                 (unsigned long long)(fab_tx_[p] ? fab_tx_[p]->relocks() : 0),
+                (unsigned long long)(fab_tx_[p] ? fab_tx_[p]->gaps() : 0),
                 fab_tx_[p] ? fab_tx_[p]->bit_period() : 0.0, (unsigned long long)sender_[p].stats.tx_train_words);
     fprintf(out, "host_tx         %s, %llu relocks, bit period %.1f ps, %llu words, %llu training\n",
             host_tx_ && host_tx_->locked() ? "locked" : "not locked",
