@@ -475,8 +475,7 @@ module match_engine (
     wire [8:0]   select_position;
     wire [15:0]  select_high_hot, select_low_hot;
     wire         select_record;
-    wire         at_or_above_low, below_tail, at_skip;
-    wire [8:0]   position_less_one, position_less_two;
+    wire         at_or_above_low, below_tail, at_skip, half_less_one, half_less_two;
 
     match_select select (
         .clk               (clk),
@@ -501,8 +500,8 @@ module match_engine (
         .at_or_above_low   (at_or_above_low),
         .below_tail        (below_tail),
         .at_skip           (at_skip),
-        .position_less_one (position_less_one),
-        .position_less_two (position_less_two)
+        .half_less_one     (half_less_one),
+        .half_less_two     (half_less_two)
     );
 
     // ========================================================================
@@ -553,30 +552,39 @@ module match_engine (
 
     reg [RECORD_BITS-1:0] move_buffer;
 
-    // Picks of the last two slots, which a hole probe saw as live
+    // Picks of the last two slots, which a hole probe saw as live, each kept
+    // as the position after it, so the hole check compares the probe's pick
+    // as registered
     reg        recent_valid  [0:1];
-    reg [11:0] recent_pick   [0:1];
+    reg [11:0] recent_after  [0:1];
 
     wire decide  = pick_active & pick_probe;
 
     // Probe result in the range of interest: after the head for a hole probe
     // or an advance, after the first hole for a move. The select compares the
-    // pick with the bounds as it registers it.
+    // pick with the bounds.
     wire in_range = select_found & (compactor_full
                   | (compactor_wraps ? (at_or_above_low | below_tail)
                                      : (at_or_above_low & below_tail)));
 
     // Hole probe: the receive before the first hole is the one to move
-    wire [8:0] hole_old    = position_less_one;
-    wire       hole_recent = (recent_valid[0] & (recent_pick[0] == {compactor_context, hole_old}))
-                           | (recent_valid[1] & (recent_pick[1] == {compactor_context, hole_old}));
+    wire [8:0] hole_old    = select_position - 1'b1;
+    wire       hole_recent = (recent_valid[0] & (recent_after[0] == {compactor_context, select_position}))
+                           | (recent_valid[1] & (recent_after[1] == {compactor_context, select_position}));
     wire       hole_usable = head_live[compactor_context] & in_range & ~hole_recent;
 
     // Live probe: the last hole before the next live receive is the target.
     // Old and new positions 256 apart would share a flag RAM, so the target
     // then steps back one hole.
+    wire [8:0] position_less_one = select_position - 9'd1;
+    wire [8:0] position_less_two = select_position - 9'd2;
     wire [8:0] target_found = at_skip ? position_less_two : position_less_one;
     wire [8:0] move_target  = in_range ? target_found : compactor_tail_target;
+
+    // Row half of the target, from the select's registered flags only, for
+    // the row write copies across the key array
+    wire       move_half    = in_range ? (at_skip ? half_less_two : half_less_one)
+                                       : compactor_tail_target[8];
 
     // The scan issued now reads before the commit and could pick the old
     // position too late to be translated, so the move waits
@@ -598,9 +606,9 @@ module match_engine (
 
         if (!odd_cycle) begin
             recent_valid[1] <= recent_valid[0];
-            recent_pick[1]  <= recent_pick[0];
+            recent_after[1] <= recent_after[0];
             recent_valid[0] <= scan_hit;
-            recent_pick[0]  <= {pick_context, pick_position};
+            recent_after[0] <= {pick_context, pick_position + 9'd1};
         end
 
         // New operation: ring range as the probe reads it
@@ -892,7 +900,7 @@ module match_engine (
                 next_write_bank  = pick_position[7:0];
                 next_flag_enable = 1'b1;
             end else begin
-                next_write_row   = {compactor_context, move_target[8]};
+                next_write_row   = {compactor_context, move_half};
                 next_write_key   = {move_buffer[R_SOURCE +: 16], move_buffer[R_TAG +: 16]};
                 next_write_flags = {1'b1, move_buffer[R_SOURCE_WC], move_buffer[R_TAG_WC]};
                 next_write_bank  = move_target[7:0];

@@ -10,9 +10,9 @@
 // The pick is kept as octet and bit lines, which mask the next scan of the
 // same context in its group stage; that loop is two cycles long. The final
 // stage also tells whether the pick is the position a compactor move is
-// taking away, compared group by group so that it adds no depth, and compares
-// the pick with the compactor's probe bounds, so the pick stage starts from
-// registered flags.
+// taking away, how it lies against the compactor's probe bounds, and the row
+// half of the positions before it, each worked out group by group so that
+// none adds depth.
 
 module match_select (
     input  wire         clk,
@@ -41,12 +41,13 @@ module match_select (
     output reg  [15:0]  position_low_hot,
     output reg          picked_record,
 
-    // Pick against the probe bounds, and the two positions before it
+    // Pick at or after the low bound, before the tail, at the skip position,
+    // and the row half of the two positions before it
     output reg          at_or_above_low,
     output reg          below_tail,
     output reg          at_skip,
-    output reg  [8:0]   position_less_one,
-    output reg  [8:0]   position_less_two
+    output reg          half_less_one,
+    output reg          half_less_two
 );
 
     reg [63:0] mask_octet;
@@ -135,6 +136,21 @@ module match_select (
         end
     endgenerate
 
+    // The octet summaries are kept as nets, so the mapper builds each octet
+    // and each group as its own shallow tree instead of sharing logic between
+    // the two vectors at the cost of depth
+    (* keep *) wire [63:0]  octet_any_all, octet_any_high;
+    (* keep *) wire [191:0] octet_first_all, octet_first_high;
+
+    generate
+        for (p = 0; p < 64; p = p + 1) begin : octets
+            assign octet_any_all[p]             = |masked_all[p * 8 +: 8];
+            assign octet_any_high[p]            = |masked_high[p * 8 +: 8];
+            assign octet_first_all[p * 3 +: 3]  = first_index(masked_all[p * 8 +: 8]);
+            assign octet_first_high[p * 3 +: 3] = first_index(masked_high[p * 8 +: 8]);
+        end
+    endgenerate
+
     reg [7:0] group_any_all;
     reg [7:0] group_any_high;
     reg [7:0] octet_select_all  [0:7];
@@ -144,26 +160,17 @@ module match_select (
     reg [2:0] bit_all           [0:7];
     reg [2:0] bit_high          [0:7];
 
-    integer g, o;
-    reg [7:0]  octet_any_all, octet_any_high;
-    reg [23:0] octet_first_all, octet_first_high;
-
+    integer g;
     always @(posedge clk) begin
         for (g = 0; g < 8; g = g + 1) begin
-            for (o = 0; o < 8; o = o + 1) begin
-                octet_any_all[o]            = |masked_all[g * 64 + o * 8 +: 8];
-                octet_any_high[o]           = |masked_high[g * 64 + o * 8 +: 8];
-                octet_first_all[o * 3 +: 3]  = first_index(masked_all[g * 64 + o * 8 +: 8]);
-                octet_first_high[o * 3 +: 3] = first_index(masked_high[g * 64 + o * 8 +: 8]);
-            end
-            group_any_all[g]     <= |masked_all[g * 64 +: 64];
-            group_any_high[g]    <= |masked_high[g * 64 +: 64];
-            octet_select_all[g]  <= first_one_hot(octet_any_all);
-            octet_select_high[g] <= first_one_hot(octet_any_high);
-            octet_all[g]         <= first_index(octet_any_all);
-            octet_high[g]        <= first_index(octet_any_high);
-            bit_all[g]           <= first_value(octet_any_all, octet_first_all);
-            bit_high[g]          <= first_value(octet_any_high, octet_first_high);
+            group_any_all[g]     <= |octet_any_all[g * 8 +: 8];
+            group_any_high[g]    <= |octet_any_high[g * 8 +: 8];
+            octet_select_all[g]  <= first_one_hot(octet_any_all[g * 8 +: 8]);
+            octet_select_high[g] <= first_one_hot(octet_any_high[g * 8 +: 8]);
+            octet_all[g]         <= first_index(octet_any_all[g * 8 +: 8]);
+            octet_high[g]        <= first_index(octet_any_high[g * 8 +: 8]);
+            bit_all[g]           <= first_value(octet_any_all[g * 8 +: 8], octet_first_all[g * 24 +: 24]);
+            bit_high[g]          <= first_value(octet_any_high[g * 8 +: 8], octet_first_high[g * 24 +: 24]);
         end
     end
 
@@ -178,6 +185,8 @@ module match_select (
     reg [23:0] octet_values_all, octet_values_high, bit_values_all, bit_values_high;
     reg [63:0] octet_lines;
     reg [7:0]  record_here_all, record_here_high;
+    reg [7:0]  above_low_all, above_low_high, before_tail_all, before_tail_high;
+    reg [7:0]  skip_all, skip_high, half_one_all, half_one_high, half_two_all, half_two_high;
 
     integer f;
     always @* begin
@@ -192,12 +201,27 @@ module match_select (
                                 & (bit_all[f] == record_bit);
             record_here_high[f] = record_group[f] & (octet_high[f] == record_octet)
                                 & (bit_high[f] == record_bit);
+            above_low_all[f]    = (f > range_low[8:6])
+                                | ((f == range_low[8:6]) & ({octet_all[f], bit_all[f]} >= range_low[5:0]));
+            above_low_high[f]   = (f > range_low[8:6])
+                                | ((f == range_low[8:6]) & ({octet_high[f], bit_high[f]} >= range_low[5:0]));
+            before_tail_all[f]  = (f < range_tail[8:6])
+                                | ((f == range_tail[8:6]) & ({octet_all[f], bit_all[f]} < range_tail[5:0]));
+            before_tail_high[f] = (f < range_tail[8:6])
+                                | ((f == range_tail[8:6]) & ({octet_high[f], bit_high[f]} < range_tail[5:0]));
+            skip_all[f]         = (f == range_skip[8:6]) & ({octet_all[f], bit_all[f]} == range_skip[5:0]);
+            skip_high[f]        = (f == range_skip[8:6]) & ({octet_high[f], bit_high[f]} == range_skip[5:0]);
+            half_one_all[f]     = (f >= 4) ^ ((f % 4 == 0) & ({octet_all[f], bit_all[f]} == 6'd0));
+            half_one_high[f]    = (f >= 4) ^ ((f % 4 == 0) & ({octet_high[f], bit_high[f]} == 6'd0));
+            half_two_all[f]     = (f >= 4) ^ ((f % 4 == 0) & ({octet_all[f], bit_all[f]} < 6'd2));
+            half_two_high[f]    = (f >= 4) ^ ((f % 4 == 0) & ({octet_high[f], bit_high[f]} < 6'd2));
         end
     end
 
-    wire [2:0] bit_in_octet  = use_high ? first_value(group_any_high, bit_values_high)
-                                        : first_value(group_any_all, bit_values_all);
-    wire [8:0] pick_position = use_high
+    // Kept as nets, so that the decodes after them stay one LUT deep
+    (* keep *) wire [2:0] bit_in_octet  = use_high ? first_value(group_any_high, bit_values_high)
+                                                   : first_value(group_any_all, bit_values_all);
+    (* keep *) wire [8:0] pick_position = use_high
         ? {first_index(group_any_high), first_value(group_any_high, octet_values_high), bit_in_octet}
         : {first_index(group_any_all),  first_value(group_any_all, octet_values_all),   bit_in_octet};
 
@@ -206,20 +230,33 @@ module match_select (
     wire picks_record = record_enable & (use_high ? |(group_select_high & record_here_high)
                                                   : |(group_select_all & record_here_all));
 
+    // Pick against the probe bounds, each group's candidate compared from its
+    // registers and chosen as the pick is, so no compare follows the pick
+    wire picks_above_low   = use_high ? |(group_select_high & above_low_high)
+                                      : |(group_select_all & above_low_all);
+    wire picks_before_tail = use_high ? |(group_select_high & before_tail_high)
+                                      : |(group_select_all & before_tail_all);
+    wire picks_skip        = use_high ? |(group_select_high & skip_high)
+                                      : |(group_select_all & skip_all);
+    wire picks_half_one    = use_high ? |(group_select_high & half_one_high)
+                                      : |(group_select_all & half_one_all);
+    wire picks_half_two    = use_high ? |(group_select_high & half_two_high)
+                                      : |(group_select_all & half_two_all);
+
     always @(posedge clk)
         if (load) begin
             found             <= |group_any_all;
             position          <= pick_position;
             position_high_hot <= 16'd1 << pick_position[7:4];
             position_low_hot  <= 16'd1 << pick_position[3:0];
-            at_or_above_low   <= pick_position >= range_low;
-            below_tail        <= pick_position < range_tail;
-            at_skip           <= pick_position == range_skip;
-            position_less_one <= pick_position - 9'd1;
-            position_less_two <= pick_position - 9'd2;
-            picked_record <= picks_record;
-            mask_octet <= lines_enable ? octet_lines : 64'd0;
-            mask_bit   <= 8'd1 << bit_in_octet;
+            picked_record     <= picks_record;
+            at_or_above_low   <= picks_above_low;
+            below_tail        <= picks_before_tail;
+            at_skip           <= picks_skip;
+            half_less_one     <= picks_half_one;
+            half_less_two     <= picks_half_two;
+            mask_octet        <= lines_enable ? octet_lines : 64'd0;
+            mask_bit          <= 8'd1 << bit_in_octet;
         end
 
 endmodule
