@@ -534,7 +534,7 @@ match-wrap-test             pass    961 results, compaction complete across the 
 tb-coverage                 pass    96.4% of 3,216 points at 4296576, steer_correct.v 6 of 6
 tb-gate, tb-cells           not run in this round
 tb-x                        pass    at 4296576, no unknown output, sram_addr and sram_dq included; failed
-                                    at bd5c86d with sram_addr unknown in all 156,000 samples
+                                    at b8ef608 with sram_addr unknown in all 156,000 samples
 =========================== ======= =====================================================================
 
 7.2 Known misses

@@ -29,7 +29,7 @@ Second Record
 =============
 
 tb-x now fails on any unknown output, sram_addr included, and on any bit of
-sram_dq that is unknown rather than floating. At commit bd5c86d, before park's
+sram_dq that is unknown rather than floating. At commit b8ef608, before park's
 reset on the address registers, it failed:
 
 .. code-block:: text
