@@ -10,7 +10,7 @@ BUILD ?= build
 CHECK_STAGES   := lint pincheck pincheck-selftest clock-check ecp5-models-test flow-selftest \
                   stats-unit-test steer-unit-test match-unit-test park-unit-test link-unit-test \
                   tb-selftest tb-cells tb-short-listed
-NETLIST_STAGES := synth utilization crossings-netlist pack
+NETLIST_STAGES := synth utilization boundaries crossings-netlist pack
 MUTANT_STAGES  := mutants
 TEST_LOGS      := $(BUILD)/test
 
