@@ -234,44 +234,44 @@ all. sums the three steering sources.
 
 The commands are given in the following table.
 
-=============== =========================================================== ===================================
-Command         Keys                                                        Action
-=============== =========================================================== ===================================
-message NAME    ctx, length, source, tag, id                                defines a message; with id, waits
-                                                                            until that ID is free and takes
-                                                                            its next generation
-post NAME       cookie, address, length, ctx, source, tag, swild, twild,    posts a receive matching the
-                count                                                       message (or - for count free posts,
-                                                                            tags counting up)
-send NAME       packets (list, all, data), port (0, 1, both), corrupt,     sends packets; gen, count,
-                malformed, gen, count, context, msg_length                  context and msg_length send
-                                                                            altered copies
-traffic         count, contexts, length (A..B), ports, park, duplicate,    random messages with their posts;
-                corrupt, malformed, truncate, wild, unexpected, prepost,    park is the fraction of packets
-                window, rate, gap                                           sent ahead of a delayed header
-timeout N       none                                                        writes TIMEOUT
-overflow        ctx, capacity                                               writes OVERFLOW_CAPACITY
-returns         ctx, count, base                                            overflow slot returns
-register        read NAME [expect= mask=], write NAME VALUE                 register access
-xoff, xon       none                                                        back-pressure commands
-backpressure    on, off, for                                                periodic XOFF and XON
-reset DOMAIN    fab0, fab1, host_tx, host_rx, core, sram                    writes the SOFT_RESET bit
-clock_stop PORT length                                                      stops a fabric forwarded clock
-inject MEMORY   table, bitmap, timer or written with a message name, or     flips one or two bits of the
-                sram; bits (1, 2)                                           message's word, the chain head's
-                                                                            written bit, or arms the SRAM
-                                                                            model for the next word 2 written
-measure         start, stop                                                 window for rates and stalls
-sync            timeout                                                     waits until traffic is finished
-                                                                            and every message has its
-                                                                            message done
-expire_match    ctx, count, from, step                                      aims headers at their entries'
-                                                                            expiry visits (section 5.2)
-trace           on [id=, kinds=], count                                     enables the device's trace buffer,
-                                                                            filtered on an ID and operation
-                                                                            kinds; count decodes the last
-                                                                            entries into the report
-=============== =========================================================== ===================================
+=============== ============================================================= ===================================
+Command         Keys                                                          Action
+=============== ============================================================= ===================================
+message NAME    ctx, length, source, tag, id                                  defines a message; with id, waits
+                                                                              until that ID is free and takes
+                                                                              its next generation
+post NAME       cookie, address, length, ctx, source, tag, swild, twild,      posts a receive matching the
+                count                                                         message (or - for count free posts,
+                                                                              tags counting up)
+send NAME       packets (list, all, data), port (0, 1, both), corrupt,        sends packets; gen, count,
+                malformed, gen, count, context, msg_length                    context and msg_length send
+                                                                              altered copies
+traffic         count, contexts, length (A..B), ports, park, duplicate,       random messages with their posts;
+                corrupt, malformed, truncate, wild, unexpected, prepost,      park is the fraction of packets
+                window, rate, gap                                             sent ahead of a delayed header
+timeout N       none                                                          writes TIMEOUT
+overflow        ctx, capacity                                                 writes OVERFLOW_CAPACITY
+returns         ctx, count, base                                              overflow slot returns
+register        read NAME [expect= mask=], write NAME VALUE                   register access
+xoff, xon       none                                                          back-pressure commands
+backpressure    on, off, for                                                  periodic XOFF and XON
+reset DOMAIN    fab0, fab1, host_tx, host_rx, core, sram                      writes the SOFT_RESET bit
+clock_stop PORT length                                                        stops a fabric forwarded clock
+inject MEMORY   table, bitmap, timer or written with a message name, or       flips one or two bits of the
+                sram; bits (1, 2)                                             message's word, the chain head's
+                                                                              written bit, or arms the SRAM
+                                                                              model for the next word 2 written
+measure         start, stop                                                   window for rates and stalls
+sync            timeout                                                       waits until traffic is finished
+                                                                              and every message has its
+                                                                              message done
+expire_match    ctx, count, from, step                                        aims headers at their entries'
+                                                                              expiry visits (section 5.2)
+trace           on [id=, kinds=], count                                       enables the device's trace buffer,
+                                                                              filtered on an ID and operation
+                                                                              kinds; count decodes the last
+                                                                              entries into the report
+=============== ============================================================= ===================================
 
 Each case runs until its last command, then until every message has its
 message done, then for the drain time, then reads the registers of its
@@ -375,7 +375,7 @@ tb_short_forwarding       every data packet of three messages sent on both ports
                           host back-pressure, so that operations on one ID issue one to eight
                           cycles apart; run on the coverage build, the harness counts each
                           forwarding path taken (section 7.3)
-tb_short_length           single-packet headers whose payload length differs from the message      interface
+tb_short_length           single-packet headers whose payload length differs from the message       interface
                           length, above and below, and for an empty message: no acknowledgment,
                           counted as protocol errors, the correct copy then matched
 tb_short_memory_errors    one and two bits flipped in a steering-table entry, a bitmap word and a   interface
@@ -383,9 +383,9 @@ tb_short_memory_errors    one and two bits flipped in a steering-table entry, a 
                           flipped in a parked packet's SRAM word, each outcome of the interface,
                           section 6.2, against the model, with every error counter and
                           ERROR_FLAGS
-tb_short_post_rate        480 posts to one context at one per 6 host words, 16 credits granted at  interface
+tb_short_post_rate        480 posts to one context at one per 6 host words, 16 credits granted at   interface
                           link up and no post waiting for its credit (14.29 M posts/s)
-tb_short_skew             data lanes 0.2 ns late on fab0 and 0.2 ns early on fab1 and host         interface
+tb_short_skew             data lanes 0.2 ns late on fab0 and 0.2 ns early on fab1 and host          interface
                           receive, random traffic with parking and duplicates
 ========================= ========================================================================= ===========
 
@@ -661,7 +661,7 @@ last committed sequence before E - 1 modulo 256, so 255 after a port reset    th
 the first commit               (specification, section 3.4)                   commit by at most 16, E no longer
                                                                               accepted
 message done of an expired     both ports, as every timer completion          both ports, as for every timer
-match (outcome 15)             (specification, sections 4 and 8.2)           completion
+match (outcome 15)             (specification, sections 4 and 8.2)            completion
 TRUNCATED and 0-byte packets   a packet with fewer bytes written than its     all.TRUNCATED against the model in
                                payload, so never a 0-byte packet              tb_short_random and tb_short_length
                                (specification, section 8.2, interface,
