@@ -467,17 +467,19 @@ module steer #(
         .pop (reissue), .valid (hold_valid), .data ({hold_header, hold_head}), .count (hold_count)
     );
 
-    // The head's release is read through a registered copy of the head,
-    // which holds the head only once it has stood for a cycle, so a new
-    // head waits two cycles
+    // The head's release is read through a registered one-hot copy of the
+    // head, which holds the head only once it has stood for a cycle, so a
+    // new head waits two cycles. A reissue happens only from a standing
+    // head, so the copy also clears its buffer's flags.
     reg        hold_ready;
     reg        head_standing;
-    reg  [4:0] head_copy;
+    reg [31:0] head_one;
 
     always @(posedge core_clk) begin
         head_standing <= !reset_issue && hold_valid && !reissue;
-        head_copy     <= hold_head;
-        hold_ready    <= !reset_issue && hold_valid && head_standing && released[head_copy] && !reissue;
+        head_one      <= 32'd1 << hold_head;
+        hold_ready    <= !reset_issue && hold_valid && head_standing && (released & head_one) != 32'd0 &&
+                         !reissue;
     end
 
     // Timer expiries
@@ -812,8 +814,8 @@ module steer #(
         end else begin
             waiting <= (waiting & ~(result_issue ? result_hits : 32'd0)) |
                        (act_match ? write_one : 32'd0);
-            held    <= (held & ~(reissue ? 32'd1 << hold_head : 32'd0)) | (act_hold ? write_one : 32'd0);
-            released <= (released & ~(reissue ? 32'd1 << hold_head : 32'd0)) |
+            held    <= (held & ~(reissue ? head_one : 32'd0)) | (act_hold ? write_one : 32'd0);
+            released <= (released & ~(reissue ? head_one : 32'd0)) |
                         (write_valid && write_kind == KIND_RESULT ? release_held : 32'd0);
         end
     end
