@@ -277,7 +277,9 @@ Address  Name               Access Reset       Function
 ======== ================== ====== =========== =============================================
 
 A SLOT_LIMIT below SLOTS_IN_USE takes effect as slots are released. Tests use a
-small limit to reach the park-full outcome.
+small limit to reach the park-full outcome. SLOTS_IN_USE includes the free
+slots that steer takes ahead of its parks, up to four, so it reads 4 at rest
+with the reset SLOT_LIMIT.
 
 3.5 Links
 ---------
@@ -838,8 +840,13 @@ SRAM word          two bits         the replayed packet is dropped and never wri
 park written bit   cleared          no check bits. The replay skips and releases the slot as never
                                     written, REPLAY_SKIPPED + 1, and the message completes incomplete at
                                     its timeout
-park next slot     changed          no check bits, not detected. The walk follows the changed pointer
-                                    into the slot it names, which this release does not bound
+park next slot     two bits to its  no check bits, not detected. The chain ends at that slot: the slots
+                   own slot         behind it are neither replayed nor released, SLOTS_IN_USE keeps them
+                                    until a core reset, and the message completes incomplete at its
+                                    timeout
+park next slot     other change     no check bits, not detected. The walk follows the pointer into the
+                                    slot it names, another chain's or a free one, and replays or frees
+                                    it, which this release does not bound
 ================== ================ ========================================================================
 
 The source and tag RAM stores one parity bit per byte, which this release

@@ -257,10 +257,12 @@ xoff, xon       none                                                          ba
 backpressure    on, off, for                                                  periodic XOFF and XON
 reset DOMAIN    fab0, fab1, host_tx, host_rx, core, sram                      writes the SOFT_RESET bit
 clock_stop PORT length                                                        stops a fabric forwarded clock
-inject MEMORY   table, bitmap, timer or written with a message name, or       flips one or two bits of the
-                sram; bits (1, 2)                                             message's word, the chain head's
-                                                                              written bit, or arms the SRAM
-                                                                              model for the next word 2 written
+inject MEMORY   table, bitmap, timer, written or next with a message name,    flips one or two bits of the
+                or sram; bits (1, 2)                                          message's word, the chain head's
+                                                                              written bit or next slot (made
+                                                                              to name itself), or arms the
+                                                                              SRAM model for the next word 2
+                                                                              written
 measure         start, stop                                                   window for rates and stalls
 sync            timeout                                                       waits until traffic is finished
                                                                               and every message has its
@@ -379,10 +381,11 @@ tb_short_length           single-packet headers whose payload length differs fro
                           length, above and below, and for an empty message: no acknowledgment,
                           counted as protocol errors, the correct copy then matched
 tb_short_memory_errors    one and two bits flipped in a steering-table entry, a bitmap word and a   interface
-                          timer word, a chain head's written bit cleared and one and two bits
-                          flipped in a parked packet's SRAM word, each outcome of the interface,
-                          section 6.2, against the model, with every error counter and
-                          ERROR_FLAGS
+                          timer word, a chain head's written bit cleared, two bits of a chain
+                          head's next slot making it name itself, and one and two bits flipped
+                          in a parked packet's SRAM word, each outcome of the interface, section
+                          6.2, against the model, with every error counter, ERROR_FLAGS and the
+                          two slots left in use (SLOTS_IN_USE 6 with the four steer holds)
 tb_short_post_rate        480 posts to one context at one per 6 host words, 16 credits granted at   interface
                           link up and no post waiting for its credit (14.29 M posts/s)
 tb_short_skew             data lanes 0.2 ns late on fab0 and 0.2 ns early on fab1 and host          interface
@@ -490,8 +493,10 @@ tb-selftest, tb-cells and tb-short-listed among its stages.
 
 The short and long cases below were run on the committed RTL at commit
 0572a89 with the testbench of this section, and the short cases again at
-63864a6 (through tb-short with 3 in parallel on a loaded machine, 29 cases in
-4 to 7 min of wall time, 17 to 90 s each).
+63864a6 and at 582c946 (through tb-short with 3 in parallel, 29 cases in 3 min
+18 s of wall time at 582c946, 576 s summed over the cases, the longest
+38 s; 4 to 7 min on the loaded machine before). check_misses passed with no
+listed miss.
 The earlier results, at 9c08046 and 76dfba8, are in the run records. The
 results are given in the following table.
 
@@ -516,7 +521,8 @@ tb_short_length             pass    failed at bd5c86d, before steer's single-pac
 tb_short_post_rate          pass    14.29 M posts/s, no post waiting for credit; failed at bd5c86d
                                     with 4 credits: 9.39 M/s, 1,500 words waited
 tb_short_skew               pass
-tb_short_memory_errors      pass    every error counter and ERROR_FLAGS 0xF as the model gives
+tb_short_memory_errors      pass    every error counter and ERROR_FLAGS 0xF as the model gives, two
+                                    slots left by the next-table error
 tb_short_forwarding         pass
 tb_short_first_access       pass    at 63864a6, see section 7.4; with resets 8 us apart it first failed
                                     on the bench's side (a word decoded across the stopped transmit

@@ -1085,6 +1085,36 @@ bool Bench::inject_error(const Action& a)
             positions = bits == 1 ? std::vector<int>{3} : std::vector<int>{14, 15};
             ok = bank_word(timer, 18, id, positions, true);
             error = bits == 1 ? MemoryError::TimerSingle : MemoryError::TimerDouble;
+        } else if (kind == "next") {
+            // The chain head's next slot made to name the head itself, when
+            // the two differ in exactly the number of bits asked for
+            std::vector<int> head;
+            for (int b = 107; b <= 120; b++)
+                head.push_back(b);
+            ok = bank_word(table, 144, id, head, false);
+            int slot = 0;
+            for (int b = 0; b < 14 && ok; b++)
+                slot |= head[b] << b;
+            static const int low[3] = {0, 5, 10}, width[3] = {5, 5, 4};
+            int next = 0;
+            uint64_t part[3] = {0, 0, 0};
+            for (int g = 0; g < 3 && ok; g++) {
+                ok = memory("device.parking.table_group[" + std::to_string(g) + "].next_bits", slot, part[g], false);
+                next |= int(part[g] & ((1u << width[g]) - 1)) << low[g];
+            }
+            int changed = __builtin_popcount(unsigned(next ^ slot));
+            if (ok && changed != bits) {
+                fail(where + ": head slot " + std::to_string(slot) + " names slot " + std::to_string(next) +
+                     ", " + std::to_string(changed) + " bits from itself, not " + std::to_string(bits));
+                return true;
+            }
+            for (int g = 0; g < 3 && ok; g++) {
+                uint64_t value = uint64_t((slot >> low[g]) & ((1 << width[g]) - 1));
+                ok = memory("device.parking.table_group[" + std::to_string(g) + "].next_bits", slot, value, true);
+            }
+            error = MemoryError::NextToItself;
+            if (verbose)
+                fprintf(stderr, "inject: next slot of %d changed from %d to itself\n", slot, next);
         } else if (kind == "written" && bits == 1) {
             // The written bit of the chain head slot, entry bits 120:107
             std::vector<int> head;

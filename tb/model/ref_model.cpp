@@ -558,6 +558,8 @@ void RefModel::header(Entry& entry, int port, const FabricPacket& packet, double
             counters.replay_skipped++;
             continue;
         }
+        if (error == 4)
+            continue;
         counters.replayed++;
         deliver(entry, entry.parked[k]);
     }
@@ -648,6 +650,12 @@ void RefModel::memory_error(double time, MemoryError error, uint16_t msg_id)
         // The chain head is the newest parked packet, skipped by the replay
         if (!entry.parked_error.empty())
             entry.parked_error.back() = 3;
+        break;
+    case MemoryError::NextToItself:
+        // The head slot names itself, so the chain ends there: the older
+        // packets are neither replayed nor released
+        for (size_t k = 0; k + 1 < entry.parked_error.size(); k++)
+            entry.parked_error[k] = 4;
         break;
     case MemoryError::SramSingle:
         sram_armed_ = 1;

@@ -54,7 +54,7 @@ struct MessageRecord {
 
 // Memory errors the bench injects (Receive-Steering Image Interface, section 6.2)
 enum class MemoryError { TableSingle, TableDouble, BitmapSingle, BitmapDouble, TimerSingle, TimerDouble,
-                         WrittenCleared, SramSingle, SramDouble };
+                         WrittenCleared, NextToItself, SramSingle, SramDouble };
 
 struct ModelCounters {
     uint64_t accepted = 0, duplicates = 0, stragglers = 0, stale = 0, parked = 0,
