@@ -495,8 +495,10 @@ The short and long cases below were run on the committed RTL at commit
 0572a89 with the testbench of this section, and the short cases again at
 63864a6 and at 582c946 (through tb-short with 3 in parallel, 29 cases in 3 min
 18 s of wall time at 582c946, 576 s summed over the cases, the longest
-38 s; 4 to 7 min on the loaded machine before). check_misses passed with no
-listed miss.
+38 s; 4 to 7 min on the loaded machine before). make tb-short-listed from a
+clean build folder at 9250b71, with TB_JOBS=3, took 8 min 39 s including the
+self-test and the harness build, and check_misses passed with no listed
+miss.
 The earlier results, at 9c08046 and 76dfba8, are in the run records. The
 results are given in the following table.
 
