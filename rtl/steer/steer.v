@@ -1039,18 +1039,19 @@ module steer #(
 
     // Packet acknowledgments and message-done messages queue separately,
     // because one operation can push both. Messages towards a port that is
-    // down are discarded.
+    // down are discarded. A message done goes ahead of any waiting
+    // acknowledgment, so that a port going down can drop an acknowledgment
+    // whose message done was already sent, but never the reverse.
     wire [27:0] ack_head, done_head;
     wire        ack_ready_valid, done_ready_valid;
     wire [3:0]  ack_level, done_level;
-    reg         message_turn;
 
     wire [1:0]  ack_ports  = write_port == 2'd1 ? 2'b10 : 2'b01;
     wire [1:0]  done_ports = write_actions[ACTION_DONE_BOTH] ? 2'b11 : ack_ports;
     wire        timed_out  = write_entry[2:0] == STATE_TIMED_OUT;
 
-    wire send_ack  = ack_ready_valid  && (!done_ready_valid || !message_turn);
-    wire send_done = done_ready_valid && (!ack_ready_valid  || message_turn);
+    wire send_done = done_ready_valid;
+    wire send_ack  = ack_ready_valid && !done_ready_valid;
 
     steer_fifo #(.WIDTH(28), .DEPTH_LOG2(3)) ack_queue (
         .clk (core_clk), .reset (reset_queues),
@@ -1063,12 +1064,6 @@ module steer #(
         .push (act_done), .push_data ({done_ports, 2'b10, write_id, write_gen, 5'd0, timed_out}),
         .pop (send_done), .valid (done_ready_valid), .data (done_head), .count (done_level)
     );
-
-    always @(posedge core_clk)
-        if (reset_queues)
-            message_turn <= 1'b0;
-        else if (ack_ready_valid && done_ready_valid)
-            message_turn <= !message_turn;
 
     wire [27:0] message = send_done ? done_head : ack_head;
     wire        sending = send_ack || send_done;
