@@ -228,6 +228,11 @@ module host_rx #(
                 end
             end else if (more && word != TRAIN_WORD) begin
                 malformed <= 1'b1;
+            end else if (!host_up) begin
+                // A command cut by the link going down is dropped uncounted,
+                // so the host's last training words after link up cannot
+                // complete it
+                words_left <= 3'd0;
             end
         end
 

@@ -261,6 +261,7 @@ module tb_host_rx;
     reg  [55:0]  fields;
     reg  [31:0]  value;
     integer      n, k, target_context;
+    integer      errors_before;
 
     task automatic send_post(input [2:0] target_context, input expected);
         begin
@@ -393,6 +394,37 @@ module tb_host_rx;
         repeat (10) @(posedge core_clk);
         if (!status_up || restarts != 1) begin
             $display("ERROR: host link did not come back up (%0d restarts)", restarts);
+            errors = errors + 1;
+        end
+
+        // Commands cut by a host_tx reset are dropped without a command
+        // error. The host's training words after link up never complete
+        // them. The reset takes the link down while the first word of a
+        // post, the first word of a register write and the third word of a
+        // post are the last ones received, because the words sent in the
+        // three cycles before it are still in the lane pipeline.
+        errors_before = command_errors;
+        for (k = 0; k < 3; k = k + 1) begin
+            send_word(k == 1 ? {1'b1, 4'd4, 16'h0300} : {1'b1, 4'd3, 16'h5127});
+            for (n = 0; n < (k == 2 ? 5 : 3); n = n + 1)
+                send_word({1'b0, 20'h00400});
+            host_tx_reset = 1;
+            for (n = 0; n < 2; n = n + 1)
+                send_word({1'b0, 20'h00400});
+            repeat (10) @(posedge host_clk);
+            host_tx_reset = 0;
+            for (n = 0; n < 30; n = n + 1)
+                send_word(TRAIN_WORD);
+            repeat (100) @(posedge core_clk);
+        end
+        if (posts_seen != posts_sent || writes_seen != writes_sent) begin
+            $display("ERROR: %0d posts and %0d writes seen after commands cut by host_tx resets, %0d and %0d sent whole",
+                     posts_seen, writes_seen, posts_sent, writes_sent);
+            errors = errors + 1;
+        end
+        if (command_errors != errors_before || restarts != 4 || !status_up) begin
+            $display("ERROR: %0d command errors and %0d restarts after three cut commands (%0d, 4)",
+                     command_errors, restarts, errors_before);
             errors = errors + 1;
         end
 
