@@ -183,4 +183,24 @@ module regs #(
 
     assign reg_rdata = rdata;
 
+    // ========================================================================
+    // Answer window check
+    // ========================================================================
+
+    // Simulation only. The collection above ignores unit_rvalid and relies
+    // on every unit answering one to three cycles after the request. An
+    // answer outside that window would be lost without a trace, so each one
+    // is counted and reported as an error.
+`ifndef SYNTHESIS
+    reg [31:0] answers_outside;
+
+    always @(posedge core_clk)
+        if (core_reset) begin
+            answers_outside <= 32'd0;
+        end else if (|unit_rvalid && read_stage == 3'b000) begin
+            answers_outside <= answers_outside + 1'b1;
+            $error("regs: register answer of units %b outside the read window", unit_rvalid);
+        end
+`endif
+
 endmodule

@@ -18,14 +18,15 @@ module tb_regs;
     reg  [31:0] reg_wdata = 0;
     wire [31:0] reg_rdata;
     wire        reg_rvalid;
-    reg  [63:0] unit_rdata = 0;
+    reg  [95:0] unit_rdata = 0;
+    reg  [2:0]  unit_rvalid = 0;
     wire [5:0]  soft_reset;
     wire [1:0]  port_enable;
     reg  [3:0]  error_event = 0;
     integer     errors = 0;
 
     regs #(
-        .UNITS (2)
+        .UNITS (3)
     ) dut (
         .core_clk        (core_clk),
         .core_reset      (core_reset),
@@ -37,7 +38,7 @@ module tb_regs;
         .reg_rdata       (reg_rdata),
         .reg_rvalid      (reg_rvalid),
         .unit_rdata      (unit_rdata),
-        .unit_rvalid     (2'b00),
+        .unit_rvalid     (unit_rvalid),
         .domain_reset    ({core_reset, 5'b00000}),
         .status          (16'hA5C3),
         .error_event     (error_event),
@@ -45,18 +46,27 @@ module tb_regs;
         .port_enable     (port_enable)
     );
 
-    // A unit that answers 0x1000..0x1FFF one cycle after the read, and one
-    // that answers 0x5000..0x5FFF three cycles after it
+    // A unit that answers 0x1000..0x1FFF one cycle after the read, one
+    // that answers 0x5000..0x5FFF three cycles after it, and a faulty one
+    // that answers 0x6000..0x6FFF four cycles after it, too late
     reg [31:0] late_rdata = 0;
     reg [31:0] later_rdata = 0;
+    reg [1:0]  late_rvalid = 0;
+    reg [3:0]  faulty_rvalid = 0;
 
     always @(posedge core_clk) begin
         unit_rdata[63:32] <= reg_valid && !reg_write && reg_address[15:12] == 4'h1
                            ? {16'hBEEF, reg_address} : 32'd0;
+        unit_rvalid[1]    <= reg_valid && !reg_write && reg_address[15:12] == 4'h1;
         late_rdata        <= reg_valid && !reg_write && reg_address[15:12] == 4'h5
                            ? {16'hF00D, reg_address} : 32'd0;
+        late_rvalid       <= {late_rvalid[0], reg_valid && !reg_write && reg_address[15:12] == 4'h5};
         later_rdata       <= late_rdata;
         unit_rdata[31:0]  <= later_rdata;
+        unit_rvalid[0]    <= late_rvalid[1];
+        faulty_rvalid     <= {faulty_rvalid[2:0], reg_valid && !reg_write && reg_address[15:12] == 4'h6};
+        unit_rvalid[2]    <= faulty_rvalid[2];
+        unit_rdata[95:64] <= faulty_rvalid[2] ? 32'h0BAD0BAD : 32'd0;
     end
 
     task automatic write_register(input [15:0] address, input [31:0] value);
@@ -129,6 +139,19 @@ module tb_regs;
         expect_read(16'h1234, 32'hBEEF1234);
         expect_read(16'h5678, 32'hF00D5678);
         expect_read(16'h7F00, 32'd0);
+        if (dut.answers_outside != 0) begin
+            $display("ERROR: %0d answers on time reported outside the read window", dut.answers_outside);
+            errors = errors + 1;
+        end
+
+        // An answer four cycles after the read misses the window. The read
+        // returns zero and the check reports the lost answer.
+        expect_read(16'h6000, 32'd0);
+        repeat (4) @(negedge core_clk);
+        if (dut.answers_outside != 1) begin
+            $display("ERROR: a late answer was reported %0d times, expected once", dut.answers_outside);
+            errors = errors + 1;
+        end
 
         // Soft reset of the core domain lasts its full stretch across a core reset
         write_register(16'h0008, 32'h10);
