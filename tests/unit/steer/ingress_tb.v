@@ -282,6 +282,115 @@ module ingress_tb;
             errors = errors + 1;
         end
 
+    // ========================================================================
+    // Port down with a grant not yet started
+    // ========================================================================
+
+    // A second arbiter, driven alone. Steer holds its input, so a 2-flit
+    // data 1 packet fills the output register and the skid and the header 0
+    // grant that follows cannot take its first flit. Port 0 then goes down
+    // and its header stream drops valid. The grant must be given up, so the
+    // port 1 header that waits next is delivered once steer is ready.
+    reg          down_reset = 1'b1;
+    reg          down_header0_valid = 1'b0, down_header1_valid = 1'b0, down_data1_valid = 1'b0;
+    reg  [127:0] down_data1_data = 128'h0;
+    reg          down_data1_last = 1'b0;
+    reg          down_in_ready = 1'b0;
+    wire [4:0]   down_ready;
+    wire         down_in_valid, down_in_last;
+    wire [127:0] down_in_data;
+    wire [1:0]   down_in_source;
+    wire [13:0]  down_in_slot;
+    integer      down_errors = 0;
+    integer      down_flits = 0;
+    integer      down_header1_flits = 0;
+    integer      down_cycle;
+    reg          down_done = 1'b0;
+    reg  [127:0] down_expected [0:2];
+
+    ingress down_dut (
+        .core_clk      (clk),
+        .core_reset    (down_reset),
+        .header0_valid (down_header0_valid), .header0_data (128'hA0), .header0_last (1'b1), .header0_ready (down_ready[0]),
+        .header1_valid (down_header1_valid), .header1_data (128'hB1), .header1_last (1'b1), .header1_ready (down_ready[1]),
+        .data0_valid   (1'b0),               .data0_data   (128'h0),  .data0_last   (1'b1), .data0_ready   (down_ready[2]),
+        .data1_valid   (down_data1_valid),   .data1_data   (down_data1_data), .data1_last (down_data1_last),
+        .data1_ready   (down_ready[3]),
+        .replay_valid  (1'b0),               .replay_data  (128'h0),  .replay_last  (1'b1), .replay_slot   (14'd0),
+        .replay_ready  (down_ready[4]),
+        .in_valid      (down_in_valid),
+        .in_data       (down_in_data),
+        .in_last       (down_in_last),
+        .in_source     (down_in_source),
+        .in_slot       (down_in_slot),
+        .in_ready      (down_in_ready),
+        .low_room      (1'b1)
+    );
+
+    // Flits leave in order: the two data 1 flits, then the port 1 header
+    always @(posedge clk)
+        if (!down_reset) begin
+            if (down_header0_valid && down_ready[0]) begin
+                $display("ERROR %0t: port down case took a port 0 header flit", $time);
+                down_errors = down_errors + 1;
+            end
+            if (down_header1_valid && down_ready[1])
+                down_header1_flits = down_header1_flits + 1;
+            if (down_in_valid && down_in_ready) begin
+                if (down_flits > 2 || down_in_data != down_expected[down_flits]) begin
+                    $display("ERROR %0t: port down case output flit %0d is %h", $time, down_flits, down_in_data);
+                    down_errors = down_errors + 1;
+                end
+                down_flits = down_flits + 1;
+            end
+        end
+
+    initial begin
+        down_expected[0] = 128'hD0;
+        down_expected[1] = 128'hD1;
+        down_expected[2] = 128'hB1;
+        repeat (4) @(posedge clk);
+        down_reset <= 1'b0;
+
+        // Data 1 packet of two flits into the output register and the skid
+        down_data1_valid <= 1'b1;
+        down_data1_data  <= 128'hD0;
+        down_data1_last  <= 1'b0;
+        while (!(down_data1_valid && down_ready[3])) @(posedge clk);
+        down_data1_data    <= 128'hD1;
+        down_data1_last    <= 1'b1;
+        down_header0_valid <= 1'b1;
+        @(posedge clk);
+        while (!(down_data1_valid && down_ready[3])) @(posedge clk);
+        down_data1_valid <= 1'b0;
+
+        // The header 0 grant waits with its ready low
+        repeat (4) @(posedge clk);
+        if (!(down_dut.busy && down_dut.owner == 3'd0 && down_ready == 5'b00000)) begin
+            $display("ERROR: port down case setup, busy %b owner %0d readies %b",
+                     down_dut.busy, down_dut.owner, down_ready);
+            down_errors = down_errors + 1;
+        end
+
+        // Port 0 goes down, port 1 offers a header and steer takes flits
+        down_header0_valid <= 1'b0;
+        repeat (2) @(posedge clk);
+        down_header1_valid <= 1'b1;
+        down_in_ready      <= 1'b1;
+        for (down_cycle = 0; down_cycle < 200 && down_header1_flits == 0; down_cycle = down_cycle + 1)
+            @(posedge clk);
+        down_header1_valid <= 1'b0;
+        repeat (8) @(posedge clk);
+        if (down_header1_flits != 1 || down_flits != 3) begin
+            $display("ERROR: port down case, %0d port 1 header flits read and %0d flits delivered (1, 3), busy %b owner %0d",
+                     down_header1_flits, down_flits, down_dut.busy, down_dut.owner);
+            down_errors = down_errors + 1;
+        end
+        $display("ingress_tb: port down case, port 1 header read %0d cycles after port 0 dropped valid, %0d errors",
+                 down_cycle + 2, down_errors);
+        down_done = 1'b1;
+    end
+
     initial begin
         seed = 1;
         errors = 0; grants = 0; checked = 0;
@@ -340,6 +449,10 @@ module ingress_tb;
         end
         if (checked < 10000 || class_grants[2] == 0 || class_grants[1] == 0) begin
             $display("ERROR: too little traffic (%0d flits)", checked);
+            errors = errors + 1;
+        end
+        if (!down_done || down_errors != 0) begin
+            $display("ERROR: the port down case failed or did not finish");
             errors = errors + 1;
         end
         $display("ingress_tb: %0d grants (H %0d, D %0d, R %0d), %0d flits, %0d errors",
