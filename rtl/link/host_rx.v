@@ -231,8 +231,9 @@ module host_rx #(
             end else if (!host_up) begin
                 // A command cut by the link going down is dropped uncounted,
                 // so the host's last training words after link up cannot
-                // complete it
+                // complete it. Back-pressure ends with the link.
                 words_left <= 3'd0;
+                host_xoff  <= 1'b0;
             end
         end
 

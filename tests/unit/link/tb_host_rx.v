@@ -428,6 +428,21 @@ module tb_host_rx;
             errors = errors + 1;
         end
 
+        // Back-pressure in effect when a host_tx reset takes the link down is
+        // released when the link comes up, without an XON
+        send_command(4'd1, 116'd0, 1);
+        repeat (6) @(posedge host_clk);
+        host_tx_reset = 1;
+        repeat (10) @(posedge host_clk);
+        host_tx_reset = 0;
+        for (n = 0; n < 30; n = n + 1)
+            send_word(TRAIN_WORD);
+        repeat (10) @(posedge core_clk);
+        if (host_xoff || status_xoff || !status_up) begin
+            $display("ERROR: back-pressure still in effect after a link restart (link up %b)", status_up);
+            errors = errors + 1;
+        end
+
         $display("%0d posts, %0d returns, %0d writes, %0d reads", posts_seen, returns_seen,
                  writes_seen, reads_seen);
         if (errors == 0)
