@@ -220,7 +220,6 @@ module match_engine (
     reg [8:0]  issue_start;
     reg [12:0] issue_id;
     reg [4:0]  issue_gen;
-    reg [15:0] issue_source, issue_tag;
 
     // A request is taken into a register in an even cycle and issued in the
     // next, so no issue decision waits for the request ports. Ready leaves a
@@ -355,8 +354,6 @@ module match_engine (
         issue_start   <= probe ? probe_start : scan_start;
         issue_id      <= request_id;
         issue_gen     <= request_gen;
-        issue_source  <= request_source;
-        issue_tag     <= request_tag;
         if (reset_copy[0])
             issue_valid <= 1'b0;
     end
@@ -587,11 +584,16 @@ module match_engine (
                                        : compactor_tail_target[8];
 
     // The scan issued now reads before the commit and could pick the old
-    // position too late to be translated, so the move waits
-    wire move_key_match = (move_buffer[R_SOURCE_WC] | (issue_source == move_buffer[R_SOURCE +: 16]))
-                        & (move_buffer[R_TAG_WC]    | (issue_tag    == move_buffer[R_TAG +: 16]));
-    wire move_conflict  = issue_valid & ~issue_probe & (issue_context == compactor_context)
-                        & move_key_match;
+    // position too late to be translated, so the move waits. The scan's key
+    // is compared as it enters the issue register. The receive to move is
+    // loaded only at even edges, so that compare still holds at the decision.
+    reg move_key_match;
+    always @(posedge clk)
+        move_key_match <= (move_buffer[R_SOURCE_WC] | (request_source == move_buffer[R_SOURCE +: 16]))
+                        & (move_buffer[R_TAG_WC]    | (request_tag    == move_buffer[R_TAG +: 16]));
+
+    wire move_conflict = issue_valid & ~issue_probe & (issue_context == compactor_context)
+                       & move_key_match;
 
     wire do_advance = decide & ~pick_hole & compactor_advance;
     wire do_move    = decide & ~pick_hole & ~compactor_advance & ~compactor_removed
@@ -719,6 +721,8 @@ module match_engine (
     reg  [3:0]             queue_read  [0:CONTEXTS-1];
     wire [RECORD_BITS-1:0] queue_head  [0:CONTEXTS-1];
     wire [CONTEXTS-1:0]    queue_push;
+    wire [4:0]             queue_next  [0:CONTEXTS-1];
+    reg  [CONTEXTS-1:0]    queue_room;
 
     always @(posedge clk) begin
         arrival_valid   <= post_valid & running;
@@ -732,7 +736,9 @@ module match_engine (
         end
     end
 
-    wire queue_drop = arrival_valid & (queue_count[arrival_context] == QUEUE_DEPTH);
+    // Room in each queue is registered from its next level, so a bank's
+    // write enable is an and of two registers
+    wire queue_drop = |(arrival_hot & ~queue_room);
     assign post_ready = running;
 
     genvar b;
@@ -740,7 +746,8 @@ module match_engine (
         for (b = 0; b < CONTEXTS; b = b + 1) begin : queues
             reg [RECORD_BITS-1:0] queue_ram [0:QUEUE_DEPTH-1];
 
-            assign queue_push[b] = arrival_hot[b] & (queue_count[b] != QUEUE_DEPTH);
+            assign queue_push[b] = arrival_hot[b] & queue_room[b];
+            assign queue_next[b] = queue_count[b] + queue_push[b] - (post_take && post_choice == b);
 
             always @(posedge clk)
                 if (queue_push[b])
@@ -837,11 +844,13 @@ module match_engine (
                 queue_write[q] <= queue_write[q] + 1'b1;
             if (post_take && post_choice == q)
                 queue_read[q] <= queue_read[q] + 1'b1;
-            queue_count[q] <= queue_count[q] + queue_push[q] - (post_take && post_choice == q);
+            queue_count[q] <= queue_next[q];
+            queue_room[q]  <= queue_next[q] != QUEUE_DEPTH;
             if (reset_copy[1]) begin
                 queue_write[q] <= 4'd0;
                 queue_read[q]  <= 4'd0;
                 queue_count[q] <= 5'd0;
+                queue_room[q]  <= 1'b1;
             end
         end
     end
