@@ -176,6 +176,8 @@ void FabricSender::on_tx_word(uint32_t word, double time)
         stats.tx_train_words++;
         tx_live_run_ = 0;
         tx_train_run_++;
+        // A port reset can cut a message after its first word
+        have_first_ = false;
         if (running_ && tx_train_run_ >= 16)
             retrain();
         return;

@@ -125,7 +125,9 @@ void LinkDeserializer::observe(double time, bool clock, uint32_t data)
             if (on_gap)
                 on_gap();
         }
-        if (span > 3.5 * LINK_BIT_PS && span < 14.0 * LINK_BIT_PS) {
+        // A clock restarting after a port reset gives one short period,
+        // which carries no word
+        if (span > 6.0 * LINK_BIT_PS && span < 8.5 * LINK_BIT_PS) {
             bit_period_ = span / 7.0;
             size_t at = 0;
             for (int k = 0; k < 7; k++) {
