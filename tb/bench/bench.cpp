@@ -397,10 +397,12 @@ void Bench::step(double time)
                 backpressure_next_ = -1;
             } else if (host_.xoff_active()) {
                 host_.xon();
+                model_.host_stopped(time, false);
                 last_xon_ = time;
                 backpressure_next_ = time + backpressure_off_;
             } else if (backpressure_until_ < 0 || time < backpressure_until_) {
                 host_.xoff();
+                model_.host_stopped(time, true);
                 backpressure_next_ = time + backpressure_on_;
             } else {
                 backpressure_next_ = -1;
@@ -656,12 +658,25 @@ bool Bench::execute(Action& a)
             });
         } else {
             bool has_expect = a.keys.count("expect") > 0;
+            bool has_floor = a.keys.count("expect>") > 0;
             uint32_t expect = uint32_t(number(a, "expect", 0));
+            uint32_t floor = uint32_t(number(a, "expect>", 0));
             uint32_t mask = uint32_t(number(a, "mask", 0xFFFFFFFF));
             std::string label = word(1);
             int line = a.line;
-            host_.register_read(address, [this, has_expect, expect, mask, label, line](uint32_t value, double) {
+            host_.register_read(address, [this, has_expect, has_floor, expect, floor, mask, label, line](uint32_t value,
+                                                                                                          double) {
                 register_values_[label] = value;
+                if (has_floor) {
+                    if ((value & mask) >= floor) {
+                        pass();
+                    } else {
+                        char text[160];
+                        snprintf(text, sizeof text, "line %d: %s read 0x%08x, expected at least 0x%08x mask 0x%08x",
+                                 line, label.c_str(), value, floor, mask);
+                        fail(text);
+                    }
+                }
                 if (has_expect) {
                     if ((value & mask) == (expect & mask)) {
                         pass();
@@ -888,10 +903,12 @@ bool Bench::execute(Action& a)
 
     if (c == "xoff") {
         host_.xoff();
+        model_.host_stopped(now_, true);
         return true;
     }
     if (c == "xon") {
         host_.xon();
+        model_.host_stopped(now_, false);
         last_xon_ = now_;
         return true;
     }
@@ -2078,13 +2095,26 @@ void Bench::final_checks()
             std::stringstream terms(check.first);
             std::string term;
             bool known = true;
+            uint64_t slack = 0;
             while (std::getline(terms, term, '+')) {
                 uint64_t part = 0;
                 known = known && expected_counter(term, part);
                 expected += part;
+                if (term == "all.PARKED")
+                    slack += model_.counters.parked_order_free;
             }
             if (!known) {
                 fail("no model figure for " + check.first);
+                continue;
+            }
+            // A packet parked in arrival order may have been held or written
+            // in steer's order, so the count may fall short by those
+            if (slack) {
+                if (value->second <= expected && value->second + slack >= expected)
+                    pass();
+                else
+                    fail(check.first + " = " + std::to_string(value->second) + ", expected " +
+                         std::to_string(expected - slack) + " to " + std::to_string(expected));
                 continue;
             }
         } else if (check.second.rfind(">=", 0) == 0 || check.second[0] == '>') {
@@ -2172,9 +2202,11 @@ int Bench::report(FILE* out)
     for (auto& r : model_.records)
         ambiguous += r.ambiguous;
     fprintf(out, "model           %zu messages (%d loosely checked), %llu accepted, %llu duplicates, %llu stragglers, "
-                 "%llu parked, %llu matched, %llu unexpected, %llu header drops, %llu timeouts\n",
+                 "%llu parked (%llu of them free in order), %llu matched, %llu unexpected, %llu header drops, "
+                 "%llu timeouts\n",
             model_.records.size(), ambiguous, (unsigned long long)c.accepted, (unsigned long long)c.duplicates,
-            (unsigned long long)(c.stragglers + c.stale), (unsigned long long)c.parked, (unsigned long long)c.matched,
+            (unsigned long long)(c.stragglers + c.stale), (unsigned long long)c.parked,
+            (unsigned long long)c.parked_order_free, (unsigned long long)c.matched,
             (unsigned long long)c.unexpected, (unsigned long long)c.header_drops, (unsigned long long)c.timeouts);
     if (latency_samples_)
         fprintf(out, "latency         max %.1f ns (id %d, header at %.3f us), mean %.1f ns over %llu headers\n",

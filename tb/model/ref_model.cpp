@@ -91,6 +91,7 @@ void RefModel::expired_match(Entry& entry, int port, const FabricPacket& packet,
     // A timer completion, so the message done goes to both ports
     parked_total_ -= int(entry.parked.size());
     entry.parked.clear();
+    entry.parked_time.clear();
     entry.last_port = -1;
     finish(entry, time, true);
 }
@@ -147,6 +148,7 @@ void RefModel::expire(uint16_t msg_id, double time)
         counters.parked_freed += entry.parked.size();
         parked_total_ -= int(entry.parked.size());
         entry.parked.clear();
+        entry.parked_time.clear();
         CompletionFields& c = record.completion;
         c = CompletionFields();
         c.context   = entry.context;
@@ -171,6 +173,33 @@ void RefModel::expire(uint16_t msg_id, double time)
         c.tag        = entry.tag;
     }
     finish(entry, time, true);
+}
+
+// ============================================================================
+// Order of a parked packet and its header
+// ============================================================================
+
+// Steer issues headers ahead of data packets granted before them. A data
+// packet can wait behind the 31 other packet buffers' host writes, about
+// 10 us, and for as long as the host stops the link.
+bool RefModel::order_free(double parked, double header) const
+{
+    if (header - parked < config_.order_window_ps)
+        return true;
+    for (const auto& stop : host_stops_)
+        if (stop.first <= header && stop.second >= parked - config_.order_window_ps)
+            return true;
+    return false;
+}
+
+void RefModel::host_stopped(double time, bool stopped)
+{
+    if (stopped) {
+        if (host_stops_.empty() || host_stops_.back().second < 1e300)
+            host_stops_.emplace_back(time, 1e300);
+    } else if (!host_stops_.empty() && host_stops_.back().second >= 1e300) {
+        host_stops_.back().second = time;
+    }
 }
 
 // ============================================================================
@@ -424,6 +453,7 @@ void RefModel::packet(double time, int port, const FabricPacket& packet)
         entry.bitmap |= bit;
         entry.parked.push_back(packet);
         entry.parked_error.push_back(sram_armed_);
+        entry.parked_time.push_back(time);
         sram_armed_ = 0;
         parked_total_++;
         counters.parked++;
@@ -534,7 +564,12 @@ void RefModel::header(Entry& entry, int port, const FabricPacket& packet, double
         return;
     }
 
-    // Matched or unexpected: write the header, then the parked chain
+    // Matched or unexpected: write the header, then the parked chain. A
+    // parked packet that waited in steer behind the header's arrival may
+    // have been held or written instead
+    for (double parked : entry.parked_time)
+        if (order_free(parked, time))
+            counters.parked_order_free++;
     records[entry.record].base = entry.address;
     records[entry.record].has_base = true;
     entry.state     = EntryState::OpenMatched;
@@ -565,6 +600,7 @@ void RefModel::header(Entry& entry, int port, const FabricPacket& packet, double
     }
     parked_total_ -= int(entry.parked.size());
     entry.parked.clear();
+    entry.parked_time.clear();
     entry.parked_error.clear();
     check_done(entry, time);
 }

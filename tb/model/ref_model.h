@@ -27,6 +27,7 @@ struct ModelConfig {
     double sweep_origin_ps = 0;
     double match_delay_ps  = 0;
     double match_guard_ps  = 3e6;
+    double order_window_ps = 20e6;
 };
 
 // One generation of one message ID, as the host must see it
@@ -65,6 +66,8 @@ struct ModelCounters {
     uint64_t table_corrected = 0, table_uncorrectable = 0, bitmap_corrected = 0, bitmap_uncorrectable = 0,
              timer_parity = 0, sram_corrected = 0, sram_uncorrectable = 0, replay_skipped = 0,
              dropped_uncorrectable = 0, parked_freed = 0;
+    // Parked packets that steer may have issued after their header instead
+    uint64_t parked_order_free = 0;
     uint64_t context_posts[8] = {}, context_refused[8] = {}, context_matched[8] = {},
              context_unexpected[8] = {}, context_empty[8] = {}, context_returns_refused[8] = {};
 };
@@ -102,6 +105,7 @@ public:
     void set_slot_limit(double time, int slots);
     void receives_uncertain(double from, double to);
     void memory_error(double time, MemoryError error, uint16_t msg_id);
+    void host_stopped(double time, bool stopped);
 
     // Expected outputs
     std::vector<MessageRecord> records;
@@ -148,6 +152,7 @@ private:
         int      uncorrectable = 0;
         double   forced_expiry = -1;
         std::vector<int> parked_error;
+        std::vector<double> parked_time;
     };
 
     bool well_formed(const FabricPacket& packet) const;
@@ -164,6 +169,7 @@ private:
     void check_timer_window(Entry& entry, double time);
     double expiry_nominal(const Entry& entry) const;
     void expired_match(Entry& entry, int port, const FabricPacket& packet, double time);
+    bool order_free(double parked, double header) const;
 
     ModelConfig config_;
     std::vector<Entry> entries_;
@@ -179,6 +185,7 @@ private:
     int sram_armed_ = 0;
     int parked_total_ = 0;
     double now_ = 0;
+    std::vector<std::pair<double, double>> host_stops_;
 };
 
 }  // namespace tb
