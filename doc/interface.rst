@@ -195,8 +195,8 @@ Address  Name            Access Reset       Function
 0x1000   TIMEOUT         RW     0x0000005C  bits 15:0 timeout in epochs, 0 disables expiry
 0x1004   EPOCH           RO     0x00000000  bits 15:0 current epoch
 0x1008   OPEN_MESSAGES   RO     0x00000000  bits 13:0 entries in OPEN_UNMATCHED, MATCHING or OPEN_MATCHED
-0x100C   HOLD_QUEUE      RO     0x00000000  bits 8:0 flits held, bits 24:16 high-water mark
-0x1010   HEADER_BUFFER   RO     0x00000000  bits 8:0 flits held, bits 24:16 high-water mark
+0x100C   HOLD_QUEUE      RO     0x00000000  bits 8:0 flits in the hold queue, bits 24:16 high-water mark
+0x1010   HEADER_BUFFER   RO     0x00000000  bits 8:0 flits of headers in the match, bits 24:16 high-water mark
 0x1020   ENTRY_SELECT    RW     0x00000000  bits 12:0 message ID, a write starts a capture
 0x1024   ENTRY_WORD0     RO     0x00000000  captured entry, see below
 0x1028   ENTRY_WORD1     RO     0x00000000  captured entry, see below
@@ -207,6 +207,15 @@ Address  Name            Access Reset       Function
 0x103C   ENTRY_BITMAP1   RO     0x00000000  duplicate bitmap bits 63:32
 0x1040   ENTRY_SOURCE    RO     0x00000000  bits 31:16 source, bits 15:0 tag
 ======== =============== ====== =========== ==================================================
+
+HOLD_QUEUE counts the flits of the packets in the hold queue, and
+HEADER_BUFFER those of the header packets from their match request to the
+issue of their match result. A packet counts 1 flit for its packet header, 1
+for a match header and 1 per 16 payload bytes, and both counts follow the
+queues one cycle late. Neither is a limit, because the held packets and the
+headers in the match take their places among steer's 32 packet buffers
+(Receive-Steering Image Specification, section 8.5). A count that passes 511
+flits wraps. The high-water marks are cleared by the core reset only.
 
 A write to ENTRY_SELECT issues an inspect operation into the steering pipeline,
 which reads the entry after every operation ahead of it and writes nothing. The
@@ -578,7 +587,10 @@ training words, discards a partial transaction, abandons an outstanding
 register read, sets its post credits of every context to zero and sends training
 words until it sees other words. Because host receive is in order, every
 command that the host sent before its training words has arrived or been lost
-before the link comes up.
+before the link comes up. A command that host receive has begun when the link
+goes down is dropped without a count. No word of it is taken from the training
+words that follow, so a cut post returns no credit and a cut register write
+changes nothing.
 
 While the link is down, the host queue accepts nothing except post credits,
 which are discarded. Transactions lost in a host_tx reset are not sent again,
@@ -612,8 +624,14 @@ behaviour of each interface is given in the following table.
 Interface                Behaviour while the logic behind it is in reset
 ======================== ===================================================================
 Fabric receive pins      words are ignored, no credit is granted, so the peer sends nothing
-Fabric transmit pins     training words, and no forwarded clock while the port's PLL is reset
-                         (section 4.2)
+Fabric transmit pins     training words from the port-down until the port's PLL is reset, at
+                         least 16 core cycles later (about 14 words at the pins), then the
+                         forwarded clock and both data lanes held low while the PLL is in
+                         reset. When the PLL locks the clock restarts, and its first period
+                         can be shorter than one word and carries no word. Training words
+                         follow (section 4.2). A message whose first word left before the
+                         training words is never completed, so the peer discards a first
+                         word that a training word follows
 Host receive pins        commands are ignored until the host link is up
 Host transmit pins       training words
 SRAM pins                stopped as in section 4.4
@@ -643,6 +661,17 @@ sections give that order, or state that it is free, and the outcome of each
 order. Outcome codes are those of the Receive-Steering Image Specification,
 section 8.2.
 
+Steer issues operations into the pipeline in the following order: match
+results, park dones, reissues from the hold queue, timer expiries and
+inspections first, then header packets from their own queue, then data and
+replay packets from theirs in ingress grant order. Each operation waits until
+every queue it may push into has room, and data and replay packets go only
+when no operation of another kind waits. Data and replay packets therefore
+keep the grant order among themselves, but a header goes ahead of data and
+replay packets granted before it that still wait in steer for room in the
+host or park queues, and the pipeline order of packets is not their arrival
+order.
+
 5.2 Steering entries
 --------------------
 
@@ -651,15 +680,24 @@ The requests that meet on one steering entry are given in the following table.
 ============================================ ====================================================================
 Requests                                     Order and outcome
 ============================================ ====================================================================
-packets of one message from both ports and   The order is the ingress grant order, which is free between ports
-the replay stream                            and classes. Distinct packets are each written once, in any order,
-                                             and the completion follows the last write. Of two copies of one
-                                             packet, the first granted is accepted and the second is a
-                                             duplicate (7), or a straggler (9) when the message has completed
-                                             in between, which the grant order of its other packets and of its
-                                             replays decides, so only the sum of the two counters is fixed. A
-                                             packet parked before the match sets its bit, so a later direct
+packets of one message from both ports and   Data and replay packets keep the ingress grant order, which is free
+the replay stream                            between ports and classes. Distinct packets are each written once,
+                                             in any order, and the completion follows the last write. Of two
+                                             copies of one packet, the first issued is accepted and the second
+                                             is a duplicate (7), or a straggler (9) when the message has
+                                             completed in between, which the order of its other packets and of
+                                             its replays decides, so only the sum of the two counters is fixed.
+                                             A packet parked before the match sets its bit, so a later direct
                                              copy is a duplicate and the replay writes it.
+a header and a data packet of its message    The header can be issued first when the data packet still waits in
+granted before it                            steer, so the data packet finds MATCHING and is held (2) or finds
+                                             OPEN_MATCHED and is written (6), where the grant order would park
+                                             it (3 or 4) and replay it. Whether PARKED or HELD counts it, and
+                                             whether it is acknowledged when it is parked or when it is written,
+                                             are therefore not fixed by arrival order. Its write and the
+                                             completion are the same either way. The message done goes to both
+                                             ports when the replay completes the message, and to the data
+                                             packet's port when its own write does.
 two copies of a header                       The first is matched (0 or 1). The second finds MATCHING, waits in
                                              the hold queue and is then a duplicate (7), or, after an overflow
                                              empty result (14), becomes the next match attempt (1).
@@ -734,8 +772,9 @@ parks and replays of different messages      The SRAM controller serializes thei
 a release and a park done                    A release is issued only when parks_in_flight is 0, after the last
                                              park done of its chain, so they never meet on one chain. Park
                                              serializes its next-table accesses for different chains.
-a released slot and a new park               A slot is offered again only after its release has been written to
-                                             the next table.
+a released slot and a new park               A released slot is offered from the cycle after its release enters
+                                             the next table's write registers, and its table write lands one
+                                             cycle later, before any read or link of the slot.
 SLOT_LIMIT write and a slot offer            The limit applies to the next offer. A slot already offered stays
                                              valid.
 a park and an SRAM reset                     A park whose write had not completed is reported lost (17). A park

@@ -228,6 +228,16 @@ acknowledgments and message-done messages. Acknowledgments and message-done
 messages wait in an EBR queue of 512 per port, and pushes are discarded while
 the port is down, so the core never stalls on a dead port.
 
+Steer keeps acknowledgments and message-done messages in two queues, because
+one operation can push both, and a waiting message done leaves ahead of every
+waiting acknowledgment. A port that goes down between the two can therefore
+discard the acknowledgment of a completing packet whose message done has
+left. The sender then resends that packet, which finds DONE and brings the
+acknowledgment and the message done again (outcome 9 of section 8.2). The
+reverse order could discard a message done whose acknowledgment had left, and
+the sender, holding every acknowledgment, would never resend a packet of the
+message and never learn that its ID is free.
+
 An acknowledgment is sent on the port that delivered the packet, for every
 accepted, duplicate and straggler packet. A message done is sent when the entry
 reaches DONE, or reaches TIMED_OUT with no park in flight, and is repeated for
@@ -385,10 +395,12 @@ The contents of each kind of completion are given in section 8.3.
 Every host transaction leaves through one in-order host queue. The queue
 admits a transaction when the transaction and the bytes already held, counted
 from the byte on the wire, fit in 420 bytes. A transaction is committed to the
-queue order only when it is admitted. Until then a matched header's write that
+queue order when it enters host_tx's front register, which holds one
+transaction until it is admitted. Until then a matched header's write that
 arrives goes ahead of it, so a matched header's write has priority at the
-queue input. A completion enters after the last write of its message, so it
-never overtakes its data.
+queue input, but it can wait behind the one transaction in the front
+register, a write of up to 266 bytes (310 ns of link). A completion enters
+after the last write of its message, so it never overtakes its data.
 
 The steering unit reads a write's payload at one 16-byte flit per core cycle,
 1,200 MB/s against the link's 857.1 MB/s, and park reads of the payload store
@@ -424,6 +436,7 @@ host_tx cycles to cross and 4 more in the packer and serializer, during which a
 new transaction may start, then the rest of that transaction, at most 27 words
 for 266 bytes. That is 11 + 27 = 38 words, 2 within the limit.
 
+The register block answers a read 4 core cycles after it receives it.
 Register read data transactions enter the queue at least 448 core cycles apart,
 which is 512 host transmit words. They use at most 10 bytes in 5,120, or 0.2% of
 the link.
@@ -459,7 +472,10 @@ Opcodes 7 to 15, a continuation word outside a command and a first word
 inside one are command errors. The broken command is dropped and counted, and
 a first word starts a new command. Training words outside a command are
 ignored without being counted, because the host's last training words arrive
-after the link has come up.
+after the link has come up. A command in progress when the host link goes
+down is dropped without a count, and host receive takes no word of it from
+the training words that follow, so a training word never completes a command
+cut by a link restart.
 
 7.2 Posts and credits
 ---------------------
@@ -471,7 +487,9 @@ its queue by post credit transactions, and each post that leaves its queue,
 accepted or refused, returns one credit. The count field lets credits be
 combined, and the engine combines those that accrue while an earlier credit of
 the context waits in the host queue. A post that finds its context's queue
-full was sent without credit and is dropped and counted.
+full was sent without credit and is dropped and counted. A post cut by the
+host link going down is dropped and returns no credit, so the grant at link
+up leaves the host holding exactly 16 credits per context.
 
 7.3 Register access
 -------------------
@@ -714,19 +732,28 @@ header FIFOs), D (the two data FIFOs) and R (the replay stream). The ports
 alternate within H and within D. At each grant, a waiting header is granted
 unless D or R waits and the last 2 grants were both H. Otherwise D or R is
 granted, and when both wait the one not granted last of the two is taken, so
-they alternate. The next grant is made in the cycle after the last flit of the
-previous packet, with no idle cycle. A header waits at most for the packet in
-progress, one forced D or R packet and the other port's header. Waiting D and R
-packets together get at least one grant in three. Each of D and R gets at least
-one in three while the other does not wait, and one in six while both wait.
-One in four for each while both wait would leave headers at most half the
-grants, which the header bound does not allow, because it gives each header
-port one grant in three when both ports wait.
+they alternate. The source that has just sent its last flit does not compete in
+that cycle, because its valid flag still shows that flit and not its next
+packet. When another packet waits, its first flit is taken in the cycle after
+the last flit of the previous packet, with no idle cycle. A source granted
+again with nothing else waiting has one idle cycle between its packets, so
+one-flit packets of a lone source pass at 37.5 M/s at most, against the
+14.3 M/s at which one port can deliver them. A grant whose packet is withdrawn
+before its first flit, as fabric_rx withdraws a waiting packet when its port
+goes down, is given up and the next grant is made. A header waits at most for
+the packet in progress, one forced D or R packet and the other port's header.
+Waiting D and R packets together get at least one grant in three. Each of D and
+R gets at least one in three while the other does not wait, and one in six
+while both wait. One in four for each while both wait would leave headers at
+most half the grants, which the header bound does not allow, because it gives
+each header port one grant in three when both ports wait.
 
-Steer stores each granted packet in one of 32 packet buffers of 16 flits. A
-buffer stays taken until the packet's host write or park has read it, or the
-packet is dropped, so while the host link is the bottleneck the buffers fill
-with data packets waiting for room in the host queue. D and R count as
+Steer stores each granted packet in one of 32 packet buffers. The payload
+store holds 16 payload flits per buffer, 512 flits in 4 EBRs, and the packet
+header and match header of each buffer are kept in registers. A buffer stays
+taken until the packet's host write or park has read it, or the packet is
+dropped, so while the host link is the bottleneck the buffers fill with data
+packets waiting for room in the host queue. D and R count as
 waiting only while at least 8 buffers are free. That flag is registered from
 the buffer mask and trails the allocations by three cycles, and the ingress
 starts at most one packet per cycle, so data and replays never take the last
@@ -735,13 +762,29 @@ operations from their own queue, ahead of data and replays. A header's
 operation needs room only in the acknowledgment, message-done and match
 request queues, so a header never waits for the host queue.
 
-The hold queue and the header buffer share 512 flits in 4 EBRs, 256 each. When
-the hold queue has room for less than 18 flits the ingress grants nothing, and
-when the header buffer has room for less than 18 flits it grants no header. A
-held packet is reissued from the hold queue in arrival order and takes no
-ingress grant. Operations other than ingress packets (results, park dones,
-expiries, reissues and inspections) enter the pipeline in cycles that carry no
-first flit. When one has waited 4 cycles, the ingress is held for one cycle.
+The hold queue and the headers waiting for their match results have no limit
+of their own, because they keep their packets in the same 32 buffers. A held
+packet keeps its buffer until its reissue has been steered, and a header
+keeps its buffer from its steering operation until its result has written or
+discarded its payload. The hold queue has one place per buffer, so it cannot
+overflow. While every buffer is taken, steer takes no first flit, and a
+granted header waits at the ingress, with nothing else granted, until a
+buffer is freed. Under host back-pressure, matched headers whose writes wait
+for the link can take every buffer in this way. HOLD_QUEUE and HEADER_BUFFER
+(Receive-Steering Image Interface, section 3.2) count the flits of the
+packets in each.
+
+Steer issues one operation per cycle into the pipeline, and an operation is
+issued only when every queue it may push into has room for it beside the
+operations in flight. The issue order is match results, park dones, reissues
+from the hold queue, timer expiries and inspections, then headers from their
+own queue, then data and replay packets from theirs in grant order. A result
+or park done that waits for room lets the later kinds pass, and data and
+replay packets go only when no other kind waits. A header therefore passes
+data and replay packets granted before it that still wait in steer,
+including packets of its own message, and the pipeline order of packets is
+not the ingress grant order. A held packet is reissued from the hold queue in
+arrival order and takes no ingress grant.
 
 9 Match engine
 ==============
@@ -844,16 +887,19 @@ park request carries with its first flit the message's previous chain head
 (park_next_slot[13:0]), or its own slot when the chain is empty, and park
 writes it as the new slot's next entry with the written bit cleared. The chain
 is therefore linked on chip at admission, and a slot that points to itself ends
-the chain. The written bit is set when the slot's last SRAM write
-completes. An SRAM reset therefore loses only slots whose write was in flight,
-and a replay skips them.
+the chain. The written bit is set when the slot's park done is loaded into
+park's output register, after its last SRAM write has completed, and the park
+done reaches steer one cycle later. An SRAM reset therefore loses only slots
+whose write was in flight, and a replay skips them.
 
 Free slots are the released slots, chained through the same next table, and
 every slot at or above a fill pointer that the reset sets to 0. No
 initialization pass is needed. A slot is allocated from the released chain
 first. No free slot is offered while SLOTS_IN_USE has reached SLOT_LIMIT,
 while no slot is free, or while the SRAM domain is in reset, and an early
-packet then takes outcome 5.
+packet then takes outcome 5. A released slot is offered from the cycle after
+its release enters the next table's write registers, and its table write lands
+one cycle later, before any read or link of the slot.
 
 10.3 Replay
 -----------
@@ -862,8 +908,8 @@ A replay request carries a chain head. Park walks the chain, reads each written
 slot, checks its SECDED and sends the packet on the replay stream with its
 slot, then releases the slot. A slot never written is skipped and released, and
 a packet with an uncorrectable word is dropped and counted. A release request
-from steer returns a whole unreplayed chain to the free slots, one slot per
-cycle. A replay interrupted by an SRAM reset waits and reads its slot again,
+from steer returns a whole unreplayed chain to the free slots, one slot per 3
+cycles. A replay interrupted by an SRAM reset waits and reads its slot again,
 since the SRAM keeps its contents.
 
 11 Budgets
@@ -1197,22 +1243,35 @@ the following table.
 Step                                                                         Cycles     Time
 ============================================================================ ========== =========
 Deserializer, word alignment, CRC check and FIFO commit                      5 fab      58 ns
-Crossing into core_clk                                                       3 core     40 ns
+Crossing into core_clk and fabric_rx's output register                       4 core     53 ns
 Ingress wait for a 17-flit data packet in progress, a forced 17-flit         52 core    693 ns
 replay and the other port's 18-flit header
+Ingress output register                                                      1 core     13 ns
 Header into steer and steering-table operation                               8 core     107 ns
 Match wait for one earlier header and one post                               5 core     67 ns
-Scan, ordered select and descriptor read                                     8 core     107 ns
-Steering-table update by the result                                          6 core     80 ns
-Host queue, 380 bytes still to be sent, a committed 20-byte completion and   68.6 host  800 ns
-the other port's 266-byte matched write with its completion
+Scan, ordered select, descriptor read and result register                    9 core     120 ns
+Steering-table update by the result and steer's host queue register          7 core     93 ns
+Host queue, 380 bytes still to be sent, a 266-byte write in host_tx's        93.2 host  1,087 ns
+front register and the other port's 266-byte matched write with its
+completion
 Serializer, from the packer's output register to the pins                    3 host     35 ns
-Total                                                                                   1,987 ns
+Total                                                                                   2,327 ns
 ============================================================================ ========== =========
 
-The total is 1,987 ns against 2,000 ns, a margin of 13 ns (0.7%). Other
-operations enter the pipeline in the 49 cycles of the wait that carry no first
-flit, and a reissue takes no ingress grant, so neither adds to it. The per-port
+The total is 2,327 ns against the requirements' 2,000 ns, 327 ns (16%) over,
+so the budget does not hold. Before the unit boundaries were registered it
+was 1,987 ns, 13 ns within. The registers added on the header path account
+for 4 core cycles (53 ns): the output registers of fabric_rx and of the
+ingress, the result register of the match engine and steer's host queue
+register. The commitment at host_tx's front register (section 6.4) accounts
+for 246 bytes of the host queue line (287 ns). The arithmetic is 1,987 + 53 +
+287 = 2,327 ns. Either cause alone breaks the budget.
+
+Other operations are issued ahead of headers (section 8.5), and the wait for
+them is not in the line for the header into steer. Results, park dones,
+reissues, expiries and inspections come at most one per packet or header, and
+the pipeline is busy at most 57% of its cycles, so such a wait is short
+but not bounded here. A reissue takes no ingress grant. The per-port
 header FIFO keeps a header from waiting behind its own port's data packets.
 With one FIFO per port, a replay and data packets ahead of the header gave an
 ingress wait of 802 ns and a total of 2,051 ns.
@@ -1221,13 +1280,16 @@ The host queue line is the bytes that leave the link ahead of the matched
 write. While the link is busy the count of bytes held trails the wire by 40
 to 59 bytes, so a 266-byte write admitted at a count of 154 bytes has at most
 114 bytes still to be sent (section 6.4), and at most 380 bytes are on their
-way when the matched write reaches the queue input. A request whose write has
-been admitted keeps its completion committed (20 bytes), and the other port's
-matched write goes first with its completion (286 bytes). That is 686 bytes,
-68.6 words. The link stays
-busy throughout, so the matched write's own crossing and packing, 10.1 words,
-overlap the bytes ahead of it, and only the serializer adds to the total
-(estimated from the gearing, one cycle into the gearbox and two in ODDR71B).
+way when the matched write reaches the queue input. host_tx's front register
+then holds one committed transaction, at most a 266-byte write, and the other
+port's matched write goes first with its completion (286 bytes). That is 932
+bytes, 93.2 words. While transactions were committed only at admission, the
+front register's place was taken at most by the 20-byte completion of the
+admitted write, 686 bytes and 800 ns in all. The link stays busy throughout,
+so the matched write's own crossing and packing, 10.1 words and host_tx's
+front register, overlap the bytes ahead of it, and only the serializer adds
+to the total (estimated from the gearing, one cycle into the gearbox and two
+in ODDR71B).
 With the earlier 320-byte admission and a 100-byte start threshold the link
 idled for 13 words before each maximum write, which would have added 26 words
 (303 ns) to this line.
@@ -1282,7 +1344,7 @@ match_engine   24,000      24      24,000         33       key RAM 13,800, compa
                                                            compactor and queues 2,600. Keys and descriptors
                                                            4,096 x 144 (32 EBRs), overflow rings (1)
 steer          5,000       80      4,000          124      table 64, bitmap 32, timer 8, source and tag 16,
-                                                           header buffer and hold queue 4
+                                                           payload store of 32 packet buffers 4
 park           4,000       12      1,800          19       next table 14 and written bits 1, SRAM write and
                                                            read crossings 2 + 2
 host_tx        3,000       8       2,200          5        host queue and crossing 64 x 167
@@ -1375,8 +1437,8 @@ listed in the following table, which this specification therefore keeps.
     room, including the replay and release requests to park.
 === ================================================================================
 
-Rule 7 extends section 8.5, which reserved room only in the hold queue and the
-header buffer. The models also fixed nine decisions that this specification
+Rule 7 replaced the plan's reservation of room in the hold queue and the
+header buffer alone, and steer's issue of section 8.5 keeps it. The models also fixed nine decisions that this specification
 left open, listed in the protocol models document, section 7, and the steer
 and park RTL follow them.
 
@@ -1391,6 +1453,9 @@ Change                                               Reason
 ==================================================== ===============================================================
 header FIFO per port, ingress rule with replay and   strict priority starved replays at 93.3% host load, and a
 data shares                                          header waited behind its own port's data (2,051 ns)
+headers issued from their own queue in steer, 32     a header waited behind data packets that waited for the
+shared packet buffers of which data and replays      host queue (7.1 us). The plan's header buffer and hold
+leave 4 to headers                                   queue of 256 flits each were not built
 compactor moves the receive before the first hole,   a long-lived head receive with a header always in flight
 in any cycle without a scan, posts queued per        stopped compaction, and a waiting post blocked slot returns.
 context                                              Moving only the head receive cannot free holes that follow a
@@ -1407,8 +1472,9 @@ host link restart with a credit grant at link up     posts or credits lost in a 
 message done deferred while parks are in flight      the chain of a timed-out message must be released before the
                                                      sender may reuse the ID
 host queue admission at 420 bytes, commitment at     320 bytes left a quarter of the words idle with maximum
-admission, payload read ahead of parks               writes, and requests committed before admission added up
-                                                     to two writes to the latency of a matched header's write
+host_tx's front register, payload read ahead of      writes. The front register that registers host_tx's input
+parks                                                commits one transaction ahead of admission, 266 bytes
+                                                     more ahead of a matched header's write (section 11.2)
 fill pointer for never-used slots                    avoids a 16,384-cycle initialization pass
 turnaround cycle between SRAM writes and reads,      CE_N and OE_N are tied, so the device's and the parts' DQ
 packets written and read whole                       drivers overlapped by up to 1.1 ns at every change of direction
