@@ -659,6 +659,11 @@ def check_delays(analysis, crossings, arrivals, domain_info, faults):
             if crossing["type"] != "TRELLIS_FF" and not entries:
                 crossing["delay_note"] = "not timed by nextpnr (%s pin)" % crossing["pin"]
                 continue
+            # nextpnr-ecp5 does not time the asynchronous set or reset of a
+            # flip-flop; its release is judged by the synchronizer rules above
+            if crossing["pin"] == "LSR":
+                crossing["delay_note"] = "asynchronous reset, not timed by nextpnr (LSR pin)"
+                continue
             faults.append("no routed delay for the crossing into %s.%s"
                           % (crossing["endpoint"], crossing["pin"]))
             continue
