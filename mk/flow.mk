@@ -93,9 +93,9 @@ pnr: $(PNR_BUILD)/seed$(SEED)/status
 	grep -E "Max frequency for clock" $(<D)/pnr.log | tail -20
 	exit $$(cat $<)
 
-# At most two nextpnr runs at once
+# The four seeds side by side, one core and about 3 GB each
 release-pnr: $(PNR_NETLIST)
-	$(MAKE) --no-print-directory -j2 $(foreach seed,$(RELEASE_SEEDS),$(PNR_BUILD)/seed$(seed)/status)
+	$(MAKE) --no-print-directory -j4 $(foreach seed,$(RELEASE_SEEDS),$(PNR_BUILD)/seed$(seed)/status)
 
 timing-check: release-pnr
 	python3 scripts/timing_check.py --skew $(HOLD_SKEW_NS) --database $(FLOW_TIMING_DB) \
@@ -120,7 +120,8 @@ endpoints: $(COMMITTED_DIR)/status
 bitstream: $(COMMITTED_DIR)/status
 	test "$$(cat $<)" = 0 || { echo "bitstream: seed $(COMMITTED_SEED) did not route cleanly"; exit 1; }
 	mkdir -p $(BUILD)/bitstream
-	ecppack --compress --input $(COMMITTED_DIR)/lockyer.config --bit $(BUILD)/bitstream/lockyer.bit
+	ecppack --compress --spimode dual-spi --input $(COMMITTED_DIR)/lockyer.config \
+	    --bit $(BUILD)/bitstream/lockyer.bit
 	ls -l $(BUILD)/bitstream/lockyer.bit
 
 placement-picture: $(COMMITTED_DIR)/status
