@@ -53,7 +53,12 @@ deserializers find the rising edge of each forwarded transmit clock within
 the word found from the training symbol. A forwarded transmit clock that
 stops for two words or more unlocks its deserializer, which delivers words
 again only after 16 training symbols, and the fabric sender then treats its
-port as down and trains again, as it does on seeing training words.
+port as down and trains again, as it does on seeing training words. A clock
+period shorter than 6 or longer than 8.5 bit periods carries no word, so the
+short first period of a transmit clock restarting after a port reset is
+skipped, and the fabric sender drops the first word of a message that a
+training word follows, because a port reset can cut a message there
+(interface, section 4.5).
 
 The harness also exports the six domain resets of the device (domain_reset
 inside lockyer_top, in SOFT_RESET bit order), so that the bench can check that
@@ -120,6 +125,17 @@ for loose checking in the following cases:
 * Its header matched a receive posted within 10 us before a host link
   restart, which may have lost the post.
 
+A data packet that the model parks because its header has not yet arrived
+may wait in steer while its header, which steer issues first, passes it, and
+is then held or written instead of parked (interface, sections 5.1 and 5.2).
+The model counts a parked packet as free in order when its header arrives
+within 20 us of it, about the time a packet waits behind the host writes of
+steer's other 31 packet buffers, or when host back-pressure was in effect at
+any time from 20 us before the packet to its header. A check of PARKED
+against the model then accepts any value from the model's figure less that
+count up to the figure. The message itself is still checked strictly, since
+its writes, completion and message done do not depend on that order.
+
 A loosely checked message must still have every write's data equal to the
 payload of the packet at that offset in the message, no duplicate write, no
 write after its completion, and a complete completion only with all its
@@ -163,7 +179,9 @@ back-pressure                   more than 40 non-idle host words after XOFF leav
 link credits                    a credit grant of zero, credits above the pool size, a last committed
                                 sequence ahead of the mirror
 retransmit requests             a request for a sequence ahead of the mirror's expected sequence
-registers                       a read differs from the value the case gives or the model's figure
+registers                       a read differs from the value the case gives, falls below its lower
+                                bound, or differs from the model's figure (PARKED by more than the
+                                packets free in order, section 2.3)
 latency                         the maximum exceeds the case's budget
 completion time                 a complete message completes later than the case's bound after its
                                 last packet reached the pins
@@ -252,7 +270,8 @@ traffic         count, contexts, length (A..B), ports, park, duplicate,       ra
 timeout N       none                                                          writes TIMEOUT
 overflow        ctx, capacity                                                 writes OVERFLOW_CAPACITY
 returns         ctx, count, base                                              overflow slot returns
-register        read NAME [expect= mask=], write NAME VALUE                   register access
+register        read NAME [expect= or expect>= mask=], write NAME VALUE       register access, a read compared
+                                                                              with a value or a lower bound
 xoff, xon       none                                                          back-pressure commands
 backpressure    on, off, for                                                  periodic XOFF and XON
 reset DOMAIN    fab0, fab1, host_tx, host_rx, core, sram                      writes the SOFT_RESET bit
@@ -327,73 +346,87 @@ The short cases run in CI through tb-short. Each is listed in the following
 table with what it checks and the review finding it covers. A case that
 fails stays in the suite and is listed as a miss in section 7.
 
-========================= ========================================================================= ===========
-Case                      Content                                                                   Covers
-========================= ========================================================================= ===========
-tb_short_expire_match     the sweep phase and rate are learned from two unmatched timeouts 3,000    F6
-                          IDs apart and the header latency from one matched message; sixty headers
-                          are then aimed at offsets of +100 to +1,575 ns from their entries'
-                          predicted expiry visits, at least one must expire in the match, and no
-                          receive may be lost (POST_COUNT against the receives consumed)
-tb_short_random           random-order multi-packet messages on both ports, duplicates, parked      plan
-                          and replayed packets, CRC errors and malformed framing with retransmit
-                          requests, truncation, wildcards, drift of 100 ppm
-tb_short_backpressure     periodic XOFF landing inside transactions, parked messages beside         2nd 1, F10
-                          sustained arrivals so that replays must share the core while the host
-                          stalls (each message complete within 150 us), every completion after
-                          its writes
-tb_short_timeout          TIMEOUT of 1 epoch, matched and unmatched expiry, stragglers of both      F6, 2nd 5
-                          with message-done repeated, reuse of both IDs only after message-done
-tb_short_overflow         unmatched headers take overflow slots, returns to a full ring, headers    F12
-                          dropped on an empty ring while other contexts keep delivering
-tb_short_rate             0-byte and 64-byte single-packet messages to one context at full rate     F1, F7, F2
-                          on both ports without credit stall or drop, two-packet messages with
-                          the data behind the header and none parked, latency within 2 us
-tb_short_latency_parked   12 messages of 12 to 16 KB at full rate on both ports, park fraction      plan
-                          0.4, so that replays keep the host link behind and steer's buffers
-                          fill with data packets; every header's first host write within 2 us
-tb_short_park_race        data packets 0 to 600 ns ahead of their header on the other port, so a    F8
-                          park lands just before the match result
-tb_short_long_head        a receive that never matches heads context 6 while 560 posts pass         2nd 2
-                          through the ring; every post must enter, none refused
-tb_short_protocol         newer generation on an open entry, disagreeing packet count, straggler    plan
-                          of an older generation after the ID's reuse
-tb_short_reset_fab0       fab0 domain reset alone in mid-traffic, register access and traffic       F4
-                          right after
-tb_short_reset_fab1       as above for fab1                                                         F4
-tb_short_reset_host_tx    host_tx reset alone in mid-traffic                                        interface
-tb_short_reset_host_rx    host_rx reset alone in mid-traffic                                        interface
-tb_short_reset_core       core reset alone in mid-traffic, traffic after the 109 us initialization  interface
-tb_short_reset_sram       SRAM reset while packets are being parked, no corrupt word reaches the    F11, 2nd 6
-                          host, lost parks time out
-tb_short_clock_stop       fab0 clock stopped for 30 us and returned, seen at the pin while the PLL  F4, F5,
-                          model runs on, port 1 delivering throughout, rejoin without reset         2nd 4
-tb_short_first_access     a register read of the unit behind each domain and a post reach the host  interface
-                          receive pins at the release of every domain reset, swept from two words
-                          before to two after it for fab0, fab1 and sram, first after the link
-                          comes up for host_tx, host_rx and core, with packets waiting on both
-                          ports; every read answered, every post accepted
-tb_short_forwarding       every data packet of three messages sent on both ports at once, under     plan
-                          host back-pressure, so that operations on one ID issue one to eight
-                          cycles apart; run on the coverage build, the harness counts each
-                          forwarding path taken (section 7.3)
-tb_short_length           single-packet headers whose payload length differs from the message       interface
-                          length, above and below, and for an empty message: no acknowledgment,
-                          counted as protocol errors, the correct copy then matched
-tb_short_memory_errors    one and two bits flipped in a steering-table entry, a bitmap word and a   interface
-                          timer word, a chain head's written bit cleared, two bits of a chain
-                          head's next slot making it name itself, and one and two bits flipped
-                          in a parked packet's SRAM word, each outcome of the interface, section
-                          6.2, against the model, with every error counter, ERROR_FLAGS and the
-                          two slots left in use (SLOTS_IN_USE 6 with the four steer holds)
-tb_short_post_rate        480 posts to one context at one per 6 host words, 16 credits granted at   interface
-                          link up and no post waiting for its credit (14.29 M posts/s)
-tb_short_skew             data lanes 0.2 ns late on fab0 and 0.2 ns early on fab1 and host          interface
-                          receive, random traffic with parking and duplicates
-========================= ========================================================================= ===========
+================================ ========================================================================= ===========
+Case                             Content                                                                   Covers
+================================ ========================================================================= ===========
+tb_short_expire_match            the sweep phase and rate are learned from two unmatched timeouts 3,000    F6
+                                 IDs apart and the header latency from one matched message; sixty headers
+                                 are then aimed at offsets of +100 to +1,575 ns from their entries'
+                                 predicted expiry visits, at least one must expire in the match, and no
+                                 receive may be lost (POST_COUNT against the receives consumed)
+tb_short_random                  random-order multi-packet messages on both ports, duplicates, parked      plan
+                                 and replayed packets, CRC errors and malformed framing with retransmit
+                                 requests, truncation, wildcards, drift of 100 ppm
+tb_short_backpressure            periodic XOFF landing inside transactions, parked messages beside         2nd 1, F10
+                                 sustained arrivals so that replays must share the core while the host
+                                 stalls (each message complete within 150 us), every completion after
+                                 its writes
+tb_short_timeout                 TIMEOUT of 1 epoch, matched and unmatched expiry, stragglers of both      F6, 2nd 5
+                                 with message-done repeated, reuse of both IDs only after message-done
+tb_short_overflow                unmatched headers take overflow slots, returns to a full ring, headers    F12
+                                 dropped on an empty ring while other contexts keep delivering
+tb_short_rate                    0-byte and 64-byte single-packet messages to one context at full rate     F1, F7, F2
+                                 on both ports without credit stall or drop, two-packet messages with
+                                 the data behind the header and none parked, latency within 2 us
+tb_short_latency_parked          12 messages of 12 to 16 KB at full rate on both ports, park fraction      plan
+                                 0.4, so that replays keep the host link behind and steer's buffers
+                                 fill with data packets; every header's first host write within 2 us
+tb_short_park_race               data packets 0 to 600 ns ahead of their header on the other port, so a    F8
+                                 park lands just before the match result
+tb_short_long_head               a receive that never matches heads context 6 while 560 posts pass         2nd 2
+                                 through the ring; every post must enter, none refused
+tb_short_protocol                newer generation on an open entry, disagreeing packet count, straggler    plan
+                                 of an older generation after the ID's reuse
+tb_short_reset_fab0              fab0 domain reset alone in mid-traffic, register access and traffic       F4
+                                 right after
+tb_short_reset_fab1              as above for fab1                                                         F4
+tb_short_reset_host_tx           host_tx reset alone in mid-traffic                                        interface
+tb_short_reset_host_rx           host_rx reset alone in mid-traffic                                        interface
+tb_short_reset_core              core reset alone in mid-traffic, traffic after the 109 us initialization  interface
+tb_short_reset_sram              SRAM reset while packets are being parked, no corrupt word reaches the    F11, 2nd 6
+                                 host, lost parks time out
+tb_short_clock_stop              fab0 clock stopped for 30 us and returned, seen at the pin while the PLL  F4, F5,
+                                 model runs on, port 1 delivering throughout, rejoin without reset         2nd 4
+tb_short_first_access            a register read of the unit behind each domain and a post reach the host  interface
+                                 receive pins at the release of every domain reset, swept from two words
+                                 before to two after it for fab0, fab1 and sram, first after the link
+                                 comes up for host_tx, host_rx and core, with packets waiting on both
+                                 ports; every read answered, every post accepted
+tb_short_forwarding              every data packet of three messages sent on both ports at once, under     plan
+                                 host back-pressure, so that operations on one ID issue one to eight
+                                 cycles apart; run on the coverage build, the harness counts each
+                                 forwarding path taken (section 7.3)
+tb_short_length                  single-packet headers whose payload length differs from the message       interface
+                                 length, above and below, and for an empty message: no acknowledgment,
+                                 counted as protocol errors, the correct copy then matched
+tb_short_memory_errors           one and two bits flipped in a steering-table entry, a bitmap word and a   interface
+                                 timer word, a chain head's written bit cleared, two bits of a chain
+                                 head's next slot making it name itself, and one and two bits flipped
+                                 in a parked packet's SRAM word, each outcome of the interface, section
+                                 6.2, against the model, with every error counter, ERROR_FLAGS and the
+                                 two slots left in use (SLOTS_IN_USE 6 with the four steer holds)
+tb_short_post_rate               480 posts to one context at one per 6 host words, 16 credits granted at   interface
+                                 link up and no post waiting for its credit (14.29 M posts/s)
+tb_short_skew                    data lanes 0.2 ns late on fab0 and 0.2 ns early on fab1 and host          interface
+                                 receive, random traffic with parking and duplicates
+tb_short_ingress_port_down       port 0's clock stops while the ingress holds a grant to a port 0 header   H1
+                                 that waits for a packet buffer under host back-pressure; port 1's 20
+                                 messages must be matched within 120 us
+tb_short_header_passes_data      a data packet granted 5 us before its header under host back-pressure;    H2
+                                 PARKED within the model's figure less the packets free in order
+tb_short_header_buffer_limit     data packets of a 16 KB message fill the packet buffers under host        H3
+                                 back-pressure (port 0's data FIFO high-water at least 256 flits), and at
+                                 least four of eight headers of context 1 must be matched meanwhile
+tb_short_port_disable_done_lost  port 0 disabled thirty times for 2 us during single-packet messages at    H5
+                                 full rate; every message must get its message done, and port 1's 20
+                                 messages must be matched within 120 us
+tb_short_host_cut_command        a host_tx reset cuts a post after its first word; context 2 must hold     P1
+                                 exactly 16 post credits at the end
+================================ ========================================================================= ===========
 
-In the Covers column, F n is finding n of the first design review and 2nd n
-is case n of the second review, as numbered in the design review record.
+In the Covers column, F n is finding n of the first design review, 2nd n
+is case n of the second review, and H n and P n are the rows of the review of
+the header queue, as numbered in the design review record.
 
 The protocol models' counterexamples are replayed by tb-short as well. They
 are written in this format by the model's author, and the protocol models
@@ -459,6 +492,19 @@ compare of the wrapped first hole, >= made >   not caught, not shown to be equiv
 With 6,000 idle cycles in place of 60,000 the unchanged engine also left
 holes (12 over 65 live receives), so compaction of a range of this size takes
 more than 6,000 cycles.
+
+5.6 Ingress between back-to-back packets
+----------------------------------------
+
+tests/unit/steer/ingress_back_to_back_tb.v checks the idle cycles of the
+ingress rule (specification, section 8.5) beside the ingress unit bench.
+Three two-flit packets of one data stream alone must take 8 cycles, one idle
+cycle between packets, and three packets on each port's data stream waiting
+together must take 12 cycles with none. It passes on the ingress at
+efdf7d9. It failed on a copy in which the source that sends its last flit
+competes in the same cycle (6 flits in 6 cycles) and on a copy that grants
+only from an idle cycle (12 flits in 13 cycles). It is not yet run by a make
+target.
 
 6 Make targets
 ==============
