@@ -226,3 +226,111 @@ The cases of the second review are given in the following table.
      - SRAM-domain reset alone during parks of long chains, no slot freed
        twice
      - pass, tb_short_reset_sram, park unit bench
+
+4 Review of the header queue
+============================
+
+Steer's header queue, the packet buffers kept for headers and the ingress
+rules that go with them changed how steer issues packets, so they were
+reviewed in the same way at commit d93e1d9, with two probes of the link
+restarts beside them (rows P1 and P2). The statuses of this section were
+taken at commit c951047, the short cases through tb-short-listed and the
+unit benches through link-unit-test and steer-unit-test.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 19 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - H1
+     - Host back-pressure fills steer's 32 packet buffers with matched
+       headers, and the ingress grants a port 0 header that waits for a
+       buffer. Port 0's clock stops before the header's first flit is read,
+       and the ingress keeps the grant, so port 1 delivers nothing until port
+       0 returns.
+     - high
+     - The ingress gives up a grant whose packet is withdrawn before its
+       first flit, and fabric_rx withdraws a waiting packet when its port
+       goes down (Receive-Steering Image Specification, section 8.5).
+     - tb_short_ingress_port_down and a withdrawn-grant case in the ingress
+       unit bench
+     - pass, tb_short_ingress_port_down and ingress_tb
+   * - H2
+     - Under host back-pressure a data packet of a new message is granted
+       5 us before its header. Steer issues the header first from its own
+       queue, so the data packet is held or written where the grant order
+       parks it, and the reference model, fed in grant order, expects it
+       parked.
+     - medium
+     - The Receive-Steering Image Interface, sections 5.1 and 5.2, gives
+       steer's issue order and leaves PARKED or HELD and the time of the
+       acknowledgment free for such a packet. The reference model accepts
+       either count.
+     - tb_short_header_passes_data
+     - pass, tb_short_header_passes_data; failed at efdf7d9 with the
+       earlier model, PARKED 0 against 1
+   * - H3
+     - 39 single-packet 256-byte messages under host back-pressure. The
+       specification gave the header buffer and the hold queue 256 flits
+       each with grant rules at 18 flits, which the RTL does not have: it
+       keeps 32 shared packet buffers, and HEADER_BUFFER read 360 flits at
+       efdf7d9.
+     - low
+     - Specification section 8.5, the HOLD_QUEUE and HEADER_BUFFER
+       descriptions and the EBR budget give the 32 shared buffers, of which
+       data and replays never take the last 4.
+     - tb_short_header_buffer_limit, now at least four of eight headers
+       matched while data packets fill the buffers under back-pressure
+     - pass, tb_short_header_buffer_limit, 7 of 8 headers matched; fails
+       on a copy of steer whose data packets may take every buffer
+   * - H4
+     - Three back-to-back two-flit packets of one source alone take 8
+       cycles against the "no idle cycle" of section 8.5.
+     - low
+     - Section 8.5 states one idle cycle between the packets of a source
+       granted again alone, and none when another packet waits.
+     - ingress_back_to_back_tb, beside the ingress unit bench
+     - pass, ingress_back_to_back_tb run by hand, not yet in a make
+       target
+   * - H5
+     - Port 0 is disabled while it delivers single-packet messages at full
+       rate. The acknowledgment and the message done of one message leave
+       from two queues in alternation, the acknowledgment leaves, and the
+       port goes down before the message done. The sender never resends the
+       packet and never gets the message done.
+     - medium
+     - Steer sends a waiting message done ahead of every waiting
+       acknowledgment, and the specification, section 4, states the order.
+     - tb_short_port_disable_done_lost
+     - pass, tb_short_port_disable_done_lost; it passed at efdf7d9,
+       before the fix, too, so no top-level case has shown the fault
+   * - P1
+     - The host link goes down in the middle of a post or a register write.
+       After link up host_rx completed the command from the host's training
+       words, so a post returned one credit too many and a register write
+       could take its data from training words.
+     - high
+     - A command in progress when the host link goes down is dropped
+       (specification, sections 7.1 and 7.2, interface, section 4.3).
+     - tb_short_host_cut_command, and a post cut by a host_tx reset in
+       the host_rx unit bench
+     - pass, tb_short_host_cut_command and tb_host_rx
+   * - P2
+     - A port reset cuts an acknowledgment after its first word. The
+       testbench paired that word with a word it decoded from the short
+       first period of the restarting transmit clock and reported an
+       acknowledgment for a packet never committed.
+     - testbench
+     - The fabric sender drops a first word that a training word follows,
+       and the deserializer takes no word from a clock period shorter than
+       6 bits. The interface, section 4.5, gives the transmit pins during a
+       port reset.
+     - tb_short_reset_fab0 and fab1, tb_short_clock_stop,
+       tb_short_port_disable_done_lost
+     - pass; the probe's failing timings (port 0 disabled at 41.6 and
+       41.7 us) pass at efdf7d9 with the earlier bench too

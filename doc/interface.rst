@@ -594,9 +594,10 @@ changes nothing.
 
 While the link is down, the host queue accepts nothing except post credits,
 which are discarded. Transactions lost in a host_tx reset are not sent again,
-and the host learns of the loss from the training words. When the link comes
-up, back-pressure is released and the match engine sends each context a post
-credit of 16 minus the posts waiting in that context's queue. The posts
+and the host learns of the loss from the training words. Back-pressure ends
+when the link goes down, so an XOFF in effect then needs no XON. When the
+link comes up, the match engine sends each context a post credit of 16 minus
+the posts waiting in that context's queue. The posts
 waiting return their credits as they leave, so the host holds exactly 16
 credits per context again.
 

@@ -764,8 +764,8 @@ request queues, so a header never waits for the host queue.
 
 The hold queue and the headers waiting for their match results have no limit
 of their own, because they keep their packets in the same 32 buffers. A held
-packet keeps its buffer until its reissue has been steered, and a header
-keeps its buffer from its steering operation until its result has written or
+packet keeps its buffer while it waits for its reissue, and a header keeps
+its buffer from its steering operation until its result has written or
 discarded its payload. The hold queue has one place per buffer, so it cannot
 overflow. While every buffer is taken, steer takes no first flit, and a
 granted header waits at the ingress, with nothing else granted, until a

@@ -731,9 +731,10 @@ order of message done and      free at the pins, the completion after its     un
 completion                     writes (specification, section 4, interface,   arrive, within 200 us after the
                                section 5.2)                                   drain
 host queue admission           420 bytes, the only rule, from which the       no change needed, the budget of
-                               latency budget's host queue line of 800 ns     section 11.2 already used it
-                               is derived (specification, sections 6.4 and
-                               11.2)
+                               latency budget's host queue line is derived    section 11.2 already used it
+                               (specification, sections 6.4 and 11.2), 1,087
+                               ns since a transaction is committed at
+                               host_tx's front register
 data-to-clock skew of the      0.200 ns either way, the receive sample point  tb_short_skew, fab0 +200 ps, fab1
 input links                    budget's figure (interface, section 1)         and host receive -200 ps
 ============================== ============================================== ===================================
