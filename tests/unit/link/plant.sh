@@ -38,6 +38,9 @@ faults=(
 "tb_host_tx@rtl/link/host_tx.v@front_part <= skid_copy ? skid_part : port_bits[LOW +: WIDTH];@front_part <= port_bits[LOW +: WIDTH];"
 "tb_regs@rtl/core/regs.v@rdata <= collected | merged;@rdata <= collected;"
 "tb_fabric_tx@rtl/link/fabric_tx.v@end else if (training && !second_word) begin@end else if (training) begin"
+"tb_host_rx@rtl/link/host_rx.v@end else if (!host_up) begin@end else if (1'b0) begin"
+"tb_host_rx@rtl/link/host_rx.v@host_xoff  <= 1'b0;@host_xoff  <= host_xoff;"
+"tb_regs@rtl/core/regs.v@answers_outside <= answers_outside + 1'b1;@answers_outside <= answers_outside;"
 )
 
 caught=0
