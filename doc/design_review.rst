@@ -308,7 +308,8 @@ unit benches through link-unit-test and steer-unit-test.
        acknowledgment, and the specification, section 4, states the order.
      - tb_short_port_disable_done_lost
      - pass, tb_short_port_disable_done_lost; it passed at efdf7d9,
-       before the fix, too, so no top-level case has shown the fault
+       before the fix, too, and failed on a copy of steer that always sends
+       the acknowledgment first (3 messages without message done)
    * - P1
      - The host link goes down in the middle of a post or a register write.
        After link up host_rx completed the command from the host's training

@@ -623,8 +623,8 @@ and chain, starts its timer and records the source.
 ==== ================ ===================== ===== =====================================================================
 Code Outcome          Entry after           Ack   Actions
 ==== ================ ===================== ===== =====================================================================
-0    open and match   MATCHING              later opens, sets bit 0, sends the match request, holds the payload in the
-                                                  header buffer
+0    open and match   MATCHING              later opens, sets bit 0, sends the match request, holds the payload in its
+                                                  packet buffer
 1    match            MATCHING              later sets bit 0, sends the match request, holds the payload
 2    hold             unchanged             none  the packet waits in the hold queue and is reissued after the result
 3    open and park    OPEN_UNMATCHED        yes   opens, sets bit i, links the slot as chain head, parks_in_flight 1.
@@ -846,7 +846,7 @@ k mod capacity, and the host maps an index to its slot address by the order of
 its returns. A return
 to a full ring is dropped and counted. With the ring empty, the header's result
 is dropped (outcome 14), the host is sent an overflow ring empty transaction,
-and the header buffer is freed, so it never blocks.
+and the header's packet buffer is freed, so it never blocks.
 
 10 Park and replay
 ==================
@@ -1438,9 +1438,10 @@ listed in the following table, which this specification therefore keeps.
 === ================================================================================
 
 Rule 7 replaced the plan's reservation of room in the hold queue and the
-header buffer alone, and steer's issue of section 8.5 keeps it. The models also fixed nine decisions that this specification
-left open, listed in the protocol models document, section 7, and the steer
-and park RTL follow them.
+header buffer alone, and steer's issue of section 8.5 keeps it. The models
+also fixed nine decisions that this specification left open, listed in the
+protocol models document, section 7, and the steer and park RTL follow
+them.
 
 13 Changes from the plan
 ========================

@@ -419,7 +419,9 @@ tb_short_header_buffer_limit     data packets of a 16 KB message fill the packet
                                  least four of eight headers of context 1 must be matched meanwhile
 tb_short_port_disable_done_lost  port 0 disabled thirty times for 2 us during single-packet messages at    H5
                                  full rate; every message must get its message done, and port 1's 20
-                                 messages must be matched within 120 us
+                                 messages must be matched within 120 us. It passed at efdf7d9, before
+                                 steer sent message dones first, and failed on a copy of steer that
+                                 always sends the acknowledgment first
 tb_short_host_cut_command        a host_tx reset cuts a post after its first word; context 2 must hold     P1
                                  exactly 16 post credits at the end
 ================================ ========================================================================= ===========
