@@ -272,8 +272,8 @@ unit benches through link-unit-test and steer-unit-test.
        acknowledgment free for such a packet. The reference model accepts
        either count.
      - tb_short_header_passes_data
-     - pass, tb_short_header_passes_data; failed at efdf7d9 with the
-       earlier model, PARKED 0 against 1
+     - pass, tb_short_header_passes_data, which failed at efdf7d9 with
+       the earlier model (PARKED 0 against 1)
    * - H3
      - 39 single-packet 256-byte messages under host back-pressure. The
        specification gave the header buffer and the hold queue 256 flits
@@ -286,8 +286,9 @@ unit benches through link-unit-test and steer-unit-test.
        data and replays never take the last 4.
      - tb_short_header_buffer_limit, now at least four of eight headers
        matched while data packets fill the buffers under back-pressure
-     - pass, tb_short_header_buffer_limit, 7 of 8 headers matched; fails
-       on a copy of steer whose data packets may take every buffer
+     - pass, tb_short_header_buffer_limit with 7 of 8 headers matched.
+       It fails on a copy of steer whose data packets may take every
+       buffer
    * - H4
      - Three back-to-back two-flit packets of one source alone take 8
        cycles against the "no idle cycle" of section 8.5.
@@ -307,7 +308,7 @@ unit benches through link-unit-test and steer-unit-test.
      - Steer sends a waiting message done ahead of every waiting
        acknowledgment, and the specification, section 4, states the order.
      - tb_short_port_disable_done_lost
-     - pass, tb_short_port_disable_done_lost; it passed at efdf7d9,
+     - pass, tb_short_port_disable_done_lost. It passed at efdf7d9,
        before the fix, too, and failed on a copy of steer that always sends
        the acknowledgment first (3 messages without message done)
    * - P1
@@ -333,5 +334,5 @@ unit benches through link-unit-test and steer-unit-test.
        port reset.
      - tb_short_reset_fab0 and fab1, tb_short_clock_stop,
        tb_short_port_disable_done_lost
-     - pass; the probe's failing timings (port 0 disabled at 41.6 and
+     - pass. The probe's failing timings (port 0 disabled at 41.6 and
        41.7 us) pass at efdf7d9 with the earlier bench too

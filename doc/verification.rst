@@ -410,20 +410,20 @@ tb_short_post_rate               480 posts to one context at one per 6 host word
 tb_short_skew                    data lanes 0.2 ns late on fab0 and 0.2 ns early on fab1 and host          interface
                                  receive, random traffic with parking and duplicates
 tb_short_ingress_port_down       port 0's clock stops while the ingress holds a grant to a port 0 header   H1
-                                 that waits for a packet buffer under host back-pressure; port 1's 20
+                                 that waits for a packet buffer under host back-pressure, and port 1's 20
                                  messages must be matched within 120 us
-tb_short_header_passes_data      a data packet granted 5 us before its header under host back-pressure;    H2
-                                 PARKED within the model's figure less the packets free in order
+tb_short_header_passes_data      a data packet granted 5 us before its header under host back-pressure,    H2
+                                 with PARKED within the model's figure less the packets free in order
 tb_short_header_buffer_limit     data packets of a 16 KB message fill the packet buffers under host        H3
                                  back-pressure (port 0's data FIFO high-water at least 256 flits), and at
                                  least four of eight headers of context 1 must be matched meanwhile
 tb_short_port_disable_done_lost  port 0 disabled thirty times for 2 us during single-packet messages at    H5
-                                 full rate; every message must get its message done, and port 1's 20
+                                 full rate. Every message must get its message done, and port 1's 20
                                  messages must be matched within 120 us. It passed at efdf7d9, before
                                  steer sent message dones first, and failed on a copy of steer that
                                  always sends the acknowledgment first
-tb_short_host_cut_command        a host_tx reset cuts a post after its first word; context 2 must hold     P1
-                                 exactly 16 post credits at the end
+tb_short_host_cut_command        a host_tx reset cuts a post after its first word, and context 2 must      P1
+                                 hold exactly 16 post credits at the end
 ================================ ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review, 2nd n
