@@ -1325,6 +1325,18 @@ tb_long_full_rate           8,001 ns (2,420)   1,277 ns (924)
 tb_long_single_packet has no data packets for its headers to pass and stays
 within the budget at 1,172 ns (mean 867 ns).
 
+The registered unit boundaries lengthened the path of a header that meets no
+other traffic. The one header of tb_short_header_passes_data reached the host
+pins 760.0 ns after its last bit at 76dfba8 and 818.3 ns after it at c951047,
+58 ns later, which agrees with the 4 registers of the budget and host_tx's
+front register (5 core cycles, 67 ns), since the write leaves on a host word
+boundary (11.7 ns). The measured maxima at c951047 stay within 2 us:
+1,268 ns (mean 1,021 ns) in tb_short_latency_parked and 1,113 ns (mean 830
+ns) in tb_short_rate. Neither case builds the budget's worst case, a full
+host queue with a maximum write committed in host_tx's front register and
+the other port's matched write ahead. The long cases were not run after the
+change.
+
 11.3 Logic and memory
 ---------------------
 
