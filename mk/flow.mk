@@ -141,7 +141,7 @@ release: synth utilization pack release-pnr timing-check crossings bitstream pla
 # ============================================================================
 
 mutants:
-	python3 scripts/mutants.py run --table tests/mutants.tsv --build $(BUILD)/mutants
+	python3 scripts/mutants.py run --table tests/mutants.tsv --build $(BUILD)/mutants --timeout 300
 
 # ============================================================================
 # Self-test of the flow checks

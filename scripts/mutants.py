@@ -9,6 +9,7 @@ import os
 import random
 import re
 import shutil
+import signal
 import subprocess
 from concurrent.futures import ThreadPoolExecutor
 import sys
@@ -342,7 +343,9 @@ def draw(args):
                   if candidate_line(kind, line) and (args.file, line) not in taken
                   and any(mutations(kind, operator, line, sites) for _, operator in operators)]
     rng.shuffle(candidates)
-    next_id = 1 + max([int(row["id"][1:]) for row in rows] + [0])
+    # Identifiers of removed rows, named in the table's comments, are not reused
+    named = [int(number) for line in lines for number in re.findall(r"\bM(\d+)\b", line)]
+    next_id = 1 + max([int(row["id"][1:]) for row in rows] + named + [0])
     added = []
     for index in candidates:
         if len(added) == args.count:
@@ -393,11 +396,15 @@ def make_copy(root, files, target):
 def run_check(copy, check, timeout, log_path):
     started = time.time()
     with open(log_path, "w") as log:
+        # The check runs in a session of its own, so that a time-out stops the
+        # simulator under make as well
+        process = subprocess.Popen(["make", "--no-print-directory", "-C", copy, check, "BUILD=build"],
+                                   stdout=log, stderr=subprocess.STDOUT, start_new_session=True)
         try:
-            result = subprocess.run(["make", "--no-print-directory", "-C", copy, check, "BUILD=build"],
-                                    stdout=log, stderr=subprocess.STDOUT, timeout=timeout)
-            status = result.returncode
+            status = process.wait(timeout=timeout)
         except subprocess.TimeoutExpired:
+            os.killpg(process.pid, signal.SIGKILL)
+            process.wait()
             status = "timeout"
     return status, time.time() - started
 

@@ -707,6 +707,11 @@ module match_engine_tb;
         register_read(16'h2000 + 16'h40 * 4 + 16'h10, value);
         if (value != slot_count[4])
             fail("OVERFLOW_COUNT differs from the model");
+        register_read(16'h2000 + 16'h40 * 4 + 16'h14, value);
+        if (value[31:22] != 10'd0 || value[15:6] != 10'd0)
+            fail("OVERFLOW_POSITION has reserved bits set");
+        if (((value[21:16] - value[5:0]) & 6'h3F) != slot_count[4][5:0])
+            fail("OVERFLOW_POSITION does not hold OVERFLOW_COUNT slots between take and fill");
 
         // Compaction under steady traffic to one context ---------------------
         // With the compactor off, a long-lived receive is left at the head
