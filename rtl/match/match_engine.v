@@ -736,6 +736,10 @@ module match_engine (
         end
     end
 
+    // Post taken from its queue by the post processor below
+    wire      post_take;
+    reg [2:0] post_choice;
+
     // Room in each queue is registered from its next level, so a bank's
     // write enable is an and of two registers
     wire queue_drop = |(arrival_hot & ~queue_room);
@@ -768,7 +772,6 @@ module match_engine (
     reg       post_step;
     reg [2:0] post_pointer;
     reg       post_chosen;
-    reg [2:0] post_choice;
     reg [CONTEXTS-1:0] post_choice_hot;
     reg [8:0] post_tail;
     reg       post_commit_valid;
@@ -814,7 +817,7 @@ module match_engine (
     wire post_ready_now = running & odd_cycle & post_step & post_chosen & post_queued;
     wire post_refuse    = post_ready_now & post_live_full & refusal_room;
     wire post_enter     = post_ready_now & post_room;
-    wire post_take      = post_refuse | post_enter;
+    assign post_take    = post_refuse | post_enter;
 
     always @(posedge clk) begin
         if (odd_cycle)
