@@ -234,8 +234,9 @@ Steer's header queue, the packet buffers kept for headers and the ingress
 rules that go with them changed how steer issues packets, so they were
 reviewed in the same way at commit d93e1d9, with two probes of the link
 restarts beside them (rows P1 and P2). The statuses of this section were
-taken at commit c951047, the short cases through tb-short-listed and the
-unit benches through link-unit-test and steer-unit-test.
+taken at commit 824428f, the short cases through tb-short-listed (34 of 34
+passed, as at c951047) and the unit benches through link-unit-test and
+steer-unit-test.
 
 .. list-table::
    :header-rows: 1

@@ -546,52 +546,63 @@ The short and long cases below were run on the committed RTL at commit
 38 s; 4 to 7 min on the loaded machine before). make tb-short-listed from a
 clean build folder at 9250b71, with TB_JOBS=3, took 8 min 39 s including the
 self-test and the harness build, and check_misses passed with no listed
-miss.
-The earlier results, at 9c08046 and 76dfba8, are in the run records. The
-results are given in the following table.
+miss. After the unit boundaries were registered and the cases of the header
+queue review were added, make tb-short-listed from a clean build folder at
+824428f, with TB_JOBS=3, ran 34 cases (28 short and 6 model cases) in 6 min
+34 s including the self-test and the harness build. All 34 passed, the
+longest in 49 s, and check_misses passed with no listed miss. The long cases,
+coverage, tb-gate and tb-x were not run again. The earlier results, at
+9c08046 and 76dfba8, are in the run records. The results are given in the
+following table.
 
-=========================== ======= =====================================================================
-Case or target              Result  Note
-=========================== ======= =====================================================================
-tb-selftest                 pass    3 loopback cases, 7 planted faults caught
-tb_short_random             pass    copies, CRC, framing and sequence-discard counts, TRUNCATED and
-                                    commits equal to the model and the senders' mirrors
-tb_short_backpressure       pass    every complete message within 150 us of its last packet
-tb_short_timeout            pass
-tb_short_overflow           pass
-tb_short_rate               pass    no credit stall, none parked, latency within 2 us
-tb_short_park_race          pass
-tb_short_latency_parked     pass
-tb_short_expire_match       pass    24 of 60 aimed headers expired in the match, message done of each
-                                    on both ports, no receive lost
-tb_short_long_head          pass    560 posts through the ring
-tb_short_protocol           pass
-tb_short_length             pass    failed at bd5c86d, before steer's single-packet length check:
-                                    PROTOCOL_ERRORS 0 against 3
-tb_short_post_rate          pass    14.29 M posts/s, no post waiting for credit; failed at bd5c86d
-                                    with 4 credits: 9.39 M/s, 1,500 words waited
-tb_short_skew               pass
-tb_short_memory_errors      pass    every error counter and ERROR_FLAGS 0xF as the model gives, two
-                                    slots left by the next-table error
-tb_short_forwarding         pass
-tb_short_first_access       pass    at 63864a6, see section 7.4; with resets 8 us apart it first failed
-                                    on the bench's side (a word decoded across the stopped transmit
-                                    clock, and a park lost in an SRAM reset with TIMEOUT at 10 ms)
-tb_short_reset_fab0, fab1   pass
-tb_short_reset_host_rx      pass
-tb_short_reset_host_tx      pass
-tb_short_reset_core         pass
-tb_short_reset_sram         pass
-tb_short_clock_stop         pass
-model cases (6)             pass
-tb_long_full_rate           pass    3.01 Gb/s per port, 25.7% parked, latency 1.55 us
-tb_long_single_packet       pass    2.91 Gb/s per port, host link 98.9%, latency 1.46 us
-match-wrap-test             pass    961 results, compaction complete across the wrap twice
-tb-coverage                 pass    96.4% of 3,216 points at 4296576, steer_correct.v 6 of 6
-tb-gate, tb-cells           not run in this round
-tb-x                        pass    at 4296576, no unknown output, sram_addr and sram_dq included; failed
-                                    at b8ef608 with sram_addr unknown in all 156,000 samples
-=========================== ======= =====================================================================
+================================ ======= =====================================================================
+Case or target                   Result  Note
+================================ ======= =====================================================================
+tb-selftest                      pass    3 loopback cases, 7 planted faults caught
+tb_short_random                  pass    copies, CRC, framing and sequence-discard counts, TRUNCATED and
+                                         commits equal to the model and the senders' mirrors
+tb_short_backpressure            pass    every complete message within 150 us of its last packet
+tb_short_timeout                 pass
+tb_short_overflow                pass
+tb_short_rate                    pass    no credit stall, none parked, latency within 2 us
+tb_short_park_race               pass
+tb_short_latency_parked          pass    1,268 ns at 824428f (mean 1,021 ns)
+tb_short_expire_match            pass    24 of 60 aimed headers expired in the match, message done of each
+                                         on both ports, no receive lost
+tb_short_long_head               pass    560 posts through the ring
+tb_short_protocol                pass
+tb_short_length                  pass    failed at bd5c86d, before steer's single-packet length check:
+                                         PROTOCOL_ERRORS 0 against 3
+tb_short_post_rate               pass    14.29 M posts/s, no post waiting for credit; failed at bd5c86d
+                                         with 4 credits: 9.39 M/s, 1,500 words waited
+tb_short_skew                    pass
+tb_short_memory_errors           pass    every error counter and ERROR_FLAGS 0xF as the model gives, two
+                                         slots left by the next-table error
+tb_short_forwarding              pass
+tb_short_first_access            pass    at 63864a6, see section 7.4; with resets 8 us apart it first failed
+                                         on the bench's side (a word decoded across the stopped transmit
+                                         clock, and a park lost in an SRAM reset with TIMEOUT at 10 ms)
+tb_short_reset_fab0, fab1        pass
+tb_short_reset_host_rx           pass
+tb_short_reset_host_tx           pass
+tb_short_reset_core              pass
+tb_short_reset_sram              pass
+tb_short_clock_stop              pass
+tb_short_ingress_port_down       pass    at 824428f
+tb_short_header_passes_data      pass    at 824428f, and failed at efdf7d9 with the earlier model, PARKED 0
+                                         against 1
+tb_short_header_buffer_limit     pass    at 824428f, 7 of 8 headers matched under back-pressure
+tb_short_port_disable_done_lost  pass    at 824428f
+tb_short_host_cut_command        pass    at 824428f
+model cases (6)                  pass
+tb_long_full_rate                pass    3.01 Gb/s per port, 25.7% parked, latency 1.55 us
+tb_long_single_packet            pass    2.91 Gb/s per port, host link 98.9%, latency 1.46 us
+match-wrap-test                  pass    961 results, compaction complete across the wrap twice
+tb-coverage                      pass    96.4% of 3,216 points at 4296576, steer_correct.v 6 of 6
+tb-gate, tb-cells                not run in this round
+tb-x                             pass    at 4296576, no unknown output, sram_addr and sram_dq included; failed
+                                         at b8ef608 with sram_addr unknown in all 156,000 samples
+================================ ======= =====================================================================
 
 7.2 Known misses
 ----------------
