@@ -2,7 +2,7 @@
 # model.mk  Steering protocol model checks, run outside CI
 # ----------------------------------------------------------------------------
 
-MODEL_THREADS ?= 8
+MODEL_THREADS ?= 3
 
 .PHONY: model
 model:

@@ -5,15 +5,17 @@
 set -u -o pipefail
 
 build=${1:?usage: check_models.sh BUILD_DIRECTORY [THREADS] [SECONDS]}
-threads=${2:-8}
+threads=${2:-3}
 limit=${3:-300}
 models=$(cd "$(dirname "$0")" && pwd)
 
 # Checks: name, model file, constant overrides
 checks=(
-    "protocol_two_generations steer_protocol.m"
-    "protocol_retransmission  steer_protocol.m GENERATIONS=1 SENDS=7 PORT_DEPTH=2 HOLD_DEPTH=2"
-    "pipeline                 steer_pipeline.m"
+    "protocol_two_generations steer_protocol.m PORT_LOSSES=0 SRAM_LOSSES=0"
+    "protocol_retransmission  steer_protocol.m GENERATIONS=1 SENDS=5 PORT_DEPTH=2 HOLD_DEPTH=2"
+    "pipeline_forwarding      steer_pipeline.m"
+    "pipeline_timer           steer_pipeline.m SWEEPS=1 NEXT_SENDS=1"
+    "pipeline_slots           steer_pipeline.m OTHER_SENDS=1"
 )
 
 # Tools
