@@ -46,7 +46,7 @@ type
 
   entry_state  : enum { FREE, OPEN_UNMATCHED, MATCHING, OPEN_MATCHED, DONE, TIMED_OUT };
   buffer_state : enum { AT_HOST, AVAILABLE, OWNED };
-  slot_state   : enum { SLOT_FREE, SLOT_WRITING, SLOT_WRITTEN, SLOT_LOST };
+  slot_state   : enum { SLOT_HELD, SLOT_WRITING, SLOT_WRITTEN, SLOT_LOST };
   walk_kind    : enum { REPLAY, RELEASE };
   host_kind    : enum { HOST_WRITE, HOST_COMPLETION };
 
@@ -98,16 +98,29 @@ var
   port_losses  : loss_total;
   port_packets : array [port_id] of array [generation] of array [packet_index] of port_fill;
 
-  -- steer
+  -- steer, with its acknowledgment and message-done queues by port
   entry        : entry_record;
   hold         : array [generation] of array [packet_index] of hold_fill;
+  header_port  : port_id;
+  ack_out      : array [port_id] of array [generation] of array [packet_index] of boolean;
+  done_out     : array [port_id] of array [generation] of boolean;
+
+  -- port and acknowledgment of the operation being taken, undefined
+  -- between steps
+  op_port      : port_id;
+  op_both      : boolean;
+  op_ack       : boolean;
+  op_ack_gen   : generation;
+  op_ack_index : packet_index;
 
   -- host receive buffers
   buffers      : array [buffer_id] of buffer_state;
   buffer_owner : array [buffer_id] of generation;
 
-  -- park
+  -- park, with its writes in admission order
   slots        : array [slot_id] of slot_record;
+  writing      : array [slot_id] of slot_id;
+  writing_count : slot_total;
   walks        : array [walk_position] of walk_record;
   walk_count   : walk_fill;
   walker_busy  : boolean;
@@ -192,20 +205,31 @@ end;
 -- Messages to the sender
 -- ============================================================================
 
--- Acknowledgments reach the sender whatever the port state, the strongest
--- case for the acknowledged-packet property. Only those of the open message
--- are recorded, because the property holds trivially once it is closed.
+-- Acknowledgments and message dones wait in steer's queues for the port
+-- of the operation. A message done of an expiry, a replayed packet or a
+-- last park done goes to both ports. An operation pushes its
+-- acknowledgment beside its message done, at the end of its step.
 procedure acknowledge(g : generation; i : packet_index);
 begin
-  if sender_gen = g & is_open() & entry.gen = g then
-    acked[i] := true;
+  op_ack := true;
+  op_ack_gen := g;
+  op_ack_index := i;
+end;
+
+procedure message_done(g : generation);
+begin
+  if op_both then
+    for p : port_id do
+      done_out[p][g] := true;
+    endfor;
+  else
+    done_out[op_port][g] := true;
   endif;
 end;
 
--- A message-done is pushed to both ports, so it is lost only with both down.
-procedure message_done(g : generation);
+procedure sender_done(g : generation);
 begin
-  if (exists p : port_id do port_up[p] endexists) & sender_gen = g then
+  if sender_gen = g then
     sender_gen := g + 1;
     for i : packet_index do
       acked[i] := false;
@@ -216,6 +240,22 @@ begin
       sends_left := 0;
     endif;
   endif;
+end;
+
+function message_waits(p : port_id) : boolean;
+begin
+  return exists g : generation do
+           done_out[p][g] | exists i : packet_index do ack_out[p][g][i] endexists
+         endexists;
+end;
+
+-- While a message done waits, only its sending and a port going down are
+-- taken. Steer sends one message per core cycle, far sooner than any other
+-- agent acts, and the acknowledgments pushed with the message done still
+-- wait behind it.
+function done_waits() : boolean;
+begin
+  return exists p : port_id do exists g : generation do done_out[p][g] endexists endexists;
 end;
 
 -- ============================================================================
@@ -307,9 +347,6 @@ begin
   undefine entry.bitmap;
   undefine writes;
   undefine lost;
-  for i : packet_index do
-    acked[i] := false;
-  endfor;
   if entry.parks = 0 then
     finish_entry();
   endif;
@@ -333,12 +370,14 @@ end;
 -- Unmatched expiry completes on the context marked incomplete and unmatched.
 procedure expire_unmatched();
 begin
+  op_both := true;
   push_completion(false, false);
   close_entry(TIMED_OUT);
 end;
 
 procedure expire_matched();
 begin
+  op_both := true;
   push_completion(true, false);
   close_entry(TIMED_OUT);
 end;
@@ -358,7 +397,7 @@ var s : slot_id; found : boolean;
 begin
   found := false;
   for candidate : slot_id do
-    if !found & slots[candidate].state = SLOT_FREE then
+    if !found & slots[candidate].state = SLOT_HELD then
       s := candidate;
       found := true;
     endif;
@@ -370,8 +409,10 @@ begin
     return;
   endif;
 
-  -- Chain linked on chip at admission
+  -- Chain linked on chip at admission, the write queued in order
   slots[s].state := SLOT_WRITING;
+  writing[writing_count] := s;
+  writing_count := writing_count + 1;
   slots[s].gen := entry.gen;
   slots[s].index := i;
   slots[s].next_valid := entry.chain_valid;
@@ -413,6 +454,7 @@ begin
     elsif i = 0 then
       entry.state := MATCHING;
       entry.bitmap[0] := true;
+      header_port := op_port;
     else
       park_packet(i);
     endif;
@@ -526,9 +568,20 @@ begin
   entry.chain_valid := false;
   undefine entry.chain_head;
   entry.parks := 0;
+  undefine header_port;
+  undefine op_port;
+  undefine op_both;
   for g : generation do
     for i : packet_index do
       hold[g][i] := 0;
+    endfor;
+  endfor;
+  for p : port_id do
+    for g : generation do
+      done_out[p][g] := false;
+      for i : packet_index do
+        ack_out[p][g][i] := false;
+      endfor;
     endfor;
   endfor;
 
@@ -538,12 +591,14 @@ begin
   undefine buffer_owner;
 
   for s : slot_id do
-    slots[s].state := SLOT_FREE;
+    slots[s].state := SLOT_HELD;
     undefine slots[s].next_valid;
     undefine slots[s].next;
     undefine slots[s].gen;
     undefine slots[s].index;
   endfor;
+  undefine writing;
+  writing_count := 0;
   undefine walks;
   walk_count := 0;
   walker_busy := false;
@@ -572,7 +627,7 @@ end;
 ruleset p : port_id; i : packet_index do
   rule "sender sends a packet"
     sender_gen < GENERATIONS & sends_left > 0
-    & port_up[p] & port_total(p) < PORT_DEPTH
+    & port_up[p] & port_total(p) < PORT_DEPTH & !done_waits()
   ==>
   var g : generation;
   begin
@@ -581,12 +636,13 @@ ruleset p : port_id; i : packet_index do
     port_packets[p][g][i] := port_packets[p][g][i] + 1;
   endrule;
 
-  -- Retransmission timer after a lost message-done, taken only when the
-  -- message-done would be repeated, the one case in which it changes the
-  -- outcome
-  rule "sender probes for the message-done"
+  -- Retransmission timer of a packet not acknowledged, taken only when
+  -- the message done would be repeated and none waits in steer, the one
+  -- case in which it changes the outcome. A sender that holds every
+  -- acknowledgment waits for the message done and sends nothing more.
+  rule "sender retransmits a packet not acknowledged"
     sender_gen < GENERATIONS & is_closed() & entry.gen = sender_gen
-    & entry.parks = 0 & port_up[p] & port_total(p) < PORT_DEPTH
+    & entry.parks = 0 & !acked[i] & !done_waits() & port_up[p] & port_total(p) < PORT_DEPTH
   ==>
   var g : generation;
   begin
@@ -610,8 +666,10 @@ ruleset p : port_id do
     endfor;
   endrule;
 
+  -- A port retrains for far longer than steer's queues take to drain, so
+  -- it rejoins only once no message towards it waits.
   rule "port rejoins"
-    !port_up[p]
+    !port_up[p] & !message_waits(p) & !done_waits()
   ==>
   begin
     port_up[p] := true;
@@ -622,23 +680,83 @@ endruleset;
 -- Steer operations
 -- ============================================================================
 
-ruleset p : port_id; g : generation; i : packet_index do
-  rule "steer takes a fabric packet"
-    port_packets[p][g][i] > 0 & fabric_can_run(g, i)
+-- The port of the operation names the queue of its acknowledgment and
+-- message done, and is forgotten after the step.
+procedure start_step(p : port_id; both : boolean);
+begin
+  op_port := p;
+  op_both := both;
+  op_ack := false;
+end;
+
+-- An acknowledgment with no message done waiting leaves at once, so only
+-- those held behind a message done are kept in the queue.
+procedure end_step();
+begin
+  if op_ack then
+    if done_waits() then
+      ack_out[op_port][op_ack_gen][op_ack_index] := true;
+    elsif port_up[op_port] & sender_gen = op_ack_gen then
+      acked[op_ack_index] := true;
+    endif;
+  endif;
+  undefine op_port;
+  undefine op_both;
+  undefine op_ack;
+  undefine op_ack_gen;
+  undefine op_ack_index;
+  if entry.state != MATCHING then
+    undefine header_port;
+  endif;
+end;
+
+-- A message done leaves ahead of every waiting acknowledgment, on either
+-- port. Messages towards a port that is down are discarded.
+ruleset p : port_id; g : generation do
+  rule "steer sends a message done"
+    done_out[p][g]
   ==>
   begin
-    port_packets[p][g][i] := port_packets[p][g][i] - 1;
-    fabric_packet(g, i);
+    done_out[p][g] := false;
+    if port_up[p] then
+      sender_done(g);
+    endif;
   endrule;
 endruleset;
 
-ruleset g : generation; i : packet_index do
+ruleset p : port_id; g : generation; i : packet_index do
+  rule "steer sends an acknowledgment"
+    ack_out[p][g][i] & !done_waits()
+  ==>
+  begin
+    ack_out[p][g][i] := false;
+    if port_up[p] & sender_gen = g then
+      acked[i] := true;
+    endif;
+  endrule;
+endruleset;
+
+ruleset p : port_id; g : generation; i : packet_index do
+  rule "steer takes a fabric packet"
+    port_packets[p][g][i] > 0 & fabric_can_run(g, i) & !done_waits()
+  ==>
+  begin
+    port_packets[p][g][i] := port_packets[p][g][i] - 1;
+    start_step(p, false);
+    fabric_packet(g, i);
+    end_step();
+  endrule;
+
+  -- A held packet keeps the port it came from, which is left free here
   rule "steer reissues a held packet"
     hold[g][i] > 0 & !(entry.state = MATCHING & entry.gen = g) & fabric_can_run(g, i)
+    & !done_waits()
   ==>
   begin
     hold[g][i] := hold[g][i] - 1;
+    start_step(p, false);
     fabric_packet(g, i);
+    end_step();
   endrule;
 endruleset;
 
@@ -646,7 +764,7 @@ endruleset;
 -- when it was parked. Its slot makes it unique, because a slot is written
 -- once and walked once.
 rule "steer takes a replayed packet"
-  replay_valid & replay_can_run()
+  replay_valid & replay_can_run() & !done_waits()
 ==>
 var g : generation; i : packet_index;
 begin
@@ -658,7 +776,10 @@ begin
 
   if entry.state = OPEN_MATCHED & entry.gen = g then
     assert entry.bitmap[i] "replayed packet was not marked when parked";
+    op_both := true;
+    op_ack := false;
     write_packet(i);
+    end_step();
   elsif (entry.state = TIMED_OUT & entry.gen = g) | g < entry.gen then
     -- parked packet of a timed-out message, never written
   else
@@ -668,7 +789,7 @@ endrule;
 
 -- The match engine's choice and steer's update of the entry are one step
 -- here. Between them steer sees the entry MATCHING either way.
-procedure apply_result(dropped : boolean; b : buffer_id);
+procedure apply_step(dropped : boolean; b : buffer_id);
 begin
   if dropped then
     -- Overflow ring empty: header dropped unacknowledged
@@ -697,28 +818,35 @@ begin
   endif;
 end;
 
+procedure apply_result(dropped : boolean; b : buffer_id);
+begin
+  start_step(header_port, false);
+  apply_step(dropped, b);
+  end_step();
+end;
+
 rule "match engine matches the posted receive"
-  entry.state = MATCHING & buffers[0] = AVAILABLE & result_can_run(false)
+  entry.state = MATCHING & buffers[0] = AVAILABLE & result_can_run(false) & !done_waits()
 ==>
 begin
   apply_result(false, 0);
 endrule;
 
 rule "match engine takes the overflow slot"
-  entry.state = MATCHING & buffers[1] = AVAILABLE & result_can_run(false)
+  entry.state = MATCHING & buffers[1] = AVAILABLE & result_can_run(false) & !done_waits()
 ==>
 begin
   apply_result(false, 1);
 endrule;
 
 rule "match engine finds the overflow ring empty"
-  entry.state = MATCHING & buffers[1] != AVAILABLE & result_can_run(true)
+  entry.state = MATCHING & buffers[1] != AVAILABLE & result_can_run(true) & !done_waits()
 ==>
 begin
   apply_result(true, 0);
 endrule;
 
--- Park done: the SRAM write and steer's update of the entry are one step.
+-- Park done, taken by steer from its buffer
 procedure park_done(s : slot_id);
 begin
   if !(is_open() | entry.state = TIMED_OUT) | entry.gen != slots[s].gen then
@@ -734,34 +862,49 @@ begin
   endif;
 end;
 
-ruleset s : slot_id do
+-- Park finishes its writes in admission order, and steer takes each park
+-- done in that order. The two-entry park-done buffer between them only
+-- delays a park done that no other agent can see, so the SRAM write and
+-- steer's update of the entry are one step. An SRAM-domain reset loses
+-- the write in flight, whose written bit stays clear so that the walk
+-- skips it.
+ruleset ok : boolean do
   rule "park done"
-    slots[s].state = SLOT_WRITING & park_done_can_run()
+    writing_count > 0 & park_done_can_run() & (ok | sram_losses < SRAM_LOSSES)
+    & !done_waits()
   ==>
+  var s : slot_id;
   begin
-    slots[s].state := SLOT_WRITTEN;
+    s := writing[0];
+    for w : slot_id do
+      if w + 1 < writing_count then
+        writing[w] := writing[w + 1];
+      endif;
+    endfor;
+    writing_count := writing_count - 1;
+    undefine writing[writing_count];
+    if ok then
+      slots[s].state := SLOT_WRITTEN;
+    else
+      sram_losses := sram_losses + 1;
+      slots[s].state := SLOT_LOST;
+      lost[slots[s].index] := true;
+    endif;
+    op_both := true;
+    op_ack := false;
     park_done(s);
-  endrule;
-
-  -- An SRAM-domain reset loses exactly the writes in flight. Their written
-  -- bit stays clear and the walk skips them.
-  rule "SRAM reset loses a park"
-    slots[s].state = SLOT_WRITING & sram_losses < SRAM_LOSSES & park_done_can_run()
-  ==>
-  begin
-    sram_losses := sram_losses + 1;
-    slots[s].state := SLOT_LOST;
-    lost[slots[s].index] := true;
-    park_done(s);
+    end_step();
   endrule;
 endruleset;
 
 -- The timer may expire at any time once the message is open. Marking an
 -- expired match stops the timer.
 rule "timer expires"
-  is_open() & !(entry.state = MATCHING & entry.expired) & expiry_can_run()
+  is_open() & !(entry.state = MATCHING & entry.expired) & expiry_can_run() & !done_waits()
 ==>
 begin
+  op_both := true;
+  op_ack := false;
   switch entry.state
   case OPEN_UNMATCHED:
     expire_unmatched();
@@ -770,6 +913,7 @@ begin
   case OPEN_MATCHED:
     expire_matched();
   endswitch;
+  end_step();
 endrule;
 
 -- ============================================================================
@@ -789,10 +933,10 @@ end;
 
 procedure free_slot(s : slot_id);
 begin
-  if slots[s].state = SLOT_WRITING | slots[s].state = SLOT_FREE then
+  if slots[s].state = SLOT_WRITING | slots[s].state = SLOT_HELD then
     error "walk reaches a slot whose park is not finished";
   endif;
-  slots[s].state := SLOT_FREE;
+  slots[s].state := SLOT_HELD;
   undefine slots[s].next_valid;
   undefine slots[s].next;
   undefine slots[s].gen;
@@ -800,7 +944,7 @@ begin
 end;
 
 rule "park releases a chain"
-  !walker_busy & walk_count > 0 & walks[0].kind = RELEASE
+  !walker_busy & walk_count > 0 & walks[0].kind = RELEASE & !done_waits()
 ==>
 var s : slot_id; next : slot_id; more : boolean;
 begin
@@ -821,7 +965,7 @@ endrule;
 
 -- The walker frees each slot once its packet is in the replay FIFO.
 rule "park replays one slot"
-  !replay_valid & (walker_busy | (walk_count > 0 & walks[0].kind = REPLAY))
+  !replay_valid & (walker_busy | (walk_count > 0 & walks[0].kind = REPLAY)) & !done_waits()
 ==>
 var s : slot_id;
 begin
@@ -852,14 +996,14 @@ endrule;
 -- ============================================================================
 
 rule "host posts a receive"
-  buffers[0] = AT_HOST
+  buffers[0] = AT_HOST & !done_waits()
 ==>
 begin
   buffers[0] := AVAILABLE;
 endrule;
 
 rule "host returns the overflow slot"
-  buffers[1] = AT_HOST
+  buffers[1] = AT_HOST & !done_waits()
 ==>
 begin
   buffers[1] := AVAILABLE;
@@ -868,7 +1012,7 @@ endrule;
 -- XOFF only keeps the next transaction from starting, and the host link may
 -- wait any time before starting one, so XOFF needs no state of its own.
 rule "host link starts a transaction"
-  !host_started & host_count > 0
+  !host_started & host_count > 0 & !done_waits()
 ==>
 begin
   host_started := true;
@@ -876,7 +1020,7 @@ endrule;
 
 -- A started transaction finishes whatever XOFF says.
 rule "host link finishes a transaction"
-  host_started
+  host_started & !done_waits()
 ==>
 var b : buffer_id;
 begin
@@ -909,7 +1053,7 @@ var cursor : slot_id;
 begin
   cursor := head;
   for step : slot_id do
-    if slots[cursor].state = SLOT_FREE then
+    if slots[cursor].state = SLOT_HELD then
       error "chain runs through a free slot";
     endif;
     if cursor = s then
@@ -974,7 +1118,7 @@ var total : slot_total;
 begin
   total := 0;
   for s : slot_id do
-    if slots[s].state != SLOT_FREE then
+    if slots[s].state != SLOT_HELD then
       if slots[s].gen = g & slots[s].index = i then
         total := total + 1;
       endif;
@@ -991,6 +1135,7 @@ begin
   return false;
 end;
 
+-- Parks admitted and not yet done
 function parks_in_flight() : slot_total;
 var total : slot_total;
 begin
@@ -1003,18 +1148,28 @@ begin
   return total;
 end;
 
+
+-- A sender out of sends still resends a packet that is not acknowledged,
+-- so it is finished only when it waits for no message done
+function sender_finished() : boolean;
+begin
+  return sender_gen = GENERATIONS
+       | (sends_left = 0 & exists i : packet_index do !acked[i] endexists);
+end;
+
 function quiescent() : boolean;
 begin
-  return (sender_gen = GENERATIONS | sends_left = 0) & !is_open()
-       & (forall p : port_id do port_total(p) = 0 endforall) & hold_total() = 0
+  return sender_finished() & !is_open()
+       & (forall p : port_id do port_total(p) = 0 & !message_waits(p) endforall) & hold_total() = 0
        & walk_count = 0 & !walker_busy & !replay_valid & host_count = 0
        & parks_in_flight() = 0;
 end;
 
 invariant "slot owned by exactly one chain"
   forall s : slot_id do
-    slots[s].state = SLOT_FREE ? slot_holders(s) = 0 : slot_holders(s) = 1
+    slots[s].state = SLOT_HELD ? slot_holders(s) = 0 : slot_holders(s) = 1
   endforall;
+
 
 invariant "buffer owned by exactly one message"
   forall b : buffer_id do
@@ -1047,7 +1202,7 @@ invariant "marked packet written once, parked, replaying or lost"
 
 invariant "no leak at quiescence"
   quiescent() ->
-    (forall s : slot_id do slots[s].state = SLOT_FREE endforall)
+    (forall s : slot_id do slots[s].state = SLOT_HELD endforall)
     & (forall b : buffer_id do buffers[b] != OWNED endforall);
 
 -- ============================================================================
@@ -1089,13 +1244,17 @@ cover "unmatched expiry completes on the context"
 
 cover "park full"
   entry.state = OPEN_UNMATCHED & port_holds(entry.gen, true)
-  & forall s : slot_id do slots[s].state != SLOT_FREE endforall;
+  & forall s : slot_id do slots[s].state != SLOT_HELD endforall;
+
+cover "message done ahead of a waiting acknowledgment"
+  done_waits() & exists p : port_id do exists g : generation do
+    exists i : packet_index do ack_out[p][g][i] endexists endexists endexists;
 
 cover "timeout with a park in flight"
   entry.state = TIMED_OUT & entry.parks > 0;
 
 cover "park lost in an SRAM reset"
-  exists s : slot_id do slots[s].state = SLOT_LOST endexists;
+  SRAM_LOSSES = 0 | exists s : slot_id do slots[s].state = SLOT_LOST endexists;
 
 cover "match result with a park in flight"
   entry.state = OPEN_MATCHED & entry.parks > 0;
@@ -1119,7 +1278,7 @@ cover "transaction started with the host queue full"
   host_started & host_count = HOST_DEPTH;
 
 cover "port down with a packet on the other port"
-  exists p : port_id do
+  PORT_LOSSES = 0 | exists p : port_id do
     !port_up[p] & exists q : port_id do port_total(q) > 0 endexists
   endexists;
 
