@@ -16,16 +16,17 @@ File                     Contents
 ======================== ============================================================================
 model/steer_protocol.m   one message ID through sender, both fabric ports, steer, match engine, park,
                          timer and host queue, one atomic step per message between them
-model/steer_pipeline.m   operations on one message ID through the steering-table pipeline, cycle by
-                         cycle, compared with a sequential execution in issue order
-model/check_models.sh    generates, compiles and runs the three checks of section 5
+model/steer_pipeline.m   operations on one message ID through the steering-table pipeline of
+                         rtl/steer/steer_pipe.v, cycle by cycle, compared with a sequential execution
+                         in issue order
+model/check_models.sh    generates, compiles and runs the five checks of section 5
 mk/model.mk              target model
 ======================== ============================================================================
 
 make model runs the checks outside CI. The script passes each model to rumur
 (Debian package rumur, version 2025.02.02 used here) with stuck-state deadlock
 detection, compiles the generated C with cc -O2 -mcx16 -lpthread and runs it
-with MODEL_THREADS threads (default 8) and a limit of 300 s. A check fails on a
+with MODEL_THREADS threads (default 3) and a limit of 300 s. A check fails on a
 property violation, a deadlock, a scenario of section 4 not reached, a missing
 tool, a generation or compile error, a run past its limit, or a log without a
 state count. A model that needs more than 300 s must be cut down, and this
@@ -48,19 +49,26 @@ Agent           Behaviour in the model
 =============== ============================================================================================
 sender          sends any packet of its current generation on either port, SENDS times per generation,
                 so first sends, retransmissions and duplicates share one budget. It moves to the next
-                generation only on the message done of the current one. After a lost message done it
-                probes with one more copy
+                generation only on the message done of the current one. On its retransmission timer it
+                resends a packet that is not acknowledged. A sender that holds every acknowledgment
+                sends nothing more and waits for the message done
 fabric ports    one bag of PORT_DEPTH packets each, taken by steer in any order. Port loss drops the
                 port's unread packets unacknowledged, and the port rejoins later
-steer           the entry, duplicate bitmap, hold queue and header buffer of the ID. Each packet, replayed
-                packet, match result, park done and expiry is one atomic operation with the outcome of
-                the specification. An operation is taken only when every queue it pushes into has room
+steer           the entry, duplicate bitmap, hold queue and header buffer of the ID, the free park slots
+                it holds, and its acknowledgment and message-done queues. Each packet, replayed packet,
+                match result, park done and expiry is one atomic operation with the outcome of the
+                specification. An operation is taken only when every queue it pushes into has room
+steer queues    an acknowledgment goes to the port that delivered the packet, a message done to that
+                port or, for an expiry, a replayed packet and a last park done, to both. A message done
+                leaves ahead of every waiting acknowledgment, and a message towards a port that is down
+                is discarded as it leaves
 match engine    takes the posted receive, takes the overflow slot or finds the ring empty. Which of the
                 available outcomes it gives is free
-park            two slots with the on-chip next table. A park is linked at admission, its write then
-                finishes (park done ok) or is lost in an SRAM reset (park done lost). The walker
-                replays a chain one slot at a time through a one-packet replay stream, freeing each
-                slot once read, and releases a chain in one step
+park            two slots with the on-chip next table. A park is linked at admission, and the writes
+                finish in admission order (park done ok) or the one in flight is lost in an SRAM reset
+                (park done lost). The walker replays a chain one slot at a time through a one-packet
+                replay stream and gives each slot back to steer's queue once read, and releases a chain
+                in one step
 timer           may expire an open message at any time
 host queue      HOST_DEPTH transactions in order. The host link starts the head transaction at any time
                 and finishes a started one whatever XOFF says
@@ -68,27 +76,29 @@ host            posts the receive and returns the overflow slot at any time afte
                 freed it. Both are at the host at reset
 =============== ============================================================================================
 
-Acknowledgments reach the sender whatever the port state, which is the
-strongest case for the acknowledged-packet property. A message done, first or
-repeated, reaches the sender when either port is up.
+The sender's wait for the message done with every acknowledgment held is what
+makes the order of steer's two queues matter. A port that goes down between a
+message done and the acknowledgment pushed with it must lose the
+acknowledgment and never the message done alone, or the sender waits for
+ever. The check reports such a state as a deadlock.
 
 2.2 Sizes
 ---------
 
 The model runs in two configurations of one source, set by constants. The
 two-generation check covers the reuse of the ID, the retransmission check
-covers retransmissions and duplicates within one message. The sizes are given
-in the following table.
+covers retransmissions, duplicates, port loss and SRAM loss within one
+message. The sizes are given in the following table.
 
 ============ ================ =============== ==============================================================
 Constant     Two generations  Retransmission  Meaning
 ============ ================ =============== ==============================================================
 GENERATIONS  2                1               generations of the message (compared plainly, no wrap)
 PACKETS      3                3               header and two data packets
-SENDS        3                7               packet sends per generation
+SENDS        3                5               packet sends per generation
 PORT_DEPTH   1                2               unread packets per port
-PORT_LOSSES  1                1               port losses per run
-SRAM_LOSSES  1                1               parks lost in SRAM resets per run
+PORT_LOSSES  0                1               port losses per run
+SRAM_LOSSES  0                1               parks lost in SRAM resets per run
 SLOTS        2                2               park slots
 HOLD_DEPTH   1                2               hold queue places
 HOST_DEPTH   2                2               host queue places, the started one included
@@ -96,122 +106,183 @@ WALK_DEPTH   2                2               replay and release requests waitin
 ============ ================ =============== ==============================================================
 
 With three sends per generation the two-generation check has no spare send:
-a packet dropped unacknowledged in it is never resent, and its message times
-out. Stragglers still arise from packets in flight at an expiry, from probes
-and from sends chosen as copies. Four sends per generation take 30.8 M states
-and 254 s with 10 threads, which leaves no margin under the limit.
+a packet dropped unacknowledged in it is never resent unless its message is
+closed, and its message times out. Stragglers still arise from packets in
+flight at an expiry, from retransmissions after the close and from sends
+chosen as copies. With the steer queues and the ordered park writes, the
+two-generation check with one port loss and one SRAM loss ran past 280 s on
+3 threads at more than 21 M states, and the retransmission check with seven
+sends past 280 s at more than 24 M states. Both were cut to the sizes above.
 
 2.3 What it leaves out
 ----------------------
 
 Idle fields are undefined, and steps whose inner order steer cannot see are
 merged: the match engine's choice with steer's update of the entry, the SRAM
-write with its park done, and the whole release of a chain. The model leaves
-out the following:
+write with its park done and the two-entry park-done buffer between them, and
+the whole release of a chain. A slot that the walker gives back is at once in
+steer's queue, because steer takes every slot that park offers while its
+queue of four has room, and the model has two. The model leaves out the
+following:
 
 * other message IDs, contexts, source and tag matching, payload bytes and
   truncation at the buffer limit
 * malformed packets and their protocol errors, uncorrectable entries (outcome
   21) and inspections (outcome 20)
-* link CRC, sequence and credits, the order within a port, and acknowledgment
-  queue capacity
+* link CRC, sequence and credits, the order within a port, acknowledgment
+  queue capacity, and the port of a held packet, which is left free when it
+  is reissued
 * post credits, post refusal, the compactor and the overflow-ring-empty
   transaction
 * core, fabric and host link resets, and a replay read interrupted by an SRAM
   reset
 * the ingress arbiter's shares, since steer takes its operations in any order
+* every step of another agent while a message done waits in steer. Steer
+  sends one message per core cycle, far sooner than any other agent acts, so
+  only the port going down and the sending itself are taken then
+* a port rejoining while a message towards it waits. Retraining takes far
+  longer than steer's queues take to drain, which the RTL does not bound
+  (section 6, finding 8)
+* in the two-generation check, port loss and SRAM loss, which the
+  retransmission check covers
 
 3 Pipeline model
 ================
 
-3.1 Stages and forwarding
--------------------------
+3.1 Stages
+----------
 
-The model's pipeline has four stages, given in the following table. It
-accepts one operation per cycle and never stalls.
+The model follows the stages of the pipeline one cycle at a time, given in
+the following table by their distance in cycles from the registered issue
+choice. It accepts one operation per cycle and never stalls.
 
-===== ========== =====================================================================
-Stage Name       Work
-===== ========== =====================================================================
-0     read       presents the ID to the table RAMs (entry with bitmap, timer)
-1     check      receives the read data, ECC passes it through unchanged
-2     modify     takes the newest copy of the entry, decides the outcome, takes a slot
-3     write      writes the entry and bitmap, pushes the outputs, writes the timer RAM
-===== ========== =====================================================================
+======== ======== ============================================================================================
+Cycle    Stage    Work in the model
+======== ======== ============================================================================================
+0        I        the registered issue choice. The read address copies load at its end
+1        A        the block RAMs latch the address at its end. A word stored at the same edge reads undefined
+2        B        block output registers
+3        C        the read word. The ID is compared with the operations in O, P, W and H1 to H3
+4        D        correction, and the compare result registered
+5        S        the newest of the words in W and H1 to H5 that the compare selected, else the read word. The
+                  ID is compared with the operations in O and P
+6        O        outcome from the summary of that word composed with the registered effects of the operation
+                  in W (two ahead) and those that stage P forms for the operation in P (one ahead)
+7        P        entry update of the outcome on the word of W when the operation one ahead has the same ID,
+                  else on the word of W taken in O when the one two ahead has it, else on the base word.
+                  Next state and effects for the operation behind. The park's slot
+8        W        outputs, the park's slot taken from steer's queue, the timer write given
+9        store    the table and timer RAM written at its end. Its word is H1
+10 to 13 H2 to H5 written words kept for forwarding
+======== ======== ============================================================================================
 
-The table RAMs return the old data when one address is read and written in the
-same cycle. An operation read at cycle c therefore misses the writes of the
-operations up to three ahead of it. The modify stage takes the newest copy of
-the entry from the sources given in the following table, nearest first.
+3.2 Forwarding
+--------------
 
-======== ================================= ===============================
-Distance Source at the modify stage        Path
-======== ================================= ===============================
-1        result in the write stage         write stage to modify stage
-2        result written one cycle before   write history 1 to modify stage
-3        result written two cycles before  write history 2 to modify stage
-4 and up table read data                   none
-======== ================================= ===============================
+An operation j ahead on the same ID is stored at the end of cycle 9 - j of
+the operation behind, so the block RAM read at the end of A misses it for j
+from 1 to 8, and j = 8 lands on the same edge. Each distance takes the entry
+from the source given in the following table.
 
-In general the modify stage needs the operations up to W - R + D ahead, where
-R is the read stage, W the write stage and D the cycles from the write stage to
-the RAM write. Those still in the pipeline come from their stages, the rest
-from a history of M - R + D written results, M being the modify stage. The
-pipeline of rtl/steer/steer_pipe.v reads at stage A (0), decides at O (5),
-applies at P (6), writes at W (7) and stores a cycle later (D = 1), so it must
-forward distances 1 to 8. The model was run once at that geometry (STAGES 8,
-MODIFY 5, STORE_DELAY 1, HISTORY 6, three fresh packets) with 104.9 M states
-in 251 s on 10 threads and no error. That run is not part of make model.
+======== ============================= ================== ============================================
+Distance Compared                      Applied            Source
+======== ============================= ================== ============================================
+1        in S, with stage O            O and P            effects of stage P in O, word of W in P
+2        in S, with stage P            O and P            registered effects of W in O, word of W in O
+3        in C, with stage O            S                  word of W
+4 to 8   in C, with P, W, H1, H2, H3   S                  words of H1 to H5
+9 and up none                          S                  read word
+======== ============================= ================== ============================================
 
-3.2 Operations and environment
+3.3 Slots, timer and other IDs
 ------------------------------
 
-Each cycle either issues one operation or, while the pipeline holds one,
-issues nothing. The operations and their sources are given in the following
-table.
+Steer holds up to four free park slots in a queue and takes the next one
+offered while the queue, after this cycle's take and park, has room. A park
+decided in O needs more slots held than the parks decided in P and W that have
+not taken theirs yet. Stage P gives the park the queue's first slot, or its
+second when the operation in W parks, and W takes the queue's head, which must
+be the same slot.
+
+The timer RAM is written at the end of the store cycle like the table. The
+sweep reads one entry at the end of a cycle. The read is dropped when a timer
+write of the ID is given in W in that cycle or stored at that edge. An expiry
+is cancelled by a timer write of its ID given in W in any cycle from the read
+until the expiry leaves S, and in O by the timer writes of the operations two
+and one ahead. The expiry may wait any number of cycles between the read and
+its issue.
+
+Operations of other IDs (OTHER_SENDS) pass through the stages and may park,
+taking a slot like any park. Their words must never be forwarded to the
+message's operations, so a compare that ignored the ID fails.
+
+3.4 Operations and environment
+------------------------------
+
+Each cycle either issues one operation or, while the pipeline or the sweep
+holds one, issues nothing. The operations and their sources are given in the
+following table.
 
 ================ ================================================================================
 Operation        Issued
 ================ ================================================================================
-packet           FRESH_SENDS packets of generation 1 in any order, from either port, and
-                 STALE_SENDS packets of generation 0, starting from an entry TIMED_OUT in
-                 generation 0
-held packet      from the hold queue once the match result of its ID is written
+packet           FRESH_SENDS packets of generation 1 in any order, and STALE_SENDS packets of
+                 generation 0, starting from an entry TIMED_OUT in generation 0
+next header      NEXT_SENDS headers of generation 2, once the message done of generation 1 has
+                 left W
+held packet      the hold queue's head, once a match result of its ID has left W
 replayed packet  from the replay stream, filled by the walker
-match result     after the match request is written, matched, unexpected or dropped
-park done        after the park is written, ok or lost
-expiry           SWEEPS times, when the timer RAM reads active, without forwarding
+match result     after the match request has left W, matched, unexpected or dropped
+park done        after the park has left W, in admission order, ok or lost
+expiry           from a sweep read that found the timer active, SWEEPS reads per run
+other ID         OTHER_SENDS operations or parks of another ID
 ================ ================================================================================
 
 An operation is issued only when every queue it may push into has room for it
-and for each operation in flight that may push there. The sizes are given in
-the following table.
+and for each operation in flight that may push there. The model runs in three
+configurations of one source, given with the constants in the following
+table.
 
-=========== ===== ========================================
-Constant    Value Meaning
-=========== ===== ========================================
-STAGES      4     pipeline stages
-MODIFY      2     modify stage
-STORE_DELAY 0     cycles from the write stage to the RAM
-HISTORY     2     written results kept for forwarding
-FRESH_SENDS 4     packets of the message
-STALE_SENDS 1     stragglers of the generation before
-SWEEPS      1     expiries
-SLOTS       2     park slots
-HOLD_DEPTH  2     hold queue places
-WALK_DEPTH  2     replay and release requests
-=========== ===== ========================================
+============ =========== ===== ===== =================================================
+Constant     Forwarding  Timer Slots Meaning
+============ =========== ===== ===== =================================================
+PACKETS      3           3     3     packets of the message
+FRESH_SENDS  3           3     3     packets of generation 1
+STALE_SENDS  0           0     0     stragglers of generation 0
+NEXT_SENDS   0           1     0     headers of generation 2
+OTHER_SENDS  0           0     1     operations of another ID
+SWEEPS       0           1     0     sweep reads
+SLOTS        2           2     2     park slots
+SLOT_QUEUE   4           4     4     slots steer holds
+HOLD_DEPTH   2           2     2     hold queue places
+WALK_DEPTH   2           2     2     replay and release requests
+============ =========== ===== ===== =================================================
 
-One expiry is enough, because the sweep visits an ID once per 8,192 cycles.
+Four packets of generation 1 with one straggler ran past 250 s on 3 threads,
+and the timer and other-ID operations together with three packets past 250 s.
 
-3.3 What it leaves out
+3.5 Checks at each stage
+------------------------
+
+The reference is a sequential execution of the outcome table in issue order,
+advanced in stage P. The model checks that stage O decides exactly the
+reference's outcome, that the word stage P updates equals the reference entry,
+that O's state, parks and last-packet flags agree with that word, and that the
+next state P forms for the operation behind equals the updated entry. A read
+word that was stored at the same edge, and a timer word likewise, must never
+be used. An expiry that times out or marks an entry must have read the timer
+of the latest timer write in issue order.
+
+3.6 What it leaves out
 ----------------------
 
-All operations are on one ID, so a forwarding compare that ignored the ID
-would pass. ECC correction, inspections, truncation and the per-field effect
-encoding of the RTL are left out: the model forwards whole entries. Queue
+All operations of the message are on one ID and the other ID has no entry of
+its own. ECC correction, uncorrectable entries, inspections, truncation,
+contexts and packet counts are left out, and so are the bit-level effect
+encoding and the outcome logic of the RTL: the model composes whole fields,
+and the unit testbenches compare the RTL with a sequential reference. Queue
 depths beyond the credits, the host, the fabric and the match engine's timing
-are abstract.
+are abstract, and steer takes an offered slot at once.
 
 4 Properties
 ============
@@ -223,8 +294,10 @@ in the following table.
 Property                  Check                                                             Model
 ========================= ================================================================= ===========
 slot ownership            a slot in use is on exactly one chain (the entry's, a queued       both
-                          walk's or the walker's), a free slot on none, and no walk
-                          reaches a slot whose park is not done
+                          walk's or the walker's), a slot held by steer on none, and no
+                          walk reaches a slot whose park is not done
+slot queue                the slots steer holds are exactly those in its queue, and a park   pipeline
+                          takes the slot that stage P linked
 buffer ownership          a posted receive or overflow slot in use is held by exactly one    protocol
                           message (its open entry or its queued completion), and every
                           host transaction goes to a buffer its message owns
@@ -239,11 +312,16 @@ order                     exactly one completion per generation, after every wri
                           all of them
 parks in flight           parks_in_flight equals the parks admitted and not done, and no     protocol
                           chain is held by a DONE entry
-sequential execution      the modify stage sees the entry of a sequential execution in       pipeline
-                          issue order, and a drained table equals it
+sequential execution      stage O's outcome and stage P's word equal a sequential execution  pipeline
+                          in issue order, and a drained table equals it
+same-edge reads           a table or timer word stored at the edge of its read is never     pipeline
+                          used
+expiry                    an expiry that acts read the timer of the latest timer write       pipeline
 deadlock                  every path is finite (budgets), and a state without an enabled     both
-                          rule must be quiescent
-leaks                     a quiescent state holds no slot and no buffer                      both
+                          rule must be quiescent, with the sender finished or out of sends
+                          with a packet not acknowledged
+leaks                     a quiescent state holds no slot outside steer's queue and no       both
+                          buffer
 unexpected messages       an x cell of the outcome table, a newer generation on an open      both
                           entry or on one with parks in flight
 ========================= ================================================================= ===========
@@ -251,32 +329,57 @@ unexpected messages       an x cell of the outcome table, a newer generation on 
 The protocol model must also reach each of the following scenarios, or the
 check fails: an expiry marked during a match, an expired match completing its
 receive incomplete, an unmatched expiry completion, park full, a timeout with a
-park in flight, a park lost in an SRAM reset, a match result with a park in
-flight, a replayed packet written, a replayed packet of a timed-out message, a
-straggler after a timeout, a held packet after a dropped header, an overflow
-slot taken, a started transaction with the host queue full, a port down with a
-packet on the other port, a message done, and with two generations a stale
-straggler, a walk of the old generation and a completion of the new one.
+park in flight, a match result with a park in flight, a replayed packet
+written, a replayed packet of a timed-out message, a straggler after a
+timeout, a held packet after a dropped header, an overflow slot taken, a
+started transaction with the host queue full, a message done ahead of a
+waiting acknowledgment, a message done, with port and SRAM losses a park lost
+in an SRAM reset and a port down with a packet on the other port, and with
+two generations a stale straggler, a walk of the old generation and a
+completion of the new one.
+
+The pipeline model must reach the same ID one cycle apart through P, two
+cycles apart through O, a word forwarded from eight ahead, a read stored at
+the same edge and forwarded, and a replayed packet written. With the timer it
+must reach an expiry cancelled in the pipeline, an expiry decided, a sweep read
+of a word stored at the same edge and the next message opening, and with the
+other ID park full and a park behind another ID's park.
 
 5 Results
 =========
 
-The checks of make model were run with 8 threads and passed, with the figures
-given in the following table. The whole target took 2 min 23 s.
+The checks of make model were run with 3 threads at commit 65ca290 and
+passed, with the figures given in the following table. The whole target took
+9 min 17 s, compiling included.
 
 ========================= ============= ============== ======
 Check                     States        Rules fired    Time
 ========================= ============= ============== ======
-protocol_two_generations  6,346,184     40,156,880     58 s
-protocol_retransmission   3,081,088     23,652,152     25 s
-pipeline                  8,192,292     21,924,996     25 s
+protocol_two_generations  10,437,680    43,754,420     169 s
+protocol_retransmission   4,032,612     15,663,142     51 s
+pipeline_forwarding       383,667       575,948        5 s
+pipeline_timer            4,618,966     7,945,912      69 s
+pipeline_slots            11,603,690    19,705,141     169 s
 ========================= ============= ============== ======
 
-Both models were seen to fail on a planted bug. With the replay started
-while a park is in flight, both protocol checks stop at a walk reaching a
-slot whose park is not done. With the history one result short, the pipeline
-check stops at a modify stage that sees an entry differing from sequential
-execution.
+Each model was seen to fail on a planted bug in a copy, as given in the
+following table. The copies are not kept.
+
+============================================== ======================== ===========================================
+Planted bug                                    Check                    Result
+============================================== ======================== ===========================================
+acknowledgment of an operation sent before its protocol_retransmission  deadlock after 2,004,391 states (finding 8)
+message done
+stage C compares no operation eight ahead      pipeline_forwarding      a read stored at the same edge is used,
+                                                                        3,144 states (finding 9)
+sweep read kept when its word is stored at the pipeline_timer           the sweep uses a word stored at the same
+same edge                                                               edge, 951 states (finding 10)
+============================================== ======================== ===========================================
+
+The unit testbenches review_pipe_tb and review_timer_tb pass on the RTL of
+commit 65ca290. review_pipe_tb fails with stage C's compare against H3 tied
+low in a copy of the RTL, and review_timer_tb fails with the sweep's drop of
+a word stored at the same edge removed.
 
 6 Findings
 ==========
@@ -308,7 +411,30 @@ following table.
                                           IDs' walk requests fill the queue, steer stalls on the next
                                           one and never takes the replayed packet (walk queue of one,
                                           steer stalling)
+8   message done ahead of every waiting   a held data packet completes the message on port 1, its      none (section 8)
+    acknowledgment                        acknowledgment leaves first, port 1 goes down, the message
+                                          done is discarded, port 1 rejoins, and the sender holds
+                                          every acknowledgment and waits for ever (retransmission
+                                          check, deadlock)
+9   forwarding of distance 8              header, a copy two cycles later, a third copy eight cycles   review_pipe_tb
+                                          after the second: the third's read is stored at the same
+                                          edge by the second and is used (pipeline forwarding check)
+10  sweep read dropped when its word is   header opening the entry, then eight cycles later the sweep  review_timer_tb
+    stored at the same edge               reads its timer at the edge that stores the header's timer
+                                          start, and the read is used (pipeline timer check)
 === ===================================== ============================================================ ================================
+
+Finding 8 is the order that the steer RTL keeps since a message done leaves
+ahead of any waiting acknowledgment. The RTL had alternated the two queues
+before. With the order kept, the counterexample needs the port to rejoin
+while the acknowledgment still waits, which the model excludes (section 2.3)
+and the RTL does not bound. An acknowledgment waits while message dones
+keep arriving, so a port that goes down and rejoins within that time can
+still deliver the acknowledgment after discarding the message done. Findings
+9 and 10 are the two same-edge hazards of the pipelined RTL, whose forwarding
+and sweep drop are in place. The unit testbench review_pipe_tb fails with
+the distance-8 compare removed from a copy of the RTL, and review_timer_tb
+with the sweep drop removed.
 
 Finding 7 is the cycle steer, replay request queue, park walker, replay
 stream, ingress, steer. It needs a full replay request queue, so at one ID it
@@ -347,12 +473,21 @@ the specification follow them.
     MATCHING again (a dropped header followed by a resent one) is held again.
 6   The walker frees each slot once it has read it into the replay stream, and a release frees the whole chain.
     A replayed packet is written only in OPEN_MATCHED with an equal generation, and its bit is not tested.
+    A freed slot returns to park's free list, and steer takes it into its queue of four.
 7   A park done carries the generation that steer kept for it, and it finds an open or TIMED_OUT entry of that
     generation. The last one in TIMED_OUT releases the chain and sends the message done.
 8   A message done is pushed to both ports when the message closes, or at its last park done. A repeat for a
     straggler goes with its acknowledgment, and none is sent while parks are in flight.
 9   A sender reuses an ID only after its message done and resends on its own timer. Both are assumptions on the
-    fabric's senders, as in specification section 5.2.
+    fabric's senders, as in specification section 5.2. A sender that holds every acknowledgment resends nothing.
+10  A message done leaves steer ahead of every waiting acknowledgment, so a port going down can drop an
+    acknowledgment whose message done was sent, and never the message done alone (finding 8).
+11  Park reports its writes in admission order, and steer matches each park done with the oldest park record.
+12  A park decided in stage O needs more slots held than the parks decided in P and W. Stage P gives it the
+    queue's first slot, or the second when the operation in W parks.
+13  The sweep drops a read when a timer write of its entry is given in the same cycle or stored at the read's
+    edge. A timer write of the entry from the read until the expiry leaves stage S cancels the expiry, and in O
+    so do the timer writes of the two operations ahead on its ID. A cancelled expiry writes nothing back.
 === =============================================================================================================
 
 8 Case files
@@ -400,6 +535,18 @@ model_expire_with_parks         6         two unmatched messages time out with t
 model_walk_queue_full           7         forty messages with parked data and headers in a burst all
                                           complete within the limit
 =============================== ========= ===============================================================
+
+Finding 8 has no top-level case. The RTL keeps the order of finding
+8, and a top-level case needs a port to go down in the cycles between a
+message done and its acknowledgment. Finding 9 is covered by the unit
+testbench review_pipe_tb, which issues header copies, duplicates from both
+ports, parks, park dones, replays, expiries and single and double bit errors
+on one ID at every distance from 1 to 8, park full with the slots of two IDs,
+and a reset in mid-pipeline followed by an operation in the first cycle the
+table is ready, each checked against the sequential reference of the unit
+testbenches. Finding 10 is covered by review_timer_tb, which writes the timer
+of a due entry from four cycles before its sweep read to seven after it and
+while its expiry waits in the offer.
 
 Finding 4 has no case yet. Park full needs SLOT_LIMIT, and a slot already
 offered to steer stays valid after a SLOT_LIMIT write (Receive-Steering Image
