@@ -284,6 +284,13 @@ and the unit testbenches compare the RTL with a sequential reference. Queue
 depths beyond the credits, the host, the fabric and the match engine's timing
 are abstract, and steer takes an offered slot at once.
 
+Leaving out uncorrectable entries also leaves out a state that only they
+reach: two header buffers of one ID waiting for match results, after an
+entry freed while MATCHING is opened again by the resent header. The unit
+testbench review_result_tb issues that case, and the steer RTL of commit
+a70eae3 fails it. The first result clears both waiting buffers, the second
+result is never issued, and a packet buffer stays taken.
+
 4 Properties
 ============
 
