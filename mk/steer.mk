@@ -5,7 +5,7 @@
 STEER_BUILD   := $(BUILD)/steer
 STEER_RTL     := rtl/common/secded.v $(wildcard rtl/steer/*.v)
 INGRESS_RTL   := rtl/core/ingress.v
-STEER_BENCHES := ingress_tb steer_tb pipe_tb
+STEER_BENCHES := ingress_tb ingress_back_to_back_tb steer_tb pipe_tb review_pipe_tb review_timer_tb
 
 .PHONY: steer-unit-test ooc-steer
 
@@ -38,6 +38,45 @@ $(STEER_BUILD)/unit/pipe_tb.pass: tests/unit/steer/pipe_tb.v tests/unit/steer/st
 	    tests/unit/steer/steer_reference.v $(STEER_RTL)
 	timeout 600 vvp -n $(@D)/pipe_tb | tee $(@D)/pipe_tb.log
 	grep -q '^PASS' $(@D)/pipe_tb.log
+	touch $@
+
+$(STEER_BUILD)/unit/ingress_back_to_back_tb.pass: tests/unit/steer/ingress_back_to_back_tb.v $(INGRESS_RTL)
+	mkdir -p $(@D)
+	iverilog -g2012 -Wall -Wno-timescale -o $(@D)/ingress_back_to_back_tb $^
+	timeout 300 vvp -n $(@D)/ingress_back_to_back_tb | tee $(@D)/ingress_back_to_back_tb.log
+	grep -q '^PASS' $(@D)/ingress_back_to_back_tb.log
+	touch $@
+
+$(STEER_BUILD)/unit/review_pipe_tb.pass: tests/unit/steer/review_pipe_tb.v tests/unit/steer/steer_reference.v \
+                                         $(STEER_RTL)
+	mkdir -p $(@D)
+	iverilog -g2012 -Wno-timescale -I tests/unit/steer -o $(@D)/review_pipe_tb $^
+	timeout 600 vvp -n $(@D)/review_pipe_tb | tee $(@D)/review_pipe_tb.log
+	grep -q '^PASS' $(@D)/review_pipe_tb.log
+	touch $@
+
+$(STEER_BUILD)/unit/review_timer_tb.pass: tests/unit/steer/review_timer_tb.v rtl/steer/steer_timer.v \
+                                          rtl/steer/steer_bank.v rtl/steer/steer_block.v
+	mkdir -p $(@D)
+	iverilog -g2012 -Wno-timescale -I tests/unit/steer -o $(@D)/review_timer_tb $^
+	timeout 600 vvp -n $(@D)/review_timer_tb | tee $(@D)/review_timer_tb.log
+	grep -q '^PASS' $(@D)/review_timer_tb.log
+	touch $@
+
+# Listed miss: two header buffers of one ID wait after an uncorrectable
+# entry is reopened, and the first result clears both (design review R1).
+# The bench must still fail until the fix lands; a pass means the list is
+# stale.
+steer-unit-test: $(STEER_BUILD)/unit/review_result_tb.miss
+
+$(STEER_BUILD)/unit/review_result_tb.miss: tests/unit/steer/review_result_tb.v $(INGRESS_RTL) $(STEER_RTL)
+	mkdir -p $(@D)
+	iverilog -g2012 -Wno-timescale -I tests/unit/steer -o $(@D)/review_result_tb $^
+	timeout 600 vvp -n $(@D)/review_result_tb | tee $(@D)/review_result_tb.log
+	if grep -q '^PASS' $(@D)/review_result_tb.log; then \
+	    echo "review_result_tb passes: remove it from the listed misses"; exit 1; fi
+	grep -q '^FAIL' $(@D)/review_result_tb.log
+	echo "review_result_tb: listed miss, second result of one ID dropped (design review R1)"
 	touch $@
 
 # ============================================================================
