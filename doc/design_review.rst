@@ -233,7 +233,8 @@ The cases of the second review are given in the following table.
 Steer's header queue, the packet buffers kept for headers and the ingress
 rules that go with them changed how steer issues packets, so they were
 reviewed in the same way at commit d93e1d9, with two probes of the link
-restarts beside them (rows P1 and P2). The statuses of this section were
+restarts beside them (rows P1 and P2). Row R1 came from a later unit bench of
+the same review. The statuses of this section were
 taken at commit 824428f, the short cases through tb-short-listed (34 of 34
 passed, as at c951047) and the unit benches through link-unit-test and
 steer-unit-test.
@@ -297,8 +298,7 @@ steer-unit-test.
      - Section 8.5 states one idle cycle between the packets of a source
        granted again alone, and none when another packet waits.
      - ingress_back_to_back_tb, beside the ingress unit bench
-     - pass, ingress_back_to_back_tb run by hand, not yet in a make
-       target
+     - pass, ingress_back_to_back_tb in steer-unit-test at 247f616
    * - H5
      - Port 0 is disabled while it delivers single-packet messages at full
        rate. The acknowledgment and the message done of one message leave
@@ -312,6 +312,17 @@ steer-unit-test.
      - pass, tb_short_port_disable_done_lost. It passed at efdf7d9,
        before the fix, too, and failed on a copy of steer that always sends
        the acknowledgment first (3 messages without message done)
+   * - R1
+     - A two-bit error frees message 5's entry while its header is in the
+       match (outcome 21). The resent header opens the entry again, so two
+       header buffers of ID 5 wait for match results. The first result
+       clears both waiting buffers, the second result is never issued, and
+       a packet buffer stays taken (31 of 32 free at the end).
+     - medium
+     - None in the RTL yet. A result must clear only the buffer that it
+       answers.
+     - review_result_tb in steer-unit-test, a listed miss that must fail
+     - fail at 247f616, listed miss
    * - P1
      - The host link goes down in the middle of a post or a register write.
        After link up host_rx completed the command from the host's training

@@ -505,8 +505,7 @@ cycle between packets, and three packets on each port's data stream waiting
 together must take 12 cycles with none. It passes on the ingress at
 efdf7d9. It failed on a copy in which the source that sends its last flit
 competes in the same cycle (6 flits in 6 cycles) and on a copy that grants
-only from an idle cycle (12 flits in 13 cycles). It is not yet run by a make
-target.
+only from an idle cycle (12 flits in 13 cycles). steer-unit-test runs it.
 
 6 Make targets
 ==============
@@ -550,7 +549,9 @@ miss. After the unit boundaries were registered and the cases of the header
 queue review were added, make tb-short-listed from a clean build folder at
 824428f, with TB_JOBS=3, ran 34 cases (28 short and 6 model cases) in 6 min
 34 s including the self-test and the harness build. All 34 passed, the
-longest in 49 s, and check_misses passed with no listed miss. The long cases,
+longest in 49 s, and check_misses passed with no listed miss. The same run
+at 65ca290, after the last RTL change of the round, passed 34 of 34 again in
+10 min 15 s on the loaded machine, with the same header latencies. The long cases,
 coverage, tb-gate and tb-x were not run again. The earlier results, at
 9c08046 and 76dfba8, are in the run records. The results are given in the
 following table.
