@@ -448,7 +448,7 @@ stream, ingress, steer. It needs a full replay request queue, so at one ID it
 appears only with requests of other IDs, which the copy added. The steer RTL
 reserves room in every queue at issue (rtl/steer/steer.v, resource
 reservation), so the cycle cannot close there. Specification section 8.5
-states the reservation only for the hold queue and the header buffer.
+states the reservation in every queue an operation may push into.
 
 Park full, expiry with parks in flight and a match result with parks in flight
 were reached in the unmodified checks (section 4), and the outcomes of
