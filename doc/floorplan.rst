@@ -201,3 +201,10 @@ The second floorplan is the one given in section 3. Every clock other than
 core_clk meets its constraint on all four floorplan runs. Every remaining
 failing endpoint lies on a path that runs through the logic of two units, so
 core_clk at 75 MHz needs registered unit outputs as well as the floorplan.
+
+With every unit output registered, the same floorplan meets every clock. The
+release run (2026-12-20-release-1.0, commit dfac589) gives core_clk 85.52,
+89.41, 88.29 and 86.06 MHz on seeds 1 to 4 with no failing endpoint, and
+its placement picture is ``runs/2026-12-20-release-1.0/placement.png``. The
+region check finds 69 cells of seed 1 outside their regions, so it is
+reported and not part of the release.
