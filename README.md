@@ -17,6 +17,7 @@ ecppack.
 | doc/interface.rst | top-level ports, register map, domain resets, meeting requests |
 | doc/pinout.rst | pin and bank plan |
 | doc/clocks.rst | clock and reset plan, clock crossings |
+| doc/floorplan.rst | placement regions of the units and their reasons |
 | doc/design_review.rst | review findings, fixes and covering tests |
 | doc/protocol_models.rst | Murphi models of the steering protocol and pipeline |
 | doc/verification.rst | testbench, reference model and test plan |
@@ -42,104 +43,120 @@ The test command, which CI runs through `.ci/run`, is
 
 It lints the RTL, checks the pin plan against the Trellis database, runs the
 unit testbenches and the short top-level testbench, synthesizes the whole
-design, reports utilization per unit, checks the clock crossings in the
-netlist, packs the design for the device and runs the planted faults. The
-tools yosys, nextpnr-ecp5, ecppack, verilator and iverilog come with the
-machine; `.ci/run` installs the Debian packages it needs and stops if a tool
-is missing.
+design, reports utilization per unit, checks that every unit output leaves a
+register and the clock crossings in the netlist, packs the design for the
+device and runs the planted faults. The checks, the netlist stages and the
+planted faults run as three lanes side by side. The tools yosys,
+nextpnr-ecp5, ecppack, verilator and iverilog come with the machine;
+`.ci/run` installs the Debian packages it needs and stops if a tool is
+missing.
 
 The full-size runs are outside CI:
 
 | Target | Run |
 |---|---|
 | `make model` | both Murphi models under rumur (Debian package rumur) |
-| `make release-pnr` | place and route on the committed seed and three others, side by side |
+| `make release-pnr` | place and route on the committed seed and three others, side by side, with the floorplan |
 | `make timing-check` | every clock and hold on all four seeds |
 | `make crossings` | every clock crossing with its routed delay against its bound |
 | `make bitstream` | the bitstream of the committed seed (dual SPI) |
 | `make tb-long` | full line rate on both ports, 25% parked, rates and latency |
 | `make tb-coverage`, `make tb-gate`, `make tb-x` | line coverage, netlist smoke test, four-state run |
 | `make release` | all of the above |
+| `make endpoints`, `make floorplan-check` | failing core_clk endpoints by unit and cause, cells outside their floorplan regions |
 
 Build products go to build/, which may be a link to a cache folder.
 
 ## Status
 
-The figures below come from the runs named with them. The short
-top-level run, the unit tests and the planted faults were taken at commit
-9c338f3 or later on main; each run record gives its own commit.
+Release 1.0 is commit dfac589. Its full-size runs (`make release` in a clean
+checkout) are recorded in runs/2026-12-20-release-1.0. The short top-level
+run, the unit tests and the planted faults were taken at commit 65ca290 or
+later on main; each run record gives its own commit. Commits after dfac589
+change tests, documents and the flow, not the RTL.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
+| Every clock on the whole device, setup and hold, committed seed and three others | core_clk 85.52, 89.41, 88.29 and 86.06 MHz against 75 on seeds 1 to 4; every other clock met on all four with at least 15% margin; hold slack at least 0.186 ns | runs/2026-12-20-release-1.0 |
+| Clock crossings bounded in the routed delays of the committed seed | 1,298 endpoints in 143 groups, 0 faults | runs/2026-12-20-release-1.0 |
+| Bitstream from the committed seed, dual SPI | packed from seed 1, 1,782,334 bytes | runs/2026-12-20-release-1.0 |
+| Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
 | Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs | `make pincheck` passes, 10 planted pin faults caught | runs/io_ring |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
-| Protocol models | both pass, 6.3 M, 3.1 M and 8.2 M states in 2 min 23 s | doc/protocol_models.rst |
-| Short top-level run against the reference model | 23 of 23 cases pass, no listed miss | `make tb-short-listed`, doc/verification.rst section 7 |
-| Both ports at full line rate with a quarter parked | 3.05 Gb/s per port, 99.3% of link words, 22.7% parked | runs/tb_long |
-| Host link worst case (253-byte single-packet messages) | 98.7% of host words busy, every message correct | runs/tb_long |
-| Header latency, 2 us from the pins to the first host write | 1,277 ns at full rate with 22.7% parked, 1,172 ns with 253-byte single-packet messages | runs/tb_long/record-header-queue.rst |
-| Line coverage of the RTL | 95.0% of 2,768 points (90% required) | runs/tb_coverage |
-| Netlist smoke test and four-state run | both pass | runs/tb_gate, runs/tb_x |
-| Planted faults in CI | 17 of 17 caught, 3 of them in the constraints | `make mutants` |
-| Park and SRAM clocks out of context | core 119 MHz, sram 167 MHz (targets 100 and 160) | runs/ooc_park-turnaround |
-| Host transmit out of context | host 132.6 MHz, core 105.0 MHz (targets 114 and 100) | runs/ooc_supply |
-| Clock crossings in the netlist | 1,310 endpoints in 143 groups, each synchronized or listed with its reason | `make crossings-netlist` |
+| Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads | doc/protocol_models.rst |
+| Short top-level run against the reference model | 34 of 34 cases pass, no listed miss (65ca290) | `make tb-short-listed`, doc/verification.rst |
+| Both ports at full line rate with a quarter parked | 3.013 and 3.011 Gb/s, 98.1% of link words, 25.7% parked (dfac589) | runs/tb_long |
+| Host link worst case (253-byte single-packet messages) | 99.2% and 99.3% of link words, every message correct (dfac589) | runs/tb_long |
+| Header latency measured, 2 us from the pins to the first host write | 1,417 ns at full rate with 25.7% parked, 1,242 ns with single-packet messages (dfac589) | runs/tb_long |
+| Line coverage of the RTL | 96.8% of 3,216 points, steer_correct.v covered (dfac589, 90% required) | runs/tb_coverage |
+| Netlist smoke test and four-state run | tb-gate passes on the synthesized netlist (27 checks); tb-x passes with sram_addr known (dfac589) | runs/tb_gate, runs/tb_x |
+| CI within 20 minutes | `.ci/run` 10 min 18 s in a clean clone with an empty HOME, commit f25d0fa, with four place-and-route runs on the machine | `make test` |
+| Planted faults in CI | 19 live rows caught, 2 shown equivalent, 3 in the constraints | `make mutants` |
+| Out of context: park, ingress, regs, stats, fabric_rx, fabric_tx, host_rx, host_tx | park 121 MHz core, 171 MHz sram; fabric_rx 118 MHz on fab_clk; host_tx 125 MHz on its link clock, 106 MHz core; stats 107 MHz | commit messages of the closure work |
 
 ### Open (known issues)
 
-1. **core_clk does not close on the whole design.** Both places and routes
-   of the whole design routed, and every clock but core_clk met its
-   constraint: core_clk reached 55.7 MHz at commit 33655d7
-   (runs/2026-12-20-first-full-pnr) and 56.2 MHz at commit 4a121fa
-   (runs/2026-12-20-second-full-pnr) against 75 MHz. The worst path moved
-   from the match engine into park, and more than 80% of it is routing. Hold
-   was not checked on either, only seed 1 was run, and the routed crossing
-   delays were not compared with their bounds, so `make release` has not been
-   run and no bitstream has been built from a passing run.
-2. **Units miss their out-of-context target of a third above their clock.**
-   The match engine reaches 95.6 MHz (runs/ooc_match-close), steer 99.9 MHz on
-   seed 1 and 93.0 MHz on seed 2 before the header queue (runs/ooc_supply) and
-   98.1 MHz on seed 1 after it (runs/tb_long/record-header-queue.rst), and
-   fabric_rx 102.5 MHz on
-   fab_clk against 114 MHz (runs/ooc_link). Three well-founded attempts were
-   made on steer and on the match engine; each record gives what limits it.
-3. **Area is over the customer's estimate.** Synthesis gives 61,745 LUT
-   sites (73.8% of the device) and 192 of 208 EBRs against about 47,500 LUTs:
-   match engine 29,700, steer 10,800, fabric_rx 7,200 for two, stats 5,000,
-   host_tx 3,900. The payload checksum of the later release needs 16 more
-   EBRs than remain.
-4. **The protocol models were finished after the steer and park RTL was
-   written,** so they check the specification's rules rather than having
-   guided the first RTL. No disagreement was found. The header queue that
-   steer gained for the latency target changes how steer issues packets and
-   has had no independent review.
-5. **Hold** is checked only by the project's own script from nextpnr's routed
+1. **The header latency budget does not hold on paper.** Specification
+   section 11.2 adds up to 2,327 ns against 2,000 ns. The registers added on
+   the header path by the timing closure cost 53 ns, and host_tx now commits
+   a transaction at its front register, so a 266-byte write there goes ahead
+   of a matched header's write (287 ns). The measured maxima stay within
+   2 us (1,417 ns), but no case builds the worst case. A fix is to accept a
+   transaction into host_tx's front register only when it is admissible, so
+   that the front register holds no more than the old rule allowed.
+2. **Out-of-context bars missed by two units.** The match engine reaches
+   97.0, 98.0 and 84.5 MHz on seeds 1 to 3 against 100 (17458da), and steer
+   passes 100 MHz on seed 1 by 0.03 ns (100.28, 104.99 and 106.56 MHz on
+   seeds 1 to 3, ac4ebcb), below the 110 MHz aimed at. The whole device meets
+   75 MHz on all four seeds regardless.
+3. **A fault found by the review of the pipelined steer is not fixed.** After
+   an uncorrectable steering entry is freed while MATCHING and its header is
+   resent, two header buffers of one ID wait, and the first match result
+   clears both, so the second result is dropped and one packet buffer stays
+   taken (design review R1). review_result_tb runs as a listed miss. The
+   one-line fix picks the lowest waiting buffer; its timing is not checked.
+4. **One host-link-up signal.** host_rx and host_tx each synchronize the host
+   link's up state, so in silicon the match engine's credit re-grant and
+   host_tx's end of credit discarding can resolve a cycle apart. No lost
+   credit follows from the current margins (3 cycles), but both should take
+   one synchronized signal (a port on host_tx and one line in lockyer_top).
+5. **Area is over the customer's estimate.** Synthesis gives 64,612 LUT sites
+   (77.3% of the device) and 192 of 208 EBRs against about 47,500 LUTs: match
+   engine 31,900, steer 10,400, fabric_rx 7,400 for two, stats 5,100, host_tx
+   4,300. The 16 free EBRs are kept for the payload checksum.
+6. **The floorplan is not honoured in full.** The static placer keeps 99.8%
+   of the constrained cells in their regions; 77 to 160 cells per run end
+   outside, so `make floorplan-check` fails and is not part of the release.
+   A flat netlist with the floorplan did not legalise in 35 minutes, so the
+   kept hierarchy is used (runs/2026-12-20-flow-comparison).
+7. **Hold** is checked only by the project's own script from nextpnr's routed
    minimum delays, with an assumed 0.3 ns skew allowance, because nextpnr-ecp5
    reports no hold slack. Pad timing, the 300 MHz paths inside the gearboxes
    and the receive sample point rest on assumed figures in doc/clocks.rst.
-6. **SRAM bus turnarounds** rely on assumed SRAM turn-on and turn-off times
+8. **SRAM bus turnarounds** rely on assumed SRAM turn-on and turn-off times
    (1.0 and 3.0 ns); the controller inserts one idle cycle at each turnaround.
    The top-level SRAM model has no turn-on or turn-off times, so only the park
    unit benches check contention.
-7. **Post rate.** The customer's four host receive pairs carry at most
+9. **Post rate.** The customer's four host receive pairs carry at most
    14.3 M posts/s against 19.05 M headers/s of the shortest single-packet
-   messages, and four post credits per context hold one context to about
-   4.3 M posts/s; sustained matching of such traffic is bounded by the posts.
-8. **Lint waivers.** Width extension and truncation, unused signals and
-   parameters, and resets both flopped and used as resets are waived in
-   mk/lint.mk; per-file waivers are in flow/lint.vlt.
-9. **Test gaps.** No memory error is injected at the top level (steer's
-    correction file is not covered); a planted fault in the match engine's
-    wrap-around compare was not caught by its unit bench; a single-packet
-    message's payload length is not compared with its message length; a
-    synthesis warning about a register in steer whose bits meet constant
-    drivers was not traced; sram_addr is unknown after reset in the
-    four-state run because its IOLOGIC register has no reset.
-10. **Open points of the specification** found by the testbench are listed
-    in doc/verification.rst, section 8.
-11. **CI time.** `.ci/run` took 21 min 20 s in a clean clone with an empty
-    HOME at commit a7ef0cc, just over the 20-minute aim; the short top-level
-    run (about 7 minutes), synthesis (6 minutes) and the planted faults
-    (4.5 minutes) take most of it.
+   messages. One context alone now takes the whole post rate with 16 credits
+   (tb_short_post_rate, 14.29 M posts/s).
+10. **Lint waivers.** Width extension and truncation, unused signals and
+    parameters, and resets both flopped and used as resets are waived in
+    mk/lint.mk; per-file waivers are in flow/lint.vlt.
+11. **Test gaps.** Park's next table has no check bits, so an error that
+    points a walk at another chain is not detected; steer stores parity for
+    source and tag but never checks it; timer double-bit errors are not
+    detected. The match engine's earlier planted fault in the pick
+    translation's wrapped compare was planted by hand, not drawn into the
+    table, and was not planted again; a `|` to `&` fault in the wrapped range
+    compare is caught by match_wrap_tb and the unit bench, a `>=` to `>`
+    fault in the ring move is not. The message-done ordering case
+    (tb_short_port_disable_done_lost) never failed on the RTL before its fix.
+    The first cycle after each reset is shown from the pins only to within a
+    few host words (doc/verification.rst).
+12. **Model cuts.** The two-generation protocol check runs without port or
+    SRAM loss and the retransmission check with 5 sends, to fit their time;
+    doc/protocol_models.rst gives the limits.

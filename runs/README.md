@@ -55,3 +55,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-20-floorplan-first | first floorplan, commit d93e1d9 netlist, seeds 1 and 2 | core_clk 63.10 and 64.82 MHz; every remaining failure crosses two units |
 | 2026-12-20-floorplan-second | floorplan with park's block RAM beside its logic, seeds 1 and 2 | core_clk 69.51 and 68.44 MHz; 105 to 160 cells outside their regions |
 | 2026-12-20-registered-boundaries | whole design with every unit output registered, block RAM groups and the floorplan, commit 9ea1a6e, seed 1 | every clock met; core_clk 81.81 MHz, hold 0.186 ns, routed crossings 0 faults, 0 failing core_clk endpoints |
+| 2026-12-20-release-1.0 | `make release` in a clean clone of dfac589: four seeds with the floorplan, timing-check, routed crossings, bitstream, tb-long, tb-coverage, tb-gate, tb-x | every clock met on all four seeds, core_clk 85.52 to 89.41 MHz, hold at least 0.186 ns, crossings 0 faults, bitstream packed |
