@@ -88,7 +88,7 @@ change tests, documents and the flow, not the RTL.
 | Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads | doc/protocol_models.rst |
 | Short top-level run against the reference model | 34 of 34 cases pass, no listed miss (65ca290) | `make tb-short-listed`, doc/verification.rst |
 | Both ports at full line rate with a quarter parked | 3.013 and 3.011 Gb/s, 98.1% of link words, 25.7% parked (dfac589) | runs/tb_long |
-| Host link worst case (253-byte single-packet messages) | 99.2% and 99.3% of link words, every message correct (dfac589) | runs/tb_long |
+| Host link worst case (253-byte single-packet messages) | 99.0% of host words busy, 98.6% of bytes in transactions, every message correct (dfac589) | runs/tb_long |
 | Header latency measured, 2 us from the pins to the first host write | 1,417 ns at full rate with 25.7% parked, 1,242 ns with single-packet messages (dfac589) | runs/tb_long |
 | Line coverage of the RTL | 96.8% of 3,216 points, steer_correct.v covered (dfac589, 90% required) | runs/tb_coverage |
 | Netlist smoke test and four-state run | tb-gate passes on the synthesized netlist (27 checks); tb-x passes with sram_addr known (dfac589) | runs/tb_gate, runs/tb_x |
