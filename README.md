@@ -160,3 +160,7 @@ change tests, documents and the flow, not the RTL.
 12. **Model cuts.** The two-generation protocol check runs without port or
     SRAM loss and the retransmission check with 5 sends, to fit their time;
     doc/protocol_models.rst gives the limits.
+13. **Credit stalls at full rate.** In tb_long_full_rate each sender waits
+    about 1,300 link words on credit and 98.1% of link words carry data,
+    against 99.3% in the earlier run with 22.7% parked (runs/tb_long). The
+    case reports stalls and does not judge them.
