@@ -92,7 +92,7 @@ change tests, documents and the flow, not the RTL.
 | Header latency measured, 2 us from the pins to the first host write | 1,417 ns at full rate with 25.7% parked, 1,242 ns with single-packet messages (dfac589) | runs/tb_long |
 | Line coverage of the RTL | 96.8% of 3,216 points, steer_correct.v covered (dfac589, 90% required) | runs/tb_coverage |
 | Netlist smoke test and four-state run | tb-gate passes on the synthesized netlist (27 checks); tb-x passes with sram_addr known (dfac589) | runs/tb_gate, runs/tb_x |
-| CI within 20 minutes | `.ci/run` 10 min 18 s in a clean clone with an empty HOME, commit f25d0fa, with four place-and-route runs on the machine | `make test` |
+| CI within 20 minutes | `.ci/run` 10 min 43 s in a clean clone with an empty HOME, commit 4983423 (10 min 18 s at f25d0fa with four place-and-route runs on the machine) | `make test` |
 | Planted faults in CI | 19 live rows caught, 2 shown equivalent, 3 in the constraints | `make mutants` |
 | Out of context: park, ingress, regs, stats, fabric_rx, fabric_tx, host_rx, host_tx | park 121 MHz core, 171 MHz sram; fabric_rx 118 MHz on fab_clk; host_tx 125 MHz on its link clock, 106 MHz core; stats 107 MHz | commit messages of the closure work |
 
