@@ -127,7 +127,7 @@ change tests, documents and the flow, not the RTL.
    engine 31,900, steer 10,400, fabric_rx 7,400 for two, stats 5,100, host_tx
    4,300. The 16 free EBRs are kept for the payload checksum.
 6. **The floorplan is not honoured in full.** The static placer keeps 99.8%
-   of the constrained cells in their regions; 77 to 160 cells per run end
+   of the constrained cells in their regions; 69 to 160 cells per run end
    outside, so `make floorplan-check` fails and is not part of the release.
    A flat netlist with the floorplan did not legalise in 35 minutes, so the
    kept hierarchy is used (runs/2026-12-20-flow-comparison).
