@@ -309,6 +309,9 @@ Link event counts, expected sequence   fab0/fab1 to core         sync_event, Gra
 Link levels (aligned, granted, up)     fab0/fab1 and core        level through sync_bit into the receiving domain
 Host transmit queue                    core to host_tx           async_fifo, transaction count through sync_gray
 Host receive commands                  host_rx to core           async_fifo
+Host link up                           host_rx to core, host_tx  sync_bit, once into core_clk in host_rx for host_tx,
+                                                                 the match engine and the status register, and once
+                                                                 into host_tx_clk for the packer
 Host link events and levels            host_rx and host_tx       sync_event and sync_bit into the receiving domain
 Back-pressure (XOFF/XON)               host_rx to host_tx        level through sync_bit into each receiving domain
 SRAM write data and read commands      core to sram              park_async_fifo, Gray pointers through park_sync,

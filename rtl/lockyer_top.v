@@ -775,6 +775,7 @@ module lockyer_top (
         .host_up               (host_up),
         .core_clk              (core_clk),
         .core_reset            (core_reset_copy[12]),
+        .host_link_up          (host_link_up),
         .hq_valid              (hq_valid),
         .hq_ready              (hq_ready),
         .hq_data               (hq_data),

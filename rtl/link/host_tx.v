@@ -17,6 +17,7 @@ module host_tx #(
     // Core half
     input  wire         core_clk,
     input  wire         core_reset,
+    input  wire         host_link_up,
 
     // Host queue
     input  wire         hq_valid,
@@ -192,7 +193,10 @@ module host_tx #(
     wire        short_fits  = !room_less_10[10];
     wire        front_fits  = front_write     ? short_fits && {2'b00, front_length} <= room_less_10
                             : front_completes ? !room_less_20[10] : short_fits;
-    wire        up_core;
+    // The link state comes from host_rx's synchronizer, the one the match
+    // engine sees, so its credit grant and the end of credit dropping here
+    // fall in the same core cycle
+    wire        up_core = host_link_up;
 
     // Register read data first, at least REGISTER_GAP core cycles apart,
     // then match engine events, then the host queue. While the host link is
@@ -583,20 +587,12 @@ module host_tx #(
 
     wire up_host;
 
-    sync_bit up_core_sync (
-        .clk   (core_clk),
-        .reset (core_side_reset),
-        .d     (host_up),
-        .q     (up_core)
-    );
-
     sync_bit up_host_sync (
         .clk   (host_tx_clk),
         .reset (host_side_reset),
         .d     (host_up),
         .q     (up_host)
     );
-
 
     // ========================================================================
     // Registers

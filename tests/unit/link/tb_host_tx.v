@@ -47,6 +47,12 @@ module tb_host_tx;
     wire [31:0]  reg_rdata;
     wire         reg_rvalid;
 
+    // host_rx's synchronizer of the link state into the core domain
+    reg  [1:0]   up_chain = 2'b00;
+
+    always @(posedge core_clk)
+        up_chain <= {up_chain[0], host_up};
+
     host_tx #(
         .REGISTER_BASE (16'h4200)
     ) dut (
@@ -57,6 +63,7 @@ module tb_host_tx;
         .host_up               (host_up),
         .core_clk              (core_clk),
         .core_reset            (core_reset),
+        .host_link_up          (up_chain[1]),
         .hq_valid              (hq_valid),
         .hq_ready              (hq_ready),
         .hq_data               (hq_data),
