@@ -138,7 +138,6 @@ module host_tx #(
     wire        front_spills      = front_derived[35];
     wire [4:0]  front_count       = front_derived[34:30];
     wire [4:0]  front_excess      = front_derived[29:25];
-    wire [8:0]  front_bytes       = front_derived[24:16];
     wire [15:0] front_keep        = front_derived[15:0];
 
     reg          notice_skid_valid;
@@ -181,22 +180,38 @@ module host_tx #(
     // ------------------------------------------------------------------------
 
     // A transaction is admitted when it and the bytes held, counted from the
-    // byte on the wire, fit in QUEUE_BYTES. room is QUEUE_BYTES less the
-    // bytes held; the bytes on the wire come back a few cycles late, so it
-    // errs low. Room less 10 and less 20 are kept as signed registers
-    // beside it, so a write's test is one compare and the others are signs.
-    reg  [9:0]  room;
-    reg  [10:0] room_less_10;
-    reg  [10:0] room_less_20;
+    // byte on the wire, fit in QUEUE_BYTES. The room left is kept less
+    // LARGEST, the largest transaction, as a signed register; the bytes on
+    // the wire come back a few cycles late, so it errs low.
+    localparam LARGEST = 266;
+
+    reg  [10:0] room_less_largest;
     wire [9:0]  room_freed;
-    wire [15:0] bytes_held = QUEUE_BYTES - {6'd0, room};
-    wire        short_fits  = !room_less_10[10];
-    wire        front_fits  = front_write     ? short_fits && {2'b00, front_length} <= room_less_10
-                            : front_completes ? !room_less_20[10] : short_fits;
+    wire [15:0] bytes_held = QUEUE_BYTES - LARGEST - {{5{room_less_largest[10]}}, room_less_largest};
+
     // The link state comes from host_rx's synchronizer, the one the match
     // engine sees, so its credit grant and the end of credit dropping here
     // fall in the same core cycle
-    wire        up_core = host_link_up;
+    wire        up_core    = host_link_up;
+
+    // A host queue transaction is admitted as its first beat is taken, so
+    // the front register only ever holds admitted transactions and no
+    // transaction waits there ahead of a later one. The length is not known
+    // until then, so hq_ready opens at a transaction's start only while the
+    // largest transaction fits.
+    wire hq_take    = hq_valid && hq_ready;
+    wire start_open = hq_ready && !transaction_open && !discard;
+    wire start_take = hq_take && !transaction_open && !discard;
+
+    // A start and a ten-byte transaction can be admitted in one cycle, so
+    // while a start is open an event needs room for both. Register read
+    // data always wait for room for both, which keeps the start flag out
+    // of the entry's data select. The tests are against constants, 10 and
+    // 10 - LARGEST.
+    wire room_for_both  = !room_less_largest[10] && (room_less_largest[9:4] != 6'd0 ||
+                                                     room_less_largest[3:0] >= 4'd10);
+    wire room_for_short = !room_less_largest[10] || room_less_largest[9:8] == 2'b11;
+    wire event_fits     = start_open ? room_for_both : room_for_short;
 
     // Register read data first, at least REGISTER_GAP core cycles apart,
     // then match engine events, then the host queue. While the host link is
@@ -206,9 +221,9 @@ module host_tx #(
 
     reg         register_spaced;
 
-    wire take_register = starting && up_core && readback_valid && entry_ready && short_fits
+    wire take_register = starting && up_core && readback_valid && entry_ready && room_for_both
                       && register_spaced;
-    wire take_event    = starting && up_core && !take_register && notice_valid && entry_ready && short_fits;
+    wire take_event    = starting && up_core && !take_register && notice_valid && entry_ready && event_fits;
     wire front_turn    = starting && !take_register && !(up_core && notice_valid);
 
     wire readback_taken = readback_valid && (take_register || !up_core);
@@ -217,8 +232,13 @@ module host_tx #(
     wire front_ready = !flush
                     && ((writing && entry_ready)
                         || (front_turn && !up_core && front_credit)
-                        || (front_turn && up_core && entry_ready && (front_fits || !front_known)));
+                        || (front_turn && up_core && entry_ready));
     wire front_taken = front_valid && front_ready;
+
+    // A post credit dropped while the link is down gives its room back, a
+    // cycle late
+    wire front_dropped = front_taken && !writing && !up_core;
+    reg  refund;
 
     wire accept       = front_taken && (writing || up_core);
     wire write_begins = accept && starting && front_write;
@@ -296,7 +316,7 @@ module host_tx #(
 
     // Ten-byte transactions. The data are chosen by what is offered and the
     // state, and only entry_valid waits for the admission decision.
-    wire register_offered = up_core && readback_valid && register_spaced;
+    wire register_offered = up_core && readback_valid && register_spaced && room_for_both;
     wire event_offered    = up_core && notice_valid;
     reg  [79:0] short_bytes;
 
@@ -334,34 +354,48 @@ module host_tx #(
                    || (accept && starting && (front_completes || front_short));
     end
 
-    // Entries pass a register on their way into the queue. The room flag is
-    // a register too, so it keeps room for the staged entry, one entry taken
-    // in the cycle it is computed and one more for its own age.
-    reg          staged_valid;
-    reg  [166:0] staged_entry;
+    // Entries go straight into the queue. The room flag is a register, so
+    // it keeps room for one entry taken in the cycle it is computed and one
+    // more for its own age.
     reg          room_for_entry;
     wire [6:0]   queue_fill;
-    wire [6:0]   fill_after = queue_fill + staged_valid;
 
     assign entry_ready = room_for_entry;
 
     always @(posedge core_clk or posedge core_side_reset)
-        if (core_side_reset) begin
-            staged_valid   <= 1'b0;
-            staged_entry   <= 167'd0;
+        if (core_side_reset)
             room_for_entry <= 1'b0;
-        end else begin
-            staged_valid   <= entry_valid && entry_ready;
-            staged_entry   <= entry;
-            room_for_entry <= fill_after < 7'd62;
-        end
+        else
+            room_for_entry <= queue_fill < 7'd62;
 
-    // The bytes freed are added ahead of the admission decision
-    wire [9:0]  room_taken        = take_register || take_event ? 10'd10
-                                  : accept && starting && front_known ? {1'b0, front_bytes} : 10'd0;
-    wire [9:0]  room_base         = room + room_freed;
-    wire [10:0] room_less_10_base = room_less_10 + {1'b0, room_freed};
-    wire [10:0] room_less_20_base = room_less_20 + {1'b0, room_freed};
+    // Bytes admitted in the cycle: a start's, a ten-byte transaction's,
+    // less a refund. A start's fixed part is picked by kind and a write's
+    // length added to it, once with and once without the ten bytes, so
+    // that the take of a ten-byte transaction only picks the result.
+    wire [42:0] port_derived  = derived_of(hq_kind, hq_length);
+    wire        start_counted = start_take && port_derived[39];
+    wire        short_taken   = take_register || take_event;
+    wire [10:0] length_taken  = start_counted && port_derived[42] ? {2'b00, hq_length} : 11'd0;
+    reg  [10:0] fixed_taken;
+
+    always @*
+        case ({start_counted, start_counted && port_derived[41], refund})
+            3'b001:  fixed_taken = -11'sd10;
+            3'b100:  fixed_taken = 11'd10;
+            3'b101:  fixed_taken = 11'd0;
+            3'b110:  fixed_taken = 11'd20;
+            3'b111:  fixed_taken = 11'd10;
+            default: fixed_taken = 11'd0;
+        endcase
+
+    wire [10:0] taken_alone = fixed_taken + length_taken;
+    wire [10:0] taken_short = fixed_taken + 11'd10 + length_taken;
+    wire [10:0] room_base   = room_less_largest + {1'b0, room_freed};
+    wire [10:0] next_alone  = room_base - taken_alone;
+    wire [10:0] next_short  = room_base - taken_short;
+    wire [10:0] room_less_largest_next = short_taken ? next_short : next_alone;
+
+    wire start_fits_next = !room_less_largest_next[10];
 
     // Transaction state
     always @(posedge core_clk or posedge core_side_reset)
@@ -372,9 +406,8 @@ module host_tx #(
             partial_count    <= 5'd0;
             remaining        <= 9'd0;
             flush            <= 1'b0;
-            room             <= QUEUE_BYTES;
-            room_less_10     <= QUEUE_BYTES - 10;
-            room_less_20     <= QUEUE_BYTES - 20;
+            room_less_largest <= QUEUE_BYTES - LARGEST;
+            refund            <= 1'b0;
             remaining_large  <= 1'b0;
             remaining_reach  <= 4'd0;
             remaining_beyond <= 4'd0;
@@ -391,9 +424,8 @@ module host_tx #(
                 register_spaced  <= register_spacing == REGISTER_GAP - 1;
             end
 
-            room         <= room_base - room_taken;
-            room_less_10 <= room_less_10_base - {1'b0, room_taken};
-            room_less_20 <= room_less_20_base - {1'b0, room_taken};
+            room_less_largest <= room_less_largest_next;
+            refund            <= front_dropped;
 
             if (flush) begin
                 if (entry_ready) begin
@@ -435,16 +467,17 @@ module host_tx #(
 
     // The readies are registers, so each input has a front register that
     // the packing logic reads and a skid behind it for the transfer that
-    // arrives while the front waits. A ready means room in the skid.
+    // arrives while the front waits. A ready means room in the skid, and
+    // at a transaction's start room for the largest in the queue too.
     // Register read data come at most once per REGISTER_GAP cycles and have
     // the front register alone.
     // A host-side reset can cut a transaction the core is still sending;
     // the rest of it is then accepted and dropped.
-    wire hq_take    = hq_valid && hq_ready;
     wire hq_enter   = hq_take && !discard;
     wire front_free = !front_valid || front_taken;
     wire skid_next  = !front_free && (skid_valid || hq_enter);
     wire discard_next = discard && !(hq_take && hq_last);
+    wire open_next    = hq_take ? !hq_last : transaction_open;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
@@ -465,7 +498,7 @@ module host_tx #(
     localparam GROUP_BITS = 61;
     localparam GROUPS     = (FRONT_BITS + GROUP_BITS - 1) / GROUP_BITS;
 
-    wire [FRONT_BITS-1:0] port_bits = {derived_of(hq_kind, hq_length), hq_completion, hq_data,
+    wire [FRONT_BITS-1:0] port_bits = {port_derived, hq_completion, hq_data,
                                        hq_address, hq_length, hq_id, hq_kind, hq_context, hq_last};
     wire                  front_next = front_free ? skid_valid || hq_enter : front_valid;
 
@@ -518,7 +551,7 @@ module host_tx #(
             register_data_ready <= 1'b0;
             readback_valid      <= 1'b0;
         end else begin
-            hq_ready   <= discard_next || !skid_next;
+            hq_ready   <= discard_next || (!skid_next && (open_next || start_fits_next));
             skid_valid <= skid_next;
             front_valid <= front_next;
 
@@ -563,8 +596,8 @@ module host_tx #(
     ) queue (
         .write_clk           (core_clk),
         .write_reset         (core_side_reset),
-        .write_valid         (staged_valid),
-        .write_data          (staged_entry),
+        .write_valid         (entry_valid && entry_ready),
+        .write_data          (entry),
         .write_ready         (),
         .write_commit        (1'b1),
         .write_rewind        (1'b0),

@@ -31,7 +31,7 @@ faults=(
 "tb_host_rx@rtl/link/host_rx.v@wire read_drop  = read_go && read_busy;@wire read_drop  = 1'b0;"
 "tb_host_rx@rtl/link/host_rx.v@OP_XOFF:     host_xoff <= 1'b1;@OP_XOFF:     host_xoff <= 1'b0;"
 "tb_regs@rtl/core/regs.v@stretch[domain]    <= STRETCH_CYCLES;@stretch[domain]    <= 6'd1;"
-"tb_host_tx@rtl/link/host_tx.v@short_fits && {2'b00, front_length} <= room_less_10@short_fits && {2'b00, front_length} <= room_less_10 + 11'd200"
+"tb_host_tx@rtl/link/host_tx.v@wire start_fits_next = !room_less_largest_next[10];@wire start_fits_next = !room_less_largest_next[10] || room_less_largest_next[10:7] == 4'b1111;"
 "tb_host_tx@rtl/link/host_tx.v@assign entry_ready = room_for_entry;@assign entry_ready = room_for_entry && !staged_valid;"
 "tb_host_rx@rtl/link/host_rx.v@wire write_go   = is_write && bus_free && !read_waiting;@wire write_go   = is_write && bus_free;"
 "tb_fabric_port@rtl/link/fabric_rx.v@wire header_withdraw = port_freeze && header_valid && !header_sending && !header_ready;@wire header_withdraw = 1'b0;"
@@ -41,6 +41,7 @@ faults=(
 "tb_host_rx@rtl/link/host_rx.v@end else if (!host_up) begin@end else if (1'b0) begin"
 "tb_host_rx@rtl/link/host_rx.v@host_xoff  <= 1'b0;@host_xoff  <= host_xoff;"
 "tb_regs@rtl/core/regs.v@answers_outside <= answers_outside + 1'b1;@answers_outside <= answers_outside;"
+"tb_host_tx@rtl/link/host_tx.v@wire [10:0] room_less_largest_next = short_taken ? next_short : next_alone;@wire [10:0] room_less_largest_next = next_alone;"
 )
 
 caught=0

@@ -4,15 +4,24 @@
 
 `timescale 1ps / 1ps
 
-module tb_host_tx;
+module tb_host_tx #(
+    parameter QUEUE_BYTES = 420,
+    parameter HOST_DELAY  = 0
+);
 
     reg core_clk = 0;
     reg host_clk = 0;
     reg core_reset = 1;
     reg host_reset = 1;
 
+    // The host clock starts HOST_DELAY ps late to set the phase of the two
+    // clocks
     always #6667 core_clk = !core_clk;
-    always #5833 host_clk = !host_clk;
+
+    initial begin
+        #HOST_DELAY;
+        forever #5833 host_clk = !host_clk;
+    end
 
     // ========================================================================
     // Device under test
@@ -54,7 +63,8 @@ module tb_host_tx;
         up_chain <= {up_chain[0], host_up};
 
     host_tx #(
-        .REGISTER_BASE (16'h4200)
+        .REGISTER_BASE (16'h4200),
+        .QUEUE_BYTES   (QUEUE_BYTES)
     ) dut (
         .host_tx_clk           (host_clk),
         .host_tx_reset         (host_reset),
@@ -108,15 +118,17 @@ module tb_host_tx;
     integer    errors = 0;
     integer    transactions_sent = 0;
 
-    // Time from admitting a transaction into an empty queue to its first
+    // Time from a transaction's entry into an empty queue to its first
     // byte in tx_word, at most 11 host words, the forward latency of the
-    // specification's latency budget. The input register ahead of the
-    // admission adds one core cycle to it.
+    // specification's latency budget. The time from its admission, a core
+    // cycle or more earlier, is reported beside it.
     integer start_queue [0:4095];
     integer start_head = 0, start_tail = 0;
     reg  [63:0] empty_time  [0:65535];
+    reg  [63:0] admit_time  [0:65535];
     reg         empty_timed [0:65535];
     integer     worst_forward = 0;
+    integer     worst_admitted = 0;
     integer     offset;
 
     initial
@@ -289,36 +301,68 @@ module tb_host_tx;
         end
     endtask
 
-    // Bytes held with each transaction admitted fit in QUEUE_BYTES. The
-    // admission is taken from the unit, because a transaction may wait in
-    // its input register after the handshake. The bytes are the
+    // Bytes held with each transaction admitted fit in QUEUE_BYTES. A host
+    // queue transaction is admitted as its first beat is taken and enters
+    // the queue from the front register later. The bytes are the
     // testbench's own count of what was admitted and what has left.
     integer bytes_admitted = 0;
     integer admit_bytes;
+    reg     busy_phase = 0;
+    integer open_errors = 0;
+    integer least_left = 1 << 30;
+    integer most_left  = 0;
     integer admitted_start;
+    reg  [63:0] admission_time  [0:4095];
+    reg         admission_empty [0:4095];
+    integer     admission_head = 0, admission_tail = 0;
+
+    function integer bytes_of(input [2:0] kind, input [8:0] length);
+        bytes_of = kind == 1 ? 10 + length : kind == 2 ? 20 : kind >= 3 && kind <= 6 ? 10 : 0;
+    endfunction
 
     always @(posedge core_clk) begin
-        admit_bytes = 0;
-        if (dut.take_event)
-            admit_bytes = 10;
-        else if (dut.accept && dut.starting && dut.front_known)
-            admit_bytes = dut.front_kind == 1 ? 10 + dut.front_length
-                        : dut.front_kind == 2 ? 20 : 10;
-        // A host queue transaction admitted while nothing is held is timed
-        // to the wire
-        if (admit_bytes != 0 && !dut.take_event) begin
-            admitted_start = start_queue[start_head % 4096];
-            start_head = start_head + 1;
-            if (bytes_admitted == bytes_emitted) begin
-                empty_time[admitted_start % 65536]  = $time;
-                empty_timed[admitted_start % 65536] = 1'b1;
+        // Entry into the queue. A transaction admitted while nothing was
+        // held is timed to the wire from its admission and from its entry.
+        if (dut.front_dropped || (dut.accept && dut.starting && dut.front_known)) begin
+            if (!dut.front_dropped) begin
+                admitted_start = start_queue[start_head % 4096];
+                start_head = start_head + 1;
+                if (admission_empty[admission_head % 4096]) begin
+                    admit_time[admitted_start % 65536]  = admission_time[admission_head % 4096];
+                    empty_time[admitted_start % 65536]  = $time;
+                    empty_timed[admitted_start % 65536] = 1'b1;
+                end
             end
+            admission_head = admission_head + 1;
         end
-        if (admit_bytes != 0) begin
-            if (bytes_admitted - bytes_emitted + admit_bytes > worst_ahead)
-                worst_ahead = bytes_admitted - bytes_emitted + admit_bytes;
-            bytes_admitted = bytes_admitted + admit_bytes;
+
+        // Admissions, less a dropped post credit
+        admit_bytes = dut.take_event ? 10 : 0;
+        if (dut.start_counted) begin
+            admission_time[admission_tail % 4096]  = $time;
+            admission_empty[admission_tail % 4096] = bytes_admitted == bytes_emitted;
+            admission_tail = admission_tail + 1;
+            if (busy_phase) begin
+                if (bytes_admitted - bytes_emitted < least_left)
+                    least_left = bytes_admitted - bytes_emitted;
+                if (bytes_admitted - bytes_emitted > most_left)
+                    most_left = bytes_admitted - bytes_emitted;
+            end
+            admit_bytes = admit_bytes + bytes_of(hq_kind, hq_length);
         end
+        // The input opens at a start only while the largest transaction
+        // fits, so the front register never holds one waiting for room
+        if (dut.start_open && bytes_admitted - bytes_emitted + 266 > QUEUE_BYTES) begin
+            if (open_errors == 0)
+                $display("ERROR: host queue input open with %0d bytes held",
+                         bytes_admitted - bytes_emitted);
+            open_errors = open_errors + 1;
+        end
+        if (admit_bytes != 0 && bytes_admitted - bytes_emitted + admit_bytes > worst_ahead)
+            worst_ahead = bytes_admitted - bytes_emitted + admit_bytes;
+        bytes_admitted = bytes_admitted + admit_bytes;
+        if (dut.front_dropped)
+            bytes_admitted = bytes_admitted - 10;
     end
 
     // ========================================================================
@@ -421,6 +465,8 @@ module tb_host_tx;
                     empty_timed[expected_head % 65536] = 1'b0;
                     if ($time - empty_time[expected_head % 65536] > worst_forward)
                         worst_forward = $time - empty_time[expected_head % 65536];
+                    if ($time - admit_time[expected_head % 65536] > worst_admitted)
+                        worst_admitted = $time - admit_time[expected_head % 65536];
                 end
                 expected_head = expected_head + 1;
                 bytes_emitted = bytes_emitted + 1;
@@ -529,6 +575,7 @@ module tb_host_tx;
     integer n;
     integer kind;
     integer busy_words, busy_idle;
+    integer wait_cycles;
 
     initial begin
         repeat (5) @(posedge core_clk);
@@ -574,8 +621,10 @@ module tb_host_tx;
             send_transaction(1, 256);
         busy_words = words;
         busy_idle  = idle_words;
+        busy_phase = 1;
         for (n = 0; n < 40; n = n + 1)
             send_transaction(1, 256);
+        busy_phase = 0;
         busy_words = words - busy_words;
         busy_idle  = idle_words - busy_idle;
         if ((busy_words - busy_idle) * 1000 < busy_words * 959) begin
@@ -585,7 +634,8 @@ module tb_host_tx;
         stall_percent = 20;
 
         // Link down in a long write: it finishes, then training words, and
-        // post credits offered meanwhile are dropped
+        // post credits offered meanwhile are dropped. The host queue input
+        // opens once the write's room has come back, the event input at once.
         repeat (4000) @(posedge host_clk);
         fork
             send_transaction(1, 256);
@@ -599,15 +649,36 @@ module tb_host_tx;
         hq_kind  = 3'd5;
         hq_last  = 1;
         @(posedge core_clk);
+        wait_cycles = 0;
+        while (!hq_ready && wait_cycles < 200) begin
+            @(posedge core_clk);
+            wait_cycles = wait_cycles + 1;
+        end
         #1;
-        if (!hq_ready) begin
+        if (wait_cycles == 200) begin
             $display("ERROR: post credit not taken while the host link is down");
             errors = errors + 1;
         end
         hq_valid = 0;
+        @(negedge core_clk);
+        event_valid = 1;
+        event_kind  = 3'd5;
+        @(posedge core_clk);
+        @(posedge core_clk);
+        #1;
+        if (event_valid && !event_ready) begin
+            $display("ERROR: post credit event not taken while the host link is down");
+            errors = errors + 1;
+        end
+        event_valid = 0;
         repeat (200) @(posedge host_clk);
         if (tx_word != TRAIN_WORD || remaining != 0) begin
             $display("ERROR: no training after the write finished");
+            errors = errors + 1;
+        end
+        // Only the bytes short of a ten on the wire stay counted
+        if (dut.bytes_held > 9 || dut.queue_valid) begin
+            $display("ERROR: %0d bytes held after the link went down", dut.bytes_held);
             errors = errors + 1;
         end
 
@@ -624,6 +695,11 @@ module tb_host_tx;
             $display("ERROR: %0d ps from an empty queue to the wire", worst_forward);
             errors = errors + 1;
         end
+        if (open_errors != 0) begin
+            $display("ERROR: host queue input open without room for the largest transaction in %0d cycles",
+                     open_errors);
+            errors = errors + 1;
+        end
         if (underruns != 0) begin
             $display("ERROR: packer ran out of chunks inside a transaction in %0d words", underruns);
             errors = errors + 1;
@@ -635,10 +711,13 @@ module tb_host_tx;
 
         $display("%0d transactions, %0d register, %0d words, %0d idle, %0d bytes at most held",
                  transactions_seen, register_seen, words, idle_words, worst_ahead);
-        $display("%0d ps at most from an empty queue to the wire", worst_forward);
+        $display("%0d ps at most from an empty queue to the wire, %0d ps from the admission",
+                 worst_forward, worst_admitted);
         $display("back-to-back writes: %0d idle words in %0d, %0d.%0d%% of the words with data",
                  busy_idle, busy_words, (busy_words - busy_idle) * 100 / busy_words,
                  (busy_words - busy_idle) * 1000 / busy_words % 10);
+        $display("back-to-back writes: %0d to %0d bytes still to be sent at admission",
+                 least_left, most_left);
         if (errors == 0)
             $display("PASS tb_host_tx");
         else
