@@ -141,8 +141,9 @@ module host_tx #(
     wire [15:0] front_keep        = front_derived[15:0];
 
     reg          notice_skid_valid;
-    reg  [42:0]  notice_skid;
+    reg  [43:0]  notice_skid;
     reg          notice_valid;
+    reg          notice_fresh;
     reg  [2:0]   notice_kind;
     reg  [2:0]   notice_context;
     reg  [15:0]  notice_cookie;
@@ -194,6 +195,43 @@ module host_tx #(
     // fall in the same core cycle
     wire        up_core    = host_link_up;
 
+    // ------------------------------------------------------------------------
+    // Post credit accounting across a link restart
+    // ------------------------------------------------------------------------
+
+    // When it sees the link come up the match engine replaces its pending
+    // credits with a grant, so a credit that it loaded into its event
+    // register before then is dropped here as if the link were down. The
+    // engine loads that register whenever it is empty or taken, and a load
+    // comes after the grant when the link was already up a cycle before.
+    // Both registers mirror the engine's and take the core reset alone.
+    reg  up_before;
+    reg  event_fresh;
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset) begin
+            up_before   <= 1'b0;
+            event_fresh <= 1'b0;
+        end else begin
+            up_before <= host_link_up;
+            if (!event_valid || event_ready)
+                event_fresh <= up_before;
+        end
+
+    // Post credits and register read data are never sent in a later link
+    // session than the one they were queued in, because the host forgets
+    // both when it sees training words. Entries carry the number of link
+    // downs seen when they were queued, and the packer drops a credit or
+    // register read data entry whose number is not the one it has counted
+    // itself.
+    reg  [1:0] session;
+
+    always @(posedge core_clk or posedge core_side_reset)
+        if (core_side_reset)
+            session <= 2'd0;
+        else if (up_before && !host_link_up)
+            session <= session + 2'd1;
+
     // A host queue transaction is admitted as its first beat is taken, so
     // the front register only ever holds admitted transactions and no
     // transaction waits there ahead of a later one. The length is not known
@@ -213,6 +251,8 @@ module host_tx #(
     wire room_for_short = !room_less_largest[10] || room_less_largest[9:8] == 2'b11;
     wire event_fits     = start_open ? room_for_both : room_for_short;
 
+    wire notice_stale = notice_kind == KIND_POST_CREDIT && !notice_fresh;
+
     // Register read data first, at least REGISTER_GAP core cycles apart,
     // then match engine events, then the host queue. While the host link is
     // down only post credits and register read data are taken, and dropped;
@@ -223,11 +263,13 @@ module host_tx #(
 
     wire take_register = starting && up_core && readback_valid && entry_ready && room_for_both
                       && register_spaced;
-    wire take_event    = starting && up_core && !take_register && notice_valid && entry_ready && event_fits;
+    wire take_event    = starting && up_core && !take_register && notice_valid && !notice_stale && entry_ready
+                      && event_fits;
     wire front_turn    = starting && !take_register && !(up_core && notice_valid);
 
     wire readback_taken = readback_valid && (take_register || !up_core);
-    wire notice_taken   = notice_valid && (take_event || (starting && !up_core && notice_kind == KIND_POST_CREDIT));
+    wire notice_taken   = notice_valid && (take_event || (starting && (!up_core || notice_stale)
+                                                          && notice_kind == KIND_POST_CREDIT));
 
     wire front_ready = !flush
                     && ((writing && entry_ready)
@@ -566,11 +608,11 @@ module host_tx #(
 
     always @(posedge core_clk) begin
         if (!notice_skid_valid)
-            notice_skid <= {event_kind, event_context, event_cookie, event_count, event_id};
+            notice_skid <= {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
         if (notice_free)
-            {notice_kind, notice_context, notice_cookie, notice_count, notice_id}
+            {notice_fresh, notice_kind, notice_context, notice_cookie, notice_count, notice_id}
                 <= notice_skid_valid ? notice_skid
-                 : {event_kind, event_context, event_cookie, event_count, event_id};
+                 : {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
 
         if (!readback_valid) begin
             readback_address <= register_data_address;
@@ -585,19 +627,19 @@ module host_tx #(
     // 64 entries in block RAM hold QUEUE_BYTES of ten-byte transactions,
     // one entry each, with the entries on their way back counted
     wire         queue_valid;
-    wire [166:0] queue_entry;
+    wire [168:0] queue_entry;
     wire         queue_take;
     wire [6:0]   queue_level;
 
     async_fifo #(
-        .WIDTH      (167),
+        .WIDTH      (169),
         .ADDR_WIDTH (6),
         .RAM_STYLE  ("block")
     ) queue (
         .write_clk           (core_clk),
         .write_reset         (core_side_reset),
         .write_valid         (entry_valid && entry_ready),
-        .write_data          (entry),
+        .write_data          ({session, entry}),
         .write_ready         (),
         .write_commit        (1'b1),
         .write_rewind        (1'b0),
@@ -665,9 +707,11 @@ module host_tx #(
 
     wire [4:0]  queue_count = queue_entry[164:160];
     wire        two_chunks  = queue_count > 5'd10;
-    wire [5:0]  load_0      = {queue_entry[166], queue_entry[165] && !two_chunks,
+    wire [3:0]  opcode      = queue_entry[159:156];
+    wire        droppable   = queue_entry[166] && (opcode == 4'h3 || opcode == 4'h5);
+    wire [8:0]  load_0      = {droppable, queue_entry[168:167], queue_entry[166], queue_entry[165] && !two_chunks,
                                two_chunks ? 4'd10 : queue_count[3:0]};
-    wire [5:0]  load_1      = {1'b0, queue_entry[165], queue_count[3:0] - 4'd10};
+    wire [8:0]  load_1      = {3'b000, 1'b0, queue_entry[165], queue_count[3:0] - 4'd10};
 
     // Inside a transaction a chunk leaves with every word, so three held
     // chunks still leave room for an entry
@@ -678,8 +722,9 @@ module host_tx #(
 
     // Flags and counts of the first three chunks, kept in registers in
     // queue order, so the packer's decision starts from flip-flops and the
-    // next flags are picked without reading the slots
-    reg  [5:0]  a_meta, b_meta, c_meta, d_meta;
+    // next flags are picked without reading the slots. A chunk's flags are
+    // {droppable, session[1:0], first, last, count[3:0]}.
+    reg  [8:0]  a_meta, b_meta, c_meta, d_meta;
 
     // ========================================================================
     // Byte packer
@@ -706,6 +751,23 @@ module host_tx #(
     wire        b_first = b_meta[5];
     wire        b_last  = b_meta[4];
     wire        c_last  = c_meta[4];
+
+    // Link downs counted on this side, and the chunks from an earlier session
+    reg         up_host_before;
+    reg  [1:0]  host_session;
+
+    always @(posedge host_tx_clk or posedge host_side_reset)
+        if (host_side_reset) begin
+            up_host_before <= 1'b0;
+            host_session   <= 2'd0;
+        end else begin
+            up_host_before <= up_host;
+            if (up_host_before && !up_host)
+                host_session <= host_session + 2'd1;
+        end
+
+    wire        a_stale = a_meta[8] && a_meta[7:6] != host_session;
+    wire        b_stale = b_meta[8] && b_meta[7:6] != host_session;
 
     // A transaction starts only when all of it is here, or its second entry
     // is in the chunk queue, or its second entry waits at the queue output
@@ -762,7 +824,7 @@ module host_tx #(
             end else if (short_end >= 5'd10) begin
                 tail_a     = 1'b1;
                 next_count = short_excess[3:0];
-            end else if (b_valid && b_first && start_allowed && b_start_ready) begin
+            end else if (b_valid && b_first && !b_stale && start_allowed && b_start_ready) begin
                 // The transaction ends inside this word and the next starts
                 use_b      = 1'b1;
                 take_b     = 1'b1;
@@ -772,6 +834,10 @@ module host_tx #(
             end else begin
                 word_bytes = short_end[3:0];
             end
+        end else if (a_valid && a_stale && up_host && carry_count == 4'd0) begin
+            // Dropped in an idle word, its ten bytes counted as sent
+            take_a     = 1'b1;
+            idle       = 1'b1;
         end else if (a_valid && a_first && start_allowed && a_start_ready) begin
             use_a      = 1'b1;
             take_a     = 1'b1;
@@ -946,16 +1012,16 @@ module host_tx #(
     wire [1:0] tail   = head + held[1:0];
     wire [2:0] loaded = queue_take ? (two_chunks ? 3'd2 : 3'd1) : 3'd0;
 
-    function [23:0] shifted(input [2:0] kept, input [23:0] stay, input [11:0] load);
-        shifted = {kept >= 3'd1 ? stay[23:18] : load[11:6],
-                   kept >= 3'd2 ? stay[17:12] : kept == 3'd1 ? load[11:6] : load[5:0],
-                   kept >= 3'd3 ? stay[11:6]  : kept == 3'd2 ? load[11:6] : load[5:0],
-                   kept == 3'd4 ? stay[5:0]   : kept == 3'd3 ? load[11:6] : load[5:0]};
+    function [35:0] shifted(input [2:0] kept, input [35:0] stay, input [17:0] load);
+        shifted = {kept >= 3'd1 ? stay[35:27] : load[17:9],
+                   kept >= 3'd2 ? stay[26:18] : kept == 3'd1 ? load[17:9] : load[8:0],
+                   kept >= 3'd3 ? stay[17:9]  : kept == 3'd2 ? load[17:9] : load[8:0],
+                   kept == 3'd4 ? stay[8:0]   : kept == 3'd3 ? load[17:9] : load[8:0]};
     endfunction
 
-    wire [23:0] meta_0 = shifted(held,        {a_meta, b_meta, c_meta, d_meta}, {load_0, load_1});
-    wire [23:0] meta_1 = shifted(held - 3'd1, {b_meta, c_meta, d_meta, 6'd0},   {load_0, load_1});
-    wire [23:0] meta_2 = shifted(held - 3'd2, {c_meta, d_meta, 12'd0},          {load_0, load_1});
+    wire [35:0] meta_0 = shifted(held,        {a_meta, b_meta, c_meta, d_meta}, {load_0, load_1});
+    wire [35:0] meta_1 = shifted(held - 3'd1, {b_meta, c_meta, d_meta, 9'd0},   {load_0, load_1});
+    wire [35:0] meta_2 = shifted(held - 3'd2, {c_meta, d_meta, 18'd0},          {load_0, load_1});
     wire [2:0]  held_0 = held + loaded;
     wire [2:0]  held_1 = held - 3'd1 + loaded;
     wire [2:0]  held_2 = held - 3'd2 + loaded;
@@ -964,10 +1030,10 @@ module host_tx #(
         if (host_side_reset) begin
             head   <= 2'd0;
             held   <= 3'd0;
-            a_meta <= 6'd0;
-            b_meta <= 6'd0;
-            c_meta <= 6'd0;
-            d_meta <= 6'd0;
+            a_meta <= 9'd0;
+            b_meta <= 9'd0;
+            c_meta <= 9'd0;
+            d_meta <= 9'd0;
         end else if (take_b) begin
             head <= head_next;
             held <= held_2;

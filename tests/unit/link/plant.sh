@@ -42,6 +42,8 @@ faults=(
 "tb_host_rx@rtl/link/host_rx.v@host_xoff  <= 1'b0;@host_xoff  <= host_xoff;"
 "tb_regs@rtl/core/regs.v@answers_outside <= answers_outside + 1'b1;@answers_outside <= answers_outside;"
 "tb_host_tx@rtl/link/host_tx.v@wire [10:0] room_less_largest_next = short_taken ? next_short : next_alone;@wire [10:0] room_less_largest_next = next_alone;"
+"tb_host_tx@rtl/link/host_tx.v@wire        a_stale = a_meta[8] && a_meta[7:6] != host_session;@wire        a_stale = 1'b0;"
+"tb_host_tx@rtl/link/host_tx.v@wire notice_stale = notice_kind == KIND_POST_CREDIT && !notice_fresh;@wire notice_stale = 1'b0;"
 )
 
 caught=0

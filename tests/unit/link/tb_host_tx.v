@@ -682,6 +682,65 @@ module tb_host_tx #(
             errors = errors + 1;
         end
 
+        // Link restart with a post credit and register read data queued
+        // behind XOFF: neither is sent in the new session, and their room
+        // comes back. Nothing is expected of them, so either one on the wire
+        // is an extra byte.
+        host_up = 1;
+        repeat (100) @(posedge core_clk);
+        host_xoff = 1;
+        repeat (10) @(posedge core_clk);
+        wait (register_sent == register_target);
+        repeat (500) @(posedge core_clk);
+        @(negedge core_clk);
+        event_valid   = 1;
+        event_kind    = 3'd5;
+        event_context = 3'd7;
+        event_count   = 8'd3;
+        register_address = 16'hEE55;
+        register_value   = 32'h0BAD0BAD;
+        register_valid   = 1;
+        @(posedge core_clk);
+        while (!event_ready) @(posedge core_clk);
+        #1 event_valid = 0;
+        repeat (40) @(posedge core_clk);
+        if (dut.bytes_held < 20) begin
+            $display("ERROR: %0d bytes held with a credit and register data queued", dut.bytes_held);
+            errors = errors + 1;
+        end
+        host_up   = 0;
+        repeat (4) @(posedge host_clk);
+        host_xoff = 0;
+        repeat (100) @(posedge host_clk);
+        host_up = 1;
+
+        // Credits that the match engine loaded into its event register up
+        // to the cycle in which it sees the link come up are replaced by
+        // its grant and dropped; the next one is sent
+        @(negedge core_clk);
+        while (!up_chain[1]) @(negedge core_clk);
+        for (n = 0; n < 3; n = n + 1) begin
+            event_valid   = 1;
+            event_kind    = 3'd5;
+            event_context = 3'd7;
+            event_count   = 8'd20 + n;
+            @(posedge core_clk);
+            while (!event_ready) @(posedge core_clk);
+            @(negedge core_clk);
+        end
+        event_valid = 0;
+        via_event = 1;
+        expect_byte({4'h5, 3'd7, 1'b0});
+        expect_byte(8'd22);
+        for (n = 0; n < 8; n = n + 1)
+            expect_byte(8'h00);
+        via_event = 0;
+        repeat (300) @(posedge host_clk);
+        if (dut.bytes_held > 9 || dut.queue_valid) begin
+            $display("ERROR: %0d bytes held after the restart", dut.bytes_held);
+            errors = errors + 1;
+        end
+
         if (expected_head != expected_tail || event_head != event_tail) begin
             $display("ERROR: %0d of %0d bytes and %0d of %0d event bytes sent", expected_head,
                      expected_tail, event_head, event_tail);
