@@ -176,6 +176,11 @@ module host_tx #(
 
     wire starting = !writing && !flush;
 
+    // A copy of starting and the beat's placement in registers of their own,
+    // loaded from their next values, for the wide data selects of the entry
+    (* keep *) reg starting_data;
+    reg  [4:0]   place_now;
+
     // ------------------------------------------------------------------------
     // Admission
     // ------------------------------------------------------------------------
@@ -295,7 +300,7 @@ module host_tx #(
     // Data bytes of this beat, zero beyond the length
     // Selected by state alone, so the beat's data path does not wait for
     // the admission decision
-    wire [159:0] partial_in   = starting ? {command, 80'd0} : partial;
+    wire [159:0] partial_in   = starting_data ? {command, 80'd0} : partial;
     wire [8:0]   remaining_in = starting ? front_length : remaining;
     wire         first_in     = starting || first_pending;
 
@@ -317,7 +322,7 @@ module host_tx #(
     endfunction
 
     reg  [15:0]  beat_keep;
-    wire [15:0]  keep_in = starting ? front_keep : beat_keep;
+    wire [15:0]  keep_in = starting_data ? front_keep : beat_keep;
     reg  [127:0] beat_data;
     integer      byte_index;
 
@@ -332,7 +337,7 @@ module host_tx #(
     // the waiting count only takes the values 10, 6, 2, 18 and 14, kept
     // one-hot in a register for the next beat.
     reg  [4:0]   beat_place;
-    wire [4:0]   place_in = starting ? 5'b00100 : beat_place;
+    wire [4:0]   place_in = place_now;
     reg  [287:0] window;
 
     always @* begin
@@ -439,6 +444,12 @@ module host_tx #(
 
     wire start_fits_next = !room_less_largest_next[10];
 
+    // Next values of the transaction state that the copies follow
+    wire       writing_next    = !flush && data_beat ? !front_last : writing;
+    wire       flush_next      = flush ? !entry_ready : data_beat && front_last && spills;
+    wire       starting_next   = !writing_next && !flush_next;
+    wire [4:0] beat_place_next = !flush && data_beat ? {place_in[0], place_in[4:1]} : beat_place;
+
     // Transaction state
     always @(posedge core_clk or posedge core_side_reset)
         if (core_side_reset) begin
@@ -455,6 +466,8 @@ module host_tx #(
             remaining_beyond <= 4'd0;
             beat_keep        <= 16'd0;
             beat_place       <= 5'd0;
+            starting_data    <= 1'b1;
+            place_now        <= 5'b00100;
             register_spacing <= REGISTER_GAP;
             register_spaced  <= 1'b1;
         end else begin
@@ -468,6 +481,8 @@ module host_tx #(
 
             room_less_largest <= room_less_largest_next;
             refund            <= front_dropped;
+            starting_data     <= starting_next;
+            place_now         <= starting_next ? 5'b00100 : beat_place_next;
 
             if (flush) begin
                 if (entry_ready) begin
