@@ -592,14 +592,39 @@ goes down is dropped without a count. No word of it is taken from the training
 words that follow, so a cut post returns no credit and a cut register write
 changes nothing.
 
-While the link is down, the host queue accepts nothing except post credits,
-which are discarded. Transactions lost in a host_tx reset are not sent again,
-and the host learns of the loss from the training words. Back-pressure ends
-when the link goes down, so an XOFF in effect then needs no XON. When the
-link comes up, the match engine sends each context a post credit of 16 minus
-the posts waiting in that context's queue. The posts
-waiting return their credits as they leave, so the host holds exactly 16
-credits per context again.
+While the link is down, host_tx takes post credits and register read data
+and drops them. A transaction from steer waits, except the rest of a write
+already started. Transactions already in the host queue are sent after the
+link comes up, except post credits and register read data (below). Transactions lost in a
+host_tx reset are not sent again, and the host learns of the loss from the
+training words. Back-pressure ends when the link goes down, so an XOFF in
+effect then needs no XON.
+
+Host receive synchronizes the link state into core_clk once, and the match
+engine and host_tx take that one signal, so both see the link come up in the
+same core cycle, called U here. The post credits are accounted by the
+following rules.
+
+1. In cycle U the match engine replaces the credits pending for each context
+   with a grant of 16 minus the posts waiting in that context's queue at the
+   end of cycle U.
+2. From cycle U + 1 on, each post that leaves a queue, accepted or refused,
+   adds one credit to its context's pending credits.
+3. A post credit transaction carries the credits pending when the match engine
+   loads it into its event register, which it does in a cycle in which that
+   register is empty or taken by host_tx.
+4. host_tx sends a post credit transaction only if the match engine loaded it
+   after cycle U and it starts on the wire before the link goes down. Every
+   other one is dropped: one loaded in cycle U or earlier, one that host_tx
+   takes while the link is down, and one still in the host queue when the
+   link goes down.
+
+A dropped transaction carries only credits that the grant replaces or that the
+host has already set to zero, so after the link comes up the host holds the
+grant plus one credit for each post that has left a queue since cycle U. That
+is 16 credits per context once no post waits in a queue or is in flight.
+Register read data still in the host queue when the link goes down are dropped
+too, because the host has abandoned the read.
 
 4.4 SRAM synchronous stop
 -------------------------

@@ -394,13 +394,22 @@ The contents of each kind of completion are given in section 8.3.
 
 Every host transaction leaves through one in-order host queue. The queue
 admits a transaction when the transaction and the bytes already held, counted
-from the byte on the wire, fit in 420 bytes. A transaction is committed to the
-queue order when it enters host_tx's front register, which holds one
-transaction until it is admitted. Until then a matched header's write that
-arrives goes ahead of it, so a matched header's write has priority at the
-queue input, but it can wait behind the one transaction in the front
-register, a write of up to 266 bytes (310 ns of link). A completion enters
-after the last write of its message, so it never overtakes its data.
+from the byte on the wire, fit in 420 bytes. A transaction from steer is
+admitted as host_tx takes its first beat, and host_tx is ready for a first
+beat only while a 266-byte write, the largest transaction, fits. host_tx's
+front register therefore holds only admitted transactions. Match engine
+events and register read data are admitted as they enter the queue, ahead of
+the front register's transaction. An event that meets an open input needs
+room for itself and a 266-byte write, because both can be admitted in the
+same cycle, and register read data always need that room.
+
+Steer commits a request to the queue order when its first beat enters steer's
+host queue register, and a matched header's write that arrives before then
+goes ahead of it. The first beat waits in that register until host_tx admits
+it, so a matched header's write can still wait behind one committed request,
+a write of up to 266 bytes and the completion of its message (286 bytes,
+334 ns of link). A completion enters after the last write of its message, so
+it never overtakes its data.
 
 The steering unit reads a write's payload at one 16-byte flit per core cycle,
 1,200 MB/s against the link's 857.1 MB/s, and park reads of the payload store
@@ -413,20 +422,22 @@ the link sends 20 bytes per 23.3 ns, so the packer never runs out of bytes
 inside a transaction, whatever the phase of the two clocks.
 
 The admission limit covers the loop from admission to the wire and back. A
-transaction taken into an empty queue reaches the packer's output register
-within 10.1 words, and the bytes sent reach the count 4 to 6 words after they
+transaction admitted into an empty queue reaches the packer's output register
+within 10.1 words (118.2 ns in tb_host_tx at ce7e545), 1.1 of them in the
+front register, and the bytes sent reach the count 4 to 6 words after they
 leave. A 266-byte write is therefore admitted with 86 to 114 bytes still to be
-sent, and back-to-back maximum writes keep every word of the link busy. The
-following table gives the measured share of words carrying data with
-back-to-back 266-byte writes, over six phases of the two clocks.
+sent, and back-to-back maximum writes keep every word of the link busy. The following table gives the share
+of words carrying data and the bytes still to be sent at each admission with
+back-to-back 266-byte writes, over six phases of the two clocks, measured by
+make link-admission-table at ce7e545.
 
-============== ======================
-Admission      Words with data
-============== ======================
-320 bytes      75.0% to 75.1%
-400 bytes      96.4% to 96.5%
-420 bytes      100%
-============== ======================
+============== ====================== ==========================
+Admission      Words with data        Bytes left at admission
+============== ====================== ==========================
+320 bytes      75.0%                  0 to 6
+400 bytes      96.4% to 96.5%         66 to 86
+420 bytes      100%                   86 to 112
+============== ====================== ==========================
 
 The host stops the link with XOFF on host receive. After XOFF is decoded,
 host_tx finishes the transaction in progress, sends filler to the end of that
@@ -438,8 +449,11 @@ for 266 bytes. That is 11 + 27 = 38 words, 2 within the limit.
 
 The register block answers a read 4 core cycles after it receives it.
 Register read data transactions enter the queue at least 448 core cycles apart,
-which is 512 host transmit words. They use at most 10 bytes in 5,120, or 0.2% of
-the link.
+which is 512 host transmit words, and only while the queue holds at most 144
+bytes.
+They use at most 10 bytes in 5,120, or 0.2% of the link. Post credits and
+register read data still queued when the host link goes down are dropped
+(Receive-Steering Image Interface, section 4.3).
 
 7 Host receive link
 ===================
@@ -1251,21 +1265,23 @@ Header into steer and steering-table operation                               8 c
 Match wait for one earlier header and one post                               5 core     67 ns
 Scan, ordered select, descriptor read and result register                    9 core     120 ns
 Steering-table update by the result and steer's host queue register          7 core     93 ns
-Host queue, 380 bytes still to be sent, a 266-byte write in host_tx's        93.2 host  1,087 ns
-front register and the other port's 266-byte matched write with its
-completion
+Host queue, 380 bytes still to be sent, a 266-byte write and its completion  95.2 host  1,111 ns
+committed in steer's host queue register, and the other port's 266-byte
+matched write with its completion
 Serializer, from the packer's output register to the pins                    3 host     35 ns
-Total                                                                                   2,327 ns
+Total                                                                                   2,351 ns
 ============================================================================ ========== =========
 
-The total is 2,327 ns against the requirements' 2,000 ns, 327 ns (16%) over,
+The total is 2,351 ns against the requirements' 2,000 ns, 351 ns (18%) over,
 so the budget does not hold. Before the unit boundaries were registered it
 was 1,987 ns, 13 ns within. The registers added on the header path account
 for 4 core cycles (53 ns): the output registers of fabric_rx and of the
 ingress, the result register of the match engine and steer's host queue
-register. The commitment at host_tx's front register (section 6.4) accounts
-for 246 bytes of the host queue line (287 ns). The arithmetic is 1,987 + 53 +
-287 = 2,327 ns. Either cause alone breaks the budget.
+register. The request committed ahead of admission in steer's host queue
+register (section 6.4) accounts for 266 bytes of the host queue line
+(310 ns). The arithmetic is 1,987.0 + 53.3 + 310.3 = 2,350.6 ns. Either cause
+alone breaks the budget. The total of 2,327 ns given for the front register's
+commitment left out the completion of the committed request (20 bytes, 23 ns).
 
 Other operations are issued ahead of headers (section 8.5), and the wait for
 them is not in the line for the header into steer. Results, park dones,
@@ -1280,16 +1296,19 @@ The host queue line is the bytes that leave the link ahead of the matched
 write. While the link is busy the count of bytes held trails the wire by 40
 to 59 bytes, so a 266-byte write admitted at a count of 154 bytes has at most
 114 bytes still to be sent (section 6.4), and at most 380 bytes are on their
-way when the matched write reaches the queue input. host_tx's front register
-then holds one committed transaction, at most a 266-byte write, and the other
-port's matched write goes first with its completion (286 bytes). That is 932
-bytes, 93.2 words. While transactions were committed only at admission, the
-front register's place was taken at most by the 20-byte completion of the
-admitted write, 686 bytes and 800 ns in all. The link stays busy throughout,
-so the matched write's own crossing and packing, 10.1 words and host_tx's
-front register, overlap the bytes ahead of it, and only the serializer adds
-to the total (estimated from the gearing, one cycle into the gearbox and two
-in ODDR71B).
+way when the matched write reaches the queue input. They include whatever
+host_tx's front register holds, because it holds only admitted transactions.
+Steer's host queue register then holds the first beat of one committed
+request, at most a 266-byte write and its completion (286 bytes), and the
+other port's matched write goes first with its completion (286 bytes). That
+is 952 bytes, 95.2 words. If a matched header's write could take the place of
+a first beat that host_tx has not taken, only the 20-byte completion of an
+admitted write would be left of the committed request, 686 bytes and 800 ns
+in all, and the total would be 2,040 ns, still 40 ns over. The link stays
+busy throughout, so the matched write's own admission, crossing and packing,
+10.1 words, overlap the bytes ahead of it, and only the serializer adds to
+the total (estimated from the gearing, one cycle into the gearbox and two in
+ODDR71B).
 With the earlier 320-byte admission and a 100-byte start threshold the link
 idled for 13 words before each maximum write, which would have added 26 words
 (303 ns) to this line.
@@ -1330,12 +1349,24 @@ other traffic. The one header of tb_short_header_passes_data reached the host
 pins 760.0 ns after its last bit at 76dfba8 and 818.3 ns after it at c951047,
 58 ns later, which agrees with the 4 registers of the budget and host_tx's
 front register (5 core cycles, 67 ns), since the write leaves on a host word
-boundary (11.7 ns). The measured maxima at c951047 stay within 2 us:
-1,268 ns (mean 1,021 ns) in tb_short_latency_parked and 1,113 ns (mean 830
-ns) in tb_short_rate. Neither case builds the budget's worst case, a full
-host queue with a maximum write committed in host_tx's front register and
-the other port's matched write ahead. The long cases were not run after the
-change.
+boundary (11.7 ns). Since entries go straight into the host queue from
+host_tx's front register, the path is one core cycle shorter, which moves
+this header's write two host words earlier (23.3 ns). The measured
+header latency of three short cases before and after that change is given in
+the following table, from make tb-short.
+
+=============================== ====================== ======================
+Case                            559eda8, max (mean)    ce7e545, max (mean)
+=============================== ====================== ======================
+tb_short_header_passes_data     818.3 ns               795.0 ns
+tb_short_latency_parked         1,268 ns (1,021 ns)    1,207 ns (1,019 ns)
+tb_short_rate                   1,113 ns (830 ns)      1,090 ns (817 ns)
+=============================== ====================== ======================
+
+The three maxima stay within 2 us. No case builds the budget's worst
+case, a full host queue with a maximum write committed in steer's host queue
+register and the other port's matched write ahead. The long cases were not
+run after either change.
 
 11.3 Logic and memory
 ---------------------
@@ -1484,10 +1515,10 @@ source and tag RAM, 16 EBRs                          the completion carries sour
 host link restart with a credit grant at link up     posts or credits lost in a host link reset must not leak credits
 message done deferred while parks are in flight      the chain of a timed-out message must be released before the
                                                      sender may reuse the ID
-host queue admission at 420 bytes, commitment at     320 bytes left a quarter of the words idle with maximum
-host_tx's front register, payload read ahead of      writes. The front register that registers host_tx's input
-parks                                                commits one transaction ahead of admission, 266 bytes
-                                                     more ahead of a matched header's write (section 11.2)
+host queue admission at 420 bytes as host_tx takes   320 bytes left a quarter of the words idle with maximum
+a transaction's first beat, commitment at steer's    writes. Steer's host queue register commits one request
+host queue register, payload read ahead of parks     ahead of admission, 286 bytes more ahead of a matched
+                                                     header's write (section 11.2)
 fill pointer for never-used slots                    avoids a 16,384-cycle initialization pass
 turnaround cycle between SRAM writes and reads,      CE_N and OE_N are tied, so the device's and the parts' DQ
 packets written and read whole                       drivers overlapped by up to 1.1 ns at every change of direction

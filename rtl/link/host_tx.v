@@ -187,7 +187,7 @@ module host_tx #(
 
     // A transaction is admitted when it and the bytes held, counted from the
     // byte on the wire, fit in QUEUE_BYTES. The room left is kept less
-    // LARGEST, the largest transaction, as a signed register; the bytes on
+    // LARGEST, the largest transaction, as a signed register. The bytes on
     // the wire come back a few cycles late, so it errs low.
     localparam LARGEST = 266;
 
@@ -453,23 +453,23 @@ module host_tx #(
     // Transaction state
     always @(posedge core_clk or posedge core_side_reset)
         if (core_side_reset) begin
-            writing          <= 1'b0;
-            first_pending    <= 1'b0;
-            partial          <= 160'd0;
-            partial_count    <= 5'd0;
-            remaining        <= 9'd0;
-            flush            <= 1'b0;
+            writing           <= 1'b0;
+            first_pending     <= 1'b0;
+            partial           <= 160'd0;
+            partial_count     <= 5'd0;
+            remaining         <= 9'd0;
+            flush             <= 1'b0;
             room_less_largest <= QUEUE_BYTES - LARGEST;
             refund            <= 1'b0;
-            remaining_large  <= 1'b0;
-            remaining_reach  <= 4'd0;
-            remaining_beyond <= 4'd0;
-            beat_keep        <= 16'd0;
-            beat_place       <= 5'd0;
-            starting_data    <= 1'b1;
-            place_now        <= 5'b00100;
-            register_spacing <= REGISTER_GAP;
-            register_spaced  <= 1'b1;
+            remaining_large   <= 1'b0;
+            remaining_reach   <= 4'd0;
+            remaining_beyond  <= 4'd0;
+            beat_keep         <= 16'd0;
+            beat_place        <= 5'd0;
+            starting_data     <= 1'b1;
+            place_now         <= 5'b00100;
+            register_spacing  <= REGISTER_GAP;
+            register_spaced   <= 1'b1;
         end else begin
             if (take_register) begin
                 register_spacing <= 9'd0;

@@ -683,7 +683,7 @@ module tb_host_tx #(
         end
 
         // Link restart with a post credit and register read data queued
-        // behind XOFF: neither is sent in the new session, and their room
+        // behind XOFF. Neither is sent in the new session, and their room
         // comes back. Nothing is expected of them, so either one on the wire
         // is an extra byte.
         host_up = 1;
@@ -716,7 +716,7 @@ module tb_host_tx #(
 
         // Credits that the match engine loaded into its event register up
         // to the cycle in which it sees the link come up are replaced by
-        // its grant and dropped; the next one is sent
+        // its grant and dropped, and the next one is sent
         @(negedge core_clk);
         while (!up_chain[1]) @(negedge core_clk);
         for (n = 0; n < 3; n = n + 1) begin
