@@ -222,12 +222,15 @@ module fabric_rx #(
 
         merged = flit;
         carry  = 128'd0;
+
+        // Both selects take the fill index modulo 16, so that neither leaves
+        // fill_place where its guard is false
         for (position = 0; position < 16; position = position + 1)
             for (slot = 0; slot < 5; slot = slot + 1) begin
-                if (position >= slot && keep[slot] && fill_place[position - slot])
+                if (position >= slot && keep[slot] && fill_place[(position + 16 - slot) % 16])
                     merged[127 - 8 * position -: 8] = merged[127 - 8 * position -: 8]
                                                     | payload[39 - 8 * slot -: 8];
-                if (position < slot && keep[slot] && fill_place[position + 16 - slot])
+                if (position < slot && keep[slot] && fill_place[(position + 16 - slot) % 16])
                     carry[127 - 8 * position -: 8] = payload[39 - 8 * slot -: 8];
             end
     end
