@@ -38,5 +38,30 @@ test:
 	 if [ -n "$$failed" ]; then echo "==== test failed in lanes:$$failed"; exit 1; fi; \
 	 echo "==== test passed"
 
+# Runs the make targets $(2) each to its end, side by side when $(1) is
+# parallel and one after another when it is serial, with the variables
+# $(4), each target's log in $(3). Every log is printed, then one line per
+# target, and the recipe fails if any target failed.
+run_stages = \
+	rm -rf $(3); mkdir -p $(3); \
+	for stage in $(2); do \
+	    echo "==== $$stage started at $$(date +%T)"; \
+	    { $(MAKE) --no-print-directory $$stage $(4) > $(3)/$$stage.log 2>&1; \
+	      echo $$? > $(3)/$$stage.status; \
+	      echo "==== $$stage ended at $$(date +%T), exit $$(cat $(3)/$$stage.status)"; } & \
+	    [ $(1) = parallel ] || wait; \
+	done; \
+	wait; \
+	failed=""; \
+	for stage in $(2); do \
+	    echo "======== $$stage log"; cat $(3)/$$stage.log; \
+	done; \
+	for stage in $(2); do \
+	    status=$$(cat $(3)/$$stage.status 2>/dev/null || echo none); \
+	    if [ "$$status" = 0 ]; then echo "==== $$stage passed"; \
+	    else echo "==== $$stage failed, exit $$status"; failed="$$failed $$stage"; fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "==== failed:$$failed"; exit 1; fi
+
 # Each area adds its own targets
 include $(sort $(wildcard mk/*.mk))

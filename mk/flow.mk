@@ -25,7 +25,7 @@ HOLD_SKEW_NS    := 0.3
 PICTURE_BYTES   := 100000
 
 .PHONY: floorplan-check endpoints synth utilization boundaries pack pnr release-pnr timing-check crossings crossings-netlist \
-        clock-check constraints-check bitstream placement-picture release mutants flow-selftest
+        clock-check constraints-check bitstream placement-picture release release-flow mutants flow-selftest
 
 # ============================================================================
 # Synthesis
@@ -133,8 +133,22 @@ placement-picture: $(COMMITTED_DIR)/status
 # Release
 # ============================================================================
 
-release: synth utilization pack release-pnr timing-check crossings bitstream placement-picture \
-         tb-long tb-coverage tb-gate tb-x
+# The stages run side by side, each in its own make and to its end, and the
+# release fails if any of them failed. At the peak they take 15 cores: four
+# seeds, two long runs, coverage and the gate build at RELEASE_TB_JOBS each,
+# and tb-x.
+RELEASE_STAGES  := release-flow tb-long tb-coverage tb-gate tb-x
+RELEASE_TB_JOBS ?= 4
+RELEASE_LOGS    := $(BUILD)/release
+
+release:
+	@+$(call run_stages,parallel,$(RELEASE_STAGES),$(RELEASE_LOGS),TB_JOBS=$(RELEASE_TB_JOBS))
+
+# Synthesis and the four seeds first, then every check of their results
+RELEASE_CHECKS  := utilization pack timing-check crossings bitstream placement-picture
+
+release-flow: release-pnr
+	@+$(call run_stages,serial,$(RELEASE_CHECKS),$(RELEASE_LOGS)/flow)
 
 # ============================================================================
 # Planted faults
