@@ -126,9 +126,19 @@ $(TB_BUILD)/gate/lockyer_top_gate.v: $(TB_RTL) | tb-require-top
 	yosys -q -l $(TB_BUILD)/gate/synth.log -p "read_verilog -sv -Irtl/common $(TB_RTL); \
 	    synth_ecp5 -top lockyer_top; write_verilog -noattr $@"
 
+# The netlist's code is cut into functions of at most 5,000 statements and
+# compiled file by file at -O1. In the few large units that Verilator
+# forms by default, at -O2, one unit took 46 minutes.
+TB_GATE_JOBS      ?= $(TB_JOBS)
+TB_GATE_VERILATOR  = verilator --cc --exe --build --timing --vpi -j $(TB_GATE_JOBS) -Wno-fatal -Wno-lint -Wno-style \
+                     $(if $(TB_RESET_MONITOR),+define+TB_RESET_MONITOR) \
+                     --top-module tb_harness -Irtl/common --x-assign unique --x-initial unique \
+                     --output-split 20000 --output-split-cfuncs 5000 --output-groups 0 \
+                     -CFLAGS -std=c++17 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O2"
+
 $(TB_BUILD)/gate/obj/Vtb_harness: $(TB_BUILD)/gate/lockyer_top_gate.v $(TB_CPP) tb/top/harness_main.cpp $(TB_HEADERS) $(TB_HARNESS) $(TB_MODELS) $(TB_CELLS)
 	mkdir -p $(TB_BUILD)/gate/obj
-	$(TB_VERILATOR) --Mdir $(TB_BUILD)/gate/obj -o Vtb_harness \
+	$(TB_GATE_VERILATOR) --Mdir $(TB_BUILD)/gate/obj -o Vtb_harness \
 	    $(TB_HARNESS) $(TB_MODELS) $(TB_CELLS) $(TB_BUILD)/gate/lockyer_top_gate.v \
 	    $(abspath $(TB_CPP) tb/top/harness_main.cpp) \
 	    > $(TB_BUILD)/gate/verilator.log 2>&1 || { tail -40 $(TB_BUILD)/gate/verilator.log; exit 1; }
