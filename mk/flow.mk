@@ -139,7 +139,10 @@ placement-picture: $(COMMITTED_DIR)/status
 # and tb-x.
 RELEASE_STAGES  := release-flow tb-long tb-coverage tb-gate tb-x
 RELEASE_TB_JOBS ?= 4
-RELEASE_LOGS    := $(BUILD)/release
+
+# A dry run (make -n release) runs the stages' makes too, so its logs are
+# kept apart from those of the last release
+RELEASE_LOGS    := $(BUILD)/release$(if $(findstring n,$(firstword -$(MAKEFLAGS))),-dry-run)
 
 release:
 	@+$(call run_stages,parallel,$(RELEASE_STAGES),$(RELEASE_LOGS),TB_JOBS=$(RELEASE_TB_JOBS))
