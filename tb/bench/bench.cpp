@@ -790,6 +790,16 @@ bool Bench::execute(Action& a)
         std::string port_text = a.keys.count("port") ? a.keys["port"] : "0";
         int port = port_text == "both" ? -1 : int(parse_number(port_text));
         double earliest = std::max(now_, m.posted ? m.post_sent + POST_GUARD_PS : 0.0);
+
+        // A delay below the action step sets packets apart on idle ports
+        if (a.keys.count("delay")) {
+            double delay = parse_time(a.keys["delay"]);
+            if (delay < 0) {
+                fail("line " + std::to_string(a.line) + ": bad delay " + a.keys["delay"]);
+                return true;
+            }
+            earliest += delay;
+        }
         if (a.keys.count("gen") || a.keys.count("count") || a.keys.count("context") || a.keys.count("msg_length")) {
             // Altered copies for protocol cases, outside the message's own bookkeeping
             for (int index : list) {
@@ -1676,6 +1686,7 @@ void Bench::on_host_transaction(const HostTransaction& t, double start, double)
                 m.first_host = start;
                 bool pressed = host_.xoff_active() || last_xon_ > m.header_commit;
                 double latency = start - m.header_commit;
+                m.latency_valid = !pressed;
                 if (!pressed) {
                     if (latency_samples_ == 0 || latency > max_latency_ps_) {
                         max_latency_ps_ = latency;
@@ -2212,6 +2223,11 @@ int Bench::report(FILE* out)
         fprintf(out, "latency         max %.1f ns (id %d, header at %.3f us), mean %.1f ns over %llu headers\n",
                 max_latency_ps_ / 1e3, worst_latency_id_, worst_latency_at_ / US,
                 latency_sum_ps_ / 1e3 / double(latency_samples_), (unsigned long long)latency_samples_);
+    if (latency_budget_ps_ > 0)
+        for (const TrafficMessage& m : messages_)
+            if (!m.name.empty() && m.first_host >= 0 && m.header_commit >= 0)
+                fprintf(out, "latency         %-10s %.1f ns%s\n", m.name.c_str(), (m.first_host - m.header_commit) / 1e3,
+                        m.latency_valid ? "" : " (host back-pressure, not counted)");
     if (measure_.end > measure_.start && measure_.start >= 0) {
         double span = (measure_.end - measure_.start) * 1e-12;
         for (int p = 0; p < 2; p++)

@@ -19,6 +19,7 @@ bool register_address(const std::string& full_name, uint16_t& address)
         {"SLOT_LIMIT", REG_SLOT_LIMIT}, {"SLOTS_IN_USE", REG_SLOTS_IN_USE},
         {"MATCH_CONTROL", 0x2200},      {"COUNTERS_CLEAR", REG_COUNTERS_CLEAR},
         {"HOST_STATUS", 0x4200},        {"HOLD_QUEUE", 0x100C},
+        {"HOST_QUEUE", 0x4204},
         {"HEADER_BUFFER", 0x1010},      {"PARK_STATUS", 0x3010},
         {"ENTRY_SELECT", 0x1020},       {"ENTRY_WORD0", 0x1024},
         {"ENTRY_WORD1", 0x1028},        {"ENTRY_WORD2", 0x102C},
