@@ -223,6 +223,7 @@ void HostAgent::link_down(double time)
         credits_[c] = 0;
         link_grant_[c] = 0;
         posted_since_up_[c] = false;
+        excess_seen_[c] = false;
     }
     xoff_ = false;
     xoff_time_ = -1;
@@ -269,10 +270,13 @@ void HostAgent::finish_transaction(double end)
             credits_[t.context] += t.count;
             if (!posted_since_up_[t.context])
                 link_grant_[t.context] += t.count;
+            // Reported once per context and link up, counted every time
             if (credits_[t.context] > CREDITS_PER_CONTEXT) {
                 stats.credit_excess++;
-                error("post credits of context " + std::to_string(t.context) + " exceed " +
-                      std::to_string(CREDITS_PER_CONTEXT));
+                if (!excess_seen_[t.context])
+                    error("post credits of context " + std::to_string(t.context) + " exceed " +
+                          std::to_string(CREDITS_PER_CONTEXT) + " after a grant of " + std::to_string(t.count));
+                excess_seen_[t.context] = true;
             }
             break;
         case HostOp::OverflowEmpty:

@@ -96,6 +96,7 @@ private:
     int credits_[8] = {};
     int link_grant_[8] = {};
     bool posted_since_up_[8] = {};
+    bool excess_seen_[8] = {};
     int post_turn_ = 0;
     bool read_pending_ = false;
     std::function<void(uint32_t, double)> read_done_;

@@ -993,9 +993,15 @@ bool Bench::execute(Action& a)
     }
 
     if (c == "clock_stop") {
-        int port = word(0) == "fab1" ? 1 : 0;
         double length = parse_time(a.keys.count("length") ? a.keys["length"] : "20us");
-        fab_rx_[port]->stop(now_, now_ + length);
+        if (word(0) == "host") {
+            // The host clock monitor resets host_rx, so the link goes down
+            host_rx_->stop(now_, now_ + length);
+            uncertain_from_ = now_ - 10 * US;
+        } else {
+            int port = word(0) == "fab1" ? 1 : 0;
+            fab_rx_[port]->stop(now_, now_ + length);
+        }
         loss_windows_.push_back(now_);
         return true;
     }
@@ -2018,12 +2024,14 @@ void Bench::final_checks()
             pass();
     }
 
-    // Post credits all home, as many as the grant at link up
+    // Post credits all home: the grant at the last link up and the credits
+    // of the posts then waiting leave exactly 16 per context
     if (host_.link_up()) {
         for (int c = 0; c < 8; c++) {
-            if (host_.pending_posts(c) == 0 && host_.credits(c) != host_.link_grant(c))
+            if (host_.pending_posts(c) == 0 && host_.credits(c) != HostAgent::CREDITS_PER_CONTEXT)
                 fail("context " + std::to_string(c) + " holds " + std::to_string(host_.credits(c)) +
-                     " post credits at the end, the grant at link up was " + std::to_string(host_.link_grant(c)));
+                     " post credits at the end, expected " + std::to_string(HostAgent::CREDITS_PER_CONTEXT) +
+                     " (grant at link up " + std::to_string(host_.link_grant(c)) + ")");
             else
                 pass();
         }
@@ -2202,12 +2210,13 @@ int Bench::report(FILE* out)
             (unsigned long long)host_.stats.tx_words, (unsigned long long)host_.stats.tx_train_words);
     const HostStats& h = host_.stats;
     fprintf(out, "host            %llu posts, %llu writes (%llu B), %llu completions, %llu register data, %llu post credits, "
-                 "%llu refused, %llu overflow empty, %llu restarts, max skid %llu words\n",
+                 "%llu refused, %llu overflow empty, %llu restarts, max skid %llu words, %llu credits above 16\n",
             (unsigned long long)h.posts_sent,
             (unsigned long long)h.writes, (unsigned long long)h.write_bytes, (unsigned long long)h.completions,
             (unsigned long long)h.register_data, (unsigned long long)h.post_credits,
             (unsigned long long)h.posts_refused, (unsigned long long)h.overflow_empty,
-            (unsigned long long)h.link_restarts, (unsigned long long)h.max_skid_words);
+            (unsigned long long)h.link_restarts, (unsigned long long)h.max_skid_words,
+            (unsigned long long)h.credit_excess);
     const ModelCounters& c = model_.counters;
     int ambiguous = 0;
     for (auto& r : model_.records)
