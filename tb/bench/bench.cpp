@@ -1074,6 +1074,62 @@ bool Bench::bank_word(const std::string& bank, int width, int id, std::vector<in
     return true;
 }
 
+// A next-table entry {check, written, next[13:0]} of park, read or written
+// whole. Release 1.0 kept the written bits in a RAM of their own and had no
+// check bit, which parity reports.
+bool Bench::park_entry(int slot, uint32_t& entry, bool write, bool& parity)
+{
+    static const int low[3] = {0, 5, 10};
+    uint64_t written = 0;
+    parity = !memory("device.parking.written_ram", slot, written, false);
+    int width[3] = {5, 5, parity ? 6 : 4};
+    for (int g = 0; g < 3; g++) {
+        std::string path = "device.parking.table_group[" + std::to_string(g) + "].next_bits";
+        uint64_t part = (entry >> low[g]) & ((1u << width[g]) - 1);
+        if (!write && g == 0)
+            entry = 0;
+        if (!memory(path, slot, part, write))
+            return false;
+        if (!write)
+            entry |= uint32_t(part & ((1u << width[g]) - 1)) << low[g];
+    }
+    if (parity)
+        return true;
+    if (!write) {
+        entry |= uint32_t(written & 1) << 14;
+        return true;
+    }
+    written = (entry >> 14) & 1;
+    return memory("device.parking.written_ram", slot, written, true);
+}
+
+// The slots of a message's parked chain from its head, as the table entry
+// and park's links give them
+std::vector<int> Bench::park_chain(int id)
+{
+    static const std::string table = "device.steering.pipe.table_ram";
+    std::vector<int> head;
+    for (int b = 107; b <= 121; b++)
+        head.push_back(b);
+    std::vector<int> chain;
+    if (!bank_word(table, 144, id, head, false) || !head[14])
+        return chain;
+    int slot = 0;
+    for (int b = 0; b < 14; b++)
+        slot |= head[b] << b;
+    for (int k = 0; k < 64; k++) {
+        chain.push_back(slot);
+        uint32_t entry = 0;
+        bool parity = false;
+        if (!park_entry(slot, entry, false, parity))
+            return std::vector<int>();
+        if (int(entry & 0x3FFF) == slot)
+            break;
+        slot = int(entry & 0x3FFF);
+    }
+    return chain;
+}
+
 // Flips one or two bits of a memory word, as a soft error would, and tells
 // the model what the interface gives as the outcome
 bool Bench::inject_error(const Action& a)
@@ -1081,6 +1137,7 @@ bool Bench::inject_error(const Action& a)
     static const std::string table = "device.steering.pipe.table_ram";
     static const std::string bitmap = "device.steering.pipe.bitmap_ram";
     static const std::string timer = "device.steering.timer.timer_ram";
+    static const std::string source_tag = "device.steering.pipe.source_tag_ram";
     std::string kind = a.words.empty() ? "" : a.words[0];
     int bits = int(number(a, "bits", 1));
     std::string label = a.words.size() > 1 ? a.words[1] : "";
@@ -1104,6 +1161,7 @@ bool Bench::inject_error(const Action& a)
         }
         int id = messages_[named_[label]].msg_id;
         MemoryError error = MemoryError::TableSingle;
+        uint32_t detail = 0;
         std::vector<int> positions;
         if (kind == "table") {
             positions = bits == 1 ? std::vector<int>{20} : std::vector<int>{20, 45};
@@ -1114,62 +1172,106 @@ bool Bench::inject_error(const Action& a)
             ok = bank_word(bitmap, 72, id, positions, true);
             error = bits == 1 ? MemoryError::BitmapSingle : MemoryError::BitmapDouble;
         } else if (kind == "timer") {
-            // A single flip breaks the parity, two start-epoch bits keep it
-            positions = bits == 1 ? std::vector<int>{3} : std::vector<int>{14, 15};
+            // A single flip breaks the parity, two start-epoch bits keep it,
+            // and so do the active bit with the top start-epoch bit
+            bool active = bits == 2 && a.words.size() > 2 && a.words[2] == "active";
+            positions = bits == 1 ? std::vector<int>{3} : active ? std::vector<int>{15, 16} : std::vector<int>{14, 15};
             ok = bank_word(timer, 18, id, positions, true);
-            error = bits == 1 ? MemoryError::TimerSingle : MemoryError::TimerDouble;
+            error = bits == 1 ? MemoryError::TimerSingle : active ? MemoryError::TimerActive : MemoryError::TimerDouble;
+        } else if (kind == "source") {
+            // Tag bit 2, and source bit 18 for two bits, one per byte so that
+            // the byte parity sees each
+            positions = bits == 1 ? std::vector<int>{2} : std::vector<int>{2, 18};
+            ok = bank_word(source_tag, 36, id, positions, true);
+            for (int position : positions)
+                detail |= 1u << position;
+            error = MemoryError::SourceTag;
+        } else if (kind == "next" && (a.keys.count("into") || a.words.size() > 2)) {
+            std::vector<int> chain = park_chain(id);
+            ok = !chain.empty();
+            bool parity = false;
+            uint32_t entry = 0;
+            int position = -1;
+            if (ok && a.keys.count("into")) {
+                // One bit of a link of this chain changed to name a slot of
+                // the other message's chain
+                std::string other = a.keys.at("into");
+                if (!named_.count(other)) {
+                    fail(where + ": unknown message " + other);
+                    return true;
+                }
+                std::vector<int> target = park_chain(messages_[named_[other]].msg_id);
+                std::set<int> slots(target.begin(), target.end());
+                for (size_t k = 0; k < chain.size() && position < 0 && ok; k++) {
+                    ok = park_entry(chain[k], entry, false, parity);
+                    for (int b = 0; b < 14 && position < 0 && ok; b++)
+                        if (slots.count(int((entry & 0x3FFF) ^ (1u << b)))) {
+                            entry ^= 1u << b;
+                            position = int(k);
+                        }
+                }
+                if (ok && position < 0) {
+                    fail(where + ": no link of the chain is one bit from a slot of " + other + "'s chain");
+                    return true;
+                }
+            } else if (ok && a.words[2] == "check") {
+                // The check bit of the chain head's entry
+                ok = park_entry(chain[0], entry, false, parity);
+                if (ok && !parity) {
+                    fail(where + ": the next table has no check bit");
+                    return true;
+                }
+                entry ^= 1u << 15;
+                position = 0;
+            } else if (ok) {
+                fail(where + ": into=MESSAGE or check expected");
+                return true;
+            }
+            ok = ok && park_entry(chain[position], entry, true, parity);
+            detail = uint32_t(position);
+            error = MemoryError::NextBroken;
+            if (verbose && ok)
+                fprintf(stderr, "inject: entry of slot %d (position %d of %zu) now 0x%04x\n", chain[position], position,
+                        chain.size(), entry);
         } else if (kind == "next") {
             // The chain head's next slot made to name the head itself, when
             // the two differ in exactly the number of bits asked for
-            std::vector<int> head;
-            for (int b = 107; b <= 120; b++)
-                head.push_back(b);
-            ok = bank_word(table, 144, id, head, false);
-            int slot = 0;
-            for (int b = 0; b < 14 && ok; b++)
-                slot |= head[b] << b;
-            static const int low[3] = {0, 5, 10}, width[3] = {5, 5, 4};
-            int next = 0;
-            uint64_t part[3] = {0, 0, 0};
-            for (int g = 0; g < 3 && ok; g++) {
-                ok = memory("device.parking.table_group[" + std::to_string(g) + "].next_bits", slot, part[g], false);
-                next |= int(part[g] & ((1u << width[g]) - 1)) << low[g];
-            }
+            std::vector<int> chain = park_chain(id);
+            bool parity = false;
+            uint32_t entry = 0;
+            ok = !chain.empty() && park_entry(chain[0], entry, false, parity);
+            int slot = ok ? chain[0] : 0;
+            int next = int(entry & 0x3FFF);
             int changed = __builtin_popcount(unsigned(next ^ slot));
             if (ok && changed != bits) {
                 fail(where + ": head slot " + std::to_string(slot) + " names slot " + std::to_string(next) +
                      ", " + std::to_string(changed) + " bits from itself, not " + std::to_string(bits));
                 return true;
             }
-            for (int g = 0; g < 3 && ok; g++) {
-                uint64_t value = uint64_t((slot >> low[g]) & ((1 << width[g]) - 1));
-                ok = memory("device.parking.table_group[" + std::to_string(g) + "].next_bits", slot, value, true);
-            }
+            entry = (entry & ~0x3FFFu) | uint32_t(slot);
+            ok = ok && park_entry(slot, entry, true, parity);
             error = MemoryError::NextToItself;
             if (verbose)
                 fprintf(stderr, "inject: next slot of %d changed from %d to itself\n", slot, next);
         } else if (kind == "written" && bits == 1) {
-            // The written bit of the chain head slot, entry bits 120:107
-            std::vector<int> head;
-            for (int b = 107; b <= 120; b++)
-                head.push_back(b);
-            ok = bank_word(table, 144, id, head, false);
-            int slot = 0;
-            for (int b = 0; b < 14 && ok; b++)
-                slot |= head[b] << b;
-            uint64_t value = 0;
-            ok = ok && memory("device.parking.written_ram", slot, value, false);
-            value ^= 1;
-            ok = ok && memory("device.parking.written_ram", slot, value, true);
-            error = MemoryError::WrittenCleared;
-            if (verbose)
-                fprintf(stderr, "inject: written bit of slot %d now %llu\n", slot, (unsigned long long)value);
+            // The written bit of the chain head slot. Without a check bit the
+            // replay takes the slot as never written, and with one the entry
+            // is broken at the head of the chain.
+            std::vector<int> chain = park_chain(id);
+            bool parity = false;
+            uint32_t entry = 0;
+            ok = !chain.empty() && park_entry(chain[0], entry, false, parity);
+            entry ^= 0x4000u;
+            ok = ok && park_entry(chain.empty() ? 0 : chain[0], entry, true, parity);
+            error = parity ? MemoryError::NextBroken : MemoryError::WrittenCleared;
+            if (verbose && ok)
+                fprintf(stderr, "inject: entry of slot %d now 0x%04x\n", chain[0], entry);
         } else {
             fail(where + ": unknown memory or error");
             return true;
         }
         if (ok)
-            model_.memory_error(now_, error, uint16_t(id));
+            model_.memory_error(now_, error, uint16_t(id), detail);
     }
     if (!ok)
         fail(where + ": the memory cannot be reached in the harness");
@@ -1946,9 +2048,12 @@ bool Bench::expected_counter(const std::string& name, uint64_t& value) const
         else if (field == "SRAM_UNCORRECTABLE") value = c.sram_uncorrectable;
         else if (field == "REPLAY_SKIPPED") value = c.replay_skipped;
         else if (field == "PARKED_FREED") value = c.parked_freed;
+        else if (field == "SOURCE_TAG_ERRORS") value = c.source_tag_errors;
+        else if (field == "NEXT_ERRORS") value = c.next_errors;
+        else if (field == "NEXT_RELEASED") value = c.next_released;
         else if (field == "ERROR_FLAGS")
             value = (c.table_uncorrectable ? 1 : 0) | (c.bitmap_uncorrectable ? 2 : 0) | (c.timer_parity ? 4 : 0) |
-                    (c.sram_uncorrectable ? 8 : 0);
+                    (c.sram_uncorrectable ? 8 : 0) | (c.source_tag_errors ? 16 : 0) | (c.next_errors ? 32 : 0);
         else return false;
         return true;
     }

@@ -155,6 +155,8 @@ private:
     // Memory errors
     bool inject_error(const Action& action);
     bool bank_word(const std::string& bank, int width, int id, std::vector<int>& bits, bool flip);
+    bool park_entry(int slot, uint32_t& entry, bool write, bool& parity);
+    std::vector<int> park_chain(int id);
 
     // Traffic
     int create_message(uint8_t context, int length, uint16_t source, uint16_t tag, const std::string& name,

@@ -230,6 +230,7 @@ bool CompletionFields::operator==(const CompletionFields& o) const
 {
     return context == o.context && complete == o.complete && timed_out == o.timed_out &&
            unmatched == o.unmatched && unexpected == o.unexpected && truncated == o.truncated &&
+           source_tag_error == o.source_tag_error &&
            msg_id == o.msg_id && gen == o.gen && cookie == o.cookie && length == o.length &&
            packets == o.packets && source == o.source && tag == o.tag;
 }
@@ -238,9 +239,10 @@ std::string CompletionFields::text() const
 {
     char line[200];
     snprintf(line, sizeof line,
-             "ctx %u id %u gen %u status %c%c%c%c%c cookie %u length %u packets %u source %u tag %u",
+             "ctx %u id %u gen %u status %c%c%c%c%c%c cookie %u length %u packets %u source %u tag %u",
              context, msg_id, gen, complete ? 'C' : '-', timed_out ? 'T' : '-',
-             unmatched ? 'M' : '-', unexpected ? 'U' : '-', truncated ? 'R' : '-', cookie, length,
+             unmatched ? 'M' : '-', unexpected ? 'U' : '-', truncated ? 'R' : '-',
+             source_tag_error ? 'P' : '-', cookie, length,
              packets, source, tag);
     return line;
 }
@@ -275,7 +277,7 @@ Bytes HostTransaction::encode() const
         const CompletionFields& c = completion;
         b[0] = uint8_t(0x20 | ((c.context & 7) << 1));
         b[1] = uint8_t((c.complete << 7) | (c.timed_out << 6) | (c.unmatched << 5) |
-                       (c.unexpected << 4) | (c.truncated << 3));
+                       (c.unexpected << 4) | (c.truncated << 3) | (c.source_tag_error << 2));
         put16(b, 2, uint32_t(c.msg_id) << 3);
         b[4] = uint8_t((c.gen & 0x1F) << 3);
         put16(b, 5, c.cookie);
@@ -361,6 +363,7 @@ bool decode_host_transaction(const Bytes& b, HostTransaction& t, std::string& er
         c.unmatched  = (b[1] >> 5) & 1;
         c.unexpected = (b[1] >> 4) & 1;
         c.truncated  = (b[1] >> 3) & 1;
+        c.source_tag_error = (b[1] >> 2) & 1;
         c.msg_id     = get16(b, 2) >> 3;
         c.gen        = b[4] >> 3;
         c.cookie     = get16(b, 5);
@@ -369,7 +372,7 @@ bool decode_host_transaction(const Bytes& b, HostTransaction& t, std::string& er
         c.source     = get16(b, 10);
         c.tag        = get16(b, 12);
         t.msg_id     = c.msg_id;
-        t.reserved_nonzero = (b[0] & 1) || (b[1] & 7) || (b[3] & 7) || (b[4] & 7) ||
+        t.reserved_nonzero = (b[0] & 1) || (b[1] & 3) || (b[3] & 7) || (b[4] & 7) ||
                              (b[7] & 0x80) || (b[9] & 0x80) || !all_zero(b, 14, 20);
         break;
     }

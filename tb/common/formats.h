@@ -99,6 +99,7 @@ struct CompletionFields {
     bool     unmatched = false;
     bool     unexpected = false;
     bool     truncated = false;
+    bool     source_tag_error = false;
     uint16_t msg_id    = 0;
     uint8_t  gen       = 0;
     uint16_t cookie    = 0;

@@ -145,7 +145,8 @@ void RefModel::expire(uint16_t msg_id, double time)
     counters.timeouts++;
     if (entry.state == EntryState::OpenUnmatched) {
         counters.unmatched_timeouts++;
-        counters.parked_freed += entry.parked.size();
+        for (size_t k = 0; k < entry.parked.size(); k++)
+            count_release(k < entry.parked_error.size() ? entry.parked_error[k] : 0);
         parked_total_ -= int(entry.parked.size());
         entry.parked.clear();
         entry.parked_time.clear();
@@ -595,6 +596,10 @@ void RefModel::header(Entry& entry, int port, const FabricPacket& packet, double
         }
         if (error == 4)
             continue;
+        if (error >= 5) {
+            count_release(error);
+            continue;
+        }
         counters.replayed++;
         deliver(entry, entry.parked[k]);
     }
@@ -649,9 +654,21 @@ void RefModel::check_done(Entry& entry, double time)
     finish(entry, time, false);
 }
 
+// A parked packet freed without a replay: released with its timed-out
+// message, or behind a broken chain entry
+void RefModel::count_release(int error)
+{
+    if (error == 5)
+        counters.next_errors++;
+    else if (error == 6)
+        counters.next_released++;
+    else
+        counters.parked_freed++;
+}
+
 // Outcome of each injected error, as the interface gives it for an entry
 // that no operation reads between the injection and the next packet
-void RefModel::memory_error(double time, MemoryError error, uint16_t msg_id)
+void RefModel::memory_error(double time, MemoryError error, uint16_t msg_id, uint32_t detail)
 {
     advance(time);
     Entry& entry = entries_[msg_id & 0x1FFF];
@@ -670,9 +687,11 @@ void RefModel::memory_error(double time, MemoryError error, uint16_t msg_id)
         break;
     case MemoryError::TimerSingle:
     case MemoryError::TimerDouble:
+    case MemoryError::TimerActive:
         // Parity error or a start epoch moved far back: the entry expires at
-        // its next sweep visit, within one epoch
-        if (error == MemoryError::TimerSingle)
+        // its next sweep visit, within one epoch. The active bit cleared with
+        // a start-epoch bit must be found as an error.
+        if (error != MemoryError::TimerDouble)
             counters.timer_parity++;
         if (is_open(entry.state)) {
             entry.forced_expiry = time + 0.5 * epoch_ps();
@@ -693,6 +712,22 @@ void RefModel::memory_error(double time, MemoryError error, uint16_t msg_id)
         for (size_t k = 0; k + 1 < entry.parked_error.size(); k++)
             entry.parked_error[k] = 4;
         break;
+    case MemoryError::SourceTag:
+        // Parity per byte, found when the completion reads the word
+        entry.source_tag_flip = detail;
+        break;
+    case MemoryError::NextBroken:
+        // The chain's entry at position detail from the head fails its
+        // parity: the walk frees that slot unread and ends, and the slots
+        // behind it are released without a replay
+        for (size_t k = 0; k < entry.parked_error.size(); k++) {
+            size_t position = entry.parked_error.size() - 1 - k;
+            if (position == detail)
+                entry.parked_error[k] = 5;
+            else if (position > detail)
+                entry.parked_error[k] = 6;
+        }
+        break;
     case MemoryError::SramSingle:
         sram_armed_ = 1;
         break;
@@ -712,6 +747,15 @@ void RefModel::finish(Entry& entry, double time, bool timed_out)
     record.done_timed_out = timed_out;
     record.done_both = entry.last_port < 0;
     counters.completions++;
+    if (entry.source_tag_flip) {
+        CompletionFields& c = record.completion;
+        c.source_tag_error = true;
+        c.source ^= uint16_t(entry.source_tag_flip >> 16);
+        if (!c.unmatched)
+            c.tag ^= uint16_t(entry.source_tag_flip);
+        counters.source_tag_errors++;
+        entry.source_tag_flip = 0;
+    }
     if (sink) {
         sink->completion(record.completion);
         for (int p = 0; p < 2; p++)

@@ -55,7 +55,7 @@ struct MessageRecord {
 
 // Memory errors the bench injects (Receive-Steering Image Interface, section 6.2)
 enum class MemoryError { TableSingle, TableDouble, BitmapSingle, BitmapDouble, TimerSingle, TimerDouble,
-                         WrittenCleared, NextToItself, SramSingle, SramDouble };
+                         WrittenCleared, NextToItself, SramSingle, SramDouble, SourceTag, NextBroken, TimerActive };
 
 struct ModelCounters {
     uint64_t accepted = 0, duplicates = 0, stragglers = 0, stale = 0, parked = 0,
@@ -65,7 +65,8 @@ struct ModelCounters {
              truncated = 0, returns_refused = 0, timeouts_matching = 0;
     uint64_t table_corrected = 0, table_uncorrectable = 0, bitmap_corrected = 0, bitmap_uncorrectable = 0,
              timer_parity = 0, sram_corrected = 0, sram_uncorrectable = 0, replay_skipped = 0,
-             dropped_uncorrectable = 0, parked_freed = 0;
+             dropped_uncorrectable = 0, parked_freed = 0, source_tag_errors = 0, next_errors = 0,
+             next_released = 0;
     // Parked packets that steer may have issued after their header instead
     uint64_t parked_order_free = 0;
     uint64_t context_posts[8] = {}, context_refused[8] = {}, context_matched[8] = {},
@@ -104,7 +105,7 @@ public:
     void reset_all(double time);
     void set_slot_limit(double time, int slots);
     void receives_uncertain(double from, double to);
-    void memory_error(double time, MemoryError error, uint16_t msg_id);
+    void memory_error(double time, MemoryError error, uint16_t msg_id, uint32_t detail = 0);
     void host_stopped(double time, bool stopped);
 
     // Expected outputs
@@ -150,6 +151,7 @@ private:
         int      last_port = 0;
         uint16_t id = 0;
         int      uncorrectable = 0;
+        uint32_t source_tag_flip = 0;
         double   forced_expiry = -1;
         std::vector<int> parked_error;
         std::vector<double> parked_time;
@@ -170,6 +172,7 @@ private:
     double expiry_nominal(const Entry& entry) const;
     void expired_match(Entry& entry, int port, const FabricPacket& packet, double time);
     bool order_free(double parked, double header) const;
+    void count_release(int error);
 
     ModelConfig config_;
     std::vector<Entry> entries_;
