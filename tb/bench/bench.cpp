@@ -1075,8 +1075,8 @@ bool Bench::bank_word(const std::string& bank, int width, int id, std::vector<in
 }
 
 // A next-table entry {check, written, next[13:0]} of park, read or written
-// whole. Release 1.0 kept the written bits in a RAM of their own and had no
-// check bit, which parity reports.
+// whole. Without a check bit the written bits are a RAM of their own, and
+// parity comes back false.
 bool Bench::park_entry(int slot, uint32_t& entry, bool write, bool& parity)
 {
     static const int low[3] = {0, 5, 10};
@@ -1172,20 +1172,30 @@ bool Bench::inject_error(const Action& a)
             ok = bank_word(bitmap, 72, id, positions, true);
             error = bits == 1 ? MemoryError::BitmapSingle : MemoryError::BitmapDouble;
         } else if (kind == "timer") {
-            // A single flip breaks the parity, two start-epoch bits keep it,
-            // and so do the active bit with the top start-epoch bit
+            // A word {parity, active, start epoch[15:0]} keeps its parity with
+            // two start-epoch bits changed, or the active bit and the top
+            // start-epoch bit. A coded word {check[19:15], active, start
+            // epoch[13:0]}, with check bits 19:18 in a block of their own,
+            // finds one or two changed bits.
+            uint64_t check = 0;
+            bool coded = memory && memory("device.steering.timer.check_memory", id, check, false);
             bool active = bits == 2 && a.words.size() > 2 && a.words[2] == "active";
-            positions = bits == 1 ? std::vector<int>{3} : active ? std::vector<int>{15, 16} : std::vector<int>{14, 15};
+            int top = coded ? 13 : 15;
+            positions = bits == 1 ? std::vector<int>{3} : active ? std::vector<int>{top, top + 1}
+                                                                 : std::vector<int>{top - 1, top};
             ok = bank_word(timer, 18, id, positions, true);
-            error = bits == 1 ? MemoryError::TimerSingle : active ? MemoryError::TimerActive : MemoryError::TimerDouble;
+            error = bits == 1 || coded ? MemoryError::TimerSingle
+                  : active ? MemoryError::TimerActive : MemoryError::TimerDouble;
         } else if (kind == "source") {
             // Tag bit 2, and source bit 18 for two bits, one per byte so that
-            // the byte parity sees each
-            positions = bits == 1 ? std::vector<int>{2} : std::vector<int>{2, 18};
+            // the byte parity sees each. Two bits of one byte (same) keep its
+            // parity and reach the completion unflagged.
+            bool same = bits == 2 && a.words.size() > 2 && a.words[2] == "same";
+            positions = bits == 1 ? std::vector<int>{2} : same ? std::vector<int>{2, 3} : std::vector<int>{2, 18};
             ok = bank_word(source_tag, 36, id, positions, true);
             for (int position : positions)
                 detail |= 1u << position;
-            error = MemoryError::SourceTag;
+            error = same ? MemoryError::SourceTagEven : MemoryError::SourceTag;
         } else if (kind == "next" && (a.keys.count("into") || a.words.size() > 2)) {
             std::vector<int> chain = park_chain(id);
             ok = !chain.empty();
@@ -2048,7 +2058,7 @@ bool Bench::expected_counter(const std::string& name, uint64_t& value) const
         else if (field == "SRAM_UNCORRECTABLE") value = c.sram_uncorrectable;
         else if (field == "REPLAY_SKIPPED") value = c.replay_skipped;
         else if (field == "PARKED_FREED") value = c.parked_freed;
-        else if (field == "SOURCE_TAG_ERRORS") value = c.source_tag_errors;
+        else if (field == "SOURCE_TAG_PARITY") value = c.source_tag_errors;
         else if (field == "NEXT_ERRORS") value = c.next_errors;
         else if (field == "NEXT_RELEASED") value = c.next_released;
         else if (field == "ERROR_FLAGS")

@@ -48,7 +48,7 @@ bool register_address(const std::string& full_name, uint16_t& address)
         {"TABLE_CORRECTED", 0x1C},    {"TABLE_UNCORRECTABLE", 0x20}, {"BITMAP_CORRECTED", 0x24},
         {"BITMAP_UNCORRECTABLE", 0x28}, {"SRAM_CORRECTED", 0x2C},  {"SRAM_UNCORRECTABLE", 0x30},
         {"TIMER_PARITY", 0x34},
-        {"REGISTER_READS", 0x40},     {"HOST_LINK_RESTARTS", 0x44}, {"SOURCE_TAG_ERRORS", 0x48},
+        {"REGISTER_READS", 0x40},     {"HOST_LINK_RESTARTS", 0x44}, {"SOURCE_TAG_PARITY", 0x48},
         {"NEXT_ERRORS", 0x4C},        {"NEXT_RELEASED", 0x50},
     };
     static const std::map<std::string, int> context = {

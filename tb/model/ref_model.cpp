@@ -713,8 +713,11 @@ void RefModel::memory_error(double time, MemoryError error, uint16_t msg_id, uin
             entry.parked_error[k] = 4;
         break;
     case MemoryError::SourceTag:
-        // Parity per byte, found when the completion reads the word
+    case MemoryError::SourceTagEven:
+        // Parity per byte, found when the completion reads the word unless
+        // a byte changed in two bits
         entry.source_tag_flip = detail;
+        entry.source_tag_seen = error == MemoryError::SourceTag;
         break;
     case MemoryError::NextBroken:
         // The chain's entry at position detail from the head fails its
@@ -749,11 +752,12 @@ void RefModel::finish(Entry& entry, double time, bool timed_out)
     counters.completions++;
     if (entry.source_tag_flip) {
         CompletionFields& c = record.completion;
-        c.source_tag_error = true;
+        c.source_tag_error = entry.source_tag_seen;
         c.source ^= uint16_t(entry.source_tag_flip >> 16);
         if (!c.unmatched)
             c.tag ^= uint16_t(entry.source_tag_flip);
-        counters.source_tag_errors++;
+        if (entry.source_tag_seen)
+            counters.source_tag_errors++;
         entry.source_tag_flip = 0;
     }
     if (sink) {

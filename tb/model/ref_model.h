@@ -55,7 +55,8 @@ struct MessageRecord {
 
 // Memory errors the bench injects (Receive-Steering Image Interface, section 6.2)
 enum class MemoryError { TableSingle, TableDouble, BitmapSingle, BitmapDouble, TimerSingle, TimerDouble,
-                         WrittenCleared, NextToItself, SramSingle, SramDouble, SourceTag, NextBroken, TimerActive };
+                         WrittenCleared, NextToItself, SramSingle, SramDouble, SourceTag, SourceTagEven, NextBroken,
+                         TimerActive };
 
 struct ModelCounters {
     uint64_t accepted = 0, duplicates = 0, stragglers = 0, stale = 0, parked = 0,
@@ -152,6 +153,7 @@ private:
         uint16_t id = 0;
         int      uncorrectable = 0;
         uint32_t source_tag_flip = 0;
+        bool     source_tag_seen = false;
         double   forced_expiry = -1;
         std::vector<int> parked_error;
         std::vector<double> parked_time;

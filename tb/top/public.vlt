@@ -5,7 +5,11 @@
 
 public_flat_rw -module "steer_block" -var "memory"
 public_flat_rw -module "park" -var "next_bits"
+
+// Each in one memory layout only
 public_flat_rw -module "park" -var "written_ram"
+public_flat_rw -module "steer_timer" -var "check_memory"
+
 public_flat_rw -module "sram_nobl" -var "corrupt_mask"
 public_flat_rw -module "sram_nobl" -var "corrupt_word"
 public_flat_rw -module "sram_nobl" -var "corrupt_armed"
