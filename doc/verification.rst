@@ -67,10 +67,20 @@ without them.
 
 Memory errors are injected from the bench without a change to the RTL. The
 configuration file tb/top/public.vlt makes the steering block RAMs, park's
-next table and written bits and the SRAM model's injection registers public,
-and the bench flips bits in them through VPI by hierarchical name. A name that
-the RTL no longer has fails the injection and the case. The SRAM model flips a
-given mask into the next write of a given word of a slot once armed.
+next table and written bits, the timer's check block and the SRAM model's
+injection registers public, and the bench flips bits in them through VPI by
+hierarchical name. A name that the RTL no longer has fails the injection and
+the case. The SRAM model flips a given mask into the next write of a given word
+of a slot once armed.
+
+Two memories have a second layout with check bits (Receive-Steering Image
+Interface, section 6.2). Park's written bits are either a RAM of their own or
+bit 14 of a next-table entry with a parity bit 15, and a timer word either
+{parity, active, start epoch[15:0]} or {check[19:15], active, start
+epoch[13:0]} with check bits 19:18 in a block of their own. The bench finds the
+layout from the names present, flips the bits that mean the same in it (a
+cleared written bit, two start-epoch bits), and gives the model the outcome of
+that layout. An injection that needs a check bit fails where there is none.
 
 2 Reference model
 =================
@@ -162,8 +172,8 @@ acknowledgments                 the multiset per port differs from the model (st
                                 acknowledgment has no committed packet behind it (relaxed)
 message done                    missing for a completed message, timed-out flag wrong, or not on both
                                 ports after a timer completion
-post credits                    a context holds more than 16, or at the end not the grant it had at link
-                                up, or (post_credits) the grant at link up differs from the case's figure
+post credits                    a context holds more than 16, or other than 16 at the end, or
+                                (post_credits) the grant at link up differs from the case's figure
 post stall                      (post_stall=0) a post waited for its credit in the measured window
 forwarded clocks                a transmit clock's rising edge is not at the start of bit 1
 link credits at the end         a sender whose port is up and idle holds other than 64 header and 512
@@ -262,8 +272,10 @@ post NAME       cookie, address, length, ctx, source, tag, swild, twild,      po
                 count                                                         message (or - for count free posts,
                                                                               tags counting up)
 send NAME       packets (list, all, data), port (0, 1, both), corrupt,        sends packets; gen, count,
-                malformed, gen, count, context, msg_length                    context and msg_length send
-                                                                              altered copies
+                malformed, gen, count, context, msg_length, delay             context and msg_length send
+                                                                              altered copies, delay holds the
+                                                                              packets back below the command
+                                                                              step of 100 ns
 traffic         count, contexts, length (A..B), ports, park, duplicate,       random messages with their posts;
                 corrupt, malformed, truncate, wild, unexpected, prepost,      park is the fraction of packets
                 window, rate, gap                                             sent ahead of a delayed header
@@ -275,13 +287,20 @@ register        read NAME [expect= or expect>= mask=], write NAME VALUE       re
 xoff, xon       none                                                          back-pressure commands
 backpressure    on, off, for                                                  periodic XOFF and XON
 reset DOMAIN    fab0, fab1, host_tx, host_rx, core, sram                      writes the SOFT_RESET bit
-clock_stop PORT length                                                        stops a fabric forwarded clock
-inject MEMORY   table, bitmap, timer, written or next with a message name,    flips one or two bits of the
-                or sram; bits (1, 2)                                          message's word, the chain head's
-                                                                              written bit or next slot (made
+clock_stop PORT length                                                        stops the forwarded clock of fab0,
+                                                                              fab1 or the host
+inject MEMORY   table, bitmap, timer, source, written or next with a          flips one or two bits of the
+                message name, or sram; bits (1, 2); timer: active; next:      message's word, the chain head's
+                into=NAME or check                                            written bit or next slot (made
                                                                               to name itself), or arms the
                                                                               SRAM model for the next word 2
-                                                                              written
+                                                                              written; timer active clears the
+                                                                              active bit with the top start-
+                                                                              epoch bit; next into changes one
+                                                                              bit of a link of the chain to
+                                                                              name a slot of NAME's chain, next
+                                                                              check flips the head entry's
+                                                                              check bit
 measure         start, stop                                                   window for rates and stalls
 sync            timeout                                                       waits until traffic is finished
                                                                               and every message has its
@@ -400,7 +419,8 @@ tb_short_length                  single-packet headers whose payload length diff
                                  length, above and below, and for an empty message: no acknowledgment,
                                  counted as protocol errors, the correct copy then matched
 tb_short_memory_errors           one and two bits flipped in a steering-table entry, a bitmap word and a   interface
-                                 timer word, a chain head's written bit cleared, two bits of a chain
+                                 timer word, a chain head's written bit cleared (a slot never written
+                                 without a check bit, a broken entry with one), two bits of a chain
                                  head's next slot making it name itself, and one and two bits flipped
                                  in a parked packet's SRAM word, each outcome of the interface, section
                                  6.2, against the model, with every error counter, ERROR_FLAGS and the
@@ -424,6 +444,30 @@ tb_short_port_disable_done_lost  port 0 disabled thirty times for 2 us during si
                                  always sends the acknowledgment first
 tb_short_host_cut_command        a host_tx reset cuts a post after its first word, and context 2 must      P1
                                  hold exactly 16 post credits at the end
+tb_short_latency_worst           the header latency budget's worst case (specification, section 11.2). A   plan
+                                 backlog of 70 maximum writes built under XOFF and a replay of 63 packets
+                                 keep the host queue at its admission limit after XON, while twelve pairs
+                                 of 256-byte headers arrive 0 to 330 ns apart on the two idle ports with
+                                 packets waiting in both data FIFOs, each pair with a post to the same
+                                 context and, in odd rounds, an empty message's header ahead, so that two
+                                 header grants in a row can force a waiting data or replay packet ahead of
+                                 the last header. Every header within 2 us, HOST_QUEUE's high-water mark
+                                 at least 25 flits
+tb_short_host_link_bounce        the host link taken down eight times in mid-traffic (a host_tx reset,     interface
+                                 four host_rx resets and three stops of the host clock for 3 to 10 us),
+                                 each while 240 posts to the eight contexts and their credits are in
+                                 flight and multi-packet messages are written. No context may hold more
+                                 than 16 post credits, every context must end with exactly 16, and
+                                 POSTS_WITHOUT_CREDIT must stay 0
+tb_short_memory_errors_2         one bit of a link in park's next table changed to name a slot of another  interface
+                                 parked chain, the check bit of a chain head's entry, one and two bits of
+                                 a matched message's source and tag word before its last packet and two
+                                 bits of one tag byte, and a timer word's active bit cleared with the top
+                                 start-epoch bit, each outcome of the interface, section 6.2, against the
+                                 model. The broken walk ends at its slot and the slots behind it are
+                                 released, the other chain then replays whole, the two completions with a
+                                 byte changed in one bit carry source_tag_error and the third does not,
+                                 and the timer entry still expires
 ================================ ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review, 2nd n
@@ -553,8 +597,13 @@ longest in 49 s, and check_misses passed with no listed miss. The same run
 at 65ca290, after the last RTL change of the round, passed 34 of 34 again in
 10 min 15 s on the loaded machine, with the same header latencies. The long cases,
 coverage, tb-gate and tb-x were not run again. The earlier results, at
-9c08046 and 76dfba8, are in the run records. The results are given in the
-following table.
+9c08046 and 76dfba8, are in the run records. With tb_short_latency_worst,
+tb_short_host_link_bounce and tb_short_memory_errors_2 added and the post
+credit check made exact, make tb-short-listed at af2469f, on the RTL of release
+1.0 (dfac589) with TB_JOBS=3, ran 37 cases in 6 min 57 s including the
+self-test and the harness build. 35 passed, and the two new cases that need
+RTL changes failed as listed misses (section 7.2). The results are given in
+the following table.
 
 ================================ ======= =====================================================================
 Case or target                   Result  Note
@@ -595,6 +644,18 @@ tb_short_header_passes_data      pass    at 824428f, and failed at efdf7d9 with 
 tb_short_header_buffer_limit     pass    at 824428f, 7 of 8 headers matched under back-pressure
 tb_short_port_disable_done_lost  pass    at 824428f
 tb_short_host_cut_command        pass    at 824428f
+tb_short_latency_worst           pass    at af2469f, 1,557 ns (mean 1,142 ns over 33 headers), HOST_QUEUE
+                                         high-water 26 flits. A copy with the budget at 1,500 ns and the
+                                         high-water bound at 27 flits failed on both checks
+tb_short_host_link_bounce        fail    listed miss at af2469f. 280 post credits arrived above 16, and
+                                         contexts 0, 1, 2 and 7 ended with 17. A copy of release 1.0's host_tx
+                                         that takes the link up 4 core cycles after the match engine failed
+                                         with posts stalled for credit until the time limit, and one taking it
+                                         1 cycle later failed as the unchanged RTL
+tb_short_memory_errors_2         fail    listed miss at af2469f. na's walk followed the changed link into nb's
+                                         chain, so na wrote one packet twice and nb timed out one packet
+                                         short. No completion carried source_tag_error, rt never expired, and
+                                         nc's check bit could not be injected
 model cases (6)                  pass
 tb_long_full_rate                pass    3.01 Gb/s per port, 25.7% parked, latency 1.55 us
 tb_long_single_packet            pass    2.91 Gb/s per port, host link 98.9%, latency 1.46 us
@@ -609,8 +670,8 @@ tb-x                             pass    at 4296576, no unknown output, sram_add
 ----------------
 
 A failing case stays in the suite. tests/cases/known_misses.txt lists each
-short case that fails on the present design with its cause (none at the last
-run). The case runner
+short case that fails on the present design with its cause (at af2469f
+tb_short_host_link_bounce and tb_short_memory_errors_2). The case runner
 reports a listed failure as MISS, and CI runs the short cases through
 tb-short-listed, which fails on an unlisted failure and on a listed case that
 passes. The long cases' results are recorded in runs/tb_long and in the
