@@ -790,6 +790,16 @@ bool Bench::execute(Action& a)
         std::string port_text = a.keys.count("port") ? a.keys["port"] : "0";
         int port = port_text == "both" ? -1 : int(parse_number(port_text));
         double earliest = std::max(now_, m.posted ? m.post_sent + POST_GUARD_PS : 0.0);
+
+        // A delay below the action step sets packets apart on idle ports
+        if (a.keys.count("delay")) {
+            double delay = parse_time(a.keys["delay"]);
+            if (delay < 0) {
+                fail("line " + std::to_string(a.line) + ": bad delay " + a.keys["delay"]);
+                return true;
+            }
+            earliest += delay;
+        }
         if (a.keys.count("gen") || a.keys.count("count") || a.keys.count("context") || a.keys.count("msg_length")) {
             // Altered copies for protocol cases, outside the message's own bookkeeping
             for (int index : list) {
@@ -983,9 +993,15 @@ bool Bench::execute(Action& a)
     }
 
     if (c == "clock_stop") {
-        int port = word(0) == "fab1" ? 1 : 0;
         double length = parse_time(a.keys.count("length") ? a.keys["length"] : "20us");
-        fab_rx_[port]->stop(now_, now_ + length);
+        if (word(0) == "host") {
+            // The host clock monitor resets host_rx, so the link goes down
+            host_rx_->stop(now_, now_ + length);
+            uncertain_from_ = now_ - 10 * US;
+        } else {
+            int port = word(0) == "fab1" ? 1 : 0;
+            fab_rx_[port]->stop(now_, now_ + length);
+        }
         loss_windows_.push_back(now_);
         return true;
     }
@@ -1058,6 +1074,62 @@ bool Bench::bank_word(const std::string& bank, int width, int id, std::vector<in
     return true;
 }
 
+// A next-table entry {check, written, next[13:0]} of park, read or written
+// whole. Without a check bit the written bits are a RAM of their own, and
+// parity comes back false.
+bool Bench::park_entry(int slot, uint32_t& entry, bool write, bool& parity)
+{
+    static const int low[3] = {0, 5, 10};
+    uint64_t written = 0;
+    parity = !memory("device.parking.written_ram", slot, written, false);
+    int width[3] = {5, 5, parity ? 6 : 4};
+    for (int g = 0; g < 3; g++) {
+        std::string path = "device.parking.table_group[" + std::to_string(g) + "].next_bits";
+        uint64_t part = (entry >> low[g]) & ((1u << width[g]) - 1);
+        if (!write && g == 0)
+            entry = 0;
+        if (!memory(path, slot, part, write))
+            return false;
+        if (!write)
+            entry |= uint32_t(part & ((1u << width[g]) - 1)) << low[g];
+    }
+    if (parity)
+        return true;
+    if (!write) {
+        entry |= uint32_t(written & 1) << 14;
+        return true;
+    }
+    written = (entry >> 14) & 1;
+    return memory("device.parking.written_ram", slot, written, true);
+}
+
+// The slots of a message's parked chain from its head, as the table entry
+// and park's links give them
+std::vector<int> Bench::park_chain(int id)
+{
+    static const std::string table = "device.steering.pipe.table_ram";
+    std::vector<int> head;
+    for (int b = 107; b <= 121; b++)
+        head.push_back(b);
+    std::vector<int> chain;
+    if (!bank_word(table, 144, id, head, false) || !head[14])
+        return chain;
+    int slot = 0;
+    for (int b = 0; b < 14; b++)
+        slot |= head[b] << b;
+    for (int k = 0; k < 64; k++) {
+        chain.push_back(slot);
+        uint32_t entry = 0;
+        bool parity = false;
+        if (!park_entry(slot, entry, false, parity))
+            return std::vector<int>();
+        if (int(entry & 0x3FFF) == slot)
+            break;
+        slot = int(entry & 0x3FFF);
+    }
+    return chain;
+}
+
 // Flips one or two bits of a memory word, as a soft error would, and tells
 // the model what the interface gives as the outcome
 bool Bench::inject_error(const Action& a)
@@ -1065,6 +1137,7 @@ bool Bench::inject_error(const Action& a)
     static const std::string table = "device.steering.pipe.table_ram";
     static const std::string bitmap = "device.steering.pipe.bitmap_ram";
     static const std::string timer = "device.steering.timer.timer_ram";
+    static const std::string source_tag = "device.steering.pipe.source_tag_ram";
     std::string kind = a.words.empty() ? "" : a.words[0];
     int bits = int(number(a, "bits", 1));
     std::string label = a.words.size() > 1 ? a.words[1] : "";
@@ -1088,6 +1161,7 @@ bool Bench::inject_error(const Action& a)
         }
         int id = messages_[named_[label]].msg_id;
         MemoryError error = MemoryError::TableSingle;
+        uint32_t detail = 0;
         std::vector<int> positions;
         if (kind == "table") {
             positions = bits == 1 ? std::vector<int>{20} : std::vector<int>{20, 45};
@@ -1098,62 +1172,116 @@ bool Bench::inject_error(const Action& a)
             ok = bank_word(bitmap, 72, id, positions, true);
             error = bits == 1 ? MemoryError::BitmapSingle : MemoryError::BitmapDouble;
         } else if (kind == "timer") {
-            // A single flip breaks the parity, two start-epoch bits keep it
-            positions = bits == 1 ? std::vector<int>{3} : std::vector<int>{14, 15};
+            // A word {parity, active, start epoch[15:0]} keeps its parity with
+            // two start-epoch bits changed, or the active bit and the top
+            // start-epoch bit. A coded word {check[19:15], active, start
+            // epoch[13:0]}, with check bits 19:18 in a block of their own,
+            // finds one or two changed bits.
+            uint64_t check = 0;
+            bool coded = memory && memory("device.steering.timer.check_memory", id, check, false);
+            bool active = bits == 2 && a.words.size() > 2 && a.words[2] == "active";
+            int top = coded ? 13 : 15;
+            positions = bits == 1 ? std::vector<int>{3} : active ? std::vector<int>{top, top + 1}
+                                                                 : std::vector<int>{top - 1, top};
             ok = bank_word(timer, 18, id, positions, true);
-            error = bits == 1 ? MemoryError::TimerSingle : MemoryError::TimerDouble;
+            error = bits == 1 || coded ? MemoryError::TimerSingle
+                  : active ? MemoryError::TimerActive : MemoryError::TimerDouble;
+        } else if (kind == "source") {
+            // Tag bit 2, and source bit 18 for two bits, one per byte so that
+            // the byte parity sees each. Two bits of one byte (same) keep its
+            // parity and reach the completion unflagged.
+            bool same = bits == 2 && a.words.size() > 2 && a.words[2] == "same";
+            positions = bits == 1 ? std::vector<int>{2} : same ? std::vector<int>{2, 3} : std::vector<int>{2, 18};
+            ok = bank_word(source_tag, 36, id, positions, true);
+            for (int position : positions)
+                detail |= 1u << position;
+            error = same ? MemoryError::SourceTagEven : MemoryError::SourceTag;
+        } else if (kind == "next" && (a.keys.count("into") || a.words.size() > 2)) {
+            std::vector<int> chain = park_chain(id);
+            ok = !chain.empty();
+            bool parity = false;
+            uint32_t entry = 0;
+            int position = -1;
+            if (ok && a.keys.count("into")) {
+                // One bit of a link of this chain changed to name a slot of
+                // the other message's chain
+                std::string other = a.keys.at("into");
+                if (!named_.count(other)) {
+                    fail(where + ": unknown message " + other);
+                    return true;
+                }
+                std::vector<int> target = park_chain(messages_[named_[other]].msg_id);
+                std::set<int> slots(target.begin(), target.end());
+                for (size_t k = 0; k < chain.size() && position < 0 && ok; k++) {
+                    ok = park_entry(chain[k], entry, false, parity);
+                    for (int b = 0; b < 14 && position < 0 && ok; b++)
+                        if (slots.count(int((entry & 0x3FFF) ^ (1u << b)))) {
+                            entry ^= 1u << b;
+                            position = int(k);
+                        }
+                }
+                if (ok && position < 0) {
+                    fail(where + ": no link of the chain is one bit from a slot of " + other + "'s chain");
+                    return true;
+                }
+            } else if (ok && a.words[2] == "check") {
+                // The check bit of the chain head's entry
+                ok = park_entry(chain[0], entry, false, parity);
+                if (ok && !parity) {
+                    fail(where + ": the next table has no check bit");
+                    return true;
+                }
+                entry ^= 1u << 15;
+                position = 0;
+            } else if (ok) {
+                fail(where + ": into=MESSAGE or check expected");
+                return true;
+            }
+            ok = ok && park_entry(chain[position], entry, true, parity);
+            detail = uint32_t(position);
+            error = MemoryError::NextBroken;
+            if (verbose && ok)
+                fprintf(stderr, "inject: entry of slot %d (position %d of %zu) now 0x%04x\n", chain[position], position,
+                        chain.size(), entry);
         } else if (kind == "next") {
             // The chain head's next slot made to name the head itself, when
             // the two differ in exactly the number of bits asked for
-            std::vector<int> head;
-            for (int b = 107; b <= 120; b++)
-                head.push_back(b);
-            ok = bank_word(table, 144, id, head, false);
-            int slot = 0;
-            for (int b = 0; b < 14 && ok; b++)
-                slot |= head[b] << b;
-            static const int low[3] = {0, 5, 10}, width[3] = {5, 5, 4};
-            int next = 0;
-            uint64_t part[3] = {0, 0, 0};
-            for (int g = 0; g < 3 && ok; g++) {
-                ok = memory("device.parking.table_group[" + std::to_string(g) + "].next_bits", slot, part[g], false);
-                next |= int(part[g] & ((1u << width[g]) - 1)) << low[g];
-            }
+            std::vector<int> chain = park_chain(id);
+            bool parity = false;
+            uint32_t entry = 0;
+            ok = !chain.empty() && park_entry(chain[0], entry, false, parity);
+            int slot = ok ? chain[0] : 0;
+            int next = int(entry & 0x3FFF);
             int changed = __builtin_popcount(unsigned(next ^ slot));
             if (ok && changed != bits) {
                 fail(where + ": head slot " + std::to_string(slot) + " names slot " + std::to_string(next) +
                      ", " + std::to_string(changed) + " bits from itself, not " + std::to_string(bits));
                 return true;
             }
-            for (int g = 0; g < 3 && ok; g++) {
-                uint64_t value = uint64_t((slot >> low[g]) & ((1 << width[g]) - 1));
-                ok = memory("device.parking.table_group[" + std::to_string(g) + "].next_bits", slot, value, true);
-            }
+            entry = (entry & ~0x3FFFu) | uint32_t(slot);
+            ok = ok && park_entry(slot, entry, true, parity);
             error = MemoryError::NextToItself;
             if (verbose)
                 fprintf(stderr, "inject: next slot of %d changed from %d to itself\n", slot, next);
         } else if (kind == "written" && bits == 1) {
-            // The written bit of the chain head slot, entry bits 120:107
-            std::vector<int> head;
-            for (int b = 107; b <= 120; b++)
-                head.push_back(b);
-            ok = bank_word(table, 144, id, head, false);
-            int slot = 0;
-            for (int b = 0; b < 14 && ok; b++)
-                slot |= head[b] << b;
-            uint64_t value = 0;
-            ok = ok && memory("device.parking.written_ram", slot, value, false);
-            value ^= 1;
-            ok = ok && memory("device.parking.written_ram", slot, value, true);
-            error = MemoryError::WrittenCleared;
-            if (verbose)
-                fprintf(stderr, "inject: written bit of slot %d now %llu\n", slot, (unsigned long long)value);
+            // The written bit of the chain head slot. Without a check bit the
+            // replay takes the slot as never written, and with one the entry
+            // is broken at the head of the chain.
+            std::vector<int> chain = park_chain(id);
+            bool parity = false;
+            uint32_t entry = 0;
+            ok = !chain.empty() && park_entry(chain[0], entry, false, parity);
+            entry ^= 0x4000u;
+            ok = ok && park_entry(chain.empty() ? 0 : chain[0], entry, true, parity);
+            error = parity ? MemoryError::NextBroken : MemoryError::WrittenCleared;
+            if (verbose && ok)
+                fprintf(stderr, "inject: entry of slot %d now 0x%04x\n", chain[0], entry);
         } else {
             fail(where + ": unknown memory or error");
             return true;
         }
         if (ok)
-            model_.memory_error(now_, error, uint16_t(id));
+            model_.memory_error(now_, error, uint16_t(id), detail);
     }
     if (!ok)
         fail(where + ": the memory cannot be reached in the harness");
@@ -1676,6 +1804,7 @@ void Bench::on_host_transaction(const HostTransaction& t, double start, double)
                 m.first_host = start;
                 bool pressed = host_.xoff_active() || last_xon_ > m.header_commit;
                 double latency = start - m.header_commit;
+                m.latency_valid = !pressed;
                 if (!pressed) {
                     if (latency_samples_ == 0 || latency > max_latency_ps_) {
                         max_latency_ps_ = latency;
@@ -1929,9 +2058,12 @@ bool Bench::expected_counter(const std::string& name, uint64_t& value) const
         else if (field == "SRAM_UNCORRECTABLE") value = c.sram_uncorrectable;
         else if (field == "REPLAY_SKIPPED") value = c.replay_skipped;
         else if (field == "PARKED_FREED") value = c.parked_freed;
+        else if (field == "SOURCE_TAG_PARITY") value = c.source_tag_errors;
+        else if (field == "NEXT_ERRORS") value = c.next_errors;
+        else if (field == "NEXT_RELEASED") value = c.next_released;
         else if (field == "ERROR_FLAGS")
             value = (c.table_uncorrectable ? 1 : 0) | (c.bitmap_uncorrectable ? 2 : 0) | (c.timer_parity ? 4 : 0) |
-                    (c.sram_uncorrectable ? 8 : 0);
+                    (c.sram_uncorrectable ? 8 : 0) | (c.source_tag_errors ? 16 : 0) | (c.next_errors ? 32 : 0);
         else return false;
         return true;
     }
@@ -2007,12 +2139,14 @@ void Bench::final_checks()
             pass();
     }
 
-    // Post credits all home, as many as the grant at link up
+    // Post credits all home: the grant at the last link up and the credits
+    // of the posts then waiting leave exactly 16 per context
     if (host_.link_up()) {
         for (int c = 0; c < 8; c++) {
-            if (host_.pending_posts(c) == 0 && host_.credits(c) != host_.link_grant(c))
+            if (host_.pending_posts(c) == 0 && host_.credits(c) != HostAgent::CREDITS_PER_CONTEXT)
                 fail("context " + std::to_string(c) + " holds " + std::to_string(host_.credits(c)) +
-                     " post credits at the end, the grant at link up was " + std::to_string(host_.link_grant(c)));
+                     " post credits at the end, expected " + std::to_string(HostAgent::CREDITS_PER_CONTEXT) +
+                     " (grant at link up " + std::to_string(host_.link_grant(c)) + ")");
             else
                 pass();
         }
@@ -2191,12 +2325,13 @@ int Bench::report(FILE* out)
             (unsigned long long)host_.stats.tx_words, (unsigned long long)host_.stats.tx_train_words);
     const HostStats& h = host_.stats;
     fprintf(out, "host            %llu posts, %llu writes (%llu B), %llu completions, %llu register data, %llu post credits, "
-                 "%llu refused, %llu overflow empty, %llu restarts, max skid %llu words\n",
+                 "%llu refused, %llu overflow empty, %llu restarts, max skid %llu words, %llu credits above 16\n",
             (unsigned long long)h.posts_sent,
             (unsigned long long)h.writes, (unsigned long long)h.write_bytes, (unsigned long long)h.completions,
             (unsigned long long)h.register_data, (unsigned long long)h.post_credits,
             (unsigned long long)h.posts_refused, (unsigned long long)h.overflow_empty,
-            (unsigned long long)h.link_restarts, (unsigned long long)h.max_skid_words);
+            (unsigned long long)h.link_restarts, (unsigned long long)h.max_skid_words,
+            (unsigned long long)h.credit_excess);
     const ModelCounters& c = model_.counters;
     int ambiguous = 0;
     for (auto& r : model_.records)
@@ -2212,6 +2347,11 @@ int Bench::report(FILE* out)
         fprintf(out, "latency         max %.1f ns (id %d, header at %.3f us), mean %.1f ns over %llu headers\n",
                 max_latency_ps_ / 1e3, worst_latency_id_, worst_latency_at_ / US,
                 latency_sum_ps_ / 1e3 / double(latency_samples_), (unsigned long long)latency_samples_);
+    if (latency_budget_ps_ > 0)
+        for (const TrafficMessage& m : messages_)
+            if (!m.name.empty() && m.first_host >= 0 && m.header_commit >= 0)
+                fprintf(out, "latency         %-10s %.1f ns%s\n", m.name.c_str(), (m.first_host - m.header_commit) / 1e3,
+                        m.latency_valid ? "" : " (host back-pressure, not counted)");
     if (measure_.end > measure_.start && measure_.start >= 0) {
         double span = (measure_.end - measure_.start) * 1e-12;
         for (int p = 0; p < 2; p++)

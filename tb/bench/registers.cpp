@@ -19,6 +19,7 @@ bool register_address(const std::string& full_name, uint16_t& address)
         {"SLOT_LIMIT", REG_SLOT_LIMIT}, {"SLOTS_IN_USE", REG_SLOTS_IN_USE},
         {"MATCH_CONTROL", 0x2200},      {"COUNTERS_CLEAR", REG_COUNTERS_CLEAR},
         {"HOST_STATUS", 0x4200},        {"HOLD_QUEUE", 0x100C},
+        {"HOST_QUEUE", 0x4204},
         {"HEADER_BUFFER", 0x1010},      {"PARK_STATUS", 0x3010},
         {"ENTRY_SELECT", 0x1020},       {"ENTRY_WORD0", 0x1024},
         {"ENTRY_WORD1", 0x1028},        {"ENTRY_WORD2", 0x102C},
@@ -47,7 +48,8 @@ bool register_address(const std::string& full_name, uint16_t& address)
         {"TABLE_CORRECTED", 0x1C},    {"TABLE_UNCORRECTABLE", 0x20}, {"BITMAP_CORRECTED", 0x24},
         {"BITMAP_UNCORRECTABLE", 0x28}, {"SRAM_CORRECTED", 0x2C},  {"SRAM_UNCORRECTABLE", 0x30},
         {"TIMER_PARITY", 0x34},
-        {"REGISTER_READS", 0x40},     {"HOST_LINK_RESTARTS", 0x44},
+        {"REGISTER_READS", 0x40},     {"HOST_LINK_RESTARTS", 0x44}, {"SOURCE_TAG_PARITY", 0x48},
+        {"NEXT_ERRORS", 0x4C},        {"NEXT_RELEASED", 0x50},
     };
     static const std::map<std::string, int> context = {
         {"POSTS_ACCEPTED", 0x00},  {"POSTS_REFUSED", 0x04}, {"POSTS_WITHOUT_CREDIT", 0x08},
