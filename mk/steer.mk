@@ -5,7 +5,7 @@
 STEER_BUILD   := $(BUILD)/steer
 STEER_RTL     := rtl/common/secded.v $(wildcard rtl/steer/*.v)
 INGRESS_RTL   := rtl/core/ingress.v
-STEER_BENCHES := ingress_tb ingress_back_to_back_tb steer_tb pipe_tb review_pipe_tb review_timer_tb
+STEER_BENCHES := ingress_tb ingress_back_to_back_tb steer_tb pipe_tb review_pipe_tb review_timer_tb review_result_tb
 
 .PHONY: steer-unit-test ooc-steer
 
@@ -63,20 +63,13 @@ $(STEER_BUILD)/unit/review_timer_tb.pass: tests/unit/steer/review_timer_tb.v rtl
 	grep -q '^PASS' $(@D)/review_timer_tb.log
 	touch $@
 
-# Listed miss: two header buffers of one ID wait after an uncorrectable
-# entry is reopened, and the first result clears both (design review R1).
-# The bench must still fail until the fix lands; a pass means the list is
-# stale.
-steer-unit-test: $(STEER_BUILD)/unit/review_result_tb.miss
-
-$(STEER_BUILD)/unit/review_result_tb.miss: tests/unit/steer/review_result_tb.v $(INGRESS_RTL) $(STEER_RTL)
+$(STEER_BUILD)/unit/review_result_tb.pass: tests/unit/steer/review_result_tb.v tests/unit/steer/steer_scenarios.vh \
+                                           tests/unit/steer/table_flip.vh $(INGRESS_RTL) $(STEER_RTL)
 	mkdir -p $(@D)
-	iverilog -g2012 -Wno-timescale -I tests/unit/steer -o $(@D)/review_result_tb $^
+	iverilog -g2012 -Wno-timescale -I tests/unit/steer -o $(@D)/review_result_tb tests/unit/steer/review_result_tb.v \
+	    $(INGRESS_RTL) $(STEER_RTL)
 	timeout 600 vvp -n $(@D)/review_result_tb | tee $(@D)/review_result_tb.log
-	if grep -q '^PASS' $(@D)/review_result_tb.log; then \
-	    echo "review_result_tb passes: remove it from the listed misses"; exit 1; fi
-	grep -q '^FAIL' $(@D)/review_result_tb.log
-	echo "review_result_tb: listed miss, second result of one ID dropped (design review R1)"
+	grep -q '^PASS' $(@D)/review_result_tb.log
 	touch $@
 
 # ============================================================================

@@ -329,6 +329,15 @@ def parses(root, path, lines):
 # Draw
 # ============================================================================
 
+def line_set(text):
+    """Line numbers of a list such as 12,40-44."""
+    numbers = set()
+    for part in text.split(","):
+        first, _, last = part.partition("-")
+        numbers.update(range(int(first), int(last or first) + 1))
+    return numbers
+
+
 def draw(args):
     root = os.getcwd()
     lines, rows = read_table(args.table)
@@ -339,8 +348,10 @@ def draw(args):
     taken = {(row["file"], row["original"]) for row in rows}
     rng = random.Random(args.seed)
 
+    allowed = line_set(args.lines) if args.lines else None
     candidates = [index for index, line in enumerate(source)
-                  if candidate_line(kind, line) and (args.file, line) not in taken
+                  if (allowed is None or index + 1 in allowed)
+                  and candidate_line(kind, line) and (args.file, line) not in taken
                   and any(mutations(kind, operator, line, sites) for _, operator in operators)]
     rng.shuffle(candidates)
     # Identifiers of removed rows, named in the table's comments, are not reused
@@ -364,7 +375,9 @@ def draw(args):
         raise MutantError("only %d of %d lines could be drawn from %s" % (len(added), args.count, args.file))
 
     with open(args.table, "a") as handle:
-        handle.write("# draw: %s, seed %d, %d rows, check %s\n" % (args.file, args.seed, args.count, args.check))
+        lines_note = ", lines %s" % args.lines if args.lines else ""
+        handle.write("# draw: %s%s, seed %d, %d rows, check %s\n"
+                     % (args.file, lines_note, args.seed, args.count, args.check))
         for row in added:
             if any("\t" in field for field in row):
                 raise MutantError("a drawn line holds a tab: %s" % row[4])
@@ -487,6 +500,7 @@ def main():
     drawing.add_argument("--seed", type=int, required=True)
     drawing.add_argument("--count", type=int, required=True)
     drawing.add_argument("--check", required=True)
+    drawing.add_argument("--lines", help="draw only from these lines, e.g. 12,40-44")
     running = commands.add_parser("run", help="plant every live row in a copy and run its check")
     running.add_argument("--table", required=True)
     running.add_argument("--build", required=True)

@@ -314,6 +314,7 @@ module steer #(
 
     // Packet checks against the header rules
     wire [12:0] header_id      = stage_descriptor[58:46];
+    wire [4:0]  header_gen     = stage_descriptor[45:41];
     wire [5:0]  header_index   = stage_descriptor[40:35];
     wire [6:0]  header_count   = stage_descriptor[34:28];
     wire [8:0]  header_length  = stage_descriptor[24:16];
@@ -344,12 +345,14 @@ module steer #(
     reg [75:0] descriptor   [0:31];
     reg [47:0] match_header [0:31];
     reg [12:0] buffer_id    [0:31];
+    reg [4:0]  buffer_gen   [0:31];
     reg [4:0]  buffer_flits [0:31];
 
     always @(posedge core_clk) begin
         if (stage_descriptor_write) begin
             descriptor[stage_packet]   <= {header_broken, stage_descriptor};
             buffer_id[stage_packet]    <= header_id;
+            buffer_gen[stage_packet]   <= header_gen;
             buffer_flits[stage_packet] <= (header_index == 6'd0 ? 5'd2 : 5'd1) + header_length[8:4] +
                                           {4'd0, header_length[3:0] != 4'd0};
         end
@@ -371,10 +374,14 @@ module steer #(
     // Operation sources
     // ========================================================================
 
-    // Match result. The waiting buffers of its ID are compared as it is
-    // accepted, and the buffer number is encoded from the registered hits.
-    // Whether any buffer waits is registered per group of eight buffers,
-    // so the input passes no 32-input OR.
+    // Match result. The waiting buffers of its ID and generation are
+    // compared as it is accepted, and the buffer number is encoded from the
+    // registered hits. Whether any buffer waits is registered per group of
+    // eight buffers, so the input passes no 32-input OR.
+    // Two buffers of one ID and generation wait when a header is resent
+    // after its entry was freed as uncorrectable. Each result answers one
+    // request, so it takes only the lowest of them and leaves the other
+    // for the second result.
     reg         result_staged;
     reg  [3:0]  result_groups;
     reg  [12:0] result_id;
@@ -393,11 +400,13 @@ module steer #(
 
     always @(*) begin
         for (k = 0; k < 32; k = k + 1)
-            waiting_hits[k] = waiting[k] && buffer_id[k] == match_res_id;
+            waiting_hits[k] = waiting[k] && buffer_id[k] == match_res_id && buffer_gen[k] == match_res_gen;
         result_buffer = 5'd0;
         for (k = 0; k < 32; k = k + 1)
             result_buffer = result_buffer | (result_hits[k] ? k[4:0] : 5'd0);
     end
+
+    wire [31:0] waiting_first = waiting_hits & ~(waiting_hits - 32'd1);
 
     // Ready is registered from the staged flag as it will stand
     wire result_accept = match_res_valid && match_res_ready;
@@ -413,7 +422,7 @@ module steer #(
             match_res_ready <= !core_reset && table_ready && !result_staged_next;
         end
         if (result_accept) begin
-            result_hits    <= waiting_hits;
+            result_hits    <= waiting_first;
             result_groups  <= {waiting_hits[31:24] != 8'd0, waiting_hits[23:16] != 8'd0,
                                waiting_hits[15:8] != 8'd0, waiting_hits[7:0] != 8'd0};
             result_id      <= match_res_id;
@@ -470,14 +479,19 @@ module steer #(
     // The head's release is read through a registered one-hot copy of the
     // head, which holds the head only once it has stood for a cycle, so a
     // new head waits two cycles. A reissue happens only from a standing
-    // head, so the copy also clears its buffer's flags.
+    // head, so the copy also clears its buffer's flags, and the issue takes
+    // the head's number and kind from registered copies too.
     reg        hold_ready;
     reg        head_standing;
     reg [31:0] head_one;
+    reg [4:0]  head_number;
+    reg        head_header;
 
     always @(posedge core_clk) begin
         head_standing <= !reset_issue && hold_valid && !reissue;
         head_one      <= 32'd1 << hold_head;
+        head_number   <= hold_head;
+        head_header   <= hold_header;
         hold_ready    <= !reset_issue && hold_valid && head_standing && (released & head_one) != 32'd0 &&
                          !reissue;
     end
@@ -602,7 +616,7 @@ module steer #(
     // passes any that wait for room. The choice is registered and the
     // descriptor is read in the next cycle.
     wire [2:0]  fresh_kind = {1'b0, fresh_class};
-    wire [2:0]  hold_kind  = hold_header ? KIND_HEADER : KIND_DATA;
+    wire [2:0]  hold_kind  = head_header ? KIND_HEADER : KIND_DATA;
 
     wire want_result  = result_staged && result_found;
     wire want_park    = done_valid && record_valid;
@@ -615,7 +629,7 @@ module steer #(
     // choice waits for the one above it
     wire can_result  = want_result  && fit_result;
     wire can_park    = want_park    && fit_park;
-    wire can_reissue = want_reissue && (hold_header ? fit_header : fit_packet);
+    wire can_reissue = want_reissue && (head_header ? fit_header : fit_packet);
     wire can_timer   = want_timer   && fit_timer;
     wire can_header  = fresh_header_valid && fit_header;
     wire can_fresh   = want_fresh   && (fresh_class == 2'd2 ? fit_replay : fit_packet);
@@ -661,7 +675,7 @@ module steer #(
     always @(posedge core_clk) begin
         chosen_valid_reg <= !reset_issue && table_ready && issue_valid;
         chosen_kind_reg  <= issue_kind;
-        chosen_buffer    <= go_result ? result_buffer : go_reissue ? hold_head
+        chosen_buffer    <= go_result ? result_buffer : go_reissue ? head_number
                           : go_header ? fresh_header_packet : fresh_packet;
         chosen_result    <= go_result;
         chosen_park      <= go_park;

@@ -23,8 +23,11 @@ module steer_fifo #(
     assign data = memory[head];
 
     // The valid flag is registered from the present count, not the next
-    // one, so a late pop passes one LUT instead of the count's carry chain
-    wire [DEPTH_LOG2:0] count_next = count + {{DEPTH_LOG2{1'b0}}, push} - {{DEPTH_LOG2{1'b0}}, pop && valid};
+    // one, and both next counts are formed ahead for the pop to select, so
+    // a late pop passes one LUT instead of the count's carry chain
+    wire [DEPTH_LOG2:0] count_pushed = count + {{DEPTH_LOG2{1'b0}}, push};
+    wire [DEPTH_LOG2:0] count_popped = count_pushed - 1'b1;
+    wire [DEPTH_LOG2:0] count_next   = pop && valid ? count_popped : count_pushed;
     wire                stays      = push || count > 1;
     wire                last_one   = count == 1;
 

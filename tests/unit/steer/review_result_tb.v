@@ -681,9 +681,9 @@ module review_result_tb;
         $finish;
     end
 
-    // Time-out
+    // Time-out at ten times a normal run's 95 us
     initial begin
-        #50_000_000;
+        #1_000_000;
         $display("ERROR: time-out");
         $display("FAIL");
         $finish;

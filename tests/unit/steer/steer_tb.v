@@ -503,6 +503,11 @@ module steer_tb;
             write_open <= !hq_last;
     end
 
+    // Registered copies of the hold queue head
+    always @(posedge clk)
+        if (dut.hold_ready && (dut.head_number != dut.hold_head || dut.head_header != dut.hold_header))
+            fail("hold queue head copy differs from the head while a reissue is offered");
+
     // Acknowledgments and message done per ID
     integer acks  [0:8191];
     integer dones [0:8191];
@@ -653,9 +658,10 @@ module steer_tb;
         $finish;
     end
 
-    // Time-out
+    // Time-out at three times a normal run's 655 us, so a stalled unit
+    // fails in about two minutes instead of at the make time-out
     initial begin
-        #50_000_000;
+        #2_000_000;
         $display("ERROR: time-out");
         $display("FAIL");
         $finish;
