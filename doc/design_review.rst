@@ -319,10 +319,16 @@ steer-unit-test.
        clears both waiting buffers, the second result is never issued, and
        a packet buffer stays taken (31 of 32 free at the end).
      - medium
-     - None in the RTL yet. A result must clear only the buffer that it
-       answers.
-     - review_result_tb in steer-unit-test, a listed miss that must fail
-     - fail at 247f616, listed miss
+     - A result takes only the lowest-numbered buffer that waits with its
+       ID and generation, so the second result finds the other one, is
+       ignored (outcome 22) and frees it. The other paths in steer that
+       clear waiting, held or packet-buffer flags were read for the same
+       fault, and none clears more than one waiting buffer per result.
+       They are waiting and result_hits, held, released, head_one and the
+       hold queue in steer.v, release_mask and stored_mask in steer.v and
+       steer_output.v, and free_mask in steer_capture.v.
+     - review_result_tb in steer-unit-test
+     - pass at 7e74c20, after failing as a listed miss at 247f616
    * - P1
      - The host link goes down in the middle of a post or a register write.
        After link up host_rx completed the command from the host's training

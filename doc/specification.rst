@@ -766,7 +766,11 @@ The hold queue and the headers waiting for their match results have no limit
 of their own, because they keep their packets in the same 32 buffers. A held
 packet keeps its buffer while it waits for its reissue, and a header keeps
 its buffer from its steering operation until its result has written or
-discarded its payload. The hold queue has one place per buffer, so it cannot
+discarded its payload. A result answers one header buffer, the
+lowest-numbered one that waits with its message ID and generation. Two wait
+when a header is resent after its entry was freed as uncorrectable, and the
+second result then finds the entry past MATCHING, is ignored (outcome 22)
+and frees the other buffer. The hold queue has one place per buffer, so it cannot
 overflow. While every buffer is taken, steer takes no first flit, and a
 granted header waits at the ingress, with nothing else granted, until a
 buffer is freed. Under host back-pressure, matched headers whose writes wait
