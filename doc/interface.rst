@@ -113,7 +113,7 @@ Address  Name          Access Reset       Function
 0x0004   CONTROL       RW     0x00000003  port enables, see below
 0x0008   SOFT_RESET    W1P    0x00000000  per-domain soft reset, see below
 0x000C   STATUS        RO     see below   link, clock and lock status
-0x0010   ERROR_FLAGS   W1C    0x00000000  uncorrectable memory errors
+0x0010   ERROR_FLAGS   W1C    0x00000000  memory errors not corrected
 0x0014   SCRATCH       RW     0x00000000  no function
 0x0018   CYCLE_COUNT   RO     0x00000000  core cycles since core reset, bits 31:0
 ======== ============= ====== =========== =======================================
@@ -171,8 +171,8 @@ Bit   Field              Meaning when 1
 ===== ================== ===================================================
 
 The ERROR_FLAGS fields are given in the following table. Each flag is set by
-the first uncorrectable error of its memory, which is also counted (section
-3.6).
+the first error of its memory that is not corrected, which is also counted
+(section 3.6).
 
 ===== ================= =================================================
 Bit   Field             Set by
@@ -181,6 +181,7 @@ Bit   Field             Set by
 1     bitmap_error      uncorrectable duplicate-bitmap word
 2     timer_error       timer RAM parity error
 3     sram_error        uncorrectable SRAM word in a replay
+4     source_tag_error  source and tag RAM parity error
 ===== ================= =================================================
 
 3.2 Steering table
@@ -234,6 +235,7 @@ ENTRY_WORD0  13:11   flags (bit 11 expired during match, 12 unexpected, 13 trunc
 ENTRY_WORD0  20:14   packet count
 ENTRY_WORD0  27:21   packets received
 ENTRY_WORD0  28      chain valid
+ENTRY_WORD0  29      source and tag parity error read since the entry opened
 ENTRY_WORD0  30      uncorrectable error in the capture
 ENTRY_WORD0  31      capture done, cleared by a write to ENTRY_SELECT
 ENTRY_WORD1  13:0    chain head slot
@@ -419,6 +421,7 @@ Offset  Name                      Event
 0x3C    HOST_COMMAND_ERRORS       host receive command with a reserved opcode or a broken word sequence
 0x40    REGISTER_READS            register read answered
 0x44    HOST_LINK_RESTARTS        host link went down
+0x48    SOURCE_TAG_PARITY         source and tag RAM word read with a parity error
 ======= ========================= ==================================================================
 
 The context counters of context c are listed in the following table, as
@@ -841,10 +844,11 @@ end-to-end time, so a packet that stays broken is counted once per copy.
 -----------------
 
 The steering table and the duplicate bitmap carry SECDED check bits, the timer
-RAM one parity bit per word and each SRAM word SECDED over its 64 data bits.
-An error is found when the word is read: a table and bitmap word by every
-steering operation on its message ID, a timer word by the sweep once per
-epoch, and an SRAM word by the replay. The outcome of each error is given in
+RAM one parity bit per word, the source and tag RAM one
+parity bit per byte and each SRAM word SECDED over its 64 data bits. An error
+is found when the word is read: a table, bitmap and source and tag word by
+every steering operation on its message ID, a timer word by the sweep once
+per epoch, and an SRAM word by the replay. The outcome of each error is given in
 the following table, for an error in a word that no operation reads between
 the error and the next packet of its message.
 
@@ -873,6 +877,17 @@ timer RAM          two bits         not detected. The entry expires by the chang
                                     without a count when the age it gives has reached TIMEOUT (two high
                                     start-epoch bits), later than its timeout, or never when the active
                                     bit is cleared
+source and tag RAM odd number of    parity error, read by every operation on the message ID until one
+                   bits in a byte   writes the word back with new parity and the data as read (an inspect
+                                    or a cancelled expiry writes nothing back). SOURCE_TAG_PARITY + 1 for
+                                    every such read, ERROR_FLAGS bit 4. The operation proceeds as without
+                                    the error. Unless it opens the entry, it sets the entry's
+                                    source_tag_error flag (ENTRY_WORD0 bit 29), which stays until the entry
+                                    opens again, and the message's completion carries the source and tag
+                                    as read with b1 bit 2 set. An error in the tag bytes read before the
+                                    match result sets the flag too, and the result then writes the tag
+source and tag RAM even number of   not detected. The completion carries the changed source or tag with
+                   bits in a byte   b1 bit 2 clear
 SRAM word          one bit          corrected in the replay and written, SRAM_CORRECTED + 1
 SRAM word          two bits         the replayed packet is dropped and never written, SRAM_UNCORRECTABLE
                                     + 1, ERROR_FLAGS bit 3. It was acknowledged when parked, so the message
@@ -889,5 +904,3 @@ park next slot     other change     no check bits, not detected. The walk follow
                                     it, which this release does not bound
 ================== ================ ========================================================================
 
-The source and tag RAM stores one parity bit per byte, which this release
-does not check, so an error there reaches the completion's source or tag.

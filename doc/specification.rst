@@ -375,7 +375,7 @@ A completion is 20 bytes with the fields given in the following table.
 Bytes      Field
 ========== =============================================================================
 b0         {4'h2, context[2:0], 1'b0}
-b1         {complete, timed_out, unmatched, unexpected, truncated, 3'b000}
+b1         {complete, timed_out, unmatched, unexpected, truncated, source_tag_error, 2'b00}
 b2, b3     {msg_id[12:0], 3'b000}
 b4         {gen[4:0], 3'b000}
 b5, b6     cookie, or the overflow slot index for an unexpected message
@@ -540,7 +540,8 @@ Bits       Field              Meaning
 120:107    chain_head         first slot of the parked chain
 121        chain_valid        a parked chain exists and has not been handed to a replay
 127:122    parks_in_flight    parks admitted and not yet reported done, 0 to 63
-134:128    spare              zero
+128        source_tag_error   a source and tag parity error was read since the entry opened
+134:129    spare              zero
 143:135    check              SECDED over bits 134:0
 ========== ================== =====================================================================
 
@@ -551,6 +552,11 @@ EBRs. The source and tag RAM holds the message's source (bits 31:16) and tag
 (bits 15:0) with one parity bit per byte, 8,192 x 36 in 16 EBRs. The source is
 written when the entry opens and the tag when the header is matched, because a
 completion must carry both and the entry has no room for them.
+Every operation checks the parity of the word it reads, because any
+operation that writes the entry back also rewrites the word with new parity,
+and an error checked only by the completion would have been overwritten by
+then. An error read by an operation sets source_tag_error, unless the
+operation opens the entry and so writes a new source.
 
 The state encoding is given in the following table.
 
@@ -704,7 +710,10 @@ expired match, dropped      0        1         1         0            0         
 
 The source is the one recorded when the entry opened, the message ID and
 generation are the entry's, and the length of a complete message is the number
-of bytes written. Parked packets of a timed-out message are never written. An
+of bytes written. The status bit source_tag_error is the entry's flag of
+section 8.1, and the completion then carries the source and tag as read.
+The flag is also set by a tag error read before the match result, which then
+writes the tag. Parked packets of a timed-out message are never written. An
 expired match still consumes its posted receive or overflow slot and reports
 it, so no receive is lost.
 

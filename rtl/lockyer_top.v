@@ -148,7 +148,7 @@ module lockyer_top (
     wire [1:0]          port_enable;
     wire [5:0]          domain_reset;
     wire [15:0]         status;
-    wire [3:0]          error_event;
+    wire [4:0]          error_event;
 
     // ========================================================================
     // Core and host transmit resets
@@ -546,7 +546,7 @@ module lockyer_top (
     wire         trace_valid;
     wire [39:0]  trace_entry;
     wire [29:0]  source_events;
-    wire [9:0]   global_events;
+    wire [10:0]  global_events;
     wire [3:0]   sample_valid;
     wire [95:0]  sample_value;
 
@@ -824,7 +824,8 @@ module lockyer_top (
     endgenerate
 
     assign event_pulse[127:80] = {
-        30'd0,
+        29'd0,
+        global_events[10],                  // SOURCE_TAG_PARITY
         host_events[2],                     // HOST_LINK_RESTARTS
         host_events[1],                     // REGISTER_READS
         host_events[0],                     // HOST_COMMAND_ERRORS
@@ -847,7 +848,7 @@ module lockyer_top (
 
     localparam [191:0] COUNTERS_USED = {
         {8{8'h7F}},                         // contexts, 7 each
-        {30'd0, 18'h3FFFF},                 // global
+        {29'd0, 19'h7FFFF},                 // global
         {3{16'h03FF}},                      // steering sources, 10 each
         {2{16'h0FFF}}                       // fabric links, 12 each
     };
@@ -902,7 +903,7 @@ module lockyer_top (
         2'b00, host_xoff_seen, sram_up, table_ready, host_link_up, port_up[1], port_up[0]
     };
 
-    assign error_event = {park_events[3], global_events[9], global_events[8], global_events[6]};
+    assign error_event = {global_events[10], park_events[3], global_events[9], global_events[8], global_events[6]};
 
     regs #(
         .UNITS (UNITS)

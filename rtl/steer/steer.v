@@ -86,7 +86,7 @@ module steer #(
     output reg          trace_valid,
     output reg  [39:0]  trace_entry,
     output reg  [29:0]  source_events,
-    output reg  [9:0]   global_events,
+    output reg  [10:0]  global_events,
     output reg  [3:0]   sample_valid,
     output reg  [95:0]  sample_value
 );
@@ -217,7 +217,7 @@ module steer #(
                       ({32{bus_read[3]}}  & {7'd0, hold_high, 7'd0, hold_flits}) |
                       ({32{bus_read[4]}}  & {7'd0, header_high, 7'd0, header_flits}) |
                       ({32{bus_read[8]}}  & {19'd0, inspect_id}) |
-                      ({32{bus_read[9]}}  & {inspect_done, inspect_error, 1'b0, inspect_entry[121],
+                      ({32{bus_read[9]}}  & {inspect_done, inspect_error, inspect_entry[128], inspect_entry[121],
                                              inspect_entry[106:93], inspect_entry[13:0]}) |
                       ({32{bus_read[10]}} & {10'd0, inspect_entry[127:122], 2'b00, inspect_entry[120:107]}) |
                       ({32{bus_read[11]}} & {inspect_entry[92:77], 1'b0, inspect_entry[76:62]}) |
@@ -728,6 +728,7 @@ module steer #(
     wire         write_uncorrectable;
     wire         write_bitmap_corrected;
     wire         write_bitmap_uncorrectable;
+    wire         write_source_tag_error;
     reg  [2:0]   slots_held;
     reg  [13:0]  slot_store [0:3];
 
@@ -785,6 +786,7 @@ module steer #(
         .write_uncorrectable        (write_uncorrectable),
         .write_bitmap_corrected     (write_bitmap_corrected),
         .write_bitmap_uncorrectable (write_bitmap_uncorrectable),
+        .write_source_tag_error     (write_source_tag_error),
         .timer_write                (timer_write),
         .timer_write_id             (timer_write_id),
         .timer_write_active         (timer_write_active)
@@ -898,7 +900,7 @@ module steer #(
                                    unmatched ? 16'd0 : write_source_tag[15:0]};
     wire [77:0] overflow_body = {5'd0, 48'd0, 9'd0, write_context, write_id};
 
-    wire [176:0] host_request = {act_write, act_completion, act_overflow,
+    wire [177:0] host_request = {write_entry[128], act_write, act_completion, act_overflow,
                                  act_write ? write_body : overflow_body, completion_body};
     wire host_any      = act_write || act_completion || act_overflow;
     wire priority_push = host_any && write_kind == KIND_RESULT;
@@ -1159,16 +1161,17 @@ module steer #(
                           count_source == 2'd1 ? source_bits : 10'd0,
                           count_source == 2'd0 ? source_bits : 10'd0} & {30{write_valid}};
 
-        global_events[0] <= write_valid && write_entry[2:0] == STATE_DONE && write_state_before != STATE_DONE;
-        global_events[1] <= write_valid && write_outcome == 5'd18 && write_state_before == STATE_MATCHED;
-        global_events[2] <= write_valid && write_outcome == 5'd18 && write_state_before == STATE_UNMATCHED;
-        global_events[3] <= write_valid && write_outcome == 5'd19;
-        global_events[4] <= write_valid && write_outcome == 5'd17;
-        global_events[5] <= write_corrected;
-        global_events[6] <= write_uncorrectable;
-        global_events[7] <= write_bitmap_corrected;
-        global_events[8] <= write_bitmap_uncorrectable;
-        global_events[9] <= timer_parity_error;
+        global_events[0]  <= write_valid && write_entry[2:0] == STATE_DONE && write_state_before != STATE_DONE;
+        global_events[1]  <= write_valid && write_outcome == 5'd18 && write_state_before == STATE_MATCHED;
+        global_events[2]  <= write_valid && write_outcome == 5'd18 && write_state_before == STATE_UNMATCHED;
+        global_events[3]  <= write_valid && write_outcome == 5'd19;
+        global_events[4]  <= write_valid && write_outcome == 5'd17;
+        global_events[5]  <= write_corrected;
+        global_events[6]  <= write_uncorrectable;
+        global_events[7]  <= write_bitmap_corrected;
+        global_events[8]  <= write_bitmap_uncorrectable;
+        global_events[9]  <= timer_parity_error;
+        global_events[10] <= write_source_tag_error;
 
         // Histogram samples: match latency and message size
         sample_valid <= {act_completion, write_valid && write_kind == KIND_RESULT, 2'b00};

@@ -28,6 +28,7 @@ module steer_apply (
     input  wire [134:0] entry,
     input  wire [63:0]  bitmap,
     input  wire [31:0]  source_tag,
+    input  wire         source_tag_error,
     output reg  [134:0] entry_next,
     output reg  [63:0]  bitmap_next,
     output reg  [31:0]  source_tag_next,
@@ -131,6 +132,7 @@ module steer_apply (
         entry_next          = clears ? 135'd0 : entry;
         entry_next[2:0]     = state_next;
         entry_next[11]      = expired_next;
+        entry_next[128]     = !clears && (entry[128] || source_tag_error);
 
         if (opens) begin
             entry_next[7:3]   = gen;

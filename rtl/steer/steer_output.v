@@ -14,12 +14,13 @@ module steer_output (
     input  wire [31:0]  stored_mask,
     output reg  [31:0]  release_mask,
 
-    // Host requests {write, completion, overflow empty, write body,
-    // completion body}, in order, and matched headers' requests ahead of them
+    // Host requests {source and tag error, write, completion, overflow
+    // empty, write body, completion body}, in order, and matched headers'
+    // requests ahead of them
     input  wire         normal_push,
-    input  wire [176:0] normal_request,
+    input  wire [177:0] normal_request,
     input  wire         priority_push,
-    input  wire [176:0] priority_request,
+    input  wire [177:0] priority_request,
     output wire [4:0]   normal_count,
     output wire [3:0]   priority_count,
 
@@ -86,7 +87,7 @@ module steer_output (
     // it stays in its place until its first beat enters the host queue, so
     // a matched header's write that arrives meanwhile can go first and the
     // request is taken again afterwards.
-    reg  [176:0] normal_memory [0:15];
+    reg  [177:0] normal_memory [0:15];
     reg  [4:0]   normal_tail;
     reg  [4:0]   normal_read;
     reg  [4:0]   normal_free;
@@ -94,7 +95,7 @@ module steer_output (
     wire         normal_return;
     wire         normal_commit;
 
-    wire [176:0] normal_head  = normal_memory[normal_read[3:0]];
+    wire [177:0] normal_head  = normal_memory[normal_read[3:0]];
     wire         normal_valid = normal_read != normal_tail;
 
     assign normal_count = normal_tail - normal_free;
@@ -121,12 +122,12 @@ module steer_output (
 
     // The priority queue is kept as two pointers too, so taking a request
     // moves a pointer and no count's carry chain waits for the acceptance
-    reg  [176:0] priority_memory [0:7];
+    reg  [177:0] priority_memory [0:7];
     reg  [3:0]   priority_tail;
     reg  [3:0]   priority_read;
     wire         priority_take;
 
-    wire [176:0] priority_head  = priority_memory[priority_read[2:0]];
+    wire [177:0] priority_head  = priority_memory[priority_read[2:0]];
     wire         priority_valid = priority_read != priority_tail;
 
     assign priority_count = priority_tail - priority_read;
@@ -166,18 +167,19 @@ module steer_output (
     reg          request_valid;
     reg          request_committed;
     reg          request_normal;
-    reg  [176:0] request;
+    reg  [177:0] request;
 
     wire        request_write    = request[176];
     wire        request_complete = request[175];
     wire        request_overflow = request[174];
+    wire        request_flagged  = request[177];
     wire [4:0]  request_packet   = request[173:169];
     wire [8:0]  request_length   = request[120:112];
 
     // Completion record as sent
     wire [95:0]  completion_body   = request[95:0];
     wire [159:0] completion_record = {4'h2, completion_body[95:93], 1'b0,
-                                      completion_body[92:88], 3'b000,
+                                      completion_body[92:88], request_flagged, 2'b00,
                                       completion_body[87:75], 3'b000,
                                       completion_body[74:70], 3'b000,
                                       completion_body[69:54],
@@ -307,6 +309,15 @@ module steer_output (
                     request[LOW +: WIDTH] <= priority_head[LOW +: WIDTH];
                 else if (part_load)
                     request[LOW +: WIDTH] <= normal_head[LOW +: WIDTH];
+
+            // The completion's error flag loads with the last part
+            if (part == 3) begin : flag
+                always @(posedge core_clk)
+                    if ((part_load || part_displace) && priority_valid)
+                        request[177] <= priority_head[177];
+                    else if (part_load)
+                        request[177] <= normal_head[177];
+            end
         end
     endgenerate
 

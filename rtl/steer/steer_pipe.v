@@ -61,6 +61,7 @@ module steer_pipe (
     output reg          write_uncorrectable,
     output reg          write_bitmap_corrected,
     output reg          write_bitmap_uncorrectable,
+    output reg          write_source_tag_error,
 
     // Timer RAM writes of the write stage
     output wire         timer_write,
@@ -122,9 +123,10 @@ module steer_pipe (
     localparam [2:0] KIND_MISC = 3'd7;
 
     // State word {errors, source and tag, bitmap, entry}. The errors are
-    // those of the RAM word {bitmap double, bitmap single, entry double,
-    // entry single}, kept only by an operation that writes nothing back.
-    localparam WORD_WIDTH = 4 + 32 + 64 + 135;
+    // those of the RAM word {source and tag parity, bitmap double, bitmap
+    // single, entry double, entry single}, kept only by an operation that
+    // writes nothing back.
+    localparam WORD_WIDTH = 5 + 32 + 64 + 135;
     localparam W_ERRORS   = 231;
 
     wire [OP_WIDTH-1:0] issue_op = {issue_cancel, issue_ok, issue_source, issue_tag, issue_message_length,
@@ -244,6 +246,12 @@ module steer_pipe (
     wire [71:0]  c_bitmap     = bitmap_read;
     wire [31:0]  c_source_tag = source_tag_read[31:0];
 
+    // Source and tag parity, one bit per byte
+    wire c_source_tag_error = (^source_tag_read[31:24] ^ source_tag_read[35]) |
+                              (^source_tag_read[23:16] ^ source_tag_read[34]) |
+                              (^source_tag_read[15:8]  ^ source_tag_read[33]) |
+                              (^source_tag_read[7:0]   ^ source_tag_read[32]);
+
     wire [8:0] c_entry_expected;
     wire [7:0] c_bitmap_expected;
 
@@ -268,6 +276,7 @@ module steer_pipe (
     reg                 d_entry_parity;
     reg  [6:0]          d_bitmap_syndrome;
     reg                 d_bitmap_parity;
+    reg                 d_source_tag_error;
 
     // Stages ahead, declared for the forwarding compares
     reg                   o_valid;
@@ -295,15 +304,16 @@ module steer_pipe (
     end
 
     always @(posedge core_clk) begin
-        d_valid           <= !core_reset && c_valid;
-        d_op              <= cancel_check(c_op);
-        d_table           <= c_table[134:0];
-        d_bitmap          <= c_bitmap[63:0];
-        d_source_tag      <= c_source_tag;
-        d_entry_syndrome  <= c_entry_expected[7:0] ^ c_table[142:135];
-        d_entry_parity    <= ^c_table;
-        d_bitmap_syndrome <= c_bitmap_expected[6:0] ^ c_bitmap[70:64];
-        d_bitmap_parity   <= ^c_bitmap;
+        d_valid            <= !core_reset && c_valid;
+        d_op               <= cancel_check(c_op);
+        d_table            <= c_table[134:0];
+        d_bitmap           <= c_bitmap[63:0];
+        d_source_tag       <= c_source_tag;
+        d_entry_syndrome   <= c_entry_expected[7:0] ^ c_table[142:135];
+        d_entry_parity     <= ^c_table;
+        d_bitmap_syndrome  <= c_bitmap_expected[6:0] ^ c_bitmap[70:64];
+        d_bitmap_parity    <= ^c_bitmap;
+        d_source_tag_error <= c_source_tag_error;
     end
 
     wire [134:0] d_entry_corrected;
@@ -332,7 +342,7 @@ module steer_pipe (
     always @(posedge core_clk) begin
         s_valid     <= !core_reset && d_valid;
         s_op        <= cancel_check(d_op);
-        s_read      <= {d_bitmap_double, d_bitmap_single,
+        s_read      <= {d_source_tag_error, d_bitmap_double, d_bitmap_single,
                         d_entry_double || d_entry_corrected[2:0] > 3'd5, d_entry_single,
                         d_source_tag, d_bitmap_corrected, d_entry_corrected};
     end
@@ -437,7 +447,7 @@ module steer_pipe (
     reg  [3:0]            o_result;
     reg  [5:0]            o_state;
     reg                   o_expired;
-    reg  [3:0]            o_errors;
+    reg  [4:0]            o_errors;
 
     // Relations {count 2, count 1, same index, agrees, newer, equal}
     reg  [5:0]            o_near;
@@ -456,7 +466,7 @@ module steer_pipe (
         o_result      <= 4'd1 << s_op[O_RESULT +: 2];
         o_state       <= 6'd1 << s_base[2:0];
         o_expired     <= s_base[11];
-        o_errors      <= s_base[W_ERRORS +: 4];
+        o_errors      <= s_base[W_ERRORS +: 5];
         o_follow_near <= o_valid && o_op[O_ID +: 13] == s_id;
         o_follow_far  <= p_valid && p_op[O_ID +: 13] == s_id;
         o_index_zero  <= s_index == 6'd0;
@@ -507,10 +517,10 @@ module steer_pipe (
     wire [5:0]  p_state_next;
     wire        p_expired_next;
     wire        p_timer;
-    reg  [3:0]  p_errors_out;
+    reg  [4:0]  p_errors_out;
     reg  [6:0]  write_effect;
     reg  [5:0]  write_state;
-    reg  [3:0]  write_errors;
+    reg  [4:0]  write_errors;
 
     wire [6:0] far_effect  = o_follow_far  ? write_effect : 7'd0;
     wire [6:0] near_effect = o_follow_near ? p_effect     : 7'd0;
@@ -565,7 +575,7 @@ module steer_pipe (
     // State, expired flag and RAM errors after the operations ahead
     wire [5:0] o_state_now   = o_follow_near ? p_state_next   : o_follow_far ? write_state      : o_state;
     wire       o_expired_now = o_follow_near ? p_expired_next : o_follow_far ? write_entry[11]  : o_expired;
-    wire [3:0] o_errors_now  = o_follow_near ? p_errors_out   : o_follow_far ? write_errors     : o_errors;
+    wire [4:0] o_errors_now  = o_follow_near ? p_errors_out   : o_follow_far ? write_errors     : o_errors;
 
     // Expiry cancelled by a timer write since its sweep read
     wire o_cancel = o_op[O_CANCEL] || (o_follow_far && timer_write) || (o_follow_near && p_timer);
@@ -607,7 +617,7 @@ module steer_pipe (
     reg                   p_last;
     reg  [5:0]            p_state_prior;
     reg                   p_expired;
-    reg  [3:0]            p_report;
+    reg  [4:0]            p_report;
     reg                   p_store;
     reg  [14:0]           p_result_limit;
     reg  [14:0]           p_write_limit;
@@ -620,15 +630,15 @@ module steer_pipe (
         p_decision     <= o_valid ? decision : 23'd0;
         p_state_prior  <= o_state_now;
         p_expired      <= o_expired_now;
-        p_errors_out   <= outcome_passes ? o_errors_now : 4'd0;
+        p_errors_out   <= outcome_passes ? o_errors_now : 5'd0;
         p_store        <= !outcome_passes;
         p_parks_zero   <= o_parks[0];
         p_parks_one    <= o_parks[1];
         p_last         <= o_last;
 
-        // A single error is reported whenever it is read, an uncorrectable
-        // one by the operation that frees the entry
-        p_report       <= o_errors_now & {decision[UNCORRECTABLE], 1'b1, decision[UNCORRECTABLE], 1'b1};
+        // A single error or a parity error is reported whenever it is read,
+        // an uncorrectable one by the operation that frees the entry
+        p_report       <= o_errors_now & {1'b1, decision[UNCORRECTABLE], 1'b1, decision[UNCORRECTABLE], 1'b1};
 
         p_result_limit <= o_result_limit;
         p_write_limit  <= o_write_limit;
@@ -707,6 +717,7 @@ module steer_pipe (
         .entry              (p_word[134:0]),
         .bitmap             (p_word[198:135]),
         .source_tag         (p_word[230:199]),
+        .source_tag_error   (p_report[4]),
         .entry_next         (apply_entry),
         .bitmap_next        (apply_bitmap),
         .source_tag_next    (apply_source_tag),
@@ -756,6 +767,7 @@ module steer_pipe (
         write_uncorrectable        <= p_valid && p_report[1];
         write_bitmap_corrected     <= p_valid && p_report[2];
         write_bitmap_uncorrectable <= p_valid && p_report[3];
+        write_source_tag_error     <= p_valid && p_report[4];
     end
 
     assign write_word = {write_errors, write_source_tag, write_bitmap, write_entry};

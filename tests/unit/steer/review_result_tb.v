@@ -340,7 +340,7 @@ module review_result_tb;
     wire         trace_valid;
     wire [39:0]  trace_entry;
     wire [29:0]  source_events;
-    wire [9:0]   global_events;
+    wire [10:0]  global_events;
     wire [3:0]   sample_valid;
     wire [95:0]  sample_value;
     reg  [1:0]   port_up = 2'b11;
@@ -613,7 +613,7 @@ module review_result_tb;
     task case_result_after_uncorrectable;
         integer uncorrectable, e;
         begin
-            for (e = 0; e < 10; e = e + 1)
+            for (e = 0; e < 11; e = e + 1)
                 global_count[e] = 0;
             match_delay = 400;
             packet(0, 5, 0, 0, 600);

@@ -5,10 +5,10 @@
     // Operation kinds and outcome codes of the specification, section 8.2
     localparam [2:0] K_HEADER = 0, K_DATA = 1, K_REPLAY = 2, K_RESULT = 3, K_PARK = 4, K_TIMER = 5;
 
-    integer global_count [0:9];
+    integer global_count [0:10];
     integer ev;
     always @(posedge clk)
-        for (ev = 0; ev < 10; ev = ev + 1)
+        for (ev = 0; ev < 11; ev = ev + 1)
             if (global_events[ev])
                 global_count[ev] = global_count[ev] + 1;
 
@@ -378,6 +378,41 @@
     endtask
 
     // ------------------------------------------------------------------------
+    // Source and tag parity
+    // ------------------------------------------------------------------------
+
+    // One source bit of ID 52 flipped in its block RAM while the message is
+    // open. The next packet reads the error and sets the entry's flag, and
+    // the completion carries the flag and the source as read.
+    task case_source_tag;
+        reg [31:0] value;
+        integer parity_before;
+        begin
+            parity_before = global_count[10];
+            packet(0, 52, 0, 0, 600);
+            quiet(200);
+            dut.pipe.source_tag_ram.group[1].slice[0].quarter[0].ram.memory[52] =
+                dut.pipe.source_tag_ram.group[1].slice[0].quarter[0].ram.memory[52] ^ 9'd1;
+            packet(1, 52, 0, 1, 600);
+            quiet(60);
+            expect_count("source and tag parity errors", global_count[10] - parity_before, 1);
+            register_write(16'h1020, 32'd52);
+            quiet(20);
+            register_read(16'h1024, value);
+            if (value[29] != 1'b1)
+                fail("source and tag error flag missing from the entry of ID 52");
+            packet(0, 52, 0, 2, 600);
+            quiet(200);
+            expect_outcomes(52, 5, {op(K_HEADER, 0), op(K_RESULT, 12), op(K_DATA, 6), op(6, 20),
+                                    op(K_DATA, 6)});
+            expect_completion(52, 5'b10000, 600, 3);
+            expect_count("source and tag parity errors", global_count[10] - parity_before, 1);
+            if (completion_seen[52][146] != 1'b1 || completion_seen[52][79:64] != ((16'hC000 + 52) ^ 16'h0004))
+                fail("completion of ID 52 without the error flag or the source as read");
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // Random messages from both ports, duplicates, retransmission of
     // unacknowledged packets until every message completes
     // ------------------------------------------------------------------------
@@ -483,7 +518,7 @@
     task run_scenarios;
         integer e;
         begin
-            for (e = 0; e < 10; e = e + 1)
+            for (e = 0; e < 11; e = e + 1)
                 global_count[e] = 0;
             for (e = 0; e < 3; e = e + 1)
                 protocol_count[e] = 0;
@@ -497,6 +532,7 @@
             case_park_faults;
             case_forwarding;
             case_inspect_ecc;
+            case_source_tag;
             case_random;
             case_timer;
             case_replay_faults;

@@ -340,7 +340,7 @@ module steer_tb;
     wire         trace_valid;
     wire [39:0]  trace_entry;
     wire [29:0]  source_events;
-    wire [9:0]   global_events;
+    wire [10:0]  global_events;
     wire [3:0]   sample_valid;
     wire [95:0]  sample_value;
     reg  [1:0]   port_up = 2'b11;
@@ -481,8 +481,10 @@ module steer_tb;
                 completion_seen[hq_id] = hq_completion;
                 host_completions = host_completions + 1;
                 if (!hq_last || hq_completion[159:152] != {4'h2, hq_context, 1'b0} ||
-                    hq_completion[143:131] != hq_id)
+                    hq_completion[143:131] != hq_id || hq_completion[145:144] != 2'b00)
                     fail("completion format");
+                if (hq_completion[146] && hq_id != 13'd52)
+                    fail("source and tag error flag without an error");
             end else if (hq_kind == 3'd6) begin
                 overflow_empty = overflow_empty + 1;
                 if (!hq_last) fail("overflow empty format");
