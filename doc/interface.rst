@@ -179,7 +179,7 @@ Bit   Field             Set by
 ===== ================= =================================================
 0     table_error       uncorrectable steering-table entry
 1     bitmap_error      uncorrectable duplicate-bitmap word
-2     timer_error       timer RAM parity error
+2     timer_error       timer RAM word with a nonzero syndrome
 3     sram_error        uncorrectable SRAM word in a replay
 4     source_tag_error  source and tag RAM parity error
 ===== ================= =================================================
@@ -193,7 +193,7 @@ table entry, as listed in the following table.
 ======== =============== ====== =========== ==================================================
 Address  Name            Access Reset       Function
 ======== =============== ====== =========== ==================================================
-0x1000   TIMEOUT         RW     0x0000005C  bits 15:0 timeout in epochs, 0 disables expiry
+0x1000   TIMEOUT         RW     0x0000005C  bits 13:0 timeout in epochs, 0 disables expiry
 0x1004   EPOCH           RO     0x00000000  bits 15:0 current epoch
 0x1008   OPEN_MESSAGES   RO     0x00000000  bits 13:0 entries in OPEN_UNMATCHED, MATCHING or OPEN_MATCHED
 0x100C   HOLD_QUEUE      RO     0x00000000  bits 8:0 flits in the hold queue, bits 24:16 high-water mark
@@ -416,7 +416,7 @@ Offset  Name                      Event
 0x28    BITMAP_UNCORRECTABLE      duplicate-bitmap uncorrectable error
 0x2C    SRAM_CORRECTED            SRAM single-bit error corrected in a replay
 0x30    SRAM_UNCORRECTABLE        SRAM uncorrectable error in a replay
-0x34    TIMER_PARITY              timer RAM parity error
+0x34    TIMER_PARITY              timer RAM word with a nonzero syndrome
 0x38    HOST_XOFF_CYCLES          core cycle with host back-pressure in effect
 0x3C    HOST_COMMAND_ERRORS       host receive command with a reserved opcode or a broken word sequence
 0x40    REGISTER_READS            register read answered
@@ -844,7 +844,7 @@ end-to-end time, so a packet that stays broken is counted once per copy.
 -----------------
 
 The steering table and the duplicate bitmap carry SECDED check bits, the timer
-RAM one parity bit per word, the source and tag RAM one
+RAM five check bits of a distance-3 code per word, the source and tag RAM one
 parity bit per byte and each SRAM word SECDED over its 64 data bits. An error
 is found when the word is read: a table, bitmap and source and tag word by
 every steering operation on its message ID, a timer word by the sweep once
@@ -868,15 +868,14 @@ steering table     two bits         outcome 21: the operation is dropped, a pack
 duplicate bitmap   one bit          corrected as the table, BITMAP_CORRECTED + 1
 duplicate bitmap   two bits         outcome 21 as the table, BITMAP_UNCORRECTABLE + 1, TABLE_UNCORRECTABLE
                                     of the packet's source + 1, ERROR_FLAGS bit 1
-timer RAM          one bit          parity error at the next sweep visit, taken as an expiry: an open
+timer RAM          one or two bits  nonzero syndrome at the next sweep visit, taken as an expiry: an open
                                     entry completes incomplete then (outcome 18, or 19 while MATCHING) and
                                     its timer word is rewritten. TIMER_PARITY + 1, ERROR_FLAGS bit 2. On a
                                     FREE or completed entry the expiry is ignored (outcome 22) and the
-                                    error is counted again at every visit
-timer RAM          two bits         not detected. The entry expires by the changed word, at the next visit
-                                    without a count when the age it gives has reached TIMEOUT (two high
-                                    start-epoch bits), later than its timeout, or never when the active
-                                    bit is cleared
+                                    error is counted again at every visit. The word is {check bits 19:15,
+                                    active 14, start epoch 13:0}, bits 17:0 in the timer bank and bits
+                                    19:18 in a separate block (Receive-Steering Image Specification,
+                                    section 8.4)
 source and tag RAM odd number of    parity error, read by every operation on the message ID until one
                    bits in a byte   writes the word back with new parity and the data as read (an inspect
                                     or a cancelled expiry writes nothing back). SOURCE_TAG_PARITY + 1 for

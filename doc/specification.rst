@@ -547,12 +547,12 @@ Bits       Field              Meaning
 
 The duplicate bitmap holds 64 bits and 8 SECDED bits per message, in 32 EBRs.
 Bit i is set when packet i is written or parked. The timer RAM holds per
-message a 16-bit start epoch, an active bit and a parity bit, 8,192 x 18 in 8
-EBRs. The source and tag RAM holds the message's source (bits 31:16) and tag
-(bits 15:0) with one parity bit per byte, 8,192 x 36 in 16 EBRs. The source is
-written when the entry opens and the tag when the header is matched, because a
-completion must carry both and the entry has no room for them.
-Every operation checks the parity of the word it reads, because any
+message a 14-bit start epoch, an active bit and five check bits, 8,192 x 20 in
+9 EBRs (section 8.4). The source and tag RAM holds the message's source (bits
+31:16) and tag (bits 15:0) with one parity bit per byte, 8,192 x 36 in 16
+EBRs. The source is written when the entry opens and the tag when the header
+is matched, because a completion must carry both and the entry has no room for
+them. Every operation checks the parity of the word it reads, because any
 operation that writes the entry back also rewrites the word with new parity,
 and an error checked only by the completion would have been overwritten by
 then. An error read by an operation sets source_tag_error, unless the
@@ -722,11 +722,24 @@ it, so no receive is lost.
 
 The sweep reads one timer RAM entry per core cycle, so each entry once per
 8,192 cycles. That period is the epoch, 109.2 us, and a 16-bit epoch counter
-advances when the sweep wraps. An entry expires when it is active and
-(epoch - start) mod 65,536 is at least TIMEOUT at its visit. A message
-therefore expires between TIMEOUT - 1 and TIMEOUT + 1 epochs after its first
-packet. TIMEOUT ranges from 1 to 65,535 epochs (109 us to 7.16 s), its reset
-value 92 gives 10.05 ms, and 0 disables expiry. An expiry is issued as an
+advances when the sweep wraps. A timer word holds bits 13:0 of the start
+epoch, the active bit (bit 14) and five check bits (bits 19:15). An entry
+expires when it is active and (epoch - start) mod 16,384 is at least TIMEOUT
+at its visit. A message therefore expires between TIMEOUT - 1 and TIMEOUT + 1
+epochs after its first packet. TIMEOUT ranges from 1 to 16,383 epochs
+(109 us to 1.79 s), its reset value 92 gives 10.05 ms, and 0 disables expiry.
+
+The check bits must show every one- and two-bit error of the word, which
+needs a code of distance 3. Over a 16-bit start and the active bit, 17 data
+bits, that takes five check bits, 22 bits in all, and 22 bits for 8,192
+entries take 10 EBRs (eight as 2,048 x 9 and two as 4,096 x 4). One EBR more
+than the 8 of a parity word is available, which gives 20 bits (one more block
+as 8,192 x 2). A distance-3 code of 20 bits holds at most 15 data bits, since
+2^20 / 21 is below 2^16, so the start epoch keeps 14 bits and TIMEOUT loses
+its two top bits. Column i of the check matrix, for data bit i, is a distinct
+5-bit value of two or more ones, so every one- and two-bit error gives a
+nonzero syndrome. A word with a nonzero syndrome is taken as an expiry, as
+the Receive-Steering Image Interface, section 6.2, gives. An expiry is issued as an
 operation of kind 5. An operation ahead of it in the pipeline may complete the
 message, and the expiry then finds DONE or TIMED_OUT and is ignored (outcome
 22). The entry cannot be reopened in the few cycles between the sweep's read
@@ -1368,7 +1381,7 @@ fabric_tx x2   2,000       2       900            2        acknowledgment queue 
 match_engine   24,000      24      24,000         33       key RAM 13,800, comparators 6,100, select 1,500,
                                                            compactor and queues 2,600. Keys and descriptors
                                                            4,096 x 144 (32 EBRs), overflow rings (1)
-steer          5,000       80      4,000          124      table 64, bitmap 32, timer 8, source and tag 16,
+steer          5,000       80      4,000          125      table 64, bitmap 32, timer 9, source and tag 16,
                                                            payload store of 32 packet buffers 4
 park           4,000       12      1,800          19       next table 14 and written bits 1, SRAM write and
                                                            read crossings 2 + 2
@@ -1376,14 +1389,14 @@ host_tx        3,000       8       2,200          5        host queue and crossi
 host_rx        2,500       4       2,000          1        command crossing 512 x 36, register read mux
 stats          2,000       6       1,800          5        counters 1, histograms 2, trace 2
 ingress, top   none        none    600            0        arbiter, resets, clock monitors
-Total          47,500      144     41,500         197
+Total          47,500      144     41,500         198
 ============== =========== ======= ============== ======== ==================================================
 
-The estimate uses 50% of the LUTs and 95% of the EBRs, so 11 EBRs remain. The
+The estimate uses 50% of the LUTs and 95% of the EBRs, so 10 EBRs remain. The
 steering unit exceeds the requirements' 80 EBRs because the table, bitmap,
 timer and source and tag RAM are sized by 8,192 messages. The later release
 adds a 32-bit payload checksum per message, which needs 8,192 x 32 bits (16
-EBRs), 5 more than remain. It must take them from the park crossings or the
+EBRs), 6 more than remain. It must take them from the park crossings or the
 trace buffer, and this is recorded as an open risk.
 
 11.4 SRAM bandwidth

@@ -150,7 +150,7 @@ module steer #(
     // Registers
     // ========================================================================
 
-    reg  [15:0]  timeout;
+    reg  [13:0]  timeout;
     reg  [12:0]  inspect_id;
     reg          inspect_pending;
     reg          inspect_done;
@@ -189,12 +189,12 @@ module steer #(
 
     always @(posedge core_clk) begin
         if (reset_events) begin
-            timeout         <= 16'd92;
+            timeout         <= 14'd92;
             inspect_id      <= 13'd0;
             inspect_pending <= 1'b0;
         end else begin
             if (register_hit && bus_write && bus_address[11:2] == 10'h000)
-                timeout <= bus_wdata[15:0];
+                timeout <= bus_wdata[13:0];
             if (select_write) begin
                 inspect_id      <= bus_wdata[12:0];
                 inspect_pending <= 1'b1;
@@ -211,7 +211,7 @@ module steer #(
 
     always @(posedge core_clk) begin
         reg_rvalid <= !core_reset && register_hit && !bus_write;
-        reg_rdata  <= ({32{bus_read[0]}}  & {16'd0, timeout}) |
+        reg_rdata  <= ({32{bus_read[0]}}  & {18'd0, timeout}) |
                       ({32{bus_read[1]}}  & {16'd0, epoch}) |
                       ({32{bus_read[2]}}  & {18'd0, open_messages}) |
                       ({32{bus_read[3]}}  & {7'd0, hold_high, 7'd0, hold_flits}) |
@@ -503,7 +503,7 @@ module steer #(
     wire        timer_write;
     wire [12:0] timer_write_id;
     wire        timer_write_active;
-    wire        timer_parity_error;
+    wire        timer_word_error;
 
     steer_timer timer (
         .core_clk       (core_clk),
@@ -517,7 +517,7 @@ module steer #(
         .expiry_valid   (expiry_valid),
         .expiry_id      (expiry_id),
         .expiry_ready   (expiry_issue),
-        .parity_error   (timer_parity_error)
+        .word_error     (timer_word_error)
     );
 
     // ========================================================================
@@ -1170,7 +1170,7 @@ module steer #(
         global_events[6]  <= write_uncorrectable;
         global_events[7]  <= write_bitmap_corrected;
         global_events[8]  <= write_bitmap_uncorrectable;
-        global_events[9]  <= timer_parity_error;
+        global_events[9]  <= timer_word_error;
         global_events[10] <= write_source_tag_error;
 
         // Histogram samples: match latency and message size

@@ -7,7 +7,7 @@ module steer_timer (
     input  wire        core_reset,
     input  wire        enable,
 
-    input  wire [15:0] timeout,
+    input  wire [13:0] timeout,
     output reg  [15:0] epoch,
 
     // Start or stop a message timer
@@ -20,7 +20,7 @@ module steer_timer (
     output wire [12:0] expiry_id,
     input  wire        expiry_ready,
 
-    output reg         parity_error
+    output reg         word_error
 );
 
     // ========================================================================
@@ -44,14 +44,32 @@ module steer_timer (
     // Timer RAM
     // ========================================================================
 
-    // Word {parity, active, start epoch}, even parity over all 18 bits. The
-    // RAM registers its inputs, so a write is stored a cycle after it is
-    // given and a read address is given a cycle ahead. Reads run every
-    // cycle, and only those the sweep issues are used.
-    wire [17:0] write_word;
-    wire [17:0] read_word;
+    // Word {check, active, start epoch}, 20 bits, with the low 14 bits of
+    // the epoch. Column i of CHECK_COLUMNS gives the check bits that data
+    // bit i enters. Every column is distinct and of weight two or more, so
+    // every one- and two-bit error leaves a nonzero syndrome.
+    localparam [74:0] CHECK_COLUMNS = {5'b10011, 5'b01110, 5'b01101, 5'b01011, 5'b00111,
+                                       5'b11000, 5'b10100, 5'b10010, 5'b10001, 5'b01100,
+                                       5'b01010, 5'b01001, 5'b00110, 5'b00101, 5'b00011};
 
-    assign write_word = {^{write_active, epoch}, write_active, epoch};
+    function [4:0] check_of(input [14:0] data);
+        integer i;
+        begin
+            check_of = 5'd0;
+            for (i = 0; i < 15; i = i + 1)
+                if (data[i])
+                    check_of = check_of ^ CHECK_COLUMNS[5 * i +: 5];
+        end
+    endfunction
+
+    // Bits 17:0 are held in the bank and check bits 4:3 in one 8,192 x 2
+    // block with the same registers. Both register their inputs, so a write
+    // is stored a cycle after it is given and a read address is given a
+    // cycle ahead. Reads run every cycle, and only those the sweep issues
+    // are used.
+    wire [14:0] write_data = {write_active, epoch[13:0]};
+    wire [19:0] write_word = {check_of(write_data), write_data};
+    wire [17:0] read_word;
 
     reg  [12:0] sweep_address;
     wire        sweep_read;
@@ -67,8 +85,31 @@ module steer_timer (
         .write_clear   (1'b0),
         .write_enable  (write_enable),
         .write_address (write_id),
-        .write_data    (write_word)
+        .write_data    (write_word[17:0])
     );
+
+    reg  [12:0] check_read_address;
+    reg  [12:0] check_write_address;
+    reg         check_write_enable;
+    reg  [1:0]  check_write_data;
+    reg  [1:0]  check_block;
+    reg  [1:0]  check_word;
+
+    // A read of the word written in the same cycle is undefined, and the
+    // sweep drops that read as it does for the bank
+    (* no_rw_check *)
+    reg  [1:0]  check_memory [0:8191];
+
+    always @(posedge core_clk) begin
+        check_read_address  <= sweep_address_next;
+        check_write_address <= write_id;
+        check_write_enable  <= write_enable;
+        check_write_data    <= write_word[19:18];
+        if (check_write_enable)
+            check_memory[check_write_address] <= check_write_data;
+        check_block         <= check_memory[check_read_address];
+        check_word          <= check_block;
+    end
 
     // ========================================================================
     // Sweep
@@ -100,10 +141,10 @@ module steer_timer (
     wire cancel2 = write_enable && write_id == read_id[2];
 
     // The age test is registered a stage after the read word
-    wire [17:0] sweep_word = read_word;
-    wire [15:0] age = epoch - sweep_word[15:0];
+    wire [19:0] sweep_word = {check_word, read_word};
+    wire [13:0] age        = epoch[13:0] - sweep_word[13:0];
     reg         expired;
-    reg         word_parity_error;
+    reg         word_wrong;
 
     always @(posedge core_clk) begin
         if (core_reset) begin
@@ -120,8 +161,8 @@ module steer_timer (
         read_id[0]        <= sweep_address;
         read_id[1]        <= read_id[0];
         read_id[2]        <= read_id[1];
-        expired           <= sweep_word[16] && timeout != 16'd0 && age >= timeout;
-        word_parity_error <= ^sweep_word;
+        expired           <= sweep_word[14] && timeout != 14'd0 && age >= timeout;
+        word_wrong        <= check_of(sweep_word[14:0]) != sweep_word[19:15];
     end
 
     // ========================================================================
@@ -129,11 +170,11 @@ module steer_timer (
     // ========================================================================
 
     // An entry written after its sweep read has changed its timer, so the
-    // queued expiry is cancelled. A parity error is treated as an expiry, so
+    // queued expiry is cancelled. A word error is treated as an expiry, so
     // the pipeline decides from the entry's state and rewrites the word.
     reg  [12:0] pending_id   [0:3];
     reg  [3:0]  pending_live;
-    wire        sweep_hit = read_busy[2] && !cancel2 && (expired || word_parity_error);
+    wire        sweep_hit = read_busy[2] && !cancel2 && (expired || word_wrong);
 
     // The head moves into a registered offer while the offer is empty, so
     // the issue's acceptance reaches only the offer. Cancelled entries leave
@@ -186,11 +227,11 @@ module steer_timer (
         if (core_reset) begin
             pending_count <= 3'd0;
             pending_live  <= 4'b0000;
-            parity_error  <= 1'b0;
+            word_error    <= 1'b0;
         end else begin
             pending_count <= count_next + {2'b00, sweep_hit};
             pending_live  <= live_next;
-            parity_error  <= read_busy[2] && word_parity_error;
+            word_error    <= read_busy[2] && word_wrong;
         end
     end
 

@@ -23,13 +23,13 @@ module review_timer_tb;
     wire [15:0] epoch;
     wire        expiry_valid;
     wire [12:0] expiry_id;
-    wire        parity_error;
+    wire        word_error;
 
     steer_timer dut (
         .core_clk     (clk),
         .core_reset   (reset),
         .enable       (1'b1),
-        .timeout      (16'd1),
+        .timeout      (14'd1),
         .epoch        (epoch),
         .write_enable (write_enable),
         .write_id     (write_id),
@@ -37,7 +37,7 @@ module review_timer_tb;
         .expiry_valid (expiry_valid),
         .expiry_id    (expiry_id),
         .expiry_ready (expiry_ready),
-        .parity_error (parity_error)
+        .word_error   (word_error)
     );
 
     // ========================================================================
@@ -119,6 +119,8 @@ module review_timer_tb;
     localparam FIRST = 100, SPACING = 16, OFFSETS = 12;
 
     integer n, id;
+    reg [14:0] data;
+    reg [19:0] word;
     initial begin
         // Clearing pass as steer makes it, every word written inactive
         @(negedge clk);
@@ -184,9 +186,23 @@ module review_timer_tb;
             $display("ERROR: entry 1300 left alone expired %0d times, expected once", expired[1300]);
             errors = errors + 1;
         end
-        if (parity_error) begin
-            $display("ERROR: parity error reported");
+        if (word_error) begin
+            $display("ERROR: timer word error reported");
             errors = errors + 1;
+        end
+
+        // Every one- and two-bit error of a stored word leaves a nonzero
+        // syndrome, for data of all zeros, all ones and two mixed patterns
+        for (k = 0; k < 4; k = k + 1) begin
+            data = k == 0 ? 15'h0000 : k == 1 ? 15'h7FFF : k == 2 ? 15'h2D5A : 15'h52A5;
+            for (n = 0; n < 20; n = n + 1)
+                for (id = n; id < 20; id = id + 1) begin
+                    word = {dut.check_of(data), data} ^ (20'd1 << n) ^ (id == n ? 20'd0 : 20'd1 << id);
+                    if (dut.check_of(word[14:0]) == word[19:15]) begin
+                        $display("ERROR: bits %0d and %0d flipped in word %h give no syndrome", n, id, data);
+                        errors = errors + 1;
+                    end
+                end
         end
 
         $display("review_timer_tb: %0d errors", errors);

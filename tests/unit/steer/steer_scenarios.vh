@@ -346,6 +346,25 @@
         end
     endtask
 
+    // Two bits of ID 53's timer word flipped while TIMEOUT is 0, the active
+    // bit in the bank and a check bit in the separate block. The sweep finds
+    // the error at its next visit and the open entry times out.
+    task case_timer_double;
+        integer word_errors;
+        begin
+            word_errors = global_count[9];
+            packet(0, 53, 0, 1, 600);
+            quiet(100);
+            dut.timer.timer_ram.group[0].slice[1].quarter[0].ram.memory[53] =
+                dut.timer.timer_ram.group[0].slice[1].quarter[0].ram.memory[53] ^ 9'b000100000;
+            dut.timer.check_memory[53] = dut.timer.check_memory[53] ^ 2'b01;
+            quiet(9000);
+            expect_outcomes(53, 3, {op(K_DATA, 3), op(K_PARK, 16), op(K_TIMER, 18)});
+            expect_completion(53, 5'b01100, 0, 0);
+            expect_count("timer word errors", global_count[9] - word_errors, 1);
+        end
+    endtask
+
     // ------------------------------------------------------------------------
     // Inspection and SECDED
     // ------------------------------------------------------------------------
@@ -535,6 +554,7 @@
             case_source_tag;
             case_random;
             case_timer;
+            case_timer_double;
             case_replay_faults;
             case_replay_queue;
             $display("steer_tb: outcomes 0..22:");
