@@ -422,12 +422,21 @@ module steer_pipe (
     wire [5:0]  s_parks       = s_base[127:122];
     wire [63:0] s_bitmap      = s_base[198:135];
 
-    // Result fields, from the operation alone
-    wire [14:0] s_message_length = s_op[O_MLENGTH +: 15];
-    wire [14:0] s_result_length  = s_op[O_RLENGTH +: 15];
-    wire [14:0] s_result_limit   = s_message_length < s_result_length ? s_message_length : s_result_length;
-    wire [14:0] s_capped_limit   = s_result_limit > 15'd16384 ? 15'd16384 : s_result_limit;
-    wire [14:0] s_write_limit    = s_op[O_RESULT +: 2] == 2'd1 ? s_capped_limit : s_result_limit;
+    // Result fields, from the operation alone, so the limits are formed in
+    // stage D and only the write length here
+    wire [14:0] d_message_length = d_op[O_MLENGTH +: 15];
+    wire [14:0] d_result_length  = d_op[O_RLENGTH +: 15];
+    wire [14:0] d_result_limit   = d_message_length < d_result_length ? d_message_length : d_result_length;
+    wire [14:0] d_capped_limit   = d_result_limit > 15'd16384 ? 15'd16384 : d_result_limit;
+    reg  [14:0] s_result_limit;
+    reg  [14:0] s_write_limit;
+    reg         s_result_cut;
+
+    always @(posedge core_clk) begin
+        s_result_limit <= d_result_limit;
+        s_write_limit  <= d_op[O_RESULT +: 2] == 2'd1 ? d_capped_limit : d_result_limit;
+        s_result_cut   <= d_message_length > d_result_length;
+    end
     wire [8:0]  s_length         = s_op[O_LENGTH +: 9];
 
     // Bit i of the bitmap, selected with a one-hot index from stage D
@@ -473,7 +482,7 @@ module steer_pipe (
 
         o_result_limit <= s_result_limit;
         o_write_limit  <= s_write_limit;
-        o_result_cut   <= s_message_length > s_result_length;
+        o_result_cut   <= s_result_cut;
         o_result_write <= s_write_limit == 15'd0 ? {s_length != 9'd0, 9'd0}
                         : {6'd0, s_length} > s_write_limit ? {1'b1, s_write_limit[8:0]} : {1'b0, s_length};
 
