@@ -113,7 +113,7 @@ Address  Name          Access Reset       Function
 0x0004   CONTROL       RW     0x00000003  port enables, see below
 0x0008   SOFT_RESET    W1P    0x00000000  per-domain soft reset, see below
 0x000C   STATUS        RO     see below   link, clock and lock status
-0x0010   ERROR_FLAGS   W1C    0x00000000  uncorrectable memory errors
+0x0010   ERROR_FLAGS   W1C    0x00000000  memory errors not corrected
 0x0014   SCRATCH       RW     0x00000000  no function
 0x0018   CYCLE_COUNT   RO     0x00000000  core cycles since core reset, bits 31:0
 ======== ============= ====== =========== =======================================
@@ -171,16 +171,17 @@ Bit   Field              Meaning when 1
 ===== ================== ===================================================
 
 The ERROR_FLAGS fields are given in the following table. Each flag is set by
-the first uncorrectable error of its memory, which is also counted (section
-3.6).
+the first error of its memory that is not corrected, which is also counted
+(section 3.6).
 
 ===== ================= =================================================
 Bit   Field             Set by
 ===== ================= =================================================
 0     table_error       uncorrectable steering-table entry
 1     bitmap_error      uncorrectable duplicate-bitmap word
-2     timer_error       timer RAM parity error
+2     timer_error       timer RAM word with a nonzero syndrome
 3     sram_error        uncorrectable SRAM word in a replay
+4     source_tag_error  source and tag RAM parity error
 ===== ================= =================================================
 
 3.2 Steering table
@@ -192,7 +193,7 @@ table entry, as listed in the following table.
 ======== =============== ====== =========== ==================================================
 Address  Name            Access Reset       Function
 ======== =============== ====== =========== ==================================================
-0x1000   TIMEOUT         RW     0x0000005C  bits 15:0 timeout in epochs, 0 disables expiry
+0x1000   TIMEOUT         RW     0x0000005C  bits 13:0 timeout in epochs, 0 disables expiry
 0x1004   EPOCH           RO     0x00000000  bits 15:0 current epoch
 0x1008   OPEN_MESSAGES   RO     0x00000000  bits 13:0 entries in OPEN_UNMATCHED, MATCHING or OPEN_MATCHED
 0x100C   HOLD_QUEUE      RO     0x00000000  bits 8:0 flits in the hold queue, bits 24:16 high-water mark
@@ -234,6 +235,7 @@ ENTRY_WORD0  13:11   flags (bit 11 expired during match, 12 unexpected, 13 trunc
 ENTRY_WORD0  20:14   packet count
 ENTRY_WORD0  27:21   packets received
 ENTRY_WORD0  28      chain valid
+ENTRY_WORD0  29      source and tag parity error read since the entry opened
 ENTRY_WORD0  30      uncorrectable error in the capture
 ENTRY_WORD0  31      capture done, cleared by a write to ENTRY_SELECT
 ENTRY_WORD1  13:0    chain head slot
@@ -414,11 +416,12 @@ Offset  Name                      Event
 0x28    BITMAP_UNCORRECTABLE      duplicate-bitmap uncorrectable error
 0x2C    SRAM_CORRECTED            SRAM single-bit error corrected in a replay
 0x30    SRAM_UNCORRECTABLE        SRAM uncorrectable error in a replay
-0x34    TIMER_PARITY              timer RAM parity error
+0x34    TIMER_PARITY              timer RAM word with a nonzero syndrome
 0x38    HOST_XOFF_CYCLES          core cycle with host back-pressure in effect
 0x3C    HOST_COMMAND_ERRORS       host receive command with a reserved opcode or a broken word sequence
 0x40    REGISTER_READS            register read answered
 0x44    HOST_LINK_RESTARTS        host link went down
+0x48    SOURCE_TAG_PARITY         source and tag RAM word read with a parity error
 ======= ========================= ==================================================================
 
 The context counters of context c are listed in the following table, as
@@ -866,10 +869,11 @@ end-to-end time, so a packet that stays broken is counted once per copy.
 -----------------
 
 The steering table and the duplicate bitmap carry SECDED check bits, the timer
-RAM one parity bit per word and each SRAM word SECDED over its 64 data bits.
-An error is found when the word is read: a table and bitmap word by every
-steering operation on its message ID, a timer word by the sweep once per
-epoch, and an SRAM word by the replay. The outcome of each error is given in
+RAM five check bits of a distance-3 code per word, the source and tag RAM one
+parity bit per byte and each SRAM word SECDED over its 64 data bits. An error
+is found when the word is read: a table, bitmap and source and tag word by
+every steering operation on its message ID, a timer word by the sweep once
+per epoch, and an SRAM word by the replay. The outcome of each error is given in
 the following table, for an error in a word that no operation reads between
 the error and the next packet of its message.
 
@@ -889,15 +893,25 @@ steering table     two bits         outcome 21: the operation is dropped, a pack
 duplicate bitmap   one bit          corrected as the table, BITMAP_CORRECTED + 1
 duplicate bitmap   two bits         outcome 21 as the table, BITMAP_UNCORRECTABLE + 1, TABLE_UNCORRECTABLE
                                     of the packet's source + 1, ERROR_FLAGS bit 1
-timer RAM          one bit          parity error at the next sweep visit, taken as an expiry: an open
+timer RAM          one or two bits  nonzero syndrome at the next sweep visit, taken as an expiry: an open
                                     entry completes incomplete then (outcome 18, or 19 while MATCHING) and
                                     its timer word is rewritten. TIMER_PARITY + 1, ERROR_FLAGS bit 2. On a
                                     FREE or completed entry the expiry is ignored (outcome 22) and the
-                                    error is counted again at every visit
-timer RAM          two bits         not detected. The entry expires by the changed word, at the next visit
-                                    without a count when the age it gives has reached TIMEOUT (two high
-                                    start-epoch bits), later than its timeout, or never when the active
-                                    bit is cleared
+                                    error is counted again at every visit. The word is {check bits 19:15,
+                                    active 14, start epoch 13:0}, bits 17:0 in the timer bank and bits
+                                    19:18 in a separate block (Receive-Steering Image Specification,
+                                    section 8.4)
+source and tag RAM odd number of    parity error, read by every operation on the message ID until one
+                   bits in a byte   writes the word back with new parity and the data as read (an inspect
+                                    or a cancelled expiry writes nothing back). SOURCE_TAG_PARITY + 1 for
+                                    every such read, ERROR_FLAGS bit 4. The operation proceeds as without
+                                    the error. Unless it opens the entry, it sets the entry's
+                                    source_tag_error flag (ENTRY_WORD0 bit 29), which stays until the entry
+                                    opens again, and the message's completion carries the source and tag
+                                    as read with b1 bit 2 set. An error in the tag bytes read before the
+                                    match result sets the flag too, and the result then writes the tag
+source and tag RAM even number of   not detected. The completion carries the changed source or tag with
+                   bits in a byte   b1 bit 2 clear
 SRAM word          one bit          corrected in the replay and written, SRAM_CORRECTED + 1
 SRAM word          two bits         the replayed packet is dropped and never written, SRAM_UNCORRECTABLE
                                     + 1, ERROR_FLAGS bit 3. It was acknowledged when parked, so the message
@@ -914,5 +928,3 @@ park next slot     other change     no check bits, not detected. The walk follow
                                     it, which this release does not bound
 ================== ================ ========================================================================
 
-The source and tag RAM stores one parity bit per byte, which this release
-does not check, so an error there reaches the completion's source or tag.

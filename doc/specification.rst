@@ -375,7 +375,7 @@ A completion is 20 bytes with the fields given in the following table.
 Bytes      Field
 ========== =============================================================================
 b0         {4'h2, context[2:0], 1'b0}
-b1         {complete, timed_out, unmatched, unexpected, truncated, 3'b000}
+b1         {complete, timed_out, unmatched, unexpected, truncated, source_tag_error, 2'b00}
 b2, b3     {msg_id[12:0], 3'b000}
 b4         {gen[4:0], 3'b000}
 b5, b6     cookie, or the overflow slot index for an unexpected message
@@ -554,17 +554,23 @@ Bits       Field              Meaning
 120:107    chain_head         first slot of the parked chain
 121        chain_valid        a parked chain exists and has not been handed to a replay
 127:122    parks_in_flight    parks admitted and not yet reported done, 0 to 63
-134:128    spare              zero
+128        source_tag_error   a source and tag parity error was read since the entry opened
+134:129    spare              zero
 143:135    check              SECDED over bits 134:0
 ========== ================== =====================================================================
 
 The duplicate bitmap holds 64 bits and 8 SECDED bits per message, in 32 EBRs.
 Bit i is set when packet i is written or parked. The timer RAM holds per
-message a 16-bit start epoch, an active bit and a parity bit, 8,192 x 18 in 8
-EBRs. The source and tag RAM holds the message's source (bits 31:16) and tag
-(bits 15:0) with one parity bit per byte, 8,192 x 36 in 16 EBRs. The source is
-written when the entry opens and the tag when the header is matched, because a
-completion must carry both and the entry has no room for them.
+message a 14-bit start epoch, an active bit and five check bits, 8,192 x 20 in
+9 EBRs (section 8.4). The source and tag RAM holds the message's source (bits
+31:16) and tag (bits 15:0) with one parity bit per byte, 8,192 x 36 in 16
+EBRs. The source is written when the entry opens and the tag when the header
+is matched, because a completion must carry both and the entry has no room for
+them. Every operation checks the parity of the word it reads, because any
+operation that writes the entry back also rewrites the word with new parity,
+and an error checked only by the completion would have been overwritten by
+then. An error read by an operation sets source_tag_error, unless the
+operation opens the entry and so writes a new source.
 
 The state encoding is given in the following table.
 
@@ -718,7 +724,10 @@ expired match, dropped      0        1         1         0            0         
 
 The source is the one recorded when the entry opened, the message ID and
 generation are the entry's, and the length of a complete message is the number
-of bytes written. Parked packets of a timed-out message are never written. An
+of bytes written. The status bit source_tag_error is the entry's flag of
+section 8.1, and the completion then carries the source and tag as read.
+The flag is also set by a tag error read before the match result, which then
+writes the tag. Parked packets of a timed-out message are never written. An
 expired match still consumes its posted receive or overflow slot and reports
 it, so no receive is lost.
 
@@ -727,11 +736,24 @@ it, so no receive is lost.
 
 The sweep reads one timer RAM entry per core cycle, so each entry once per
 8,192 cycles. That period is the epoch, 109.2 us, and a 16-bit epoch counter
-advances when the sweep wraps. An entry expires when it is active and
-(epoch - start) mod 65,536 is at least TIMEOUT at its visit. A message
-therefore expires between TIMEOUT - 1 and TIMEOUT + 1 epochs after its first
-packet. TIMEOUT ranges from 1 to 65,535 epochs (109 us to 7.16 s), its reset
-value 92 gives 10.05 ms, and 0 disables expiry. An expiry is issued as an
+advances when the sweep wraps. A timer word holds bits 13:0 of the start
+epoch, the active bit (bit 14) and five check bits (bits 19:15). An entry
+expires when it is active and (epoch - start) mod 16,384 is at least TIMEOUT
+at its visit. A message therefore expires between TIMEOUT - 1 and TIMEOUT + 1
+epochs after its first packet. TIMEOUT ranges from 1 to 16,383 epochs
+(109 us to 1.79 s), its reset value 92 gives 10.05 ms, and 0 disables expiry.
+
+The check bits must show every one- and two-bit error of the word, which
+needs a code of distance 3. Over a 16-bit start and the active bit, 17 data
+bits, that takes five check bits, 22 bits in all, and 22 bits for 8,192
+entries take 10 EBRs (eight as 2,048 x 9 and two as 4,096 x 4). One EBR more
+than the 8 of a parity word is available, which gives 20 bits (one more block
+as 8,192 x 2). A distance-3 code of 20 bits holds at most 15 data bits, since
+2^20 / 21 is below 2^16, so the start epoch keeps 14 bits and TIMEOUT loses
+its two top bits. Column i of the check matrix, for data bit i, is a distinct
+5-bit value of two or more ones, so every one- and two-bit error gives a
+nonzero syndrome. A word with a nonzero syndrome is taken as an expiry, as
+the Receive-Steering Image Interface, section 6.2, gives. An expiry is issued as an
 operation of kind 5. An operation ahead of it in the pipeline may complete the
 message, and the expiry then finds DONE or TIMED_OUT and is ignored (outcome
 22). The entry cannot be reopened in the few cycles between the sweep's read
@@ -780,7 +802,11 @@ The hold queue and the headers waiting for their match results have no limit
 of their own, because they keep their packets in the same 32 buffers. A held
 packet keeps its buffer while it waits for its reissue, and a header keeps
 its buffer from its steering operation until its result has written or
-discarded its payload. The hold queue has one place per buffer, so it cannot
+discarded its payload. A result answers one header buffer, the
+lowest-numbered one that waits with its message ID and generation. Two wait
+when a header is resent after its entry was freed as uncorrectable, and the
+second result then finds the entry past MATCHING, is ignored (outcome 22)
+and frees the other buffer. The hold queue has one place per buffer, so it cannot
 overflow. While every buffer is taken, steer takes no first flit, and a
 granted header waits at the ingress, with nothing else granted, until a
 buffer is freed. Under host back-pressure, matched headers whose writes wait
@@ -1386,7 +1412,7 @@ fabric_tx x2   2,000       2       900            2        acknowledgment queue 
 match_engine   24,000      24      24,000         33       key RAM 13,800, comparators 6,100, select 1,500,
                                                            compactor and queues 2,600. Keys and descriptors
                                                            4,096 x 144 (32 EBRs), overflow rings (1)
-steer          5,000       80      4,000          124      table 64, bitmap 32, timer 8, source and tag 16,
+steer          5,000       80      4,000          125      table 64, bitmap 32, timer 9, source and tag 16,
                                                            payload store of 32 packet buffers 4
 park           4,000       12      1,800          19       next table 14 and written bits 1, SRAM write and
                                                            read crossings 2 + 2
@@ -1394,14 +1420,14 @@ host_tx        3,000       8       2,200          5        host queue and crossi
 host_rx        2,500       4       2,000          1        command crossing 512 x 36, register read mux
 stats          2,000       6       1,800          5        counters 1, histograms 2, trace 2
 ingress, top   none        none    600            0        arbiter, resets, clock monitors
-Total          47,500      144     41,500         197
+Total          47,500      144     41,500         198
 ============== =========== ======= ============== ======== ==================================================
 
-The estimate uses 50% of the LUTs and 95% of the EBRs, so 11 EBRs remain. The
+The estimate uses 50% of the LUTs and 95% of the EBRs, so 10 EBRs remain. The
 steering unit exceeds the requirements' 80 EBRs because the table, bitmap,
 timer and source and tag RAM are sized by 8,192 messages. The later release
 adds a 32-bit payload checksum per message, which needs 8,192 x 32 bits (16
-EBRs), 5 more than remain. It must take them from the park crossings or the
+EBRs), 6 more than remain. It must take them from the park crossings or the
 trace buffer, and this is recorded as an open risk.
 
 11.4 SRAM bandwidth
