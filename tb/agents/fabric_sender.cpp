@@ -3,6 +3,7 @@
 // ----------------------------------------------------------------------------
 #include "fabric_sender.h"
 
+#include <algorithm>
 #include <cstdio>
 
 namespace tb {
@@ -268,6 +269,120 @@ void FabricSender::handle_message(const TxMessage& m, double time)
     }
     if (on_message)
         on_message(port_, m, time);
+}
+
+}  // namespace tb
+
+namespace tb {
+
+// ============================================================================
+// Message IDs from a small pool
+// ============================================================================
+
+// Generations behind at which a packet still reads as older, the difference
+// of 16 (specification, section 5.2)
+constexpr int OLDEST_BEHIND = 16;
+
+// An ID runs at most this many messages ahead of the pool's least-used one,
+// so that IDs held by timeouts catch up
+constexpr int USE_SPREAD = 8;
+
+void IdPool::configure(int first, int count, double expire)
+{
+    first_  = first & 8191;
+    count_  = std::max(0, std::min(count, 8192 - first_));
+    expire_ = expire;
+    next_   = 0;
+    uses_.assign(size_t(count_), 0);
+}
+
+int IdPool::take(const std::vector<uint8_t>& busy, const std::vector<uint8_t>& generation,
+                 const std::function<int(uint16_t)>& in_flight)
+{
+    int best = -1;
+    int least = *std::min_element(uses_.begin(), uses_.end());
+    for (int k = 0; k < count_; k++) {
+        int id = first_ + (next_ + k) % count_;
+        if (busy[id] || in_flight(uint16_t(id)) > 0 || uses_[id - first_] > least + USE_SPREAD)
+            continue;
+        bool due = false;
+        for (const Straggler& straggler : held_)
+            due = due || (straggler.item.packet.header.msg_id == id && straggler.target == generation[id]);
+        if (due)
+            continue;
+        if (best < 0 || uses_[id - first_] < uses_[best - first_])
+            best = id;
+    }
+    if (best < 0)
+        return -1;
+    next_ = (best - first_ + 1) % count_;
+    uses_[best - first_]++;
+    return best;
+}
+
+int IdPool::plan(int message, const std::vector<FabricPacket>& packets, std::mt19937_64& random)
+{
+    std::uniform_real_distribution<double> unit(0.0, 1.0);
+    int count = int(packets.size());
+    if (count < 2 || unit(random) >= expire_)
+        return -1;
+
+    // Half lose their header and expire unmatched, half a data packet
+    int withheld = (random() & 1) ? 0 : 1 + int(random() % uint64_t(count - 1));
+    int copy = int(random() % uint64_t(count - 1));
+    if (withheld == 0 || copy >= withheld)
+        copy++;
+    Plan plan;
+    plan.withheld.packet  = packets[size_t(withheld)];
+    plan.withheld.message = message;
+    plan.copy.packet      = packets[size_t(copy)];
+    plan.copy.message     = message;
+    plans_[message] = plan;
+    return withheld;
+}
+
+int IdPool::withheld(int message) const
+{
+    auto found = plans_.find(message);
+    return found == plans_.end() ? -1 : found->second.withheld.packet.header.pkt_index;
+}
+
+void IdPool::message_done(int message, bool timed_out, uint8_t generation)
+{
+    auto found = plans_.find(message);
+    if (found == plans_.end())
+        return;
+    Plan plan = found->second;
+    plans_.erase(found);
+    if (!timed_out)
+        return;
+
+    // Lags taken in turn, so every one from 0 to the oldest comes up
+    for (const SendItem* item : {&plan.withheld, &plan.copy}) {
+        Straggler straggler;
+        straggler.item   = *item;
+        straggler.behind = lag_++ % (OLDEST_BEHIND + 1);
+        straggler.target = uint8_t((generation + straggler.behind) & 31);
+        held_.push_back(straggler);
+    }
+}
+
+std::vector<Straggler> IdPool::due(const std::vector<uint8_t>& generation,
+                                   const std::function<int(uint16_t)>& device_generation, bool flush)
+{
+    std::vector<Straggler> ready;
+    for (auto it = held_.begin(); it != held_.end();) {
+        uint16_t id = it->item.packet.header.msg_id;
+        bool reached = flush || generation[id] == it->target;
+        if (reached && device_generation(id) == generation[id]) {
+            it->behind = (generation[id] - it->item.packet.header.gen) & 31;
+            ready.push_back(*it);
+            it = held_.erase(it);
+        } else {
+            ++it;
+        }
+    }
+    return ready;
 }
 
 }  // namespace tb

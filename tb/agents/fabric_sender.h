@@ -5,6 +5,8 @@
 #include <cstdint>
 #include <deque>
 #include <functional>
+#include <map>
+#include <random>
 #include <string>
 #include <vector>
 
@@ -94,6 +96,57 @@ private:
     uint8_t expected_ = 0;
     uint64_t commits_since_training_ = 0;
     double last_time_ = 0;
+};
+
+// ============================================================================
+// Message IDs from a small pool
+// ============================================================================
+
+// A packet of a timed-out message, held until its ID has moved on by the
+// given number of generations
+struct Straggler {
+    SendItem item;
+    int      behind = 0;
+    uint8_t  target = 0;
+};
+
+class IdPool {
+public:
+    void configure(int first, int count, double expire);
+    bool active() const { return count_ > 0; }
+    int first() const { return first_; }
+    int count() const { return count_; }
+
+    // The least-used free ID, or -1. An ID stays out while one of its
+    // stragglers is due or on its way to the device.
+    int take(const std::vector<uint8_t>& busy, const std::vector<uint8_t>& generation,
+             const std::function<int(uint16_t)>& in_flight);
+
+    // Whether a new message is left to time out, and the packet it withholds
+    int plan(int message, const std::vector<FabricPacket>& packets, std::mt19937_64& random);
+    int withheld(int message) const;
+
+    // A timed-out message's withheld packet and a copy of one it sent
+    void message_done(int message, bool timed_out, uint8_t generation);
+
+    // Stragglers whose ID has reached its target generation in the device,
+    // or all of them once no new message will come
+    std::vector<Straggler> due(const std::vector<uint8_t>& generation,
+                               const std::function<int(uint16_t)>& device_generation, bool flush);
+    bool pending() const { return !held_.empty(); }
+
+private:
+    struct Plan {
+        SendItem withheld, copy;
+    };
+
+    int first_ = 0, count_ = 0;
+    double expire_ = 0;
+    int next_ = 0;
+    int lag_ = 0;
+    std::vector<int> uses_;
+    std::map<int, Plan> plans_;
+    std::vector<Straggler> held_;
 };
 
 }  // namespace tb

@@ -593,6 +593,8 @@ bool Bench::sync_reached()
     for (int p = 0; p < 2; p++)
         if (!sender_[p].idle())
             return false;
+    if (pool_.pending())
+        return false;
     if (host_.pending_commands() || host_.read_outstanding())
         return false;
     for (const TrafficMessage& m : messages_)
@@ -836,6 +838,10 @@ bool Bench::execute(Action& a)
         p.spread = number(a, "spread", 1) != 0;
         if (a.keys.count("gap"))
             p.header_gap_ps = parse_time(a.keys["gap"]);
+        if (a.keys.count("pool")) {
+            pool_.configure(int(number(a, "first", 0)), int(number(a, "pool", 0)), real(a, "expire", 0));
+            model_.soak_pool(pool_.first(), pool_.count(), int(number(a, "laps", 0)));
+        }
         generators_.push_back(g);
         return true;
     }
@@ -1183,8 +1189,9 @@ int Bench::create_message(uint8_t context, int length, uint16_t source, uint16_t
                           int generator)
 {
     // Round-robin ID, reused only after its message-done
-    int id = -1;
-    for (int k = 0; k < 8192; k++) {
+    bool pooled = generator >= 0 && pool_.active();
+    int id = pooled ? pool_.take(id_busy_, id_gen_, [this](uint16_t i) { return model_.stragglers_waiting(i); }) : -1;
+    for (int k = 0; k < 8192 && !pooled; k++) {
         int candidate = (next_id_ + k) & 8191;
         if (!id_busy_[candidate]) {
             id = candidate;
@@ -1193,7 +1200,8 @@ int Bench::create_message(uint8_t context, int length, uint16_t source, uint16_t
     }
     if (id < 0)
         return -1;
-    next_id_ = (id + 1) & 8191;
+    if (!pooled)
+        next_id_ = (id + 1) & 8191;
     id_busy_[id] = 1;
     id_gen_[id] = uint8_t((id_gen_[id] + 1) & 31);
 
@@ -1295,7 +1303,8 @@ void Bench::generator_tick(int index)
             break;
         g.created++;
         g.in_post++;
-        if (unit(random_) < p.unexpected) {
+        int withheld = pool_.active() ? pool_.plan(message, messages_[message].packets, random_) : -1;
+        if (unit(random_) < p.unexpected || withheld == 0) {
             messages_[message].posted = false;
             g.ready.push_back(message);
             continue;
@@ -1322,6 +1331,15 @@ void Bench::generator_tick(int index)
                 return;
         g.preposted = true;
     }
+
+    // Stragglers of timed-out messages go ahead of the queue
+    if (pool_.active())
+        for (const Straggler& straggler : pool_.due(id_gen_, [this](uint16_t i) { return model_.generation(i); },
+                                                    g.created >= p.count)) {
+            int port = pick_port(-1);
+            sender_[port].enqueue_front(straggler.item);
+            model_.straggler_sent(now_, port, straggler.item.packet, straggler.behind);
+        }
 
     // Release to the senders while their queues are short
     while (!g.ready.empty()) {
@@ -1374,7 +1392,10 @@ void Bench::release_generated(Generator& g, int message)
     } else {
         order.insert(order.begin(), 0);
     }
+    int withheld = pool_.withheld(message);
     for (int index : order) {
+        if (index == withheld)
+            continue;
         SendItem item;
         item.packet = m.packets[index];
         item.earliest = index == 0 ? header_time : now_;
@@ -1594,6 +1615,7 @@ void Bench::on_tx_message(int port, const TxMessage& m, double)
     uint32_t key = (uint32_t(m.msg_id) << 5) | m.gen;
     if (m.kind == TxKind::Ack) {
         acks_seen_[port][packet_key(m.msg_id, m.gen, m.pkt_index)]++;
+        model_.observed_ack(now_, port, m.msg_id, m.gen, m.pkt_index);
         auto found = active_.find(key);
         if (found != active_.end()) {
             TrafficMessage& t = messages_[found->second];
@@ -1604,6 +1626,8 @@ void Bench::on_tx_message(int port, const TxMessage& m, double)
     }
     if (m.kind != TxKind::MessageDone)
         return;
+    if (m.timed_out)
+        model_.observed_expiry(now_, m.msg_id, m.gen);
 
     // Newest model record of this ID and generation
     for (size_t r = model_.records.size(); r-- > 0;) {
@@ -1622,6 +1646,7 @@ void Bench::on_tx_message(int port, const TxMessage& m, double)
         t.done = true;
         t.timed_out = m.timed_out;
         id_busy_[t.msg_id] = 0;
+        pool_.message_done(found->second, m.timed_out, t.gen);
         active_.erase(found);
     }
 }
@@ -1702,6 +1727,7 @@ void Bench::on_host_transaction(const HostTransaction& t, double start, double)
                 fail("duplicate " + t.text());
             }
             o.writes[t.address] = {data, start};
+            model_.host_write(start, t.msg_id, t.address, data);
             if (o.completed) {
                 o.late_writes++;
                 fail(t.text() + " after its completion");
@@ -1719,6 +1745,7 @@ void Bench::on_host_transaction(const HostTransaction& t, double start, double)
             o.completed = true;
             o.completion = t.completion;
             o.completion_time = start;
+            model_.host_completion(start, t.completion);
             if (expire_active_ && expire_.calibration >= 0 && expire_.completion_time < 0 &&
                 t.completion.msg_id == messages_[expire_.calibration].msg_id && t.completion.timed_out)
                 expire_.completion_time = start;
@@ -1985,6 +2012,8 @@ void Bench::final_checks()
 
     check_messages();
     check_acks();
+    for (const std::string& text : model_.soak_check())
+        fail(text);
 
     // Post refusals and empty-ring reports
     auto sorted = [](std::vector<std::pair<uint8_t, uint16_t>> v) {
@@ -2205,7 +2234,7 @@ int Bench::report(FILE* out)
                  "%llu parked (%llu of them free in order), %llu matched, %llu unexpected, %llu header drops, "
                  "%llu timeouts\n",
             model_.records.size(), ambiguous, (unsigned long long)c.accepted, (unsigned long long)c.duplicates,
-            (unsigned long long)(c.stragglers + c.stale), (unsigned long long)c.parked,
+            (unsigned long long)c.stragglers, (unsigned long long)c.parked,
             (unsigned long long)c.parked_order_free, (unsigned long long)c.matched,
             (unsigned long long)c.unexpected, (unsigned long long)c.header_drops, (unsigned long long)c.timeouts);
     if (latency_samples_)
@@ -2230,6 +2259,8 @@ int Bench::report(FILE* out)
                 (unsigned long long)measure_.packets,
                 100.0 * double(measure_.parked) / double(std::max<uint64_t>(1, measure_.packets)));
     }
+    for (const auto& line : model_.soak_report())
+        fprintf(out, "%-16s%s\n", line.first.c_str(), line.second.c_str());
     for (const auto& value : register_values_)
         fprintf(out, "register        %-28s 0x%08x\n", value.first.c_str(), value.second);
     for (const std::string& text : trace_lines_)

@@ -271,6 +271,7 @@ private:
     std::vector<TrafficMessage> messages_;
     std::map<std::string, int> named_;
     std::vector<Generator> generators_;
+    IdPool pool_;
     std::vector<uint8_t> id_busy_;
     std::vector<uint8_t> id_gen_;
     int next_id_ = 0;

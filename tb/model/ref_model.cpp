@@ -137,6 +137,21 @@ void RefModel::set_timeout(double time, int epochs)
             timers_.emplace(expiry_nominal(entries_[id]), uint16_t(id));
 }
 
+// The device's own expiry, seen at its pins as a timed-out message done or
+// completion, stands for the nominal one when it falls inside the window, so
+// that an ID reused after it opens a new generation in the model as well
+void RefModel::observed_expiry(double time, uint16_t msg_id, uint8_t gen)
+{
+    advance(time);
+    Entry& entry = entries_[msg_id & 0x1FFF];
+    if (!is_open(entry.state) || entry.gen != gen || config_.timeout_epochs == 0 || entry.forced_expiry >= 0)
+        return;
+    double nominal = expiry_nominal(entry);
+    if (time < nominal - epoch_ps() - config_.timer_guard_ps || time > nominal + epoch_ps() + config_.timer_guard_ps)
+        return;
+    expire(msg_id, time);
+}
+
 void RefModel::expire(uint16_t msg_id, double time)
 {
     Entry& entry = entries_[msg_id];
@@ -371,6 +386,8 @@ void RefModel::open_entry(Entry& entry, const FabricPacket& packet, double time)
     record.first_time = time;
     entry.record = int(records.size());
     records.push_back(record);
+    records_by_id_[h.msg_id].push_back(entry.record);
+    generation_uses_[h.msg_id][h.gen & 31]++;
     if (config_.timeout_epochs > 0)
         timers_.emplace(expiry_nominal(entry), h.msg_id);
 }
@@ -380,6 +397,17 @@ void RefModel::packet(double time, int port, const FabricPacket& packet)
     advance(time);
     const PacketHeader& h = packet.header;
     Entry& entry = entries_[h.msg_id & 0x1FFF];
+
+    // Stragglers sent on purpose
+    auto waiting = straggler_waiting_.find(packet_key(h.msg_id, h.gen, h.pkt_index));
+    if (waiting != straggler_waiting_.end()) {
+        int index = waiting->second.front();
+        waiting->second.pop_front();
+        if (waiting->second.empty())
+            straggler_waiting_.erase(waiting);
+        waiting_by_id_[h.msg_id]--;
+        straggler_commit(index, time, port, entry, packet);
+    }
 
     // An uncorrectable entry drops the packet and is rewritten as FREE
     if (entry.uncorrectable) {
@@ -718,6 +746,282 @@ void RefModel::finish(Entry& entry, double time, bool timed_out)
             if (entry.last_port < 0 || entry.last_port == p)
                 sink->message_done(p, record.msg_id, entry.gen, timed_out);
     }
+}
+
+// ============================================================================
+// Soak accounting
+// ============================================================================
+
+void RefModel::soak_pool(int first, int count, int laps)
+{
+    pool_first_ = first;
+    pool_count_ = count;
+    pool_laps_  = laps;
+}
+
+int RefModel::generation(uint16_t msg_id) const
+{
+    const Entry& entry = entries_[msg_id & 0x1FFF];
+    return entry.state == EntryState::Free ? -1 : entry.gen;
+}
+
+int RefModel::stragglers_waiting(uint16_t msg_id) const
+{
+    auto found = waiting_by_id_.find(msg_id);
+    return found == waiting_by_id_.end() ? 0 : found->second;
+}
+
+void RefModel::straggler_sent(double time, int port, const FabricPacket& packet, int behind)
+{
+    const PacketHeader& h = packet.header;
+    StragglerRecord straggler;
+    straggler.key    = packet_key(h.msg_id, h.gen, h.pkt_index);
+    straggler.port   = port & 1;
+    straggler.behind = behind;
+    straggler.sent   = time;
+    auto ids = records_by_id_.find(h.msg_id);
+    if (ids != records_by_id_.end())
+        for (auto it = ids->second.rbegin(); it != ids->second.rend(); ++it)
+            if (records[*it].gen == h.gen) {
+                straggler.record = *it;
+                break;
+            }
+    int index = int(stragglers.size());
+    stragglers.push_back(straggler);
+    straggler_waiting_[straggler.key].push_back(index);
+    straggler_keys_.emplace(straggler.key, index);
+    waiting_by_id_[h.msg_id]++;
+}
+
+// Outcome 8 or 9 of the specification, section 8.2, is the only discard a
+// straggler may take. From its commit on, no packet of its message may be
+// written.
+void RefModel::straggler_commit(int index, double time, int port, const Entry& entry, const FabricPacket& packet)
+{
+    StragglerRecord& straggler = stragglers[size_t(index)];
+    const PacketHeader& h = packet.header;
+    straggler.committed = time;
+    straggler.port      = port & 1;
+    straggler.state     = entry.state;
+    bool older = entry.state != EntryState::Free && generation_order(h.gen, entry.gen) < 0;
+    bool after_done = (entry.state == EntryState::Done || entry.state == EntryState::TimedOut) && h.gen == entry.gen;
+    if (entry.uncorrectable) {
+        straggler.outcome = 21;
+    } else if (!well_formed(packet)) {
+        straggler.outcome = 10;
+    } else if (older) {
+        straggler.outcome = 8;
+        straggler.found_behind = (entry.gen - h.gen) & 31;
+    } else if (after_done) {
+        straggler.outcome = 9;
+        straggler.found_behind = 0;
+    }
+    if (straggler.record >= 0) {
+        records[size_t(straggler.record)].payloads[256u * h.pkt_index] = packet.payload;
+        auto closed = closed_.find(straggler.record);
+        if (closed == closed_.end() || closed->second > time)
+            closed_[straggler.record] = time;
+    }
+}
+
+void RefModel::observed_ack(double time, int port, uint16_t msg_id, uint8_t gen, uint8_t index)
+{
+    auto range = straggler_keys_.equal_range(packet_key(msg_id, gen, index));
+    for (auto it = range.first; it != range.second; ++it) {
+        StragglerRecord& straggler = stragglers[size_t(it->second)];
+        if (straggler.committed >= 0 && straggler.committed <= time && straggler.acknowledged < 0 &&
+            straggler.port == (port & 1)) {
+            straggler.acknowledged = time;
+            return;
+        }
+    }
+}
+
+void RefModel::host_completion(double time, const CompletionFields& completion)
+{
+    if (!completion.timed_out)
+        return;
+    observed_expiry(time, completion.msg_id, completion.gen);
+    auto ids = records_by_id_.find(completion.msg_id);
+    if (ids == records_by_id_.end())
+        return;
+    for (auto it = ids->second.rbegin(); it != ids->second.rend(); ++it) {
+        const MessageRecord& record = records[size_t(*it)];
+        if (record.gen == completion.gen && record.completed && record.completion.timed_out) {
+            auto closed = closed_.find(*it);
+            if (closed == closed_.end() || closed->second > time)
+                closed_[*it] = time;
+            return;
+        }
+    }
+}
+
+// A write carrying a packet of a timed-out message after its completion, or
+// after one of its stragglers reached the device, is a straggler written.
+// Buffers are 16 KB aligned, so the offset in the buffer names the packet. A
+// write that another generation of the ID expects at that address with that
+// data is that generation's own.
+void RefModel::host_write(double time, uint16_t msg_id, uint64_t address, const Bytes& data)
+{
+    writes_compared_++;
+    auto ids = records_by_id_.find(msg_id);
+    if (data.empty() || ids == records_by_id_.end())
+        return;
+    uint32_t offset = uint32_t(address & 0x3FFF);
+    for (int r : ids->second) {
+        auto closed = closed_.find(r);
+        if (closed == closed_.end() || time <= closed->second)
+            continue;
+        const MessageRecord& record = records[size_t(r)];
+        auto payload = record.payloads.find(offset);
+        if (payload == record.payloads.end() || data.size() > payload->second.size() ||
+            !std::equal(data.begin(), data.end(), payload->second.begin()))
+            continue;
+        bool own = false;
+        for (int other : ids->second) {
+            if (other == r)
+                continue;
+            auto write = records[size_t(other)].writes.find(address);
+            own = own || (write != records[size_t(other)].writes.end() && write->second == data);
+        }
+        if (own)
+            continue;
+        bool sent = false;
+        auto range = straggler_keys_.equal_range(packet_key(msg_id, record.gen, uint8_t(offset / 256)));
+        for (auto it = range.first; it != range.second; ++it)
+            sent = sent || (stragglers[size_t(it->second)].committed >= 0 &&
+                            stragglers[size_t(it->second)].committed < time);
+        if (++late_writes_ > 50)
+            continue;
+        char text[240];
+        snprintf(text, sizeof text,
+                 "%s id %u gen %u packet %u written at %.3f us to 0x%012llx, after its message timed out "
+                 "(closed at %.3f us)",
+                 sent ? "straggler" : "packet of", msg_id, record.gen, offset / 256, time / 1e6,
+                 (unsigned long long)address, closed->second / 1e6);
+        failures.push_back(text);
+    }
+}
+
+std::vector<std::string> RefModel::soak_check() const
+{
+    std::vector<std::string> out = failures;
+    char text[240];
+
+    // Every ID of the pool through all 32 generations the required times
+    int short_ids = 0;
+    for (int id = pool_first_; id < pool_first_ + pool_count_; id++) {
+        auto uses = generation_uses_.find(uint16_t(id));
+        int laps = 0, gen = 0;
+        if (uses != generation_uses_.end()) {
+            const auto& counts = uses->second;
+            gen = int(std::min_element(counts.begin(), counts.end()) - counts.begin());
+            laps = counts[size_t(gen)];
+        }
+        if (laps < pool_laps_ && ++short_ids <= 8) {
+            snprintf(text, sizeof text, "ID %d opened generation %d %d times, %d laps required", id, gen, laps,
+                     pool_laps_);
+            out.push_back(text);
+        }
+    }
+    if (short_ids > 8)
+        out.push_back(std::to_string(short_ids) + " IDs of the pool short of their laps");
+
+    // Every straggler committed, discarded and acknowledged
+    int listed = 0;
+    for (const StragglerRecord& s : stragglers) {
+        unsigned id = s.key >> 11, gen = (s.key >> 6) & 31, index = s.key & 63;
+        const char* why = nullptr;
+        if (s.committed < 0)
+            why = "was never committed";
+        else if (s.outcome != 8 && s.outcome != 9)
+            why = "was not discarded as a straggler";
+        else if (s.acknowledged < 0)
+            why = "was discarded by the model but never acknowledged";
+        if (!why)
+            continue;
+        if (++listed > 20)
+            continue;
+        snprintf(text, sizeof text, "straggler id %u gen %u packet %u (%d behind, sent at %.3f us, found %s) %s", id,
+                 gen, index, s.behind, s.sent / 1e6, state_name(s.state), why);
+        out.push_back(text);
+    }
+    if (listed > 20)
+        out.push_back(std::to_string(listed) + " stragglers failed in all");
+    return out;
+}
+
+std::vector<std::pair<std::string, std::string>> RefModel::soak_report() const
+{
+    std::vector<std::pair<std::string, std::string>> lines;
+    char text[400];
+    if (pool_count_ > 0) {
+        int least = 1 << 30, most = 0, laps = 1 << 30, worst = -1;
+        for (int id = pool_first_; id < pool_first_ + pool_count_; id++) {
+            auto uses = generation_uses_.find(uint16_t(id));
+            int total = 0, low = 0;
+            if (uses != generation_uses_.end()) {
+                for (int count : uses->second)
+                    total += count;
+                low = *std::min_element(uses->second.begin(), uses->second.end());
+            }
+            least = std::min(least, total);
+            most = std::max(most, total);
+            if (low < laps) {
+                laps = low;
+                worst = id;
+            }
+        }
+        snprintf(text, sizeof text,
+                 "IDs %d to %d, %d to %d messages per ID, generation laps min %d (ID %d), %d required",
+                 pool_first_, pool_first_ + pool_count_ - 1, least, most, laps, worst, pool_laps_);
+        lines.emplace_back("pool", text);
+    }
+    if (pool_count_ == 0 && stragglers.empty())
+        return lines;
+
+    int committed = 0, discarded = 0, older = 0, after_done = 0, acknowledged = 0;
+    int by_behind[32] = {};
+    std::map<std::string, int> by_state;
+    for (const StragglerRecord& s : stragglers) {
+        committed += s.committed >= 0;
+        acknowledged += s.acknowledged >= 0;
+        if (s.outcome == 8 || s.outcome == 9) {
+            discarded++;
+            (s.outcome == 8 ? older : after_done)++;
+            by_behind[s.found_behind & 31]++;
+            by_state[state_name(s.state)]++;
+        }
+    }
+    snprintf(text, sizeof text,
+             "%zu sent, %d committed, %d discarded (%d older generation, %d straggler done), %d acknowledged, "
+             "%llu written",
+             stragglers.size(), committed, discarded, older, after_done, acknowledged,
+             (unsigned long long)late_writes_);
+    lines.emplace_back("stragglers", text);
+    std::string ages;
+    for (int behind = 0; behind < 32; behind++)
+        if (by_behind[behind])
+            ages += (ages.empty() ? "" : ", ") + std::to_string(behind) + ": " + std::to_string(by_behind[behind]);
+    lines.emplace_back("straggler ages", "generations behind the entry (difference 32 - age) " + ages);
+    std::string states;
+    for (const auto& state : by_state)
+        states += (states.empty() ? "" : ", ") + state.first + " " + std::to_string(state.second);
+    lines.emplace_back("straggler found", states);
+    snprintf(text, sizeof text, "%llu (%llu matched, %llu unmatched), %llu parked packets freed",
+             (unsigned long long)counters.timeouts,
+             (unsigned long long)(counters.timeouts - counters.unmatched_timeouts),
+             (unsigned long long)counters.unmatched_timeouts, (unsigned long long)counters.parked_freed);
+    lines.emplace_back("timeouts", text);
+    snprintf(text, sizeof text, "%llu of %llu accepted packets (%.1f%%), %llu duplicates",
+             (unsigned long long)counters.parked, (unsigned long long)counters.accepted,
+             100.0 * double(counters.parked) / double(std::max<uint64_t>(1, counters.accepted)),
+             (unsigned long long)counters.duplicates);
+    lines.emplace_back("parked", text);
+    snprintf(text, sizeof text, "%llu host writes compared, %llu of a timed-out message's packet after its completion",
+             (unsigned long long)writes_compared_, (unsigned long long)late_writes_);
+    lines.emplace_back("late writes", text);
+    return lines;
 }
 
 }  // namespace tb

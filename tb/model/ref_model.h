@@ -78,6 +78,18 @@ inline PacketKey packet_key(uint16_t msg_id, uint8_t gen, uint8_t pkt_index)
     return (uint32_t(msg_id) << 11) | (uint32_t(gen & 0x1F) << 6) | (pkt_index & 0x3F);
 }
 
+// A packet of a timed-out message sent on purpose, to be matched to a discard
+struct StragglerRecord {
+    PacketKey  key = 0;
+    int        record = -1;
+    int        port = 0;
+    int        behind = 0;
+    double     sent = 0, committed = -1, acknowledged = -1;
+    int        outcome = -1;
+    int        found_behind = -1;
+    EntryState state = EntryState::Free;
+};
+
 // Optional stream of every output in the order the model produces it
 struct ModelSink {
     virtual ~ModelSink() {}
@@ -106,6 +118,18 @@ public:
     void receives_uncertain(double from, double to);
     void memory_error(double time, MemoryError error, uint16_t msg_id);
     void host_stopped(double time, bool stopped);
+    void observed_expiry(double time, uint16_t msg_id, uint8_t gen);
+
+    // Soak: generation laps of an ID pool, stragglers and late writes
+    void soak_pool(int first, int count, int laps);
+    void straggler_sent(double time, int port, const FabricPacket& packet, int behind);
+    int  stragglers_waiting(uint16_t msg_id) const;
+    int  generation(uint16_t msg_id) const;
+    void observed_ack(double time, int port, uint16_t msg_id, uint8_t gen, uint8_t index);
+    void host_write(double time, uint16_t msg_id, uint64_t address, const Bytes& data);
+    void host_completion(double time, const CompletionFields& completion);
+    std::vector<std::string> soak_check() const;
+    std::vector<std::pair<std::string, std::string>> soak_report() const;
 
     // Expected outputs
     std::vector<MessageRecord> records;
@@ -116,6 +140,8 @@ public:
     std::array<int, 8> returns_refused{};
     ModelCounters counters;
     std::vector<std::string> notes;
+    std::vector<std::string> failures;
+    std::vector<StragglerRecord> stragglers;
     ModelSink* sink = nullptr;
 
     const ModelConfig& config() const { return config_; }
@@ -186,6 +212,17 @@ private:
     int parked_total_ = 0;
     double now_ = 0;
     std::vector<std::pair<double, double>> host_stops_;
+
+    // Soak
+    void straggler_commit(int index, double time, int port, const Entry& entry, const FabricPacket& packet);
+    int pool_first_ = 0, pool_count_ = 0, pool_laps_ = 0;
+    std::map<uint16_t, std::array<int, 32>> generation_uses_;
+    std::map<uint16_t, std::vector<int>> records_by_id_;
+    std::map<PacketKey, std::deque<int>> straggler_waiting_;
+    std::multimap<PacketKey, int> straggler_keys_;
+    std::map<uint16_t, int> waiting_by_id_;
+    std::map<int, double> closed_;
+    uint64_t writes_compared_ = 0, late_writes_ = 0;
 };
 
 }  // namespace tb
