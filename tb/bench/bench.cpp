@@ -1662,6 +1662,8 @@ void Bench::on_host_transaction(const HostTransaction& t, double start, double)
     switch (t.op) {
     case HostOp::Write:
     case HostOp::Completion: {
+        if (t.op == HostOp::Write)
+            model_.host_write(start, t.msg_id, t.address, t.data);
         auto& open = host_open_[t.msg_id];
         int record = -1;
         size_t position = 0;
@@ -1727,7 +1729,6 @@ void Bench::on_host_transaction(const HostTransaction& t, double start, double)
                 fail("duplicate " + t.text());
             }
             o.writes[t.address] = {data, start};
-            model_.host_write(start, t.msg_id, t.address, data);
             if (o.completed) {
                 o.late_writes++;
                 fail(t.text() + " after its completion");
