@@ -283,8 +283,8 @@ namespace tb {
 // of 16 (specification, section 5.2)
 constexpr int OLDEST_BEHIND = 16;
 
-// An ID runs at most this many messages ahead of the pool's least-used one,
-// so that IDs held by timeouts catch up
+// An ID more than this many messages ahead of the pool's least-used one is
+// not taken, so that IDs held by timeouts catch up
 constexpr int USE_SPREAD = 8;
 
 void IdPool::configure(int first, int count, double expire)

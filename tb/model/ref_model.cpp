@@ -942,8 +942,9 @@ std::vector<std::string> RefModel::soak_check() const
             continue;
         if (++listed > 20)
             continue;
-        snprintf(text, sizeof text, "straggler id %u gen %u packet %u (%d behind, sent at %.3f us, found %s) %s", id,
-                 gen, index, s.behind, s.sent / 1e6, state_name(s.state), why);
+        std::string found = s.committed < 0 ? "" : std::string(", found ") + state_name(s.state);
+        snprintf(text, sizeof text, "straggler id %u gen %u packet %u (%d behind, sent at %.3f us%s) %s", id, gen,
+                 index, s.behind, s.sent / 1e6, found.c_str(), why);
         out.push_back(text);
     }
     if (listed > 20)
