@@ -108,7 +108,10 @@ An entry expires at its sweep visit in the epoch in which (epoch - start) mod
 65,536 first reaches TIMEOUT. The testbench does not know the sweep phase, so
 expiry falls between TIMEOUT - 1 and TIMEOUT + 1 epochs after the first
 packet. The model expires a message at the nominal TIMEOUT epochs and checks
-the completion time against the window widened by 10 us.
+the completion time against the window widened by 10 us. When the device's
+timed-out message done or completion of an open message reaches the pins
+inside that window, the model expires the message at that time instead, so
+that an ID reused after it opens the next generation in the model as well.
 
 2.3 Orders the device may choose
 --------------------------------
@@ -155,6 +158,12 @@ Check                           Failure when
 write data                      a write's address or data differs from the model, a write repeats, or a
                                 write arrives for no open message
 write order                     a write of a message arrives after that message's completion
+late writes                     a write carries a packet of a timed-out message after that message's
+                                completion, or after one of its stragglers reached the device
+stragglers                      (soak) a straggler sent on purpose is never committed, is not discarded
+                                by the model as outcome 8 or 9, or is not acknowledged on its port
+generation laps                 (laps) an ID of the pool opened one of the 32 generations fewer times
+                                than the case's figure
 completion                      any field differs from section 8.3, a completion is missing or extra,
                                 or a timeout completion falls outside its window
 completion after writes         a completion arrives before every write of its message
@@ -266,7 +275,8 @@ send NAME       packets (list, all, data), port (0, 1, both), corrupt,        se
                                                                               altered copies
 traffic         count, contexts, length (A..B), ports, park, duplicate,       random messages with their posts;
                 corrupt, malformed, truncate, wild, unexpected, prepost,      park is the fraction of packets
-                window, rate, gap                                             sent ahead of a delayed header
+                window, rate, gap, pool, first, laps, expire                  sent ahead of a delayed header;
+                                                                              pool IDs from first (section 5.3)
 timeout N       none                                                          writes TIMEOUT
 overflow        ctx, capacity                                                 writes OVERFLOW_CAPACITY
 returns         ctx, count, base                                              overflow slot returns
@@ -439,8 +449,9 @@ model_expire_with_parks and model_walk_queue_full.
 5.3 Long cases
 --------------
 
-The long cases run through tb-long, outside CI. Their reports are kept in
-runs/tb_long. They are given in the following table.
+The long cases run through tb-long and the soak cases through tb-soak, both
+outside CI and one case at a time. Their reports are kept in runs/tb_long and
+runs/tb_soak. They are given in the following table.
 
 =========================== =================================================================================
 Case                        Content and figures
@@ -452,7 +463,42 @@ tb_long_full_rate           both ports at full line rate, messages of 4 to 16 KB
                             write against 2 us
 tb_long_single_packet       single-packet messages of 253 bytes at full rate on both ports over eight
                             contexts, the host link's worst case
+tb_soak_id_reuse            both ports at full rate with IDs reused from a pool of 96, so that every ID opens
+                            each of the 32 generations at least twice (checked); messages of 257 to 1,024
+                            bytes, 30% with the header last, 3% of packets duplicated, TIMEOUT 2 epochs, one
+                            message in 25 left to time out matched or unmatched, and its stragglers 0 to 16
+                            generations behind its ID; every straggler discarded and acknowledged, none
+                            written, and PARKED, STRAGGLERS with DUPLICATES, PROTOCOL_ERRORS, the timeout
+                            counters and PARKED_FREED against the model
+tb_soak_timer_done          the message done of a timer completion, matched and unmatched, after its ID's
+                            first reuse, with park records of another generation waiting
 =========================== =================================================================================
+
+In the soak the generator takes IDs from a pool (traffic keys pool and first).
+A message takes the least-used free ID, but none that is more than 8 messages
+ahead of the pool's least-used ID, and frees it at its message done. A message
+chosen to time out (key expire) withholds its header, so that it expires
+unmatched without a post, or one data packet. At its message done the withheld
+packet and a copy of another of its packets are held, each with the next lag
+from 0 to 16 in turn. A straggler is sent ahead of its port's queue once its
+ID's newest generation has opened in the model and is lag generations past its
+own. The ID is not taken again until the straggler has been committed, so a
+straggler lagging 16 meets the entry at difference 16, the oldest that reads
+as older (specification, section 5.2). The model classifies each straggler at
+its commit, pairs it with the acknowledgment on its port and reports the
+counts by lag and by the entry state found. A run fails when an ID of the pool
+opens a generation fewer times than the case's laps.
+
+make tb-soak at commit 3b4ebaa, on the RTL of release 1.0, fails both soak
+cases. The message done of a timer completion carries the generation of the
+park record waiting at the head of steer's queue, not the entry's, so most
+timed-out IDs are never freed and the pool stopped after 847 messages. On a
+scratch copy that takes the entry's generation, tb_soak_id_reuse passed with
+7,104 messages (69 to 76 per ID), both links 100% busy at 2.96 Gb/s, 30.4% of
+the packets in the window parked, 302 timeouts and 604 stragglers, every one
+discarded and acknowledged and none written, in 369 s of wall time. The run
+record in runs/tb_soak gives the figures and the two planted faults that the
+soak caught.
 
 5.4 Gate level and four-state
 -----------------------------
