@@ -743,11 +743,13 @@ module steer_pipe (
     reg write_store;
     reg write_timer;
 
+    // A timer operation is issued without the generation of its message,
+    // so its message done takes the generation from the entry
     always @(posedge core_clk) begin
         write_valid                <= !core_reset && p_valid;
         write_kind                 <= p_op[O_KIND +: 3];
         write_id                   <= p_op[O_ID +: 13];
-        write_gen                  <= p_op[O_GEN +: 5];
+        write_gen                  <= p_op[O_KIND +: 3] == KIND_TIMER ? p_word[7:3] : p_op[O_GEN +: 5];
         write_index                <= p_op[O_INDEX +: 6];
         write_count                <= p_op[O_COUNT +: 7];
         write_payload_length       <= p_op[O_LENGTH +: 9];
