@@ -135,9 +135,9 @@ placement-picture: $(COMMITTED_DIR)/status
 
 # The stages run side by side, each in its own make and to its end, and the
 # release fails if any of them failed. At the peak they take 15 cores: four
-# seeds, two long runs, coverage and the gate build at RELEASE_TB_JOBS each,
-# and tb-x.
-RELEASE_STAGES  := release-flow tb-long tb-coverage tb-gate tb-x
+# seeds, two long runs and the soak, coverage and the gate build at
+# RELEASE_TB_JOBS each, and tb-x.
+RELEASE_STAGES  := release-flow tb-long-runs tb-coverage tb-gate tb-x
 RELEASE_TB_JOBS ?= 4
 
 # A dry run (make -n release) runs the stages' makes too, so its logs are
@@ -149,6 +149,10 @@ release:
 
 # Synthesis and the four seeds first, then every check of their results
 RELEASE_CHECKS  := utilization pack timing-check crossings bitstream placement-picture
+
+# The long runs and the soak share one harness, so one make builds it once
+tb-long-runs:
+	$(MAKE) --no-print-directory -j2 tb-long tb-soak
 
 release-flow: release-pnr
 	@+$(call run_stages,serial,$(RELEASE_CHECKS),$(RELEASE_LOGS)/flow)

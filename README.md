@@ -61,6 +61,7 @@ The full-size runs are outside CI:
 | `make crossings` | every clock crossing with its routed delay against its bound |
 | `make bitstream` | the bitstream of the committed seed (dual SPI) |
 | `make tb-long` | full line rate on both ports, 25% parked, rates and latency |
+| `make tb-soak` | message IDs reused from a pool of 96 through every generation twice, at full rate, with stragglers |
 | `make tb-coverage`, `make tb-gate`, `make tb-x` | line coverage, netlist smoke test, four-state run |
 | `make release` | every run above except `make model`, side by side on up to 15 cores, each stage run to its end and reported, logs in build/release |
 | `make endpoints`, `make floorplan-check` | failing core_clk endpoints by unit and cause, cells outside their floorplan regions |
