@@ -122,6 +122,21 @@ module match_wrap_tb;
             wrapped_moves <= wrapped_moves + 1;
     end
 
+    // First hole against the tail at each move probe
+    integer bound_adjacent = 0;
+    integer bound_wrapped  = 0;
+    integer bound_equal    = 0;
+
+    always @(posedge clk)
+        if (dut.probe_move) begin
+            if (dut.compactor_first_hole == dut.move_tail)
+                bound_equal <= bound_equal + 1;
+            if (dut.compactor_first_hole + 9'd1 == dut.move_tail)
+                bound_adjacent <= bound_adjacent + 1;
+            if (dut.compactor_first_hole == 9'd511 && dut.move_tail == 9'd0)
+                bound_wrapped <= bound_wrapped + 1;
+        end
+
     task automatic fail(input [511:0] message);
         begin
             errors = errors + 1;
@@ -240,11 +255,46 @@ module match_wrap_tb;
         end
     endtask
 
+    integer    round, k, pick, next_tag;
+    reg [31:0] ring_position;
+
+    // The newest receive of a ring that ends at tail_goal is matched, so the
+    // first hole lies just before the tail when the compactor moves into it.
+    // An emptied ring is topped up and drained first when the tail is too
+    // close to its goal for three receives.
+    task automatic hole_before_tail(input [8:0] tail_goal);
+        reg [31:0] position;
+        integer    count, k;
+        begin
+            read_register(16'h2000 + 16'h40 * CONTEXT + 16'h08, position);
+            count = (tail_goal - position[24:16]) & 511;
+            while (count < 3) begin
+                for (k = 0; k < 8; k = k + 1)
+                    post(next_tag + k);
+                repeat (400) @(posedge clk);
+                for (k = 0; k < 8; k = k + 1)
+                    header(next_tag + k, 0);
+                next_tag = next_tag + 8;
+                repeat (4000) @(posedge clk);
+                read_register(16'h2000 + 16'h40 * CONTEXT + 16'h08, position);
+                count = (tail_goal - position[24:16]) & 511;
+            end
+            for (k = 0; k < count; k = k + 1)
+                post(next_tag + k);
+            // A post can wait in its queue behind a long run of posts
+            repeat (2000) @(posedge clk);
+            header(next_tag + count - 1, 0);
+            check_compacted;
+            for (k = 0; k < count - 1; k = k + 1)
+                header(next_tag + k, k % 3);
+            next_tag = next_tag + count;
+            check_compacted;
+        end
+    endtask
+
     // ========================================================================
     // Scenario
     // ========================================================================
-
-    integer round, k, pick, next_tag;
 
     initial begin
         repeat (20) @(posedge clk);
@@ -313,10 +363,24 @@ module match_wrap_tb;
         header(16'h0001, 0);
         repeat (50) @(posedge clk);
 
+        // First hole at 511 with the tail at 0, at 0 with the tail at 1, and
+        // inside the ring. A hole at the tail itself would make the ring
+        // move's >= and > differ.
+        hole_before_tail(9'd0);
+        hole_before_tail(9'd1);
+        read_register(16'h2000 + 16'h40 * CONTEXT + 16'h08, ring_position);
+        hole_before_tail(ring_position[24:16] + 9'd40);
+
         $display("match_wrap_tb: %0d results checked, %0d moves, %0d while the range wrapped",
                  checked, moves, wrapped_moves);
+        $display("match_wrap_tb: move probes with the first hole just before the tail %0d, at 511 with the tail at 0 %0d, at the tail %0d",
+                 bound_adjacent, bound_wrapped, bound_equal);
         if (wrapped_moves == 0)
             fail("no compactor move while the range wrapped");
+        if (bound_adjacent < 3 || bound_wrapped == 0)
+            fail("the first hole never stood just before the tail");
+        if (bound_equal != 0)
+            fail("a move probe found its first hole at the tail");
         if (errors == 0)
             $display("PASS match_wrap_tb");
         else
