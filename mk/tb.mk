@@ -11,7 +11,7 @@ TB_HEADERS   := $(wildcard tb/*/*.h)
 TB_TOP       := rtl/lockyer_top.v
 TB_RTL        = $(shell find rtl -name '*.v' ! -name '*_ooc.v' ! -name '*_ring_top.v' | sort)
 TB_MODELS     = $(sort $(wildcard sim/ecp5/*.v))
-TB_HARNESS   := tb/top/tb_harness.v tb/top/sram_nobl.v
+TB_HARNESS   := tb/top/tb_harness.v tb/top/sram_nobl.v tb/top/reset_port_check.v
 TB_PUBLIC    := tb/top/public.vlt
 TB_JOBS      ?= 8
 TB_SHORT_WALL ?= 240
@@ -22,8 +22,10 @@ TB_MODEL_CASES = $(sort $(wildcard tests/cases/model_*.txt))
 TB_LOOP_CASES  = $(sort $(wildcard tests/cases/tb_loop_*.txt))
 
 TB_RESET_MONITOR ?= 1
+TB_RESET_PORTS   ?= 1
 TB_VERILATOR := verilator --cc --exe --build --timing --vpi -j $(TB_JOBS) -Wno-fatal -Wno-lint -Wno-style \
                 $(if $(TB_RESET_MONITOR),+define+TB_RESET_MONITOR) \
+                $(if $(TB_RESET_PORTS),+define+TB_RESET_PORTS) \
                 --top-module tb_harness -Irtl/common --x-assign unique --x-initial unique \
                 -CFLAGS "-std=c++17 -O2" -MAKEFLAGS "OPT_FAST=-O2 OPT_SLOW=-O1 OPT_GLOBAL=-O2"
 

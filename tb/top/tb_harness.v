@@ -81,6 +81,188 @@ module tb_harness (
     assign domain_resets = 6'd0;
 `endif
 
+    // Internal ports that a domain reset stops. Each check fails the run on
+    // a transfer taken while the receiving side is in reset, or on a ready
+    // still low at its latency after the release. The names reach inside the
+    // RTL, so the netlist build leaves them out.
+`ifdef TB_RESET_PORTS
+    genvar port, event_index;
+
+    generate
+        for (port = 0; port < 2; port = port + 1) begin : fabric_ports
+
+            // Receive FIFOs
+            reset_port_check #(.NAME($sformatf("fab%0d header FIFO write", port)), .READY_LATENCY(1), .TAKE_LATENCY(1)) header_write (
+                .clk   (device.fabric[port].receive.header_fifo.write_clk),
+                .reset (device.fabric[port].receive.header_fifo.write_reset),
+                .valid (device.fabric[port].receive.header_fifo.write_valid),
+                .ready (device.fabric[port].receive.header_fifo.write_ready));
+            reset_port_check #(.NAME($sformatf("fab%0d data FIFO write", port)), .READY_LATENCY(1), .TAKE_LATENCY(1)) data_write (
+                .clk   (device.fabric[port].receive.data_fifo.write_clk),
+                .reset (device.fabric[port].receive.data_fifo.write_reset),
+                .valid (device.fabric[port].receive.data_fifo.write_valid),
+                .ready (device.fabric[port].receive.data_fifo.write_ready));
+            reset_port_check #(.NAME($sformatf("fab%0d header FIFO read", port)), .READY_LATENCY(0), .TAKE_LATENCY(1)) header_read (
+                .clk   (device.fabric[port].receive.header_fifo.read_clk),
+                .reset (device.fabric[port].receive.header_fifo.read_reset),
+                .valid (device.fabric[port].receive.header_fifo.read_valid),
+                .ready (device.fabric[port].receive.header_fifo.read_ready));
+            reset_port_check #(.NAME($sformatf("fab%0d data FIFO read", port)), .READY_LATENCY(0), .TAKE_LATENCY(1)) data_read (
+                .clk   (device.fabric[port].receive.data_fifo.read_clk),
+                .reset (device.fabric[port].receive.data_fifo.read_reset),
+                .valid (device.fabric[port].receive.data_fifo.read_valid),
+                .ready (device.fabric[port].receive.data_fifo.read_ready));
+
+            // Streams into the ingress
+            reset_port_check #(.NAME($sformatf("fab%0d header stream", port)), .READY_LATENCY(0)) header_stream (
+                .clk   (device.core_clk),
+                .reset (device.arbiter.core_reset),
+                .valid (device.header_valid[port]),
+                .ready (device.header_ready[port]));
+            reset_port_check #(.NAME($sformatf("fab%0d data stream", port)), .READY_LATENCY(0)) data_stream (
+                .clk   (device.core_clk),
+                .reset (device.arbiter.core_reset),
+                .valid (device.data_valid[port]),
+                .ready (device.data_ready[port]));
+
+            // Acknowledgment queue
+            reset_port_check #(.NAME($sformatf("fab%0d ack queue write", port)), .READY_LATENCY(1), .TAKE_LATENCY(1)) ack_write (
+                .clk   (device.fabric[port].transmit.ack_queue.write_clk),
+                .reset (device.fabric[port].transmit.ack_queue.write_reset),
+                .valid (device.fabric[port].transmit.ack_queue.write_valid),
+                .ready (device.fabric[port].transmit.ack_queue.write_ready));
+            reset_port_check #(.NAME($sformatf("fab%0d ack queue read", port)), .READY_LATENCY(0)) ack_read (
+                .clk   (device.fabric[port].transmit.ack_queue.read_clk),
+                .reset (device.fabric[port].transmit.ack_queue.read_reset),
+                .valid (device.fabric[port].transmit.ack_queue.read_valid),
+                .ready (device.fabric[port].transmit.ack_queue.read_ready));
+
+            // Event crossings into the core
+            for (event_index = 0; event_index < 7; event_index = event_index + 1) begin : link_events
+                reset_port_check #(.NAME($sformatf("fab%0d link event %0d", port, event_index)),
+                                   .READY_LATENCY(4), .TAKE_LATENCY(1)) crossing (
+                    .clk   (device.fabric[port].receive.event_crossing[event_index].crossing.destination_clk),
+                    .reset (device.fabric[port].receive.event_crossing[event_index].crossing.destination_reset),
+                    .valid (device.fabric[port].receive.event_crossing[event_index].crossing.destination_pulse),
+                    .ready (device.fabric[port].receive.event_crossing[event_index].crossing.primed));
+            end
+            reset_port_check #(.NAME($sformatf("fab%0d ack sent event", port)), .READY_LATENCY(4), .TAKE_LATENCY(1)) ack_event (
+                .clk   (device.fabric[port].transmit.ack_crossing.destination_clk),
+                .reset (device.fabric[port].transmit.ack_crossing.destination_reset),
+                .valid (device.fabric[port].transmit.ack_crossing.destination_pulse),
+                .ready (device.fabric[port].transmit.ack_crossing.primed));
+            reset_port_check #(.NAME($sformatf("fab%0d done sent event", port)), .READY_LATENCY(4), .TAKE_LATENCY(1)) done_event (
+                .clk   (device.fabric[port].transmit.done_crossing.destination_clk),
+                .reset (device.fabric[port].transmit.done_crossing.destination_reset),
+                .valid (device.fabric[port].transmit.done_crossing.destination_pulse),
+                .ready (device.fabric[port].transmit.done_crossing.primed));
+        end
+    endgenerate
+
+    // Host receive commands
+    reset_port_check #(.NAME("host_rx command FIFO write"), .READY_LATENCY(1), .TAKE_LATENCY(1)) command_write (
+        .clk   (device.receive_host.commands.write_clk),
+        .reset (device.receive_host.commands.write_reset),
+        .valid (device.receive_host.commands.write_valid),
+        .ready (device.receive_host.commands.write_ready));
+    reset_port_check #(.NAME("host_rx command FIFO read"), .READY_LATENCY(0), .TAKE_LATENCY(1)) command_read (
+        .clk   (device.receive_host.commands.read_clk),
+        .reset (device.receive_host.commands.read_reset),
+        .valid (device.receive_host.commands.read_valid),
+        .ready (device.receive_host.commands.read_ready));
+    reset_port_check #(.NAME("host_rx command error event"), .READY_LATENCY(4), .TAKE_LATENCY(1)) command_error (
+        .clk   (device.receive_host.error_crossing.destination_clk),
+        .reset (device.receive_host.error_crossing.destination_reset),
+        .valid (device.receive_host.error_crossing.destination_pulse),
+        .ready (device.receive_host.error_crossing.primed));
+    reset_port_check #(.NAME("post stream"), .READY_LATENCY(23), .TAKE_LATENCY(1)) post_stream (
+        .clk   (device.core_clk),
+        .reset (device.matcher.reset),
+        .valid (device.post_valid),
+        .ready (device.post_ready));
+    reset_port_check #(.NAME("overflow return stream"), .READY_LATENCY(23), .TAKE_LATENCY(1)) return_stream (
+        .clk   (device.core_clk),
+        .reset (device.matcher.reset),
+        .valid (device.ovf_ret_valid),
+        .ready (device.ovf_ret_ready));
+    reset_port_check #(.NAME("register read data stream"), .READY_LATENCY(2), .TAKE_LATENCY(2)) register_data (
+        .clk   (device.core_clk),
+        .reset (device.transmit_host.core_side_reset),
+        .valid (device.register_data_valid),
+        .ready (device.register_data_ready));
+
+    // Register bus, which has no ready
+    reset_port_check #(.NAME("register bus"), .READY_LATENCY(1), .TAKE_LATENCY(1)) register_bus (
+        .clk   (device.core_clk),
+        .reset (device.core_reset || device.receive_host.core_side_reset),
+        .valid (device.reg_valid),
+        .ready (1'b1));
+
+    // Host transmit queue
+    reset_port_check #(.NAME("host queue stream"), .READY_LATENCY(2), .TAKE_LATENCY(2)) host_queue_stream (
+        .clk   (device.core_clk),
+        .reset (device.transmit_host.core_side_reset),
+        .valid (device.hq_valid),
+        .ready (device.hq_ready));
+    reset_port_check #(.NAME("match event stream"), .READY_LATENCY(2), .TAKE_LATENCY(2)) match_event_stream (
+        .clk   (device.core_clk),
+        .reset (device.transmit_host.core_side_reset),
+        .valid (device.event_valid),
+        .ready (device.event_ready));
+    reset_port_check #(.NAME("host_tx queue write"), .READY_LATENCY(1), .TAKE_LATENCY(1)) host_queue_write (
+        .clk   (device.transmit_host.queue.write_clk),
+        .reset (device.transmit_host.queue.write_reset),
+        .valid (device.transmit_host.queue.write_valid),
+        .ready (device.transmit_host.queue.write_ready));
+    reset_port_check #(.NAME("host_tx queue read"), .READY_LATENCY(0), .TAKE_LATENCY(1)) host_queue_read (
+        .clk   (device.transmit_host.queue.read_clk),
+        .reset (device.transmit_host.queue.read_reset),
+        .valid (device.transmit_host.queue.read_valid),
+        .ready (device.transmit_host.queue.read_ready));
+
+    // Park crossings and the free-slot offer
+    reset_port_check #(.NAME("park write FIFO write"), .READY_LATENCY(1), .TAKE_LATENCY(1)) park_write_in (
+        .clk   (device.parking.path.write_fifo.write_clock),
+        .reset (device.parking.path.write_fifo.write_reset),
+        .valid (device.parking.path.write_fifo.write_valid),
+        .ready (device.parking.path.write_fifo.write_ready));
+    reset_port_check #(.NAME("park write FIFO read"), .READY_LATENCY(0)) park_write_out (
+        .clk   (device.parking.path.write_fifo.read_clock),
+        .reset (device.parking.path.write_fifo.read_reset),
+        .valid (device.parking.path.write_fifo.read_valid),
+        .ready (device.parking.path.write_fifo.read_ready));
+    reset_port_check #(.NAME("park command FIFO write"), .READY_LATENCY(1), .TAKE_LATENCY(1)) park_command_in (
+        .clk   (device.parking.path.command_fifo.write_clock),
+        .reset (device.parking.path.command_fifo.write_reset),
+        .valid (device.parking.path.command_fifo.write_valid),
+        .ready (device.parking.path.command_fifo.write_ready));
+    reset_port_check #(.NAME("park command FIFO read"), .READY_LATENCY(0), .TAKE_LATENCY(1)) park_command_out (
+        .clk   (device.parking.path.command_fifo.read_clock),
+        .reset (device.parking.path.command_fifo.read_reset),
+        .valid (device.parking.path.command_fifo.read_valid),
+        .ready (device.parking.path.command_fifo.read_ready));
+    reset_port_check #(.NAME("park status FIFO write"), .READY_LATENCY(1), .TAKE_LATENCY(1)) park_status_in (
+        .clk   (device.parking.path.status_fifo.write_clock),
+        .reset (device.parking.path.status_fifo.write_reset),
+        .valid (device.parking.path.status_fifo.write_valid),
+        .ready (device.parking.path.status_fifo.write_ready));
+    reset_port_check #(.NAME("park status FIFO read"), .READY_LATENCY(0), .TAKE_LATENCY(1)) park_status_out (
+        .clk   (device.parking.path.status_fifo.read_clock),
+        .reset (device.parking.path.status_fifo.read_reset),
+        .valid (device.parking.path.status_fifo.read_valid),
+        .ready (device.parking.path.status_fifo.read_ready));
+    reset_port_check #(.NAME("free-slot offer"), .READY_LATENCY(0)) free_slot_offer (
+        .clk   (device.core_clk),
+        .reset (device.sram_in_reset),
+        .valid (device.free_slot_valid),
+        .ready (device.free_slot_take));
+    reset_port_check #(.NAME("replay stream"), .READY_LATENCY(0)) replay_stream (
+        .clk   (device.core_clk),
+        .reset (device.arbiter.core_reset),
+        .valid (device.replay_valid),
+        .ready (device.replay_ready));
+`endif
+
     // Forwarding paths of steer's read-modify-write, counted for the
     // coverage build only, because they name signals inside steer. Each path
     // is on its own line so that line coverage shows it taken.
