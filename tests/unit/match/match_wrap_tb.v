@@ -261,13 +261,14 @@ module match_wrap_tb;
     // The newest receive of a ring that ends at tail_goal is matched, so the
     // first hole lies just before the tail when the compactor moves into it.
     // An emptied ring is topped up and drained first when the tail is too
-    // close to its goal for three receives.
-    task automatic hole_before_tail(input [8:0] tail_goal);
+    // close to its goal for three receives. A full ring takes 512 receives
+    // and ends where it starts.
+    task automatic hole_before_tail(input [8:0] tail_goal, input full);
         reg [31:0] position;
         integer    count, k;
         begin
             read_register(16'h2000 + 16'h40 * CONTEXT + 16'h08, position);
-            count = (tail_goal - position[24:16]) & 511;
+            count = full ? 512 : (tail_goal - position[24:16]) & 511;
             while (count < 3) begin
                 for (k = 0; k < 8; k = k + 1)
                     post(next_tag + k);
@@ -363,13 +364,14 @@ module match_wrap_tb;
         header(16'h0001, 0);
         repeat (50) @(posedge clk);
 
-        // First hole at 511 with the tail at 0, at 0 with the tail at 1, and
-        // inside the ring. A hole at the tail itself would make the ring
-        // move's >= and > differ.
-        hole_before_tail(9'd0);
-        hole_before_tail(9'd1);
+        // First hole at 511 with the tail at 0, at 0 with the tail at 1,
+        // inside the ring and in a full ring. A hole at the tail itself would
+        // make the ring move's >= and > differ.
+        hole_before_tail(9'd0, 1'b0);
+        hole_before_tail(9'd1, 1'b0);
         read_register(16'h2000 + 16'h40 * CONTEXT + 16'h08, ring_position);
-        hole_before_tail(ring_position[24:16] + 9'd40);
+        hole_before_tail(ring_position[24:16] + 9'd40, 1'b0);
+        hole_before_tail(9'd0, 1'b1);
 
         $display("match_wrap_tb: %0d results checked, %0d moves, %0d while the range wrapped",
                  checked, moves, wrapped_moves);
@@ -377,7 +379,7 @@ module match_wrap_tb;
                  bound_adjacent, bound_wrapped, bound_equal);
         if (wrapped_moves == 0)
             fail("no compactor move while the range wrapped");
-        if (bound_adjacent < 3 || bound_wrapped == 0)
+        if (bound_adjacent < 4 || bound_wrapped == 0)
             fail("the first hole never stood just before the tail");
         if (bound_equal != 0)
             fail("a move probe found its first hole at the tail");
