@@ -309,9 +309,10 @@ steer-unit-test.
      - Steer sends a waiting message done ahead of every waiting
        acknowledgment, and the specification, section 4, states the order.
      - tb_short_port_disable_done_lost
-     - pass, tb_short_port_disable_done_lost. It passed at efdf7d9,
-       before the fix, too, and failed on a copy of steer that always sends
-       the acknowledgment first (3 messages without message done)
+     - pass, tb_short_port_disable_done_lost with seed 14. On a copy of
+       f80206f with the fix undone (the two queues alternating) it fails
+       with one message without message done. With its earlier seed 66 it
+       passed on that copy and at efdf7d9, before the fix
    * - R1
      - A two-bit error frees message 5's entry while its header is in the
        match (outcome 21). The resent header opens the entry again, so two

@@ -63,7 +63,8 @@ training word follows, because a port reset can cut a message there
 The harness also exports the six domain resets of the device (domain_reset
 inside lockyer_top, in SOFT_RESET bit order), so that the bench can check that
 a soft reset reaches its own domain alone. make TB_RESET_MONITOR= builds
-without them.
+without them. The harness also checks the internal ports around each domain
+reset (section 5.7), and make TB_RESET_PORTS= builds without those checks.
 
 Memory errors are injected from the bench without a change to the RTL. The
 configuration file tb/top/public.vlt makes the steering block RAMs, park's
@@ -190,6 +191,9 @@ domain resets                   a soft reset asserts another domain's reset (a c
                                 leaves the pins more than 8 words after host_tx entered reset
 receives                        after an aimed expiry, POST_COUNT differs from the receives posted minus
                                 those consumed by completions
+reset ports                     an internal port takes a transfer while its receiving side is in reset,
+                                or its ready or its first transfer after the release is late (section
+                                5.7)
 credit stall                    a sender waited for credits in the measured window
 time limit                      the case did not finish within its simulated time
 =============================== ==========================================================================
@@ -391,7 +395,8 @@ tb_short_first_access            a register read of the unit behind each domain 
                                  receive pins at the release of every domain reset, swept from two words
                                  before to two after it for fab0, fab1 and sram, first after the link
                                  comes up for host_tx, host_rx and core, with packets waiting on both
-                                 ports; every read answered, every post accepted
+                                 ports; every read answered, every post accepted. The internal ports'
+                                 first cycles are checked by the reset port checks (section 5.7)
 tb_short_forwarding              every data packet of three messages sent on both ports at once, under     plan
                                  host back-pressure, so that operations on one ID issue one to eight
                                  cycles apart; run on the coverage build, the harness counts each
@@ -419,9 +424,11 @@ tb_short_header_buffer_limit     data packets of a 16 KB message fill the packet
                                  least four of eight headers of context 1 must be matched meanwhile
 tb_short_port_disable_done_lost  port 0 disabled thirty times for 2 us during single-packet messages at    H5
                                  full rate. Every message must get its message done, and port 1's 20
-                                 messages must be matched within 120 us. It passed at efdf7d9, before
-                                 steer sent message dones first, and failed on a copy of steer that
-                                 always sends the acknowledgment first
+                                 messages must be matched within 120 us. With the fix of row H5 undone
+                                 in a copy of f80206f (steer's acknowledgment and message-done queues
+                                 taking turns again) the case fails with seed 14, one message without
+                                 message done (ID 1352). With its earlier seed 66 it passed on that copy,
+                                 as it had at efdf7d9, and seeds 11 to 13 passed, 14 to 16 failed
 tb_short_host_cut_command        a host_tx reset cuts a post after its first word, and context 2 must      P1
                                  hold exactly 16 post credits at the end
 ================================ ========================================================================= ===========
@@ -479,16 +486,51 @@ and issues headers 0 to 6 cycles apart while the compactor closes them. Every
 result is compared with the oldest live receive of its tag in posting order.
 After 60,000 idle cycles, twice, POST_COUNT and RING_POSITION must show the
 ring from head to tail holding exactly the live receives, because repeated
-moves bring every hole to the head (specification, section 9.3). Faults were
-planted by hand in copies of match_engine.v, because the planted-fault table
-has no row in the match engine. The results are given in the following
-table.
+moves bring every hole to the head (specification, section 9.3).
+
+The case then matches the newest receive of a ring four times, so that the
+first hole lies just before the tail when the compactor moves a receive into
+it: at position 511 with the tail at 0, at 0 with the tail at 1, inside the
+ring, and in a full ring of 512. At every move probe the bench compares the
+first hole with the tail sampled for the move. It fails if fewer than four
+probes found the hole just before the tail or none at 511, or if any probe
+found it at the tail itself.
+
+The ring move sets its wrap flag (move_wraps in match_engine.v) from
+first hole >= tail. With > in its place the flag differs only when the first
+hole equals the tail, and that state cannot be reached. The hole probe finds
+the first hole strictly between the head and the tail of its own sample.
+Until the move is decided only posts change the ring, and a post moves the
+tail away from the head, because the compactor's own commit is the only one
+that moves the head and it lands after the move's decision. The tail of the
+move's sample is therefore at least one position past the first hole, and a
+full ring puts the tail on the head, never on a hole. The fault is recorded
+as equivalent. No formal check was run, because a bounded proof would need
+the whole engine, with its 4,096 receive keys, over the hundred or so cycles
+from reset to a first move, and none was set up. At 871b2b5 the probes
+found the first hole just before the tail 4 times (once at 511) and never at
+the tail, with 2,130 results checked and 3,031 moves, 1,170 of them while the
+range wrapped.
+
+The planted-fault script swaps the operands of a comparison but never turns
+>= into >, so no row can be drawn on that line. M31 was drawn from
+match_engine.v instead, with match-wrap-test as its check. The faults planted
+by hand in copies of match_engine.v and the bench, and M31, are given in the
+following table. M31 was run at 57de6c8, the first row in an earlier round,
+and the others at 871b2b5.
 
 ============================================== ==================================================
 Fault                                          Result
 ============================================== ==================================================
 or of the wrapped range compare made an and    caught: holes left between head and tail
-compare of the wrapped first hole, >= made >   not caught, not shown to be equivalent
+ring move's wrap compare of the first hole,    passes, equivalent as shown above, no probe found
+>= made > (move_wraps)                         the first hole at the tail
+hole probe's wrap compare, >= made >           caught by the full ring: holes left between head
+(choice_wraps_hole)                            and tail after compaction
+the bench's check tests the position after     caught: 4 probes flagged, one per case
+the first hole in place of the hole
+M31, the result register loads only when       caught by match-wrap-test: results for another
+empty (drawn, seed 14)                         header
 ============================================== ==================================================
 
 With 6,000 idle cycles in place of 60,000 the unchanged engine also left
@@ -506,6 +548,101 @@ together must take 12 cycles with none. It passes on the ingress at
 efdf7d9. It failed on a copy in which the source that sends its last flit
 competes in the same cycle (6 flits in 6 cycles) and on a copy that grants
 only from an idle cycle (12 flits in 13 cycles). steer-unit-test runs it.
+
+5.7 Internal ports around a reset
+---------------------------------
+
+The pins show the first transfer after a reset only to within a few host
+words (section 7.4), so the harness also watches every internal port that a
+domain reset stops. With TB_RESET_PORTS, which make sets for the RTL builds of
+the harness but not for the netlist, whose names are flattened, a check
+(tb/top/reset_port_check.v) is bound to each port by hierarchical name and
+samples it on the receiving clock. Cycle 1 is the first edge at which the
+receiving side's reset is low. A check ends the run with $finish, which the
+bench reports as a failure, on any of the following:
+
+* a transfer (valid and ready) at an edge at which the receiving side is in
+  reset;
+* a ready that is still low in the port's ready cycle after the release;
+* a first offer after the release that is not taken within the port's take
+  latency.
+
+The ready cycles and take latencies come from the RTL. A FIFO write side
+leaves reset with its ready high, an event crossing settles its synchronizer
+for three cycles before it can deliver, host_tx registers its readies once
+behind its reset, and the match engine initializes its key flags for 21 cycles
+behind its registered reset. Where ready is the consumer's pop and waits for
+arbitration, a word slot or a need of steer, the port has no take latency and
+is checked for transfers in reset only, and the longest wait of a first offer
+is printed. Level and count crossings (sync_bit, sync_gray and park_sync)
+carry no transfer and are not checked. The ports are given in the following
+table, with the figures of make tb-short at f599fb2 summed over the
+34 cases (releases, first cycle in which ready was high, longest wait of a
+first offer in cycles).
+
+============================== ====================== ======= ======= ==============================
+Port                           Receiving clock and    Ready   Take    Releases, ready, longest wait
+                               reset                  cycle   latency
+============================== ====================== ======= ======= ==============================
+fabric header FIFO write       fab_clk, link half     1       1       118, 1, 1
+fabric data FIFO write         fab_clk, link half     1       1       118, 1, 1
+fabric header FIFO read        core_clk, core half    -       1       116, 42 to 990, 1
+fabric data FIFO read          core_clk, core half    -       1       116, 60 to 793, 1
+fabric header stream           core_clk, ingress      -       -       72, -, 20
+fabric data stream             core_clk, ingress      -       -       72, -, 22
+acknowledgment queue write     core_clk, core half    1       1       116, 1, 1
+acknowledgment queue read      fab_clk, link half     -       -       118, 54 to 192, 8
+link events (7 per port)       core_clk, core         4       1       504, 4, 1
+acknowledgment and done sent   core_clk, core         4       1       144, 4, 1
+host_rx command FIFO write     host_rx_clk, link half 1       1       38, 1, 1
+host_rx command FIFO read      core_clk, core half    -       1       38, 45 to 63, 1
+host_rx command error event    core_clk, core         4       1       36, 4, none offered
+posts                          core_clk, match engine 23      1       36, 23, 1
+overflow slot returns          core_clk, match engine 23      1       36, 23, 1
+register read data             core_clk, host_tx core 2       2       39, 2, 2
+register bus (no ready)        core_clk, core or      1       1       38, 1, 1
+                               host_rx core half
+host queue                     core_clk, host_tx core 2       2       39, 2, 2
+match events                   core_clk, host_tx core 2       2       39, 2, 2
+host_tx queue write            core_clk, core half    1       1       39, 1, 1
+host_tx queue read             host_tx_clk, host half -       1       39, 25 to 28, 1
+park write FIFO write          core_clk, core half    1       1       43, 1, 1
+park write FIFO read           sram_clk, SRAM half    -       -       43, 56 to 804, 3
+park command FIFO write        core_clk, core half    1       1       43, 1, 1
+park command FIFO read         sram_clk, SRAM half    -       1       43, 11 to 248, 1
+park status FIFO write         sram_clk, SRAM half    1       1       43, 1, 1
+park status FIFO read          core_clk, core half    -       1       43, 38 to 187, 1
+free-slot offer, steer's take  core_clk, SRAM domain  -       -       43, -, 1,234
+replay stream                  core_clk, ingress      -       -       36, -, 19
+============================== ====================== ======= ======= ==============================
+
+No transfer was seen in cycle 1 at any port, because nothing aims traffic at
+an internal cycle. Ports that a fabric reset stops count every port-down
+handshake, so they have more releases than the core-side ports.
+
+Each kind of check was seen to fail on a fault planted in a scratch copy of
+the RTL, each fault enabled by a plusarg in one build, as given in the
+following table.
+
+=============================================== ====================== ===============================================
+Planted fault                                   Case                   Message
+=============================================== ====================== ===============================================
+park offers a free slot whatever the SRAM side  tb_short_reset_sram    free-slot offer accepted a transfer in reset,
+(offer_next without sram_up_next)                                      in cycle 18 of the power-up SRAM reset
+async_fifo write ready reset low                tb_short_reset_fab0    host_tx queue write ready still low in cycle 1
+match engine initializes one row longer         tb_short_reset_core    post stream and overflow return stream ready
+                                                                       still low in cycle 23
+host_tx takes a queue entry one cycle after it  tb_short_reset_host_tx host_tx queue read first offer not taken
+is first offered                                                       within 1 cycle
+=============================================== ====================== ===============================================
+
+The free-slot check first compared the offer's valid alone with the SRAM
+domain reset, and in a first run failed in tb_short_reset_sram and
+tb_short_first_access. The offer stays valid for some core cycles after the
+SRAM domain's reset rises, until the core half sees the SRAM side down
+through its synchronizer, so the interface's rule that the offer is not valid
+while the SRAM domain is in reset does not hold cycle by cycle. The check now compares steer's take, and no
+slot was taken in reset in any case.
 
 6 Make targets
 ==============
@@ -552,7 +689,10 @@ queue review were added, make tb-short-listed from a clean build folder at
 longest in 49 s, and check_misses passed with no listed miss. The same run
 at 65ca290, after the last RTL change of the round, passed 34 of 34 again in
 10 min 15 s on the loaded machine, with the same header latencies. The long cases,
-coverage, tb-gate and tb-x were not run again. The earlier results, at
+coverage, tb-gate and tb-x were not run again. make tb-short with TB_JOBS=3 at
+f599fb2, with the reset port checks of section 5.7 on, passed 34 of 34 in
+5 min 46 s including the self-test and the harness build. tb-short-listed,
+tb-coverage and tb-gate were not run with them. The earlier results, at
 9c08046 and 76dfba8, are in the run records. The results are given in the
 following table.
 
@@ -593,7 +733,8 @@ tb_short_ingress_port_down       pass    at 824428f
 tb_short_header_passes_data      pass    at 824428f, and failed at efdf7d9 with the earlier model, PARKED 0
                                          against 1
 tb_short_header_buffer_limit     pass    at 824428f, 7 of 8 headers matched under back-pressure
-tb_short_port_disable_done_lost  pass    at 824428f
+tb_short_port_disable_done_lost  pass    at 824428f, and with seed 14 at f599fb2 (8,795 checks); fails on a copy
+                                         of f80206f with the fix of row H5 undone (section 5.2)
 tb_short_host_cut_command        pass    at 824428f
 model cases (6)                  pass
 tb_long_full_rate                pass    3.01 Gb/s per port, 25.7% parked, latency 1.55 us
@@ -673,10 +814,12 @@ host_rx and core resets take the host link down (interface, section 4.3), so
 no command can reach those domains in their first cycle from the pins, and
 the read and post go first once the link is up again (2.9 to 3.7 words after
 the host agent saw it return). Each fabric reset also stopped that port's
-forwarded transmit clock while its PLL was reset (7 clock gaps per port). Every port of every
-domain is listed in the following table with the bench that shows a transfer
-in the first cycle after the domain's release, or with the unit bench that
-must show it where none does yet.
+forwarded transmit clock while its PLL was reset (7 clock gaps per port).
+
+The internal ports of every domain are checked in the first cycles after each
+release by the reset port checks of section 5.7, which the pins cannot show.
+Every port of every domain is listed in the following table with what shows
+its first transfer after the domain's release.
 
 ======== ========================================= =========================================================
 Domain   Port                                      First transfer after the release shown by
@@ -684,31 +827,41 @@ Domain   Port                                      First transfer after the rele
 fab0,    receive pins (words, alignment)           tb_short_first_access, tb_short_reset_fab0 and fab1: the
 fab1                                               peer's first packet after its credits
          transmit pins (training, credits, acks)   the same cases: credits and acknowledgments after rejoin
-         receive FIFO write side (fab_clk)         tb_async_fifo (both halves reset with words inside, then
-                                                   new words); not in the first cycle, needed in
-                                                   tb_fabric_port
-         receive FIFO read side (core, ingress)    none in the first cycle; needed in tb_fabric_port
-         acknowledgment and credit crossing        none in the first cycle; needed in tb_fabric_tx
+         receive FIFO write side (fab_clk)         reset port check: ready in cycle 1, first offer taken
+                                                   at once
+         receive FIFO read side (core)             reset port check: first offer taken at once
+         streams into the ingress                  reset port check: nothing taken in reset, longest first
+                                                   wait measured
+         acknowledgment queue write side (core)    reset port check: ready in cycle 1, first offer taken
+                                                   at once
+         acknowledgment queue read side (fab_clk)  reset port check: nothing taken in reset, longest first
+                                                   wait measured
+         event crossings into the core             reset port check: settled in cycle 4
          link registers (core side)                tb_short_first_access, LINK_STATUS read at -2 to +2
                                                    words from the release
 host_tx  transmit pins                             tb_short_reset_host_tx: training from the first word,
                                                    tb_short_first_access: first transaction after link up
-         host queue crossing read side             none in the first cycle; needed in tb_host_tx
-host_rx  receive pins and command decode           none in the first cycle, the host link is down; needed in
-                                                   tb_host_rx; tb_short_first_access: first command after
-                                                   link up
-         command crossing to the core              none in the first cycle; needed in tb_host_rx
-core     fabric FIFO streams into ingress          ingress_tb: no transfer possible while in reset; the
-                                                   first cycle after it needed there
-         steer, match engine, park core side,      none in the first cycle, the host link is down after a
-         host queue write, register bus, stats     core reset; needed in steer_tb, match_engine_tb, park_tb,
-                                                   tb_host_tx, tb_regs and stats_tb. tb_short_reset_core and
+         host queue, match events, read data       reset port check: ready in cycle 2
+         host queue crossing, both sides           reset port check: write ready in cycle 1, first offer
+                                                   read at once
+host_rx  receive pins and command decode           none in the first cycle, the host link is down;
+                                                   tb_short_first_access: first command after link up
+         command crossing, both sides              reset port check: write ready in cycle 1, first offer
+                                                   read at once
+         command error event crossing              reset port check: settled in cycle 4
+core     posts and overflow slot returns           reset port check: ready in cycle 23, after the match
+                                                   engine's initialization
+         register bus                              reset port check: no access while the core or host_rx's
+                                                   core half is in reset; tb_short_reset_core and
                                                    tb_short_first_access: first access after the 109 us
                                                    initialization and link up
 sram     SRAM pins                                 park_path_tb: park and replay in the first cycle after the
                                                    SRAM reset; tb_short_first_access, PARK_STATUS read at -2
                                                    to +2 words from the release
-         free-slot offer and park crossings        park_path_tb, first cycle after the SRAM reset
+         park write, command and status FIFOs      reset port check: write ready in cycle 1, first command
+                                                   and status read at once
+         free-slot offer                           reset port check: no slot taken while the SRAM domain is
+                                                   in reset; park_path_tb, first cycle after the SRAM reset
 ======== ========================================= =========================================================
 
 8 Points settled
