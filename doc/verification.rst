@@ -606,8 +606,7 @@ The planted-fault script swaps the operands of a comparison but never turns
 >= into >, so no row can be drawn on that line. M35 was drawn from
 match_engine.v instead, with match-wrap-test as its check. The faults planted
 by hand in copies of match_engine.v and the bench, and M35, are given in the
-following table. M35 was run at 57de6c8, the first row in an earlier round,
-and the others at 871b2b5.
+following table. M35 was run at 57de6c8 and the others at 871b2b5.
 
 ============================================== ==================================================
 Fault                                          Result
