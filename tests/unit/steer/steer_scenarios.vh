@@ -383,12 +383,15 @@
     // ------------------------------------------------------------------------
     localparam RANDOM_FIRST = 100, RANDOM_MESSAGES = 48;
 
+    reg host_stalls = 1'b0;
+
     task case_random;
         integer m, p, round, total, length, id, order, sent;
         integer count [0:RANDOM_MESSAGES-1];
         integer lengths [0:RANDOM_MESSAGES-1];
         begin
             match_delay = 15;
+            host_stalls = 1'b1;
             for (m = 0; m < RANDOM_MESSAGES; m = m + 1) begin
                 lengths[m] = 1 + $urandom(seed) % 1200;
                 count[m]   = (lengths[m] + 255) / 256;
@@ -429,6 +432,7 @@
                     total = total + written[id][p];
             end
             $display("steer_tb: random case wrote %0d packets of %0d messages", total, RANDOM_MESSAGES);
+            host_stalls = 1'b0;
         end
     endtask
 

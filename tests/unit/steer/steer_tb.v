@@ -489,7 +489,6 @@ module steer_tb;
             end else
                 fail("host queue kind");
         end
-        hq_ready <= ($urandom(seed) % 8) != 0;
     end
 
     // Once a write's first beat is offered, every later beat is offered in
@@ -603,6 +602,21 @@ module steer_tb;
     `define TABLE_BANK dut.pipe.table_ram
     `include "table_flip.vh"
     `include "steer_scenarios.vh"
+
+    // In the random case, host queue stalls of up to 39 cycles hold a beat
+    // in the output register long enough for a matched header's write to
+    // arrive behind it
+    integer stall_left = 0;
+
+    always @(posedge clk)
+        if (stall_left != 0) begin
+            stall_left = stall_left - 1;
+            hq_ready  <= 1'b0;
+        end else if (host_stalls && $urandom(seed) % 16 == 0) begin
+            stall_left = $urandom(seed) % 40;
+            hq_ready  <= 1'b0;
+        end else
+            hq_ready <= ($urandom(seed) % 8) != 0;
 
     integer i, j;
     initial begin
