@@ -98,14 +98,13 @@ change tests, documents and the flow, not the RTL.
 
 ### Open (known issues)
 
-1. **The header latency budget does not hold on paper.** Specification
-   section 11.2 adds up to 2,327 ns against 2,000 ns. The registers added on
-   the header path by the timing closure cost 53 ns, and host_tx now commits
-   a transaction at its front register, so a 266-byte write there goes ahead
-   of a matched header's write (287 ns). The measured maxima stay within
-   2 us (1,417 ns), but no case builds the worst case. A fix is to accept a
-   transaction into host_tx's front register only when it is admissible, so
-   that the front register holds no more than the old rule allowed.
+1. **The header latency budget holds on paper by 6 ns only.** Specification
+   section 11.2 adds up to 1,994 ns against 2,000 ns, now that steer commits
+   a normal request only as host_tx takes its first beat and sets completions
+   aside behind a matched header's write. A second earlier matched write
+   ahead of a header, or one more register on the header path, breaks it.
+   The short cases stay within 2 us (1,248 ns at 7b7950d), but no case
+   builds the worst case, and the long cases were not run after the change.
 2. **Out-of-context bars missed by two units.** The match engine reaches
    97.0, 98.0 and 84.5 MHz on seeds 1 to 3 against 100 (17458da), and steer
    passes 100 MHz on seed 1 by 0.03 ns (100.28, 104.99 and 106.56 MHz on
