@@ -1212,13 +1212,19 @@ module match_engine (
     end
 
     // Credits return when a post leaves its queue, and in full when the host
-    // link comes up, because the host drops its credits while the link is down
+    // link comes up, because the host drops its credits while the link is
+    // down. The grant counts the queue as it stands after that cycle, so a
+    // post leaving in it is returned by the grant. The three grants are
+    // formed from the count alone and chosen by the push and the take, to
+    // keep the post choice out of a second carry chain.
     integer k;
     always @(posedge clk) begin
         link_was_up <= host_link_up;
         for (k = 0; k < CONTEXTS; k = k + 1) begin
             if (host_link_up && !link_was_up)
-                credit_pending[k] <= QUEUE_DEPTH - queue_count[k] - queue_push[k];
+                credit_pending[k] <= queue_push[k] == (post_take && post_choice == k) ? QUEUE_DEPTH - queue_count[k]
+                                   : queue_push[k] ? QUEUE_DEPTH - 5'd1 - queue_count[k]
+                                   : QUEUE_DEPTH + 5'd1 - queue_count[k];
             else
                 credit_pending[k] <= ((send_credit && credit_context == k) ? 5'd0 : credit_pending[k])
                                    + (post_take && post_choice == k);
