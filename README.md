@@ -106,10 +106,13 @@ change tests, documents and the flow, not the RTL.
    The short cases stay within 2 us (1,248 ns at 7b7950d), but no case
    builds the worst case, and the long cases were not run after the change.
 2. **Out-of-context bars missed by two units.** The match engine reaches
-   97.0, 98.0 and 84.5 MHz on seeds 1 to 3 against 100 (17458da), and steer
-   passes 100 MHz on seed 1 by 0.03 ns (100.28, 104.99 and 106.56 MHz on
-   seeds 1 to 3, ac4ebcb), below the 110 MHz aimed at. The whole device meets
-   75 MHz on all four seeds regardless.
+   86.41, 94.14 and 96.96 MHz on seeds 1 to 3 against 100 (f8ad598, 85.00,
+   96.44 and 96.81 MHz at 5b3f34f). Steer reaches 108.52, 99.30 and
+   105.46 MHz (7b7950d, 102.45, 105.72 and 101.15 MHz at 5b3f34f), below the
+   110 MHz aimed at. Seed 2 misses by 0.07 ns on the steering pipeline's
+   stage S into its result register, the path that was also that seed's
+   worst at 5b3f34f. The whole device met 75 MHz on all four seeds before
+   these changes and was not placed and routed after them.
 3. **A fault found by the review of the pipelined steer is not fixed.** After
    an uncorrectable steering entry is freed while MATCHING and its header is
    resent, two header buffers of one ID wait, and the first match result
