@@ -4,7 +4,7 @@
 
 PARK_BUILD := $(BUILD)/park
 PARK_RTL   := rtl/park/park_path.v rtl/park/park_sram.v rtl/park/park_write.v \
-              rtl/park/park_replay.v rtl/park/park_cells.v rtl/common/secded.v \
+              rtl/park/park_replay.v rtl/park/park_sweep.v rtl/park/park_cells.v rtl/common/secded.v \
               rtl/common/sync_reset.v
 PARK_MODEL := tests/unit/park/sram_nobl_model.v tests/unit/park/park_test_ring.v
 PARK_TOP   := rtl/park/park.v $(PARK_RTL) rtl/common/sync_bit.v

@@ -148,7 +148,7 @@ module lockyer_top (
     wire [1:0]          port_enable;
     wire [5:0]          domain_reset;
     wire [15:0]         status;
-    wire [3:0]          error_event;
+    wire [5:0]          error_event;
 
     // ========================================================================
     // Core and host transmit resets
@@ -531,8 +531,10 @@ module lockyer_top (
     wire [13:0]  park_done_slot;
     wire         replay_req_valid, replay_req_ready;
     wire [13:0]  replay_req_head_slot;
+    wire [17:0]  replay_req_tag;
     wire         release_valid, release_ready;
     wire [13:0]  release_head_slot;
+    wire [17:0]  release_tag;
 
     wire         hq_valid, hq_ready, hq_last;
     wire [127:0] hq_data;
@@ -597,9 +599,11 @@ module lockyer_top (
         .replay_req_valid     (replay_req_valid),
         .replay_req_ready     (replay_req_ready),
         .replay_req_head_slot (replay_req_head_slot),
+        .replay_req_tag       (replay_req_tag),
         .release_valid        (release_valid),
         .release_ready        (release_ready),
         .release_head_slot    (release_head_slot),
+        .release_tag          (release_tag),
         .hq_valid             (hq_valid),
         .hq_ready             (hq_ready),
         .hq_data              (hq_data),
@@ -693,7 +697,7 @@ module lockyer_top (
 
     wire       sram_in_reset;
     wire       sram_up;
-    wire [4:0] park_events;
+    wire [5:0] park_events;
 
     // The request is synchronized into sram_clk, so it leaves a register.
     // The stretched soft reset is a counter test that can glitch.
@@ -736,9 +740,11 @@ module lockyer_top (
         .replay_req_valid     (replay_req_valid),
         .replay_req_ready     (replay_req_ready),
         .replay_req_head_slot (replay_req_head_slot),
+        .replay_req_tag       (replay_req_tag),
         .release_valid        (release_valid),
         .release_ready        (release_ready),
         .release_head_slot    (release_head_slot),
+        .release_tag          (release_tag),
         .replay_valid         (replay_valid),
         .replay_ready         (replay_ready),
         .replay_data          (replay_data),
@@ -748,6 +754,8 @@ module lockyer_top (
         .event_parked_freed   (park_events[1]),
         .event_corrected      (park_events[2]),
         .event_uncorrectable  (park_events[3]),
+        .event_next_error     (park_events[4]),
+        .event_next_released  (park_events[5]),
         .reg_valid            (reg_valid),
         .reg_write            (reg_write),
         .reg_address          (reg_address),
@@ -760,8 +768,6 @@ module lockyer_top (
         .sram_dq_oe           (sram_bus_dq_oe),
         .sram_dq_in           (sram_bus_dq_in)
     );
-
-    assign park_events[4] = 1'b0;
 
     // ========================================================================
     // Host transmit
@@ -824,7 +830,10 @@ module lockyer_top (
     endgenerate
 
     assign event_pulse[127:80] = {
-        30'd0,
+        27'd0,
+        park_events[5],                     // NEXT_RELEASED
+        park_events[4],                     // NEXT_ERRORS
+        1'b0,                               // unused
         host_events[2],                     // HOST_LINK_RESTARTS
         host_events[1],                     // REGISTER_READS
         host_events[0],                     // HOST_COMMAND_ERRORS
@@ -847,7 +856,7 @@ module lockyer_top (
 
     localparam [191:0] COUNTERS_USED = {
         {8{8'h7F}},                         // contexts, 7 each
-        {30'd0, 18'h3FFFF},                 // global
+        {27'd0, 21'h1BFFFF},                // global
         {3{16'h03FF}},                      // steering sources, 10 each
         {2{16'h0FFF}}                       // fabric links, 12 each
     };
@@ -902,7 +911,8 @@ module lockyer_top (
         2'b00, host_xoff_seen, sram_up, table_ready, host_link_up, port_up[1], port_up[0]
     };
 
-    assign error_event = {park_events[3], global_events[9], global_events[8], global_events[6]};
+    assign error_event = {park_events[4], 1'b0, park_events[3], global_events[9], global_events[8],
+                          global_events[6]};
 
     regs #(
         .UNITS (UNITS)

@@ -27,7 +27,7 @@ BUDGETS = [
     ("fabric_tx x2",  ["fabric_tx"],                                2000,       2,     900,       2),
     ("match_engine",  ["match_engine"],                            24000,      24,   24000,      33),
     ("steer",         ["steer"],                                    5000,      80,    4000,     124),
-    ("park",          ["park"],                                     4000,      12,    1800,      19),
+    ("park",          ["park"],                                     4000,      12,    1800,      20),
     ("host_tx",       ["host_tx"],                                  3000,       8,    2200,       5),
     ("host_rx",       ["host_rx", "regs"],                          2500,       4,    2000,       1),
     ("stats",         ["stats"],                                    2000,       6,    1800,       5),

@@ -26,7 +26,7 @@ module regs #(
     // Status from the other units
     input  wire [5:0]          domain_reset,
     input  wire [15:0]         status,
-    input  wire [3:0]          error_event,
+    input  wire [5:0]          error_event,
 
     // Controls
     output wire [5:0]          soft_reset,
@@ -97,14 +97,14 @@ module regs #(
     // ========================================================================
 
     reg [31:0] scratch;
-    reg [3:0]  error_flags;
+    reg [5:0]  error_flags;
     reg [31:0] cycle_count;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin
             port_enable <= 2'b11;
             scratch     <= 32'd0;
-            error_flags <= 4'd0;
+            error_flags <= 6'd0;
             cycle_count <= 32'd0;
         end else begin
             cycle_count <= cycle_count + 1'b1;
@@ -115,7 +115,7 @@ module regs #(
 
             // A new error wins over a clear in the same cycle
             if (writing && reg_address[7:0] == ERROR_FLAGS_REGISTER)
-                error_flags <= (error_flags & ~reg_wdata[3:0]) | error_event;
+                error_flags <= (error_flags & ~reg_wdata[5:0]) | error_event;
             else
                 error_flags <= error_flags | error_event;
         end
@@ -138,7 +138,7 @@ module regs #(
             CONTROL_REGISTER:     own_pick = {30'd0, port_enable};
             SOFT_RESET_REGISTER:  own_pick = {26'd0, reset_seen | soft_reset};
             STATUS_REGISTER:      own_pick = {16'd0, status};
-            ERROR_FLAGS_REGISTER: own_pick = {28'd0, error_flags};
+            ERROR_FLAGS_REGISTER: own_pick = {26'd0, error_flags};
             SCRATCH_REGISTER:     own_pick = scratch;
             CYCLE_COUNT_REGISTER: own_pick = cycle_count;
             default: ;

@@ -35,9 +35,11 @@ module park #(
     input  wire         replay_req_valid,
     output reg          replay_req_ready,
     input  wire [13:0]  replay_req_head_slot,
+    input  wire [17:0]  replay_req_tag,
     input  wire         release_valid,
     output reg          release_ready,
     input  wire [13:0]  release_head_slot,
+    input  wire [17:0]  release_tag,
 
     // Replay stream
     output wire         replay_valid,
@@ -51,6 +53,8 @@ module park #(
     output reg          event_parked_freed,
     output wire         event_corrected,
     output wire         event_uncorrectable,
+    output reg          event_next_error,
+    output reg          event_next_released,
 
     // Register bus
     input  wire         reg_valid,
@@ -151,9 +155,17 @@ module park #(
     wire [13:0] link_slot, link_next;
     wire        written_valid;
     wire [13:0] written_slot;
+    wire [13:0] written_next;
+    wire        table_busy;
     wire        read_valid;
     wire        read_ready;
     wire [13:0] read_slot;
+    wire        probe_valid;
+    wire        probe_ready;
+    wire [13:0] probe_slot;
+    wire [17:0] probe_target;
+    wire        probe_done;
+    wire        probe_released;
     wire        return_valid;
     reg         return_ready;
     wire [13:0] return_slot;
@@ -181,6 +193,8 @@ module park #(
         .link_next           (link_next),
         .written_valid       (written_valid),
         .written_slot        (written_slot),
+        .written_next        (written_next),
+        .table_busy          (table_busy),
         .park_done_valid     (park_done_valid),
         .park_done_ready     (park_done_ready),
         .park_done_slot      (park_done_slot),
@@ -188,6 +202,12 @@ module park #(
         .read_valid          (read_valid),
         .read_ready          (read_ready),
         .read_slot           (read_slot),
+        .probe_valid         (probe_valid),
+        .probe_ready         (probe_ready),
+        .probe_slot          (probe_slot),
+        .probe_target        (probe_target),
+        .probe_done          (probe_done),
+        .probe_released      (probe_released),
         .return_valid        (return_valid),
         .return_ready        (return_ready),
         .return_slot         (return_slot),
@@ -208,31 +228,34 @@ module park #(
     );
 
     // ========================================================================
-    // Next table and written bits
+    // Next table
     // ========================================================================
 
-    // One write and one read per cycle, chosen a cycle ahead of the block
-    // RAMs. The table is three groups of five EBRs (next bits 4:0, 9:5, and
-    // 13:10 with the written bit), and each group has its own address and
-    // enable registers. Read data are registered at the EBRs, so a read
-    // returns three cycles after its address is chosen. Nothing reads an
-    // entry within three cycles of its write, so the ports never collide.
-    reg         next_write;
-    reg  [13:0] next_write_slot;
-    reg  [13:0] next_write_value;
-    reg         written_write;
-    reg  [13:0] written_write_slot;
-    reg         written_write_value;
+    // An entry is {parity, written, next[13:0]} with even parity, and each
+    // of its 16 bits has an EBR of its own, so one upset changes at most one
+    // bit of an entry. Every write stores the whole entry. One write and one
+    // read per cycle, chosen a cycle ahead of the block RAMs. The table is
+    // three groups (bits 4:0, 9:5 and 15:10), and each group has its own
+    // address and enable registers. Read data are registered at the EBRs,
+    // so a read returns three cycles after its address is chosen. The walker
+    // and the prefetch never read an entry within three cycles of its write,
+    // so their ports never collide, and the sweep drops a read that does.
+    reg         entry_write;
+    reg  [13:0] entry_write_slot;
+    reg  [13:0] entry_write_next;
+    reg         entry_write_written;
     reg  [13:0] read_address;
 
-    wire [13:0] next_q;
-    wire        written_q;
+    wire [15:0] entry_write_value = {^{entry_write_written, entry_write_next}, entry_write_written,
+                                     entry_write_next};
+    wire [15:0] entry_q;
+    wire [2:0]  entry_odd;
 
     genvar group;
     generate
         for (group = 0; group < 3; group = group + 1) begin : table_group
             localparam LOW   = 5 * group;
-            localparam WIDTH = group == 2 ? 4 : 5;
+            localparam WIDTH = group == 2 ? 6 : 5;
 
             (* no_rw_check *)
             reg [WIDTH-1:0] next_bits [0:SLOTS-1];
@@ -243,18 +266,19 @@ module park #(
             reg [13:0]      read_entry;
             reg [WIDTH-1:0] read_data;
             reg [WIDTH-1:0] read_held;
+            reg             read_odd;
 
             (* keep = "true" *)
             always @(posedge core_clk or posedge reset_table)
                 if (reset_table)
                     write_enable <= 1'b0;
                 else
-                    write_enable <= next_write;
+                    write_enable <= entry_write;
 
             (* keep = "true" *)
             always @(posedge core_clk) begin
-                write_slot  <= next_write_slot;
-                write_value <= next_write_value[LOW +: WIDTH];
+                write_slot  <= entry_write_slot;
+                write_value <= entry_write_value[LOW +: WIDTH];
                 read_entry  <= read_address;
             end
 
@@ -263,42 +287,17 @@ module park #(
                     next_bits[write_slot] <= write_value;
                 read_data <= next_bits[read_entry];
                 read_held <= read_data;
+                read_odd  <= ^read_data;
             end
 
-            assign next_q[LOW +: WIDTH] = read_held;
+            assign entry_q[LOW +: WIDTH] = read_held;
+            assign entry_odd[group]      = read_odd;
         end
     endgenerate
 
-    // Written bits, placed with the third group
-    (* no_rw_check *)
-    reg         written_ram [0:SLOTS-1];
-    reg         written_enable;
-    reg  [13:0] written_address;
-    reg         written_value;
-    reg  [13:0] written_read_slot;
-    reg         written_data;
-    reg         written_held;
-
-    always @(posedge core_clk or posedge reset_table)
-        if (reset_table)
-            written_enable <= 1'b0;
-        else
-            written_enable <= written_write;
-
-    (* keep = "true" *)
-    always @(posedge core_clk)
-        written_read_slot <= read_address;
-
-    always @(posedge core_clk) begin
-        written_address <= written_write_slot;
-        written_value   <= written_write_value;
-        if (written_enable)
-            written_ram[written_address] <= written_value;
-        written_data <= written_ram[written_read_slot];
-        written_held <= written_data;
-    end
-
-    assign written_q = written_held;
+    wire [13:0] next_q    = entry_q[13:0];
+    wire        written_q = entry_q[14];
+    wire        bad_q     = ^entry_odd;
 
     // ========================================================================
     // Free slots
@@ -330,6 +329,12 @@ module park #(
     reg  [14:0] released_next;
     reg  [14:0] fill_next;
     reg  [13:0] push_value;
+
+    // A bad entry met by the prefetch cuts the list after its head. The
+    // slots behind it stay counted in use until a core reset, because no
+    // pointer that can be trusted leads to them.
+    wire        free_cut  = prefetch_arrives && !free_next_valid && !take && !push && bad_q;
+    wire [14:0] free_lost = released_count - 15'd1;
 
     always @(*) begin
         head_next       = free_head;
@@ -367,6 +372,8 @@ module park #(
         end else if (prefetch_arrives && !free_next_valid) begin
             free_next_next  = next_q;
             next_valid_next = 1'b1;
+            if (bad_q)
+                released_next = 15'd1;
         end
     end
 
@@ -376,7 +383,7 @@ module park #(
     wire below_plus     = slots_in_use + 15'd1 < slot_limit;
     wire below_minus    = slots_in_use - 15'd1 < slot_limit;
     wire below_after    = take && !push ? below_plus : push && !take ? below_minus : below_same;
-    wire offer_next     = sram_up_next && !limit_write && below_after &&
+    wire offer_next     = sram_up_next && !limit_write && !free_cut && below_after &&
                           (released_after ? next_valid_next : fill_next < SLOTS);
 
     always @(posedge core_clk or posedge reset_slots)
@@ -399,7 +406,7 @@ module park #(
             free_released   <= released_next != 15'd0;
             released_single <= released_next == 15'd1;
             fill_pointer    <= fill_next;
-            slots_in_use    <= slots_in_use + {14'd0, take} - {14'd0, push};
+            slots_in_use    <= slots_in_use + {14'd0, take} - {14'd0, push} + (free_cut ? free_lost : 15'd0);
             free_slot_valid <= offer_next;
             free_slot       <= released_after ? head_next : fill_next[13:0];
         end
@@ -412,8 +419,11 @@ module park #(
     // the ready flags are registered from those. A release goes first.
     reg         release_waiting;
     reg  [13:0] release_waiting_slot;
+    reg  [17:0] release_waiting_tag;
     reg         replay_waiting;
     reg  [13:0] replay_waiting_slot;
+    reg  [17:0] replay_waiting_tag;
+    wire        sweep_blocking;
 
     localparam [1:0] WALK_IDLE = 2'd0,
                      WALK_WAIT = 2'd1,
@@ -424,12 +434,15 @@ module park #(
     wire release_in  = release_valid && release_ready;
     wire replay_in   = replay_req_valid && replay_req_ready;
     wire walk_idle   = walk_state == WALK_IDLE;
-    wire start_release = walk_idle && (release_waiting || release_in);
-    wire start_replay  = walk_idle && !start_release && (replay_waiting || replay_in);
+    wire walk_open   = walk_idle && !sweep_blocking;
+    wire start_release = walk_open && (release_waiting || release_in);
+    wire start_replay  = walk_open && !start_release && (replay_waiting || replay_in);
 
     wire [13:0] release_start_slot = release_waiting ? release_waiting_slot : release_head_slot;
     wire [13:0] replay_start_slot  = replay_waiting ? replay_waiting_slot : replay_req_head_slot;
     wire [13:0] start_slot         = start_release ? release_start_slot : replay_start_slot;
+    wire [17:0] release_start_tag  = release_waiting ? release_waiting_tag : release_tag;
+    wire [17:0] replay_start_tag   = replay_waiting ? replay_waiting_tag : replay_req_tag;
 
     wire release_waiting_next = release_waiting ? !start_release : release_in && !start_release;
     wire replay_waiting_next  = replay_waiting ? !start_replay : replay_in && !start_replay;
@@ -448,10 +461,14 @@ module park #(
         end
 
     always @(posedge core_clk) begin
-        if (release_in && !start_release)
+        if (release_in && !start_release) begin
             release_waiting_slot <= release_head_slot;
-        if (replay_in && !start_replay)
+            release_waiting_tag  <= release_tag;
+        end
+        if (replay_in && !start_replay) begin
             replay_waiting_slot <= replay_req_head_slot;
+            replay_waiting_tag  <= replay_req_tag;
+        end
     end
 
     // ========================================================================
@@ -460,9 +477,17 @@ module park #(
 
     reg         walk_replay;
     reg  [13:0] walk_slot;
+    reg  [17:0] walk_tag;
     reg  [13:0] walk_next_held;
     reg         walk_written_held;
+    reg         walk_bad_held;
     reg  [2:0]  walk_read_pipe;
+
+    // The tag is loaded in every idle cycle, so that it takes no start
+    // enable, and holds the started walk's
+    always @(posedge core_clk)
+        if (walk_idle)
+            walk_tag <= release_waiting || release_in ? release_start_tag : replay_start_tag;
 
     // The entry of the current slot arrives from the table, or was held
     // while its read or release waited
@@ -472,14 +497,17 @@ module park #(
 
     wire [13:0] current_next    = walk_from_held ? walk_next_held : next_q;
     wire        current_written = walk_from_held ? walk_written_held : written_q;
+    wire        current_bad     = walk_from_held ? walk_bad_held : bad_q;
 
     // The walker either hands a written slot to the data path or frees the
-    // slot itself
-    wire walk_to_read = walk_current && walk_replay && current_written;
-    wire walk_to_free = walk_current && !(walk_replay && current_written);
+    // slot itself. A bad entry ends the walk at its own slot, which is freed
+    // unread, and the sweep releases the slots behind it.
+    wire walk_to_read = walk_current && walk_replay && current_written && !current_bad;
+    wire walk_to_free = walk_current && !walk_to_read;
     wire walk_free_done;
     wire walk_step    = (walk_to_read && read_ready) || walk_free_done;
-    wire walk_end     = current_next == walk_slot;
+    wire walk_end     = current_bad || current_next == walk_slot;
+    wire walk_break   = walk_free_done && current_bad;
 
     assign read_valid = walk_to_read;
     assign read_slot  = walk_slot;
@@ -494,13 +522,14 @@ module park #(
             walk_slot            <= 14'd0;
             walk_next_held       <= 14'd0;
             walk_written_held    <= 1'b0;
+            walk_bad_held        <= 1'b0;
             walk_read_pipe       <= 3'd0;
             event_replay_skipped <= 1'b0;
             event_parked_freed   <= 1'b0;
         end else begin
             walk_read_pipe       <= {walk_read_pipe[1:0], walk_issue};
-            event_replay_skipped <= walk_free_done && walk_replay;
-            event_parked_freed   <= walk_free_done && !walk_replay && current_written;
+            event_replay_skipped <= walk_free_done && walk_replay && !current_bad;
+            event_parked_freed   <= walk_free_done && !walk_replay && current_written && !current_bad;
 
             case (walk_state)
                 WALK_IDLE:
@@ -522,6 +551,7 @@ module park #(
                         walk_state        <= WALK_HOLD;
                         walk_next_held    <= current_next;
                         walk_written_held <= current_written;
+                        walk_bad_held     <= current_bad;
                     end
 
                 default: walk_state <= WALK_IDLE;
@@ -588,37 +618,103 @@ module park #(
     // ========================================================================
 
     // A chain link has the write port first, then a returned slot, then a
-    // slot freed by the walker. A done entry's written bit goes to the
-    // written EBR whenever no link is written.
-    assign push      = push_return || push_walk;
-    assign push_slot = return_count != 2'd0 ? return_first : walk_free_slot;
+    // slot freed by the walker, then a park done's written bit. A released
+    // slot's written bit is cleared, so that the sweep sees only slots that
+    // hold a parked packet.
+    assign push       = push_return || push_walk;
+    assign push_slot  = return_count != 2'd0 ? return_first : walk_free_slot;
+    assign table_busy = return_count != 2'd0 || walk_free_valid;
 
     always @(*) begin
-        next_write          = link_valid || push;
-        next_write_slot     = link_valid ? link_slot : push_slot;
-        next_write_value    = link_valid ? link_next : push_value;
-        written_write       = link_valid || written_valid;
-        written_write_slot  = link_valid ? link_slot : written_slot;
-        written_write_value = !link_valid;
+        entry_write         = link_valid || written_valid || push;
+        entry_write_slot    = link_valid ? link_slot : written_valid ? written_slot : push_slot;
+        entry_write_next    = link_valid ? link_next : written_valid ? written_next : push_value;
+        entry_write_written = !link_valid && written_valid;
     end
 
-    // The walker's reads go first, and the free-list prefetch takes idle
-    // read cycles. A take or push moves the head, which drops the prefetch
-    // in flight.
+    // The walker's reads go first, the free-list prefetch takes idle read
+    // cycles, and the sweep the cycles left. A take or push moves the head,
+    // which drops the prefetch in flight.
     reg  [2:0] prefetch_pipe;
 
+    wire        sweep_read_request;
+    wire [13:0] sweep_read_slot;
+
     wire prefetch_issue = !walk_issue && free_released && !free_next_valid && prefetch_pipe == 3'd0;
+    wire sweep_issue    = !walk_issue && !prefetch_issue && sweep_read_request;
 
     assign prefetch_arrives = prefetch_pipe[2];
 
     always @(*)
-        read_address = walk_issue ? walk_issue_slot : free_head;
+        read_address = walk_issue ? walk_issue_slot : sweep_issue ? sweep_read_slot : free_head;
 
     always @(posedge core_clk or posedge reset_walk)
         if (reset_walk)
             prefetch_pipe <= 3'd0;
         else
             prefetch_pipe <= {prefetch_pipe[1:0], prefetch_issue} & {3{!(take || push)}};
+
+    // ========================================================================
+    // Sweep of a broken chain
+    // ========================================================================
+
+    // The sweep starts once every slot that the broken walk freed or read
+    // is back in the table, and new walks wait until then. It releases each
+    // slot below the fill pointer whose entry is good and written and whose
+    // header names the broken chain's message and generation.
+    reg  park_first;
+    wire sweep_active;
+    wire sweep_quiet = walk_idle && !walk_free_valid && return_count == 2'd0 && frames_idle;
+
+    always @(posedge core_clk or posedge reset_walk)
+        if (reset_walk)
+            park_first <= 1'b1;
+        else if (park_valid && park_ready)
+            park_first <= park_last;
+
+    // A sweep read issued in the cycle before meets a write of its entry
+    wire sweep_meets_write = table_group[1].write_enable &&
+                             table_group[1].write_slot == table_group[1].read_entry;
+
+    park_sweep sweep (
+        .clock            (core_clk),
+        .reset            (reset_walk),
+        .break_valid      (walk_break),
+        .break_tag        (walk_tag),
+        .quiet            (sweep_quiet),
+        .blocking         (sweep_blocking),
+        .active           (sweep_active),
+        .read_request     (sweep_read_request),
+        .read_slot        (sweep_read_slot),
+        .read_issue       (sweep_issue),
+        .read_meets_write (sweep_meets_write),
+        .entry_bad        (bad_q),
+        .entry_written    (written_q),
+        .fill_pointer     (fill_pointer),
+        .probe_valid      (probe_valid),
+        .probe_slot       (probe_slot),
+        .probe_ready      (probe_ready),
+        .probe_done       (probe_done),
+        .target           (probe_target),
+        .admit_valid      (park_valid && park_ready && park_first),
+        .admit_tag        (park_data[127:110])
+    );
+
+    // Bad entries met by a walk or by the prefetch. A walk that ends on a
+    // held entry can meet a prefetch's in one cycle, so one is carried over.
+    reg  [1:0] next_errors_owed;
+    wire [2:0] next_errors_due = {2'd0, walk_break} + {2'd0, free_cut} + {1'b0, next_errors_owed};
+
+    always @(posedge core_clk or posedge reset_walk)
+        if (reset_walk) begin
+            next_errors_owed    <= 2'd0;
+            event_next_error    <= 1'b0;
+            event_next_released <= 1'b0;
+        end else begin
+            next_errors_owed    <= next_errors_due == 3'd0 ? 2'd0 : next_errors_due[1:0] - 2'd1;
+            event_next_error    <= next_errors_due != 3'd0;
+            event_next_released <= probe_released;
+        end
 
     // ========================================================================
     // Registers
@@ -656,7 +752,7 @@ module park #(
                     10'd1:   reg_rdata <= {17'd0, slots_in_use};
                     10'd2:   reg_rdata <= {17'd0, slots_high_water};
                     10'd3:   reg_rdata <= {17'd0, fill_pointer};
-                    10'd4:   reg_rdata <= {22'd0, !sram_up, walk_state != WALK_IDLE && walk_replay,
+                    10'd4:   reg_rdata <= {21'd0, sweep_active, !sram_up, walk_state != WALK_IDLE && walk_replay,
                                            2'd0, writes_in_flight};
                     default: reg_rdata <= 32'd0;
                 endcase

@@ -29,6 +29,8 @@ module park_path #(
 
     output wire         written_valid,
     output wire [13:0]  written_slot,
+    output wire [13:0]  written_next,
+    input  wire         table_busy,
 
     output wire         park_done_valid,
     input  wire         park_done_ready,
@@ -38,6 +40,13 @@ module park_path #(
     input  wire         read_valid,
     output wire         read_ready,
     input  wire [13:0]  read_slot,
+
+    input  wire         probe_valid,
+    output wire         probe_ready,
+    input  wire [13:0]  probe_slot,
+    input  wire [17:0]  probe_target,
+    output wire         probe_done,
+    output wire         probe_released,
 
     output wire         return_valid,
     input  wire         return_ready,
@@ -208,10 +217,10 @@ module park_path #(
     wire         write_pop;
 
     wire         command_valid;
-    wire [15:0]  command_entry;
+    wire [16:0]  command_entry;
     wire         command_ready;
     wire         command_pop_valid;
-    wire [15:0]  command_pop_entry;
+    wire [16:0]  command_pop_entry;
     wire         command_pop;
 
     wire         status_push;
@@ -242,7 +251,7 @@ module park_path #(
         .read_ready       (write_pop)
     );
 
-    park_async_fifo #(.WIDTH(16), .ADDRESS_WIDTH(3)) command_fifo (
+    park_async_fifo #(.WIDTH(17), .ADDRESS_WIDTH(3)) command_fifo (
         .write_clock      (core_clock),
         .write_reset      (core_crossing_reset),
         .write_clear      (held),
@@ -312,6 +321,7 @@ module park_path #(
         .stopping         (stopping),
         .stopping_late    (stopping_late),
         .crossing_clear   (held),
+        .table_busy       (table_busy),
         .park_valid       (park_valid),
         .park_ready       (park_ready),
         .park_data        (park_data),
@@ -323,6 +333,7 @@ module park_path #(
         .link_next        (link_next),
         .written_valid    (written_valid),
         .written_slot     (written_slot),
+        .written_next     (written_next),
         .fifo_valid       (write_fifo_valid),
         .fifo_entry       (write_fifo_entry),
         .fifo_ready       (write_fifo_ready),
@@ -343,6 +354,12 @@ module park_path #(
         .read_valid          (read_valid),
         .read_ready          (read_ready),
         .read_slot           (read_slot),
+        .probe_valid         (probe_valid),
+        .probe_ready         (probe_ready),
+        .probe_slot          (probe_slot),
+        .probe_target        (probe_target),
+        .probe_done          (probe_done),
+        .probe_released      (probe_released),
         .command_valid       (command_valid),
         .command_entry       (command_entry),
         .command_ready       (command_ready),

@@ -12,8 +12,15 @@ module park_replay (
     output wire         read_ready,
     input  wire [13:0]  read_slot,
 
+    input  wire         probe_valid,
+    output wire         probe_ready,
+    input  wire [13:0]  probe_slot,
+    input  wire [17:0]  probe_target,
+    output reg          probe_done,
+    output reg          probe_released,
+
     output wire         command_valid,
-    output wire [15:0]  command_entry,
+    output wire [16:0]  command_entry,
     input  wire         command_ready,
 
     input  wire         status_valid,
@@ -47,18 +54,25 @@ module park_replay (
     reg [13:0] frame_slot [0:3];
     reg [4:0]  frame_last [0:3];
     reg [3:0]  frame_bad;
+    reg [3:0]  frame_probe;
 
     reg [2:0] allocated;
     reg [2:0] issued;
     reg [2:0] statused;
     reg [2:0] released;
 
+    // A probe reads only the header flit of a slot for the sweep, and takes
+    // a frame only when the walker does not
+    wire allocate_read  = read_valid && read_ready;
+    wire allocate_probe = probe_valid && probe_ready;
+
     assign read_ready  = allocated - released != 3'd4;
+    assign probe_ready = read_ready && !read_valid;
     assign frames_idle = allocated == released;
 
     always @(posedge clock)
-        if (read_valid && read_ready)
-            frame_slot[allocated[1:0]] <= read_slot;
+        if (allocate_read || allocate_probe)
+            frame_slot[allocated[1:0]] <= allocate_read ? read_slot : probe_slot;
 
     // ------------------------------------------------------------------------
     // Read commands
@@ -67,7 +81,7 @@ module park_replay (
     // Commands not answered when the SRAM domain goes down are sent again,
     // because the parts keep their contents through the domain reset.
     assign command_valid = sram_up && !stopping && issued != allocated;
-    assign command_entry = {frame_slot[issued[1:0]], issued[1:0]};
+    assign command_entry = {frame_probe[issued[1:0]], frame_slot[issued[1:0]], issued[1:0]};
 
     // ------------------------------------------------------------------------
     // Status
@@ -96,21 +110,34 @@ module park_replay (
     reg        buffer_room;
     reg [13:0] emit_slot;
 
+    reg [1:0]  probe_wait;
+    reg        probe_match;
+
     wire       frame_ready   = released != statused;
     wire [1:0] head_frame    = released[1:0];
     wire       head_bad      = frame_bad[head_frame];
+    wire       head_probe    = frame_probe[head_frame];
     wire [4:0] head_last     = frame_last[head_frame];
     wire       last_fetch    = fetch_flit == head_last;
     wire       output_pop    = replay_valid && replay_ready;
 
     // A bad frame is released without emission. A good frame is released
     // once its last flit has been read out of the frame RAM.
-    wire fetch       = frame_ready && !head_bad && buffer_room && (!last_fetch || return_ready);
-    wire release_bad = frame_ready && head_bad && return_ready;
-    wire release_now = release_bad || (fetch && last_fetch);
+    wire fetch       = frame_ready && !head_probe && !head_bad && buffer_room && (!last_fetch || return_ready);
+    wire release_bad = frame_ready && !head_probe && head_bad && return_ready;
+
+    // A probe frame's flit 0 is read in the cycle after the frame is ready,
+    // and its header is compared in a register a cycle later, off the frame
+    // RAM's unregistered output. The slot is returned when the header names
+    // the sweep's message and generation, and kept otherwise, as it is when
+    // a word was bad.
+    wire probe_judge  = frame_ready && head_probe && (head_bad || (probe_wait[1] && (!probe_match || return_ready)));
+    wire probe_return = probe_judge && !head_bad && probe_match;
+
+    wire release_now = release_bad || (fetch && last_fetch) || probe_judge;
 
     assign frame_address = {head_frame, fetch_flit};
-    assign return_valid  = release_bad || (fetch && last_fetch);
+    assign return_valid  = release_bad || (fetch && last_fetch) || probe_return;
     assign return_slot   = frame_slot[head_frame];
 
     always @(posedge clock or posedge reset)
@@ -120,13 +147,19 @@ module park_replay (
             statused      <= 3'd0;
             released      <= 3'd0;
             frame_bad     <= 4'd0;
+            frame_probe   <= 4'd0;
+            probe_wait    <= 2'd0;
             fetch_flit    <= 5'd0;
             fetch_pending <= 1'b0;
             fetch_last    <= 1'b0;
             emit_slot     <= 14'd0;
         end else begin
-            if (read_valid && read_ready)
+            if (allocate_read || allocate_probe) begin
                 allocated <= allocated + 3'd1;
+                frame_probe[allocated[1:0]] <= allocate_probe;
+            end
+
+            probe_wait <= frame_ready && head_probe && !head_bad && !probe_judge ? {probe_wait[0], 1'b1} : 2'd0;
 
             if (!sram_up)
                 issued <= statused;
@@ -149,6 +182,9 @@ module park_replay (
             if (fetch)
                 emit_slot <= frame_slot[head_frame];
         end
+
+    always @(posedge clock)
+        probe_match <= frame_data[127:110] == probe_target;
 
     // ------------------------------------------------------------------------
     // Output buffer
@@ -230,17 +266,24 @@ module park_replay (
     // ECC events
     // ========================================================================
 
+    // Probes are not replays, so their words are not counted
     reg [7:0] corrected_owed;
+
+    wire status_counted = status_pop && !frame_probe[statused[1:0]];
 
     always @(posedge clock or posedge reset)
         if (reset) begin
             corrected_owed      <= 8'd0;
             event_corrected     <= 1'b0;
             event_uncorrectable <= 1'b0;
+            probe_done          <= 1'b0;
+            probe_released      <= 1'b0;
         end else begin
-            event_uncorrectable <= status_pop && status_bad;
+            event_uncorrectable <= status_counted && status_bad;
             event_corrected     <= corrected_owed != 8'd0;
-            if (status_pop)
+            probe_done          <= probe_judge;
+            probe_released      <= probe_return;
+            if (status_counted)
                 corrected_owed <= corrected_owed - (corrected_owed != 8'd0) + status_corrected;
             else
                 corrected_owed <= corrected_owed - (corrected_owed != 8'd0);

@@ -29,7 +29,7 @@ module park_sram #(
     output wire         write_pop,
 
     input  wire         command_valid,
-    input  wire [15:0]  command_entry,
+    input  wire [16:0]  command_entry,
     output wire         command_pop,
 
     output reg          status_push,
@@ -166,6 +166,7 @@ module park_sram #(
     // ========================================================================
 
     reg        read_active;
+    reg        read_probe;
     reg [13:0] read_slot;
     reg [1:0]  read_frame;
     reg [5:0]  read_word;
@@ -317,6 +318,7 @@ module park_sram #(
     always @(posedge clock or posedge reset_issue)
         if (reset_issue) begin
             read_active      <= 1'b0;
+            read_probe       <= 1'b0;
             read_slot        <= 14'd0;
             read_frame       <= 2'd0;
             read_word        <= 6'd0;
@@ -333,11 +335,14 @@ module park_sram #(
             read_speculative <= 1'b0;
             read_finished    <= 1'b0;
         end else if (command_pop) begin
+            // A probe reads words 0 and 1, so its length is known at once
             read_active      <= 1'b1;
+            read_probe       <= command_entry[16];
             read_slot        <= command_entry[15:2];
             read_frame       <= command_entry[1:0];
             read_word        <= 6'd0;
-            read_known       <= 1'b0;
+            read_known       <= command_entry[16];
+            read_distance    <= 7'd1;
             read_tag         <= !read_tag;
             read_certain     <= 1'b1;
             read_speculative <= 1'b0;
@@ -464,11 +469,11 @@ module park_sram #(
     // Read return
     // ========================================================================
 
-    localparam TAG_WIDTH = 10;
+    localparam TAG_WIDTH = 11;
 
-    // tag = {valid, command tag, frame, word}
+    // tag = {probe, valid, command tag, frame, word}
     reg [TAG_WIDTH-1:0] tag_pipe [1:READ_LATENCY];
-    wire [TAG_WIDTH-1:0] issue_tag = {grant_read, read_tag, read_frame, read_word};
+    wire [TAG_WIDTH-1:0] issue_tag = {read_probe, grant_read, read_tag, read_frame, read_word};
 
     integer stage;
     always @(posedge clock or posedge reset_pipe)
@@ -581,7 +586,8 @@ module park_sram #(
     // A length above 256 is taken as 256.
     wire [8:0] payload_length = decoded_word[29:21];
     wire [5:0] length_step    = payload_length[2:0] != 3'd0 ? 6'd2 : 6'd1;
-    wire [5:0] first_last     = decoded_double     ? 6'd3  :
+    wire [5:0] first_last     = decoded_tag[10]    ? 6'd1  :
+                                decoded_double     ? 6'd3  :
                                 payload_length[8]  ? 6'd33 :
                                 {1'b0, payload_length[7:3]} + length_step;
 

@@ -12,6 +12,7 @@ module park_write (
     input  wire         stopping,
     input  wire         stopping_late,
     input  wire         crossing_clear,
+    input  wire         table_busy,
 
     input  wire         park_valid,
     output reg          park_ready,
@@ -26,6 +27,7 @@ module park_write (
 
     output wire         written_valid,
     output wire [13:0]  written_slot,
+    output wire [13:0]  written_next,
 
     output wire         fifo_valid,
     output wire [164:0] fifo_entry,
@@ -197,6 +199,7 @@ module park_write (
     // order, and going down resolves every entry as lost. A resolved entry
     // moves from the head into the park-done register.
     reg [13:0] pending_slot [0:31];
+    reg [13:0] pending_next [0:31];
     reg [31:0] pending_done;
     reg [5:0]  pending_head;
     reg [5:0]  pending_resolve;
@@ -233,15 +236,18 @@ module park_write (
     wire resolve_one  = sram_up && completions_waiting != 6'd0 && pending_resolve != pending_tail;
     wire done_pop     = park_done_valid && park_done_ready;
 
-    // A done entry sets its slot's written bit as it loads. The chain link
-    // has the next table's write port first, so no entry loads while a link
-    // is written.
+    // A done entry sets its slot's written bit as it loads. A chain link
+    // and a released slot have the next table's write port first, so no
+    // entry loads while either is written.
     wire head_resolved = pending_head != pending_resolve;
     wire head_ok       = pending_done[pending_head[4:0]];
-    wire done_load     = head_resolved && (!park_done_valid || done_pop) && !link_valid;
+    wire done_load     = head_resolved && (!park_done_valid || done_pop) && !link_valid && !table_busy;
 
+    // The written bit shares a check bit with the next slot, so the entry
+    // is written whole and the next slot goes with the park done
     assign written_valid = done_load && head_ok;
     assign written_slot  = pending_slot[pending_head[4:0]];
+    assign written_next  = pending_next[pending_head[4:0]];
 
     // Queue occupancy, kept as a count so that the full flag of the next
     // cycle needs no pointer compare
@@ -254,8 +260,10 @@ module park_write (
                                done_load && !pending_push ? 1'b0 : pending_full;
 
     always @(posedge clock)
-        if (pending_push)
+        if (pending_push) begin
             pending_slot[pending_tail[4:0]] <= stage_slot;
+            pending_next[pending_tail[4:0]] <= stage_first ? stage_next : link_next;
+        end
 
     always @(posedge clock or posedge queue_reset)
         if (queue_reset) begin

@@ -53,9 +53,11 @@ module steer #(
     output wire         replay_req_valid,
     input  wire         replay_req_ready,
     output wire [13:0]  replay_req_head_slot,
+    output wire [17:0]  replay_req_tag,
     output wire         release_valid,
     input  wire         release_ready,
     output wire [13:0]  release_head_slot,
+    output wire [17:0]  release_tag,
 
     // Host queue
     output wire         hq_valid,
@@ -1002,35 +1004,39 @@ module steer #(
         .out_ready (match_req_ready)
     );
 
+    // A walk request carries the message ID and generation, which park
+    // needs to find a broken chain's slots by their headers
     wire        replay_head_valid, replay_head_take;
-    wire [13:0] replay_head;
+    wire [31:0] replay_head;
     wire [3:0]  replay_level;
     wire        release_head_valid, release_head_take;
-    wire [13:0] release_head;
+    wire [31:0] release_head;
     wire [3:0]  release_level;
+    wire [31:0] walk_request = {write_id, write_entry[7:3], write_chain[13:0]};
 
-    steer_fifo #(.WIDTH(14), .DEPTH_LOG2(3)) replay_queue (
+    steer_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) replay_queue (
         .clk (core_clk), .reset (reset_queues),
-        .push (act_replay), .push_data (write_chain[13:0]),
+        .push (act_replay), .push_data (walk_request),
         .pop (replay_head_take), .valid (replay_head_valid), .data (replay_head), .count (replay_level)
     );
 
-    steer_slice #(.WIDTH(14)) replay_slice (
+    steer_slice #(.WIDTH(32)) replay_slice (
         .clk (core_clk), .reset (core_reset),
         .in_valid (replay_head_valid), .in_data (replay_head), .in_take (replay_head_take),
-        .out_valid (replay_req_valid), .out_data (replay_req_head_slot), .out_ready (replay_req_ready)
+        .out_valid (replay_req_valid), .out_data ({replay_req_tag, replay_req_head_slot}),
+        .out_ready (replay_req_ready)
     );
 
-    steer_fifo #(.WIDTH(14), .DEPTH_LOG2(3)) release_queue (
+    steer_fifo #(.WIDTH(32), .DEPTH_LOG2(3)) release_queue (
         .clk (core_clk), .reset (reset_queues),
-        .push (act_release), .push_data (write_chain[13:0]),
+        .push (act_release), .push_data (walk_request),
         .pop (release_head_take), .valid (release_head_valid), .data (release_head), .count (release_level)
     );
 
-    steer_slice #(.WIDTH(14)) release_slice (
+    steer_slice #(.WIDTH(32)) release_slice (
         .clk (core_clk), .reset (core_reset),
         .in_valid (release_head_valid), .in_data (release_head), .in_take (release_head_take),
-        .out_valid (release_valid), .out_data (release_head_slot), .out_ready (release_ready)
+        .out_valid (release_valid), .out_data ({release_tag, release_head_slot}), .out_ready (release_ready)
     );
 
     // ========================================================================

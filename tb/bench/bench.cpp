@@ -1104,7 +1104,9 @@ bool Bench::inject_error(const Action& a)
             error = bits == 1 ? MemoryError::TimerSingle : MemoryError::TimerDouble;
         } else if (kind == "next") {
             // The chain head's next slot made to name the head itself, when
-            // the two differ in exactly the number of bits asked for
+            // the two differ in exactly the number of bits asked for, or with
+            // check=1 the head entry's parity bit flipped alone. The entry is
+            // {parity, written, next[13:0]} in groups of bits 4:0, 9:5, 15:10.
             std::vector<int> head;
             for (int b = 107; b <= 120; b++)
                 head.push_back(b);
@@ -1119,21 +1121,34 @@ bool Bench::inject_error(const Action& a)
                 ok = memory("device.parking.table_group[" + std::to_string(g) + "].next_bits", slot, part[g], false);
                 next |= int(part[g] & ((1u << width[g]) - 1)) << low[g];
             }
+            bool check = number(a, "check", 0) != 0;
             int changed = __builtin_popcount(unsigned(next ^ slot));
-            if (ok && changed != bits) {
+            if (ok && !check && changed != bits) {
                 fail(where + ": head slot " + std::to_string(slot) + " names slot " + std::to_string(next) +
                      ", " + std::to_string(changed) + " bits from itself, not " + std::to_string(bits));
                 return true;
             }
             for (int g = 0; g < 3 && ok; g++) {
-                uint64_t value = uint64_t((slot >> low[g]) & ((1 << width[g]) - 1));
+                uint64_t keep = part[g] & ~uint64_t((1u << width[g]) - 1);
+                uint64_t value = check ? part[g] ^ (g == 2 ? 0x20 : 0)
+                                       : keep | uint64_t((slot >> low[g]) & ((1 << width[g]) - 1));
                 ok = memory("device.parking.table_group[" + std::to_string(g) + "].next_bits", slot, value, true);
             }
-            error = MemoryError::NextToItself;
             if (verbose)
-                fprintf(stderr, "inject: next slot of %d changed from %d to itself\n", slot, next);
+                fprintf(stderr, check ? "inject: parity bit of the next entry of %d flipped\n"
+                                      : "inject: next slot of %d changed from %d to itself\n", slot, next);
+            // The reference model has no outcome for a parity bit alone yet
+            if (check) {
+                if (!ok)
+                    fail(where + ": the memory cannot be reached in the harness");
+                else
+                    pass();
+                return true;
+            }
+            error = MemoryError::NextToItself;
         } else if (kind == "written" && bits == 1) {
-            // The written bit of the chain head slot, entry bits 120:107
+            // The written bit of the chain head slot, entry bits 120:107,
+            // which is bit 4 of the third group of its next-table entry
             std::vector<int> head;
             for (int b = 107; b <= 120; b++)
                 head.push_back(b);
@@ -1142,12 +1157,12 @@ bool Bench::inject_error(const Action& a)
             for (int b = 0; b < 14 && ok; b++)
                 slot |= head[b] << b;
             uint64_t value = 0;
-            ok = ok && memory("device.parking.written_ram", slot, value, false);
-            value ^= 1;
-            ok = ok && memory("device.parking.written_ram", slot, value, true);
+            ok = ok && memory("device.parking.table_group[2].next_bits", slot, value, false);
+            value ^= 0x10;
+            ok = ok && memory("device.parking.table_group[2].next_bits", slot, value, true);
             error = MemoryError::WrittenCleared;
             if (verbose)
-                fprintf(stderr, "inject: written bit of slot %d now %llu\n", slot, (unsigned long long)value);
+                fprintf(stderr, "inject: written bit of slot %d now %llu\n", slot, (unsigned long long)((value >> 4) & 1));
         } else {
             fail(where + ": unknown memory or error");
             return true;

@@ -5,7 +5,6 @@
 
 public_flat_rw -module "steer_block" -var "memory"
 public_flat_rw -module "park" -var "next_bits"
-public_flat_rw -module "park" -var "written_ram"
 public_flat_rw -module "sram_nobl" -var "corrupt_mask"
 public_flat_rw -module "sram_nobl" -var "corrupt_word"
 public_flat_rw -module "sram_nobl" -var "corrupt_armed"

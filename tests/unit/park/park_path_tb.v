@@ -44,6 +44,7 @@ module park_path_tb;
     wire [13:0]  link_next;
     wire         written_valid;
     wire [13:0]  written_slot;
+    wire [13:0]  written_next;
     wire         park_done_valid;
     reg          park_done_ready = 1'b0;
     wire [13:0]  park_done_slot;
@@ -54,6 +55,10 @@ module park_path_tb;
     wire         return_valid;
     reg          return_ready = 1'b0;
     wire [13:0]  return_slot;
+    wire         probe_ready;
+    wire         probe_done;
+    wire         probe_released;
+    reg          table_busy = 1'b0;
     wire         replay_valid;
     reg          replay_ready = 1'b0;
     wire [127:0] replay_data;
@@ -97,6 +102,8 @@ module park_path_tb;
         .link_next           (link_next),
         .written_valid       (written_valid),
         .written_slot        (written_slot),
+        .written_next        (written_next),
+        .table_busy          (table_busy),
         .park_done_valid     (park_done_valid),
         .park_done_ready     (park_done_ready),
         .park_done_slot      (park_done_slot),
@@ -104,6 +111,12 @@ module park_path_tb;
         .read_valid          (read_valid),
         .read_ready          (read_ready),
         .read_slot           (read_slot),
+        .probe_valid         (1'b0),
+        .probe_ready         (probe_ready),
+        .probe_slot          (14'd0),
+        .probe_target        (18'd0),
+        .probe_done          (probe_done),
+        .probe_released      (probe_released),
         .return_valid        (return_valid),
         .return_ready        (return_ready),
         .return_slot         (return_slot),
@@ -453,6 +466,7 @@ module park_path_tb;
             return_next = return_next + 1;
         end
         return_ready <= ($random(random_state) & 3) != 0;
+        table_busy   <= ($random(random_state) & 7) == 0;
         if (event_corrected)     corrected = corrected + 1;
         if (event_uncorrectable) uncorrectable = uncorrectable + 1;
     end
@@ -462,7 +476,8 @@ module park_path_tb;
     // ------------------------------------------------------------------------
 
     // A link is always taken. A written bit is set as its park done loads,
-    // never in a cycle with a link, and the park done shows it next.
+    // never in a cycle with a link or a released slot, and the park done
+    // shows it next with the next slot of its link.
     integer links_seen   = 0;
     integer written_seen = 0;
     reg        written_due  = 1'b0;
@@ -477,12 +492,16 @@ module park_path_tb;
             end
             links_seen = links_seen + 1;
         end
-        if (written_valid && link_valid) begin
-            $display("%t written bit and link in one cycle", $time);
+        if (written_valid && (link_valid || table_busy)) begin
+            $display("%t written bit with a link or a released slot in one cycle", $time);
             errors = errors + 1;
         end
         if (written_due && !(park_done_valid && park_done_ok && park_done_slot === written_due_slot)) begin
             $display("%t written bit of slot %0d without its park done", $time, written_due_slot);
+            errors = errors + 1;
+        end
+        if (written_valid && written_next !== (written_slot ^ 14'h2A5)) begin
+            $display("%t written bit of slot %0d with next %0d", $time, written_slot, written_next);
             errors = errors + 1;
         end
         if (written_valid)

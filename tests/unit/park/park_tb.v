@@ -24,7 +24,8 @@ module park_tb;
                S_OK        = 3,
                S_LOST      = 4,
                S_RETURNING = 5,
-               S_FREE      = 6;
+               S_FREE      = 6,
+               S_KEPT      = 7;
 
     // Register offsets
     localparam [15:0] SLOT_LIMIT       = 16'h3000,
@@ -70,9 +71,11 @@ module park_tb;
     reg          replay_req_valid     = 1'b0;
     wire         replay_req_ready;
     reg  [13:0]  replay_req_head_slot = 14'd0;
+    reg  [17:0]  replay_req_tag       = 18'd0;
     reg          release_valid        = 1'b0;
     wire         release_ready;
     reg  [13:0]  release_head_slot    = 14'd0;
+    reg  [17:0]  release_tag          = 18'd0;
     wire         replay_valid;
     reg          replay_ready = 1'b0;
     wire [127:0] replay_data;
@@ -82,6 +85,8 @@ module park_tb;
     wire         event_parked_freed;
     wire         event_corrected;
     wire         event_uncorrectable;
+    wire         event_next_error;
+    wire         event_next_released;
     reg          reg_valid   = 1'b0;
     reg          reg_write   = 1'b0;
     reg  [15:0]  reg_address = 16'd0;
@@ -123,9 +128,11 @@ module park_tb;
         .replay_req_valid     (replay_req_valid),
         .replay_req_ready     (replay_req_ready),
         .replay_req_head_slot (replay_req_head_slot),
+        .replay_req_tag       (replay_req_tag),
         .release_valid        (release_valid),
         .release_ready        (release_ready),
         .release_head_slot    (release_head_slot),
+        .release_tag          (release_tag),
         .replay_valid         (replay_valid),
         .replay_ready         (replay_ready),
         .replay_data          (replay_data),
@@ -135,6 +142,8 @@ module park_tb;
         .event_parked_freed   (event_parked_freed),
         .event_corrected      (event_corrected),
         .event_uncorrectable  (event_uncorrectable),
+        .event_next_error     (event_next_error),
+        .event_next_released  (event_next_released),
         .reg_valid            (reg_valid),
         .reg_write            (reg_write),
         .reg_address          (reg_address),
@@ -194,6 +203,9 @@ module park_tb;
         end
     endfunction
 
+    // Message ID and generation of each park, those of its chain
+    reg [17:0] serial_tag [0:65535];
+
     // A data packet: header flit, then payload zero-padded to the flit
     function [127:0] flit_value(input integer serial, input integer flit, input [8:0] length);
         reg [31:0]  key;
@@ -202,7 +214,7 @@ module park_tb;
         begin
             key = mix(serial, 32'h51ED);
             if (flit == 0)
-                value = {key[12:0], key[17:13], 6'd1 + key[21:16] % 6'd63, 7'd64, key[24:22],
+                value = {serial_tag[serial % 65536], 6'd1 + key[21:16] % 6'd63, 7'd64, key[24:22],
                          length, key[31:16], 69'd0};
             else begin
                 value = {mix(key, flit * 4), mix(key, flit * 4 + 1),
@@ -252,6 +264,17 @@ module park_tb;
     integer chain_count  [0:CHAINS-1];
     integer chain_flight [0:CHAINS-1];
     reg     chain_closed [0:CHAINS-1];
+    reg [17:0] chain_tag [0:CHAINS-1];
+    reg [17:0] tag_next  = 18'h15A3;
+
+    // A slot whose next-table entry was made bad, and whether the sweep is
+    // to release the slots behind it
+    integer bad_slot      = -1;
+    reg     sweep_expected = 1'b1;
+
+    // A chain opened with a given tag instead of a new one
+    reg        tag_forced       = 1'b0;
+    reg [17:0] tag_forced_value = 18'd0;
 
     integer live       = 0;
     integer returning  = 0;
@@ -274,6 +297,10 @@ module park_tb;
     integer expect_freed         = 0;
     integer expect_corrected     = 0;
     integer expect_uncorrectable = 0;
+    integer expect_next_errors   = 0;
+    integer expect_next_released = 0;
+    integer seen_next_errors     = 0;
+    integer seen_next_released   = 0;
     integer seen_skipped         = 0;
     integer seen_freed           = 0;
     integer seen_corrected       = 0;
@@ -439,14 +466,55 @@ module park_tb;
 
     // The chain is walked from its head, the slot parked last, to the slot
     // that points to itself.
+    // A bad entry ends the walk at its own slot, which is freed unread.
+    // The sweep releases the written slots behind it, and the others stay
+    // in use.
     task model_chain_request(input integer chain, input integer kind);
         integer i, slot, r;
+        reg     broken;
         begin
             r = request_tail % REQUESTS;
             expect_count[r] = 0;
             expect_next[r]  = 0;
+            broken = 1'b0;
             for (i = chain_count[chain] - 1; i >= 0; i = i - 1) begin
                 slot = chain_slot[chain * MAX_CHAIN + i];
+                if (slot_state[slot] != S_OK && slot_state[slot] != S_LOST)
+                    fail("chain request over a slot still parking");
+                if (slot == bad_slot) begin
+                    broken   = 1'b1;
+                    bad_slot = -1;
+                    expect_next_errors = expect_next_errors + 1;
+                    slot_state[slot]   = S_RETURNING;
+                    live      = live - 1;
+                    returning = returning + 1;
+                end else if (broken) begin
+                    if (slot_state[slot] == S_OK && sweep_expected) begin
+                        expect_next_released = expect_next_released + 1;
+                        slot_state[slot] = S_RETURNING;
+                        live      = live - 1;
+                        returning = returning + 1;
+                    end else
+                        slot_state[slot] = S_KEPT;
+                end else begin
+                    model_walk_slot(slot, kind, r);
+                    live      = live - 1;
+                    returning = returning + 1;
+                end
+            end
+            if (kind == 1)
+                request_tail = request_tail + 1;
+            chain_count[chain]  = 0;
+            chain_closed[chain] = 1'b0;
+            if (kind == 1)
+                replays_done = replays_done + 1;
+            else
+                releases_done = releases_done + 1;
+        end
+    endtask
+
+    task model_walk_slot(input integer slot, input integer kind, input integer r);
+        begin
                 if (kind == 1 && slot_state[slot] == S_OK && !slot_double[slot]) begin
                     expect_slot[r * MAX_CHAIN + expect_count[r]]   = slot;
                     expect_serial[r * MAX_CHAIN + expect_count[r]] = slot_serial[slot];
@@ -459,20 +527,7 @@ module park_tb;
                     expect_skipped = expect_skipped + 1;
                 if (kind == 2 && slot_state[slot] == S_OK)
                     expect_freed = expect_freed + 1;
-                if (slot_state[slot] != S_OK && slot_state[slot] != S_LOST)
-                    fail("chain request over a slot still parking");
                 slot_state[slot] = S_RETURNING;
-            end
-            live      = live - chain_count[chain];
-            returning = returning + chain_count[chain];
-            if (kind == 1)
-                request_tail = request_tail + 1;
-            chain_count[chain]  = 0;
-            chain_closed[chain] = 1'b0;
-            if (kind == 1)
-                replays_done = replays_done + 1;
-            else
-                releases_done = releases_done + 1;
         end
     endtask
 
@@ -551,7 +606,7 @@ module park_tb;
                     end
                     10'h003: answer_value = fill;
                     10'h004: begin
-                        answer_mask  = 32'hFFFFFC00 | (reset_cycles >= 4 || up_cycles >= 8 ? 32'h200 : 32'h0);
+                        answer_mask  = 32'hFFFFF800 | (reset_cycles >= 4 || up_cycles >= 8 ? 32'h200 : 32'h0);
                         answer_value = reset_cycles >= 4 ? 32'h200 : 32'h0;
                     end
                     default: answer_value = 32'd0;
@@ -661,6 +716,8 @@ module park_tb;
         seen_freed         = seen_freed + event_parked_freed;
         seen_corrected     = seen_corrected + event_corrected;
         seen_uncorrectable = seen_uncorrectable + event_uncorrectable;
+        seen_next_errors   = seen_next_errors + event_next_error;
+        seen_next_released = seen_next_released + event_next_released;
 
         // --------------------------------------------------------------------
         // Drive the next cycle
@@ -694,6 +751,11 @@ module park_tb;
                 current_serial = serial_next;
                 serial_next    = serial_next + 1;
                 current_flit   = 0;
+                if (chain_count[current_chain] == 0) begin
+                    chain_tag[current_chain] = tag_forced ? tag_forced_value : tag_next;
+                    tag_next = tag_next + 18'd1;
+                end
+                serial_tag[current_serial % 65536] = chain_tag[current_chain];
                 slot_serial[current_slot] = current_serial;
                 slot_length[current_slot] = current_length;
             end
@@ -723,9 +785,11 @@ module park_tb;
                     if (chain_queue_kind[chain_queue_head % 256] == 1) begin
                         replay_req_valid     <= 1'b1;
                         replay_req_head_slot <= chain_slot[c * MAX_CHAIN + chain_count[c] - 1];
+                        replay_req_tag       <= chain_tag[c];
                     end else begin
                         release_valid     <= 1'b1;
                         release_head_slot <= chain_slot[c * MAX_CHAIN + chain_count[c] - 1];
+                        release_tag       <= chain_tag[c];
                     end
                 end
             end
@@ -766,19 +830,92 @@ module park_tb;
             fail("park_ready with the writer stage held");
 
     // The next table's ports never meet on one entry in a cycle that reads
-    // for the walker or the prefetch
-    reg table_read_issued = 1'b0;
+    // for the walker or the prefetch. A sweep read that meets a write is
+    // counted, since the sweep must drop it.
+    reg     table_read_issued = 1'b0;
+    reg     sweep_read_issued = 1'b0;
+    integer sweep_collisions  = 0;
 
-    always @(posedge core_clock)
+    always @(posedge core_clock) begin
         table_read_issued <= dut.walk_issue || dut.prefetch_issue;
+        sweep_read_issued <= dut.sweep_issue;
+    end
 
-    always @(posedge core_clock)
+    always @(posedge core_clock) begin
         if (table_read_issued && ((dut.table_group[0].write_enable &&
              dut.table_group[0].write_slot == dut.table_group[0].read_entry) ||
             (dut.table_group[2].write_enable &&
-             dut.table_group[2].write_slot == dut.table_group[2].read_entry) ||
-            (dut.written_enable && dut.written_address == dut.written_read_slot)))
+             dut.table_group[2].write_slot == dut.table_group[2].read_entry)))
             fail("next table read and write of one entry in one cycle");
+        if (sweep_read_issued && dut.table_group[1].write_enable &&
+            dut.table_group[1].write_slot == dut.table_group[1].read_entry)
+            sweep_collisions = sweep_collisions + 1;
+    end
+
+    // Sweep reads that meet a write. While armed, the sweep is shown a
+    // write of the slot in the cycle that it issues the slot's read, once
+    // per slot, and the data that the read returns are corrupted, as the
+    // EBR may do. The sweep must drop that read and read the slot again.
+    reg        collide_armed = 1'b0;
+    reg        collide_mark  [0:16383];
+    integer    collide_slot;
+    integer    collisions_made = 0;
+    reg [3:0]  collide_due     = 4'd0;
+
+    always @(negedge core_clock)
+        if (collide_armed && dut.sweep.read_pipe[0] && !collide_mark[dut.sweep_read_slot]) begin
+            collide_slot = dut.sweep_read_slot;
+            collide_mark[collide_slot] = 1'b1;
+            force dut.sweep.collide_now = 1'b1;
+            collide_due     = 4'b0001;
+            collisions_made = collisions_made + 1;
+            @(posedge core_clock);
+            #1;
+            release dut.sweep.collide_now;
+        end
+
+    always @(posedge core_clock) begin
+        #1;
+        if (collide_due[1]) begin
+            dut.table_group[2].read_held = dut.table_group[2].read_held ^ 6'h10;
+            dut.table_group[2].read_odd  = !dut.table_group[2].read_odd;
+        end
+        collide_due = collide_due << 1;
+    end
+
+    // Probe round trips, from the frame taken to the slot judged
+    integer probe_started = 0;
+    integer probe_count   = 0;
+    integer probe_total   = 0;
+    integer probe_longest = 0;
+    integer probe_shortest = 1000000;
+    integer core_cycle    = 0;
+
+    always @(posedge core_clock) begin
+        core_cycle = core_cycle + 1;
+        if (dut.probe_valid && dut.probe_ready)
+            probe_started = core_cycle;
+        if (dut.probe_done) begin
+            probe_count = probe_count + 1;
+            probe_total = probe_total + core_cycle - probe_started;
+            if (core_cycle - probe_started > probe_longest)
+                probe_longest = core_cycle - probe_started;
+            if (core_cycle - probe_started < probe_shortest)
+                probe_shortest = core_cycle - probe_started;
+        end
+    end
+
+    // Length of each sweep against the slots it visits
+    integer sweep_started = 0;
+    reg     sweep_was     = 1'b0;
+
+    always @(posedge core_clock) begin
+        sweep_was <= dut.sweep_active;
+        if (dut.sweep_active && !sweep_was)
+            sweep_started = core_cycle;
+        if (!dut.sweep_active && sweep_was)
+            $display("sweep: %0d core cycles, fill pointer %0d", core_cycle - sweep_started, dut.fill_pointer);
+    end
 
     // Coverage only: replay reads outstanding when the SRAM side goes down
     integer reads_interrupted = 0;
@@ -888,15 +1025,28 @@ module park_tb;
     // Returned slots are confirmed free once SLOTS_IN_USE counts only the
     // live ones, and the events are then complete.
     task settle;
+        integer guard;
         begin
             wait_idle(200000);
+            guard = 0;
+            read_register(PARK_STATUS);
+            while (command_result[10] && guard < 2000) begin
+                wait_core(20);
+                read_register(PARK_STATUS);
+                guard = guard + 1;
+            end
+            if (command_result[10])
+                fail("sweep still active");
             confirm_returns;
             wait_core(20);
             if (seen_skipped != expect_skipped || seen_freed != expect_freed ||
-                seen_corrected != expect_corrected || seen_uncorrectable != expect_uncorrectable) begin
+                seen_corrected != expect_corrected || seen_uncorrectable != expect_uncorrectable ||
+                seen_next_errors != expect_next_errors || seen_next_released != expect_next_released) begin
                 $display("%t events skipped %0d/%0d freed %0d/%0d corrected %0d/%0d uncorrectable %0d/%0d",
                          $time, seen_skipped, expect_skipped, seen_freed, expect_freed,
                          seen_corrected, expect_corrected, seen_uncorrectable, expect_uncorrectable);
+                $display("%t events next errors %0d/%0d released %0d/%0d", $time, seen_next_errors,
+                         expect_next_errors, seen_next_released, expect_next_released);
                 fail("event counts");
             end
             read_register(FILL_POINTER);
@@ -926,6 +1076,29 @@ module park_tb;
                     returning = returning - 1;
                     confirmed = confirmed + 1;
                 end
+        end
+    endtask
+
+    // One bit of a slot's next-table entry, {parity, written, next[13:0]},
+    // held in groups of bits 4:0, 9:5 and 15:10
+    task flip_entry(input integer slot, input integer bit_index);
+        begin
+            if (bit_index < 5)
+                dut.table_group[0].next_bits[slot] = dut.table_group[0].next_bits[slot] ^ (5'd1 << bit_index);
+            else if (bit_index < 10)
+                dut.table_group[1].next_bits[slot] = dut.table_group[1].next_bits[slot] ^ (5'd1 << (bit_index - 5));
+            else
+                dut.table_group[2].next_bits[slot] = dut.table_group[2].next_bits[slot] ^ (6'd1 << (bit_index - 10));
+        end
+    endtask
+
+    // A bad entry at a position of a chain, 0 being its head, then a
+    // replay (1) or release (2) of the chain
+    task break_chain(input integer chain, input integer position, input integer bit_index, input integer kind);
+        begin
+            bad_slot = chain_slot[chain * MAX_CHAIN + chain_count[chain] - 1 - position];
+            flip_entry(bad_slot, bit_index);
+            queue_chain(chain, kind);
         end
     endtask
 
@@ -1084,6 +1257,7 @@ module park_tb;
         if (!$value$plusargs("seed=%d", random_state))
             random_state = SEED;
         for (i = 0; i < 16384; i = i + 1) begin
+            collide_mark[i] = 1'b0;
             slot_state[i]   = S_NEW;
             slot_exposed[i] = 1'b0;
             slot_double[i]  = 1'b0;
@@ -1246,6 +1420,127 @@ module park_tb;
         queue_chain(7, 1);
         settle;
         $display("ecc: %0d corrected, %0d uncorrectable", seen_corrected, seen_uncorrectable);
+
+        // --------------------------------------------------------------------
+        // Next-table errors
+        // --------------------------------------------------------------------
+
+        // A next bit in a replayed chain, the parity bit of a released
+        // chain's head and a written bit: each walk ends at the bad entry,
+        // and the sweep releases the written slots behind it
+        n = packets_seen;
+        park_chain(8, 6);
+        wait_idle(5000);
+        break_chain(8, 2, 3, 1);
+        settle;
+        if (packets_seen != n + 2)
+            fail("replay past a bad next-table entry");
+        park_chain(9, 4);
+        wait_idle(5000);
+        break_chain(9, 0, 15, 2);
+        settle;
+        n = packets_seen;
+        park_chain(10, 5);
+        wait_idle(5000);
+        break_chain(10, 1, 14, 1);
+        settle;
+        if (packets_seen != n + 1)
+            fail("replay past a bad written bit");
+
+        // Every sweep read of the next one meets a write
+        park_chain(9, 6);
+        wait_idle(5000);
+        collide_armed = 1'b1;
+        break_chain(9, 0, 12, 2);
+        settle;
+        collide_armed = 1'b0;
+        if (collisions_made == 0)
+            fail("no sweep read met a write");
+        $display("next table: %0d bad entries, %0d slots released by the sweep, %0d sweep reads met a write",
+                 seen_next_errors, seen_next_released, collisions_made);
+
+        // A bad entry in the released list, second from its head: the head
+        // is handed out, the list is cut after the bad entry's slot, and the
+        // slots behind it stay in use
+        pool_target = 0;
+        wait_core(20);
+        s = dut.free_next;
+        if (!dut.free_next_valid || dut.released_count < 4)
+            fail("released list too short for the cut");
+        flip_entry(s, 7);
+        expect_next_errors = expect_next_errors + 1;
+        n = seen_next_errors;
+        pool_target = 2;
+        guard = 0;
+        while (seen_next_errors == n && guard < 200) begin
+            @(posedge core_clock);
+            guard = guard + 1;
+        end
+        if (seen_next_errors == n)
+            fail("bad entry in the released list not found");
+        c = 0;
+        for (i = 0; i < SLOTS; i = i + 1)
+            if (slot_state[i] == S_FREE && i != s) begin
+                slot_state[i] = S_KEPT;
+                confirmed = confirmed - 1;
+                live      = live + 1;
+                c         = c + 1;
+            end
+        park_chain(11, 4);
+        wait_idle(5000);
+        queue_chain(11, 1);
+        settle;
+        $display("next table: released list cut, %0d slots kept", c);
+
+        // A park of the broken chain's message and generation stops the
+        // sweep before it starts. The replayed head, too long for the
+        // output buffer, holds its frame, so the sweep waits.
+        park_chain(8, 4);
+        queue_park(8, 9'd256);
+        wait_idle(5000);
+        replay_ready_percent = 0;
+        sweep_expected = 1'b0;
+        break_chain(8, 1, 5, 1);
+        while (chain_queue_head != chain_queue_tail)
+            wait_core(1);
+        wait_core(30);
+        if (!dut.sweep_blocking)
+            fail("sweep not waiting for the broken walk's frames");
+        tag_forced       = 1'b1;
+        tag_forced_value = chain_tag[8];
+        queue_park(9, 9'd40);
+        guard = 0;
+        while ((park_queue_head != park_queue_tail || current_chain >= 0 || chain_flight[9] != 0) &&
+               guard < 2000) begin
+            @(posedge core_clock);
+            guard = guard + 1;
+        end
+        tag_forced = 1'b0;
+        wait_core(5);
+        if (dut.sweep_active)
+            fail("sweep not stopped by a park of its message");
+        replay_ready_percent = 100;
+        settle;
+        sweep_expected = 1'b1;
+        queue_chain(9, 1);
+        settle;
+
+        // A bad entry while other chains park and replay, so that the sweep
+        // shares the table and the frames with them
+        park_chain(11, 8);
+        wait_idle(5000);
+        break_chain(11, 4, 9, 1);
+        pool_target          = 2;
+        take_percent         = 70;
+        park_gap             = 20;
+        done_ready_percent   = 60;
+        replay_ready_percent = 70;
+        random_traffic(300, 10);
+        close_all(1);
+        $display("next table: %0d bad entries, %0d slots released by the sweep, %0d sweep reads met a write",
+                 seen_next_errors, seen_next_released, sweep_collisions);
+        $display("next table: %0d probes, %0d core cycles each on average, %0d to %0d", probe_count,
+                 probe_count == 0 ? 0 : probe_total / probe_count, probe_shortest, probe_longest);
 
         // --------------------------------------------------------------------
         // Random traffic over interleaved chains
