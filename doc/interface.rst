@@ -181,6 +181,7 @@ Bit   Field             Set by
 1     bitmap_error      uncorrectable duplicate-bitmap word
 2     timer_error       timer RAM parity error
 3     sram_error        uncorrectable SRAM word in a replay
+5     next_error        park next-table entry with bad parity
 ===== ================= =================================================
 
 3.2 Steering table
@@ -282,13 +283,15 @@ Address  Name               Access Reset       Function
 0x3004   SLOTS_IN_USE       RO     0x00000000  bits 14:0 slots allocated and not released
 0x3008   SLOTS_HIGH_WATER   WC     0x00000000  bits 14:0 highest SLOTS_IN_USE since cleared
 0x300C   FILL_POINTER       RO     0x00000000  bits 14:0 lowest slot never allocated
-0x3010   PARK_STATUS        RO     0x00000000  bits 5:0 SRAM writes in flight, bit 8 replay active, bit 9 SRAM stopped
+0x3010   PARK_STATUS        RO     0x00000000  bits 5:0 SRAM writes in flight, bit 8 replay active, bit 9 SRAM stopped,
+                                               bit 10 sweep of a broken chain active
 ======== ================== ====== =========== =============================================
 
 A SLOT_LIMIT below SLOTS_IN_USE takes effect as slots are released. Tests use a
 small limit to reach the park-full outcome. SLOTS_IN_USE includes the free
 slots that steer takes ahead of its parks, up to four, so it reads 4 at rest
-with the reset SLOT_LIMIT.
+with the reset SLOT_LIMIT. It also includes the slots that a next-table error
+leaves in use until a core reset (section 6.2).
 
 3.5 Links
 ---------
@@ -419,6 +422,9 @@ Offset  Name                      Event
 0x3C    HOST_COMMAND_ERRORS       host receive command with a reserved opcode or a broken word sequence
 0x40    REGISTER_READS            register read answered
 0x44    HOST_LINK_RESTARTS        host link went down
+0x4C    NEXT_ERRORS               park next-table entry with bad parity, found by a walk or the free-slot
+                                  prefetch
+0x50    NEXT_RELEASED             slot released by the sweep of a chain broken by a next-table error
 ======= ========================= ==================================================================
 
 The context counters of context c are listed in the following table, as
@@ -776,6 +782,12 @@ a release and a park done                    A release is issued only when parks
 a released slot and a new park               A released slot is offered from the cycle after its release enters
                                              the next table's write registers, and its table write lands one
                                              cycle later, before any read or link of the slot.
+a walk request and the sweep of a broken     The request waits until every slot of the broken walk is free and
+chain                                        the sweep has started, then walks ahead of the sweep's reads. A
+                                             replay waits for at most one of the sweep's SRAM header reads.
+a park and the sweep of a broken chain       A park of another message is admitted as usual. A park of the
+                                             broken chain's message and generation stops the sweep (section
+                                             6.2).
 SLOT_LIMIT write and a slot offer            The limit applies to the next offer. A slot already offered stays
                                              valid.
 a park and an SRAM reset                     A park whose write had not completed is reported lost (17). A park
@@ -841,12 +853,15 @@ end-to-end time, so a packet that stays broken is counted once per copy.
 -----------------
 
 The steering table and the duplicate bitmap carry SECDED check bits, the timer
-RAM one parity bit per word and each SRAM word SECDED over its 64 data bits.
-An error is found when the word is read: a table and bitmap word by every
+RAM one parity bit per word, each SRAM word SECDED over its 64 data bits and
+each entry of park's next table (next slot, written bit) one parity bit. An
+error is found when the word is read: a table and bitmap word by every
 steering operation on its message ID, a timer word by the sweep once per
-epoch, and an SRAM word by the replay. The outcome of each error is given in
-the following table, for an error in a word that no operation reads between
-the error and the next packet of its message.
+epoch, an SRAM word by the replay, and a next-table entry by the replay or
+release that walks its chain, or in a released slot by the prefetch of the
+next free slot. The outcome of each error is given in the following table, for
+an error in a word that no operation reads between the error and the next
+packet of its message.
 
 ================== ================ ========================================================================
 Memory             Error            Outcome
@@ -877,17 +892,43 @@ SRAM word          one bit          corrected in the replay and written, SRAM_CO
 SRAM word          two bits         the replayed packet is dropped and never written, SRAM_UNCORRECTABLE
                                     + 1, ERROR_FLAGS bit 3. It was acknowledged when parked, so the message
                                     completes incomplete at its timeout
-park written bit   cleared          no check bits. The replay skips and releases the slot as never
-                                    written, REPLAY_SKIPPED + 1, and the message completes incomplete at
-                                    its timeout
-park next slot     two bits to its  no check bits, not detected. The chain ends at that slot: the slots
-                   own slot         behind it are neither replayed nor released, SLOTS_IN_USE keeps them
-                                    until a core reset, and the message completes incomplete at its
-                                    timeout
-park next slot     other change     no check bits, not detected. The walk follows the pointer into the
-                                    slot it names, another chain's or a free one, and replays or frees
-                                    it, which this release does not bound
+park next table    one bit (next    the walk ends at that slot, which is released unread. Its packet is
+                   slot, written    not replayed, and neither REPLAY_SKIPPED nor PARKED_FREED counts it.
+                   or parity bit)   The slots walked before it are replayed or released as usual. The
+                   of a chain slot  sweep then releases every slot behind it whose park completed,
+                                    NEXT_RELEASED + 1 for each. A slot behind it whose park was lost, or
+                                    whose header flit holds an uncorrectable word, stays in SLOTS_IN_USE
+                                    until a core reset. NEXT_ERRORS + 1, ERROR_FLAGS bit 5. No packet of
+                                    another chain is replayed. A replayed message
+                                    misses the packets of that slot and the slots behind it, acknowledged
+                                    when parked, so it completes incomplete at its timeout (OPEN_MATCHED
+                                    expired) and its message done is timed out. A released message has
+                                    already timed out. PARK_STATUS bit 10 is set from the error until the
+                                    sweep ends, and replay and release requests wait until the walk's
+                                    slots are free and the sweep has started
+park next table    one bit of a     the slot is offered as usual. The released slots behind it are never
+                   released slot    offered again and stay in SLOTS_IN_USE until a core reset, so no slot
+                                    in use is offered twice. NEXT_ERRORS + 1, ERROR_FLAGS bit 5
+park next table    two bits         not detected. A next slot changed to name its own slot ends the chain
+                                    there, so the slots behind it are neither replayed nor released,
+                                    SLOTS_IN_USE keeps them until a core reset, and the message completes
+                                    incomplete at its timeout. Any other change of the next slot sends the
+                                    walk into the slot it names, another chain's or a free one, and
+                                    replays or frees it, which this release does not bound. A written bit
+                                    cleared with another bit makes the replay skip and release the slot
+                                    as never written (REPLAY_SKIPPED + 1), and the message completes
+                                    incomplete at its timeout. A written bit set with another bit on a
+                                    slot whose park was lost makes the replay read what the slot holds,
+                                    which this release does not bound
 ================== ================ ========================================================================
+
+A next-table error has two further outcomes. A bad entry found while a sweep
+runs ends its walk as in the table, but the slots behind it are not swept and
+stay in SLOTS_IN_USE until a core reset. A park with the broken chain's message
+ID and generation, admitted while the sweep runs, stops the sweep, and the
+slots it has not reached stay in SLOTS_IN_USE until a core reset. Such a park
+follows only an uncorrectable steering entry of that message rewritten as
+FREE.
 
 The source and tag RAM stores one parity bit per byte, which this release
 does not check, so an error there reaches the completion's source or tag.

@@ -881,36 +881,116 @@ turnaround cycles, where its writes start and where they end.
 10.2 Chains and free slots
 --------------------------
 
-The next table holds 16,384 entries of a 14-bit next slot and a written bit, in
-15 EBRs (16K x 1 each). Park offers a free slot to steer before each park. The
-park request carries with its first flit the message's previous chain head
-(park_next_slot[13:0]), or its own slot when the chain is empty, and park
-writes it as the new slot's next entry with the written bit cleared. The chain
-is therefore linked on chip at admission, and a slot that points to itself ends
-the chain. The written bit is set when the slot's park done is loaded into
-park's output register, after its last SRAM write has completed, and the park
-done reaches steer one cycle later. An SRAM reset therefore loses only slots
-whose write was in flight, and a replay skips them.
+The next table holds 16,384 entries in 16 EBRs (16K x 1 each), one EBR for
+each bit of an entry. An entry is a 14-bit next slot, a written bit and a
+parity bit that makes the 16 bits even. Because every bit of an entry has an
+EBR of its own, one upset changes at most one bit of an entry, and the parity
+finds it (section 10.4). Every write stores the whole entry.
+
+Park offers a free slot to steer before each park. The park request carries
+with its first flit the message's previous chain head (park_next_slot[13:0]),
+or its own slot when the chain is empty, and park writes it as the new slot's
+next entry with the written bit cleared. The chain is therefore linked on chip
+at admission, and a slot that points to itself ends the chain. The written bit
+is set when the slot's park done is loaded into park's output register, after
+its last SRAM write has completed, and the entry is written again with the
+next slot kept with the park since admission. The park done reaches steer one
+cycle later. An SRAM reset therefore loses only slots whose write was in
+flight, and a replay skips them.
 
 Free slots are the released slots, chained through the same next table, and
 every slot at or above a fill pointer that the reset sets to 0. No
-initialization pass is needed. A slot is allocated from the released chain
-first. No free slot is offered while SLOTS_IN_USE has reached SLOT_LIMIT,
-while no slot is free, or while the SRAM domain is in reset, and an early
-packet then takes outcome 5. A released slot is offered from the cycle after
-its release enters the next table's write registers, and its table write lands
-one cycle later, before any read or link of the slot.
+initialization pass is needed. A released slot's entry is written with the
+written bit cleared, so the bit is set only in the slots of parked packets
+that have been neither replayed nor released. A slot is allocated from the
+released chain first. No free slot is offered while SLOTS_IN_USE has reached
+SLOT_LIMIT, while no slot is free, or while the SRAM domain is in reset, and an
+early packet then takes outcome 5. A released slot is offered from the cycle
+after its release enters the next table's write registers, and its table write
+lands one cycle later, before any read or link of the slot. The write port
+takes a chain link first, then a released slot, then a park done, which waits
+in park's queue of pending parks while the others write.
 
 10.3 Replay
 -----------
 
-A replay request carries a chain head. Park walks the chain, reads each written
-slot, checks its SECDED and sends the packet on the replay stream with its
-slot, then releases the slot. A slot never written is skipped and released, and
-a packet with an uncorrectable word is dropped and counted. A release request
-from steer returns a whole unreplayed chain to the free slots, one slot per 3
-cycles. A replay interrupted by an SRAM reset waits and reads its slot again,
-since the SRAM keeps its contents.
+A replay request carries a chain head with the message ID and generation.
+Park walks the chain, reads each written slot, checks its SECDED and sends the
+packet on the replay stream with its slot, then releases the slot. A slot never
+written is skipped and released, and a packet with an uncorrectable word is
+dropped and counted. A release request from steer, with the same fields,
+returns a whole unreplayed chain to the free slots, one slot per 3 cycles. A
+replay interrupted by an SRAM reset waits and reads its slot again, since the
+SRAM keeps its contents.
+
+10.4 Next-table errors
+----------------------
+
+Every read of an entry checks its parity: the walker's read of each slot of a
+chain and the prefetch of the next free slot. A bad entry found by a walk ends
+the walk at its slot. That slot is released unread, since neither its next
+slot nor its written bit can be trusted, and NEXT_ERRORS counts the error. No
+pointer leads to the slots behind it, so a sweep finds them by their SRAM
+headers. Word 0 of a parked packet holds its packet header, whose bits 63:46
+are the message ID and generation, and the walk request gives the chain's own.
+
+The sweep starts once the broken walk has ended and every slot that the walk
+released or read is back in the next table, and new walks wait until then. It
+reads the entry of every slot below the fill pointer in the read cycles that
+the walker and the prefetch leave. For an entry that is good and written, it
+reads the slot's header flit (words 0 and 1) into a replay frame, one slot at
+a time, and releases the slot when the header names the broken chain's message
+and generation. NEXT_RELEASED counts each slot so released. A slot whose park
+was lost holds no header of its own and stays in use until a core reset, as
+does a slot whose header words are uncorrectable. No slot of another chain is
+released or replayed, for the following reasons.
+
+- A released slot's written bit is cleared, so only the slots of parked
+  packets not yet replayed or released are read. The broken walk's own slots
+  are back in the table before the sweep reads an entry.
+- A read of an entry written in the same cycle returns undefined data from the
+  EBR, so the sweep drops that read and reads the slot again.
+- A new park of the broken chain's message and generation can only follow an
+  uncorrectable steering entry rewritten as FREE (section 8.2). Its admission
+  stops the sweep, and the slots not yet reached stay in use until a core
+  reset.
+
+One sweep runs at a time. A bad entry found while a sweep runs ends its own
+walk as above, and the slots behind it stay in use until a core reset.
+
+A bad entry met by the prefetch is in a released slot. That slot is offered as
+usual, and the released chain is cut behind it. The released slots further
+down stay counted in SLOTS_IN_USE until a core reset and are never offered,
+so no slot in use is handed out twice.
+
+Two changed bits in one entry keep the parity and are not detected. They need
+two upsets in the same entry between its write and its read, because its bits
+are in different EBRs. The 16 EBRs could instead be used as 2K x 9, which
+gives 18 bits per entry and room for three check bits, but that places nine
+bits of an entry side by side in one EBR, where one upset can change two of
+them, and puts an 8-way multiplexer on the read path to the walker. One EBR
+per bit was kept.
+
+The sweep's cost is given in the following table, with the round trips that
+park-unit-test measured at 2439833. A probe's round trip runs from the frame it
+takes to its result.
+
+============================================ ==============================================
+Figure                                       Value
+============================================ ==============================================
+SRAM cycles per probe                        5 at most, for words 0 and 1, the idle cycle
+                                             in which the read starts and two turnarounds
+probes in flight                             1, so a replay keeps 3 of the 4 frames
+probe round trip                             19 to 124 core cycles, 37 to 44 on average in
+                                             the three runs
+SRAM cycles taken while probing              5 in 19 core cycles (30.4 SRAM cycles), 16.4%
+SRAM load with a sweep, worst case           59.5% + 16.4% = 75.9%
+entry read without a probe                   4 core cycles while the read port is free
+sweep with every slot holding a packet       16,384 x (4 + 44) core cycles, about 10.5 ms
+============================================ ==============================================
+
+The worst case of section 11.4 therefore stays within the SRAM's cycles while a
+sweep runs, and no replay waits for more than one probe.
 
 11 Budgets
 ==========
@@ -1357,20 +1437,20 @@ match_engine   24,000      24      24,000         33       key RAM 13,800, compa
                                                            4,096 x 144 (32 EBRs), overflow rings (1)
 steer          5,000       80      4,000          124      table 64, bitmap 32, timer 8, source and tag 16,
                                                            payload store of 32 packet buffers 4
-park           4,000       12      1,800          19       next table 14 and written bits 1, SRAM write and
-                                                           read crossings 2 + 2
+park           4,000       12      1,800          20       next table 16 (next slot, written and parity bits),
+                                                           SRAM write and read crossings 2 + 2
 host_tx        3,000       8       2,200          5        host queue and crossing 64 x 167
 host_rx        2,500       4       2,000          1        command crossing 512 x 36, register read mux
 stats          2,000       6       1,800          5        counters 1, histograms 2, trace 2
 ingress, top   none        none    600            0        arbiter, resets, clock monitors
-Total          47,500      144     41,500         197
+Total          47,500      144     41,500         198
 ============== =========== ======= ============== ======== ==================================================
 
-The estimate uses 50% of the LUTs and 95% of the EBRs, so 11 EBRs remain. The
+The estimate uses 50% of the LUTs and 95% of the EBRs, so 10 EBRs remain. The
 steering unit exceeds the requirements' 80 EBRs because the table, bitmap,
 timer and source and tag RAM are sized by 8,192 messages. The later release
 adds a 32-bit payload checksum per message, which needs 8,192 x 32 bits (16
-EBRs), 5 more than remain. It must take them from the park crossings or the
+EBRs), 6 more than remain. It must take them from the park crossings or the
 trace buffer, and this is recorded as an open risk.
 
 11.4 SRAM bandwidth
