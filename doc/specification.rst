@@ -936,11 +936,11 @@ are the message ID and generation, and the walk request gives the chain's own.
 
 The sweep starts once the broken walk has ended and every slot that the walk
 released or read is back in the next table, and new walks wait until then. It
-reads the entry of every slot below the fill pointer in the read cycles that
-the walker and the prefetch leave. For an entry that is good and written, it
-reads the slot's header flit (words 0 and 1) into a replay frame, one slot at
-a time, and releases the slot when the header names the broken chain's message
-and generation. NEXT_RELEASED counts each slot so released. A slot whose park
+reads the entry of every slot below the highest slot linked since the core
+reset, in the read cycles that the walker and the prefetch leave. For an entry
+that is good and written, it reads the slot's header flit (words 0 and 1) into
+a replay frame, one slot at a time, and releases the slot when the header
+names the broken chain's message and generation. NEXT_RELEASED counts each slot so released. A slot whose park
 was lost holds no header of its own and stays in use until a core reset, as
 does a slot whose header words are uncorrectable. No slot of another chain is
 released or replayed, for the following reasons.
@@ -948,6 +948,10 @@ released or replayed, for the following reasons.
 - A released slot's written bit is cleared, so only the slots of parked
   packets not yet replayed or released are read. The broken walk's own slots
   are back in the table before the sweep reads an entry.
+- A slot that steer has taken from the fill pointer but not yet linked keeps
+  its entry from before the last core reset. Steer links its slots in the
+  order it takes them, so every slot below the highest one linked since the
+  reset holds an entry written since, and the sweep reads no slot above it.
 - A read of an entry written in the same cycle returns undefined data from the
   EBR, so the sweep drops that read and reads the slot again.
 - A new park of the broken chain's message and generation can only follow an

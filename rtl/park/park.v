@@ -676,6 +676,19 @@ module park #(
     wire sweep_meets_write = table_group[1].write_enable &&
                              table_group[1].write_slot == table_group[1].read_entry;
 
+    // Slots that steer has taken from the fill pointer but not yet linked
+    // keep their entries from before the last core reset. Steer links its
+    // slots in the order it takes them, so every slot below the highest one
+    // linked since the reset holds an entry written since, and the sweep
+    // stops there.
+    reg [14:0] linked_end;
+
+    always @(posedge core_clk or posedge reset_slots)
+        if (reset_slots)
+            linked_end <= 15'd0;
+        else if (link_valid && {1'b0, link_slot} >= linked_end)
+            linked_end <= {1'b0, link_slot} + 15'd1;
+
     park_sweep sweep (
         .clock            (core_clk),
         .reset            (reset_walk),
@@ -690,7 +703,7 @@ module park #(
         .read_meets_write (sweep_meets_write),
         .entry_bad        (bad_q),
         .entry_written    (written_q),
-        .fill_pointer     (fill_pointer),
+        .slot_end         (linked_end),
         .probe_valid      (probe_valid),
         .probe_slot       (probe_slot),
         .probe_ready      (probe_ready),

@@ -20,7 +20,7 @@ module park_sweep (
     input  wire         read_meets_write,
     input  wire         entry_bad,
     input  wire         entry_written,
-    input  wire [14:0]  fill_pointer,
+    input  wire [14:0]  slot_end,
 
     // Header probes
     output wire         probe_valid,
@@ -63,7 +63,7 @@ module park_sweep (
 
     wire arrives   = read_pipe[2];
     wire collided  = collide_pipe[1];
-    wire slot_last = slot + 15'd1 >= fill_pointer;
+    wire slot_last = slot + 15'd1 >= slot_end;
     wire stop_seen = stopping || admit_seen;
 
     always @(posedge clock or posedge reset)
@@ -106,7 +106,7 @@ module park_sweep (
                     if (stop_seen)
                         state <= SWEEP_IDLE;
                     else if (quiet) begin
-                        state <= fill_pointer == 15'd0 ? SWEEP_IDLE : SWEEP_READ;
+                        state <= slot_end == 15'd0 ? SWEEP_IDLE : SWEEP_READ;
                         slot  <= 15'd0;
                     end
 

@@ -891,8 +891,14 @@ module park_tb;
     integer probe_shortest = 1000000;
     integer core_cycle    = 0;
 
+    // One probe at a time, which bounds the sweep's share of the SRAM
+    integer probes_out = 0;
+
     always @(posedge core_clock) begin
         core_cycle = core_cycle + 1;
+        probes_out = probes_out + (dut.probe_valid && dut.probe_ready) - dut.probe_done;
+        if (probes_out > 1)
+            fail("more than one probe in flight");
         if (dut.probe_valid && dut.probe_ready)
             probe_started = core_cycle;
         if (dut.probe_done) begin
@@ -1446,6 +1452,33 @@ module park_tb;
         settle;
         if (packets_seen != n + 1)
             fail("replay past a bad written bit");
+
+        // A slot taken from the fill pointer and held for a park keeps its
+        // entry from before the last core reset. Made to read as written,
+        // with the header of the chain that breaks, it must stay held.
+        park_chain(8, 4);
+        wait_idle(5000);
+        guard = 0;
+        while (!(pool_count > 0 && pool[0] >= dut.linked_end) && guard < 100) begin
+            queue_park(7, 9'd8);
+            wait_idle(5000);
+            guard = guard + 1;
+        end
+        if (!(pool_count > 0 && pool[0] >= dut.linked_end))
+            fail("no slot from the fill pointer held");
+        s = pool[0];
+        i = chain_slot[8 * MAX_CHAIN + 2];
+        sram.memory[s * 64]     = sram.memory[i * 64];
+        sram.memory[s * 64 + 1] = sram.memory[i * 64 + 1];
+        dut.table_group[0].next_bits[s] = s[4:0];
+        dut.table_group[1].next_bits[s] = s[9:5];
+        dut.table_group[2].next_bits[s] = {^{1'b1, s[13:0]}, 1'b1, s[13:10]};
+        break_chain(8, 0, 15, 1);
+        settle;
+        if (pool_count == 0 || pool[0] != s || slot_state[s] != S_HELD)
+            fail("held slot lost by the sweep");
+        queue_chain(7, 1);
+        settle;
 
         // Every sweep read of the next one meets a write
         park_chain(9, 6);
