@@ -883,6 +883,13 @@ module park_tb;
         collide_due = collide_due << 1;
     end
 
+    // Cycles in which the queue of returned slots holds two
+    integer return_pairs = 0;
+
+    always @(posedge core_clock)
+        if (dut.return_count == 2'd2)
+            return_pairs = return_pairs + 1;
+
     // Probe round trips, from the frame taken to the slot judged
     integer probe_started = 0;
     integer probe_count   = 0;
@@ -1574,6 +1581,45 @@ module park_tb;
                  seen_next_errors, seen_next_released, sweep_collisions);
         $display("next table: %0d probes, %0d core cycles each on average, %0d to %0d", probe_count,
                  probe_count == 0 ? 0 : probe_total / probe_count, probe_shortest, probe_longest);
+
+        // --------------------------------------------------------------------
+        // Returned slots queued behind chain links
+        // --------------------------------------------------------------------
+
+        // Uncorrectable packets leave their frames in consecutive cycles
+        // once the long head ahead of them has been sent, while another
+        // chain's one-flit parks keep the write port busy with links
+        pool_target          = 4;
+        take_percent         = 100;
+        park_gap             = 0;
+        done_ready_percent   = 100;
+        round = 0;
+        while (return_pairs == 0 && round < 20) begin
+            for (i = 0; i < 3; i = i + 1)
+                queue_park(0, 9'd0);
+            queue_park(0, 9'd256);
+            wait_idle(5000);
+            for (i = 0; i < 3; i = i + 1) begin
+                s = chain_slot[0 * MAX_CHAIN + i];
+                sram.flip_bit(s * 64 + 1, 7);
+                sram.flip_bit(s * 64 + 1, 50);
+                slot_double[s] = 1'b1;
+            end
+            replay_ready_percent = 0;
+            queue_chain(0, 1);
+            wait_core(40 + pick(20));
+            for (i = 0; i < 12; i = i + 1)
+                queue_park(1, 9'd0);
+            wait_core(pick(8));
+            replay_ready_percent = 100;
+            wait_idle(5000);
+            queue_chain(1, 2);
+            settle;
+            round = round + 1;
+        end
+        if (return_pairs == 0)
+            fail("queue of returned slots never held two");
+        $display("returns: the queue held two slots in %0d cycles, %0d rounds", return_pairs, round);
 
         // --------------------------------------------------------------------
         // Random traffic over interleaved chains
