@@ -976,7 +976,7 @@ them, and puts an 8-way multiplexer on the read path to the walker. One EBR
 per bit was kept.
 
 The sweep's cost is given in the following table, with the round trips that
-park-unit-test measured at 2439833. A probe's round trip runs from the frame it
+park-unit-test measured at b79074d. A probe's round trip runs from the frame it
 takes to its result.
 
 ============================================ ==============================================
@@ -985,12 +985,12 @@ Figure                                       Value
 SRAM cycles per probe                        5 at most, for words 0 and 1, the idle cycle
                                              in which the read starts and two turnarounds
 probes in flight                             1, so a replay keeps 3 of the 4 frames
-probe round trip                             19 to 124 core cycles, 37 to 44 on average in
+probe round trip                             19 to 162 core cycles, 31 to 40 on average in
                                              the three runs
 SRAM cycles taken while probing              5 in 19 core cycles (30.4 SRAM cycles), 16.4%
 SRAM load with a sweep, worst case           59.5% + 16.4% = 75.9%
 entry read without a probe                   4 core cycles while the read port is free
-sweep with every slot holding a packet       16,384 x (4 + 44) core cycles, about 10.5 ms
+sweep with every slot holding a packet       16,384 x (4 + 40) core cycles, about 9.6 ms
 ============================================ ==============================================
 
 The worst case of section 11.4 therefore stays within the SRAM's cycles while a
