@@ -358,6 +358,8 @@ module lockyer_top (
     wire        host_xoff;
     wire        host_up;
     wire        host_link_up;
+    wire        host_link_up_match;
+    wire        host_link_up_transmit;
     wire        host_xoff_seen;
 
     wire        post_valid, post_ready;
@@ -457,6 +459,17 @@ module lockyer_top (
         .event_register_read   (host_events[1]),
         .event_link_restart    (host_events[2]),
         .event_xoff_cycle      (host_events[3])
+    );
+
+    // The match engine and host_tx each take their own registered copy of
+    // the host link's up state, so both still change in the same cycle and
+    // host_tx's copy can sit beside its queue, across the device from host_rx
+    copy_register link_up_match (
+        .clk (core_clk), .d (host_link_up), .q (host_link_up_match)
+    );
+
+    copy_register link_up_transmit (
+        .clk (core_clk), .d (host_link_up), .q (host_link_up_transmit)
     );
 
     // ========================================================================
@@ -681,7 +694,7 @@ module lockyer_top (
         .event_cookie         (event_cookie),
         .event_count          (event_count),
         .event_id             (event_id),
-        .host_link_up         (host_link_up),
+        .host_link_up         (host_link_up_match),
         .reg_valid            (reg_valid),
         .reg_write            (reg_write),
         .reg_address          (reg_address),
@@ -781,7 +794,7 @@ module lockyer_top (
         .host_up               (host_up),
         .core_clk              (core_clk),
         .core_reset            (core_reset_copy[12]),
-        .host_link_up          (host_link_up),
+        .host_link_up          (host_link_up_transmit),
         .hq_valid              (hq_valid),
         .hq_ready              (hq_ready),
         .hq_data               (hq_data),
