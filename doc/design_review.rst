@@ -355,3 +355,91 @@ steer-unit-test.
        tb_short_port_disable_done_lost
      - pass. The probe's failing timings (port 0 disabled at 41.6 and
        41.7 us) pass at efdf7d9 with the earlier bench too
+
+5 Review of the host queue admission
+====================================
+
+Two linked changes keep a matched header's write from waiting behind other
+transactions. host_tx admits a transaction as it takes the first beat, and
+steer commits a normal request only then, so a matched header's write can
+displace it and completions not yet taken are set aside behind the matched
+writes (Receive-Steering Image Specification, sections 6.4 and 11.2). They
+were reviewed at commit 4bb4871. The cases were worked by reading the RTL and
+by two probe testbenches that are not part of the repository. One drives
+steer_output alone with a stored payload and a scripted or random host
+ready, and the other drives host_tx alone with 266-byte writes and post
+credits. The faults found are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 19 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - Q1
+     - Matched single-packet messages of 1 to 3 B arrive at 19.05 M/s, one
+       per 3.94 core cycles. Steer's host engine loads the next request only
+       after host_tx takes the completion, and it reads a write's payload
+       only once its request is loaded, so a message of B write beats takes
+       5 + B cycles with host_tx always ready (6 cycles at 1 to 16 B, 7 at
+       17 to 32 B in the probe). That is 12.5 M/s against 19.05 M/s, and 65
+       payload sizes from 1 to 83 B fall short of the rates of section 11.1.
+       The same probe on steer_output before 7b7950d gave 4 + B cycles,
+       which is short too.
+     - high
+     - None yet. The next request must load while a completion still waits
+       in the output register, and the next write's payload must be read
+       ahead, so that a message of B beats takes at most B + 1 cycles.
+     - Full-rate run of matched single-packet messages of 1 B and 16 B, no
+       credit stall
+     - open. tb_short_rate runs 0 B and 64 B only, which steer meets (2 and
+       9 cycles against 3.94 and 9.63)
+   * - Q2
+     - The host queue line of section 11.2 counts 380 bytes and the other
+       port's 266-byte write ahead of the matched write. A match engine
+       event that arrives while that write's first beat waits for room
+       needs only its own 10 bytes, and one that arrives while the write
+       waits in host_tx's front register goes ahead of it, so post credits
+       keep passing it. With a post credit every 10 core cycles (7.5 M/s,
+       about half the post rate of section 7.4) each 266-byte write behind
+       another was passed by one credit offered after it, and waited 247 to
+       270 ns from its offer to its first word against 215 to 237 ns without
+       credits. Each credit that passes adds 10 bytes (11.7 ns) to a line
+       with 6 ns to spare, and both writes of the budget case wait.
+     - high
+     - None yet. An event must need room for itself and a 266-byte write
+       while a first beat is offered, and must not pass an admitted write,
+       or the line must count the event bytes that can pass.
+     - Latency run with post credits flowing while both ports send matched
+       headers behind a full host queue
+     - open
+
+The following cases were worked without a fault:
+
+- The latency table of section 11.2 adds up, 1,240.0 ns for the steps other
+  than the host queue and 64.6 host words (753.7 ns) for the queue, 1,993.7
+  ns in all. Only its host queue line fails (row Q2).
+- Runs of completion-only requests leave steer at one per two core cycles
+  (37.5 M/s) in the steer_output probe, as section 6.4 states.
+- Random requests through steer_output with host ready 50% and 30% matched
+  writes (seeds 1 to 3) and with host ready 20% and 60% matched writes
+  (seeds 4 and 5), 200 runs of 30 requests per seed. Every write, completion
+  and overflow-empty transaction was taken exactly once with its beats in
+  order. Each seed displaced 124 to 434 requests, set aside 330 to 424
+  transactions and withdrew 147 to 325 untaken beats, and the set-aside queue
+  was full with a matched write waiting in 97 to 5,119 cycles. A copy of
+  steer_output whose displaced request is not read again failed seed 1 with
+  378 requests lost.
+- Back-to-back 266-byte writes through host_tx without events started every
+  303 to 315 ns, 26 to 27 host words, so no idle word fell between them.
+- A post credit that the match engine loads in the cycle the link comes up
+  carries the fresh flag 0 and is dropped, and one loaded a cycle later is
+  sent, which agrees with the rules of the Receive-Steering Image Interface,
+  section 4.3. This case was read in the RTL and not simulated.
+
+A host_tx reset or host link restart during a displacement, XOFF during a
+displacement and a post credit in the cycle the link goes down were not run.
