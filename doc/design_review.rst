@@ -355,3 +355,155 @@ steer-unit-test.
        tb_short_port_disable_done_lost
      - pass. The probe's failing timings (port 0 disabled at 41.6 and
        41.7 us) pass at efdf7d9 with the earlier bench too
+
+5 Review of the next-table parity and sweep
+===========================================
+
+The parity bit of each next-table entry, the end of a walk at a bad entry, the
+sweep that releases the rest of a broken chain by its SRAM headers, and the cut
+of the released list at a bad entry (commits 2439833 and 1bdf725) change how
+park frees slots, so they were worked through in the same way at commit
+4bb4871. The cases were traced through park.v, park_sweep.v, park_replay.v and
+park_write.v and through steer's walk queues. Rows N1 and N2 were also run as
+cases added to a copy of park_tb (seed 1), which is not part of the repository.
+No covering test exists yet, so every status is open.
+
+The resources that the change shares, and what each of them waits for, are
+given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Resource
+     - Users, first to last
+     - Waits
+   * - next-table read port
+     - walker, free-slot prefetch, sweep
+     - The sweep takes the cycles left and waits for none of the others.
+   * - next-table write port
+     - chain link, returned slot, slot freed by the walker, park done
+     - A park done waits in the queue of pending parks.
+   * - four replay frames
+     - walker, one probe at a time
+     - A probe takes a frame only when the walker does not ask for one.
+   * - walk start
+     - release request, replay request
+     - New walks wait while the sweep drains. The drain waits for the walker,
+       the returns and the frames, and the frames wait for replay_ready from
+       steer, whose replayed packets need room only in the normal host queue
+       and the done queue. No wait leads back to park, so the drain ends.
+   * - steer's walk queues (8 each)
+     - match results, park dones
+     - A park done waits for room in both walk queues, and the drain does not
+       wait for park dones.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 19 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - N1
+     - Chain A of one message (slots 1, 5, 7 and 8, head 8) waits for its
+       replay in steer's queue while a two-bit error rewrites the message's
+       entry as FREE. The resent packet opens the entry with the same
+       generation and is parked in slot 0. The replay of A then finds a bad
+       entry at slot 7. The sweep compares admissions with the chain's tag
+       only from the break on, so it releases slot 0 with slots 1 and 5
+       (NEXT_RELEASED 3, not 2) while steer keeps slot 0 as the head of the
+       new chain. The release of that chain at its timeout follows slot 0's
+       free-list link and frees the free list again. In the run, SLOTS_IN_USE
+       wrapped to 32,703, the free list counted 80 slots with 15 allocated,
+       and slots in use were offered 5 times.
+     - medium. It needs two independent memory errors, and then parked
+       packets of other messages are overwritten.
+     - Steer sets a no-sweep bit in a queued walk request whose message takes
+       outcome 21, and park sets the bit of the walk in progress or waiting
+       when a park with the walk's tag is admitted. A broken walk with the
+       bit set starts no sweep, and the slots behind it stay in use until a
+       core reset, as for a sweep stopped by a park.
+     - park-unit-test case with a park of the chain's message and generation
+       admitted before its walk request, then a bad entry in the walk. No
+       slot of the second chain may be released.
+     - open. The case fails on a copy of park_tb at 4bb4871.
+   * - N2
+     - A replayed chain of six slots has bad entries at positions 1 and 3
+       (slot 7 at position 3). The walk ends at position 1, and the sweep
+       reads slot 7's entry as bad and skips it. Slot 7 stays in
+       SLOTS_IN_USE (2 with 1 live), NEXT_ERRORS counts 1, and NEXT_RELEASED
+       counts 3 of the 4 slots behind the break. The Receive-Steering Image
+       Interface, section 6.2, keeps only slots whose park was lost or whose
+       header is uncorrectable, and no counter shows slot 7.
+     - low
+     - The interface, section 6.2, and the specification, section 10.4,
+       list a slot whose entry the sweep reads as bad among those kept until
+       a core reset, and say that no counter shows it. Counting it in
+       NEXT_ERRORS would count twice a bad entry of another chain, which
+       that chain's own walk counts later.
+     - park-unit-test case with two bad entries in one chain, SLOTS_IN_USE
+       one above the live slots after the sweep
+     - open. The kept slot is shown on a copy of park_tb at 4bb4871.
+   * - N3
+     - The park done of slot 12 (next slot 8) is written while an upset
+       flips bit 0 of the write address register of table group 0. Bits 4:0
+       of the entry (01000) land in slot 13, a parked slot of another chain
+       whose next slot is 7 (00111). Both fields hold an odd number of ones,
+       so entry 13 reads as next slot 8 with good parity. The walk of slot
+       13's chain then replays or frees slot 8 of slot 12's chain, and that
+       chain's own walk frees slot 8 again. One upset thus changes up to six
+       bits of an entry, which the specification, section 10.4, rules out.
+     - low. The 84 address register bits of the three groups stand against
+       262,144 EBR cells.
+     - None in this release. The specification, section 10.4, states that
+       its bound of one bit per upset holds for the EBR cells only, and that
+       an upset in a group's address register can change several bits of an
+       entry and is not bounded.
+     - None. A park-unit-test case that forces the register would show the
+       walk into slot 8.
+     - open, traced only
+
+The cases that were worked without a fault are listed below.
+
+- A bad entry in the middle of a chain while other chains park, replay and
+  release. The sweep starts only after the broken walk's slots are back in the
+  table, reads only written entries below the highest linked slot, and drops a
+  read that meets a write of its entry. A stale read of a slot that another
+  walk has just released leads to a probe whose header names the other
+  message, so the slot is kept.
+- An SRAM reset during a sweep. A probe not answered is issued again after the
+  reset, a drain waits for the frames, and a park lost in the reset leaves its
+  written bit at 0, so the sweep skips its slot.
+- A second bad entry in another chain while a sweep runs. Its walk ends at the
+  slot and its slots stay in use, as the interface, section 6.2, gives.
+- A bad entry in the released list at the prefetch. The list is bounded by its
+  count, so the untrusted next slot is never offered. A take, a push or both
+  in the cycle of the prefetch's result drop it, and the entry is read again
+  when its slot is next at the head.
+- The broken chain's message ID used again with a newer generation during the
+  sweep. Its headers carry another tag and are kept. If the generation wraps to
+  the broken one during a long sweep (32 x 430 us is 13.8 ms, the sweep 9.6 ms
+  on average and up to 36 ms at 162 core cycles per probe), the admission
+  stops the sweep.
+- A slot released twice or handed out twice by one error. The broken walk's
+  slots and the slots cut from the released list have their written bits
+  cleared. A slot that steer holds is either a released slot, with its written
+  bit cleared, or a slot at or above the highest linked slot, so the sweep
+  releases none of them.
+- The SRAM load of the sweep at full rate with a quarter parked. A probe takes
+  at most 5 SRAM cycles, and probes are at least 19 core cycles apart, or 24
+  with the entry read between them. That is 16.4% at most, and with the 59.5%
+  of the specification, section 11.4, 75.9%.
+- Two changed bits in one entry. The outcomes are those that the interface,
+  section 6.2, gives for them.
+
+The replay rate that three frames carry while a probe holds the fourth was not
+worked, because no frame occupancy at full load was measured. At the 7.1 M
+replays/s of 1-byte packets, three frames need a frame back within 31 core
+cycles.
