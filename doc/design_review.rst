@@ -357,7 +357,19 @@ steer-unit-test.
        41.7 us) pass at efdf7d9 with the earlier bench too
 
 5 Review of the host queue admission
-=============================
+====================================
+
+Two linked changes keep a matched header's write from waiting behind other
+transactions. host_tx admits a transaction as it takes the first beat, and
+steer commits a normal request only then, so a matched header's write can
+displace it and completions not yet taken are set aside behind the matched
+writes (Receive-Steering Image Specification, sections 6.4 and 11.2). They
+were reviewed at commit 4bb4871. The cases were worked by reading the RTL and
+by two probe testbenches that are not part of the repository. One drives
+steer_output alone with a stored payload and a scripted or random host
+ready, and the other drives host_tx alone with 266-byte writes and post
+credits. The faults found are given in the following table.
+
 .. list-table::
    :header-rows: 1
    :widths: 4 30 7 26 19 14
@@ -432,18 +444,6 @@ The following cases were worked without a fault:
 A host_tx reset or host link restart during a displacement, XOFF during a
 displacement and a post credit in the cycle the link goes down were not run.
 
-
-Two linked changes keep a matched header's write from waiting behind other
-transactions. host_tx admits a transaction as it takes the first beat, and
-steer commits a normal request only then, so a matched header's write can
-displace it and completions not yet taken are set aside behind the matched
-writes (Receive-Steering Image Specification, sections 6.4 and 11.2). They
-were reviewed at commit 4bb4871. The cases were worked by reading the RTL and
-by two probe testbenches that are not part of the repository. One drives
-steer_output alone with a stored payload and a scripted or random host
-ready, and the other drives host_tx alone with 266-byte writes and post
-credits. The faults found are given in the following table.
-=======
 6 Review of the next-table parity and sweep
 ===========================================
 
