@@ -190,7 +190,9 @@ domain resets                   a soft reset asserts another domain's reset (a c
                                 leaves the pins more than 8 words after host_tx entered reset
 receives                        after an aimed expiry, POST_COUNT differs from the receives posted minus
                                 those consumed by completions
-credit stall                    a sender waited for credits in the measured window
+credit stall                    (credit_stall=0) a sender waited for credits in the measured window
+payload rate                    (min_payload_gbps) a port carried less payload in the measured window
+                                than the case's figure, or the case has no measured window
 time limit                      the case did not finish within its simulated time
 =============================== ==========================================================================
 
@@ -238,9 +240,10 @@ check        check all.DUPLICATES             registers read at the end and comp
              check ctx3.OVERFLOW_EMPTY>=1     model (bare name), a value or a lower bound;
              check latency=2us credit_stall=0 latency budget, credit-stall check and bound on
              check complete_within=150us      the completion time of complete messages; post
-             check post_stall=0               stall, post credits granted at link up and the
-             post_credits=16                  parked share of the measured window
-             check parked_share=0.25
+             check post_stall=0               stall, post credits granted at link up, the
+             post_credits=16                  parked share of the measured window and the
+             check parked_share=0.25          least payload rate of each port in it, in Gb/s
+             min_payload_gbps=3.067
 ============ ================================ ==================================================
 
 Register names are those of the interface, with the unit as a prefix where

@@ -18,6 +18,7 @@ namespace tb {
 constexpr double US = 1e6;
 constexpr double POST_GUARD_PS = 4e6;
 constexpr double HOUSEKEEPING_PS = 100e3;
+constexpr double LINE_WORDS_PER_S = 600e6 / 7;
 
 Bench::Bench() : id_busy_(8192, 0), id_gen_(8192, 31)
 {
@@ -266,6 +267,8 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
                 complete_within_ps_ = parse_time(key.second);
             else if (key.first == "parked_share")
                 parked_share_ = strtod(key.second.c_str(), nullptr);
+            else if (key.first == "min_payload_gbps")
+                min_payload_gbps_ = strtod(key.second.c_str(), nullptr);
             else if (key.first == "post_stall")
                 no_post_stall_ = key.second == "0";
             else if (key.first == "post_credits")
@@ -1584,6 +1587,7 @@ void Bench::on_commit(int port, const FabricPacket& packet, double time, int mes
     }
     if (measuring_) {
         measure_.payload[port] += packet.payload.size();
+        measure_.committed_words[port] += uint64_t(packet.link_words());
         measure_.flits += packet.flits();
         measure_.packets++;
     }
@@ -2151,6 +2155,24 @@ void Bench::final_checks()
                 pass();
         }
     }
+    if (min_payload_gbps_ > 0) {
+        if (measure_.end <= measure_.start || measure_.start < 0) {
+            fail("no measured window for the payload rate");
+        } else {
+            double span = (measure_.end - measure_.start) * 1e-12;
+            for (int p = 0; p < 2; p++) {
+                double rate = measure_.payload[p] * 8.0 / span * 1e-9;
+                if (rate < min_payload_gbps_) {
+                    char text[160];
+                    snprintf(text, sizeof text, "fab%d carried %.3f Gb/s of payload in the measured window, "
+                             "expected at least %.3f", p, rate, min_payload_gbps_);
+                    fail(text);
+                } else {
+                    pass();
+                }
+            }
+        }
+    }
     if (unknown_writes_ == 0)
         pass();
 
@@ -2215,9 +2237,12 @@ int Bench::report(FILE* out)
     if (measure_.end > measure_.start && measure_.start >= 0) {
         double span = (measure_.end - measure_.start) * 1e-12;
         for (int p = 0; p < 2; p++)
-            fprintf(out, "rate fab%d       %.3f Gb/s payload, link %.1f%% busy\n", p,
+            fprintf(out, "rate fab%d       %.3f Gb/s payload, %.3f at line rate for the packets committed, "
+                         "link %.1f%% busy, %llu credit-stall words\n", p,
                     measure_.payload[p] * 8.0 / span * 1e-9,
-                    100.0 * double(measure_.packet_words[p]) / double(std::max<uint64_t>(1, measure_.words[p])));
+                    measure_.payload[p] * 8.0 * LINE_WORDS_PER_S / double(std::max<uint64_t>(1, measure_.committed_words[p])) * 1e-9,
+                    100.0 * double(measure_.packet_words[p]) / double(std::max<uint64_t>(1, measure_.words[p])),
+                    (unsigned long long)stall_words_start_[p]);
         fprintf(out, "host link       %.1f%% of words busy, %.1f%% of bytes in transactions\n",
                 100.0 * double(measure_.host_busy) / double(std::max<uint64_t>(1, measure_.host_words)),
                 100.0 * double(measure_.host_bytes) / double(std::max<uint64_t>(1, measure_.host_words * 10)));

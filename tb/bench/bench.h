@@ -102,7 +102,7 @@ struct ExpireMatch {
 
 struct Measurement {
     double start = -1, end = -1;
-    uint64_t payload[2] = {0, 0}, packet_words[2] = {0, 0}, words[2] = {0, 0};
+    uint64_t payload[2] = {0, 0}, packet_words[2] = {0, 0}, words[2] = {0, 0}, committed_words[2] = {0, 0};
     uint64_t host_busy = 0, host_words = 0, host_bytes = 0;
     uint64_t flits = 0, parked = 0, packets = 0;
     uint64_t post_stall = 0, posts = 0;
@@ -226,6 +226,7 @@ private:
     bool no_credit_stall_ = false;
     bool no_post_stall_ = false;
     double parked_share_ = -1;
+    double min_payload_gbps_ = -1;
     int  post_credits_expected_ = -1;
     bool expect_no_park_ = false;
     double e2e_timeout_ps_ = 60e6;
