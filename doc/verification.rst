@@ -450,9 +450,10 @@ Case                        Content and figures
 =========================== =================================================================================
 tb_long_full_rate           both ports at full line rate, messages of 4 to 16 KB, 30% of the messages sent
                             with their header last so that at least a quarter of the packets in the measured
-                            window are parked (checked); sustained rate per port, core and host-link use,
-                            maximum latency from the last bit of a header at the pins to its first host
-                            write against 2 us
+                            window are parked (checked); the window opens 5 us after the traffic starts, and
+                            no sender may wait on credit in it and each port must carry at least 3.067 Gb/s
+                            of payload (specification, section 11.1); core and host-link use, maximum latency
+                            from the last bit of a header at the pins to its first host write against 2 us
 tb_long_single_packet       single-packet messages of 253 bytes at full rate on both ports over eight
                             contexts, the host link's worst case
 =========================== =================================================================================
