@@ -555,8 +555,10 @@ queue review were added, make tb-short-listed from a clean build folder at
 34 s including the self-test and the harness build. All 34 passed, the
 longest in 49 s, and check_misses passed with no listed miss. The same run
 at 65ca290, after the last RTL change of the round, passed 34 of 34 again in
-10 min 15 s on the loaded machine, with the same header latencies. The long cases,
-coverage, tb-gate and tb-x were not run again. The earlier results, at
+10 min 15 s on the loaded machine, with the same header latencies. At
+fb893f3, with the credit-stall and payload checks of tb_long_full_rate,
+tb-short passed 34 of 34 with 4 in parallel and the long cases ran again.
+Coverage, tb-gate and tb-x were not run again. The earlier results, at
 9c08046 and 76dfba8, are in the run records. The results are given in the
 following table.
 
@@ -600,8 +602,10 @@ tb_short_header_buffer_limit     pass    at 824428f, 7 of 8 headers matched unde
 tb_short_port_disable_done_lost  pass    at 824428f
 tb_short_host_cut_command        pass    at 824428f
 model cases (6)                  pass
-tb_long_full_rate                pass    3.01 Gb/s per port, 25.7% parked, latency 1.55 us
-tb_long_single_packet            pass    2.91 Gb/s per port, host link 98.9%, latency 1.46 us
+tb_long_full_rate                fail    at fb893f3, senders waited 1,283 and 1,320 words on credit, 3.026
+                                         and 3.023 Gb/s per port against 3.067, 25.8% parked, latency
+                                         1.42 us (runs/2026-12-21-credit-stalls)
+tb_long_single_packet            pass    at fb893f3, 2.92 Gb/s per port, host link 99.0%, latency 1.24 us
 match-wrap-test                  pass    961 results, compaction complete across the wrap twice
 tb-coverage                      pass    96.4% of 3,216 points at 4296576, steer_correct.v 6 of 6
 tb-gate, tb-cells                not run in this round
