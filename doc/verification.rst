@@ -213,7 +213,9 @@ receives                        after an aimed expiry, POST_COUNT differs from t
 reset ports                     an internal port takes a transfer while its receiving side is in reset,
                                 or its ready or its first transfer after the release is late (section
                                 5.7)
-credit stall                    a sender waited for credits in the measured window
+credit stall                    (credit_stall=0) a sender waited for credits in the measured window
+payload rate                    (min_payload_gbps) a port carried less payload in the measured window
+                                than the case's figure, or the case has no measured window
 time limit                      the case did not finish within its simulated time
 =============================== ==========================================================================
 
@@ -261,9 +263,10 @@ check        check all.DUPLICATES             registers read at the end and comp
              check ctx3.OVERFLOW_EMPTY>=1     model (bare name), a value or a lower bound;
              check latency=2us credit_stall=0 latency budget, credit-stall check and bound on
              check complete_within=150us      the completion time of complete messages; post
-             check post_stall=0               stall, post credits granted at link up and the
-             post_credits=16                  parked share of the measured window
-             check parked_share=0.25
+             check post_stall=0               stall, post credits granted at link up, the
+             post_credits=16                  parked share of the measured window and the
+             check parked_share=0.25          least payload rate of each port in it, in Gb/s
+             min_payload_gbps=3.067
 ============ ================================ ==================================================
 
 Register names are those of the interface, with the unit as a prefix where
@@ -509,9 +512,10 @@ Case                        Content and figures
 =========================== =================================================================================
 tb_long_full_rate           both ports at full line rate, messages of 4 to 16 KB, 30% of the messages sent
                             with their header last so that at least a quarter of the packets in the measured
-                            window are parked (checked); sustained rate per port, core and host-link use,
-                            maximum latency from the last bit of a header at the pins to its first host
-                            write against 2 us
+                            window are parked (checked); the window opens 5 us after the traffic starts, and
+                            no sender may wait on credit in it and each port must carry at least 3.067 Gb/s
+                            of payload (specification, section 11.1); core and host-link use, maximum latency
+                            from the last bit of a header at the pins to its first host write against 2 us
 tb_long_single_packet       single-packet messages of 253 bytes at full rate on both ports over eight
                             contexts, the host link's worst case
 tb_soak_id_reuse            both ports at full rate with IDs reused from a pool of 96, so that every ID opens
@@ -786,8 +790,9 @@ credit check made exact, make tb-short-listed at af2469f, on the RTL of release
 self-test and the harness build. 35 passed, and the two new cases that need
 RTL changes failed as listed misses (section 7.2). make tb-short with
 TB_JOBS=3 at f599fb2, with the reset port checks of section 5.7 on, passed 34
-of 34 in 5 min 46 s including the self-test and the harness build. The
-results are given in the following table.
+of 34 in 5 min 46 s including the self-test and the harness build. At
+fb893f3, with the credit-stall and payload checks of tb_long_full_rate, the
+long cases ran again. The results are given in the following table.
 
 ================================ ======= =====================================================================
 Case or target                   Result  Note
@@ -842,8 +847,10 @@ tb_short_memory_errors_2         fail    listed miss at af2469f. na's walk follo
                                          short. No completion carried source_tag_error, rt never expired, and
                                          nc's check bit could not be injected
 model cases (6)                  pass
-tb_long_full_rate                pass    3.01 Gb/s per port, 25.7% parked, latency 1.55 us
-tb_long_single_packet            pass    2.91 Gb/s per port, host link 98.9%, latency 1.46 us
+tb_long_full_rate                fail    at fb893f3, senders waited 1,283 and 1,320 words on credit, 3.026
+                                         and 3.023 Gb/s per port against 3.067, 25.8% parked, latency
+                                         1.42 us (runs/2026-12-21-credit-stalls)
+tb_long_single_packet            pass    at fb893f3, 2.92 Gb/s per port, host link 99.0%, latency 1.24 us
 match-wrap-test                  pass    961 results, compaction complete across the wrap twice
 tb-coverage                      pass    96.4% of 3,216 points at 4296576, steer_correct.v 6 of 6
 tb-gate, tb-cells                not run in this round
