@@ -595,3 +595,135 @@ The replay rate that three frames carry while a probe holds the fourth was not
 worked, because no frame occupancy at full load was measured. At the 7.1 M
 replays/s of 1-byte packets, three frames need a frame back within 31 core
 cycles.
+
+7 Review of the arrivals-first ingress
+======================================
+
+The change reviewed here was the third attempt at the credit stalls of
+tb_long_full_rate. It was not adopted, because tb_short_reset_sram failed with
+it (runs/2026-12-21-arrivals-first), so the rows below describe a design that
+the RTL does not hold, and their covering tests were not written.
+
+The change that grants data ahead of replays, keeps one grant in eight for
+replays and has the ingress count steer's packet buffers (Receive-Steering
+Image Specification, sections 8.5, 11.1 and 13, at commit cdf9229) was
+reviewed in the same way. The cases were worked by hand against that text
+and against the RTL it changes, the ingress arbiter, steer's capture and
+operation select and park's walker. Nothing was simulated, so every covering test
+below is open. Rows A1 to A3 give the faults that were found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 19 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - A1
+     - The host takes 40% of the link. Port 1 sends single-packet
+       messages of 256 bytes at full rate (1.43 M/s) and the host drains
+       about 1.2 M/s, so port 1's header FIFO never empties. Port 0 sends
+       16-packet messages. Steer's buffers fill, D stops at 5 free and
+       headers take them down to 1. Each host write then frees one buffer,
+       at least 23 cycles after the last, and the free count reaches 2. The
+       next port 1 header is granted within 19 cycles and takes it. The
+       free count never reaches 6, so D never counts as waiting and no
+       data packet of either port is granted. Port 0's senders wait on
+       credit, and its open messages time out incomplete while port 1 keeps
+       completing. The share of one grant in three given for D holds only
+       while D counts as waiting.
+     - high
+     - None yet. The D share must hold over buffer grants. For example,
+       once two H grants have passed a valid D packet that is short of
+       buffers, H counts as waiting only while 6 buffers are free, so that
+       freed buffers collect until D is granted. Section 8.5 must then
+       give the header's longer wait under back-pressure, at most 5 buffer
+       releases.
+     - Short case with the host at 40%, port 1 single-packet messages at
+       full rate and port 0 16-packet messages, every port 0 message
+       completes complete. The ingress unit bench with a buffer count and a
+       D share check while the pool is full
+     - open
+   * - A2
+     - Two messages of 60 packets of 254 bytes, whose headers came last,
+       replay 120 packets while both ports send 254-byte packets of
+       messages whose headers come first, so nothing is parked during the
+       burst. These arrivals need 94.3% of the host link and leave 5.7%,
+       one replay per 17.5 data packets. The kept share gives replays one D
+       or R grant in eight, 94.3% / 7 = 13.5% more, and the link is asked
+       for 107.8%. The buffers fill and D gets 7 of every 8 of the 3.25 M
+       writes per second that the link carries, 2.84 M/s against 3.06 M/s
+       arriving. Each data FIFO rises by 1.9 flits/us and is full after
+       about 270 us, in which 110 replays are granted at 0.41 M/s, so the
+       senders wait on credit before the burst ends. 120 of about 960
+       packets are parked, 12.5%, within the requirements' quarter. Section
+       11.1 takes a quarter of the arrivals as parked during the burst
+       (0.75 x 94.3%), which is the most favourable case. The bound of one
+       grant in 18 that it gave before the change is the one that holds.
+     - medium
+     - Keep the share for R while D waits at one grant in 18 or less, and
+       give R the rest only when D does not wait. Row S1 still holds with
+       it, since ten parked packets are then replayed within 180 D and R
+       grants.
+     - Long case with the 120-packet replay burst and headers-first
+       254-byte traffic on both ports at full rate, no credit stall
+     - open
+   * - A3
+     - The host queue is full, as in the latency budget of section 11.2,
+       so data packets hold every buffer that D may take and headers have
+       4. Port 1 sends single-packet messages of 1 byte at full rate,
+       9.52 M/s. A header's buffer is counted taken at its grant and is
+       counted free no sooner than 34 cycles later. That is 3 flits, the
+       ingress output register, 8 cycles to the steering operation, 9 for
+       the scan and result, 7 to steer's host queue register, 4 more until
+       the write's last beat frees the buffer, and 2 for the report. Four
+       buffers therefore carry at most 4 x 75 / 34 = 8.8 M headers/s with
+       no match wait and no wait in the host queue. Port 1's header FIFO of
+       64 flits (21 headers) fills in about 30 us, its senders wait on
+       credit, and a header then waits 2.4 us in the FIFO alone. The
+       release rule leaves headers the same 4 buffers.
+     - medium
+     - None yet. The header reserve must be derived from the header rate
+       and the hold time above, at least 5 buffers for one port of 1-byte
+       messages, or D's threshold raised to match. Section 11.2 must add
+       the wait for a header buffer.
+     - Short case with port 0 filling the buffers under a full host queue
+       and port 1 sending 1-byte single-packet messages at full rate, no
+       credit stall on port 1 and header latency within 2 us
+     - open
+
+The following cases were worked through the change without a fault.
+
+- The host holds XOFF for 1 ms with parked chains and headers waiting for
+  their results. The pool ends with no buffer free and one held by a
+  replay, or with one free and none held by a replay. Every wait ends at
+  the host request queues, and the pool drains when the host resumes.
+- Every buffer but the kept one is taken by held packets and by headers
+  waiting for results, and the results wait for room in the replay and
+  release request queues. The walker's replay is granted the kept buffer,
+  and the replay needs only the host request and message-done queues.
+- A replay burst of 63 packets of 256 bytes while both ports send at full
+  rate with a quarter parked. Replays add 13.5% of the host link at the
+  kept share, 84.2% in all, and take the slack beyond it.
+- Port 0 goes down with a header granted. A grant withdrawn before its
+  first flit returns its buffer to the count, and a packet already started
+  has its buffer, so fabric_rx finishes it.
+- An SRAM reset during a replay. Park emits only whole packets from its
+  frame RAM, so no replay is cut at the ingress. The walker and the queues
+  behind it wait for the SRAM to return and then resume.
+- A message with a parked chain times out. Its expiry waits at most for
+  room in the release queue, and a replay of it already under way is
+  dropped (outcome 11) and frees its buffer at once.
+- Single-packet messages only. No replay is ever in a buffer, so headers
+  use 31 buffers and wait in their FIFOs under XOFF.
+- The header bound of section 8.5. The packet in progress, one forced D
+  or R packet and the other port's header still give 17 + 17 + 18 = 52
+  cycles at the ingress, as in section 11.2, whenever headers count as
+  waiting.
+- Row S1 at 93.3% host load with 10% back-pressure. R keeps one D or R
+  grant in eight, and counts as waiting with fewer than 6 free buffers
+  while no replay holds one, so a message's ten parked packets are
+  replayed.
