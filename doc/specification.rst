@@ -403,41 +403,21 @@ the front register's transaction. An event that meets an open input needs
 room for itself and a 266-byte write, because both can be admitted in the
 same cycle, and register read data always need that room.
 
-Steer offers matched headers' writes ahead of its other requests. A normal
-request is committed to the queue order only when host_tx takes its first
-beat. Until then a waiting matched header's write takes its place, also when
-its first beat already waits in steer's host queue register, and the request
-is read again from the normal queue afterwards, so no beat is sent twice. A
-completion or overflow-empty transaction that host_tx has not taken gives way
-in the same way once its request is committed. It is set aside in a queue of
-two entries, which is served after the matched writes and ahead of the normal
-queue. The outcome for each request that a matched header's write can meet in
-steer is given in the following table.
-
-============================================== ========================================
-Request in steer                               Outcome for the matched header's write
-============================================== ========================================
-normal request, first beat not taken           goes first, the request is read again
-rest of a write whose first beat was taken     waits for it
-completion or overflow-empty not taken         goes first, the transaction is set aside
-the same with the set-aside queue full         waits for it
-earlier matched header's write                 waits for it
-============================================== ========================================
-
-A completion enters after the last write of its message, so it never
-overtakes its data. A request that ends with a completion or an
-overflow-empty transaction, or whose first beat has not been taken, leaves
-steer only when host_tx takes its last beat. A run of such single-beat
-requests therefore enters the host queue at one per two core cycles
-(37.5 M/s), 750 MB/s for completions.
+Steer commits a request to the queue order when its first beat enters steer's
+host queue register, and a matched header's write that arrives before then
+goes ahead of it. The first beat waits in that register until host_tx admits
+it, so a matched header's write can still wait behind one committed request,
+a write of up to 266 bytes and the completion of its message (286 bytes,
+334 ns of link). A completion enters after the last write of its message, so
+it never overtakes its data.
 
 The steering unit reads a write's payload at one 16-byte flit per core cycle,
 1,200 MB/s against the link's 857.1 MB/s, and park reads of the payload store
-wait while a write is read. Once host_tx has taken a write's first beat, every
-later beat is offered in the cycle after the one before is accepted. host_tx
-starts a transaction on the wire when all of it is held, when its second
-20-byte entry is in the packer's chunk queue, or when that entry waits at the
-queue output and the third has crossed. The entries then arrive 16 bytes per 13.3 ns while
+wait while a write is read. Once a write's first beat is offered, every later
+beat is offered in the cycle after the one before is accepted. host_tx starts
+a transaction on the wire when all of it is held, when its second 20-byte entry
+is in the packer's chunk queue, or when that entry waits at the queue output
+and the third has crossed. The entries then arrive 16 bytes per 13.3 ns while
 the link sends 20 bytes per 23.3 ns, so the packer never runs out of bytes
 inside a transaction, whatever the phase of the two clocks.
 
@@ -1424,28 +1404,23 @@ Header into steer and steering-table operation                               8 c
 Match wait for one earlier header and one post                               5 core     67 ns
 Scan, ordered select, descriptor read and result register                    9 core     120 ns
 Steering-table update by the result and steer's host queue register          7 core     93 ns
-Host queue, 380 bytes still to be sent and the other port's 266-byte         64.6 host  754 ns
-matched write
+Host queue, 380 bytes still to be sent, a 266-byte write and its completion  95.2 host  1,111 ns
+committed in steer's host queue register, and the other port's 266-byte
+matched write with its completion
 Serializer, from the packer's output register to the pins                    3 host     35 ns
-Total                                                                                   1,994 ns
+Total                                                                                   2,351 ns
 ============================================================================ ========== =========
 
-The total is 1,994 ns against the requirements' 2,000 ns, 6 ns within. The
-steps other than the host queue come to 1,240.0 ns, and the host queue line
-is 64.6 words of 11.67 ns, 753.7 ns, so the arithmetic is 1,240.0 + 753.7 =
-1,993.7 ns.
-
-The budget held at 1,987 ns before the unit boundaries were registered. The
-registers added on the header path account for 4 core cycles (53 ns): the
-output registers of fabric_rx and of the ingress, the result register of the
-match engine and steer's host queue register. While steer committed a normal
-request as its first beat entered steer's host queue register, a 266-byte
-write and its completion waited there ahead of the matched write, and the
-total was 1,987.0 + 53.3 + 310.3 = 2,350.6 ns. Committing a request only as
-host_tx takes its first beat left the completion of an admitted write and the
-other port's matched write with its completion, 686 bytes and a total of
-2,040 ns. Setting both completions aside behind the matched write (section
-6.4) takes off the last 40 bytes (46.7 ns).
+The total is 2,351 ns against the requirements' 2,000 ns, 351 ns (18%) over,
+so the budget does not hold. Before the unit boundaries were registered it
+was 1,987 ns, 13 ns within. The registers added on the header path account
+for 4 core cycles (53 ns): the output registers of fabric_rx and of the
+ingress, the result register of the match engine and steer's host queue
+register. The request committed ahead of admission in steer's host queue
+register (section 6.4) accounts for 266 bytes of the host queue line
+(310 ns). The arithmetic is 1,987.0 + 53.3 + 310.3 = 2,350.6 ns. Either cause
+alone breaks the budget. The total of 2,327 ns given for the front register's
+commitment left out the completion of the committed request (20 bytes, 23 ns).
 
 Other operations are issued ahead of headers (section 8.5), and the wait for
 them is not in the line for the header into steer. Results, park dones,
@@ -1461,17 +1436,18 @@ write. While the link is busy the count of bytes held trails the wire by 40
 to 59 bytes, so a 266-byte write admitted at a count of 154 bytes has at most
 114 bytes still to be sent (section 6.4), and at most 380 bytes are on their
 way when the matched write reaches the queue input. They include whatever
-host_tx's front register holds and the rest of any write whose first beat
-host_tx has taken, because both are admitted. A normal request that host_tx
-has not begun gives way to the matched write, and so do the completion of an
-admitted write and every other completion or overflow-empty transaction not
-yet taken. The other port's matched write reached steer first and goes first
-(266 bytes), and its completion is set aside behind this header's write. That
-is 646 bytes, 64.6 words. The set-aside queue holds both completions of this
-case, its two entries. The link stays busy throughout, so the matched write's
-own admission, crossing and packing, 10.1 words, overlap the bytes ahead of
-it, and only the serializer adds to the total (estimated from the gearing,
-one cycle into the gearbox and two in ODDR71B).
+host_tx's front register holds, because it holds only admitted transactions.
+Steer's host queue register then holds the first beat of one committed
+request, at most a 266-byte write and its completion (286 bytes), and the
+other port's matched write goes first with its completion (286 bytes). That
+is 952 bytes, 95.2 words. If a matched header's write could take the place of
+a first beat that host_tx has not taken, only the 20-byte completion of an
+admitted write would be left of the committed request, 686 bytes and 800 ns
+in all, and the total would be 2,040 ns, still 40 ns over. The link stays
+busy throughout, so the matched write's own admission, crossing and packing,
+10.1 words, overlap the bytes ahead of it, and only the serializer adds to
+the total (estimated from the gearing, one cycle into the gearbox and two in
+ODDR71B).
 With the earlier 320-byte admission and a 100-byte start threshold the link
 idled for 13 words before each maximum write, which would have added 26 words
 (303 ns) to this line.
@@ -1514,29 +1490,22 @@ pins 760.0 ns after its last bit at 76dfba8 and 818.3 ns after it at c951047,
 front register (5 core cycles, 67 ns), since the write leaves on a host word
 boundary (11.7 ns). Since entries go straight into the host queue from
 host_tx's front register, the path is one core cycle shorter, which moves
-this header's write two host words earlier (23.3 ns). The measured header
-latency of three short cases before and after that change, and after the
-commitment at host_tx's first take (7b7950d), is given in the following
-table, from make tb-short.
+this header's write two host words earlier (23.3 ns). The measured
+header latency of three short cases before and after that change is given in
+the following table, from make tb-short.
 
-=============================== ==================== ==================== ====================
-Case                            559eda8, max (mean)  ce7e545, max (mean)  7b7950d, max (mean)
-=============================== ==================== ==================== ====================
-tb_short_header_passes_data     818.3 ns             795.0 ns             795.0 ns
-tb_short_latency_parked         1,268 ns (1,021 ns)  1,207 ns (1,019 ns)  1,248 ns (982 ns)
-tb_short_rate                   1,113 ns (830 ns)    1,090 ns (817 ns)    1,090 ns (826 ns)
-=============================== ==================== ==================== ====================
+=============================== ====================== ======================
+Case                            559eda8, max (mean)    ce7e545, max (mean)
+=============================== ====================== ======================
+tb_short_header_passes_data     818.3 ns               795.0 ns
+tb_short_latency_parked         1,268 ns (1,021 ns)    1,207 ns (1,019 ns)
+tb_short_rate                   1,113 ns (830 ns)      1,090 ns (817 ns)
+=============================== ====================== ======================
 
-The three maxima stay within 2 us. The headers of tb_short_latency_parked
-arrive at the same times at ce7e545 and 7b7950d, and their latencies fell by
-up to 408 ns or rose by up to 128 ns. The header of the old maximum (ID 6) fell from
-1,207 ns to 799 ns, and the new maximum (ID 7) rose from 1,178 ns to
-1,248 ns. A probe in a copy of steer showed that ID 7's write waited behind
-the rest of a 266-byte write whose first beat host_tx had already taken, which
-the 380 bytes of the host queue line cover. The worst case of the budget, a
-full host queue with a normal write waiting in steer's host queue register
-and the other port's matched write ahead, is built by no case that was run.
-The long cases were not run after any of the three changes.
+The three maxima stay within 2 us. No case builds the budget's worst
+case, a full host queue with a maximum write committed in steer's host queue
+register and the other port's matched write ahead. The long cases were not
+run after either change.
 
 11.3 Logic and memory
 ---------------------
@@ -1686,10 +1655,9 @@ host link restart with a credit grant at link up     posts or credits lost in a 
 message done deferred while parks are in flight      the chain of a timed-out message must be released before the
                                                      sender may reuse the ID
 host queue admission at 420 bytes as host_tx takes   320 bytes left a quarter of the words idle with maximum
-a transaction's first beat, a normal request         writes. A request committed in steer's host queue
-committed as host_tx takes its first beat,           register put a write and its completion ahead of a
-completions set aside behind matched writes,         matched header's write, 2,351 ns against the 2,000 ns
-payload read ahead of parks                          budget (section 11.2)
+a transaction's first beat, commitment at steer's    writes. Steer's host queue register commits one request
+host queue register, payload read ahead of parks     ahead of admission, 286 bytes more ahead of a matched
+                                                     header's write (section 11.2)
 fill pointer for never-used slots                    avoids a 16,384-cycle initialization pass
 turnaround cycle between SRAM writes and reads,      CE_N and OE_N are tied, so the device's and the parts' DQ
 packets written and read whole                       drivers overlapped by up to 1.1 ns at every change of direction

@@ -84,9 +84,9 @@ module steer_output (
     // ========================================================================
 
     // The normal queue is read ahead of its release. The request taken from
-    // it stays in its place until host_tx takes its first beat, so a matched
-    // header's write that arrives meanwhile can go first and the request is
-    // taken again afterwards.
+    // it stays in its place until its first beat enters the host queue, so
+    // a matched header's write that arrives meanwhile can go first and the
+    // request is taken again afterwards.
     reg  [177:0] normal_memory [0:15];
     reg  [4:0]   normal_tail;
     reg  [4:0]   normal_read;
@@ -121,17 +121,14 @@ module steer_output (
         end
 
     // The priority queue is kept as two pointers too, so taking a request
-    // moves a pointer and no count's carry chain waits for the acceptance.
-    // Its valid flag is a register, because every request switch and the
-    // request body's load enables start from it.
+    // moves a pointer and no count's carry chain waits for the acceptance
     reg  [177:0] priority_memory [0:7];
     reg  [3:0]   priority_tail;
     reg  [3:0]   priority_read;
-    reg          priority_valid;
     wire         priority_take;
 
-    wire [177:0] priority_head = priority_memory[priority_read[2:0]];
-    wire         priority_last = priority_read + 4'd1 == priority_tail;
+    wire [177:0] priority_head  = priority_memory[priority_read[2:0]];
+    wire         priority_valid = priority_read != priority_tail;
 
     assign priority_count = priority_tail - priority_read;
 
@@ -141,15 +138,13 @@ module steer_output (
 
     always @(posedge core_clk)
         if (core_reset) begin
-            priority_tail  <= 4'd0;
-            priority_read  <= 4'd0;
-            priority_valid <= 1'b0;
+            priority_tail <= 4'd0;
+            priority_read <= 4'd0;
         end else begin
             if (priority_push)
                 priority_tail <= priority_tail + 4'd1;
             if (priority_take)
                 priority_read <= priority_read + 4'd1;
-            priority_valid <= priority_push || priority_valid && !(priority_take && priority_last);
         end
 
     wire        park_request_valid;
@@ -171,7 +166,7 @@ module steer_output (
     // overflow-empty transaction takes context and id from the write body.
     reg          request_valid;
     reg          request_committed;
-    reg          release_due;
+    reg          request_normal;
     reg  [177:0] request;
 
     wire        request_write    = request[176];
@@ -195,7 +190,7 @@ module steer_output (
 
     // A write's flits are read from the moment its request is taken, before
     // the host queue admits it, at one flit a cycle ahead of park reads. Its
-    // beats then follow each other without a gap once the first is taken.
+    // beats then follow each other without a gap once the first is offered.
     reg         host_busy;
     reg         host_fetched;
     reg  [3:0]  host_flit;
@@ -213,107 +208,50 @@ module steer_output (
 
     assign host_read_address = {request_packet, host_flit};
 
-    // Beat of this request in the output register, gone once host_tx takes it
-    reg  hq_own;
-    wire own_gone    = hq_own && (!hq_valid || hq_ready);
-    wire own_waiting = hq_own && hq_valid && !hq_ready;
-
-    // A normal request is committed as host_tx takes its first beat
-    wire commit_now = request_valid && !request_committed && own_gone;
-
-    // Completions and overflow-empty transactions set aside
-    wire         deferred_valid;
-    wire [114:0] deferred_head;
-    wire [1:0]   deferred_count;
-    wire         deferred_take;
-
-    // Until it is committed, a normal request gives way to a matched
-    // header's write. The completion and overflow-empty transactions left of
-    // a committed request, and one waiting untaken in the output register,
-    // give way too and are set aside.
-    wire single_left    = !request_write && (request_complete || request_overflow);
-    wire single_waiting = own_waiting && hq_kind[1];
-    wire displace_core  = !request_committed && priority_valid && !commit_now;
-    wire defer_core     = request_committed && priority_valid && !deferred_count[1] &&
-                          (single_left || single_waiting);
-
     // Offer and acceptance into the output register
     wire host_load    = !hq_valid || hq_ready;
-    wire offer_valid  = request_valid && (request_write ? host_beat_valid : single_left);
+    wire single       = !request_write && (request_complete || request_overflow);
+    wire offer_valid  = request_valid && (request_write ? host_beat_valid : single);
     wire accept       = offer_valid && host_load;
-
-    // A beat accepted in the cycle a request would give way is withdrawn in
-    // the next, unless host_tx takes it then. This keeps the matched
-    // header's arrival out of the acceptance path.
-    wire displace = request_valid && displace_core && !accept;
-    wire defer    = request_valid && defer_core && !accept;
-    wire withdraw = request_valid && own_waiting && (displace_core || defer_core && hq_kind[1]);
-
     wire accept_last  = accept && (!request_write || host_beat_head[128]);
+    wire request_done = accept_last && (request_write ? !request_complete && !request_overflow
+                                      : request_complete ? !request_overflow : 1'b1);
 
-    // A request whose last transaction is a committed write is done as its
-    // last beat is accepted. Any other stays until host_tx takes its last
-    // beat, so it can still give way. The done flag and the body's load
-    // enables are a select on the acceptance, one level behind it.
-    wire request_empty  = request[176:174] == 3'b000;
-    wire write_only     = request_write && !request_complete && !request_overflow && request_committed;
-    wire done_on_accept = host_beat_head[128] && write_only;
-    wire done_on_take   = request_valid && request_empty && own_gone;
-    wire request_done   = accept ? done_on_accept : done_on_take;
-    wire give_way       = displace_core || defer_core;
+    // A matched header's write takes the place of a normal request that has
+    // not yet sent its first beat
+    wire load     = (!request_valid || request_done) && (priority_valid || normal_valid);
+    wire displace = request_valid && !request_committed && request_normal && priority_valid && !accept;
 
-    wire any_valid = priority_valid || deferred_valid || normal_valid;
-    wire load      = (!request_valid || request_done) && any_valid;
-    wire reload    = load || displace || defer;
-
-    assign priority_take = reload && priority_valid;
-    assign deferred_take = load && !priority_valid && deferred_valid;
-    assign normal_take   = load && !priority_valid && !deferred_valid;
+    assign priority_take = (load || displace) && priority_valid;
+    assign normal_take   = load && !priority_valid;
     assign normal_return = displace;
-    assign normal_commit = commit_now;
+    assign normal_commit = accept && !request_committed && request_normal;
     assign host_flush    = displace;
-
-    steer_fifo #(.WIDTH(115), .DEPTH_LOG2(1)) deferred_queue (
-        .clk (core_clk), .reset (core_reset),
-        .push (defer),
-        .push_data ({request[177], request_complete || withdraw && !hq_kind[2],
-                     request_overflow || withdraw && hq_kind[2], request[111:0]}),
-        .pop (deferred_take), .valid (deferred_valid), .data (deferred_head), .count (deferred_count)
-    );
 
     always @(posedge core_clk) begin
         if (core_reset) begin
             request_valid     <= 1'b0;
             request_committed <= 1'b0;
-            release_due       <= 1'b0;
-            hq_own            <= 1'b0;
             host_busy         <= 1'b0;
             host_fetched      <= 1'b0;
             host_read_pending <= 1'b0;
         end else begin
-            if (reload) begin
+            if (load || displace) begin
                 request_valid     <= 1'b1;
-                request_committed <= priority_valid || deferred_valid;
-                release_due       <= 1'b0;
+                request_committed <= 1'b0;
                 host_busy         <= 1'b0;
                 host_fetched      <= 1'b0;
             end else begin
                 if (request_done)
                     request_valid <= 1'b0;
-                if (commit_now)
+                if (accept)
                     request_committed <= 1'b1;
-                if (accept_last && request_write && !request_committed && !commit_now)
-                    release_due <= 1'b1;
                 if (host_fetch) begin
                     host_busy    <= 1'b1;
                     host_fetched <= 1'b1;
                 end else if (host_read_grant && host_flit == host_final)
                     host_busy <= 1'b0;
             end
-            if (reload || request_done)
-                hq_own <= 1'b0;
-            else if (accept)
-                hq_own <= 1'b1;
             host_read_pending <= host_read_grant && !displace;
         end
 
@@ -321,8 +259,6 @@ module steer_output (
         // is accepted
         if (priority_take)
             request[176:174] <= priority_head[176:174];
-        else if (deferred_take)
-            request[176:174] <= {1'b0, deferred_head[113:112]};
         else if (normal_take)
             request[176:174] <= normal_head[176:174];
         else if (accept_last && request_write)
@@ -331,6 +267,8 @@ module steer_output (
             request[175] <= 1'b0;
         else if (accept_last)
             request[174] <= 1'b0;
+        if (load || displace)
+            request_normal <= !priority_valid;
 
         if (host_fetch) begin
             host_flit  <= 4'd0;
@@ -350,13 +288,11 @@ module steer_output (
     always @(posedge core_clk) begin
         if (core_reset)
             valid_part <= 4'b0000;
-        else if (reload)
+        else if (load || displace)
             valid_part <= 4'b1111;
         else if (request_done)
             valid_part <= 4'b0000;
     end
-
-    wire [173:0] deferred_request = {62'd0, deferred_head[111:0]};
 
     genvar part;
     generate
@@ -364,23 +300,23 @@ module steer_output (
             localparam LOW   = 44 * part;
             localparam WIDTH = part == 3 ? 174 - LOW : 44;
 
-            wire part_reload = accept ? done_on_accept && any_valid
-                                      : (!valid_part[part] || done_on_take) && any_valid ||
-                                        valid_part[part] && give_way;
+            wire part_load     = (!valid_part[part] || request_done) && (priority_valid || normal_valid);
+            wire part_displace = valid_part[part] && !request_committed && request_normal && priority_valid &&
+                                 !accept;
 
             always @(posedge core_clk)
-                if (part_reload)
-                    request[LOW +: WIDTH] <= priority_valid ? priority_head[LOW +: WIDTH]
-                                           : deferred_valid ? deferred_request[LOW +: WIDTH]
-                                           : normal_head[LOW +: WIDTH];
+                if ((part_load || part_displace) && priority_valid)
+                    request[LOW +: WIDTH] <= priority_head[LOW +: WIDTH];
+                else if (part_load)
+                    request[LOW +: WIDTH] <= normal_head[LOW +: WIDTH];
 
             // The completion's error flag loads with the last part
             if (part == 3) begin : flag
                 always @(posedge core_clk)
-                    if (part_reload)
-                        request[177] <= priority_valid ? priority_head[177]
-                                      : deferred_valid ? deferred_head[114]
-                                      : normal_head[177];
+                    if ((part_load || part_displace) && priority_valid)
+                        request[177] <= priority_head[177];
+                    else if (part_load)
+                        request[177] <= normal_head[177];
             end
         end
     endgenerate
@@ -393,14 +329,13 @@ module steer_output (
     );
 
     // Host queue output register. A beat is accepted into it whenever it
-    // is empty or the host queue takes the beat it holds, and a beat that
-    // gives way leaves it untaken. Three kept copies of the valid flag give
-    // each part of the word its own load enable.
+    // is empty or the host queue takes the beat it holds. Three kept copies
+    // of the valid flag give each part of the word its own load enable.
     reg  [2:0] valid_copy;
     wire [2:0] load_copy = ~valid_copy | {3{hq_ready}};
 
     always @(posedge core_clk) begin
-        if (port_reset || withdraw)
+        if (port_reset)
             hq_valid <= 1'b0;
         else if (host_load)
             hq_valid <= offer_valid;
@@ -408,7 +343,7 @@ module steer_output (
 
     (* keep *)
     always @(posedge core_clk) begin
-        if (port_reset || withdraw)
+        if (port_reset)
             valid_copy <= 3'b000;
         else
             valid_copy <= load_copy & {3{offer_valid}} | ~load_copy & valid_copy;
@@ -532,15 +467,11 @@ module steer_output (
     assign park_read_grant = park_wants_read && !host_wants_read;
 
     // A buffer is free once its last flit has been read by a park, or its
-    // write's last beat has been accepted and the write is committed,
-    // registered. The packets are kept one-hot beside their numbers, so the
-    // release decodes nothing. A write sends its last beat at least four
-    // cycles after its request is taken, so its mask is decoded from the
-    // request register.
+    // write's last beat has been accepted, registered. The packets are kept
+    // one-hot beside their numbers, so the release decodes nothing. A write
+    // sends its last beat at least four cycles after its request is taken,
+    // so its mask is decoded from the request register.
     reg [31:0] request_one, park_one, staged_one;
-
-    wire host_release = accept_last && request_write && (request_committed || commit_now) ||
-                        commit_now && release_due;
 
     always @(posedge core_clk) begin
         request_one <= 32'd1 << request_packet;
@@ -552,7 +483,7 @@ module steer_output (
 
     always @(posedge core_clk)
         release_mask <= core_reset ? 32'd0
-                      : ({32{host_release}} & request_one) |
+                      : ({32{accept_last && request_write}} & request_one) |
                         ({32{park_read_grant && park_flit == park_final}} & park_one) |
                         ({32{park_start && staged_flits == 5'd0}} & staged_one);
 
