@@ -71,99 +71,126 @@ Build products go to build/, which may be a link to a cache folder.
 ## Status
 
 Release 1.0 is commit dfac589. Its full-size runs (`make release` in a clean
-checkout) are recorded in runs/2026-12-20-release-1.0. The short top-level
-run, the unit tests and the planted faults were taken at commit 65ca290 or
-later on main; each run record gives its own commit. Commits after dfac589
-change tests, documents and the flow, not the RTL.
+checkout) are recorded in runs/2026-12-20-release-1.0, and the release-level
+figures below come from it unless a row names another commit.
+
+Since then the RTL has changed. The R1 fault is fixed, the source and tag
+parity is checked, the timer word carries a distance-3 code, park's next
+table carries a parity bit with a sweep that releases a broken chain, the
+match engine and host_tx share one host-link-up signal with exact post
+credit accounting, host_tx admits a transaction as it takes the first beat,
+the match engine's credit grant at link up counts a post leaving that cycle,
+and a timer expiry's message done carries the entry's generation. These
+changes are not released. `make release` ran once on them at ff879d6
+(runs/2026-12-21-release-run-ff879d6), before steer's request commitment at
+host_tx's take was taken out again at 752da5e. The short cases, unit tests,
+long cases and planted faults below were run at 752da5e or later.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock on the whole device, setup and hold, committed seed and three others | core_clk 85.52, 89.41, 88.29 and 86.06 MHz against 75 on seeds 1 to 4; every other clock met on all four with at least 15% margin; hold slack at least 0.186 ns | runs/2026-12-20-release-1.0 |
-| Clock crossings bounded in the routed delays of the committed seed | 1,298 endpoints in 143 groups, 0 faults | runs/2026-12-20-release-1.0 |
-| Bitstream from the committed seed, dual SPI | packed from seed 1, 1,782,334 bytes | runs/2026-12-20-release-1.0 |
+| Every clock on the whole device, setup and hold, committed seed and three others | release 1.0: core_clk 85.52, 89.41, 88.29 and 86.06 MHz against 75 on seeds 1 to 4; every other clock met on all four with at least 15% margin; hold slack at least 0.186 ns. The RTL after it is not closed, see known issue 2 | runs/2026-12-20-release-1.0 |
+| Clock crossings bounded in the routed delays of the committed seed | 1,298 endpoints in 143 groups, 0 faults (release 1.0) | runs/2026-12-20-release-1.0 |
+| Bitstream from the committed seed, dual SPI | packed from seed 1, 1,782,334 bytes (release 1.0) | runs/2026-12-20-release-1.0 |
 | Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
 | Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs | `make pincheck` passes, 10 planted pin faults caught | runs/io_ring |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
 | Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads | doc/protocol_models.rst |
-| Short top-level run against the reference model | 34 of 34 cases pass, no listed miss (65ca290) | `make tb-short-listed`, doc/verification.rst |
-| Both ports at full line rate with a quarter parked | 3.013 and 3.011 Gb/s, 98.1% of link words, 25.7% parked (dfac589) | runs/tb_long |
-| Host link worst case (253-byte single-packet messages) | 99.0% of host words busy, 98.6% of bytes in transactions, every message correct (dfac589) | runs/tb_long |
-| Header latency measured, 2 us from the pins to the first host write | 1,417 ns at full rate with 25.7% parked, 1,242 ns with single-packet messages (dfac589) | runs/tb_long |
-| Line coverage of the RTL | 96.8% of 3,216 points, steer_correct.v covered (dfac589, 90% required) | runs/tb_coverage |
-| Netlist smoke test and four-state run | tb-gate passes on the synthesized netlist (27 checks); tb-x passes with sram_addr known (dfac589) | runs/tb_gate, runs/tb_x |
-| CI within 20 minutes | `.ci/run` 10 min 43 s in a clean clone with an empty HOME, commit 4983423 (10 min 18 s at f25d0fa with four place-and-route runs on the machine) | `make test` |
-| Planted faults in CI | 19 live rows caught, 2 shown equivalent, 3 in the constraints | `make mutants` |
-| Out of context: park, ingress, regs, stats, fabric_rx, fabric_tx, host_rx, host_tx | park 121 MHz core, 171 MHz sram; fabric_rx 118 MHz on fab_clk; host_tx 125 MHz on its link clock, 106 MHz core; stats 107 MHz | commit messages of the closure work |
+| Short top-level run against the reference model | 37 of 37 cases pass, no listed miss, with the reset checks on every internal port (752da5e) | `make tb-short-listed`, doc/verification.rst |
+| Host link worst case (253-byte single-packet messages) | 2.918 Gb/s per port, 99.2% of link words, host link 98.9% busy, no credit stall, every message correct (752da5e) | runs/tb_long |
+| Header latency measured, 2 us from the pins to the first host write | 1,324 ns at full rate with 25.8% parked, 1,242 ns with single-packet messages (752da5e); 1,557 ns in tb_short_latency_worst, the directed worst case of the budget | runs/tb_long, doc/verification.rst |
+| Message IDs reused through every generation, stragglers never written | tb_soak_id_reuse: 7,104 messages, every ID of 96 through 32 generations twice, 564 stragglers 0 to 16 generations behind, all discarded, none written, 2.96 Gb/s per port, 0 credit-stall words (ff879d6) | runs/tb_soak |
+| Memory errors of every stored word detected with a defined outcome | tb_short_memory_errors and tb_short_memory_errors_2 pass: table, bitmap, timer single and double, source and tag parity, park's next table, SRAM (752da5e) | doc/interface.rst, section 6.2 |
+| Post credits exact across host link restarts | tb_short_host_link_bounce, 8 restarts with posts in flight, every context ends with 16 credits (752da5e) | doc/verification.rst |
+| Line coverage of the RTL | 96.4% of 3,227 points (ff879d6, 90% required) | runs/tb_coverage |
+| Netlist smoke test and four-state run | tb-gate passes on the synthesized netlist; tb-x passes with sram_addr known (ff879d6) | runs/2026-12-21-release-run-ff879d6 |
+| Gate-level testbench build in minutes | Verilator build 2 min 58 s against 48 min 16 s before, smoke run 5.1 s (b2df95f); 4 min 34 s inside the release run | runs/tb_gate |
+| `make release` runs its stages side by side by itself | RELEASE_WALL at ff879d6 from a clean clone, as the README gives it | runs/2026-12-21-release-run-ff879d6 |
+| CI within 20 minutes | CI_FIGURE | `make test` |
+| Planted faults in CI | PLANTED_FIGURE | `make mutants` |
+| Out of context: park, ingress, regs, stats, fabric_rx, fabric_tx, host_rx, host_tx | park 115.70, 112.63 and 112.76 MHz core, 171 to 190 MHz sram (1bdf725); fabric_rx 118.04 MHz on fab_clk (e2c5428); host_tx 109.1, 103.4 and 110.3 MHz core (ce7e545); stats 107 MHz | commit messages |
 
 ### Open (known issues)
 
-1. **The header latency budget holds on paper by 6 ns only.** Specification
-   section 11.2 adds up to 1,994 ns against 2,000 ns, now that steer commits
-   a normal request only as host_tx takes its first beat and sets completions
-   aside behind a matched header's write. A second earlier matched write
-   ahead of a header, or one more register on the header path, breaks it.
-   The short cases stay within 2 us (1,248 ns at 7b7950d), but no case
-   builds the worst case, and the long cases were not run after the change.
-2. **Out-of-context bars missed by two units.** The match engine reaches
-   86.41, 94.14 and 96.96 MHz on seeds 1 to 3 against 100 (f8ad598, 85.00,
-   96.44 and 96.81 MHz at 5b3f34f). Steer reaches 108.52, 99.30 and
-   105.46 MHz (7b7950d, 102.45, 105.72 and 101.15 MHz at 5b3f34f), below the
-   110 MHz aimed at. Seed 2 misses by 0.07 ns on the steering pipeline's
-   stage S into its result register, the path that was also that seed's
-   worst at 5b3f34f. The whole device met 75 MHz on all four seeds before
-   these changes and was not placed and routed after them.
-3. **A fault found by the review of the pipelined steer is not fixed.** After
-   an uncorrectable steering entry is freed while MATCHING and its header is
-   resent, two header buffers of one ID wait, and the first match result
-   clears both, so the second result is dropped and one packet buffer stays
-   taken (design review R1). review_result_tb runs as a listed miss. The
-   one-line fix picks the lowest waiting buffer; its timing is not checked.
-4. **One host-link-up signal.** host_rx and host_tx each synchronize the host
-   link's up state, so in silicon the match engine's credit re-grant and
-   host_tx's end of credit discarding can resolve a cycle apart. No lost
-   credit follows from the current margins (3 cycles), but both should take
-   one synchronized signal (a port on host_tx and one line in lockyer_top).
-5. **Area is over the customer's estimate.** Synthesis gives 64,612 LUT sites
-   (77.3% of the device) and 192 of 208 EBRs against about 47,500 LUTs: match
-   engine 31,900, steer 10,400, fabric_rx 7,400 for two, stats 5,100, host_tx
-   4,300. The 16 free EBRs are kept for the payload checksum.
-6. **The floorplan is not honoured in full.** The static placer keeps 99.8%
+1. **The header latency budget does not hold on paper.** Specification
+   section 11.2 adds up to 2,351 ns against 2,000 ns. host_tx now admits a
+   transaction only as it takes the first beat, but steer's host queue
+   register still commits a request as its first beat enters it, so a
+   matched header's write can wait behind a 266-byte write and its
+   completion (286 bytes). Committing steer's request only at host_tx's take
+   closed the sum to 1,994 ns, but it slowed single-packet messages so far
+   (tb_long_single_packet 2.739 Gb/s per port, 13.5 us of latency, ff879d6)
+   that it was taken out at 752da5e. The design review's rows Q1 and Q2 also
+   stand against that change. The measured worst case stays within 2 us
+   (1,557 ns in tb_short_latency_worst).
+2. **The RTL after release 1.0 is not closed on the whole device.** A trial
+   route at 4bb4871 met every clock on seed 2 (core_clk 77.04 MHz,
+   sram_bus_clk 120.85 MHz) while seed 1 was still routing after 1,708 s
+   (runs/2026-12-21-link-up-route). The release run at ff879d6 gave
+   PNR_FIGURE (runs/2026-12-21-release-run-ff879d6). Out of context the match
+   engine reaches 86.41, 94.14 and 96.96 MHz on seeds 1 to 3 against 100
+   (f8ad598), and steer 106.83, 108.42 and 110.53 MHz (c2f06a7).
+3. **Credit stalls at full rate with a quarter parked.** tb_long_full_rate
+   now fails on any credit stall in its window and below 3.067 Gb/s per port
+   (specification, section 11.1). At 752da5e each sender waits about 1,320
+   words and each port carries 3.026 and 3.023 Gb/s. While the host link is
+   saturated in a replay burst, the ingress's alternation of data and
+   replays leaves each port about 15 of the 25.5 flits/us that arrive. Three
+   attempts missed: data ahead of replays deadlocked through steer's packet
+   buffers, a three-way rotation halved the stalls, and arrivals first with
+   the ingress counting steer's buffers met the rate with no stall but timed
+   out messages in tb_short_reset_sram (runs/2026-12-21-credit-stalls,
+   runs/2026-12-21-ingress-rotation, runs/2026-12-21-arrivals-first).
+4. **Single-packet message rate at small sizes (design review Q1).** Steer's
+   host engine takes 4 + B core cycles per single-packet message of B write
+   beats, 15 M/s at 1 to 16 bytes against the 19.05 M/s of specification
+   section 11.1. tb_short_rate runs only 0 and 64 bytes.
+5. **Park's sweep can free a slot in use after two independent memory
+   errors (design review N1).** A second bad entry behind a break keeps its
+   slot without a count (N2), and an upset in a table group's address
+   register can change several bits of an entry (N3).
+6. **Area is over the customer's estimate.** Synthesis gives AREA_FIGURE
+   against about 47,500 LUTs.
+   The timer's distance-3 code and park's parity take 2 of the 16 EBRs that
+   release 1.0 kept free; 14 are left for the payload checksum.
+7. **The payload checksum is not in this repository.** A design for it was
+   written, reviewed and model-checked, and its RTL passed the short and
+   long cases, but it rests on the request commitment that known issue 1
+   took out, and two planted faults in it (sum forwarding, the release of a
+   held completion) escaped steer's unit benches, so it was not merged.
+   Completion bytes b16 to b19 stay zero.
+8. **The timer's start epoch has 14 bits.** The distance-3 code fits one
+   more EBR only with 15 data bits, so TIMEOUT takes at most 16,383 epochs
+   (1.79 s) against 65,535 before.
+9. **The floorplan is not honoured in full.** The static placer keeps 99.8%
    of the constrained cells in their regions; 69 to 160 cells per run end
    outside, so `make floorplan-check` fails and is not part of the release.
-   A flat netlist with the floorplan did not legalise in 35 minutes, so the
-   kept hierarchy is used (runs/2026-12-20-flow-comparison).
-7. **Hold** is checked only by the project's own script from nextpnr's routed
-   minimum delays, with an assumed 0.3 ns skew allowance, because nextpnr-ecp5
-   reports no hold slack. Pad timing, the 300 MHz paths inside the gearboxes
-   and the receive sample point rest on assumed figures in doc/clocks.rst.
-8. **SRAM bus turnarounds** rely on assumed SRAM turn-on and turn-off times
-   (1.0 and 3.0 ns); the controller inserts one idle cycle at each turnaround.
-   The top-level SRAM model has no turn-on or turn-off times, so only the park
-   unit benches check contention.
-9. **Post rate.** The customer's four host receive pairs carry at most
-   14.3 M posts/s against 19.05 M headers/s of the shortest single-packet
-   messages. One context alone now takes the whole post rate with 16 credits
-   (tb_short_post_rate, 14.29 M posts/s).
-10. **Lint waivers.** Width extension and truncation, unused signals and
+10. **Hold** is checked only by the project's own script from nextpnr's routed
+    minimum delays, with an assumed 0.3 ns skew allowance, because
+    nextpnr-ecp5 reports no hold slack. Pad timing, the 300 MHz paths inside
+    the gearboxes and the receive sample point rest on assumed figures in
+    doc/clocks.rst.
+11. **SRAM bus turnarounds** rely on assumed SRAM turn-on and turn-off times
+    (1.0 and 3.0 ns); the controller inserts one idle cycle at each
+    turnaround. The top-level SRAM model has no turn-on or turn-off times, so
+    only the park unit benches check contention.
+12. **Post rate.** The customer's four host receive pairs carry at most
+    14.3 M posts/s against 19.05 M headers/s of the shortest single-packet
+    messages. One context alone takes the whole post rate with 16 credits
+    (tb_short_post_rate, 14.29 M posts/s).
+13. **Lint waivers.** Width extension and truncation, unused signals and
     parameters, and resets both flopped and used as resets are waived in
     mk/lint.mk; per-file waivers are in flow/lint.vlt.
-11. **Test gaps.** Park's next table has no check bits, so an error that
-    points a walk at another chain is not detected; steer stores parity for
-    source and tag but never checks it; timer double-bit errors are not
-    detected. The match engine's earlier planted fault in the pick
-    translation's wrapped compare was planted by hand, not drawn into the
-    table, and was not planted again; a `|` to `&` fault in the wrapped range
-    compare is caught by match_wrap_tb and the unit bench, a `>=` to `>`
-    fault in the ring move is not. The message-done ordering case
-    (tb_short_port_disable_done_lost) never failed on the RTL before its fix.
-    The first cycle after each reset is shown from the pins only to within a
-    few host words (doc/verification.rst).
-12. **Model cuts.** The two-generation protocol check runs without port or
+14. **Test gaps.** The `>=` to `>` compare of the match engine's ring move is
+    shown equivalent by reasoning and probes only, without a formal proof.
+    Byte parity of the source and tag word misses two flips in one byte, and
+    the next table's parity an even number of flips in one entry. The reset
+    checks on ports whose ready is the consumer's own pop check transfers in
+    reset only. Park's free-slot offer stays valid for a few core cycles into
+    an SRAM reset, and the host queue's ready rises 2 cycles after a host_tx
+    reset with the link down, against the interface, section 4.5.
+15. **Model cuts.** The two-generation protocol check runs without port or
     SRAM loss and the retransmission check with 5 sends, to fit their time;
-    doc/protocol_models.rst gives the limits.
-13. **Credit stalls at full rate.** In tb_long_full_rate each sender waits
-    about 1,300 link words on credit and 98.1% of link words carry data,
-    against 99.3% in the earlier run with 22.7% parked (runs/tb_long). The
-    case reports stalls and does not judge them.
+    doc/protocol_models.rst gives the limits. The walk and sweep of park's
+    next-table parity are not model-checked.
