@@ -444,6 +444,12 @@ The following cases were worked without a fault:
 A host_tx reset or host link restart during a displacement, XOFF during a
 displacement and a post credit in the cycle the link goes down were not run.
 
+Steer's request commitment at host_tx's take was taken out again at 752da5e,
+because it cut tb_long_single_packet to 2.739 Gb/s per port. Steer's host
+engine then takes 4 + B cycles per single-packet message, so row Q1 stands
+with that figure, and the latency budget of section 11.2 is 2,351 ns without
+the events of row Q2, which stay to be counted or kept out in any fix.
+
 6 Review of the next-table parity and sweep
 ===========================================
 
