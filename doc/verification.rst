@@ -837,24 +837,31 @@ tb_short_host_cut_command        pass    at 824428f
 tb_short_latency_worst           pass    at af2469f, 1,557 ns (mean 1,142 ns over 33 headers), HOST_QUEUE
                                          high-water 26 flits. A copy with the budget at 1,500 ns and the
                                          high-water bound at 27 flits failed on both checks
-tb_short_host_link_bounce        fail    listed miss at af2469f. 280 post credits arrived above 16, and
-                                         contexts 0, 1, 2 and 7 ended with 17. A copy of release 1.0's host_tx
-                                         that takes the link up 4 core cycles after the match engine failed
-                                         with posts stalled for credit until the time limit, and one taking it
-                                         1 cycle later failed as the unchanged RTL
-tb_short_memory_errors_2         fail    listed miss at af2469f. na's walk followed the changed link into nb's
-                                         chain, so na wrote one packet twice and nb timed out one packet
-                                         short. No completion carried source_tag_error, rt never expired, and
-                                         nc's check bit could not be injected
+tb_short_host_link_bounce        pass    at 752da5e, 5,348 checks. It failed at af2469f (release 1.0 RTL), 280
+                                         post credits above 16, contexts 0, 1, 2 and 7 ending with 17. A copy of
+                                         release 1.0's host_tx that takes the link up 4 core cycles after the
+                                         match engine failed with posts stalled for credit until the time
+                                         limit, and one taking it 1 cycle later failed as the unchanged RTL
+tb_short_memory_errors_2         pass    at 752da5e, 80 checks. It failed at af2469f (release 1.0 RTL): na's
+                                         walk followed the changed link into nb's chain, so na wrote one packet
+                                         twice and nb timed out one packet short, no completion carried
+                                         source_tag_error, rt never expired, and nc's check bit could not be
+                                         injected
 model cases (6)                  pass
-tb_long_full_rate                fail    at fb893f3, senders waited 1,283 and 1,320 words on credit, 3.026
+tb_long_full_rate                fail    at 752da5e, senders waited 1,323 and 1,312 words on credit, 3.026
                                          and 3.023 Gb/s per port against 3.067, 25.8% parked, latency
-                                         1.42 us (runs/2026-12-21-credit-stalls)
-tb_long_single_packet            pass    at fb893f3, 2.92 Gb/s per port, host link 99.0%, latency 1.24 us
+                                         1.32 us (runs/tb_long, runs/2026-12-21-credit-stalls)
+tb_long_single_packet            pass    at 752da5e, 2.918 Gb/s per port, host link 98.9%, latency 1.24 us.
+                                         It failed at ff879d6 with steer's request commitment at host_tx's
+                                         take, 2.739 Gb/s and 13.5 us (runs/2026-12-21-release-run-ff879d6)
+tb_soak_id_reuse                 pass    at ff879d6, 7,104 messages, every ID through 32 generations twice,
+                                         564 stragglers discarded and none written (runs/tb_soak)
+tb_soak_timer_done               pass    at ff879d6; failed at dfac589, a timer completion's message done
+                                         carried the generation of a waiting park record
 match-wrap-test                  pass    961 results, compaction complete across the wrap twice
-tb-coverage                      pass    96.4% of 3,216 points at 4296576, steer_correct.v 6 of 6
-tb-gate, tb-cells                not run in this round
-tb-x                             pass    at 4296576, no unknown output, sram_addr and sram_dq included; failed
+tb-coverage                      pass    96.4% of 3,227 points at ff879d6
+tb-gate, tb-cells                pass    at ff879d6, in the release run
+tb-x                             pass    at ff879d6, no unknown output, sram_addr and sram_dq included; failed
                                          at b8ef608 with sram_addr unknown in all 156,000 samples
 ================================ ======= =====================================================================
 
@@ -862,8 +869,8 @@ tb-x                             pass    at 4296576, no unknown output, sram_add
 ----------------
 
 A failing case stays in the suite. tests/cases/known_misses.txt lists each
-short case that fails on the present design with its cause (at af2469f
-tb_short_host_link_bounce and tb_short_memory_errors_2). The case runner
+short case that fails on the present design with its cause (none at
+752da5e, where make tb-short-listed passed 37 of 37). The case runner
 reports a listed failure as MISS, and CI runs the short cases through
 tb-short-listed, which fails on an unlisted failure and on a listed case that
 passes. The long cases' results are recorded in runs/tb_long and in the
