@@ -106,9 +106,9 @@ long cases and planted faults below were run at 752da5e or later.
 | Line coverage of the RTL | 96.4% of 3,227 points (ff879d6, 90% required) | runs/tb_coverage |
 | Netlist smoke test and four-state run | tb-gate passes on the synthesized netlist; tb-x passes with sram_addr known (ff879d6) | runs/2026-12-21-release-run-ff879d6 |
 | Gate-level testbench build in minutes | Verilator build 2 min 58 s against 48 min 16 s before, smoke run 5.1 s (b2df95f); 4 min 34 s inside the release run | runs/tb_gate |
-| `make release` runs its stages side by side by itself | RELEASE_WALL at ff879d6 from a clean clone, as the README gives it | runs/2026-12-21-release-run-ff879d6 |
-| CI within 20 minutes | CI_FIGURE | `make test` |
-| Planted faults in CI | PLANTED_FIGURE | `make mutants` |
+| `make release` runs its stages side by side by itself | at ff879d6 from a clean clone, as the README gives it, every stage but place and route ended within 16 minutes; the whole release's wall time is not known, because the congested seeds had not ended (known issue 2) | runs/2026-12-21-release-run-ff879d6 |
+| CI within 20 minutes | `.ci/run` 12 min 27 s in a clean clone with an empty HOME at b318ec4, `make test` 8 min 22 s | `make test` |
+| Planted faults in CI | 26 live rows caught, 3 shown equivalent, 3 in the constraints (752da5e) | `make mutants` |
 | Out of context: park, ingress, regs, stats, fabric_rx, fabric_tx, host_rx, host_tx | park 115.70, 112.63 and 112.76 MHz core, 171 to 190 MHz sram (1bdf725); fabric_rx 118.04 MHz on fab_clk (e2c5428); host_tx 109.1, 103.4 and 110.3 MHz core (ce7e545); stats 107 MHz | commit messages |
 
 ### Open (known issues)
@@ -127,8 +127,11 @@ long cases and planted faults below were run at 752da5e or later.
 2. **The RTL after release 1.0 is not closed on the whole device.** A trial
    route at 4bb4871 met every clock on seed 2 (core_clk 77.04 MHz,
    sram_bus_clk 120.85 MHz) while seed 1 was still routing after 1,708 s
-   (runs/2026-12-21-link-up-route). The release run at ff879d6 gave
-   PNR_FIGURE (runs/2026-12-21-release-run-ff879d6). Out of context the match
+   (runs/2026-12-21-link-up-route). At ff879d6 the release run's seeds 2
+   and 3 met every clock (core_clk 77.04 and 84.22 MHz), seed 4 missed
+   sram_bus_clk at 119.88 MHz on park's WE_N flop placed far from its pin,
+   and seed 1 had not finished routing after 3,254 s
+   (runs/2026-12-21-release-run-ff879d6). Out of context the match
    engine reaches 86.41, 94.14 and 96.96 MHz on seeds 1 to 3 against 100
    (f8ad598), and steer 106.83, 108.42 and 110.53 MHz (c2f06a7).
 3. **Credit stalls at full rate with a quarter parked.** tb_long_full_rate
@@ -150,8 +153,10 @@ long cases and planted faults below were run at 752da5e or later.
    errors (design review N1).** A second bad entry behind a break keeps its
    slot without a count (N2), and an upset in a table group's address
    register can change several bits of an entry (N3).
-6. **Area is over the customer's estimate.** Synthesis gives AREA_FIGURE
-   against about 47,500 LUTs.
+6. **Area is over the customer's estimate.** Synthesis at 752da5e gives 65,711 LUT
+   sites (78.6% of the device) and 194 of 208 EBRs against about 47,500
+   LUTs: match engine 31,936, steer 10,771, fabric_rx 7,437 for two, stats
+   5,236, host_tx 4,392, park 2,988.
    The timer's distance-3 code and park's parity take 2 of the 16 EBRs that
    release 1.0 kept free; 14 are left for the payload checksum.
 7. **The payload checksum is not in this repository.** A design for it was
