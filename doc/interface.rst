@@ -334,7 +334,9 @@ Address  Name              Access Reset       Function
 ======== ================= ====== =========== =====================================================
 0x4200   HOST_STATUS       RO     0x00000000  bits 2:0 lanes aligned, bit 8 aligned, bit 9 clock alive,
                                               bit 10 LRC lock, bit 11 host link up, bit 12 XOFF in effect
-0x4204   HOST_QUEUE        RO     0x00000000  bits 8:0 flits held, bits 24:16 high-water mark
+0x4204   HOST_QUEUE        RO     0x00000000  bits 8:0 flits held, bits 24:16 high-water mark.
+                                              The flits held count up to nine bytes already
+                                              sent, so they can read 1 when empty
 0x4208   HOST_CLOCK_RATE   RO     0x00000000  bits 10:0 pin-counter toggles in the last 1,024 core cycles
 ======== ================= ====== =========== =====================================================
 
