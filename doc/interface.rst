@@ -119,7 +119,8 @@ Address  Name          Access Reset       Function
 ======== ============= ====== =========== =======================================
 
 The CONTROL fields are given in the following table. A port whose enable is 0
-is held in port reset (section 4.2) and sends training words.
+is held in port reset (section 4.2), and its transmit pins behave as in
+section 4.5.
 
 ===== ============= ===== ================================================
 Bit   Field         Reset Function
