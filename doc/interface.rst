@@ -58,9 +58,11 @@ register read commands on host receive. An address is a 16-bit byte address and
 bits 1:0 are ignored. A read of an address that holds no register returns zero,
 and a write to it is ignored. Read data returns to the host as a register read
 data transaction on host transmit. At most one register read is outstanding, and
-the register block sends read data no sooner than 512 host transmit words after
-the previous read data. Every register lives in the core domain and is reset by
-the core reset unless its table says otherwise.
+read data enter the host queue no sooner than 448 core cycles (512 host
+transmit words) after the previous read data. Two read data transactions can
+leave the pins closer together, for example when back-pressure has held the
+first. Every register lives in the core domain and is reset by the core reset
+unless its table says otherwise.
 
 The access types are defined in the following table.
 
