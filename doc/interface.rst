@@ -393,7 +393,8 @@ source.
 ======= ===================== =========================================================================
 Offset  Name                  Event
 ======= ===================== =========================================================================
-0x00    HEADERS               header packet steered (port-only)
+0x00    HEADERS               header packet steered, every header copy counted once, a copy held
+                              during a match when it is reissued (port-only)
 0x04    WRITTEN               packet written to host memory
 0x08    PARKED                packet sent to park (port-only)
 0x0C    DUPLICATES            duplicate dropped
