@@ -265,7 +265,8 @@ Offset  Name               Access Reset       Function
 
 A write to OVERFLOW_CAPACITY discards every slot the context holds and sets
 both positions to zero. A capacity of 0 disables the ring, so every unmatched
-header of the context finds it empty. Values above 64 are taken as 64.
+header of the context finds it empty. Values above 64, compared over the whole
+32-bit word, are taken as 64 and read back as 64.
 
 The engine-wide registers are listed in the following table.
 
