@@ -489,7 +489,9 @@ Address  Name                Access Reset       Function
 0x7000   TRACE_CONTROL       RW     0x0000FF00  bit 0 enable, bit 1 stop when full, bit 2 message ID filter,
                                                 bits 15:8 operation-kind mask
 0x7004   TRACE_FILTER        RW     0x00000000  bits 12:0 message ID recorded when the filter is on
-0x7008   TRACE_STATUS        RO     0x00000000  bits 8:0 next entry written, bit 16 wrapped, bit 17 stopped
+0x7008   TRACE_STATUS        RO     0x00000000  bits 8:0 next entry written, bit 16 wrapped, bit 17 stopped.
+                                                With stop when full, the buffer stops after entry 511
+                                                with bits 16 and 17 set and the next entry 0
 0x700C   TRACE_CLEAR         W1P    0x00000000  bit 0 empties the buffer
 0x7010   TRACE_READ_INDEX    RW     0x00000000  bits 8:0 entry read by the next two registers
 0x7014   TRACE_READ_LOW      RO     0x00000000  bits 31:0 of the selected entry
