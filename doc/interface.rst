@@ -161,7 +161,7 @@ Bit   Field              Meaning when 1
 0     fab0_up            fabric port 0 up
 1     fab1_up            fabric port 1 up
 2     host_up            host link up (section 4.3)
-3     core_ready         steering, timer and bitmap memories initialized
+3     core_ready         steering, timer, bitmap and source and tag memories initialized
 4     sram_ready         SRAM controller out of reset and running
 5     host_xoff          host back-pressure in effect
 8     fab0_clock_alive   fabric 0 forwarded clock alive
@@ -551,8 +551,9 @@ host_rx   host clock monitor down, LRC      The command being received and the c
 core      URC lock loss                     Every domain is reset, the SRAM after its synchronous stop, because the core holds
                                             one half of every crossing. The PLLs keep running. Every
                                             message, posted receive, overflow slot, parked packet, counter and histogram is
-                                            lost. The steering table, duplicate bitmap and timer RAM are then initialized in
-                                            8,192 core cycles (109.2 us) before either port is given credits.
+                                            lost. The steering table, duplicate bitmap, timer RAM and source and tag RAM are
+                                            then initialized in 8,192 core cycles (109.2 us) before either port is given
+                                            credits, the source and tag RAM with zero source and tag and good parity.
 sram      URC lock loss                     The SRAM pins stop synchronously (section 4.4). No free slot is offered while the
                                             domain is in reset, so early packets take the park-full outcome. Parks whose
                                             write had not finished are reported lost. A replay in progress waits and reads

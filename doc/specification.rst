@@ -572,6 +572,12 @@ and an error checked only by the completion would have been overwritten by
 then. An error read by an operation sets source_tag_error, unless the
 operation opens the entry and so writes a new source.
 
+After a core reset the steering table, duplicate bitmap, timer RAM and source
+and tag RAM are initialized together, one message ID per core cycle, in 8,192
+cycles (109.2 us). Every entry is written FREE with a zero bitmap and timer
+word and a zero source and tag with good parity, so the first opening of an
+entry reads no parity error.
+
 The state encoding is given in the following table.
 
 ===== =============== =============================================================
