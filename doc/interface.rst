@@ -151,9 +151,10 @@ Bit   Domain    Effect of writing 1
 31:6  reserved  none
 ===== ========= =========================================================
 
-The STATUS fields are given in the following table. A port is up when its clock
-is alive, its PLL is locked, both halves have left reset, the receive half is
-aligned and its credits have been sent.
+The STATUS fields are given in the following table. A port comes up when its
+clock is alive, its PLL is locked, both halves have left reset, the receive half
+is aligned and its credits have been sent. Once up, it goes down for the causes
+of section 4.2, whatever its clock's rate.
 
 ===== ================== ===================================================
 Bit   Field              Meaning when 1

@@ -81,10 +81,19 @@ is sampled by the core through two flip-flops. A port is marked down when the
 bit has not toggled for 64 core cycles (0.85 us, about 9 toggle periods) or
 when its PLL drops LOCK. It is marked alive again when a 1,024-cycle window
 counts 144 to 149 toggles, against 146.3 expected (85.714 / 8 MHz over
-13.65 us, within 2%). The monitor looks at the pin because a PLL whose input
-stops keeps running off frequency, so a monitor on its output would see
-neither the loss nor the return. The port reset sequence that follows is given
-in the Receive-Steering Image Interface, section 4.
+13.65 us). The windows run back to back and are not restarted when a clock
+returns, so the window in which a stopped clock returns counts only the part
+after its return. The check therefore holds only for a returning clock within
+2% of its rate. A faster clock, whatever its rate, can count 144 to 149 in
+that part and bring the port up (a clock 3% fast counts 150 or 151 in a full
+window), and a clock more than 2.3% slow never reaches 144. Once the port is
+up its rate is not checked again. The clock_alive bit then shows the result
+of each later window, and the port goes down only when its clock stops for 64
+core cycles, its PLL drops LOCK, or its enable or reset is written. The
+monitor looks at the pin because a PLL whose input stops keeps running off
+frequency, so a monitor on its output would see neither the loss nor the
+return. The port reset sequence that follows is given in the Receive-Steering
+Image Interface, section 4.
 
 3 Fabric receive link
 =====================
