@@ -918,7 +918,9 @@ words. Word w of slot s is at address 64 s + w. Each word is
 and 1 hold the packet header flit (bits 127:64, then 63:0), and words 2 to 33
 hold the payload 8 bytes each, byte 0 in bits 63:56, the last padded with zero.
 Words 34 to 63 are unused. A packet of P bytes takes 2 + ceil(P / 8) words to
-park and the same to replay.
+park. A replay reads on until the length from word 0 has come back, 10 cycles
+after the read of word 0, so with its reads back to back it takes
+max(11, 2 + ceil(P / 8)) words (a 3-word park is read as words 0 to 10).
 
 Because OE_N is tied, the parts drive sram_dq in the data phase of every read,
 and a write placed next to a read would overlap the two drivers at the
@@ -1043,7 +1045,7 @@ probes in flight                             1, so a replay keeps 3 of the 4 fra
 probe round trip                             19 to 162 core cycles, 31 to 40 on average in
                                              the three runs
 SRAM cycles taken while probing              5 in 19 core cycles (30.4 SRAM cycles), 16.4%
-SRAM load with a sweep, worst case           59.5% + 16.4% = 75.9%
+SRAM load with a sweep, worst case           44.5% + 16.4% = 60.9%
 entry read without a probe                   4 core cycles while the read port is free
 sweep with every slot holding a packet       16,384 x (4 + 40) core cycles, about 9.6 ms
 ============================================ ==============================================
@@ -1562,17 +1564,22 @@ trace buffer, and this is recorded as an open risk.
 -------------------
 
 The SRAM moves 120 M words/s of 8 data bytes. A parked packet of P bytes costs
-2 + ceil(P / 8) words to write and the same to read, but at least 4 to read
-because the first four words are read before the length is known. It also
-costs at most two turnaround cycles (section 10.1) and the idle cycle in which
-its read command starts, 3 cycles in all. At 256 bytes both ports deliver
-3.0 M packets/s, so a quarter parked takes 3.0 M x 0.25 x (34 + 34 + 3) =
-53.4 M cycles/s (44.5%). The largest load over every size is at 1 to 4 bytes,
-where both ports deliver 28.6 M packets/s and a quarter parked takes
-28.6 M x 0.25 x (3 + 4 + 3) = 71.4 M cycles/s (59.5%). Counting words alone,
-the largest load is 44.2%. The synchronous stop of the Receive-Steering Image
-Interface, section 4.4, takes at most 2 cycles of pending write data and the
-turnaround cycles that follow them.
+2 + ceil(P / 8) words to write and max(11, 2 + ceil(P / 8)) to read, because
+a replay reads on until the length from word 0 has come back (section 10.1).
+It also costs at most two turnaround cycles (section 10.1) and the idle cycle
+in which its read command starts, 3 cycles in all. Only data packets of
+multi-packet messages are parked, since a header packet is never parked, and
+every packet but the last of a message carries 256 bytes. At 256 bytes both
+ports deliver 3.0 M packets/s, so a quarter parked takes
+3.0 M x 0.25 x (34 + 34 + 3) = 53.4 M cycles/s (44.5%), the largest load. A
+shorter packet ends its message and comes with a 256-byte header packet of 60
+link words, so two-packet messages with 1 to 4 bytes in the second take 66
+words and bring at most 2.6 M short packets/s on both ports. A quarter of them
+parked take 2.6 M x 0.25 x (3 + 11 + 3) = 11.0 M cycles/s (9.2%). The
+generated table of section 11.1 takes every packet at one size and reaches
+44.2% in words alone at 249 bytes. The synchronous stop of the
+Receive-Steering Image Interface, section 4.4, takes at most 2 cycles of
+pending write data and the turnaround cycles that follow them.
 
 11.5 Pins
 ---------
