@@ -889,6 +889,18 @@ that sees both picks the old position, which is the same receive. A pick in
 flight of a moved position is translated to the new position by the select
 stage.
 
+A move takes a hole probe from the head and a live probe from the first hole.
+A probe is issued in an odd cycle in which no scan is issued and is decided 5
+cycles later, and the next probe follows 5 cycles after the decision, so with
+no scan issued a move takes 20 core cycles. A hole n positions after the head
+(1 to 511) reaches the head after n moves, so a post that waits for the tail
+position enters about 20 n core cycles after the compactor starts on its
+context, at most 10,220 cycles (136 us) for n = 511. Each scan issued in a
+slot that a probe would take delays the move by 2 cycles, and a scan of the
+same context that matches the receive being moved makes the move start again
+from its hole probe. Contexts with a post waiting for room are served in
+turn, one move each, so with k of them the wait is up to k times as long.
+
 9.4 Overflow rings
 ------------------
 
