@@ -186,6 +186,39 @@ The PLL's feedback is internal, so the edge clock insertion delay shifts the
 sample point. If the board shows the point off centre, CLKOP_FPHASE of the
 receive PLLs is the setting to change. Dynamic phase adjustment is not used.
 
+5.3 Transmit lane-to-clock skew
+-------------------------------
+
+Every transmit link sends its forwarded clock and its data lanes from ODDR71B
+cells on one edge clock, so at the pins each data transition falls on a bit
+boundary of the clock lane, offset only by the skew between the cells. The
+host transmit clock and lanes 0 to 5 are serialized in bank 2 and lanes 6 to
+11 in bank 3, on the two edge clocks of section 3.1, so those six lanes add
+the skew between the edge clocks of the two banks. The peer is taken to
+sample as the receive side of section 5.2 does, and for the host bridge ASIC
+those receive figures are assumed too. The budget is given in the following
+table. Its figures are assumed, pending the board, the host bridge ASIC's
+receive parameters and the 7:1 transmit parameters of the ECP5 and ECP5-5G
+Family Data Sheet, section External Switching Characteristics.
+
+====================================================== ========== ========== ==========
+Item                                                   Fabric     Host lanes Host lanes
+                                                       ports      0 to 5     6 to 11
+====================================================== ========== ========== ==========
+Bit time at 600 Mb/s                                   1.667 ns   1.667 ns   1.667 ns
+ODDR71B data to clock lane, one edge clock (assumed)   0.150 ns   0.150 ns   0.150 ns
+Edge clock of bank 3 against bank 2 (assumed)          none       none       0.100 ns
+Lane-to-clock skew at the transmit pins                0.150 ns   0.150 ns   0.250 ns
+Board trace mismatch (assumed)                         0.050 ns   0.050 ns   0.050 ns
+Lane-to-clock skew at the peer's pins                  0.200 ns   0.200 ns   0.300 ns
+Peer's insertion, jitter and window (section 5.2)      0.850 ns   0.850 ns   0.850 ns
+Margin at the peer's sample point                      0.617 ns   0.617 ns   0.517 ns
+====================================================== ========== ========== ==========
+
+The fabric ports arrive at the peer with the 0.200 ns that section 5.2
+assumes. Host lanes 6 to 11 arrive with 0.100 ns more, which the host bridge
+ASIC's receiver must allow.
+
 6 SRAM timing
 =============
 

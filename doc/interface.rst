@@ -42,10 +42,13 @@ the training pattern and not by the clock edge, so the position of the edge
 matters only to the peer's bit timing. The data lanes of an input link may
 change up to 0.200 ns before or after the forwarded clock's bit boundary, the
 lane-to-clock skew of the receive sample point budget in the Clock and Reset
-Plan, section 5.2, which keeps 0.617 ns of margin beyond it. Outputs in the
-SRAM banks are registered in IOLOGIC and inputs are captured in IOLOGIC by the
-phase-shifted capture clock, so the external timing depends only on the I/O
-cell.
+Plan, section 5.2, which keeps 0.617 ns of margin beyond it. The data lanes of
+an output link change within 0.150 ns of its forwarded clock's bit boundary at
+the pins, and host_tx_data[11:6], serialized in bank 3 on a second edge clock,
+within 0.250 ns. Both are assumed figures of the transmit budget in the Clock
+and Reset Plan, section 5.3. Outputs in the SRAM banks are registered in
+IOLOGIC and inputs are captured in IOLOGIC by the phase-shifted capture clock,
+so the external timing depends only on the I/O cell.
 
 2 Register bus
 ==============
