@@ -268,15 +268,16 @@ The link carries 42.86 M messages/s. A port sends one acknowledgment per
 packet and one message done per message. It sends a credit message once 2
 header flits or 16 data flits are owed, or once flits have been owed for 63
 fab cycles without one, and at most one in every 4 fab cycles. A credit
-message carries every header flit owed, or else up to 256 data flits, so a
-packet can take several while the core reads it (a 2,048-byte message of
+message carries every header flit owed, or else up to 256 data flits, so one
+that 16 data flits trigger can carry a single header flit. A packet can take
+several credit messages while the core reads it (a 2,048-byte message of
 eight packets takes about 13). At full rate a port therefore sends at most one
-credit message per 2 header flits and per 16 data flits. The worst case is
+credit message per 2 header flits and two per 16 data flits. The worst case is
 single-packet messages of 1 to 4 bytes, 9.52 M/s per port of 3-flit header
-packets with 1.5 credit messages each, which gives 9.52 M x 3.5 = 33.3 M
-messages/s (77.8%). Packets shorter than 256 bytes can only end a message, so
-a replay or timer completion arrives from the other port at most 1.3 M
-times/s, and no mix exceeds (33.3 + 1.3) / 42.86 = 80.8%.
+packets with up to 1.5 credit messages each, which gives 9.52 M x 3.5 =
+33.3 M messages/s (77.8%). Packets shorter than 256 bytes can only end a
+message, so a replay or timer completion arrives from the other port at most
+1.3 M times/s, and no mix exceeds (33.3 + 1.3) / 42.86 = 80.8%.
 
 5 Packet formats
 ================
