@@ -903,7 +903,7 @@ cycles later, and the next probe follows 5 cycles after the decision, so with
 no scan issued a move takes 20 core cycles. A hole n positions after the head
 (1 to 511) reaches the head after n moves, so a post that waits for the tail
 position enters about 20 n core cycles after the compactor starts on its
-context, at most 10,220 cycles (136 us) for n = 511. Each scan issued in a
+context, about 10,220 cycles (136 us) for n = 511. Each scan issued in a
 slot that a probe would take delays the move by 2 cycles, and a scan of the
 same context that matches the receive being moved makes the move start again
 from its hole probe. Contexts with a post waiting for room are served in
@@ -938,8 +938,8 @@ words. Word w of slot s is at address 64 s + w. Each word is
 and 1 hold the packet header flit (bits 127:64, then 63:0), and words 2 to 33
 hold the payload 8 bytes each, byte 0 in bits 63:56, the last padded with zero.
 Words 34 to 63 are unused. A packet of P bytes takes 2 + ceil(P / 8) words to
-park. A replay reads on until the length from word 0 has come back, 10 cycles
-after the read of word 0, so with its reads back to back it takes
+park. A replay reads on until the length from word 0 has come back, 10 SRAM
+cycles after the read of word 0, so with its reads back to back it takes
 max(11, 2 + ceil(P / 8)) words (a 3-word park is read as words 0 to 10).
 
 Because OE_N is tied, the parts drive sram_dq in the data phase of every read,
