@@ -42,10 +42,13 @@ the training pattern and not by the clock edge, so the position of the edge
 matters only to the peer's bit timing. The data lanes of an input link may
 change up to 0.200 ns before or after the forwarded clock's bit boundary, the
 lane-to-clock skew of the receive sample point budget in the Clock and Reset
-Plan, section 5.2, which keeps 0.617 ns of margin beyond it. Outputs in the
-SRAM banks are registered in IOLOGIC and inputs are captured in IOLOGIC by the
-phase-shifted capture clock, so the external timing depends only on the I/O
-cell.
+Plan, section 5.2, which keeps 0.617 ns of margin beyond it. The data lanes of
+an output link change within 0.150 ns of its forwarded clock's bit boundary at
+the pins, and host_tx_data[11:6], serialized in bank 3 on a second edge clock,
+within 0.250 ns. Both are assumed figures of the transmit budget in the Clock
+and Reset Plan, section 5.3. Outputs in the SRAM banks are registered in
+IOLOGIC and inputs are captured in IOLOGIC by the phase-shifted capture clock,
+so the external timing depends only on the I/O cell.
 
 2 Register bus
 ==============
@@ -58,9 +61,11 @@ register read commands on host receive. An address is a 16-bit byte address and
 bits 1:0 are ignored. A read of an address that holds no register returns zero,
 and a write to it is ignored. Read data returns to the host as a register read
 data transaction on host transmit. At most one register read is outstanding, and
-the register block sends read data no sooner than 512 host transmit words after
-the previous read data. Every register lives in the core domain and is reset by
-the core reset unless its table says otherwise.
+read data enter the host queue no sooner than 448 core cycles (512 host
+transmit words) after the previous read data. Two read data transactions can
+leave the pins closer together, for example when back-pressure has held the
+first. Every register lives in the core domain and is reset by the core reset
+unless its table says otherwise.
 
 The access types are defined in the following table.
 
@@ -119,7 +124,8 @@ Address  Name          Access Reset       Function
 ======== ============= ====== =========== =======================================
 
 The CONTROL fields are given in the following table. A port whose enable is 0
-is held in port reset (section 4.2) and sends training words.
+is held in port reset (section 4.2), and its transmit pins behave as in
+section 4.5.
 
 ===== ============= ===== ================================================
 Bit   Field         Reset Function
@@ -148,9 +154,10 @@ Bit   Domain    Effect of writing 1
 31:6  reserved  none
 ===== ========= =========================================================
 
-The STATUS fields are given in the following table. A port is up when its clock
-is alive, its PLL is locked, both halves have left reset, the receive half is
-aligned and its credits have been sent.
+The STATUS fields are given in the following table. A port comes up when its
+clock is alive, its PLL is locked, both halves have left reset, the receive half
+is aligned and its credits have been sent. Once up, it goes down for the causes
+of section 4.2, whatever its clock's rate.
 
 ===== ================== ===================================================
 Bit   Field              Meaning when 1
@@ -158,7 +165,7 @@ Bit   Field              Meaning when 1
 0     fab0_up            fabric port 0 up
 1     fab1_up            fabric port 1 up
 2     host_up            host link up (section 4.3)
-3     core_ready         steering, timer and bitmap memories initialized
+3     core_ready         steering, timer, bitmap and source and tag memories initialized
 4     sram_ready         SRAM controller out of reset and running
 5     host_xoff          host back-pressure in effect
 8     fab0_clock_alive   fabric 0 forwarded clock alive
@@ -262,7 +269,8 @@ Offset  Name               Access Reset       Function
 
 A write to OVERFLOW_CAPACITY discards every slot the context holds and sets
 both positions to zero. A capacity of 0 disables the ring, so every unmatched
-header of the context finds it empty. Values above 64 are taken as 64.
+header of the context finds it empty. Values above 64, compared over the whole
+32-bit word, are taken as 64 and read back as 64.
 
 The engine-wide registers are listed in the following table.
 
@@ -334,7 +342,9 @@ Address  Name              Access Reset       Function
 ======== ================= ====== =========== =====================================================
 0x4200   HOST_STATUS       RO     0x00000000  bits 2:0 lanes aligned, bit 8 aligned, bit 9 clock alive,
                                               bit 10 LRC lock, bit 11 host link up, bit 12 XOFF in effect
-0x4204   HOST_QUEUE        RO     0x00000000  bits 8:0 flits held, bits 24:16 high-water mark
+0x4204   HOST_QUEUE        RO     0x00000000  bits 8:0 flits held, bits 24:16 high-water mark.
+                                              The flits held count up to nine bytes already
+                                              sent, so they can read 1 when empty
 0x4208   HOST_CLOCK_RATE   RO     0x00000000  bits 10:0 pin-counter toggles in the last 1,024 core cycles
 ======== ================= ====== =========== =====================================================
 
@@ -388,7 +398,8 @@ source.
 ======= ===================== =========================================================================
 Offset  Name                  Event
 ======= ===================== =========================================================================
-0x00    HEADERS               header packet steered (port-only)
+0x00    HEADERS               header packet steered, every header copy counted once, a copy held
+                              during a match when it is reissued (port-only)
 0x04    WRITTEN               packet written to host memory
 0x08    PARKED                packet sent to park (port-only)
 0x0C    DUPLICATES            duplicate dropped
@@ -482,7 +493,9 @@ Address  Name                Access Reset       Function
 0x7000   TRACE_CONTROL       RW     0x0000FF00  bit 0 enable, bit 1 stop when full, bit 2 message ID filter,
                                                 bits 15:8 operation-kind mask
 0x7004   TRACE_FILTER        RW     0x00000000  bits 12:0 message ID recorded when the filter is on
-0x7008   TRACE_STATUS        RO     0x00000000  bits 8:0 next entry written, bit 16 wrapped, bit 17 stopped
+0x7008   TRACE_STATUS        RO     0x00000000  bits 8:0 next entry written, bit 16 wrapped, bit 17 stopped.
+                                                With stop when full, the buffer stops after entry 511
+                                                with bits 16 and 17 set and the next entry 0
 0x700C   TRACE_CLEAR         W1P    0x00000000  bit 0 empties the buffer
 0x7010   TRACE_READ_INDEX    RW     0x00000000  bits 8:0 entry read by the next two registers
 0x7014   TRACE_READ_LOW      RO     0x00000000  bits 31:0 of the selected entry
@@ -542,8 +555,9 @@ host_rx   host clock monitor down, LRC      The command being received and the c
 core      URC lock loss                     Every domain is reset, the SRAM after its synchronous stop, because the core holds
                                             one half of every crossing. The PLLs keep running. Every
                                             message, posted receive, overflow slot, parked packet, counter and histogram is
-                                            lost. The steering table, duplicate bitmap and timer RAM are then initialized in
-                                            8,192 core cycles (109.2 us) before either port is given credits.
+                                            lost. The steering table, duplicate bitmap, timer RAM and source and tag RAM are
+                                            then initialized in 8,192 core cycles (109.2 us) before either port is given
+                                            credits, the source and tag RAM with zero source and tag and good parity.
 sram      URC lock loss                     The SRAM pins stop synchronously (section 4.4). No free slot is offered while the
                                             domain is in reset, so early packets take the park-full outcome. Parks whose
                                             write had not finished are reported lost. A replay in progress waits and reads

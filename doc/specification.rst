@@ -81,10 +81,19 @@ is sampled by the core through two flip-flops. A port is marked down when the
 bit has not toggled for 64 core cycles (0.85 us, about 9 toggle periods) or
 when its PLL drops LOCK. It is marked alive again when a 1,024-cycle window
 counts 144 to 149 toggles, against 146.3 expected (85.714 / 8 MHz over
-13.65 us, within 2%). The monitor looks at the pin because a PLL whose input
-stops keeps running off frequency, so a monitor on its output would see
-neither the loss nor the return. The port reset sequence that follows is given
-in the Receive-Steering Image Interface, section 4.
+13.65 us). The windows run back to back and are not restarted when a clock
+returns, so the window in which a stopped clock returns counts only the part
+after its return. The check therefore holds only for a returning clock within
+2% of its rate. A faster clock, whatever its rate, can count 144 to 149 in
+that part and bring the port up (a clock 3% fast counts 150 or 151 in a full
+window), and a clock more than 2.3% slow never reaches 144. Once the port is
+up its rate is not checked again. The clock_alive bit then shows the result
+of each later window, and the port goes down only when its clock stops for 64
+core cycles, its PLL drops LOCK, or its enable or reset is written. The
+monitor looks at the pin because a PLL whose input stops keeps running off
+frequency, so a monitor on its output would see neither the loss nor the
+return. The port reset sequence that follows is given in the Receive-Steering
+Image Interface, section 4.
 
 3 Fabric receive link
 =====================
@@ -255,12 +264,20 @@ the sender while the completion still waits in the host queue, for example
 under host back-pressure. The completion always follows the last write of its
 message.
 
-The link carries 42.86 M messages/s. A port sends at most one acknowledgment
-and one credit message per packet and one message done per message. The worst
-case is 0-byte single-packet messages, 9.52 M/s per port, which gives
-28.6 M messages/s (67%). Packets shorter than 256 bytes can only end a
+The link carries 42.86 M messages/s. A port sends one acknowledgment per
+packet and one message done per message. It sends a credit message once 2
+header flits or 16 data flits are owed, or once flits have been owed for 63
+fab cycles without one, and at most one in every 4 fab cycles. A credit
+message carries every header flit owed, or else up to 256 data flits, so one
+that 16 data flits trigger can carry a single header flit. A packet can take
+several credit messages while the core reads it (a 2,048-byte message of
+eight packets takes about 13). At full rate a port therefore sends at most one
+credit message per 2 header flits and two per 16 data flits. The worst case is
+single-packet messages of 1 to 4 bytes, 9.52 M/s per port of 3-flit header
+packets with up to 1.5 credit messages each, which gives 9.52 M x 3.5 =
+33.3 M messages/s (77.8%). Packets shorter than 256 bytes can only end a
 message, so a replay or timer completion arrives from the other port at most
-1.3 M times/s, and no mix exceeds 73%.
+1.3 M times/s, and no mix exceeds (33.3 + 1.3) / 42.86 = 80.8%.
 
 5 Packet formats
 ================
@@ -572,6 +589,12 @@ and an error checked only by the completion would have been overwritten by
 then. An error read by an operation sets source_tag_error, unless the
 operation opens the entry and so writes a new source.
 
+After a core reset the steering table, duplicate bitmap, timer RAM and source
+and tag RAM are initialized together, one message ID per core cycle, in 8,192
+cycles (109.2 us). Every entry is written FREE with a zero bitmap and timer
+word and a zero source and tag with good parity, so the first opening of an
+entry reads no parity error.
+
 The state encoding is given in the following table.
 
 ===== =============== =============================================================
@@ -874,6 +897,18 @@ that sees both picks the old position, which is the same receive. A pick in
 flight of a moved position is translated to the new position by the select
 stage.
 
+A move takes a hole probe from the head and a live probe from the first hole.
+A probe is issued in an odd cycle in which no scan is issued and is decided 5
+cycles later, and the next probe follows 5 cycles after the decision, so with
+no scan issued a move takes 20 core cycles. A hole n positions after the head
+(1 to 511) reaches the head after n moves, so a post that waits for the tail
+position enters about 20 n core cycles after the compactor starts on its
+context, about 10,220 cycles (136 us) for n = 511. Each scan issued in a
+slot that a probe would take delays the move by 2 cycles, and a scan of the
+same context that matches the receive being moved makes the move start again
+from its hole probe. Contexts with a post waiting for room are served in
+turn, one move each, so with k of them the wait is up to k times as long.
+
 9.4 Overflow rings
 ------------------
 
@@ -903,7 +938,9 @@ words. Word w of slot s is at address 64 s + w. Each word is
 and 1 hold the packet header flit (bits 127:64, then 63:0), and words 2 to 33
 hold the payload 8 bytes each, byte 0 in bits 63:56, the last padded with zero.
 Words 34 to 63 are unused. A packet of P bytes takes 2 + ceil(P / 8) words to
-park and the same to replay.
+park. A replay reads on until the length from word 0 has come back, 10 SRAM
+cycles after the read of word 0, so with its reads back to back it takes
+max(11, 2 + ceil(P / 8)) words (a 3-word park is read as words 0 to 10).
 
 Because OE_N is tied, the parts drive sram_dq in the data phase of every read,
 and a write placed next to a read would overlap the two drivers at the
@@ -1028,7 +1065,7 @@ probes in flight                             1, so a replay keeps 3 of the 4 fra
 probe round trip                             19 to 162 core cycles, 31 to 40 on average in
                                              the three runs
 SRAM cycles taken while probing              5 in 19 core cycles (30.4 SRAM cycles), 16.4%
-SRAM load with a sweep, worst case           59.5% + 16.4% = 75.9%
+SRAM load with a sweep, worst case           44.5% + 16.4% = 60.9%
 entry read without a probe                   4 core cycles while the read port is free
 sweep with every slot holding a packet       16,384 x (4 + 40) core cycles, about 9.6 ms
 ============================================ ==============================================
@@ -1547,17 +1584,22 @@ trace buffer, and this is recorded as an open risk.
 -------------------
 
 The SRAM moves 120 M words/s of 8 data bytes. A parked packet of P bytes costs
-2 + ceil(P / 8) words to write and the same to read, but at least 4 to read
-because the first four words are read before the length is known. It also
-costs at most two turnaround cycles (section 10.1) and the idle cycle in which
-its read command starts, 3 cycles in all. At 256 bytes both ports deliver
-3.0 M packets/s, so a quarter parked takes 3.0 M x 0.25 x (34 + 34 + 3) =
-53.4 M cycles/s (44.5%). The largest load over every size is at 1 to 4 bytes,
-where both ports deliver 28.6 M packets/s and a quarter parked takes
-28.6 M x 0.25 x (3 + 4 + 3) = 71.4 M cycles/s (59.5%). Counting words alone,
-the largest load is 44.2%. The synchronous stop of the Receive-Steering Image
-Interface, section 4.4, takes at most 2 cycles of pending write data and the
-turnaround cycles that follow them.
+2 + ceil(P / 8) words to write and max(11, 2 + ceil(P / 8)) to read, because
+a replay reads on until the length from word 0 has come back (section 10.1).
+It also costs at most two turnaround cycles (section 10.1) and the idle cycle
+in which its read command starts, 3 cycles in all. Only data packets of
+multi-packet messages are parked, since a header packet is never parked, and
+every packet but the last of a message carries 256 bytes. At 256 bytes both
+ports deliver 3.0 M packets/s, so a quarter parked takes
+3.0 M x 0.25 x (34 + 34 + 3) = 53.4 M cycles/s (44.5%), the largest load. A
+shorter packet ends its message and comes with a 256-byte header packet of 60
+link words, so two-packet messages with 1 to 4 bytes in the second take 66
+words and bring at most 2.6 M short packets/s on both ports. A quarter of them
+parked take 2.6 M x 0.25 x (3 + 11 + 3) = 11.0 M cycles/s (9.2%). The
+generated table of section 11.1 takes every packet at one size and reaches
+44.2% in words alone at 249 bytes. The synchronous stop of the
+Receive-Steering Image Interface, section 4.4, takes at most 2 cycles of
+pending write data and the turnaround cycles that follow them.
 
 11.5 Pins
 ---------
