@@ -592,8 +592,8 @@ The cases that were worked without a fault are listed below.
   releases none of them.
 - The SRAM load of the sweep at full rate with a quarter parked. A probe takes
   at most 5 SRAM cycles, and probes are at least 19 core cycles apart, or 24
-  with the entry read between them. That is 16.4% at most, and with the 59.5%
-  of the specification, section 11.4, 75.9%.
+  with the entry read between them. That is 16.4% at most, and with the 44.5%
+  of the specification, section 11.4, 60.9%.
 - Two changed bits in one entry. The outcomes are those that the interface,
   section 6.2, gives for them.
 
