@@ -733,3 +733,257 @@ The following cases were worked through the change without a fault.
   grant in eight, and counts as waiting with fewer than 6 free buffers
   while no replay holds one, so a message's ten parked packets are
   replayed.
+
+8 Review of the host_tx reset and the message-done keeper
+=========================================================
+
+Two changes made side by side were worked through in the same way. host_tx
+keeps its host queue through a host_tx reset and sends again every transaction
+not yet released (Receive-Steering Image Specification, section 6.5, and
+Receive-Steering Image Interface, sections 4.1 and 4.3, at commit e11cd57). The
+message-done keeper holds the message dones of replays, timer expiries and
+expired match results until a port has sent them (specification, section 4, at
+commit 0efc214). The cases were traced through both texts and through
+host_tx.v, async_fifo.v, io_tx_lanes.v, steer_keeper.v, steer.v, fabric_tx.v,
+port_control.v and steer_timer.v. tb_host_tx_reset ran 18 more times, with
+seeds 5 to 10 at three phases of the two clocks, and passed every time with 29
+to 37 resets, 19 to 30 cut transactions sent again and at most 38 entries
+held. keeper_tb passed. Two probe testbenches that are not part of the
+repository drove steer_keeper alone with one port up and not sending, and
+host_tx alone with XOFF held across link restarts. Rows T1 to T4 concern the
+host_tx reset and rows K1 to K3 the keeper.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 19 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - T1
+     - A core soft reset comes while the last word of a completion is in
+       host_tx's output register. The core reset reaches that register
+       through core_link_reset, which is asserted asynchronously, so the
+       register's 84 flip-flops change to the training word at times set by core_clk and
+       the reset net, not at an edge of host_tx_link_clk. Seven core cycles
+       take exactly eight host words, so core_clk meets host_tx_link_clk at
+       7 phases 1.67 ns apart, and no constraint bounds the spread of the
+       reset's arrivals. Where the arrivals straddle the falling edge at
+       which the lanes' retiming register samples the word, that register
+       takes some bits of the completion and some of the training word. A
+       word whose framing bits keep their value is taken by the host as the
+       completion's last ten bytes, because the host link carries no check
+       code (specification, section 6), so the host holds a whole completion
+       with bytes it was never sent.
+     - medium. Every message is lost at a core reset anyway, but the host
+       acts on wrong fields.
+     - The output register must take the core reset as a synchronous reset
+       through a register of host_tx_link_clk, as it takes the host_tx
+       reset, so that it changes only at a rising edge. At a power reset the
+       gearing behind it is held in reset, so nothing reaches the pins
+       meanwhile.
+     - A netlist check that the flip-flops feeding the retiming registers of
+       the host transmit lanes have no asynchronous reset. A simulation cannot show the fault, because it needs
+       the reset net's skew.
+     - open. Traced in host_tx.v and io_tx_lanes.v at e11cd57.
+   * - T2
+     - A 266-byte write of 14 entries is released at once, and the released
+       pointer moves from 2 to 16 in one host_tx_clk cycle. The write side of
+       the host queue takes that pointer through a two-flip-flop Gray
+       synchronizer, which holds only for a change of one. A sample taken
+       while 4 of its 7 bits change can decode as 31, 15 entries beyond the
+       true pointer. An enumeration of every mixed sample for moves of 1 to
+       14 gives at most 15 entries ahead and 15 behind, so for a core cycle
+       the entry count can read up to 15 low.
+     - low. The byte admission bounds the queue to 55 of its 64 entries (41
+       ten-byte transactions and the 14 entries of a 266-byte write with one
+       byte left), so no entry is overwritten. The limit of 62 entries is no
+       backstop, though, and the Clock and Reset Plan, section 7, lists the
+       crossing as a pointer like any other.
+     - The Clock and Reset Plan must give the crossing as a pointer that
+       moves by up to 14 entries, with the byte bound as the reason that a
+       mixed sample is harmless, or the released pointer must move by one
+       entry per host_tx_clk cycle.
+     - None. The enumeration was run only for this review.
+     - open
+   * - T3
+     - A 64-byte write is queued with a post credit behind it while the host
+       holds XOFF, so the write cannot start. The host link then goes down
+       and up four times, and the host asserts XOFF again each time the link
+       comes up. The credit never reaches the head of the queue while the
+       link is up, so it is never dropped, and after the fourth restart the
+       two-bit session of its entry equals the packer's again. When XOFF
+       ends, the write leaves and the credit follows it four sessions late,
+       on top of the match engine's grant at the last link-up. The probe
+       shows the credit on the wire.
+     - low. It needs four restarts within one XOFF. The same probe shows it
+       at 5abe7ac, before the change, with host receive restarts, but the
+       queue now also keeps its entries through host_tx resets.
+     - The packer must drop a credit or register read data entry that was
+       queued before the last link down by its position, for example against
+       the queue's write pointer recorded at each link down, which no number
+       of restarts can alias.
+     - A case in tb_host_tx_reset with XOFF held over four restarts and a
+       credit behind a write
+     - open. The probe fails at e11cd57 and at 5abe7ac.
+   * - T4
+     - The Receive-Steering Image Interface, section 4.1, lists URC lock loss
+       among the causes of a host_tx reset, whose row says that no admitted
+       transaction is lost. URC lock loss drops ref_pll_lock, which asserts
+       the power reset and with it the core reset, so both halves of the host
+       queue are reset and every transaction in it is lost.
+     - low. The text misleads, the RTL does what the core reset's row says.
+     - The host_tx row must name URC lock loss as a core reset, as the
+       specification, section 6.5, already does.
+     - None needed
+     - open
+   * - K1
+     - Port 1 is down when port 0's clock returns with one of its six receive
+       lanes broken, or with its peer's link logic held in reset while the
+       peer's clock runs. port_control marks port 0 up once its PLL locks and
+       its pointers read zero, without waiting for alignment, and port 0's
+       lanes never align. The keeper makes port 0 active, hands it 14 message
+       dones and keeps it active, because it stays up. Its transmit link
+       sends training words while its receive half is not aligned, so none is
+       sent and no count comes back. Port 1 then comes up and delivers. Each
+       of its replay and timer completions adds a message done that stays in
+       the keeper, and at 62 held, results, park dones, replays and expiries
+       wait for a place. Data packets wait behind them and the match results
+       of port 1's headers wait too, so port 1 stops delivering after 62 such
+       completions, about 48 us at the 1.3 M/s of section 4. The same
+       happens after a power-up or core reset, because the keeper takes port
+       0 whenever port 0 is up at the start. In the probe the keeper held 61
+       messages, had handed 14 to port 0 and none to port 1. Before the
+       change port 1 sent its own copies and kept delivering.
+     - high
+     - The keeper must take a port as able to send only while the port is up
+       and its receive half is aligned (the aligned level carried into
+       core_clk), and must leave an active port that stops sending, for
+       example when a handed message has not been counted within a set time,
+       handing its messages to the other port.
+     - A keeper unit case with port 0 up and not sending while port 1 is up,
+       and a short case with one lane of port 0 held out of alignment while
+       port 1 delivers at full rate with replays
+     - open. Shown by the probe at 0efc214.
+   * - K2
+     - A message done sent on a port that stays up is lost for good in two
+       cases. A bit error in a done word reaches the peer unchecked, because
+       the transmit link's messages carry no check code (section 4). The
+       keeper frees the message once its count is 128 to 255 cycles old, and
+       a message done from the acknowledgment queue is not sent again either,
+       because its sender holds every acknowledgment and never resends. With
+       0-byte single-packet messages, dones take 9.52 M x 28 bits/s, 22% of
+       the 1.2 Gb/s of a port's two lanes, so at an assumed bit error rate of
+       10^-12 one done is corrupted about every hour per port, and a flipped
+       ID or generation bit can free another open message's ID at its
+       sender. In the second case the active port's transmit pairs fail
+       while its receive pairs work. The port stays up, and the keeper
+       counts and frees every kept message done, port 1's messages included,
+       where before the change port 1 sent its own copies.
+     - medium
+     - The specification must give the sender a way to get a lost message
+       done again, for example a check code on each transmit message and a
+       sender rule, assumed for the fabric's senders, that resends the last
+       packet of a message whose done has not come within a set time, which
+       brings the done again by outcome 9 of section 8.2. Handing each kept
+       message done to both ports while both are up covers the second case.
+     - A fabric_tx case with one flipped bit in a done word, and a short case
+       with port 0's transmit lanes cut while its receive lanes work
+     - open. Traced in fabric_tx.v and steer_keeper.v at 0efc214.
+   * - K3
+     - TIMEOUT is 9,155 epochs (1.0 s), 100 messages are open when both ports
+       go down, and both stay down for 2.0 s. The 100 expire together at
+       1.0 s, 62 of them fill the keeper, a few more wait as expiries, and
+       the sweep stops. Section 4 says that the epoch then stands still, but
+       steer_timer.v advances the epoch every 8,192 core cycles whatever the
+       sweep does. When port 0 returns at 2.0 s and the sweep resumes, the
+       messages not yet swept show an age of 18,310 mod 16,384 = 1,926
+       epochs, below TIMEOUT, so they time out only at 2.79 s, 1.79 s late.
+     - low. No completion is lost, and only messages open while both ports
+       are down wait.
+     - Section 4 must state that the epoch runs on and that such messages can
+       time out up to 16,384 epochs (1.79 s) late, or the epoch counter must
+       stop while an expiry waits for a keeper place.
+     - A steer unit case with both ports down past a wrap of the epoch and
+       more open messages than the keeper holds
+     - open. Traced in steer_timer.v at 0efc214.
+
+The cases that were worked without a fault are listed below.
+
+- The release point. The word that enters tx_word at the edge where
+  link_restart rises is loaded, released and counted at that edge, and tx_word
+  holds the training word from the next edge on. A released transaction has
+  therefore left whole, and the cut one and every later one are read again
+  from the released pointer.
+- Resets in every word of a transaction and at random phases, about a quarter
+  of them while the link was already down, in the 18 runs above. Every
+  transaction reached the host whole once and in order, and every credit came
+  in its own session.
+- The byte count across back-to-back resets. A 266-byte write cut with 200
+  bytes counted leaves 200 repeated bytes. Cut again after 100 of them were
+  sent again, it leaves 100 repeated and 100 unreleased bytes, so 200 are
+  skipped after the second restart, exactly the bytes counted. A post credit
+  cut with 4 bytes counted is stale after the restart and is dropped with 6
+  more, 10 in all. At most one transaction is loaded and not released, so
+  fewer than 266 bytes are ever skipped.
+- The entry count. The queue holds at most 55 entries. The bytes sent reach
+  the admission through one host_tx_clk register and four core_clk registers,
+  as the released pointer does, and not within 4 words, so the 3 entries that
+  the specification, section 6.5, adds for the pointer's later arrival are an
+  overcount and its 58 stays below 62. The runs held at most 38.
+- The link state view. The 3-bit count changes at most once per core cycle and
+  host_tx_clk is faster, so the packer sees every value. The count crosses in
+  about 8 core cycles against the 32 of a soft reset, so the packer always
+  leaves a host_tx reset seeing the link down.
+- A post credit waiting at the event input when the link goes down, and one
+  loaded in the cycle of the link-up. Both are dropped, as rule 4 of the
+  interface, section 4.3, gives.
+- A core reset. Both halves are reset and every transaction in the host queue
+  is lost with its message. A sender can then hold the message done of a
+  message whose completion was lost, because their order at the pins is free
+  (specification, section 4). A core reset loses every message by the
+  specification, so this is not a fault of the change.
+- The 128-cycle wait against a stopped clock. The clock monitor marks the port
+  down at most about 75 core cycles after the clock's last edge (up to 7
+  cycles to the last toggle, 64 quiet cycles, the synchronizer and two steps of
+  port_control). A message is freed at least 128 cycles after its count
+  reaches core_clk, so only a message whose second word left more than 0.7 us
+  before the clock stopped can be freed. port_control resets the link half at
+  least 8 cycles after port_up falls, so a port's sent count returns to zero
+  only after the keeper has seen the port down.
+- Port flapping. Each loss sets the handed position back to the oldest held
+  message, each up period sends the held messages again, and nothing is freed
+  without 128 cycles of count. Every repeat carries its generation.
+- A repeated message done against a reused ID. A sender allocates IDs
+  round-robin, so an ID comes back after 8,192 messages, 430 us at 19.05 M/s,
+  while a held done is sent again within 3.65 us once a port can send.
+- The handover and the kept queue. The handed position never falls behind the
+  freed one, a loss sets it back to the oldest held message, and at most 14
+  messages are handed and not counted, against 16 places.
+- The keeper full. A place needs the count, the reservations and 3 more to fit
+  in 64, so results, park dones, replays and expiries stop at 62 held, each
+  operation pushing at most one message. The keeper frees places only through
+  a port's transmit link, so no wait leads back to the core while a port sends.
+- An expiry burst after a port loss. Port 0's receive FIFOs and the sender's
+  credits allow at most 288 packets in flight or unread (256 data and 32 header
+  packets of 2 flits), so at most 288 messages lose packets at its stop. If
+  they expire together, the keeper carries them at 17.5 M/s or more, in at
+  most 16.5 us, and port 1's data packets wait behind the waiting expiry while
+  its data FIFO of 512 flits fills in about 20 us at full rate. No credit stall
+  follows, with about 3.5 us to spare.
+- The acknowledgment queue's discard window. A message done discarded at level
+  481 and its acknowledgment pushed at level 480 are split, against the
+  statement of section 4 that both are discarded or both queued. The queue
+  never fills, though. A port sends at most 73% of its 42.86 M messages/s
+  (section 4), and it receives no packet, so it pushes no acknowledgment, until
+  its receive half is aligned. Section 4 should give that as the reason.
+
+Of the steer unit tests only keeper_tb was run, and the top-level short cases
+and any netlist or timing run were not run on either change. XOFF, register read data and a core reset in
+mid-traffic were not run through host_tx except in the probe of row T3, and the
+keeper was not run inside steer or the top-level testbench.
