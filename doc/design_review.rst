@@ -748,9 +748,13 @@ host_tx.v, async_fifo.v, io_tx_lanes.v, steer_keeper.v, steer.v, fabric_tx.v,
 port_control.v and steer_timer.v. tb_host_tx_reset ran 18 more times, with
 seeds 5 to 10 at three phases of the two clocks, and passed every time with 29
 to 37 resets, 19 to 30 cut transactions sent again and at most 38 entries
-held. keeper_tb passed. Two probe testbenches that are not part of the
-repository drove steer_keeper alone with one port up and not sending, and
-host_tx alone with XOFF held across link restarts. Rows T1 to T4 concern the
+held. A copy of the bench with resets every 20 to 320 words, half of them
+followed by a second reset 0 to 40 words after the first ends, passed seeds 1
+to 3 at two phases with 206 to 246 resets, 65 to 78 of them back to back, and
+98 to 126 cut transactions each. keeper_tb passed. Three probe testbenches that
+are not part of the repository drove steer_keeper alone with one port up and
+not sending, host_tx alone with XOFF held across link restarts, and host_tx
+alone with a write offered during a host_tx reset. Rows T1 to T5 concern the
 host_tx reset and rows K1 to K3 the keeper.
 
 The findings are given in the following table.
@@ -842,6 +846,24 @@ The findings are given in the following table.
        specification, section 6.5, already does.
      - None needed
      - open
+   * - T5
+     - A host_tx reset drops the link while host_tx's front register is
+       empty, and steer offers a two-beat write. hq_ready stays high, because
+       the core half is no longer reset, and both beats are taken during the
+       reset (7 cycles with hq_ready high in the probe). The Receive-Steering
+       Image Interface, section 4.5, gives the host queue as not ready while
+       the host link is down, except post credits, and the README's known
+       issues give its ready as rising 2 cycles after a host_tx reset.
+     - low. The write waits in the front and skid registers and is sent after
+       the link-up, so nothing is lost, but the text and the reset checks
+       built on it no longer match the RTL.
+     - The interface, section 4.5, must give the host queue's ready during a
+       host_tx reset and while the link is down (high while the front and skid
+       registers have room), and the known issue must follow it, or hq_ready
+       must take the link state.
+     - The reset port check of tb_short_reset_host_tx on the host queue
+     - open. The probe takes both beats at e11cd57. The top-level case was
+       not run.
    * - K1
      - Port 1 is down when port 0's clock returns with one of its six receive
        lanes broken, or with its peer's link logic held in reset while the
