@@ -1001,9 +1001,13 @@ The cases that were worked without a fault are listed below.
 - The acknowledgment queue's discard window. A message done discarded at level
   481 and its acknowledgment pushed at level 480 are split, against the
   statement of section 4 that both are discarded or both queued. The queue
-  never fills, though. A port sends at most 73% of its 42.86 M messages/s
+  does not fill, though. A port needs at most 73% of its 42.86 M messages/s
   (section 4), and it receives no packet, so it pushes no acknowledgment, until
-  its receive half is aligned. Section 4 should give that as the reason.
+  its receive half is aligned. A backlog that steer works off after XOFF is
+  bounded by steer's 32 packet buffers and the port's FIFOs and credits, at
+  most 320 packets and 640 messages with their dones. Pushed at one per core
+  cycle while 0.57 per core cycle leave, they raise the queue by about 275 of
+  its 512 places. Section 4 should give that bound as the reason.
 
 Of the steer unit tests only keeper_tb was run, and the top-level short cases
 and any netlist or timing run were not run on either change. XOFF, register read data and a core reset in
