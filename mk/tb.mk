@@ -6,7 +6,7 @@ TB_BUILD     := $(BUILD)/tb
 TB_CXXFLAGS  := -std=c++17 -O2 -Wall -Wextra
 TB_CPP       := tb/common/formats.cpp tb/model/ref_model.cpp tb/agents/serdes.cpp \
                 tb/agents/fabric_sender.cpp tb/agents/host_agent.cpp tb/bench/bench.cpp \
-                tb/bench/registers.cpp
+                tb/bench/registers.cpp tb/bench/directed.cpp
 TB_HEADERS   := $(wildcard tb/*/*.h)
 TB_TOP       := rtl/lockyer_top.v
 TB_RTL        = $(shell find rtl -name '*.v' ! -name '*_ooc.v' ! -name '*_ring_top.v' | sort)

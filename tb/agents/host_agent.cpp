@@ -78,6 +78,14 @@ void HostAgent::register_read(uint16_t address, std::function<void(uint32_t, dou
     commands_.push_back(std::move(command));
 }
 
+void HostAgent::raw_command(const std::vector<uint32_t>& words, std::function<void(double)> sent)
+{
+    Command command;
+    command.words = words;
+    command.sent  = std::move(sent);
+    commands_.push_back(std::move(command));
+}
+
 void HostAgent::xoff()
 {
     flow_.push_back(encode_simple(HostCommand::Xoff)[0]);

@@ -296,7 +296,7 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
         "register", "timeout", "overflow", "returns", "message", "post", "send", "traffic",
         "xoff", "xon", "backpressure", "reset", "clock_stop", "measure", "sync", "end", "wait",
         "expire_match", "trace", "inject"};
-    if (!commands.count(c)) {
+    if (!commands.count(c) && !directed_command(c)) {
         error = "unknown command " + c;
         return false;
     }
@@ -613,6 +613,8 @@ bool Bench::execute(Action& a)
 
     if (c == "wait" || c == "end")
         return true;
+    if (directed_command(c))
+        return execute_directed(a);
 
     if (c == "sync") {
         if (!syncing_) {
@@ -2236,6 +2238,8 @@ void Bench::final_checks()
             pass();
     }
 
+    check_histograms();
+
     // Registers read at the end
     for (auto& check : counter_checks_) {
         auto value = register_values_.find(check.first);
@@ -2426,6 +2430,8 @@ int Bench::report(FILE* out)
                 100.0 * double(measure_.parked) / double(std::max<uint64_t>(1, measure_.packets)));
     }
     for (const auto& line : model_.soak_report())
+        fprintf(out, "%-16s%s\n", line.first.c_str(), line.second.c_str());
+    for (const auto& line : directed_lines_)
         fprintf(out, "%-16s%s\n", line.first.c_str(), line.second.c_str());
     for (const auto& value : register_values_)
         fprintf(out, "register        %-28s 0x%08x\n", value.first.c_str(), value.second);

@@ -313,6 +313,29 @@ private:
     bool measuring_ = false;
     uint64_t stall_words_start_[2] = {0, 0};
     std::map<std::string, uint32_t> register_values_;
+
+    // Directed commands: oversized packets, refused host commands, register
+    // aliases and histogram bins
+    static bool directed_command(const std::string& command);
+    bool execute_directed(Action& action);
+    void send_oversized(Action& action);
+    void send_refused_commands(Action& action);
+    void read_alias(Action& action);
+    void read_histogram(Action& action);
+    void check_histograms();
+
+    struct HistogramRead {
+        int    line = 0;
+        int    histogram = 0;
+        std::vector<int> bins;
+        std::vector<uint64_t> expected;
+        bool   latency = false;
+        double resolution_cycles = 1;
+        int    shift = -1;
+        std::map<int, uint32_t> values;
+    };
+    std::vector<HistogramRead> histogram_reads_;
+    std::vector<std::pair<std::string, std::string>> directed_lines_;
 };
 
 }  // namespace tb

@@ -18,6 +18,7 @@ bool register_address(const std::string& full_name, uint16_t& address)
         {"EPOCH", REG_EPOCH},           {"OPEN_MESSAGES", REG_OPEN_MESSAGES},
         {"SLOT_LIMIT", REG_SLOT_LIMIT}, {"SLOTS_IN_USE", REG_SLOTS_IN_USE},
         {"MATCH_CONTROL", 0x2200},      {"COUNTERS_CLEAR", REG_COUNTERS_CLEAR},
+        {"MATCH_STATUS", 0x2204},
         {"HOST_STATUS", 0x4200},        {"HOLD_QUEUE", 0x100C},
         {"HOST_QUEUE", 0x4204},
         {"HEADER_BUFFER", 0x1010},      {"PARK_STATUS", 0x3010},
