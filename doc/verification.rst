@@ -217,6 +217,13 @@ credit stall                    (credit_stall=0) a sender waited for credits in 
 payload rate                    (min_payload_gbps) a port carried less payload in the measured window
                                 than the case's figure, or the case has no measured window
 time limit                      the case did not finish within its simulated time
+register aliases                (alias) a read of the address differs from the named register read
+                                just before it
+histograms                      (histogram) the bins read hold more or fewer samples than there are
+                                completed messages, a bin differs from the case's count, or
+                                (latency) histogram 0's samples cannot be matched one to one with
+                                the messages, each within the bins its times at the pins allow
+                                (section 5.8)
 =============================== ==========================================================================
 
 Every run ends with a report: traffic per port, host transactions, model
@@ -328,6 +335,16 @@ trace           on [id=, kinds=], count                                       en
                                                                               filtered on an ID and operation
                                                                               kinds; count decodes the last
                                                                               entries into the report
+send_oversized  NAME, packet, payload (257 to 511), port                      sends one packet of the message
+                                                                              with payload_len and payload both
+                                                                              of the given size, so that only
+                                                                              the payload rule is broken
+host_command    opcode (7 to 15), count                                       sends one-word host receive
+                                                                              commands with a reserved opcode
+alias ADDRESS   of, mask                                                      reads the named register, then the
+                                                                              address, and compares the two
+histogram H     bins (list), expect (one count per bin), latency, resolution  reads HISTOGRAM_SHIFT and the bins
+                (cycles, default 1)                                           of histogram H, checked at the end
 =============== ============================================================= ===================================
 
 Each case runs until its last command, then until every message has its
@@ -488,6 +505,31 @@ tb_short_memory_errors_2         one bit of a link in park's next table changed 
                                  released, the other chain then replays whole, the two completions with a
                                  byte changed in one bit carry source_tag_error and the third does not,
                                  and the timer entry still expires
+tb_short_payload_above_256       a data packet of an 800-byte message with payload_len 257 and a 257-byte  interface
+                                 payload (body 273 bytes in 55 data words, as its header says), good CRC
+                                 and the expected sequence. No framing error, retransmit request or
+                                 sequence discard, PROTOCOL_ERRORS 1, no acknowledgment, EXPECTED_SEQUENCE
+                                 and PACKETS_COMMITTED 7, and the message and a later one on the port
+                                 complete
+tb_short_host_command_errors     five host receive commands with the reserved opcode 7, and                interface
+                                 HOST_COMMAND_ERRORS 5 before and after a host_rx reset that restarts the
+                                 host link
+tb_short_register_decode         SCRATCH and IDENT read and SCRATCH written at addresses with bits 1:0      interface
+                                 set, MATCH_CONTROL, MATCH_STATUS and HOST_QUEUE read at their address
+                                 plus 1 to 3 and MATCH_CONTROL written there, zero from addresses that
+                                 differ from a control register in bits 11:8 and from unmapped words of
+                                 every block, and writes to 0x0F14 and 0x0114 ignored. Writes go only to
+                                 addresses that a wrong decode would take to SCRATCH or MATCH_CONTROL,
+                                 never to one that could reach SOFT_RESET or CONTROL
+tb_short_counters_clear          COUNTERS_CLEAR, then 20 single-packet 8-byte messages on port 0 from      interface
+                                 0.5 us after the write leaves the host, one every 0.5 us.
+                                 PACKETS_COMMITTED, HEADERS, WRITTEN, ACKS_SENT, HEADERS_MATCHED and
+                                 MESSAGES_COMPLETE all 20
+tb_short_histograms              five messages sent header last, of 100, 0 and 256 bytes and of 900 and    interface
+                                 700 bytes with 3 and 2 packets parked, the default HISTOGRAM_SHIFT.
+                                 Histogram 1 holds 3 samples in bin 0 and one each in bins 2 and 3, and
+                                 histogram 0 one per message within the bins of section 5.8. Bins 0 to
+                                 15 and 63 of each are read
 ================================ ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review, 2nd n
@@ -737,6 +779,45 @@ through its synchronizer, so the interface's rule that the offer is not valid
 while the SRAM domain is in reset does not hold cycle by cycle. The check now compares steer's take, and no
 slot was taken in reset in any case.
 
+5.8 Histogram bins from times at the pins
+-----------------------------------------
+
+Histogram 0 counts core cycles from a message's first packet to its
+completion inside the device, and the testbench sees both only at the pins.
+The first packet is taken at the last bit of its end word and the completion
+at the start of its transaction on host transmit. The core's count can
+therefore not exceed the time between them, and it falls short of it by the
+fabric receive path of the first packet and the host transmit path of the
+completion. A header and its first host write cross the same two paths
+within the specification's 2 us header latency budget, and a completion
+also waits behind the writes of its own message in the host queue. For a
+message of L bytes in P packets, written as P transactions of 10 header bytes
+and their payload, 10 bytes a host word of 11.67 ns, the core's count C
+therefore lies within the following bounds, where T is the time at the pins
+and f the core clock of 75 MHz with the case's reference offset and 10 ppm
+either way.
+
+* C is at most T f + R.
+* C is at least (T - 2 us - ceil((10 P + L) / 10) x 11.67 ns) f - R, and at
+  least 0.
+
+R is the resolution of the count, 1 cycle by interface, section 3.7, unless
+the case gives a coarser one. The bins allowed are C shifted right by the
+latency shift of HISTOGRAM_SHIFT, read in the same case, at both bounds, and
+bin 63 holds every count beyond it. With the default shift of 8 a bin is
+256 cycles (3.41 us), so a message allows one or two bins. In
+tb_short_histograms at af99a14 the 900-byte message took 22.568 us at the
+pins and allowed bins 5 and 6, the 700-byte one 12.285 us and bins 2 and 3,
+and the single-packet messages 0.75 to 1.11 us and bin 0.
+
+The samples are matched to the messages bin by bin from the lowest, each
+sample taken by the open message whose last allowed bin comes first. A
+message whose last allowed bin passes without a sample, or a sample that no
+open message allows, fails the case. On tb_short_histograms at af99a14,
+histogram 0's checks passed with one sample placed in the first bin each
+message allows and failed with one placed a bin past the last (--inject
+histogram-fit and histogram-late).
+
 6 Make targets
 ==============
 
@@ -847,6 +928,21 @@ tb_short_memory_errors_2         pass    at 752da5e, 80 checks. It failed at af2
                                          twice and nb timed out one packet short, no completion carried
                                          source_tag_error, rt never expired, and nc's check bit could not be
                                          injected
+tb_short_payload_above_256       fail    at af99a14, FRAMING_ERRORS 1, RETRANSMIT_REQUESTS 5,
+                                         SEQUENCE_DISCARDS 9, PACKETS_COMMITTED 0 and PROTOCOL_ERRORS 0
+                                         against 0, 0, 0, 7 and 1, port 0 committing nothing after the
+                                         packet; passes on the RTL of 20ef5d5 (11 s)
+tb_short_host_command_errors     fail    at af99a14, HOST_COMMAND_ERRORS 64 after the host_rx reset
+                                         against 5; passes on the RTL of 20ef5d5 (15 s)
+tb_short_register_decode         fail    at af99a14, 0x0016, 0x0003 and 0x0001 read 0, 0x0F00 reads IDENT,
+                                         0x0114 and 0x0814 read SCRATCH, 0x0F04 CONTROL, 0x0F0C STATUS,
+                                         writes to 0x0015, 0x0017 and 0x2203 ignored, to 0x0F14 and 0x0114
+                                         taken by SCRATCH, MATCH_CONTROL and HOST_QUEUE 0 at their address
+                                         plus 1 to 3; passes on the RTL of 20ef5d5 (31 s)
+tb_short_counters_clear          fail    at af99a14, PACKETS_COMMITTED, HEADERS, WRITTEN, HEADERS_MATCHED
+                                         and MESSAGES_COMPLETE 16 and ACKS_SENT 17 against 20. A copy with
+                                         the clear 10 us ahead of the traffic passed (15 s)
+tb_short_histograms              fail    at af99a14, no sample in histograms 0 and 1 (33 s)
 model cases (6)                  pass
 tb_long_full_rate                fail    at 752da5e, senders waited 1,323 and 1,312 words on credit, 3.026
                                          and 3.023 Gb/s per port against 3.067, 25.8% parked, latency
@@ -870,7 +966,10 @@ tb-x                             pass    at ff879d6, no unknown output, sram_add
 
 A failing case stays in the suite. tests/cases/known_misses.txt lists each
 short case that fails on the present design with its cause (none at
-752da5e, where make tb-short-listed passed 37 of 37). The case runner
+752da5e, where make tb-short-listed passed 37 of 37). At af99a14 it lists
+tb_short_payload_above_256, tb_short_host_command_errors,
+tb_short_register_decode, tb_short_counters_clear and tb_short_histograms,
+which fail as section 7.1 gives. The case runner
 reports a listed failure as MISS, and CI runs the short cases through
 tb-short-listed, which fails on an unlisted failure and on a listed case that
 passes. The long cases' results are recorded in runs/tb_long and in the

@@ -232,6 +232,9 @@ void Bench::read_histogram(Action& a)
 // packet to completion at the pins allows.
 void Bench::check_histograms()
 {
+    struct Allowed {
+        int low, high, record;
+    };
     for (HistogramRead& read : histogram_reads_) {
         std::string where = "histogram " + std::to_string(read.histogram) + " (line " + std::to_string(read.line) + ")";
         if (read.shift < 0 || read.values.size() != read.bins.size()) {
@@ -239,14 +242,63 @@ void Bench::check_histograms()
                  " bins read, HISTOGRAM_SHIFT " + (read.shift < 0 ? "not read" : "read"));
             continue;
         }
-
-        // Samples expected
         std::vector<int> completed;
         for (size_t r = 0; r < model_.records.size(); r++) {
             auto found = observed_.find(r);
             if (found != observed_.end() && found->second.completed)
                 completed.push_back(int(r));
         }
+
+        // Bins each message allows: the core counts at most the time at the
+        // pins and at least that less the path budget and the host time of
+        // the message's writes, give or take the resolution
+        std::vector<Allowed> allowed;
+        if (read.latency) {
+            double core_hz = 75e6 * (1.0 + ppm_ref_ * 1e-6);
+            double scale = double(1u << read.shift);
+            for (int r : completed) {
+                const MessageRecord& record = model_.records[r];
+                const Observed& o = observed_.at(size_t(r));
+                double pins = o.completion_time - record.first_time;
+                int packets = std::max(1, int(o.completion.packets));
+                double write_words = std::ceil((10.0 * packets + double(o.completion.length)) / 10.0);
+                double slack = PATH_BUDGET_PS + write_words * host_.word_period_ps;
+                double high_cycles = pins * 1e-12 * core_hz * (1 + 10e-6) + read.resolution_cycles;
+                double low_cycles =
+                    std::max(0.0, (pins - slack) * 1e-12 * core_hz * (1 - 10e-6) - read.resolution_cycles);
+                Allowed range;
+                range.low = std::min(63, int(std::floor(low_cycles / scale)));
+                range.high = std::min(63, int(std::floor(high_cycles / scale)));
+                range.record = r;
+                allowed.push_back(range);
+                char text[200];
+                snprintf(text, sizeof text, "id %u gen %u: %.3f us first packet to completion at the pins, "
+                         "%.0f to %.0f cycles, bins %d to %d", record.msg_id, record.gen, pins / 1e6, low_cycles,
+                         high_cycles, range.low, range.high);
+                directed_lines_.emplace_back("latency", text);
+                for (int bin = range.low; bin <= range.high; bin++)
+                    if (!std::binary_search(read.bins.begin(), read.bins.end(), bin)) {
+                        fail(where + ": bin " + std::to_string(bin) + " that id " + std::to_string(record.msg_id) +
+                             " allows was not read");
+                        break;
+                    }
+            }
+        }
+
+        // Checker self-test: one sample per message placed at the first bin
+        // it allows (fit) or one bin past the last (late)
+        if (read.latency && (inject == "histogram-fit" || inject == "histogram-late")) {
+            for (auto& value : read.values)
+                value.second = 0;
+            for (const Allowed& range : allowed) {
+                int bin = inject == "histogram-fit" ? range.low : std::min(63, range.high + 1);
+                if (read.values.count(bin))
+                    read.values[bin]++;
+            }
+            injected_ = true;
+        }
+
+        // Samples against completed messages
         uint64_t total = 0;
         std::string counts;
         for (int bin : read.bins) {
@@ -272,45 +324,7 @@ void Bench::check_histograms()
             else
                 pass();
         }
-        if (!read.latency)
-            continue;
-
-        // Bins each message allows: the core counts at most the time at the
-        // pins and at least that less the path budget and the host time of
-        // the message's writes, give or take the resolution
-        double core_hz = 75e6 * (1.0 + ppm_ref_ * 1e-6);
-        double scale = double(1u << read.shift);
-        struct Allowed {
-            int low, high, record;
-        };
-        std::vector<Allowed> allowed;
-        for (int r : completed) {
-            const MessageRecord& record = model_.records[r];
-            const Observed& o = observed_.at(size_t(r));
-            double pins = o.completion_time - record.first_time;
-            int packets = std::max(1, int(o.completion.packets));
-            double write_words = std::ceil((10.0 * packets + double(o.completion.length)) / 10.0);
-            double slack = PATH_BUDGET_PS + write_words * host_.word_period_ps;
-            double high_cycles = pins * 1e-12 * core_hz * (1 + 10e-6) + read.resolution_cycles;
-            double low_cycles = std::max(0.0, (pins - slack) * 1e-12 * core_hz * (1 - 10e-6) - read.resolution_cycles);
-            Allowed range;
-            range.low = std::min(63, int(std::floor(low_cycles / scale)));
-            range.high = std::min(63, int(std::floor(high_cycles / scale)));
-            range.record = r;
-            allowed.push_back(range);
-            char text[200];
-            snprintf(text, sizeof text, "id %u gen %u: %.3f us first packet to completion at the pins, "
-                     "%.0f to %.0f cycles, bins %d to %d", record.msg_id, record.gen, pins / 1e6, low_cycles,
-                     high_cycles, range.low, range.high);
-            directed_lines_.emplace_back("latency", text);
-            for (int bin = range.low; bin <= range.high; bin++)
-                if (!std::binary_search(read.bins.begin(), read.bins.end(), bin)) {
-                    fail(where + ": bin " + std::to_string(bin) + " that id " + std::to_string(record.msg_id) +
-                         " allows was not read");
-                    break;
-                }
-        }
-        if (total != completed.size())
+        if (!read.latency || total != completed.size())
             continue;
 
         // Earliest-deadline matching of samples, bin by bin
