@@ -969,7 +969,10 @@ short case that fails on the present design with its cause (none at
 752da5e, where make tb-short-listed passed 37 of 37). At af99a14 it lists
 tb_short_payload_above_256, tb_short_host_command_errors,
 tb_short_register_decode, tb_short_counters_clear and tb_short_histograms,
-which fail as section 7.1 gives. The case runner
+which fail as section 7.1 gives. make tb-short-listed with TB_JOBS=3 at
+252709b, from an empty build/tb, ran 42 cases in 12 min 15 s including the
+self-test and the harness build. 37 passed, the five listed cases failed, and
+check_misses passed. The case runner
 reports a listed failure as MISS, and CI runs the short cases through
 tb-short-listed, which fails on an unlisted failure and on a listed case that
 passes. The long cases' results are recorded in runs/tb_long and in the

@@ -314,8 +314,7 @@ private:
     uint64_t stall_words_start_[2] = {0, 0};
     std::map<std::string, uint32_t> register_values_;
 
-    // Directed commands: oversized packets, refused host commands, register
-    // aliases and histogram bins
+    // Directed commands and their checks
     static bool directed_command(const std::string& command);
     bool execute_directed(Action& action);
     void send_oversized(Action& action);

@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// directed.cpp  Directed commands: oversized packets, refused commands, histograms
+// directed.cpp  Directed commands for oversized packets, refused commands and histograms
 // ----------------------------------------------------------------------------
 #include <algorithm>
 #include <cmath>
@@ -249,9 +249,9 @@ void Bench::check_histograms()
                 completed.push_back(int(r));
         }
 
-        // Bins each message allows: the core counts at most the time at the
-        // pins and at least that less the path budget and the host time of
-        // the message's writes, give or take the resolution
+        // The core counts at most the time at the pins, and at least that
+        // less the path budget and the host time of the message's writes,
+        // give or take the resolution
         std::vector<Allowed> allowed;
         if (read.latency) {
             double core_hz = 75e6 * (1.0 + ppm_ref_ * 1e-6);
@@ -285,8 +285,8 @@ void Bench::check_histograms()
             }
         }
 
-        // Checker self-test: one sample per message placed at the first bin
-        // it allows (fit) or one bin past the last (late)
+        // For the checker's own test, one sample per message is placed at
+        // the first bin it allows (fit) or one bin past the last (late)
         if (read.latency && (inject == "histogram-fit" || inject == "histogram-late")) {
             for (auto& value : read.values)
                 value.second = 0;
