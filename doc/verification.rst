@@ -939,9 +939,9 @@ tb_short_register_decode         fail    at af99a14, 0x0016, 0x0003 and 0x0001 r
                                          writes to 0x0015, 0x0017 and 0x2203 ignored, to 0x0F14 and 0x0114
                                          taken by SCRATCH, MATCH_CONTROL and HOST_QUEUE 0 at their address
                                          plus 1 to 3; passes on the RTL of 20ef5d5 (31 s)
-tb_short_counters_clear          fail    at af99a14, PACKETS_COMMITTED, HEADERS, WRITTEN, HEADERS_MATCHED
-                                         and MESSAGES_COMPLETE 16 and ACKS_SENT 17 against 20. A copy with
-                                         the clear 10 us ahead of the traffic passed (15 s)
+tb_short_counters_clear          fail    at af99a14, PACKETS_COMMITTED, HEADERS and HEADERS_MATCHED 16,
+                                         MESSAGES_COMPLETE, WRITTEN and ACKS_SENT 17, against 20. A copy
+                                         with the clear 10 us ahead of the traffic passed (15 s)
 tb_short_histograms              fail    at af99a14, no sample in histograms 0 and 1 (33 s)
 model cases (6)                  pass
 tb_long_full_rate                fail    at 752da5e, senders waited 1,323 and 1,312 words on credit, 3.026

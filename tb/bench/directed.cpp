@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// directed.cpp  Directed commands for oversized packets, refused commands and histograms
+// directed.cpp  Oversized packets, refused commands, aliases and histograms
 // ----------------------------------------------------------------------------
 #include <algorithm>
 #include <cmath>
