@@ -801,22 +801,25 @@ either way.
 * C is at least (T - 2 us - ceil((10 P + L) / 10) x 11.67 ns) f - R, and at
   least 0.
 
-R is the resolution of the count, 1 cycle by interface, section 3.7, unless
-the case gives a coarser one. The bins allowed are C shifted right by the
-latency shift of HISTOGRAM_SHIFT, read in the same case, at both bounds, and
-bin 63 holds every count beyond it. With the default shift of 8 a bin is
-256 cycles (3.41 us), so a message allows one or two bins. In
-tb_short_histograms at af99a14 the 900-byte message took 22.568 us at the
-pins and allowed bins 5 and 6, the 700-byte one 12.285 us and bins 2 and 3,
-and the single-packet messages 0.75 to 1.11 us and bin 0.
+R is the resolution of the count, 1 cycle unless the case gives a coarser
+one. The bins allowed are C shifted right by the latency shift of
+HISTOGRAM_SHIFT, read in the same case, at both bounds, and bin 63 holds
+every count beyond it. With the default shift of 8 a bin is 256 cycles
+(3.41 us), so a message allows one or two bins at a resolution of 1 cycle.
+tb_short_histograms gives a resolution of 256 cycles, because the count may
+be kept in steps of 256 cycles, and that adds at most one bin on either
+side. In tb_short_histograms at af99a14 the 900-byte message took 22.568 us
+at the pins and allowed bins 4 to 7, the 700-byte one 12.285 us and bins 1
+to 4, and the single-packet messages 0.75 to 1.11 us and bins 0 and 1. At a
+resolution of 1 cycle they would allow bins 5 and 6, 2 and 3, and 0.
 
 The samples are matched to the messages bin by bin from the lowest, each
 sample taken by the open message whose last allowed bin comes first. A
 message whose last allowed bin passes without a sample, or a sample that no
-open message allows, fails the case. On tb_short_histograms at af99a14,
-histogram 0's checks passed with one sample placed in the first bin each
-message allows and failed with one placed a bin past the last (--inject
-histogram-fit and histogram-late).
+open message allows, fails the case. On tb_short_histograms at af99a14, at
+resolutions of 1 and 256 cycles, histogram 0's checks passed with one sample
+placed in the first bin each message allows and failed with one placed a
+bin past the last (--inject histogram-fit and histogram-late).
 
 6 Make targets
 ==============
@@ -931,18 +934,22 @@ tb_short_memory_errors_2         pass    at 752da5e, 80 checks. It failed at af2
 tb_short_payload_above_256       fail    at af99a14, FRAMING_ERRORS 1, RETRANSMIT_REQUESTS 5,
                                          SEQUENCE_DISCARDS 9, PACKETS_COMMITTED 0 and PROTOCOL_ERRORS 0
                                          against 0, 0, 0, 7 and 1, port 0 committing nothing after the
-                                         packet; passes on the RTL of 20ef5d5 (11 s)
+                                         packet; passes on the RTL of 29f8568 (11 s)
 tb_short_host_command_errors     fail    at af99a14, HOST_COMMAND_ERRORS 64 after the host_rx reset
-                                         against 5; passes on the RTL of 20ef5d5 (15 s)
+                                         against 5; passes on the RTL of 29f8568 (10 s)
 tb_short_register_decode         fail    at af99a14, 0x0016, 0x0003 and 0x0001 read 0, 0x0F00 reads IDENT,
                                          0x0114 and 0x0814 read SCRATCH, 0x0F04 CONTROL, 0x0F0C STATUS,
                                          writes to 0x0015, 0x0017 and 0x2203 ignored, to 0x0F14 and 0x0114
                                          taken by SCRATCH, MATCH_CONTROL and HOST_QUEUE 0 at their address
-                                         plus 1 to 3; passes on the RTL of 20ef5d5 (31 s)
+                                         plus 1 to 3; passes on the RTL of 29f8568 (25 s)
 tb_short_counters_clear          fail    at af99a14, PACKETS_COMMITTED, HEADERS and HEADERS_MATCHED 16,
                                          MESSAGES_COMPLETE, WRITTEN and ACKS_SENT 17, against 20. A copy
-                                         with the clear 10 us ahead of the traffic passed (15 s)
-tb_short_histograms              fail    at af99a14, no sample in histograms 0 and 1 (33 s)
+                                         with the clear 10 us ahead of the traffic passed. Passes on the
+                                         RTL of 29f8568 (11 s)
+tb_short_histograms              fail    at af99a14, no sample in histograms 0 and 1. Passes on the RTL
+                                         of 29f8568 with histogram 0 samples in bins 0 (2), 1, 3 and 6,
+                                         and fails there at a resolution of 1 cycle, a single-packet
+                                         message's sample in bin 1 (25 s)
 model cases (6)                  pass
 tb_long_full_rate                fail    at 752da5e, senders waited 1,323 and 1,312 words on credit, 3.026
                                          and 3.023 Gb/s per port against 3.067, 25.8% parked, latency
