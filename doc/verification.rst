@@ -202,6 +202,13 @@ retransmit requests             a request for a sequence ahead of the mirror's e
 registers                       a read differs from the value the case gives, falls below its lower
                                 bound, or differs from the model's figure (PARKED by more than the
                                 packets free in order, section 2.3)
+register aliases                (alias) a read of the address differs from the named register read
+                                just before it
+histograms                      (histogram) the bins read hold more or fewer samples than there are
+                                completed messages, a bin differs from the case's count, or
+                                (latency) histogram 0's samples cannot be matched one to one with
+                                the messages, each within the bins its times at the pins allow
+                                (section 5.8)
 latency                         the maximum exceeds the case's budget
 completion time                 a complete message completes later than the case's bound after its
                                 last packet reached the pins
@@ -217,13 +224,6 @@ credit stall                    (credit_stall=0) a sender waited for credits in 
 payload rate                    (min_payload_gbps) a port carried less payload in the measured window
                                 than the case's figure, or the case has no measured window
 time limit                      the case did not finish within its simulated time
-register aliases                (alias) a read of the address differs from the named register read
-                                just before it
-histograms                      (histogram) the bins read hold more or fewer samples than there are
-                                completed messages, a bin differs from the case's count, or
-                                (latency) histogram 0's samples cannot be matched one to one with
-                                the messages, each within the bins its times at the pins allow
-                                (section 5.8)
 =============================== ==========================================================================
 
 Every run ends with a report: traffic per port, host transactions, model
@@ -308,6 +308,16 @@ overflow        ctx, capacity                                                 wr
 returns         ctx, count, base                                              overflow slot returns
 register        read NAME [expect= or expect>= mask=], write NAME VALUE       register access, a read compared
                                                                               with a value or a lower bound
+send_oversized  NAME, packet, payload (257 to 511), port                      sends one packet of the message
+                                                                              with payload_len and payload both
+                                                                              of the given size, so that only
+                                                                              the payload rule is broken
+host_command    opcode (7 to 15), count                                       sends one-word host receive
+                                                                              commands with a reserved opcode
+alias ADDRESS   of, mask                                                      reads the named register, then the
+                                                                              address, and compares the two
+histogram H     bins (list), expect (one count per bin), latency, resolution  reads HISTOGRAM_SHIFT and the bins
+                (cycles, default 1)                                           of histogram H, checked at the end
 xoff, xon       none                                                          back-pressure commands
 backpressure    on, off, for                                                  periodic XOFF and XON
 reset DOMAIN    fab0, fab1, host_tx, host_rx, core, sram                      writes the SOFT_RESET bit
@@ -335,16 +345,6 @@ trace           on [id=, kinds=], count                                       en
                                                                               filtered on an ID and operation
                                                                               kinds; count decodes the last
                                                                               entries into the report
-send_oversized  NAME, packet, payload (257 to 511), port                      sends one packet of the message
-                                                                              with payload_len and payload both
-                                                                              of the given size, so that only
-                                                                              the payload rule is broken
-host_command    opcode (7 to 15), count                                       sends one-word host receive
-                                                                              commands with a reserved opcode
-alias ADDRESS   of, mask                                                      reads the named register, then the
-                                                                              address, and compares the two
-histogram H     bins (list), expect (one count per bin), latency, resolution  reads HISTOGRAM_SHIFT and the bins
-                (cycles, default 1)                                           of histogram H, checked at the end
 =============== ============================================================= ===================================
 
 Each case runs until its last command, then until every message has its
@@ -453,6 +453,31 @@ tb_short_forwarding              every data packet of three messages sent on bot
 tb_short_length                  single-packet headers whose payload length differs from the message       interface
                                  length, above and below, and for an empty message: no acknowledgment,
                                  counted as protocol errors, the correct copy then matched
+tb_short_payload_above_256       a data packet of an 800-byte message with payload_len 257 and a 257-byte  interface
+                                 payload (body 273 bytes in 55 data words, as its header says), good CRC
+                                 and the expected sequence. No framing error, retransmit request or
+                                 sequence discard, PROTOCOL_ERRORS 1, no acknowledgment, EXPECTED_SEQUENCE
+                                 and PACKETS_COMMITTED 7, and the message and a later one on the port
+                                 complete
+tb_short_host_command_errors     five host receive commands with the reserved opcode 7, and                interface
+                                 HOST_COMMAND_ERRORS 5 before and after a host_rx reset that restarts the
+                                 host link
+tb_short_register_decode         SCRATCH and IDENT read and SCRATCH written at addresses with bits 1:0      interface
+                                 set, MATCH_CONTROL, MATCH_STATUS and HOST_QUEUE read at their address
+                                 plus 1 to 3 and MATCH_CONTROL written there, zero from addresses that
+                                 differ from a control register in bits 11:8 and from unmapped words of
+                                 every block, and writes to 0x0F14 and 0x0114 ignored. Writes go only to
+                                 addresses that a wrong decode would take to SCRATCH or MATCH_CONTROL,
+                                 never to one that could reach SOFT_RESET or CONTROL
+tb_short_counters_clear          COUNTERS_CLEAR, then 20 single-packet 8-byte messages on port 0 from      interface
+                                 0.5 us after the write leaves the host, one every 0.5 us.
+                                 PACKETS_COMMITTED, HEADERS, WRITTEN, ACKS_SENT, HEADERS_MATCHED and
+                                 MESSAGES_COMPLETE all 20
+tb_short_histograms              five messages sent header last, of 100, 0 and 256 bytes and of 900 and    interface
+                                 700 bytes with 3 and 2 packets parked, the default HISTOGRAM_SHIFT.
+                                 Histogram 1 holds 3 samples in bin 0 and one each in bins 2 and 3, and
+                                 histogram 0 one per message within the bins of section 5.8. Bins 0 to
+                                 15 and 63 of each are read
 tb_short_memory_errors           one and two bits flipped in a steering-table entry, a bitmap word and a   interface
                                  timer word, a chain head's written bit cleared (a slot never written
                                  without a check bit, a broken entry with one), two bits of a chain
@@ -505,31 +530,6 @@ tb_short_memory_errors_2         one bit of a link in park's next table changed 
                                  released, the other chain then replays whole, the two completions with a
                                  byte changed in one bit carry source_tag_error and the third does not,
                                  and the timer entry still expires
-tb_short_payload_above_256       a data packet of an 800-byte message with payload_len 257 and a 257-byte  interface
-                                 payload (body 273 bytes in 55 data words, as its header says), good CRC
-                                 and the expected sequence. No framing error, retransmit request or
-                                 sequence discard, PROTOCOL_ERRORS 1, no acknowledgment, EXPECTED_SEQUENCE
-                                 and PACKETS_COMMITTED 7, and the message and a later one on the port
-                                 complete
-tb_short_host_command_errors     five host receive commands with the reserved opcode 7, and                interface
-                                 HOST_COMMAND_ERRORS 5 before and after a host_rx reset that restarts the
-                                 host link
-tb_short_register_decode         SCRATCH and IDENT read and SCRATCH written at addresses with bits 1:0      interface
-                                 set, MATCH_CONTROL, MATCH_STATUS and HOST_QUEUE read at their address
-                                 plus 1 to 3 and MATCH_CONTROL written there, zero from addresses that
-                                 differ from a control register in bits 11:8 and from unmapped words of
-                                 every block, and writes to 0x0F14 and 0x0114 ignored. Writes go only to
-                                 addresses that a wrong decode would take to SCRATCH or MATCH_CONTROL,
-                                 never to one that could reach SOFT_RESET or CONTROL
-tb_short_counters_clear          COUNTERS_CLEAR, then 20 single-packet 8-byte messages on port 0 from      interface
-                                 0.5 us after the write leaves the host, one every 0.5 us.
-                                 PACKETS_COMMITTED, HEADERS, WRITTEN, ACKS_SENT, HEADERS_MATCHED and
-                                 MESSAGES_COMPLETE all 20
-tb_short_histograms              five messages sent header last, of 100, 0 and 256 bytes and of 900 and    interface
-                                 700 bytes with 3 and 2 packets parked, the default HISTOGRAM_SHIFT.
-                                 Histogram 1 holds 3 samples in bin 0 and one each in bins 2 and 3, and
-                                 histogram 0 one per message within the bins of section 5.8. Bins 0 to
-                                 15 and 63 of each are read
 ================================ ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review, 2nd n

@@ -41,14 +41,15 @@ public:
     void register_read(uint16_t address, std::function<void(uint32_t, double)> done,
                        std::function<void(double)> sent = nullptr);
 
-    // Words sent as they are, for commands the device must refuse
-    void raw_command(const std::vector<uint32_t>& words, std::function<void(double)> sent = nullptr);
-
     // Commands queued from now on wait until release_held gives their time
     void hold_next(bool hold) { hold_ = hold; }
     void release_held(double time);
     void xoff();
     void xon();
+
+    // Words sent as they are, for commands the device must refuse
+    void raw_command(const std::vector<uint32_t>& words, std::function<void(double)> sent = nullptr);
+
     bool link_up() const { return up_; }
     bool xoff_active() const { return xoff_; }
     int credits(int context) const { return credits_[context]; }

@@ -202,6 +202,10 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
 
     // Settings take effect at load
     const std::string& c = action.command;
+    if (directed_command(c)) {
+        actions_.push_back(action);
+        return true;
+    }
     if (c == "name") {
         name = action.words.empty() ? "unnamed" : action.words[0];
         return true;
@@ -296,7 +300,7 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
         "register", "timeout", "overflow", "returns", "message", "post", "send", "traffic",
         "xoff", "xon", "backpressure", "reset", "clock_stop", "measure", "sync", "end", "wait",
         "expire_match", "trace", "inject"};
-    if (!commands.count(c) && !directed_command(c)) {
+    if (!commands.count(c)) {
         error = "unknown command " + c;
         return false;
     }

@@ -185,6 +185,28 @@ private:
     void check_messages();
     void check_acks();
 
+    // Directed commands and their checks
+    static bool directed_command(const std::string& command);
+    bool execute_directed(Action& action);
+    void send_oversized(Action& action);
+    void send_refused_commands(Action& action);
+    void read_alias(Action& action);
+    void read_histogram(Action& action);
+    void check_histograms();
+
+    struct HistogramRead {
+        int    line = 0;
+        int    histogram = 0;
+        std::vector<int> bins;
+        std::vector<uint64_t> expected;
+        bool   latency = false;
+        double resolution_cycles = 1;
+        int    shift = -1;
+        std::map<int, uint32_t> values;
+    };
+    std::vector<HistogramRead> histogram_reads_;
+    std::vector<std::pair<std::string, std::string>> directed_lines_;
+
     // Sources
     std::unique_ptr<LinkSerializer> fab_rx_[2];
     std::unique_ptr<LinkSerializer> host_rx_;
@@ -313,28 +335,6 @@ private:
     bool measuring_ = false;
     uint64_t stall_words_start_[2] = {0, 0};
     std::map<std::string, uint32_t> register_values_;
-
-    // Directed commands and their checks
-    static bool directed_command(const std::string& command);
-    bool execute_directed(Action& action);
-    void send_oversized(Action& action);
-    void send_refused_commands(Action& action);
-    void read_alias(Action& action);
-    void read_histogram(Action& action);
-    void check_histograms();
-
-    struct HistogramRead {
-        int    line = 0;
-        int    histogram = 0;
-        std::vector<int> bins;
-        std::vector<uint64_t> expected;
-        bool   latency = false;
-        double resolution_cycles = 1;
-        int    shift = -1;
-        std::map<int, uint32_t> values;
-    };
-    std::vector<HistogramRead> histogram_reads_;
-    std::vector<std::pair<std::string, std::string>> directed_lines_;
 };
 
 }  // namespace tb
