@@ -476,8 +476,8 @@ tb_short_counters_clear          COUNTERS_CLEAR, then 20 single-packet 8-byte me
 tb_short_histograms              five messages sent header last, of 100, 0 and 256 bytes and of 900 and    interface
                                  700 bytes with 3 and 2 packets parked, the default HISTOGRAM_SHIFT.
                                  Histogram 1 holds 3 samples in bin 0 and one each in bins 2 and 3, and
-                                 histogram 0 one per message within the bins of section 5.8. Bins 0 to
-                                 15 and 63 of each are read
+                                 histogram 0 one per message within the bins of section 5.8 at a
+                                 resolution of 256 cycles. Bins 0 to 15 and 63 of each are read
 tb_short_memory_errors           one and two bits flipped in a steering-table entry, a bitmap word and a   interface
                                  timer word, a chain head's written bit cleared (a slot never written
                                  without a check bit, a broken entry with one), two bits of a chain
@@ -977,7 +977,7 @@ short case that fails on the present design with its cause (none at
 tb_short_payload_above_256, tb_short_host_command_errors,
 tb_short_register_decode, tb_short_counters_clear and tb_short_histograms,
 which fail as section 7.1 gives. make tb-short-listed with TB_JOBS=3 at
-252709b, from an empty build/tb, ran 42 cases in 12 min 15 s including the
+6d5e197, from an empty build/tb, ran 42 cases in 10 min 40 s including the
 self-test and the harness build. 37 passed, the five listed cases failed, and
 check_misses passed. The case runner
 reports a listed failure as MISS, and CI runs the short cases through
