@@ -46,6 +46,10 @@ public:
     void release_held(double time);
     void xoff();
     void xon();
+
+    // Words sent as they are, for commands the device must refuse
+    void raw_command(const std::vector<uint32_t>& words, std::function<void(double)> sent = nullptr);
+
     bool link_up() const { return up_; }
     bool xoff_active() const { return xoff_; }
     int credits(int context) const { return credits_[context]; }
