@@ -849,8 +849,8 @@ module fabric_rx #(
         end
     endgenerate
 
-    // The expected sequence steps by one except at a port reset, when a read
-    // may see one value between the old and zero.
+    // Both halves are reset with the link half, so a port reset shows no
+    // value between the old sequence and zero
     sync_gray #(
         .WIDTH (8)
     ) expected_crossing (
@@ -858,7 +858,7 @@ module fabric_rx #(
         .source_reset      (link_reset),
         .source_count      (expected_seq),
         .destination_clk   (core_clk),
-        .destination_reset (core_reset),
+        .destination_reset (core_reset || port_link_reset),
         .destination_gray  (),
         .destination_count (expected_seen)
     );

@@ -84,7 +84,8 @@ module host_rx #(
     // Resets
     // ========================================================================
 
-    // A reset of either domain resets both halves of the command crossing
+    // A reset of either domain resets both halves of the command and error
+    // crossings
     wire link_reset;
     wire core_side_reset;
 
@@ -381,10 +382,10 @@ module host_rx #(
 
     sync_event error_crossing (
         .source_clk        (host_rx_clk),
-        .source_reset      (host_rx_reset),
+        .source_reset      (link_reset),
         .source_event      (command_error),
         .destination_clk   (core_clk),
-        .destination_reset (core_reset),
+        .destination_reset (core_side_reset),
         .destination_pulse (link_error)
     );
 

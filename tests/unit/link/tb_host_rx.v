@@ -443,6 +443,29 @@ module tb_host_rx;
             errors = errors + 1;
         end
 
+        // A host_rx reset alone resets both halves of the error crossing, so
+        // the count of command errors neither falls nor jumps
+        errors_before = command_errors;
+        for (k = 0; k < 5; k = k + 1)
+            send_command(4'd7, 116'd0, 1);
+        repeat (40) @(posedge core_clk);
+        if (command_errors != errors_before + 5) begin
+            $display("ERROR: %0d command errors after five reserved opcodes, expected %0d",
+                     command_errors, errors_before + 5);
+            errors = errors + 1;
+        end
+        host_reset = 1;
+        repeat (10) @(posedge host_clk);
+        host_reset = 0;
+        for (n = 0; n < 30; n = n + 1)
+            send_word(TRAIN_WORD);
+        repeat (200) @(posedge core_clk);
+        if (command_errors != errors_before + 5 || !status_up) begin
+            $display("ERROR: %0d command errors after a host_rx reset, expected %0d (link up %b)",
+                     command_errors, errors_before + 5, status_up);
+            errors = errors + 1;
+        end
+
         $display("%0d posts, %0d returns, %0d writes, %0d reads", posts_seen, returns_seen,
                  writes_seen, reads_seen);
         if (errors == 0)
