@@ -33,16 +33,18 @@ module regs #(
     output reg  [1:0]          port_enable
 );
 
-    localparam [7:0] IDENT_REGISTER       = 8'h00,
-                     CONTROL_REGISTER     = 8'h04,
-                     SOFT_RESET_REGISTER  = 8'h08,
-                     STATUS_REGISTER      = 8'h0C,
-                     ERROR_FLAGS_REGISTER = 8'h10,
-                     SCRATCH_REGISTER     = 8'h14,
-                     CYCLE_COUNT_REGISTER = 8'h18;
+    localparam [11:0] IDENT_REGISTER       = 12'h000,
+                      CONTROL_REGISTER     = 12'h004,
+                      SOFT_RESET_REGISTER  = 12'h008,
+                      STATUS_REGISTER      = 12'h00C,
+                      ERROR_FLAGS_REGISTER = 12'h010,
+                      SCRATCH_REGISTER     = 12'h014,
+                      CYCLE_COUNT_REGISTER = 12'h018;
 
-    wire own_space = reg_address[15:12] == 4'h0;
-    wire writing   = reg_valid && reg_write && own_space;
+    // Whole 4 KB block decoded, bits 1:0 ignored
+    wire        own_space = reg_address[15:12] == 4'h0;
+    wire [11:0] offset    = {reg_address[11:2], 2'b00};
+    wire        writing   = reg_valid && reg_write && own_space;
 
     // ========================================================================
     // Soft resets
@@ -64,7 +66,7 @@ module regs #(
                 stretch[domain] <= 6'd0;
         end else begin
             for (domain = 0; domain < 6; domain = domain + 1)
-                if (writing && reg_address[7:0] == SOFT_RESET_REGISTER && reg_wdata[domain]) begin
+                if (writing && offset == SOFT_RESET_REGISTER && reg_wdata[domain]) begin
                     stretch[domain]    <= STRETCH_CYCLES;
                     stretching[domain] <= 1'b1;
                 end else if (stretch[domain] != 6'd0) begin
@@ -108,13 +110,13 @@ module regs #(
             cycle_count <= 32'd0;
         end else begin
             cycle_count <= cycle_count + 1'b1;
-            if (writing && reg_address[7:0] == CONTROL_REGISTER)
+            if (writing && offset == CONTROL_REGISTER)
                 port_enable <= reg_wdata[1:0];
-            if (writing && reg_address[7:0] == SCRATCH_REGISTER)
+            if (writing && offset == SCRATCH_REGISTER)
                 scratch <= reg_wdata;
 
             // A new error wins over a clear in the same cycle
-            if (writing && reg_address[7:0] == ERROR_FLAGS_REGISTER)
+            if (writing && offset == ERROR_FLAGS_REGISTER)
                 error_flags <= (error_flags & ~reg_wdata[5:0]) | error_event;
             else
                 error_flags <= error_flags | error_event;
@@ -133,7 +135,7 @@ module regs #(
 
     always @* begin
         own_pick = 32'd0;
-        case (reg_address[7:0])
+        case (offset)
             IDENT_REGISTER:       own_pick = IDENTIFIER;
             CONTROL_REGISTER:     own_pick = {30'd0, port_enable};
             SOFT_RESET_REGISTER:  own_pick = {26'd0, reset_seen | soft_reset};

@@ -698,7 +698,7 @@ module host_tx #(
         else if (flits_held > flits_high)
             flits_high <= flits_held;
 
-    wire selected = reg_valid && !reg_write && reg_address == REGISTER_BASE + 16'h0004;
+    wire selected = reg_valid && !reg_write && reg_address[15:2] == REGISTER_BASE[15:2] + 14'h0001;
 
     always @(posedge core_clk or posedge core_reset)
         if (core_reset) begin

@@ -1256,12 +1256,12 @@ module match_engine (
                                     overflow_take[read_context]};
                 default: ;
             endcase
-        else if (reg_address[15:0] == 16'h2200)
+        else if (reg_address[15:2] == 14'h0880)
             reg_rdata <= {31'd0, compactor_enable};
-        else if (reg_address[15:0] == 16'h2204)
+        else if (reg_address[15:2] == 14'h0881)
             reg_rdata <= {27'd0, headers_in_engine};
 
-        if (reg_valid && reg_write && reg_address == 16'h2200)
+        if (reg_valid && reg_write && reg_address[15:2] == 14'h0880)
             compactor_enable <= reg_wdata[0];
 
         if (reset_copy[3]) begin

@@ -139,6 +139,22 @@ module tb_regs;
         expect_read(16'h1234, 32'hBEEF1234);
         expect_read(16'h5678, 32'hF00D5678);
         expect_read(16'h7F00, 32'd0);
+
+        // Bits 1:0 ignored, the rest of the block reads zero and ignores writes
+        expect_read(16'h0016, 32'hCAFE1234);
+        expect_read(16'h0003, 32'h4C4B0001);
+        write_register(16'h0017, 32'h5A5A0000);
+        expect_read(16'h0014, 32'h5A5A0000);
+        write_register(16'h0015, 32'hCAFE1234);
+        expect_read(16'h0014, 32'hCAFE1234);
+        expect_read(16'h0F00, 32'd0);
+        expect_read(16'h0114, 32'd0);
+        expect_read(16'h0814, 32'd0);
+        expect_read(16'h001C, 32'd0);
+        write_register(16'h0F14, 32'h22222222);
+        write_register(16'h0104, 32'd0);
+        expect_read(16'h0014, 32'hCAFE1234);
+        expect_read(16'h0004, 32'd1);
         if (dut.answers_outside != 0) begin
             $display("ERROR: %0d answers on time reported outside the read window", dut.answers_outside);
             errors = errors + 1;
