@@ -870,6 +870,8 @@ payload_len differs from its msg_length      completion, PROTOCOL_ERRORS of its 
 packet count, context or source that         as above
 disagrees with the packet itself or with
 the open entry, message length above 16,384
+payload_len above 256, or below 256 in a     as above. The link commits such a packet when its body agrees with
+packet other than the last                   its payload_len (Receive-Steering Image Specification, section 3.3)
 newer generation on an open entry, or on     as above, and the open message continues
 a TIMED_OUT entry with parks in flight
 ============================================ ====================================================================

@@ -161,6 +161,12 @@ start word count one each, and an end word whose body length disagrees counts
 one. A packet without its start word and with D data words therefore counts
 D + 1 framing errors. A bad CRC counts one CRC error at the end word.
 
+The link takes the payload length that the packet header gives, 0 to 511, and
+does not apply the limit of section 5.1. A packet with a payload_len above 256
+whose body agrees with it is therefore committed and E advances. Steering then
+drops it as a protocol error (outcome 10 of section 8.2), so it gets no
+acknowledgment.
+
 After a retransmit request the receiver sends no further request until a
 packet with sequence E commits or 4,096 fab cycles (47.8 us) pass, after which
 it asks again. The sender goes back to E and resends from there.
@@ -171,9 +177,11 @@ it asks again. The sender goes back to E and resends from there.
 A committed packet is stored as flits of 16 bytes: flit 0 the packet header,
 flit 1 the match header of a header packet, then the payload 16 bytes per flit
 with the last flit padded with zero. A packet of P payload bytes takes
-1 + (1 for a header packet) + ceil(P / 16) flits, so at most 18. Header packets
-go to the header FIFO of 64 flits (LUT RAM) and other packets to the data FIFO
-of 512 flits (EBR). Each FIFO carries a last flag per flit and crosses from
+1 + (1 for a header packet) + ceil(P / 16) flits, so at most 18 for a packet
+within the limits of section 5.1 and 34 for a payload_len of 511. Steering
+stores at most 16 payload flits of a packet, and only a protocol error carries
+more. Header packets go to the header FIFO of 64 flits (LUT RAM) and other
+packets to the data FIFO of 512 flits (EBR). Each FIFO carries a last flag per flit and crosses from
 fab_clk to core_clk with gray pointers. The write pointer moves only when the
 end word is good, so the core never sees a bad or partial packet.
 

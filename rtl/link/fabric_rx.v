@@ -305,7 +305,6 @@ module fabric_rx #(
                     flit_has_body  <= 1'b1;
                     flit_is_last   <= length_from_header <= 10'd16;
                     length_known   <= 1'b1;
-                    length_bad     <= payload_length > 9'd256;
                     for (next_slot = 0; next_slot < 5; next_slot = next_slot + 1)
                         keep_next_word[next_slot] <= length_from_header > 10'd10 + next_slot[9:0];
                 end else begin

@@ -134,8 +134,9 @@ module steer_capture (
     // ========================================================================
 
     // Payload flits follow the packet header and, for a header packet, the
-    // match header. Flits beyond sixteen cannot come from a checked link and
-    // are not stored.
+    // match header. Flits beyond sixteen belong to a payload length above
+    // 256, which the link commits and the descriptor check drops as a
+    // protocol error, so they are not stored.
     wire       flit_header_packet = flit_number == 5'd0 ? flit[109:104] == 6'd0 : header_packet;
     wire [4:0] payload_index      = flit_number - (flit_header_packet ? 5'd2 : 5'd1);
     wire       payload_flit       = flit_number >= (flit_header_packet ? 5'd2 : 5'd1) && !payload_index[4];

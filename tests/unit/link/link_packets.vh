@@ -4,14 +4,16 @@
 
 // Packet n is a header packet when n is a multiple of three. Every field and
 // payload byte is a function of n, so a checker can rebuild any packet from
-// its message ID.
+// its message ID. Every 23rd packet has a payload length of 257 to 511,
+// which breaks only the steering rules, so the link commits it.
 
 function automatic is_header_packet(input integer n);
     is_header_packet = (n % 3) == 0;
 endfunction
 
 function automatic integer payload_length(input integer n);
-    payload_length = is_header_packet(n) ? (n * 53) % 257 : 1 + (n * 37) % 256;
+    payload_length = (n % 23) == 22    ? 257 + (n * 11) % 255 :
+                     is_header_packet(n) ? (n * 53) % 257 : 1 + (n * 37) % 256;
 endfunction
 
 function automatic integer body_length(input integer n);
