@@ -45,17 +45,23 @@ module stats #(
     // Each event first counts in a local 8-bit pre-counter. A sweep adds one
     // pre-counter per cycle into the RAM, so every pre-counter is emptied at
     // least once per COUNTERS cycles and cannot overflow. A read adds the
-    // pending pre-count of the counter it reads. Register reads and clears
-    // take the RAM port in place of the sweep, which then waits.
+    // pending pre-count of the counter it reads. Register reads take the RAM
+    // port in place of the sweep, which then waits.
+    //
+    // A clear empties every pre-counter at once and restarts the sweep at
+    // counter 0. Until the sweep has passed every counter, each flush writes
+    // its pre-count over the old RAM value, and a read of a counter not yet
+    // passed takes zero for the RAM value, so events keep counting while the
+    // clear runs.
     wire [8*COUNTERS-1:0]  pending;
     reg  [INDEX_WIDTH-1:0] sweep;
-    reg  [INDEX_WIDTH-1:0] clear_index;
     reg                    clearing;
 
     wire                   read_steal  = counter_hit && !reg_write;
-    wire                   port_steal  = counter_hit || clearing;
-    wire [INDEX_WIDTH-1:0] port_index  = counter_hit ? word[INDEX_WIDTH-1:0]
-                                       : clearing    ? clear_index : sweep;
+    wire                   port_steal  = counter_hit;
+    wire [INDEX_WIDTH-1:0] port_index  = counter_hit ? word[INDEX_WIDTH-1:0] : sweep;
+    wire                   clear_flush = clearing && !port_steal && !clear_all;
+    wire                   fresh_read  = clearing && read_steal && word[INDEX_WIDTH-1:0] >= sweep;
 
     // The sweep position and the index of a read have a copy for each group
     // of 16 pre-counters, so that no copy drives more than about 64 loads.
@@ -64,7 +70,7 @@ module stats #(
     // because it waits in that cycle.
     localparam GROUPS = (COUNTERS + 15) / 16;
 
-    wire [INDEX_WIDTH-1:0] sweep_next = port_steal ? sweep
+    wire [INDEX_WIDTH-1:0] sweep_next = clear_all ? 0 : port_steal ? sweep
                                       : (sweep == COUNTERS - 1) ? 0 : sweep + 1'b1;
     wire [8*GROUPS-1:0]    group_pending;
     wire [8*GROUPS-1:0]    group_read;
@@ -95,7 +101,7 @@ module stats #(
     reg [COUNTERS-1:0] sweep_here;
 
     always @(posedge clk)
-        if (reset)
+        if (reset || clear_all)
             sweep_here <= {{(COUNTERS-1){1'b0}}, 1'b1};
         else if (!port_steal)
             sweep_here <= {sweep_here[COUNTERS-2:0], sweep_here[COUNTERS-1]};
@@ -106,7 +112,7 @@ module stats #(
             if (USED[n]) begin : live
                 reg [7:0] count;
                 always @(posedge clk) begin
-                    if (reset || clear_all || clearing || (counter_wc && word == n))
+                    if (reset || clear_all || (counter_wc && word == n))
                         count <= 8'd0;
                     else if (!port_steal && sweep_here[n])
                         count <= {7'd0, event_pulse[n]};
@@ -123,34 +129,30 @@ module stats #(
     // Sweep and clear sequencing
     always @(posedge clk) begin
         if (reset) begin
-            sweep       <= 0;
-            clearing    <= 1'b1;
-            clear_index <= 0;
+            sweep    <= 0;
+            clearing <= 1'b1;
         end else begin
             sweep <= sweep_next;
 
-            if (clear_all) begin
-                clearing    <= 1'b1;
-                clear_index <= 0;
-            end else if (clearing && !counter_hit) begin
-                clear_index <= clear_index + 1'b1;
-                if (clear_index == COUNTERS - 1)
-                    clearing <= 1'b0;
-            end
+            if (clear_all)
+                clearing <= 1'b1;
+            else if (clear_flush && sweep == COUNTERS - 1)
+                clearing <= 1'b0;
         end
     end
 
     // Counter pipeline: the port is read, the RAM output is registered, then
     // the sum is written back. An operation takes the values written back
-    // by the two before it, which its RAM read missed.
+    // by the two before it, which its RAM read missed, unless it starts
+    // from zero.
     reg  [31:0]            counter_ram [0:255];
     reg  [31:0]            counter_q;
     reg  [31:0]            counter_data;
 
-    reg                    first_flush, first_zero, first_read;
+    reg                    first_flush, first_zero, first_read, first_clear, first_fresh;
     reg  [INDEX_WIDTH-1:0] first_index;
     reg  [7:0]             first_count;
-    reg                    second_flush, second_zero, second_read;
+    reg                    second_flush, second_zero, second_read, second_clear;
     reg  [INDEX_WIDTH-1:0] second_index;
     reg  [7:0]             second_count;
     reg                    take_recent, take_earlier;
@@ -162,7 +164,7 @@ module stats #(
     wire [32:0] counter_sum  = {1'b0, counter_base} + {25'd0, second_count};
     wire [31:0] counter_new  = counter_sum[32] ? 32'hFFFFFFFF : counter_sum[31:0];
 
-    wire                   write_enable = second_zero || (second_flush && second_count != 8'd0);
+    wire                   write_enable = second_zero || (second_flush && (second_count != 8'd0 || second_clear));
     wire [INDEX_WIDTH-1:0] write_index  = second_index;
     wire [31:0]            write_data   = second_zero ? 32'd0 : counter_new;
     wire [31:0]            read_value   = counter_new;
@@ -172,23 +174,28 @@ module stats #(
             first_flush  <= 1'b0;
             first_zero   <= 1'b0;
             first_read   <= 1'b0;
+            first_clear  <= 1'b0;
             second_flush <= 1'b0;
             second_zero  <= 1'b0;
             second_read  <= 1'b0;
+            second_clear <= 1'b0;
             recent_valid <= 1'b0;
             earlier_valid <= 1'b0;
         end else begin
             first_flush  <= !port_steal && !clear_all;
-            first_zero   <= counter_wc || (clearing && !counter_hit);
+            first_zero   <= counter_wc;
             first_read   <= read_steal;
+            first_clear  <= clear_flush;
             second_flush <= first_flush;
             second_zero  <= first_zero;
             second_read  <= first_read;
+            second_clear <= first_clear;
             recent_valid <= write_enable;
             earlier_valid <= recent_valid;
         end
 
         first_index  <= port_index;
+        first_fresh  <= clear_flush || fresh_read;
         first_count  <= group_pending[8*sweep[7:4] +: 8];
         second_index <= first_index;
         second_count <= first_read ? group_read[8*first_index[7:4] +: 8] : first_count;
@@ -199,13 +206,13 @@ module stats #(
         earlier_data  <= recent_data;
 
         // Write-back forwarding
-        take_recent  <= write_enable && write_index == first_index;
-        take_earlier <= recent_valid && recent_index == first_index;
+        take_recent  <= write_enable && write_index == first_index && !first_fresh;
+        take_earlier <= recent_valid && recent_index == first_index && !first_fresh;
 
         if (write_enable)
             counter_ram[write_index] <= write_data;
         counter_q    <= counter_ram[port_index];
-        counter_data <= counter_q;
+        counter_data <= first_fresh ? 32'd0 : counter_q;
     end
 
     // ========================================================================
@@ -214,8 +221,6 @@ module stats #(
 
     reg  [4:0] latency_shift;
     reg  [4:0] match_shift;
-    reg        histogram_clearing;
-    reg  [5:0] histogram_clear_index;
 
     wire histogram_hit = reg_valid && unit == 4'h6;
     wire shift_write   = histogram_hit && reg_write && reg_address[11:2] == 10'h000;
@@ -223,26 +228,15 @@ module stats #(
     wire bin_read      = histogram_hit && !reg_write && reg_address[11:10] == 2'b01;
     wire [1:0] bin_histogram = reg_address[9:8];
     wire [5:0] bin_read_index = reg_address[7:2];
+    wire       bins_clear     = reset || hclear_write;
 
     always @(posedge clk) begin
         if (reset) begin
-            latency_shift         <= 5'd8;
-            match_shift           <= 5'd1;
-            histogram_clearing    <= 1'b1;
-            histogram_clear_index <= 6'd0;
-        end else begin
-            if (shift_write) begin
-                latency_shift <= reg_wdata[4:0];
-                match_shift   <= reg_wdata[12:8];
-            end
-            if (hclear_write) begin
-                histogram_clearing    <= 1'b1;
-                histogram_clear_index <= 6'd0;
-            end else if (histogram_clearing) begin
-                histogram_clear_index <= histogram_clear_index + 1'b1;
-                if (histogram_clear_index == 6'd63)
-                    histogram_clearing <= 1'b0;
-            end
+            latency_shift <= 5'd8;
+            match_shift   <= 5'd1;
+        end else if (shift_write) begin
+            latency_shift <= reg_wdata[4:0];
+            match_shift   <= reg_wdata[12:8];
         end
     end
 
@@ -280,16 +274,30 @@ module stats #(
             reg  [5:0]  skid_bin;
             wire        offered    = sample_seen || skid_valid;
             wire [5:0]  offer_bin  = skid_valid ? skid_bin : bin;
-            wire        take       = offered && !own_read && !histogram_clearing;
+            wire        take       = offered && !own_read;
             wire [5:0]  read_index = own_read ? bin_read_index : offer_bin;
 
             always @(posedge clk) begin
-                if (reset || histogram_clearing) begin
+                if (reset) begin
                     skid_valid <= 1'b0;
                 end else if (own_read || skid_valid) begin
                     skid_valid <= own_read ? offered : sample_seen;
                     skid_bin   <= own_read ? offer_bin : bin;
                 end
+            end
+
+            // A clear marks every bin stale at once, and a stale bin is read
+            // as zero until a sample writes it. Samples in flight at the
+            // clear are dropped, so no count from before it is written back.
+            reg  [63:0] stale;
+            reg         stale_q;
+
+            always @(posedge clk) begin
+                if (bins_clear)
+                    stale <= {64{1'b1}};
+                else if (write_valid)
+                    stale[write_bin] <= 1'b0;
+                stale_q <= stale[read_index];
             end
 
             // The RAM read of a sample misses the three writes that follow
@@ -306,7 +314,7 @@ module stats #(
             wire [32:0] increment = {1'b0, base} + 33'd1;
 
             always @(posedge clk) begin
-                if (reset) begin
+                if (bins_clear) begin
                     stage_valid   <= 1'b0;
                     count_valid   <= 1'b0;
                     write_valid   <= 1'b0;
@@ -328,12 +336,10 @@ module stats #(
                 write_bin     <= count_bin;
                 write_value   <= increment[32] ? 32'hFFFFFFFF : increment[31:0];
 
-                if (histogram_clearing)
-                    bin_counts[histogram_clear_index] <= 32'd0;
-                else if (write_valid)
+                if (write_valid)
                     bin_counts[write_bin] <= write_value;
                 bin_q    <= bin_counts[read_index];
-                bin_data <= bin_q;
+                bin_data <= stale_q ? 32'd0 : bin_q;
             end
 
             assign histogram_read[32*h +: 32] = bin_data;

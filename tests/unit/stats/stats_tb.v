@@ -141,6 +141,13 @@ module stats_tb;
             $display("FAIL counter 14 not cleared: %0d", value);
             errors = errors + 1;
         end
+        for (i = 0; i < 191; i = i + 1) begin
+            bus_read(16'h5000 + 4 * i, value);
+            if (value != expected[i]) begin
+                $display("FAIL counter %0d read %0d after counter 14 was cleared, expected %0d", i, value, expected[i]);
+                errors = errors + 1;
+            end
+        end
 
         // Histograms
         for (i = 0; i < 64; i = i + 1) begin
@@ -152,6 +159,48 @@ module stats_tb;
             bus_read(16'h6500 + 4 * i, value);
             if (value != bin_counts[1][i]) begin
                 $display("FAIL histogram 1 bin %0d read %0d expected %0d", i, value, bin_counts[1][i]);
+                errors = errors + 1;
+            end
+        end
+
+        // Events and samples right after COUNTERS_CLEAR and HISTOGRAM_CLEAR
+        // are counted while both clears run, and reads in the clear pass
+        // see only them
+        bus_write(16'h5FF0, 1);
+        bus_write(16'h6004, 1);
+        for (i = 0; i < 192; i = i + 1) expected[i] = 0;
+        for (i = 0; i < 64; i = i + 1) begin bin_counts[0][i] = 0; bin_counts[1][i] = 0; end
+        traffic = 1;
+        repeat (60) @(posedge clk);
+        traffic = 0;
+        repeat (20) @(posedge clk);
+        for (i = 190; i >= 0; i = i - 5) begin
+            bus_read(16'h5000 + 4 * i, value);
+            if (value != expected[i]) begin
+                $display("FAIL counter %0d read %0d in the clear pass, expected %0d", i, value, expected[i]);
+                errors = errors + 1;
+            end
+        end
+        traffic = 1;
+        repeat (100) @(posedge clk);
+        traffic = 0;
+        repeat (20) @(posedge clk);
+        for (i = 0; i < 191; i = i + 1) begin
+            bus_read(16'h5000 + 4 * i, value);
+            if (value != expected[i]) begin
+                $display("FAIL counter %0d read %0d after a clear, expected %0d", i, value, expected[i]);
+                errors = errors + 1;
+            end
+        end
+        for (i = 0; i < 64; i = i + 1) begin
+            bus_read(16'h6400 + 4 * i, value);
+            if (value != bin_counts[0][i]) begin
+                $display("FAIL histogram 0 bin %0d read %0d after a clear, expected %0d", i, value, bin_counts[0][i]);
+                errors = errors + 1;
+            end
+            bus_read(16'h6500 + 4 * i, value);
+            if (value != bin_counts[1][i]) begin
+                $display("FAIL histogram 1 bin %0d read %0d after a clear, expected %0d", i, value, bin_counts[1][i]);
                 errors = errors + 1;
             end
         end
@@ -180,10 +229,15 @@ module stats_tb;
         end
         bus_write(16'h6004, 1);
         repeat (70) @(posedge clk);
-        for (i = 0; i < 64; i = i + 21) begin
+        for (i = 0; i < 64; i = i + 1) begin
             bus_read(16'h6400 + 4 * i, value);
             if (value != 0) begin
                 $display("FAIL histogram 0 bin %0d read %0d after clear", i, value);
+                errors = errors + 1;
+            end
+            bus_read(16'h6500 + 4 * i, value);
+            if (value != 0) begin
+                $display("FAIL histogram 1 bin %0d read %0d after clear", i, value);
                 errors = errors + 1;
             end
         end
