@@ -464,11 +464,24 @@ in the following table.
 === ============================ ==============================================================
 h   Histogram                    Bin of one sample
 === ============================ ==============================================================
-0   message latency              core cycles from the first packet to the completion, shifted right by the latency shift
-1   packets parked per message   packets parked, recorded at completion
+0   message latency              core cycles from the first packet to the completion in steps of 256, shifted right by the latency shift
+1   packets parked per message   packets parked since the entry opened, recorded at completion
 2   match latency                core cycles from header steered to match result written, shifted right by the match shift
 3   message size                 packet count minus 1, recorded at completion
 === ============================ ==============================================================
+
+Histograms 0, 1 and 3 take one sample at every completion, complete or
+incomplete. The message latency is measured on a 17-bit core-cycle counter
+that starts at the core reset. The steering operation that opens the entry
+stores the counter's bits 16:8, and the sample is 256 times the difference
+between those bits at the completion and the stored ones, modulo 512. The
+sample therefore lies within 256 cycles of the time between the two
+operations, and it wraps after 131,072 core cycles (1.75 ms, 16 epochs). A
+message that completes later than that without expiring is counted modulo
+131,072 cycles. A message completed by its timer (outcomes 15 and 18) while
+TIMEOUT is 15 or more gives the sample 0xFFFFFF, which falls in bin 63 at
+every latency shift up to 18. Packets parked include those whose park was
+lost or which were released unreplayed.
 
 3.8 Trace buffer
 ----------------

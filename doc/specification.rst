@@ -563,7 +563,7 @@ Bits       Field              Meaning
 121        chain_valid        a parked chain exists and has not been handed to a replay
 127:122    parks_in_flight    parks admitted and not yet reported done, 0 to 63
 128        source_tag_error   a source and tag parity error was read since the entry opened
-134:129    spare              zero
+134:129    parked             packets parked since the entry opened, 0 to 63
 143:135    check              SECDED over bits 134:0
 ========== ================== =====================================================================
 
@@ -579,6 +579,12 @@ operation that writes the entry back also rewrites the word with new parity,
 and an error checked only by the completion would have been overwritten by
 then. An error read by an operation sets source_tag_error, unless the
 operation opens the entry and so writes a new source.
+
+The start RAM holds per message bits 16:8 of a 17-bit core-cycle counter,
+taken when the entry opens, in 8,192 x 9 bits in 4 EBRs. It is read and
+stored together with the entry and serves only the message latency
+histogram (Receive-Steering Image Interface, section 3.7). It has no
+check bits, because an upset changes one histogram sample and nothing else.
 
 The state encoding is given in the following table.
 
@@ -1533,22 +1539,22 @@ fabric_tx x2   2,000       2       900            2        acknowledgment queue 
 match_engine   24,000      24      24,000         33       key RAM 13,800, comparators 6,100, select 1,500,
                                                            compactor and queues 2,600. Keys and descriptors
                                                            4,096 x 144 (32 EBRs), overflow rings (1)
-steer          5,000       80      4,000          125      table 64, bitmap 32, timer 9, source and tag 16,
-                                                           payload store of 32 packet buffers 4
+steer          5,000       80      4,000          129      table 64, bitmap 32, timer 9, source and tag 16,
+                                                           start 4, payload store of 32 packet buffers 4
 park           4,000       12      1,800          20       next table 16 (next slot, written and parity bits),
                                                            SRAM write and read crossings 2 + 2
 host_tx        3,000       8       2,200          5        host queue and crossing 64 x 167
 host_rx        2,500       4       2,000          1        command crossing 512 x 36, register read mux
 stats          2,000       6       1,800          5        counters 1, histograms 2, trace 2
 ingress, top   none        none    600            0        arbiter, resets, clock monitors
-Total          47,500      144     41,500         198
+Total          47,500      144     41,500         202
 ============== =========== ======= ============== ======== ==================================================
 
-The estimate uses 50% of the LUTs and 95% of the EBRs, so 10 EBRs remain. The
+The estimate uses 50% of the LUTs and 97% of the EBRs, so 6 EBRs remain. The
 steering unit exceeds the requirements' 80 EBRs because the table, bitmap,
 timer and source and tag RAM are sized by 8,192 messages. The later release
 adds a 32-bit payload checksum per message, which needs 8,192 x 32 bits (16
-EBRs), 6 more than remain. It must take them from the park crossings or the
+EBRs), 10 more than remain. It must take them from the park crossings or the
 trace buffer, and this is recorded as an open risk.
 
 11.4 SRAM bandwidth
@@ -1658,7 +1664,7 @@ message done acknowledgment                          a sender holding every ackn
 next table on chip                                   an SRAM reset during a park lost the chain held in the slots,
                                                      and a stale pointer with good ECC could free another's slot
 source and tag RAM, 16 EBRs                          the completion carries source and tag, and the 144-bit entry
-                                                     has 7 spare bits
+                                                     has 6 spare bits, which hold the packets parked
 host link restart with a credit grant at link up     posts or credits lost in a host link reset must not leak credits
 message done deferred while parks are in flight      the chain of a timed-out message must be released before the
                                                      sender may reuse the ID

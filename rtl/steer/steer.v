@@ -720,6 +720,7 @@ module steer #(
     wire [134:0] write_entry;
     wire [63:0]  write_bitmap;
     wire [31:0]  write_source_tag;
+    wire [8:0]   write_start;
     wire [2:0]   write_state_before;
     wire [4:0]   write_outcome;
     wire [13:0]  write_actions;
@@ -733,6 +734,12 @@ module steer #(
     wire         write_source_tag_error;
     reg  [2:0]   slots_held;
     reg  [13:0]  slot_store [0:3];
+
+    // Message clock, bits 16:8 stamped on a message's first packet
+    reg  [16:0]  message_clock;
+
+    always @(posedge core_clk)
+        message_clock <= reset_events ? 17'd0 : message_clock + 17'd1;
 
     steer_pipe pipe (
         .core_clk                   (core_clk),
@@ -762,6 +769,7 @@ module steer #(
         .slots_held                 (slots_held),
         .slot_first                 (slot_store[0]),
         .slot_second                (slot_store[1]),
+        .start_time                 (message_clock[16:8]),
         .write_valid                (write_valid),
         .write_kind                 (write_kind),
         .write_id                   (write_id),
@@ -778,6 +786,7 @@ module steer #(
         .write_entry                (write_entry),
         .write_bitmap               (write_bitmap),
         .write_source_tag           (write_source_tag),
+        .write_start                (write_start),
         .write_state_before         (write_state_before),
         .write_outcome              (write_outcome),
         .write_actions              (write_actions),
@@ -837,6 +846,12 @@ module steer #(
                         (write_valid && write_kind == KIND_RESULT ? release_held : 32'd0);
         end
     end
+
+    // Message latency in units of 256 cycles. The stamp wraps after 16
+    // epochs, so an expiry with a TIMEOUT of 15 epochs or more, which may
+    // come later than that, is taken as beyond every bin.
+    wire [8:0] message_age    = message_clock[16:8] - write_start;
+    wire       latency_beyond = (write_outcome == 5'd15 || write_outcome == 5'd18) && timeout >= 14'd15;
 
     // Match latency from the header steered to its result written
     reg  [15:0] cycle;
@@ -1179,9 +1194,11 @@ module steer #(
         global_events[9]  <= timer_word_error;
         global_events[10] <= write_source_tag_error;
 
-        // Histogram samples: match latency and message size
-        sample_valid <= {act_completion, write_valid && write_kind == KIND_RESULT, 2'b00};
-        sample_value <= {17'd0, write_entry[99:93] - 7'd1, 8'd0, match_latency, 48'd0};
+        // Histogram samples: message size, match latency, packets parked
+        // and message latency
+        sample_valid <= {act_completion, write_valid && write_kind == KIND_RESULT, act_completion, act_completion};
+        sample_value <= {17'd0, write_entry[99:93] - 7'd1, 8'd0, match_latency, 18'd0, write_entry[134:129],
+                         latency_beyond ? 24'hFFFFFF : {7'd0, message_age, 8'd0}};
     end
 
 endmodule

@@ -29,9 +29,12 @@ module steer_apply (
     input  wire [63:0]  bitmap,
     input  wire [31:0]  source_tag,
     input  wire         source_tag_error,
+    input  wire [8:0]   start,
+    input  wire [8:0]   start_time,
     output reg  [134:0] entry_next,
     output reg  [63:0]  bitmap_next,
     output reg  [31:0]  source_tag_next,
+    output reg  [8:0]   start_next,
     output reg  [13:0]  actions,
     output reg  [8:0]   host_length,
     output reg  [4:0]   status,
@@ -94,6 +97,7 @@ module steer_apply (
     wire [6:0]  received    = entry[106:100];
     wire        chain_valid = entry[121];
     wire [5:0]  parks       = entry[127:122];
+    wire [5:0]  parked      = entry[134:129];
     wire        port_ack    = kind != KIND_REPLAY;
     wire        dropped     = result == RESULT_DROPPED;
     wire        unexpected  = result == RESULT_UNEXPECTED;
@@ -165,6 +169,15 @@ module steer_apply (
             entry_next[127:122] = parks + 6'd1;
         else if (park_done)
             entry_next[127:122] = parks - 6'd1;
+
+        // Packets parked since the entry opened, at most 63
+        if (decision[OPEN_AND_PARK])
+            entry_next[134:129] = 6'd1;
+        else if (decision[PARK])
+            entry_next[134:129] = parked + 6'd1;
+
+        // First packet time
+        start_next = opens ? start_time : start;
 
         // Bitmap
         bitmap_next = decision[UNCORRECTABLE] ? 64'd0 : bitmap;

@@ -34,6 +34,9 @@ module steer_pipe (
     input  wire [13:0]  slot_first,
     input  wire [13:0]  slot_second,
 
+    // Time stamped on a message's first packet, in units of 256 core cycles
+    input  wire [8:0]   start_time,
+
     // Write stage
     output reg          write_valid,
     output reg  [2:0]   write_kind,
@@ -51,6 +54,7 @@ module steer_pipe (
     output reg  [134:0] write_entry,
     output reg  [63:0]  write_bitmap,
     output reg  [31:0]  write_source_tag,
+    output reg  [8:0]   write_start,
     output reg  [2:0]   write_state_before,
     output reg  [4:0]   write_outcome,
     output reg  [13:0]  write_actions,
@@ -122,12 +126,13 @@ module steer_pipe (
     localparam UNCORRECTABLE = 21;
     localparam [2:0] KIND_MISC = 3'd7;
 
-    // State word {errors, source and tag, bitmap, entry}. The errors are
-    // those of the RAM word {source and tag parity, bitmap double, bitmap
-    // single, entry double, entry single}, kept only by an operation that
-    // writes nothing back.
-    localparam WORD_WIDTH = 5 + 32 + 64 + 135;
+    // State word {first packet time, errors, source and tag, bitmap, entry}.
+    // The errors are those of the RAM word {source and tag parity, bitmap
+    // double, bitmap single, entry double, entry single}, kept only by an
+    // operation that writes nothing back.
+    localparam WORD_WIDTH = 9 + 5 + 32 + 64 + 135;
     localparam W_ERRORS   = 231;
+    localparam W_START    = 236;
 
     wire [OP_WIDTH-1:0] issue_op = {issue_cancel, issue_ok, issue_source, issue_tag, issue_message_length,
                                     issue_cookie, issue_result_length, issue_address, issue_result,
@@ -178,12 +183,14 @@ module steer_pipe (
     wire [143:0] table_write;
     wire [71:0]  bitmap_write;
     wire [35:0]  source_tag_write;
+    wire [8:0]   start_write;
     wire         store_enable;
     wire [12:0]  store_address;
 
     wire [143:0] table_read;
     wire [71:0]  bitmap_read;
     wire [35:0]  source_tag_read;
+    wire [8:0]   start_read;
 
     // Each array registers the address and write inputs per group of block
     // RAMs and the read data at each block, so the read word arrives in
@@ -216,6 +223,16 @@ module steer_pipe (
         .write_enable  (store_enable),
         .write_address (store_address),
         .write_data    (source_tag_write)
+    );
+
+    steer_bank #(.SLICES(1), .GROUP(1)) start_ram (
+        .clk           (core_clk),
+        .read_address  (issue_id),
+        .read_data     (start_read),
+        .write_clear   (!ready),
+        .write_enable  (store_enable),
+        .write_address (store_address),
+        .write_data    (start_write)
     );
 
     // ========================================================================
@@ -272,6 +289,7 @@ module steer_pipe (
     reg  [134:0]        d_table;
     reg  [63:0]         d_bitmap;
     reg  [31:0]         d_source_tag;
+    reg  [8:0]          d_start;
     reg  [7:0]          d_entry_syndrome;
     reg                 d_entry_parity;
     reg  [6:0]          d_bitmap_syndrome;
@@ -309,6 +327,7 @@ module steer_pipe (
         d_table            <= c_table[134:0];
         d_bitmap           <= c_bitmap[63:0];
         d_source_tag       <= c_source_tag;
+        d_start            <= start_read;
         d_entry_syndrome   <= c_entry_expected[7:0] ^ c_table[142:135];
         d_entry_parity     <= ^c_table;
         d_bitmap_syndrome  <= c_bitmap_expected[6:0] ^ c_bitmap[70:64];
@@ -342,7 +361,7 @@ module steer_pipe (
     always @(posedge core_clk) begin
         s_valid     <= !core_reset && d_valid;
         s_op        <= cancel_check(d_op);
-        s_read      <= {d_source_tag_error, d_bitmap_double, d_bitmap_single,
+        s_read      <= {d_start, d_source_tag_error, d_bitmap_double, d_bitmap_single,
                         d_entry_double || d_entry_corrected[2:0] > 3'd5, d_entry_single,
                         d_source_tag, d_bitmap_corrected, d_entry_corrected};
     end
@@ -695,6 +714,7 @@ module steer_pipe (
     wire [134:0] apply_entry;
     wire [63:0]  apply_bitmap;
     wire [31:0]  apply_source_tag;
+    wire [8:0]   apply_start;
     wire [13:0]  apply_actions;
     wire [8:0]   apply_host_length;
     wire [4:0]   apply_status;
@@ -727,9 +747,12 @@ module steer_pipe (
         .bitmap             (p_word[198:135]),
         .source_tag         (p_word[230:199]),
         .source_tag_error   (p_report[4]),
+        .start              (p_word[W_START +: 9]),
+        .start_time         (start_time),
         .entry_next         (apply_entry),
         .bitmap_next        (apply_bitmap),
         .source_tag_next    (apply_source_tag),
+        .start_next         (apply_start),
         .actions            (apply_actions),
         .host_length        (apply_host_length),
         .status             (apply_status),
@@ -762,6 +785,7 @@ module steer_pipe (
         write_entry                <= apply_entry;
         write_bitmap               <= apply_bitmap;
         write_source_tag           <= apply_source_tag;
+        write_start                <= apply_start;
         write_errors               <= p_errors_out;
         write_state                <= p_state_next;
         write_store                <= p_store;
@@ -781,7 +805,7 @@ module steer_pipe (
         write_source_tag_error     <= p_valid && p_report[4];
     end
 
-    assign write_word = {write_errors, write_source_tag, write_bitmap, write_entry};
+    assign write_word = {write_start, write_errors, write_source_tag, write_bitmap, write_entry};
 
     assign timer_write        = !ready || write_timer;
     assign timer_write_id     = ready ? write_id : clear_address[12:0];
@@ -811,6 +835,7 @@ module steer_pipe (
     assign bitmap_write     = {write_bitmap_check, write_bitmap};
     assign source_tag_write = {^write_source_tag[31:24], ^write_source_tag[23:16], ^write_source_tag[15:8],
                                ^write_source_tag[7:0], write_source_tag};
+    assign start_write      = write_start;
 
     always @(posedge core_clk) begin
         history_valid[1] <= !core_reset && write_valid;

@@ -118,6 +118,7 @@ module pipe_tb;
         .slots_held                 (slots_held),
         .slot_first                 (next_slot),
         .slot_second                (next_slot + 14'd1),
+        .start_time                 (9'd0),
         .write_valid                (write_valid),
         .write_kind                 (write_kind),
         .write_id                   (write_id),

@@ -274,6 +274,7 @@ module steer_reference (
                 entry_next[120:107] = slot;
                 entry_next[121]     = 1'b1;
                 entry_next[127:122] = 6'd1;
+                entry_next[134:129] = 6'd1;
                 chain               = 15'd0;
                 actions[ACTION_PARK] = 1'b1;
                 actions[ACTION_ACK]  = 1'b1;
@@ -294,6 +295,7 @@ module steer_reference (
             entry_next[120:107]  = slot;
             entry_next[121]      = 1'b1;
             entry_next[127:122]  = parks + 6'd1;
+            entry_next[134:129]  = entry[134:129] + 6'd1;
             actions[ACTION_PARK] = 1'b1;
             actions[ACTION_ACK]  = 1'b1;
         end

@@ -493,6 +493,59 @@ module steer_tb;
         end
     end
 
+    // Histogram samples of a completion: message latency within the 256
+    // cycles of its resolution of the cycles since the entry opened, and
+    // the packets parked since then. Taken from the write stage, because
+    // the samples leave steer without their message ID.
+    integer    open_cycle   [0:8191];
+    integer    parks_seen   [0:8191];
+    integer    latency_expected, parked_expected, latency_samples = 0, parked_samples = 0;
+    reg        sample_due = 0;
+    reg        sample_beyond = 0;
+    reg [12:0] sample_id;
+
+    always @(posedge clk) begin
+        if (sample_due) begin
+            if (sample_valid[1:0] != 2'b11)
+                fail("no latency and parked samples with a completion");
+            else begin
+                latency_samples = latency_samples + 1;
+                parked_samples  = parked_samples + 1;
+                if (sample_beyond ? sample_value[23:0] != 24'hFFFFFF
+                                  : (sample_value[7:0] != 8'd0 || sample_value[23:0] > latency_expected + 256 ||
+                                     sample_value[23:0] + 256 < latency_expected)) begin
+                    $display("ERROR %0d: ID %0d latency sample %0d, expected %0d within 256", cycle, sample_id,
+                             sample_value[23:0], latency_expected);
+                    errors = errors + 1;
+                end
+                if (sample_value[47:24] != parked_expected) begin
+                    $display("ERROR %0d: ID %0d parked sample %0d, expected %0d", cycle, sample_id,
+                             sample_value[47:24], parked_expected);
+                    errors = errors + 1;
+                end
+            end
+        end else if (sample_valid[1:0] != 2'b00)
+            fail("latency or parked sample without a completion");
+
+        sample_due <= 1'b0;
+        if (dut.write_valid) begin
+            if (dut.write_actions[9]) begin
+                open_cycle[dut.write_id] = cycle;
+                parks_seen[dut.write_id] = 0;
+            end
+            if (dut.write_actions[4])
+                parks_seen[dut.write_id] = parks_seen[dut.write_id] + 1;
+            if (dut.write_actions[7]) begin
+                sample_due       <= 1'b1;
+                sample_id        <= dut.write_id;
+                sample_beyond    <= (dut.write_outcome == 5'd15 || dut.write_outcome == 5'd18) &&
+                                    dut.timeout >= 14'd15;
+                latency_expected  = cycle - open_cycle[dut.write_id];
+                parked_expected   = parks_seen[dut.write_id];
+            end
+        end
+    end
+
     // Once a write's first beat is offered, every later beat is offered in
     // the cycle after the one before is accepted
     reg write_open = 0;
@@ -642,6 +695,8 @@ module steer_tb;
             match_hold[i]    = 1'b0;
             buffer_length[i] = 15'd16384;
             completions[i]   = 0;
+            open_cycle[i]    = 0;
+            parks_seen[i]    = 0;
             acks[i]          = 0;
             dones[i]         = 0;
             current_gen[i]   = 5'd0;
@@ -667,6 +722,11 @@ module steer_tb;
 
         run_scenarios;
 
+        if (latency_samples != host_completions || parked_samples != host_completions) begin
+            $display("ERROR %0d: %0d latency and %0d parked samples for %0d completions", cycle,
+                     latency_samples, parked_samples, host_completions);
+            errors = errors + 1;
+        end
         $display("steer_tb: %0d host writes, %0d completions, %0d parked, %0d replayed, %0d released, %0d errors",
                  host_writes, host_completions, parked_count, replayed_count, released_count, errors);
         if (errors == 0) $display("PASS");
