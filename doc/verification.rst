@@ -689,7 +689,7 @@ link events (7 per port)       core_clk, core         4       1       504, 4, 1
 acknowledgment and done sent   core_clk, core         4       1       144, 4, 1
 host_rx command FIFO write     host_rx_clk, link half 1       1       38, 1, 1
 host_rx command FIFO read      core_clk, core half    -       1       38, 45 to 63, 1
-host_rx command error event    core_clk, core         4       1       36, 4, none offered
+host_rx command error event    core_clk, core half    4       1       36, 4, none offered
 posts                          core_clk, match engine 23      1       36, 23, 1
 overflow slot returns          core_clk, match engine 23      1       36, 23, 1
 register read data             core_clk, host_tx core 2       2       39, 2, 2

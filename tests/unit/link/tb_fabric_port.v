@@ -240,6 +240,7 @@ module tb_fabric_port;
     integer current        = -1;
     integer goback_seq     = -1;
     integer target;
+    integer committed_target;
     reg     peer_linked    = 0;
     reg     sending        = 0;
     reg [31:0] peer_crc;
@@ -322,9 +323,9 @@ module tb_fabric_port;
                         else
                             data_credits = data_credits + tx_message[21:13];
                         credit_messages = credit_messages + 1;
-                        target = next_packet - 1 - ((seq_of(next_packet - 1) - tx_message[7:0]) & 255);
-                        if (target > committed_upto)
-                            committed_upto = target;
+                        committed_target = next_packet - 1 - ((seq_of(next_packet - 1) - tx_message[7:0]) & 255);
+                        if (committed_target > committed_upto)
+                            committed_upto = committed_target;
                     end else if (tx_message[22] == 1'b0) begin
                         goback_seq = tx_message[7:0];
                         retransmits_seen = retransmits_seen + 1;
