@@ -26,7 +26,7 @@ BUDGETS = [
     ("fabric_rx x2",  ["fabric_rx"],                                5000,       8,    4200,       8),
     ("fabric_tx x2",  ["fabric_tx"],                                2000,       2,     900,       2),
     ("match_engine",  ["match_engine"],                            24000,      24,   24000,      33),
-    ("steer",         ["steer"],                                    5000,      80,    4000,     125),
+    ("steer",         ["steer"],                                    5000,      80,    4000,     129),
     ("park",          ["park"],                                     4000,      12,    1800,      20),
     ("host_tx",       ["host_tx"],                                  3000,       8,    2200,       5),
     ("host_rx",       ["host_rx", "regs"],                          2500,       4,    2000,       1),
