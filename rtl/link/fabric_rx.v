@@ -305,7 +305,6 @@ module fabric_rx #(
                     flit_has_body  <= 1'b1;
                     flit_is_last   <= length_from_header <= 10'd16;
                     length_known   <= 1'b1;
-                    length_bad     <= payload_length > 9'd256;
                     for (next_slot = 0; next_slot < 5; next_slot = next_slot + 1)
                         keep_next_word[next_slot] <= length_from_header > 10'd10 + next_slot[9:0];
                 end else begin
@@ -849,8 +848,8 @@ module fabric_rx #(
         end
     endgenerate
 
-    // The expected sequence steps by one except at a port reset, when a read
-    // may see one value between the old and zero.
+    // Both halves are reset with the link half, so a port reset shows no
+    // value between the old sequence and zero
     sync_gray #(
         .WIDTH (8)
     ) expected_crossing (
@@ -858,7 +857,7 @@ module fabric_rx #(
         .source_reset      (link_reset),
         .source_count      (expected_seq),
         .destination_clk   (core_clk),
-        .destination_reset (core_reset),
+        .destination_reset (core_reset || port_link_reset),
         .destination_gray  (),
         .destination_count (expected_seen)
     );
