@@ -66,6 +66,25 @@ void HostAgent::register_write(uint16_t address, uint32_t data, std::function<vo
     commands_.push_back(std::move(command));
 }
 
+void HostAgent::register_write_at(uint16_t address, uint32_t data, double not_before,
+                                  std::function<void(double)> sent)
+{
+    Command command;
+    command.words = encode_register_write(address, data);
+    command.sent  = std::move(sent);
+    command.not_before = not_before;
+    commands_.push_back(std::move(command));
+}
+
+void HostAgent::abandon_read()
+{
+    if (!read_pending_)
+        return;
+    stats.abandoned_reads++;
+    read_pending_ = false;
+    read_done_ = nullptr;
+}
+
 void HostAgent::register_read(uint16_t address, std::function<void(uint32_t, double)> done,
                               std::function<void(double)> sent)
 {
@@ -301,6 +320,13 @@ void HostAgent::on_tx_word(const uint8_t* symbols, double time)
     if (train) {
         stats.tx_train_words++;
         live_run_ = 0;
+
+        // The host drops a transaction that training words cut
+        if (!partial_.empty()) {
+            stats.cut_transactions++;
+            partial_.clear();
+            need_ = -1;
+        }
         if (++train_run_ >= 4 && (up_ || !training_ || partial_.size()))
             link_down(time);
         return;

@@ -21,7 +21,7 @@ struct HostStats {
              framing_errors = 0, reserved_errors = 0, xoff_violations = 0, max_skid_words = 0,
              link_restarts = 0, posts_sent = 0, returns_sent = 0, register_writes = 0,
              register_reads = 0, credit_excess = 0, xoff_sent = 0, abandoned_reads = 0,
-             cut_errors = 0, post_stall_words = 0;
+             cut_errors = 0, post_stall_words = 0, cut_transactions = 0;
 };
 
 class HostAgent {
@@ -40,6 +40,13 @@ public:
     void register_write(uint16_t address, uint32_t data, std::function<void(double)> sent = nullptr);
     void register_read(uint16_t address, std::function<void(uint32_t, double)> done,
                        std::function<void(double)> sent = nullptr);
+
+    // A register write that leaves the host no earlier than the given time
+    void register_write_at(uint16_t address, uint32_t data, double not_before,
+                           std::function<void(double)> sent = nullptr);
+
+    // The outstanding register read is given up, its data never expected
+    void abandon_read();
 
     // Commands queued from now on wait until release_held gives their time
     void hold_next(bool hold) { hold_ = hold; }

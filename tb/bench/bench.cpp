@@ -273,6 +273,8 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
                 no_post_stall_ = key.second == "0";
             else if (key.first == "post_credits")
                 post_credits_expected_ = int(parse_number(key.second));
+            else if (key.first == "kept")
+                kept_check_ = key.second == "1";
             else
                 counter_checks_.emplace_back(key.first, key.second);
         }
@@ -295,7 +297,7 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
     static const std::set<std::string> commands = {
         "register", "timeout", "overflow", "returns", "message", "post", "send", "traffic",
         "xoff", "xon", "backpressure", "reset", "clock_stop", "measure", "sync", "end", "wait",
-        "expire_match", "trace", "inject"};
+        "expire_match", "trace", "inject", "soft_reset", "done_within", "up_pulse", "link_check"};
     if (!commands.count(c)) {
         error = "unknown command " + c;
         return false;
@@ -323,6 +325,8 @@ double Bench::next_time() const
                          ref_next_});
     if (!pins_.board_reset_n)
         t = std::min(t, reset_release_ps_);
+    if (pulse_at_ >= 0)
+        t = std::min(t, pulse_at_);
     return t;
 }
 
@@ -375,6 +379,7 @@ void Bench::step(double time)
     }
     if (!pins_.board_reset_n && time >= reset_release_ps_)
         pins_.board_reset_n = true;
+    up_pulse_tick(time);
 
     // A held access after a link reset goes once the link is up again
     if (first_pending_ >= 0 && first_access_[first_pending_].after_link && host_.link_up() &&
@@ -474,7 +479,8 @@ void Bench::watch_resets(double time, uint8_t resets)
             if (reset_written_ >= 0 && time >= reset_written_)
                 soft_seen_ |= uint8_t(1 << d);
             bool expected = reset_written_ >= 0 && time - reset_written_ < 20 * US &&
-                            (reset_domain_ == d || reset_domain_ == 4);
+                            (reset_domain_ == d || reset_domain_ == 4 ||
+                             (reset_mask_written_ == reset_written_ && ((reset_mask_ >> d) & 1)));
             bool board = !pins_.board_reset_n || time < reset_release_ps_ + 5 * US;
             if (reset_written_ >= 0 && !expected && !board && time - reset_written_ < 20 * US)
                 fail(std::string(names[d]) + " reset asserted by a soft reset of " + names[reset_domain_]);
@@ -919,6 +925,14 @@ bool Bench::execute(Action& a)
 
     if (c == "inject")
         return inject_error(a);
+    if (c == "soft_reset")
+        return soft_reset_command(a);
+    if (c == "done_within")
+        return done_within_command(a);
+    if (c == "up_pulse")
+        return up_pulse_command(a);
+    if (c == "link_check")
+        return link_check_command(a);
 
     if (c == "xoff") {
         host_.xoff();
@@ -1725,6 +1739,7 @@ void Bench::on_commit(int port, const FabricPacket& packet, double time, int mes
                 h.pkt_index, h.pkt_count);
     sends_[packet_key(h.msg_id, h.gen, h.pkt_index)]++;
     model_.packet(time, port, packet);
+    trigger_on_commit(packet, time, message);
     if (message >= 0) {
         TrafficMessage& m = messages_[message];
         if (packet.is_header() && m.header_commit < 0)
@@ -1758,6 +1773,7 @@ void Bench::on_tx_message(int port, const TxMessage& m, double)
     }
     if (m.kind != TxKind::MessageDone)
         return;
+    note_done(m.msg_id, m.gen);
     if (m.timed_out)
         model_.observed_expiry(now_, m.msg_id, m.gen);
 
@@ -1876,6 +1892,7 @@ void Bench::on_host_transaction(const HostTransaction& t, double start, double)
                     pass();
             }
         } else {
+            note_completion(t.completion);
             o.completed = true;
             o.completion = t.completion;
             o.completion_time = start;
@@ -2149,6 +2166,7 @@ void Bench::final_checks()
 
     check_messages();
     check_acks();
+    check_kept_transactions();
     for (const std::string& text : model_.soak_check())
         fail(text);
 
@@ -2441,11 +2459,325 @@ int Bench::report(FILE* out)
                 access.after_link ? "the host link's return" : "the domain reset's release",
                 (access.read_sent - from) / host_.word_period_ps);
     }
+    report_kept_transactions(out);
     for (const std::string& text : failure_text)
         fprintf(out, "failure         %s\n", text.c_str());
     fprintf(out, "checks          %llu passed, %d failed\n", (unsigned long long)checks, failures);
     fprintf(out, "%s %s\n", failures == 0 && finished_ ? "PASS" : "FAIL", name.c_str());
     return failures == 0 && finished_ ? 0 : 1;
+}
+
+// ============================================================================
+// Soft resets timed to a commit, kept transactions, dones, host link state
+// ============================================================================
+
+// soft_reset DOMAINS [commit=first|NAME] [delay=TIME] writes SOFT_RESET with
+// the bits of every domain listed, at once or the delay after the next packet
+// committed (first) or after the header of message NAME is committed
+bool Bench::soft_reset_command(Action& a)
+{
+    static const std::map<std::string, int> bits = {
+        {"fab0", 0}, {"fab1", 1}, {"host_tx", 2}, {"host_rx", 3}, {"sram", 5}};
+    uint32_t mask = 0;
+    std::stringstream list(a.words.empty() ? std::string() : a.words[0]);
+    std::string domain;
+    while (std::getline(list, domain, ',')) {
+        if (!bits.count(domain)) {
+            fail("line " + std::to_string(a.line) + ": soft_reset cannot take domain '" + domain + "'");
+            return true;
+        }
+        mask |= 1u << bits.at(domain);
+    }
+    if (!mask) {
+        fail("line " + std::to_string(a.line) + ": soft_reset needs a domain");
+        return true;
+    }
+    double delay = a.keys.count("delay") ? parse_time(a.keys["delay"]) : 0;
+    if (!a.keys.count("commit")) {
+        write_soft_reset(mask, now_ + delay);
+        return true;
+    }
+    ResetTrigger trigger;
+    trigger.mask = mask;
+    trigger.delay_ps = delay;
+    trigger.line = a.line;
+    if (a.keys["commit"] != "first") {
+        if (!named_.count(a.keys["commit"])) {
+            fail("line " + std::to_string(a.line) + ": unknown message " + a.keys["commit"]);
+            return true;
+        }
+        trigger.message = named_[a.keys["commit"]];
+    }
+    reset_triggers_.push_back(trigger);
+    return true;
+}
+
+void Bench::write_soft_reset(uint32_t mask, double not_before)
+{
+    host_.register_write_at(REG_SOFT_RESET, mask, not_before,
+                            [this, mask](double t) { soft_reset_written(t, mask); });
+}
+
+void Bench::soft_reset_written(double time, uint32_t mask)
+{
+    loss_windows_.push_back(time);
+    reset_written_ = time;
+    reset_mask_ = mask;
+    reset_mask_written_ = time;
+    for (int d = 0; d < 6; d++)
+        if ((mask >> d) & 1) {
+            reset_domain_ = d;
+            break;
+        }
+    if (mask & 0x0C)
+        uncertain_from_ = time - 10 * US;
+    if (verbose)
+        fprintf(stderr, "%.3f us SOFT_RESET 0x%02x left the host\n", time / US, mask);
+}
+
+void Bench::trigger_on_commit(const FabricPacket& packet, double time, int message)
+{
+    for (size_t k = 0; k < reset_triggers_.size(); k++) {
+        const ResetTrigger& trigger = reset_triggers_[k];
+        if (trigger.message >= 0 && (trigger.message != message || !packet.is_header()))
+            continue;
+        write_soft_reset(trigger.mask, time + trigger.delay_ps);
+        reset_triggers_.erase(reset_triggers_.begin() + long(k));
+        return;
+    }
+}
+
+// done_within NAME time=TIME: the sender must hold NAME's message done at the
+// latest TIME after both ports were last seen up together
+bool Bench::done_within_command(Action& a)
+{
+    DoneWait& w = done_wait_;
+    std::string label = a.words.empty() ? std::string() : a.words[0];
+    if (!named_.count(label)) {
+        fail("line " + std::to_string(a.line) + ": unknown message " + label);
+        return true;
+    }
+    if (!w.active) {
+        w = DoneWait();
+        w.active = true;
+        w.message = named_[label];
+        w.within_ps = a.keys.count("time") ? parse_time(a.keys["time"]) : 40 * US;
+    }
+    TrafficMessage& m = messages_[w.message];
+    if (m.done) {
+        w.active = false;
+        pass();
+        return true;
+    }
+    if (!sender_[0].running() || !sender_[1].running())
+        w.ports_up = -1;
+    else if (w.ports_up < 0)
+        w.ports_up = now_;
+    if (w.ports_up < 0 || now_ < w.ports_up + w.within_ps)
+        return false;
+
+    int acked = 0;
+    for (int count : m.acks)
+        acked += count > 0;
+    char text[240];
+    snprintf(text, sizeof text, "%s (id %u gen %u): no message done %.0f us after both ports were up again at %.3f us, "
+             "with %d of %zu packets acknowledged", label.c_str(), m.msg_id, m.gen, w.within_ps / US, w.ports_up / US,
+             acked, m.packets.size());
+    fail(text);
+
+    // The message is given up so that the case can end
+    m.done = true;
+    id_busy_[m.msg_id] = 0;
+    active_.erase((uint32_t(m.msg_id) << 5) | m.gen);
+    w.active = false;
+    return true;
+}
+
+// up_pulse delay=TIME offset=TIME: after the next release of the host_rx
+// domain reset, host_rx's link-up flag is set for the rest of its link clock
+// cycle. That is the pulse a host_rx reset makes when it clears the flag less
+// than a core cycle after the 16th training word set it.
+bool Bench::up_pulse_command(Action& a)
+{
+    UpPulse& p = up_pulse_;
+    if (!p.active) {
+        p.active = true;
+        p.armed = now_;
+        p.delay_ps = a.keys.count("delay") ? parse_time(a.keys["delay"]) : 100e3;
+        p.offset_ps = a.keys.count("offset") ? parse_time(a.keys["offset"]) : 0;
+    }
+    if (reset_fall_[3] < p.armed)
+        return false;
+    pulse_at_ = reset_fall_[3] + p.delay_ps + p.offset_ps;
+    p.active = false;
+    return true;
+}
+
+void Bench::up_pulse_tick(double time)
+{
+    if (pulse_at_ < 0 || time < pulse_at_)
+        return;
+    pulse_at_ = -1;
+    static const char* path = "device.receive_host.host_up";
+    uint64_t value = 0;
+    if (!memory || !memory(path, -1, value, false)) {
+        fail(std::string("up_pulse: ") + path + " cannot be reached through VPI");
+        return;
+    }
+    if (value) {
+        fail(std::string("up_pulse: ") + path + " is already high, the host link is up");
+        return;
+    }
+    value = 1;
+    memory(path, -1, value, true);
+    up_pulse_.pulses++;
+    up_pulse_.at = time;
+    if (verbose)
+        fprintf(stderr, "%.6f us host_up pulse\n", time / US);
+}
+
+// link_check within=TIME: once the host link is up again, a read of IDENT
+// must be answered and every context must hold 16 post credits within TIME
+bool Bench::link_check_command(Action& a)
+{
+    LinkCheck& c = link_check_;
+    if (!c.active) {
+        c = LinkCheck();
+        c.active = true;
+        c.line = a.line;
+        c.within_ps = a.keys.count("within") ? parse_time(a.keys["within"]) : 20 * US;
+    }
+    if (!host_.link_up()) {
+        c.up = -1;
+        return false;
+    }
+    if (c.up < 0)
+        c.up = host_.up_time;
+    if (!c.asked) {
+        c.asked = true;
+        host_.register_read(REG_IDENT, [this](uint32_t value, double) {
+            link_check_.answered = true;
+            if (value != IDENT_VALUE)
+                fail("link check: IDENT read " + std::to_string(value));
+        });
+    }
+    std::string short_contexts;
+    for (int k = 0; k < 8; k++)
+        if (host_.pending_posts(k) == 0 && host_.credits(k) != HostAgent::CREDITS_PER_CONTEXT)
+            short_contexts += " " + std::to_string(k) + ":" + std::to_string(host_.credits(k));
+    if (c.answered && short_contexts.empty()) {
+        link_checks_++;
+        c.active = false;
+        pass();
+        return true;
+    }
+    if (now_ < c.up + c.within_ps)
+        return false;
+
+    char text[300];
+    snprintf(text, sizeof text, "line %d: %.0f us after the host link came up at %.3f us%s%s%s", c.line,
+             c.within_ps / US, c.up / US, c.answered ? "" : ", the IDENT read is not answered",
+             short_contexts.empty() ? "" : ", post credits below 16 (context:credits)", short_contexts.c_str());
+    fail(text);
+    link_check_failures_++;
+    if (!c.answered)
+        host_.abandon_read();
+    c.active = false;
+    return true;
+}
+
+void Bench::note_done(uint16_t msg_id, uint8_t gen)
+{
+    dones_received_.insert((uint32_t(msg_id) << 5) | gen);
+}
+
+void Bench::note_completion(const CompletionFields& completion)
+{
+    int count = 1;
+    if (inject == "completion-twice" && !injected_) {
+        count = 2;
+        injected_ = true;
+    }
+    completions_seen_[(uint32_t(completion.msg_id) << 5) | completion.gen] += count;
+}
+
+// A complete completion needs every byte of its message in writes that the
+// host kept whole, a message whose sender holds its message done needs a
+// completion, and no completion comes twice
+void Bench::check_kept_transactions()
+{
+    if (!kept_check_)
+        return;
+    for (size_t r = 0; r < model_.records.size(); r++) {
+        const MessageRecord& e = model_.records[r];
+        auto seen = observed_.find(r);
+        if (seen == observed_.end() || !seen->second.completed || !seen->second.completion.complete ||
+            seen->second.completion.truncated)
+            continue;
+        const Observed& o = seen->second;
+        int traffic = -1;
+        for (size_t i = messages_.size(); i-- > 0;)
+            if (messages_[i].msg_id == e.msg_id && messages_[i].gen == e.gen) {
+                traffic = int(i);
+                break;
+            }
+        char id[96];
+        snprintf(id, sizeof id, "message id %u gen %u ctx %u", e.msg_id, e.gen, e.context);
+        if (traffic < 0 || !e.has_base) {
+            fail(std::string(id) + ": complete completion of a message the bench cannot place");
+            continue;
+        }
+        const TrafficMessage& m = messages_[traffic];
+        Bytes expected;
+        for (const FabricPacket& packet : m.packets)
+            expected.insert(expected.end(), packet.payload.begin(), packet.payload.end());
+        std::vector<uint8_t> covered(expected.size(), 0);
+        for (const auto& write : o.writes) {
+            uint64_t offset = write.first - e.base;
+            for (size_t k = 0; k < write.second.first.size(); k++)
+                if (offset + k < expected.size() && write.second.first[k] == expected[offset + k])
+                    covered[offset + k] = 1;
+        }
+        size_t missing = size_t(std::count(covered.begin(), covered.end(), 0));
+        if (missing == 0) {
+            pass();
+            continue;
+        }
+        size_t first = size_t(std::find(covered.begin(), covered.end(), 0) - covered.begin());
+        char text[300];
+        snprintf(text, sizeof text, "%s: completion reads complete with %u packets, but %zu of its %zu bytes never "
+                 "reached the host in a whole write (first at offset %zu, packet %zu)", id,
+                 unsigned(o.completion.packets), missing, expected.size(), first, first / 256);
+        fail(text);
+    }
+    for (uint32_t key : dones_received_) {
+        if (completions_seen_.count(key)) {
+            pass();
+            continue;
+        }
+        char text[160];
+        snprintf(text, sizeof text, "message id %u gen %u: its sender holds the message done, and no completion "
+                 "reached the host", key >> 5, key & 31);
+        fail(text);
+    }
+    for (const auto& count : completions_seen_)
+        if (count.second > 1) {
+            char text[120];
+            snprintf(text, sizeof text, "message id %u gen %u: %d completions reached the host", count.first >> 5,
+                     count.first & 31, count.second);
+            fail(text);
+        }
+}
+
+void Bench::report_kept_transactions(FILE* out)
+{
+    if (kept_check_)
+        fprintf(out, "host kept       %llu transactions cut by training words, %zu message dones, %zu completions\n",
+                (unsigned long long)host_.stats.cut_transactions, dones_received_.size(), completions_seen_.size());
+    if (up_pulse_.pulses)
+        fprintf(out, "host_up pulses  %d, last at %.6f us\n", up_pulse_.pulses, up_pulse_.at / US);
+    if (link_checks_ || link_check_failures_)
+        fprintf(out, "link checks     %d passed, %d failed\n", link_checks_, link_check_failures_);
 }
 
 }  // namespace tb

@@ -313,6 +313,61 @@ private:
     bool measuring_ = false;
     uint64_t stall_words_start_[2] = {0, 0};
     std::map<std::string, uint32_t> register_values_;
+
+    // ------------------------------------------------------------------------
+    // Soft resets timed to a commit, kept host transactions, message dones
+    // and the host link state
+    // ------------------------------------------------------------------------
+
+    struct ResetTrigger {
+        uint32_t mask = 0;
+        int      message = -1;
+        double   delay_ps = 0;
+        int      line = 0;
+    };
+    std::vector<ResetTrigger> reset_triggers_;
+    uint32_t reset_mask_ = 0;
+    double   reset_mask_written_ = -1;
+    std::set<uint32_t> dones_received_;
+    std::map<uint32_t, int> completions_seen_;
+    bool     kept_check_ = false;
+
+    struct DoneWait {
+        int    message = -1;
+        double within_ps = 0, ports_up = -1;
+        bool   active = false;
+    };
+    DoneWait done_wait_;
+
+    struct UpPulse {
+        double delay_ps = 0, offset_ps = 0, armed = -1, at = -1;
+        int    pulses = 0;
+        bool   active = false;
+    };
+    UpPulse up_pulse_;
+    double pulse_at_ = -1;
+
+    struct LinkCheck {
+        double within_ps = 0, up = -1;
+        uint64_t restarts = 0;
+        bool   active = false, asked = false, answered = false;
+        int    line = 0;
+    };
+    LinkCheck link_check_;
+    int link_checks_ = 0, link_check_failures_ = 0;
+
+    bool soft_reset_command(Action& action);
+    void write_soft_reset(uint32_t mask, double not_before);
+    void soft_reset_written(double time, uint32_t mask);
+    void trigger_on_commit(const FabricPacket& packet, double time, int message);
+    bool done_within_command(Action& action);
+    bool up_pulse_command(Action& action);
+    void up_pulse_tick(double time);
+    bool link_check_command(Action& action);
+    void note_done(uint16_t msg_id, uint8_t gen);
+    void note_completion(const CompletionFields& completion);
+    void check_kept_transactions();
+    void report_kept_transactions(FILE* out);
 };
 
 }  // namespace tb

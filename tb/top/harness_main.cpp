@@ -69,7 +69,7 @@ int main(int argc, char** argv)
         else if (arg == "--verbose")
             bench.verbose = true;
         else if (arg[0] != '+') {
-            fprintf(stderr, "usage: %s --case FILE [--report FILE] [--seed N] [--inject write|completion|counter] "
+            fprintf(stderr, "usage: %s --case FILE [--report FILE] [--seed N] [--inject write|completion|completion-twice|counter] "
                             "[--skew TIME] [--limit TIME] [--wall SECONDS] [--coverage FILE]\n", argv[0]);
             return 2;
         }

@@ -14,3 +14,6 @@ public_flat_rw -module "sram_nobl" -var "corrupt_mask"
 public_flat_rw -module "sram_nobl" -var "corrupt_word"
 public_flat_rw -module "sram_nobl" -var "corrupt_armed"
 public_flat_rw -module "sram_nobl" -var "corrupted"
+
+// Host link up flag, set for a short pulse by the bench
+public_flat_rw -module "host_rx" -var "host_up"
