@@ -74,6 +74,21 @@ hierarchical name. A name that the RTL no longer has fails the injection and
 the case. The SRAM model flips a given mask into the next write of a given word
 of a slot once armed.
 
+The host agent keeps a host transaction only when every byte of it has
+arrived. A transaction that training words cut is dropped at the first
+training word, as the interface, section 4.3, gives for the host, and the
+report counts it. A write that the device sends again whole after a host_tx
+reset is then taken once, and a second whole copy is a duplicate write.
+
+A host_rx reset that lands within a core cycle of the 16th training word
+clears host_rx's link-up flag (host_up) less than a core cycle after it was
+set. The pulse cannot be aimed from the pins, so public.vlt also makes that
+flag public, and the command up_pulse sets it through VPI during the training
+that follows a host_rx reset. The flag then stays set until the next edge of
+host_rx's link clock, which is the same short pulse at every synchronizer
+that samples it. The case depends on the names receive_host and host_up, and
+fails with a message naming them when either is gone.
+
 Two memories have a second layout with check bits (Receive-Steering Image
 Interface, section 6.2). Park's written bits are either a RAM of their own or
 bit 14 of a next-table entry with a parity bit 15, and a timer word either
@@ -217,6 +232,13 @@ credit stall                    (credit_stall=0) a sender waited for credits in 
 payload rate                    (min_payload_gbps) a port carried less payload in the measured window
                                 than the case's figure, or the case has no measured window
 time limit                      the case did not finish within its simulated time
+kept transactions               (kept=1) a completion that reads complete lacks a byte of its message in
+                                the writes that the host kept whole, a message whose sender holds its
+                                message done has no completion, or a message has two completions
+message done after ports down   (done_within) a message's sender holds no message done the given time
+                                after both ports were last up together
+host link session               (link_check) the given time after the host link comes up, a read of
+                                IDENT is not answered or a context holds other than 16 post credits
 =============================== ==========================================================================
 
 Every run ends with a report: traffic per port, host transactions, model
@@ -265,8 +287,9 @@ check        check all.DUPLICATES             registers read at the end and comp
              check complete_within=150us      the completion time of complete messages; post
              check post_stall=0               stall, post credits granted at link up, the
              post_credits=16                  parked share of the measured window and the
-             check parked_share=0.25          least payload rate of each port in it, in Gb/s
-             min_payload_gbps=3.067
+             check parked_share=0.25          least payload rate of each port in it, in Gb/s;
+             min_payload_gbps=3.067           the checks of kept transactions (section 3)
+             check kept=1
 ============ ================================ ==================================================
 
 Register names are those of the interface, with the unit as a prefix where
@@ -328,6 +351,24 @@ trace           on [id=, kinds=], count                                       en
                                                                               filtered on an ID and operation
                                                                               kinds; count decodes the last
                                                                               entries into the report
+soft_reset      domains joined by commas (fab0, fab1, host_tx, host_rx,       writes SOFT_RESET with the bit of
+DOMAINS         sram); commit (first or a message NAME), delay                every domain given, at once or the
+                                                                              delay after the next packet
+                                                                              committed or after NAME's header
+                                                                              is committed
+done_within     time (40 us)                                                  waits for NAME's message done and
+NAME                                                                          fails when it has not come the
+                                                                              time after both ports were last
+                                                                              up together
+up_pulse        delay (100 ns), offset                                        after the next release of the
+                                                                              host_rx domain reset, sets
+                                                                              host_rx's host_up at the delay
+                                                                              plus the offset, for the rest of
+                                                                              its link clock cycle (section 1)
+link_check      within (20 us)                                                once the host link is up, reads
+                                                                              IDENT and waits for it and for 16
+                                                                              post credits in every context,
+                                                                              failing after the given time
 =============== ============================================================= ===================================
 
 Each case runs until its last command, then until every message has its
@@ -488,11 +529,37 @@ tb_short_memory_errors_2         one bit of a link in park's next table changed 
                                  released, the other chain then replays whole, the two completions with a
                                  byte changed in one bit carry source_tag_error and the third does not,
                                  and the timer entry still expires
+tb_short_host_tx_reset_kept      receives for eight messages of 1,200 to 4,000 bytes, their packets in     spec 8.3
+                                 random order on both ports at line rate with half of the headers last,
+                                 and a host_tx reset 1.5 to 5 us after the first packet is committed, in
+                                 six rounds. Every completion that reads complete must have every byte of
+                                 its message in writes that the host kept whole, every message whose
+                                 sender holds its message done must have a completion, and none may come
+                                 twice (kept=1)
+tb_short_host_tx_reset_admitted  as above with messages of 1,200 to 1,400 bytes sent header first in       spec 8.3
+                                 eight rounds, so that completions wait in the host queue when the reset
+                                 comes
+tb_short_done_ports_down         a 1,200-byte message whose four data packets are parked and acknowledged  spec 4
+                                 before its header, and SOFT_RESET = 0x03 written 700 ns after the header
+                                 is committed, between the match result and the end of the replay. Then a
+                                 700-byte message without its last packet times out while both ports are
+                                 disabled. Each sender must receive its message done within 40 us after
+                                 both ports are up again
+tb_short_host_up_pulse           twelve host_rx resets, each followed by a host_up pulse of 11.2 ns down   interface
+                                 to 0.2 ns in the training (section 1). After each, once the link is up, a
+                                 read of IDENT must be answered and every context must hold 16 post
+                                 credits within 20 us
+tb_short_latency_single_packet   receives for 160 single-packet messages of 4 bytes over the eight         Q1
+                                 contexts posted ahead, then the messages back to back on both ports at
+                                 line rate (10 link words each, 17.14 M/s together), no XOFF. Every header
+                                 within 2 us
 ================================ ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review, 2nd n
 is case n of the second review, and H n and P n are the rows of the review of
-the header queue, as numbered in the design review record.
+the header queue, as numbered in the design review record. Q1 is the design
+review row of the single-packet message rate, and spec n is a section of the
+specification.
 
 The protocol models' counterexamples are replayed by tb-short as well. They
 are written in this format by the model's author, and the protocol models
@@ -875,6 +942,25 @@ reports a listed failure as MISS, and CI runs the short cases through
 tb-short-listed, which fails on an unlisted failure and on a listed case that
 passes. The long cases' results are recorded in runs/tb_long and in the
 table above.
+
+The five cases added at af99a14 fail on its RTL and are listed. Their lines
+from that run are given in the following table, and the reports are kept in
+runs/tb_short. A case leaves the list when the RTL that it checks passes it.
+
+================================== ==================================================================
+Case                               Failure at af99a14
+================================== ==================================================================
+tb_short_host_tx_reset_kept        5 completions read complete with 256 of their bytes never written
+                                   whole at the host pins (packets 0, 1, 4, 5 and 7 of their messages)
+tb_short_host_tx_reset_admitted    8 such completions, and message id 41 with its message done at the
+                                   sender and no completion at the host
+tb_short_done_ports_down           no message done 40 us after both ports were up again, for the
+                                   replayed message (5 of 5 packets acknowledged) and for the message
+                                   that timed out while both ports were disabled (2 of 3)
+tb_short_host_up_pulse             from the fourth pulse (offset 3.5 ns) on, the IDENT read is never
+                                   answered and every context holds 0 post credits after link up
+tb_short_latency_single_packet     header latency 2,174.1 ns at most, 1,477.2 ns mean over 160 headers
+================================== ==================================================================
 
 7.3 Coverage
 ------------
