@@ -945,7 +945,8 @@ table above.
 
 The five cases added at af99a14 fail on its RTL and are listed. Their lines
 from that run are given in the following table, and the reports are kept in
-runs/tb_short. A case leaves the list when the RTL that it checks passes it.
+runs/2026-12-22-defect-cases. A case leaves the list when the RTL that it
+checks passes it.
 
 ================================== ==================================================================
 Case                               Failure at af99a14
