@@ -236,7 +236,9 @@ kept transactions               (kept=1) a completion that reads complete lacks 
                                 the writes that the host kept whole, a message whose sender holds its
                                 message done has no completion, or a message has two completions
 message done after ports down   (done_within) a message's sender holds no message done the given time
-                                after both ports were last up together
+                                after both ports were last up together, or its message done came with
+                                both ports never down together since its first packet, so that the
+                                case missed its window
 host link session               (link_check) the given time after the host link comes up, a read of
                                 IDENT is not answered or a context holds other than 16 post credits
 =============================== ==========================================================================

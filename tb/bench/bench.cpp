@@ -380,6 +380,7 @@ void Bench::step(double time)
     if (!pins_.board_reset_n && time >= reset_release_ps_)
         pins_.board_reset_n = true;
     up_pulse_tick(time);
+    watch_ports(time);
 
     // A held access after a link reset goes once the link is up again
     if (first_pending_ >= 0 && first_access_[first_pending_].after_link && host_.link_up() &&
@@ -2566,7 +2567,26 @@ bool Bench::done_within_command(Action& a)
     TrafficMessage& m = messages_[w.message];
     if (m.done) {
         w.active = false;
-        pass();
+
+        // The done must come after both ports were down together, or the
+        // case missed the window it is written for
+        uint32_t key = (uint32_t(m.msg_id) << 5) | m.gen;
+        double first = -1, done = done_time_.count(key) ? done_time_[key] : -1;
+        for (const MessageRecord& record : model_.records)
+            if (record.msg_id == m.msg_id && record.gen == m.gen)
+                first = record.first_time;
+        bool between = false;
+        for (double down : ports_down_)
+            between = between || (down > first && down < done);
+        if (first >= 0 && between) {
+            pass();
+            return true;
+        }
+        char text[200];
+        snprintf(text, sizeof text, "%s (id %u gen %u): message done at %.3f us with no time since its first packet "
+                 "at %.3f us in which both ports were down, so the case missed its window", label.c_str(), m.msg_id,
+                 m.gen, done / US, first / US);
+        fail(text);
         return true;
     }
     if (!sender_[0].running() || !sender_[1].running())
@@ -2688,7 +2708,19 @@ bool Bench::link_check_command(Action& a)
 
 void Bench::note_done(uint16_t msg_id, uint8_t gen)
 {
-    dones_received_.insert((uint32_t(msg_id) << 5) | gen);
+    uint32_t key = (uint32_t(msg_id) << 5) | gen;
+    dones_received_.insert(key);
+    if (!done_time_.count(key))
+        done_time_[key] = now_;
+}
+
+// Times at which both ports went down together
+void Bench::watch_ports(double time)
+{
+    bool down = started_ && !sender_[0].running() && !sender_[1].running();
+    if (down && !both_down_ && base_time_ > 0)
+        ports_down_.push_back(time);
+    both_down_ = down;
 }
 
 void Bench::note_completion(const CompletionFields& completion)

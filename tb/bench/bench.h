@@ -329,6 +329,9 @@ private:
     uint32_t reset_mask_ = 0;
     double   reset_mask_written_ = -1;
     std::set<uint32_t> dones_received_;
+    std::map<uint32_t, double> done_time_;
+    std::vector<double> ports_down_;
+    bool     both_down_ = false;
     std::map<uint32_t, int> completions_seen_;
     bool     kept_check_ = false;
 
@@ -363,6 +366,7 @@ private:
     bool done_within_command(Action& action);
     bool up_pulse_command(Action& action);
     void up_pulse_tick(double time);
+    void watch_ports(double time);
     bool link_check_command(Action& action);
     void note_done(uint16_t msg_id, uint8_t gen);
     void note_completion(const CompletionFields& completion);
