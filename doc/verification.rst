@@ -1119,3 +1119,11 @@ the self-test withholding one flit of credit, sending a timer completion's
 message done on one port only, and sending its forwarded clocks with the edge
 at bit 6 (section 5.1), and the harness run of tb_short_random with one
 counter read altered (--inject counter).
+
+The checks of kept transactions, of a message done after the ports were
+down and of the host link session were seen to fail on the RTL of af99a14
+(section 7.2). A second completion of one message never came from that RTL,
+so that check was seen to fail with tb_short_host_tx_reset_kept counting its
+first completion twice (--inject completion-twice). done_within's test of its
+window failed on a copy of tb_short_done_ports_down with the soft reset 30 us
+after the header, when the message done had already come.

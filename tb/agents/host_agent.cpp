@@ -327,7 +327,7 @@ void HostAgent::on_tx_word(const uint8_t* symbols, double time)
             partial_.clear();
             need_ = -1;
         }
-        if (++train_run_ >= 4 && (up_ || !training_ || partial_.size()))
+        if (++train_run_ >= 4 && (up_ || !training_))
             link_down(time);
         return;
     }

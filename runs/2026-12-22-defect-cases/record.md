@@ -5,10 +5,12 @@
 `make tb-short-listed TB_JOBS=3` at commit c0659ee (the RTL of af99a14 with
 the testbench changes and the five new cases), from a build folder that
 already held the harness. The three host cases also ran through
-`tb/scripts/run_cases.sh` on harness builds of two later RTL commits with the
-same testbench files copied in: e11cd57 (host queue with a released pointer,
-link state carried into host_tx_clk as one count) and 0efc214 (message-done
-keeper). A probe build, not committed, also made host_tx's
+`tb/scripts/run_cases.sh` on harness builds of later RTL commits with the
+same testbench files copied in: e11cd57 and f1b3453 (host queue with a
+released pointer, link state carried into host_tx_clk as one count), and
+0efc214 (message-done keeper). tb_short_done_ports_down ran again at 0c2e339
+merged with bed28c4, whose done_within also fails a message done that came
+before both ports were down, beside tb_short_port_disable_done_lost. A probe build, not committed, also made host_tx's
 session and host_session public and printed them at each link check. The
 reports of af99a14 are kept beside this record.
 
@@ -70,10 +72,10 @@ The cases on the RTL of each commit are given in the following table.
 
 | Case | af99a14 | e11cd57 | 0efc214 |
 |---|---|---|---|
-| tb_short_host_tx_reset_kept | fail, 5 completions short of 256 bytes | pass, 702 checks | not run |
-| tb_short_host_tx_reset_admitted | fail, 8 completions short, 1 completion missing | pass, 616 checks | not run |
-| tb_short_host_up_pulse | fail, 9 of 12 link checks | pass, 12 of 12 | not run |
-| tb_short_done_ports_down | fail, 2 message dones missing | not run | pass, 29 checks |
+| tb_short_host_tx_reset_kept | fail, 5 completions short of 256 bytes | pass, 702 checks, and at f1b3453 | not run |
+| tb_short_host_tx_reset_admitted | fail, 8 completions short, 1 completion missing | pass, 616 checks, and at f1b3453 | not run |
+| tb_short_host_up_pulse | fail, 9 of 12 link checks | pass, 12 of 12, and at f1b3453 | not run |
+| tb_short_done_ports_down | fail, 2 message dones missing | not run | pass, 29 checks, and at 0c2e339 |
 | tb_short_latency_single_packet | fail, 2,174.1 ns | not run | not run |
 
 ## Unchecked
