@@ -4,15 +4,21 @@
 
 `make tb-short-listed TB_JOBS=3` at commit c0659ee (the RTL of af99a14 with
 the testbench changes and the five new cases), from a build folder that
-already held the harness. The three host cases also ran through
-`tb/scripts/run_cases.sh` on harness builds of later RTL commits with the
-same testbench files copied in: e11cd57 and f1b3453 (host queue with a
-released pointer, link state carried into host_tx_clk as one count), and
-0efc214 (message-done keeper). tb_short_done_ports_down ran again at 0c2e339
-merged with bed28c4, whose done_within also fails a message done that came
-before both ports were down, beside tb_short_port_disable_done_lost. A probe build, not committed, also made host_tx's
-session and host_session public and printed them at each link check. The
-reports of af99a14 are kept beside this record.
+already held the harness.
+
+The cases also ran through `tb/scripts/run_cases.sh` on harness builds of
+later RTL commits with the same testbench files. The three host cases ran at
+e11cd57 and f1b3453 (host queue with a released pointer, link state carried
+into host_tx_clk as one count). tb_short_done_ports_down ran at 0efc214
+(message-done keeper), and again at 0c2e339 merged with bed28c4, whose
+done_within also fails a message done that came before both ports were down,
+beside tb_short_port_disable_done_lost. The latency cases and tb_short_rate
+ran at 524846d (steer's host engine with a request held ahead) merged with
+dcef676.
+
+A probe build, not committed, also made host_tx's session and host_session
+public and printed them at each link check. The reports of af99a14 are kept
+beside this record.
 
 ## Result
 
@@ -70,18 +76,20 @@ that arrive, so the headers queue for the length of the burst.
 
 The cases on the RTL of each commit are given in the following table.
 
-| Case | af99a14 | e11cd57 | 0efc214 |
-|---|---|---|---|
-| tb_short_host_tx_reset_kept | fail, 5 completions short of 256 bytes | pass, 702 checks, and at f1b3453 | not run |
-| tb_short_host_tx_reset_admitted | fail, 8 completions short, 1 completion missing | pass, 616 checks, and at f1b3453 | not run |
-| tb_short_host_up_pulse | fail, 9 of 12 link checks | pass, 12 of 12, and at f1b3453 | not run |
-| tb_short_done_ports_down | fail, 2 message dones missing | not run | pass, 29 checks, and at 0c2e339 |
-| tb_short_latency_single_packet | fail, 2,174.1 ns | not run | not run |
+| Case | af99a14 | e11cd57 | 0efc214 | 524846d |
+|---|---|---|---|---|
+| tb_short_host_tx_reset_kept | fail, 5 completions short of 256 bytes | pass, 702 checks, and at f1b3453 | not run | not run |
+| tb_short_host_tx_reset_admitted | fail, 8 completions short, 1 completion missing | pass, 616 checks, and at f1b3453 | not run | not run |
+| tb_short_host_up_pulse | fail, 9 of 12 link checks | pass, 12 of 12, and at f1b3453 | not run | not run |
+| tb_short_done_ports_down | fail, 2 message dones missing | not run | pass, 29 checks, and at 0c2e339 | not run |
+| tb_short_latency_single_packet | fail, max 2,174.1 ns, mean 1,477.2 ns | not run | not run | pass, max 855.7 ns, mean 821.1 ns |
+| tb_short_latency_worst | pass, 1,557.4 ns | not run | not run | pass, 1,662.4 ns |
 
 ## Unchecked
 
 The duplicate-completion check never fails on af99a14. It failed once with
 `--inject completion-twice` on tb_short_host_tx_reset_kept (message id 0 gen
 0: 2 completions reached the host). tb_short_host_up_pulse depends on the
-names receive_host and host_up. The latency case was not run on RTL with a
-faster host engine. Each case runs one seed.
+names receive_host and host_up. Each case runs one seed. On 524846d the
+directed worst case of the latency budget rose from 1,557.4 to 1,662.4 ns,
+still within 2 us.
