@@ -141,7 +141,7 @@ Bit   Domain    Effect of writing 1
 ===== ========= =========================================================
 0     fab0      port 0 reset, both halves of its crossings
 1     fab1      port 1 reset, both halves of its crossings
-2     host_tx   host transmit reset, both halves of its crossing
+2     host_tx   host transmit reset, host queue kept (section 4.1)
 3     host_rx   host receive reset, both halves of its crossing
 4     core      core reset, which resets every other domain too
 5     sram      SRAM controller reset after a synchronous stop
@@ -518,7 +518,11 @@ Every clock domain has its own reset, asserted asynchronously and released
 synchronously on its own clock through two flip-flops. Each is asserted by the
 board reset, by its SOFT_RESET bit, and by the causes given in the table below.
 A reset of one domain also holds the other half of each of its clock-domain
-crossings in reset, so the pointers of both halves always agree.
+crossings in reset, so the pointers of both halves always agree. The host queue
+and the two counts that host_tx carries between its halves, the bytes sent and
+the link state, are the exception. A host_tx reset leaves their core halves
+running and restarts the read side of the host queue from its last released
+entry (section 4.3). A core reset resets both halves of them too.
 
 The effect of a reset of each domain alone is given in the following table.
 
@@ -531,10 +535,12 @@ fab0      clock monitor down, ULC lock      Port 0 goes down (section 4.2). Its 
                                             out incomplete unless the sender resends them after the port rejoins.
 fab1      clock monitor down, LLC lock      As fab0, for port 1.
           loss, fab1_enable = 0
-host_tx   URC lock loss                     The transaction on the wire is cut and the transactions in the host transmit
-                                            crossing are lost. The host link goes down (section 4.3), so the host sees
-                                            training words. The core stalls at the host queue, the fabric receive FIFOs fill
-                                            and credits stop both ports. No packet is dropped.
+host_tx   URC lock loss                     The transaction on the wire is cut and training words follow it. The host link
+                                            goes down (section 4.3). No admitted transaction is lost. After the link is up
+                                            again, every transaction that had not left whole is sent again, whole and in
+                                            queue order, except post credits and register read data, which are dropped.
+                                            The core stalls at the host queue, the fabric receive FIFOs fill and credits
+                                            stop both ports. No packet is dropped.
 host_rx   host clock monitor down, LRC      The command being received and the commands in the host receive crossing are
           lock loss                         lost. Back-pressure is released. The host link goes down (section 4.3), so
                                             host_tx finishes its transaction and sends training, and the core stalls at the
@@ -604,15 +610,33 @@ changes nothing.
 While the link is down, host_tx takes post credits and register read data
 and drops them. A transaction from steer waits, except the rest of a write
 already started. Transactions already in the host queue are sent after the
-link comes up, except post credits and register read data (below). Transactions lost in a
-host_tx reset are not sent again, and the host learns of the loss from the
-training words. Back-pressure ends when the link goes down, so an XOFF in
-effect then needs no XON.
+link comes up, except post credits and register read data (below).
+Back-pressure ends when the link goes down, so an XOFF in effect then needs no
+XON.
+
+A host_tx reset loses no transaction. host_tx takes its reset through two
+flip-flops on host_tx_clk. The word that enters its output register at the
+edge where the reset is seen still leaves the pins whole, and training words
+follow from the next word on. A transaction leaves the host queue only
+when the word that carries its last byte has entered that register, because
+the retiming register and gearboxes behind it are reset only with the host
+transmit gearing (core reset). The transaction that the reset cuts, and every
+later one, is therefore sent again after the link comes up, whole and in queue
+order. The host has discarded the cut copy on seeing the training words, so it
+receives each transaction whole exactly once, and every write of a message
+before its completion.
 
 Host receive synchronizes the link state into core_clk once, and the match
 engine and host_tx take that one signal, so both see the link come up in the
-same core cycle, called U here. The post credits are accounted by the
-following rules.
+same core cycle, called U here. host_tx's link half takes the same signal.
+Its core half counts the changes of the signal, and the count crosses into
+host_tx_clk in Gray code, so the packer sees exactly the changes that the core
+saw, in the same order, 2 to 3 host_tx_clk cycles after host_tx's core half. A
+link-up shorter than a core cycle is seen by both halves or by neither. The
+packer sends training words while this view shows the link down, and the
+number of link downs in it is the session against which it checks each post
+credit and register read data transaction. The post credits are accounted by
+the following rules.
 
 1. In cycle U the match engine replaces the credits pending for each context
    with a grant of 16 minus the posts waiting in that context's queue at the
@@ -623,10 +647,11 @@ following rules.
    loads it into its event register, which it does in a cycle in which that
    register is empty or taken by host_tx.
 4. host_tx sends a post credit transaction only if the match engine loaded it
-   after cycle U and it starts on the wire before the link goes down. Every
-   other one is dropped: one loaded in cycle U or earlier, one that host_tx
-   takes while the link is down, and one still in the host queue when the
-   link goes down.
+   after cycle U, it starts on the wire before host_tx's link half sees the
+   link go down, and no host_tx reset cuts it. Every other one is dropped: one
+   loaded in cycle U or
+   earlier, one that host_tx takes while the link is down, one still in the
+   host queue when the link goes down, and one that a host_tx reset cuts.
 
 A dropped transaction carries only credits that the grant replaces or that the
 host has already set to zero, so after the link comes up the host holds the

@@ -455,6 +455,57 @@ They use at most 10 bytes in 5,120, or 0.2% of the link. Post credits and
 register read data still queued when the host link goes down are dropped
 (Receive-Steering Image Interface, section 4.3).
 
+6.5 Release and host_tx reset
+-----------------------------
+
+An entry stays in the host queue until its transaction is released. A
+transaction is released when the word that carries its last byte is loaded
+into host_tx's output register, and the entries of one transaction are
+released together, in queue order. A post credit or register read data
+transaction that the packer drops is released as it is dropped. The falling-edge
+retiming register and the ODDR71B gearboxes behind the output register are reset
+only with the host transmit gearing, at power-up and on URC lock loss, and both
+are core resets. A released transaction therefore always leaves the pins whole,
+and a transaction whose last word has not entered the output register can still
+be cut.
+
+host_tx keeps the released pointer of the host queue in host_tx_clk beside the
+read pointer. The core side counts the entries up to the released pointer as
+held. host_tx takes its reset through two flip-flops on host_tx_clk, so the
+reset acts on a clock edge. The word loaded at that edge is the last one sent,
+and the output register holds training words from the next edge on. The packer,
+the chunk queue and the read side of the host queue are then reset, and the read
+pointer restarts from the released pointer. The released pointer, the write side
+of the queue, the front and skid registers and the admission's count are reset
+only by a core reset, so the core side keeps its transactions through a host_tx
+reset. The host link goes down with the reset (Receive-Steering Image Interface,
+section 4.3), so while host_tx is in reset the core side takes post credits and
+register read data and drops them, and a transaction from steer waits.
+
+After the reset every transaction that was not released is sent again, whole and
+in queue order, starting with the one that the reset cut. The host discards the
+cut copy when it sees the training words, so it receives each transaction whole
+exactly once. Post credits and register read data of the earlier link session
+are dropped as in section 6.4. A core reset clears both halves, and every
+transaction in the host queue is then lost with the messages.
+
+The bytes sent return to the core side as each word is loaded into the output
+register, as in section 6.4, so the admission loop is unchanged. The link half
+also counts the bytes loaded since the last release. After a reset, the
+transactions sent again repeat those bytes first, and the repeated bytes are not
+counted again, so each admitted byte is counted exactly once. At most one
+transaction is loaded and not released at a time, so fewer than 266 bytes are
+ever skipped.
+
+The core side's entry count includes the transaction on the wire until it is
+released. With 420 bytes admitted, the count is at most 41 entries of 10-byte
+transactions and the 14 entries of a 266-byte write with one byte left, plus
+the transactions released while the released pointer crosses. That takes 6.7
+words (one host_tx_clk register, four core_clk registers and up to one
+core_clk cycle of phase), 2.7 words more than the 4 words in which the bytes
+sent reach the admission count, so at most 3 more entries. The 58 entries stay
+below the 62 at which the core side stops writing entries.
+
 7 Host receive link
 ===================
 
