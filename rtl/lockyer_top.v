@@ -791,7 +791,6 @@ module lockyer_top (
         .host_tx_reset         (host_tx_reset),
         .tx_word               (host_tx_word),
         .host_xoff             (host_xoff),
-        .host_up               (host_up),
         .core_clk              (core_clk),
         .core_reset            (core_reset_copy[12]),
         .host_link_up          (host_link_up_transmit),

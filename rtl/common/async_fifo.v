@@ -12,11 +12,16 @@
 // holds. read_hold freezes the read side's view of the write pointer, so a
 // reset of the write side cannot make old words reappear while the reader
 // finishes a packet.
+//
+// With RELEASE set, the write side sees read_release instead of the read
+// pointer, so a word read stays stored until the reader releases it, and
+// read_restart empties the read side and reads again from read_release.
 
 module async_fifo #(
     parameter WIDTH      = 32,
     parameter ADDR_WIDTH = 4,
-    parameter RAM_STYLE  = "block"
+    parameter RAM_STYLE  = "block",
+    parameter RELEASE    = 0
 ) (
     // Write side
     input  wire                  write_clk,
@@ -34,6 +39,8 @@ module async_fifo #(
     input  wire                  read_clk,
     input  wire                  read_reset,
     input  wire                  read_hold,
+    input  wire                  read_restart,
+    input  wire [ADDR_WIDTH:0]   read_release,
     output reg                   read_valid,
     output wire [WIDTH-1:0]      read_data,
     input  wire                  read_ready,
@@ -151,10 +158,16 @@ module async_fifo #(
         end else begin
             if (!read_hold)
                 write_visible <= from_gray(write_gray_stable);
-            if (issue) begin
+
+            if (read_restart)
+                read_pointer <= read_release;
+            else if (issue)
                 read_pointer <= read_pointer + 1'b1;
-                read_gray    <= to_gray(read_pointer + 1'b1);
-            end
+
+            if (RELEASE != 0)
+                read_gray <= to_gray(read_release);
+            else if (issue)
+                read_gray <= to_gray(read_pointer + 1'b1);
         end
 
     // ========================================================================
@@ -172,7 +185,7 @@ module async_fifo #(
             (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
             reg [WIDTH-1:0] data;
 
-            assign issue = !empty && (!read_valid || read_ready);
+            assign issue = !empty && !read_restart && (!read_valid || read_ready);
 
             always @(posedge write_clk)
                 if (push)
@@ -186,7 +199,7 @@ module async_fifo #(
                 if (read_reset)
                     read_valid <= 1'b0;
                 else
-                    read_valid <= issue || (read_valid && !read_ready);
+                    read_valid <= !read_restart && (issue || (read_valid && !read_ready));
 
             assign read_data          = data;
             assign read_level         = write_visible - read_pointer + read_valid;
@@ -200,7 +213,7 @@ module async_fifo #(
             reg             ram_valid;
 
             wire move = ram_valid && (!read_valid || read_ready);
-            assign issue = !empty && (!ram_valid || move);
+            assign issue = !empty && !read_restart && (!ram_valid || move);
 
             always @(posedge write_clk)
                 if (push)
@@ -216,6 +229,9 @@ module async_fifo #(
 
             always @(posedge read_clk or posedge read_reset)
                 if (read_reset) begin
+                    ram_valid  <= 1'b0;
+                    read_valid <= 1'b0;
+                end else if (read_restart) begin
                     ram_valid  <= 1'b0;
                     read_valid <= 1'b0;
                 end else begin

@@ -92,6 +92,8 @@ module fabric_tx #(
         .read_clk            (fab_clk),
         .read_reset          (link_reset),
         .read_hold           (1'b0),
+        .read_restart        (1'b0),
+        .read_release        (10'd0),
         .read_valid          (queue_valid),
         .read_data           (queue_msg),
         .read_ready          (queue_take),

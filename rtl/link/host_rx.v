@@ -263,6 +263,8 @@ module host_rx #(
         .read_clk            (core_clk),
         .read_reset          (core_side_reset),
         .read_hold           (1'b0),
+        .read_restart        (1'b0),
+        .read_release        (5'd0),
         .read_valid          (queue_valid),
         .read_data           (queue_command),
         .read_ready          (queue_take),

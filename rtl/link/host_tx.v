@@ -12,7 +12,6 @@ module host_tx #(
     input  wire         host_tx_reset,
     output reg  [83:0]  tx_word,
     input  wire         host_xoff,
-    input  wire         host_up,
 
     // Core half
     input  wire         core_clk,
@@ -69,20 +68,41 @@ module host_tx #(
     // Resets
     // ========================================================================
 
-    // A reset of either domain resets both halves of the queue and of the
-    // byte count crossing, so neither side can see the other's old pointers.
+    // The core reset resets both halves. A host_tx reset resets only the
+    // packer and the read side of the queue, which then reads again from
+    // the released pointer.
     wire core_side_reset;
+    wire core_link_reset;
+    wire link_restart;
     wire host_side_reset;
 
     sync_reset core_side_sync (
         .clk       (core_clk),
-        .reset_in  (core_reset || host_tx_reset),
+        .reset_in  (core_reset),
         .reset_out (core_side_reset)
+    );
+
+    sync_reset core_link_sync (
+        .clk       (host_tx_clk),
+        .reset_in  (core_reset),
+        .reset_out (core_link_reset)
+    );
+
+    // The host_tx reset is synchronized rather than taken asynchronously, so
+    // that it acts on a clock edge. The word loaded into tx_word at that
+    // edge then always leaves the pins whole, which the release relies on.
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) restart_sync (
+        .clk   (host_tx_clk),
+        .reset (core_link_reset),
+        .d     (host_tx_reset),
+        .q     (link_restart)
     );
 
     sync_reset host_side_sync (
         .clk       (host_tx_clk),
-        .reset_in  (host_tx_reset || core_reset),
+        .reset_in  (core_link_reset || link_restart),
         .reset_out (host_side_reset)
     );
 
@@ -171,7 +191,6 @@ module host_tx #(
     reg  [4:0]   partial_count;
     reg  [8:0]   remaining;
     reg          flush;
-    reg          discard;
     reg          transaction_open;
 
     wire starting = !writing && !flush;
@@ -227,15 +246,19 @@ module host_tx #(
     // session than the one they were queued in, because the host forgets
     // both when it sees training words. Entries carry the number of link
     // downs seen when they were queued, and the packer drops a credit or
-    // register read data entry whose number is not the one it has counted
-    // itself.
-    reg  [1:0] session;
+    // register read data entry whose number is not the one it sees. Both
+    // halves take that number and the link state from one count of the
+    // link's changes, odd while it is up, so a change that one half misses
+    // the other misses too.
+    reg  [2:0] link_changes;
+    wire [2:0] link_changes_next = link_changes + {2'd0, up_core != link_changes[0]};
+    wire [1:0] session           = link_changes[2:1];
 
     always @(posedge core_clk or posedge core_side_reset)
         if (core_side_reset)
-            session <= 2'd0;
-        else if (up_before && !host_link_up)
-            session <= session + 2'd1;
+            link_changes <= 3'd0;
+        else
+            link_changes <= link_changes_next;
 
     // A host queue transaction is admitted as its first beat is taken, so
     // the front register only ever holds admitted transactions and no
@@ -243,8 +266,8 @@ module host_tx #(
     // until then, so hq_ready opens at a transaction's start only while the
     // largest transaction fits.
     wire hq_take    = hq_valid && hq_ready;
-    wire start_open = hq_ready && !transaction_open && !discard;
-    wire start_take = hq_take && !transaction_open && !discard;
+    wire start_open = hq_ready && !transaction_open;
+    wire start_take = hq_take && !transaction_open;
 
     // A start and a ten-byte transaction can be admitted in one cycle, so
     // while a start is open an event needs room for both. Register read
@@ -528,26 +551,15 @@ module host_tx #(
     // at a transaction's start room for the largest in the queue too.
     // Register read data come at most once per REGISTER_GAP cycles and have
     // the front register alone.
-    // A host-side reset can cut a transaction the core is still sending;
-    // the rest of it is then accepted and dropped.
-    wire hq_enter   = hq_take && !discard;
     wire front_free = !front_valid || front_taken;
-    wire skid_next  = !front_free && (skid_valid || hq_enter);
-    wire discard_next = discard && !(hq_take && hq_last);
-    wire open_next    = hq_take ? !hq_last : transaction_open;
+    wire skid_next  = !front_free && (skid_valid || hq_take);
+    wire open_next  = hq_take ? !hq_last : transaction_open;
 
     always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+        if (core_reset)
             transaction_open <= 1'b0;
-            discard          <= 1'b0;
-        end else begin
-            if (hq_take)
-                transaction_open <= !hq_last;
-            if (core_side_reset && transaction_open && !hq_take)
-                discard <= 1'b1;
-            else if (discard && hq_take && hq_last)
-                discard <= 1'b0;
-        end
+        else if (hq_take)
+            transaction_open <= !hq_last;
 
     // The front and skid registers are split into groups of at most 61
     // bits, each with its own copies of the two valid flags, so that no
@@ -557,7 +569,7 @@ module host_tx #(
 
     wire [FRONT_BITS-1:0] port_bits = {port_derived, hq_completion, hq_data,
                                        hq_address, hq_length, hq_id, hq_kind, hq_context, hq_last};
-    wire                  front_next = front_free ? skid_valid || hq_enter : front_valid;
+    wire                  front_next = front_free ? skid_valid || hq_take : front_valid;
 
     genvar group;
     generate
@@ -608,7 +620,7 @@ module host_tx #(
             register_data_ready <= 1'b0;
             readback_valid      <= 1'b0;
         end else begin
-            hq_ready   <= discard_next || (!skid_next && (open_next || start_fits_next));
+            hq_ready   <= !skid_next && (open_next || start_fits_next);
             skid_valid <= skid_next;
             front_valid <= front_next;
 
@@ -640,16 +652,19 @@ module host_tx #(
     // ========================================================================
 
     // 64 entries in block RAM hold QUEUE_BYTES of ten-byte transactions,
-    // one entry each, with the entries on their way back counted
+    // one entry each, and the transaction on the wire until it is released
     wire         queue_valid;
     wire [168:0] queue_entry;
     wire         queue_take;
     wire [6:0]   queue_level;
+    wire         read_restart;
+    reg  [6:0]   released;
 
     async_fifo #(
         .WIDTH      (169),
         .ADDR_WIDTH (6),
-        .RAM_STYLE  ("block")
+        .RAM_STYLE  ("block"),
+        .RELEASE    (1)
     ) queue (
         .write_clk           (core_clk),
         .write_reset         (core_side_reset),
@@ -662,8 +677,10 @@ module host_tx #(
         .write_read_pointer  (),
         .write_pointers_zero (),
         .read_clk            (host_tx_clk),
-        .read_reset          (host_side_reset),
+        .read_reset          (core_link_reset),
         .read_hold           (1'b0),
+        .read_restart        (read_restart),
+        .read_release        (released),
         .read_valid          (queue_valid),
         .read_data           (queue_entry),
         .read_ready          (queue_take),
@@ -672,17 +689,28 @@ module host_tx #(
     );
 
     // ========================================================================
-    // Link state and byte count crossings
+    // Link state crossing
     // ========================================================================
 
-    wire up_host;
+    // The crossing takes about 5 core cycles, far fewer than the 32 of a
+    // soft reset, so the packer always leaves a host_tx reset seeing the
+    // link down.
+    wire [2:0] link_changes_seen;
 
-    sync_bit up_host_sync (
-        .clk   (host_tx_clk),
-        .reset (host_side_reset),
-        .d     (host_up),
-        .q     (up_host)
+    sync_gray #(
+        .WIDTH (3)
+    ) link_crossing (
+        .source_clk        (core_clk),
+        .source_reset      (core_side_reset),
+        .source_count      (link_changes_next),
+        .destination_clk   (host_tx_clk),
+        .destination_reset (core_link_reset),
+        .destination_gray  (),
+        .destination_count (link_changes_seen)
     );
+
+    wire       up_host      = link_changes_seen[0];
+    wire [1:0] host_session = link_changes_seen[2:1];
 
     // ========================================================================
     // Registers
@@ -767,20 +795,7 @@ module host_tx #(
     wire        b_last  = b_meta[4];
     wire        c_last  = c_meta[4];
 
-    // Link downs counted on this side, and the chunks from an earlier session
-    reg         up_host_before;
-    reg  [1:0]  host_session;
-
-    always @(posedge host_tx_clk or posedge host_side_reset)
-        if (host_side_reset) begin
-            up_host_before <= 1'b0;
-            host_session   <= 2'd0;
-        end else begin
-            up_host_before <= up_host;
-            if (up_host_before && !up_host)
-                host_session <= host_session + 2'd1;
-        end
-
+    // Chunks from an earlier session
     wire        a_stale = a_meta[8] && a_meta[7:6] != host_session;
     wire        b_stale = b_meta[8] && b_meta[7:6] != host_session;
 
@@ -866,6 +881,12 @@ module host_tx #(
         end
     end
 
+    // A transaction ends in this word, and the bytes behind its end
+    wire        ends_here = in_transaction ? a_last && short_end <= 5'd10
+                                           : carry_count != 4'd0 || (take_a && a_last);
+    wire [3:0]  after_end = (in_transaction || carry_count != 4'd0) && framing != 4'd0
+                          ? 4'd11 - framing : 4'd0;
+
     always @(posedge host_tx_clk or posedge host_side_reset)
         if (host_side_reset) begin
             carry_count    <= 4'd0;
@@ -887,6 +908,8 @@ module host_tx #(
     reg         plan_use_a, plan_use_b, plan_tail_a;
     reg  [3:0]  plan_framing;
     reg  [3:0]  plan_bytes;
+    reg         plan_ends;
+    reg  [3:0]  plan_after;
     reg  [3:0]  plan_a_place, plan_a_shift;
     reg  [3:0]  plan_b_place, plan_b_shift;
 
@@ -899,6 +922,8 @@ module host_tx #(
             plan_tail_a   <= 1'b0;
             plan_framing  <= 4'd0;
             plan_bytes    <= 4'd0;
+            plan_ends     <= 1'b0;
+            plan_after    <= 4'd0;
             plan_a_place  <= 4'd0;
             plan_a_shift  <= 4'd0;
             plan_b_place  <= 4'd0;
@@ -911,6 +936,8 @@ module host_tx #(
             plan_tail_a   <= tail_a && !training;
             plan_framing  <= framing;
             plan_bytes    <= training ? 4'd0 : word_bytes;
+            plan_ends     <= ends_here && !training;
+            plan_after    <= after_end;
             plan_a_place  <= carry_count;
             plan_a_shift  <= 4'd10 - carry_count;
             plan_b_place  <= short_end[3:0];
@@ -955,37 +982,115 @@ module host_tx #(
     wire [79:0] payload    = carry | (plan_use_a ? a_placed : 80'd0) | (plan_use_b ? b_placed : 80'd0);
     wire [79:0] next_carry = plan_use_b ? b_tail : plan_tail_a ? a_tail : 80'd0;
 
-    // Output word
+    // Output word. The host_tx reset reaches it only through link_restart,
+    // a register, because the retiming register behind it samples it half a
+    // cycle after every edge.
+    always @(posedge host_tx_clk or posedge core_link_reset)
+        if (core_link_reset)
+            tx_word <= TRAIN_WORD;
+        else if (link_restart || plan_training)
+            tx_word <= TRAIN_WORD;
+        else
+            tx_word <= plan_idle ? {4'hF, 80'd0} : {plan_framing, payload};
+
+    always @(posedge host_tx_clk or posedge host_side_reset)
+        if (host_side_reset)
+            carry <= 80'd0;
+        else if (!plan_training)
+            carry <= next_carry;
+
+    // ------------------------------------------------------------------------
+    // Release
+    // ------------------------------------------------------------------------
+
+    // A transaction is released when the word with its last byte enters
+    // tx_word. The queue position after each transaction taken from the
+    // queue and not yet released waits in order.
+    reg  [6:0] taken_pointer;
+    reg  [6:0] end_pointer [0:7];
+    reg  [2:0] end_head;
+    reg  [2:0] end_tail;
+    reg        restart_hold;
+
+    wire       release_now = plan_ends && !plan_training && !link_restart;
+    wire       end_taken   = queue_take && queue_entry[165];
+
+    // The read side stays empty until the chunk queue is out of reset
+    always @(posedge host_tx_clk or posedge host_side_reset)
+        if (host_side_reset)
+            restart_hold <= 1'b1;
+        else
+            restart_hold <= 1'b0;
+
+    assign read_restart = link_restart || restart_hold;
+
+    always @(posedge host_tx_clk or posedge core_link_reset)
+        if (core_link_reset) begin
+            taken_pointer <= 7'd0;
+            released      <= 7'd0;
+        end else begin
+            if (read_restart)
+                taken_pointer <= released;
+            else if (queue_take)
+                taken_pointer <= taken_pointer + 7'd1;
+            if (release_now)
+                released <= end_pointer[end_head];
+        end
+
     always @(posedge host_tx_clk or posedge host_side_reset)
         if (host_side_reset) begin
-            tx_word <= TRAIN_WORD;
-            carry   <= 80'd0;
-        end else if (plan_training) begin
-            tx_word <= TRAIN_WORD;
+            end_head <= 3'd0;
+            end_tail <= 3'd0;
         end else begin
-            tx_word <= plan_idle ? {4'hF, 80'd0} : {plan_framing, payload};
-            carry   <= next_carry;
+            if (end_taken)
+                end_tail <= end_tail + 3'd1;
+            if (release_now)
+                end_head <= end_head + 3'd1;
         end
+
+    always @(posedge host_tx_clk)
+        if (end_taken)
+            end_pointer[end_tail] <= taken_pointer + 7'd1;
+
+    // ------------------------------------------------------------------------
+    // Bytes sent
+    // ------------------------------------------------------------------------
 
     // Bytes on the wire return to the core side in units of ten, counted in
     // gray code so they cross in three cycles. At most nine bytes wait in
-    // the remainder, so the held count errs high by at most nine.
+    // the remainder, so the held count errs high by at most nine. Bytes
+    // loaded since the last release are sent again after a host_tx reset,
+    // and that many bytes are then skipped, so each byte is counted once.
     reg  [3:0]  emitted_remainder;
     reg  [11:0] emitted_tens;
     wire [11:0] tens_seen;
     reg  [3:0]  bytes_sent;
-    wire [4:0]  remainder_sum = emitted_remainder + bytes_sent;
-    wire        ten_more      = remainder_sum >= 5'd10;
+    reg  [8:0]  unreleased_bytes;
+    reg  [8:0]  repeated_bytes;
+    wire        repeated_cover = repeated_bytes >= {5'd0, plan_bytes};
+    wire [4:0]  remainder_sum  = emitted_remainder + bytes_sent;
+    wire        ten_more       = remainder_sum >= 5'd10;
 
-    always @(posedge host_tx_clk or posedge host_side_reset)
-        if (host_side_reset) begin
+    always @(posedge host_tx_clk or posedge core_link_reset)
+        if (core_link_reset) begin
             emitted_remainder <= 4'd0;
             emitted_tens      <= 12'd0;
             bytes_sent        <= 4'd0;
+            unreleased_bytes  <= 9'd0;
+            repeated_bytes    <= 9'd0;
         end else begin
-            bytes_sent        <= plan_bytes;
             emitted_remainder <= ten_more ? remainder_sum[3:0] - 4'd10 : remainder_sum[3:0];
             emitted_tens      <= emitted_tens + {11'd0, ten_more};
+
+            if (link_restart) begin
+                bytes_sent       <= 4'd0;
+                unreleased_bytes <= 9'd0;
+                repeated_bytes   <= repeated_bytes + unreleased_bytes;
+            end else begin
+                bytes_sent       <= repeated_cover ? 4'd0 : plan_bytes - repeated_bytes[3:0];
+                unreleased_bytes <= release_now ? {5'd0, plan_after} : unreleased_bytes + {5'd0, plan_bytes};
+                repeated_bytes   <= repeated_cover ? repeated_bytes - {5'd0, plan_bytes} : 9'd0;
+            end
         end
 
     // The crossing's source register takes the count as it is formed
@@ -993,7 +1098,7 @@ module host_tx #(
         .WIDTH (12)
     ) emitted_crossing (
         .source_clk        (host_tx_clk),
-        .source_reset      (host_side_reset),
+        .source_reset      (core_link_reset),
         .source_count      (emitted_tens + {11'd0, ten_more}),
         .destination_clk   (core_clk),
         .destination_reset (core_side_reset),

@@ -8,7 +8,7 @@ set -uo pipefail
 build=$1
 rtl=${2:-rtl}
 shift $(( $# >= 2 ? 2 : 1 ))
-tests=${*:-"tb_crc32 tb_async_fifo_block tb_async_fifo_distributed tb_fabric_tx tb_fabric_port tb_host_tx tb_host_rx tb_regs"}
+tests=${*:-"tb_crc32 tb_async_fifo_block tb_async_fifo_distributed tb_fabric_tx tb_fabric_port tb_host_tx tb_host_tx_reset tb_host_rx tb_regs"}
 here=tests/unit/link
 mkdir -p "$build"
 
@@ -29,7 +29,7 @@ sources() {
         tb_async_fifo_*)           echo "$rtl/common/async_fifo.v" ;;
         tb_fabric_tx)              echo "$common $rtl/link/fabric_tx.v" ;;
         tb_fabric_port)            echo "$common $rtl/link/fabric_rx.v $rtl/link/fabric_tx.v $rtl/link/port_control.v" ;;
-        tb_host_tx)                echo "$common $rtl/link/host_tx.v" ;;
+        tb_host_tx|tb_host_tx_reset) echo "$common $rtl/link/host_tx.v" ;;
         tb_host_rx)                echo "$common $rtl/link/host_rx.v" ;;
         tb_regs)                   echo "$rtl/core/regs.v $rtl/common/sync_bit.v" ;;
     esac

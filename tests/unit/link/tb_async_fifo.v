@@ -44,6 +44,8 @@ module tb_async_fifo;
         .read_clk            (read_clk),
         .read_reset          (read_reset),
         .read_hold           (read_hold),
+        .read_restart        (1'b0),
+        .read_release        (5'd0),
         .read_valid          (read_valid),
         .read_data           (read_data),
         .read_ready          (read_ready),

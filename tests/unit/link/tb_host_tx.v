@@ -70,7 +70,6 @@ module tb_host_tx #(
         .host_tx_reset         (host_reset),
         .tx_word               (tx_word),
         .host_xoff             (host_xoff),
-        .host_up               (host_up),
         .core_clk              (core_clk),
         .core_reset            (core_reset),
         .host_link_up          (up_chain[1]),
