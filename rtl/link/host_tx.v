@@ -228,7 +228,9 @@ module host_tx #(
     // register before then is dropped here as if the link were down. The
     // engine loads that register whenever it is empty or taken, and a load
     // comes after the grant when the link was already up a cycle before.
-    // Both registers mirror the engine's and take the core reset alone.
+    // Both registers mirror the engine's and take the core reset alone. A
+    // credit still waiting when the link goes down is stale too, because a
+    // write stalled at a full queue can keep it from being dropped then.
     reg  up_before;
     reg  event_fresh;
 
@@ -240,6 +242,8 @@ module host_tx #(
             up_before <= host_link_up;
             if (!event_valid || event_ready)
                 event_fresh <= up_before;
+            else if (!host_link_up)
+                event_fresh <= 1'b0;
         end
 
     // Post credits and register read data are never sent in a later link
@@ -641,6 +645,12 @@ module host_tx #(
                 <= notice_skid_valid ? notice_skid
                  : {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
 
+        // Stale while the link is down
+        if (!up_core) begin
+            notice_skid[43] <= 1'b0;
+            notice_fresh    <= 1'b0;
+        end
+
         if (!readback_valid) begin
             readback_address <= register_data_address;
             readback_value   <= register_data_value;
@@ -868,7 +878,7 @@ module host_tx #(
             // Dropped in an idle word, its ten bytes counted as sent
             take_a     = 1'b1;
             idle       = 1'b1;
-        end else if (a_valid && a_first && start_allowed && a_start_ready) begin
+        end else if (a_valid && a_first && !a_stale && start_allowed && a_start_ready) begin
             use_a      = 1'b1;
             take_a     = 1'b1;
             tail_a     = 1'b1;
