@@ -649,9 +649,9 @@ the following rules.
 4. host_tx sends a post credit transaction only if the match engine loaded it
    after cycle U, it starts on the wire before host_tx's link half sees the
    link go down, and no host_tx reset cuts it. Every other one is dropped: one
-   loaded in cycle U or
-   earlier, one that host_tx takes while the link is down, one still in the
-   host queue when the link goes down, and one that a host_tx reset cuts.
+   loaded in cycle U or earlier, one that host_tx takes while the link is down,
+   one waiting at host_tx's event input or in the host queue when the link goes
+   down, and one that a host_tx reset cuts.
 
 A dropped transaction carries only credits that the grant replaces or that the
 host has already set to zero, so after the link comes up the host holds the

@@ -737,6 +737,44 @@ through its synchronizer, so the interface's rule that the offer is not valid
 while the SRAM domain is in reset does not hold cycle by cycle. The check now compares steer's take, and no
 slot was taken in reset in any case.
 
+5.8 host_tx resets in mid-traffic
+---------------------------------
+
+tests/unit/link/tb_host_tx_reset.v drives host_tx alone with 3,000 host queue
+transactions (writes of 1 to 256 bytes, completions, post refused and overflow
+ring empty) and post credits on the event input, and asserts the host_tx reset
+for 32 core cycles at a random phase every 200 to 1,400 host words. The link
+state drops 3 core cycles into each reset and comes up again 30 to 285 words
+after it, and a quarter of the resets come while the link is already down. Its
+host model drops a partial transaction at a training word. The bench fails
+unless every host queue transaction reaches the host whole exactly once and in
+order, every credit arrives at most once, in rising order and in the link
+session in which it was offered, credits still arrive after a link-up of one
+core cycle, and at the end the queue holds no entry and at most 9 bytes
+(Receive-Steering Image Specification, section 6.5). link-unit-test runs it
+with the other link benches, and link-unit-plant plants the faults given in the
+following table.
+
+================================================ =====================================================
+Planted fault                                    Result
+================================================ =====================================================
+release from the packer's decision, two words    caught: time-out
+before the word enters tx_word (33)
+bytes sent again counted twice (34)              caught: time-out, because the admission count drifts
+                                                 until no transaction fits
+read side not rewound to the released pointer    caught: wrong bytes at the host after a reset
+on a restart (35)
+================================================ =====================================================
+
+Fault 34 first failed with credit 54, offered in session 4, sent in session 5.
+That came from two faults of the RTL itself, which the fuller queue exposed and
+which are fixed: a stale credit was started behind carried bytes instead of
+being dropped, and a credit held at the event input by a write stalled at a
+full queue kept its fresh flag across the link restart. After the fixes the
+bench passed on seeds 1 to 4 at three phases of the two clocks, each run with
+24 to 33 resets and 19 to 26 cut transactions sent again. The bench does not
+cover XOFF, register read data or a core reset in mid-traffic.
+
 6 Make targets
 ==============
 
