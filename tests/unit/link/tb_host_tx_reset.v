@@ -113,12 +113,14 @@ module tb_host_tx_reset #(
     // Drivers
     // ========================================================================
 
+    integer stall_percent = 20;
+
     // Idle cycles come only ahead of a transaction, because the producer
     // sends a write's later beats one a cycle
     task automatic beat(input [2:0] kind, input first, input last, input [127:0] data);
         begin
             @(negedge core_clk);
-            while (first && ($random(seed) & 127) < 20) @(negedge core_clk);
+            while (first && ($random(seed) & 127) < stall_percent) @(negedge core_clk);
             hq_valid = 1;
             hq_kind  = kind;
             hq_last  = last;
@@ -285,6 +287,33 @@ module tb_host_tx_reset #(
     end
 
     // ========================================================================
+    // Queue bounds
+    // ========================================================================
+
+    // The packer never runs out of chunks inside a transaction, the list of
+    // transaction ends waiting for release never holds more than its eight,
+    // and the entry count stays below the 62 that would stall a write
+    integer underruns = 0;
+    integer ends_waiting = 0;
+    integer ends_most = 0;
+    integer fill_most = 0;
+
+    always @(posedge host_clk)
+        if (dut.host_side_reset) begin
+            ends_waiting = 0;
+        end else begin
+            if (dut.in_transaction && !dut.a_valid)
+                underruns = underruns + 1;
+            ends_waiting = ends_waiting + dut.end_taken - dut.release_now;
+            if (ends_waiting > ends_most)
+                ends_most = ends_waiting;
+        end
+
+    always @(posedge core_clk)
+        if (!core_reset && dut.queue_fill > fill_most)
+            fill_most = dut.queue_fill;
+
+    // ========================================================================
     // Resets and link restarts
     // ========================================================================
 
@@ -353,9 +382,17 @@ module tb_host_tx_reset #(
 
         resetting  = 1;
         credits_on = 1;
+        // The second half sends without idle cycles, maximum writes among
+        // ten-byte transactions, which fills the queue with the most entries
         for (n = 0; n < TRANSACTIONS; n = n + 1) begin
             kind = ($random(seed) & 32'h7fffffff) % 10;
-            if (kind < 5)
+            if (n >= TRANSACTIONS / 2) begin
+                stall_percent = 0;
+                if (kind < 3)
+                    send_transaction(1, 256);
+                else
+                    send_transaction(kind < 7 ? 4 : 6, 0);
+            end else if (kind < 5)
                 send_transaction(1, 1 + ($random(seed) & 32'h7fffffff) % 256);
             else if (kind < 8)
                 send_transaction(2, 0);
@@ -394,6 +431,11 @@ module tb_host_tx_reset #(
             $display("ERROR: no credit sent after a one-cycle link-up");
             errors = errors + 1;
         end
+        if (underruns != 0 || ends_most > 8 || fill_most >= 62) begin
+            $display("ERROR: %0d words out of chunks, %0d ends waiting, %0d entries held at most",
+                     underruns, ends_most, fill_most);
+            errors = errors + 1;
+        end
         if (expected_head != expected_tail) begin
             $display("ERROR: %0d of %0d bytes reached the host", expected_head, expected_tail);
             errors = errors + 1;
@@ -406,6 +448,7 @@ module tb_host_tx_reset #(
 
         $display("%0d transactions, %0d credits of %0d offered, %0d resets (%0d with the link down), %0d cut",
                  received, credits_received, credits_offered, resets, down_resets, cuts);
+        $display("%0d ends waiting and %0d entries held at most", ends_most, fill_most);
         if (errors == 0)
             $display("PASS tb_host_tx_reset");
         else
