@@ -307,11 +307,13 @@ Credits (flits freed)                  core to fab0/fab1         async_fifo read
 Acknowledgments and message-done       core to fab0/fab1         async_fifo acknowledgment queue
 Link event counts, expected sequence   fab0/fab1 to core         sync_event, Gray count through sync_gray
 Link levels (aligned, granted, up)     fab0/fab1 and core        level through sync_bit into the receiving domain
-Host transmit queue                    core to host_tx           async_fifo, transaction count through sync_gray
+Host transmit queue                    core to host_tx           async_fifo, released read pointer to the write side,
+                                                                 bytes sent through sync_gray
 Host receive commands                  host_rx to core           async_fifo
 Host link up                           host_rx to core, host_tx  sync_bit, once into core_clk in host_rx for host_tx,
-                                                                 the match engine and the status register, and once
-                                                                 into host_tx_clk for the packer
+                                                                 the match engine and the status register, then
+                                                                 host_tx's count of its changes into host_tx_clk for
+                                                                 the packer through sync_gray
 Host link events and levels            host_rx and host_tx       sync_event and sync_bit into the receiving domain
 Back-pressure (XOFF/XON)               host_rx to host_tx        level through sync_bit into each receiving domain
 SRAM write data and read commands      core to sram              park_async_fifo, Gray pointers through park_sync,
@@ -340,7 +342,10 @@ Domain resets                          board and core to all     sync_reset, ass
 ========
 
 Every domain has an active-high reset, asserted asynchronously and released
-through two flip-flops of its own clock (sync_reset). The causes and effects
+through two flip-flops of its own clock (sync_reset). host_tx's link half takes
+the host_tx reset through two flip-flops of host_tx_clk (sync_bit) instead, so
+that it acts on a clock edge (Receive-Steering Image Specification, section
+6.5), and takes only the core reset asynchronously. The causes and effects
 of each domain's reset, and the port reset handshake, are given in the
 Receive-Steering Image Interface, sections 4.1 and 4.2. The I/O ring adds the
 resets given in the following table.
