@@ -497,14 +497,20 @@ counted again, so each admitted byte is counted exactly once. At most one
 transaction is loaded and not released at a time, so fewer than 266 bytes are
 ever skipped.
 
-The core side's entry count includes the transaction on the wire until it is
-released. With 420 bytes admitted, the count is at most 41 entries of 10-byte
-transactions and the 14 entries of a 266-byte write with one byte left, plus
-the transactions released while the released pointer crosses. That takes 6.7
-words (one host_tx_clk register, four core_clk registers and up to one
-core_clk cycle of phase), 2.7 words more than the 4 words in which the bytes
-sent reach the admission count, so at most 3 more entries. The 58 entries stay
-below the 62 at which the core side stops writing entries.
+The released pointer can advance by up to 14 entries at once, so the pointer
+that crosses to the core side steps towards it one entry per host_tx_clk
+cycle, and its Gray code changes one bit at a time. The core side counts an
+entry from its write until that pointer passes it, one host_tx_clk register
+and four core_clk registers later (6.7 words with the phase of the two
+clocks). A released 266-byte write takes 14 cycles to step out, one per word
+of the transaction after it, and each of those words returns 10 bytes to the
+admission count. With a 266-byte write on the wire for w words, the count is
+therefore at most 14 - w entries of the write before it, the write's own 14,
+and (420 - 266 + 10w) / 10 entries of 10-byte transactions, 43 whatever w,
+plus 3 for the 2.7 words by which the crossing lags the 4 words of the bytes
+sent. The 46
+entries stay below the 62 at which the core side stops writing entries, which
+would stall a write that the packer has already started.
 
 7 Host receive link
 ===================

@@ -16,6 +16,8 @@
 // With RELEASE set, the write side sees read_release instead of the read
 // pointer, so a word read stays stored until the reader releases it, and
 // read_restart empties the read side and reads again from read_release.
+// read_release may jump by several words, so the pointer sent to the write
+// side steps towards it one word per cycle to keep its Gray code to one bit.
 
 module async_fifo #(
     parameter WIDTH      = 32,
@@ -137,6 +139,7 @@ module async_fifo #(
     // ========================================================================
 
     reg  [ADDR_WIDTH:0] write_visible;
+    reg  [ADDR_WIDTH:0] release_step;
 
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] write_gray_meta   = 0;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] write_gray_stable = 0;
@@ -155,6 +158,7 @@ module async_fifo #(
             read_pointer  <= 0;
             read_gray     <= 0;
             write_visible <= 0;
+            release_step  <= 0;
         end else begin
             if (!read_hold)
                 write_visible <= from_gray(write_gray_stable);
@@ -164,10 +168,14 @@ module async_fifo #(
             else if (issue)
                 read_pointer <= read_pointer + 1'b1;
 
-            if (RELEASE != 0)
-                read_gray <= to_gray(read_release);
-            else if (issue)
+            if (RELEASE != 0) begin
+                if (release_step != read_release) begin
+                    release_step <= release_step + 1'b1;
+                    read_gray    <= to_gray(release_step + 1'b1);
+                end
+            end else if (issue) begin
                 read_gray <= to_gray(read_pointer + 1'b1);
+            end
         end
 
     // ========================================================================

@@ -163,7 +163,7 @@ module host_tx #(
     reg          notice_skid_valid;
     reg  [43:0]  notice_skid;
     reg          notice_valid;
-    reg          notice_fresh;
+    reg          notice_stale;
     reg  [2:0]   notice_kind;
     reg  [2:0]   notice_context;
     reg  [15:0]  notice_cookie;
@@ -283,7 +283,6 @@ module host_tx #(
     wire room_for_short = !room_less_largest[10] || room_less_largest[9:8] == 2'b11;
     wire event_fits     = start_open ? room_for_both : room_for_short;
 
-    wire notice_stale = notice_kind == KIND_POST_CREDIT && !notice_fresh;
 
     // Register read data first, at least REGISTER_GAP core cycles apart,
     // then match engine events, then the host queue. While the host link is
@@ -637,18 +636,23 @@ module host_tx #(
             readback_valid      <= readback_next;
         end
 
+    // A post credit is stale when the engine loaded it before the link came
+    // up, or when the link has gone down since. The flag is kept as a
+    // register of its own, because it gates the take of every event.
+    wire [43:0] notice_load = notice_skid_valid ? notice_skid
+                            : {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
+
     always @(posedge core_clk) begin
         if (!notice_skid_valid)
-            notice_skid <= {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
-        if (notice_free)
-            {notice_fresh, notice_kind, notice_context, notice_cookie, notice_count, notice_id}
-                <= notice_skid_valid ? notice_skid
-                 : {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
-
-        // Stale while the link is down
-        if (!up_core) begin
+            notice_skid <= {event_fresh && up_core, event_kind, event_context, event_cookie, event_count, event_id};
+        else if (!up_core)
             notice_skid[43] <= 1'b0;
-            notice_fresh    <= 1'b0;
+
+        if (notice_free) begin
+            {notice_kind, notice_context, notice_cookie, notice_count, notice_id} <= notice_load[42:0];
+            notice_stale <= notice_load[42:40] == KIND_POST_CREDIT && !(notice_load[43] && up_core);
+        end else if (!up_core) begin
+            notice_stale <= notice_kind == KIND_POST_CREDIT;
         end
 
         if (!readback_valid) begin
