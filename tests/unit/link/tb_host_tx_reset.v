@@ -186,6 +186,7 @@ module tb_host_tx_reset #(
 
     // Post credits while the link is up, one count each
     integer credits_offered = 0;
+    integer credit_limit = 200;
     reg     credits_on = 0;
     reg     event_taken = 0;
 
@@ -195,7 +196,7 @@ module tb_host_tx_reset #(
     always @(negedge core_clk) begin
         if (event_taken)
             event_valid = 0;
-        if (credits_on && !event_valid && link_up && credits_offered < 250 && ($random(seed) & 63) == 0) begin
+        if (credits_on && !event_valid && link_up && credits_offered < credit_limit && ($random(seed) & 63) == 0) begin
             credits_offered = credits_offered + 1;
             event_count = credits_offered;
             credit_session[credits_offered] = session;
@@ -421,13 +422,14 @@ module tb_host_tx_reset #(
         link_up = 1;
         repeat (20) @(posedge core_clk);
         n = credits_received;
+        credit_limit = 250;
         credits_on = 1;
         wait (credits_offered >= 250 || credits_received >= n + 5);
         repeat (500) @(posedge core_clk);
         credits_on = 0;
         repeat (500) @(posedge core_clk);
 
-        if (credits_received < n + 5 && credits_offered < 250) begin
+        if (credits_received < n + 5) begin
             $display("ERROR: no credit sent after a one-cycle link-up");
             errors = errors + 1;
         end
