@@ -766,13 +766,21 @@ read side not rewound to the released pointer    caught: wrong bytes at the host
 on a restart (35)
 ================================================ =====================================================
 
+The one-cycle link-up was also run on the host_tx of release 1.0, in a copy of
+the bench with that host_tx's own host_up input. A 1.67 ns pulse on host_up
+across a host_tx_clk edge, between two core_clk edges, left 2 of 250 offered
+credits received and the bench failed with no credit after the link-up,
+because host_tx's count of link downs moved and the core's did not. The same
+copy without the pulse passed.
+
 Fault 34 first failed with credit 54, offered in session 4, sent in session 5.
 That came from two faults of the RTL itself, which the fuller queue exposed and
 which are fixed: a stale credit was started behind carried bytes instead of
 being dropped, and a credit held at the event input by a write stalled at a
 full queue kept its fresh flag across the link restart. After the fixes the
 bench passed on seeds 1 to 4 at three phases of the two clocks, each run with
-24 to 33 resets and 19 to 26 cut transactions sent again. The bench does not
+24 to 33 resets and 14 to 29 cut transactions sent again, at most 36 entries
+held and at most 4 transaction ends waiting for release. The bench does not
 cover XOFF, register read data or a core reset in mid-traffic.
 
 6 Make targets
