@@ -779,7 +779,7 @@ which are fixed: a stale credit was started behind carried bytes instead of
 being dropped, and a credit held at the event input by a write stalled at a
 full queue kept its fresh flag across the link restart. After the fixes the
 bench passed on seeds 1 to 4 at three phases of the two clocks, each run with
-24 to 33 resets and 14 to 29 cut transactions sent again, at most 36 entries
+26 to 36 resets and 14 to 26 cut transactions sent again, at most 37 entries
 held and at most 4 transaction ends waiting for release. The bench does not
 cover XOFF, register read data or a core reset in mid-traffic.
 
