@@ -540,7 +540,8 @@ host_tx   URC lock loss                     The transaction on the wire is cut a
                                             again, every transaction that had not left whole is sent again, whole and in
                                             queue order, except post credits and register read data, which are dropped.
                                             The core stalls at the host queue, the fabric receive FIFOs fill and credits
-                                            stop both ports. No packet is dropped.
+                                            stop both ports. No packet is dropped. A URC lock loss also resets the core
+                                            (core row).
 host_rx   host clock monitor down, LRC      The command being received and the commands in the host receive crossing are
           lock loss                         lost. Back-pressure is released. The host link goes down (section 4.3), so
                                             host_tx finishes its transaction and sends training, and the core stalls at the
