@@ -14,3 +14,4 @@ lint_off -rule BLKSEQ -file "rtl/match/match_select.v"
 
 // Register initial values are the FPGA's power-up values
 lint_off -rule PROCASSINIT -file "rtl/common/async_fifo.v"
+lint_off -rule PROCASSINIT -file "rtl/common/sync_bit.v"

@@ -3,8 +3,9 @@
 // ----------------------------------------------------------------------------
 
 module sync_bit #(
-    parameter       STAGES      = 2,
-    parameter [0:0] RESET_VALUE = 1'b0
+    parameter       STAGES        = 2,
+    parameter [0:0] RESET_VALUE   = 1'b0,
+    parameter [0:0] INITIAL_VALUE = 1'bx
 ) (
     input  wire clk,
     input  wire reset,
@@ -12,7 +13,9 @@ module sync_bit #(
     output wire q
 );
 
-    (* async_reg = "true" *) reg [STAGES-1:0] chain;
+    // The initial value serves a synchronizer whose clock may start only
+    // after its input has settled, and is x otherwise
+    (* async_reg = "true" *) reg [STAGES-1:0] chain = {STAGES{INITIAL_VALUE}};
 
     always @(posedge clk or posedge reset)
         if (reset)

@@ -64,6 +64,8 @@ module host_tx #(
 
     localparam [83:0] TRAIN_WORD = {12{7'b0001111}};
 
+    initial tx_word = TRAIN_WORD;
+
     // ========================================================================
     // Resets
     // ========================================================================
@@ -82,10 +84,20 @@ module host_tx #(
         .reset_out (core_side_reset)
     );
 
-    sync_reset core_link_sync (
-        .clk       (host_tx_clk),
-        .reset_in  (core_reset),
-        .reset_out (core_link_reset)
+    // The link half takes the core reset through two flip-flops with no
+    // asynchronous path, so every register behind them changes only just
+    // after a rising edge. The output word takes it as a synchronous reset
+    // and never samples a register in change. Both flip-flops start set,
+    // because at power-up host_tx_clk starts only after the core reset has
+    // ended, and the gearing is held in reset until then.
+    sync_bit #(
+        .RESET_VALUE   (1'b1),
+        .INITIAL_VALUE (1'b1)
+    ) core_link_sync (
+        .clk   (host_tx_clk),
+        .reset (1'b0),
+        .d     (core_reset),
+        .q     (core_link_reset)
     );
 
     // The host_tx reset is synchronized rather than taken asynchronously, so
@@ -248,15 +260,60 @@ module host_tx #(
 
     // Post credits and register read data are never sent in a later link
     // session than the one they were queued in, because the host forgets
-    // both when it sees training words. Entries carry the number of link
-    // downs seen when they were queued, and the packer drops a credit or
-    // register read data entry whose number is not the one it sees. Both
-    // halves take that number and the link state from one count of the
-    // link's changes, odd while it is up, so a change that one half misses
-    // the other misses too.
+    // both when it sees training words. The core side keeps the queue
+    // position written at the last link down, and the packer drops a credit
+    // or register read data entry queued below it. Neither is queued while
+    // the link is down, so the position splits the sessions exactly, and a
+    // credit held by XOFF over any number of restarts is still dropped.
+    //
+    // The position is dragged along 64 entries behind the write position,
+    // which passes no entry still held, so the 8-bit compares in the packer
+    // never wrap. It crosses as a count that steps one entry per cycle, and
+    // the packer is shown a link-up only four cycles after that count has
+    // caught up, so the packer's copy is current before it can act on a
+    // credit.
+    //
+    // A write is counted a cycle after it, so that the queue's write enable
+    // drives one more flip-flop and no counter.
+    reg        entry_pushed;
+    reg  [7:0] written;
+    reg  [7:0] down_position;
+    reg  [7:0] stale_position;
+    reg  [2:0] settle;
+
+    wire [7:0] written_now         = written + {7'd0, entry_pushed};
+    wire [7:0] written_ahead       = written - down_position;
+    wire [7:0] stale_position_next = stale_position + {7'd0, stale_position != down_position};
+
+    always @(posedge core_clk or posedge core_side_reset)
+        if (core_side_reset) begin
+            entry_pushed   <= 1'b0;
+            written        <= 8'd0;
+            down_position  <= 8'd0;
+            stale_position <= 8'd0;
+            settle         <= 3'd0;
+        end else begin
+            entry_pushed <= entry_valid && entry_ready;
+            written      <= written_now;
+
+            if (!up_core)
+                down_position <= written_now;
+            else if (written_ahead[7:6] != 2'b00)
+                down_position <= down_position + 8'd1;
+
+            stale_position <= stale_position_next;
+
+            if (stale_position != down_position)
+                settle <= 3'd4;
+            else if (settle != 3'd0)
+                settle <= settle - 3'd1;
+        end
+
+    // The packer's view of the link is one count of its changes, odd while
+    // it is up, so it sees every change the core side shows it
     reg  [2:0] link_changes;
-    wire [2:0] link_changes_next = link_changes + {2'd0, up_core != link_changes[0]};
-    wire [1:0] session           = link_changes[2:1];
+    wire       up_shown          = up_core && (link_changes[0] || settle == 3'd0);
+    wire [2:0] link_changes_next = link_changes + {2'd0, up_shown != link_changes[0]};
 
     always @(posedge core_clk or posedge core_side_reset)
         if (core_side_reset)
@@ -668,14 +725,14 @@ module host_tx #(
     // 64 entries in block RAM hold QUEUE_BYTES of ten-byte transactions,
     // one entry each, and the transaction on the wire until it is released
     wire         queue_valid;
-    wire [168:0] queue_entry;
+    wire [166:0] queue_entry;
     wire         queue_take;
     wire [6:0]   queue_level;
     wire         read_restart;
-    reg  [6:0]   released;
+    reg  [7:0]   released;
 
     async_fifo #(
-        .WIDTH      (169),
+        .WIDTH      (167),
         .ADDR_WIDTH (6),
         .RAM_STYLE  ("block"),
         .RELEASE    (1)
@@ -683,7 +740,7 @@ module host_tx #(
         .write_clk           (core_clk),
         .write_reset         (core_side_reset),
         .write_valid         (entry_valid && entry_ready),
-        .write_data          ({session, entry}),
+        .write_data          (entry),
         .write_ready         (),
         .write_commit        (1'b1),
         .write_rewind        (1'b0),
@@ -694,7 +751,7 @@ module host_tx #(
         .read_reset          (core_link_reset),
         .read_hold           (1'b0),
         .read_restart        (read_restart),
-        .read_release        (released),
+        .read_release        (released[6:0]),
         .read_valid          (queue_valid),
         .read_data           (queue_entry),
         .read_ready          (queue_take),
@@ -723,8 +780,29 @@ module host_tx #(
         .destination_count (link_changes_seen)
     );
 
-    wire       up_host      = link_changes_seen[0];
-    wire [1:0] host_session = link_changes_seen[2:1];
+    wire       up_host = link_changes_seen[0];
+
+    // Queue position below which credits and register read data are stale
+    wire [7:0] stale_limit_seen;
+    reg  [7:0] stale_limit;
+
+    sync_gray #(
+        .WIDTH (8)
+    ) stale_crossing (
+        .source_clk        (core_clk),
+        .source_reset      (core_side_reset),
+        .source_count      (stale_position_next),
+        .destination_clk   (host_tx_clk),
+        .destination_reset (core_link_reset),
+        .destination_gray  (),
+        .destination_count (stale_limit_seen)
+    );
+
+    always @(posedge host_tx_clk or posedge core_link_reset)
+        if (core_link_reset)
+            stale_limit <= 8'd0;
+        else
+            stale_limit <= stale_limit_seen;
 
     // ========================================================================
     // Registers
@@ -766,9 +844,9 @@ module host_tx #(
     wire        two_chunks  = queue_count > 5'd10;
     wire [3:0]  opcode      = queue_entry[159:156];
     wire        droppable   = queue_entry[166] && (opcode == 4'h3 || opcode == 4'h5);
-    wire [8:0]  load_0      = {droppable, queue_entry[168:167], queue_entry[166], queue_entry[165] && !two_chunks,
+    wire [6:0]  load_0      = {droppable, queue_entry[166], queue_entry[165] && !two_chunks,
                                two_chunks ? 4'd10 : queue_count[3:0]};
-    wire [8:0]  load_1      = {3'b000, 1'b0, queue_entry[165], queue_count[3:0] - 4'd10};
+    wire [6:0]  load_1      = {1'b0, 1'b0, queue_entry[165], queue_count[3:0] - 4'd10};
 
     // Inside a transaction a chunk leaves with every word, so three held
     // chunks still leave room for an entry
@@ -780,8 +858,23 @@ module host_tx #(
     // Flags and counts of the first three chunks, kept in registers in
     // queue order, so the packer's decision starts from flip-flops and the
     // next flags are picked without reading the slots. A chunk's flags are
-    // {droppable, session[1:0], first, last, count[3:0]}.
-    reg  [8:0]  a_meta, b_meta, c_meta, d_meta;
+    // {droppable, first, last, count[3:0]}.
+    reg  [6:0]  a_meta, b_meta, c_meta, d_meta;
+
+    // Queue position of each slot's entry, and whether it lies below the
+    // stale limit, kept current as the limit moves
+    reg  [7:0]  slot_position [0:3];
+    reg  [3:0]  slot_stale;
+    reg  [7:0]  taken_pointer;
+
+    function below_limit(input [7:0] position, input [7:0] limit);
+        reg [7:0] distance;
+        begin
+            distance    = limit - position;
+            below_limit = distance != 8'd0 && !distance[7];
+        end
+    endfunction
+
 
     // ========================================================================
     // Byte packer
@@ -809,9 +902,9 @@ module host_tx #(
     wire        b_last  = b_meta[4];
     wire        c_last  = c_meta[4];
 
-    // Chunks from an earlier session
-    wire        a_stale = a_meta[8] && a_meta[7:6] != host_session;
-    wire        b_stale = b_meta[8] && b_meta[7:6] != host_session;
+    // Credits and register read data queued before the last link down
+    wire        a_stale = a_meta[6] && slot_stale[head];
+    wire        b_stale = b_meta[6] && slot_stale[head + 2'd1];
 
     // A transaction starts only when all of it is here, or its second entry
     // is in the chunk queue, or its second entry waits at the queue output
@@ -996,13 +1089,13 @@ module host_tx #(
     wire [79:0] payload    = carry | (plan_use_a ? a_placed : 80'd0) | (plan_use_b ? b_placed : 80'd0);
     wire [79:0] next_carry = plan_use_b ? b_tail : plan_tail_a ? a_tail : 80'd0;
 
-    // Output word. The host_tx reset reaches it only through link_restart,
-    // a register, because the retiming register behind it samples it half a
-    // cycle after every edge.
-    always @(posedge host_tx_clk or posedge core_link_reset)
-        if (core_link_reset)
-            tx_word <= TRAIN_WORD;
-        else if (link_restart || plan_training)
+    // Output word. Both resets reach it only as synchronous resets from
+    // registers of host_tx_clk, because the retiming register behind it
+    // samples it half a cycle after every edge. The registers that feed it
+    // are reset from the edge that raises one of these two terms, and the
+    // term holds the word at training until they are out of reset.
+    always @(posedge host_tx_clk)
+        if (core_link_reset || link_restart || plan_training)
             tx_word <= TRAIN_WORD;
         else
             tx_word <= plan_idle ? {4'hF, 80'd0} : {plan_framing, payload};
@@ -1020,8 +1113,7 @@ module host_tx #(
     // A transaction is released when the word with its last byte enters
     // tx_word. The queue position after each transaction taken from the
     // queue and not yet released waits in order.
-    reg  [6:0] taken_pointer;
-    reg  [6:0] end_pointer [0:7];
+    reg  [7:0] end_pointer [0:7];
     reg  [2:0] end_head;
     reg  [2:0] end_tail;
     reg        restart_hold;
@@ -1040,13 +1132,13 @@ module host_tx #(
 
     always @(posedge host_tx_clk or posedge core_link_reset)
         if (core_link_reset) begin
-            taken_pointer <= 7'd0;
-            released      <= 7'd0;
+            taken_pointer <= 8'd0;
+            released      <= 8'd0;
         end else begin
             if (read_restart)
                 taken_pointer <= released;
             else if (queue_take)
-                taken_pointer <= taken_pointer + 7'd1;
+                taken_pointer <= taken_pointer + 8'd1;
             if (release_now)
                 released <= end_pointer[end_head];
         end
@@ -1064,7 +1156,7 @@ module host_tx #(
 
     always @(posedge host_tx_clk)
         if (end_taken)
-            end_pointer[end_tail] <= taken_pointer + 7'd1;
+            end_pointer[end_tail] <= taken_pointer + 8'd1;
 
     // ------------------------------------------------------------------------
     // Bytes sent
@@ -1145,17 +1237,41 @@ module host_tx #(
     // ones.
     wire [1:0] tail   = head + held[1:0];
     wire [2:0] loaded = queue_take ? (two_chunks ? 3'd2 : 3'd1) : 3'd0;
+    wire [1:0] tail_second = tail + 2'd1;
 
-    function [35:0] shifted(input [2:0] kept, input [35:0] stay, input [17:0] load);
-        shifted = {kept >= 3'd1 ? stay[35:27] : load[17:9],
-                   kept >= 3'd2 ? stay[26:18] : kept == 3'd1 ? load[17:9] : load[8:0],
-                   kept >= 3'd3 ? stay[17:9]  : kept == 3'd2 ? load[17:9] : load[8:0],
-                   kept == 3'd4 ? stay[8:0]   : kept == 3'd3 ? load[17:9] : load[8:0]};
+    // Slot positions and stale flags. Both compares start from registers,
+    // and the take only picks between them.
+    wire output_stale = below_limit(taken_pointer, stale_limit);
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : slot_flag
+            wire loaded_here = queue_take && (tail == slot_index || (two_chunks && tail_second == slot_index));
+            wire kept_stale  = below_limit(slot_position[slot_index], stale_limit);
+
+            always @(posedge host_tx_clk or posedge host_side_reset)
+                if (host_side_reset) begin
+                    slot_position[slot_index] <= 8'd0;
+                    slot_stale[slot_index]    <= 1'b0;
+                end else if (loaded_here) begin
+                    slot_position[slot_index] <= taken_pointer;
+                    slot_stale[slot_index]    <= output_stale;
+                end else begin
+                    slot_stale[slot_index]    <= kept_stale;
+                end
+        end
+    endgenerate
+
+    function [27:0] shifted(input [2:0] kept, input [27:0] stay, input [13:0] load);
+        shifted = {kept >= 3'd1 ? stay[27:21] : load[13:7],
+                   kept >= 3'd2 ? stay[20:14] : kept == 3'd1 ? load[13:7] : load[6:0],
+                   kept >= 3'd3 ? stay[13:7]  : kept == 3'd2 ? load[13:7] : load[6:0],
+                   kept == 3'd4 ? stay[6:0]   : kept == 3'd3 ? load[13:7] : load[6:0]};
     endfunction
 
-    wire [35:0] meta_0 = shifted(held,        {a_meta, b_meta, c_meta, d_meta}, {load_0, load_1});
-    wire [35:0] meta_1 = shifted(held - 3'd1, {b_meta, c_meta, d_meta, 9'd0},   {load_0, load_1});
-    wire [35:0] meta_2 = shifted(held - 3'd2, {c_meta, d_meta, 18'd0},          {load_0, load_1});
+    wire [27:0] meta_0 = shifted(held,        {a_meta, b_meta, c_meta, d_meta}, {load_0, load_1});
+    wire [27:0] meta_1 = shifted(held - 3'd1, {b_meta, c_meta, d_meta, 7'd0},   {load_0, load_1});
+    wire [27:0] meta_2 = shifted(held - 3'd2, {c_meta, d_meta, 14'd0},          {load_0, load_1});
     wire [2:0]  held_0 = held + loaded;
     wire [2:0]  held_1 = held - 3'd1 + loaded;
     wire [2:0]  held_2 = held - 3'd2 + loaded;
@@ -1164,10 +1280,10 @@ module host_tx #(
         if (host_side_reset) begin
             head   <= 2'd0;
             held   <= 3'd0;
-            a_meta <= 9'd0;
-            b_meta <= 9'd0;
-            c_meta <= 9'd0;
-            d_meta <= 9'd0;
+            a_meta <= 7'd0;
+            b_meta <= 7'd0;
+            c_meta <= 7'd0;
+            d_meta <= 7'd0;
         end else if (take_b) begin
             head <= head_next;
             held <= held_2;

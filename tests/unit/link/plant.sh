@@ -42,11 +42,14 @@ faults=(
 "tb_host_rx@rtl/link/host_rx.v@host_xoff  <= 1'b0;@host_xoff  <= host_xoff;"
 "tb_regs@rtl/core/regs.v@answers_outside <= answers_outside + 1'b1;@answers_outside <= answers_outside;"
 "tb_host_tx@rtl/link/host_tx.v@wire [10:0] room_less_largest_next = short_taken ? next_short : next_alone;@wire [10:0] room_less_largest_next = next_alone;"
-"tb_host_tx@rtl/link/host_tx.v@wire        a_stale = a_meta[8] && a_meta[7:6] != host_session;@wire        a_stale = 1'b0;"
+"tb_host_tx@rtl/link/host_tx.v@wire        a_stale = a_meta[6] && slot_stale[head];@wire        a_stale = 1'b0;"
 "tb_host_tx@rtl/link/host_tx.v@notice_stale <= notice_load[42:40] == KIND_POST_CREDIT && !(notice_load[43] && up_core);@notice_stale <= 1'b0;"
 "tb_host_tx_reset@rtl/link/host_tx.v@wire       release_now = plan_ends && !plan_training && !link_restart;@wire       release_now = ends_here && !training && !link_restart;"
 "tb_host_tx_reset@rtl/link/host_tx.v@bytes_sent       <= repeated_cover ? 4'd0 : plan_bytes - repeated_bytes[3:0];@bytes_sent       <= plan_bytes;"
 "tb_host_tx_reset@rtl/common/async_fifo.v@read_pointer <= read_release;@read_pointer <= read_pointer;"
+"tb_host_tx_reset@rtl/link/host_tx.v@.reset (1'b0),@.reset (core_reset),"
+"tb_host_tx_reset@rtl/link/host_tx.v@down_position <= written_now;@down_position <= down_position;"
+"tb_host_tx_reset@rtl/link/host_tx.v@hq_ready   <= !skid_next && (open_next || start_fits_next);@hq_ready   <= open_next || start_fits_next;"
 )
 
 caught=0

@@ -254,8 +254,13 @@ module tb_host_tx_reset #(
         end
     endtask
 
+    reg        model_on = 1;
+
     always @(posedge host_clk) begin
-        if (tx_word == TRAIN_WORD) begin
+        if (!model_on) begin
+            length = 0;
+            needed = 0;
+        end else if (tx_word == TRAIN_WORD) begin
             if (needed != 0)
                 cuts = cuts + 1;
             length = 0;
@@ -313,6 +318,52 @@ module tb_host_tx_reset #(
     always @(posedge core_clk)
         if (!core_reset && dut.queue_fill > fill_most)
             fill_most = dut.queue_fill;
+
+    // ========================================================================
+    // Host queue while the link is down
+    // ========================================================================
+
+    // Beyond the rest of a write that the packer has begun, the host queue
+    // takes at most two beats in one link-down period, the front register's
+    // and the skid's
+    integer down_takes = 0;
+    integer down_takes_most = 0;
+
+    always @(posedge core_clk)
+        if (link_up || core_reset) begin
+            down_takes = 0;
+        end else if (hq_valid && hq_ready && !dut.writing) begin
+            down_takes = down_takes + 1;
+            if (down_takes > down_takes_most)
+                down_takes_most = down_takes;
+            if (down_takes == 3)
+                $display("ERROR: a third host queue beat taken while the link is down at %0t", $time);
+        end
+
+    // ========================================================================
+    // Output path edges
+    // ========================================================================
+
+    // The output word and every register that feeds it change only at a
+    // rising edge of host_tx_clk, whatever the phase of a core reset, so
+    // the falling-edge retiming register never samples a word in change
+    wire [341:0] output_path = {dut.tx_word, dut.link_restart, dut.core_link_reset, dut.plan_training,
+                                dut.plan_idle, dut.plan_use_a, dut.plan_use_b, dut.plan_framing,
+                                dut.plan_a_place, dut.plan_b_place, dut.carry, dut.chunk_a, dut.chunk_b};
+    time    host_edge = 0;
+    integer off_edge = 0;
+    reg     path_watch = 0;
+
+    always @(posedge host_clk)
+        host_edge = $time;
+
+    always @(output_path)
+        if (path_watch && $time != host_edge) begin
+            if (off_edge == 0)
+                $display("ERROR: host_tx output path changed %0d ps after a host_tx_clk edge",
+                         $time - host_edge);
+            off_edge = off_edge + 1;
+        end
 
     // ========================================================================
     // Resets and link restarts
@@ -433,6 +484,36 @@ module tb_host_tx_reset #(
             $display("ERROR: no credit sent after a one-cycle link-up");
             errors = errors + 1;
         end
+
+        // A 64-byte write held by XOFF with a post credit queued behind it,
+        // across four link restarts with XOFF held throughout. The credit
+        // belongs to the first session and must be dropped, and the write
+        // must still arrive once XOFF ends.
+        host_xoff = 1;
+        repeat (10) @(posedge host_clk);
+        send_transaction(1, 64);
+        repeat (20) @(posedge core_clk);
+        @(negedge core_clk);
+        credits_offered = credits_offered + 1;
+        event_count = credits_offered;
+        credit_session[credits_offered] = session;
+        event_valid = 1;
+        wait (event_taken);
+        repeat (20) @(posedge core_clk);
+        n = credits_received;
+        repeat (4) begin
+            drop_link;
+            repeat (100) @(posedge core_clk);
+            @(negedge core_clk);
+            link_up = 1;
+            repeat (100) @(posedge core_clk);
+        end
+        host_xoff = 0;
+        repeat (1000) @(posedge host_clk);
+        if (credits_received != n) begin
+            $display("ERROR: a post credit held over four link restarts was sent");
+            errors = errors + 1;
+        end
         if (underruns != 0 || ends_most > 8 || fill_most >= 62) begin
             $display("ERROR: %0d words out of chunks, %0d ends waiting, %0d entries held at most",
                      underruns, ends_most, fill_most);
@@ -448,9 +529,51 @@ module tb_host_tx_reset #(
             errors = errors + 1;
         end
 
+        if (down_takes_most > 2) begin
+            $display("ERROR: %0d host queue beats taken in one link-down period", down_takes_most);
+            errors = errors + 1;
+        end
+
+        // Core resets at random phases in mid-traffic. The host model stops,
+        // because a core reset loses the queue, and only the output path's
+        // edges and the training word in reset are checked.
+        model_on   = 0;
+        path_watch = 1;
+        fork
+            begin
+                for (n = 0; n < 300; n = n + 1)
+                    send_transaction(1, 1 + ($random(seed) & 32'h7fffffff) % 256);
+            end
+            begin
+                repeat (24) begin
+                    repeat (100 + ($random(seed) & 32'h7fffffff) % 400) @(posedge core_clk);
+                    #(($random(seed) & 32'h7fffffff) % 11000);
+                    core_reset = 1;
+                    repeat (3) @(posedge core_clk);
+                    drop_link;
+                    repeat (29) @(posedge core_clk);
+                    if (tx_word != TRAIN_WORD) begin
+                        $display("ERROR: no training word in a core reset");
+                        errors = errors + 1;
+                    end
+                    @(negedge core_clk);
+                    core_reset = 0;
+                    repeat (60) @(posedge core_clk);
+                    @(negedge core_clk);
+                    link_up = 1;
+                end
+            end
+        join
+        path_watch = 0;
+        if (off_edge != 0) begin
+            $display("ERROR: the output path changed between host_tx_clk edges %0d times", off_edge);
+            errors = errors + 1;
+        end
+
         $display("%0d transactions, %0d credits of %0d offered, %0d resets (%0d with the link down), %0d cut",
                  received, credits_received, credits_offered, resets, down_resets, cuts);
         $display("%0d ends waiting and %0d entries held at most", ends_most, fill_most);
+        $display("%0d host queue beats taken at most in one link-down period", down_takes_most);
         if (errors == 0)
             $display("PASS tb_host_tx_reset");
         else
