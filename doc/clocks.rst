@@ -314,6 +314,11 @@ Host link up                           host_rx to core, host_tx  sync_bit, once 
                                                                  the match engine and the status register, then
                                                                  host_tx's count of its changes into host_tx_clk for
                                                                  the packer through sync_gray
+Host queue stale position              core to host_tx           sync_gray, stepping one entry per core cycle. The
+                                                                 packer sees a link-up at least 78.3 ns after the
+                                                                 position's last step (5 core cycles and one
+                                                                 host_tx_clk cycle), and the step reaches its stale
+                                                                 flags within 5 host_tx_clk cycles, 58.3 ns
 Host link events and levels            host_rx and host_tx       sync_event and sync_bit into the receiving domain
 Back-pressure (XOFF/XON)               host_rx to host_tx        level through sync_bit into each receiving domain
 SRAM write data and read commands      core to sram              park_async_fifo, Gray pointers through park_sync,
@@ -336,6 +341,8 @@ Gearing reset                          core to link clocks       gearboxes, fall
 Domain resets                          board and core to all     sync_reset, asserted at once, released through two
                                                                  flip-flops of the domain (fab0_clk and fab1_clk for
                                                                  the link halves, sram_clk for the board reset)
+Core reset of host_tx's link half      core to host_tx           sync_bit, asserted and released through two
+                                                                 flip-flops of host_tx_clk, both starting set
 ====================================== ========================= ====================================================
 
 8 Resets
@@ -343,9 +350,19 @@ Domain resets                          board and core to all     sync_reset, ass
 
 Every domain has an active-high reset, asserted asynchronously and released
 through two flip-flops of its own clock (sync_reset). host_tx's link half takes
-the host_tx reset through two flip-flops of host_tx_clk (sync_bit) instead, so
-that it acts on a clock edge (Receive-Steering Image Specification, section
-6.5), and takes only the core reset asynchronously. The causes and effects
+the host_tx reset and the core reset through two flip-flops of host_tx_clk
+each (sync_bit) instead, so that both act just after a rising edge
+(Receive-Steering Image Specification, section 6.5). The flip-flops of the
+core reset start set, because at power-up host_tx_clk starts only after the
+core reset has ended. The output word takes both as synchronous resets, the
+released pointer and the bytes sent take the host_tx reset as a synchronous
+term, and the read side of the host queue restarts on it synchronously. The
+packer, the chunk queue and the release list are reset asynchronously from
+those flip-flops through a sync_reset, and nextpnr does not time that fan-out.
+No result depends on when it arrives, because the synchronous terms hold the
+output word at training, stop the release and freeze the byte count from the
+edge after the reset is raised, and they stay raised for at least two cycles
+after the asynchronous reset is released. The causes and effects
 of each domain's reset, and the port reset handshake, are given in the
 Receive-Steering Image Interface, sections 4.1 and 4.2. The I/O ring adds the
 resets given in the following table.

@@ -519,10 +519,13 @@ synchronously on its own clock through two flip-flops. Each is asserted by the
 board reset, by its SOFT_RESET bit, and by the causes given in the table below.
 A reset of one domain also holds the other half of each of its clock-domain
 crossings in reset, so the pointers of both halves always agree. The host queue
-and the two counts that host_tx carries between its halves, the bytes sent and
-the link state, are the exception. A host_tx reset leaves their core halves
-running and restarts the read side of the host queue from its last released
-entry (section 4.3). A core reset resets both halves of them too.
+and the three counts that host_tx carries between its halves, the bytes sent,
+the link state and the stale position of section 4.3, are the exception. A
+host_tx reset leaves their core halves running and restarts the read side of
+the host queue from its last released entry (section 4.3). A core reset resets
+both halves of them too. host_tx's link half takes both the host_tx reset and
+the core reset through two flip-flops of host_tx_clk, asserted and released at
+a rising edge (Clock and Reset Plan, section 8).
 
 The effect of a reset of each domain alone is given in the following table.
 
@@ -535,12 +538,13 @@ fab0      clock monitor down, ULC lock      Port 0 goes down (section 4.2). Its 
                                             out incomplete unless the sender resends them after the port rejoins.
 fab1      clock monitor down, LLC lock      As fab0, for port 1.
           loss, fab1_enable = 0
-host_tx   URC lock loss                     The transaction on the wire is cut and training words follow it. The host link
+host_tx   core reset, so URC lock loss      The transaction on the wire is cut and training words follow it. The host link
                                             goes down (section 4.3). No admitted transaction is lost. After the link is up
                                             again, every transaction that had not left whole is sent again, whole and in
                                             queue order, except post credits and register read data, which are dropped.
                                             The core stalls at the host queue, the fabric receive FIFOs fill and credits
-                                            stop both ports. No packet is dropped. A URC lock loss also resets the core
+                                            stop both ports. No packet is dropped. URC lock loss asserts this reset only
+                                            as part of the core reset, which loses every transaction in the host queue
                                             (core row).
 host_rx   host clock monitor down, LRC      The command being received and the commands in the host receive crossing are
           lock loss                         lost. Back-pressure is released. The host link goes down (section 4.3), so
@@ -629,15 +633,23 @@ before its completion.
 
 Host receive synchronizes the link state into core_clk once, and the match
 engine and host_tx take that one signal, so both see the link come up in the
-same core cycle, called U here. host_tx's link half takes the same signal.
-Its core half counts the changes of the signal, and the count crosses into
-host_tx_clk in Gray code, so the packer sees exactly the changes that the core
-saw, in the same order, 2 to 3 host_tx_clk cycles after host_tx's core half. A
-link-up shorter than a core cycle is seen by both halves or by neither. The
-packer sends training words while this view shows the link down, and the
-number of link downs in it is the session against which it checks each post
-credit and register read data transaction. The post credits are accounted by
-the following rules.
+same core cycle, called U here. host_tx's core half records the host queue's
+write position in every core cycle in which the link is down, so the last
+recorded position splits the entries queued before the last link down from
+those queued after it. Post credits and register read data are queued only
+while the link is up, so a post credit or register read data transaction below
+that position belongs to an earlier link session however many restarts have
+passed, and the packer drops it. The position crosses into host_tx_clk as a
+count that steps one entry per core cycle. The core half shows the packer the
+link state through a count of its changes that crosses in Gray code. It shows
+a link-down at once and a link-up only when the position count has stood
+still for 4 core cycles, so the packer's copy of the position is current
+whenever it sees the link up. The count catches up one entry per cycle, so a
+link-up is shown late only when it follows the link-down within 4 core cycles
+plus one per entry to catch up, at most 69 core cycles. Each change reaches
+the packer 2 to 3 host_tx_clk cycles after the core half shows it, and the
+packer sends training words while its view shows the link down. The post
+credits are accounted by the following rules.
 
 1. In cycle U the match engine replaces the credits pending for each context
    with a grant of 16 minus the posts waiting in that context's queue at the
@@ -698,7 +710,16 @@ Host transmit pins       training words
 SRAM pins                stopped as in section 4.4
 Register bus             no access can arrive, because commands come through host receive
 Core streams             every ready of a unit in reset is low
-Host queue               not ready while the host link is down, except post credits
+Host queue               while the host link is down, the rest of a write already begun is taken
+                         and a post credit is taken and dropped. Any other transaction waits in
+                         host_tx's front register, and ready stays high until that register and
+                         the skid register behind it are full, so at most two beats are taken
+                         beyond the rest of a begun write. They enter the queue in order after
+                         the link is up. A host_tx reset leaves the front and skid registers
+                         running, so the same holds during it
+Match engine events      while the host link is down, a post credit is taken and dropped once
+                         host_tx is between transactions. Other events wait in host_tx's notice
+                         register and its skid register, and ready falls when both are full
 Acknowledgment queue     pushes towards a port that is down are discarded
 Free-slot offer          not valid while the SRAM domain is in reset
 ======================== ===================================================================

@@ -473,7 +473,14 @@ host_tx keeps the released pointer of the host queue in host_tx_clk beside the
 read pointer. The core side counts the entries up to the released pointer as
 held. host_tx takes its reset through two flip-flops on host_tx_clk, so the
 reset acts on a clock edge. The word loaded at that edge is the last one sent,
-and the output register holds training words from the next edge on. The packer,
+and the output register holds training words from the next edge on. The core
+reset reaches the link half through two flip-flops too, with no asynchronous
+path, and the output register takes both resets as synchronous resets. It
+therefore changes only at a rising edge of host_tx_clk, and the retiming
+register never samples a word in change, which the host could otherwise take
+as real because the link carries no check code. The two flip-flops of the core
+reset start set, because at power-up host_tx_clk starts only after the core
+reset has ended, and the gearing is held in reset until then. The packer,
 the chunk queue and the read side of the host queue are then reset, and the read
 pointer restarts from the released pointer. The released pointer, the write side
 of the queue, the front and skid registers and the admission's count are reset

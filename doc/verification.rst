@@ -751,9 +751,22 @@ unless every host queue transaction reaches the host whole exactly once and in
 order, every credit arrives at most once, in rising order and in the link
 session in which it was offered, credits still arrive after a link-up of one
 core cycle, and at the end the queue holds no entry and at most 9 bytes
-(Receive-Steering Image Specification, section 6.5). link-unit-test runs it
-with the other link benches, and link-unit-plant plants the faults given in the
-following table.
+(Receive-Steering Image Specification, section 6.5).
+
+Three further checks follow the traffic. A 64-byte write is held by XOFF with
+a post credit queued behind it while the link goes down and up four times, and
+the bench fails if the credit reaches the host after XOFF ends. While the link
+is down, at most two host queue beats may be taken beyond a write that the
+packer has begun (Receive-Steering Image Interface, section 4.5). Last, the
+host model stops and 24 core resets are asserted at random phases of host_tx_clk
+during 300 more writes. The bench fails on any change of tx_word or of a
+register that feeds it (the plan registers, the carry, both chunk copies and
+the two reset terms) at a time other than a rising edge of host_tx_clk, and
+on a word other than the training word late in a core reset. A change between
+edges is the mixed word that the falling-edge retiming register could sample.
+
+link-unit-test runs the bench with the other link benches, and
+link-unit-plant plants the faults given in the following table.
 
 ================================================ =====================================================
 Planted fault                                    Result
@@ -764,7 +777,18 @@ bytes sent again counted twice (34)              caught: time-out, because the a
                                                  until no transaction fits
 read side not rewound to the released pointer    caught: wrong bytes at the host after a reset
 on a restart (35)
+core reset into the link half asynchronous       caught: output path changed between host_tx_clk
+again (36)                                       edges, 72 times
+queue position at a link down never recorded     caught: credits sent in a later session, the one
+(37)                                             held over four restarts among them
+host queue ready without the skid term (38)      caught: a third beat taken while the link is down,
+                                                 then a time-out
 ================================================ =====================================================
+
+At 8f04a1f, before the position rule and the synchronous core reset, the XOFF
+case failed with credit 209, offered in session 33, sent in session 37, and the
+core resets changed the output path 83 times between edges, the first 6.55 ns
+after an edge. The down-period bound held there, at 2 beats.
 
 The one-cycle link-up was also run on the host_tx of release 1.0, in a copy of
 the bench with that host_tx's own host_up input. A 1.67 ns pulse on host_up
@@ -781,7 +805,8 @@ full queue kept its fresh flag across the link restart. After the fixes the
 bench passed on seeds 1 to 4 at three phases of the two clocks, each run with
 26 to 36 resets and 14 to 26 cut transactions sent again, at most 37 entries
 held and at most 4 transaction ends waiting for release. The bench does not
-cover XOFF, register read data or a core reset in mid-traffic.
+cover register read data, and it checks a core reset in mid-traffic only at
+the output path, because a core reset loses the queue.
 
 6 Make targets
 ==============

@@ -193,8 +193,9 @@ long cases and planted faults below were run at 752da5e or later.
     the next table's parity an even number of flips in one entry. The reset
     checks on ports whose ready is the consumer's own pop check transfers in
     reset only. Park's free-slot offer stays valid for a few core cycles into
-    an SRAM reset, and the host queue's ready rises 2 cycles after a host_tx
-    reset with the link down, against the interface, section 4.5.
+    an SRAM reset. The reset port check of the host queue sees core resets
+    only, and its bound of two beats taken while the host link is down
+    (interface, section 4.5) is checked by tb_host_tx_reset alone.
 15. **Model cuts.** The two-generation protocol check runs without port or
     SRAM loss and the retransmission check with 5 sends, to fit their time;
     doc/protocol_models.rst gives the limits. The walk and sweep of park's
