@@ -13,6 +13,7 @@ All runs on the hosttx2 branch, from 8f04a1f (the RTL of f1b3453) to
   `tests/unit/link/plant.sh` for faults 2, 3, 12 to 15, 20, 21, 24 and 30 to 38.
 - `make tb-short-listed TB_JOBS=3` at abdc81e.
 - `make synth utilization crossings-netlist` at abdc81e.
+- `make tb-x` at 03f3dde (the RTL of 000aab1).
 
 ## Result
 
@@ -32,6 +33,8 @@ check_misses: 37 passed, 0 failed, 0 listed          (tb-short-listed, 7 min 23 
 host_tx              1    4194     167    2419       2     5     0    0    0     4540
 LUT sites 65837 of 83640 (78.7%), EBRs 194 of 208 (93.3%)
 1306 crossing endpoints in 141 groups, 0 faults
+tb-x: 156000 samples, 0 with an unknown clock, link or write enable, 0 unknown host words
+PASS tb_x
 ```
 
 ## Cause and fix
@@ -75,9 +78,9 @@ Interface 4.1 names URC lock loss as part of the core reset.
 ## Unchecked
 
 Place and route of the whole device, the routed crossing check, the long
-cases, coverage, tb-gate and tb-x were not run, so the initial value of
-tx_word and of the core reset's two flip-flops is seen only in simulation and
-in synthesis. Planted fault 21 of link-unit-plant is caught only because its
+cases, coverage and tb-gate were not run, so the initial value of tx_word and
+of the core reset's two flip-flops is seen only in simulation (tb-x shows no
+unknown host word from power-up) and in synthesis. Planted fault 21 of link-unit-plant is caught only because its
 planted text names a signal that no longer exists (staged_valid), so the
 bench fails to build. The simulation check of the
 output path shows changes between edges only as zero-delay events. It does
