@@ -12,11 +12,18 @@
 // holds. read_hold freezes the read side's view of the write pointer, so a
 // reset of the write side cannot make old words reappear while the reader
 // finishes a packet.
+//
+// With RELEASE set, the write side sees read_release instead of the read
+// pointer, so a word read stays stored until the reader releases it, and
+// read_restart empties the read side and reads again from read_release.
+// read_release may jump by several words, so the pointer sent to the write
+// side steps towards it one word per cycle to keep its Gray code to one bit.
 
 module async_fifo #(
     parameter WIDTH      = 32,
     parameter ADDR_WIDTH = 4,
-    parameter RAM_STYLE  = "block"
+    parameter RAM_STYLE  = "block",
+    parameter RELEASE    = 0
 ) (
     // Write side
     input  wire                  write_clk,
@@ -34,6 +41,8 @@ module async_fifo #(
     input  wire                  read_clk,
     input  wire                  read_reset,
     input  wire                  read_hold,
+    input  wire                  read_restart,
+    input  wire [ADDR_WIDTH:0]   read_release,
     output reg                   read_valid,
     output wire [WIDTH-1:0]      read_data,
     input  wire                  read_ready,
@@ -130,6 +139,7 @@ module async_fifo #(
     // ========================================================================
 
     reg  [ADDR_WIDTH:0] write_visible;
+    reg  [ADDR_WIDTH:0] release_step;
 
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] write_gray_meta   = 0;
     (* async_reg = "true" *) reg [ADDR_WIDTH:0] write_gray_stable = 0;
@@ -148,12 +158,23 @@ module async_fifo #(
             read_pointer  <= 0;
             read_gray     <= 0;
             write_visible <= 0;
+            release_step  <= 0;
         end else begin
             if (!read_hold)
                 write_visible <= from_gray(write_gray_stable);
-            if (issue) begin
+
+            if (read_restart)
+                read_pointer <= read_release;
+            else if (issue)
                 read_pointer <= read_pointer + 1'b1;
-                read_gray    <= to_gray(read_pointer + 1'b1);
+
+            if (RELEASE != 0) begin
+                if (release_step != read_release) begin
+                    release_step <= release_step + 1'b1;
+                    read_gray    <= to_gray(release_step + 1'b1);
+                end
+            end else if (issue) begin
+                read_gray <= to_gray(read_pointer + 1'b1);
             end
         end
 
@@ -172,7 +193,7 @@ module async_fifo #(
             (* ram_style = "distributed" *) reg [WIDTH-1:0] memory [0:DEPTH-1];
             reg [WIDTH-1:0] data;
 
-            assign issue = !empty && (!read_valid || read_ready);
+            assign issue = !empty && !read_restart && (!read_valid || read_ready);
 
             always @(posedge write_clk)
                 if (push)
@@ -186,7 +207,7 @@ module async_fifo #(
                 if (read_reset)
                     read_valid <= 1'b0;
                 else
-                    read_valid <= issue || (read_valid && !read_ready);
+                    read_valid <= !read_restart && (issue || (read_valid && !read_ready));
 
             assign read_data          = data;
             assign read_level         = write_visible - read_pointer + read_valid;
@@ -200,7 +221,7 @@ module async_fifo #(
             reg             ram_valid;
 
             wire move = ram_valid && (!read_valid || read_ready);
-            assign issue = !empty && (!ram_valid || move);
+            assign issue = !empty && !read_restart && (!ram_valid || move);
 
             always @(posedge write_clk)
                 if (push)
@@ -216,6 +237,9 @@ module async_fifo #(
 
             always @(posedge read_clk or posedge read_reset)
                 if (read_reset) begin
+                    ram_valid  <= 1'b0;
+                    read_valid <= 1'b0;
+                end else if (read_restart) begin
                     ram_valid  <= 1'b0;
                     read_valid <= 1'b0;
                 end else begin

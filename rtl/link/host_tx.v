@@ -12,7 +12,6 @@ module host_tx #(
     input  wire         host_tx_reset,
     output reg  [83:0]  tx_word,
     input  wire         host_xoff,
-    input  wire         host_up,
 
     // Core half
     input  wire         core_clk,
@@ -65,24 +64,57 @@ module host_tx #(
 
     localparam [83:0] TRAIN_WORD = {12{7'b0001111}};
 
+    initial tx_word = TRAIN_WORD;
+
     // ========================================================================
     // Resets
     // ========================================================================
 
-    // A reset of either domain resets both halves of the queue and of the
-    // byte count crossing, so neither side can see the other's old pointers.
+    // The core reset resets both halves. A host_tx reset resets only the
+    // packer and the read side of the queue, which then reads again from
+    // the released pointer.
     wire core_side_reset;
+    wire core_link_reset;
+    wire link_restart;
     wire host_side_reset;
 
     sync_reset core_side_sync (
         .clk       (core_clk),
-        .reset_in  (core_reset || host_tx_reset),
+        .reset_in  (core_reset),
         .reset_out (core_side_reset)
+    );
+
+    // The link half takes the core reset through two flip-flops with no
+    // asynchronous path, so every register behind them changes only just
+    // after a rising edge. The output word takes it as a synchronous reset
+    // and never samples a register in change. Both flip-flops start set,
+    // because at power-up host_tx_clk starts only after the core reset has
+    // ended, and the gearing is held in reset until then.
+    sync_bit #(
+        .RESET_VALUE   (1'b1),
+        .INITIAL_VALUE (1'b1)
+    ) core_link_sync (
+        .clk   (host_tx_clk),
+        .reset (1'b0),
+        .d     (core_reset),
+        .q     (core_link_reset)
+    );
+
+    // The host_tx reset is synchronized rather than taken asynchronously, so
+    // that it acts on a clock edge. The word loaded into tx_word at that
+    // edge then always leaves the pins whole, which the release relies on.
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) restart_sync (
+        .clk   (host_tx_clk),
+        .reset (core_link_reset),
+        .d     (host_tx_reset),
+        .q     (link_restart)
     );
 
     sync_reset host_side_sync (
         .clk       (host_tx_clk),
-        .reset_in  (host_tx_reset || core_reset),
+        .reset_in  (core_link_reset || link_restart),
         .reset_out (host_side_reset)
     );
 
@@ -143,7 +175,7 @@ module host_tx #(
     reg          notice_skid_valid;
     reg  [43:0]  notice_skid;
     reg          notice_valid;
-    reg          notice_fresh;
+    reg          notice_stale;
     reg  [2:0]   notice_kind;
     reg  [2:0]   notice_context;
     reg  [15:0]  notice_cookie;
@@ -171,7 +203,6 @@ module host_tx #(
     reg  [4:0]   partial_count;
     reg  [8:0]   remaining;
     reg          flush;
-    reg          discard;
     reg          transaction_open;
 
     wire starting = !writing && !flush;
@@ -209,7 +240,9 @@ module host_tx #(
     // register before then is dropped here as if the link were down. The
     // engine loads that register whenever it is empty or taken, and a load
     // comes after the grant when the link was already up a cycle before.
-    // Both registers mirror the engine's and take the core reset alone.
+    // Both registers mirror the engine's and take the core reset alone. A
+    // credit still waiting when the link goes down is stale too, because a
+    // write stalled at a full queue can keep it from being dropped then.
     reg  up_before;
     reg  event_fresh;
 
@@ -221,21 +254,72 @@ module host_tx #(
             up_before <= host_link_up;
             if (!event_valid || event_ready)
                 event_fresh <= up_before;
+            else if (!host_link_up)
+                event_fresh <= 1'b0;
         end
 
     // Post credits and register read data are never sent in a later link
     // session than the one they were queued in, because the host forgets
-    // both when it sees training words. Entries carry the number of link
-    // downs seen when they were queued, and the packer drops a credit or
-    // register read data entry whose number is not the one it has counted
-    // itself.
-    reg  [1:0] session;
+    // both when it sees training words. The core side keeps the queue
+    // position written at the last link down, and the packer drops a credit
+    // or register read data entry queued below it. Neither is queued while
+    // the link is down, so the position splits the sessions exactly, and a
+    // credit held by XOFF over any number of restarts is still dropped.
+    //
+    // The position is dragged along 64 entries behind the write position,
+    // which passes no entry still held, so the 8-bit compares in the packer
+    // never wrap. It crosses as a count that steps one entry per cycle, and
+    // the packer is shown a link-up only four cycles after that count has
+    // caught up, so the packer's copy is current before it can act on a
+    // credit.
+    //
+    // A write is counted a cycle after it, so that the queue's write enable
+    // drives one more flip-flop and no counter.
+    reg        entry_pushed;
+    reg  [7:0] written;
+    reg  [7:0] down_position;
+    reg  [7:0] stale_position;
+    reg  [2:0] settle;
+
+    wire [7:0] written_now         = written + {7'd0, entry_pushed};
+    wire [7:0] written_ahead       = written - down_position;
+    wire [7:0] stale_position_next = stale_position + {7'd0, stale_position != down_position};
+
+    always @(posedge core_clk or posedge core_side_reset)
+        if (core_side_reset) begin
+            entry_pushed   <= 1'b0;
+            written        <= 8'd0;
+            down_position  <= 8'd0;
+            stale_position <= 8'd0;
+            settle         <= 3'd0;
+        end else begin
+            entry_pushed <= entry_valid && entry_ready;
+            written      <= written_now;
+
+            if (!up_core)
+                down_position <= written_now;
+            else if (written_ahead[7:6] != 2'b00)
+                down_position <= down_position + 8'd1;
+
+            stale_position <= stale_position_next;
+
+            if (stale_position != down_position)
+                settle <= 3'd4;
+            else if (settle != 3'd0)
+                settle <= settle - 3'd1;
+        end
+
+    // The packer's view of the link is one count of its changes, odd while
+    // it is up, so it sees every change the core side shows it
+    reg  [2:0] link_changes;
+    wire       up_shown          = up_core && (link_changes[0] || settle == 3'd0);
+    wire [2:0] link_changes_next = link_changes + {2'd0, up_shown != link_changes[0]};
 
     always @(posedge core_clk or posedge core_side_reset)
         if (core_side_reset)
-            session <= 2'd0;
-        else if (up_before && !host_link_up)
-            session <= session + 2'd1;
+            link_changes <= 3'd0;
+        else
+            link_changes <= link_changes_next;
 
     // A host queue transaction is admitted as its first beat is taken, so
     // the front register only ever holds admitted transactions and no
@@ -243,8 +327,8 @@ module host_tx #(
     // until then, so hq_ready opens at a transaction's start only while the
     // largest transaction fits.
     wire hq_take    = hq_valid && hq_ready;
-    wire start_open = hq_ready && !transaction_open && !discard;
-    wire start_take = hq_take && !transaction_open && !discard;
+    wire start_open = hq_ready && !transaction_open;
+    wire start_take = hq_take && !transaction_open;
 
     // A start and a ten-byte transaction can be admitted in one cycle, so
     // while a start is open an event needs room for both. Register read
@@ -256,7 +340,6 @@ module host_tx #(
     wire room_for_short = !room_less_largest[10] || room_less_largest[9:8] == 2'b11;
     wire event_fits     = start_open ? room_for_both : room_for_short;
 
-    wire notice_stale = notice_kind == KIND_POST_CREDIT && !notice_fresh;
 
     // Register read data first, at least REGISTER_GAP core cycles apart,
     // then match engine events, then the host queue. While the host link is
@@ -528,26 +611,15 @@ module host_tx #(
     // at a transaction's start room for the largest in the queue too.
     // Register read data come at most once per REGISTER_GAP cycles and have
     // the front register alone.
-    // A host-side reset can cut a transaction the core is still sending;
-    // the rest of it is then accepted and dropped.
-    wire hq_enter   = hq_take && !discard;
     wire front_free = !front_valid || front_taken;
-    wire skid_next  = !front_free && (skid_valid || hq_enter);
-    wire discard_next = discard && !(hq_take && hq_last);
-    wire open_next    = hq_take ? !hq_last : transaction_open;
+    wire skid_next  = !front_free && (skid_valid || hq_take);
+    wire open_next  = hq_take ? !hq_last : transaction_open;
 
     always @(posedge core_clk or posedge core_reset)
-        if (core_reset) begin
+        if (core_reset)
             transaction_open <= 1'b0;
-            discard          <= 1'b0;
-        end else begin
-            if (hq_take)
-                transaction_open <= !hq_last;
-            if (core_side_reset && transaction_open && !hq_take)
-                discard <= 1'b1;
-            else if (discard && hq_take && hq_last)
-                discard <= 1'b0;
-        end
+        else if (hq_take)
+            transaction_open <= !hq_last;
 
     // The front and skid registers are split into groups of at most 61
     // bits, each with its own copies of the two valid flags, so that no
@@ -557,7 +629,7 @@ module host_tx #(
 
     wire [FRONT_BITS-1:0] port_bits = {port_derived, hq_completion, hq_data,
                                        hq_address, hq_length, hq_id, hq_kind, hq_context, hq_last};
-    wire                  front_next = front_free ? skid_valid || hq_enter : front_valid;
+    wire                  front_next = front_free ? skid_valid || hq_take : front_valid;
 
     genvar group;
     generate
@@ -608,7 +680,7 @@ module host_tx #(
             register_data_ready <= 1'b0;
             readback_valid      <= 1'b0;
         end else begin
-            hq_ready   <= discard_next || (!skid_next && (open_next || start_fits_next));
+            hq_ready   <= !skid_next && (open_next || start_fits_next);
             skid_valid <= skid_next;
             front_valid <= front_next;
 
@@ -621,13 +693,24 @@ module host_tx #(
             readback_valid      <= readback_next;
         end
 
+    // A post credit is stale when the engine loaded it before the link came
+    // up, or when the link has gone down since. The flag is kept as a
+    // register of its own, because it gates the take of every event.
+    wire [43:0] notice_load = notice_skid_valid ? notice_skid
+                            : {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
+
     always @(posedge core_clk) begin
         if (!notice_skid_valid)
-            notice_skid <= {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
-        if (notice_free)
-            {notice_fresh, notice_kind, notice_context, notice_cookie, notice_count, notice_id}
-                <= notice_skid_valid ? notice_skid
-                 : {event_fresh, event_kind, event_context, event_cookie, event_count, event_id};
+            notice_skid <= {event_fresh && up_core, event_kind, event_context, event_cookie, event_count, event_id};
+        else if (!up_core)
+            notice_skid[43] <= 1'b0;
+
+        if (notice_free) begin
+            {notice_kind, notice_context, notice_cookie, notice_count, notice_id} <= notice_load[42:0];
+            notice_stale <= notice_load[42:40] == KIND_POST_CREDIT && !(notice_load[43] && up_core);
+        end else if (!up_core) begin
+            notice_stale <= notice_kind == KIND_POST_CREDIT;
+        end
 
         if (!readback_valid) begin
             readback_address <= register_data_address;
@@ -640,21 +723,24 @@ module host_tx #(
     // ========================================================================
 
     // 64 entries in block RAM hold QUEUE_BYTES of ten-byte transactions,
-    // one entry each, with the entries on their way back counted
+    // one entry each, and the transaction on the wire until it is released
     wire         queue_valid;
-    wire [168:0] queue_entry;
+    wire [166:0] queue_entry;
     wire         queue_take;
     wire [6:0]   queue_level;
+    wire         read_restart;
+    reg  [7:0]   released;
 
     async_fifo #(
-        .WIDTH      (169),
+        .WIDTH      (167),
         .ADDR_WIDTH (6),
-        .RAM_STYLE  ("block")
+        .RAM_STYLE  ("block"),
+        .RELEASE    (1)
     ) queue (
         .write_clk           (core_clk),
         .write_reset         (core_side_reset),
         .write_valid         (entry_valid && entry_ready),
-        .write_data          ({session, entry}),
+        .write_data          (entry),
         .write_ready         (),
         .write_commit        (1'b1),
         .write_rewind        (1'b0),
@@ -662,8 +748,10 @@ module host_tx #(
         .write_read_pointer  (),
         .write_pointers_zero (),
         .read_clk            (host_tx_clk),
-        .read_reset          (host_side_reset),
+        .read_reset          (core_link_reset),
         .read_hold           (1'b0),
+        .read_restart        (read_restart),
+        .read_release        (released[6:0]),
         .read_valid          (queue_valid),
         .read_data           (queue_entry),
         .read_ready          (queue_take),
@@ -672,17 +760,49 @@ module host_tx #(
     );
 
     // ========================================================================
-    // Link state and byte count crossings
+    // Link state crossing
     // ========================================================================
 
-    wire up_host;
+    // The crossing takes about 5 core cycles, far fewer than the 32 of a
+    // soft reset, so the packer always leaves a host_tx reset seeing the
+    // link down.
+    wire [2:0] link_changes_seen;
 
-    sync_bit up_host_sync (
-        .clk   (host_tx_clk),
-        .reset (host_side_reset),
-        .d     (host_up),
-        .q     (up_host)
+    sync_gray #(
+        .WIDTH (3)
+    ) link_crossing (
+        .source_clk        (core_clk),
+        .source_reset      (core_side_reset),
+        .source_count      (link_changes_next),
+        .destination_clk   (host_tx_clk),
+        .destination_reset (core_link_reset),
+        .destination_gray  (),
+        .destination_count (link_changes_seen)
     );
+
+    wire       up_host = link_changes_seen[0];
+
+    // Queue position below which credits and register read data are stale
+    wire [7:0] stale_limit_seen;
+    reg  [7:0] stale_limit;
+
+    sync_gray #(
+        .WIDTH (8)
+    ) stale_crossing (
+        .source_clk        (core_clk),
+        .source_reset      (core_side_reset),
+        .source_count      (stale_position_next),
+        .destination_clk   (host_tx_clk),
+        .destination_reset (core_link_reset),
+        .destination_gray  (),
+        .destination_count (stale_limit_seen)
+    );
+
+    always @(posedge host_tx_clk or posedge core_link_reset)
+        if (core_link_reset)
+            stale_limit <= 8'd0;
+        else
+            stale_limit <= stale_limit_seen;
 
     // ========================================================================
     // Registers
@@ -724,9 +844,9 @@ module host_tx #(
     wire        two_chunks  = queue_count > 5'd10;
     wire [3:0]  opcode      = queue_entry[159:156];
     wire        droppable   = queue_entry[166] && (opcode == 4'h3 || opcode == 4'h5);
-    wire [8:0]  load_0      = {droppable, queue_entry[168:167], queue_entry[166], queue_entry[165] && !two_chunks,
+    wire [6:0]  load_0      = {droppable, queue_entry[166], queue_entry[165] && !two_chunks,
                                two_chunks ? 4'd10 : queue_count[3:0]};
-    wire [8:0]  load_1      = {3'b000, 1'b0, queue_entry[165], queue_count[3:0] - 4'd10};
+    wire [6:0]  load_1      = {1'b0, 1'b0, queue_entry[165], queue_count[3:0] - 4'd10};
 
     // Inside a transaction a chunk leaves with every word, so three held
     // chunks still leave room for an entry
@@ -738,8 +858,23 @@ module host_tx #(
     // Flags and counts of the first three chunks, kept in registers in
     // queue order, so the packer's decision starts from flip-flops and the
     // next flags are picked without reading the slots. A chunk's flags are
-    // {droppable, session[1:0], first, last, count[3:0]}.
-    reg  [8:0]  a_meta, b_meta, c_meta, d_meta;
+    // {droppable, first, last, count[3:0]}.
+    reg  [6:0]  a_meta, b_meta, c_meta, d_meta;
+
+    // Queue position of each slot's entry, and whether it lies below the
+    // stale limit, kept current as the limit moves
+    reg  [7:0]  slot_position [0:3];
+    reg  [3:0]  slot_stale;
+    reg  [7:0]  taken_pointer;
+
+    function below_limit(input [7:0] position, input [7:0] limit);
+        reg [7:0] distance;
+        begin
+            distance    = limit - position;
+            below_limit = distance != 8'd0 && !distance[7];
+        end
+    endfunction
+
 
     // ========================================================================
     // Byte packer
@@ -767,22 +902,9 @@ module host_tx #(
     wire        b_last  = b_meta[4];
     wire        c_last  = c_meta[4];
 
-    // Link downs counted on this side, and the chunks from an earlier session
-    reg         up_host_before;
-    reg  [1:0]  host_session;
-
-    always @(posedge host_tx_clk or posedge host_side_reset)
-        if (host_side_reset) begin
-            up_host_before <= 1'b0;
-            host_session   <= 2'd0;
-        end else begin
-            up_host_before <= up_host;
-            if (up_host_before && !up_host)
-                host_session <= host_session + 2'd1;
-        end
-
-    wire        a_stale = a_meta[8] && a_meta[7:6] != host_session;
-    wire        b_stale = b_meta[8] && b_meta[7:6] != host_session;
+    // Credits and register read data queued before the last link down
+    wire        a_stale = a_meta[6] && slot_stale[head];
+    wire        b_stale = b_meta[6] && slot_stale[head + 2'd1];
 
     // A transaction starts only when all of it is here, or its second entry
     // is in the chunk queue, or its second entry waits at the queue output
@@ -853,7 +975,7 @@ module host_tx #(
             // Dropped in an idle word, its ten bytes counted as sent
             take_a     = 1'b1;
             idle       = 1'b1;
-        end else if (a_valid && a_first && start_allowed && a_start_ready) begin
+        end else if (a_valid && a_first && !a_stale && start_allowed && a_start_ready) begin
             use_a      = 1'b1;
             take_a     = 1'b1;
             tail_a     = 1'b1;
@@ -865,6 +987,12 @@ module host_tx #(
             word_bytes = carry_count;
         end
     end
+
+    // A transaction ends in this word, and the bytes behind its end
+    wire        ends_here = in_transaction ? a_last && short_end <= 5'd10
+                                           : carry_count != 4'd0 || (take_a && a_last);
+    wire [3:0]  after_end = (in_transaction || carry_count != 4'd0) && framing != 4'd0
+                          ? 4'd11 - framing : 4'd0;
 
     always @(posedge host_tx_clk or posedge host_side_reset)
         if (host_side_reset) begin
@@ -887,6 +1015,8 @@ module host_tx #(
     reg         plan_use_a, plan_use_b, plan_tail_a;
     reg  [3:0]  plan_framing;
     reg  [3:0]  plan_bytes;
+    reg         plan_ends;
+    reg  [3:0]  plan_after;
     reg  [3:0]  plan_a_place, plan_a_shift;
     reg  [3:0]  plan_b_place, plan_b_shift;
 
@@ -899,6 +1029,8 @@ module host_tx #(
             plan_tail_a   <= 1'b0;
             plan_framing  <= 4'd0;
             plan_bytes    <= 4'd0;
+            plan_ends     <= 1'b0;
+            plan_after    <= 4'd0;
             plan_a_place  <= 4'd0;
             plan_a_shift  <= 4'd0;
             plan_b_place  <= 4'd0;
@@ -911,6 +1043,8 @@ module host_tx #(
             plan_tail_a   <= tail_a && !training;
             plan_framing  <= framing;
             plan_bytes    <= training ? 4'd0 : word_bytes;
+            plan_ends     <= ends_here && !training;
+            plan_after    <= after_end;
             plan_a_place  <= carry_count;
             plan_a_shift  <= 4'd10 - carry_count;
             plan_b_place  <= short_end[3:0];
@@ -955,37 +1089,114 @@ module host_tx #(
     wire [79:0] payload    = carry | (plan_use_a ? a_placed : 80'd0) | (plan_use_b ? b_placed : 80'd0);
     wire [79:0] next_carry = plan_use_b ? b_tail : plan_tail_a ? a_tail : 80'd0;
 
-    // Output word
+    // Output word. Both resets reach it only as synchronous resets from
+    // registers of host_tx_clk, because the retiming register behind it
+    // samples it half a cycle after every edge. The registers that feed it
+    // are reset from the edge that raises one of these two terms, and the
+    // term holds the word at training until they are out of reset.
+    always @(posedge host_tx_clk)
+        if (core_link_reset || link_restart || plan_training)
+            tx_word <= TRAIN_WORD;
+        else
+            tx_word <= plan_idle ? {4'hF, 80'd0} : {plan_framing, payload};
+
+    always @(posedge host_tx_clk or posedge host_side_reset)
+        if (host_side_reset)
+            carry <= 80'd0;
+        else if (!plan_training)
+            carry <= next_carry;
+
+    // ------------------------------------------------------------------------
+    // Release
+    // ------------------------------------------------------------------------
+
+    // A transaction is released when the word with its last byte enters
+    // tx_word. The queue position after each transaction taken from the
+    // queue and not yet released waits in order.
+    reg  [7:0] end_pointer [0:7];
+    reg  [2:0] end_head;
+    reg  [2:0] end_tail;
+    reg        restart_hold;
+
+    wire       release_now = plan_ends && !plan_training && !link_restart;
+    wire       end_taken   = queue_take && queue_entry[165];
+
+    // The read side stays empty until the chunk queue is out of reset
+    always @(posedge host_tx_clk or posedge host_side_reset)
+        if (host_side_reset)
+            restart_hold <= 1'b1;
+        else
+            restart_hold <= 1'b0;
+
+    assign read_restart = link_restart || restart_hold;
+
+    always @(posedge host_tx_clk or posedge core_link_reset)
+        if (core_link_reset) begin
+            taken_pointer <= 8'd0;
+            released      <= 8'd0;
+        end else begin
+            if (read_restart)
+                taken_pointer <= released;
+            else if (queue_take)
+                taken_pointer <= taken_pointer + 8'd1;
+            if (release_now)
+                released <= end_pointer[end_head];
+        end
+
     always @(posedge host_tx_clk or posedge host_side_reset)
         if (host_side_reset) begin
-            tx_word <= TRAIN_WORD;
-            carry   <= 80'd0;
-        end else if (plan_training) begin
-            tx_word <= TRAIN_WORD;
+            end_head <= 3'd0;
+            end_tail <= 3'd0;
         end else begin
-            tx_word <= plan_idle ? {4'hF, 80'd0} : {plan_framing, payload};
-            carry   <= next_carry;
+            if (end_taken)
+                end_tail <= end_tail + 3'd1;
+            if (release_now)
+                end_head <= end_head + 3'd1;
         end
+
+    always @(posedge host_tx_clk)
+        if (end_taken)
+            end_pointer[end_tail] <= taken_pointer + 8'd1;
+
+    // ------------------------------------------------------------------------
+    // Bytes sent
+    // ------------------------------------------------------------------------
 
     // Bytes on the wire return to the core side in units of ten, counted in
     // gray code so they cross in three cycles. At most nine bytes wait in
-    // the remainder, so the held count errs high by at most nine.
+    // the remainder, so the held count errs high by at most nine. Bytes
+    // loaded since the last release are sent again after a host_tx reset,
+    // and that many bytes are then skipped, so each byte is counted once.
     reg  [3:0]  emitted_remainder;
     reg  [11:0] emitted_tens;
     wire [11:0] tens_seen;
     reg  [3:0]  bytes_sent;
-    wire [4:0]  remainder_sum = emitted_remainder + bytes_sent;
-    wire        ten_more      = remainder_sum >= 5'd10;
+    reg  [8:0]  unreleased_bytes;
+    reg  [8:0]  repeated_bytes;
+    wire        repeated_cover = repeated_bytes >= {5'd0, plan_bytes};
+    wire [4:0]  remainder_sum  = emitted_remainder + bytes_sent;
+    wire        ten_more       = remainder_sum >= 5'd10;
 
-    always @(posedge host_tx_clk or posedge host_side_reset)
-        if (host_side_reset) begin
+    always @(posedge host_tx_clk or posedge core_link_reset)
+        if (core_link_reset) begin
             emitted_remainder <= 4'd0;
             emitted_tens      <= 12'd0;
             bytes_sent        <= 4'd0;
+            unreleased_bytes  <= 9'd0;
+            repeated_bytes    <= 9'd0;
         end else begin
-            bytes_sent        <= plan_bytes;
             emitted_remainder <= ten_more ? remainder_sum[3:0] - 4'd10 : remainder_sum[3:0];
             emitted_tens      <= emitted_tens + {11'd0, ten_more};
+
+            if (link_restart) begin
+                bytes_sent       <= 4'd0;
+                unreleased_bytes <= 9'd0;
+                repeated_bytes   <= repeated_bytes + unreleased_bytes;
+            end else begin
+                bytes_sent       <= repeated_cover ? 4'd0 : plan_bytes - repeated_bytes[3:0];
+                unreleased_bytes <= release_now ? {5'd0, plan_after} : unreleased_bytes + {5'd0, plan_bytes};
+                repeated_bytes   <= repeated_cover ? repeated_bytes - {5'd0, plan_bytes} : 9'd0;
+            end
         end
 
     // The crossing's source register takes the count as it is formed
@@ -993,7 +1204,7 @@ module host_tx #(
         .WIDTH (12)
     ) emitted_crossing (
         .source_clk        (host_tx_clk),
-        .source_reset      (host_side_reset),
+        .source_reset      (core_link_reset),
         .source_count      (emitted_tens + {11'd0, ten_more}),
         .destination_clk   (core_clk),
         .destination_reset (core_side_reset),
@@ -1026,17 +1237,41 @@ module host_tx #(
     // ones.
     wire [1:0] tail   = head + held[1:0];
     wire [2:0] loaded = queue_take ? (two_chunks ? 3'd2 : 3'd1) : 3'd0;
+    wire [1:0] tail_second = tail + 2'd1;
 
-    function [35:0] shifted(input [2:0] kept, input [35:0] stay, input [17:0] load);
-        shifted = {kept >= 3'd1 ? stay[35:27] : load[17:9],
-                   kept >= 3'd2 ? stay[26:18] : kept == 3'd1 ? load[17:9] : load[8:0],
-                   kept >= 3'd3 ? stay[17:9]  : kept == 3'd2 ? load[17:9] : load[8:0],
-                   kept == 3'd4 ? stay[8:0]   : kept == 3'd3 ? load[17:9] : load[8:0]};
+    // Slot positions and stale flags. Both compares start from registers,
+    // and the take only picks between them.
+    wire output_stale = below_limit(taken_pointer, stale_limit);
+
+    genvar slot_index;
+    generate
+        for (slot_index = 0; slot_index < 4; slot_index = slot_index + 1) begin : slot_flag
+            wire loaded_here = queue_take && (tail == slot_index || (two_chunks && tail_second == slot_index));
+            wire kept_stale  = below_limit(slot_position[slot_index], stale_limit);
+
+            always @(posedge host_tx_clk or posedge host_side_reset)
+                if (host_side_reset) begin
+                    slot_position[slot_index] <= 8'd0;
+                    slot_stale[slot_index]    <= 1'b0;
+                end else if (loaded_here) begin
+                    slot_position[slot_index] <= taken_pointer;
+                    slot_stale[slot_index]    <= output_stale;
+                end else begin
+                    slot_stale[slot_index]    <= kept_stale;
+                end
+        end
+    endgenerate
+
+    function [27:0] shifted(input [2:0] kept, input [27:0] stay, input [13:0] load);
+        shifted = {kept >= 3'd1 ? stay[27:21] : load[13:7],
+                   kept >= 3'd2 ? stay[20:14] : kept == 3'd1 ? load[13:7] : load[6:0],
+                   kept >= 3'd3 ? stay[13:7]  : kept == 3'd2 ? load[13:7] : load[6:0],
+                   kept == 3'd4 ? stay[6:0]   : kept == 3'd3 ? load[13:7] : load[6:0]};
     endfunction
 
-    wire [35:0] meta_0 = shifted(held,        {a_meta, b_meta, c_meta, d_meta}, {load_0, load_1});
-    wire [35:0] meta_1 = shifted(held - 3'd1, {b_meta, c_meta, d_meta, 9'd0},   {load_0, load_1});
-    wire [35:0] meta_2 = shifted(held - 3'd2, {c_meta, d_meta, 18'd0},          {load_0, load_1});
+    wire [27:0] meta_0 = shifted(held,        {a_meta, b_meta, c_meta, d_meta}, {load_0, load_1});
+    wire [27:0] meta_1 = shifted(held - 3'd1, {b_meta, c_meta, d_meta, 7'd0},   {load_0, load_1});
+    wire [27:0] meta_2 = shifted(held - 3'd2, {c_meta, d_meta, 14'd0},          {load_0, load_1});
     wire [2:0]  held_0 = held + loaded;
     wire [2:0]  held_1 = held - 3'd1 + loaded;
     wire [2:0]  held_2 = held - 3'd2 + loaded;
@@ -1045,10 +1280,10 @@ module host_tx #(
         if (host_side_reset) begin
             head   <= 2'd0;
             held   <= 3'd0;
-            a_meta <= 9'd0;
-            b_meta <= 9'd0;
-            c_meta <= 9'd0;
-            d_meta <= 9'd0;
+            a_meta <= 7'd0;
+            b_meta <= 7'd0;
+            c_meta <= 7'd0;
+            d_meta <= 7'd0;
         end else if (take_b) begin
             head <= head_next;
             held <= held_2;
