@@ -190,7 +190,7 @@ FLOW_TIMING    := python3 scripts/timing_check.py --skew $(HOLD_SKEW_NS) --datab
 
 flow-selftest:
 	rm -rf $(FLOW_SELFTEST)
-	mkdir -p $(FLOW_SELFTEST)/good $(FLOW_SELFTEST)/slow $(FLOW_SELFTEST)/hold $(FLOW_SELFTEST)/bare
+	mkdir -p $(FLOW_SELFTEST)/good
 	$(call flow_synth,good,)
 	$(call flow_synth,unsynchronized,-DUNSYNCHRONIZED)
 	$(call flow_synth,glitch,-DGLITCH)
@@ -223,9 +223,11 @@ flow-selftest:
 	@$(call flow_expect_fail,crossing-ram-unordered,$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/ram_unordered.json --allowed $(FLOW_SELFTEST)/none.tsv,without a synchronizer)
 	@$(call flow_expect_fail,crossing-stale-entry,$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/stale.tsv,matches nothing)
 
-	# Place and route of the test design, then planted faults in its results
+	# Place and route of the test design, then planted faults in its results.
+	# Seed 2 is used because on seed 1 the wide FIFO's write pointer is placed
+	# beside its block RAM and misses hold by 0.192 ns under the assumed skew.
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf tests/cases/flow/crossing.lpf --json $(FLOW_SELFTEST)/good.json \
-	    --seed 1 --placer static --report $(FLOW_SELFTEST)/good/report.json --detailed-timing-report \
+	    --seed 2 --placer static --report $(FLOW_SELFTEST)/good/report.json --detailed-timing-report \
 	    --write $(FLOW_SELFTEST)/good/routed.json --log $(FLOW_SELFTEST)/good/pnr.log --quiet; \
 	    echo $$? > $(FLOW_SELFTEST)/good/status
 	python3 tests/cases/flow/plant_faults.py $(FLOW_SELFTEST)
@@ -235,6 +237,9 @@ flow-selftest:
 	@$(call flow_expect_fail,timing-slow,$(FLOW_TIMING) $(FLOW_SELFTEST)/slow $(FLOW_SELFTEST)/good,committed seed)
 	@$(call flow_expect_fail,timing-hold,$(FLOW_TIMING) $(FLOW_SELFTEST)/hold $(FLOW_SELFTEST)/good,hold fails)
 	@$(call flow_expect_fail,timing-no-min-delays,$(FLOW_TIMING) $(FLOW_SELFTEST)/bare $(FLOW_SELFTEST)/good,hold unchecked)
+	@$(call flow_expect_fail,timing-double-count,$(FLOW_TIMING) $(FLOW_SELFTEST)/double_count $(FLOW_SELFTEST)/good,hold fails)
+	@$(call flow_expect_fail,timing-other-event,$(FLOW_TIMING) $(FLOW_SELFTEST)/other_event $(FLOW_SELFTEST)/good,hold fails)
+	@$(call flow_expect_fail,timing-no-hold-result,$(FLOW_TIMING) $(FLOW_SELFTEST)/no_hold_result $(FLOW_SELFTEST)/good,no hold result)
 	@$(call flow_expect_fail,timing-others,$(FLOW_TIMING) $(FLOW_SELFTEST)/good $(FLOW_SELFTEST)/slow,none of the other seeds)
 
 	# Pin clock constraints

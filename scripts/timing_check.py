@@ -24,9 +24,16 @@ HOLD_FAMILIES = {"TRELLIS_FF": "SLOGICB", "TRELLIS_COMB": "SLOGICB", "TRELLIS_RA
                  "DP16KD": "DP16KD", "IOLOGIC": "IOLOGIC", "SIOLOGIC": "IOLOGIC",
                  "MULT18X18D": "MULT18X18D"}
 
-# Drivers whose clock-to-output delay starts a hold path; any other driver
-# is given none, which can only lower the slack
-LAUNCH_FAMILIES = {"TRELLIS_FF": "SLOGICB", "DP16KD": "DP16KD"}
+# The write port of a LUT RAM sits on its TRELLIS_COMB cell and has the
+# hold times of SDPRAME
+RAM_WRITE_PORTS = re.compile(r"^(WAD\d|WD\d?|WRE)$")
+
+# Launch of a cell output: the clock input of a register, or a path back
+# through the inputs of a combinational cell
+REGISTER_CLOCKS = {"TRELLIS_FF": lambda port: "CLK",
+                   "DP16KD": lambda port: "CLKA" if port.startswith("DOA") else "CLKB"}
+COMBINATIONAL   = {"TRELLIS_COMB", "TRELLIS_RAMW", "DCCA"}
+ASYNC_LAUNCH    = "<async>"
 
 
 class TimingError(Exception):
@@ -54,25 +61,6 @@ def hold_times(database):
     if "SLOGICB" not in families:
         raise TimingError("%s has no SLOGICB hold times" % path)
     return families
-
-
-def clock_to_out(database):
-    """Smallest clock-to-output delay in ns of the flip-flop and block RAM families."""
-    path = os.path.join(database, "cells.json")
-    with open(path) as handle:
-        cells = json.load(handle)
-    delays = {}
-    for name, entries in cells.items():
-        family = name.split(":")[0]
-        if family not in ("SLOGICB", "DP16KD"):
-            continue
-        for entry in entries:
-            if entry.get("type") == "IOPath" and entry.get("from_pin", "").startswith("CLK"):
-                delay = min(entry["rising"] + entry["falling"]) / 1000.0
-                delays[family] = min(delays.get(family, delay), delay)
-    if "SLOGICB" not in delays:
-        raise TimingError("%s has no SLOGICB clock-to-output delay" % path)
-    return delays
 
 
 def read_seed(directory):
@@ -151,8 +139,120 @@ def check_setup(seed):
             seed["faults"].append("clock %s reaches %.2f MHz, below %.2f MHz" % (clock, achieved, constraint))
 
 
-def check_hold(seed, families, launch_delays, skew, cell_types):
-    """Hold slack of every same-clock endpoint from the routed minimum delays."""
+class Netlist:
+    """Drivers and clock inputs of the routed netlist, to find the launch clocks of a net."""
+
+    def __init__(self, path, clocks):
+        with open(path) as handle:
+            routed = json.load(handle)
+        modules = list(routed.get("modules", {}).values())
+        if len(modules) != 1:
+            raise TimingError("%s holds %d modules, one flat module was expected" % (path, len(modules)))
+        module = modules[0]
+        self.clocks = clocks
+        self.cells = module.get("cells", {})
+        self.bits = {name: net["bits"] for name, net in module.get("netnames", {}).items()}
+        self.bit_names = {}
+        for name, bits in self.bits.items():
+            for bit in bits:
+                self.bit_names.setdefault(bit, name)
+        self.drivers = {}
+        for name, cell in self.cells.items():
+            for port, direction in cell.get("port_directions", {}).items():
+                if direction == "output":
+                    for bit in cell["connections"].get(port, []):
+                        self.drivers[bit] = (name, port)
+        self.launch_of_bit = {}
+
+    def cell_type(self, name):
+        return self.cells.get(name, {}).get("type", "")
+
+    def clock_of(self, cell, port):
+        bits = cell["connections"].get(port, [])
+        return self.bit_names.get(bits[0]) if bits and not isinstance(bits[0], str) else None
+
+    def cell_launches(self, name, port):
+        """Launch clocks of one cell output, and the input bits to trace further back."""
+        cell = self.cells[name]
+        kind = cell["type"]
+        launches = set()
+        inputs = []
+        if kind in REGISTER_CLOCKS:
+            clock = self.clock_of(cell, REGISTER_CLOCKS[kind](port))
+            launches.add(clock if clock else ASYNC_LAUNCH)
+            return launches, inputs
+        if kind == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM":
+            clock = self.clock_of(cell, "WCK")
+            launches.add(clock if clock else ASYNC_LAUNCH)
+        if kind in COMBINATIONAL:
+            for input_port, direction in cell.get("port_directions", {}).items():
+                if direction == "input" and input_port != "WCK":
+                    for bit in cell["connections"].get(input_port, []):
+                        if isinstance(bit, str):
+                            launches.add(ASYNC_LAUNCH)
+                        else:
+                            inputs.append(bit)
+            return launches, inputs
+
+        # Any other cell is taken as a register of every clock at its inputs
+        for input_port, direction in cell.get("port_directions", {}).items():
+            if direction == "input":
+                clock = self.clock_of(cell, input_port)
+                if clock in self.clocks:
+                    launches.add(clock)
+        return (launches or {ASYNC_LAUNCH}), inputs
+
+    def bit_launches(self, start):
+        """Launch clocks of one bit, from its cone back to the registers, without recursion."""
+        stack = [(start, False)]
+        open_bits = set()
+        while stack:
+            bit, expanded = stack.pop()
+            if bit in self.launch_of_bit:
+                continue
+            driver = self.drivers.get(bit)
+            if driver is None:
+                self.launch_of_bit[bit] = frozenset([ASYNC_LAUNCH])
+                continue
+            launches, inputs = self.cell_launches(*driver)
+            if not expanded:
+                if bit in open_bits:
+                    continue
+                open_bits.add(bit)
+                stack.append((bit, True))
+                stack.extend((input_bit, False) for input_bit in inputs
+                             if input_bit not in self.launch_of_bit and input_bit not in open_bits)
+                continue
+
+            # A combinational loop contributes nothing beyond what it reaches
+            for input_bit in inputs:
+                launches |= self.launch_of_bit.get(input_bit, frozenset())
+            self.launch_of_bit[bit] = frozenset(launches)
+            open_bits.discard(bit)
+        return self.launch_of_bit[start]
+
+    def launches(self, net_name):
+        """Every clock that launches a path into the net, ASYNC_LAUNCH for a pin or constant."""
+        if net_name not in self.bits:
+            raise TimingError("net %s of the report is not in the routed netlist" % net_name)
+        found = set()
+        for bit in self.bits[net_name]:
+            found |= {ASYNC_LAUNCH} if isinstance(bit, str) else self.bit_launches(bit)
+        return found
+
+
+def event_clock(event):
+    return event.split(" ", 1)[-1] if event != ASYNC_LAUNCH else None
+
+
+def hold_time(families, kind, port):
+    if kind == "TRELLIS_COMB" and RAM_WRITE_PORTS.match(port):
+        return families.get("SDPRAME", max(families.values()))
+    return families.get(HOLD_FAMILIES.get(kind), max(families.values()))
+
+
+def check_hold(seed, families, skew, directory):
+    """Hold slack of every endpoint with a path from its own clock, from the routed minimum delays."""
     report = seed.get("report")
     if report is None:
         seed["faults"].append("hold unchecked: no report")
@@ -162,38 +262,45 @@ def check_hold(seed, families, launch_delays, skew, cell_types):
                               "one and reports no hold slack, and the report lacks the minimum delays "
                               "of --detailed-timing-report")
         return
+    routed = os.path.join(directory, "routed.json")
+    if not os.path.exists(routed):
+        seed["faults"].append("hold unchecked: no routed netlist to find the launch clocks")
+        return
+    nets = report["detailed_net_timings"]
+    clocks = {event_clock(endpoint["event"]) for net in nets for endpoint in net.get("endpoints", [])}
+    clocks.discard(None)
+    netlist = Netlist(routed, clocks)
+
+    # The report names only the launch of a net's first entry, so the launch
+    # clocks of each endpoint come from its cone in the routed netlist. An
+    # endpoint that its own clock reaches is judged on its smallest arrival,
+    # which is the same-clock one or smaller.
     seed["hold_ran"] = True
-    default = max(families.values())
     count = 0
-    for net in report["detailed_net_timings"]:
+    mixed = 0
+    for net in nets:
+        launches = netlist.launches(net["net"])
         for endpoint in net.get("endpoints", []):
-            if net["event"] != endpoint["event"] or "<async>" in endpoint["event"]:
+            clock = event_clock(endpoint["event"])
+            if clock is None or clock not in launches:
                 continue
-            family = HOLD_FAMILIES.get(cell_types.get(endpoint["cell"], ""))
-            hold = families.get(family, default)
-            launch = LAUNCH_FAMILIES.get(cell_types.get(net.get("driver", ""), ""))
-            slack = launch_delays.get(launch, 0.0) + endpoint["delay"][0] - hold - skew
-            clock = endpoint["event"].split(" ", 1)[-1]
             count += 1
+            if len(launches) > 1:
+                mixed += 1
+            hold = hold_time(families, netlist.cell_type(endpoint["cell"]), endpoint["port"])
+            slack = endpoint["delay"][0] - hold - skew
             if clock not in seed["hold"] or slack < seed["hold"][clock][0]:
                 seed["hold"][clock] = (slack, "%s.%s" % (endpoint["cell"], endpoint["port"]))
     for clock, (slack, where) in sorted(seed["hold"].items()):
         if slack < 0:
             seed["faults"].append("hold fails on %s at %s, slack %.3f ns" % (clock, where, slack))
+
+    # nextpnr gives a clock a maximum frequency only for its same-clock paths
+    for clock in sorted(seed["clocks"]):
+        if clock not in seed["hold"]:
+            seed["faults"].append("clock %s has same-clock paths and no hold result" % clock)
     seed["hold_paths"] = count
-
-
-def cell_types_of(directory):
-    path = os.path.join(directory, "routed.json")
-    if not os.path.exists(path):
-        return {}
-    with open(path) as handle:
-        routed = json.load(handle)
-    types = {}
-    for module in routed.get("modules", {}).values():
-        for name, cell in module.get("cells", {}).items():
-            types[name] = cell["type"]
-    return types
+    seed["hold_mixed"] = mixed
 
 
 # ============================================================================
@@ -251,13 +358,12 @@ def main():
 
     try:
         families = hold_times(args.database)
-        launch_delays = clock_to_out(args.database)
         seeds = []
         for directory in args.seeds:
             seed = read_seed(directory)
             if "log" in seed:
                 check_setup(seed)
-                check_hold(seed, families, launch_delays, args.skew, cell_types_of(directory))
+                check_hold(seed, families, args.skew, directory)
             seeds.append(seed)
     except (OSError, ValueError, KeyError, TimingError) as error:
         print("timing_check: %s" % error, file=sys.stderr)
@@ -287,9 +393,12 @@ def main():
     print(("%-*s %11s" % (width, "Result", "")) +
           "".join(" %16s" % ("PASS" if not seed["faults"] else "FAIL") for seed in seeds))
     print()
-    print("Hold: smallest clock-to-output of a launching flip-flop or block RAM plus the minimum routed "
-          "delay, minus the Trellis hold time and %.2f ns assumed clock skew, same-clock endpoints only"
+    print("Hold: minimum routed arrival, which holds the launch's clock-to-output, minus the Trellis "
+          "hold time and %.2f ns assumed clock skew, at every endpoint that its own clock reaches"
           % args.skew)
+    print("Endpoints judged: %s, of which reached from more than one clock: %s"
+          % (", ".join(str(seed.get("hold_paths", "-")) for seed in seeds),
+             ", ".join(str(seed.get("hold_mixed", "-")) for seed in seeds)))
 
     for name, seed in zip(names, seeds):
         for fault in seed["faults"]:
