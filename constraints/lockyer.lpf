@@ -12,7 +12,7 @@ SYSCONFIG MASTER_SPI_PORT=DISABLE SLAVE_SPI_PORT=DISABLE SLAVE_PARALLEL_PORT=DIS
 LOCATE COMP "ref_clk"       SITE "C25";
 LOCATE COMP "board_reset_n" SITE "C23";
 
-IOBUF  PORT "ref_clk"       IO_TYPE=LVDS;
+IOBUF  PORT "ref_clk"       IO_TYPE=LVDS DIFFRESISTOR=100;
 IOBUF  PORT "board_reset_n" IO_TYPE=LVCMOS25;
 
 FREQUENCY PORT "ref_clk"       100 MHZ;
@@ -32,13 +32,13 @@ LOCATE COMP "fab0_tx_clk"     SITE "D4";
 LOCATE COMP "fab0_tx_data[0]" SITE "D2";
 LOCATE COMP "fab0_tx_data[1]" SITE "F2";
 
-IOBUF  PORT "fab0_rx_clk"     IO_TYPE=LVDS;
-IOBUF  PORT "fab0_rx_data[0]" IO_TYPE=LVDS;
-IOBUF  PORT "fab0_rx_data[1]" IO_TYPE=LVDS;
-IOBUF  PORT "fab0_rx_data[2]" IO_TYPE=LVDS;
-IOBUF  PORT "fab0_rx_data[3]" IO_TYPE=LVDS;
-IOBUF  PORT "fab0_rx_data[4]" IO_TYPE=LVDS;
-IOBUF  PORT "fab0_rx_data[5]" IO_TYPE=LVDS;
+IOBUF  PORT "fab0_rx_clk"     IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab0_rx_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab0_rx_data[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab0_rx_data[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab0_rx_data[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab0_rx_data[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab0_rx_data[5]" IO_TYPE=LVDS DIFFRESISTOR=100;
 IOBUF  PORT "fab0_tx_clk"     IO_TYPE=LVDS;
 IOBUF  PORT "fab0_tx_data[0]" IO_TYPE=LVDS;
 IOBUF  PORT "fab0_tx_data[1]" IO_TYPE=LVDS;
@@ -60,13 +60,13 @@ LOCATE COMP "fab1_tx_clk"     SITE "V1";
 LOCATE COMP "fab1_tx_data[0]" SITE "P2";
 LOCATE COMP "fab1_tx_data[1]" SITE "T3";
 
-IOBUF  PORT "fab1_rx_clk"     IO_TYPE=LVDS;
-IOBUF  PORT "fab1_rx_data[0]" IO_TYPE=LVDS;
-IOBUF  PORT "fab1_rx_data[1]" IO_TYPE=LVDS;
-IOBUF  PORT "fab1_rx_data[2]" IO_TYPE=LVDS;
-IOBUF  PORT "fab1_rx_data[3]" IO_TYPE=LVDS;
-IOBUF  PORT "fab1_rx_data[4]" IO_TYPE=LVDS;
-IOBUF  PORT "fab1_rx_data[5]" IO_TYPE=LVDS;
+IOBUF  PORT "fab1_rx_clk"     IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab1_rx_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab1_rx_data[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab1_rx_data[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab1_rx_data[3]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab1_rx_data[4]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "fab1_rx_data[5]" IO_TYPE=LVDS DIFFRESISTOR=100;
 IOBUF  PORT "fab1_tx_clk"     IO_TYPE=LVDS;
 IOBUF  PORT "fab1_tx_data[0]" IO_TYPE=LVDS;
 IOBUF  PORT "fab1_tx_data[1]" IO_TYPE=LVDS;
@@ -114,10 +114,10 @@ LOCATE COMP "host_rx_data[0]" SITE "V24";
 LOCATE COMP "host_rx_data[1]" SITE "V26";
 LOCATE COMP "host_rx_data[2]" SITE "P25";
 
-IOBUF  PORT "host_rx_clk"     IO_TYPE=LVDS;
-IOBUF  PORT "host_rx_data[0]" IO_TYPE=LVDS;
-IOBUF  PORT "host_rx_data[1]" IO_TYPE=LVDS;
-IOBUF  PORT "host_rx_data[2]" IO_TYPE=LVDS;
+IOBUF  PORT "host_rx_clk"     IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "host_rx_data[0]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "host_rx_data[1]" IO_TYPE=LVDS DIFFRESISTOR=100;
+IOBUF  PORT "host_rx_data[2]" IO_TYPE=LVDS DIFFRESISTOR=100;
 
 FREQUENCY PORT "host_rx_clk"     85.714 MHZ;
 

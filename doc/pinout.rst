@@ -73,6 +73,15 @@ Trellis bit database has no OUTPUT_LVDS setting for PIO C, so ecppack refuses
 the configuration. All 19 output pairs are therefore on A/B pairs. Inputs may
 use either kind of pair.
 
+Every LVDS input is terminated on chip. Its IOBUF sets DIFFRESISTOR=100, the
+100 ohm differential resistor across the pair, which the Trellis bit database
+provides for PIO A and PIO C of the left and right banks (tiles PICL1 and
+PICR1). The 19 input pairs (three forwarded clocks, 15 receive data pairs and
+the board reference) all use it, so the board carries no termination resistor
+at these inputs. nextpnr-ecp5 writes the setting into the PIO configuration
+and ecppack packs it. The output pairs carry no resistor and are terminated
+at the receiver at the far end of each link.
+
 3.2 7:1 gearing
 ---------------
 
@@ -222,6 +231,8 @@ Rule Check
 10   No pin is used twice, counting N pins and the reserved flash pins.
 11   A pin registered in IOLOGIC is one whose IOLOGIC the Trellis bit
      database can configure.
+12   Every LVDS input sets DIFFRESISTOR=100 on a PIO for which the Trellis bit
+     database has the differential resistor, and no other port sets it.
 ==== ==========================================================================
 
 ``make pincheck-selftest`` plants faults in copies of the LPF and the table and

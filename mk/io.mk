@@ -49,6 +49,9 @@ pincheck-selftest:
 	@$(call io_lpf_fault,flash_pin_reused,s/SITE "AE1"/SITE "AD2"/,already used by reserved)
 	@$(call io_lpf_fault,no_iologic_register,s/SITE "AE1"/SITE "AD3"/,no IOLOGIC configuration)
 	@$(call io_lpf_fault,port_unplaced,/"host_rx_data\[2\]" *SITE/d,no LOCATE for host_rx_data\[2\])
+	@$(call io_lpf_fault,input_unterminated,s/"fab1_rx_data\[3\]" IO_TYPE=LVDS DIFFRESISTOR=100/"fab1_rx_data[3]" IO_TYPE=LVDS/,no on-chip 100 ohm termination)
+	@$(call io_lpf_fault,output_terminated,s/"host_tx_clk"      IO_TYPE=LVDS/"host_tx_clk"      IO_TYPE=LVDS DIFFRESISTOR=100/,takes no DIFFRESISTOR)
+	@$(call io_lpf_fault,input_without_resistor,s/"host_rx_data\[2\]" SITE "P25"/"host_rx_data[2]" SITE "A2"/;s/"sram_dq\[0\]"  SITE "A2"/"sram_dq[0]"  SITE "P25"/,no differential resistor for host_rx_data)
 	@$(call io_lpf_fault,line_not_understood,s/^LOCATE COMP "sram_clk" *SITE/LOCATE COMP "sram_clk" AT/,not understood)
 	@$(call io_expect_fail,iodb_missing,--lpf $(IO_LPF) --iodb $(IO_SELFTEST)/missing.json,is missing)
 	@sed '/ sram_we_n,/d' $(IO_RING) > $(IO_SELFTEST)/io_ring.v

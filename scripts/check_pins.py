@@ -239,6 +239,44 @@ def read_iologic_sites(iodb_path):
     return tiles
 
 
+def read_termination_sites(iodb_path):
+    """(column, row) tiles and the PIOs whose on-chip 100 ohm differential resistor they can set."""
+    device = os.path.dirname(os.path.abspath(iodb_path))
+    grid_path = os.path.join(device, "tilegrid.json")
+    tile_dir = os.path.join(os.path.dirname(device), "tiledata")
+    with open(grid_path) as handle:
+        grid = json.load(handle)
+    kinds, tiles = {}, {}
+    for name in grid:
+        match = re.fullmatch(r"MIB_R(\d+)C(\d+):(\w+)", name)
+        if not match:
+            continue
+        kind = match.group(3)
+        if kind not in kinds:
+            bits = os.path.join(tile_dir, kind, "bits.db")
+            found = set()
+            if os.path.isfile(bits):
+                with open(bits) as handle:
+                    enum = None
+                    for line in handle:
+                        hit = re.match(r"\.config_enum PIO([A-D])\.DIFFRESISTOR\b", line)
+                        if hit:
+                            enum = hit.group(1)
+                        elif enum and line.startswith("100 "):
+                            found.add(enum)
+                        elif not line.strip():
+                            enum = None
+            kinds[kind] = found
+        tiles.setdefault((int(match.group(2)), int(match.group(1))), set()).update(kinds[kind])
+    return tiles
+
+
+def terminable(tiles, location):
+    """The resistor of a PIO group sits in the second of its three tiles."""
+    column, row, pio = location
+    return any(pio in tiles.get((column, near_row), ()) for near_row in (row, row + 1, row + 2))
+
+
 def iologic_configurable(tiles, location):
     column, row, pio = location
     for near_column in (column, column + 1):
@@ -323,6 +361,7 @@ def check(args):
     locates, iobufs, frequencies, sysconfig = read_lpf(args.lpf)
     pins, by_location = read_iodb(args.iodb)
     tiles = read_iologic_sites(args.iodb)
+    resistors = read_termination_sites(args.iodb)
     faults = []
 
     # Ports of the RTL
@@ -398,9 +437,19 @@ def check(args):
                                   % (where, port, site, PACKAGE))
                 else:
                     sites.append(partner)
+            resistor = iobufs.get(port, ({}, ""))[0].get("DIFFRESISTOR")
+            if plan["dir"] == "in" and resistor != "100":
+                faults.append("%s: LVDS input %s has no on-chip 100 ohm termination (DIFFRESISTOR=100)"
+                              % (iobufs.get(port, ({}, where))[1], port))
+            elif plan["dir"] == "in" and not terminable(resistors, pin["location"]):
+                faults.append("%s: the bit database has no differential resistor for %s on %s (PIO %s)"
+                              % (where, port, site, pin["pio"]))
             if plan["dir"] != "in" and (pin["pio"] != "A" or pin["bank"] not in SIDE_BANKS):
                 faults.append("%s: LVDS output %s is on %s (bank %d, PIO %s); true LVDS outputs exist only "
                               "on A/B pairs of banks 2, 3, 6 and 7" % (where, port, site, pin["bank"], pin["pio"]))
+
+        if (plan["io_type"] != "LVDS" or plan["dir"] != "in") and "DIFFRESISTOR" in iobufs.get(port, ({}, ""))[0]:
+            faults.append("%s: %s is not an LVDS input and takes no DIFFRESISTOR" % (iobufs[port][1], port))
 
         # Gearing, PLL inputs and configuration pins
         tags = plan["tags"]

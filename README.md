@@ -94,7 +94,7 @@ long cases and planted faults below were run at 752da5e or later.
 | Clock crossings bounded in the routed delays of the committed seed | 1,298 endpoints in 143 groups, 0 faults (release 1.0) | runs/2026-12-20-release-1.0 |
 | Bitstream from the committed seed, dual SPI | packed from seed 1, 1,782,334 bytes (release 1.0) | runs/2026-12-20-release-1.0 |
 | Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
-| Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs | `make pincheck` passes, 10 planted pin faults caught | runs/io_ring |
+| Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs, on-chip termination of every LVDS input | `make pincheck` passes, 13 planted pin faults caught | runs/io_ring, runs/2026-12-22-lvds-termination |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
 | Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads | doc/protocol_models.rst |
 | Short top-level run against the reference model | 37 of 37 cases pass, no listed miss, with the reset checks on every internal port (752da5e) | `make tb-short-listed`, doc/verification.rst |
