@@ -558,9 +558,12 @@ soak caught.
 5.4 Gate level and four-state
 -----------------------------
 
-tb-gate synthesizes lockyer_top with synth_ecp5, writes the netlist and runs
-tb_gate_smoke on it with the cell models of sim/ecp5_cells and the primitive
-models of sim/ecp5.
+tb-gate runs tb_gate_smoke on the netlist that is placed and routed, with the
+cell models of sim/ecp5_cells and the primitive models of sim/ecp5. The
+whole-design synthesis (``flow/synth.sh``) writes that netlist twice in one
+Yosys run, as JSON for nextpnr-ecp5 and as Verilog for the testbench, with the
+units' hierarchy kept and without wide LUTs. With ``PNR_STYLE=flat`` both
+place and route and tb-gate take the flat netlist.
 
 tb-x runs the RTL in Icarus with training on every link and samples every
 output for unknown values from 20 us to 150 us after the board reset, past
@@ -753,7 +756,7 @@ tb-long         the long cases, reports copied to runs/tb_long
 tb-coverage     the short cases on a --coverage-line build, merged, annotated and summarized per
                 RTL file into runs/tb_coverage/summary.txt; fails below 90%
 tb-cells        the cell-model check of section 5.1
-tb-gate         tb-cells, then the smoke case on the synthesized netlist
+tb-gate         tb-cells, then the smoke case on the netlist that is placed and routed
 tb-x            the four-state run of section 5.4
 match-wrap-test the directed match engine case across the ring wrap (tests/unit/match/match_wrap_tb.v)
 =============== =====================================================================================

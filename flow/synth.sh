@@ -3,6 +3,8 @@
 # synth.sh  Whole-design synthesis for the ECP5-85
 # ----------------------------------------------------------------------------
 # usage: flow/synth.sh OUTDIR [flat]
+# Writes OUTDIR/lockyer.json for place and route and OUTDIR/lockyer.v, the
+# same netlist in Verilog for the gate-level testbench
 set -euo pipefail
 
 outdir=$1
@@ -21,6 +23,7 @@ if [ "$style" = flat ]; then
         read_verilog -sv -I rtl/common $files
         hierarchy -top lockyer_top
         synth_ecp5 -top lockyer_top -nowidelut -flatten -json $outdir/lockyer.json
+        write_verilog -noattr $outdir/lockyer.v
     "
     exit 0
 fi
@@ -30,5 +33,6 @@ yosys -q -l "$outdir/synth.log" -p "
     hierarchy -top lockyer_top
     setattr -mod -set keep_hierarchy 1 $units $derived
     synth_ecp5 -top lockyer_top -nowidelut -json $outdir/lockyer.json
+    write_verilog -noattr $outdir/lockyer.v
     tee -q -o $outdir/utilization.txt stat
 "

@@ -31,15 +31,19 @@ PICTURE_BYTES   := 100000
 # Synthesis
 # ============================================================================
 
-$(FLOW_NETLIST): $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh flow/rtl_files.sh
+$(FLOW_NETLIST) $(TOP_BUILD)/lockyer.v &: $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh flow/rtl_files.sh
 	flow/synth.sh $(TOP_BUILD)
 
 # Place and route takes the kept-hierarchy netlist or a flat one of the same
 # sources (PNR_STYLE=flat); the per-unit reports always use the first
 PNR_NETLIST     := $(if $(filter flat,$(PNR_STYLE)),$(TOP_BUILD)/flat/lockyer.json,$(FLOW_NETLIST))
 
-$(TOP_BUILD)/flat/lockyer.json: $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh flow/rtl_files.sh
+$(TOP_BUILD)/flat/lockyer.json $(TOP_BUILD)/flat/lockyer.v &: $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh \
+        flow/rtl_files.sh
 	flow/synth.sh $(TOP_BUILD)/flat flat
+
+# The gate-level testbench simulates the netlist that is placed and routed
+PNR_GATE_NETLIST := $(PNR_NETLIST:.json=.v)
 
 synth: $(FLOW_NETLIST)
 
@@ -144,7 +148,10 @@ RELEASE_TB_JOBS ?= 4
 # kept apart from those of the last release
 RELEASE_LOGS    := $(BUILD)/release$(if $(findstring n,$(firstword -$(MAKEFLAGS))),-dry-run)
 
+# Synthesis comes first, because release-flow and tb-gate read the same
+# netlist and two makes side by side would each write it
 release:
+	@+$(MAKE) --no-print-directory $(PNR_NETLIST) $(PNR_GATE_NETLIST)
 	@+$(call run_stages,parallel,$(RELEASE_STAGES),$(RELEASE_LOGS),TB_JOBS=$(RELEASE_TB_JOBS))
 
 # Synthesis and the four seeds first, then every check of their results

@@ -123,11 +123,6 @@ tb-cells:
 	vvp -n $(TB_BUILD)/gate/cell_check.vvp | tee $(TB_BUILD)/gate/cell_check.log
 	grep -q '^PASS cell_check' $(TB_BUILD)/gate/cell_check.log
 
-$(TB_BUILD)/gate/lockyer_top_gate.v: $(TB_RTL) | tb-require-top
-	mkdir -p $(TB_BUILD)/gate
-	yosys -q -l $(TB_BUILD)/gate/synth.log -p "read_verilog -sv -Irtl/common $(TB_RTL); \
-	    synth_ecp5 -top lockyer_top; write_verilog -noattr $@"
-
 # The netlist's code is cut into functions of at most 5,000 statements and
 # compiled file by file at -O1. In the few large units that Verilator
 # forms by default, at -O2, one unit took 46 minutes.
@@ -138,10 +133,10 @@ TB_GATE_VERILATOR  = verilator --cc --exe --build --timing --vpi -j $(TB_GATE_JO
                      --output-split 20000 --output-split-cfuncs 5000 --output-groups 0 \
                      -CFLAGS -std=c++17 -MAKEFLAGS "OPT_FAST=-O1 OPT_SLOW=-O0 OPT_GLOBAL=-O2"
 
-$(TB_BUILD)/gate/obj/Vtb_harness: $(TB_BUILD)/gate/lockyer_top_gate.v $(TB_CPP) tb/top/harness_main.cpp $(TB_HEADERS) $(TB_HARNESS) $(TB_MODELS) $(TB_CELLS)
+$(TB_BUILD)/gate/obj/Vtb_harness: $(PNR_GATE_NETLIST) $(TB_CPP) tb/top/harness_main.cpp $(TB_HEADERS) $(TB_HARNESS) $(TB_MODELS) $(TB_CELLS)
 	mkdir -p $(TB_BUILD)/gate/obj
 	$(TB_GATE_VERILATOR) --Mdir $(TB_BUILD)/gate/obj -o Vtb_harness \
-	    $(TB_HARNESS) $(TB_MODELS) $(TB_CELLS) $(TB_BUILD)/gate/lockyer_top_gate.v \
+	    $(TB_HARNESS) $(TB_MODELS) $(TB_CELLS) $(PNR_GATE_NETLIST) \
 	    $(abspath $(TB_CPP) tb/top/harness_main.cpp) \
 	    > $(TB_BUILD)/gate/verilator.log 2>&1 || { tail -40 $(TB_BUILD)/gate/verilator.log; exit 1; }
 

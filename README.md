@@ -104,8 +104,8 @@ long cases and planted faults below were run at 752da5e or later.
 | Memory errors of every stored word detected with a defined outcome | tb_short_memory_errors and tb_short_memory_errors_2 pass: table, bitmap, timer single and double, source and tag parity, park's next table, SRAM (752da5e) | doc/interface.rst, section 6.2 |
 | Post credits exact across host link restarts | tb_short_host_link_bounce, 8 restarts with posts in flight, every context ends with 16 credits (752da5e) | doc/verification.rst |
 | Line coverage of the RTL | 96.4% of 3,227 points (ff879d6, 90% required) | runs/tb_coverage |
-| Netlist smoke test and four-state run | tb-gate passes on the synthesized netlist; tb-x passes with sram_addr known (ff879d6) | runs/2026-12-21-release-run-ff879d6 |
-| Gate-level testbench build in minutes | Verilator build 2 min 58 s against 48 min 16 s before, smoke run 5.1 s (b2df95f); 4 min 34 s inside the release run | runs/tb_gate |
+| Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks (after af99a14); tb-x passes with sram_addr known (ff879d6) | runs/tb_gate, runs/2026-12-21-release-run-ff879d6 |
+| Gate-level testbench build in minutes | `make TB_JOBS=3 tb-gate` 7 min 40 s on the place-and-route netlist, of which the Verilator build 7 min 17 s, under a load average of 17 to 19 | runs/tb_gate |
 | `make release` runs its stages side by side by itself | at ff879d6 from a clean clone, as the README gives it, every stage but place and route ended within 16 minutes; the whole release's wall time is not known, because the congested seeds had not ended (known issue 2) | runs/2026-12-21-release-run-ff879d6 |
 | CI within 20 minutes | `.ci/run` 12 min 27 s in a clean clone with an empty HOME at b318ec4, `make test` 8 min 22 s | `make test` |
 | Planted faults in CI | 26 live rows caught, 3 shown equivalent, 3 in the constraints (752da5e) | `make mutants` |
