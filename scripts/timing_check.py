@@ -167,6 +167,11 @@ class Netlist:
     def cell_type(self, name):
         return self.cells.get(name, {}).get("type", "")
 
+    def describe(self, name, port):
+        """Cell type, port and placement of one end of a path."""
+        bel = self.cells.get(name, {}).get("attributes", {}).get("NEXTPNR_BEL", "unplaced")
+        return "%s.%s at %s (%s)" % (self.cell_type(name), port, bel, name)
+
     def clock_of(self, cell, port):
         bits = cell["connections"].get(port, [])
         return self.bit_names.get(bits[0]) if bits and not isinstance(bits[0], str) else None
@@ -276,6 +281,7 @@ def check_hold(seed, families, skew, directory):
     # endpoint that its own clock reaches is judged on its smallest arrival,
     # which is the same-clock one or smaller.
     seed["hold_ran"] = True
+    seed["hold_failing"] = []
     count = 0
     mixed = 0
     for net in nets:
@@ -289,6 +295,10 @@ def check_hold(seed, families, skew, directory):
                 mixed += 1
             hold = hold_time(families, netlist.cell_type(endpoint["cell"]), endpoint["port"])
             slack = endpoint["delay"][0] - hold - skew
+            if slack < 0:
+                seed["hold_failing"].append((slack, clock, endpoint["delay"][0], hold,
+                                             netlist.describe(net["driver"], net["port"]),
+                                             netlist.describe(endpoint["cell"], endpoint["port"])))
             if clock not in seed["hold"] or slack < seed["hold"][clock][0]:
                 seed["hold"][clock] = (slack, "%s.%s" % (endpoint["cell"], endpoint["port"]))
     for clock, (slack, where) in sorted(seed["hold"].items()):
@@ -344,6 +354,8 @@ def main():
     parser.add_argument("--skew", type=float, default=None,
                         help="clock skew allowance in ns charged to every hold path")
     parser.add_argument("--lpf", help="check only the pin clock FREQUENCY lines of this LPF")
+    parser.add_argument("--hold-list", type=int, default=10,
+                        help="failing hold endpoints listed per seed, worst first")
     args = parser.parse_args()
 
     if args.lpf:
@@ -399,6 +411,16 @@ def main():
     print("Endpoints judged: %s, of which reached from more than one clock: %s"
           % (", ".join(str(seed.get("hold_paths", "-")) for seed in seeds),
              ", ".join(str(seed.get("hold_mixed", "-")) for seed in seeds)))
+
+    for name, seed in zip(names, seeds):
+        failing = sorted(seed.get("hold_failing", []))
+        if failing:
+            print()
+            print("%s: %d endpoints fail hold, the worst %d:" % (name, len(failing), min(len(failing), args.hold_list)))
+            for slack, clock, arrival, hold, driver, sink in failing[:args.hold_list]:
+                print("  %7.3f ns  %s  arrival %.3f, hold %.3f" % (slack, clock, arrival, hold))
+                print("             net driver %s" % driver)
+                print("             endpoint   %s" % sink)
 
     for name, seed in zip(names, seeds):
         for fault in seed["faults"]:
