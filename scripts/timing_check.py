@@ -28,10 +28,10 @@ HOLD_FAMILIES = {"TRELLIS_FF": "SLOGICB", "TRELLIS_COMB": "SLOGICB", "TRELLIS_RA
 # hold times of SDPRAME
 RAM_WRITE_PORTS = re.compile(r"^(WAD\d|WD\d?|WRE)$")
 
-# Launch of a cell output: the clock input of a register, or a path back
-# through the inputs of a combinational cell
-REGISTER_CLOCKS = {"TRELLIS_FF": lambda port: "CLK",
-                   "DP16KD": lambda port: "CLKA" if port.startswith("DOA") else "CLKB"}
+# Launch of a cell output: the clock input of a register with the parameter
+# that inverts it, or a path back through the inputs of a combinational cell
+REGISTER_CLOCKS = {"TRELLIS_FF": lambda port: ("CLK", "CLKMUX"),
+                   "DP16KD": lambda port: ("CLKA", "CLKAMUX") if port.startswith("DOA") else ("CLKB", "CLKBMUX")}
 COMBINATIONAL   = {"TRELLIS_COMB", "TRELLIS_RAMW", "DCCA"}
 ASYNC_LAUNCH    = "<async>"
 
@@ -176,6 +176,14 @@ class Netlist:
         bits = cell["connections"].get(port, [])
         return self.bit_names.get(bits[0]) if bits and not isinstance(bits[0], str) else None
 
+    def edge_event(self, cell, port, inversion):
+        """Launch event of a clock input, or ASYNC_LAUNCH when it has no clock."""
+        clock = self.clock_of(cell, port)
+        if clock is None:
+            return ASYNC_LAUNCH
+        edge = "negedge" if cell.get("parameters", {}).get(inversion) == "INV" else "posedge"
+        return "%s %s" % (edge, clock)
+
     def cell_launches(self, name, port):
         """Launch clocks of one cell output, and the input bits to trace further back."""
         cell = self.cells[name]
@@ -183,12 +191,10 @@ class Netlist:
         launches = set()
         inputs = []
         if kind in REGISTER_CLOCKS:
-            clock = self.clock_of(cell, REGISTER_CLOCKS[kind](port))
-            launches.add(clock if clock else ASYNC_LAUNCH)
+            launches.add(self.edge_event(cell, *REGISTER_CLOCKS[kind](port)))
             return launches, inputs
         if kind == "TRELLIS_COMB" and cell.get("parameters", {}).get("MODE") == "DPRAM":
-            clock = self.clock_of(cell, "WCK")
-            launches.add(clock if clock else ASYNC_LAUNCH)
+            launches.add(self.edge_event(cell, "WCK", "WCKMUX"))
         if kind in COMBINATIONAL:
             for input_port, direction in cell.get("port_directions", {}).items():
                 if direction == "input" and input_port != "WCK":
@@ -199,12 +205,13 @@ class Netlist:
                             inputs.append(bit)
             return launches, inputs
 
-        # Any other cell is taken as a register of every clock at its inputs
+        # Any other cell is taken as a register of both edges of every clock
+        # at its inputs
         for input_port, direction in cell.get("port_directions", {}).items():
             if direction == "input":
                 clock = self.clock_of(cell, input_port)
                 if clock in self.clocks:
-                    launches.add(clock)
+                    launches |= {"posedge " + clock, "negedge " + clock}
         return (launches or {ASYNC_LAUNCH}), inputs
 
     def bit_launches(self, start):
@@ -237,7 +244,7 @@ class Netlist:
         return self.launch_of_bit[start]
 
     def launches(self, net_name):
-        """Every clock that launches a path into the net, ASYNC_LAUNCH for a pin or constant."""
+        """Every clock event that launches a path into the net, ASYNC_LAUNCH for a pin or constant."""
         if net_name not in self.bits:
             raise TimingError("net %s of the report is not in the routed netlist" % net_name)
         found = set()
@@ -248,6 +255,11 @@ class Netlist:
 
 def event_clock(event):
     return event.split(" ", 1)[-1] if event != ASYNC_LAUNCH else None
+
+
+def other_edge(event):
+    edge, clock = event.split(" ", 1)
+    return ("negedge " if edge == "posedge" else "posedge ") + clock
 
 
 def hold_time(families, kind, port):
@@ -277,9 +289,10 @@ def check_hold(seed, families, skew, directory):
     netlist = Netlist(routed, clocks)
 
     # The report names only the launch of a net's first entry, so the launch
-    # clocks of each endpoint come from its cone in the routed netlist. An
+    # events of each endpoint come from its cone in the routed netlist. An
     # endpoint that its own clock reaches is judged on its smallest arrival,
-    # which is the same-clock one or smaller.
+    # which is the same-clock one or smaller. A launch on the other edge only
+    # is half a period earlier than the edge it must not disturb.
     seed["hold_ran"] = True
     seed["hold_failing"] = []
     count = 0
@@ -288,13 +301,20 @@ def check_hold(seed, families, skew, directory):
         launches = netlist.launches(net["net"])
         for endpoint in net.get("endpoints", []):
             clock = event_clock(endpoint["event"])
-            if clock is None or clock not in launches:
+            if clock is None:
+                continue
+            if endpoint["event"] in launches:
+                offset = 0.0
+            elif other_edge(endpoint["event"]) in launches:
+                constraint = report.get("fmax", {}).get(clock, {}).get("constraint")
+                offset = 500.0 / constraint if constraint else 0.0
+            else:
                 continue
             count += 1
             if len(launches) > 1:
                 mixed += 1
             hold = hold_time(families, netlist.cell_type(endpoint["cell"]), endpoint["port"])
-            slack = endpoint["delay"][0] - hold - skew
+            slack = endpoint["delay"][0] + offset - hold - skew
             if slack < 0:
                 seed["hold_failing"].append((slack, clock, endpoint["delay"][0], hold,
                                              netlist.describe(net["driver"], net["port"]),
