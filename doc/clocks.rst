@@ -394,3 +394,51 @@ DCCA         CE taken while the clock is low.
 The bit order and the ALIGNWD step follow the vendor's description of the
 7:1 gearing and have not been compared with silicon. The models have no pad
 or clock insertion delay.
+
+10 Hold
+=======
+
+nextpnr-ecp5 gives every global clock network zero delay and reports no hold
+slack, so hold is judged by the flow's timing check (``make timing-check``)
+from the minimum arrival times of nextpnr's detailed timing report. The
+minimum arrival at an endpoint is counted from the launching clock edge and
+already holds the launching cell's clock-to-output. The hold slack is that
+arrival minus the largest hold time of the endpoint's cell family in the
+Trellis speed 7 database, minus 0.3 ns of assumed skew between two registers
+of one clock. The skew is assumed because the tools model none.
+
+The hold times and the smallest arrival that meets each are given in the
+following table.
+
+============ ============================= ========= ==================
+Family       Endpoints                     Hold      Arrival needed
+============ ============================= ========= ==================
+SLOGICB      flip-flops                    0.269 ns  0.569 ns
+SDPRAME      LUT RAM write ports           0.320 ns  0.620 ns
+DP16KD       block RAM inputs              0.357 ns  0.657 ns
+IOLOGIC      I/O registers                 0.285 ns  0.585 ns
+============ ============================= ========= ==================
+
+nextpnr's report names only one launch clock per net, so the check finds the
+launch clocks of every endpoint from its cone in the routed netlist, back
+through LUTs and LUT RAM reads to the registers and block RAMs. An endpoint
+that its own clock reaches is judged on its smallest arrival. A path
+launched only on the other edge of the endpoint's clock, such as the falling
+edge registers in front of ODDR71B, is judged with half a period added. A
+clock with same-clock paths but no hold result fails the check.
+
+nextpnr-ecp5 0.11.1 has no option that fixes or avoids hold. Its router
+minimizes delay, its SDC reader takes only create_clock and
+set_false_path, and it prints hold violations of its own model (with the
+hold time of each pin and no skew) only when it finds one.
+
+The shortest paths of the image are block RAM inputs fed straight from a
+flip-flop in the tile row just above the block RAM row, within two columns.
+They arrive 0.465 ns after the clock edge (0.378 ns clock-to-output and a
+0.087 ns route), 0.192 ns short of the 0.657 ns that a DP16KD input needs.
+The floorplan (``flow/floorplan.py``) therefore keeps every flip-flop that
+drives a block RAM input other than its clock off rows 21, 45, 69 and 81,
+the rows just above the block RAM rows. On four seeds of one netlist, every
+other placement of such a flip-flop arrived at 0.692 ns or later. The static
+placer does not honour every region in full, so the timing check stays the
+judge.

@@ -114,6 +114,14 @@ statistics       Right side below host transmit, close to the register path of h
 registers        With statistics and host receive, which carry the register bus.
 ================ ==========================================================================
 
+A flip-flop that drives a block RAM input other than its clock is kept out of
+the tile row just above each block RAM row (rows 21, 45, 69 and 81). From
+there its route to the block RAM takes 0.087 ns and the path misses hold
+(Clock and Reset Plan, section 10). Its region is its unit's logic rectangle
+without those rows, or the whole device without them for a flip-flop of no
+unit, built bel by bel because a region with holes is not one rectangle. At
+commit af99a14 the rule covers 2,094 flip-flops.
+
 4 Sizing
 ========
 

@@ -31,6 +31,13 @@ UNITS = [
     ("registers",     "control_registers.",        (80, 40, 125, 94),  None),
 ]
 
+# A flip-flop in the tile row just above a block RAM row reaches the block
+# RAM's inputs over a 0.087 ns route, 0.465 ns after its clock edge, where
+# the block RAM's hold time and the assumed skew need 0.657 ns. Flip-flops
+# that drive block RAM inputs are kept off those rows.
+HOLD_CLEAR_ROWS = tuple(row - 1 for row in BLOCK_RAM_ROWS)
+WHOLE_DEVICE = (0, 0, COLUMNS - 1, ROWS - 1)
+
 # Cell types that a region holds, and the rectangle that applies to each
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
 BLOCK_RAM_TYPES = ("DP16KD",)
@@ -69,6 +76,50 @@ def inside(rectangle, x, y):
 # ============================================================================
 # Placement hook
 # ============================================================================
+
+def block_ram_drivers(context):
+    """Flip-flops whose output drives a block RAM input other than its clock."""
+    drivers = set()
+    for entry in context.nets:
+        net = entry.second
+        driver = net.driver.cell
+        if driver is None or str(driver.type) != "TRELLIS_FF":
+            continue
+        for user in net.users:
+            if user.cell is not None and str(user.cell.type) in BLOCK_RAM_TYPES \
+                    and not str(user.port).startswith("CLK"):
+                drivers.add(str(driver.name))
+                break
+    return drivers
+
+
+def keep_off_block_ram_rows(context, drivers):
+    """Constrains each flip-flop of drivers to its rectangle without the rows above block RAM."""
+    flip_flop_bels = []
+    for bel in context.getBels():
+        if str(context.getBelType(bel)) == "TRELLIS_FF":
+            location = context.getBelLocation(bel)
+            if location.y not in HOLD_CLEAR_ROWS:
+                flip_flop_bels.append((location.x, location.y, bel))
+
+    # One region per rectangle, built bel by bel because a region with holes
+    # cannot be made from one rectangle
+    regions = {}
+    for name in sorted(drivers):
+        unit = unit_of(name)
+        rectangle = unit[2] if unit is not None else WHOLE_DEVICE
+        region = (unit[0] if unit is not None else "device") + "_hold_clear"
+        if region not in regions:
+            context.createRectangularRegion(region, 1, 1, 0, 0)
+            for x, y, bel in flip_flop_bels:
+                if inside(rectangle, x, y):
+                    context.addBelToRegion(region, bel)
+            regions[region] = 0
+        context.constrainCellToRegion(name, region)
+        regions[region] += 1
+    for region, number in sorted(regions.items()):
+        print("floorplan: %-22s %5d flip-flops off rows %s" % (region, number, list(HOLD_CLEAR_ROWS)))
+
 
 def site_counts(context):
     """Bel sites of each constrained type at every tile, and the grid size."""
@@ -123,6 +174,7 @@ def apply_floorplan(context):
         constrained += 1
     if constrained == 0:
         raise FloorplanError("no cell name starts with a unit prefix of the floorplan")
+    keep_off_block_ram_rows(context, block_ram_drivers(context))
 
     # Fill of each region by its own unit
     faults = []

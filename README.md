@@ -90,7 +90,7 @@ long cases and planted faults below were run at 752da5e or later.
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock on the whole device, setup and hold, committed seed and three others | release 1.0: core_clk 85.52, 89.41, 88.29 and 86.06 MHz against 75 on seeds 1 to 4; every other clock met on all four with at least 15% margin; hold slack at least 0.186 ns. The RTL after it is not closed, see known issue 2 | runs/2026-12-20-release-1.0 |
+| Every clock on the whole device, setup, committed seed and three others | release 1.0: core_clk 85.52, 89.41, 88.29 and 86.06 MHz against 75 on seeds 1 to 4; every other clock met on all four with at least 15% margin. Hold is open (known issue 10), and the RTL after release 1.0 is not closed (known issue 2) | runs/2026-12-20-release-1.0 |
 | Clock crossings bounded in the routed delays of the committed seed | 1,298 endpoints in 143 groups, 0 faults (release 1.0) | runs/2026-12-20-release-1.0 |
 | Bitstream from the committed seed, dual SPI | packed from seed 1, 1,782,334 bytes (release 1.0) | runs/2026-12-20-release-1.0 |
 | Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
@@ -171,11 +171,19 @@ long cases and planted faults below were run at 752da5e or later.
 9. **The floorplan is not honoured in full.** The static placer keeps 99.8%
    of the constrained cells in their regions; 69 to 160 cells per run end
    outside, so `make floorplan-check` fails and is not part of the release.
-10. **Hold** is checked only by the project's own script from nextpnr's routed
-    minimum delays, with an assumed 0.3 ns skew allowance, because
-    nextpnr-ecp5 reports no hold slack. Pad timing, the 300 MHz paths inside
-    the gearboxes and the receive sample point rest on assumed figures in
-    doc/clocks.rst.
+10. **Hold is not met on every seed.** Until 824d84f the hold check counted
+    a flip-flop's clock-to-output twice and skipped endpoints whose net
+    carried another launch event, so release 1.0's 0.186 ns is -0.192 ns
+    under the project's rule (Trellis hold time plus an assumed 0.3 ns
+    skew). All four seeds of af99a14 fail by 0.192 ns at 7 to 11 block RAM
+    inputs each, every one fed from a flip-flop in the tile row just above
+    the block RAM row (runs/2026-12-22-hold-count). The floorplan now keeps
+    flip-flops that drive block RAM inputs off those rows. Seed 3 with that
+    rule meets every clock, setup and hold (worst hold 0.035 ns), and the
+    other seeds were not run with it. nextpnr-ecp5 reports no hold slack and
+    has no means to fix hold, so hold rests on the project's check alone.
+    Pad timing, the 300 MHz paths inside the gearboxes and the receive
+    sample point rest on assumed figures in doc/clocks.rst.
 11. **SRAM bus turnarounds** rely on assumed SRAM turn-on and turn-off times
     (1.0 and 3.0 ns); the controller inserts one idle cycle at each
     turnaround. The top-level SRAM model has no turn-on or turn-off times, so

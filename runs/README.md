@@ -62,3 +62,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-21-link-up-route | trial place and route of seeds 1 and 2 at e73d530 and 4bb4871, after the first fixes | e73d530 fails core_clk at 74.05 and 73.09 MHz on host_rx's link-up flop driving host_tx's queue; with registered copies, seed 2 of 4bb4871 meets every clock (core_clk 77.04, sram_bus_clk 120.85 MHz) and seed 1 had not finished routing after 1,708 s |
 | 2026-12-21-release-run-ff879d6 | `make release` in a clean clone at ff879d6, the RTL after release 1.0's fixes | tb-x, coverage (96.4%), tb-gate and the soak pass within 16 minutes; tb_long_single_packet fails at 2.739 Gb/s with steer's request commitment at host_tx's take, which 752da5e takes out; seeds 2 and 3 meet every clock, seed 4 misses sram_bus_clk at 119.88 MHz, seed 1 had not routed after 3,254 s |
 | 2026-12-22-lvds-termination | DIFFRESISTOR=100 on the 19 LVDS inputs, a probe design of their sites through nextpnr-ecp5, ecppack and ecpunpack | the resistor exists for PIO A and C of the left and right banks only; all 19 settings written, packed and read back; pin check passes |
+| 2026-12-22-hold-count | af99a14 seeds 1 to 4 under the hold check of main and the corrected one, then seed 3 with the floorplan's block RAM row rule | every seed fails hold by 0.192 ns at 7 to 11 block RAM inputs fed from the row just above the block RAM row; with the rule seed 3 meets every clock, hold 0.035 ns, core_clk 84.27 MHz |
