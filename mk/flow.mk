@@ -31,15 +31,19 @@ PICTURE_BYTES   := 100000
 # Synthesis
 # ============================================================================
 
-$(FLOW_NETLIST): $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh flow/rtl_files.sh
+$(FLOW_NETLIST) $(TOP_BUILD)/lockyer.v &: $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh flow/rtl_files.sh
 	flow/synth.sh $(TOP_BUILD)
 
 # Place and route takes the kept-hierarchy netlist or a flat one of the same
 # sources (PNR_STYLE=flat); the per-unit reports always use the first
 PNR_NETLIST     := $(if $(filter flat,$(PNR_STYLE)),$(TOP_BUILD)/flat/lockyer.json,$(FLOW_NETLIST))
 
-$(TOP_BUILD)/flat/lockyer.json: $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh flow/rtl_files.sh
+$(TOP_BUILD)/flat/lockyer.json $(TOP_BUILD)/flat/lockyer.v &: $(shell flow/rtl_files.sh 2>/dev/null) flow/synth.sh \
+        flow/rtl_files.sh
 	flow/synth.sh $(TOP_BUILD)/flat flat
+
+# The gate-level testbench simulates the netlist that is placed and routed
+PNR_GATE_NETLIST := $(PNR_NETLIST:.json=.v)
 
 synth: $(FLOW_NETLIST)
 
@@ -144,7 +148,10 @@ RELEASE_TB_JOBS ?= 4
 # kept apart from those of the last release
 RELEASE_LOGS    := $(BUILD)/release$(if $(findstring n,$(firstword -$(MAKEFLAGS))),-dry-run)
 
+# Synthesis comes first, because release-flow and tb-gate read the same
+# netlist and two makes side by side would each write it
 release:
+	@+$(MAKE) --no-print-directory $(PNR_NETLIST) $(PNR_GATE_NETLIST)
 	@+$(call run_stages,parallel,$(RELEASE_STAGES),$(RELEASE_LOGS),TB_JOBS=$(RELEASE_TB_JOBS))
 
 # Synthesis and the four seeds first, then every check of their results
@@ -190,7 +197,7 @@ FLOW_TIMING    := python3 scripts/timing_check.py --skew $(HOLD_SKEW_NS) --datab
 
 flow-selftest:
 	rm -rf $(FLOW_SELFTEST)
-	mkdir -p $(FLOW_SELFTEST)/good $(FLOW_SELFTEST)/slow $(FLOW_SELFTEST)/hold $(FLOW_SELFTEST)/bare
+	mkdir -p $(FLOW_SELFTEST)/good
 	$(call flow_synth,good,)
 	$(call flow_synth,unsynchronized,-DUNSYNCHRONIZED)
 	$(call flow_synth,glitch,-DGLITCH)
@@ -223,18 +230,29 @@ flow-selftest:
 	@$(call flow_expect_fail,crossing-ram-unordered,$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/ram_unordered.json --allowed $(FLOW_SELFTEST)/none.tsv,without a synchronizer)
 	@$(call flow_expect_fail,crossing-stale-entry,$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/stale.tsv,matches nothing)
 
-	# Place and route of the test design, then planted faults in its results
+	# Place and route of the test design with the floorplan's block RAM row
+	# rule, then planted faults in its results. Without the rule the wide
+	# FIFO's write pointer lands above its block RAM and misses hold.
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf tests/cases/flow/crossing.lpf --json $(FLOW_SELFTEST)/good.json \
-	    --seed 1 --placer static --report $(FLOW_SELFTEST)/good/report.json --detailed-timing-report \
+	    --seed 1 --placer static --pre-place tests/cases/flow/hold_rows.py --report $(FLOW_SELFTEST)/good/report.json --detailed-timing-report \
 	    --write $(FLOW_SELFTEST)/good/routed.json --log $(FLOW_SELFTEST)/good/pnr.log --quiet; \
 	    echo $$? > $(FLOW_SELFTEST)/good/status
 	python3 tests/cases/flow/plant_faults.py $(FLOW_SELFTEST)
+	mkdir -p $(FLOW_SELFTEST)/rows_free
+	nextpnr-ecp5 $(FLOW_DEVICE) --lpf tests/cases/flow/crossing.lpf --json $(FLOW_SELFTEST)/good.json \
+	    --seed 1 --placer static --report $(FLOW_SELFTEST)/rows_free/report.json --detailed-timing-report \
+	    --write $(FLOW_SELFTEST)/rows_free/routed.json --log $(FLOW_SELFTEST)/rows_free/pnr.log --quiet; \
+	    echo $$? > $(FLOW_SELFTEST)/rows_free/status
 	$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/none.tsv --report $(FLOW_SELFTEST)/good/report.json
 	@$(call flow_expect_fail,crossing-slow,$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/none.tsv --report $(FLOW_SELFTEST)/slow/report.json,over its bound)
 	$(FLOW_TIMING) $(FLOW_SELFTEST)/good $(FLOW_SELFTEST)/good
 	@$(call flow_expect_fail,timing-slow,$(FLOW_TIMING) $(FLOW_SELFTEST)/slow $(FLOW_SELFTEST)/good,committed seed)
 	@$(call flow_expect_fail,timing-hold,$(FLOW_TIMING) $(FLOW_SELFTEST)/hold $(FLOW_SELFTEST)/good,hold fails)
 	@$(call flow_expect_fail,timing-no-min-delays,$(FLOW_TIMING) $(FLOW_SELFTEST)/bare $(FLOW_SELFTEST)/good,hold unchecked)
+	@$(call flow_expect_fail,timing-double-count,$(FLOW_TIMING) $(FLOW_SELFTEST)/double_count $(FLOW_SELFTEST)/good,hold fails)
+	@$(call flow_expect_fail,timing-other-event,$(FLOW_TIMING) $(FLOW_SELFTEST)/other_event $(FLOW_SELFTEST)/good,hold fails)
+	@$(call flow_expect_fail,timing-block-ram-row,$(FLOW_TIMING) $(FLOW_SELFTEST)/rows_free $(FLOW_SELFTEST)/good,hold fails)
+	@$(call flow_expect_fail,timing-no-hold-result,$(FLOW_TIMING) $(FLOW_SELFTEST)/no_hold_result $(FLOW_SELFTEST)/good,no hold result)
 	@$(call flow_expect_fail,timing-others,$(FLOW_TIMING) $(FLOW_SELFTEST)/good $(FLOW_SELFTEST)/slow,none of the other seeds)
 
 	# Pin clock constraints

@@ -90,11 +90,11 @@ long cases and planted faults below were run at 752da5e or later.
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock on the whole device, setup and hold, committed seed and three others | release 1.0: core_clk 85.52, 89.41, 88.29 and 86.06 MHz against 75 on seeds 1 to 4; every other clock met on all four with at least 15% margin; hold slack at least 0.186 ns. The RTL after it is not closed, see known issue 2 | runs/2026-12-20-release-1.0 |
+| Every clock on the whole device, setup, committed seed and three others | release 1.0: core_clk 85.52, 89.41, 88.29 and 86.06 MHz against 75 on seeds 1 to 4; every other clock met on all four with at least 15% margin. Hold is open (known issue 10), and the RTL after release 1.0 is not closed (known issue 2) | runs/2026-12-20-release-1.0 |
 | Clock crossings bounded in the routed delays of the committed seed | 1,298 endpoints in 143 groups, 0 faults (release 1.0) | runs/2026-12-20-release-1.0 |
 | Bitstream from the committed seed, dual SPI | packed from seed 1, 1,782,334 bytes (release 1.0) | runs/2026-12-20-release-1.0 |
 | Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
-| Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs | `make pincheck` passes, 10 planted pin faults caught | runs/io_ring |
+| Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs, on-chip termination of every LVDS input | `make pincheck` passes, 13 planted pin faults caught | runs/io_ring, runs/2026-12-22-lvds-termination |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
 | Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads | doc/protocol_models.rst |
 | Short top-level run against the reference model | 37 of 37 cases pass, no listed miss, with the reset checks on every internal port (752da5e) | `make tb-short-listed`, doc/verification.rst |
@@ -104,8 +104,8 @@ long cases and planted faults below were run at 752da5e or later.
 | Memory errors of every stored word detected with a defined outcome | tb_short_memory_errors and tb_short_memory_errors_2 pass: table, bitmap, timer single and double, source and tag parity, park's next table, SRAM (752da5e) | doc/interface.rst, section 6.2 |
 | Post credits exact across host link restarts | tb_short_host_link_bounce, 8 restarts with posts in flight, every context ends with 16 credits (752da5e) | doc/verification.rst |
 | Line coverage of the RTL | 96.4% of 3,227 points (ff879d6, 90% required) | runs/tb_coverage |
-| Netlist smoke test and four-state run | tb-gate passes on the synthesized netlist; tb-x passes with sram_addr known (ff879d6) | runs/2026-12-21-release-run-ff879d6 |
-| Gate-level testbench build in minutes | Verilator build 2 min 58 s against 48 min 16 s before, smoke run 5.1 s (b2df95f); 4 min 34 s inside the release run | runs/tb_gate |
+| Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks (after af99a14); tb-x passes with sram_addr known (ff879d6) | runs/tb_gate, runs/2026-12-21-release-run-ff879d6 |
+| Gate-level testbench build in minutes | `make TB_JOBS=3 tb-gate` 7 min 40 s on the place-and-route netlist, of which the Verilator build 7 min 17 s, under a load average of 17 to 19 | runs/tb_gate |
 | `make release` runs its stages side by side by itself | at ff879d6 from a clean clone, as the README gives it, every stage but place and route ended within 16 minutes; the whole release's wall time is not known, because the congested seeds had not ended (known issue 2) | runs/2026-12-21-release-run-ff879d6 |
 | CI within 20 minutes | `.ci/run` 12 min 27 s in a clean clone with an empty HOME at b318ec4, `make test` 8 min 22 s | `make test` |
 | Planted faults in CI | 26 live rows caught, 3 shown equivalent, 3 in the constraints (752da5e) | `make mutants` |
@@ -171,11 +171,19 @@ long cases and planted faults below were run at 752da5e or later.
 9. **The floorplan is not honoured in full.** The static placer keeps 99.8%
    of the constrained cells in their regions; 69 to 160 cells per run end
    outside, so `make floorplan-check` fails and is not part of the release.
-10. **Hold** is checked only by the project's own script from nextpnr's routed
-    minimum delays, with an assumed 0.3 ns skew allowance, because
-    nextpnr-ecp5 reports no hold slack. Pad timing, the 300 MHz paths inside
-    the gearboxes and the receive sample point rest on assumed figures in
-    doc/clocks.rst.
+10. **Hold is not met on every seed.** Until 824d84f the hold check counted
+    a flip-flop's clock-to-output twice and skipped endpoints whose net
+    carried another launch event, so release 1.0's 0.186 ns is -0.192 ns
+    under the project's rule (Trellis hold time plus an assumed 0.3 ns
+    skew). All four seeds of af99a14 fail by 0.192 ns at 7 to 11 block RAM
+    inputs each, every one fed from a flip-flop in the tile row just above
+    the block RAM row (runs/2026-12-22-hold-count). The floorplan now keeps
+    flip-flops that drive block RAM inputs off those rows. Seed 3 with that
+    rule meets every clock, setup and hold (worst hold 0.035 ns), and the
+    other seeds were not run with it. nextpnr-ecp5 reports no hold slack and
+    has no means to fix hold, so hold rests on the project's check alone.
+    Pad timing, the 300 MHz paths inside the gearboxes and the receive
+    sample point rest on assumed figures in doc/clocks.rst.
 11. **SRAM bus turnarounds** rely on assumed SRAM turn-on and turn-off times
     (1.0 and 3.0 ns); the controller inserts one idle cycle at each
     turnaround. The top-level SRAM model has no turn-on or turn-off times, so
