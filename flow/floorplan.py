@@ -16,8 +16,13 @@ FILL_LIMIT = {"TRELLIS_COMB": 0.60, "TRELLIS_FF": 0.60, "TRELLIS_RAMW": 0.60, "D
 
 # Unit regions, inclusive tile rectangles (x0, y0, x1, y1). The first
 # prefix that matches a cell name decides, so a part of a unit comes first.
+# Park's address and write-enable flip-flops feed IOLOGIC registers at
+# pins up to 60 tiles from park's region, so they are left free to sit
+# between the two and share the route across both sram_bus_clk paths.
 #   name            prefix                       logic rectangle     block RAM rectangle
 UNITS = [
+    ("sram_command",  "parking.sram_we_n_TRELLIS_FF_Q", None,              None),
+    ("sram_address",  "parking.sram_addr_TRELLIS_FF_Q", None,              None),
     ("fabric0",       "fabric[0].",                (0, 0, 40, 50),     (0, 22, 40, 46)),
     ("fabric1",       "fabric[1].",                (0, 44, 40, 94),    (0, 70, 40, 82)),
     ("arbiter",       "arbiter.",                  (10, 10, 60, 70),   None),
@@ -139,7 +144,8 @@ def apply_floorplan(context):
             if fill > FILL_LIMIT[cell_type]:
                 faults.append("%s needs %d %s sites of %d in its region, over %.0f%%"
                               % (unit[0], cells, cell_type, sites, 100 * FILL_LIMIT[cell_type]))
-    missing = sorted({unit[0] for unit in UNITS} - {key[0] for key in demand})
+    regions = {unit[0] for unit in UNITS if unit[2] is not None or unit[3] is not None}
+    missing = sorted(regions - {key[0] for key in demand})
     for name in missing:
         faults.append("unit %s has no cells" % name)
     if faults:

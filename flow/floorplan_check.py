@@ -71,7 +71,7 @@ def main():
     for unit in floorplan.UNITS:
         print("%-14s %8d %8d" % (unit[0], checked[unit[0]], outside[unit[0]]))
     for unit in floorplan.UNITS:
-        if checked[unit[0]] == 0:
+        if checked[unit[0]] == 0 and (unit[2] is not None or unit[3] is not None):
             faults.append("unit %s has no placed cell in %s" % (unit[0], args.routed))
         for line in examples.get(unit[0], [])[:args.show]:
             print("floorplan_check: outside its region: %s" % line, file=sys.stderr)
