@@ -112,8 +112,10 @@ def keep_off_block_ram_rows(context, drivers):
     regions = {}
     for name in sorted(drivers):
         unit = unit_of(name)
-        rectangle = unit[2] if unit is not None else WHOLE_DEVICE
-        region = (unit[0] if unit is not None else "device") + "_hold_clear"
+        if unit is None or unit[2] is None:
+            unit = ("device", "", WHOLE_DEVICE, None)
+        rectangle = unit[2]
+        region = unit[0] + "_hold_clear"
         if region not in regions:
             context.createRectangularRegion(region, 1, 1, 0, 0)
             for x, y, bel in flip_flop_bels:
