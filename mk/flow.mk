@@ -231,18 +231,20 @@ flow-selftest:
 	@$(call flow_expect_fail,crossing-stale-entry,$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/stale.tsv,matches nothing)
 
 	# Place and route of the test design with the floorplan's block RAM row
-	# rule, then planted faults in its results. Without the rule the wide
-	# FIFO's write pointer lands above its block RAM and misses hold.
+	# rule, then planted faults in its results. The rule's own fault places
+	# every block RAM driver on the rows above block RAM, where the wide
+	# FIFO's write pointer misses hold.
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf tests/cases/flow/crossing.lpf --json $(FLOW_SELFTEST)/good.json \
 	    --seed 1 --placer static --pre-place tests/cases/flow/hold_rows.py --report $(FLOW_SELFTEST)/good/report.json --detailed-timing-report \
 	    --write $(FLOW_SELFTEST)/good/routed.json --log $(FLOW_SELFTEST)/good/pnr.log --quiet; \
 	    echo $$? > $(FLOW_SELFTEST)/good/status
 	python3 tests/cases/flow/plant_faults.py $(FLOW_SELFTEST)
-	mkdir -p $(FLOW_SELFTEST)/rows_free
+	mkdir -p $(FLOW_SELFTEST)/rows_forced
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf tests/cases/flow/crossing.lpf --json $(FLOW_SELFTEST)/good.json \
-	    --seed 1 --placer static --report $(FLOW_SELFTEST)/rows_free/report.json --detailed-timing-report \
-	    --write $(FLOW_SELFTEST)/rows_free/routed.json --log $(FLOW_SELFTEST)/rows_free/pnr.log --quiet; \
-	    echo $$? > $(FLOW_SELFTEST)/rows_free/status
+	    --seed 1 --placer static --pre-place tests/cases/flow/hold_rows_bad.py \
+	    --report $(FLOW_SELFTEST)/rows_forced/report.json --detailed-timing-report \
+	    --write $(FLOW_SELFTEST)/rows_forced/routed.json --log $(FLOW_SELFTEST)/rows_forced/pnr.log --quiet; \
+	    echo $$? > $(FLOW_SELFTEST)/rows_forced/status
 	$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/none.tsv --report $(FLOW_SELFTEST)/good/report.json
 	@$(call flow_expect_fail,crossing-slow,$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/none.tsv --report $(FLOW_SELFTEST)/slow/report.json,over its bound)
 	$(FLOW_TIMING) $(FLOW_SELFTEST)/good $(FLOW_SELFTEST)/good
@@ -251,7 +253,7 @@ flow-selftest:
 	@$(call flow_expect_fail,timing-no-min-delays,$(FLOW_TIMING) $(FLOW_SELFTEST)/bare $(FLOW_SELFTEST)/good,hold unchecked)
 	@$(call flow_expect_fail,timing-double-count,$(FLOW_TIMING) $(FLOW_SELFTEST)/double_count $(FLOW_SELFTEST)/good,hold fails)
 	@$(call flow_expect_fail,timing-other-event,$(FLOW_TIMING) $(FLOW_SELFTEST)/other_event $(FLOW_SELFTEST)/good,hold fails)
-	@$(call flow_expect_fail,timing-block-ram-row,$(FLOW_TIMING) $(FLOW_SELFTEST)/rows_free $(FLOW_SELFTEST)/good,hold fails)
+	@$(call flow_expect_fail,timing-block-ram-row,$(FLOW_TIMING) $(FLOW_SELFTEST)/rows_forced $(FLOW_SELFTEST)/good,hold fails)
 	@$(call flow_expect_fail,timing-no-hold-result,$(FLOW_TIMING) $(FLOW_SELFTEST)/no_hold_result $(FLOW_SELFTEST)/good,no hold result)
 	@$(call flow_expect_fail,timing-others,$(FLOW_TIMING) $(FLOW_SELFTEST)/good $(FLOW_SELFTEST)/slow,none of the other seeds)
 
