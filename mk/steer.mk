@@ -5,7 +5,8 @@
 STEER_BUILD   := $(BUILD)/steer
 STEER_RTL     := rtl/common/secded.v $(wildcard rtl/steer/*.v)
 INGRESS_RTL   := rtl/core/ingress.v
-STEER_BENCHES := ingress_tb ingress_back_to_back_tb steer_tb pipe_tb review_pipe_tb review_timer_tb review_result_tb
+STEER_BENCHES := ingress_tb ingress_back_to_back_tb steer_tb output_tb pipe_tb review_pipe_tb review_timer_tb \
+                 review_result_tb
 
 .PHONY: steer-unit-test ooc-steer
 
@@ -29,6 +30,15 @@ $(STEER_BUILD)/unit/steer_tb.pass: tests/unit/steer/steer_tb.v tests/unit/steer/
 	iverilog -g2012 -Wno-timescale -I tests/unit/steer -o $(@D)/steer_tb tests/unit/steer/steer_tb.v $(INGRESS_RTL) $(STEER_RTL)
 	timeout 900 vvp -n $(@D)/steer_tb | tee $(@D)/steer_tb.log
 	grep -q '^PASS' $(@D)/steer_tb.log
+	touch $@
+
+# Host engine rates by size and request order with displacements
+$(STEER_BUILD)/unit/output_tb.pass: tests/unit/steer/output_tb.v rtl/steer/steer_output.v rtl/steer/steer_ram.v \
+                                    rtl/steer/steer_fifo.v rtl/steer/steer_slice.v
+	mkdir -p $(@D)
+	iverilog -g2012 -Wall -Wno-timescale -o $(@D)/output_tb $^
+	timeout 600 vvp -n $(@D)/output_tb | tee $(@D)/output_tb.log
+	grep -q '^PASS' $(@D)/output_tb.log
 	touch $@
 
 $(STEER_BUILD)/unit/pipe_tb.pass: tests/unit/steer/pipe_tb.v tests/unit/steer/steer_reference.v \

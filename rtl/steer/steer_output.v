@@ -83,10 +83,11 @@ module steer_output (
     // Request queues
     // ========================================================================
 
-    // The normal queue is read ahead of its release. The request taken from
+    // The normal queue is read ahead of its release. A request taken from
     // it stays in its place until its first beat enters the host queue, so
     // a matched header's write that arrives meanwhile can go first and the
-    // request is taken again afterwards.
+    // request is taken again afterwards. Requests are committed in order,
+    // so each commitment frees one place.
     reg  [177:0] normal_memory [0:15];
     reg  [4:0]   normal_tail;
     reg  [4:0]   normal_read;
@@ -95,8 +96,9 @@ module steer_output (
     wire         normal_return;
     wire         normal_commit;
 
-    wire [177:0] normal_head  = normal_memory[normal_read[3:0]];
-    wire         normal_valid = normal_read != normal_tail;
+    wire [177:0] normal_head      = normal_memory[normal_read[3:0]];
+    wire         normal_valid     = normal_read != normal_tail;
+    wire [4:0]   normal_free_next = normal_free + {4'd0, normal_commit};
 
     assign normal_count = normal_tail - normal_free;
 
@@ -115,9 +117,8 @@ module steer_output (
             if (normal_take)
                 normal_read <= normal_read + 5'd1;
             else if (normal_return)
-                normal_read <= normal_free;
-            if (normal_commit)
-                normal_free <= normal_read;
+                normal_read <= normal_free_next;
+            normal_free <= normal_free_next;
         end
 
     // The priority queue is kept as two pointers too, so taking a request
@@ -176,6 +177,19 @@ module steer_output (
     wire [4:0]  request_packet   = request[173:169];
     wire [8:0]  request_length   = request[120:112];
 
+    // The next request waits in the ahead register while the current one is
+    // sent, and its payload is read as soon as the current write's last flit
+    // has been read, so its first beat follows the current request's last
+    // transaction without a gap
+    reg          ahead_valid;
+    reg          ahead_normal;
+    reg          ahead_fetched;
+    reg  [177:0] ahead;
+
+    wire        ahead_write  = ahead[176];
+    wire [4:0]  ahead_packet = ahead[173:169];
+    wire [8:0]  ahead_length = ahead[120:112];
+
     // Completion record as sent
     wire [95:0]  completion_body   = request[95:0];
     wire [159:0] completion_record = {4'h2, completion_body[95:93], 1'b0,
@@ -188,78 +202,153 @@ module steer_output (
                                       completion_body[31:0],
                                       48'd0};
 
-    // A write's flits are read from the moment its request is taken, before
-    // the host queue admits it, at one flit a cycle ahead of park reads. Its
-    // beats then follow each other without a gap once the first is offered.
-    reg         host_busy;
-    reg         host_fetched;
-    reg  [3:0]  host_flit;
-    reg  [3:0]  host_final;
-    reg         host_read_pending;
-    reg         host_read_last;
-    wire [2:0]  host_beat_count;
-    wire        host_beat_valid;
-    wire [128:0] host_beat_head;
-    wire        host_flush;
-
-    wire host_beat_room  = host_beat_count + {2'b00, host_read_pending} < 3'd4;
-    wire host_fetch      = request_valid && request_write && !host_fetched && stored_mask[request_packet];
-    wire host_wants_read = host_busy && host_beat_room;
-
-    assign host_read_address = {request_packet, host_flit};
-
     // Offer and acceptance into the output register
     wire host_load    = !hq_valid || hq_ready;
     wire single       = !request_write && (request_complete || request_overflow);
+    wire host_beat_valid;
+    wire [128:0] host_beat_head;
     wire offer_valid  = request_valid && (request_write ? host_beat_valid : single);
     wire accept       = offer_valid && host_load;
     wire accept_last  = accept && (!request_write || host_beat_head[128]);
     wire request_done = accept_last && (request_write ? !request_complete && !request_overflow
                                       : request_complete ? !request_overflow : 1'b1);
 
-    // A matched header's write takes the place of a normal request that has
-    // not yet sent its first beat
-    wire load     = (!request_valid || request_done) && (priority_valid || normal_valid);
-    wire displace = request_valid && !request_committed && request_normal && priority_valid && !accept;
+    // Request switches
+    wire any_valid   = priority_valid || normal_valid;
+    wire request_end = !request_valid || request_done;
 
-    assign priority_take = (load || displace) && priority_valid;
-    assign normal_take   = load && !priority_valid;
-    assign normal_return = displace;
+    // A matched header's write takes the place of a normal request that has
+    // not yet sent its first beat. In the current register this drops every
+    // request held, in the ahead register only the ahead one.
+    wire displace_current = request_valid && !request_committed && request_normal && priority_valid && !accept;
+    wire displace_ahead   = ahead_valid && ahead_normal && priority_valid && !displace_current;
+
+    // A request ends only by its acceptance, so a current request that ends
+    // is never displaced, and the move is kept off the displacement's
+    // acceptance term
+    wire ahead_ready = ahead_valid && !(ahead_normal && priority_valid);
+    wire move        = request_end && ahead_ready;
+    wire load_direct = request_end && !ahead_valid && any_valid;
+    wire load_ahead  = (!ahead_valid || move) && !load_direct && !displace_current && any_valid;
+
+    assign priority_take = (displace_current || displace_ahead || load_direct || load_ahead) && priority_valid;
+    assign normal_take   = (load_direct || load_ahead) && !priority_valid;
+    assign normal_return = displace_current || displace_ahead;
     assign normal_commit = accept && !request_committed && request_normal;
-    assign host_flush    = displace;
+
+    // ------------------------------------------------------------------------
+    // Payload reads
+    // ------------------------------------------------------------------------
+
+    // A write's flits are read from the moment its request is held, before
+    // the host queue admits it, at one flit a cycle ahead of park reads. The
+    // current request's flits come first, then the ahead one's. Its beats
+    // then follow each other without a gap once the first is offered.
+    reg         host_busy;
+    reg         host_fetched;
+    reg         host_ahead;
+    reg  [4:0]  host_packet;
+    reg  [3:0]  host_flit;
+    reg  [3:0]  host_final;
+    reg         host_read_pending;
+    reg         host_read_ahead;
+    reg         host_read_last;
+    wire [2:0]  host_beat_count;
+
+    wire current_read_done = !request_valid || !request_write || host_fetched;
+
+    // A write not yet read has no beat to accept, and a normal request in the
+    // ahead register is given up whenever a matched write waits, so neither
+    // start waits for the acceptance
+    wire fetch_current = request_valid && request_write && !host_fetched && stored_mask[request_packet] &&
+                         !(priority_valid && request_normal && !request_committed);
+    wire fetch_ahead   = ahead_valid && ahead_write && !ahead_fetched && stored_mask[ahead_packet] &&
+                         current_read_done && !host_busy && !(priority_valid && ahead_normal);
+    wire fetch         = fetch_current || fetch_ahead;
+    wire [8:0] fetch_length = fetch_current ? request_length : ahead_length;
+
+    // Reads for the ahead request stop when it is displaced
+    wire cut_reads = displace_current || displace_ahead && host_ahead;
+    wire cut_read  = displace_current || displace_ahead && host_read_ahead;
+
+    wire host_beat_room  = host_beat_count + {2'b00, host_read_pending} < 3'd4;
+    wire host_wants_read = host_busy && host_beat_room;
+
+    assign host_read_address = {host_packet, host_flit};
+
+    always @(posedge core_clk) begin
+        if (core_reset) begin
+            host_busy         <= 1'b0;
+            host_ahead        <= 1'b0;
+            host_read_pending <= 1'b0;
+            host_read_ahead   <= 1'b0;
+        end else begin
+            if (cut_reads)
+                host_busy <= 1'b0;
+            else if (fetch)
+                host_busy <= 1'b1;
+            else if (host_read_grant && host_flit == host_final)
+                host_busy <= 1'b0;
+            if (fetch_ahead && !move)
+                host_ahead <= 1'b1;
+            else if (move || fetch_current || cut_reads)
+                host_ahead <= 1'b0;
+            host_read_pending <= host_read_grant && !cut_reads;
+            host_read_ahead   <= host_read_grant && host_ahead && !move;
+        end
+
+        if (fetch) begin
+            host_packet <= fetch_current ? request_packet : ahead_packet;
+            host_flit   <= 4'd0;
+            host_final  <= fetch_length[8:4] == 5'd0 ? 4'd0
+                         : fetch_length[7:4] - {3'b000, fetch_length[3:0] == 4'd0};
+        end else if (host_read_grant)
+            host_flit <= host_flit + 4'd1;
+        if (host_read_grant)
+            host_read_last <= host_flit == host_final;
+    end
+
+    // ------------------------------------------------------------------------
+    // Request registers
+    // ------------------------------------------------------------------------
 
     always @(posedge core_clk) begin
         if (core_reset) begin
             request_valid     <= 1'b0;
             request_committed <= 1'b0;
-            host_busy         <= 1'b0;
             host_fetched      <= 1'b0;
-            host_read_pending <= 1'b0;
+            ahead_valid       <= 1'b0;
+            ahead_fetched     <= 1'b0;
         end else begin
-            if (load || displace) begin
+            if (displace_current || move || load_direct) begin
                 request_valid     <= 1'b1;
                 request_committed <= 1'b0;
-                host_busy         <= 1'b0;
-                host_fetched      <= 1'b0;
+                host_fetched      <= move && (ahead_fetched || fetch_ahead);
             end else begin
                 if (request_done)
                     request_valid <= 1'b0;
                 if (accept)
                     request_committed <= 1'b1;
-                if (host_fetch) begin
-                    host_busy    <= 1'b1;
+                if (fetch_current)
                     host_fetched <= 1'b1;
-                end else if (host_read_grant && host_flit == host_final)
-                    host_busy <= 1'b0;
             end
-            host_read_pending <= host_read_grant && !displace;
+
+            if (displace_ahead || load_ahead) begin
+                ahead_valid   <= 1'b1;
+                ahead_fetched <= 1'b0;
+            end else if (move || displace_current)
+                ahead_valid <= 1'b0;
+            else if (fetch_ahead)
+                ahead_fetched <= 1'b1;
         end
 
         // Each transaction of a request clears its flag as its last beat
         // is accepted
-        if (priority_take)
+        if (displace_current || load_direct && priority_valid)
             request[176:174] <= priority_head[176:174];
-        else if (normal_take)
+        else if (move)
+            request[176:174] <= ahead[176:174];
+        else if (load_direct)
             request[176:174] <= normal_head[176:174];
         else if (accept_last && request_write)
             request[176] <= 1'b0;
@@ -267,17 +356,17 @@ module steer_output (
             request[175] <= 1'b0;
         else if (accept_last)
             request[174] <= 1'b0;
-        if (load || displace)
+        if (displace_current || load_direct)
             request_normal <= !priority_valid;
+        else if (move)
+            request_normal <= ahead_normal;
 
-        if (host_fetch) begin
-            host_flit  <= 4'd0;
-            host_final <= request_length[8:4] == 5'd0 ? 4'd0
-                        : request_length[7:4] - {3'b000, request_length[3:0] == 4'd0};
-        end else if (host_read_grant)
-            host_flit <= host_flit + 4'd1;
-        if (host_read_grant)
-            host_read_last <= host_flit == host_final;
+        if (displace_ahead || load_ahead && priority_valid)
+            ahead <= priority_head;
+        else if (load_ahead)
+            ahead <= normal_head;
+        if (displace_ahead || load_ahead)
+            ahead_normal <= !priority_valid;
     end
 
     // The request body loads in four parts, each from its own kept copy of
@@ -288,7 +377,7 @@ module steer_output (
     always @(posedge core_clk) begin
         if (core_reset)
             valid_part <= 4'b0000;
-        else if (load || displace)
+        else if (displace_current || move || load_direct)
             valid_part <= 4'b1111;
         else if (request_done)
             valid_part <= 4'b0000;
@@ -300,33 +389,72 @@ module steer_output (
             localparam LOW   = 44 * part;
             localparam WIDTH = part == 3 ? 174 - LOW : 44;
 
-            wire part_load     = (!valid_part[part] || request_done) && (priority_valid || normal_valid);
-            wire part_displace = valid_part[part] && !request_committed && request_normal && priority_valid &&
-                                 !accept;
+            wire part_open     = valid_part[part] && !request_committed && request_normal;
+            wire part_end      = !valid_part[part] || request_done;
+            wire part_displace = part_open && priority_valid && !accept;
+            wire part_load     = part_displace || part_end && (ahead_ready || !ahead_valid && any_valid);
 
+            // The source is chosen without the acceptance. A matched write
+            // replaces an open normal request, and the ahead register never
+            // holds a matched write while the current request is open.
+            wire part_priority = priority_valid && (!ahead_valid || part_open);
             always @(posedge core_clk)
-                if ((part_load || part_displace) && priority_valid)
-                    request[LOW +: WIDTH] <= priority_head[LOW +: WIDTH];
-                else if (part_load)
-                    request[LOW +: WIDTH] <= normal_head[LOW +: WIDTH];
+                if (part_load)
+                    request[LOW +: WIDTH] <= part_priority ? priority_head[LOW +: WIDTH]
+                                           : ahead_valid   ? ahead[LOW +: WIDTH]
+                                           :                 normal_head[LOW +: WIDTH];
 
             // The completion's error flag loads with the last part
             if (part == 3) begin : flag
                 always @(posedge core_clk)
-                    if ((part_load || part_displace) && priority_valid)
-                        request[177] <= priority_head[177];
-                    else if (part_load)
-                        request[177] <= normal_head[177];
+                    if (part_load)
+                        request[177] <= part_priority ? priority_head[177]
+                                      : ahead_valid   ? ahead[177]
+                                      :                 normal_head[177];
             end
         end
     endgenerate
 
-    steer_fifo #(.WIDTH(129), .DEPTH_LOG2(2)) host_beat_queue (
-        .clk (core_clk), .reset (core_reset || host_flush),
-        .push (host_read_pending), .push_data ({host_read_last, payload_read_data}),
-        .pop (accept && request_write), .valid (host_beat_valid), .data (host_beat_head),
-        .count (host_beat_count)
-    );
+    // ------------------------------------------------------------------------
+    // Beat queue
+    // ------------------------------------------------------------------------
+
+    // The beats of the current request come first. The boundary marks where
+    // the ahead request's beats begin, so a displaced ahead request loses
+    // only its own beats.
+    reg  [128:0] beat_memory [0:3];
+    reg  [2:0]   beat_head;
+    reg  [2:0]   beat_tail;
+    reg  [2:0]   beat_boundary;
+
+    wire       beat_push    = host_read_pending && !cut_read;
+    wire       beat_pop     = accept && request_write;
+    wire       beat_current = beat_push && !host_read_ahead;
+    wire [2:0] beat_pushed  = beat_tail + {2'b00, beat_push};
+    wire [2:0] beat_cut     = beat_boundary + {2'b00, beat_current};
+    wire [2:0] beat_next    = displace_ahead ? beat_cut : beat_pushed;
+    wire [1:0] beat_place   = displace_ahead ? beat_boundary[1:0] : beat_tail[1:0];
+
+    assign host_beat_valid = beat_head != beat_tail;
+    assign host_beat_head  = beat_memory[beat_head[1:0]];
+    assign host_beat_count = beat_tail - beat_head;
+
+    always @(posedge core_clk)
+        if (beat_push)
+            beat_memory[beat_place] <= {host_read_last, payload_read_data};
+
+    always @(posedge core_clk)
+        if (core_reset || displace_current) begin
+            beat_head     <= 3'd0;
+            beat_tail     <= 3'd0;
+            beat_boundary <= 3'd0;
+        end else begin
+            if (beat_pop)
+                beat_head <= beat_head + 3'd1;
+            beat_tail <= beat_next;
+            if (beat_current || move || displace_ahead)
+                beat_boundary <= beat_next;
+        end
 
     // Host queue output register. A beat is accepted into it whenever it
     // is empty or the host queue takes the beat it holds. Three kept copies
@@ -469,12 +597,14 @@ module steer_output (
     // A buffer is free once its last flit has been read by a park, or its
     // write's last beat has been accepted, registered. The packets are kept
     // one-hot beside their numbers, so the release decodes nothing. A write
-    // sends its last beat at least four cycles after its request is taken,
-    // so its mask is decoded from the request register.
+    // taken straight from a queue sends its last beat at least four cycles
+    // later, so its mask is decoded from the request register. One that
+    // moves up from the ahead register can send it in the next cycle, so
+    // its mask is decoded from the ahead register as it moves.
     reg [31:0] request_one, park_one, staged_one;
 
     always @(posedge core_clk) begin
-        request_one <= 32'd1 << request_packet;
+        request_one <= 32'd1 << (move ? ahead_packet : request_packet);
         if (park_start)
             park_one <= staged_one;
         if (park_take)
