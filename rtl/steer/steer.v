@@ -378,14 +378,11 @@ module steer #(
 
     // Match result. The waiting buffers of its ID and generation are
     // compared as it is accepted, and the buffer number is encoded from the
-    // registered hits. Whether any buffer waits is registered per group of
-    // eight buffers, so the input passes no 32-input OR.
+    // registered hits.
     // Two buffers of one ID and generation wait when a header is resent
     // after its entry was freed as uncorrectable. Each result answers one
     // request, so it takes only the lowest of them and leaves the other
     // for the second result.
-    reg         result_staged;
-    reg  [3:0]  result_groups;
     reg  [12:0] result_id;
     reg  [4:0]  result_gen;
     reg  [1:0]  result_kind;
@@ -410,23 +407,24 @@ module steer #(
 
     wire [31:0] waiting_first = waiting_hits & ~(waiting_hits - 32'd1);
 
-    // Ready is registered from the staged flag as it will stand
-    wire result_accept = match_res_valid && match_res_ready;
-    wire result_found = result_groups != 4'd0;
-    wire result_staged_next = result_accept || (result_staged && result_found && !result_issue);
+    // Ready is registered from the staged flag as it will stand. A result
+    // stays staged only while it has a waiting buffer, and whether any buffer
+    // waits is registered as that flag, so the issue choice starts from a
+    // flip-flop.
+    reg  result_wanted;
+    wire result_accept      = match_res_valid && match_res_ready;
+    wire result_staged_next = result_accept || (result_wanted && !result_issue);
 
     always @(posedge core_clk) begin
         if (reset_issue) begin
-            result_staged   <= 1'b0;
+            result_wanted   <= 1'b0;
             match_res_ready <= 1'b0;
         end else begin
-            result_staged   <= result_staged_next;
+            result_wanted   <= result_accept ? waiting_hits != 32'd0 : result_wanted && !result_issue;
             match_res_ready <= !core_reset && table_ready && !result_staged_next;
         end
         if (result_accept) begin
             result_hits    <= waiting_first;
-            result_groups  <= {waiting_hits[31:24] != 8'd0, waiting_hits[23:16] != 8'd0,
-                               waiting_hits[15:8] != 8'd0, waiting_hits[7:0] != 8'd0};
             result_id      <= match_res_id;
             result_gen     <= match_res_gen;
             result_kind    <= match_res_kind;
@@ -620,7 +618,7 @@ module steer #(
     wire [2:0]  fresh_kind = {1'b0, fresh_class};
     wire [2:0]  hold_kind  = head_header ? KIND_HEADER : KIND_DATA;
 
-    wire want_result  = result_staged && result_found;
+    wire want_result  = result_wanted;
     wire want_park    = done_valid && record_valid;
     wire want_reissue = hold_ready;
     wire want_timer   = expiry_valid;
