@@ -87,7 +87,8 @@ module steer_output (
     // it stays in its place until its first beat enters the host queue, so
     // a matched header's write that arrives meanwhile can go first and the
     // request is taken again afterwards. Requests are committed in order,
-    // so each commitment frees one place.
+    // so each commitment frees one place, and no request is given back in
+    // a cycle with a commitment.
     reg  [177:0] normal_memory [0:15];
     reg  [4:0]   normal_tail;
     reg  [4:0]   normal_read;
@@ -96,9 +97,8 @@ module steer_output (
     wire         normal_return;
     wire         normal_commit;
 
-    wire [177:0] normal_head      = normal_memory[normal_read[3:0]];
-    wire         normal_valid     = normal_read != normal_tail;
-    wire [4:0]   normal_free_next = normal_free + {4'd0, normal_commit};
+    wire [177:0] normal_head  = normal_memory[normal_read[3:0]];
+    wire         normal_valid = normal_read != normal_tail;
 
     assign normal_count = normal_tail - normal_free;
 
@@ -117,8 +117,9 @@ module steer_output (
             if (normal_take)
                 normal_read <= normal_read + 5'd1;
             else if (normal_return)
-                normal_read <= normal_free_next;
-            normal_free <= normal_free_next;
+                normal_read <= normal_free;
+            if (normal_commit)
+                normal_free <= normal_free + 5'd1;
         end
 
     // The priority queue is kept as two pointers too, so taking a request
@@ -217,11 +218,26 @@ module steer_output (
     wire any_valid   = priority_valid || normal_valid;
     wire request_end = !request_valid || request_done;
 
-    // A matched header's write takes the place of a normal request that has
-    // not yet sent its first beat. In the current register this drops every
-    // request held, in the ahead register only the ahead one.
-    wire displace_current = request_valid && !request_committed && request_normal && priority_valid && !accept;
-    wire displace_ahead   = ahead_valid && ahead_normal && priority_valid && !displace_current;
+    // A normal write of two beats or more is committed as host_tx takes its
+    // first beat, any other request as its first beat enters the output
+    // register. Until then a matched header's write takes its place, and a
+    // first beat waiting untaken in the output register is withdrawn. A
+    // write's last beat is never withdrawn, because its buffer is released
+    // as it is accepted.
+    reg  first_waiting;
+    wire first_accept   = accept && !request_committed && !first_waiting;
+    wire first_held     = first_accept && request_normal && request_write && !host_beat_head[128];
+    wire first_taken    = first_waiting && hq_valid && hq_ready;
+    wire commit_current = first_accept && !first_held || first_taken;
+
+    // A displacement drops every request held when it meets the current
+    // request, and only the ahead one when it meets the ahead request. The
+    // ahead register takes no matched write while the current request is
+    // open, so a displacement of the current request never passes one.
+    wire current_open     = request_valid && request_normal && !request_committed;
+    wire displace_current = current_open && priority_valid && !accept && !first_taken;
+    wire displace_ahead   = ahead_valid && ahead_normal && priority_valid && !current_open;
+    wire withdraw         = displace_current && first_waiting;
 
     // A request ends only by its acceptance, so a current request that ends
     // is never displaced, and the move is kept off the displacement's
@@ -229,12 +245,13 @@ module steer_output (
     wire ahead_ready = ahead_valid && !(ahead_normal && priority_valid);
     wire move        = request_end && ahead_ready;
     wire load_direct = request_end && !ahead_valid && any_valid;
-    wire load_ahead  = (!ahead_valid || move) && !load_direct && !displace_current && any_valid;
+    wire load_ahead  = (!ahead_valid || move) && !load_direct && (current_open ? normal_valid && !priority_valid
+                                                                             : any_valid);
 
     assign priority_take = (displace_current || displace_ahead || load_direct || load_ahead) && priority_valid;
     assign normal_take   = (load_direct || load_ahead) && !priority_valid;
     assign normal_return = displace_current || displace_ahead;
-    assign normal_commit = accept && !request_committed && request_normal;
+    assign normal_commit = commit_current && request_normal;
 
     // ------------------------------------------------------------------------
     // Payload reads
@@ -261,7 +278,7 @@ module steer_output (
     // ahead register is given up whenever a matched write waits, so neither
     // start waits for the acceptance
     wire fetch_current = request_valid && request_write && !host_fetched && stored_mask[request_packet] &&
-                         !(priority_valid && request_normal && !request_committed);
+                         !(priority_valid && current_open);
     wire fetch_ahead   = ahead_valid && ahead_write && !ahead_fetched && stored_mask[ahead_packet] &&
                          current_read_done && !host_busy && !(priority_valid && ahead_normal);
     wire fetch         = fetch_current || fetch_ahead;
@@ -316,6 +333,7 @@ module steer_output (
         if (core_reset) begin
             request_valid     <= 1'b0;
             request_committed <= 1'b0;
+            first_waiting     <= 1'b0;
             host_fetched      <= 1'b0;
             ahead_valid       <= 1'b0;
             ahead_fetched     <= 1'b0;
@@ -323,12 +341,14 @@ module steer_output (
             if (displace_current || move || load_direct) begin
                 request_valid     <= 1'b1;
                 request_committed <= 1'b0;
+                first_waiting     <= 1'b0;
                 host_fetched      <= move && (ahead_fetched || fetch_ahead);
             end else begin
                 if (request_done)
                     request_valid <= 1'b0;
-                if (accept)
+                if (commit_current)
                     request_committed <= 1'b1;
+                first_waiting <= first_held || first_waiting && !first_taken;
                 if (fetch_current)
                     host_fetched <= 1'b1;
             end
@@ -391,7 +411,7 @@ module steer_output (
 
             wire part_open     = valid_part[part] && !request_committed && request_normal;
             wire part_end      = !valid_part[part] || request_done;
-            wire part_displace = part_open && priority_valid && !accept;
+            wire part_displace = part_open && priority_valid && !accept && !first_taken;
             wire part_load     = part_displace || part_end && (ahead_ready || !ahead_valid && any_valid);
 
             // The source is chosen without the acceptance. A matched write
@@ -457,13 +477,14 @@ module steer_output (
         end
 
     // Host queue output register. A beat is accepted into it whenever it
-    // is empty or the host queue takes the beat it holds. Three kept copies
-    // of the valid flag give each part of the word its own load enable.
+    // is empty or the host queue takes the beat it holds, and a withdrawn
+    // first beat leaves it untaken. Three kept copies of the valid flag give
+    // each part of the word its own load enable.
     reg  [2:0] valid_copy;
     wire [2:0] load_copy = ~valid_copy | {3{hq_ready}};
 
     always @(posedge core_clk) begin
-        if (port_reset)
+        if (port_reset || withdraw)
             hq_valid <= 1'b0;
         else if (host_load)
             hq_valid <= offer_valid;
@@ -471,7 +492,7 @@ module steer_output (
 
     (* keep *)
     always @(posedge core_clk) begin
-        if (port_reset)
+        if (port_reset || withdraw)
             valid_copy <= 3'b000;
         else
             valid_copy <= load_copy & {3{offer_valid}} | ~load_copy & valid_copy;

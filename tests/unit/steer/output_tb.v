@@ -364,15 +364,31 @@ module output_tb;
             endcase
         end
 
-    // A normal request never sends its first beat into the output register
-    // while a matched header's request has waited a whole cycle
-    reg priority_waited = 1'b0;
+    // A normal request is never committed while a matched header's request
+    // has waited two whole cycles. The one cycle allowed is that of a first
+    // beat that enters the output register as the matched write arrives and
+    // is taken by host_tx in the next.
+    reg [1:0] priority_waited = 2'b00;
 
     always @(posedge clk) begin
-        priority_waited <= !reset && priority_count != 4'd0;
-        if (!reset && dut.normal_commit && priority_waited && priority_count != 4'd0)
+        priority_waited <= {priority_waited[0], !reset && priority_count != 4'd0};
+        if (!reset && dut.normal_commit && priority_waited == 2'b11 && priority_count != 4'd0)
             fail("normal request committed while a matched write waits");
     end
+
+    // For the same reason the first beat of a normal write of two beats or
+    // more never waits in the output register behind a matched write that
+    // has waited two cycles. It is withdrawn and sent again later.
+    integer withdrawn = 0;
+
+    always @(posedge clk)
+        if (!reset) begin
+            if (hq_valid && hq_kind == 3'd1 && !hq_last && hq_id[0] == 1'b0 && request_beat[hq_id] == 5'd0 &&
+                priority_waited == 2'b11)
+                fail("first beat of a normal write waits behind a matched write");
+            if (dut.withdraw)
+                withdrawn = withdrawn + 1;
+        end
 
     // Buffers are released once, after the write's last beat or the park's
     // last flit has been taken
@@ -551,10 +567,10 @@ module output_tb;
         stall_rate = 2;
         random_case(3000, 60);
 
-        $display("output_tb: %0d writes, %0d completions, %0d overflow empty, %0d parks, %0d releases, %0d current and %0d ahead displacements, %0d errors",
+        $display("output_tb: %0d writes, %0d completions, %0d overflow empty, %0d parks, %0d releases, %0d current and %0d ahead displacements, %0d first beats withdrawn, %0d errors",
                  writes_seen, completions_seen, overflows_seen, park_seen, released, displaced_current,
-                 displaced_ahead, errors);
-        if (displaced_current == 0 || displaced_ahead == 0)
+                 displaced_ahead, withdrawn, errors);
+        if (displaced_current == 0 || displaced_ahead == 0 || withdrawn == 0)
             fail("a displacement case was never met");
         if (errors == 0) $display("PASS");
         else             $display("FAIL");
