@@ -391,13 +391,21 @@ credits. The faults found are given in the following table.
        The same probe on steer_output before 7b7950d gave 4 + B cycles,
        which is short too.
      - high
-     - None yet. The next request must load while a completion still waits
-       in the output register, and the next write's payload must be read
-       ahead, so that a message of B beats takes at most B + 1 cycles.
-     - Full-rate run of matched single-packet messages of 1 B and 16 B, no
-       credit stall
-     - open. tb_short_rate runs 0 B and 64 B only, which steer meets (2 and
-       9 cycles against 3.94 and 9.63)
+     - The next request waits in an ahead register while the current one is
+       sent, and its payload is read into the beat queue as soon as the
+       current write's last flit has been read. A displaced ahead request
+       gives up only its own beats (Receive-Steering Image Specification,
+       section 6.4). A message of one beat takes 2.5 cycles on average
+       (30.0 M/s), one of B beats B + 1.
+     - output_tb in steer-unit-test, single-packet messages of 1 to 256 B
+       with host_tx always ready, bound 3 cycles at 1 to 32 B. tb_short_rate,
+       160 single-packet messages each of 1, 4 and 16 B over eight contexts
+       at full rate on both ports, no credit stall, latency within 2 us
+     - pass at 93197d4. output_tb measures 2.5, 3, 5 and 17 cycles at 1 to
+       16, 17 to 32, 64 and 256 B, and fails with 5 cycles at 1 to 16 B on
+       the host engine without the ahead register. tb_short_rate's new
+       messages reach the host within 858 ns, and the case fails at 2,915 ns
+       without the ahead register
    * - Q2
      - The host queue line of section 11.2 counts 380 bytes and the other
        port's 266-byte write ahead of the matched write. A match engine
@@ -411,9 +419,11 @@ credits. The faults found are given in the following table.
        credits. Each credit that passes adds 10 bytes (11.7 ns) to a line
        with 6 ns to spare, and both writes of the budget case wait.
      - high
-     - None yet. An event must need room for itself and a 266-byte write
-       while a first beat is offered, and must not pass an admitted write,
-       or the line must count the event bytes that can pass.
+     - None yet. The fix lies in host_tx's admission. An event must need
+       room for itself and a 266-byte write while a first beat is offered,
+       and must not pass an admitted write, or the line must count the
+       event bytes that can pass. Steer's ahead register does not change
+       the case.
      - Latency run with post credits flowing while both ports send matched
        headers behind a full host queue
      - open
@@ -445,10 +455,15 @@ A host_tx reset or host link restart during a displacement, XOFF during a
 displacement and a post credit in the cycle the link goes down were not run.
 
 Steer's request commitment at host_tx's take was taken out again at 752da5e,
-because it cut tb_long_single_packet to 2.739 Gb/s per port. Steer's host
-engine then takes 4 + B cycles per single-packet message, so row Q1 stands
-with that figure, and the latency budget of section 11.2 is 2,351 ns without
-the events of row Q2, which stay to be counted or kept out in any fix.
+because it cut tb_long_single_packet to 2.739 Gb/s per port. Row Q1 is fixed
+by steer's ahead register instead, and with the ahead register a normal write
+of two beats or more is committed at host_tx's take of its first beat without
+a loss of rate. Completions are not set aside. The latency budget of section
+11.2 is 2,071 ns without the events of row Q2. Setting completions aside too
+would give 1,993.6 ns, which a single passing event takes past 2,000 ns, so
+row Q2 must be fixed in host_tx before the budget can close. The ahead
+register and the commitment at the take were not reviewed in the way of
+section 1.
 
 6 Review of the next-table parity and sweep
 ===========================================

@@ -403,18 +403,50 @@ the front register's transaction. An event that meets an open input needs
 room for itself and a 266-byte write, because both can be admitted in the
 same cycle, and register read data always need that room.
 
-Steer commits a request to the queue order when its first beat enters steer's
-host queue register, and a matched header's write that arrives before then
-goes ahead of it. The first beat waits in that register until host_tx admits
-it, so a matched header's write can still wait behind one committed request,
-a write of up to 266 bytes and the completion of its message (286 bytes,
-334 ns of link). A completion enters after the last write of its message, so
-it never overtakes its data.
+Steer holds two requests, the current one, whose transactions are sent, and
+the next one in an ahead register. Steer commits a normal write of two beats
+or more to the queue order when host_tx takes its first beat, and any other
+request when its first beat enters steer's host queue register. A matched
+header's write that arrives before then goes ahead of it, from the current
+register or the ahead register, and the normal request is taken from the
+normal queue again afterwards. A first beat that waits untaken in steer's host
+queue register is withdrawn for this. A beat accepted into that register in
+the cycle the matched write arrives is withdrawn in the next cycle unless
+host_tx takes it then. The last beat of a write is never withdrawn, because
+its packet buffer is released as the beat is accepted. A matched header's
+write in the ahead register is never displaced, so matched writes keep their
+own order, and the ahead register takes no matched write while the current
+request is not committed. A matched header's write can therefore wait in
+steer behind the completion of an admitted write (20 bytes) or behind one
+committed request of one write beat, a 16-byte write and its completion
+(46 bytes, 54 ns of link). A completion enters after the last write of its
+message, so it never overtakes its data.
 
 The steering unit reads a write's payload at one 16-byte flit per core cycle,
 1,200 MB/s against the link's 857.1 MB/s, and park reads of the payload store
 wait while a write is read. Once a write's first beat is offered, every later
-beat is offered in the cycle after the one before is accepted. host_tx starts
+beat is offered in the cycle after the one before is accepted. The ahead
+request's payload is read into the same four-beat queue as soon as the
+current write's last flit has been read, and a displaced ahead request gives
+up only its own beats. The ahead request's first beat is therefore offered in
+the cycle after the current request's last transaction is accepted, except
+that a request needs 4 cycles from entering the ahead register to its first
+beat. With host_tx ready in every cycle, the host engine takes the core
+cycles per request given in the following table, measured by the unit
+testbench output_tb.
+
+================================================ ============ ====================
+Request                                          Write beats  Core cycles each
+================================================ ============ ====================
+write and completion, 1 to 16 bytes              1            2.5 (2 and 3 in turn)
+write and completion, 17 to 256 bytes            B = 2 to 16  B + 1
+write alone, 1 to 16 bytes                       1            2
+write alone, 17 to 256 bytes                     B = 2 to 16  B + 1
+completion or overflow empty alone               0            1
+================================================ ============ ====================
+
+A single-packet message of 1 to 16 bytes thus leaves steer at 30.0 M/s, and
+the host engine is never the limit of the rates of section 11.1. host_tx starts
 a transaction on the wire when all of it is held, when its second 20-byte entry
 is in the packer's chunk queue, or when that entry waits at the queue output
 and the third has crossed. The entries then arrive 16 bytes per 13.3 ns while
@@ -1068,7 +1100,9 @@ SRAM, data packets with 25% parked           44.2%       249 B
 
 The steering unit reads a write's payload at one flit per core cycle, 1,200
 MB/s against the link's 857.1 MB/s, and park reads take the remaining cycles
-of the payload store. At 256 bytes both ports bring 48.1 M payload flits/s to
+of the payload store. Steer's host engine sends a single-packet message of 1
+to 16 bytes in 2.5 core cycles on average, 30.0 M/s against the 19.05 M/s of
+the table, and one of B write beats in B + 1 cycles (section 6.4). At 256 bytes both ports bring 48.1 M payload flits/s to
 the host and a quarter of them, 12.0 M/s, to park, 80% of the store's 75 M read
 cycles. Section 6.4 gives how the supply keeps the link busy.
 
@@ -1404,23 +1438,23 @@ Header into steer and steering-table operation                               8 c
 Match wait for one earlier header and one post                               5 core     67 ns
 Scan, ordered select, descriptor read and result register                    9 core     120 ns
 Steering-table update by the result and steer's host queue register          7 core     93 ns
-Host queue, 380 bytes still to be sent, a 266-byte write and its completion  95.2 host  1,111 ns
-committed in steer's host queue register, and the other port's 266-byte
-matched write with its completion
+Host queue, 380 bytes still to be sent, a committed one-beat write of 16     71.2 host  831 ns
+bytes and its completion in steer's host queue register, and the other
+port's 266-byte matched write with its completion
 Serializer, from the packer's output register to the pins                    3 host     35 ns
-Total                                                                                   2,351 ns
+Total                                                                                   2,071 ns
 ============================================================================ ========== =========
 
-The total is 2,351 ns against the requirements' 2,000 ns, 351 ns (18%) over,
+The total is 2,071 ns against the requirements' 2,000 ns, 71 ns (3.5%) over,
 so the budget does not hold. Before the unit boundaries were registered it
 was 1,987 ns, 13 ns within. The registers added on the header path account
 for 4 core cycles (53 ns): the output registers of fabric_rx and of the
 ingress, the result register of the match engine and steer's host queue
-register. The request committed ahead of admission in steer's host queue
-register (section 6.4) accounts for 266 bytes of the host queue line
-(310 ns). The arithmetic is 1,987.0 + 53.3 + 310.3 = 2,350.6 ns. Either cause
-alone breaks the budget. The total of 2,327 ns given for the front register's
-commitment left out the completion of the committed request (20 bytes, 23 ns).
+register. The one-beat request committed ahead of admission in steer's host
+queue register (section 6.4) puts 46 bytes in place of the admitted write's
+20-byte completion, 26 bytes (30 ns) more in the host queue line. The
+arithmetic is 1,987.0 + 53.3 + 30.3 = 2,070.6 ns. Either cause alone breaks
+the budget.
 
 Other operations are issued ahead of headers (section 8.5), and the wait for
 them is not in the line for the header into steer. Results, park dones,
@@ -1437,13 +1471,13 @@ to 59 bytes, so a 266-byte write admitted at a count of 154 bytes has at most
 114 bytes still to be sent (section 6.4), and at most 380 bytes are on their
 way when the matched write reaches the queue input. They include whatever
 host_tx's front register holds, because it holds only admitted transactions.
-Steer's host queue register then holds the first beat of one committed
-request, at most a 266-byte write and its completion (286 bytes), and the
-other port's matched write goes first with its completion (286 bytes). That
-is 952 bytes, 95.2 words. If a matched header's write could take the place of
-a first beat that host_tx has not taken, only the 20-byte completion of an
-admitted write would be left of the committed request, 686 bytes and 800 ns
-in all, and the total would be 2,040 ns, still 40 ns over. The link stays
+A matched header's write takes the place of the first beat of a longer write
+that host_tx has not taken, so steer's host queue register then holds at most
+the 20-byte completion of the admitted write or one committed request of one
+write beat with its completion (46 bytes), and the other port's matched write
+goes first with its completion (286 bytes). That is 712 bytes, 71.2 words.
+Were the one-beat request's first beat withdrawn too, the line would be 686
+bytes and the total 2,040 ns, still 40 ns over. The link stays
 busy throughout, so the matched write's own admission, crossing and packing,
 10.1 words, overlap the bytes ahead of it, and only the serializer adds to
 the total (estimated from the gearing, one cycle into the gearbox and two in
@@ -1451,6 +1485,17 @@ ODDR71B).
 With the earlier 320-byte admission and a 100-byte start threshold the link
 idled for 13 words before each maximum write, which would have added 26 words
 (303 ns) to this line.
+
+If the completions and one-beat requests not yet taken were also set aside
+behind the matched writes, only the other port's matched write would go ahead,
+380 + 266 = 646 bytes (753.7 ns), and the total would be 1,993.6 ns, 6.4 ns
+within. That form of the budget does not hold either. host_tx admits a 10-byte
+post credit while a matched write's first beat waits for room for 266 bytes
+(Receive-Steering Image Design Review, row Q2), and a single credit adds
+11.7 ns, which makes 2,005.3 ns. The budget can close only if host_tx also
+keeps events from passing a waiting first beat, so steer sets nothing aside
+and the line stays at 712 bytes. The events of row Q2 are not in the table
+above either.
 
 The line for the header into steer assumes that a header reaches its steering
 operation 8 cycles after its last flit leaves the ingress. That assumption
@@ -1503,9 +1548,25 @@ tb_short_rate                   1,113 ns (830 ns)      1,090 ns (817 ns)
 =============================== ====================== ======================
 
 The three maxima stay within 2 us. No case builds the budget's worst
-case, a full host queue with a maximum write committed in steer's host queue
-register and the other port's matched write ahead. The long cases were not
-run after either change.
+case, a full host queue with a one-beat request committed in steer's host
+queue register and the other port's matched write ahead. The long cases were
+not run after either change.
+
+With steer's ahead register (section 6.4), single-packet messages of 1, 4 and
+16 bytes sent back to back on both ports over eight contexts, 160 of each
+size, reach the host within 857.4 ns (mean 818 to 821 ns), because the host
+engine sends them faster than they arrive. The header latency of four cases
+with the ahead register and the commitment at host_tx's take is given in the
+following table.
+
+=============================== ======================
+Case                            Max (mean)
+=============================== ======================
+tb_short_rate                   1,125.8 ns (816.6 ns)
+tb_short_latency_worst          1,557.4 ns (1,122.4 ns)
+tb_long_single_packet           1,242.1 ns (932.7 ns)
+tb_long_full_rate               1,342.9 ns (943.6 ns)
+=============================== ======================
 
 11.3 Logic and memory
 ---------------------
@@ -1655,9 +1716,14 @@ host link restart with a credit grant at link up     posts or credits lost in a 
 message done deferred while parks are in flight      the chain of a timed-out message must be released before the
                                                      sender may reuse the ID
 host queue admission at 420 bytes as host_tx takes   320 bytes left a quarter of the words idle with maximum
-a transaction's first beat, commitment at steer's    writes. Steer's host queue register commits one request
-host queue register, payload read ahead of parks     ahead of admission, 286 bytes more ahead of a matched
-                                                     header's write (section 11.2)
+a transaction's first beat, commitment at steer's    writes. Steer's host queue register commits a one-beat
+host queue register, payload read ahead of parks     request ahead of admission, 26 bytes more ahead of a
+                                                     matched header's write (section 11.2)
+next host request held in an ahead register with     one request register sent a single-packet message of 1 to
+its payload read ahead, a longer normal write        16 bytes in 5 core cycles (15 M/s against 19.05 M/s), and
+committed as host_tx takes its first beat            a request committed as soon as its first beat entered
+                                                     steer's host queue register put a 266-byte write and its
+                                                     completion ahead of a matched header's write
 fill pointer for never-used slots                    avoids a 16,384-cycle initialization pass
 turnaround cycle between SRAM writes and reads,      CE_N and OE_N are tied, so the device's and the parts' DQ
 packets written and read whole                       drivers overlapped by up to 1.1 ns at every change of direction

@@ -401,9 +401,10 @@ tb_short_timeout                 TIMEOUT of 1 epoch, matched and unmatched expir
                                  with message-done repeated, reuse of both IDs only after message-done
 tb_short_overflow                unmatched headers take overflow slots, returns to a full ring, headers    F12
                                  dropped on an empty ring while other contexts keep delivering
-tb_short_rate                    0-byte and 64-byte single-packet messages to one context at full rate     F1, F7, F2
-                                 on both ports without credit stall or drop, two-packet messages with
-                                 the data behind the header and none parked, latency within 2 us
+tb_short_rate                    0-byte and 64-byte single-packet messages to one context and 1, 4 and     F1, F7, F2,
+                                 16-byte ones over eight contexts at full rate on both ports without       Q1
+                                 credit stall or drop, two-packet messages with the data behind the
+                                 header and none parked, latency within 2 us
 tb_short_latency_parked          12 messages of 12 to 16 KB at full rate on both ports, park fraction      plan
                                  0.4, so that replays keep the host link behind and steer's buffers
                                  fill with data packets; every header's first host write within 2 us
@@ -736,6 +737,80 @@ SRAM domain's reset rises, until the core half sees the SRAM side down
 through its synchronizer, so the interface's rule that the offer is not valid
 while the SRAM domain is in reset does not hold cycle by cycle. The check now compares steer's take, and no
 slot was taken in reset in any case.
+
+5.8 Host engine of the steering unit
+------------------------------------
+
+tests/unit/steer/output_tb.v drives steer_output alone. The bench writes each
+packet's payload into the payload store and raises the packet's stored flag
+after its last flit. It first sends runs of one kind of request with host_tx
+ready in every cycle and measures the core cycles between the last
+transactions of the first and the last request of the run. The bounds and
+the cycles measured at each size are given in the following table.
+
+============================================== ======= ======= ========
+Requests of a run                              Count   Bound   Measured
+============================================== ======= ======= ========
+matched write and completion, 1, 4 and 16 B    200     3       2.5
+matched write and completion, 17 and 32 B      200     3       3
+matched write and completion, 64 B             200     5       5
+matched write and completion, 256 B            100     17      17
+normal write and completion, 4 B               200     3       2.5
+normal write alone, 16 B                       200     2       2
+normal write alone, 32 B                       200     3       3
+normal write alone, 64 B                       200     5       5
+normal write alone, 256 B                      100     17      17
+normal completion alone                        200     1       1
+============================================== ======= ======= ========
+
+Two random runs of 3,000 requests follow, with 30% and 60% of them matched
+headers' requests. The normal requests mix writes, completions and
+overflow-empty transactions, a sixth of the draws are parks, a quarter of
+the payloads are stored up to 12 cycles after their request, the park stream
+is ready 3 cycles in 4, and the host queue stalls for up to 29 cycles and is
+otherwise ready 7 cycles in 8, then 1 in 2. The bench checks the following:
+
+* every transaction of a request leaves exactly once, the requests of each
+  queue in the order they were pushed, with no transaction of another
+  request between the first and the last of one;
+* the fields, data and last flags of every write, the completion record as
+  section 6.3 of the specification lays it out, and every park's header flit
+  and payload flits in order;
+* every buffer is released once, after its write's last beat has entered
+  the output register or its park's last flit has been read;
+* no normal request is committed while a matched header's request has
+  waited for two whole cycles, and the first beat of a normal write of two
+  beats or more is not in the output register then (the one cycle allowed
+  is that of a beat accepted as the matched write arrives and taken by
+  host_tx in the next);
+* both runs together displace at least one current and one ahead request
+  and withdraw at least one first beat.
+
+The bench passed with 8,155 writes, 4,690 completions, 784 overflow-empty
+transactions, 7,182 parks, 22 current and 183 ahead displacements and 5
+withdrawn first beats, and with seeds 2 to 4 as well. The faults planted in
+scratch copies of steer_output and the bench's result on each are given in
+the following table.
+
+================================================ =================================================
+Fault                                            Result
+================================================ =================================================
+host engine without the ahead register (752da5e) caught: 5 cycles at 1 to 16 B, 19 for a 256 B
+                                                 write alone, first beat of a normal write waits
+                                                 behind a matched write
+ahead register, every request committed as its   caught: first beat of a normal write waits behind
+first beat enters the output register            a matched write
+beat queue not cut back at a displaced ahead     caught: write data and last flags of the next
+request                                          request wrong
+buffer release decoded from the request          caught: release of a free buffer
+register after a move
+ahead request never displaced, moved up while a  caught: normal request committed while a matched
+matched write waits                              write waits, request out of order
+withdrawn first beat left valid in the output    caught: first beat of a normal write waits behind
+register                                         a matched write
+================================================ =================================================
+
+steer-unit-test runs it.
 
 6 Make targets
 ==============
