@@ -120,8 +120,13 @@ The reports of the runs at 93197d4 are kept beside this record
 
 ## Unchecked
 
-Whole-design synthesis, place and route and the release targets were not
-run. The planted faults of `make mutants` were not run. The 160-message
+`make synth utilization boundaries` and `make mutants` ran at 2658e7d.
+Synthesis gives steer 11,228 LUT sites and 125 EBRs (10,771 and 125 at
+752da5e), the whole design 66,168 LUT sites (79.1%) and 194 of 208 EBRs, and
+every unit output of 33 units leaves a register. The planted faults give 26
+live rows caught and 0 faults. Whole-design place and route, the crossings
+in the routed delays, tb-gate, tb-x, coverage and the soak were not run. The
+160-message
 cases were run one size at a time only as scratch cases, and their figures
 at af99a14 come from the same files. The ahead register and the commitment
 at host_tx's take were not reviewed in the way of the design review.
