@@ -180,7 +180,7 @@ module steer_output (
 
     // The next request waits in the ahead register while the current one is
     // sent, and its payload is read as soon as the current write's last flit
-    // has been read, so its first beat follows the current request's last
+    // has been read, so its first beat can follow the current request's last
     // transaction without a gap
     reg          ahead_valid;
     reg          ahead_normal;
