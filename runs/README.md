@@ -65,3 +65,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-22-host-tx-review | host_tx after the review of its reset: tb_host_tx_reset with the XOFF, output path and link-down checks, host-tx-ooc seeds 1 to 3, link benches and planted faults, tb-short-listed, synthesis and netlist crossings, at 000aab1 and abdc81e | the XOFF case and the output path check fail at 8f04a1f and pass after; core_clk 104.98, 103.30, 100.06 MHz and host_tx_clk 117.08, 123.21, 120.85 MHz out of context; tb-short 37 of 37 |
 | 2026-12-22-lvds-termination | DIFFRESISTOR=100 on the 19 LVDS inputs, a probe design of their sites through nextpnr-ecp5, ecppack and ecpunpack | the resistor exists for PIO A and C of the left and right banks only; all 19 settings written, packed and read back; pin check passes |
 | 2026-12-22-hold-count | af99a14 seeds 1 to 4 under the hold check of main and the corrected one, then seed 3 with the floorplan's block RAM row rule | every seed fails hold by 0.192 ns at 7 to 11 block RAM inputs fed from the row just above the block RAM row; with the rule seed 3 meets every clock, hold 0.035 ns, core_clk 84.27 MHz |
+| 2026-12-22-steer-ahead | steer's host engine with an ahead register and a longer normal write committed at host_tx's take: output_tb, tb-short, both long cases, 160-message cases of 1, 4 and 16 B, steer out of context on seeds 1 to 3 | single-packet messages of 1 to 16 B in 2.5 core cycles against 5 (30.0 M/s), tb_short_rate's new blocks within 1,125.8 ns against 2,914.9 ns, long-case rates kept, tb_short_latency_worst at its earlier 1,557.4 ns, steer 111.11, 101.29 and 104.84 MHz |
