@@ -809,7 +809,10 @@ The findings are given in the following table.
      - A netlist check that the flip-flops feeding the retiming registers of
        the host transmit lanes have no asynchronous reset. A simulation cannot show the fault, because it needs
        the reset net's skew.
-     - open. Traced in host_tx.v and io_tx_lanes.v at e11cd57.
+     - fixed at 53a75d2. The link half takes the core reset through a
+       two-flip-flop synchronizer and tx_word takes it as a synchronous term.
+       The core-reset case of tb_host_tx_reset saw 83 changes between edges at
+       8f04a1f and none after, and planted fault 36 is caught.
    * - T2
      - A 266-byte write of 14 entries is released at once, and the released
        pointer moves from 2 to 16 in one host_tx_clk cycle. The write side of
@@ -829,7 +832,7 @@ The findings are given in the following table.
        mixed sample is harmless, or the released pointer must move by one
        entry per host_tx_clk cycle.
      - None. The enumeration was run only for this review.
-     - open
+     - fixed at f1b3453. The released pointer crosses one entry per cycle.
    * - T3
      - A 64-byte write is queued with a post credit behind it while the host
        holds XOFF, so the write cannot start. The host link then goes down
@@ -849,7 +852,9 @@ The findings are given in the following table.
        of restarts can alias.
      - A case in tb_host_tx_reset with XOFF held over four restarts and a
        credit behind a write
-     - open. The probe fails at e11cd57 and at 5abe7ac.
+     - fixed at 53a75d2. Entries are judged by queue position. The XOFF case
+       of tb_host_tx_reset failed at 8f04a1f (credit 209 of session 33 sent in
+       session 37) and passes, and planted fault 37 is caught.
    * - T4
      - The Receive-Steering Image Interface, section 4.1, lists URC lock loss
        among the causes of a host_tx reset, whose row says that no admitted
@@ -860,7 +865,7 @@ The findings are given in the following table.
      - The host_tx row must name URC lock loss as a core reset, as the
        specification, section 6.5, already does.
      - None needed
-     - open
+     - fixed at 53a75d2 in the interface, section 4.1.
    * - T5
      - A host_tx reset drops the link while host_tx's front register is
        empty, and steer offers a two-beat write. hq_ready stays high, because
@@ -877,8 +882,9 @@ The findings are given in the following table.
        registers have room), and the known issue must follow it, or hq_ready
        must take the link state.
      - The reset port check of tb_short_reset_host_tx on the host queue
-     - open. The probe takes both beats at e11cd57. The top-level case was
-       not run.
+     - closed in the text at 53a75d2. The interface, section 4.5, gives the
+       two beats, and tb_host_tx_reset checks the bound (planted fault 38
+       caught). The probe took both beats at e11cd57.
    * - K1
      - Port 1 is down when port 0's clock returns with one of its six receive
        lanes broken, or with its peer's link logic held in reset while the
