@@ -377,8 +377,9 @@ Offset  Name                   Event
 0x1C    PORT_DOWN_EVENTS       port marked down
 0x20    UNREAD_DROPPED         packet dropped unread from a receive FIFO at port down
 0x24    ACKS_SENT              packet acknowledgment sent
-0x28    ACKS_DISCARDED         acknowledgment or message done discarded because the port was down
-0x2C    DONE_SENT              message done sent
+0x28    ACKS_DISCARDED         acknowledgment or message done discarded because the port was down or
+                               its acknowledgment queue full
+0x2C    DONE_SENT              message done sent, from the acknowledgment queue or the keeper
 ======= ====================== =================================================================
 
 The steering counters of source s count the outcomes of its packets, as
@@ -527,8 +528,10 @@ Domain    Also asserted by                  Effect on traffic
 ========= ================================= =====================================================================================
 fab0      clock monitor down, ULC lock      Port 0 goes down (section 4.2). Its unread packets are dropped unacknowledged
           loss, fab0_enable = 0             and its queued acknowledgments, credits and retransmit requests are discarded.
-                                            Port 1, the host link and open messages continue. Messages that lose packets time
-                                            out incomplete unless the sender resends them after the port rejoins.
+                                            The message-done keeper sends the message dones that port 0 had not sent on
+                                            port 1, or on the first port to come up. Port 1, the host link and open
+                                            messages continue. Messages that lose packets time out incomplete unless the
+                                            sender resends them after the port rejoins.
 fab1      clock monitor down, LLC lock      As fab0, for port 1.
           loss, fab1_enable = 0
 host_tx   URC lock loss                     The transaction on the wire is cut and the transactions in the host transmit
@@ -565,7 +568,9 @@ or when its reset is written. The core half then acts in this order:
    FIFO RAM.
 2. Every other packet of the port's receive FIFOs is dropped without
    acknowledgment, and pushes to the port's acknowledgment queue are
-   discarded.
+   discarded. The message-done keeper hands every message done that it
+   still holds to the other port, if that port is up, and otherwise waits
+   for a port to come up (Receive-Steering Image Specification, section 4).
 3. The core halves of the port's crossings are held in reset, and the port's PLL
    is reset.
 
@@ -674,6 +679,8 @@ Register bus             no access can arrive, because commands come through hos
 Core streams             every ready of a unit in reset is low
 Host queue               not ready while the host link is down, except post credits
 Acknowledgment queue     pushes towards a port that is down are discarded
+Kept message-done queue  nothing is pushed towards a port that is down. The keeper holds its
+                         messages until a port is up and has sent them
 Free-slot offer          not valid while the SRAM domain is in reset
 ======================== ===================================================================
 
@@ -730,9 +737,9 @@ granted before it                            steer, so the data packet finds MAT
                                              it (3 or 4) and replay it. Whether PARKED or HELD counts it, and
                                              whether it is acknowledged when it is parked or when it is written,
                                              are therefore not fixed by arrival order. Its write and the
-                                             completion are the same either way. The message done goes to both
-                                             ports when the replay completes the message, and to the data
-                                             packet's port when its own write does.
+                                             completion are the same either way. The message done goes to the
+                                             message-done keeper when the replay completes the message, and to
+                                             the data packet's port when its own write does.
 two copies of a header                       The first is matched (0 or 1). The second finds MATCHING, waits in
                                              the hold queue and is then a duplicate (7), or, after an overflow
                                              empty result (14), becomes the next match attempt (1).
@@ -743,7 +750,7 @@ timer expiry and a packet                    The pipeline order decides. Expiry 
                                              TIMED_OUT (9). Packet first: it is written or parked, and if it
                                              completes the message the expiry finds DONE and is ignored (22).
 timer expiry and a match result              Expiry first: the entry is marked expired (19) and the result
-                                             completes it incomplete (15), with its message done on both ports.
+                                             completes it incomplete (15), with its message done to the keeper.
                                              Result first: the expiry finds OPEN_MATCHED and times it out (18),
                                              or DONE and is ignored.
 park done and a match result                 Either order. The replay starts on whichever of them leaves

@@ -145,6 +145,11 @@ following:
   (section 6, finding 8)
 * in the two-generation check, port loss and SRAM loss, which the
   retransmission check covers
+* the message-done keeper (Receive-Steering Image Specification, section 4).
+  The model sends the message done of an expiry, a replayed packet and a last
+  park done to both ports and discards it towards a port that is down, and
+  its one port loss never takes both ports down, so the keeper's handover,
+  its sent count and its wait for a place are not model-checked
 
 3 Pipeline model
 ================

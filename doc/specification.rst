@@ -223,30 +223,81 @@ msg[25:24]   Message                  Fields
                                       retransmit request with [7:0] expected sequence, 11 reserved
 ============ ======================== ====================================================================
 
-A retransmit request is sent before credits, and credits before
-acknowledgments and message-done messages. Acknowledgments and message-done
-messages wait in an EBR queue of 512 per port, and pushes are discarded while
-the port is down, so the core never stalls on a dead port.
+A retransmit request is sent before credits, credits before message-done
+messages from the keeper (below), and those before the acknowledgment queue.
+Acknowledgments and the other message-done messages wait in an EBR queue of
+512 per port. A push towards a port that is down is discarded, so the core
+never stalls on a dead port. A push that finds the queue full is discarded
+too, and the queue then discards every push until 32 places are free again.
 
 Steer keeps acknowledgments and message-done messages in two queues, because
 one operation can push both, and a waiting message done leaves ahead of every
-waiting acknowledgment. A port that goes down between the two can therefore
-discard the acknowledgment of a completing packet whose message done has
-left. The sender then resends that packet, which finds DONE and brings the
-acknowledgment and the message done again (outcome 9 of section 8.2). The
-reverse order could discard a message done whose acknowledgment had left, and
-the sender, holding every acknowledgment, would never resend a packet of the
-message and never learn that its ID is free.
+waiting acknowledgment. Steer records whether the port is up as an operation
+pushes its messages, and a message towards a port that was down then is
+discarded as it leaves. A discard for a full acknowledgment queue lasts until
+32 places are free, longer than steer's 16 waiting messages take to leave. A
+message done and the acknowledgment pushed with it are therefore either both
+discarded or both queued in that order. A port that goes down
+between the two can therefore discard the acknowledgment of a completing packet
+whose message done has left. The sender then resends that packet, which finds
+DONE and brings the acknowledgment and the message done again (outcome 9 of
+section 8.2). The reverse order could discard a message done whose
+acknowledgment had left, and the sender, holding every acknowledgment, would
+never resend a packet of the message and never learn that its ID is free.
 
 An acknowledgment is sent on the port that delivered the packet, for every
 accepted, duplicate and straggler packet. A message done is sent when the entry
 reaches DONE, or reaches TIMED_OUT with no park in flight, and is repeated for
 every later packet of that generation. It goes to the port that delivered the
-completing packet or the header, and to both ports when a replay or the timer
-completes the message. An expired match result (outcome 15 of section 8.2) is
-a timer completion, so its message done goes to both ports, sent with the
-result or, with parks in flight, with the last park done. The sender reuses a
-message ID only after its message done.
+completing packet or the header, behind which that packet's acknowledgment
+leaves. A message done that a replay or the timer brings has no
+acknowledgment behind it, so it goes to the keeper. An expired match result
+(outcome 15 of section 8.2) is a timer completion, so its message done goes to
+the keeper too, with the result or, with parks in flight, with the last park
+done. The sender reuses a message ID only after its message done.
+
+The keeper holds each such message done on core_clk until a port has sent
+it. It hands its messages to one port at a time, the active port, which stays
+active as long as it is up. That port's transmit link queues them in a kept
+queue of 16 places in LUT RAM and sends them ahead of its acknowledgment
+queue. The transmit link counts the kept messages whose second word it has
+sent, and a Gray synchronizer carries the count to core_clk. The keeper
+compares that count with the count at which it handed each message over and
+frees a message once the count has passed it for at least 128 core cycles
+(1.7 us). The wait covers the 64 core cycles in which the clock monitor
+finds a stopped clock (section 2.2), so a message sent in the last words
+before a port's clock stops is not taken as delivered. When the active port
+goes down, the keeper hands every message it still holds to the other port,
+if that port is up, or else to the first port that comes up. At most 14 messages
+are handed over and not yet counted as sent, so the kept queue never fills.
+
+A message done can therefore reach the sender twice, when the active port
+sent it shortly before going down and the keeper hands it over again. A
+repeat is harmless, because the sender already receives a repeated message
+done for every later packet of a completed generation (outcome 9 of section
+8.2), and every message done carries its generation. Assumed: a sender acts
+on a message done only when its generation is the current one of its ID, so
+a repeat never frees a newer use of the ID.
+
+The keeper holds 64 messages in LUT RAM. A message stays in it from its push
+until it is freed, which takes at most 13 fab_clk cycles on the port (the
+crossing into the kept queue, a retransmit request and a credit message ahead
+of it, its own two words and the count register) and 262 core cycles (the
+handover, the count's synchronizer, the wait of up to 255 cycles and the
+free), 3.65 us in all. Replay and timer completions arrive at most 1.3 M
+times/s per port (below), 2.6 M/s from both ports, which keeps 9.5 messages
+in the keeper. Its 64 places carry 64 / 3.65 us = 17.5 M/s, 6.7 times that
+rate and 92% of the peak message rate of section 11.1, 19.05 M/s. Replayed
+packets, match results, park dones and timer expiries, the operations that
+can bring such a message done, enter the pipeline only with a keeper place
+reserved, as for every other queue (section 8.5), so when the keeper is full
+they wait. The keeper frees places only through a port's transmit link, which
+depends on no core unit, so the wait cannot deadlock. While both ports are
+down the keeper fills and those operations wait, with the timer sweep stopped
+behind its waiting expiry, so the epoch stands still and the remaining
+messages time out only after a port is up again. No packet arrives then, and
+headers, which need no keeper place, still pass. Once a port is up it frees
+at least 64 messages every 3.65 us.
 
 The message done and the message's completion leave through different
 queues, the first towards the fabric and the second through the host queue
@@ -259,8 +310,8 @@ The link carries 42.86 M messages/s. A port sends at most one acknowledgment
 and one credit message per packet and one message done per message. The worst
 case is 0-byte single-packet messages, 9.52 M/s per port, which gives
 28.6 M messages/s (67%). Packets shorter than 256 bytes can only end a
-message, so a replay or timer completion arrives from the other port at most
-1.3 M times/s, and no mix exceeds 73%.
+message, so a replay or timer completion of the other port's messages arrives
+through the keeper at most 1.3 M times/s, and no mix exceeds 73%.
 
 5 Packet formats
 ================
@@ -1654,6 +1705,9 @@ source and tag RAM, 16 EBRs                          the completion carries sour
 host link restart with a credit grant at link up     posts or credits lost in a host link reset must not leak credits
 message done deferred while parks are in flight      the chain of a timed-out message must be released before the
                                                      sender may reuse the ID
+message-done keeper for replay and timer             a message done pushed to both ports while both were down, or
+completions                                          queued towards a port that then went down, was lost with every
+                                                     acknowledgment already sent, and the ID was never freed
 host queue admission at 420 bytes as host_tx takes   320 bytes left a quarter of the words idle with maximum
 a transaction's first beat, commitment at steer's    writes. Steer's host queue register commits one request
 host queue register, payload read ahead of parks     ahead of admission, 286 bytes more ahead of a matched
