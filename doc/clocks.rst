@@ -305,6 +305,8 @@ Fabric receive header and data FIFOs   fab0/fab1 to core         async_fifo, Gra
                                                                  write pointer committed at a good end word
 Credits (flits freed)                  core to fab0/fab1         async_fifo read pointer, Gray, two flip-flops
 Acknowledgments and message-done       core to fab0/fab1         async_fifo acknowledgment queue
+Kept message dones                     core to fab0/fab1         async_fifo kept queue in LUT RAM
+Kept message dones sent                fab0/fab1 to core         Gray count through sync_gray
 Link event counts, expected sequence   fab0/fab1 to core         sync_event, Gray count through sync_gray
 Link levels (aligned, granted, up)     fab0/fab1 and core        level through sync_bit into the receiving domain
 Host transmit queue                    core to host_tx           async_fifo, transaction count through sync_gray

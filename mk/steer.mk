@@ -5,7 +5,8 @@
 STEER_BUILD   := $(BUILD)/steer
 STEER_RTL     := rtl/common/secded.v $(wildcard rtl/steer/*.v)
 INGRESS_RTL   := rtl/core/ingress.v
-STEER_BENCHES := ingress_tb ingress_back_to_back_tb steer_tb pipe_tb review_pipe_tb review_timer_tb review_result_tb
+STEER_BENCHES := ingress_tb ingress_back_to_back_tb steer_tb pipe_tb review_pipe_tb review_timer_tb review_result_tb \
+                 keeper_tb
 
 .PHONY: steer-unit-test ooc-steer
 
@@ -70,6 +71,13 @@ $(STEER_BUILD)/unit/review_result_tb.pass: tests/unit/steer/review_result_tb.v t
 	    $(INGRESS_RTL) $(STEER_RTL)
 	timeout 600 vvp -n $(@D)/review_result_tb | tee $(@D)/review_result_tb.log
 	grep -q '^PASS' $(@D)/review_result_tb.log
+	touch $@
+
+$(STEER_BUILD)/unit/keeper_tb.pass: tests/unit/steer/keeper_tb.v rtl/steer/steer_keeper.v
+	mkdir -p $(@D)
+	iverilog -g2012 -Wall -Wno-timescale -o $(@D)/keeper_tb $^
+	timeout 300 vvp -n $(@D)/keeper_tb | tee $(@D)/keeper_tb.log
+	grep -q '^PASS' $(@D)/keeper_tb.log
 	touch $@
 
 # ============================================================================

@@ -200,6 +200,9 @@ module lockyer_top (
     wire [1:0]   ack_valid;
     wire [25:0]  ack_msg;
     wire [1:0]   ack_discarded;
+    wire [1:0]   kept_valid;
+    wire [18:0]  kept_message;
+    wire [15:0]  kept_sent;
     wire         table_ready;
 
     wire [1:0]   header_valid, header_last, header_ready;
@@ -333,6 +336,9 @@ module lockyer_top (
                 .pointers_zero       (tx_zero),
                 .ack_valid           (ack_valid[p]),
                 .ack_msg             (ack_msg),
+                .kept_valid          (kept_valid[p]),
+                .kept_message        (kept_message),
+                .kept_sent           (kept_sent[8*p +: 8]),
                 .event_ack_sent      (link_events[p][9]),
                 .event_ack_discarded (ack_lost),
                 .event_done_sent     (link_events[p][11]),
@@ -630,6 +636,9 @@ module lockyer_top (
         .ack_valid            (ack_valid),
         .ack_msg              (ack_msg),
         .ack_discarded        (ack_discarded),
+        .kept_valid           (kept_valid),
+        .kept_message         (kept_message),
+        .kept_sent            (kept_sent),
         .reg_valid            (reg_valid),
         .reg_write            (reg_write),
         .reg_address          (reg_address),

@@ -31,6 +31,11 @@ module fabric_tx #(
     input  wire         ack_valid,
     input  wire [25:0]  ack_msg,
 
+    // Kept message dones {id, gen, timed out} and their sent count
+    input  wire         kept_valid,
+    input  wire [18:0]  kept_message,
+    output reg  [7:0]   kept_sent,
+
     // Events for the link counters, one pulse each
     output wire         event_ack_sent,
     output wire         event_ack_discarded,
@@ -65,14 +70,26 @@ module fabric_tx #(
     // ========================================================================
 
     // A push is never stalled. Towards a port that is down, or into a full
-    // queue, it is discarded and counted.
+    // queue, it is discarded and counted. Once the queue is full every push
+    // is discarded until 32 places are free, so a message done and the
+    // acknowledgment pushed a few cycles after it are discarded together.
     wire        queue_ready;
     wire        queue_valid;
     wire [25:0] queue_msg;
     wire        queue_take;
-    wire        push = ack_valid && port_up && !core_side_reset;
     wire [9:0]  queue_level;
     wire        queue_zero;
+    reg         discarding;
+
+    wire push = ack_valid && port_up && !core_side_reset && !discarding;
+
+    always @(posedge core_clk or posedge core_side_reset)
+        if (core_side_reset)
+            discarding <= 1'b0;
+        else if (push && !queue_ready)
+            discarding <= 1'b1;
+        else if (queue_level <= 10'd480)
+            discarding <= 1'b0;
 
     async_fifo #(
         .WIDTH      (26),
@@ -100,11 +117,48 @@ module fabric_tx #(
     );
 
     // ========================================================================
+    // Kept message-done queue
+    // ========================================================================
+
+    // The keeper never hands over more than this queue holds, so a push is
+    // refused only while the port is down
+    wire        kept_ready_unused;
+    wire        kept_queue_valid;
+    wire [18:0] kept_queue_message;
+    wire        kept_take;
+    wire        kept_zero;
+
+    async_fifo #(
+        .WIDTH      (19),
+        .ADDR_WIDTH (4),
+        .RAM_STYLE  ("distributed")
+    ) kept_queue (
+        .write_clk           (core_clk),
+        .write_reset         (core_side_reset),
+        .write_valid         (kept_valid && port_up && !core_side_reset),
+        .write_data          (kept_message),
+        .write_ready         (kept_ready_unused),
+        .write_commit        (1'b1),
+        .write_rewind        (1'b0),
+        .write_level         (),
+        .write_read_pointer  (),
+        .write_pointers_zero (kept_zero),
+        .read_clk            (fab_clk),
+        .read_reset          (link_reset),
+        .read_hold           (1'b0),
+        .read_valid          (kept_queue_valid),
+        .read_data           (kept_queue_message),
+        .read_ready          (kept_take),
+        .read_level          (),
+        .read_pointers_zero  ()
+    );
+
+    // ========================================================================
     // Message selection
     // ========================================================================
 
-    // Retransmit request, then credits, then acknowledgments and message-done
-    // messages. A message is chosen every second word, and a message begun
+    // Retransmit request, then credits, then kept message dones, then
+    // acknowledgments and message-done messages. A message is chosen every second word, and a message begun
     // is finished before training words are sent, so the peer never sees
     // half a message. The ready of the
     // receive link's messages is a register, set for the choosing word from
@@ -119,12 +173,17 @@ module fabric_tx #(
     wire choose_next     = link_aligned && (training || second_word);
     wire pick_retransmit = retransmit_ready && retransmit_valid;
     wire pick_credit     = credit_ready && credit_valid;
-    wire pick_ack        = choose && !pick_retransmit && !pick_credit && queue_valid;
+    wire pick_kept       = choose && !pick_retransmit && !pick_credit && kept_queue_valid;
+    wire pick_ack        = choose && !pick_retransmit && !pick_credit && !kept_queue_valid && queue_valid;
 
     assign queue_take = pick_ack;
+    assign kept_take  = pick_kept;
+
+    wire [25:0] kept_done = {2'b10, kept_queue_message[18:1], 5'd0, kept_queue_message[0]};
 
     wire [25:0] message = pick_retransmit ? retransmit_msg
                         : pick_credit     ? credit_msg
+                        : pick_kept       ? kept_done
                         : pick_ack        ? queue_msg
                         :                   26'd0;
 
@@ -139,11 +198,18 @@ module fabric_tx #(
             credit_ready     <= choose_next && !retransmit_valid && credit_valid;
         end
 
+    // A kept message done is counted once its second word leaves, because
+    // a link reset between the two words cuts it
+    reg       second_kept;
+    reg [7:0] kept_count;
+
     always @(posedge fab_clk or posedge link_reset)
         if (link_reset) begin
             tx_word          <= TRAIN_WORD;
             second_word      <= 1'b0;
             second_half      <= 13'd0;
+            second_kept      <= 1'b0;
+            kept_count       <= 8'd0;
             sending_training <= 1'b1;
         end else if (training && !second_word) begin
             tx_word          <= TRAIN_WORD;
@@ -152,18 +218,42 @@ module fabric_tx #(
             sending_training <= 1'b0;
             tx_word     <= {1'b1, message[25:13]};
             second_half <= message[12:0];
+            second_kept <= pick_kept;
             second_word <= 1'b1;
         end else begin
             tx_word     <= {1'b0, second_half};
             second_word <= 1'b0;
+            if (second_kept)
+                kept_count <= kept_count + 8'd1;
         end
+
+    // Sent count into core_clk
+    wire [7:0] kept_count_core;
+
+    sync_gray #(
+        .WIDTH (8)
+    ) kept_crossing (
+        .source_clk        (fab_clk),
+        .source_reset      (link_reset),
+        .source_count      (kept_count),
+        .destination_clk   (core_clk),
+        .destination_reset (core_reset),
+        .destination_gray  (),
+        .destination_count (kept_count_core)
+    );
+
+    always @(posedge core_clk or posedge core_reset)
+        if (core_reset)
+            kept_sent <= 8'd0;
+        else
+            kept_sent <= kept_count_core;
 
     // ========================================================================
     // Events
     // ========================================================================
 
     wire sent_ack  = pick_ack && queue_msg[25:24] == 2'b01;
-    wire sent_done = pick_ack && queue_msg[25:24] == 2'b10;
+    wire sent_done = pick_kept || (pick_ack && queue_msg[25:24] == 2'b10);
     wire ack_sent_core, done_sent_core;
 
     sync_event ack_crossing (
@@ -197,7 +287,7 @@ module fabric_tx #(
             ack_sent_pulse      <= ack_sent_core;
             done_sent_pulse     <= done_sent_core;
             ack_discarded_pulse <= ack_valid && !(push && queue_ready);
-            zero_seen           <= queue_zero;
+            zero_seen           <= queue_zero && kept_zero && kept_sent == 8'd0;
         end
 
     assign event_ack_sent      = ack_sent_pulse;

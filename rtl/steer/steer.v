@@ -76,6 +76,11 @@ module steer #(
     output reg  [25:0]  ack_msg,
     output reg  [1:0]   ack_discarded,
 
+    // Kept message dones {id, gen, timed out} and the sent counts
+    output wire [1:0]   kept_valid,
+    output wire [18:0]  kept_message,
+    input  wire [15:0]  kept_sent,
+
     // Register bus
     input  wire         reg_valid,
     input  wire         reg_write,
@@ -539,17 +544,18 @@ module steer #(
                Q_MATCH    = 6,
                Q_REPLAY   = 7,
                Q_RELEASE  = 8,
-               QUEUES     = 9;
+               Q_KEPT     = 9,
+               QUEUES     = 10;
 
     function [QUEUES-1:0] needs(input [2:0] kind);
         case (kind)
-            KIND_HEADER:            needs = 9'b0_0111_0000;
-            KIND_DATA:              needs = 9'b0_0111_1101;
-            KIND_REPLAY:            needs = 9'b0_0010_0001;
-            KIND_RESULT:            needs = 9'b1_1011_0010;
-            KIND_PARK:              needs = 9'b1_1010_0000;
-            KIND_TIMER:             needs = 9'b1_0010_0001;
-            default:                needs = 9'b0_0000_0000;
+            KIND_HEADER:            needs = 10'b00_0111_0000;
+            KIND_DATA:              needs = 10'b00_0111_1101;
+            KIND_REPLAY:            needs = 10'b10_0010_0001;
+            KIND_RESULT:            needs = 10'b11_1011_0010;
+            KIND_PARK:              needs = 10'b11_1010_0000;
+            KIND_TIMER:             needs = 10'b11_0010_0001;
+            default:                needs = 10'b00_0000_0000;
         endcase
     endfunction
 
@@ -569,6 +575,7 @@ module steer #(
     assign queue_depth[Q_MATCH]    = 7'd8;
     assign queue_depth[Q_REPLAY]   = 7'd8;
     assign queue_depth[Q_RELEASE]  = 7'd8;
+    assign queue_depth[Q_KEPT]     = 7'd64;
 
     wire        chosen_valid;
     wire [2:0]  chosen_kind;
@@ -1060,41 +1067,61 @@ module steer #(
     // ========================================================================
 
     // Packet acknowledgments and message-done messages queue separately,
-    // because one operation can push both. Messages towards a port that is
-    // down are discarded. A message done goes ahead of any waiting
-    // acknowledgment, so that a port going down can drop an acknowledgment
-    // whose message done was already sent, but never the reverse.
-    wire [27:0] ack_head, done_head;
+    // because one operation can push both. A message done goes ahead of any
+    // waiting acknowledgment, so that a port going down can drop an
+    // acknowledgment whose message done was already sent, but never the
+    // reverse. Both record the port state at their push, because a port
+    // coming up between the two sends would otherwise take the
+    // acknowledgment alone.
+    wire [29:0] ack_head, done_head;
     wire        ack_ready_valid, done_ready_valid;
     wire [3:0]  ack_level, done_level;
 
     wire [1:0]  ack_ports  = write_port == 2'd1 ? 2'b10 : 2'b01;
-    wire [1:0]  done_ports = write_actions[ACTION_DONE_BOTH] ? 2'b11 : ack_ports;
+    wire [1:0]  ports_up   = ack_ports & port_up;
     wire        timed_out  = write_entry[2:0] == STATE_TIMED_OUT;
+    wire        act_kept   = act_done && write_actions[ACTION_DONE_BOTH];
 
     wire send_done = done_ready_valid;
     wire send_ack  = ack_ready_valid && !done_ready_valid;
 
-    steer_fifo #(.WIDTH(28), .DEPTH_LOG2(3)) ack_queue (
+    steer_fifo #(.WIDTH(30), .DEPTH_LOG2(3)) ack_queue (
         .clk (core_clk), .reset (reset_queues),
-        .push (act_ack), .push_data ({ack_ports, 2'b01, write_id, write_gen, write_index}),
+        .push (act_ack), .push_data ({ports_up, ack_ports, 2'b01, write_id, write_gen, write_index}),
         .pop (send_ack), .valid (ack_ready_valid), .data (ack_head), .count (ack_level)
     );
 
-    steer_fifo #(.WIDTH(28), .DEPTH_LOG2(3)) done_queue (
+    steer_fifo #(.WIDTH(30), .DEPTH_LOG2(3)) done_queue (
         .clk (core_clk), .reset (reset_queues),
-        .push (act_done), .push_data ({done_ports, 2'b10, write_id, write_gen, 5'd0, timed_out}),
+        .push (act_done && !act_kept), .push_data ({ports_up, ack_ports, 2'b10, write_id, write_gen, 5'd0, timed_out}),
         .pop (send_done), .valid (done_ready_valid), .data (done_head), .count (done_level)
     );
 
-    wire [27:0] message = send_done ? done_head : ack_head;
-    wire        sending = send_ack || send_done;
+    wire [29:0] message    = send_done ? done_head : ack_head;
+    wire        sending    = send_ack || send_done;
+    wire [1:0]  deliver    = message[29:28] & message[27:26] & port_up;
 
     always @(posedge core_clk) begin
-        ack_valid     <= sending && !core_reset ? message[27:26] & port_up : 2'b00;
+        ack_valid     <= sending && !core_reset ? deliver : 2'b00;
         ack_msg       <= message[25:0];
-        ack_discarded <= sending && !core_reset ? message[27:26] & ~port_up : 2'b00;
+        ack_discarded <= sending && !core_reset ? message[27:26] & ~deliver : 2'b00;
     end
+
+    // A message done of a replay or a timer completion has no acknowledgment
+    // behind it, so the keeper holds it until a port has sent it
+    wire [6:0] kept_level;
+
+    steer_keeper keeper (
+        .core_clk     (core_clk),
+        .core_reset   (core_reset),
+        .port_up      (port_up),
+        .push         (act_kept),
+        .push_message ({write_id, write_gen, timed_out}),
+        .count        (kept_level),
+        .hand_valid   (kept_valid),
+        .hand_message (kept_message),
+        .sent_count   (kept_sent)
+    );
 
     // Queue levels for reservation
     assign queue_count[Q_NORMAL]   = {2'd0, normal_count};
@@ -1106,6 +1133,7 @@ module steer #(
     assign queue_count[Q_MATCH]    = {3'd0, match_count_level};
     assign queue_count[Q_REPLAY]   = {3'd0, replay_level};
     assign queue_count[Q_RELEASE]  = {3'd0, release_level};
+    assign queue_count[Q_KEPT]     = kept_level;
 
     // ========================================================================
     // Inspection capture and open count

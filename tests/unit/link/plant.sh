@@ -22,7 +22,7 @@ faults=(
 "tb_fabric_port@rtl/link/fabric_rx.v@&& (data_loading || !port_freeze);@;"
 "tb_fabric_port@rtl/link/port_control.v@timer >= 17'd16 && rx_idle@timer >= 17'd16"
 "tb_fabric_tx@rtl/link/fabric_tx.v@retransmit_ready <= choose_next && retransmit_valid;@retransmit_ready <= choose_next && retransmit_valid && !credit_valid;"
-"tb_fabric_tx@rtl/link/fabric_tx.v@push = ack_valid && port_up && !core_side_reset;@push = ack_valid && !core_side_reset;"
+"tb_fabric_tx@rtl/link/fabric_tx.v@push = ack_valid && port_up && !core_side_reset && !discarding;@push = ack_valid && !core_side_reset && !discarding;"
 "tb_host_tx@rtl/link/host_tx.v@wire        start_allowed = !xoff_seen && up_host;@wire        start_allowed = up_host;"
 "tb_host_tx@rtl/link/host_tx.v@                      && register_spaced;@                      ;"
 "tb_host_tx@rtl/link/host_tx.v@if (place_in[1]) window = window | {48'd0,  beat_data, 112'd0};@if (place_in[1]) window = window | {56'd0,  beat_data, 104'd0};"
@@ -44,6 +44,9 @@ faults=(
 "tb_host_tx@rtl/link/host_tx.v@wire [10:0] room_less_largest_next = short_taken ? next_short : next_alone;@wire [10:0] room_less_largest_next = next_alone;"
 "tb_host_tx@rtl/link/host_tx.v@wire        a_stale = a_meta[8] && a_meta[7:6] != host_session;@wire        a_stale = 1'b0;"
 "tb_host_tx@rtl/link/host_tx.v@wire notice_stale = notice_kind == KIND_POST_CREDIT && !notice_fresh;@wire notice_stale = 1'b0;"
+"tb_fabric_tx@rtl/link/fabric_tx.v@else if (queue_level <= 10'd480)@else if (queue_ready)"
+"tb_fabric_tx@rtl/link/fabric_tx.v@wire pick_ack        = choose && !pick_retransmit && !pick_credit && !kept_queue_valid && queue_valid;@wire pick_ack        = choose && !pick_retransmit && !pick_credit && queue_valid;"
+"tb_fabric_tx@rtl/link/fabric_tx.v@if (second_kept)@if (second_word)"
 )
 
 caught=0

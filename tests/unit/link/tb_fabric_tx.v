@@ -28,6 +28,9 @@ module tb_fabric_tx;
     reg         port_link_reset = 1;
     reg         ack_valid = 0;
     reg  [25:0] ack_msg = 0;
+    reg         kept_valid = 0;
+    reg  [18:0] kept_message = 0;
+    wire [7:0]  kept_sent;
     reg         reg_valid = 0;
     reg  [15:0] reg_address = 0;
     wire        retransmit_ready, credit_ready, pointers_zero, reg_rvalid;
@@ -64,6 +67,9 @@ module tb_fabric_tx;
         .pointers_zero    (pointers_zero),
         .ack_valid        (ack_valid),
         .ack_msg          (ack_msg),
+        .kept_valid       (kept_valid),
+        .kept_message     (kept_message),
+        .kept_sent        (kept_sent),
         .event_ack_sent      (ack_sent),
         .event_ack_discarded (ack_discarded),
         .event_done_sent     (done_sent),
@@ -141,6 +147,20 @@ module tb_fabric_tx;
 
     function [25:0] ack_value(input integer n);
         ack_value = {2'b01, n[12:0], 5'd3, n[5:0] ^ 6'h2A};
+    endfunction
+
+    task automatic push_kept(input integer n);
+        begin
+            @(negedge core_clk);
+            kept_valid   = 1;
+            kept_message = {n[12:0], n[4:0] ^ 5'h15, n[0]};
+            @(negedge core_clk);
+            kept_valid = 0;
+        end
+    endtask
+
+    function [25:0] done_value(input integer n);
+        done_value = {2'b10, n[12:0], n[4:0] ^ 5'h15, 5'd0, n[0]};
     endfunction
 
     integer n;
@@ -259,6 +279,83 @@ module tb_fabric_tx;
         end
         if (sent_count != 9 + 514) begin
             $display("ERROR: %0d acknowledgments counted as sent, expected 523", sent_count);
+            errors = errors + 1;
+        end
+
+        // Kept message dones leave ahead of queued acknowledgments, and the
+        // sent count moves only as their second words leave
+        port_up      = 1;
+        link_aligned = 0;
+        base = seen_count;
+        for (n = 200; n < 204; n = n + 1)
+            push_ack(ack_value(n));
+        push_kept(21);
+        push_kept(22);
+        repeat (40) @(posedge core_clk);
+        if (kept_sent != 8'd0 || seen_count != base) begin
+            $display("ERROR: kept message dones counted or sent while training");
+            errors = errors + 1;
+        end
+        link_aligned = 1;
+        repeat (60) @(posedge fab_clk);
+        expect_message(base, done_value(21));
+        expect_message(base + 1, done_value(22));
+        for (n = 200; n < 204; n = n + 1)
+            expect_message(base + 2 + n - 200, ack_value(n));
+        repeat (10) @(posedge core_clk);
+        if (kept_sent != 8'd2) begin
+            $display("ERROR: kept sent count %0d, expected 2", kept_sent);
+            errors = errors + 1;
+        end
+
+        // A kept message done towards a port that is down is not taken
+        base = seen_count;
+        port_up = 0;
+        push_kept(23);
+        port_up = 1;
+        repeat (60) @(posedge fab_clk);
+        if (seen_count != base || kept_sent != 8'd2) begin
+            $display("ERROR: kept message done taken while the port was down");
+            errors = errors + 1;
+        end
+
+        // Once the queue was full, pushes are discarded until 32 places
+        // are free, and a kept message done still passes
+        base = seen_count;
+        n = discarded_count;
+        link_aligned = 0;
+        for (integer k = 300; k < 815; k = k + 1)
+            push_ack(ack_value(k));
+        repeat (3) @(posedge core_clk);
+        if (discarded_count != n + 1) begin
+            $display("ERROR: %0d pushes discarded at full, expected 1", discarded_count - n);
+            errors = errors + 1;
+        end
+        link_aligned = 1;
+        while (seen_count < base + 10) @(posedge fab_clk);
+        push_ack(ack_value(900));
+        push_kept(24);
+        while (seen_count < base + 80) @(posedge fab_clk);
+        push_ack(ack_value(901));
+        repeat (1200) @(posedge fab_clk);
+        if (discarded_count != n + 2) begin
+            $display("ERROR: %0d pushes discarded, expected 2", discarded_count - n);
+            errors = errors + 1;
+        end
+        if (seen_count != base + 516) begin
+            $display("ERROR: %0d messages sent, expected 516", seen_count - base);
+            errors = errors + 1;
+        end
+        expect_message(base + 515, ack_value(901));
+        for (integer k = 0; k < 516; k = k + 1)
+            if (seen[base + k] == done_value(24))
+                n = -1;
+        if (n != -1) begin
+            $display("ERROR: kept message done lost behind a full queue");
+            errors = errors + 1;
+        end
+        if (kept_sent != 8'd3) begin
+            $display("ERROR: kept sent count %0d, expected 3", kept_sent);
             errors = errors + 1;
         end
 

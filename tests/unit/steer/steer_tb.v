@@ -331,6 +331,9 @@ module steer_tb;
     wire [1:0]   ack_valid;
     wire [25:0]  ack_msg;
     wire [1:0]   ack_discarded;
+    wire [1:0]   kept_valid;
+    wire [18:0]  kept_message;
+    reg  [15:0]  kept_sent = 16'd0;
     reg          reg_valid = 1'b0;
     reg          reg_write = 1'b0;
     reg  [15:0]  reg_address = 16'd0;
@@ -404,6 +407,9 @@ module steer_tb;
         .ack_valid            (ack_valid),
         .ack_msg              (ack_msg),
         .ack_discarded        (ack_discarded),
+        .kept_valid           (kept_valid),
+        .kept_message         (kept_message),
+        .kept_sent            (kept_sent),
         .reg_valid            (reg_valid),
         .reg_write            (reg_write),
         .reg_address          (reg_address),
@@ -519,6 +525,16 @@ module steer_tb;
             if (ack_msg[25:24] == 2'b01) acks[a_id]  = acks[a_id] + 1;
             if (ack_msg[25:24] == 2'b10) dones[a_id] = dones[a_id] + 1;
         end
+
+    // Transmit links that send every kept message done as it is handed over
+    always @(posedge clk) begin
+        if (kept_valid != 2'b00)
+            dones[kept_message[18:6]] = dones[kept_message[18:6]] + 1;
+        if (kept_valid[0] && port_up[0])
+            kept_sent[7:0] <= kept_sent[7:0] + 8'd1;
+        if (kept_valid[1] && port_up[1])
+            kept_sent[15:8] <= kept_sent[15:8] + 8'd1;
+    end
 
     // ========================================================================
     // Checks
