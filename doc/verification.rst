@@ -108,7 +108,7 @@ which gives the same outcome as processing it after the result.
 
 The model produces, per message generation, the set of host writes (address
 and data), the completion with every field of section 8.3, the number of
-message-done messages and whether they go to both ports. Per port it produces
+message-done messages and whether the message-done keeper sends them. Per port it produces
 the acknowledgments. It also gives post refusals, overflow-ring-empty
 transactions and counter figures.
 
@@ -180,8 +180,8 @@ completion                      any field differs from section 8.3, a completion
 completion after writes         a completion arrives before every write of its message
 acknowledgments                 the multiset per port differs from the model (strict), or an
                                 acknowledgment has no committed packet behind it (relaxed)
-message done                    missing for a completed message, timed-out flag wrong, or not on both
-                                ports after a timer completion
+message done                    missing for a completed message, or timed-out flag wrong. A message
+                                done from the keeper may come on either port
 post credits                    a context holds more than 16, or other than 16 at the end, or
                                 (post_credits) the grant at link up differs from the case's figure
 post stall                      (post_stall=0) a post waited for its credit in the measured window
@@ -364,8 +364,8 @@ corrupt completion       one observed completion's cookie altered               
 dropped write            the stand-in drops one write                            fails as required
 ignored XOFF             the stand-in keeps sending after XOFF                   fails as required
 withheld credit          the stand-in withholds one flit of its first data grant fails as required
-timer message done       the stand-in sends a timer completion's message done    fails as required
-                         on port 0 only (tb_loop_directed)
+timer message done       the stand-in drops a timer completion's message done    fails as required
+                         on both ports (tb_loop_directed)
 forwarded clock edge     the stand-in's transmit clocks rise at bit 6            fails as required
 cell models              probe design, RTL against its synth_ecp5 netlist        pass, 20,000 comparisons
 CCU2C fault              carry taken from the wrong input                        fails as required
@@ -1000,7 +1000,7 @@ credits of a discarded packet  the receiver returns none, the sender takes    ev
 last committed sequence before E - 1 modulo 256, so 255 after a port reset    the value trails the mirror's last
 the first commit               (specification, section 3.4)                   commit by at most 16, E no longer
                                                                               accepted
-message done of an expired     both ports, as every timer completion          both ports, as for every timer
+message done of an expired     the keeper, as every timer completion          on either port, as for every timer
 match (outcome 15)             (specification, sections 4 and 8.2)            completion
 TRUNCATED and 0-byte packets   a packet with fewer bytes written than its     all.TRUNCATED against the model in
                                payload, so never a 0-byte packet              tb_short_random and tb_short_length
@@ -1026,7 +1026,7 @@ input links                    budget's figure (interface, section 1)         an
 ============================== ============================================== ===================================
 
 Each new comparison was seen to fail on a bad input: the stand-in device of
-the self-test withholding one flit of credit, sending a timer completion's
-message done on one port only, and sending its forwarded clocks with the edge
+the self-test withholding one flit of credit, dropping a timer completion's
+message done on both ports, and sending its forwarded clocks with the edge
 at bit 6 (section 5.1), and the harness run of tb_short_random with one
 counter read altered (--inject counter).

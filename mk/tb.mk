@@ -77,7 +77,7 @@ tb-selftest: $(TB_BUILD)/loopback
 	@$(call tb_expect_fail,dropped-write,--fault drop-write,write missing)
 	@$(call tb_expect_fail,ignored-xoff,--fault skip-xoff,after XOFF)
 	@$(call tb_expect_fail,withheld-credit,--fault hold-credit,data credits at the end)
-	@$(call tb_expect_fail,timer-done-one-port,--fault done-one-port,without message-done on both ports,tb_loop_directed)
+	@$(call tb_expect_fail,timer-done-lost,--fault done-lost,no message-done,tb_loop_directed)
 	@$(call tb_expect_fail,clock-edge,--fault clock-bit6,rises at the start of bit 6)
 
 # ============================================================================

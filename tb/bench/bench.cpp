@@ -2019,8 +2019,6 @@ void Bench::check_messages()
                 fail(std::string(id) + ": no message-done");
             else if (o.done_timed_out != e.completion.timed_out)
                 fail(std::string(id) + ": message-done timed-out flag wrong");
-            else if (e.done_both && e.completion.timed_out && (!o.dones_port[0] || !o.dones_port[1]))
-                fail(std::string(id) + ": timer completion without message-done on both ports");
             else
                 pass();
         }

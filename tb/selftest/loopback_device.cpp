@@ -382,7 +382,7 @@ void LoopbackDevice::clock_rising_at_bit6()
 
 void LoopbackDevice::message_done(int port, uint16_t msg_id, uint8_t gen, bool timed_out)
 {
-    if (timer_done_one_port && timed_out && port == 1)
+    if (timer_done_lost && timed_out)
         return;
     TxMessage m;
     m.kind = TxKind::MessageDone;

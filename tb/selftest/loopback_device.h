@@ -24,7 +24,7 @@ public:
     bool drop_first_write = false;
     bool skip_xoff = false;
     bool hold_credit = false;
-    bool timer_done_one_port = false;
+    bool timer_done_lost = false;
     void clock_rising_at_bit6();
 
     // ModelSink

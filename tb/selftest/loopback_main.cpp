@@ -150,7 +150,7 @@ int main(int argc, char** argv)
         else if (arg == "--wall" && i + 1 < argc)
             ++i;
         else {
-            fprintf(stderr, "usage: %s [--case FILE] [--fault drop-write|skip-xoff|hold-credit|done-one-port|clock-bit6] [--inject write|completion]\n",
+            fprintf(stderr, "usage: %s [--case FILE] [--fault drop-write|skip-xoff|hold-credit|done-lost|clock-bit6] [--inject write|completion]\n",
                     argv[0]);
             return 2;
         }
@@ -170,7 +170,7 @@ int main(int argc, char** argv)
     device.drop_first_write = fault == "drop-write";
     device.skip_xoff = fault == "skip-xoff";
     device.hold_credit = fault == "hold-credit";
-    device.timer_done_one_port = fault == "done-one-port";
+    device.timer_done_lost = fault == "done-lost";
     if (fault == "clock-bit6")
         device.clock_rising_at_bit6();
 
