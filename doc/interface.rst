@@ -763,6 +763,11 @@ message done and completion of one message   The order at the pins is free. The 
                                              fabric and the completion through the host queue, so under host
                                              back-pressure the message done arrives first. The completion
                                              follows every write of its message.
+message done in the keeper and its port      The keeper hands the message done again to the other port, or to
+going down                                   the first port to come up, unless the sent count passed it at
+                                             least 128 core cycles before the port went down. A copy sent just
+                                             before can reach the sender too, so the sender may receive the
+                                             message done twice, on one port or on both.
 ============================================ ====================================================================
 
 5.3 Match engine
