@@ -279,25 +279,27 @@ done for every later packet of a completed generation (outcome 9 of section
 on a message done only when its generation is the current one of its ID, so
 a repeat never frees a newer use of the ID.
 
-The keeper holds 64 messages in LUT RAM. A message stays in it from its push
-until it is freed, which takes at most 13 fab_clk cycles on the port (the
-crossing into the kept queue, a retransmit request and a credit message ahead
-of it, its own two words and the count register) and 262 core cycles (the
-handover, the count's synchronizer, the wait of up to 255 cycles and the
-free), 3.65 us in all. Replay and timer completions arrive at most 1.3 M
-times/s per port (below), 2.6 M/s from both ports, which keeps 9.5 messages
-in the keeper. Its 64 places carry 64 / 3.65 us = 17.5 M/s, 6.7 times that
-rate and 92% of the peak message rate of section 11.1, 19.05 M/s. Replayed
-packets, match results, park dones and timer expiries, the operations that
-can bring such a message done, enter the pipeline only with a keeper place
-reserved, as for every other queue (section 8.5), so when the keeper is full
-they wait. The keeper frees places only through a port's transmit link, which
-depends on no core unit, so the wait cannot deadlock. While both ports are
-down the keeper fills and those operations wait, with the timer sweep stopped
-behind its waiting expiry, so the epoch stands still and the remaining
+The keeper holds 64 messages in LUT RAM. With a port up, a message stays in it
+from its push until it is freed for at most 14 fab_clk cycles on the port (5
+for the crossing into the kept queue, 1 for a message already on the wire, 4
+for a retransmit request and a credit message ahead of it, 2 for its own words
+and 2 for the count and Gray registers) and 261 core cycles (2 for the
+handover, 3 for the count's synchronizer and register, up to 255 for the wait
+and 1 for the free), 3.64 us in all. Replay and timer completions arrive at
+most 1.3 M times/s per port (below), 2.6 M/s from both ports, which keeps 9.5
+messages in the keeper. Its 64 places carry 64 / 3.64 us = 17.6 M/s, 6.8 times
+that rate and 92% of the peak message rate of section 11.1, 19.05 M/s.
+
+Replayed packets, match results, park dones and timer expiries, the operations
+that can bring such a message done, enter the pipeline only with a keeper
+place reserved, as for every other queue (section 8.5), so when the keeper is
+full they wait. The keeper frees places only through a port's transmit link,
+which depends on no core unit, so the wait cannot deadlock. While both ports
+are down the keeper fills and those operations wait, with the timer sweep
+stopped behind its waiting expiry, so the epoch stands still and the remaining
 messages time out only after a port is up again. No packet arrives then, and
-headers, which need no keeper place, still pass. Once a port is up it frees
-at least 64 messages every 3.65 us.
+headers, which need no keeper place, still pass. Once a port is up it frees at
+least 64 messages every 3.64 us.
 
 The message done and the message's completion leave through different
 queues, the first towards the fabric and the second through the host queue

@@ -685,6 +685,8 @@ fabric header stream           core_clk, ingress      -       -       72, -, 20
 fabric data stream             core_clk, ingress      -       -       72, -, 22
 acknowledgment queue write     core_clk, core half    1       1       116, 1, 1
 acknowledgment queue read      fab_clk, link half     -       -       118, 54 to 192, 8
+kept message-done queue write  core_clk, core half    1       1       122, 1, 1 (*)
+kept message-done queue read   fab_clk, link half     -       -       124, 352, 4 (*)
 link events (7 per port)       core_clk, core         4       1       504, 4, 1
 acknowledgment and done sent   core_clk, core         4       1       144, 4, 1
 host_rx command FIFO write     host_rx_clk, link half 1       1       38, 1, 1
@@ -709,8 +711,10 @@ free-slot offer, steer's take  core_clk, SRAM domain  -       -       43, -, 1,2
 replay stream                  core_clk, ingress      -       -       36, -, 19
 ============================== ====================== ======= ======= ==============================
 
-No transfer was seen in cycle 1 at any port, because nothing aims traffic at
-an internal cycle. Ports that a fabric reset stops count every port-down
+The rows marked (*) give the figures of make tb-short-listed TB_JOBS=3 over
+its 37 cases with the RTL of 0efc214, in which 33 kept message dones were the
+first offer after a release. No transfer was seen
+in cycle 1 at any port, because nothing aims traffic at an internal cycle. Ports that a fabric reset stops count every port-down
 handshake, so they have more releases than the core-side ports.
 
 Each kind of check was seen to fail on a fault planted in a scratch copy of
@@ -728,6 +732,11 @@ match engine initializes one row longer         tb_short_reset_core    post stre
 host_tx takes a queue entry one cycle after it  tb_short_reset_host_tx host_tx queue read first offer not taken
 is first offered                                                       within 1 cycle
 =============================================== ====================== ===============================================
+
+The kept message-done queue's write check was seen to fail on a scratch copy
+whose kept queue took a push during its reset, without a plusarg. In
+tb_short_reset_fab0 it reported "fab0 kept queue write accepted a transfer in
+cycle 1 of its reset".
 
 The free-slot check first compared the offer's valid alone with the SRAM
 domain reset, and in a first run failed in tb_short_reset_sram and

@@ -137,6 +137,18 @@ module tb_harness (
                 .valid (device.fabric[port].transmit.ack_queue.read_valid),
                 .ready (device.fabric[port].transmit.ack_queue.read_ready));
 
+            // Kept message-done queue
+            reset_port_check #(.NAME($sformatf("fab%0d kept queue write", port)), .READY_LATENCY(1), .TAKE_LATENCY(1)) kept_write (
+                .clk   (device.fabric[port].transmit.kept_queue.write_clk),
+                .reset (device.fabric[port].transmit.kept_queue.write_reset),
+                .valid (device.fabric[port].transmit.kept_queue.write_valid),
+                .ready (device.fabric[port].transmit.kept_queue.write_ready));
+            reset_port_check #(.NAME($sformatf("fab%0d kept queue read", port)), .READY_LATENCY(0)) kept_read (
+                .clk   (device.fabric[port].transmit.kept_queue.read_clk),
+                .reset (device.fabric[port].transmit.kept_queue.read_reset),
+                .valid (device.fabric[port].transmit.kept_queue.read_valid),
+                .ready (device.fabric[port].transmit.kept_queue.read_ready));
+
             // Event crossings into the core
             for (event_index = 0; event_index < 7; event_index = event_index + 1) begin : link_events
                 reset_port_check #(.NAME($sformatf("fab%0d link event %0d", port, event_index)),
