@@ -61,3 +61,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-21-arrivals-first | third attempt: data ahead of replays with one grant in 18 kept for replays, the ingress counting steer's packet buffers, replays queued on their own in steer (not merged), tb_long_full_rate, tb-short and the benches | tb_long_full_rate passes with 0 credit-stall words and 3.073 and 3.070 Gb/s per port, but tb_short_reset_sram fails with 4 messages timed out; the design review of the rule is section 7 |
 | 2026-12-21-link-up-route | trial place and route of seeds 1 and 2 at e73d530 and 4bb4871, after the first fixes | e73d530 fails core_clk at 74.05 and 73.09 MHz on host_rx's link-up flop driving host_tx's queue; with registered copies, seed 2 of 4bb4871 meets every clock (core_clk 77.04, sram_bus_clk 120.85 MHz) and seed 1 had not finished routing after 1,708 s |
 | 2026-12-21-release-run-ff879d6 | `make release` in a clean clone at ff879d6, the RTL after release 1.0's fixes | tb-x, coverage (96.4%), tb-gate and the soak pass within 16 minutes; tb_long_single_packet fails at 2.739 Gb/s with steer's request commitment at host_tx's take, which 752da5e takes out; seeds 2 and 3 meet every clock, seed 4 misses sram_bus_clk at 119.88 MHz, seed 1 had not routed after 3,254 s |
+| 2026-12-22-message-done-keeper | a 1,200-byte message parked on both ports with both ports reset during its replay, at af99a14 and 0efc214; tb-short-listed, soak, netlist checks and out-of-context steer and fabric_tx at 0efc214 | af99a14 never sends the message done, 0efc214 sends it on port 0 after the rejoin; 37 of 37 short cases pass; steer 110.30, 102.90, 115.35 MHz on seeds 1 to 3 (was 112.60, 111.53, 114.36), 682 LUT sites more, no EBR more |
