@@ -203,6 +203,7 @@ module lockyer_top (
     wire [1:0]   kept_valid;
     wire [18:0]  kept_message;
     wire [15:0]  kept_sent;
+    wire [1:0]   kept_sending;
     wire         table_ready;
 
     wire [1:0]   header_valid, header_last, header_ready;
@@ -339,6 +340,7 @@ module lockyer_top (
                 .kept_valid          (kept_valid[p]),
                 .kept_message        (kept_message),
                 .kept_sent           (kept_sent[8*p +: 8]),
+                .kept_sending        (kept_sending[p]),
                 .event_ack_sent      (link_events[p][9]),
                 .event_ack_discarded (ack_lost),
                 .event_done_sent     (link_events[p][11]),
@@ -639,6 +641,7 @@ module lockyer_top (
         .kept_valid           (kept_valid),
         .kept_message         (kept_message),
         .kept_sent            (kept_sent),
+        .kept_sending         (kept_sending),
         .reg_valid            (reg_valid),
         .reg_write            (reg_write),
         .reg_address          (reg_address),

@@ -35,6 +35,7 @@ module fabric_tx #(
     input  wire         kept_valid,
     input  wire [18:0]  kept_message,
     output reg  [7:0]   kept_sent,
+    output wire         kept_sending,
 
     // Events for the link counters, one pulse each
     output wire         event_ack_sent,
@@ -247,6 +248,14 @@ module fabric_tx #(
             kept_sent <= 8'd0;
         else
             kept_sent <= kept_count_core;
+
+    // Sending state into core_clk
+    sync_bit sending_sync (
+        .clk   (core_clk),
+        .reset (core_reset),
+        .d     (!training),
+        .q     (kept_sending)
+    );
 
     // ========================================================================
     // Events

@@ -80,6 +80,7 @@ module steer #(
     output wire [1:0]   kept_valid,
     output wire [18:0]  kept_message,
     input  wire [15:0]  kept_sent,
+    input  wire [1:0]   kept_sending,
 
     // Register bus
     input  wire         reg_valid,
@@ -1115,6 +1116,7 @@ module steer #(
         .core_clk     (core_clk),
         .core_reset   (core_reset),
         .port_up      (port_up),
+        .port_sending (kept_sending),
         .push         (act_kept),
         .push_message ({write_id, write_gen, timed_out}),
         .count        (kept_level),

@@ -153,6 +153,7 @@ module tb_fabric_port;
         .kept_valid       (1'b0),
         .kept_message     (19'd0),
         .kept_sent        (),
+        .kept_sending     (),
         .event_ack_sent      (events[8]),
         .event_ack_discarded (events[9]),
         .event_done_sent     (),

@@ -31,6 +31,7 @@ module tb_fabric_tx;
     reg         kept_valid = 0;
     reg  [18:0] kept_message = 0;
     wire [7:0]  kept_sent;
+    wire        kept_sending;
     reg         reg_valid = 0;
     reg  [15:0] reg_address = 0;
     wire        retransmit_ready, credit_ready, pointers_zero, reg_rvalid;
@@ -70,6 +71,7 @@ module tb_fabric_tx;
         .kept_valid       (kept_valid),
         .kept_message     (kept_message),
         .kept_sent        (kept_sent),
+        .kept_sending     (kept_sending),
         .event_ack_sent      (ack_sent),
         .event_ack_discarded (ack_discarded),
         .event_done_sent     (done_sent),
@@ -296,8 +298,16 @@ module tb_fabric_tx;
             $display("ERROR: kept message dones counted or sent while training");
             errors = errors + 1;
         end
+        if (kept_sending) begin
+            $display("ERROR: sending state high in core_clk while training");
+            errors = errors + 1;
+        end
         link_aligned = 1;
         repeat (60) @(posedge fab_clk);
+        if (!kept_sending) begin
+            $display("ERROR: sending state low in core_clk after alignment");
+            errors = errors + 1;
+        end
         expect_message(base, done_value(21));
         expect_message(base + 1, done_value(22));
         for (n = 200; n < 204; n = n + 1)

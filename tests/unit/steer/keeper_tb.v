@@ -16,6 +16,7 @@ module keeper_tb;
     // ========================================================================
 
     reg  [1:0]  port_up = 2'b00;
+    reg  [1:0]  aligned = 2'b11;
     reg         push    = 1'b0;
     reg  [18:0] push_message;
     wire [6:0]  count;
@@ -27,6 +28,7 @@ module keeper_tb;
         .core_clk     (clk),
         .core_reset   (reset),
         .port_up      (port_up),
+        .port_sending (aligned),
         .push         (push),
         .push_message (push_message),
         .count        (count),
@@ -53,8 +55,8 @@ module keeper_tb;
     // ========================================================================
 
     // Each link queues the messages handed to it while it is up, sends one
-    // every one to four cycles while it may send, and reports its count five
-    // cycles late. A port going down drops its queue, and a message sent in
+    // every one to four cycles while it is aligned and may send, and reports
+    // its count five cycles late. A port going down drops its queue, and a message sent in
     // the 90 cycles before the port is marked down never reaches the peer,
     // as when its clock stops.
     localparam LOSS_WINDOW = 90;
@@ -96,11 +98,13 @@ module keeper_tb;
             if (hand_valid[p] && port_up[p]) begin
                 if (queue_tail[p] - queue_head[p] >= 16)
                     fail("handover into a full kept queue");
+                if (!aligned[p])
+                    fail("handover to a port that sends training words");
                 link_queue[p][queue_tail[p] % 64] = hand_message;
                 queue_tail[p] = queue_tail[p] + 1;
             end
 
-            if (port_up[p] && may_send[p] && queue_tail[p] != queue_head[p]) begin
+            if (port_up[p] && aligned[p] && may_send[p] && queue_tail[p] != queue_head[p]) begin
                 if (send_wait[p] == 0) begin
                     k = link_queue[p][queue_head[p] % 64];
                     queue_head[p] = queue_head[p] + 1;
@@ -153,9 +157,10 @@ module keeper_tb;
     // ========================================================================
 
     // Pushes only into a free place, as steer's reservation does
-    integer produced = 0;
-    integer produce  = 0;
-    integer waited   = 0;
+    integer produced    = 0;
+    integer wait_cycles = 0;
+    integer produce     = 0;
+    integer waited      = 0;
 
     always @(negedge clk) begin
         push = 1'b0;
@@ -179,16 +184,24 @@ module keeper_tb;
     task produce_until(input integer total);
         begin
             produce = total;
-            while (produced < total) @(negedge clk);
+            wait_cycles = 0;
+            while (produced < total && wait_cycles < 50000) begin
+                @(negedge clk);
+                wait_cycles = wait_cycles + 1;
+            end
+            if (produced < total) begin
+                fail("producer held on a full keeper with a port able to send");
+                produced = total;
+            end
         end
     endtask
 
     task drain;
         begin
-            k = 0;
-            while (count != 7'd0 && k < 20000) begin
+            wait_cycles = 0;
+            while (count != 7'd0 && wait_cycles < 20000) begin
                 @(negedge clk);
-                k = k + 1;
+                wait_cycles = wait_cycles + 1;
             end
             if (count != 7'd0)
                 fail("keeper did not drain with a port up");
@@ -199,7 +212,7 @@ module keeper_tb;
     // Scenarios
     // ========================================================================
 
-    integer m, missing;
+    integer m, missing, stall_start, stall_port, moved;
 
     initial begin
         repeat (5) @(negedge clk);
@@ -252,6 +265,53 @@ module keeper_tb;
         produce_until(1200);
         drain;
 
+        // Port 0 comes up with its receive half unaligned while port 1 is
+        // down, so its transmit link sends training words only, then port 1
+        // rejoins and must carry every message
+        port_down(0);
+        port_down(1);
+        aligned[0] = 1'b0;
+        port_rejoin(0);
+        produce_until(1230);
+        port_rejoin(1);
+        produce_until(1500);
+        drain;
+        aligned[0] = 1'b1;
+        drain;
+
+        // The active port stays up and aligned but stops sending with
+        // messages handed over, and the other port must take them within
+        // the stall bound
+        produce_until(1520);
+        stall_port = dut.active;
+        may_send[stall_port] = 1'b0;
+        stall_start = cycle;
+        moved = 0;
+        produce = 1600;
+        while (!moved && cycle - stall_start < 2000) begin
+            @(negedge clk);
+            if (hand_valid[1 - stall_port])
+                moved = cycle - stall_start;
+        end
+        if (!moved)
+            fail("no handover to the other port after the active port stalled");
+        else if (moved > 300)
+            fail("handover to the other port later than the stall bound");
+        produce_until(1600);
+        drain;
+
+        // The stalled port becomes active again with its old messages still
+        // queued, then resumes. Its sent count must not free later messages.
+        port_down(1 - stall_port);
+        produce_until(1640);
+        repeat (200) @(negedge clk);
+        may_send[stall_port] = 1'b1;
+        produce_until(1700);
+        drain;
+        port_rejoin(1 - stall_port);
+        produce_until(1800);
+        drain;
+
         // Every message must have reached the peer at least once
         repeat (600) @(negedge clk);
         missing = 0;
@@ -262,7 +322,8 @@ module keeper_tb;
             $display("ERROR: %0d of %0d message dones never reached the peer", missing, produced);
             errors = errors + 1;
         end
-        $display("%0d message dones, %0d repeats, %0d cycles of producer wait", produced, repeats, waited);
+        $display("%0d message dones, %0d repeats, %0d cycles of producer wait, stall handover after %0d cycles",
+                 produced, repeats, waited, moved);
 
         if (errors == 0)
             $display("PASS keeper_tb");

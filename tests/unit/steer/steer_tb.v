@@ -410,6 +410,7 @@ module steer_tb;
         .kept_valid           (kept_valid),
         .kept_message         (kept_message),
         .kept_sent            (kept_sent),
+        .kept_sending         (port_up),
         .reg_valid            (reg_valid),
         .reg_write            (reg_write),
         .reg_address          (reg_address),
