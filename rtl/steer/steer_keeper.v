@@ -4,8 +4,7 @@
 
 module steer_keeper #(
     parameter DEPTH_LOG2 = 6,
-    parameter IN_FLIGHT  = 14,
-    parameter STALL      = 255
+    parameter IN_FLIGHT  = 14
 ) (
     input  wire                core_clk,
     input  wire                core_reset,
@@ -27,163 +26,138 @@ module steer_keeper #(
     // Store
     // ========================================================================
 
-    // Positions run modulo 256. Every message from head to tail is held,
-    // the ones from head to hand have been handed to the active port.
+    // Positions run modulo 256. Every message from head to tail is held.
+    // Each port that can send is handed every held message in order, and
+    // the first port to have sent a message frees it.
     reg  [18:0] memory [0:(1<<DEPTH_LOG2)-1];
     reg  [7:0]  tail;
     reg  [7:0]  head;
-    reg  [7:0]  hand;
 
     always @(posedge core_clk)
         if (push)
             memory[tail[DEPTH_LOG2-1:0]] <= push_message;
 
-    // ========================================================================
-    // Handed counts
-    // ========================================================================
+    // A message counts as delivered only once its count is 128 to 255
+    // cycles old. A port whose clock stops is marked down within about 70
+    // cycles, and its last words before the stop may never reach the peer.
+    reg  [6:0] age_timer;
+    reg        phase;
 
-    // Messages handed to each port, in the scale of its sent count. A port
-    // left while it stays up keeps the messages it was handed and still
-    // sends them, so its sent count maps to positions only through this.
-    reg  [7:0] handed_zero;
-    reg  [7:0] handed_one;
+    always @(posedge core_clk) begin
+        age_timer <= core_reset ? 7'd0 : age_timer + 7'd1;
+        phase     <= core_reset ? 1'b0 : !phase;
+    end
 
     // ========================================================================
-    // Active port
+    // Ports
     // ========================================================================
 
     // A port can send only while it is up and its transmit link is past
     // training. A port that is up with its receive half unaligned sends
     // training words only.
-    reg        live;
-    reg        active;
-    reg  [7:0] offset;
-    reg        left_valid;
-    reg        left;
-    reg        stalled;
+    wire [1:0] able = port_up & port_sending;
 
-    wire [1:0] able      = port_up & port_sending;
-    wire [7:0] sent_zero = sent_count[7:0];
-    wire [7:0] sent_one  = sent_count[15:8];
-    wire [7:0] sent_now  = active ? sent_one : sent_zero;
-    wire [7:0] handed    = active ? handed_one : handed_zero;
-    wire       choose    = able == 2'b11 ? left_valid && !left : !able[0];
-    wire [7:0] sent_new  = choose ? sent_one : sent_zero;
-    wire [7:0] handed_new = choose ? handed_one : handed_zero;
+    wire [1:0] give;
+    wire [7:0] free_advance [0:1];
+    wire [1:0] free_valid;
+    wire [7:0] head_next;
 
-    wire       move      = stalled && able[!active];
-    wire       lost      = live && (!able[active] || move);
-    wire       start     = !live && able != 2'b00;
+    genvar p;
+    generate
+        for (p = 0; p < 2; p = p + 1) begin : port
 
-    // A message counts as delivered only once its count is 128 to 255
-    // cycles old. A port whose clock stops is marked down within about 70
-    // cycles, and its last words before the stop may never reach the peer.
-    reg  [6:0] age_timer;
-    reg  [7:0] aged_first;
-    reg  [7:0] aged_second;
+            // The handed count is kept in the scale of the port's sent
+            // count. A port that stops sending while it stays up keeps its
+            // queued messages and sends them later, so its sent count maps
+            // to positions only through this count.
+            reg  [7:0] hand;
+            reg  [7:0] handed;
+            reg  [7:0] offset;
+            reg        live;
+            reg  [7:0] aged_first;
+            reg  [7:0] aged_second;
 
-    always @(posedge core_clk) begin
-        age_timer <= core_reset ? 7'd0 : age_timer + 7'd1;
-        if (start) begin
-            aged_first  <= sent_new;
-            aged_second <= sent_new;
-        end else if (age_timer == 7'd127) begin
-            aged_first  <= sent_now;
-            aged_second <= aged_first;
+            wire [7:0] sent      = sent_count[8*p +: 8];
+            wire [7:0] in_flight = handed - sent;
+            wire       start     = !live && able[p];
+
+            // A port left behind the head skips the messages already freed
+            wire [7:0] hand_from = hand - head <= tail - head ? hand : head;
+
+            assign give[p] = live && able[p] && phase == p && hand_from != tail
+                             && in_flight < IN_FLIGHT;
+
+            // An aged count that maps before the head frees nothing
+            wire [7:0] aged_position = aged_second + offset;
+            assign free_advance[p] = aged_position - head;
+            assign free_valid[p]   = live && able[p] && free_advance[p] <= hand_from - head;
+
+            always @(posedge core_clk) begin
+                if (start) begin
+                    aged_first  <= sent;
+                    aged_second <= sent;
+                end else if (age_timer == 7'd127) begin
+                    aged_first  <= sent;
+                    aged_second <= aged_first;
+                end
+            end
+
+            // A port that is down has an empty kept queue, and a core reset
+            // clears every count
+            always @(posedge core_clk)
+                if (core_reset || !port_up[p])
+                    handed <= sent;
+                else if (give[p])
+                    handed <= handed + 8'd1;
+
+            always @(posedge core_clk)
+                if (core_reset) begin
+                    live   <= 1'b0;
+                    hand   <= 8'd0;
+                    offset <= 8'd0;
+                end else if (live && !able[p])
+                    live <= 1'b0;
+                else if (start) begin
+                    live   <= 1'b1;
+                    hand   <= head_next;
+                    offset <= head_next - handed;
+                end else begin
+                    hand   <= hand_from + {7'd0, give[p]};
+                    offset <= hand_from - handed;
+                end
         end
-    end
+    endgenerate
 
     // ========================================================================
-    // Stall watch
+    // Release
     // ========================================================================
 
-    // The active port is left for the other one once its count has stood
-    // still for STALL + 1 cycles with messages handed and not counted
-    wire [7:0] in_flight = handed - sent_now;
-    reg  [7:0] sent_last;
-    reg  [7:0] stall_timer;
-
-    always @(posedge core_clk) begin
-        sent_last <= sent_now;
-        if (core_reset || !live || in_flight == 8'd0 || sent_now != sent_last) begin
-            stall_timer <= 8'd0;
-            stalled     <= 1'b0;
-        end else if (stall_timer != STALL[7:0])
-            stall_timer <= stall_timer + 8'd1;
-        else
-            stalled <= 1'b1;
-    end
-
-    // ========================================================================
-    // Handover and release
-    // ========================================================================
-
-    // The kept queue has 16 places and the count trails it, so at most
-    // IN_FLIGHT messages are handed over and not yet counted. Messages
-    // left in the queue of a port that stayed up count against it too.
-    wire give = live && able[active] && hand != tail && in_flight < IN_FLIGHT;
-
-    // The aged count of a port that still holds messages from an earlier
-    // turn maps before head, and those are never freed again
-    wire [7:0] aged_position = aged_second + offset;
-    wire [7:0] aged_advance  = aged_position - head;
-    wire       aged_valid    = aged_advance <= hand - head;
-
+    wire       take_one  = free_valid[1] && (!free_valid[0] || free_advance[1] > free_advance[0]);
+    wire [7:0] advance   = take_one ? free_advance[1] : free_valid[0] ? free_advance[0] : 8'd0;
     wire [7:0] tail_next = tail + {7'd0, push};
-    wire [7:0] head_next = live && !lost && aged_valid ? aged_position : head;
 
-    always @(posedge core_clk) begin
+    assign head_next = head + advance;
+
+    always @(posedge core_clk)
         if (core_reset) begin
-            tail       <= 8'd0;
-            head       <= 8'd0;
-            hand       <= 8'd0;
-            live       <= 1'b0;
-            active     <= 1'b0;
-            offset     <= 8'd0;
-            left_valid <= 1'b0;
-            left       <= 1'b0;
-            count      <= {(DEPTH_LOG2+1){1'b0}};
+            tail  <= 8'd0;
+            head  <= 8'd0;
+            count <= {(DEPTH_LOG2+1){1'b0}};
         end else begin
             tail  <= tail_next;
             head  <= head_next;
             count <= tail_next - head_next;
-
-            if (lost) begin
-                live <= 1'b0;
-                hand <= head;
-                if (move) begin
-                    left_valid <= 1'b1;
-                    left       <= active;
-                end
-            end else if (start) begin
-                live   <= 1'b1;
-                active <= choose;
-                offset <= head - handed_new;
-            end else if (give)
-                hand <= hand + 8'd1;
-
-            if (left_valid && !able[left])
-                left_valid <= 1'b0;
         end
-    end
 
-    // A port that is down has an empty kept queue, and a core reset clears
-    // every count
-    always @(posedge core_clk) begin
-        if (core_reset || !port_up[0])
-            handed_zero <= sent_zero;
-        else if (give && !active)
-            handed_zero <= handed_zero + 8'd1;
+    // ========================================================================
+    // Handover
+    // ========================================================================
 
-        if (core_reset || !port_up[1])
-            handed_one <= sent_one;
-        else if (give && active)
-            handed_one <= handed_one + 8'd1;
-    end
+    wire [7:0] hand_position = phase ? port[1].hand_from : port[0].hand_from;
 
     always @(posedge core_clk) begin
-        hand_valid   <= give && !core_reset ? (active ? 2'b10 : 2'b01) : 2'b00;
-        hand_message <= memory[hand[DEPTH_LOG2-1:0]];
+        hand_valid   <= core_reset ? 2'b00 : give;
+        hand_message <= memory[hand_position[DEPTH_LOG2-1:0]];
     end
 
 endmodule

@@ -68,6 +68,7 @@ module keeper_tb;
     integer     sent_raw   [0:1];
     integer     send_wait  [0:1];
     reg         may_send   [0:1];
+    reg  [1:0]  broken     = 2'b00;
     reg  [7:0]  sent_delay [0:1][0:4];
     integer     sent_time  [0:1][0:255];
     reg  [18:0] sent_what  [0:1][0:255];
@@ -110,7 +111,8 @@ module keeper_tb;
                     queue_head[p] = queue_head[p] + 1;
                     if (delivered[k] > 0)
                         repeats = repeats + 1;
-                    delivered[k] = delivered[k] + 1;
+                    if (!broken[p])
+                        delivered[k] = delivered[k] + 1;
                     sent_time[p][sent_raw[p] % 256] = cycle;
                     sent_what[p][sent_raw[p] % 256] = k;
                     sent_raw[p]  = sent_raw[p] + 1;
@@ -279,11 +281,10 @@ module keeper_tb;
         aligned[0] = 1'b1;
         drain;
 
-        // The active port stays up and aligned but stops sending with
-        // messages handed over, and the other port must take them within
-        // the stall bound
+        // Port 0 stays up and aligned but stops sending with messages handed
+        // over, and port 1 must still carry them
         produce_until(1520);
-        stall_port = dut.active;
+        stall_port = 0;
         may_send[stall_port] = 1'b0;
         stall_start = cycle;
         moved = 0;
@@ -300,8 +301,8 @@ module keeper_tb;
         produce_until(1600);
         drain;
 
-        // The stalled port becomes active again with its old messages still
-        // queued, then resumes. Its sent count must not free later messages.
+        // The stalled port is left alone with its old messages still queued,
+        // then resumes. Its sent count must not free later messages.
         port_down(1 - stall_port);
         produce_until(1640);
         repeat (200) @(negedge clk);
@@ -310,6 +311,16 @@ module keeper_tb;
         drain;
         port_rejoin(1 - stall_port);
         produce_until(1800);
+        drain;
+
+        // Port 0's transmit pairs fail while its receive pairs work, so its
+        // link counts every message and none reaches the peer. Port 1 is
+        // handed every message too and must deliver it.
+        broken[0] = 1'b1;
+        produce_until(2100);
+        drain;
+        broken[0] = 1'b0;
+        produce_until(2200);
         drain;
 
         // Every message must have reached the peer at least once

@@ -527,9 +527,10 @@ module steer_tb;
             if (ack_msg[25:24] == 2'b10) dones[a_id] = dones[a_id] + 1;
         end
 
-    // Transmit links that send every kept message done as it is handed over
+    // Transmit links that send every kept message done as it is handed over.
+    // Both ports are handed each one, and port 0's copy is counted.
     always @(posedge clk) begin
-        if (kept_valid != 2'b00)
+        if (kept_valid[0])
             dones[kept_message[18:6]] = dones[kept_message[18:6]] + 1;
         if (kept_valid[0] && port_up[0])
             kept_sent[7:0] <= kept_sent[7:0] + 8'd1;
