@@ -528,8 +528,8 @@ Domain    Also asserted by                  Effect on traffic
 ========= ================================= =====================================================================================
 fab0      clock monitor down, ULC lock      Port 0 goes down (section 4.2). Its unread packets are dropped unacknowledged
           loss, fab0_enable = 0             and its queued acknowledgments, credits and retransmit requests are discarded.
-                                            The message-done keeper sends the message dones that port 0 had not sent on
-                                            port 1, or on the first port to come up. Port 1, the host link and open
+                                            The message-done keeper frees the message dones that port 0 had not sent
+                                            through port 1, or through the first port able to send. Port 1, the host link and open
                                             messages continue. Messages that lose packets time out incomplete unless the
                                             sender resends them after the port rejoins.
 fab1      clock monitor down, LLC lock      As fab0, for port 1.
@@ -568,9 +568,10 @@ or when its reset is written. The core half then acts in this order:
    FIFO RAM.
 2. Every other packet of the port's receive FIFOs is dropped without
    acknowledgment, and pushes to the port's acknowledgment queue are
-   discarded. The message-done keeper hands every message done that it
-   still holds to the other port, if that port is up, and otherwise waits
-   for a port to come up (Receive-Steering Image Specification, section 4).
+   discarded. The message-done keeper has handed every message done that it
+   still holds to the other port as well, if that port can send, and
+   otherwise waits for a port able to send (Receive-Steering Image
+   Specification, section 4).
 3. The core halves of the port's crossings are held in reset, and the port's PLL
    is reset.
 
@@ -680,7 +681,7 @@ Core streams             every ready of a unit in reset is low
 Host queue               not ready while the host link is down, except post credits
 Acknowledgment queue     pushes towards a port that is down are discarded
 Kept message-done queue  nothing is pushed towards a port that is down. The keeper holds its
-                         messages until a port is up and has sent them
+                         messages until a port able to send has sent them
 Free-slot offer          not valid while the SRAM domain is in reset
 ======================== ===================================================================
 
@@ -763,11 +764,12 @@ message done and completion of one message   The order at the pins is free. The 
                                              fabric and the completion through the host queue, so under host
                                              back-pressure the message done arrives first. The completion
                                              follows every write of its message.
-message done in the keeper and its port      The keeper hands the message done again to the other port, or to
-going down                                   the first port to come up, unless the sent count passed it at
-                                             least 128 core cycles before the port went down. A copy sent just
+message done in the keeper and its port      While both ports can send, the keeper hands the message done to
+going down                                   both, so it normally reaches the sender once on each. Otherwise the
+                                             first port able to send is handed it, unless a sent count passed it
+                                             at least 128 core cycles before the port went down. A copy sent just
                                              before can reach the sender too, so the sender may receive the
-                                             message done twice, on one port or on both.
+                                             message done twice on one port.
 ============================================ ====================================================================
 
 5.3 Match engine

@@ -148,8 +148,9 @@ following:
 * the message-done keeper (Receive-Steering Image Specification, section 4).
   The model sends the message done of an expiry, a replayed packet and a last
   park done to both ports and discards it towards a port that is down, and
-  its one port loss never takes both ports down, so the keeper's handover,
-  its sent count and its wait for a place are not model-checked. The
+  its one port loss never takes both ports down, so the keeper's handover to
+  each port that can send, its sent counts and its wait for a place are not
+  model-checked. The
   keeper_tb unit testbench runs the keeper against two transmit-link
   stand-ins through port losses instead
 

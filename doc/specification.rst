@@ -257,49 +257,94 @@ the keeper too, with the result or, with parks in flight, with the last park
 done. The sender reuses a message ID only after its message done.
 
 The keeper holds each such message done on core_clk until a port has sent
-it. It hands its messages to one port at a time, the active port, which stays
-active as long as it is up. That port's transmit link queues them in a kept
-queue of 16 places in LUT RAM and sends them ahead of its acknowledgment
-queue. The transmit link counts the kept messages whose second word it has
-sent, and a Gray synchronizer carries the count to core_clk. The keeper
-compares that count with the count at which it handed each message over and
-frees a message once the count has passed it for at least 128 core cycles
-(1.7 us). The wait covers the 64 core cycles in which the clock monitor
-finds a stopped clock (section 2.2), so a message sent in the last words
-before a port's clock stops is not taken as delivered. When the active port
-goes down, the keeper hands every message it still holds to the other port,
-if that port is up, or else to the first port that comes up. At most 14 messages
-are handed over and not yet counted as sent, so the kept queue never fills.
+it. A port can send while it is up and its transmit link is past training,
+a state that a two-flop synchronizer carries to core_clk. Being up is not
+enough, because port_control marks a port up before its receive half is
+aligned, and the transmit link sends training words only until it is. The
+keeper hands every message it holds, oldest first, to each port that can
+send. That port's transmit link queues them in a kept queue of 16 places in
+LUT RAM and sends them ahead of its acknowledgment queue. The two ports take
+the keeper's read port on alternate core cycles. The transmit link counts
+the kept messages whose second word it has sent, and a Gray synchronizer
+carries the count to core_clk. For each port the keeper counts the messages
+handed over in the scale of that sent count, and it frees a message once
+either port's count has passed it for at least 128 core cycles (1.7 us).
+The wait covers the 64 core cycles in which the clock monitor finds a
+stopped clock (section 2.2), so a message sent in the last words before a
+port's clock stops is not taken as delivered. At most 14 messages are handed
+to a port and not yet counted as sent, so the kept queue never fills.
 
-A message done can therefore reach the sender twice, when the active port
-sent it shortly before going down and the keeper hands it over again. A
+A port that stops sending while it stays up keeps the messages it was handed
+in its kept queue and sends them once it can send again. Its count then
+passes only positions that are already free, so it frees nothing. Meanwhile
+the other port, if it can send, has been handed the same messages and frees
+each of them on its own count within the lifetime given below, so a stalled
+port holds back no message and no time-out is needed to leave it. A port that
+goes down loses its kept queue, and its count restarts at zero before it is
+up again. When no port can send, the first port that can is handed every
+held message.
+
+A message done can therefore reach the sender more than once. While both
+ports can send, each kept message done normally leaves on both, and a port
+that goes down shortly after sending one leaves it to be handed again. A
 repeat is harmless, because the sender already receives a repeated message
 done for every later packet of a completed generation (outcome 9 of section
 8.2), and every message done carries its generation. Assumed: a sender acts
 on a message done only when its generation is the current one of its ID, so
 a repeat never frees a newer use of the ID.
 
-The keeper holds 64 messages in LUT RAM. With a port up, a message stays in it
-from its push until it is freed for at most 14 fab_clk cycles on the port (5
-for the crossing into the kept queue, 1 for a message already on the wire, 4
-for a retransmit request and a credit message ahead of it, 2 for its own words
-and 2 for the count and Gray registers) and 261 core cycles (2 for the
-handover, 3 for the count's synchronizer and register, up to 255 for the wait
-and 1 for the free), 3.64 us in all. Replay and timer completions arrive at
-most 1.3 M times/s per port (below), 2.6 M/s from both ports, which keeps 9.5
-messages in the keeper. Its 64 places carry 64 / 3.64 us = 17.6 M/s, 6.8 times
-that rate and 92% of the peak message rate of section 11.1, 19.05 M/s.
+The keeper holds 64 messages in LUT RAM. With a port able to send, a message
+stays in it from its push until it is freed for at most 14 fab_clk cycles on
+the port (5 for the crossing into the kept queue, 1 for a message already on
+the wire, 4 for a retransmit request and a credit message ahead of it, 2 for
+its own words and 2 for the count and Gray registers) and 262 core cycles (3
+for the handover with the wait for the port's turn, 3 for the count's
+synchronizer and register, up to 255 for the wait and 1 for the free), 3.66
+us in all. Replay and timer completions arrive at most 1.3 M times/s per port
+(below), 2.6 M/s from both ports, which keeps 9.5 messages in the keeper. Its
+64 places carry 64 / 3.66 us = 17.5 M/s, 6.7 times that rate and 92% of the
+peak message rate of section 11.1, 19.05 M/s.
+
+With both ports able to send, the slower one must be handed a message before
+the faster one frees it, or the message leaves on one port only. Apart from
+retransmit requests, a port sends a kept message at least every 4 fab_clk
+cycles (21.4 M/s) and at most every 2 (42.86 M/s). Over the 64 messages that
+the keeper holds, the slower port therefore falls behind by at most
+64 / 21.4 M/s - 64 / 42.86 M/s = 1.49 us, which is less than the 1.7 us wait.
 
 Replayed packets, match results, park dones and timer expiries, the operations
 that can bring such a message done, enter the pipeline only with a keeper
 place reserved, as for every other queue (section 8.5), so when the keeper is
 full they wait. The keeper frees places only through a port's transmit link,
-which depends on no core unit, so the wait cannot deadlock. While both ports
-are down the keeper fills and those operations wait, with the timer sweep
-stopped behind its waiting expiry, so the epoch stands still and the remaining
-messages time out only after a port is up again. No packet arrives then, and
-headers, which need no keeper place, still pass. Once a port is up it frees at
-least 64 messages every 3.64 us.
+which depends on no core unit, so the wait cannot deadlock. While no port can
+send, the keeper fills and those operations wait, and the timer sweep stops
+behind its waiting expiry. No packet arrives then, and headers, which need no
+keeper place, still pass. Once a port can send it frees at least 64 messages
+every 3.66 us.
+
+The epoch counter runs on while the sweep stands (section 8.4), so the
+entries not yet visited keep ageing. When the sweep moves on, an entry whose
+age has reached 16,384 epochs reads as its age modulo 16,384. It expires at
+that visit if the reduced age is at least TIMEOUT, and otherwise TIMEOUT
+minus the reduced age epochs later. Every entry therefore expires within
+TIMEOUT + 1 epochs of the sweep moving on, and one whose age wrapped expires
+16,384 epochs (1.79 s) later than its age alone would give. For example, with
+TIMEOUT at 9,155 epochs (1.0 s), more open messages than the keeper holds and
+both ports down for 2.0 s (18,310 epochs), the entries not yet visited read
+1,926 epochs when a port returns. They expire 7,229 epochs (0.79 s) later,
+2.79 s after their first packets. No completion is lost.
+
+Transmit messages carry no check code, so a bit error in the words of a
+message done reaches the sender unchecked and the message done is lost. A
+flipped ID or generation bit can also give the sender a message done for
+another of its open messages. The loss is a limit of the link. It holds for
+every message done from the acknowledgment queue, which leaves once on one
+port, and for a kept message done while only one port can send. With message
+dones taking 9.52 M x 28 bits/s of a port's link and an assumed bit error
+rate of 10^-12, one is hit about every 1.0 h per port. A port whose transmit
+pairs fail while its receive pairs work also loses every kept message done
+while it is the only port that can send, because its link counts each of them
+as sent.
 
 The message done and the message's completion leave through different
 queues, the first towards the fabric and the second through the host queue
@@ -312,8 +357,9 @@ The link carries 42.86 M messages/s. A port sends at most one acknowledgment
 and one credit message per packet and one message done per message. The worst
 case is 0-byte single-packet messages, 9.52 M/s per port, which gives
 28.6 M messages/s (67%). Packets shorter than 256 bytes can only end a
-message, so a replay or timer completion of the other port's messages arrives
-through the keeper at most 1.3 M times/s, and no mix exceeds 73%.
+message, so replay and timer completions arrive through the keeper at most
+1.3 M times/s per port. Each port that can send carries the kept message
+dones of both ports, so no mix exceeds (28.6 + 2.6) / 42.86 = 73%.
 
 5 Packet formats
 ================
@@ -789,7 +835,7 @@ it, so no receive is lost.
 
 The sweep reads one timer RAM entry per core cycle, so each entry once per
 8,192 cycles. That period is the epoch, 109.2 us, and a 16-bit epoch counter
-advances when the sweep wraps. A timer word holds bits 13:0 of the start
+advances every 8,192 core cycles, whether the sweep moves or not. A timer word holds bits 13:0 of the start
 epoch, the active bit (bit 14) and five check bits (bits 19:15). An entry
 expires when it is active and (epoch - start) mod 16,384 is at least TIMEOUT
 at its visit. A message therefore expires between TIMEOUT - 1 and TIMEOUT + 1

@@ -181,7 +181,7 @@ completion after writes         a completion arrives before every write of its m
 acknowledgments                 the multiset per port differs from the model (strict), or an
                                 acknowledgment has no committed packet behind it (relaxed)
 message done                    missing for a completed message, or timed-out flag wrong. A message
-                                done from the keeper may come on either port
+                                done from the keeper may come on either port or on both
 post credits                    a context holds more than 16, or other than 16 at the end, or
                                 (post_credits) the grant at link up differs from the case's figure
 post stall                      (post_stall=0) a post waited for its credit in the measured window
