@@ -308,7 +308,8 @@ Acknowledgments and message-done       core to fab0/fab1         async_fifo ackn
 Kept message dones                     core to fab0/fab1         async_fifo kept queue in LUT RAM
 Kept message dones sent                fab0/fab1 to core         Gray count through sync_gray
 Link event counts, expected sequence   fab0/fab1 to core         sync_event, Gray count through sync_gray
-Link levels (aligned, granted, up)     fab0/fab1 and core        level through sync_bit into the receiving domain
+Link levels (aligned, granted, up)     fab0/fab1 and core        level through sync_bit into the receiving domain,
+                                                                 the transmit link's sending state among them
 Host transmit queue                    core to host_tx           async_fifo, transaction count through sync_gray
 Host receive commands                  host_rx to core           async_fifo
 Host link up                           host_rx to core, host_tx  sync_bit, once into core_clk in host_rx for host_tx,

@@ -297,13 +297,14 @@ The keeper holds 64 messages in LUT RAM. With a port able to send, a message
 stays in it from its push until it is freed for at most 14 fab_clk cycles on
 the port (5 for the crossing into the kept queue, 1 for a message already on
 the wire, 4 for a retransmit request and a credit message ahead of it, 2 for
-its own words and 2 for the count and Gray registers) and 262 core cycles (3
+its own words and 2 for the count and Gray registers) and 264 core cycles (3
 for the handover with the wait for the port's turn, 3 for the count's
-synchronizer and register, up to 255 for the wait and 1 for the free), 3.66
-us in all. Replay and timer completions arrive at most 1.3 M times/s per port
-(below), 2.6 M/s from both ports, which keeps 9.5 messages in the keeper. Its
-64 places carry 64 / 3.66 us = 17.5 M/s, 6.7 times that rate and 92% of the
-peak message rate of section 11.1, 19.05 M/s.
+synchronizer and register, up to 255 for the wait, 1 for the sent position
+and 2 for the free, which is found in one cycle and applied in the next),
+3.68 us in all. Replay and timer completions arrive at most 1.3 M times/s per
+port (below), 2.6 M/s from both ports, which keeps 9.6 messages in the
+keeper. Its 64 places carry 64 / 3.68 us = 17.4 M/s, 6.7 times that rate and
+91% of the peak message rate of section 11.1, 19.05 M/s.
 
 With both ports able to send, the slower one must be handed a message before
 the faster one frees it, or the message leaves on one port only. Apart from
@@ -320,7 +321,7 @@ which depends on no core unit, so the wait cannot deadlock. While no port can
 send, the keeper fills and those operations wait, and the timer sweep stops
 behind its waiting expiry. No packet arrives then, and headers, which need no
 keeper place, still pass. Once a port can send it frees at least 64 messages
-every 3.66 us.
+every 3.68 us.
 
 The epoch counter runs on while the sweep stands (section 8.4), so the
 entries not yet visited keep ageing. When the sweep moves on, an entry whose

@@ -57,10 +57,13 @@ module steer_keeper #(
     // training words only.
     wire [1:0] able = port_up & port_sending;
 
+    // Head moves only in phase 1, by an advance found in phase 0
+    reg  [7:0] advance;
+    wire [7:0] head_next = phase ? head + advance : head;
+
     wire [1:0] give;
     wire [7:0] free_advance [0:1];
     wire [1:0] free_valid;
-    wire [7:0] head_next;
 
     genvar p;
     generate
@@ -72,25 +75,18 @@ module steer_keeper #(
             // to positions only through this count.
             reg  [7:0] hand;
             reg  [7:0] handed;
-            reg  [7:0] offset;
             reg        live;
             reg  [7:0] aged_first;
             reg  [7:0] aged_second;
+            reg  [7:0] sent_position;
+            reg        sent_live;
 
             wire [7:0] sent      = sent_count[8*p +: 8];
             wire [7:0] in_flight = handed - sent;
             wire       start     = !live && able[p];
 
-            // A port left behind the head skips the messages already freed
-            wire [7:0] hand_from = hand - head <= tail - head ? hand : head;
-
-            assign give[p] = live && able[p] && phase == p && hand_from != tail
+            assign give[p] = live && able[p] && phase == p && hand != tail
                              && in_flight < IN_FLIGHT;
-
-            // An aged count that maps before the head frees nothing
-            wire [7:0] aged_position = aged_second + offset;
-            assign free_advance[p] = aged_position - head;
-            assign free_valid[p]   = live && able[p] && free_advance[p] <= hand_from - head;
 
             always @(posedge core_clk) begin
                 if (start) begin
@@ -102,6 +98,17 @@ module steer_keeper #(
                 end
             end
 
+            // Every message before this position has been sent and aged. A
+            // port still holding messages of an earlier turn maps before the
+            // head, which frees nothing.
+            always @(posedge core_clk) begin
+                sent_position <= hand - (handed - aged_second);
+                sent_live     <= live && able[p];
+            end
+
+            assign free_advance[p] = sent_position - head;
+            assign free_valid[p]   = sent_live && !free_advance[p][7];
+
             // A port that is down has an empty kept queue, and a core reset
             // clears every count
             always @(posedge core_clk)
@@ -110,21 +117,22 @@ module steer_keeper #(
                 else if (give[p])
                     handed <= handed + 8'd1;
 
+            // A port left behind the head skips the messages already freed
+            wire behind = phase && hand - head < advance;
+
             always @(posedge core_clk)
                 if (core_reset) begin
-                    live   <= 1'b0;
-                    hand   <= 8'd0;
-                    offset <= 8'd0;
+                    live <= 1'b0;
+                    hand <= 8'd0;
                 end else if (live && !able[p])
                     live <= 1'b0;
                 else if (start) begin
-                    live   <= 1'b1;
-                    hand   <= head_next;
-                    offset <= head_next - handed;
-                end else begin
-                    hand   <= hand_from + {7'd0, give[p]};
-                    offset <= hand_from - handed;
-                end
+                    live <= 1'b1;
+                    hand <= head_next;
+                end else if (behind)
+                    hand <= head_next;
+                else if (give[p])
+                    hand <= hand + 8'd1;
         end
     endgenerate
 
@@ -132,11 +140,15 @@ module steer_keeper #(
     // Release
     // ========================================================================
 
-    wire       take_one  = free_valid[1] && (!free_valid[0] || free_advance[1] > free_advance[0]);
-    wire [7:0] advance   = take_one ? free_advance[1] : free_valid[0] ? free_advance[0] : 8'd0;
-    wire [7:0] tail_next = tail + {7'd0, push};
+    wire take_one = free_valid[1] && (!free_valid[0] || free_advance[1] > free_advance[0]);
 
-    assign head_next = head + advance;
+    always @(posedge core_clk)
+        if (core_reset || phase)
+            advance <= 8'd0;
+        else
+            advance <= take_one ? free_advance[1] : free_valid[0] ? free_advance[0] : 8'd0;
+
+    wire [7:0] tail_next = tail + {7'd0, push};
 
     always @(posedge core_clk)
         if (core_reset) begin
@@ -153,7 +165,7 @@ module steer_keeper #(
     // Handover
     // ========================================================================
 
-    wire [7:0] hand_position = phase ? port[1].hand_from : port[0].hand_from;
+    wire [7:0] hand_position = phase ? port[1].hand : port[0].hand;
 
     always @(posedge core_clk) begin
         hand_valid   <= core_reset ? 2'b00 : give;

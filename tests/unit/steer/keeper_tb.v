@@ -323,6 +323,15 @@ module keeper_tb;
         produce_until(2200);
         drain;
 
+        // Port 0 stays up and aligned but sends nothing for 600 messages,
+        // more than the positions wrap, while port 1 carries them
+        may_send[0] = 1'b0;
+        produce_until(2800);
+        drain;
+        may_send[0] = 1'b1;
+        produce_until(2900);
+        drain;
+
         // Every message must have reached the peer at least once
         repeat (600) @(negedge clk);
         missing = 0;
