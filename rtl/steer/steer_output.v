@@ -167,6 +167,7 @@ module steer_output (
     reg          request_valid;
     reg          request_committed;
     reg          request_normal;
+    reg          request_single;
     reg  [177:0] request;
 
     wire        request_write    = request[176];
@@ -210,7 +211,7 @@ module steer_output (
 
     // Offer and acceptance into the output register
     wire host_load    = !hq_valid || hq_ready;
-    wire single       = !request_write && (request_complete || request_overflow);
+    wire single       = request_single;
     wire offer_valid  = request_valid && (request_write ? host_beat_valid : single);
     wire accept       = offer_valid && host_load;
     wire accept_last  = accept && (!request_write || host_beat_head[128]);
@@ -227,6 +228,14 @@ module steer_output (
     assign normal_return = displace;
     assign normal_commit = accept && !request_committed && request_normal;
     assign host_flush    = displace;
+
+    // Transaction flags {write, complete, overflow}
+    wire [2:0] flags_next = priority_take                      ? priority_head[176:174]
+                          : normal_take                        ? normal_head[176:174]
+                          : accept_last && request_write       ? {1'b0, request[175:174]}
+                          : accept_last && request_complete    ? {request[176], 1'b0, request[174]}
+                          : accept_last                        ? {request[176:175], 1'b0}
+                          :                                      request[176:174];
 
     always @(posedge core_clk) begin
         if (core_reset) begin
@@ -257,16 +266,8 @@ module steer_output (
 
         // Each transaction of a request clears its flag as its last beat
         // is accepted
-        if (priority_take)
-            request[176:174] <= priority_head[176:174];
-        else if (normal_take)
-            request[176:174] <= normal_head[176:174];
-        else if (accept_last && request_write)
-            request[176] <= 1'b0;
-        else if (accept_last && request_complete)
-            request[175] <= 1'b0;
-        else if (accept_last)
-            request[174] <= 1'b0;
+        request[176:174] <= flags_next;
+        request_single   <= !flags_next[2] && (flags_next[1] || flags_next[0]);
         if (load || displace)
             request_normal <= !priority_valid;
 
