@@ -62,3 +62,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-21-link-up-route | trial place and route of seeds 1 and 2 at e73d530 and 4bb4871, after the first fixes | e73d530 fails core_clk at 74.05 and 73.09 MHz on host_rx's link-up flop driving host_tx's queue; with registered copies, seed 2 of 4bb4871 meets every clock (core_clk 77.04, sram_bus_clk 120.85 MHz) and seed 1 had not finished routing after 1,708 s |
 | 2026-12-21-release-run-ff879d6 | `make release` in a clean clone at ff879d6, the RTL after release 1.0's fixes | tb-x, coverage (96.4%), tb-gate and the soak pass within 16 minutes; tb_long_single_packet fails at 2.739 Gb/s with steer's request commitment at host_tx's take, which 752da5e takes out; seeds 2 and 3 meet every clock, seed 4 misses sram_bus_clk at 119.88 MHz, seed 1 had not routed after 3,254 s |
 | 2026-12-22-message-done-keeper | a 1,200-byte message parked on both ports with both ports reset during its replay, at af99a14 and 0efc214; tb-short-listed, soak, netlist checks and out-of-context steer and fabric_tx at 0efc214 | af99a14 never sends the message done, 0efc214 sends it on port 0 after the rejoin; 37 of 37 short cases pass; steer 110.30, 102.90, 115.35 MHz on seeds 1 to 3 (was 112.60, 111.53, 114.36), 682 LUT sites more, no EBR more |
+| 2026-12-22-keeper-review-rows | keeper_tb on the keepers of 15c288e, 4172211 and b1105b7 with planted copies; lint, unit benches, tb-short-listed and out-of-context steer (seeds 1 to 3) and fabric_tx at b1105b7 and 148544a | 15c288e fails keeper_tb with 21 errors (a port up and unaligned taken as active), 4172211 loses 300 of 2,200 dones to a port whose link counts what never arrives, b1105b7 passes; 37 of 37 short cases; steer 110.62, 102.59, 100.41 MHz at 148544a (b1105b7 missed seed 3 at 98.61), fabric_tx 173.55 and 163.05 MHz, no EBR more |
