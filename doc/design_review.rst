@@ -1022,7 +1022,7 @@ The cases that were worked without a fault are listed below.
 - The acknowledgment queue's discard window. A message done discarded at level
   481 and its acknowledgment pushed at level 480 are split, against the
   statement of section 4 that both are discarded or both queued. The queue
-  does not fill, though. A port needs at most 73% of its 42.86 M messages/s
+  does not fill, though. A port needs at most 83.8% of its 42.86 M messages/s
   (section 4), and it receives no packet, so it pushes no acknowledgment, until
   its receive half is aligned. A backlog that steer works off after XOFF is
   bounded by steer's 32 packet buffers and the port's FIFOs and credits, at

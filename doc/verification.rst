@@ -123,7 +123,7 @@ which gives the same outcome as processing it after the result.
 
 The model produces, per message generation, the set of host writes (address
 and data), the completion with every field of section 8.3, the number of
-message-done messages and whether they go to both ports. Per port it produces
+message-done messages and whether the message-done keeper sends them. Per port it produces
 the acknowledgments. It also gives post refusals, overflow-ring-empty
 transactions and counter figures.
 
@@ -195,8 +195,8 @@ completion                      any field differs from section 8.3, a completion
 completion after writes         a completion arrives before every write of its message
 acknowledgments                 the multiset per port differs from the model (strict), or an
                                 acknowledgment has no committed packet behind it (relaxed)
-message done                    missing for a completed message, timed-out flag wrong, or not on both
-                                ports after a timer completion
+message done                    missing for a completed message, or timed-out flag wrong. A message
+                                done from the keeper may come on either port or on both
 post credits                    a context holds more than 16, or other than 16 at the end, or
                                 (post_credits) the grant at link up differs from the case's figure
 post stall                      (post_stall=0) a post waited for its credit in the measured window
@@ -424,8 +424,8 @@ corrupt completion       one observed completion's cookie altered               
 dropped write            the stand-in drops one write                            fails as required
 ignored XOFF             the stand-in keeps sending after XOFF                   fails as required
 withheld credit          the stand-in withholds one flit of its first data grant fails as required
-timer message done       the stand-in sends a timer completion's message done    fails as required
-                         on port 0 only (tb_loop_directed)
+timer message done       the stand-in drops a timer completion's message done    fails as required
+                         on both ports (tb_loop_directed)
 forwarded clock edge     the stand-in's transmit clocks rise at bit 6            fails as required
 cell models              probe design, RTL against its synth_ecp5 netlist        pass, 20,000 comparisons
 CCU2C fault              carry taken from the wrong input                        fails as required
@@ -800,6 +800,8 @@ fabric header stream           core_clk, ingress      -       -       72, -, 20
 fabric data stream             core_clk, ingress      -       -       72, -, 22
 acknowledgment queue write     core_clk, core half    1       1       116, 1, 1
 acknowledgment queue read      fab_clk, link half     -       -       118, 54 to 192, 8
+kept message-done queue write  core_clk, core half    1       1       122, 1, 1 (*)
+kept message-done queue read   fab_clk, link half     -       -       124, 352, 4 (*)
 link events (7 per port)       core_clk, core         4       1       504, 4, 1
 acknowledgment and done sent   core_clk, core         4       1       144, 4, 1
 host_rx command FIFO write     host_rx_clk, link half 1       1       38, 1, 1
@@ -824,8 +826,10 @@ free-slot offer, steer's take  core_clk, SRAM domain  -       -       43, -, 1,2
 replay stream                  core_clk, ingress      -       -       36, -, 19
 ============================== ====================== ======= ======= ==============================
 
-No transfer was seen in cycle 1 at any port, because nothing aims traffic at
-an internal cycle. Ports that a fabric reset stops count every port-down
+The rows marked (*) give the figures of make tb-short-listed TB_JOBS=3 over
+its 37 cases with the RTL of 0efc214, in which 33 kept message dones were the
+first offer after a release. No transfer was seen
+in cycle 1 at any port, because nothing aims traffic at an internal cycle. Ports that a fabric reset stops count every port-down
 handshake, so they have more releases than the core-side ports.
 
 Each kind of check was seen to fail on a fault planted in a scratch copy of
@@ -843,6 +847,11 @@ match engine initializes one row longer         tb_short_reset_core    post stre
 host_tx takes a queue entry one cycle after it  tb_short_reset_host_tx host_tx queue read first offer not taken
 is first offered                                                       within 1 cycle
 =============================================== ====================== ===============================================
+
+The kept message-done queue's write check was seen to fail on a scratch copy
+whose kept queue took a push during its reset, without a plusarg. In
+tb_short_reset_fab0 it reported "fab0 kept queue write accepted a transfer in
+cycle 1 of its reset".
 
 The free-slot check first compared the offer's valid alone with the SRAM
 domain reset, and in a first run failed in tb_short_reset_sram and
@@ -1345,7 +1354,7 @@ credits of a discarded packet  the receiver returns none, the sender takes    ev
 last committed sequence before E - 1 modulo 256, so 255 after a port reset    the value trails the mirror's last
 the first commit               (specification, section 3.4)                   commit by at most 16, E no longer
                                                                               accepted
-message done of an expired     both ports, as every timer completion          both ports, as for every timer
+message done of an expired     the keeper, as every timer completion          on either port, as for every timer
 match (outcome 15)             (specification, sections 4 and 8.2)            completion
 TRUNCATED and 0-byte packets   a packet with fewer bytes written than its     all.TRUNCATED against the model in
                                payload, so never a 0-byte packet              tb_short_random and tb_short_length
@@ -1371,8 +1380,8 @@ input links                    budget's figure (interface, section 1)         an
 ============================== ============================================== ===================================
 
 Each new comparison was seen to fail on a bad input: the stand-in device of
-the self-test withholding one flit of credit, sending a timer completion's
-message done on one port only, and sending its forwarded clocks with the edge
+the self-test withholding one flit of credit, dropping a timer completion's
+message done on both ports, and sending its forwarded clocks with the edge
 at bit 6 (section 5.1), and the harness run of tb_short_random with one
 counter read altered (--inject counter).
 
