@@ -142,15 +142,21 @@ def pin_clock_registers(context):
         driver = net.driver.cell
         if driver is None or str(driver.type) != "TRELLIS_IO":
             continue
-        flip_flops = sorted(str(user.cell.name) for user in net.users
-                            if user.cell is not None and str(user.cell.type) == "TRELLIS_FF"
-                            and str(user.port) == "CLK")
+        # nextpnr's port and attribute lists can be walked only by a for loop
+        flip_flops = []
+        for user in net.users:
+            if user.cell is not None and str(user.cell.type) == "TRELLIS_FF" and str(user.port) == "CLK":
+                flip_flops.append(str(user.cell.name))
         if not flip_flops:
             continue
-        location = PIN_BEL.match(str(dict((key.first, key.second) for key in driver.attrs).get("BEL", "")))
+        site = ""
+        for attribute in driver.attrs:
+            if str(attribute.first) == "BEL":
+                site = str(attribute.second)
+        location = PIN_BEL.match(site)
         if location is None:
             raise FloorplanError("pin %s clocks flip-flops and has no placed I/O site" % driver.name)
-        groups.append((int(location.group(1)), int(location.group(2)), str(net.name), flip_flops))
+        groups.append((int(location.group(1)), int(location.group(2)), str(net.name), sorted(flip_flops)))
     return groups
 
 
