@@ -912,7 +912,12 @@ The findings are given in the following table.
      - A keeper unit case with port 0 up and not sending while port 1 is up,
        and a short case with one lane of port 0 held out of alignment while
        port 1 delivers at full rate with replays
-     - open. Shown by the probe at 0efc214.
+     - fixed at 3c22006. The keeper takes a port only while it is up and its
+       transmit link is past training (kept_sending), and hands every message
+       to each port that can send. keeper_tb's cases of a port up and
+       unaligned, and aligned and silent, fail on the keeper of 15c288e and
+       pass. The short case with a lane held out of alignment is not written,
+       because the testbench has no lane fault.
    * - K2
      - A message done sent on a port that stays up is lost for good in two
        cases. A bit error in a done word reaches the peer unchecked, because
@@ -937,7 +942,11 @@ The findings are given in the following table.
        message done to both ports while both are up covers the second case.
      - A fabric_tx case with one flipped bit in a done word, and a short case
        with port 0's transmit lanes cut while its receive lanes work
-     - open. Traced in fabric_tx.v and steer_keeper.v at 0efc214.
+     - partly fixed at 3c22006. Each kept message done goes to both ports
+       while both can send (keeper_tb case with port 0's messages lost, which
+       fails at 4172211). A bit error on a single port that can send still
+       loses a done for good, because the transmit messages carry no check
+       code. Specification section 4 gives it as a limit.
    * - K3
      - TIMEOUT is 9,155 epochs (1.0 s), 100 messages are open when both ports
        go down, and both stay down for 2.0 s. The 100 expire together at
@@ -954,7 +963,9 @@ The findings are given in the following table.
        stop while an expiry waits for a keeper place.
      - A steer unit case with both ports down past a wrap of the epoch and
        more open messages than the keeper holds
-     - open. Traced in steer_timer.v at 0efc214.
+     - closed in the text at 3c22006. Specification sections 4 and 8.4 give
+       the running epoch and the 1.79 s bound. Not simulated, because it takes
+       134 M core cycles.
 
 The cases that were worked without a fault are listed below.
 
