@@ -11,6 +11,7 @@ import re
 import shutil
 import signal
 import subprocess
+import tempfile
 from concurrent.futures import ThreadPoolExecutor
 import sys
 import time
@@ -315,13 +316,18 @@ def parses(root, path, lines):
     """A Verilog file must still parse after the fault is planted."""
     if not path.endswith(".v"):
         return True
-    scratch = os.path.join(root, "build", "mutants", "parse.v")
-    os.makedirs(os.path.dirname(scratch), exist_ok=True)
-    with open(scratch, "w") as handle:
+    # Rows are planted side by side, so each parse has a scratch file of its own
+    folder = os.path.join(root, "build", "mutants")
+    os.makedirs(folder, exist_ok=True)
+    with tempfile.NamedTemporaryFile("w", dir=folder, prefix="parse_", suffix=".v", delete=False) as handle:
         handle.write("\n".join(lines))
-    result = subprocess.run(["yosys", "-q", "-p", "read_verilog -sv -I %s %s"
-                             % (os.path.join(root, "rtl", "common"), scratch)],
-                            stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+        scratch = handle.name
+    try:
+        result = subprocess.run(["yosys", "-q", "-p", "read_verilog -sv -I %s %s"
+                                 % (os.path.join(root, "rtl", "common"), scratch)],
+                                stdout=subprocess.DEVNULL, stderr=subprocess.DEVNULL)
+    finally:
+        os.remove(scratch)
     return result.returncode == 0
 
 
