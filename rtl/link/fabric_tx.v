@@ -173,6 +173,7 @@ module fabric_tx #(
     reg  [12:0] second_half;
     reg         sending_training;
     reg         training;
+    reg         sending;
 
     wire choose          = !training && !second_word;
     wire choose_next     = link_aligned && (training || second_word);
@@ -195,10 +196,12 @@ module fabric_tx #(
     always @(posedge fab_clk or posedge link_reset)
         if (link_reset) begin
             training         <= 1'b1;
+            sending          <= 1'b0;
             retransmit_ready <= 1'b0;
             credit_ready     <= 1'b0;
         end else begin
             training         <= !link_aligned;
+            sending          <= link_aligned;
             retransmit_ready <= choose_next && retransmit_valid;
             credit_ready     <= choose_next && !retransmit_valid && credit_valid;
         end
@@ -253,11 +256,12 @@ module fabric_tx #(
         else
             kept_sent <= kept_count_core;
 
-    // Sending state into core_clk
+    // Sending state into core_clk, from a register of its own so that no
+    // gate stands before the synchronizer
     sync_bit sending_sync (
         .clk   (core_clk),
         .reset (core_reset),
-        .d     (!training),
+        .d     (sending),
         .q     (kept_sending)
     );
 
