@@ -334,11 +334,20 @@ module host_tx #(
     // while a start is open an event needs room for both. Register read
     // data always wait for room for both, which keeps the start flag out
     // of the entry's data select. The tests are against constants, 10 and
-    // 10 - LARGEST.
-    wire room_for_both  = !room_less_largest[10] && (room_less_largest[9:4] != 6'd0 ||
-                                                     room_less_largest[3:0] >= 4'd10);
-    wire room_for_short = !room_less_largest[10] || room_less_largest[9:8] == 2'b11;
-    wire event_fits     = start_open ? room_for_both : room_for_short;
+    // 10 - LARGEST. Both flags are registers loaded from the next room, so
+    // the take of a ten-byte transaction and the entry's select start from
+    // flip-flops.
+    function fits_both(input [10:0] room);
+        fits_both = !room[10] && (room[9:4] != 6'd0 || room[3:0] >= 4'd10);
+    endfunction
+
+    function fits_short(input [10:0] room);
+        fits_short = !room[10] || room[9:8] == 2'b11;
+    endfunction
+
+    reg  room_for_both;
+    reg  room_for_short;
+    wire event_fits = start_open ? room_for_both : room_for_short;
 
 
     // Register read data first, at least REGISTER_GAP core cycles apart,
@@ -525,6 +534,18 @@ module host_tx #(
     wire [10:0] next_short  = room_base - taken_short;
     wire [10:0] room_less_largest_next = short_taken ? next_short : next_alone;
 
+    // The room flags take the signs of the same differences 10 or 20 bytes
+    // deeper and 256 or 246 bytes shallower, so no compare follows the adders
+    wire [10:0] taken_pair      = fixed_taken + 11'd20 + length_taken;
+    wire [10:0] taken_alone_low = fixed_taken - 11'd256 + length_taken;
+    wire [10:0] taken_short_low = fixed_taken - 11'd246 + length_taken;
+    wire [10:0] next_pair       = room_base - taken_pair;
+    wire [10:0] next_alone_high = room_base - taken_alone_low;
+    wire [10:0] next_short_high = room_base - taken_short_low;
+
+    wire room_for_both_next  = short_taken ? !next_pair[10]       : !next_short[10];
+    wire room_for_short_next = short_taken ? !next_short_high[10] : !next_alone_high[10];
+
     wire start_fits_next = !room_less_largest_next[10];
 
     // Next values of the transaction state that the copies follow
@@ -543,6 +564,8 @@ module host_tx #(
             remaining         <= 9'd0;
             flush             <= 1'b0;
             room_less_largest <= QUEUE_BYTES - LARGEST;
+            room_for_both     <= fits_both(QUEUE_BYTES - LARGEST);
+            room_for_short    <= fits_short(QUEUE_BYTES - LARGEST);
             refund            <= 1'b0;
             remaining_large   <= 1'b0;
             remaining_reach   <= 4'd0;
@@ -563,6 +586,8 @@ module host_tx #(
             end
 
             room_less_largest <= room_less_largest_next;
+            room_for_both     <= room_for_both_next;
+            room_for_short    <= room_for_short_next;
             refund            <= front_dropped;
             starting_data     <= starting_next;
             place_now         <= starting_next ? 5'b00100 : beat_place_next;

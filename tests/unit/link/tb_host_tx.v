@@ -364,6 +364,19 @@ module tb_host_tx #(
             bytes_admitted = bytes_admitted - 10;
     end
 
+    // Room flags against the room register they are loaded beside
+    integer room_flag_errors = 0;
+
+    always @(negedge core_clk)
+        if (!dut.core_side_reset
+            && (dut.room_for_both !== ($signed(dut.room_less_largest) >= 10)
+                || dut.room_for_short !== ($signed(dut.room_less_largest) >= -256))) begin
+            if (room_flag_errors == 0)
+                $display("ERROR: room flags %b %b with room %0d", dut.room_for_both,
+                         dut.room_for_short, $signed(dut.room_less_largest));
+            room_flag_errors = room_flag_errors + 1;
+        end
+
     // ========================================================================
     // Register read data driver
     // ========================================================================
@@ -751,6 +764,10 @@ module tb_host_tx #(
         end
         if (worst_forward > 11 * 11666) begin
             $display("ERROR: %0d ps from an empty queue to the wire", worst_forward);
+            errors = errors + 1;
+        end
+        if (room_flag_errors != 0) begin
+            $display("ERROR: room flags differ from the room in %0d cycles", room_flag_errors);
             errors = errors + 1;
         end
         if (open_errors != 0) begin
