@@ -358,8 +358,10 @@ module host_tx #(
 
     reg         register_spaced;
 
-    wire take_register = starting && up_core && readback_valid && entry_ready && room_for_both
-                      && register_spaced;
+    // Register read data waiting, spaced and with room, as one flip-flop
+    reg         register_waiting;
+
+    wire take_register = starting && up_core && entry_ready && register_waiting;
     wire take_event    = starting && up_core && !take_register && notice_valid && !notice_stale && entry_ready
                       && event_fits;
     wire front_turn    = starting && !take_register && !(up_core && notice_valid);
@@ -455,7 +457,7 @@ module host_tx #(
 
     // Ten-byte transactions. The data are chosen by what is offered and the
     // state, and only entry_valid waits for the admission decision.
-    wire register_offered = up_core && readback_valid && register_spaced && room_for_both;
+    wire register_offered = up_core && register_waiting;
     wire event_offered    = up_core && notice_valid;
     reg  [79:0] short_bytes;
 
@@ -547,6 +549,10 @@ module host_tx #(
     wire room_for_short_next = short_taken ? !next_short_high[10] : !next_alone_high[10];
 
     wire start_fits_next = !room_less_largest_next[10];
+
+    wire register_spaced_next = take_register ? 1'b0
+                              : register_spacing != REGISTER_GAP ? register_spacing == REGISTER_GAP - 1
+                              : register_spaced;
 
     // Next values of the transaction state that the copies follow
     wire       writing_next    = !flush && data_beat ? !front_last : writing;
@@ -704,6 +710,7 @@ module host_tx #(
             notice_valid        <= 1'b0;
             register_data_ready <= 1'b0;
             readback_valid      <= 1'b0;
+            register_waiting    <= 1'b0;
         end else begin
             hq_ready   <= !skid_next && (open_next || start_fits_next);
             skid_valid <= skid_next;
@@ -716,6 +723,7 @@ module host_tx #(
 
             register_data_ready <= !readback_next;
             readback_valid      <= readback_next;
+            register_waiting    <= readback_next && register_spaced_next && room_for_both_next;
         end
 
     // A post credit is stale when the engine loaded it before the link came

@@ -364,16 +364,19 @@ module tb_host_tx #(
             bytes_admitted = bytes_admitted - 10;
     end
 
-    // Room flags against the room register they are loaded beside
+    // Room flags against the room register they are loaded beside, and the
+    // register read data flag against its three terms
     integer room_flag_errors = 0;
 
     always @(negedge core_clk)
         if (!dut.core_side_reset
             && (dut.room_for_both !== ($signed(dut.room_less_largest) >= 10)
-                || dut.room_for_short !== ($signed(dut.room_less_largest) >= -256))) begin
+                || dut.room_for_short !== ($signed(dut.room_less_largest) >= -256)
+                || dut.register_waiting !== (dut.readback_valid && dut.register_spaced
+                                             && dut.room_for_both))) begin
             if (room_flag_errors == 0)
-                $display("ERROR: room flags %b %b with room %0d", dut.room_for_both,
-                         dut.room_for_short, $signed(dut.room_less_largest));
+                $display("ERROR: room flags %b %b %b with room %0d", dut.room_for_both,
+                         dut.room_for_short, dut.register_waiting, $signed(dut.room_less_largest));
             room_flag_errors = room_flag_errors + 1;
         end
 
