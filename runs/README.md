@@ -67,3 +67,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-22-hold-count | af99a14 seeds 1 to 4 under the hold check of main and the corrected one, then seed 3 with the floorplan's block RAM row rule | every seed fails hold by 0.192 ns at 7 to 11 block RAM inputs fed from the row just above the block RAM row; with the rule seed 3 meets every clock, hold 0.035 ns, core_clk 84.27 MHz |
 | 2026-12-22-steer-ahead | steer's host engine with an ahead register and a longer normal write committed at host_tx's take: output_tb, tb-short, both long cases, 160-message cases of 1, 4 and 16 B, steer out of context on seeds 1 to 3 | single-packet messages of 1 to 16 B in 2.5 core cycles against 5 (30.0 M/s), tb_short_rate's new blocks within 1,125.8 ns against 2,914.9 ns, long-case rates kept, tb_short_latency_worst at its earlier 1,557.4 ns, steer 111.11, 101.29 and 104.84 MHz |
 | 2026-12-22-host-tx-room-flags | host_tx room flags loaded as registers from the signs of extra carry chains, against a register ahead of the host queue block RAM: host-tx-ooc seeds 1 to 3, admission table at 420 bytes, link benches, tb-short-listed, lint | core_clk 115.00, 111.61, 108.90 MHz out of context (103.21, 108.42, 97.57 at f688130), seed 3 short of 110 MHz by 0.09 ns; behaviour unchanged, 100.0% of words busy; the register ahead of the block RAM fell to 99.1% and was not kept |
+| 2026-12-22-host-tx-register-flag | host_tx register read data flag as one register after the room flags: host-tx-ooc seeds 1 to 3, link benches, tb-short-listed, lint | core_clk 116.81, 119.63, 117.61 MHz and host_tx_clk 139.96, 132.29, 131.30 MHz out of context, every seed at or above 110 and 114 MHz; tb_host_tx figures unchanged, 100.0% of words busy; tb-short 46 passed with the one listed miss |
