@@ -7,7 +7,8 @@ run follows the record of 2026-12-22-host-tx-room-flags, whose seed 3 missed
 110 MHz.
 
 - `flow/ooc.sh host_tx 114` on seeds 1 to 3, the commands of
-  `make host-tx-ooc`, and `scripts/boundaries.py` on each netlist.
+  `make host-tx-ooc`, and `scripts/boundaries.py` on each netlist, then
+  `make host-tx-ooc` itself at 6d1680f, which passed with the same figures.
 - `tests/unit/link/run.sh` (lint and nine benches), and tb_host_tx on a copy
   of the RTL whose register read data flag leaves out the room.
 - `make tb-short-listed TB_JOBS=3` and `make lint`.
@@ -41,7 +42,7 @@ flip-flop against its three terms in every cycle.
 
 The figures before and after are given in the following table.
 
-| Figure | f688130 | 81e4a4e | after |
+| Figure | f688130 | 81e4a4e | 6d1680f |
 |---|---|---|---|
 | host_tx core_clk, seeds 1 to 3 | 103.21, 108.42, 97.57 MHz | 115.00, 111.61, 108.90 MHz | 116.81, 119.63, 117.61 MHz |
 | host_tx host_tx_clk, seeds 1 to 3 | 134.79, 132.17, 131.30 MHz | 137.76, 137.74, 126.89 MHz | 139.96, 132.29, 131.30 MHz |
