@@ -68,3 +68,5 @@ The runs recorded so far are listed in the following table.
 | 2026-12-22-steer-ahead | steer's host engine with an ahead register and a longer normal write committed at host_tx's take: output_tb, tb-short, both long cases, 160-message cases of 1, 4 and 16 B, steer out of context on seeds 1 to 3 | single-packet messages of 1 to 16 B in 2.5 core cycles against 5 (30.0 M/s), tb_short_rate's new blocks within 1,125.8 ns against 2,914.9 ns, long-case rates kept, tb_short_latency_worst at its earlier 1,557.4 ns, steer 111.11, 101.29 and 104.84 MHz |
 | 2026-12-22-message-done-keeper | a 1,200-byte message parked on both ports with both ports reset during its replay, at af99a14 and 0efc214; tb-short-listed, soak, netlist checks and out-of-context steer and fabric_tx at 0efc214 | af99a14 never sends the message done, 0efc214 sends it on port 0 after the rejoin; 37 of 37 short cases pass; steer 110.30, 102.90, 115.35 MHz on seeds 1 to 3 (was 112.60, 111.53, 114.36), 682 LUT sites more, no EBR more |
 | 2026-12-22-keeper-review-rows | keeper_tb on the keepers of 15c288e, 4172211 and b1105b7 with planted copies; lint, unit benches, tb-short-listed and out-of-context steer (seeds 1 to 3) and fabric_tx at b1105b7 and 148544a | 15c288e fails keeper_tb with 21 errors (a port up and unaligned taken as active), 4172211 loses 300 of 2,200 dones to a port whose link counts what never arrives, b1105b7 passes; 37 of 37 short cases; steer 110.62, 102.59, 100.41 MHz at 148544a (b1105b7 missed seed 3 at 98.61), fabric_tx 173.55 and 163.05 MHz, no EBR more |
+| 2026-12-22-host-tx-room-flags | host_tx room flags loaded as registers from the signs of extra carry chains, against a register ahead of the host queue block RAM: host-tx-ooc seeds 1 to 3, admission table at 420 bytes, link benches, tb-short-listed, lint | core_clk 115.00, 111.61, 108.90 MHz out of context (103.21, 108.42, 97.57 at f688130), seed 3 short of 110 MHz by 0.09 ns; behaviour unchanged, 100.0% of words busy; the register ahead of the block RAM fell to 99.1% and was not kept |
+| 2026-12-22-host-tx-register-flag | host_tx register read data flag as one register after the room flags: host-tx-ooc seeds 1 to 3, link benches, tb-short-listed, lint | core_clk 116.81, 119.63, 117.61 MHz and host_tx_clk 139.96, 132.29, 131.30 MHz out of context, every seed at or above 110 and 114 MHz; tb_host_tx figures unchanged, 100.0% of words busy; tb-short 46 passed with the one listed miss |
