@@ -70,3 +70,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-22-keeper-review-rows | keeper_tb on the keepers of 15c288e, 4172211 and b1105b7 with planted copies; lint, unit benches, tb-short-listed and out-of-context steer (seeds 1 to 3) and fabric_tx at b1105b7 and 148544a | 15c288e fails keeper_tb with 21 errors (a port up and unaligned taken as active), 4172211 loses 300 of 2,200 dones to a port whose link counts what never arrives, b1105b7 passes; 37 of 37 short cases; steer 110.62, 102.59, 100.41 MHz at 148544a (b1105b7 missed seed 3 at 98.61), fabric_tx 173.55 and 163.05 MHz, no EBR more |
 | 2026-12-22-host-tx-room-flags | host_tx room flags loaded as registers from the signs of extra carry chains, against a register ahead of the host queue block RAM: host-tx-ooc seeds 1 to 3, admission table at 420 bytes, link benches, tb-short-listed, lint | core_clk 115.00, 111.61, 108.90 MHz out of context (103.21, 108.42, 97.57 at f688130), seed 3 short of 110 MHz by 0.09 ns; behaviour unchanged, 100.0% of words busy; the register ahead of the block RAM fell to 99.1% and was not kept |
 | 2026-12-22-host-tx-register-flag | host_tx register read data flag as one register after the room flags: host-tx-ooc seeds 1 to 3, link benches, tb-short-listed, lint | core_clk 116.81, 119.63, 117.61 MHz and host_tx_clk 139.96, 132.29, 131.30 MHz out of context, every seed at or above 110 and 114 MHz; tb_host_tx figures unchanged, 100.0% of words busy; tb-short 46 passed with the one listed miss |
+| 2026-12-22-trial-routes | `make release-pnr` at af99a14 and on a trial merge of the host_tx reset work, the keeper and steer's ahead register | core_clk 72.75 to 80.61 MHz, one seed of each short; host_tx's queue write is the core_clk limit on seven of eight seeds; nextpnr finds a hold violation on a raw pin clock's counter; sram_bus_clk met on every trial seed with the SRAM command flip-flops free |

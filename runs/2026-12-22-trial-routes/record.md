@@ -53,8 +53,11 @@ flip-flop held in park's region.
 ## Cause and fix
 
 host_tx's write of an entry into its queue block RAM is the limit of
-core_clk on seven of the eight seeds, so its entry write was taken off the
-admission and stale decisions (next commits). The pin clock counters now
+core_clk on seven of the eight seeds. Its room flags and its waiting
+register read data became registers (runs/2026-12-22-host-tx-room-flags), so
+no compare stands between the admission's adders and the queue's write, and
+host_tx out of context rose from 103.21, 108.42 and 97.57 MHz to 116.81,
+119.63 and 117.61 MHz on core_clk. The pin clock counters now
 share the tile nearest their pin (flow/floorplan.py), so their clock has
 one route. Routing took 1,566 to 1,705 s on the trial against 2,301 to
 2,889 s on af99a14, with less other load on the machine, so the two times
