@@ -32,7 +32,7 @@ faults=(
 "tb_host_rx@rtl/link/host_rx.v@OP_XOFF:     host_xoff <= 1'b1;@OP_XOFF:     host_xoff <= 1'b0;"
 "tb_regs@rtl/core/regs.v@stretch[domain]    <= STRETCH_CYCLES;@stretch[domain]    <= 6'd1;"
 "tb_host_tx@rtl/link/host_tx.v@wire start_fits_next = !room_less_largest_next[10];@wire start_fits_next = !room_less_largest_next[10] || room_less_largest_next[10:7] == 4'b1111;"
-"tb_host_tx@rtl/link/host_tx.v@assign entry_ready = room_for_entry;@assign entry_ready = room_for_entry && !staged_valid;"
+"tb_host_tx@rtl/link/host_tx.v@assign entry_ready = room_for_entry;@assign entry_ready = room_for_entry && !entry_pushed;"
 "tb_host_rx@rtl/link/host_rx.v@wire write_go   = is_write && bus_free && !read_waiting;@wire write_go   = is_write && bus_free;"
 "tb_fabric_port@rtl/link/fabric_rx.v@wire header_withdraw = port_freeze && header_valid && !header_sending && !header_ready;@wire header_withdraw = 1'b0;"
 "tb_host_tx@rtl/link/host_tx.v@front_part <= skid_copy ? skid_part : port_bits[LOW +: WIDTH];@front_part <= port_bits[LOW +: WIDTH];"
