@@ -2,7 +2,6 @@
 # floorplan.py  Unit regions for nextpnr-ecp5 placement
 # ----------------------------------------------------------------------------
 
-import re
 import sys
 
 # LFE5U-85F grid as nextpnr-ecp5 numbers it: X 0 to 126 left to right, Y 0 to
@@ -44,10 +43,6 @@ UNITS = [
 HOLD_CLEAR_ROWS = tuple(row - 1 for row in BLOCK_RAM_ROWS)
 WHOLE_DEVICE = (0, 0, COLUMNS - 1, ROWS - 1)
 
-# A pin clock reaches its flip-flops on general routing, not a global, and
-# two tiles apart its skew can pass the data path and miss hold, so the
-# flip-flops of each pin clock share one tile
-PIN_BEL = re.compile(r"^X(\d+)/Y(\d+)/PIO[A-D]$")
 
 # Cell types that a region holds, and the rectangle that applies to each
 LOGIC_TYPES = ("TRELLIS_COMB", "TRELLIS_FF", "TRELLIS_RAMW")
@@ -134,51 +129,6 @@ def keep_off_block_ram_rows(context, drivers):
         print("floorplan: %-22s %5d flip-flops off rows %s" % (region, number, list(HOLD_CLEAR_ROWS)))
 
 
-def pin_clock_registers(context):
-    """Flip-flops clocked straight from an input pin, grouped by the pin's I/O location."""
-    groups = []
-    for entry in context.nets:
-        net = entry.second
-        driver = net.driver.cell
-        if driver is None or str(driver.type) != "TRELLIS_IO":
-            continue
-        # nextpnr's port and attribute lists can be walked only by a for loop
-        flip_flops = []
-        for user in net.users:
-            if user.cell is not None and str(user.cell.type) == "TRELLIS_FF" and str(user.port) == "CLK":
-                flip_flops.append(str(user.cell.name))
-        if not flip_flops:
-            continue
-        site = ""
-        for attribute in driver.attrs:
-            if str(attribute.first) == "BEL":
-                site = str(attribute.second)
-        location = PIN_BEL.match(site)
-        if location is None:
-            raise FloorplanError("pin %s clocks flip-flops and has no placed I/O site" % driver.name)
-        groups.append((int(location.group(1)), int(location.group(2)), str(net.name), sorted(flip_flops)))
-    return groups
-
-
-def keep_pin_clock_registers_together(context):
-    """Places the flip-flops of each pin clock in one tile, the nearest to the pin."""
-    tiles = {}
-    for bel in context.getBels():
-        if str(context.getBelType(bel)) == "TRELLIS_FF":
-            location = context.getBelLocation(bel)
-            tiles.setdefault((location.x, location.y), []).append(bel)
-    for x, y, net_name, flip_flops in pin_clock_registers(context):
-        candidates = [tile for tile, bels in tiles.items() if len(bels) >= len(flip_flops)]
-        tile = min(candidates, key=lambda tile: (abs(tile[0] - x) + abs(tile[1] - y), tile))
-        region = "pin_clock_%d_%d" % (x, y)
-        context.createRectangularRegion(region, 1, 1, 0, 0)
-        for bel in tiles[tile]:
-            context.addBelToRegion(region, bel)
-        for name in flip_flops:
-            context.constrainCellToRegion(name, region)
-        print("floorplan: %-22s %5d flip-flops in tile X%d/Y%d" % (net_name, len(flip_flops), tile[0], tile[1]))
-
-
 def site_counts(context):
     """Bel sites of each constrained type at every tile, and the grid size."""
     counts = {}
@@ -233,7 +183,6 @@ def apply_floorplan(context):
     if constrained == 0:
         raise FloorplanError("no cell name starts with a unit prefix of the floorplan")
     keep_off_block_ram_rows(context, block_ram_drivers(context))
-    keep_pin_clock_registers_together(context)
 
     # Fill of each region by its own unit
     faults = []
