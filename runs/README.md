@@ -71,3 +71,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-22-host-tx-room-flags | host_tx room flags loaded as registers from the signs of extra carry chains, against a register ahead of the host queue block RAM: host-tx-ooc seeds 1 to 3, admission table at 420 bytes, link benches, tb-short-listed, lint | core_clk 115.00, 111.61, 108.90 MHz out of context (103.21, 108.42, 97.57 at f688130), seed 3 short of 110 MHz by 0.09 ns; behaviour unchanged, 100.0% of words busy; the register ahead of the block RAM fell to 99.1% and was not kept |
 | 2026-12-22-host-tx-register-flag | host_tx register read data flag as one register after the room flags: host-tx-ooc seeds 1 to 3, link benches, tb-short-listed, lint | core_clk 116.81, 119.63, 117.61 MHz and host_tx_clk 139.96, 132.29, 131.30 MHz out of context, every seed at or above 110 and 114 MHz; tb_host_tx figures unchanged, 100.0% of words busy; tb-short 46 passed with the one listed miss |
 | 2026-12-22-trial-routes | `make release-pnr` at af99a14 and on a trial merge of the host_tx reset work, the keeper and steer's ahead register | core_clk 72.75 to 80.61 MHz, one seed of each short; host_tx's queue write is the core_clk limit on seven of eight seeds; nextpnr finds a hold violation on a raw pin clock's counter; sram_bus_clk met on every trial seed with the SRAM command flip-flops free |
+| 2026-12-22-release-run-0b1857b | `make release` in a clean clone of 0b1857b, the RTL of 6667110 with every fix since af99a14; a first run at 6667110 stopped in strict legalisation | 65 min 57 s; seeds 1, 3 and 4 meet every clock, seed 2 misses sram_bus_clk at 112.55 MHz; hold fails by 0.192 ns at 3, 4 and 1 block RAM inputs on seeds 1, 2 and 4, seed 3 meets hold; crossings 0 faults, bitstream packed; tb-x, tb-gate, coverage 95.4% and the soak pass, tb_long_full_rate fails its listed credit-stall checks |
