@@ -106,7 +106,7 @@ LVDS input is terminated on chip.
 | Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
 | Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs, on-chip termination of every LVDS input | `make pincheck` passes, 13 planted pin faults caught | runs/io_ring, runs/2026-12-22-lvds-termination |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
-| Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads (the keeper and the kept host queue are not modelled, known issue 16) | doc/protocol_models.rst |
+| Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads, run before release 1.0 and not since (the keeper and the kept host queue are not modelled, known issue 16) | doc/protocol_models.rst |
 | Short top-level run against the reference model | 47 of 47 cases pass, no listed miss, among them the ten cases of the defects fixed since af99a14, each failing there | `make tb-short-listed`, doc/verification.rst, runs/2026-12-22-defect-cases |
 | Host link worst case (253-byte single-packet messages) | tb_long_single_packet: 2.918 Gb/s per port, 99.2% and 99.3% of link words, host link 98.9% busy, no credit stall, every message correct | runs/tb_long |
 | Header latency measured, 2 us from the pins to the first host write | 1,342.9 ns at full rate with a quarter parked (tb_long_full_rate), 1,242.1 ns with single-packet messages, 855.7 ns in 160 back-to-back 4-byte messages (2,174.1 ns at af99a14), 1,557.4 ns in tb_short_latency_worst, the directed worst case of the budget. The budget on paper is open (known issue 1) | runs/tb_long, doc/verification.rst |
@@ -120,7 +120,7 @@ LVDS input is terminated on chip.
 | Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks, in 5 min 47 s of the release run including its Verilator build; tb-x passes, no unknown control output or SRAM address after reset | runs/2026-12-22-release-run-0b1857b |
 | `make release` runs its stages side by side by itself | 65 min 57 s from a clean clone of 0b1857b; the simulations ended within 12 minutes of synthesis, the four seeds routed in 1,407 to 2,651 s | runs/2026-12-22-release-run-0b1857b |
 | CI within 20 minutes | `.ci/run` 10 min 9 s in a clean clone with an empty HOME at fce69a5 (the later commits change the floorplan's placement hook and documents) | `make test` |
-| Planted faults in CI | 27 live rows caught, 2 shown equivalent, 3 in the constraints | `make mutants` |
+| Planted faults in CI | 29 rows: 27 live rows caught, 3 of them in the constraints, and 2 shown equivalent (6667110) | `make mutants` |
 | Out of context (a third above each clock) | host_tx 116.81, 119.63, 117.61 MHz core and at least 131.30 MHz host_tx_clk (6d1680f); steer 110.62, 102.59, 100.41 MHz with the keeper (148544a) and 111.11, 101.29, 104.84 MHz with the ahead register (467858b), not run on the merge of both; stats 107.54 MHz; fabric_rx 116.50 MHz on fab_clk; fabric_tx 176.96 MHz core, 161.03 MHz fab_clk | commit messages, runs/ |
 
 ### Open (known issues)
