@@ -106,7 +106,7 @@ LVDS input is terminated on chip.
 | Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
 | Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs, on-chip termination of every LVDS input | `make pincheck` passes, 13 planted pin faults caught | runs/io_ring, runs/2026-12-22-lvds-termination |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
-| Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads, run before release 1.0 and not since (the keeper and the kept host queue are not modelled, known issue 16) | doc/protocol_models.rst |
+| Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads, not run again since af99a14 (the keeper and the kept host queue are not modelled, known issue 16) | doc/protocol_models.rst |
 | Short top-level run against the reference model | 47 of 47 cases pass, no listed miss, among them the ten cases of the defects fixed since af99a14, each failing there | `make tb-short-listed`, doc/verification.rst, runs/2026-12-22-defect-cases |
 | Host link worst case (253-byte single-packet messages) | tb_long_single_packet: 2.918 Gb/s per port, 99.2% and 99.3% of link words, host link 98.9% busy, no credit stall, every message correct | runs/tb_long |
 | Header latency measured, 2 us from the pins to the first host write | 1,342.9 ns at full rate with a quarter parked (tb_long_full_rate), 1,242.1 ns with single-packet messages, 855.7 ns in 160 back-to-back 4-byte messages (2,174.1 ns at af99a14), 1,557.4 ns in tb_short_latency_worst, the directed worst case of the budget. The budget on paper is open (known issue 1) | runs/tb_long, doc/verification.rst |
