@@ -356,7 +356,9 @@ Host queue stale position              core to host_tx           sync_gray, step
                                                                  host_tx_clk cycle), and the step reaches its stale
                                                                  flags within 5 host_tx_clk cycles, 58.3 ns
 Host link events and levels            host_rx and host_tx       sync_event and sync_bit into the receiving domain
-Back-pressure (XOFF/XON)               host_rx to host_tx        level through sync_bit into each receiving domain
+Back-pressure (XOFF/XON)               host_rx to core           level through sync_bit
+Transmit stop (XOFF or link down)      host_rx to host_tx        level through sync_bit, one host_rx_clk register
+                                                                 that is also set while host receive's link is down
 SRAM write data and read commands      core to sram              park_async_fifo, Gray pointers through park_sync,
                                                                  LUT RAM read only at entries the pointers show
 SRAM read status                       sram to core              park_async_fifo, as above
@@ -378,7 +380,9 @@ Domain resets                          board and core to all     sync_reset, ass
                                                                  flip-flops of the domain (fab0_clk and fab1_clk for
                                                                  the link halves, sram_clk for the board reset)
 Core reset of host_tx's link half      core to host_tx           sync_bit, asserted and released through two
-                                                                 flip-flops of host_tx_clk, both starting set
+                                                                 flip-flops of host_tx_clk, both set by the host
+                                                                 transmit gearing reset while host_tx_clk is
+                                                                 stopped, 106.6 ns routed bound
 ====================================== ========================= ====================================================
 
 8 Resets
@@ -388,9 +392,14 @@ Every domain has an active-high reset, asserted asynchronously and released
 through two flip-flops of its own clock (sync_reset). host_tx's link half takes
 the host_tx reset and the core reset through two flip-flops of host_tx_clk
 each (sync_bit) instead, so that both act just after a rising edge
-(Receive-Steering Image Specification, section 6.5). The flip-flops of the
-core reset start set, because at power-up host_tx_clk starts only after the
-core reset has ended. The output word takes both as synchronous resets, the
+(Receive-Steering Image Specification, section 6.5). A power reset stops
+host_tx_clk (section 3.2) and the core reset ends before it returns, so the
+two flip-flops of the core reset are set by the host transmit gearing reset,
+which is asserted for as long as the divided clock is stopped. They start set
+too. The link half is therefore reset on the first edges after every return
+of host_tx_clk, at power-up, after a board reset and after a URC lock loss,
+and a core soft reset, which leaves the clock running, reaches it through the
+two flip-flops alone. The output word takes both as synchronous resets, the
 released pointer and the bytes sent take the host_tx reset as a synchronous
 term, and the read side of the host queue restarts on it synchronously. The
 packer, the chunk queue and the release list are reset asynchronously from

@@ -550,9 +550,12 @@ and the three counts that host_tx carries between its halves, the bytes sent,
 the link state and the stale position of section 4.3, are the exception. A
 host_tx reset leaves their core halves running and restarts the read side of
 the host queue from its last released entry (section 4.3). A core reset resets
-both halves of them too. host_tx's link half takes both the host_tx reset and
-the core reset through two flip-flops of host_tx_clk, asserted and released at
-a rising edge (Clock and Reset Plan, section 8).
+both halves of them too, including a core reset from the board reset or a URC
+lock loss, which stops host_tx_clk until after the core reset has ended.
+host_tx's link half takes both the host_tx reset and the core reset through
+two flip-flops of host_tx_clk, asserted and released at a rising edge, and the
+host transmit gearing reset sets the core reset's flip-flops while the clock
+is stopped (Clock and Reset Plan, section 8).
 
 The effect of a reset of each domain alone is given in the following table.
 
@@ -650,7 +653,9 @@ and drops them. A transaction from steer waits, except the rest of a write
 already started. Transactions already in the host queue are sent after the
 link comes up, except post credits and register read data (below).
 Back-pressure ends when the link goes down, so an XOFF in effect then needs no
-XON.
+XON. Once the skid of an XOFF has passed, no transaction starts until an XON
+or the training words of a link down, also when a host_rx reset releases the
+XOFF, because host receive keeps host_tx stopped while its link is down.
 
 A host_tx reset loses no transaction. host_tx takes its reset through two
 flip-flops on host_tx_clk. The word that enters its output register at the

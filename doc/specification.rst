@@ -604,6 +604,13 @@ host_tx cycles to cross and 4 more in the packer and serializer, during which a
 new transaction may start, then the rest of that transaction, at most 27 words
 for 266 bytes. That is 11 + 27 = 38 words, 2 within the limit.
 
+Host receive passes host_tx a stop level that is XOFF, or the host link down at
+host receive, from one register on host_rx_clk. A host_rx reset ends XOFF and
+the link together, and host_tx sees the link go down only after its crossing
+through the core, so the stop keeps the packer from starting a transaction in
+between. While the link is up the stop follows XOFF in the same cycle, so the
+skid above is unchanged.
+
 The register block answers a read 4 core cycles after it receives it.
 Register read data transactions enter the queue at least 448 core cycles apart,
 which is 512 host transmit words, and only while the queue holds at most 144

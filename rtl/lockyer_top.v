@@ -48,6 +48,7 @@ module lockyer_top (
     wire [13:0] fab_tx_word  [0:1];
 
     wire        host_tx_ready;
+    wire        host_tx_gear_reset;
     wire        host_tx_link_clk;
     wire [83:0] host_tx_word;
     wire        host_rx_restart;
@@ -111,6 +112,7 @@ module lockyer_top (
         .fab1_tx_word       (fab_tx_word[1]),
 
         .host_tx_ready      (host_tx_ready),
+        .host_tx_gear_reset (host_tx_gear_reset),
         .host_tx_link_clk   (host_tx_link_clk),
         .host_tx_word       (host_tx_word),
 
@@ -363,8 +365,7 @@ module lockyer_top (
     wire        host_rx_reset;
     wire        host_rx_link_reset;
     wire        host_rx_alive;
-    wire        host_xoff;
-    wire        host_up;
+    wire        host_transmit_stop;
     wire        host_link_up;
     wire        host_link_up_match;
     wire        host_link_up_transmit;
@@ -430,8 +431,9 @@ module lockyer_top (
         .host_rx_reset         (host_rx_reset),
         .rx_word               (host_rx_word),
         .rx_align              (host_rx_align),
-        .host_xoff             (host_xoff),
-        .host_up               (host_up),
+        .host_xoff             (),
+        .host_up               (),
+        .transmit_stop         (host_transmit_stop),
         .host_tx_reset         (host_tx_reset),
         .core_clk              (core_clk),
         .core_reset            (core_reset_copy[7]),
@@ -801,8 +803,9 @@ module lockyer_top (
     host_tx transmit_host (
         .host_tx_clk           (host_tx_link_clk),
         .host_tx_reset         (host_tx_reset),
+        .gear_reset            (host_tx_gear_reset),
         .tx_word               (host_tx_word),
-        .host_xoff             (host_xoff),
+        .host_stop             (host_transmit_stop),
         .core_clk              (core_clk),
         .core_reset            (core_reset_copy[12]),
         .host_link_up          (host_link_up_transmit),

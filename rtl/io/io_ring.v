@@ -70,6 +70,7 @@ module io_ring (
     // ========================================================================
 
     output wire         host_tx_ready,
+    output wire         host_tx_gear_reset,
     output wire         host_tx_link_clk,
     input  wire [83:0]  host_tx_word,
 
@@ -215,7 +216,7 @@ module io_ring (
     // 0 to 5 are in bank 2, lanes 6 to 11 in bank 3. The divider takes the
     // bank 3 edge clock, because bank 3 also holds the host receive edge
     // clock, so the two right-side dividers always get different indices.
-    wire host_tx_stop, host_tx_gear_reset;
+    wire host_tx_stop;
     wire host_tx_eclk_upper, host_tx_eclk_lower;
 
     ECLKSYNCB host_tx_sync_upper (

@@ -13,6 +13,7 @@ module host_rx #(
     output reg  [2:0]   rx_align,
     output reg          host_xoff,
     output reg          host_up,
+    output reg          transmit_stop,
     input  wire         host_tx_reset,
 
     // Core half
@@ -237,6 +238,21 @@ module host_rx #(
                 host_xoff  <= 1'b0;
             end
         end
+
+    // XOFF as host_tx takes it, also asserted while the link is down. A
+    // host_rx reset ends XOFF and the link together, and host_tx sees the
+    // link go down several core cycles after it would see XOFF end, so XOFF
+    // alone would let a transaction start in between.
+    wire decoded_xoff = first && word[19:16] == OP_XOFF;
+    wire decoded_xon  = first && word[19:16] == OP_XON;
+    wire up_next      = !transmit_in_reset && aligned && training_words == 5'd16;
+    wire xoff_next    = host_up && (decoded_xoff || (host_xoff && !decoded_xon));
+
+    always @(posedge host_rx_clk or posedge link_reset)
+        if (link_reset)
+            transmit_stop <= 1'b1;
+        else
+            transmit_stop <= xoff_next || !up_next;
 
     // ========================================================================
     // Command crossing

@@ -10,8 +10,9 @@ module host_tx #(
     // Link half
     input  wire         host_tx_clk,
     input  wire         host_tx_reset,
+    input  wire         gear_reset,
     output reg  [83:0]  tx_word,
-    input  wire         host_xoff,
+    input  wire         host_stop,
 
     // Core half
     input  wire         core_clk,
@@ -84,18 +85,19 @@ module host_tx #(
         .reset_out (core_side_reset)
     );
 
-    // The link half takes the core reset through two flip-flops with no
-    // asynchronous path, so every register behind them changes only just
-    // after a rising edge. The output word takes it as a synchronous reset
-    // and never samples a register in change. Both flip-flops start set,
-    // because at power-up host_tx_clk starts only after the core reset has
-    // ended, and the gearing is held in reset until then.
+    // The link half takes the core reset through two flip-flops, so every
+    // register behind them changes only just after a rising edge, and the
+    // output word takes it as a synchronous reset. A power reset stops
+    // host_tx_clk until after the core reset has ended, so the gearing reset,
+    // which is asserted for as long as the divided clock is stopped, sets
+    // both flip-flops and the link half is reset on the first edges after
+    // the clock returns.
     sync_bit #(
         .RESET_VALUE   (1'b1),
         .INITIAL_VALUE (1'b1)
     ) core_link_sync (
         .clk   (host_tx_clk),
-        .reset (1'b0),
+        .reset (gear_reset),
         .d     (core_reset),
         .q     (core_link_reset)
     );
@@ -916,10 +918,14 @@ module host_tx #(
     reg  [3:0]  carry_count;
     wire        xoff_seen;
 
-    sync_bit xoff_crossing (
+    // host_stop is XOFF or the link down at host receive, so a new
+    // transaction never starts between XOFF and the training words
+    sync_bit #(
+        .RESET_VALUE (1'b1)
+    ) xoff_crossing (
         .clk   (host_tx_clk),
         .reset (host_side_reset),
-        .d     (host_xoff),
+        .d     (host_stop),
         .q     (xoff_seen)
     );
 

@@ -47,12 +47,13 @@ faults=(
 "tb_host_tx_reset@rtl/link/host_tx.v@wire       release_now = plan_ends && !plan_training && !link_restart;@wire       release_now = ends_here && !training && !link_restart;"
 "tb_host_tx_reset@rtl/link/host_tx.v@bytes_sent       <= repeated_cover ? 4'd0 : plan_bytes - repeated_bytes[3:0];@bytes_sent       <= plan_bytes;"
 "tb_host_tx_reset@rtl/common/async_fifo.v@read_pointer <= read_release;@read_pointer <= read_pointer;"
-"tb_host_tx_reset@rtl/link/host_tx.v@.reset (1'b0),@.reset (core_reset),"
+"tb_host_tx_reset@rtl/link/host_tx.v@.reset (gear_reset),@.reset (core_reset),"
 "tb_host_tx_reset@rtl/link/host_tx.v@down_position <= written_now;@down_position <= down_position;"
 "tb_host_tx_reset@rtl/link/host_tx.v@hq_ready   <= !skid_next && (open_next || start_fits_next);@hq_ready   <= open_next || start_fits_next;"
 "tb_fabric_tx@rtl/link/fabric_tx.v@else if (queue_level <= 10'd480)@else if (queue_ready)"
 "tb_fabric_tx@rtl/link/fabric_tx.v@wire pick_ack        = choose && !pick_retransmit && !pick_credit && !kept_queue_valid && queue_valid;@wire pick_ack        = choose && !pick_retransmit && !pick_credit && queue_valid;"
 "tb_fabric_tx@rtl/link/fabric_tx.v@if (second_kept)@if (second_word)"
+"tb_host_rx@rtl/link/host_rx.v@transmit_stop <= xoff_next || !up_next;@transmit_stop <= xoff_next;"
 )
 
 caught=0

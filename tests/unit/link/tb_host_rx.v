@@ -33,7 +33,7 @@ module tb_host_rx;
     reg          ovf_ready = 0;
     wire [2:0]   ovf_context;
     wire [47:14] ovf_address;
-    wire         host_up, status_up, status_xoff;
+    wire         host_up, status_up, status_xoff, transmit_stop;
     wire         command_error, register_read, link_restart, xoff_cycle;
     reg          host_tx_reset = 1;
     wire         reg_valid, reg_write;
@@ -71,6 +71,7 @@ module tb_host_rx;
         .rx_align              (rx_align),
         .host_xoff             (host_xoff),
         .host_up               (host_up),
+        .transmit_stop         (transmit_stop),
         .host_tx_reset         (host_tx_reset),
         .core_clk              (core_clk),
         .core_reset            (core_reset),
@@ -108,7 +109,16 @@ module tb_host_rx;
         .event_xoff_cycle      (xoff_cycle)
     );
 
-    integer command_errors = 0, register_reads = 0, restarts = 0;
+    integer command_errors = 0, register_reads = 0, restarts = 0, stop_faults = 0;
+
+    // host_tx's stop is XOFF or the link down, in the same cycle
+    always @(negedge host_clk)
+        if (transmit_stop !== (host_xoff || !host_up)) begin
+            if (stop_faults == 0)
+                $display("ERROR: transmit stop %b with XOFF %b and link up %b at %0t",
+                         transmit_stop, host_xoff, host_up, $time);
+            stop_faults = stop_faults + 1;
+        end
 
     always @(posedge core_clk) begin
         if (command_error)
@@ -468,6 +478,10 @@ module tb_host_rx;
 
         $display("%0d posts, %0d returns, %0d writes, %0d reads", posts_seen, returns_seen,
                  writes_seen, reads_seen);
+        if (stop_faults != 0) begin
+            $display("ERROR: transmit stop differs from XOFF or link down in %0d cycles", stop_faults);
+            errors = errors + 1;
+        end
         if (errors == 0)
             $display("PASS tb_host_rx");
         else
