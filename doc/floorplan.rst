@@ -122,6 +122,16 @@ without those rows, or the whole device without them for a flip-flop of no
 unit, built bel by bel because a region with holes is not one rectangle. At
 commit af99a14 the rule covers 2,094 flip-flops.
 
+The static placer keeps most of these flip-flops out of the rows but not every
+one. A second hook (hold_clear.py) therefore runs after placement and before
+routing. It moves each one still in those rows, with the LUT that feeds its DI
+pin, to the nearest slice position within 8 tiles and inside its unit's
+rectangle where both sites are free and nextpnr's slice rules hold. The LUT
+moves too because DI can be reached only from the LUT of its own slice. A
+flip-flop fed from a carry chain or a RAM cannot move and is left for the
+timing check. The hooks' output of each seed goes to hooks.log beside its
+nextpnr log, with every move listed.
+
 4 Sizing
 ========
 

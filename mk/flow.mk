@@ -77,20 +77,22 @@ pack: $(FLOW_NETLIST)
 
 # A seed records nextpnr's exit status rather than stopping make, so that
 # every seed of a release finishes and is reported
-# Placement regions of the floorplan, and the router and its options
+# Placement regions of the floorplan, block RAM drivers moved off the rows
+# above block RAM after placement, and the router and its options
 FLOORPLAN       := $(wildcard flow/floorplan.py)
+HOLD_CLEAR      := flow/hold_clear.py
 PNR_ROUTER      ?= router1
 PNR_OPTIONS     ?=
 
-$(PNR_BUILD)/seed%/status: $(PNR_NETLIST) $(FLOW_LPF) mk/flow.mk $(FLOORPLAN)
+$(PNR_BUILD)/seed%/status: $(PNR_NETLIST) $(FLOW_LPF) mk/flow.mk $(FLOORPLAN) $(HOLD_CLEAR)
 	rm -rf $(@D)
 	mkdir -p $(@D)
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf $(FLOW_LPF) --json $(PNR_NETLIST) \
 	    --seed $* --placer static --router $(PNR_ROUTER) $(PNR_OPTIONS) \
-	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) \
+	    $(if $(FLOORPLAN),--pre-place $(FLOORPLAN)) --pre-route $(HOLD_CLEAR) \
 	    --report $(@D)/report.json --detailed-timing-report \
 	    --placed-svg $(@D)/placed.svg --write $(@D)/routed.json --textcfg $(@D)/lockyer.config \
-	    --log $(@D)/pnr.log --quiet; echo $$? > $(@D)/status.new
+	    --log $(@D)/pnr.log --quiet > $(@D)/hooks.log; echo $$? > $(@D)/status.new
 	mv $(@D)/status.new $@
 
 pnr: $(PNR_BUILD)/seed$(SEED)/status
@@ -239,12 +241,21 @@ flow-selftest:
 	    --write $(FLOW_SELFTEST)/good/routed.json --log $(FLOW_SELFTEST)/good/pnr.log --quiet; \
 	    echo $$? > $(FLOW_SELFTEST)/good/status
 	python3 tests/cases/flow/plant_faults.py $(FLOW_SELFTEST)
-	mkdir -p $(FLOW_SELFTEST)/rows_forced
+	mkdir -p $(FLOW_SELFTEST)/rows_forced $(FLOW_SELFTEST)/rows_cleared
 	nextpnr-ecp5 $(FLOW_DEVICE) --lpf tests/cases/flow/crossing.lpf --json $(FLOW_SELFTEST)/good.json \
 	    --seed 1 --placer static --pre-place tests/cases/flow/hold_rows_bad.py \
 	    --report $(FLOW_SELFTEST)/rows_forced/report.json --detailed-timing-report \
 	    --write $(FLOW_SELFTEST)/rows_forced/routed.json --log $(FLOW_SELFTEST)/rows_forced/pnr.log --quiet; \
 	    echo $$? > $(FLOW_SELFTEST)/rows_forced/status
+
+	# The same forced placement with the move before routing must meet hold
+	nextpnr-ecp5 $(FLOW_DEVICE) --lpf tests/cases/flow/crossing.lpf --json $(FLOW_SELFTEST)/good.json \
+	    --seed 1 --placer static --pre-place tests/cases/flow/hold_rows_bad.py --pre-route $(HOLD_CLEAR) \
+	    --report $(FLOW_SELFTEST)/rows_cleared/report.json --detailed-timing-report \
+	    --write $(FLOW_SELFTEST)/rows_cleared/routed.json --log $(FLOW_SELFTEST)/rows_cleared/pnr.log --quiet \
+	    > $(FLOW_SELFTEST)/rows_cleared/hooks.log; echo $$? > $(FLOW_SELFTEST)/rows_cleared/status
+	grep "hold_clear: [1-9][0-9]* block RAM drivers moved" $(FLOW_SELFTEST)/rows_cleared/hooks.log
+	$(FLOW_TIMING) $(FLOW_SELFTEST)/rows_cleared $(FLOW_SELFTEST)/good
 	$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/none.tsv --report $(FLOW_SELFTEST)/good/report.json
 	@$(call flow_expect_fail,crossing-slow,$(FLOW_CROSSINGS) $(FLOW_SELFTEST)/good.json --allowed $(FLOW_SELFTEST)/none.tsv --report $(FLOW_SELFTEST)/slow/report.json,over its bound)
 	$(FLOW_TIMING) $(FLOW_SELFTEST)/good $(FLOW_SELFTEST)/good
