@@ -10,15 +10,16 @@ specification.loader.exec_module(floorplan)
 
 # The static placer keeps most block RAM drivers off the rows of the
 # floorplan's rule but not every one. Before routing, each one left there is
-# moved with the LUT that feeds its DI pin, since DI is reachable only from
-# the LUT of its own slice, to the nearest slice position where both sites
-# are free and the slice rules hold. A pair whose LUT is part of a carry
-# chain or RAM cannot move and is reported for the timing check to judge.
+# moved to the nearest free site where the slice rules hold. A flip-flop fed
+# through its M pin moves alone. One fed through DI moves with the LUT that
+# drives it, since DI is reachable only from the LUT of its own slice, and
+# cannot move when that LUT is part of a carry chain or RAM. Those are
+# reported for the timing check to judge.
 SEARCH_RADIUS = 8
 
 
-def pair_sites(context):
-    """Free slice positions off the rule's rows, as LUT and flip-flop bels."""
+def positions(context):
+    """Slice positions off the rule's rows, as LUT and flip-flop pairs and as flip-flops alone."""
     lut_bels, flop_bels = {}, {}
     for bel in context.getBels():
         bel_type = str(context.getBelType(bel))
@@ -30,58 +31,75 @@ def pair_sites(context):
         slice_name, site = str(bel).split("/")[-1].split(".")
         key = (location.x, location.y, slice_name, site[-1])
         (lut_bels if bel_type == "TRELLIS_COMB" else flop_bels)[key] = bel
-    return [(key, lut_bels[key], flop_bels[key]) for key in sorted(lut_bels) if key in flop_bels]
+    pairs = [(key, (lut_bels[key], flop_bels[key])) for key in sorted(lut_bels) if key in flop_bels]
+    flops = [(key, (flop_bels[key],)) for key in sorted(flop_bels)]
+    return pairs, flops
+
+
+def connected(cell, pin):
+    for port in cell.ports:
+        if str(port.first) == pin:
+            return port.second.net
+    return None
 
 
 def feeding_lut(cell):
-    port = cell.ports["DI"] if "DI" in cell.ports else None
-    if port is None or port.net is None or port.net.driver.cell is None:
+    net = connected(cell, "DI")
+    if net is None or net.driver.cell is None:
         return None
-    driver = port.net.driver.cell
+    driver = net.driver.cell
     if str(driver.type) != "TRELLIS_COMB":
+        return None
+    if "MODE" in driver.params and str(driver.params["MODE"]) != "LOGIC":
         return None
     return driver
 
 
-def move_pair(context, lut, flop, sites, rectangle, x, y):
-    old_lut, old_flop = lut.bel, flop.bel
+def move_cells(context, cells, sites, rectangle, x, y):
+    """Moves the cells, LUT first, to the nearest position with every site free and valid."""
+    old = [cell.bel for cell in cells]
     strength = STRENGTH_STRONG
-    near = sorted((abs(key[0] - x) + abs(key[1] - y), key, lut_bel, flop_bel)
-                  for key, lut_bel, flop_bel in sites
+    near = sorted((abs(key[0] - x) + abs(key[1] - y), key, bels)
+                  for key, bels in sites
                   if abs(key[0] - x) + abs(key[1] - y) <= SEARCH_RADIUS
                   and floorplan.inside(rectangle, key[0], key[1]))
-    context.unbindBel(old_flop)
-    context.unbindBel(old_lut)
-    for distance, key, lut_bel, flop_bel in near:
-        if not (context.checkBelAvail(lut_bel) and context.checkBelAvail(flop_bel)):
+    for bel in old:
+        context.unbindBel(bel)
+    for distance, key, bels in near:
+        targets = bels[-len(cells):]
+        if not all(context.checkBelAvail(bel) for bel in targets):
             continue
-        context.bindBel(lut_bel, lut, strength)
-        context.bindBel(flop_bel, flop, strength)
-        if context.isBelLocationValid(lut_bel, False) and context.isBelLocationValid(flop_bel, False):
-            return flop_bel
-        context.unbindBel(flop_bel)
-        context.unbindBel(lut_bel)
-    context.bindBel(old_lut, lut, strength)
-    context.bindBel(old_flop, flop, strength)
+        for bel, cell in zip(targets, cells):
+            context.bindBel(bel, cell, strength)
+        if all(context.isBelLocationValid(bel, False) for bel in targets):
+            return targets[-1]
+        for bel in targets:
+            context.unbindBel(bel)
+    for bel, cell in zip(old, cells):
+        context.bindBel(bel, cell, strength)
     return None
 
 
 def move_off_rows(context):
-    sites = pair_sites(context)
+    pair_positions, flop_positions = positions(context)
     moved, stuck = [], []
     for name in sorted(floorplan.block_ram_drivers(context)):
         flop = context.cells[name]
         location = context.getBelLocation(flop.bel)
         if location.y not in floorplan.HOLD_CLEAR_ROWS:
             continue
-        lut = feeding_lut(flop)
-        if lut is None or ("MODE" in lut.params and str(lut.params["MODE"]) != "LOGIC"):
-            stuck.append("%s at %s, its DI is not fed by a free LUT" % (name, flop.bel))
-            continue
+        if connected(flop, "DI") is None:
+            cells, sites = [flop], flop_positions
+        else:
+            lut = feeding_lut(flop)
+            if lut is None:
+                stuck.append("%s at %s, its DI is fed from a carry chain or RAM" % (name, flop.bel))
+                continue
+            cells, sites = [lut, flop], pair_positions
         unit = floorplan.unit_of(name)
         rectangle = unit[2] if unit is not None and unit[2] is not None else floorplan.WHOLE_DEVICE
         old = flop.bel
-        new = move_pair(context, lut, flop, sites, rectangle, location.x, location.y)
+        new = move_cells(context, cells, sites, rectangle, location.x, location.y)
         if new is None:
             stuck.append("%s at %s, no free slice position within %d tiles" % (name, old, SEARCH_RADIUS))
         else:
