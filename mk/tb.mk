@@ -76,6 +76,7 @@ tb-selftest: $(TB_BUILD)/loopback
 	@$(call tb_expect_fail,corrupt-completion,--inject completion,expected ctx)
 	@$(call tb_expect_fail,dropped-write,--fault drop-write,write missing)
 	@$(call tb_expect_fail,ignored-xoff,--fault skip-xoff,after XOFF)
+	@$(call tb_expect_fail,xoff-start,--fault skip-xoff,transaction started under XOFF)
 	@$(call tb_expect_fail,withheld-credit,--fault hold-credit,data credits at the end)
 	@$(call tb_expect_fail,timer-done-lost,--fault done-lost,no message-done,tb_loop_directed)
 	@$(call tb_expect_fail,clock-edge,--fault clock-bit6,rises at the start of bit 6)

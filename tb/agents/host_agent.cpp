@@ -3,11 +3,18 @@
 // ----------------------------------------------------------------------------
 #include "host_agent.h"
 
+#include <cmath>
 #include <cstdio>
 
 namespace tb {
 
 constexpr uint64_t XOFF_SKID_WORDS = 40;
+
+// The XOFF skid of the specification, section 6.4, in which a transaction may
+// still start: host_rx cycles to deserialize and decode, host_tx cycles to
+// cross and to pass the packer and serializer
+constexpr int SKID_RECEIVE_CYCLES = 3 + 1;
+constexpr int SKID_TRANSMIT_CYCLES = 3 + 4;
 constexpr double HELD = 1e300;
 
 HostAgent::HostAgent() {}
@@ -174,6 +181,10 @@ uint32_t HostAgent::next_rx_word(double time)
                 xoff_ = true;
                 xoff_time_ = time + word_period_ps;
                 skid_words_ = 0;
+                xoff_words_ = 0;
+                start_reported_ = false;
+                start_words_ = int(std::lround((SKID_RECEIVE_CYCLES * word_period_ps +
+                                                SKID_TRANSMIT_CYCLES * tx_word_period_ps) / tx_word_period_ps));
             }
         } else {
             xoff_ = false;
@@ -364,6 +375,28 @@ void HostAgent::on_tx_word(const uint8_t* symbols, double time)
         if (skid_words_ == XOFF_SKID_WORDS + 1) {
             stats.xoff_violations++;
             error("more than 40 busy words after XOFF");
+        }
+    }
+
+    // No transaction may start after the skid until training words or XON.
+    // Reported at once, because the training words that end the XOFF would
+    // otherwise discard the error as one of a cut transaction.
+    if (xoff_ && xoff_time_ >= 0 && time >= xoff_time_) {
+        xoff_words_++;
+        bool start = word.framing >= 1 && word.framing <= 10;
+        if (start && int(xoff_words_) <= start_words_ && xoff_words_ > stats.last_start_word)
+            stats.last_start_word = xoff_words_;
+        if (start && int(xoff_words_) > start_words_) {
+            stats.xoff_starts++;
+            if (!start_reported_ && on_error) {
+                char text[240];
+                snprintf(text, sizeof text, "host: transaction started under XOFF, opcode %u in host word %llu after "
+                         "the XOFF left the pins at %.3f us, where at most %d words may start one",
+                         unsigned(word.bytes[word.framing - 1] >> 4), (unsigned long long)xoff_words_,
+                         xoff_time_ / 1e6, start_words_);
+                on_error(text);
+            }
+            start_reported_ = true;
         }
     }
 

@@ -21,7 +21,8 @@ struct HostStats {
              framing_errors = 0, reserved_errors = 0, xoff_violations = 0, max_skid_words = 0,
              link_restarts = 0, posts_sent = 0, returns_sent = 0, register_writes = 0,
              register_reads = 0, credit_excess = 0, xoff_sent = 0, abandoned_reads = 0,
-             cut_errors = 0, post_stall_words = 0, cut_transactions = 0;
+             cut_errors = 0, post_stall_words = 0, cut_transactions = 0, xoff_starts = 0,
+             last_start_word = 0;
 };
 
 class HostAgent {
@@ -72,6 +73,7 @@ public:
 
     HostStats stats;
     double word_period_ps = 7e6 / 600.0;
+    double tx_word_period_ps = 7e6 / 600.0;
 
     // Post credits per context (specification, section 7.2)
     static constexpr int CREDITS_PER_CONTEXT = 16;
@@ -110,11 +112,15 @@ private:
     bool excess_seen_[8] = {};
     int post_turn_ = 0;
     bool read_pending_ = false;
+    uint64_t read_serial_ = 0, next_serial_ = 1;
     std::function<void(uint32_t, double)> read_done_;
     std::vector<uint32_t> read_words_;
     bool xoff_ = false;
     double xoff_time_ = -1;
     uint64_t skid_words_ = 0;
+    uint64_t xoff_words_ = 0;
+    int start_words_ = 0;
+    bool start_reported_ = false;
     bool up_ = false;
     bool training_ = true;
 

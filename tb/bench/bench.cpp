@@ -56,6 +56,8 @@ Bench::Bench() : id_busy_(8192, 0), id_gen_(8192, 31)
     host_.on_link_down = [this](double time) {
         if (uncertain_from_ < 0)
             uncertain_from_ = time - 10 * US;
+        // Back-pressure ends with the link, without an XON
+        model_.host_stopped(time, false);
     };
 }
 
@@ -354,6 +356,7 @@ void Bench::step(double time)
                                           [this](double t) { return uint64_t(host_.next_rx_word(t)); }));
         host_rx_->set_skew(link_skew_ps_[2]);
         host_.word_period_ps = 7 * host_rx_->bit_period();
+        host_.tx_word_period_ps = 7 * LINK_BIT_PS / (1.0 + ppm_ref_ * 1e-6);
         host_tx_.reset(new LinkDeserializer(12, [this](const uint8_t* s, double t) {
             host_.on_tx_word(s, t);
         }));
@@ -2402,12 +2405,14 @@ int Bench::report(FILE* out)
             (unsigned long long)host_.stats.tx_words, (unsigned long long)host_.stats.tx_train_words);
     const HostStats& h = host_.stats;
     fprintf(out, "host            %llu posts, %llu writes (%llu B), %llu completions, %llu register data, %llu post credits, "
-                 "%llu refused, %llu overflow empty, %llu restarts, max skid %llu words, %llu credits above 16\n",
+                 "%llu refused, %llu overflow empty, %llu restarts, max skid %llu words, last start in word %llu "
+                 "after XOFF, %llu starts under XOFF, %llu credits above 16\n",
             (unsigned long long)h.posts_sent,
             (unsigned long long)h.writes, (unsigned long long)h.write_bytes, (unsigned long long)h.completions,
             (unsigned long long)h.register_data, (unsigned long long)h.post_credits,
             (unsigned long long)h.posts_refused, (unsigned long long)h.overflow_empty,
             (unsigned long long)h.link_restarts, (unsigned long long)h.max_skid_words,
+            (unsigned long long)h.last_start_word, (unsigned long long)h.xoff_starts,
             (unsigned long long)h.credit_excess);
     const ModelCounters& c = model_.counters;
     int ambiguous = 0;
