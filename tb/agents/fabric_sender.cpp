@@ -170,6 +170,16 @@ void FabricSender::retrain()
         on_retrain(port_);
 }
 
+void FabricSender::power_up()
+{
+    retrain();
+    queue_.clear();
+    tx_train_run_ = tx_live_run_ = 0;
+    stats.commits = stats.corrupt_crc = stats.framing_words = stats.sequence_discards = 0;
+    stats.retransmit_requests = stats.acks = stats.dones = 0;
+    stats.header_credit = stats.data_credit = 0;
+}
+
 void FabricSender::on_tx_word(uint32_t word, double time)
 {
     word &= 0x3FFF;

@@ -44,6 +44,10 @@ public:
     // The device's forwarded clock stopped, so its link half is in reset
     void clock_lost() { if (running_) retrain(); }
 
+    // A board reset: training again, nothing queued, and the counts that the
+    // device's registers mirror from zero
+    void power_up();
+
     void enqueue(const SendItem& item) { queue_.push_back(item); }
     void enqueue_front(const SendItem& item) { queue_.push_front(item); }
     size_t queued() const { return queue_.size(); }

@@ -92,8 +92,8 @@ void HostAgent::abandon_read()
     read_done_ = nullptr;
 }
 
-void HostAgent::register_read(uint16_t address, std::function<void(uint32_t, double)> done,
-                              std::function<void(double)> sent)
+uint64_t HostAgent::register_read(uint16_t address, std::function<void(uint32_t, double)> done,
+                                  std::function<void(double)> sent)
 {
     Command command;
     command.sent      = std::move(sent);
@@ -101,7 +101,23 @@ void HostAgent::register_read(uint16_t address, std::function<void(uint32_t, dou
     command.is_read   = true;
     command.read_done = std::move(done);
     command.not_before = hold_ ? HELD : -1;
+    command.serial    = next_serial_++;
+    uint64_t serial   = command.serial;
     commands_.push_back(std::move(command));
+    return serial;
+}
+
+void HostAgent::cancel_read(uint64_t serial)
+{
+    if (read_pending_ && read_serial_ == serial) {
+        abandon_read();
+        return;
+    }
+    for (auto it = commands_.begin(); it != commands_.end(); ++it)
+        if (it->is_read && it->serial == serial) {
+            commands_.erase(it);
+            return;
+        }
 }
 
 void HostAgent::raw_command(const std::vector<uint32_t>& words, std::function<void(double)> sent)
@@ -211,6 +227,7 @@ uint32_t HostAgent::next_rx_word(double time)
         double end = time + word_period_ps;
         if (current_.is_read) {
             read_pending_ = true;
+            read_serial_ = current_.serial;
             read_done_ = current_.read_done;
             read_words_ = current_.words;
             stats.register_reads++;
@@ -247,6 +264,7 @@ void HostAgent::link_down(double time)
         again.words = read_words_;
         again.is_read = true;
         again.read_done = read_done_;
+        again.serial = read_serial_;
         commands_.push_front(std::move(again));
     }
     read_pending_ = false;
@@ -267,6 +285,18 @@ void HostAgent::link_down(double time)
     xoff_time_ = -1;
     if (on_link_down)
         on_link_down(time);
+}
+
+// The host trains from its first word again and waits for the device's
+// training to end, with no credit and no back-pressure
+void HostAgent::power_up(double time)
+{
+    link_down(time);
+    up_ = false;
+    training_ = true;
+    train_run_ = 0;
+    live_run_ = 0;
+    flow_.clear();
 }
 
 void HostAgent::finish_transaction(double end)

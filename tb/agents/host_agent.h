@@ -39,8 +39,12 @@ public:
     void post(const PostFields& post, std::function<void(double)> sent = nullptr);
     void overflow_return(uint8_t context, uint64_t address, std::function<void(double)> sent = nullptr);
     void register_write(uint16_t address, uint32_t data, std::function<void(double)> sent = nullptr);
-    void register_read(uint16_t address, std::function<void(uint32_t, double)> done,
-                       std::function<void(double)> sent = nullptr);
+    // Returns the read's serial number for cancel_read
+    uint64_t register_read(uint16_t address, std::function<void(uint32_t, double)> done,
+                           std::function<void(double)> sent = nullptr);
+
+    // The read is taken off the queue, or abandoned if it is outstanding
+    void cancel_read(uint64_t serial);
 
     // A register write that leaves the host no earlier than the given time
     void register_write_at(uint16_t address, uint32_t data, double not_before,
@@ -48,6 +52,9 @@ public:
 
     // The outstanding register read is given up, its data never expected
     void abandon_read();
+
+    // A board reset: the link goes down and trains again as at power-up
+    void power_up(double time);
 
     // Commands queued from now on wait until release_held gives their time
     void hold_next(bool hold) { hold_ = hold; }
@@ -87,6 +94,7 @@ private:
         std::function<void(double)> sent;
         std::function<void(uint32_t, double)> read_done;
         double not_before = -1;
+        uint64_t serial = 0;
     };
 
     void error(const std::string& text);

@@ -303,7 +303,8 @@ bool Bench::parse_line(const std::string& line, int number, std::string& error)
     static const std::set<std::string> commands = {
         "register", "timeout", "overflow", "returns", "message", "post", "send", "traffic",
         "xoff", "xon", "backpressure", "reset", "clock_stop", "measure", "sync", "end", "wait",
-        "expire_match", "trace", "inject", "soft_reset", "done_within", "up_pulse", "link_check"};
+        "expire_match", "trace", "inject", "soft_reset", "done_within", "up_pulse", "link_check",
+        "board_reset"};
     if (!commands.count(c)) {
         error = "unknown command " + c;
         return false;
@@ -402,6 +403,7 @@ void Bench::step(double time)
     if (time >= action_due_) {
         action_due_ = time + HOUSEKEEPING_PS;
         run_actions();
+        check_read_waits();
         for (size_t g = 0; g < generators_.size(); g++)
             generator_tick(int(g));
         if (time >= next_e2e_) {
@@ -685,8 +687,30 @@ bool Bench::execute(Action& a)
             uint32_t mask = uint32_t(number(a, "mask", 0xFFFFFFFF));
             std::string label = word(1);
             int line = a.line;
-            host_.register_read(address, [this, has_expect, has_floor, expect, floor, mask, label, line](uint32_t value,
-                                                                                                          double) {
+
+            // within= bounds the time from this command to the answer
+            int wait = -1;
+            if (a.keys.count("within")) {
+                ReadWait read;
+                read.label = label;
+                read.line = line;
+                read.issued = now_;
+                read.within_ps = parse_time(a.keys["within"]);
+                if (read.within_ps <= 0) {
+                    fail("line " + std::to_string(line) + ": bad time within=" + a.keys["within"]);
+                    return true;
+                }
+                read_waits_.push_back(read);
+                wait = int(read_waits_.size()) - 1;
+            }
+            uint64_t serial = host_.register_read(address, [this, has_expect, has_floor, expect, floor, mask, label, line,
+                                                            wait](uint32_t value, double time) {
+                if (wait >= 0) {
+                    if (read_waits_[wait].expired)
+                        return;
+                    read_waits_[wait].answered = time;
+                    pass();
+                }
                 register_values_[label] = value;
                 if (has_floor) {
                     if ((value & mask) >= floor) {
@@ -708,7 +732,12 @@ bool Bench::execute(Action& a)
                         fail(text);
                     }
                 }
+            }, [this, wait](double time) {
+                if (wait >= 0 && read_waits_[wait].sent < 0)
+                    read_waits_[wait].sent = time;
             });
+            if (wait >= 0)
+                read_waits_[wait].serial = serial;
         }
         return true;
     }
@@ -943,6 +972,8 @@ bool Bench::execute(Action& a)
         return up_pulse_command(a);
     if (c == "link_check")
         return link_check_command(a);
+    if (c == "board_reset")
+        return board_reset_command(a);
 
     if (c == "xoff") {
         host_.xoff();
@@ -2823,6 +2854,127 @@ void Bench::report_kept_transactions(FILE* out)
         fprintf(out, "host_up pulses  %d, last at %.6f us\n", up_pulse_.pulses, up_pulse_.at / US);
     if (link_checks_ || link_check_failures_)
         fprintf(out, "link checks     %d passed, %d failed\n", link_checks_, link_check_failures_);
+    for (const std::string& text : board_lines_)
+        fprintf(out, "board reset     %s\n", text.c_str());
+    for (const ReadWait& read : read_waits_) {
+        if (read.answered >= 0)
+            fprintf(out, "bounded read    line %d %s answered %.3f us after the command, %.3f us after it left the host\n",
+                    read.line, read.label.c_str(), (read.answered - read.issued) / US, (read.answered - read.sent) / US);
+        else
+            fprintf(out, "bounded read    line %d %s not answered\n", read.line, read.label.c_str());
+    }
+}
+
+
+// ============================================================================
+// Board reset in operation, reads with a time bound
+// ============================================================================
+
+// board_reset length=TIME within=TIME waits until the host has no command
+// queued or unanswered, drives board_reset_n low for the length with every
+// clock running, then waits until the host agent has seen training words and
+// the link up again and both senders hold credits
+bool Bench::board_reset_command(Action& a)
+{
+    BoardReset& b = board_reset_;
+    if (!b.active) {
+        if (host_.pending_commands() || host_.read_outstanding())
+            return false;
+        double length = a.keys.count("length") ? parse_time(a.keys["length"]) : 300e3;
+        double within = a.keys.count("within") ? parse_time(a.keys["within"]) : 400 * US;
+        if (length <= 0 || within <= 0) {
+            fail("line " + std::to_string(a.line) + ": board_reset needs a positive length and within");
+            return true;
+        }
+        b = BoardReset();
+        b.active = true;
+        b.line = a.line;
+        b.within_ps = within;
+        b.asserted = now_;
+        b.release = now_ + length;
+        pins_.board_reset_n = false;
+        reset_release_ps_ = b.release;
+        board_reset_agents(now_);
+        b.train_words = host_.stats.tx_train_words;
+        return false;
+    }
+    if (now_ < b.release)
+        return false;
+
+    bool trained = host_.stats.tx_train_words > b.train_words;
+    bool host_up = trained && host_.link_up();
+    bool credited[2];
+    for (int p = 0; p < 2; p++)
+        credited[p] = sender_[p].running() && sender_[p].stats.header_credit > 0 && sender_[p].stats.data_credit > 0;
+    char text[320];
+    if (host_up && credited[0] && credited[1]) {
+        b.active = false;
+        b.ready = now_;
+        snprintf(text, sizeof text, "line %d: asserted at %.3f us, released at %.3f us, host link up at %.3f us, "
+                 "both ports credited by %.3f us", b.line, b.asserted / US, b.release / US, host_.up_time / US, now_ / US);
+        board_lines_.push_back(text);
+        pass();
+        return true;
+    }
+    if (now_ < b.release + b.within_ps)
+        return false;
+
+    std::string missing;
+    if (!trained)
+        missing += ", no training word on host transmit since the reset";
+    else if (!host_.link_up())
+        missing += ", the host link is not up";
+    for (int p = 0; p < 2; p++)
+        if (!credited[p])
+            missing += ", fab" + std::to_string(p) + (sender_[p].running() ? " holds no credits" : " is not up");
+    snprintf(text, sizeof text, "line %d: %.0f us after the board reset was released at %.3f us%s", b.line,
+             b.within_ps / US, b.release / US, missing.c_str());
+    fail(text);
+    board_lines_.push_back(text);
+    b.active = false;
+    return true;
+}
+
+// Every domain restarts from power-up, so every open message, receive and
+// count is lost, and the agents train as at power-up
+void Bench::board_reset_agents(double time)
+{
+    loss_windows_.push_back(time);
+    uncertain_from_ = time - 10 * US;
+    model_.reset_all(time);
+    model_.counters = ModelCounters();
+    model_.host_stopped(time, false);
+    for (TrafficMessage& m : messages_)
+        if (m.released && !m.done) {
+            m.done = true;
+            id_busy_[m.msg_id] = 0;
+            active_.erase((uint32_t(m.msg_id) << 5) | m.gen);
+        }
+    relaxed_acks_ = true;
+    host_.power_up(time);
+    for (FabricSender& sender : sender_)
+        sender.power_up();
+}
+
+// A bounded read not answered in time fails and is given up, so that the
+// case goes on to its end
+void Bench::check_read_waits()
+{
+    for (ReadWait& read : read_waits_) {
+        if (read.answered >= 0 || read.expired || now_ < read.issued + read.within_ps)
+            continue;
+        read.expired = true;
+        host_.cancel_read(read.serial);
+        char text[240];
+        if (read.sent >= 0)
+            snprintf(text, sizeof text, "line %d: read of %s not answered within %.0f us, sent at %.3f us, host link %s",
+                     read.line, read.label.c_str(), read.within_ps / US, read.sent / US, host_.link_up() ? "up" : "down");
+        else
+            snprintf(text, sizeof text, "line %d: read of %s not answered within %.0f us, never sent, host link %s%s",
+                     read.line, read.label.c_str(), read.within_ps / US, host_.link_up() ? "up" : "down",
+                     host_.read_outstanding() ? ", an earlier read unanswered" : "");
+        fail(text);
+    }
 }
 
 }  // namespace tb

@@ -381,6 +381,26 @@ private:
     LinkCheck link_check_;
     int link_checks_ = 0, link_check_failures_ = 0;
 
+    // A board reset in operation and the link session after it
+    struct BoardReset {
+        double within_ps = 0, asserted = -1, release = -1, ready = -1;
+        uint64_t train_words = 0;
+        bool   active = false;
+        int    line = 0;
+    };
+    BoardReset board_reset_;
+    std::vector<std::string> board_lines_;
+
+    // Register reads that must be answered within a given time
+    struct ReadWait {
+        std::string label;
+        uint64_t serial = 0;
+        double issued = -1, sent = -1, answered = -1, within_ps = 0;
+        bool   expired = false;
+        int    line = 0;
+    };
+    std::vector<ReadWait> read_waits_;
+
     bool soft_reset_command(Action& action);
     void write_soft_reset(uint32_t mask, double not_before);
     void soft_reset_written(double time, uint32_t mask);
@@ -390,6 +410,9 @@ private:
     void up_pulse_tick(double time);
     void watch_ports(double time);
     bool link_check_command(Action& action);
+    bool board_reset_command(Action& action);
+    void board_reset_agents(double time);
+    void check_read_waits();
     void note_done(uint16_t msg_id, uint8_t gen);
     void note_completion(const CompletionFields& completion);
     void check_kept_transactions();
