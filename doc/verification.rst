@@ -80,6 +80,28 @@ training word, as the interface, section 4.3, gives for the host, and the
 report counts it. A write that the device sends again whole after a host_tx
 reset is then taken once, and a second whole copy is a duplicate write.
 
+The host agent also watches back-pressure at the pins. The specification,
+section 6.4, lets a transaction start within the XOFF's skid of 3 host_rx
+cycles to deserialize and 1 to decode, then 3 host_tx cycles to cross and 4
+in the packer and serializer. With the bench's word periods, 4 host receive
+words and 7 host transmit words come to 11 host transmit words, counted from
+the first word that begins after the XOFF word has left the pins. A
+transaction that starts in a later word, before training words or an XON, is
+reported at once as started under XOFF, because the training words that end
+an XOFF would otherwise drop the report with the transaction they cut. The
+check of at most 40 busy words after XOFF stays beside it.
+
+The command board_reset holds board_reset_n low for a given time with every
+input clock running, once the host has no command queued or unanswered. The
+image must then behave as after power-up, and the bench treats the reset as
+one. The model loses every message, receive, overflow slot and count, as in
+a core reset, and the open messages are given up, so acknowledgments are
+then checked relaxed. The fabric senders drop their queues, train again and
+count from zero, and the host agent drops its credits and sends training
+words until the device's training ends. After the release the command waits
+until the host agent has seen training words and then the link up, and both
+senders hold credits, and fails when that takes longer than the given time.
+
 A host_rx reset that lands within a core cycle of the 16th training word
 clears host_rx's link-up flag (host_up) less than a core cycle after it was
 set. The pulse cannot be aimed from the pins, so public.vlt also makes that
@@ -210,7 +232,9 @@ memory errors                   an injection whose memory cannot be reached; out
 post refusals, ring empty       the multiset differs from the model
 host framing                    idle word inside a transaction, reserved framing value, nonzero filler,
                                 undecodable transaction, reserved bits set
-back-pressure                   more than 40 non-idle host words after XOFF leaves the pins
+back-pressure                   more than 40 non-idle host words after XOFF leaves the pins, or a
+                                transaction that starts after the XOFF's skid of 11 words (section 1)
+                                and before training words or an XON
 link credits                    a credit grant of zero, credits above the pool size, a last committed
                                 sequence ahead of the mirror
 retransmit requests             a request for a sequence ahead of the mirror's expected sequence
@@ -248,6 +272,10 @@ message done after ports down   (done_within) a message's sender holds no messag
                                 case missed its window
 host link session               (link_check) the given time after the host link comes up, a read of
                                 IDENT is not answered or a context holds other than 16 post credits
+board reset                     (board_reset) the given time after the release, the host link is not
+                                up again after training words, or a port holds no credits
+bounded reads                   (within) a register read is not answered the given time after its
+                                command
 =============================== ==========================================================================
 
 Every run ends with a report: traffic per port, host transactions, model
@@ -331,8 +359,11 @@ traffic         count, contexts, length (A..B), ports, park, duplicate,       ra
 timeout N       none                                                          writes TIMEOUT
 overflow        ctx, capacity                                                 writes OVERFLOW_CAPACITY
 returns         ctx, count, base                                              overflow slot returns
-register        read NAME [expect= or expect>= mask=], write NAME VALUE       register access, a read compared
-                                                                              with a value or a lower bound
+register        read NAME [expect= or expect>= mask= within=], write NAME     register access, a read compared
+                VALUE                                                         with a value or a lower bound and,
+                                                                              with within, failed and given up
+                                                                              when not answered that long after
+                                                                              the command
 send_oversized  NAME, packet, payload (257 to 511), port                      sends one packet of the message
                                                                               with payload_len and payload both
                                                                               of the given size, so that only
@@ -388,6 +419,13 @@ link_check      within (20 us)                                                on
                                                                               IDENT and waits for it and for 16
                                                                               post credits in every context,
                                                                               failing after the given time
+board_reset     length (300 ns), within (400 us)                              once no host command waits, holds
+                                                                              board_reset_n low for the length
+                                                                              and restarts the model and the
+                                                                              agents as at power-up, then waits
+                                                                              for training words and link up on
+                                                                              host transmit and credits on both
+                                                                              ports, failing after within
 =============== ============================================================= ===================================
 
 Each case runs until its last command, then until every message has its
@@ -422,7 +460,9 @@ tb_loop_expire_match     the aimed expiry against a stand-in whose model sweeps 
 corrupt write            one observed write's data altered                       fails as required
 corrupt completion       one observed completion's cookie altered                fails as required
 dropped write            the stand-in drops one write                            fails as required
-ignored XOFF             the stand-in keeps sending after XOFF                   fails as required
+ignored XOFF             the stand-in keeps sending after XOFF                   fails as required, both
+                                                                                 the 40-word and the start
+                                                                                 check
 withheld credit          the stand-in withholds one flit of its first data grant fails as required
 timer message done       the stand-in drops a timer completion's message done    fails as required
                          on both ports (tb_loop_directed)
@@ -598,6 +638,17 @@ tb_short_latency_single_packet   receives for 160 single-packet messages of 4 by
                                  contexts posted ahead, then the messages back to back on both ports at
                                  line rate (10 link words each, 17.14 M/s together), no XOFF. Every header
                                  within 2 us
+tb_short_board_reset             board_reset_n held low for 300 ns in operation with every input clock     interface
+                                 running, after register accesses and with no packet sent. Training words
+                                 and then link up on host transmit, credits on both ports after the
+                                 initialization, PACKETS_COMMITTED of port 0 (0), IDENT and SCRATCH (0)
+                                 each read and answered within 200 us, and every context with 16 post
+                                 credits at the end
+tb_short_xoff_host_rx_reset      messages of 1,024 to 4,096 bytes on both ports with their receives        spec 6.4
+                                 posted, and four XOFFs each held until SOFT_RESET = 0x08 is written 6.5
+                                 to 8 us after it, with transactions waiting in the host queue. No
+                                 transaction may start after the XOFF's skid and before the training
+                                 words (section 1), and HOST_LINK_RESTARTS reads 4
 ================================ ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review, 2nd n
@@ -1229,6 +1280,34 @@ tb_short_host_up_pulse             from the fourth pulse (offset 3.5 ns) on, the
                                    answered and every context holds 0 post credits after link up
 tb_short_latency_single_packet     header latency 2,174.1 ns at most, 1,477.2 ns mean over 160 headers
 ================================== ==================================================================
+
+tb_short_board_reset and tb_short_xoff_host_rx_reset, added at 4409095, fail
+on the RTL of 7803c39 and are listed. make tb-short-listed with TB_JOBS=3 on
+that RTL ran 49 cases in 5 min 52 s including the self-test, with the harness
+already built. 47 passed, the two listed cases failed, and check_misses passed.
+Their failures are given in the following table, and the record is kept in
+runs/2026-12-22-host-link-cases.
+
+================================== ==================================================================
+Case                               Failure at 7803c39
+================================== ==================================================================
+tb_short_board_reset               the host saw training words and the link up 20.3 us after the
+                                   release, and both ports had credits after 111.0 us, but the read of
+                                   PACKETS_COMMITTED of port 0 was not answered within 200 us, the
+                                   reads of IDENT and SCRATCH behind it were never sent, and every
+                                   context held 0 post credits at the end
+tb_short_xoff_host_rx_reset        in each of the four rounds a write started in host word 590 to 717
+                                   after the XOFF, just ahead of the training words, and in two rounds
+                                   more than 40 busy words followed the XOFF
+================================== ==================================================================
+
+The XOFF case failed in every round with seeds 11, 12 and 13 too, where the
+40-word check alone caught 1, 1 and 0 rounds. Both cases passed on a scratch
+copy of the RTL, not committed, whose host_tx takes the core reset into its
+link half asynchronously and holds new transactions for 24 host_tx cycles
+after XOFF falls, so the bench's side of each case can pass. With the start
+check, tb_short_backpressure started its last transaction under XOFF in
+word 9 of the 11 and tb_short_forwarding in word 4.
 
 7.3 Coverage
 ------------
