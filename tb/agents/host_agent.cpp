@@ -3,11 +3,18 @@
 // ----------------------------------------------------------------------------
 #include "host_agent.h"
 
+#include <cmath>
 #include <cstdio>
 
 namespace tb {
 
 constexpr uint64_t XOFF_SKID_WORDS = 40;
+
+// The XOFF skid of the specification, section 6.4, in which a transaction may
+// still start: host_rx cycles to deserialize and decode, host_tx cycles to
+// cross and to pass the packer and serializer
+constexpr int SKID_RECEIVE_CYCLES = 3 + 1;
+constexpr int SKID_TRANSMIT_CYCLES = 3 + 4;
 constexpr double HELD = 1e300;
 
 HostAgent::HostAgent() {}
@@ -85,8 +92,8 @@ void HostAgent::abandon_read()
     read_done_ = nullptr;
 }
 
-void HostAgent::register_read(uint16_t address, std::function<void(uint32_t, double)> done,
-                              std::function<void(double)> sent)
+uint64_t HostAgent::register_read(uint16_t address, std::function<void(uint32_t, double)> done,
+                                  std::function<void(double)> sent)
 {
     Command command;
     command.sent      = std::move(sent);
@@ -94,7 +101,23 @@ void HostAgent::register_read(uint16_t address, std::function<void(uint32_t, dou
     command.is_read   = true;
     command.read_done = std::move(done);
     command.not_before = hold_ ? HELD : -1;
+    command.serial    = next_serial_++;
+    uint64_t serial   = command.serial;
     commands_.push_back(std::move(command));
+    return serial;
+}
+
+void HostAgent::cancel_read(uint64_t serial)
+{
+    if (read_pending_ && read_serial_ == serial) {
+        abandon_read();
+        return;
+    }
+    for (auto it = commands_.begin(); it != commands_.end(); ++it)
+        if (it->is_read && it->serial == serial) {
+            commands_.erase(it);
+            return;
+        }
 }
 
 void HostAgent::raw_command(const std::vector<uint32_t>& words, std::function<void(double)> sent)
@@ -174,6 +197,10 @@ uint32_t HostAgent::next_rx_word(double time)
                 xoff_ = true;
                 xoff_time_ = time + word_period_ps;
                 skid_words_ = 0;
+                xoff_words_ = 0;
+                start_reported_ = false;
+                start_words_ = int(std::lround((SKID_RECEIVE_CYCLES * word_period_ps +
+                                                SKID_TRANSMIT_CYCLES * tx_word_period_ps) / tx_word_period_ps));
             }
         } else {
             xoff_ = false;
@@ -200,6 +227,7 @@ uint32_t HostAgent::next_rx_word(double time)
         double end = time + word_period_ps;
         if (current_.is_read) {
             read_pending_ = true;
+            read_serial_ = current_.serial;
             read_done_ = current_.read_done;
             read_words_ = current_.words;
             stats.register_reads++;
@@ -236,6 +264,7 @@ void HostAgent::link_down(double time)
         again.words = read_words_;
         again.is_read = true;
         again.read_done = read_done_;
+        again.serial = read_serial_;
         commands_.push_front(std::move(again));
     }
     read_pending_ = false;
@@ -256,6 +285,18 @@ void HostAgent::link_down(double time)
     xoff_time_ = -1;
     if (on_link_down)
         on_link_down(time);
+}
+
+// The host trains from its first word again and waits for the device's
+// training to end, with no credit and no back-pressure
+void HostAgent::power_up(double time)
+{
+    link_down(time);
+    up_ = false;
+    training_ = true;
+    train_run_ = 0;
+    live_run_ = 0;
+    flow_.clear();
 }
 
 void HostAgent::finish_transaction(double end)
@@ -364,6 +405,28 @@ void HostAgent::on_tx_word(const uint8_t* symbols, double time)
         if (skid_words_ == XOFF_SKID_WORDS + 1) {
             stats.xoff_violations++;
             error("more than 40 busy words after XOFF");
+        }
+    }
+
+    // No transaction may start after the skid until training words or XON.
+    // Reported at once, because the training words that end the XOFF would
+    // otherwise discard the error as one of a cut transaction.
+    if (xoff_ && xoff_time_ >= 0 && time >= xoff_time_) {
+        xoff_words_++;
+        bool start = word.framing >= 1 && word.framing <= 10;
+        if (start && int(xoff_words_) <= start_words_ && xoff_words_ > stats.last_start_word)
+            stats.last_start_word = xoff_words_;
+        if (start && int(xoff_words_) > start_words_) {
+            stats.xoff_starts++;
+            if (!start_reported_ && on_error) {
+                char text[240];
+                snprintf(text, sizeof text, "host: transaction started under XOFF, opcode %u in host word %llu after "
+                         "the XOFF left the pins at %.3f us, where at most %d words may start one",
+                         unsigned(word.bytes[word.framing - 1] >> 4), (unsigned long long)xoff_words_,
+                         xoff_time_ / 1e6, start_words_);
+                on_error(text);
+            }
+            start_reported_ = true;
         }
     }
 
