@@ -1281,12 +1281,11 @@ tb_short_host_up_pulse             from the fourth pulse (offset 3.5 ns) on, the
 tb_short_latency_single_packet     header latency 2,174.1 ns at most, 1,477.2 ns mean over 160 headers
 ================================== ==================================================================
 
-tb_short_board_reset and tb_short_xoff_host_rx_reset, added at 4409095, fail
-on the RTL of 7803c39 and are listed. make tb-short-listed with TB_JOBS=3 on
-that RTL ran 49 cases in 5 min 52 s including the self-test, with the harness
-already built. 47 passed, the two listed cases failed, and check_misses passed.
-Their failures are given in the following table, and the record is kept in
-runs/2026-12-22-host-link-cases.
+tb_short_board_reset and tb_short_xoff_host_rx_reset fail on the RTL of
+7803c39, where make tb-short-listed with TB_JOBS=3 ran 49 cases in 5 min 52 s
+and 47 passed. Both pass on the RTL of c2bdbd2 (25 and 5,065 checks) and are
+not listed. Their failures at 7803c39 are given in the following table, and
+the record is kept in runs/2026-12-22-host-link-cases.
 
 ================================== ==================================================================
 Case                               Failure at 7803c39
@@ -1301,13 +1300,8 @@ tb_short_xoff_host_rx_reset        in each of the four rounds a write started in
                                    more than 40 busy words followed the XOFF
 ================================== ==================================================================
 
-The XOFF case failed in every round with seeds 11, 12 and 13 too, where the
-40-word check alone caught 1, 1 and 0 rounds. Both cases passed on a scratch
-copy of the RTL, not committed, whose host_tx takes the core reset into its
-link half asynchronously and holds new transactions for 24 host_tx cycles
-after XOFF falls, so the bench's side of each case can pass. With the start
-check, tb_short_backpressure started its last transaction under XOFF in
-word 9 of the 11 and tb_short_forwarding in word 4.
+With the start check, tb_short_backpressure started its last transaction
+under XOFF in word 9 of the 11 and tb_short_forwarding in word 4.
 
 7.3 Coverage
 ------------

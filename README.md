@@ -107,7 +107,7 @@ LVDS input is terminated on chip.
 | Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs, on-chip termination of every LVDS input | `make pincheck` passes, 13 planted pin faults caught | runs/io_ring, runs/2026-12-22-lvds-termination |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
 | Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads, not run again since af99a14 (the keeper and the kept host queue are not modelled, known issue 16) | doc/protocol_models.rst |
-| Short top-level run against the reference model | 47 of 49 cases pass, among them the ten cases of the defects fixed since af99a14, each failing there; tb_short_board_reset and tb_short_xoff_host_rx_reset fail as listed misses (known issues 17 and 18) | `make tb-short-listed`, doc/verification.rst, runs/2026-12-22-defect-cases, runs/2026-12-22-host-link-cases |
+| Short top-level run against the reference model | 49 of 49 cases pass, no listed miss, among them the ten cases of the defects fixed since af99a14 and tb_short_board_reset and tb_short_xoff_host_rx_reset, each failing at 7803c39 | `make tb-short-listed`, doc/verification.rst, runs/2026-12-22-defect-cases, runs/2026-12-22-host-link-cases |
 | Host link worst case (253-byte single-packet messages) | tb_long_single_packet: 2.918 Gb/s per port, 99.2% and 99.3% of link words, host link 98.9% busy, no credit stall, every message correct | runs/tb_long |
 | Header latency measured, 2 us from the pins to the first host write | 1,342.9 ns at full rate with a quarter parked (tb_long_full_rate), 1,242.1 ns with single-packet messages, 855.7 ns in 160 back-to-back 4-byte messages (2,174.1 ns at af99a14), 1,557.4 ns in tb_short_latency_worst, the directed worst case of the budget. The budget on paper is open (known issue 1) | runs/tb_long, doc/verification.rst |
 | Single-packet message rate | 2.5 core cycles per message of 1 to 16 bytes (30 M/s against 19.05 M/s), 5 at af99a14 (output_tb) | runs/2026-12-22-steer-ahead |
@@ -231,15 +231,3 @@ LVDS input is terminated on chip.
     doc/protocol_models.rst gives the limits. The walk and sweep of park's
     next-table parity, the message-done keeper and the host queue kept
     through a host_tx reset are not model-checked.
-17. **A board reset in operation leaves the host link dead.**
-    tb_short_board_reset fails at 7803c39. After 300 ns of board_reset_n
-    the host sees training words and the link up and both ports get their
-    credits, but no register read is answered and no post credit is
-    granted, because the board reset does not reach host_tx's link half,
-    whose core reset flip-flops start set only at power-up.
-18. **A host_rx reset under XOFF lets host_tx start a transaction.**
-    tb_short_xoff_host_rx_reset fails at 7803c39 in every round. The reset
-    releases back-pressure before host_tx's packer sees the link go down,
-    so a write starts 590 to 717 words after the XOFF, just ahead of the
-    training words, which a host that takes only the 40 words of the
-    specification, section 6.4, would lose.

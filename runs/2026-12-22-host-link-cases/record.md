@@ -96,3 +96,16 @@ The start check counts words from the first word after the XOFF word, so a
 start a few picoseconds inside the skid with the clocks at their extreme
 offsets is judged on the rounded word count. tb-coverage, tb-gate, tb-x and
 the long cases were not run.
+
+## After the fix at c2bdbd2
+
+host_tx's link-half core reset flip-flops are set by the host transmit
+gearing reset while host_tx_clk is stopped, and host receive gives host_tx a
+stop level, XOFF or its link down, from one host_rx_clk register. Both cases
+pass through the harness alone on that RTL, and are taken off the known
+misses.
+
+| Case | 7803c39 | c2bdbd2 |
+|---|---|---|
+| tb_short_board_reset | fail, read of 0x5000 not answered within 200 us, 0 post credits in every context | pass, 25 checks, 252.6 us simulated, 256 post credits granted, 1 host link restart |
+| tb_short_xoff_host_rx_reset | fail, a write started in host word 590 to 717 after the XOFF in each of 4 rounds | pass, 5,065 checks, 0 starts under XOFF, last start in word 3 after an XOFF, 4 host link restarts |
