@@ -381,8 +381,8 @@ Domain resets                          board and core to all     sync_reset, ass
                                                                  the link halves, sram_clk for the board reset)
 Core reset of host_tx's link half      core to host_tx           sync_bit, asserted and released through two
                                                                  flip-flops of host_tx_clk, both set by the host
-                                                                 transmit gearing reset while host_tx_clk is
-                                                                 stopped, 106.6 ns routed bound
+                                                                 transmit gearing reset, two core cycles late,
+                                                                 while host_tx_clk is stopped (section 8), untimed
 ====================================== ========================= ====================================================
 
 8 Resets
@@ -394,12 +394,17 @@ the host_tx reset and the core reset through two flip-flops of host_tx_clk
 each (sync_bit) instead, so that both act just after a rising edge
 (Receive-Steering Image Specification, section 6.5). A power reset stops
 host_tx_clk (section 3.2) and the core reset ends before it returns, so the
-two flip-flops of the core reset are set by the host transmit gearing reset,
-which is asserted for as long as the divided clock is stopped. They start set
-too. The link half is therefore reset on the first edges after every return
-of host_tx_clk, at power-up, after a board reset and after a URC lock loss,
-and a core soft reset, which leaves the clock running, reaches it through the
-two flip-flops alone. The output word takes both as synchronous resets, the
+two flip-flops of the core reset are also set asynchronously by the host
+transmit gearing reset. host_tx takes that reset through two core_clk
+registers, so it sets them two core cycles (26.7 ns) after the divider's own
+reset has stopped the clock and releases them two core cycles after the
+gearing leaves reset, 6 cycles before the edge clock restarts. They start set
+too. The link half is therefore reset while host_tx_clk is stopped, at
+power-up, after a board reset and after a URC lock loss, and holds the reset
+for the first two edges after the clock returns. A core soft reset, which
+leaves the clock running, reaches it through the two flip-flops alone. The
+preset's assertion and release are not timed paths, because the clock is
+stopped at both. The output word takes both as synchronous resets, the
 released pointer and the bytes sent take the host_tx reset as a synchronous
 term, and the read side of the host queue restarts on it synchronously. The
 packer, the chunk queue and the release list are reset asynchronously from

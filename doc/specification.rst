@@ -642,9 +642,14 @@ reset reaches the link half through two flip-flops too, with no asynchronous
 path, and the output register takes both resets as synchronous resets. It
 therefore changes only at a rising edge of host_tx_clk, and the retiming
 register never samples a word in change, which the host could otherwise take
-as real because the link carries no check code. The two flip-flops of the core
-reset start set, because at power-up host_tx_clk starts only after the core
-reset has ended, and the gearing is held in reset until then. The packer,
+as real because the link carries no check code. A power reset (board reset or
+URC lock loss) stops host_tx_clk until after the core reset has ended, so the
+core reset's two flip-flops are also set asynchronously by the host transmit
+gearing reset, taken two core cycles late so that the divider has already
+stopped the clock. They are released while the edge clock is still stopped,
+and they start set at power-up. The link half is then reset while its clock
+is stopped and stays reset for the first edges after the clock returns. The
+packer,
 the chunk queue and the read side of the host queue are then reset, and the read
 pointer restarts from the released pointer. The released pointer, the write side
 of the queue, the front and skid registers and the admission's count are reset

@@ -981,9 +981,21 @@ the two reset terms) at a time other than a rising edge of host_tx_clk, and
 on a word other than the training word late in a core reset. A change between
 edges is the mixed word that the falling-edge retiming register could sample.
 
-link-unit-test runs the bench with the other link benches, and
+tests/unit/link/tb_host_tx_power_reset.v puts host_tx behind the host
+transmit start-up sequence, the edge clock stop and the divider with the
+project's models of section 9 of the Clock and Reset Plan. After 154
+transactions it cuts the traffic with a board reset, which stops the URC PLL
+and with it core_clk and host_tx_clk, or, run as tb_host_tx_lock_loss, with
+a URC lock loss, which leaves the PLL running. It then sends 200 more
+transactions. The bench fails unless every transaction after the reset
+reaches the host whole, the queue ends empty with at most 9 bytes held, and
+no change of the output path is followed by a host_tx_clk edge within
+100 ns. The link half's pointers read zero before the clock returns.
+
+link-unit-test runs the benches with the other link benches, and
 link-unit-plant plants the faults given in the following table.
 
+================================================ =====================================================
 Planted fault                                    Result
 ================================================ =====================================================
 release from the packer's decision, two words    caught: time-out
@@ -998,6 +1010,10 @@ queue position at a link down never recorded     caught: credits sent in a later
 (37)                                             held over four restarts among them
 host queue ready without the skid term (38)      caught: a third beat taken while the link is down,
                                                  then a time-out
+gearing reset kept from the core reset's         caught by tb_host_tx_power_reset: stale bytes at the
+flip-flops (43)                                  host after the board reset
+gearing reset never taken into core_clk (44)     caught by tb_host_tx_lock_loss: stale bytes at the
+                                                 host after the lock loss
 ================================================ =====================================================
 
 At 8f04a1f, before the position rule and the synchronous core reset, the XOFF
@@ -1022,7 +1038,7 @@ bench passed on seeds 1 to 4 at three phases of the two clocks, each run with
 held and at most 4 transaction ends waiting for release. The bench does not
 cover register read data, and it checks a core reset in mid-traffic only at
 the output path, because a core reset loses the queue.
-=======
+
 5.10 Host engine of the steering unit
 -------------------------------------
 

@@ -88,16 +88,24 @@ module host_tx #(
     // The link half takes the core reset through two flip-flops, so every
     // register behind them changes only just after a rising edge, and the
     // output word takes it as a synchronous reset. A power reset stops
-    // host_tx_clk until after the core reset has ended, so the gearing reset,
-    // which is asserted for as long as the divided clock is stopped, sets
-    // both flip-flops and the link half is reset on the first edges after
-    // the clock returns.
+    // host_tx_clk until after the core reset has ended, so the gearing reset
+    // sets both flip-flops while the divided clock is stopped. It is taken
+    // two core cycles late, after the divider's own reset has stopped the
+    // clock, and it is released within the 8 cycles that the edge clock
+    // stays stopped after the gearing leaves reset.
+    reg [1:0] gear_reset_late;
+
+    initial gear_reset_late = 2'b11;
+
+    always @(posedge core_clk)
+        gear_reset_late <= {gear_reset_late[0], gear_reset};
+
     sync_bit #(
         .RESET_VALUE   (1'b1),
         .INITIAL_VALUE (1'b1)
     ) core_link_sync (
         .clk   (host_tx_clk),
-        .reset (gear_reset),
+        .reset (gear_reset_late[1]),
         .d     (core_reset),
         .q     (core_link_reset)
     );

@@ -24,7 +24,7 @@ faults=(
 "tb_fabric_tx@rtl/link/fabric_tx.v@retransmit_ready <= choose_next && retransmit_valid;@retransmit_ready <= choose_next && retransmit_valid && !credit_valid;"
 "tb_fabric_tx@rtl/link/fabric_tx.v@push = ack_valid && port_up && !core_side_reset && !discarding;@push = ack_valid && !core_side_reset && !discarding;"
 "tb_host_tx@rtl/link/host_tx.v@wire        start_allowed = !xoff_seen && up_host;@wire        start_allowed = up_host;"
-"tb_host_tx@rtl/link/host_tx.v@                      && register_spaced;@                      ;"
+"tb_host_tx@rtl/link/host_tx.v@readback_next && register_spaced_next && room_for_both_next;@readback_next && room_for_both_next;"
 "tb_host_tx@rtl/link/host_tx.v@if (place_in[1]) window = window | {48'd0,  beat_data, 112'd0};@if (place_in[1]) window = window | {56'd0,  beat_data, 104'd0};"
 "tb_host_tx@rtl/link/host_tx.v@take_a = a_valid;@take_a = a_valid && !xoff_seen;"
 "tb_host_rx@rtl/link/host_rx.v@assign post_tag             = waiting_fields[96:81];@assign post_tag             = waiting_fields[95:80];"
@@ -47,13 +47,15 @@ faults=(
 "tb_host_tx_reset@rtl/link/host_tx.v@wire       release_now = plan_ends && !plan_training && !link_restart;@wire       release_now = ends_here && !training && !link_restart;"
 "tb_host_tx_reset@rtl/link/host_tx.v@bytes_sent       <= repeated_cover ? 4'd0 : plan_bytes - repeated_bytes[3:0];@bytes_sent       <= plan_bytes;"
 "tb_host_tx_reset@rtl/common/async_fifo.v@read_pointer <= read_release;@read_pointer <= read_pointer;"
-"tb_host_tx_reset@rtl/link/host_tx.v@.reset (gear_reset),@.reset (core_reset),"
+"tb_host_tx_reset@rtl/link/host_tx.v@.reset (gear_reset_late[1]),@.reset (core_reset),"
 "tb_host_tx_reset@rtl/link/host_tx.v@down_position <= written_now;@down_position <= down_position;"
 "tb_host_tx_reset@rtl/link/host_tx.v@hq_ready   <= !skid_next && (open_next || start_fits_next);@hq_ready   <= open_next || start_fits_next;"
 "tb_fabric_tx@rtl/link/fabric_tx.v@else if (queue_level <= 10'd480)@else if (queue_ready)"
 "tb_fabric_tx@rtl/link/fabric_tx.v@wire pick_ack        = choose && !pick_retransmit && !pick_credit && !kept_queue_valid && queue_valid;@wire pick_ack        = choose && !pick_retransmit && !pick_credit && queue_valid;"
 "tb_fabric_tx@rtl/link/fabric_tx.v@if (second_kept)@if (second_word)"
 "tb_host_rx@rtl/link/host_rx.v@transmit_stop <= xoff_next || !up_next;@transmit_stop <= xoff_next;"
+"tb_host_tx_power_reset@rtl/link/host_tx.v@.reset (gear_reset_late[1]),@.reset (1'b0),"
+"tb_host_tx_lock_loss@rtl/link/host_tx.v@gear_reset_late <= {gear_reset_late[0], gear_reset};@gear_reset_late <= 2'b00;"
 )
 
 caught=0

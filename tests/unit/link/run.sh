@@ -8,7 +8,7 @@ set -uo pipefail
 build=$1
 rtl=${2:-rtl}
 shift $(( $# >= 2 ? 2 : 1 ))
-tests=${*:-"tb_crc32 tb_async_fifo_block tb_async_fifo_distributed tb_fabric_tx tb_fabric_port tb_host_tx tb_host_tx_reset tb_host_rx tb_regs"}
+tests=${*:-"tb_crc32 tb_async_fifo_block tb_async_fifo_distributed tb_fabric_tx tb_fabric_port tb_host_tx tb_host_tx_reset tb_host_tx_power_reset tb_host_tx_lock_loss tb_host_rx tb_regs"}
 here=tests/unit/link
 mkdir -p "$build"
 
@@ -30,6 +30,9 @@ sources() {
         tb_fabric_tx)              echo "$common $rtl/link/fabric_tx.v" ;;
         tb_fabric_port)            echo "$common $rtl/link/fabric_rx.v $rtl/link/fabric_tx.v $rtl/link/port_control.v" ;;
         tb_host_tx|tb_host_tx_reset) echo "$common $rtl/link/host_tx.v" ;;
+        tb_host_tx_power_reset|tb_host_tx_lock_loss)
+                                   echo "$common $rtl/common/reset_copy.v $rtl/io/io_gear_start.v
+                                         sim/ecp5/ECLKSYNCB.v sim/ecp5/CLKDIVF.v $rtl/link/host_tx.v" ;;
         tb_host_rx)                echo "$common $rtl/link/host_rx.v" ;;
         tb_regs)                   echo "$rtl/core/regs.v $rtl/common/sync_bit.v" ;;
     esac
@@ -64,6 +67,9 @@ for test in $tests; do
         tb_async_fifo_*)
             bench=tb_async_fifo
             parameters=(-P "tb_async_fifo.RAM_STYLE=\"${test#tb_async_fifo_}\"") ;;
+        tb_host_tx_lock_loss)
+            bench=tb_host_tx_power_reset
+            parameters=(-P tb_host_tx_power_reset.STOP_PLL=0) ;;
     esac
     log="$build/$test.log"
     if iverilog -g2012 "${parameters[@]}" -I "$here" -I "$rtl/common" -o "$build/$test.vvp" \
