@@ -72,4 +72,5 @@ The runs recorded so far are listed in the following table.
 | 2026-12-22-host-tx-register-flag | host_tx register read data flag as one register after the room flags: host-tx-ooc seeds 1 to 3, link benches, tb-short-listed, lint | core_clk 116.81, 119.63, 117.61 MHz and host_tx_clk 139.96, 132.29, 131.30 MHz out of context, every seed at or above 110 and 114 MHz; tb_host_tx figures unchanged, 100.0% of words busy; tb-short 46 passed with the one listed miss |
 | 2026-12-22-trial-routes | `make release-pnr` at af99a14 and on a trial merge of the host_tx reset work, the keeper and steer's ahead register | core_clk 72.75 to 80.61 MHz, one seed of each short; host_tx's queue write is the core_clk limit on seven of eight seeds; nextpnr finds a hold violation on a raw pin clock's counter; sram_bus_clk met on every trial seed with the SRAM command flip-flops free |
 | 2026-12-22-release-run-0b1857b | `make release` in a clean clone of 0b1857b, the RTL of 6667110 with every fix since af99a14; a first run at 6667110 stopped in strict legalisation | 65 min 57 s; seeds 1, 3 and 4 meet every clock, seed 2 misses sram_bus_clk at 112.55 MHz; hold fails by 0.192 ns at 3, 4 and 1 block RAM inputs on seeds 1, 2 and 4, seed 3 meets hold; crossings 0 faults, bitstream packed; tb-x, tb-gate, coverage 95.4% and the soak pass, tb_long_full_rate fails its listed credit-stall checks |
-| 2026-12-22-host-link-cases | tb_short_board_reset and tb_short_xoff_host_rx_reset with the host agent's XOFF start check, `make tb-short-listed` on the RTL of 7803c39 and both cases on a scratch copy of host_tx | both fail at 7803c39 and are listed, 47 other cases pass; the read of 0x5000 after a board reset is never answered, and a write starts 590 to 717 words after XOFF in 4 of 4 rounds; both pass on the scratch copy |
+| 2026-12-22-host-link-cases | tb_short_board_reset and tb_short_xoff_host_rx_reset with the host agent's XOFF start check, `make tb-short-listed` on the RTL of 7803c39 and both cases on a scratch copy of host_tx | both fail at 7803c39, 47 other cases pass; the read of 0x5000 after a board reset is never answered, and a write starts 590 to 717 words after XOFF in 4 of 4 rounds; both pass at c2bdbd2 (25 and 5,065 checks) |
+| 2026-12-22-hold-clear-trial | `make timing-check` on the RTL of c2bdbd2 with flow/hold_clear.py moving block RAM drivers off the rows above block RAM before routing; a first start with a hook that moved DI-fed flip-flops only | the first hook left 48 to 87 M-fed copy registers on row 81; the second moved 62, 87, 57 and 48 with none left, and every seed meets every clock, setup and hold (core_clk 80.04 to 80.86 MHz, worst hold slack 0.035 ns) |
