@@ -73,11 +73,12 @@ Build products go to build/, which may be a link to a cache folder.
 Release 1.0 is commit dfac589 (runs/2026-12-20-release-1.0). Its hold
 figures were counted with the launch twice, and under the corrected check
 it misses hold by 0.192 ns on all four seeds (runs/2026-12-22-hold-count).
-The figures below come from `make release` in a clean clone of 0b1857b
-(runs/2026-12-22-release-run-0b1857b) unless a row names another commit or
-run. That run meets every clock's setup on the committed seed and two
-others, but hold only on seed 3, so 0b1857b is not a release (known issue
-11).
+The figures below come from `make release` in a clean clone of 5dccb66
+(runs/2026-12-22-release-run-5dccb66) unless a row names another commit or
+run. That run meets every clock, setup and hold, on the committed seed 1 and
+on seeds 3 and 4, and seed 2 misses core_clk. It exited 2 only for the
+listed credit-stall checks of tb_long_full_rate (known issue 2). The earlier
+run at 0b1857b met hold on seed 3 only (runs/2026-12-22-release-run-0b1857b).
 
 Since release 1.0 the RTL has these fixes. A host_tx reset keeps every
 admitted transaction and sends again, whole, every one that had not left the
@@ -92,17 +93,22 @@ histograms count through a clear, histograms 0 and 1 record, and a host_rx
 reset no longer moves HOST_COMMAND_ERRORS. Earlier fixes after release 1.0
 (R1, source and tag parity, the timer's distance-3 code, park's next-table
 parity and sweep, exact post credits across host link restarts) are in too.
-The hold check now counts the launch once and judges every clock, the
-gate-level smoke test runs the netlist that is placed and routed, and every
-LVDS input is terminated on chip.
+A board reset or URC lock loss now resets host_tx's link half while its
+clock is stopped, so the host link answers after a board reset in
+operation, and host receive keeps host_tx from starting a transaction while
+its link is down, so a host_rx reset under XOFF starts nothing before the
+training words. The hold check counts the launch once and judges every
+clock, a hook before routing moves block RAM drivers that the placer left
+on the rows above block RAM, the gate-level smoke test runs the netlist that
+is placed and routed, and every LVDS input is terminated on chip.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock on the whole device, setup, committed seed and at least one other | seeds 1 (committed), 3 and 4 meet every clock: core_clk 75.90, 83.33 and 82.82 MHz against 75, sram_bus_clk 124.89, 120.54 and 124.29 MHz against 120; seed 2 misses sram_bus_clk (112.55 MHz). Hold is met on seed 3 only (known issue 11) | runs/2026-12-22-release-run-0b1857b |
-| Clock crossings bounded in the routed delays of the committed seed | 1,382 endpoints in 151 groups, 0 faults | runs/2026-12-22-release-run-0b1857b |
-| Bitstream from the committed seed, dual SPI | packed from seed 1, 1,856,533 bytes | runs/2026-12-22-release-run-0b1857b |
+| Every clock on the whole device, setup and hold, committed seed and at least one other | seeds 1 (committed), 3 and 4 meet every clock, setup and hold: core_clk 77.18, 79.65 and 78.63 MHz against 75, sram_bus_clk 133.05, 129.35 and 129.07 MHz against 120, worst hold slack 0.035 ns on each (0.3 ns skew assumed, known issue 11); seed 2 misses core_clk (64.62 MHz, a park path split across its region). The pre-route hook moved 61 to 84 block RAM drivers per seed off the rows above block RAM, none left | runs/2026-12-22-release-run-5dccb66, runs/2026-12-22-hold-clear-trial |
+| Clock crossings bounded in the routed delays of the committed seed | 1,384 endpoints in 152 groups, 0 faults | runs/2026-12-22-release-run-5dccb66 |
+| Bitstream from the committed seed, dual SPI | packed from seed 1, 1,850,549 bytes | runs/2026-12-22-release-run-5dccb66 |
 | Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
 | Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs, on-chip termination of every LVDS input | `make pincheck` passes, 13 planted pin faults caught | runs/io_ring, runs/2026-12-22-lvds-termination |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
@@ -115,13 +121,14 @@ LVDS input is terminated on chip.
 | Memory errors of every stored word detected with a defined outcome | tb_short_memory_errors and tb_short_memory_errors_2 pass: table, bitmap, timer single and double, source and tag parity, park's next table, SRAM | doc/interface.rst, section 6.2 |
 | No admitted host transaction lost in a host_tx reset | tb_short_host_tx_reset_kept and _admitted pass (5 and 8 completions read complete with missing writes at af99a14); tb_host_tx_reset, 26 to 36 resets per run | runs/2026-12-22-host-tx-reset, runs/2026-12-22-host-tx-review |
 | Message done delivered after both ports were down | tb_short_done_ports_down passes (no done 40 us after both ports were up at af99a14); keeper_tb | runs/2026-12-22-message-done-keeper |
+| Board reset in operation, and a host_rx reset under XOFF | tb_short_board_reset: reads answered and 16 post credits per context after 300 ns of board_reset_n (the read of 0x5000 never answered at 7803c39); tb_short_xoff_host_rx_reset: no transaction starts under XOFF in 4 rounds (a write started 590 to 717 words after XOFF at 7803c39); tb_host_tx_power_reset and tb_host_tx_lock_loss | runs/2026-12-22-host-link-cases |
 | Post credits exact across host link restarts and a link-up shorter than a core cycle | tb_short_host_link_bounce and tb_short_host_up_pulse pass (every context at 0 credits after the 4th of 12 pulses at af99a14) | doc/verification.rst |
-| Line coverage of the RTL | 95.4% of 1,999 points (90% required). The count of points is lower than the 3,227 of ff879d6 with the same summary script, and the cause was not traced | runs/tb_coverage |
-| Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks, in 5 min 47 s of the release run including its Verilator build; tb-x passes, no unknown control output or SRAM address after reset | runs/2026-12-22-release-run-0b1857b |
-| `make release` runs its stages side by side by itself | 65 min 57 s from a clean clone of 0b1857b; the simulations ended within 12 minutes of synthesis, the four seeds routed in 1,407 to 2,651 s | runs/2026-12-22-release-run-0b1857b |
-| CI within 20 minutes | `.ci/run` 10 min 50 s in a clean clone with an empty HOME at 795c172; later commits change only the README | `make test` |
+| Line coverage of the RTL | 95.6% of 1,995 points (90% required). The count of points is lower than the 3,227 of ff879d6 with the same summary script, and the cause was not traced | runs/tb_coverage, runs/2026-12-22-release-run-5dccb66 |
+| Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks, in 5 min 13 s of the release run including its Verilator build; tb-x passes, no unknown control output or SRAM address after reset | runs/2026-12-22-release-run-5dccb66 |
+| `make release` runs its stages side by side by itself | 55 min 23 s from a clean clone of 5dccb66; the simulations ended within 11 minutes of synthesis, the four seeds routed in 1,038 to 2,130 s | runs/2026-12-22-release-run-5dccb66 |
+| CI within 20 minutes | `.ci/run` 10 min 37 s in a clean clone with an empty HOME at 4797724; later commits change only the README and run records | `make test` |
 | Planted faults in CI | 29 rows: 27 live rows caught, 3 of them in the constraints, and 2 shown equivalent (6667110) | `make mutants` |
-| Out of context (a third above each clock) | host_tx 116.81, 119.63, 117.61 MHz core and at least 131.30 MHz host_tx_clk (6d1680f); steer 110.62, 102.59, 100.41 MHz with the keeper (148544a) and 111.11, 101.29, 104.84 MHz with the ahead register (467858b), not run on the merge of both; stats 107.54 MHz; fabric_rx 116.50 MHz on fab_clk; fabric_tx 176.96 MHz core, 161.03 MHz fab_clk | commit messages, runs/ |
+| Out of context (a third above each clock) | host_tx 106.06, 119.59, 117.65 MHz core and at least 131.15 MHz host_tx_clk (5dccb66); steer 110.62, 102.59, 100.41 MHz with the keeper (148544a) and 111.11, 101.29, 104.84 MHz with the ahead register (467858b), not run on the merge of both; stats 107.54 MHz; fabric_rx 116.50 MHz on fab_clk; fabric_tx 176.96 MHz core, 161.03 MHz fab_clk | commit messages, runs/ |
 
 ### Open (known issues)
 
@@ -140,7 +147,7 @@ LVDS input is terminated on chip.
    a quarter parked and 1,557.4 ns in tb_short_latency_worst.
 2. **Credit stalls at full rate with a quarter parked.** tb_long_full_rate
    fails on any credit stall in its window and below 3.067 Gb/s per port
-   (specification, section 11.1): at 0b1857b each port carries 3.026 and 3.025 Gb/s with 1,289 and 1,297 credit-stall words. While the host link is
+   (specification, section 11.1): at 5dccb66, as at 0b1857b, each port carries 3.026 and 3.025 Gb/s with 1,289 and 1,297 credit-stall words. While the host link is
    saturated in a replay burst, the ingress's alternation of data and
    replays leaves each port about 15 of the 25.5 flits/us that arrive. Three
    attempts missed: data ahead of replays deadlocked through steer's packet
@@ -164,7 +171,7 @@ LVDS input is terminated on chip.
    errors (design review N1).** A second bad entry behind a break keeps its
    slot without a count (N2), and an upset in a table group's address
    register can change several bits of an entry (N3).
-6. **Area is over the customer's estimate.** Synthesis at 0b1857b gives 67,972 LUT sites (81.3% of the device) and 198 of 208 EBRs against about 47,500 LUTs: match engine 31,944, steer 11,863, fabric_rx 7,454 for two, stats 5,768, host_tx 4,667, park 2,976. The histograms' start
+6. **Area is over the customer's estimate.** Synthesis at 5dccb66 gives 67,971 LUT sites (81.3% of the device) and 198 of 208 EBRs against about 47,500 LUTs: match engine 31,944, steer 11,863, fabric_rx 7,454 for two, stats 5,768, host_tx 4,667, park 2,976. The histograms' start
    RAM took 4 EBRs, so the payload checksum, which needs about 16, no longer
    fits in the EBRs left.
 7. **The payload checksum is not in this repository.** A design for it was
@@ -180,17 +187,17 @@ LVDS input is terminated on chip.
 10. **The floorplan is not honoured in full.** The static placer keeps most
     constrained cells in their regions but not every one, so `make
     floorplan-check` fails and is not part of the release.
-11. **Hold is met on one seed of four, not on the committed seed.** In the
-    release run at 0b1857b, 3, 4 and 1 match engine descriptor copy
-    flip-flops sit on row 81 on seeds 1, 2 and 4, each driving its block
-    RAM in row 82 0.192 ns short of hold, and only seed 3 meets hold. The
-    floorplan keeps flip-flops that drive block RAM inputs off the rows just
-    above the block RAM rows, but the static placer honours that rule for
-    most of them and not all. Placing or registering those copies so that
-    none can sit next to its block RAM was not tried. nextpnr-ecp5 reports
-    no hold slack for the global clocks and cannot fix hold, so hold rests
-    on the project's check of the routed minimum arrivals against the
-    Trellis hold time and an assumed 0.3 ns skew. Pad timing, the 300 MHz
+11. **Hold and pad timing rest on assumed figures.** Hold is met on seeds 1,
+    3 and 4 of the run at 5dccb66 with a worst slack of 0.035 ns, after the
+    pre-route hook moved 61 to 84 block RAM drivers per seed off the rows
+    just above the block RAM rows, where the static placer had left them
+    against the floorplan's rule (at 0b1857b three seeds missed hold there
+    by 0.192 ns). A driver fed from a carry chain or RAM cannot be moved by
+    the hook and is left to the timing check. None was on those rows in
+    that run. nextpnr-ecp5 reports no hold slack for the global clocks and
+    cannot fix hold, so hold rests on the project's check of the routed
+    minimum arrivals against the Trellis hold time and an assumed 0.3 ns
+    skew. Pad timing, the 300 MHz
     paths inside the gearboxes, the receive sample point and the transmit
     lane-to-clock skew rest on assumed figures in doc/clocks.rst, and host
     transmit lanes 6 to 11 arrive with 0.100 ns (assumed) more skew than
@@ -226,6 +233,13 @@ LVDS input is terminated on chip.
     expressions they replace by simulation only. The queue's own room
     check is never exercised, because the byte admission keeps the queue
     below its entry limit, so a planted fault that ignores it is not caught.
+    tb_short_board_reset sends no fabric traffic and asserts the board reset
+    only once the host has nothing in flight, and the testbench's stand-in
+    device ignores the board reset. That host_tx's link half is reset only
+    after the divider has stopped its clock rests on the two core cycles by
+    which host_tx delays the gearing reset, because the simulation models
+    stop the divided clock at once. A host clock stop with XOFF held was not
+    run; it resets host_rx as a SOFT_RESET write does.
 16. **Model cuts.** The two-generation protocol check runs without port or
     SRAM loss and the retransmission check with 5 sends, to fit their time;
     doc/protocol_models.rst gives the limits. The walk and sweep of park's

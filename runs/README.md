@@ -74,3 +74,4 @@ The runs recorded so far are listed in the following table.
 | 2026-12-22-release-run-0b1857b | `make release` in a clean clone of 0b1857b, the RTL of 6667110 with every fix since af99a14; a first run at 6667110 stopped in strict legalisation | 65 min 57 s; seeds 1, 3 and 4 meet every clock, seed 2 misses sram_bus_clk at 112.55 MHz; hold fails by 0.192 ns at 3, 4 and 1 block RAM inputs on seeds 1, 2 and 4, seed 3 meets hold; crossings 0 faults, bitstream packed; tb-x, tb-gate, coverage 95.4% and the soak pass, tb_long_full_rate fails its listed credit-stall checks |
 | 2026-12-22-host-link-cases | tb_short_board_reset and tb_short_xoff_host_rx_reset with the host agent's XOFF start check, `make tb-short-listed` on the RTL of 7803c39 and both cases on a scratch copy of host_tx | both fail at 7803c39, 47 other cases pass; the read of 0x5000 after a board reset is never answered, and a write starts 590 to 717 words after XOFF in 4 of 4 rounds; both pass at c2bdbd2 (25 and 5,065 checks) |
 | 2026-12-22-hold-clear-trial | `make timing-check` on the RTL of c2bdbd2 with flow/hold_clear.py moving block RAM drivers off the rows above block RAM before routing; a first start with a hook that moved DI-fed flip-flops only | the first hook left 48 to 87 M-fed copy registers on row 81; the second moved 62, 87, 57 and 48 with none left, and every seed meets every clock, setup and hold (core_clk 80.04 to 80.86 MHz, worst hold slack 0.035 ns) |
+| 2026-12-22-release-run-5dccb66 | `make release` in a clean clone of 5dccb66, with the host link fixes, the gearing reset taken two core cycles late and flow/hold_clear.py before routing | 55 min 23 s; seeds 1, 3 and 4 meet every clock, setup and hold (core_clk 77.18, 79.65, 78.63 MHz, worst hold slack 0.035 ns), seed 2 misses core_clk at 64.62 MHz on a park path split across its region; crossings 0 faults, bitstream packed; tb-x, tb-gate, coverage 95.6% and the soak pass, tb_long_full_rate fails its listed credit-stall checks |
