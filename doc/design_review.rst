@@ -1045,3 +1045,89 @@ Of the steer unit tests only keeper_tb was run, and the top-level short cases
 and any netlist or timing run were not run on either change. XOFF, register read data and a core reset in
 mid-traffic were not run through host_tx except in the probe of row T3, and the
 keeper was not run inside steer or the top-level testbench.
+
+9 Review of the host link resets and the transmit stop
+======================================================
+
+Two changes were worked through for faults. A power reset (board reset or URC
+lock loss) sets the core reset flip-flops of host_tx's link half through the
+host transmit gearing reset, because host_tx_clk is stopped until after the
+core reset has ended. Host receive gives host_tx a stop level, XOFF or its
+link down, so that a host_rx reset cannot release XOFF at the packer before
+the packer sees the link go down (Receive-Steering Image Specification,
+sections 6.4 and 6.5, at commit c2bdbd2). The cases were traced through
+host_tx.v, host_rx.v, io_gear_start.v, io_ring.v and lockyer_top.v. Two probe
+testbenches that are not part of the repository put host_tx behind the
+start-up sequence, edge clock stop and divider models with a board reset or
+lock loss at random phases, and host_rx and host_tx together through 5
+scenarios of XOFF and resets, 40 rounds each on 3 seeds. The link unit
+benches, the netlist crossing check and the boundary check were run. Rows H1
+to H5 give the findings.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 19 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - H1
+     - At a URC lock loss the gearing reset rises at a core_clk edge while
+       host_tx_clk still runs, and at a board reset it rises at once. Where
+       it reaches the core reset flip-flops before the divider's own reset
+       stops the clock, the link half's registers change between edges of a
+       running clock, against section 6.5. The models stop the divider at
+       once, so no bad word was seen.
+     - low
+     - host_tx takes the gearing reset through two core_clk registers, so
+       it sets the flip-flops 26.7 ns after the divider has stopped and
+       releases them 6 core cycles before the edge clock restarts
+     - tb_host_tx_power_reset and tb_host_tx_lock_loss, no output path
+       change followed by an edge within 100 ns
+     - fixed at 5dccb66
+   * - H2
+     - The clock crossing table gave the preset a 106.6 ns routed bound that
+       no check enforces, because the crossing check does not time
+       asynchronous resets.
+     - low
+     - The table calls the preset untimed, since the clock is stopped at its
+       assertion and its release (Clock and Reset Plan, section 8)
+     - none needed
+     - fixed in the text
+   * - H3
+     - No testbench exercised the preset. Both host_tx unit benches tie it
+       low, and removing it passes them.
+     - medium
+     - tb_host_tx_power_reset and tb_host_tx_lock_loss added to
+       link-unit-test, with planted faults 43 and 44
+     - the two benches, faults 43 and 44 caught
+     - fixed at 5dccb66
+   * - H4
+     - The unit benches check the stop level inside host_rx only, so a top
+       level that wired host_tx to XOFF alone would pass them.
+     - low
+     - none in the unit benches
+     - tb_short_xoff_host_rx_reset in the top-level testbench, which fails
+       with XOFF alone (7803c39)
+     - closed
+   * - H5
+     - Specification section 6.5 and the Clock and Reset Plan, section 8,
+       still said that the core reset reaches the link half with no
+       asynchronous path and is applied on the first edges after the clock
+       returns.
+     - low
+     - Both state the preset while the clock is stopped
+     - none needed
+     - fixed in the text
+
+An alignment loss at host receive without a reset cannot occur in the RTL,
+because the lane alignment clears only on the link reset. The XOFF skid of
+section 6.4, the XON latency, the STATUS XOFF bit and HOST_XOFF_CYCLES are
+unchanged, because the stop follows XOFF in the same host_rx_clk cycle while
+the link is up. Place and route, the routed skew between the divider and the
+preset, and a host clock stop with XOFF held were not checked in the review.
