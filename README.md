@@ -126,7 +126,7 @@ is placed and routed, and every LVDS input is terminated on chip.
 | Line coverage of the RTL | 95.6% of 1,995 points (90% required). The count of points is lower than the 3,227 of ff879d6 with the same summary script, and the cause was not traced | runs/tb_coverage, runs/2026-12-22-release-run-5dccb66 |
 | Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks, in 5 min 13 s of the release run including its Verilator build; tb-x passes, no unknown control output or SRAM address after reset | runs/2026-12-22-release-run-5dccb66 |
 | `make release` runs its stages side by side by itself | 55 min 23 s from a clean clone of 5dccb66; the simulations ended within 11 minutes of synthesis, the four seeds routed in 1,038 to 2,130 s | runs/2026-12-22-release-run-5dccb66 |
-| CI within 20 minutes | `.ci/run` 10 min 37 s in a clean clone with an empty HOME at 4797724; later commits change only the README and run records | `make test` |
+| CI within 20 minutes | `.ci/run` 11 min 12 s in a clean clone with an empty HOME at 706af1d (10 min 37 s at 4797724); later commits change only the README | `make test` |
 | Planted faults in CI | 29 rows: 27 live rows caught, 3 of them in the constraints, and 2 shown equivalent (6667110) | `make mutants` |
 | Out of context (a third above each clock) | host_tx 106.06, 119.59, 117.65 MHz core and at least 131.15 MHz host_tx_clk (5dccb66); steer 110.62, 102.59, 100.41 MHz with the keeper (148544a) and 111.11, 101.29, 104.84 MHz with the ahead register (467858b), not run on the merge of both; stats 107.54 MHz; fabric_rx 116.50 MHz on fab_clk; fabric_tx 176.96 MHz core, 161.03 MHz fab_clk | commit messages, runs/ |
 
