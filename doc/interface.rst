@@ -299,8 +299,8 @@ Address  Name               Access Reset       Function
 
 A SLOT_LIMIT below SLOTS_IN_USE takes effect as slots are released. Tests use a
 small limit to reach the park-full outcome. SLOTS_IN_USE includes the free
-slots that steer takes ahead of its parks, up to four, so it reads 4 at rest
-with the reset SLOT_LIMIT. It also includes the slots that a next-table error
+slots that steer takes ahead of its parks, up to sixteen, so it reads 16 at
+rest with the reset SLOT_LIMIT. It also includes the slots that a next-table error
 leaves in use until a core reset (section 6.2).
 
 3.5 Links

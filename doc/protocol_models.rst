@@ -122,8 +122,13 @@ merged: the match engine's choice with steer's update of the entry, the SRAM
 write with its park done and the two-entry park-done buffer between them, and
 the whole release of a chain. A slot that the walker gives back is at once in
 steer's queue, because steer takes every slot that park offers while its
-queue of four has room, and the model has two. The model leaves out the
+queue of sixteen has room, and the model has two. The model leaves out the
 following:
+
+* the rate of park's offers, one released slot in five cycles, and steer's
+  check that holds back a data packet without a slot for it (Receive-Steering
+  Image Specification, section 10.2), since every slot is in steer's queue at
+  once
 
 * other message IDs, contexts, source and tag matching, payload bytes and
   truncation at the buffer limit
@@ -205,7 +210,8 @@ Distance Compared                      Applied            Source
 3.3 Slots, timer and other IDs
 ------------------------------
 
-Steer holds up to four free park slots in a queue and takes the next one
+Steer holds up to SLOT_QUEUE free park slots in a queue (sixteen in the
+design, four in the model, which has two slots) and takes the next one
 offered while the queue, after this cycle's take and park, has room. A park
 decided in O needs more slots held than the parks decided in P and W that have
 not taken theirs yet. Stage P gives the park the queue's first slot, or its
@@ -488,7 +494,7 @@ the specification follow them.
     MATCHING again (a dropped header followed by a resent one) is held again.
 6   The walker frees each slot once it has read it into the replay stream, and a release frees the whole chain.
     A replayed packet is written only in OPEN_MATCHED with an equal generation, and its bit is not tested.
-    A freed slot returns to park's free list, and steer takes it into its queue of four.
+    A freed slot returns to park's free list, and steer takes it into its queue.
 7   A park done carries the generation that steer kept for it, and it finds an open or TIMED_OUT entry of that
     generation. The last one in TIMED_OUT releases the chain and sends the message done.
 8   A message done is pushed to both ports when the message closes, or at its last park done. A repeat for a

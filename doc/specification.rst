@@ -1061,7 +1061,8 @@ packets in each.
 
 Steer issues one operation per cycle into the pipeline, and an operation is
 issued only when every queue it may push into has room for it beside the
-operations in flight. The issue order is match results, park dones, reissues
+operations in flight. A data packet also needs a free park slot held for it
+while park has one to offer (section 10.2). The issue order is match results, park dones, reissues
 from the hold queue, timer expiries and inspections, then headers from their
 own queue, then data and replay packets from theirs in grant order. A result
 or park done that waits for room lets the later kinds pass, and data and
@@ -1209,6 +1210,40 @@ after its release enters the next table's write registers, and its table write
 lands one cycle later, before any read or link of the slot. The write port
 takes a chain link first, then a released slot, then a park done, which waits
 in park's queue of pending parks while the others write.
+
+Steer takes the offered slots ahead into a queue of sixteen, and they count in
+SLOTS_IN_USE from the take. The fill pointer offers a slot every cycle. A
+released slot is offered only while the next slot down the released chain is
+known, so after each take of one the next offer waits for the prefetch of the
+new head's entry, one offer in five cycles. Park therefore also gives steer a
+registered flag, slots_free, that is high while a slot is free to be offered:
+the SRAM domain is out of reset, SLOTS_IN_USE is below SLOT_LIMIT, and the
+released chain is not empty or the fill pointer is below 16,384. While it is
+high, steer issues a data packet (kind 1, fresh or reissued) only when its
+queue holds more slots than there are data packets in stages A to W, plus one
+for the packet that the choice register may hold. A data packet is counted
+from the choice register until its write stage, where a park takes its slot.
+Headers, replays and the other kinds never park and are not held back.
+
+Stage O then finds a slot for every park of such a packet. Let data packet X be
+chosen while the queue holds H slots and at most C < H data packets are ahead
+of it in the choice register and stages A to W. Until X reaches stage O, the
+queue gains slots by takes and loses one only when a park among those C takes
+its slot in the write stage. If k of them have done so, the queue holds at
+least H - k slots, and the parks ahead of X that have not yet taken theirs, in
+stages P and W, number at most C - k < H - k, which is the slot_available
+condition of stage O. While slots_free is low, data packets go without the
+check, and an early one that finds no slot at stage O takes outcome 5. Outcome 5
+therefore happens only under the three conditions above, as park saw them
+eight cycles before the outcome (slots_free, the fit register, the choice
+register and stages A to O).
+
+At one data packet a cycle from the fill pointer, at most 8 are in stages A to
+W and one in the choice register, and the queue stays at 15 or 16, so the check
+holds nothing back. Data packets wait only while parks have taken released
+slots faster than one in five cycles, which is when stage O would otherwise
+find no slot. The parks of section 11.1 need at most 7.1 M slots per second
+against 15 M released offers.
 
 10.3 Replay
 -----------

@@ -568,7 +568,7 @@ tb_short_memory_errors           one and two bits flipped in a steering-table en
                                  head's next slot making it name itself, and one and two bits flipped
                                  in a parked packet's SRAM word, each outcome of the interface, section
                                  6.2, against the model, with every error counter, ERROR_FLAGS and the
-                                 two slots left in use (SLOTS_IN_USE 6 with the four steer holds)
+                                 two slots left in use (SLOTS_IN_USE 18 with the sixteen steer holds)
 tb_short_post_rate               480 posts to one context at one per 6 host words, 16 credits granted at   interface
                                  link up and no post waiting for its credit (14.29 M posts/s)
 tb_short_skew                    data lanes 0.2 ns late on fab0 and 0.2 ns early on fab1 and host          interface

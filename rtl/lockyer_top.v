@@ -548,7 +548,7 @@ module lockyer_top (
     wire         park_valid, park_ready, park_last;
     wire [127:0] park_data;
     wire [13:0]  park_slot, park_next_slot;
-    wire         free_slot_valid, free_slot_take;
+    wire         free_slot_valid, free_slot_take, park_slots_free;
     wire [13:0]  free_slot;
     wire         park_done_valid, park_done_ready, park_done_ok;
     wire [13:0]  park_done_slot;
@@ -615,6 +615,7 @@ module lockyer_top (
         .free_slot_valid      (free_slot_valid),
         .free_slot            (free_slot),
         .free_slot_take       (free_slot_take),
+        .park_slots_free      (park_slots_free),
         .park_done_valid      (park_done_valid),
         .park_done_ready      (park_done_ready),
         .park_done_slot       (park_done_slot),
@@ -754,6 +755,7 @@ module lockyer_top (
         .free_slot_valid      (free_slot_valid),
         .free_slot            (free_slot),
         .free_slot_take       (free_slot_take),
+        .slots_free           (park_slots_free),
         .park_valid           (park_valid),
         .park_ready           (park_ready),
         .park_data            (park_data),

@@ -14,10 +14,11 @@ module park #(
     output wire         sram_in_reset,
     output wire         sram_up,
 
-    // Free slot offer
+    // Free slot offer, and whether a free slot is there to be offered
     output reg          free_slot_valid,
     output reg  [13:0]  free_slot,
     input  wire         free_slot_take,
+    output reg          slots_free,
 
     // Park requests and results
     input  wire         park_valid,
@@ -305,7 +306,10 @@ module park #(
 
     // The offer is registered from the free list's next state, so the slot
     // offered is always the one a take removes. Released slots are offered
-    // only while the next one down the list is known.
+    // only while the next one down the list is known, so after each take of
+    // a released slot the offer waits for the prefetch, one offer in five
+    // cycles. slots_free says that a slot is free to be offered, whether or
+    // not the offer is up yet, and steer holds back data packets on it.
     reg  [13:0] free_head;
     reg  [13:0] free_next;
     reg         free_next_valid;
@@ -383,6 +387,7 @@ module park #(
     wire below_plus     = slots_in_use + 15'd1 < slot_limit;
     wire below_minus    = slots_in_use - 15'd1 < slot_limit;
     wire below_after    = take && !push ? below_plus : push && !take ? below_minus : below_same;
+    wire free_next_any  = sram_up_next && below_after && (released_after || fill_next < SLOTS);
     wire offer_next     = sram_up_next && !limit_write && !free_cut && below_after &&
                           (released_after ? next_valid_next : fill_next < SLOTS);
 
@@ -398,6 +403,7 @@ module park #(
             slots_in_use    <= 15'd0;
             free_slot_valid <= 1'b0;
             free_slot       <= 14'd0;
+            slots_free      <= 1'b0;
         end else begin
             free_head       <= head_next;
             free_next       <= free_next_next;
@@ -408,6 +414,7 @@ module park #(
             fill_pointer    <= fill_next;
             slots_in_use    <= slots_in_use + {14'd0, take} - {14'd0, push} + (free_cut ? free_lost : 15'd0);
             free_slot_valid <= offer_next;
+            slots_free      <= free_next_any;
             free_slot       <= released_after ? head_next : fill_next[13:0];
         end
 

@@ -46,6 +46,7 @@ module steer #(
     input  wire         free_slot_valid,
     input  wire [13:0]  free_slot,
     output reg          free_slot_take,
+    input  wire         park_slots_free,
     input  wire         park_done_valid,
     output wire         park_done_ready,
     input  wire [13:0]  park_done_slot,
@@ -603,11 +604,11 @@ module steer #(
         fits = (needs(kind) & ~free) == {QUEUES{1'b0}};
     endfunction
 
+    // A data packet's fit also needs a free slot for it (park admission)
     reg fit_header, fit_packet, fit_replay, fit_result, fit_park, fit_timer;
 
     always @(posedge core_clk) begin
         fit_header <= !reset_issue && fits(KIND_HEADER, room);
-        fit_packet <= !reset_issue && fits(KIND_DATA, room);
         fit_replay <= !reset_issue && fits(KIND_REPLAY, room);
         fit_result <= !reset_issue && fits(KIND_RESULT, room);
         fit_park   <= !reset_issue && fits(KIND_PARK, room);
@@ -738,8 +739,8 @@ module steer #(
     wire         write_bitmap_corrected;
     wire         write_bitmap_uncorrectable;
     wire         write_source_tag_error;
-    reg  [2:0]   slots_held;
-    reg  [13:0]  slot_store [0:3];
+    reg  [4:0]   slots_held;
+    reg  [223:0] slot_store;
 
     // Message clock, bits 16:8 stamped on a message's first packet
     reg  [16:0]  message_clock;
@@ -772,9 +773,9 @@ module steer #(
         .issue_source               (issue_header[15:0]),
         .issue_ok                   (chosen_ok),
         .issue_cancel               (issue_cancel),
-        .slots_held                 (slots_held),
-        .slot_first                 (slot_store[0]),
-        .slot_second                (slot_store[1]),
+        .slots_held                 (slots_held > 5'd7 ? 3'd7 : slots_held[2:0]),
+        .slot_first                 (slot_store[13:0]),
+        .slot_second                (slot_store[27:14]),
         .start_time                 (message_clock[16:8]),
         .write_valid                (write_valid),
         .write_kind                 (write_kind),
@@ -933,31 +934,59 @@ module steer #(
     // Park admission
     // ========================================================================
 
-    // Offered slots are taken ahead into a queue of four, because a park is
-    // decided while the two operations ahead of it may still be taking
-    // theirs. Take is registered as room in the queue, so while parks use
-    // one slot a cycle the queue stays at three.
+    // Offered slots are taken ahead into a queue of sixteen, because a park
+    // is decided at stage O while the two operations ahead of it may still
+    // be taking theirs. Take is registered as room in the queue.
     wire       slot_take_now = free_slot_valid && free_slot_take;
-    wire [2:0] slots_next    = slots_held + {2'd0, slot_take_now} - {2'd0, act_park};
+    wire [4:0] slots_next    = slots_held + {4'd0, slot_take_now} - {4'd0, act_park};
 
     always @(posedge core_clk) begin
         if (reset_issue) begin
-            slots_held     <= 3'd0;
+            slots_held     <= 5'd0;
             free_slot_take <= 1'b0;
         end else begin
             slots_held     <= slots_next;
-            free_slot_take <= !core_reset && slots_next != 3'd4;
+            free_slot_take <= !core_reset && slots_next != 5'd16;
         end
-        if (act_park) begin
-            slot_store[0] <= slot_store[1];
-            slot_store[1] <= slot_store[2];
-            slot_store[2] <= slot_store[3];
-        end
-        if (slot_take_now)
-            slot_store[act_park ? slots_held - 3'd1 : slots_held] <= free_slot;
     end
 
-    wire [13:0] park_slot_taken = slot_store[0];
+    // Slot i of the queue is slot_store[14 i +: 14], the oldest at 0
+    wire [4:0]   slot_load_at  = act_park ? slots_held - 5'd1 : slots_held;
+    wire [223:0] slot_shifted  = {slot_store[223:210], slot_store[223:14]};
+    integer      s_entry;
+
+    always @(posedge core_clk)
+        for (s_entry = 0; s_entry < 16; s_entry = s_entry + 1)
+            if (slot_take_now && slot_load_at == s_entry)
+                slot_store[14 * s_entry +: 14] <= free_slot;
+            else if (act_park)
+                slot_store[14 * s_entry +: 14] <= slot_shifted[14 * s_entry +: 14];
+
+    // Any data packet may park, and park offers a released slot only once
+    // in five cycles, so a data packet enters the pipeline only while steer
+    // holds a slot for it beside every data packet in stages A to W and the
+    // one that the choice register may hold. When park has no free slot to
+    // offer (SLOT_LIMIT reached, none free or the SRAM domain in reset),
+    // data packets go without one and an early packet takes outcome 5. Each
+    // data packet in flight is counted until its write stage, where a park
+    // takes its slot. A proof that stage O then always finds the slot is in
+    // the Receive-Steering Image Specification, section 10.2.
+    reg  [4:0] slot_claims;
+    wire       claim_enters = chosen_valid && chosen_kind == KIND_DATA;
+    wire       claim_leaves = write_valid && write_kind == KIND_DATA;
+    wire [4:0] claims_next  = slot_claims + {4'd0, claim_enters} - {4'd0, claim_leaves};
+    wire       slot_room    = !park_slots_free || slots_next > claims_next + 5'd1;
+
+    always @(posedge core_clk)
+        if (reset_issue) begin
+            slot_claims <= 5'd0;
+            fit_packet  <= 1'b0;
+        end else begin
+            slot_claims <= claims_next;
+            fit_packet  <= fits(KIND_DATA, room) && slot_room;
+        end
+
+    wire [13:0] park_slot_taken = slot_store[13:0];
     wire [13:0] park_next       = write_chain[14] ? write_chain[13:0] : park_slot_taken;
     wire [4:0]  park_flits      = write_payload_length[8:4] + {4'd0, write_payload_length[3:0] != 4'd0};
     wire [58:0] park_header     = {write_id, write_gen, write_index, write_count, write_context,
