@@ -604,11 +604,11 @@ module steer #(
         fits = (needs(kind) & ~free) == {QUEUES{1'b0}};
     endfunction
 
-    // A data packet's fit also needs a free slot for it (park admission)
     reg fit_header, fit_packet, fit_replay, fit_result, fit_park, fit_timer;
 
     always @(posedge core_clk) begin
         fit_header <= !reset_issue && fits(KIND_HEADER, room);
+        fit_packet <= !reset_issue && fits(KIND_DATA, room);
         fit_replay <= !reset_issue && fits(KIND_REPLAY, room);
         fit_result <= !reset_issue && fits(KIND_RESULT, room);
         fit_park   <= !reset_issue && fits(KIND_PARK, room);
@@ -635,13 +635,15 @@ module steer #(
     wire want_fresh   = fresh_valid;
 
     // Candidates that fit, then the priority written out flat so that no
-    // choice waits for the one above it
+    // choice waits for the one above it. A data packet also needs slot_ok
+    // (park admission).
+    reg  slot_ok;
     wire can_result  = want_result  && fit_result;
     wire can_park    = want_park    && fit_park;
-    wire can_reissue = want_reissue && (head_header ? fit_header : fit_packet);
+    wire can_reissue = want_reissue && (head_header ? fit_header : fit_packet && slot_ok);
     wire can_timer   = want_timer   && fit_timer;
     wire can_header  = fresh_header_valid && fit_header;
-    wire can_fresh   = want_fresh   && (fresh_class == 2'd2 ? fit_replay : fit_packet);
+    wire can_fresh   = want_fresh   && (fresh_class == 2'd2 ? fit_replay : fit_packet && slot_ok);
 
     wire go_result  = can_result;
     wire go_park    = can_park    && !can_result;
@@ -969,21 +971,25 @@ module steer #(
     // offer (SLOT_LIMIT reached, none free or the SRAM domain in reset),
     // data packets go without one and an early packet takes outcome 5. Each
     // data packet in flight is counted until its write stage, where a park
-    // takes its slot. A proof that stage O then always finds the slot is in
-    // the Receive-Steering Image Specification, section 10.2.
-    reg  [4:0] slot_claims;
+    // takes its slot. The argument that stage O then always finds the slot
+    // is in the Receive-Steering Image Specification, section 10.2.
+    //
+    // slot_margin is the slots held less the data packets counted. A data
+    // packet that leaves the write stage without parking gives its count
+    // back, and one that parks takes its slot there, so the margin moves by
+    // the take, the choice register and that return alone.
+    reg  [5:0] slot_margin;
     wire       claim_enters = chosen_valid && chosen_kind == KIND_DATA;
-    wire       claim_leaves = write_valid && write_kind == KIND_DATA;
-    wire [4:0] claims_next  = slot_claims + {4'd0, claim_enters} - {4'd0, claim_leaves};
-    wire       slot_room    = !park_slots_free || slots_next > claims_next + 5'd1;
+    wire       claim_frees  = write_valid && write_kind == KIND_DATA && !act_park;
+    wire [5:0] margin_next  = slot_margin + {5'd0, slot_take_now} + {5'd0, claim_frees} - {5'd0, claim_enters};
 
     always @(posedge core_clk)
         if (reset_issue) begin
-            slot_claims <= 5'd0;
-            fit_packet  <= 1'b0;
+            slot_margin <= 6'd0;
+            slot_ok     <= 1'b0;
         end else begin
-            slot_claims <= claims_next;
-            fit_packet  <= fits(KIND_DATA, room) && slot_room;
+            slot_margin <= margin_next;
+            slot_ok     <= !park_slots_free || (!margin_next[5] && margin_next > 6'd1);
         end
 
     wire [13:0] park_slot_taken = slot_store[13:0];
