@@ -13,7 +13,7 @@ PARK_TOP   := rtl/park/park.v $(PARK_RTL) rtl/common/sync_bit.v
 PARK_IO    := rtl/io/io_sram.v sim/ecp5/BB.v sim/ecp5/IFS1P3DX.v sim/ecp5/ODDRX1F.v \
               sim/ecp5/OFS1P3BX.v sim/ecp5/OFS1P3DX.v tb/top/sram_nobl.v
 
-.PHONY: park-unit-test park-ooc
+.PHONY: park-unit-test park-unit-plant park-ooc
 
 # ============================================================================
 # Unit tests
@@ -39,6 +39,10 @@ park-unit-test:
 	    tests/unit/park/park_path_tb.v $(PARK_IO) $(PARK_RTL)
 	vvp -n $(PARK_BUILD)/park_path_io_tb | tee $(PARK_BUILD)/park_path_io_tb.out
 	grep -q '^PASS park_path_tb' $(PARK_BUILD)/park_path_io_tb.out
+
+# Each planted fault must trip the free-slot flag check that it names
+park-unit-plant:
+	tests/unit/park/plant.sh $(PARK_BUILD)/plant
 
 # ============================================================================
 # Out-of-context timing

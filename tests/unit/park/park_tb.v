@@ -58,6 +58,7 @@ module park_tb;
     wire         free_slot_valid;
     wire [13:0]  free_slot;
     reg          free_slot_take = 1'b0;
+    wire         slots_free;
     reg          park_valid     = 1'b0;
     wire         park_ready;
     reg  [127:0] park_data      = 128'd0;
@@ -115,6 +116,7 @@ module park_tb;
         .free_slot_valid      (free_slot_valid),
         .free_slot            (free_slot),
         .free_slot_take       (free_slot_take),
+        .slots_free           (slots_free),
         .park_valid           (park_valid),
         .park_ready           (park_ready),
         .park_data            (park_data),
@@ -800,6 +802,99 @@ module park_tb;
     end
 
     // ------------------------------------------------------------------------
+    // Free-slot flag against the model
+    // ------------------------------------------------------------------------
+
+    // Sampled at the falling edge, after the engine has booked the rising
+    // edge's handshakes. A returned slot leaves SLOTS_IN_USE and joins the
+    // released chain at a time the model does not know, so while slots are
+    // returning the flag must be high only if it would be with none of them
+    // back, and low only if it would be with all of them back. The slots
+    // behind a bad entry of the released chain are held the same way until
+    // the model keeps them.
+    // slots_free is a register, so it can show the condition one cycle late
+    // (a SLOT_LIMIT write reaches it in the next cycle). The values of this
+    // cycle and the last are both accepted, and no older one.
+    reg     free_cut_pending = 1'b0;
+    reg     free_must_before = 1'b0;
+    reg     free_may_before  = 1'b0;
+    integer free_checked     = 0;
+    integer free_exact       = 0;
+    integer free_high        = 0;
+    integer free_high_chain  = 0;
+    integer free_low_reset   = 0;
+    integer free_low_limit   = 0;
+    integer free_low_empty   = 0;
+    integer free_errors      = 0;
+
+    // An offer follows slots_free and takes
+    integer take_run          = 0;
+    integer offer_gap         = 0;
+    integer offer_gap_longest = 0;
+    integer offer_windows     = 0;
+    integer offer_errors      = 0;
+
+    always @(negedge core_clock) if (!core_reset) begin : free_flag
+        integer in_use_low, in_use_high, released_low, released_high;
+        reg     up, must, may;
+
+        in_use_low    = live;
+        in_use_high   = live + returning + (free_cut_pending ? confirmed : 0);
+        released_low  = free_cut_pending ? 0 : confirmed;
+        released_high = confirmed + returning;
+        up   = sram_up === 1'b1;
+        must = up && in_use_high < limit && (released_low > 0 || fill < SLOTS);
+        may  = up && in_use_low < limit && (released_high > 0 || fill < SLOTS);
+
+        free_checked = free_checked + 1;
+        if (must == may && free_must_before == free_may_before && must == free_must_before)
+            free_exact = free_exact + 1;
+        if (must && free_must_before)
+            free_high = free_high + 1;
+        if (must && free_must_before && fill >= SLOTS)
+            free_high_chain = free_high_chain + 1;
+        if (!may && !free_may_before) begin
+            if (!up)
+                free_low_reset = free_low_reset + 1;
+            if (up && in_use_low >= limit)
+                free_low_limit = free_low_limit + 1;
+            if (up && released_high == 0 && fill >= SLOTS)
+                free_low_empty = free_low_empty + 1;
+        end
+
+        if (slots_free !== 1'b0 && slots_free !== 1'b1) begin
+            free_errors = free_errors + 1;
+            fail("slots_free unknown");
+        end else if (slots_free ? !may && !free_may_before : must && free_must_before) begin
+            free_errors = free_errors + 1;
+            $display("%t slots_free %b: SRAM up %b, in use %0d to %0d, limit %0d, released %0d to %0d, fill %0d",
+                     $time, slots_free, up, in_use_low, in_use_high, limit, released_low, released_high, fill);
+            fail(slots_free ? "slots_free high with no slot free to offer" :
+                              "slots_free low with a slot free to offer");
+        end
+        free_must_before = must;
+        free_may_before  = may;
+
+        // Released slots are offered one in five cycles, so eight cycles of
+        // slots_free and takes without an offer are a stall, reported once
+        if (slots_free === 1'b1 && free_slot_take === 1'b1) begin
+            take_run  = take_run + 1;
+            offer_gap = free_slot_valid === 1'b1 ? 0 : offer_gap + 1;
+        end else begin
+            take_run  = 0;
+            offer_gap = 0;
+        end
+        if (take_run >= 8)
+            offer_windows = offer_windows + 1;
+        if (offer_gap > offer_gap_longest)
+            offer_gap_longest = offer_gap;
+        if (offer_gap == 8) begin
+            offer_errors = offer_errors + 1;
+            fail("no offer in 8 cycles of slots_free and free_slot_take");
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Pins while the SRAM domain is in reset
     // ------------------------------------------------------------------------
 
@@ -1265,6 +1360,7 @@ module park_tb;
 
     integer i, c, n, s, round, hold, guard;
     integer before_fill;
+    integer before_takes;
 
     initial begin
         if (!$value$plusargs("seed=%d", random_state))
@@ -1508,6 +1604,7 @@ module park_tb;
         if (!dut.free_next_valid || dut.released_count < 4)
             fail("released list too short for the cut");
         flip_entry(s, 7);
+        free_cut_pending = 1'b1;
         expect_next_errors = expect_next_errors + 1;
         n = seen_next_errors;
         pool_target = 2;
@@ -1526,6 +1623,7 @@ module park_tb;
                 live      = live + 1;
                 c         = c + 1;
             end
+        free_cut_pending = 1'b0;
         park_chain(11, 4);
         wait_idle(5000);
         queue_chain(11, 1);
@@ -1622,6 +1720,31 @@ module park_tb;
         $display("returns: the queue held two slots in %0d cycles, %0d rounds", return_pairs, round);
 
         // --------------------------------------------------------------------
+        // Released chain emptied by takes back to back
+        // --------------------------------------------------------------------
+
+        // One-flit parks use up the pool faster than released slots are
+        // offered, so the takes stay high between offers until the chain is
+        // empty and the fill pointer takes over
+        close_all(2);
+        for (i = 0; i < 48; i = i + 1)
+            queue_park(0, 9'd0);
+        wait_idle(5000);
+        queue_chain(0, 2);
+        settle;
+        n = confirmed;
+        before_takes = takes_released;
+        before_fill  = fill;
+        for (i = 0; i < n + 16; i = i + 1)
+            queue_park(1 + i % (CHAINS - 1), 9'd0);
+        wait_idle(20000);
+        if (confirmed != 0 || takes_released - before_takes != n || fill == before_fill)
+            fail("released chain not emptied by the takes");
+        $display("released chain: %0d slots taken back to back, then %0d from the fill pointer, %0d cycles in 8-cycle windows",
+                 takes_released - before_takes, fill - before_fill, offer_windows);
+        close_all(2);
+
+        // --------------------------------------------------------------------
         // Random traffic over interleaved chains
         // --------------------------------------------------------------------
 
@@ -1698,6 +1821,18 @@ module park_tb;
             end
             read_register(FILL_POINTER);
             $display("full: %0d slots live, fill pointer %0d", live, fill);
+
+            // One chain released and taken again with the fill pointer at
+            // the end, so that only the released chain holds free slots
+            queue_chain(0, 2);
+            settle;
+            n = confirmed + pool_count;
+            for (i = 0; i < n; i = i + 1)
+                queue_park(0, 9'd0);
+            wait_idle(100000);
+            if (confirmed != 0 || fill != SLOTS)
+                fail("released chain not emptied with the fill pointer at the end");
+            $display("full: %0d released slots taken again, fill pointer %0d", n, fill);
             close_all(2);
         end
 
@@ -1713,6 +1848,17 @@ module park_tb;
             fail("slots left in use at the end");
         if (sram.errors != 0)
             errors = errors + sram.errors;
+
+        // Every term of the free-slot flag exercised
+        $display("slots_free: %0d cycles checked, %0d fixed by the model, %0d high (%0d with the fill pointer at the end)",
+                 free_checked, free_exact, free_high, free_high_chain);
+        $display("slots_free: low %0d cycles in SRAM reset, %0d at SLOT_LIMIT, %0d with no slot free",
+                 free_low_reset, free_low_limit, free_low_empty);
+        $display("slots_free: %0d disagreements, %0d cycles in 8-cycle windows of takes, longest without an offer %0d, %0d stalls",
+                 free_errors, offer_windows, offer_gap_longest, offer_errors);
+        if (free_high == 0 || free_low_reset == 0 || free_low_limit == 0 || offer_windows == 0 ||
+            (SLOTS <= CHAINS * (MAX_CHAIN - 1) && (free_low_empty == 0 || free_high_chain == 0)))
+            fail("slots_free check not exercised");
         $display("park_tb: %0d parks ok, %0d lost, %0d packets replayed, %0d replays, %0d releases",
                  parks_ok, parks_lost, packets_seen, replays_done, releases_done);
         $display("slots: fill pointer %0d, %0d taken from the fill pointer, %0d released slots taken",
