@@ -1113,6 +1113,82 @@ register                                         a matched write
 
 steer-unit-test runs it.
 
+5.11 Park free-slot flag
+------------------------
+
+The park unit bench, tests/unit/park/park_tb.v, checks park's slots_free flag
+(Receive-Steering Image Specification, section 10.2) against its own model of
+the free slots. park-unit-test runs it on seeds 1 and 6, and with 512 slots on
+seed 2. In every core cycle after the core reset the flag must equal the
+model's condition, which is sram_up high, SLOTS_IN_USE below SLOT_LIMIT, and a
+released slot or the fill pointer below the slot count. The flag is a
+register, so the condition of the cycle before is also accepted, and no older
+one. A returned slot leaves SLOTS_IN_USE and joins the released chain at a
+time that the model does not know. While slots are returning, the model
+therefore gives the condition with none and with all of them back, and either
+value is accepted where the two differ. The slots behind a bad entry of the
+released chain are bounded the same way until the bench keeps them. The bench
+also fails when slots_free and free_slot_take have been high for 8 cycles in a
+row without an offer, because released slots are offered one in five cycles.
+
+The traffic reaches SLOT_LIMIT, resets the SRAM domain at power-up and four
+times in mid-parking, and empties a released chain of 48 slots with one-flit
+parks back to back. The 512-slot run also releases a chain with the fill
+pointer at the end and takes it again, so that the flag is high on the
+released chain alone and falls when the chain is empty. The bench fails
+unless each of these was seen. Because SLOT_LIMIT never exceeds the slot
+count, no slot is free only where SLOTS_IN_USE has reached SLOT_LIMIT, so the
+third term is low only together with the second. The SRAM side's state is
+taken from park's own sram_up, so a fault that moved sram_up with the flag
+would not show here.
+
+The figures of park-unit-test at 6e526c4 are given in the following table.
+
+================================================ ========== ========== ==================
+Figure                                           Seed 1     Seed 6     512 slots, seed 2
+================================================ ========== ========== ==================
+core cycles checked                              30,812     31,506     37,367
+cycles with one value expected                   30,799     31,279     35,690
+cycles expected high                             26,419     26,988     31,267
+expected high with the fill pointer at the end   0          0          301
+expected low in an SRAM reset                    677        728        693
+expected low at SLOT_LIMIT                       3,703      3,563      3,730
+expected low with no slot free                   0          0          95
+cycles in 8-cycle windows of takes               509        628        959
+longest run of takes without an offer            4          4          4
+disagreements and stalls                         0          0          0
+================================================ ========== ========== ==================
+
+make park-unit-plant plants the faults of the following table in scratch
+copies and fails unless each run fails with the message named for it. All
+nine were caught at 6e526c4.
+
+================================================ ==================================================
+Planted fault                                    Result
+================================================ ==================================================
+flag tied low                                    caught: low with a slot free, as the SRAM side
+                                                 comes up after power-up
+flag tied high                                   caught: high with no slot free, in the power-up
+                                                 SRAM reset
+SLOT_LIMIT term left out                         caught: high with 8 slots in use at a limit of 8
+SRAM term left out                               caught: high in the power-up SRAM reset
+fill pointer term left out                       caught: low with the released chain empty
+released chain term left out (512 slots)         caught: low with 40 released slots and the fill
+                                                 pointer at 512
+flag two cycles late                             caught: low as the SRAM side comes up, then high at
+                                                 SLOT_LIMIT
+last released slot never offered                 caught by the offer check alone at 2.24 us, then
+                                                 by time-outs
+bench's count of lows at SLOT_LIMIT dropped      caught: check not exercised
+================================================ ==================================================
+
+A flag registered from park's current registers (sram_up, SLOTS_IN_USE below
+SLOT_LIMIT, a released slot or the fill pointer below the slot count) passed
+all three runs, so the allowance admits a plainly registered flag. The RTL's
+own flag follows takes and releases in the same cycle but a SLOT_LIMIT write
+one cycle late. Delayed by one more register, it failed three times on seed 1,
+each after a SLOT_LIMIT write.
+
 6 Make targets
 ==============
 
