@@ -649,6 +649,15 @@ tb_short_xoff_host_rx_reset      messages of 1,024 to 4,096 bytes on both ports 
                                  to 8 us after it, with transactions waiting in the host queue. No
                                  transaction may start after the XOFF's skid and before the training
                                  words (section 1), and HOST_LINK_RESTARTS reads 4
+tb_short_park_burst              the 47 data packets of a 12,288-byte message parked ahead of its header   spec 10.2
+                                 and released by its replay, so that free slots come from the released
+                                 chain. Under XOFF a 15-packet message is sent header first on port 0 and
+                                 the ten data packets of a third message on port 1 without their header.
+                                 They wait in steer behind the held writes (ACKS_SENT of port 1 reads 0
+                                 just before XON) and reach the pipeline back to back at XON. Every one
+                                 must be parked and acknowledged on its first copy (strict
+                                 acknowledgments, PARKED of port 1 at 10), PARK_FULL of both ports must
+                                 read 0, and the three messages must complete
 ================================ ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review, 2nd n
@@ -1314,6 +1323,25 @@ tb_short_board_reset               the host saw training words and the link up 2
 tb_short_xoff_host_rx_reset        in each of the four rounds a write started in host word 590 to 717
                                    after the XOFF, just ahead of the training words, and in two rounds
                                    more than 40 busy words followed the XOFF
+================================== ==================================================================
+
+tb_short_park_burst fails on the RTL of daf93b0 and is listed. In a copy of
+the case with the device's trace on, packets 1 to 9 of the ten were parked
+(outcomes 3 and 4) and packet 10 was dropped as park full (outcome 5) 28 core
+cycles after the first, while the released chain held the 47 slots of the
+first message. The message then completed only through the sender's
+end-to-end resend of packet 10. The same case with the first message sent
+header first, so that nothing was parked before the burst and FILL_POINTER
+read 4, passed with 179 checks. Without the first message, ACKS_SENT of port 1
+read 10 before XON, so the ten were parked as they arrived instead of waiting
+in steer. That read was the only failure, and PARK_FULL read 0 on both ports.
+The failure lines of the case are given in the following table.
+
+================================== ==================================================================
+Case                               Failure at daf93b0
+================================== ==================================================================
+tb_short_park_burst                fab1: 1 acknowledgments missing, 0 unexpected; fab1.PARKED = 9,
+                                   expected 10; fab1.PARK_FULL = 1, expected 0 (176 checks passed)
 ================================== ==================================================================
 
 With the start check, tb_short_backpressure started its last transaction
