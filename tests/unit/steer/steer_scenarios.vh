@@ -23,12 +23,16 @@
         end
     endfunction
 
-    // Protocol errors per source, from the per-source event bits
+    // Park full and protocol errors per source, from the per-source event bits
+    integer park_full_count [0:2];
     integer protocol_count [0:2];
     always @(posedge clk)
-        for (ev = 0; ev < 3; ev = ev + 1)
+        for (ev = 0; ev < 3; ev = ev + 1) begin
+            if (source_events[10 * ev + 5])
+                park_full_count[ev] = park_full_count[ev] + 1;
             if (source_events[10 * ev + 6])
                 protocol_count[ev] = protocol_count[ev] + 1;
+        end
 
     // Packet acknowledgments per ID and index, for retransmission
     reg acked [0:8191][0:63];
@@ -217,15 +221,14 @@
     // Park full and park lost
     // ------------------------------------------------------------------------
     task case_park_faults;
+        integer c;
         begin
-            // The four slots steer holds ahead go to other messages first
+            // The sixteen slots steer holds ahead go to other messages first
             slot_offer_enable = 0;
             quiet(5);
-            packet(0, 40, 0, 1, 600);
-            packet(1, 41, 0, 1, 600);
-            packet(0, 42, 0, 1, 600);
-            packet(1, 43, 0, 1, 600);
-            quiet(60);
+            for (c = 0; c < 16; c = c + 1)
+                packet(c % 2, 180 + c, 0, 1, 600);
+            quiet(400);
             packet(0, 10, 0, 1, 600);
             quiet(60);
             slot_offer_enable = 1;
@@ -250,6 +253,60 @@
             expect_outcomes(11, 5, {op(K_DATA, 3), op(K_PARK, 17), op(K_HEADER, 1), op(K_RESULT, 12),
                                     op(K_DATA, 7)});
             expect_count("completions of ID 11", completions[11], 0);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Early packets back to back while park offers a slot only every few
+    // cycles. Each is the 1-byte last packet of a 257-byte message, two
+    // flits long, so the ingress grants one every two cycles from the two
+    // ports. While a slot is free none may be dropped as park full, however
+    // far steer's own queue runs down.
+    // ------------------------------------------------------------------------
+    task park_burst(input integer first, input integer total, input integer period);
+        integer c, id, drops, drops_port0, drops_port1, parks, flag_low;
+        begin
+            match_delay       = 20;
+            slot_offer_period = period;
+            quiet(100);
+            drops       = outcome_total[5];
+            drops_port0 = park_full_count[0];
+            drops_port1 = park_full_count[1];
+            parks       = parked_count;
+            flag_low    = 0;
+            for (c = 0; c < total; c = c + 1)
+                packet(c % 2, first + c, 0, 1, 257);
+            for (c = 0; c < 30 * total; c = c + 1) begin
+                @(posedge clk);
+                if (!park_slots_free)
+                    flag_low = flag_low + 1;
+            end
+            expect_count("cycles without a free slot in the burst", flag_low, 0);
+            expect_count("early packets dropped as park full", outcome_total[5] - drops, 0);
+            expect_count("PARK_FULL events of port 0", park_full_count[0] - drops_port0, 0);
+            expect_count("PARK_FULL events of port 1", park_full_count[1] - drops_port1, 0);
+            expect_count("packets parked in the burst", parked_count - parks, total);
+
+            // Headers, replays and completions of every message
+            slot_offer_period = 1;
+            for (c = 0; c < total; c = c + 1)
+                packet(c % 2, first + c, 0, 0, 257);
+            quiet(60 * total);
+            for (c = 0; c < total; c = c + 1) begin
+                id = first + c;
+                expect_outcomes(id, 5, {op(K_DATA, 3), op(K_PARK, 16), op(K_HEADER, 1), op(K_RESULT, 12),
+                                        op(K_REPLAY, 6)});
+                expect_count("acks of a burst message", acks[id], 2);
+                expect_count("writes of a parked packet", written[id][1], 1);
+                expect_completion(id, 5'b10000, 257, 2);
+            end
+        end
+    endtask
+
+    task case_park_burst;
+        begin
+            park_burst(200, 32, 5);
+            park_burst(232, 24, 16);
         end
     endtask
 
@@ -543,8 +600,10 @@
         begin
             for (e = 0; e < 11; e = e + 1)
                 global_count[e] = 0;
-            for (e = 0; e < 3; e = e + 1)
-                protocol_count[e] = 0;
+            for (e = 0; e < 3; e = e + 1) begin
+                park_full_count[e] = 0;
+                protocol_count[e]  = 0;
+            end
             case_single;
             case_park_replay;
             case_hold;
@@ -553,6 +612,7 @@
             case_overflow;
             case_truncate;
             case_park_faults;
+            case_park_burst;
             case_forwarding;
             case_inspect_ecc;
             case_source_tag;

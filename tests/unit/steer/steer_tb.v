@@ -97,7 +97,7 @@ module steer_tb;
     // Park model
     // ========================================================================
 
-    localparam SLOTS = 64;
+    localparam SLOTS = 128;
 
     reg  [127:0] slot_flit    [0:SLOTS-1][0:16];
     reg  [4:0]   slot_flits   [0:SLOTS-1];
@@ -105,29 +105,38 @@ module steer_tb;
     reg          slot_written [0:SLOTS-1];
     reg          slot_used    [0:SLOTS-1];
     integer      slot_offer_enable = 1;
+    integer      slot_offer_period = 1;
     integer      park_lose = 0;
     integer      park_delay = 10;
     integer      parked_count = 0;
 
-    // Offer the lowest unused slot
+    // Offer the lowest unused slot, at most one every slot_offer_period
+    // cycles, and flag a free slot as long as one is left to offer
+    reg        slot_unused;
     reg        free_slot_valid;
     reg [13:0] free_slot;
     wire       free_slot_take;
+    wire       park_slots_free = slot_unused && slot_offer_enable && !reset;
+    integer    offer_wait = 0;
     integer    n;
 
     always @(*) begin
-        free_slot_valid = 1'b0;
-        free_slot       = 14'd0;
+        slot_unused = 1'b0;
+        free_slot   = 14'd0;
         for (n = SLOTS - 1; n >= 0; n = n - 1)
-            if (!slot_used[n] && slot_offer_enable) begin
-                free_slot_valid = !reset;
-                free_slot       = n;
+            if (!slot_used[n]) begin
+                slot_unused = 1'b1;
+                free_slot   = n;
             end
+        free_slot_valid = park_slots_free && offer_wait == 0;
     end
 
     always @(posedge clk)
-        if (free_slot_valid && free_slot_take)
+        if (free_slot_valid && free_slot_take) begin
             slot_used[free_slot] <= 1'b1;
+            offer_wait <= slot_offer_period - 1;
+        end else if (offer_wait != 0)
+            offer_wait <= offer_wait - 1;
 
     // Park stream
     wire         park_valid;
@@ -384,6 +393,7 @@ module steer_tb;
         .free_slot_valid      (free_slot_valid),
         .free_slot            (free_slot),
         .free_slot_take       (free_slot_take),
+        .park_slots_free      (park_slots_free),
         .park_done_valid      (park_done_valid),
         .park_done_ready      (park_done_ready),
         .park_done_slot       (park_done_slot),
@@ -430,7 +440,7 @@ module steer_tb;
     // ========================================================================
 
     // Outcomes per ID, as {kind, outcome} codes in order
-    localparam IDS = 64, HISTORY = 64;
+    localparam IDS = 256, HISTORY = 64;
     reg [7:0] seen      [0:IDS-1][0:HISTORY-1];
     integer   seen_count [0:IDS-1];
     integer   outcome_total [0:31];
