@@ -1325,7 +1325,7 @@ tb_short_xoff_host_rx_reset        in each of the four rounds a write started in
                                    more than 40 busy words followed the XOFF
 ================================== ==================================================================
 
-tb_short_park_burst fails on the RTL of daf93b0 and is listed. In a copy of
+tb_short_park_burst failed on the RTL of daf93b0. In a copy of
 the case with the device's trace on, packets 1 to 9 of the ten were parked
 (outcomes 3 and 4) and packet 10 was dropped as park full (outcome 5) 28 core
 cycles after the first, while the released chain held the 47 slots of the
@@ -1335,7 +1335,11 @@ header first, so that nothing was parked before the burst and FILL_POINTER
 read 4, passed with 179 checks. Without the first message, ACKS_SENT of port 1
 read 10 before XON, so the ten were parked as they arrived instead of waiting
 in steer. That read was the only failure, and PARK_FULL read 0 on both ports.
-The failure lines of the case are given in the following table.
+The failure lines of the case are given in the following table. With the
+park gate merged at 0866781, the case passed with 179 checks, PARKED of
+port 1 at 10 and FILL_POINTER at 63, and it is no longer listed. make
+tb-short-listed with TB_JOBS=3 on that RTL passed 50 of 50 cases in 6 min
+including the self-test.
 
 ================================== ==================================================================
 Case                               Failure at daf93b0
