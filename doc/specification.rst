@@ -1223,7 +1223,10 @@ high, steer issues a data packet (kind 1, fresh or reissued) only when its
 queue holds more slots than there are data packets in stages A to W, plus one
 for the packet that the choice register may hold. A data packet is counted
 from the choice register until its write stage, where a park takes its slot.
-Headers, replays and the other kinds never park and are not held back.
+Headers, replays and the other kinds never park and need no slot, but data
+and replay packets leave steer's queue of granted packets in grant order
+(section 8.5), so a replay granted behind a data packet that waits for a slot
+waits with it.
 
 Stage O then finds a slot for every park of such a packet. Let data packet X be
 chosen while the queue holds H slots and at most C < H data packets are ahead
