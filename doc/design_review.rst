@@ -1131,3 +1131,165 @@ section 6.4, the XON latency, the STATUS XOFF bit and HOST_XOFF_CYCLES are
 unchanged, because the stop follows XOFF in the same host_rx_clk cycle while
 the link is up. Place and route, the routed skew between the divider and the
 preset, and a host clock stop with XOFF held were not checked in the review.
+
+10 Review of the park-slot check
+================================
+
+The change that holds back a data packet without a park slot was worked
+through for faults (Receive-Steering Image Specification, sections 8.5 and
+10.2, at commit bdc6b05, against daf93b0). Park gives steer a registered flag
+(slots_free) that is high while a slot is free to be offered. Steer takes up to
+sixteen free slots ahead, and while the flag is high a data packet issues only
+when the slots held exceed the data packets in stages A to W by at least two.
+The cases were traced through steer.v, steer_pipe.v, steer_outcome.v,
+steer_apply.v, steer_capture.v, park.v and park_write.v, and through the
+Receive-Steering Image Interface, sections 3.4, 4.1 and 5.4. park-unit-test
+and the 49 top-level short and model cases passed, and steer-unit-test failed
+in steer_tb (row P3). Two probe testbenches that are not part of the
+repository were written. A copy of steer_tb drives park_slots_free from its
+offer model and checks in every cycle that slot_margin equals the slots held
+less the data packets in stages A to W, and that no data packet issued while
+slots_free was high takes outcome 5. A second copy offers a slot at most once
+in 1, 5, 8 or 16 cycles while 1-byte early and matched data packets arrive on
+both ports. Each check failed once on a planted change. The first caught a
+count returned at every data write, and the second caught slot_ok formed from
+a margin of 1 with offers 16 cycles apart. Two probe cases of the top-level
+testbench ran at both commits. Rows P1 to P7 give the findings.
+
+The findings are given in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 7 26 19 14
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+     - Status
+   * - P1
+     - An SRAM domain reset (SOFT_RESET bit 5) comes while the 1-byte last
+       packets of 24 two-packet messages arrive ahead of their headers on
+       both ports. No slot is offered during the reset, but steer parks into
+       the slots it took before, so those packets are acknowledged, their
+       parks are reported lost and their messages time out incomplete. At
+       bdc6b05 PARK_LOST and TIMEOUTS_MATCHED are 7 and PARK_FULL is 0. At
+       daf93b0 they are 4, 4 and 7. The interface, section 4.1, has early
+       packets take the park-full outcome during the reset, and its section
+       5.4 bounds the loss only by the slots offered before it, now sixteen
+       instead of four.
+     - medium
+     - open
+     - probe case of the top-level testbench, PARK_LOST=0 fails at both
+       commits with the counts given
+     - open
+   * - P2
+     - SLOT_LIMIT is written to 4 at rest, and 12 early packets of one
+       13-packet message follow on port 0, with the header 20 us later. Steer
+       keeps the 16 slots it took under the reset limit, so all 12 park and
+       SLOTS_IN_USE stays above the limit until they are replayed. The
+       reference model parks 4 and drops 8 as park full, so 21 checks
+       against it fail at bdc6b05 (host writes, acknowledgments, the
+       completion, PARKED and PARK_FULL). At daf93b0 four park, eight are
+       dropped and resent, and every check against the model passes. A
+       limit below 16 now bounds the parked packets only at 16, against
+       SLOT_LIMIT as the most slots in use (interface, section 3.4), and the
+       model does not know the slots that steer holds.
+     - low
+     - open
+     - probe case of the top-level testbench. No committed case writes
+       SLOT_LIMIT.
+     - open
+   * - P3
+     - steer-unit-test fails. steer_tb leaves the new input park_slots_free
+       undriven, and its park-full case takes the slots that steer holds
+       ahead with four packets, as its comment says. ID 10 then takes
+       outcome 3 instead of 5, and outcome 5 never occurs (3 errors). A copy
+       that drives the input from the bench's offer model and sends sixteen
+       such packets passes with 0 errors.
+     - medium
+     - open
+     - steer-unit-test
+     - open
+   * - P4
+     - No bench holds a data packet back. In the passing copy of steer_tb
+       slot_ok stopped no data packet that fitted in any cycle, because the
+       offer model offers a slot every cycle. With slot_ok formed from a
+       margin of 1, which drops the allowance for the choice register, that
+       copy still passes. park_tb does not look at slots_free, the
+       pipeline model has 2 slots for a queue of 4 and never reaches the
+       check, and no planted fault lies on the new lines. Only the probe
+       with offers 16 cycles apart shows the change, with 53 packets issued
+       while slots_free was high taking outcome 5.
+     - low
+     - open
+     - rate probe with offers 16 cycles apart
+     - open
+   * - P5
+     - Specification section 10.2 says that the fill pointer offers a slot
+       every cycle and that data packets wait only while parks take released
+       slots faster than one in five cycles, when stage O would find no
+       slot. Park offers released slots ahead of the fill pointer, so once
+       two or more released slots wait, as they do after the first replays,
+       offers come once in five cycles, apart from pushed slots, wherever
+       the fill pointer stands. The
+       check also holds back data packets that will not park (matched,
+       duplicate or malformed). With offers once in five cycles, 120 early
+       packets on port 0 and 120 more between port 1's 120 matched packets,
+       sent as fast as the ingress takes them, the matched packets were
+       written after 1,164 cycles with the check, 964 without it (40 early
+       packets dropped as park full) and 1,014 with an offer every cycle. At
+       each port's line rate for 1-byte packets (4 in 21 cycles) all three
+       took 1,276 cycles, with 437 cycles held back and no drop, against 39
+       drops without the check.
+     - low
+     - open
+     - rate probe
+     - open
+   * - P6
+     - Specification section 10.2 says that headers, replays and the other
+       kinds are not held back, and section 8.5 that a waiting result or park
+       done lets the later kinds pass. A reissued data packet that waits for
+       its slot keeps want_reissue high, which stops timer expiries,
+       inspections and data and replay packets (go_timer, go_inspect and
+       go_fresh need it low), while headers pass it (go_header needs
+       can_reissue low). A fresh data packet that waits stops the replay
+       packets behind it in the capture's single issue queue. The wait is
+       bounded, because park offers a slot at least once in about six cycles
+       while slots_free is high.
+     - low
+     - open
+     - none
+     - open
+   * - P7
+     - Specification section 10.2 counts a data packet from the choice
+       register and names the fit register among the eight cycles. slot_margin
+       counts from stage A, and slot_ok, a register beside the fit flags,
+       always keeps one slot for the choice register, so a data packet waits
+       for one slot more than it needs when the choice register holds no data
+       packet. The comment above steer's queue still gives only the reason
+       that sized the queue of four, the two operations ahead of a park at
+       stage O, and not the nine data packets that the check counts.
+     - low
+     - open
+     - none
+     - open
+
+No fault was found in the following. slot_margin equalled the slots held less
+the data packets in stages A to W in every cycle of every probe run, from -5 to
+16, and its widest possible range of -8 to 16 fits its six bits. reset_issue
+and reset_pipe are registered copies of one core_reset, and no operation issues
+before the pipeline's ready flag, so the margin and the pipeline start empty
+together. A park (outcomes 3 and 4) needs kind 1, so act_park marks only data
+packets, and a malformed or reissued data packet is counted as any other. The
+argument of section 10.2 holds with C at most H minus 1, and the slots_free
+value that a data packet's issue uses is eight cycles old when the packet
+reaches stage O. While slots_free is high, park offers again within about six
+cycles: the walker takes the read port at most one cycle in three, a push makes
+its slot the head with a known next slot, and a cut leaves the head offered. A
+waiting reissue therefore needs no expiry or replay to go on, and no stall for
+good was found. Steer's queue stays first in first out, so it links slots in
+the order it takes them and linked_end stays valid. PARK_FULL counts outcome 5
+as before. Synthesis, the out-of-context timing of steer, place and route, the
+long runs, the four-state run and the planted-fault lane were not run.
