@@ -297,11 +297,15 @@ Address  Name               Access Reset       Function
                                                bit 10 sweep of a broken chain active
 ======== ================== ====== =========== =============================================
 
-A SLOT_LIMIT below SLOTS_IN_USE takes effect as slots are released. Tests use a
-small limit to reach the park-full outcome. SLOTS_IN_USE includes the free
-slots that steer takes ahead of its parks, up to sixteen, so it reads 16 at
-rest with the reset SLOT_LIMIT. It also includes the slots that a next-table error
-leaves in use until a core reset (section 6.2).
+A SLOT_LIMIT below SLOTS_IN_USE takes effect as slots are released.
+SLOTS_IN_USE includes the free slots that steer takes ahead of its parks, up to
+sixteen, so it reads 16 at rest with the reset SLOT_LIMIT. It also includes the
+slots that a next-table error leaves in use until a core reset (section 6.2).
+Steer parks into the slots it holds whatever the limit, so a limit written
+while SLOTS_IN_USE is S bounds the parked packets at the larger of the limit
+and S, and a limit below 16 written at rest takes effect only once steer's 16
+slots are parked into. Tests use a small limit to reach the park-full outcome
+and must count the slots that steer holds.
 
 3.5 Links
 ---------
@@ -589,7 +593,8 @@ core      URC lock loss                     Every domain is reset, the SRAM afte
                                             then initialized in 8,192 core cycles (109.2 us) before either port is given
                                             credits, the source and tag RAM with zero source and tag and good parity.
 sram      URC lock loss                     The SRAM pins stop synchronously (section 4.4). No free slot is offered while the
-                                            domain is in reset, so early packets take the park-full outcome. Parks whose
+                                            domain is in reset, and steer parks into none of the slots it holds, so early
+                                            packets take the park-full outcome. Parks whose
                                             write had not finished are reported lost. A replay in progress waits and reads
                                             its slot again after the reset, because the SRAM parts keep their contents.
 ========= ================================= =====================================================================================
@@ -912,7 +917,8 @@ a park and the sweep of a broken chain       A park of another message is admitt
 SLOT_LIMIT write and a slot offer            The limit applies to the next offer. A slot already offered stays
                                              valid.
 a park and an SRAM reset                     A park whose write had not completed is reported lost (17). A park
-                                             offered a slot before the reset is accepted and reported lost.
+                                             that steer decided before it saw the SRAM side down, two core cycles
+                                             after the domain's up flag falls, is accepted and reported lost.
 ============================================ ====================================================================
 
 5.5 Registers

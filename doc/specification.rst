@@ -1212,21 +1212,27 @@ takes a chain link first, then a released slot, then a park done, which waits
 in park's queue of pending parks while the others write.
 
 Steer takes the offered slots ahead into a queue of sixteen, and they count in
-SLOTS_IN_USE from the take. The fill pointer offers a slot every cycle. A
-released slot is offered only while the next slot down the released chain is
-known, so after each take of one the next offer waits for the prefetch of the
-new head's entry, one offer in five cycles. Park therefore also gives steer a
-registered flag, slots_free, that is high while a slot is free to be offered:
-the SRAM domain is out of reset, SLOTS_IN_USE is below SLOT_LIMIT, and the
-released chain is not empty or the fill pointer is below 16,384. While it is
-high, steer issues a data packet (kind 1, fresh or reissued) only when its
-queue holds more slots than there are data packets in stages A to W, plus one
-for the packet that the choice register may hold. A data packet is counted
-from the choice register until its write stage, where a park takes its slot.
-Headers, replays and the other kinds never park and need no slot, but data
-and replay packets leave steer's queue of granted packets in grant order
-(section 8.5), so a replay granted behind a data packet that waits for a slot
-waits with it.
+SLOTS_IN_USE from the take. The fill pointer offers a slot every cycle while
+the released chain is empty. A released slot is offered only while the next
+slot down the released chain is known, so after each take of one the next
+offer waits for the prefetch of the new head's entry, and while two or more
+released slots wait, offers come one in five cycles however far the fill
+pointer has gone. Park therefore also gives steer a registered flag,
+slots_free, that is high while a slot is free to be offered: the SRAM domain
+is out of reset, SLOTS_IN_USE is below SLOT_LIMIT, and the released chain is
+not empty or the fill pointer is below 16,384. While it is high, steer issues
+a data packet (kind 1, fresh or reissued) only when its queue holds more slots
+than there are data packets in stages A to W, plus one kept for the packet
+that the choice register may hold. The count is kept as a margin, the slots
+held less the data packets in stages A to W, and a registered flag, slot_ok,
+beside the fit flags of section 8.5 says whether the margin is above one. A
+data packet leaves the count at its write stage, where a park takes its slot.
+Headers, replays and the other kinds never park and need no slot. Data and
+replay packets leave steer's queue of granted packets in grant order (section
+8.5), so a replay granted behind a data packet that waits for a slot waits
+with it, and a reissued data packet that waits for a slot keeps timer
+expiries, inspections and granted packets waiting behind it, as any reissue
+that waits for room does. Headers, match results and park dones pass it.
 
 Stage O then finds a slot for every park of such a packet. Let data packet X be
 chosen while the queue holds H slots and at most C < H data packets are ahead
@@ -1236,17 +1242,23 @@ its slot in the write stage. If k of them have done so, the queue holds at
 least H - k slots, and the parks ahead of X that have not yet taken theirs, in
 stages P and W, number at most C - k < H - k, which is the slot_available
 condition of stage O. While slots_free is low, data packets go without the
-check, and an early one that finds no slot at stage O takes outcome 5. Outcome 5
-therefore happens only under the three conditions above, as park saw them
-eight cycles before the outcome (slots_free, the fit register, the choice
-register and stages A to O).
+check, and an early one that finds no slot at stage O takes outcome 5. Stage O
+sees no slot at all while park's SRAM side is down, so an early packet then
+takes outcome 5 even though steer holds slots, and only parks decided before
+are admitted and reported lost (Receive-Steering Image Interface, section
+5.4). Outcome 5 therefore happens only under the three conditions above, as
+park saw them eight cycles before the outcome (slots_free, slot_ok, the choice
+register and stages A to O), or two cycles before it for the SRAM side.
 
-At one data packet a cycle from the fill pointer, at most 8 are in stages A to
-W and one in the choice register, and the queue stays at 15 or 16, so the check
-holds nothing back. Data packets wait only while parks have taken released
-slots faster than one in five cycles, which is when stage O would otherwise
-find no slot. The parks of section 11.1 need at most 7.1 M slots per second
-against 15 M released offers.
+While the released chain is empty, one data packet a cycle from the fill
+pointer leaves the queue at 15 or 16 with at most 8 data packets in stages A
+to W, so the check holds nothing back. Otherwise data packets wait only when
+parks have drawn the queue down faster than one slot in five cycles, which is
+when stage O would otherwise find no slot. A data packet that will not park
+waits then too, since steer cannot tell it before stage O. At line rate the
+parks of section 11.1 need at most 7.1 M slots per second against 15 M
+released offers, so the queue stays full and the check costs only in bursts
+above line rate, after a stall, where it trades the drops for the wait.
 
 10.3 Replay
 -----------

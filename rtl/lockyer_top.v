@@ -549,6 +549,7 @@ module lockyer_top (
     wire [127:0] park_data;
     wire [13:0]  park_slot, park_next_slot;
     wire         free_slot_valid, free_slot_take, park_slots_free;
+    wire         sram_up;
     wire [13:0]  free_slot;
     wire         park_done_valid, park_done_ready, park_done_ok;
     wire [13:0]  park_done_slot;
@@ -616,6 +617,7 @@ module lockyer_top (
         .free_slot            (free_slot),
         .free_slot_take       (free_slot_take),
         .park_slots_free      (park_slots_free),
+        .park_sram_up         (sram_up),
         .park_done_valid      (park_done_valid),
         .park_done_ready      (park_done_ready),
         .park_done_slot       (park_done_slot),
@@ -724,7 +726,6 @@ module lockyer_top (
     // ========================================================================
 
     wire       sram_in_reset;
-    wire       sram_up;
     wire [5:0] park_events;
 
     // The request is synchronized into sram_clk, so it leaves a register.

@@ -47,6 +47,7 @@ module steer #(
     input  wire [13:0]  free_slot,
     output reg          free_slot_take,
     input  wire         park_slots_free,
+    input  wire         park_sram_up,
     input  wire         park_done_valid,
     output wire         park_done_ready,
     input  wire [13:0]  park_done_slot,
@@ -742,6 +743,7 @@ module steer #(
     wire         write_bitmap_uncorrectable;
     wire         write_source_tag_error;
     reg  [4:0]   slots_held;
+    reg  [2:0]   slots_usable;
     reg  [223:0] slot_store;
 
     // Message clock, bits 16:8 stamped on a message's first packet
@@ -775,7 +777,7 @@ module steer #(
         .issue_source               (issue_header[15:0]),
         .issue_ok                   (chosen_ok),
         .issue_cancel               (issue_cancel),
-        .slots_held                 (slots_held > 5'd7 ? 3'd7 : slots_held[2:0]),
+        .slots_held                 (slots_usable),
         .slot_first                 (slot_store[13:0]),
         .slot_second                (slot_store[27:14]),
         .start_time                 (message_clock[16:8]),
@@ -936,18 +938,27 @@ module steer #(
     // Park admission
     // ========================================================================
 
-    // Offered slots are taken ahead into a queue of sixteen, because a park
-    // is decided at stage O while the two operations ahead of it may still
-    // be taking theirs. Take is registered as room in the queue.
+    // Offered slots are taken ahead into a queue, because a park is decided
+    // at stage O while the two operations ahead of it may still be taking
+    // theirs. Take is registered as room in the queue. The queue holds
+    // sixteen so that the slot check below holds back nothing while slots
+    // come a cycle apart and data packets fill stages A to W.
+    //
+    // Stage O sees the slots held, at most 7 of them, and none while park's
+    // SRAM side is down, so that an early packet then takes outcome 5 and
+    // is not parked into a held slot and lost (Receive-Steering Image
+    // Interface, section 4.1).
     wire       slot_take_now = free_slot_valid && free_slot_take;
     wire [4:0] slots_next    = slots_held + {4'd0, slot_take_now} - {4'd0, act_park};
 
     always @(posedge core_clk) begin
         if (reset_issue) begin
             slots_held     <= 5'd0;
+            slots_usable   <= 3'd0;
             free_slot_take <= 1'b0;
         end else begin
             slots_held     <= slots_next;
+            slots_usable   <= !park_sram_up ? 3'd0 : slots_next > 5'd7 ? 3'd7 : slots_next[2:0];
             free_slot_take <= !core_reset && slots_next != 5'd16;
         end
     end

@@ -394,6 +394,7 @@ module steer_tb;
         .free_slot            (free_slot),
         .free_slot_take       (free_slot_take),
         .park_slots_free      (park_slots_free),
+        .park_sram_up         (1'b1),
         .park_done_valid      (park_done_valid),
         .park_done_ready      (park_done_ready),
         .park_done_slot       (park_done_slot),
