@@ -106,12 +106,14 @@ module review_result_tb;
     reg          slot_used    [0:SLOTS-1];
     integer      slot_offer_enable = 1;
     integer      slot_offer_period = 1;
+    reg          slot_offer_hold   = 1'b0;
     integer      park_lose = 0;
     integer      park_delay = 10;
     integer      parked_count = 0;
 
     // Offer the lowest unused slot, at most one every slot_offer_period
-    // cycles, and flag a free slot as long as one is left to offer
+    // cycles, and flag a free slot as long as one is left to offer.
+    // slot_offer_hold stops the offers with the flag left high.
     reg        slot_unused;
     reg        free_slot_valid;
     reg [13:0] free_slot;
@@ -128,7 +130,7 @@ module review_result_tb;
                 slot_unused = 1'b1;
                 free_slot   = n;
             end
-        free_slot_valid = park_slots_free && offer_wait == 0;
+        free_slot_valid = park_slots_free && offer_wait == 0 && !slot_offer_hold;
     end
 
     always @(posedge clk)
@@ -138,9 +140,10 @@ module review_result_tb;
         end else if (offer_wait != 0)
             offer_wait <= offer_wait - 1;
 
-    // Park stream
+    // Park stream, ready 3 cycles in 4 unless park_blocked
     wire         park_valid;
     reg          park_ready;
+    reg          park_blocked = 1'b0;
     wire [127:0] park_data;
     wire         park_last;
     wire [13:0]  park_slot;
@@ -169,7 +172,7 @@ module review_result_tb;
             end else
                 park_flit = park_flit + 1;
         end
-        park_ready <= ($urandom(seed) % 4) != 0;
+        park_ready <= ($urandom(seed) % 4) != 0 && !park_blocked;
     end
 
     wire        park_done_valid = done_read < done_write && cycle >= done_time[done_read % 256];

@@ -593,6 +593,154 @@
     endtask
 
     // ------------------------------------------------------------------------
+    // Replays while data packets wait for the park queue or for a slot
+    // ------------------------------------------------------------------------
+
+    // Each early packet is the 1-byte last packet of a 257-byte message and
+    // is sent alone, so that no waiting data packet is ahead of the replays
+    // in grant order. A replay's write waits for its header's 16-beat write,
+    // about 18 cycles with the host queue ready 7 cycles in 8, and the walk,
+    // the ingress and the pipeline add under 20 more. The bound leaves twice
+    // that for runs of host queue stalls.
+    localparam REPLAY_BOUND = 80;
+
+    integer replay_longest = 0;
+
+    // An early packet issued within 40 cycles, as seen at the write stage
+    task early_packet(input [12:0] id, output integer issued);
+        begin
+            packet(id % 2, id, 0, 1, 257);
+            quiet(40);
+            issued = seen_count[id] != 0;
+        end
+    endtask
+
+    // Headers of IDs first to first + total - 1, whose packet 1 is parked,
+    // sent 100 cycles apart while data packets cannot be issued. Every
+    // replay must be written within REPLAY_BOUND cycles of its message's
+    // match result.
+    task replays_held(input integer first, input integer total, input [8*24-1:0] held);
+        integer c, t, id, elapsed;
+        integer result_cycle [0:31];
+        integer write_cycle  [0:31];
+        begin
+            for (c = 0; c < total; c = c + 1) begin
+                result_cycle[c] = -1;
+                write_cycle[c]  = -1;
+            end
+            for (t = 0; t < 100 * total + 2 * REPLAY_BOUND; t = t + 1) begin
+                if (t % 100 == 0 && t / 100 < total)
+                    packet(t / 100 % 2, first + t / 100, 0, 0, 257);
+                @(posedge clk);
+                for (c = 0; c < total; c = c + 1) begin
+                    id = first + c;
+                    if (result_cycle[c] < 0 && outcomes_of(id, 12) != 0)
+                        result_cycle[c] = cycle;
+                    if (write_cycle[c] < 0 && written[id][1] != 0)
+                        write_cycle[c] = cycle;
+                end
+            end
+            for (c = 0; c < total; c = c + 1) begin
+                elapsed = write_cycle[c] - result_cycle[c];
+                if (result_cycle[c] < 0 || write_cycle[c] < 0) begin
+                    $display("ERROR %0d: ID %0d replay not written with %0s (result %0s)", cycle, first + c,
+                             held, result_cycle[c] < 0 ? "missing" : "seen");
+                    errors = errors + 1;
+                end else if (elapsed > REPLAY_BOUND) begin
+                    $display("ERROR %0d: ID %0d replay written %0d cycles after its result with %0s, bound %0d",
+                             cycle, first + c, elapsed, held, REPLAY_BOUND);
+                    errors = errors + 1;
+                end else if (elapsed > replay_longest)
+                    replay_longest = elapsed;
+            end
+        end
+    endtask
+
+    task case_replay_past_data;
+        integer c, room, issued, fill;
+        begin
+            match_delay       = 20;
+            slot_offer_period = 1;
+            quiet(200);
+
+            // Parks taken with the park stream held, counted until one waits
+            park_blocked = 1'b1;
+            room   = 0;
+            issued = 1;
+            while (issued && room < 16) begin
+                early_packet(60 + room, issued);
+                if (issued)
+                    room = room + 1;
+            end
+            $display("steer_tb: %0d early packets issued with the park stream held", room);
+            if (room == 0 || room == 16)
+                fail("early packets never waited, or none went, with the park stream held");
+            park_blocked = 1'b0;
+            quiet(200);
+            for (c = 0; c <= room; c = c + 1)
+                expect_outcomes(60 + c, 2, {op(K_DATA, 3), op(K_PARK, 16)});
+
+            // The park queue filled as before, replays of the first messages
+            // written, and a data packet still waits
+            park_blocked = 1'b1;
+            for (c = 0; c < room; c = c + 1) begin
+                early_packet(150 + c, issued);
+                if (!issued)
+                    fail("early packet waited before the park queue was as full as counted");
+            end
+            replays_held(60, room + 1, "the park stream held");
+            early_packet(150 + room, issued);
+            if (issued)
+                fail("data packet issued with the park queue full");
+            if (park_valid !== 1'b1)
+                fail("no park waiting on the held park stream");
+            park_blocked = 1'b0;
+            quiet(200);
+            for (c = 0; c <= room; c = c + 1) begin
+                expect_outcomes(60 + c, 5, {op(K_DATA, 3), op(K_PARK, 16), op(K_HEADER, 1), op(K_RESULT, 12),
+                                            op(K_REPLAY, 6)});
+                expect_completion(60 + c, 5'b10000, 257, 2);
+                expect_outcomes(150 + c, 2, {op(K_DATA, 3), op(K_PARK, 16)});
+            end
+
+            // With offers held and the free-slot flag high, 15 parks take
+            // 15 of the 16 slots steer holds ahead, and the next data packet
+            // waits for a second slot
+            slot_offer_hold = 1'b1;
+            quiet(20);
+            fill = 0;
+            for (c = 0; c < 15; c = c + 1) begin
+                early_packet(80 + c, issued);
+                fill = fill + issued;
+            end
+            expect_count("parks issued with the slot offers held", fill, 15);
+            replays_held(150, room + 1, "the slot offers held");
+            early_packet(95, issued);
+            if (issued)
+                fail("data packet issued with one slot left");
+            slot_offer_hold = 1'b0;
+            quiet(100);
+            for (c = 0; c <= room; c = c + 1) begin
+                expect_outcomes(150 + c, 5, {op(K_DATA, 3), op(K_PARK, 16), op(K_HEADER, 1), op(K_RESULT, 12),
+                                             op(K_REPLAY, 6)});
+                expect_completion(150 + c, 5'b10000, 257, 2);
+            end
+
+            // Headers of the last messages with nothing held
+            for (c = 80; c < 96; c = c + 1)
+                packet(c % 2, c, 0, 0, 257);
+            quiet(1000);
+            for (c = 80; c < 96; c = c + 1) begin
+                expect_outcomes(c, 5, {op(K_DATA, 3), op(K_PARK, 16), op(K_HEADER, 1), op(K_RESULT, 12),
+                                       op(K_REPLAY, 6)});
+                expect_completion(c, 5'b10000, 257, 2);
+            end
+            $display("steer_tb: replays past held data packets, longest %0d cycles from result to write",
+                     replay_longest);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
     // All cases
     // ------------------------------------------------------------------------
     task run_scenarios;
@@ -621,6 +769,7 @@
             case_timer_double;
             case_replay_faults;
             case_replay_queue;
+            case_replay_past_data;
             $display("steer_tb: outcomes 0..22:");
             for (e = 0; e < 23; e = e + 1)
                 $write(" %0d", outcome_total[e]);
