@@ -1198,6 +1198,46 @@ own flag follows takes and releases in the same cycle but a SLOT_LIMIT write
 one cycle late. Delayed by one more register, it failed three times on seed 1,
 each after a SLOT_LIMIT write.
 
+5.12 Replays past waiting data packets
+--------------------------------------
+
+The steer unit bench, tests/unit/steer/steer_tb.v, ends with a case on the
+issue rule of the Receive-Steering Image Specification, section 8.5. A
+replayed packet pushes no park request, acknowledgment or match request and
+needs no slot, so it must be issued while data packets wait for room in the
+park queue or for a slot. Every early packet of the case is the 1-byte last
+packet of a 257-byte message, sent 40 cycles after the one before, so no
+waiting data packet is ahead of the replays in grant order (section 10.2).
+
+With the bench's park stream held, early packets are sent until one is not
+issued. The specification gives no depth for steer's park queue, so the count
+issued is taken as its room. The stream is then freed, held again and filled
+with as many new early packets, and the headers of the first messages follow
+100 cycles apart. Then, with the slot offers held and the free-slot flag high,
+15 parks take 15 of the 16 slots that steer holds ahead, and the headers of
+the messages parked in the first part follow. In both parts every replay must
+be written within 80 cycles of its message's match result, and the data
+packet sent next must still wait. A replay waits for its header's 16-beat
+write, about 18 cycles with the host queue ready 7 cycles in 8, plus under 20
+for the walk, the ingress and the pipeline, and the bound is twice that. The
+figures at the default seed 7 and at seeds 2, 3 and 11 are given in the
+following table.
+
+================================================ ========== ===================
+Figure                                           Seed 7     Seeds 2, 3, 11
+================================================ ========== ===================
+early packets issued with the park stream held   10         10, 10, 10
+parks issued with the slot offers held           15         15, 15, 15
+replays written in each part                     11         11, 11, 11
+longest cycles from match result to replay write 28         26, 26, 24
+================================================ ========== ===================
+
+Planted fault M42 of tests/mutants.tsv, which makes a replay wait for the data
+packets' room and slot, leaves all 22 replays unwritten while the stream or
+the offers are held, and steer-unit-test catches it. In scratch copies of the
+bench, a park stream that ignores the hold fails the count of early packets,
+and offers that ignore the hold fail the wait of the data packet sent next.
+
 6 Make targets
 ==============
 
