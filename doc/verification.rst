@@ -649,6 +649,21 @@ tb_short_xoff_host_rx_reset      messages of 1,024 to 4,096 bytes on both ports 
                                  to 8 us after it, with transactions waiting in the host queue. No
                                  transaction may start after the XOFF's skid and before the training
                                  words (section 1), and HOST_LINK_RESTARTS reads 4
+tb_short_park_burst_long         the 63 data packets of a 16 KB message parked ahead of its header and     spec 10.2
+                                 released by its replay, so that free slots come from a released chain.
+                                 Under XOFF a 256-byte write fills the host queue and the completions of
+                                 twelve empty messages fill steer's priority queue, so that a match result
+                                 waits and holds back every data packet. The 8-byte last packets of 60
+                                 messages then arrive on both ports without their headers (ACKS_SENT of
+                                 port 1 reads 0 just before XON) and are parked from XON at about one in
+                                 three cycles, faster than released slots are offered. Every one must be
+                                 acknowledged on its first copy, PARKED must read 63 + 30 on port 0 and 30
+                                 on port 1, PARK_FULL 0 on both, SLOTS_IN_USE must go from 16 to 76 with
+                                 FILL_POINTER staying at 79, and the 74 messages must complete. On the RTL
+                                 of bdc6b05 the trace shows the 60 parks over 231 core cycles, the first
+                                 40 in 128 and the last 20 at the offer rate. With slot_ok held at 1 in a
+                                 copy of that RTL the 43rd packet was dropped as park full (PARK_FULL 3
+                                 and 5), and at daf93b0 the 9th (PARK_FULL 13 and 15)
 ================================ ========================================================================= ===========
 
 In the Covers column, F n is finding n of the first design review, 2nd n
