@@ -1180,10 +1180,11 @@ The findings are given in the following table.
        5.4 bounds the loss only by the slots offered before it, now sixteen
        instead of four.
      - medium
-     - open
-     - probe case of the top-level testbench, PARK_LOST=0 fails at both
-       commits with the counts given
-     - open
+     - Stage O sees no slot while park's SRAM side is down (slots_usable,
+       from park's sram_up); interface 4.1 and 5.4 state it
+     - tb_short_park_sram_reset, where given; the review's probe case gives
+       PARK_LOST 0, TIMEOUTS_MATCHED 0 and PARK_FULL 11 at ffbade2
+     - fixed at ffbade2
    * - P2
      - SLOT_LIMIT is written to 4 at rest, and 12 early packets of one
        13-packet message follow on port 0, with the header 20 us later. Steer
@@ -1197,10 +1198,11 @@ The findings are given in the following table.
        SLOT_LIMIT as the most slots in use (interface, section 3.4), and the
        model does not know the slots that steer holds.
      - low
-     - open
-     - probe case of the top-level testbench. No committed case writes
-       SLOT_LIMIT.
-     - open
+     - Interface section 3.4 states the bound, the larger of the limit and
+       SLOTS_IN_USE at the write; the RTL is unchanged
+     - none; the reference model takes a written limit as exact, and no
+       committed case writes SLOT_LIMIT (README known issues)
+     - stated limit, open
    * - P3
      - steer-unit-test fails. steer_tb leaves the new input park_slots_free
        undriven, and its park-full case takes the slots that steer holds
@@ -1209,9 +1211,10 @@ The findings are given in the following table.
        that drives the input from the bench's offer model and sends sixteen
        such packets passes with 0 errors.
      - medium
-     - open
-     - steer-unit-test
-     - open
+     - steer_tb and review_result_tb drive park_slots_free from the offer
+       model, and the park-full case fills sixteen slots first
+     - steer-unit-test, 9 benches pass
+     - fixed at 0866781
    * - P4
      - No bench holds a data packet back. In the passing copy of steer_tb
        slot_ok stopped no data packet that fitted in any cycle, because the
@@ -1223,9 +1226,12 @@ The findings are given in the following table.
        with offers 16 cycles apart shows the change, with 53 packets issued
        while slots_free was high taking outcome 5.
      - low
-     - open
-     - rate probe with offers 16 cycles apart
-     - open
+     - Unit cases with offers 5 and 16 cycles apart (case_park_burst), a
+       check of slots_free in park_tb, planted faults M41 to M43, and
+       tb_short_park_burst_long, which fails with slot_ok held at 1
+     - steer-unit-test, park-unit-test, park-unit-plant, make mutants,
+       tb_short_park_burst_long
+     - fixed at e39b6a9
    * - P5
      - Specification section 10.2 says that the fill pointer offers a slot
        every cycle and that data packets wait only while parks take released
@@ -1244,9 +1250,11 @@ The findings are given in the following table.
        took 1,276 cycles, with 437 cycles held back and no drop, against 39
        drops without the check.
      - low
-     - open
-     - rate probe
-     - open
+     - Section 10.2 rewritten: offers one in five cycles while two or more
+       released slots wait, packets that will not park wait too, and the
+       check costs only in bursts above line rate
+     - none needed
+     - fixed in the text
    * - P6
      - Specification section 10.2 says that headers, replays and the other
        kinds are not held back, and section 8.5 that a waiting result or park
@@ -1259,9 +1267,10 @@ The findings are given in the following table.
        bounded, because park offers a slot at least once in about six cycles
        while slots_free is high.
      - low
-     - open
-     - none
-     - open
+     - Section 10.2 names what a waiting reissue and a waiting data packet
+       hold behind them
+     - none needed
+     - fixed in the text
    * - P7
      - Specification section 10.2 counts a data packet from the choice
        register and names the fit register among the eight cycles. slot_margin
@@ -1272,9 +1281,10 @@ The findings are given in the following table.
        that sized the queue of four, the two operations ahead of a park at
        stage O, and not the nine data packets that the check counts.
      - low
-     - open
-     - none
-     - open
+     - Section 10.2 and the comment in steer.v give the margin from stage A,
+       the slot kept for the choice register and the queue's size
+     - none needed
+     - fixed in the text
 
 No fault was found in the following. slot_margin equalled the slots held less
 the data packets in stages A to W in every cycle of every probe run, from -5 to
