@@ -1182,8 +1182,9 @@ The findings are given in the following table.
      - medium
      - Stage O sees no slot while park's SRAM side is down (slots_usable,
        from park's sram_up); interface 4.1 and 5.4 state it
-     - tb_short_park_sram_reset, where given; the review's probe case gives
-       PARK_LOST 0, TIMEOUTS_MATCHED 0 and PARK_FULL 11 at ffbade2
+     - tb_short_park_sram_reset: PARK_LOST 0, no time-out, 17 early packets
+       refused as park full in the reset, 45 messages complete (PARK_LOST 7
+       at bdc6b05, 4 at daf93b0)
      - fixed at ffbade2
    * - P2
      - SLOT_LIMIT is written to 4 at rest, and 12 early packets of one
