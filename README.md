@@ -73,12 +73,13 @@ Build products go to build/, which may be a link to a cache folder.
 Release 1.0 is commit dfac589 (runs/2026-12-20-release-1.0). Its hold
 figures were counted with the launch twice, and under the corrected check
 it misses hold by 0.192 ns on all four seeds (runs/2026-12-22-hold-count).
-The figures below come from `make release` in a clean clone of 5dccb66
-(runs/2026-12-22-release-run-5dccb66) unless a row names another commit or
-run. That run meets every clock, setup and hold, on the committed seed 1 and
-on seeds 3 and 4, and seed 2 misses core_clk. It exited 2 only for the
-listed credit-stall checks of tb_long_full_rate (known issue 2). The earlier
-run at 0b1857b met hold on seed 3 only (runs/2026-12-22-release-run-0b1857b).
+The figures below come from `make release` in a clean clone of e39b6a9
+(runs/2026-12-23-release-run-e39b6a9) unless a row names another commit or
+run. That run meets every clock, setup and hold, on all four seeds. It
+exited 2 only for the listed credit-stall checks of tb_long_full_rate (known
+issue 2). Later commits add a test case, its generator and documents, and
+change no RTL, constraint or flow file. The run before, at 5dccb66, met every
+clock on seeds 1, 3 and 4 (runs/2026-12-22-release-run-5dccb66).
 
 Since release 1.0 the RTL has these fixes. A host_tx reset keeps every
 admitted transaction and sends again, whole, every one that had not left the
@@ -100,20 +101,26 @@ its link is down, so a host_rx reset under XOFF starts nothing before the
 training words. The hold check counts the launch once and judges every
 clock, a hook before routing moves block RAM drivers that the placer left
 on the rows above block RAM, the gate-level smoke test runs the netlist that
-is placed and routed, and every LVDS input is terminated on chip.
+is placed and routed, and every LVDS input is terminated on chip. An early
+packet is dropped as park full only when no slot is free, SLOT_LIMIT is
+reached or the SRAM domain is in reset: park tells steer while a slot is
+free to be offered, steer takes up to sixteen slots ahead (SLOTS_IN_USE
+reads 16 at rest) and holds back a data packet until it holds a slot for it,
+and steer parks into none of its slots while the SRAM side is down.
 
 ### Met
 
 | Target | Figure | Run |
 |---|---|---|
-| Every clock on the whole device, setup and hold, committed seed and at least one other | seeds 1 (committed), 3 and 4 meet every clock, setup and hold: core_clk 77.18, 79.65 and 78.63 MHz against 75, sram_bus_clk 133.05, 129.35 and 129.07 MHz against 120, worst hold slack 0.035 ns on each (0.3 ns skew assumed, known issue 11); seed 2 misses core_clk (64.62 MHz, a park path split across its region). The pre-route hook moved 61 to 84 block RAM drivers per seed off the rows above block RAM, none left | runs/2026-12-22-release-run-5dccb66, runs/2026-12-22-hold-clear-trial |
-| Clock crossings bounded in the routed delays of the committed seed | 1,384 endpoints in 152 groups, 0 faults | runs/2026-12-22-release-run-5dccb66 |
-| Bitstream from the committed seed, dual SPI | packed from seed 1, 1,850,549 bytes | runs/2026-12-22-release-run-5dccb66 |
+| Every clock on the whole device, setup and hold, committed seed and at least one other | all four seeds meet every clock, setup and hold: core_clk 81.95 (seed 1, committed), 83.31, 77.05 and 80.19 MHz against 75, sram_bus_clk 122.20, 134.19, 124.89 and 128.21 MHz against 120, worst hold slack 0.035 ns on each (0.3 ns skew assumed, known issue 11). The pre-route hook moved 52 to 78 block RAM drivers per seed off the rows above block RAM, none left | runs/2026-12-23-release-run-e39b6a9 |
+| Clock crossings bounded in the routed delays of the committed seed | 1,384 endpoints in 151 groups, 0 faults | runs/2026-12-23-release-run-e39b6a9 |
+| Bitstream from the committed seed, dual SPI | packed from seed 1, 1,856,536 bytes | runs/2026-12-23-release-run-e39b6a9 |
 | Every unit output leaves a register | `make boundaries` passes, in CI | doc/floorplan.rst |
 | Pin plan on CABGA554, bank voltages, 7:1 sites, PLL inputs, on-chip termination of every LVDS input | `make pincheck` passes, 13 planted pin faults caught | runs/io_ring, runs/2026-12-22-lvds-termination |
 | I/O ring risks of the plan (edge clocks, bridge, 94 SRAM pins in IOLOGIC, PLL inputs) | routed on 4 seeds, every clock met | runs/io_ring |
 | Protocol models | five checks pass, 0.4 M to 11.6 M states, 9 min 17 s on 3 threads, not run again since af99a14 (the keeper and the kept host queue are not modelled, known issue 16) | doc/protocol_models.rst |
-| Short top-level run against the reference model | 49 of 49 cases pass, no listed miss, among them the ten cases of the defects fixed since af99a14 and tb_short_board_reset and tb_short_xoff_host_rx_reset, each failing at 7803c39 | `make tb-short-listed`, doc/verification.rst, runs/2026-12-22-defect-cases, runs/2026-12-22-host-link-cases |
+| Short top-level run against the reference model | 52 of 52 cases pass, no listed miss, among them the ten cases of the defects fixed since af99a14, tb_short_board_reset and tb_short_xoff_host_rx_reset, each failing at 7803c39, and the three park-slot cases, each failing at daf93b0 | `make tb-short-listed`, doc/verification.rst, runs/2026-12-22-defect-cases, runs/2026-12-22-host-link-cases, runs/2026-12-23-park-gate |
+| Early packets parked while a slot is free, and refused while the SRAM domain is in reset (specification 10.2, interface 4.1) | tb_short_park_burst: ten early packets at XON parked and acknowledged on their first copies (at daf93b0 the tenth was dropped as park full with 47 released slots free); tb_short_park_burst_long: 60 early packets parked from a released chain, PARK_FULL 0 (13 and 15 at daf93b0, 3 and 5 with the slot check removed); tb_short_park_sram_reset: 17 early packets refused in the reset, PARK_LOST 0 and 45 messages complete (PARK_LOST 4 at daf93b0); steer unit bursts of 32 and 24 early packets with a slot offered once in 5 and 16 cycles; park's flag checked every cycle in park_tb | runs/2026-12-23-park-gate |
 | Host link worst case (253-byte single-packet messages) | tb_long_single_packet: 2.918 Gb/s per port, 99.2% and 99.3% of link words, host link 98.9% busy, no credit stall, every message correct | runs/tb_long |
 | Header latency measured, 2 us from the pins to the first host write | 1,342.9 ns at full rate with a quarter parked (tb_long_full_rate), 1,242.1 ns with single-packet messages, 855.7 ns in 160 back-to-back 4-byte messages (2,174.1 ns at af99a14), 1,557.4 ns in tb_short_latency_worst, the directed worst case of the budget. The budget on paper is open (known issue 1) | runs/tb_long, doc/verification.rst |
 | Single-packet message rate | 2.5 core cycles per message of 1 to 16 bytes (30 M/s against 19.05 M/s), 5 at af99a14 (output_tb) | runs/2026-12-22-steer-ahead |
@@ -123,12 +130,12 @@ is placed and routed, and every LVDS input is terminated on chip.
 | Message done delivered after both ports were down | tb_short_done_ports_down passes (no done 40 us after both ports were up at af99a14); keeper_tb | runs/2026-12-22-message-done-keeper |
 | Board reset in operation, and a host_rx reset under XOFF | tb_short_board_reset: reads answered and 16 post credits per context after 300 ns of board_reset_n (the read of 0x5000 never answered at 7803c39); tb_short_xoff_host_rx_reset: no transaction starts under XOFF in 4 rounds (a write started 590 to 717 words after XOFF at 7803c39); tb_host_tx_power_reset and tb_host_tx_lock_loss | runs/2026-12-22-host-link-cases |
 | Post credits exact across host link restarts and a link-up shorter than a core cycle | tb_short_host_link_bounce and tb_short_host_up_pulse pass (every context at 0 credits after the 4th of 12 pulses at af99a14) | doc/verification.rst |
-| Line coverage of the RTL | 95.6% of 1,995 points (90% required). The count of points is lower than the 3,227 of ff879d6 with the same summary script, and the cause was not traced | runs/tb_coverage, runs/2026-12-22-release-run-5dccb66 |
-| Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks, in 5 min 13 s of the release run including its Verilator build; tb-x passes, no unknown control output or SRAM address after reset | runs/2026-12-22-release-run-5dccb66 |
-| `make release` runs its stages side by side by itself | 55 min 23 s from a clean clone of 5dccb66; the simulations ended within 11 minutes of synthesis, the four seeds routed in 1,038 to 2,130 s | runs/2026-12-22-release-run-5dccb66 |
+| Line coverage of the RTL | 96.5% of 1,971 points (90% required), without tb_short_park_sram_reset, which came after the run. The count of points is lower than the 3,227 of ff879d6 with the same summary script, and the cause was not traced | runs/tb_coverage, runs/2026-12-23-release-run-e39b6a9 |
+| Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks, in 9 min 36 s of the release run including its Verilator build; tb-x passes, no unknown control output or SRAM address after reset | runs/2026-12-23-release-run-e39b6a9 |
+| `make release` runs its stages side by side by itself | 74 min 3 s from a clean clone of e39b6a9, with a CI run and a trial route beside it for its first 16 minutes (55 min 23 s at 5dccb66 alone); the simulations ended within 16 minutes of synthesis, the four seeds routed in 2,163 to 2,797 s | runs/2026-12-23-release-run-e39b6a9 |
 | CI within 20 minutes | `.ci/run` 11 min 12 s in a clean clone with an empty HOME at 706af1d (10 min 37 s at 4797724); later commits change only the README | `make test` |
-| Planted faults in CI | 29 rows: 27 live rows caught, 3 of them in the constraints, and 2 shown equivalent (6667110) | `make mutants` |
-| Out of context (a third above each clock) | host_tx 106.06, 119.59, 117.65 MHz core and at least 131.15 MHz host_tx_clk (5dccb66); steer 110.62, 102.59, 100.41 MHz with the keeper (148544a) and 111.11, 101.29, 104.84 MHz with the ahead register (467858b), not run on the merge of both; stats 107.54 MHz; fabric_rx 116.50 MHz on fab_clk; fabric_tx 176.96 MHz core, 161.03 MHz fab_clk | commit messages, runs/ |
+| Planted faults in CI | 31 rows: 29 live rows caught, 3 of them in the constraints, and 2 shown equivalent (e39b6a9); M41 to M43 lie on the park-slot check's new lines | `make mutants` |
+| Out of context (a third above each clock) | steer 108.65, 104.19, 102.50 MHz on seeds 1 to 3 with the keeper, the ahead register and the park-slot check (e39b6a9); park 107.71 MHz core and 177.81 MHz sram_clk (e39b6a9); host_tx 106.06, 119.59, 117.65 MHz core and at least 131.15 MHz host_tx_clk (5dccb66); stats 107.54 MHz; fabric_rx 116.50 MHz on fab_clk; fabric_tx 176.96 MHz core, 161.03 MHz fab_clk | runs/2026-12-23-park-gate, commit messages, runs/ |
 
 ### Open (known issues)
 
@@ -147,7 +154,7 @@ is placed and routed, and every LVDS input is terminated on chip.
    a quarter parked and 1,557.4 ns in tb_short_latency_worst.
 2. **Credit stalls at full rate with a quarter parked.** tb_long_full_rate
    fails on any credit stall in its window and below 3.067 Gb/s per port
-   (specification, section 11.1): at 5dccb66, as at 0b1857b, each port carries 3.026 and 3.025 Gb/s with 1,289 and 1,297 credit-stall words. While the host link is
+   (specification, section 11.1): at e39b6a9, as at 5dccb66 and 0b1857b, each port carries 3.026 and 3.025 Gb/s with 1,289 and 1,297 credit-stall words. While the host link is
    saturated in a replay burst, the ingress's alternation of data and
    replays leaves each port about 15 of the 25.5 flits/us that arrive. Three
    attempts missed: data ahead of replays deadlocked through steer's packet
@@ -171,7 +178,7 @@ is placed and routed, and every LVDS input is terminated on chip.
    errors (design review N1).** A second bad entry behind a break keeps its
    slot without a count (N2), and an upset in a table group's address
    register can change several bits of an entry (N3).
-6. **Area is over the customer's estimate.** Synthesis at 5dccb66 gives 67,971 LUT sites (81.3% of the device) and 198 of 208 EBRs against about 47,500 LUTs: match engine 31,944, steer 11,863, fabric_rx 7,454 for two, stats 5,768, host_tx 4,667, park 2,976. The histograms' start
+6. **Area is over the customer's estimate.** Synthesis at e39b6a9 gives 68,249 LUT sites (81.6% of the device) and 198 of 208 EBRs against about 47,500 LUTs: match engine 31,944, steer 12,149, fabric_rx 7,458 for two, stats 5,768, host_tx 4,663, park 2,963. The histograms' start
    RAM took 4 EBRs, so the payload checksum, which needs about 16, no longer
    fits in the EBRs left.
 7. **The payload checksum is not in this repository.** A design for it was
@@ -187,9 +194,9 @@ is placed and routed, and every LVDS input is terminated on chip.
 10. **The floorplan is not honoured in full.** The static placer keeps most
     constrained cells in their regions but not every one, so `make
     floorplan-check` fails and is not part of the release.
-11. **Hold and pad timing rest on assumed figures.** Hold is met on seeds 1,
-    3 and 4 of the run at 5dccb66 with a worst slack of 0.035 ns, after the
-    pre-route hook moved 61 to 84 block RAM drivers per seed off the rows
+11. **Hold and pad timing rest on assumed figures.** Hold is met on all
+    four seeds of the run at e39b6a9 with a worst slack of 0.035 ns, after the
+    pre-route hook moved 52 to 78 block RAM drivers per seed off the rows
     just above the block RAM rows, where the static placer had left them
     against the floorplan's rule (at 0b1857b three seeds missed hold there
     by 0.192 ns). A driver fed from a carry chain or RAM cannot be moved by
@@ -239,9 +246,31 @@ is placed and routed, and every LVDS input is terminated on chip.
     after the divider has stopped its clock rests on the two core cycles by
     which host_tx delays the gearing reset, because the simulation models
     stop the divided clock at once. A host clock stop with XOFF held was not
-    run; it resets host_rx as a SOFT_RESET write does.
+    run; it resets host_rx as a SOFT_RESET write does. tb_short_park_burst
+    sends ten early packets, which steer's queue of sixteen holds without the
+    slot check, so tb_short_park_burst_long and the steer unit bench carry the
+    check. tb_short_park_burst_long and tb_short_park_sram_reset reach their
+    bursts through the depths of the host queue and steer's priority queue and
+    fixed delays: a change there makes their set-up reads fail, and a park
+    slower than one packet in five cycles would leave the long case passing
+    without testing the check. In tb_short_park_sram_reset 17 of the 32 early
+    packets fall in the reset, and its checks of PARKED plus PARK_FULL and of
+    duplicates were never seen to fail. The steer unit benches drive
+    park_slots_free combinationally and tie park_sram_up high, so steer's
+    SRAM-side rule is tested at the top level only.
 16. **Model cuts.** The two-generation protocol check runs without port or
     SRAM loss and the retransmission check with 5 sends, to fit their time;
     doc/protocol_models.rst gives the limits. The walk and sweep of park's
     next-table parity, the message-done keeper and the host queue kept
-    through a host_tx reset are not model-checked.
+    through a host_tx reset are not model-checked, nor park's offer rate
+    and steer's park-slot check, which the pipeline model cannot reach with
+    its two slots.
+17. **SLOT_LIMIT does not bound the slots steer already holds.** Steer takes
+    up to sixteen free slots ahead, and they count in SLOTS_IN_USE, so a
+    SLOT_LIMIT written while SLOTS_IN_USE is S bounds the parked packets at
+    the larger of the limit and S; a limit below 16 written at rest takes
+    effect only after 16 parks (interface, section 3.4; design review row
+    P2). The reference model takes a written limit as exact, and no case
+    writes SLOT_LIMIT. The slot check also holds back data packets that will
+    not park while parks have drawn steer's queue down, which costs only in
+    bursts above line rate (specification, section 10.2).

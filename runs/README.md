@@ -75,3 +75,5 @@ The runs recorded so far are listed in the following table.
 | 2026-12-22-host-link-cases | tb_short_board_reset and tb_short_xoff_host_rx_reset with the host agent's XOFF start check, `make tb-short-listed` on the RTL of 7803c39 and both cases on a scratch copy of host_tx | both fail at 7803c39, 47 other cases pass; the read of 0x5000 after a board reset is never answered, and a write starts 590 to 717 words after XOFF in 4 of 4 rounds; both pass at c2bdbd2 (25 and 5,065 checks) |
 | 2026-12-22-hold-clear-trial | `make timing-check` on the RTL of c2bdbd2 with flow/hold_clear.py moving block RAM drivers off the rows above block RAM before routing; a first start with a hook that moved DI-fed flip-flops only | the first hook left 48 to 87 M-fed copy registers on row 81; the second moved 62, 87, 57 and 48 with none left, and every seed meets every clock, setup and hold (core_clk 80.04 to 80.86 MHz, worst hold slack 0.035 ns) |
 | 2026-12-22-release-run-5dccb66 | `make release` in a clean clone of 5dccb66, with the host link fixes, the gearing reset taken two core cycles late and flow/hold_clear.py before routing | 55 min 23 s; seeds 1, 3 and 4 meet every clock, setup and hold (core_clk 77.18, 79.65, 78.63 MHz, worst hold slack 0.035 ns), seed 2 misses core_clk at 64.62 MHz on a park path split across its region; crossings 0 faults, bitstream packed; tb-x, tb-gate, coverage 95.6% and the soak pass, tb_long_full_rate fails its listed credit-stall checks |
+| 2026-12-23-park-gate | tb_short_park_burst, tb_short_park_burst_long and tb_short_park_sram_reset at daf93b0, bdc6b05 and e39b6a9; steer and park unit benches; planted faults M41 to M43; steer out of context (seeds 1 to 3) and park out of context; a trial route of bdc6b05 stopped in routing | at daf93b0 the tenth of ten early packets, and the 9th of 60, is dropped as park full with released slots free, and an SRAM reset loses 4 acknowledged parks; with the slot check and stage O's SRAM-side rule all three cases pass (PARK_FULL 0, PARK_LOST 0); steer 108.65, 104.19, 102.50 MHz out of context (93.38, 106.44, 95.72 with the check in the fit flag) |
+| 2026-12-23-release-run-e39b6a9 | `make release` in a clean clone of e39b6a9, with the park-slot check | 74 min 3 s beside a CI run; every seed meets every clock, setup and hold (core_clk 81.95, 83.31, 77.05, 80.19 MHz, worst hold slack 0.035 ns); crossings 0 faults, bitstream packed; tb-x, tb-gate, coverage 96.5% and the soak pass, tb_long_full_rate fails its listed credit-stall checks with PARK_FULL 0 |
