@@ -133,7 +133,7 @@ and steer parks into none of its slots while the SRAM side is down.
 | Line coverage of the RTL | 96.5% of 1,971 points (90% required), without tb_short_park_sram_reset, which came after the run. The count of points is lower than the 3,227 of ff879d6 with the same summary script, and the cause was not traced | runs/tb_coverage, runs/2026-12-23-release-run-e39b6a9 |
 | Netlist smoke test and four-state run | tb-gate passes on the netlist that is placed and routed, 27 checks, in 9 min 36 s of the release run including its Verilator build; tb-x passes, no unknown control output or SRAM address after reset | runs/2026-12-23-release-run-e39b6a9 |
 | `make release` runs its stages side by side by itself | 74 min 3 s from a clean clone of e39b6a9, with a CI run and a trial route beside it for its first 16 minutes (55 min 23 s at 5dccb66 alone); the simulations ended within 16 minutes of synthesis, the four seeds routed in 2,163 to 2,797 s | runs/2026-12-23-release-run-e39b6a9 |
-| CI within 20 minutes | `.ci/run` 11 min 12 s in a clean clone with an empty HOME at 706af1d (10 min 37 s at 4797724); later commits change only the README | `make test` |
+| CI within 20 minutes | `.ci/run` 11 min 5 s in a clean clone with an empty HOME at 0b138da (15 min 46 s at e39b6a9 with the release run beside it); later commits change only the README | `make test` |
 | Planted faults in CI | 31 rows: 29 live rows caught, 3 of them in the constraints, and 2 shown equivalent (e39b6a9); M41 to M43 lie on the park-slot check's new lines | `make mutants` |
 | Out of context (a third above each clock) | steer 108.65, 104.19, 102.50 MHz on seeds 1 to 3 with the keeper, the ahead register and the park-slot check (e39b6a9); park 107.71 MHz core and 177.81 MHz sram_clk (e39b6a9); host_tx 106.06, 119.59, 117.65 MHz core and at least 131.15 MHz host_tx_clk (5dccb66); stats 107.54 MHz; fabric_rx 116.50 MHz on fab_clk; fabric_tx 176.96 MHz core, 161.03 MHz fab_clk | runs/2026-12-23-park-gate, commit messages, runs/ |
 
